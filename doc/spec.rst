@@ -1,0 +1,222 @@
+Sigtuna-NSB specification
+=========================
+
+Sigtuna-NSB is the NVMe-to-SATA command and data bridge of the eight-port drive adapter. It is one flat block on ASAP7 at 900 MHz, with about 50,000 standard cells and 14 SRAM macros. What is seen at its ports is in ``interface.rst``. This note gives the structure behind the ports: clocks, units, crossings, memories, the floorplan and how the block is verified.
+
+Clocking
+--------
+
+Every clock comes from the ``clk_core`` pin. The clock unit (``nsb_clocks``) holds a two-bit phase counter on clk_core. Only ``div_sync`` loads it, and it takes no reset, because a core reset alone must not move the divided edges. The counter value after the edge that samples ``div_sync`` high is 1, so it reads 0 after edges 4, 8 and so on (edge numbers as in ``interface.rst``).
+
+The divided clocks are made by clock gate cells (``nsb_clock_gate``) on the root. Each divided domain has two gates:
+
+- a main gate, enabled as ``phase_hit & (busy | wake | any_reset)``, which stops the domain when it is idle;
+- an always-on gate, enabled as ``phase_hit``, which clocks the domain's reset sampler and, for clk_sata, the FIS input and output registers.
+
+``phase_hit`` for clk_host is high in the clk_core cycles that end on an even edge, and for clk_sata in those that end on a multiple of four. The enable registers take no reset. ``busy`` and ``wake`` are status bits of the domain and of the crossings into it, each registered on clk_core before the enable logic. ``any_reset`` is high while any of the three domains is in reset, so that every crossing sees both of its sides clocked while its handshake is cleared. In scan shift ``scan_mode`` drives the test enable of every gate, so the divider and the idle gates are bypassed and every register takes ``scan_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - insertion ceiling
+     - gated by
+   * - clk_core
+     - 1.111 ns
+     - 33.3 ps
+     - 350 ps
+     - leaf gates from synthesis
+   * - clk_host
+     - 2.222 ns
+     - 66.7 ps
+     - 420 ps
+     - root gates, then leaf gates
+   * - clk_sata
+     - 4.444 ns
+     - 133.3 ps
+     - 420 ps
+     - root gates, then leaf gates
+   * - scan_clk
+     - 10 ns
+     - 300 ps
+     - none
+     - none
+
+Hold uncertainty is 8 ps for every clock. The setup uncertainty is 3% of each period.
+
+Resets
+------
+
+Each reset port is sampled by one register in its own domain: ``rst_core_n`` on clk_core, ``rst_host_n`` and ``rst_sata_n`` on their always-on clocks. The sampled, active-high flags (``core_reset``, ``host_reset``, ``sata_reset``) are the synchronous resets of their domains. A unit that must react to another domain's reset registers that domain's flag in its own domain first. What each reset does at the ports is in ``interface.rst``. Inside the block:
+
+- ``core_reset`` clears the queue tables, the arbiter pointers, the tag bitmaps and the per-tag flags of the completion poster. The ports keep their own tag-busy bitmaps, and the translator allocates only tags that are free in both, so a tag still running at a disk is not reused. A completion that arrives for a tag with no valid context is dropped.
+- ``host_reset`` clears the AXI master, the walker and the staging rings. The completion poster marks every read and write outstanding at that moment as aborted and stops waiting for its data. The ports see the flag and end their running data phases on their own: receive data is dropped, and transmit data is sent as zeros.
+- ``sata_reset`` clears the ports. The completion poster completes every command that had reached a port with Command Abort Requested, and the walker drops its data phases for those ports.
+
+Crossings
+---------
+
+No two functional clocks are asynchronous, and every crossing is timed as a synchronous path. A launch from clk_core into a divided domain gets one core period in the worst edge pair, as does a crossing back, and clk_host to clk_sata gets one host period. We plan no multicycle path, so every crossing is register to register with no logic between, and its two registers are placed together.
+
+All words cross through ``nsb_handoff``, a toggle handshake. The source loads a data register and flips a toggle. The destination captures both on its next edge, presents the word, and flips an acknowledge toggle when it is taken, which the source captures in turn. Each side also captures the other side's reset flag and clears its toggles while either side is in reset, so a reset of one domain alone leaves the handshake idle on both sides. A word in flight during a reset of either side is lost, and the units above handle that loss as described under resets. A handoff carries one word per round trip, which is about six clk_core cycles from clk_core to clk_host and back, and about six clk_host cycles between clk_host and clk_sata.
+
+Status levels (a port's tag-busy bitmap and its ready flag, reset flags) cross as plain register pairs, since each bit is read on its own.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - clock unit
+     - ``nsb_clocks``
+     - clk_core
+     - phase counter, main and always-on gates, reset samplers
+   * - queue intake
+     - ``nsb_intake``
+     - clk_core
+     - parses doorbell and configuration packets, writes the configuration RAM and the namespace map
+   * - fetch arbiter
+     - ``nsb_arbiter``
+     - clk_core
+     - SQ tail and fetch head per queue in flops, urgent class then weighted round robin, one grant per cycle
+   * - pointer table
+     - ``nsb_qptr``
+     - clk_core
+     - CQ tail, phase and head per CQ in the two-port register file, with forwarding
+   * - translator
+     - ``nsb_translator``
+     - clk_core
+     - SQE checks, LBA scaling, tag allocation, tag context writes, NCQ command to the port
+   * - completion poster
+     - ``nsb_completion``
+     - clk_core
+     - per-tag status to CQE in slot order per CQ with phase tag, MSI-X after the CQE write response
+   * - AXI master
+     - ``nsb_axi``
+     - clk_host
+     - read and write channels, ID routing, outstanding-request tracking
+   * - PRP walker
+     - ``nsb_prp``
+     - clk_host
+     - PRP1, PRP2 and chained lists in 4 KiB pages, PRP prefetch, data between AXI and staging
+   * - staging
+     - ``nsb_staging``
+     - clk_host
+     - the eight staging banks in four pairs, bank arbitration
+   * - port
+     - ``nsb_port`` (eight)
+     - clk_sata
+     - FIS transmit and receive, gearboxes, command queue, tag bitmap, flush drain, NCQ error recovery
+
+``nsb_axi``, ``nsb_prp`` and ``nsb_staging`` sit in ``nsb_host``, which groups the clk_host side behind one set of handoffs.
+
+Command path
+------------
+
+A doorbell must reach ``axi_arvalid`` within 10 clk_core cycles when nothing else is running. The budget is: intake decode 1, tail update and not-empty 1, grant 1, configuration read 2, address add 1, crossing into clk_host 2, AR register 2. The grant advances the fetch head and clears not-empty in its own cycle, so grants issue back to back and never fetch past the tail. The translator accepts a new command every 16 clk_core cycles or faster.
+
+The completion poster reads a CQ record, posts the CQE and writes the record back two cycles later. A second completion for the same CQ inside that window takes the tail and phase forwarded from the one in flight, and a CQ head doorbell is merged the same way. The SQ head reported in a CQE is kept in flops for each SQ and updated when that SQ's entry reaches the translator, so SQs that share a CQ report their own heads.
+
+A read's CQE is posted only after the walker has the write response of the read's last data beat, so the host never sees a completion ahead of its data. The poster waits for two events of each read or write: the port's completion and the walker's end of the data phase, which carries any AXI error. A flush has only the first.
+
+Unit interfaces
+---------------
+
+Every interface below is valid and ready in the clock of the unit that drives it. The top (``nsb``) puts an ``nsb_handoff`` wherever the two ends are in different domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - from, to
+     - word
+   * - fetch request
+     - arbiter (clk_core), ``nsb_host``
+     - [57:0] slot address bits 63:6
+   * - fetch return
+     - ``nsb_host``, translator (clk_core)
+     - [511:0] the 64-byte SQE (byte 0 in bits 7:0), [512] error response
+   * - CQE write
+     - completion (clk_core), ``nsb_host``
+     - [127:0] the CQE, [187:128] slot address bits 63:4
+   * - CQE response
+     - ``nsb_host``, completion (clk_core)
+     - [0] error response
+   * - tag context
+     - translator (clk_core), ``nsb_host``
+     - [4:0] tag, [7:5] port, [69:8] PRP entry 1 bits 63:2, [130:70] PRP entry 2 bits 63:3, [131] PRP entry 2 is a list pointer, [157:132] transfer length in bytes
+   * - command
+     - translator (clk_core), port p (clk_sata)
+     - [4:0] tag, [52:5] disk LBA, [68:53] sector count (0 is 65,536), [70:69] kind (0 read, 1 write, 2 flush), [71] FUA
+   * - port completion
+     - port p (clk_sata), completion (clk_core)
+     - [4:0] tag, [12:5] status code, [15:13] status code type, [16] DNR
+   * - data phase
+     - port p (clk_sata), ``nsb_host``
+     - [4:0] tag, [30:5] transfer count in bytes, [31] direction (1 is disk to host)
+   * - receive row
+     - port p (clk_sata), ``nsb_host``
+     - [127:0] sixteen bytes of a read, in transfer order
+   * - transmit row
+     - ``nsb_host``, port p (clk_sata)
+     - [127:0] sixteen bytes of a write, in transfer order
+   * - data done
+     - ``nsb_host``, completion (clk_core)
+     - [4:0] tag, [7:5] port, [8] AXI error in the data phase or its PRP list reads
+
+Each port also drives two levels into clk_core: ``tag_busy[31:0]``, a bit for each tag from the accepted command until its completion is taken, and ``ready``, high once the port has its disk's signature and is not in error recovery. The translator allocates a tag only if it is free in its own bitmap and in ``tag_busy``, and only for a port that is ready.
+
+The tag context is sent, and taken, before the command reaches the port, so the walker holds it before the disk can start the data phase. The transfer length rides along so that the walker can tell whether PRP entry 2 is a page or a list. The walker keeps the byte count and progress of the one data phase running on each port and direction in registers, loaded from the data phase word.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - wrapper
+     - clock
+     - contents
+   * - queue pointers
+     - ``fakeregfile_64x64`` (two-port)
+     - ``nsb_rf_64x64``
+     - clk_core
+     - CQ tail, phase and head per CQ
+   * - queue configuration
+     - ``fakeram7_64x256``
+     - ``nsb_sram_64x256``
+     - clk_core
+     - SQ and CQ base, size, priority class, CQ binding, interrupt vector and enable
+   * - tag context 0
+     - ``fakeram_256x128``
+     - ``nsb_sram_256x128``
+     - clk_core
+     - SQ, CID, opcode, CQ, status
+   * - tag context 1
+     - ``fakeram_256x128``
+     - ``nsb_sram_256x128``
+     - clk_host
+     - PRP entry 1 bits 63:2, PRP entry 2 bits 63:3, list flag
+   * - PRP entries 0 and 1
+     - ``fakeram_256x128`` (two)
+     - ``nsb_sram_256x128``
+     - clk_host
+     - four prefetched list entries per tag
+   * - staging 0 to 7
+     - ``fakeram_256x128`` (eight)
+     - ``nsb_sram_256x128``
+     - clk_host
+     - 4 KiB per port, 2 KiB each way
+
+Tag contexts are addressed by port and tag (port x 32 + tag). Every SRAM output is registered before logic at clk_core. The macros ship with typical timing only, so they are timed with a 10% derate. The kit ships no usable simulation model for ``fakeram7_64x256`` and ``fakeregfile_64x64``, and its ``fakeram_256x128`` model ORs each write into the old word, so we use our own models with the macros' pin names (``tb/models``). A read of the register file at the address written in the same cycle returns the old word.
+
+The staging banks are used in mirrored pairs. A pair serves two ports, and each port's 4 KiB is striped across both banks of its pair in 16-byte rows. A 32-byte AXI beat is then one row in each bank and takes one clk_host cycle. Each bank does one access per clk_host cycle. At the sustained load a port moves 128 bits each way every eight clk_host cycles, so a bank is about half busy. The gearboxes have priority at the banks. The walker never gives one pair two bursts in a row: its data requests rotate over the pairs, and if two R bursts for one pair still meet, ``axi_rready`` is held low for eight clk_host cycles between them. Each gearbox direction holds four 128-bit rows, the crossing register included.
