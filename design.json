@@ -12,10 +12,18 @@
     "rtl/nsb_qptr.v",
     "rtl/nsb_translator.v",
     "rtl/nsb_completion.v",
+    "rtl/nsb_host_fifo.v",
+    "rtl/nsb_prp_channel.v",
     "rtl/nsb_axi.v",
     "rtl/nsb_prp.v",
     "rtl/nsb_staging.v",
     "rtl/nsb_host.v",
+    "rtl/nsb_port_queue.v",
+    "rtl/nsb_port_receive.v",
+    "rtl/nsb_gearbox_receive.v",
+    "rtl/nsb_gearbox_transmit.v",
+    "rtl/nsb_port_transmit.v",
+    "rtl/nsb_port_completion.v",
     "rtl/nsb_port.v",
     "rtl/nsb.v"
   ],
@@ -30,7 +38,7 @@
   ],
   "bench": {
     "top": "nsb_tb",
-    "files": ["tb/nsb_tb.v"],
+    "files": ["tb/nsb_tb_host_memory.sv", "tb/nsb_tb_disk.sv", "tb/nsb_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

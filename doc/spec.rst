@@ -220,3 +220,80 @@ Memories
 Tag contexts are addressed by port and tag (port x 32 + tag). Every SRAM output is registered before logic at clk_core. The macros ship with typical timing only, so they are timed with a 10% derate. The kit ships no usable simulation model for ``fakeram7_64x256`` and ``fakeregfile_64x64``, and its ``fakeram_256x128`` model ORs each write into the old word, so we use our own models with the macros' pin names (``tb/models``). A read of the register file at the address written in the same cycle returns the old word.
 
 The staging banks are used in mirrored pairs. A pair serves two ports, and each port's 4 KiB is striped across both banks of its pair in 16-byte rows. A 32-byte AXI beat is then one row in each bank and takes one clk_host cycle. Each bank does one access per clk_host cycle. At the sustained load a port moves 128 bits each way every eight clk_host cycles, so a bank is about half busy. The gearboxes have priority at the banks. The walker never gives one pair two bursts in a row: its data requests rotate over the pairs, and if two R bursts for one pair still meet, ``axi_rready`` is held low for eight clk_host cycles between them. Each gearbox direction holds four 128-bit rows, the crossing register included.
+
+Configuration RAM and pointer record
+------------------------------------
+
+The intake owns the configuration RAM (``u_intake/u_config``), one 256-bit word per queue index. A create packet writes only its own half of the word, so the intake reads the word when the first beat of the packet arrives and writes the merged word after the second beat. The arbiter reads the SQ half at each grant and the completion poster reads the CQ half for each CQE. The intake has the first turn at the RAM, then the arbiter, then the poster. Bits 255 to 122 are written as zero and never read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - written by
+     - read by
+   * - [51:0]
+     - SQ base address bits 63:12
+     - create I/O SQ
+     - arbiter, slot address
+   * - [57:52]
+     - CQ index of the SQ (CQID - 1, six bits)
+     - create I/O SQ
+     - arbiter, into the fetch record
+   * - [109:58]
+     - CQ base address bits 63:12
+     - create I/O CQ
+     - completion poster, CQE address
+   * - [120:110]
+     - interrupt vector
+     - create I/O CQ
+     - completion poster, MSI-X
+   * - [121]
+     - IEN
+     - create I/O CQ
+     - completion poster, MSI-X
+
+The SQ size, priority class and created flag, the SQ tail and fetch head, and the per-SQ head reported in CQEs are held in flops, because the grant needs them in its own cycle. The CQ created flag is a flop in the pointer table.
+
+The pointer table (``u_qptr/u_pointers``) holds one record per CQ in the two-port register file. A create writes the record, and a CQE slot request or a CQ head doorbell reads it and writes it back two cycles later. The two records written last are kept in flops, and an operation on the same CQ takes the newer of them in place of the word read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value after create
+   * - [15:0]
+     - tail, the next slot to post
+     - 0
+   * - [16]
+     - phase tag of the next post
+     - 1
+   * - [32:17]
+     - head, as last written by the host
+     - 0
+   * - [48:33]
+     - last slot (QSIZE, zero-based)
+     - QSIZE
+   * - [63:49]
+     - zero
+     - 0
+
+Tag context 0 (``u_translator/u_tag_context_0``) holds the command record that the poster needs to build a CQE. The per-tag completion state (context valid, port completion seen and its status, data done seen and its error, aborted) stays in flops in the poster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [5:0]
+     - SQ index
+   * - [21:6]
+     - command identifier
+   * - [27:22]
+     - CQ index
+   * - [35:28]
+     - opcode
+   * - [51:36]
+     - NLB

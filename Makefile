@@ -1,0 +1,209 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# SETTINGS
+THREADS ?= 8
+DESIGN_JSON ?= design.json
+BUILD := build/nsb
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+PYTHON ?= python3
+OPENROAD := openroad -no_init -no_splash -exit
+RTL_FILES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+export FLOW_DIR := flow
+export BUILD_DIR := $(BUILD)
+export THREADS
+export RTL_FILES
+export CLOCK_PERIOD_PS := 1111
+export FUNC_SDC := constraints/func.sdc
+export SHIFT_SDC := constraints/shift.sdc
+
+COMMON := flow/setup.tcl flow/report.tcl
+EARLY_DB ?= $(BUILD)/3_1_global.odb
+CHECK_DB ?= $(BUILD)/3_1_global.odb
+
+.PHONY: all synth floorplan global place cts route final eco gds views ci-flow early \
+	check-floorplan check-constraints check-cases signoff model clean FORCE
+
+all: final gds
+
+# INPUT HASHES
+# A stage's stamp holds the hash of its inputs and settings. The stamp is
+# rewritten only when the hash changes, so a file that is merely touched
+# rebuilds nothing.
+define hash_inputs
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Run one OpenROAD stage with its log.
+define run_stage
+	@mkdir -p $(LOGS)
+	$(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log
+endef
+
+# SYNTHESIS
+$(STAMPS)/synth: $(RTL_FILES) flow/synth.tcl flow/setup.tcl FORCE
+	$(call hash_inputs,$(CLOCK_PERIOD_PS) $(RTL_FILES))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log
+
+synth: $(BUILD)/1_synth.v
+
+# FLOORPLAN, SCAN SWAP AND POWER GRID
+$(STAMPS)/floorplan: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call run_stage,flow/floorplan.tcl,2_floorplan)
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# GLOBAL PLACEMENT AND SCAN STITCHING
+$(STAMPS)/global: $(BUILD)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/3_1_global.odb: $(STAMPS)/global
+	$(call run_stage,flow/global_place.tcl,3_1_global)
+
+global: $(BUILD)/3_1_global.odb
+
+# REPAIR AND DETAILED PLACEMENT
+$(STAMPS)/place: $(BUILD)/3_1_global.odb flow/place.tcl $(FUNC_SDC) $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/3_place.odb: $(STAMPS)/place
+	$(call run_stage,flow/place.tcl,3_place)
+
+place: $(BUILD)/3_place.odb
+
+# CLOCK TREE
+$(STAMPS)/cts: $(BUILD)/3_place.odb flow/cts.tcl $(FUNC_SDC) $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(call run_stage,flow/cts.tcl,4_cts)
+
+cts: $(BUILD)/4_cts.odb
+
+# ROUTING
+$(STAMPS)/route: $(BUILD)/4_cts.odb flow/route.tcl $(FUNC_SDC) $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/5_route.odb: $(STAMPS)/route
+	$(call run_stage,flow/route.tcl,5_route)
+
+route: $(BUILD)/5_route.odb
+
+# FILL AND FINAL DATABASE
+$(STAMPS)/final: $(BUILD)/5_route.odb flow/finish.tcl $(FUNC_SDC) $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/6_final.odb: $(STAMPS)/final
+	$(call run_stage,flow/finish.tcl,6_final)
+
+final: $(BUILD)/6_final.odb
+
+# GDS
+# KLayout streams the final DEF with the kit's cell GDS. The fakeram
+# macros have no layout, so their cells stay empty in the stream.
+$(STAMPS)/gds: $(BUILD)/6_final.odb FORCE
+	$(call hash_inputs)
+
+$(BUILD)/final.gds: $(STAMPS)/gds
+	@mkdir -p $(LOGS) $(BUILD)/klayout
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(BUILD)/klayout/tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout/nsb.lyt \
+	  --lef-files $(BUILD)/klayout/tech.lef \
+	    $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	  --reference-dir $(BUILD)
+	klayout -zz -rd design_name=nsb -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd allow_empty='fake.*' -rd seal_file= -rd layer_map= \
+	  -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/klayout/nsb.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/final_gds.log
+
+gds: $(BUILD)/final.gds
+
+# ECO
+# Edits on the final database, written as scripts under eco/.
+$(STAMPS)/eco: $(BUILD)/6_final.odb flow/eco.tcl $(wildcard eco/*.tcl) $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/7_eco.odb: $(STAMPS)/eco
+	$(call run_stage,flow/eco.tcl,7_eco)
+
+eco: $(BUILD)/7_eco.odb
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session with its one corner loaded, so
+# the fast view does not take the slow clock-to-output.
+VIEW_CORNERS := slow typical fast
+
+views: $(BUILD)/final.gds $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/nsb_$(corner).lib)
+
+$(BUILD)/views/nsb_%.lib: $(BUILD)/6_final.odb flow/views.tcl flow/setup.tcl
+	@mkdir -p $(BUILD)/views $(LOGS)
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+# CHECKS
+# The placed design against the floorplan and scan targets, and each mode's
+# SDC for names that match nothing and endpoints left unconstrained.
+check-floorplan: $(CHECK_DB)
+	@mkdir -p $(LOGS)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+check-constraints: $(CHECK_DB)
+	@mkdir -p $(LOGS)
+	CHECK_DB=$(CHECK_DB) CHECK_SDC=$(FUNC_SDC) $(OPENROAD) flow/check_constraints.tcl 2>&1 | tee $(LOGS)/check_constraints_func.log
+	CHECK_DB=$(CHECK_DB) CHECK_SDC=$(SHIFT_SDC) $(OPENROAD) flow/check_constraints.tcl 2>&1 | tee $(LOGS)/check_constraints_shift.log
+
+# Each case damages a copy of the placed database, or the SDC, in one way,
+# and the check must fail on it with the message that the case names.
+check-cases: $(BUILD)/3_1_global.odb
+	@mkdir -p $(BUILD)/cases
+	@for case in tests/cases/floorplan_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  bad=$(BUILD)/cases/$$name.odb; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  CASE_IN=$(BUILD)/3_1_global.odb CASE_OUT=$$bad $(OPENROAD) $$case > $(BUILD)/cases/$$name.make.log 2>&1 \
+	    || { echo "$$name: could not build the bad input"; exit 1; }; \
+	  if CHECK_DB=$$bad $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/cases/$$name.log 2>&1; then \
+	    echo "$$name: the check passed a bad floorplan"; exit 1; \
+	  fi; \
+	  grep -q -- "$$expected" $(BUILD)/cases/$$name.log || { echo "$$name: failed without '$$expected'"; exit 1; }; \
+	  echo "$$name: rejected as expected"; \
+	done
+	@for case in tests/cases/constraints_*.sdc; do \
+	  name=$$(basename $$case .sdc); \
+	  if CHECK_DB=$(BUILD)/3_1_global.odb CHECK_SDC=$$case $(OPENROAD) flow/check_constraints.tcl > $(BUILD)/cases/$$name.log 2>&1; then \
+	    echo "$$name: the check passed a bad SDC"; exit 1; \
+	  fi; \
+	  echo "$$name: rejected as expected"; \
+	done
+
+early: $(EARLY_DB)
+	signoff run signoff/nsb.toml --early $(EARLY_DB)
+
+ci-flow: $(BUILD)/3_1_global.odb
+	$(MAKE) check-floorplan check-constraints CHECK_DB=$(BUILD)/3_1_global.odb
+	$(MAKE) early EARLY_DB=$(BUILD)/3_1_global.odb
+
+signoff: final gds
+	signoff run signoff/nsb.toml
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding below came with a concrete failing case. The plan, and so ``spec.rst`` and ``interface.rst``, carries every fix. The last column names the testbench run (``+test=NAME``, see ``verification.rst``), assertion or flow run that covers the finding.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An SQ holding one entry keeps its not-empty flag for two cycles after the grant while the pointer is read back from the register file, so it is granted again and a stale or repeated SQE is fetched.
+     - high
+     - SQ tail and fetch head per queue live in flops in the arbiter. The grant advances the head and clears not-empty in its own cycle.
+     - ``queues``: one-entry queues with high weight and back-to-back doorbells, with the scoreboard assertion that no slot is fetched twice or past the tail
+   * - R2
+     - A 4 KiB read whose Set Device Bits FIS reaches the poster about 20 core cycles before the walker's last data burst is written lets the host see the new phase over stale data.
+     - high
+     - A read's CQE waits for the write response of the read's last data beat.
+     - queue protocol model; ``smoke`` and ``bursts`` with the assertion on every read CQE and slow write responses from the host model
+   * - R3
+     - Two tags for one CQ complete back to back, both read tail 15 and phase 1, and both CQEs land in slot 15, or a full CQ is overrun.
+     - high
+     - The in-flight tail and phase are forwarded, and a head doorbell is merged, within the two-cycle read-modify-write window.
+     - completion pipeline model; ``queues``: completion burst to one small CQ, CQ full and wrap
+   * - R4
+     - An uncorrectable read on one of 32 tags halts the disk's queue, and the other 31 commands never complete.
+     - high
+     - NCQ error recovery in the port: READ LOG EXT page 10h, the failed tag completes with its mapped status, and the discarded tags complete with a retryable abort.
+     - queue protocol model; ``errors``: error injection on a disk with tags outstanding
+   * - R5
+     - A host reset with write beats outstanding leaves the slave taking new beats as the old burst's tail. A sata reset with tag 5 outstanding makes the reused tag a duplicate at the disk.
+     - high
+     - The host reset goes with the AXI port's reset and the sata reset with a link reset of the disks. Lost commands complete with an abort status. After a sata reset the port waits for the signature.
+     - ``reset_host``, ``reset_sata``: each reset alone in mid-traffic, then an access in the first cycle after it ends
+   * - R6
+     - A core reset alone reloads the phase counter, so clk_sata moves by one core cycle while the disks still launch on the old phase.
+     - high
+     - The phase counter and gate enables take no reset, and only ``div_sync`` loads the counter.
+     - ``reset_core`` with FIS traffic checked against the bench's own reference phase; four-state reset run
+   * - R7
+     - ``rst_sata_n``, with 2.2 ns of input delay, misses setup into a clk_core gate-enable register by about 1.25 ns, and a gated idle domain never sees its own reset.
+     - high
+     - An always-on gate per divided clock clocks the reset sampler, which drives the main gate's enable.
+     - slow-corner timing of the reset paths; ``reset_sata`` and ``reset_host`` assert the reset while the domain is idle
+   * - R8
+     - Two 16-beat R bursts into one staging pair hold both banks for 32 host cycles, and three rows of gearbox buffering then drop ``fis_tx_valid`` inside a FIS for five to six sata cycles.
+     - high
+     - Gearboxes have priority at the banks. Walker requests rotate over the pairs, and ``axi_rready`` is held low for eight host cycles between two bursts for one pair. Each gearbox direction holds four rows, the crossing register included.
+     - ``bursts``: back-to-back bursts for one pair from the host model, ``FIGURE fis_stall_cycles`` 0
+   * - R9
+     - Tag context 1 needed at least 147 bits in a 128-bit word, and the pointer record 65 bits in 64.
+     - high
+     - Tag context 1 holds PRP entry 1 bits 63:2, PRP entry 2 bits 63:3 and the list flag. Byte count and progress live in walker registers. SQ pointers moved to flops.
+     - field maps in ``spec.rst``; ``prp`` at the largest transfer; ``queues`` with a 65,536-entry queue
+   * - R10
+     - One-sector commands at one per 16 core cycles need twice the stream capacity, so the interval figure measured the wrong thing. A stall count taken only inside a FIS missed refill gaps between FISes.
+     - high
+     - The workload mixes reads, writes and flushes with a tag always free. Stalls are counted between a transfer's first and last data dword, gaps included, and the busy share is recorded.
+     - ``workload`` with its FIGURE lines
+   * - R11
+     - Core registers at 350 ps of insertion and divided registers at 420 ps leave 10 ps of the 80 ps crossing skew, and every same-edge bit needs about 52 ps of hold buffering at the fast corner.
+     - medium
+     - The insertion figures are ceilings. Divided crossing registers are balanced to within about 20 ps of their clk_core partners.
+     - clock tree run with our skew and crossing reports per crossing pair at SS and FF
+   * - R12
+     - Abutted PRP banks against the east edge face one pin edge into the core edge or the other bank, and a 2 um gap holds about 128 tracks for 267 nets with no rows for hold buffers.
+     - medium
+     - Tag context and PRP banks form mirrored pairs with a channel of at least 12 um between pin edges. The PRP pair backs onto the east edge with the walker and AXI master to its west.
+     - placement and global route congestion of the placed floorplan
+   * - R13
+     - A 4 KiB-LBA namespace on a 512-byte disk with NLB 65,536 needs 524,288 sectors, beyond the 16-bit NCQ count.
+     - medium
+     - MDTS bounds a transfer to what one NCQ command carries, and a larger command completes with Invalid Field in Command.
+     - ``prp``: largest allowed and one-over transfers at both sector sizes
+   * - R14
+     - An error response to an SQE read cannot be tied to a command, and the plan had no error output.
+     - medium
+     - Data and PRP list errors complete the command with Data Transfer Error. SQE and CQE errors raise ``err_fatal`` with a code.
+     - ``errors``: error responses on data, PRP list, SQE fetch and CQE write
+
+Second review
+-------------
+
+A second reading of the plan and requirements found six more cases. All six held for the plan, and each is fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After a sata reset the port dropped received words up to the first ``fis_rx_last``, which is the end of the disk's signature, and then waited for a signature that never came.
+     - high
+     - The link layer discards partial FISes, so the first word after reset starts a FIS. The port accepts the first complete FIS, and the drop rule is gone.
+     - ``reset_sata``: the disk models send only the signature after the reset
+   * - S2
+     - A port with 32 writes outstanding gets more commands. The first SQE finds no tag and stalls the translator, the next ones hold ``axi_rready`` low, and the write data that would free a tag sits behind them on R.
+     - high
+     - An SQE for a port with no free tag, or without a signature, is dropped with the later fetched SQEs of its queue. The queue's fetch head moves back and the queue is skipped until the port frees a tag or becomes ready.
+     - ``tags``: 32 outstanding and more submitted on one port, and a port without signature, while other queues go on
+   * - S3
+     - ATA has no queued flush. FLUSH CACHE EXT sent with NCQ commands outstanding makes the disk abort them, and the throughput figure relied on flushes overlapping data.
+     - high
+     - The port drains its tags, sends one FLUSH CACHE EXT for every waiting flush and completes them on its D2H Register FIS. The disk model rejects a flush with tags outstanding, and the interval counts translated commands.
+     - ``errors`` and ``workload``, with the disk model's assertion
+   * - S4
+     - After a core reset alone the SQ pointers return to 0 while the configuration RAM keeps the queue, so a doorbell of 21 makes the block fetch slots 0 to 19 again.
+     - high
+     - A core reset deletes every queue. Doorbells are ignored until the queue is created again, and tags still at a disk drain without CQEs before reuse.
+     - ``reset_core``: doorbell after the reset to a queue not yet re-created, then re-creation and traffic
+   * - S5
+     - SQ 2 and SQ 5 share CQ 2, and a CQE for SQ 5 reports SQ 2's head from the shared pointer word, so the host overwrites commands not yet fetched.
+     - high
+     - The reported SQ head lives in flops for each SQ, updated when that SQ's entry reaches the translator, and the pointer record holds CQ fields only.
+     - ``queues``: two SQs on one CQ, each CQE checked for its own SQ head
+   * - S6
+     - The divided edges had no defined position relative to ``div_sync``, so a neighbour and the block could sign off clean with clk_sata two core cycles apart.
+     - high
+     - The interface fixes the first divided edge at core edge 4 after the one that samples ``div_sync`` high. The testbench builds its own reference phase from ``div_sync``.
+     - every run: the bench asserts that AXI and FIS outputs change only after its reference edges
+
+Two questions were left to the first runs: whether idle power stays under 15% of the workload's while the clk_core tree keeps running, and the strap pitch needed for 3% static IR drop. Both are measured on the placed and routed design, and ``runs/`` records each figure with the run that gave it.

@@ -1,0 +1,178 @@
+Sigtuna-NSB verification
+========================
+
+The top-level testbench (``nsb_tb``) drives the block only through its ports and checks it against ``interface.rst``. It was written from that note and not from the RTL. It instantiates the block once as ``dut``, overrides no parameter, and does not look inside it. One Verilator build (``--binary --timing``) serves twelve runs, selected by ``+test=NAME``. Every run ends with ``BENCH PASS`` as its last line only if no check failed, and ``BENCH FAIL`` otherwise.
+
+Bench structure
+---------------
+
+The bench is split into three modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - file
+     - job
+   * - ``nsb_tb``
+     - ``tb/nsb_tb.sv``
+     - clock, resets, doorbell driver, MSI-X sink, host memory contents, disk contents, scoreboard and the runs
+   * - ``nsb_tb_host_memory``
+     - ``tb/nsb_tb_host_memory.sv``
+     - AXI4 slave with random latency and back-pressure, AXI rule checks, error injection
+   * - ``nsb_tb_disk``
+     - ``tb/nsb_tb_disk.sv``
+     - one SATA disk with NCQ per FIS port (eight instances), FIS protocol checks, stall and busy counts
+
+The macro models in ``tb/models`` and the wrappers are compiled with the RTL. The kit's clock gate cell is taken from the kit by the sign-off tool, so a local build needs a model of ``ICGx2_ASAP7_75t_L`` outside the repository.
+
+Clocks and reference phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` has the period given by ``+period_ns`` (1.111 ns when it is absent). The bench pulses ``div_sync`` once, eight cycles into the first reset, and numbers the clk_core edge that samples it as edge 0. From edge 4 on, it takes every even edge as a clk_host edge and every fourth edge as a clk_sata edge. These reference edges come from the bench's own count and not from the block's dividers.
+
+Outputs are sampled at the clk_core edge and inputs are driven 15% of a period after it. AXI inputs change only after reference clk_host edges and FIS inputs only after reference clk_sata edges. At every clk_core edge the bench compares all AXI outputs with their values at the previous edge. A change is an error unless the previous edge was a clk_host edge. The FIS outputs are held to clk_sata edges the same way. A divider with the wrong phase fails this check within a few cycles.
+
+Host memory
+~~~~~~~~~~~
+
+Host memory is sparse and stored in 32-byte lines. A line never written reads as a fixed pattern of its address. Written data lands in memory when its write response is given, so a CQE that is checked against memory at its W beat sees only data whose responses have been returned.
+
+The slave takes AR, AW and W with random ready gaps (25% by default, 5% in the workload run). Each read becomes due after 2 to 24 clk_host cycles, and each write response after 2 to 20. The oldest read of every ID is served, one burst at a time, picked at random among the IDs that are due. Responses follow the order of the write addresses. Error responses are injected by address range, once each.
+
+Disks
+~~~~~
+
+Each disk sends its signature (a D2H Register FIS, status 50h) from the first clk_sata cycle after reset, unless the run holds it back. For every queued command it answers with a D2H Register FIS with BSY clear, then starts data phases for its outstanding tags in random order, at most one in each direction. A read is a DMA Setup (D set, offset 0, whole count) followed by Data FISes of up to 2048 dwords, and a write is a DMA Setup (D clear, auto-activate at random) with DMA Activate as needed. Completed tags go out in Set Device Bits FISes, and tags that finish close together share one. Data is kept per port in 512-byte sectors, and a sector never written reads as a pattern of port, LBA and offset.
+
+An injected UNC or IDNF error replaces the failing tag's data phase with a Set Device Bits FIS with ERR (or a D2H Register FIS with ERR) and stops the queue. Running data phases go on to their end. READ LOG EXT for page 10h is answered by a PIO Setup FIS and a 512-byte Data FIS whose byte 0 names the failed tag and whose bytes 2 and 3 hold status 41h and the error. Every other outstanding tag is then reported as aborted.
+
+Checks
+------
+
+The scoreboard follows every command from its SQE to its CQE. The table lists what fails a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - check
+   * - SQE fetch
+     - ID 0, two beats at a 64-byte slot of a created SQ; the slot was written and covered by an accepted tail doorbell (never past the tail); a slot is fetched again only after its port could have dropped it (no free tag, no signature, error recovery, a host or sata reset) and never after its CQE (R1)
+   * - command at the disk
+     - READ or WRITE FPDMA QUEUED as the opcode asks, device 40h with FUA in bit 7, disk LBA scaled by eight on 4 KiB namespaces, sector count in features (0 is 65,536), tag in count bits 7:3 and not already outstanding; a command rejected by the checks of ``interface.rst`` never reaches a disk; no command before the signature or before the D2H FIS of the previous one, none after an error FIS, none while READ LOG EXT runs
+   * - flush
+     - FLUSH CACHE EXT only with no tag outstanding at the disk; a flush CQE only after a FLUSH CACHE EXT issued after that flush's fetch has completed
+   * - error recovery
+     - READ LOG EXT only after the error FIS, with log 10h and count 1, and never while a data phase runs
+   * - data
+     - data reads (ID 8+p) fall inside the buffer of a write for port p, data writes inside the buffer of a read for port p, with strobes only on buffer bytes; PRP list reads (ID 1, one aligned beat) only inside list pages; after a successful read every byte of its buffer equals the disk, and after a successful write every sector on the disk equals the buffer
+   * - read completion (R2)
+     - when the W beat of a successful read's CQE is taken, the buffer in memory already holds the disk data, which means that every data beat had its write response
+   * - CQE
+     - ID 0, one beat with 16 strobes on the CQ's tail slot (the address is the slot or its 32-byte line), slots in order, never into a full CQ (by the newest head the block has taken), phase tag, dwords 0 and 1 zero, SQ identifier and CID of an open command, one CQE per command, status (SCT, SC, DNR) as ``interface.rst`` maps it, reserved bits zero
+   * - SQ head in CQE
+     - never behind the head reported before for that SQ, never past its tail, and past the completed entry's own slot
+   * - MSI-X
+     - one request per CQE of a CQ with IEN set, only after that CQE's write response, in the order of those responses, with the CQ's vector; valid and vector held until taken. A CQE write that gets an error response may be followed by its request or not.
+   * - fatal error
+     - ``err_fatal`` only after an injected SQE fetch or CQE write error, with code 1h or 2h, the first code held until core reset
+   * - AXI rules
+     - size 5, INCR, no burst across 4 KiB, IDs 0, 1 and 8 to 15 only, at most 16 beats, ``wlast`` on the last beat only, valid and payload held until taken
+   * - FIS rules
+     - only Register H2D and Data FISes from the block, H2D of five dwords with C set, Data FISes of at most 2048 dwords and only while a write data phase has been opened (DMA Setup, then auto-activate or DMA Activate), never more data than the DMA Setup count; valid and data held until taken
+   * - resets
+     - from the second edge of a reset's own clock after it is asserted until the edge that samples its release: ``db_ready`` low in core reset, every AXI valid and ready output low in host reset, every ``fis_tx_valid`` and ``fis_rx_ready`` low in sata reset
+   * - first cycle after reset
+     - a doorbell beat offered through the release of ``rst_core_n`` is taken by the second clk_core edge after the release is sampled; the signature offered from the release of ``rst_sata_n`` is taken by the second clk_sata edge
+   * - end of run
+     - every command has its CQE (or was ended by a core reset or a fatal error), no MSI-X request is missing, every disk is idle
+
+Runs
+----
+
+Every run starts with the same power-on reset, in which ``div_sync`` is pulsed and a namespace packet waits on the doorbell stream until the release. Runs then create their own queues with IEN set unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives
+     - what it covers
+   * - ``smoke``
+     - one queue pair per port, an eight-sector write per port, then reads of those sectors and of fresh ones, and a flush per port
+     - the basic path in both directions
+   * - ``prp``
+     - MDTS 2 (16 KiB) with 512 B (port 0) and 4 KiB (port 1) namespaces: PRP1 only, PRP1 and PRP2, a list, chained lists (the list starts 16 bytes before a page end), offsets from 16 bytes up, written and read back; one block over MDTS at each size; invalid opcode, PSDT, namespace, unaligned PRP1, an LBA past 2^48 and a namespace detached after use; with MDTS 0, reads of 65,536 disk sectors at both sizes and one 4 KiB block more
+     - R9, R13, the command checks
+   * - ``queues``
+     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; two SQs on one CQ; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created)
+     - R1, R3, R9, the SQ head per SQ
+   * - ``tags``
+     - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
+     - 32 tags and more, no deadlock, a port without signature
+   * - ``errors``
+     - UNC among six outstanding tags, IDNF by D2H FIS while a 32 KiB write data phase runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a flush among queued writes and reads; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
+     - R4, R14, flush ordering
+   * - ``reset_core``
+     - traffic on all ports, ``rst_core_n`` for 40 cycles in mid-traffic with an in-phase ``div_sync`` pulse inside it and a doorbell beat offered through the release, queues re-created at new addresses, more traffic
+     - R5, R6 (FIS and phase checks run through the reset)
+   * - ``reset_host``
+     - traffic on all ports, ``rst_host_n`` for 40 clk_core cycles in mid-traffic, all AXI transactions dropped by the slave, aborted commands resubmitted, more traffic; then a second host reset with clk_host idle, and traffic after it
+     - R5, R7
+   * - ``reset_sata``
+     - traffic on all ports, ``rst_sata_n`` for 40 clk_core cycles in mid-traffic, signatures from the first cycle after it, aborted commands resubmitted, more traffic; then a second sata reset with clk_sata idle, and traffic after it
+     - R5, R7
+   * - ``bursts``
+     - six 8 KiB writes each on ports 0 and 1 (one staging pair) with a slave that answers at once and serves R bursts of one pair back to back; fails on any FIS stall and on an R burst for the same pair taken within eight clk_host cycles of the last
+     - R8
+   * - ``latency``
+     - one read on an urgent queue, nothing else running
+     - ``doorbell_latency_cycles``
+   * - ``idle``
+     - one round of traffic, then 4,000 cycles with queues empty and ports idle, in which no AXI or FIS output may change and no valid may rise
+     - the idle window for power
+   * - ``workload``
+     - one-sector reads, writes and flushes (15%, 15% and 70%) on 512 B namespaces, one offered every 10 clk_core cycles in turn over the ports while a port has fewer than 28 open, 3,000 cycles of warm-up and a 16,000-cycle window; fails when ``fis_stall_cycles`` is above 0 or ``command_interval_cycles`` above 16
+     - R8, R10, throughput and activity for power
+
+Where a run covers a reset, commands open at the reset may complete with success or with Command Abort Requested. Commands at a disk when its link reset comes must be aborted.
+
+A run that waits too long for its commands prints the open ones and ends at once. A watchdog ends every run after 150,000 clk_core cycles (300,000 for ``prp``, ``queues``, ``errors`` and ``workload``, 40,000 for ``latency`` and ``idle``), and ``+watchdog_cycles=N`` overrides it. ``+verbose`` prints every AXI and FIS transfer.
+
+Bench figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - run
+     - how it is measured
+   * - ``FIGURE fis_stall_cycles N``
+     - workload
+     - clk_sata cycles of the window, summed over ports and directions. Transmit: ``fis_tx_valid`` low with ``fis_tx_ready`` high from the first dword of a write's first Data FIS to the last dword of its last. Receive: ``fis_rx_valid`` high with ``fis_rx_ready`` low over the same span of a read. The disks hold ``fis_tx_ready`` high and present read data without gaps, so every counted cycle is the block's.
+   * - ``FIGURE fis_busy_pct N``
+     - workload
+     - the lowest, over the sixteen streams, of the share of window clk_sata cycles with a dword transfer
+   * - ``FIGURE command_interval_cycles N``
+     - workload
+     - window clk_core cycles divided by the NCQ commands that reached the disks in the window plus the flush CQEs written in it, rounded up
+   * - ``FIGURE doorbell_latency_cycles N``
+     - latency
+     - clk_core cycles from the edge that takes the doorbell beat to the edge after which ``axi_arvalid`` is high with that slot's address
+   * - ``FIGURE window_start_ns N``, ``FIGURE window_end_ns N``
+     - idle, workload
+     - the simulation time of the window, for the power analysis
+
+Known misses
+------------
+
+- The 65,536-entry queue is created and used, but its pointers never wrap, because that would take 65,536 commands.
+- The largest transfers at the NCQ limit (65,536 sectors) are checked up to the command at the disk, which fails them with IDNF. Their data is never moved.
+- The order between SQs (urgent class, weighted round robin) is not checked, since ``interface.rst`` leaves it to the arbiter.
+- The SQ head in a CQE is checked against a range rather than an exact value, because the point at which an entry reaches the translator is not seen at the ports.
+- The SQE whose fetch failed may be counted in later SQ heads or not. The bench accepts both.
+- ``db_ready`` low for at most one cycle after a configuration packet is not checked. Neither is the limit of eight held MSI-X requests.
+- Data moved for a command that ends aborted (host or sata reset, NCQ recovery) is not checked, and neither are the zeros that the block must send to a disk after a host reset.
+- Stalls in the ``bursts`` run are counted with auto-activate on and single-FIS writes, so gaps while a DMA Activate is awaited are not exercised there.

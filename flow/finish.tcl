@@ -1,0 +1,24 @@
+source $::env(FLOW_DIR)/setup.tcl
+open_design $build_dir/5_route.odb
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# OUTPUTS
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# FINAL TIMING
+# Parasitics from the kit's extraction rules, read for each corner.
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_final.spef }
+source $::env(FLOW_DIR)/report.tcl
+report_stage 6_final

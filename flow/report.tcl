@@ -1,0 +1,61 @@
+# Slack per clock at the slow corner (setup) and the fast corner (hold),
+# the worst paths, cell count, area and utilization of a stage.
+proc clock_slack {clock min_max corner} {
+  set worst ""
+  set total 0.0
+  set paths [find_timing_paths -path_group $clock -path_delay $min_max -corner $corner \
+    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    set slack [$path slack]
+    if {$worst eq ""} { set worst $slack }
+    if {$slack < 0} { set total [expr {$total + $slack}] }
+  }
+  if {$worst eq ""} { return {none 0} }
+  return [list [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+}
+
+proc report_stage {stage} {
+  global build_dir
+  file mkdir $build_dir/reports
+  set block [ord::get_db_block]
+
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+
+  set metrics [open $build_dir/reports/$stage.metrics w]
+  puts $metrics "stage $stage"
+  puts $metrics "cells $cells"
+  puts $metrics [format "cell_area_um2 %.1f" $cell_area]
+  puts $metrics [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    lassign [clock_slack $clock max slow] wns tns
+    lassign [clock_slack $clock min fast] hold hold_tns
+    puts $metrics "setup_wns_ps_$clock $wns"
+    puts $metrics "setup_tns_ps_$clock $tns"
+    puts $metrics "hold_wns_ps_$clock $hold"
+  }
+  close $metrics
+
+  set text [open $build_dir/reports/$stage.metrics]
+  puts [read $text]
+  close $text
+
+  report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build_dir/reports/$stage.setup.rpt
+  report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+    -digits 1 > $build_dir/reports/$stage.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/$stage.drv.rpt
+}

@@ -1,0 +1,36 @@
+source $::env(FLOW_DIR)/setup.tcl
+open_design $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_parasitics_estimates
+
+# GLOBAL ROUTE
+# Signals on M2 to M7, clocks from M4. Lower layers keep room for pin access.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$max_signal_layer 0.2
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
+
+# REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin 0.005 -max_buffer_percent 30
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route \
+  -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer $max_signal_layer \
+  -output_drc $build_dir/reports/5_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+global_connect
+write_db $build_dir/5_route.odb
+source $::env(FLOW_DIR)/report.tcl
+report_stage 5_route

@@ -1,0 +1,482 @@
+// AXI4 master of the host side, with ID routing of its read and write channels.
+module nsb_axi (
+    input          clock,
+    input          reset,
+
+    // AXI4 MASTER
+    output [3:0]   axi_arid,
+    output [63:0]  axi_araddr,
+    output [7:0]   axi_arlen,
+    output [2:0]   axi_arsize,
+    output [1:0]   axi_arburst,
+    output         axi_arvalid,
+    input          axi_arready,
+    input  [3:0]   axi_rid,
+    input  [255:0] axi_rdata,
+    input  [1:0]   axi_rresp,
+    input          axi_rlast,
+    input          axi_rvalid,
+    output         axi_rready,
+    output [3:0]   axi_awid,
+    output [63:0]  axi_awaddr,
+    output [7:0]   axi_awlen,
+    output [2:0]   axi_awsize,
+    output [1:0]   axi_awburst,
+    output         axi_awvalid,
+    input          axi_awready,
+    output [255:0] axi_wdata,
+    output [31:0]  axi_wstrb,
+    output         axi_wlast,
+    output         axi_wvalid,
+    input          axi_wready,
+    input  [3:0]   axi_bid,
+    input  [1:0]   axi_bresp,
+    input          axi_bvalid,
+    output         axi_bready,
+
+    // SQE FETCH
+    input          fetch_valid,
+    output         fetch_ready,
+    input  [57:0]  fetch_data,
+    output         fetch_return_valid,
+    input          fetch_return_ready,
+    output [512:0] fetch_return_data,
+
+    // CQE WRITE
+    input          cqe_valid,
+    output         cqe_ready,
+    input  [187:0] cqe_data,
+    output         cqe_response_valid,
+    input          cqe_response_ready,
+    output [0:0]   cqe_response_data,
+
+    // WALKER
+    input          walker_ar_valid,
+    output         walker_ar_ready,
+    input  [3:0]   walker_ar_id,
+    input  [58:0]  walker_ar_address,    // bits 63:5
+    input  [3:0]   walker_ar_length,
+    output         walker_r_valid,
+    input          walker_r_ready,
+    output [3:0]   walker_r_id,
+    output [255:0] walker_r_data,
+    output         walker_r_error,
+    output         walker_r_last,
+    input          walker_aw_valid,
+    output         walker_aw_ready,
+    input  [2:0]   walker_aw_port,
+    input  [58:0]  walker_aw_address,    // bits 63:5
+    input  [3:0]   walker_aw_length,
+    input          walker_w_valid,
+    output         walker_w_ready,
+    input  [255:0] walker_w_data,
+    input  [1:0]   walker_w_halves,      // [0] low 16 bytes, [1] high 16 bytes
+    input          walker_w_last,
+    output         walker_b_valid,
+    output [2:0]   walker_b_port,
+    output         walker_b_error,
+
+    output         busy
+);
+
+    // Every valid and ready output is gated with the reset flag, so it is low from the
+    // first cycle of a host reset and not one cycle later.
+
+    // READ ADDRESS
+    reg        ar_valid;
+    reg [3:0]  ar_id;
+    reg [58:0] ar_address;
+    reg [3:0]  ar_length;
+
+    wire ar_taken = axi_arvalid & axi_arready;
+
+    assign fetch_ready = ~ar_valid & ~reset;
+    assign walker_ar_ready = ~ar_valid & ~fetch_valid & ~reset;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            ar_valid <= 1'b0;
+        end else if (~ar_valid) begin
+            ar_valid <= fetch_valid | walker_ar_valid;
+        end else if (axi_arready) begin
+            ar_valid <= 1'b0;
+        end
+    end
+
+    // The fetch goes straight from the crossing into this register, because the
+    // doorbell budget leaves exactly one host cycle for it.
+    always @(posedge clock) begin
+        if (~ar_valid) begin
+            if (fetch_valid) begin
+                ar_id <= 4'd0;
+                ar_address <= {fetch_data, 1'b0};
+                ar_length <= 4'd1;
+            end else begin
+                ar_id <= walker_ar_id;
+                ar_address <= walker_ar_address;
+                ar_length <= walker_ar_length;
+            end
+        end
+    end
+
+    assign axi_arid = ar_id;
+    assign axi_araddr = {ar_address, 5'b0};
+    assign axi_arlen = {4'b0, ar_length};
+    assign axi_arsize = 3'd5;
+    assign axi_arburst = 2'd1;
+    assign axi_arvalid = ar_valid & ~reset;
+
+    // READ DATA INPUT
+    reg         r_ready;
+    wire        r_push = axi_rvalid & axi_rready;
+    wire        r_pop;
+    wire [261:0] r_head;
+    wire        r_empty;
+    wire [2:0]  r_count;
+
+    nsb_host_fifo #(
+        .WIDTH(262),
+        .DEPTH(4),
+        .INDEX_WIDTH(2),
+        .COUNT_WIDTH(3)
+    ) u_read_buffer (
+        .clock     (clock),
+        .reset     (reset),
+        .clear     (1'b0),
+        .push      (r_push),
+        .push_data ({axi_rid, axi_rresp[1], axi_rlast, axi_rdata}),
+        .pop       (r_pop),
+        .head      (r_head),
+        .empty     (r_empty),
+        .full      (),
+        .count     (r_count)
+    );
+
+    wire [3:0]   r_head_id = r_head[261:258];
+    wire         r_head_error = r_head[257];
+    wire         r_head_last = r_head[256];
+    wire [255:0] r_head_data = r_head[255:0];
+
+    // RELEASE BETWEEN BURSTS OF ONE PAIR
+    // A pair with reads outstanding is held for eight cycles after one of its bursts
+    // ends. While any pair is held, a beat is taken only after it has waited one cycle
+    // on the bus with rready low, so that its ID is known when rready rises.
+    reg [3:0] pair_outstanding [0:3];
+    reg [3:0] pair_hold [0:3];
+
+    wire data_end = r_push & axi_rlast & axi_rid[3];
+    wire data_issue = ar_taken & ar_id[3];
+    wire [3:0] held_pairs;
+    wire [3:0] blocking_pairs;
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < 4; pair = pair + 1) begin : gen_pair
+            wire issued_here = data_issue & (ar_id[2:1] == pair);
+            wire ended_here = data_end & (axi_rid[2:1] == pair);
+
+            assign held_pairs[pair] = pair_hold[pair] > 4'd1;
+            assign blocking_pairs[pair] = held_pairs[pair] & (pair_outstanding[pair] != 4'd0);
+
+            always @(posedge clock) begin
+                if (reset) begin
+                    pair_outstanding[pair] <= 4'd0;
+                    pair_hold[pair] <= 4'd0;
+                end else begin
+                    if (issued_here & ~ended_here) begin
+                        pair_outstanding[pair] <= pair_outstanding[pair] + 1'b1;
+                    end else if (~issued_here & ended_here) begin
+                        pair_outstanding[pair] <= pair_outstanding[pair] - 1'b1;
+                    end
+
+                    if (ended_here) begin
+                        pair_hold[pair] <= 4'd8;
+                    end else if (pair_hold[pair] != 4'd0) begin
+                        pair_hold[pair] <= pair_hold[pair] - 1'b1;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    wire waiting_allowed = axi_rvalid & ~r_ready & (~axi_rid[3] | ~held_pairs[axi_rid[2:1]]);
+    wire r_count_next_low = (r_count + {2'b0, r_push} - {2'b0, r_pop}) < 3'd4;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            r_ready <= 1'b0;
+        end else begin
+            r_ready <= r_count_next_low & ~data_end & ((blocking_pairs == 4'd0) | waiting_allowed);
+        end
+    end
+
+    assign axi_rready = r_ready & ~reset;
+
+    // SQE ASSEMBLY
+    // The entry is put together in its output register, so the first beat of the
+    // next entry waits until the previous one has been taken.
+    reg         return_valid;
+    reg [512:0] return_data;
+
+    wire return_free = ~return_valid | fetch_return_ready;
+    wire head_sqe = ~r_empty & (r_head_id == 4'd0);
+    wire head_walker = ~r_empty & ((r_head_id == 4'd1) | r_head_id[3]);
+    wire head_other = ~r_empty & ~head_sqe & ~head_walker;
+    wire sqe_take = head_sqe & return_free;
+
+    assign r_pop = sqe_take | (head_walker & walker_r_ready) | head_other;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            return_valid <= 1'b0;
+        end else if (sqe_take) begin
+            return_valid <= r_head_last;
+        end else if (fetch_return_ready) begin
+            return_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (sqe_take & ~r_head_last) begin
+            return_data[255:0] <= r_head_data;
+            return_data[512] <= r_head_error;
+        end
+        if (sqe_take & r_head_last) begin
+            return_data[511:256] <= r_head_data;
+            return_data[512] <= return_data[512] | r_head_error;
+        end
+    end
+
+    assign fetch_return_valid = return_valid;
+    assign fetch_return_data = return_data;
+
+    assign walker_r_valid = head_walker;
+    assign walker_r_id = r_head_id;
+    assign walker_r_data = r_head_data;
+    assign walker_r_error = r_head_error;
+    assign walker_r_last = r_head_last;
+
+    // WRITE ADDRESS
+    reg        aw_valid;
+    reg [3:0]  aw_id;
+    reg [58:0] aw_address;
+    reg [3:0]  aw_length;
+    reg        cqe_pending;              // CQE beat not yet sent
+    reg [127:0] cqe_entry;
+    reg        cqe_high;
+
+    wire order_full;
+    wire cqe_pick = ~aw_valid & ~order_full & ~cqe_pending & cqe_valid & ~reset;
+    wire walker_pick = ~aw_valid & ~order_full & ~cqe_pick & walker_aw_valid & ~reset;
+    wire aw_taken = axi_awvalid & axi_awready;
+
+    // WRITE ORDER
+    // One bit per write address in flight: 1 for a CQE, 0 for walker data.
+    wire order_push;
+    wire order_pop;
+    wire order_head;
+    wire order_empty;
+
+    nsb_host_fifo #(
+        .WIDTH(1),
+        .DEPTH(8),
+        .INDEX_WIDTH(3),
+        .COUNT_WIDTH(4)
+    ) u_write_order (
+        .clock     (clock),
+        .reset     (reset),
+        .clear     (1'b0),
+        .push      (order_push),
+        .push_data (cqe_pick),
+        .pop       (order_pop),
+        .head      (order_head),
+        .empty     (order_empty),
+        .full      (order_full),
+        .count     ()
+    );
+
+    assign order_push = cqe_pick | walker_pick;
+    assign cqe_ready = cqe_pick;
+    assign walker_aw_ready = walker_pick;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            aw_valid <= 1'b0;
+        end else if (order_push) begin
+            aw_valid <= 1'b1;
+        end else if (axi_awready) begin
+            aw_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (cqe_pick) begin
+            aw_id <= 4'd0;
+            aw_address <= cqe_data[187:129];
+            aw_length <= 4'd0;
+        end else if (walker_pick) begin
+            aw_id <= {1'b1, walker_aw_port};
+            aw_address <= walker_aw_address;
+            aw_length <= walker_aw_length;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (cqe_pick) begin
+            cqe_entry <= cqe_data[127:0];
+            cqe_high <= cqe_data[128];
+        end
+    end
+
+    assign axi_awid = aw_id;
+    assign axi_awaddr = {aw_address, 5'b0};
+    assign axi_awlen = {4'b0, aw_length};
+    assign axi_awsize = 3'd5;
+    assign axi_awburst = 2'd1;
+    assign axi_awvalid = aw_valid & ~reset;
+
+    // WRITE DATA
+    reg         w_valid;
+    reg [255:0] w_data;
+    reg [1:0]   w_halves;
+    reg         w_last;
+
+    wire w_load = ~w_valid | axi_wready;
+    wire w_cqe = w_load & ~order_empty & order_head & cqe_pending;
+    wire w_walker = w_load & ~order_empty & ~order_head & walker_w_valid;
+
+    assign order_pop = w_cqe | (w_walker & walker_w_last);
+    assign walker_w_ready = w_walker;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            cqe_pending <= 1'b0;
+        end else if (cqe_pick) begin
+            cqe_pending <= 1'b1;
+        end else if (w_cqe) begin
+            cqe_pending <= 1'b0;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset) begin
+            w_valid <= 1'b0;
+        end else if (w_load) begin
+            w_valid <= w_cqe | w_walker;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (w_cqe) begin
+            w_data <= {cqe_entry, cqe_entry};
+            w_halves <= {cqe_high, ~cqe_high};
+            w_last <= 1'b1;
+        end else if (w_walker) begin
+            w_data <= walker_w_data;
+            w_halves <= walker_w_halves;
+            w_last <= walker_w_last;
+        end
+    end
+
+    assign axi_wdata = w_data;
+    assign axi_wstrb = {{16{w_halves[1]}}, {16{w_halves[0]}}};
+    assign axi_wlast = w_last;
+    assign axi_wvalid = w_valid & ~reset;
+
+    // WRITE RESPONSE INPUT
+    reg        b_ready;
+    wire       b_push = axi_bvalid & axi_bready;
+    wire       b_pop;
+    wire [4:0] b_head;
+    wire       b_empty;
+    wire [1:0] b_count;
+
+    nsb_host_fifo #(
+        .WIDTH(5),
+        .DEPTH(2),
+        .INDEX_WIDTH(1),
+        .COUNT_WIDTH(2)
+    ) u_response_buffer (
+        .clock     (clock),
+        .reset     (reset),
+        .clear     (1'b0),
+        .push      (b_push),
+        .push_data ({axi_bid, axi_bresp[1]}),
+        .pop       (b_pop),
+        .head      (b_head),
+        .empty     (b_empty),
+        .full      (),
+        .count     (b_count)
+    );
+
+    reg response_valid;
+    reg response_error;
+
+    wire response_free = ~response_valid | cqe_response_ready;
+    wire b_cqe = ~b_empty & (b_head[4:1] == 4'd0);
+    wire b_walker = ~b_empty & b_head[4];
+
+    assign b_pop = (b_cqe & response_free) | (~b_empty & ~b_cqe);
+
+    always @(posedge clock) begin
+        if (reset) begin
+            b_ready <= 1'b0;
+        end else begin
+            b_ready <= (b_count + {1'b0, b_push} - {1'b0, b_pop}) < 2'd2;
+        end
+    end
+
+    assign axi_bready = b_ready & ~reset;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            response_valid <= 1'b0;
+        end else if (b_cqe & response_free) begin
+            response_valid <= 1'b1;
+        end else if (cqe_response_ready) begin
+            response_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (b_cqe & response_free) begin
+            response_error <= b_head[0];
+        end
+    end
+
+    assign cqe_response_valid = response_valid;
+    assign cqe_response_data = response_error;
+
+    assign walker_b_valid = b_walker;
+    assign walker_b_port = b_head[3:1];
+    assign walker_b_error = b_head[0];
+
+    // OUTSTANDING TRANSFERS
+    reg [7:0] reads_outstanding;
+    reg [7:0] writes_outstanding;
+
+    wire read_end = r_push & axi_rlast;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            reads_outstanding <= 8'd0;
+            writes_outstanding <= 8'd0;
+        end else begin
+            if (ar_taken & ~read_end) begin
+                reads_outstanding <= reads_outstanding + 1'b1;
+            end else if (~ar_taken & read_end) begin
+                reads_outstanding <= reads_outstanding - 1'b1;
+            end
+            if (aw_taken & ~b_push) begin
+                writes_outstanding <= writes_outstanding + 1'b1;
+            end else if (~aw_taken & b_push) begin
+                writes_outstanding <= writes_outstanding - 1'b1;
+            end
+        end
+    end
+
+    assign busy = ar_valid | aw_valid | w_valid | ~r_empty | ~b_empty | ~order_empty
+                | return_valid | response_valid | cqe_pending
+                | (reads_outstanding != 8'd0) | (writes_outstanding != 8'd0);
+
+endmodule

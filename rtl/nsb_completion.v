@@ -1,0 +1,692 @@
+// Per-tag completion state, CQE posting in slot order and MSI-X requests.
+module nsb_completion #(
+    parameter NUM_QUEUES = 64
+) (
+    input                      clock,
+    input                      reset,
+    input                      host_reset,          // host_reset seen in clk_core
+    input                      sata_reset,          // sata_reset seen in clk_core
+
+    // TRANSLATOR
+    input                      allocate_valid,
+    input      [7:0]           allocate_tag,
+    input                      allocate_flush,
+    input                      cancel_valid,
+    input      [7:0]           cancel_tag,
+    input                      direct_valid,
+    output                     direct_ready,
+    input      [5:0]           direct_queue,
+    input      [15:0]          direct_identifier,
+    input      [5:0]           direct_completion_queue,
+    input      [11:0]          direct_status,
+    input                      fetch_error,
+    output reg                 free_valid,
+    output reg [7:0]           free_tag,
+    input  [16*NUM_QUEUES-1:0] sq_head,
+
+    // PORT COMPLETIONS AND DATA DONE
+    input      [7:0]           port_completion_valid,
+    output     [7:0]           port_completion_ready,
+    input      [135:0]         port_completion_data,
+    input                      done_valid,
+    output                     done_ready,
+    input      [8:0]           done_data,
+
+    // TAG CONTEXT AND CONFIGURATION READS
+    output                     context_read_valid,
+    input                      context_read_ready,
+    output     [7:0]           context_read_tag,
+    input      [27:0]          context_read_data,   // CQ, CID, SQ
+    output                     config_read_valid,
+    input                      config_read_ready,
+    output     [5:0]           config_read_queue,
+    input      [63:0]          config_read_data,    // IEN, vector, CQ base bits 63:12
+
+    // POINTER TABLE
+    output                     post_valid,
+    input                      post_ready,
+    output     [5:0]           post_queue,
+    input                      result_valid,
+    input                      result_accepted,
+    input      [15:0]          result_slot,
+    input                      result_phase,
+    input                      head_moved,
+
+    // CQE WRITES
+    output                     cqe_valid,
+    input                      cqe_ready,
+    output     [187:0]         cqe_data,
+    input                      cqe_response_valid,
+    output                     cqe_response_ready,
+    input      [0:0]           cqe_response_data,
+
+    // MSI-X AND ERRORS
+    output     [10:0]          msix_vector,
+    output                     msix_valid,
+    input                      msix_ready,
+    output reg                 err_fatal,
+    output reg [3:0]           err_code
+);
+
+    // STATUS CODES
+    // DNR, SCT and SC as in the CQE. A port reports only the outcomes of the
+    // interface table, so each tag keeps a three-bit outcome code instead of
+    // the whole status. Any other status from a port is kept as an internal
+    // error.
+    localparam STATUS_DATA_ERROR = 12'h004;
+    localparam STATUS_ABORTED = 12'h007;
+    localparam STATUS_UNRECOVERED = 12'h281;
+    localparam STATUS_LBA_RANGE = 12'h880;
+    localparam STATUS_INTERNAL = 12'h006;
+
+    localparam OUTCOME_SUCCESS = 3'd0;
+    localparam OUTCOME_UNRECOVERED = 3'd1;
+    localparam OUTCOME_LBA_RANGE = 3'd2;
+    localparam OUTCOME_INTERNAL = 3'd3;
+    localparam OUTCOME_ABORTED = 3'd4;
+
+    function [2:0] lowest8;
+        input [7:0] vector;
+        begin
+            casez (vector)
+                8'b???????1: lowest8 = 3'd0;
+                8'b??????10: lowest8 = 3'd1;
+                8'b?????100: lowest8 = 3'd2;
+                8'b????1000: lowest8 = 3'd3;
+                8'b???10000: lowest8 = 3'd4;
+                8'b??100000: lowest8 = 3'd5;
+                8'b?1000000: lowest8 = 3'd6;
+                default:     lowest8 = 3'd7;
+            endcase
+        end
+    endfunction
+
+    function [2:0] pick8;
+        input [7:0] vector;
+        input [2:0] pointer;
+        reg   [7:0] upper;
+        begin
+            upper = vector & (8'hff << pointer);
+            if (|upper) begin
+                pick8 = lowest8(upper);
+            end else begin
+                pick8 = lowest8(vector);
+            end
+        end
+    endfunction
+
+    function [4:0] lowest32;
+        input [31:0] vector;
+        reg   [1:0]  byte_index;
+        begin
+            if (|vector[7:0]) begin
+                byte_index = 2'd0;
+            end else if (|vector[15:8]) begin
+                byte_index = 2'd1;
+            end else if (|vector[23:16]) begin
+                byte_index = 2'd2;
+            end else begin
+                byte_index = 2'd3;
+            end
+            lowest32 = {byte_index, lowest8(vector[8*byte_index +: 8])};
+        end
+    endfunction
+
+    // PORT COMPLETION INPUT
+    reg [2:0]  port_pointer;
+    reg        port_event_valid;
+    reg [7:0]  port_event_tag;
+    reg [2:0]  port_event_outcome;
+    reg        done_event_valid;
+    reg [7:0]  done_event_tag;
+    reg        done_event_error;
+
+    wire [2:0]   port_choice = pick8(port_completion_valid, port_pointer);
+    wire [16:0]  port_word = port_completion_data[17*port_choice +: 17];
+    wire         port_taking = |port_completion_valid;
+    wire [11:0]  port_status_word = {port_word[16], port_word[15:13], port_word[12:5]};
+
+    reg [2:0] port_outcome;
+    always @(*) begin
+        case (port_status_word)
+            12'd0: port_outcome = OUTCOME_SUCCESS;
+            STATUS_UNRECOVERED: port_outcome = OUTCOME_UNRECOVERED;
+            STATUS_LBA_RANGE: port_outcome = OUTCOME_LBA_RANGE;
+            STATUS_ABORTED: port_outcome = OUTCOME_ABORTED;
+            default: port_outcome = OUTCOME_INTERNAL;
+        endcase
+    end
+
+    assign port_completion_ready = port_taking ? (8'd1 << port_choice) : 8'd0;
+    assign done_ready = 1'b1;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            port_pointer <= 3'd0;
+            port_event_valid <= 1'b0;
+            done_event_valid <= 1'b0;
+        end else begin
+            if (port_taking) begin
+                port_pointer <= port_choice + 3'd1;
+            end
+            port_event_valid <= port_taking;
+            done_event_valid <= done_valid;
+        end
+    end
+
+    always @(posedge clock) begin
+        port_event_tag <= {port_choice, port_word[4:0]};
+        port_event_outcome <= port_outcome;
+        done_event_tag <= {done_data[7:5], done_data[4:0]};
+        done_event_error <= done_data[8];
+    end
+
+    // PER-TAG STATE
+    reg [255:0]  context_valid;
+    reg [255:0]  is_flush;
+    reg [255:0]  port_seen;
+    reg [255:0]  data_seen;
+    reg [255:0]  data_error;
+    reg [255:0]  aborted;
+    reg [255:0]  picked;
+    reg [255:0]  blocked;
+    reg [767:0]  port_outcome_code;
+
+    wire         pick_take;
+    wire [7:0]   pick_tag;
+    wire         reject_tag;
+    wire [7:0]   work_tag;
+    wire         unblock = head_moved;
+
+    wire [255:0] allocate_hit = allocate_valid ? (256'd1 << allocate_tag) : 256'd0;
+    wire [255:0] cancel_hit = cancel_valid ? (256'd1 << cancel_tag) : 256'd0;
+    wire [255:0] port_hit = port_event_valid ? (256'd1 << port_event_tag) : 256'd0;
+    wire [255:0] done_hit = done_event_valid ? (256'd1 << done_event_tag) : 256'd0;
+    wire [255:0] pick_hit = pick_take ? (256'd1 << pick_tag) : 256'd0;
+    wire [255:0] reject_hit = reject_tag ? (256'd1 << work_tag) : 256'd0;
+    wire [255:0] free_hit = free_valid ? (256'd1 << free_tag) : 256'd0;
+
+    wire [255:0] postable = context_valid & port_seen & (is_flush | data_seen) & ~picked & ~blocked;
+
+    genvar tag;
+    generate
+        for (tag = 0; tag < 256; tag = tag + 1) begin : tag_slot
+            // Completions for a tag without context are dropped
+            wire port_taken = port_hit[tag] & context_valid[tag] & ~port_seen[tag];
+            wire done_taken = done_hit[tag] & context_valid[tag] & ~is_flush[tag] & ~data_seen[tag];
+            // A reset of a divided domain ends the wait for its events. A sata
+            // reset also ends the wait for data, since the walker drops the
+            // data phases of every port.
+            wire host_cut = (host_reset | sata_reset) & context_valid[tag] & ~is_flush[tag] & ~data_seen[tag];
+            wire sata_cut = sata_reset & context_valid[tag] & ~port_seen[tag];
+
+            always @(posedge clock) begin
+                if (reset) begin
+                    context_valid[tag] <= 1'b0;
+                end else if (allocate_hit[tag]) begin
+                    context_valid[tag] <= 1'b1;
+                end else if (free_hit[tag]) begin
+                    context_valid[tag] <= 1'b0;
+                end
+            end
+
+            always @(posedge clock) begin
+                if (allocate_hit[tag]) begin
+                    is_flush[tag] <= allocate_flush;
+                end
+            end
+
+            always @(posedge clock) begin
+                if (reset | allocate_hit[tag]) begin
+                    port_seen[tag] <= 1'b0;
+                    port_outcome_code[3*tag +: 3] <= OUTCOME_SUCCESS;
+                end else if (cancel_hit[tag] | sata_cut) begin
+                    port_seen[tag] <= 1'b1;
+                    port_outcome_code[3*tag +: 3] <= OUTCOME_ABORTED;
+                end else if (port_taken) begin
+                    port_seen[tag] <= 1'b1;
+                    port_outcome_code[3*tag +: 3] <= port_event_outcome;
+                end
+            end
+
+            always @(posedge clock) begin
+                if (reset | allocate_hit[tag]) begin
+                    data_seen[tag] <= 1'b0;
+                    data_error[tag] <= 1'b0;
+                    aborted[tag] <= 1'b0;
+                end else if (cancel_hit[tag] | host_cut) begin
+                    data_seen[tag] <= 1'b1;
+                    aborted[tag] <= 1'b1;
+                end else if (done_taken) begin
+                    data_seen[tag] <= 1'b1;
+                    data_error[tag] <= done_event_error;
+                end
+            end
+
+            always @(posedge clock) begin
+                if (reset | allocate_hit[tag]) begin
+                    picked[tag] <= 1'b0;
+                end else if (pick_hit[tag]) begin
+                    picked[tag] <= 1'b1;
+                end else if (reject_hit[tag]) begin
+                    picked[tag] <= 1'b0;
+                end
+            end
+
+            always @(posedge clock) begin
+                if (reset | allocate_hit[tag] | unblock) begin
+                    blocked[tag] <= 1'b0;
+                end else if (reject_hit[tag]) begin
+                    blocked[tag] <= 1'b1;
+                end
+            end
+        end
+    endgenerate
+
+    // PICK
+    // First level: the lowest postable tag of each port, registered. Second
+    // level: round robin over the ports whose candidate is still postable.
+    reg [7:0]  candidate_valid;
+    reg [39:0] candidate_tag;
+    reg [2:0]  candidate_pointer;
+
+    genvar port;
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : port_slot
+            always @(posedge clock) begin
+                if (reset) begin
+                    candidate_valid[port] <= 1'b0;
+                end else begin
+                    candidate_valid[port] <= |postable[32*port +: 32];
+                end
+            end
+
+            always @(posedge clock) begin
+                candidate_tag[5*port +: 5] <= lowest32(postable[32*port +: 32]);
+            end
+        end
+    endgenerate
+
+    wire [7:0] candidate_ready;
+
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : ready_slot
+            assign candidate_ready[port] = candidate_valid[port] & postable[32*port + candidate_tag[5*port +: 5]];
+        end
+    endgenerate
+
+    wire [2:0] candidate_port = pick8(candidate_ready, candidate_pointer);
+
+    assign pick_tag = {candidate_port, candidate_tag[5*candidate_port +: 5]};
+
+    // POSTING SEQUENCE
+    localparam WORK_IDLE = 3'd0;
+    localparam WORK_RECORD = 3'd1;
+    localparam WORK_RECORD_WAIT = 3'd2;
+    localparam WORK_POST = 3'd3;
+    localparam WORK_RESULT = 3'd4;
+    localparam WORK_BUILD = 3'd5;
+
+    reg [2:0]  work_state;
+    reg        work_is_tag;
+    reg [7:0]  work_tag_number;
+    reg [5:0]  work_queue;
+    reg [15:0] work_identifier;
+    reg [5:0]  work_completion_queue;
+    reg [11:0] work_status;
+    reg [1:0]  record_wait;
+
+    // Held invalid command
+    reg        held_valid;
+    reg        held_blocked;
+    reg [5:0]  held_queue;
+    reg [15:0] held_identifier;
+    reg [5:0]  held_completion_queue;
+    reg [11:0] held_status;
+
+    reg [3:0]  write_pointer;
+    reg [3:0]  send_pointer;
+    reg [3:0]  response_pointer;
+
+    wire cqe_space = (write_pointer - response_pointer) != 4'd8;
+    wire idle = work_state == WORK_IDLE;
+    wire start_held = idle & cqe_space & held_valid & ~held_blocked;
+    wire start_tag = idle & cqe_space & ~start_held & (|candidate_ready);
+
+    assign pick_take = start_tag;
+    assign direct_ready = ~held_valid;
+    assign work_tag = work_tag_number;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            candidate_pointer <= 3'd0;
+        end else if (start_tag) begin
+            candidate_pointer <= candidate_port + 3'd1;
+        end
+    end
+
+    // Final status of a tag: the port's status, else a data error, else an abort
+    wire [2:0]  tag_outcome = port_outcome_code[3*pick_tag +: 3];
+    reg  [11:0] tag_port_status;
+
+    always @(*) begin
+        case (tag_outcome)
+            OUTCOME_UNRECOVERED: tag_port_status = STATUS_UNRECOVERED;
+            OUTCOME_LBA_RANGE: tag_port_status = STATUS_LBA_RANGE;
+            OUTCOME_INTERNAL: tag_port_status = STATUS_INTERNAL;
+            OUTCOME_ABORTED: tag_port_status = STATUS_ABORTED;
+            default: tag_port_status = 12'd0;
+        endcase
+    end
+
+    wire [11:0] tag_status = (tag_port_status != 12'd0) ? tag_port_status
+                           : data_error[pick_tag] ? STATUS_DATA_ERROR
+                           : aborted[pick_tag] ? STATUS_ABORTED
+                           : 12'd0;
+
+    // Slot request and configuration read
+    reg config_issued;
+    reg config_landing;
+    reg config_done;
+    reg post_issued;
+    reg result_done;
+    reg slot_accepted;
+    reg [15:0] slot;
+    reg        phase;
+    reg [15:0] head_report;
+
+    wire record_request = work_state == WORK_RECORD;
+    wire posting = work_state == WORK_POST;
+    wire config_granted = config_read_valid & config_read_ready;
+    wire post_granted = post_valid & post_ready;
+    wire result_complete = (work_state == WORK_RESULT) & config_done & result_done;
+    wire building = work_state == WORK_BUILD;
+
+    assign context_read_valid = record_request;
+    assign context_read_tag = work_tag_number;
+    assign config_read_valid = posting & ~config_issued;
+    assign config_read_queue = work_completion_queue;
+    assign post_valid = posting & ~post_issued;
+    assign post_queue = work_completion_queue;
+    assign reject_tag = result_complete & ~slot_accepted & work_is_tag;
+
+    wire reject_held = result_complete & ~slot_accepted & ~work_is_tag;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            work_state <= WORK_IDLE;
+        end else begin
+            case (work_state)
+                WORK_IDLE: begin
+                    if (start_held) begin
+                        work_state <= WORK_POST;
+                    end else if (start_tag) begin
+                        work_state <= WORK_RECORD;
+                    end
+                end
+                WORK_RECORD: begin
+                    if (context_read_ready) begin
+                        work_state <= WORK_RECORD_WAIT;
+                    end
+                end
+                WORK_RECORD_WAIT: begin
+                    if (record_wait == 2'd1) begin
+                        work_state <= WORK_POST;
+                    end
+                end
+                WORK_POST: begin
+                    if ((config_issued | config_granted) & (post_issued | post_granted)) begin
+                        work_state <= WORK_RESULT;
+                    end
+                end
+                WORK_RESULT: begin
+                    if (result_complete) begin
+                        work_state <= slot_accepted ? WORK_BUILD : WORK_IDLE;
+                    end
+                end
+                WORK_BUILD: begin
+                    work_state <= WORK_IDLE;
+                end
+                default: begin
+                    work_state <= WORK_IDLE;
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset | (work_state != WORK_RECORD_WAIT)) begin
+            record_wait <= 2'd0;
+        end else begin
+            record_wait <= record_wait + 2'd1;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (start_held) begin
+            work_is_tag <= 1'b0;
+            work_queue <= held_queue;
+            work_identifier <= held_identifier;
+            work_completion_queue <= held_completion_queue;
+            work_status <= held_status;
+        end else if (start_tag) begin
+            work_is_tag <= 1'b1;
+            work_tag_number <= pick_tag;
+            work_status <= tag_status;
+        end else if ((work_state == WORK_RECORD_WAIT) & (record_wait == 2'd1)) begin
+            work_queue <= context_read_data[5:0];
+            work_identifier <= context_read_data[21:6];
+            work_completion_queue <= context_read_data[27:22];
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset | ~(posting | (work_state == WORK_RESULT))) begin
+            config_issued <= 1'b0;
+            config_landing <= 1'b0;
+            config_done <= 1'b0;
+            post_issued <= 1'b0;
+            result_done <= 1'b0;
+        end else begin
+            if (config_granted) begin
+                config_issued <= 1'b1;
+            end
+            config_landing <= config_granted;
+            if (config_landing) begin
+                config_done <= 1'b1;
+            end
+            if (post_granted) begin
+                post_issued <= 1'b1;
+            end
+            if (result_valid) begin
+                result_done <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clock) begin
+        if (result_valid) begin
+            slot_accepted <= result_accepted;
+            slot <= result_slot;
+            phase <= result_phase;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (posting) begin
+            head_report <= sq_head[16*work_queue +: 16];
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset) begin
+            held_valid <= 1'b0;
+            held_blocked <= 1'b0;
+        end else begin
+            if (direct_valid & direct_ready) begin
+                held_valid <= 1'b1;
+                held_blocked <= 1'b0;
+            end else if (building & ~work_is_tag) begin
+                held_valid <= 1'b0;
+            end
+            if (reject_held) begin
+                held_blocked <= 1'b1;
+            end else if (unblock) begin
+                held_blocked <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clock) begin
+        if (direct_valid & direct_ready) begin
+            held_queue <= direct_queue;
+            held_identifier <= direct_identifier;
+            held_completion_queue <= direct_completion_queue;
+            held_status <= direct_status;
+        end
+    end
+
+    // CQE WORD
+    wire [15:0]  queue_identifier = {10'd0, work_queue} + 16'd1;
+    wire [31:0]  dword_2 = {queue_identifier, head_report};
+    wire [31:0]  dword_3 = {work_status[11], 3'd0, work_status[10:8], work_status[7:0], phase, work_identifier};
+    wire [51:0]  queue_page = config_read_data[51:0] + {44'd0, slot[15:8]};
+    wire [123:0] built = {queue_page, slot[7:0], dword_3, dword_2};
+
+    // CQE QUEUE
+    // Entries stay until their write response, so that the writes still
+    // waiting at a host reset are sent again from the oldest. Eight cover
+    // the write round trip at one CQE every 16 core cycles. Dwords 0 and 1
+    // of a CQE are zero and are not stored.
+    reg [123:0] entry_word [0:7];
+    reg [7:0]   entry_tag [0:7];
+    reg [7:0]   entry_is_tag;
+    reg [10:0]  entry_vector [0:7];
+    reg [7:0]   entry_interrupt;
+    reg [7:0]   entry_dead;                 // sent before a core reset
+
+    wire [2:0] write_index = write_pointer[2:0];
+    wire [2:0] send_index = send_pointer[2:0];
+    wire [2:0] response_index = response_pointer[2:0];
+
+    always @(posedge clock) begin
+        if (building) begin
+            entry_word[write_index] <= built;
+            entry_tag[write_index] <= work_tag_number;
+            entry_is_tag[write_index] <= work_is_tag;
+            entry_vector[write_index] <= config_read_data[62:52];
+            entry_interrupt[write_index] <= config_read_data[63];
+        end
+    end
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : entry_slot
+            always @(posedge clock) begin
+                if (reset) begin
+                    entry_dead[entry] <= 1'b1;
+                end else if (building & (write_index == entry)) begin
+                    entry_dead[entry] <= 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    // A response with no write waiting for it is taken and dropped.
+    wire msix_space;
+    wire sending = cqe_valid & cqe_ready;
+    wire responding = cqe_response_valid & cqe_response_ready & (response_pointer != send_pointer);
+
+    // Writes sent before a core reset keep their entries, now dead, until
+    // their responses return, and the entries not yet sent are dropped. A
+    // host reset drops the dead entries and sends the others again.
+    wire clearing_entries = reset & host_reset;
+    wire dead_response = entry_dead[response_index];
+    wire skipping = host_reset & (response_pointer != write_pointer) & dead_response;
+
+    assign cqe_valid = (send_pointer != write_pointer) & ~host_reset & ~reset;
+    assign cqe_data = {entry_word[send_index], 64'd0};
+    assign cqe_response_ready = msix_space & ~host_reset;
+
+    always @(posedge clock) begin
+        if (clearing_entries) begin
+            write_pointer <= 4'd0;
+            send_pointer <= 4'd0;
+            response_pointer <= 4'd0;
+        end else begin
+            if (reset) begin
+                write_pointer <= send_pointer;
+            end else if (building) begin
+                write_pointer <= write_pointer + 4'd1;
+            end
+            if (host_reset) begin
+                send_pointer <= response_pointer;
+            end else if (sending) begin
+                send_pointer <= send_pointer + 4'd1;
+            end
+            if (responding | skipping) begin
+                response_pointer <= response_pointer + 4'd1;
+            end
+        end
+    end
+
+    // TAG FREE
+    always @(posedge clock) begin
+        if (reset) begin
+            free_valid <= 1'b0;
+        end else begin
+            free_valid <= responding & entry_is_tag[response_index] & ~dead_response;
+        end
+    end
+
+    always @(posedge clock) begin
+        free_tag <= entry_tag[response_index];
+    end
+
+    // MSI-X QUEUE
+    reg [10:0] interrupt_vector [0:7];
+    reg [3:0]  interrupt_write;
+    reg [3:0]  interrupt_read;
+
+    wire interrupt_push = responding & ~cqe_response_data[0] & entry_interrupt[response_index] & ~dead_response;
+    wire interrupt_pop = msix_valid & msix_ready;
+
+    assign msix_space = (interrupt_write - interrupt_read) != 4'd8;
+    assign msix_valid = interrupt_write != interrupt_read;
+    assign msix_vector = interrupt_vector[interrupt_read[2:0]];
+
+    always @(posedge clock) begin
+        if (interrupt_push) begin
+            interrupt_vector[interrupt_write[2:0]] <= entry_vector[response_index];
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset) begin
+            interrupt_write <= 4'd0;
+            interrupt_read <= 4'd0;
+        end else begin
+            if (interrupt_push) begin
+                interrupt_write <= interrupt_write + 4'd1;
+            end
+            if (interrupt_pop) begin
+                interrupt_read <= interrupt_read + 4'd1;
+            end
+        end
+    end
+
+    // FATAL ERRORS
+    always @(posedge clock) begin
+        if (reset) begin
+            err_fatal <= 1'b0;
+            err_code <= 4'd0;
+        end else if (~err_fatal & fetch_error) begin
+            err_fatal <= 1'b1;
+            err_code <= 4'h1;
+        end else if (~err_fatal & responding & cqe_response_data[0] & ~dead_response) begin
+            err_fatal <= 1'b1;
+            err_code <= 4'h2;
+        end
+    end
+
+endmodule

@@ -1,0 +1,518 @@
+// SQE checks, LBA scaling, tag allocation and NCQ command issue to the ports.
+module nsb_translator #(
+    parameter NUM_QUEUES = 64
+) (
+    input                        clock,
+    input                        reset,
+    input                        host_reset,          // host_reset seen in clk_core
+    input                        sata_reset,          // sata_reset seen in clk_core
+
+    // FETCHED ENTRIES
+    input                        fetch_return_valid,
+    output                       fetch_return_ready,
+    input      [512:0]           fetch_return_data,
+    input                        record_valid,
+    input      [5:0]             record_queue,
+    input      [15:0]            record_slot,
+    input      [15:0]            record_next,
+    input      [5:0]             record_completion_queue,
+    input                        record_stale,
+    output                       record_pop,
+
+    // REWIND
+    output                       rewind_valid,
+    input                        rewind_ready,
+    output reg [5:0]             rewind_queue,
+    output reg [15:0]            rewind_slot,
+    output reg [2:0]             rewind_port,
+    output reg [7:0]             port_available,
+
+    // SETTINGS
+    input      [39:0]            namespace_map,
+    input      [3:0]             mdts,
+    input                        sq_create_valid,
+    input      [5:0]             sq_create_queue,
+
+    // PORT LEVELS
+    input      [7:0]             port_ready,          // clk_sata registers
+    input      [255:0]           port_tag_busy,       // clk_sata registers
+
+    // TAG CONTEXT TO THE WALKER
+    output                       context_valid,
+    input                        context_ready,
+    output     [157:0]           context_data,
+    input                        context_pending,
+
+    // COMMANDS TO THE PORTS
+    output     [7:0]             command_valid,
+    input      [7:0]             command_ready,
+    output     [71:0]            command_data,
+
+    // COMPLETION POSTER
+    output reg                   allocate_valid,
+    output reg [7:0]             allocate_tag,
+    output reg                   allocate_flush,
+    output reg                   cancel_valid,
+    output reg [7:0]             cancel_tag,
+    output                       direct_valid,
+    input                        direct_ready,
+    output reg [5:0]             direct_queue,
+    output reg [15:0]            direct_identifier,
+    output reg [5:0]             direct_completion_queue,
+    output reg [11:0]            direct_status,       // DNR, SCT, SC
+    output reg                   fetch_error,
+    input                        free_valid,
+    input      [7:0]             free_tag,
+    output reg [16*NUM_QUEUES-1:0] sq_head,
+
+    // TAG CONTEXT READS
+    input                        context_read_valid,
+    output                       context_read_ready,
+    input      [7:0]             context_read_tag,
+    output reg [27:0]            context_read_data    // CQ, CID, SQ
+);
+
+    // STATUS CODES
+    localparam STATUS_INVALID_OPCODE = 12'h801;
+    localparam STATUS_INVALID_FIELD = 12'h802;
+    localparam STATUS_INVALID_NAMESPACE = 12'h80b;
+    localparam STATUS_LBA_RANGE = 12'h880;
+
+    localparam KIND_READ = 2'd0;
+    localparam KIND_WRITE = 2'd1;
+    localparam KIND_FLUSH = 2'd2;
+
+    // PORT LEVELS IN CLK_CORE
+    reg [7:0]   ready_seen;
+    reg [255:0] busy_seen;
+    reg [255:0] allocated;
+
+    always @(posedge clock) begin
+        ready_seen <= port_ready;
+        busy_seen <= port_tag_busy;
+    end
+
+    wire [255:0] tag_free = ~(allocated | busy_seen);
+
+    genvar port;
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : port_slot
+            always @(posedge clock) begin
+                if (reset) begin
+                    port_available[port] <= 1'b0;
+                end else begin
+                    port_available[port] <= ready_seen[port] & (|tag_free[32*port +: 32]);
+                end
+            end
+        end
+    endgenerate
+
+    // ENTRY STAGE
+    localparam ENTRY_IDLE = 3'd0;
+    localparam ENTRY_SCALE = 3'd1;
+    localparam ENTRY_LIMITS = 3'd2;
+    localparam ENTRY_DECIDE = 3'd3;
+    localparam ENTRY_DIRECT = 3'd4;
+    localparam ENTRY_REWIND = 3'd5;
+
+    reg [2:0]  entry_state;
+    reg [7:0]  opcode;
+    reg [1:0]  psdt;
+    reg [15:0] identifier;
+    reg [31:0] namespace_identifier;
+    reg [63:0] prp1;
+    reg [63:3] prp2;
+    reg [63:0] start_lba;
+    reg [15:0] block_count;                 // NLB, zero-based
+    reg        force_unit_access;
+    reg [5:0]  queue;
+    reg [15:0] slot;
+    reg [15:0] slot_next;
+    reg [5:0]  completion_queue;
+
+    wire taking = (entry_state == ENTRY_IDLE) & record_valid & fetch_return_valid;
+    wire usable = ~record_stale & ~fetch_return_data[512];
+
+    assign fetch_return_ready = (entry_state == ENTRY_IDLE) & record_valid;
+    assign record_pop = taking;
+
+    always @(posedge clock) begin
+        if (taking) begin
+            opcode <= fetch_return_data[7:0];
+            psdt <= fetch_return_data[15:14];
+            identifier <= fetch_return_data[31:16];
+            namespace_identifier <= fetch_return_data[63:32];
+            prp1 <= fetch_return_data[255:192];
+            prp2 <= fetch_return_data[319:259];
+            start_lba <= fetch_return_data[383:320];
+            block_count <= fetch_return_data[399:384];
+            force_unit_access <= fetch_return_data[414];
+            queue <= record_queue;
+            slot <= record_slot;
+            slot_next <= record_next;
+            completion_queue <= record_completion_queue;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset) begin
+            fetch_error <= 1'b0;
+        end else begin
+            fetch_error <= taking & ~record_stale & fetch_return_data[512];
+        end
+    end
+
+    // Scale: namespace lookup and 4 KiB blocks onto 512-byte sectors
+    wire       namespace_number = (namespace_identifier != 32'd0) & (namespace_identifier <= 32'd8);
+    wire [2:0] namespace_index = namespace_identifier[2:0] - 3'd1;
+    wire [4:0] namespace_entry = namespace_map[5*namespace_index +: 5];
+
+    reg        opcode_ok;
+    reg        psdt_ok;
+    reg        namespace_ok;
+    reg [2:0]  target_port;
+    reg [1:0]  kind;
+    reg [19:0] sectors;
+    reg [66:0] disk_lba;
+    reg        prp1_aligned;
+
+    wire [16:0] blocks = {1'b0, block_count} + 17'd1;
+
+    always @(posedge clock) begin
+        if (entry_state == ENTRY_SCALE) begin
+            opcode_ok <= (opcode == 8'h00) | (opcode == 8'h01) | (opcode == 8'h02);
+            psdt_ok <= psdt == 2'd0;
+            namespace_ok <= namespace_number & namespace_entry[4];
+            target_port <= namespace_entry[2:0];
+            kind <= (opcode == 8'h02) ? KIND_READ : (opcode == 8'h01) ? KIND_WRITE : KIND_FLUSH;
+            sectors <= namespace_entry[3] ? {blocks, 3'd0} : {3'd0, blocks};
+            disk_lba <= namespace_entry[3] ? {start_lba, 3'd0} : {3'd0, start_lba};
+            prp1_aligned <= prp1[3:0] == 4'd0;
+        end
+    end
+
+    // Limits: MDTS, NCQ count, LBA range, tag choice
+    reg        size_ok;
+    reg [67:0] lba_end;
+    reg        list_needed;
+    reg [31:0] port_free;
+    reg        port_ready_seen;
+
+    wire [20:0] mdts_sectors = 21'd8 << mdts;
+    wire [25:0] transfer_bytes = {sectors[16:0], 9'd0};
+
+    always @(posedge clock) begin
+        if (entry_state == ENTRY_LIMITS) begin
+            size_ok <= ((mdts == 4'd0) | ({1'b0, sectors} <= mdts_sectors)) & (sectors <= 20'd65536);
+            lba_end <= {1'b0, disk_lba} + {48'd0, sectors};
+            list_needed <= ({14'd0, prp1[11:0]} + transfer_bytes) > 26'd8192;
+            port_free <= tag_free[32*target_port +: 32];
+            port_ready_seen <= ready_seen[target_port];
+        end
+    end
+
+    function [2:0] lowest8;
+        input [7:0] vector;
+        begin
+            casez (vector)
+                8'b???????1: lowest8 = 3'd0;
+                8'b??????10: lowest8 = 3'd1;
+                8'b?????100: lowest8 = 3'd2;
+                8'b????1000: lowest8 = 3'd3;
+                8'b???10000: lowest8 = 3'd4;
+                8'b??100000: lowest8 = 3'd5;
+                8'b?1000000: lowest8 = 3'd6;
+                default:     lowest8 = 3'd7;
+            endcase
+        end
+    endfunction
+
+    function [4:0] lowest32;
+        input [31:0] vector;
+        reg   [1:0]  byte_index;
+        begin
+            if (|vector[7:0]) begin
+                byte_index = 2'd0;
+            end else if (|vector[15:8]) begin
+                byte_index = 2'd1;
+            end else if (|vector[23:16]) begin
+                byte_index = 2'd2;
+            end else begin
+                byte_index = 2'd3;
+            end
+            lowest32 = {byte_index, lowest8(vector[8*byte_index +: 8])};
+        end
+    endfunction
+
+    // Decide
+    wire        moves_data = kind != KIND_FLUSH;
+    wire        range_ok = (lba_end[67:48] == 20'd0) | (lba_end == 68'h1_0000_0000_0000);
+    wire [4:0]  free_tag_number = lowest32(port_free);
+    wire        tag_available = port_ready_seen & (|port_free);
+
+    reg [11:0] status;
+    always @(*) begin
+        if (~opcode_ok) begin
+            status = STATUS_INVALID_OPCODE;
+        end else if (~psdt_ok) begin
+            status = STATUS_INVALID_FIELD;
+        end else if (~namespace_ok) begin
+            status = STATUS_INVALID_NAMESPACE;
+        end else if (moves_data & ~size_ok) begin
+            status = STATUS_INVALID_FIELD;
+        end else if (moves_data & ~prp1_aligned) begin
+            status = STATUS_INVALID_FIELD;
+        end else if (moves_data & ~range_ok) begin
+            status = STATUS_LBA_RANGE;
+        end else begin
+            status = 12'd0;
+        end
+    end
+
+    wire deciding = entry_state == ENTRY_DECIDE;
+    wire send_idle;
+    wire issuing = deciding & (status == 12'd0) & tag_available & send_idle;
+    wire refusing = deciding & (status != 12'd0);
+    wire dropping = deciding & (status == 12'd0) & ~tag_available;
+    wire consumed = issuing | refusing;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            entry_state <= ENTRY_IDLE;
+        end else begin
+            case (entry_state)
+                ENTRY_IDLE: begin
+                    if (taking & usable) begin
+                        entry_state <= ENTRY_SCALE;
+                    end
+                end
+                ENTRY_SCALE: begin
+                    entry_state <= ENTRY_LIMITS;
+                end
+                ENTRY_LIMITS: begin
+                    entry_state <= ENTRY_DECIDE;
+                end
+                ENTRY_DECIDE: begin
+                    if (refusing) begin
+                        entry_state <= ENTRY_DIRECT;
+                    end else if (dropping) begin
+                        entry_state <= ENTRY_REWIND;
+                    end else if (issuing) begin
+                        entry_state <= ENTRY_IDLE;
+                    end
+                end
+                ENTRY_DIRECT: begin
+                    if (direct_ready) begin
+                        entry_state <= ENTRY_IDLE;
+                    end
+                end
+                ENTRY_REWIND: begin
+                    if (rewind_ready) begin
+                        entry_state <= ENTRY_IDLE;
+                    end
+                end
+                default: begin
+                    entry_state <= ENTRY_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Invalid commands complete at once
+    assign direct_valid = entry_state == ENTRY_DIRECT;
+
+    always @(posedge clock) begin
+        if (refusing) begin
+            direct_queue <= queue;
+            direct_identifier <= identifier;
+            direct_completion_queue <= completion_queue;
+            direct_status <= status;
+        end
+    end
+
+    // A command for a port without a free tag or signature goes back to its SQ
+    assign rewind_valid = entry_state == ENTRY_REWIND;
+
+    always @(posedge clock) begin
+        if (dropping) begin
+            rewind_queue <= queue;
+            rewind_slot <= slot;
+            rewind_port <= target_port;
+        end
+    end
+
+    // REPORTED SQ HEADS
+    genvar head_queue;
+    generate
+        for (head_queue = 0; head_queue < NUM_QUEUES; head_queue = head_queue + 1) begin : head_slot
+            always @(posedge clock) begin
+                if (reset | (sq_create_valid & (sq_create_queue == head_queue))) begin
+                    sq_head[16*head_queue +: 16] <= 16'd0;
+                end else if (consumed & (queue == head_queue)) begin
+                    sq_head[16*head_queue +: 16] <= slot_next;
+                end
+            end
+        end
+    endgenerate
+
+    // TAG ALLOCATION
+    wire [7:0] new_tag = {target_port, free_tag_number};
+
+    genvar tag;
+    generate
+        for (tag = 0; tag < 256; tag = tag + 1) begin : tag_slot
+            always @(posedge clock) begin
+                if (reset) begin
+                    allocated[tag] <= 1'b0;
+                end else if (issuing & (new_tag == tag)) begin
+                    allocated[tag] <= 1'b1;
+                end else if (free_valid & (free_tag == tag)) begin
+                    allocated[tag] <= 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge clock) begin
+        if (reset) begin
+            allocate_valid <= 1'b0;
+        end else begin
+            allocate_valid <= issuing;
+        end
+    end
+
+    always @(posedge clock) begin
+        allocate_tag <= new_tag;
+        allocate_flush <= ~moves_data;
+    end
+
+    // SEND STAGE
+    localparam SEND_IDLE = 3'd0;
+    localparam SEND_RECORD = 3'd1;
+    localparam SEND_CONTEXT = 3'd2;
+    localparam SEND_TAKEN = 3'd3;
+    localparam SEND_COMMAND = 3'd4;
+
+    reg [2:0]   send_state;
+    reg [7:0]   send_tag;
+    reg         send_moves_data;
+    reg         send_spoiled;
+    reg [51:0]  send_record;
+    reg [157:0] send_context;
+    reg [71:0]  send_command;
+
+    assign send_idle = send_state == SEND_IDLE;
+
+    // A reset of the far domain before the command leaves would strand it,
+    // so the command is dropped and its tag completes as aborted.
+    wire reset_hit = sata_reset | (send_moves_data & host_reset);
+    wire spoiled = send_spoiled | reset_hit;
+    wire send_busy = ~send_idle;
+    wire cancelling = send_busy & (send_state != SEND_RECORD) & spoiled;
+    wire command_taken = |(command_valid & command_ready);
+
+    always @(posedge clock) begin
+        if (reset) begin
+            send_state <= SEND_IDLE;
+        end else if (cancelling) begin
+            send_state <= SEND_IDLE;
+        end else begin
+            case (send_state)
+                SEND_IDLE: begin
+                    if (issuing) begin
+                        send_state <= SEND_RECORD;
+                    end
+                end
+                SEND_RECORD: begin
+                    send_state <= send_moves_data ? SEND_CONTEXT : SEND_COMMAND;
+                end
+                SEND_CONTEXT: begin
+                    if (context_ready) begin
+                        send_state <= SEND_TAKEN;
+                    end
+                end
+                SEND_TAKEN: begin
+                    if (~context_pending) begin
+                        send_state <= SEND_COMMAND;
+                    end
+                end
+                SEND_COMMAND: begin
+                    if (command_taken) begin
+                        send_state <= SEND_IDLE;
+                    end
+                end
+                default: begin
+                    send_state <= SEND_IDLE;
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clock) begin
+        if (issuing) begin
+            send_spoiled <= sata_reset | (moves_data & host_reset);
+        end else if (send_busy) begin
+            send_spoiled <= spoiled;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset) begin
+            cancel_valid <= 1'b0;
+        end else begin
+            cancel_valid <= cancelling;
+        end
+    end
+
+    always @(posedge clock) begin
+        cancel_tag <= send_tag;
+    end
+
+    always @(posedge clock) begin
+        if (issuing) begin
+            send_tag <= new_tag;
+            send_moves_data <= moves_data;
+            send_record <= {block_count, opcode, completion_queue, identifier, queue};
+            send_context <= {transfer_bytes, list_needed, prp2[63:3], prp1[63:2], new_tag};
+            send_command <= {force_unit_access & moves_data, kind, moves_data ? sectors[15:0] : 16'd0, moves_data ? disk_lba[47:0] : 48'd0, free_tag_number};
+        end
+    end
+
+    assign context_valid = (send_state == SEND_CONTEXT) & ~spoiled & ~reset;
+    assign context_data = send_context;
+    assign command_valid = ((send_state == SEND_COMMAND) & ~spoiled & ~reset) ? (8'd1 << send_tag[7:5]) : 8'd0;
+    assign command_data = send_command;
+
+    // TAG CONTEXT 0
+    // The record is written as the send stage starts, ahead of any reads
+    // for the tag, and takes the RAM over a read of the completion poster.
+    wire         record_write = send_state == SEND_RECORD;
+    wire [127:0] record_read_data;
+    reg          record_landing;
+
+    assign context_read_ready = ~record_write;
+
+    nsb_sram_256x128 u_tag_context_0 (
+        .clock      (clock),
+        .enable     (record_write | context_read_valid),
+        .write      (record_write),
+        .address    (record_write ? send_tag : context_read_tag),
+        .write_data ({76'd0, send_record}),
+        .read_data  (record_read_data)
+    );
+
+    always @(posedge clock) begin
+        if (reset) begin
+            record_landing <= 1'b0;
+        end else begin
+            record_landing <= context_read_valid & ~record_write;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (record_landing) begin
+            context_read_data <= record_read_data[27:0];
+        end
+    end
+
+endmodule

@@ -1,0 +1,2351 @@
+// Self-checking top-level testbench of the NVMe-to-SATA bridge.
+`timescale 1ns/1ps
+
+module nsb_tb;
+
+localparam int NUM_QUEUES = 64;
+localparam int MAX_COMMANDS = 16384;
+
+// STATUS CODES {DNR, SCT, SC}
+localparam int ST_SUCCESS = 0;
+localparam int ST_INVALID_OPCODE = (1 << 11) | 8'h01;
+localparam int ST_INVALID_FIELD = (1 << 11) | 8'h02;
+localparam int ST_DATA_TRANSFER = 8'h04;
+localparam int ST_INTERNAL = 8'h06;
+localparam int ST_ABORT = 8'h07;
+localparam int ST_INVALID_NAMESPACE = (1 << 11) | 8'h0B;
+localparam int ST_LBA_RANGE = (1 << 11) | 8'h80;
+localparam int ST_UNRECOVERED = (2 << 8) | 8'h81;
+
+// DISK OUTCOMES
+localparam int DONE_NONE = -1;
+localparam int DONE_OK = 0;
+localparam int DONE_UNC = 1;
+localparam int DONE_IDNF = 2;
+localparam int DONE_ABORTED = 3;
+localparam int DONE_LOST = 4;
+
+// PORTS OF THE BLOCK
+reg          clk_core;
+reg          div_sync;
+reg          rst_core_n;
+reg          rst_host_n;
+reg          rst_sata_n;
+reg          scan_en;
+reg          scan_mode;
+reg  [15:0]  scan_in;
+wire [15:0]  scan_out;
+reg  [63:0]  db_data;
+reg          db_last;
+reg          db_valid;
+wire         db_ready;
+wire [10:0]  msix_vector;
+wire         msix_valid;
+reg          msix_ready;
+wire         err_fatal;
+wire [3:0]   err_code;
+wire [3:0]   axi_arid;
+wire [63:0]  axi_araddr;
+wire [7:0]   axi_arlen;
+wire [2:0]   axi_arsize;
+wire [1:0]   axi_arburst;
+wire         axi_arvalid;
+wire         axi_arready;
+wire [3:0]   axi_rid;
+wire [255:0] axi_rdata;
+wire [1:0]   axi_rresp;
+wire         axi_rlast;
+wire         axi_rvalid;
+wire         axi_rready;
+wire [3:0]   axi_awid;
+wire [63:0]  axi_awaddr;
+wire [7:0]   axi_awlen;
+wire [2:0]   axi_awsize;
+wire [1:0]   axi_awburst;
+wire         axi_awvalid;
+wire         axi_awready;
+wire [255:0] axi_wdata;
+wire [31:0]  axi_wstrb;
+wire         axi_wlast;
+wire         axi_wvalid;
+wire         axi_wready;
+wire [3:0]   axi_bid;
+wire [1:0]   axi_bresp;
+wire         axi_bvalid;
+wire         axi_bready;
+wire [255:0] fis_tx_data;
+wire [7:0]   fis_tx_last;
+wire [7:0]   fis_tx_valid;
+wire [7:0]   fis_tx_ready;
+wire [255:0] fis_rx_data;
+wire [7:0]   fis_rx_last;
+wire [7:0]   fis_rx_valid;
+wire [7:0]   fis_rx_ready;
+
+nsb dut (
+  .clk_core     (clk_core),
+  .div_sync     (div_sync),
+  .rst_core_n   (rst_core_n),
+  .rst_host_n   (rst_host_n),
+  .rst_sata_n   (rst_sata_n),
+  .scan_en      (scan_en),
+  .scan_mode    (scan_mode),
+  .scan_in      (scan_in),
+  .scan_out     (scan_out),
+  .db_data      (db_data),
+  .db_last      (db_last),
+  .db_valid     (db_valid),
+  .db_ready     (db_ready),
+  .msix_vector  (msix_vector),
+  .msix_valid   (msix_valid),
+  .msix_ready   (msix_ready),
+  .err_fatal    (err_fatal),
+  .err_code     (err_code),
+  .axi_arid     (axi_arid),
+  .axi_araddr   (axi_araddr),
+  .axi_arlen    (axi_arlen),
+  .axi_arsize   (axi_arsize),
+  .axi_arburst  (axi_arburst),
+  .axi_arvalid  (axi_arvalid),
+  .axi_arready  (axi_arready),
+  .axi_rid      (axi_rid),
+  .axi_rdata    (axi_rdata),
+  .axi_rresp    (axi_rresp),
+  .axi_rlast    (axi_rlast),
+  .axi_rvalid   (axi_rvalid),
+  .axi_rready   (axi_rready),
+  .axi_awid     (axi_awid),
+  .axi_awaddr   (axi_awaddr),
+  .axi_awlen    (axi_awlen),
+  .axi_awsize   (axi_awsize),
+  .axi_awburst  (axi_awburst),
+  .axi_awvalid  (axi_awvalid),
+  .axi_awready  (axi_awready),
+  .axi_wdata    (axi_wdata),
+  .axi_wstrb    (axi_wstrb),
+  .axi_wlast    (axi_wlast),
+  .axi_wvalid   (axi_wvalid),
+  .axi_wready   (axi_wready),
+  .axi_bid      (axi_bid),
+  .axi_bresp    (axi_bresp),
+  .axi_bvalid   (axi_bvalid),
+  .axi_bready   (axi_bready),
+  .fis_tx_data  (fis_tx_data),
+  .fis_tx_last  (fis_tx_last),
+  .fis_tx_valid (fis_tx_valid),
+  .fis_tx_ready (fis_tx_ready),
+  .fis_rx_data  (fis_rx_data),
+  .fis_rx_last  (fis_rx_last),
+  .fis_rx_valid (fis_rx_valid),
+  .fis_rx_ready (fis_rx_ready)
+);
+
+// REFERENCE PHASE
+// Edge 0 is the clk_core edge that samples div_sync high. clk_host rises on
+// even edges and clk_sata on multiples of four, from edge 4 on.
+real    period_ns;
+real    drive_delay;
+bit     phase_known;
+longint upcoming_edge;
+longint edge_count;
+wire    host_tick = phase_known && upcoming_edge >= 4 && upcoming_edge % 2 == 0;
+wire    sata_tick = phase_known && upcoming_edge >= 4 && upcoming_edge % 4 == 0;
+
+initial begin
+  period_ns = 1.111;
+  void'($value$plusargs("period_ns=%f", period_ns));
+  drive_delay = period_ns * 0.15;
+  clk_core = 0;
+  forever #(period_ns / 2) clk_core = ~clk_core;
+end
+
+// MODELS
+nsb_tb_host_memory u_host_memory (
+  .clk_core    (clk_core),
+  .tick        (host_tick),
+  .reset_n     (rst_host_n),
+  .axi_arid    (axi_arid),
+  .axi_araddr  (axi_araddr),
+  .axi_arlen   (axi_arlen),
+  .axi_arsize  (axi_arsize),
+  .axi_arburst (axi_arburst),
+  .axi_arvalid (axi_arvalid),
+  .axi_arready (axi_arready),
+  .axi_rid     (axi_rid),
+  .axi_rdata   (axi_rdata),
+  .axi_rresp   (axi_rresp),
+  .axi_rlast   (axi_rlast),
+  .axi_rvalid  (axi_rvalid),
+  .axi_rready  (axi_rready),
+  .axi_awid    (axi_awid),
+  .axi_awaddr  (axi_awaddr),
+  .axi_awlen   (axi_awlen),
+  .axi_awsize  (axi_awsize),
+  .axi_awburst (axi_awburst),
+  .axi_awvalid (axi_awvalid),
+  .axi_awready (axi_awready),
+  .axi_wdata   (axi_wdata),
+  .axi_wstrb   (axi_wstrb),
+  .axi_wlast   (axi_wlast),
+  .axi_wvalid  (axi_wvalid),
+  .axi_wready  (axi_wready),
+  .axi_bid     (axi_bid),
+  .axi_bresp   (axi_bresp),
+  .axi_bvalid  (axi_bvalid),
+  .axi_bready  (axi_bready)
+);
+
+for (genvar port = 0; port < 8; port++) begin : g_port
+  nsb_tb_disk #(.PORT(port)) u_disk (
+    .clk_core (clk_core),
+    .tick     (sata_tick),
+    .reset_n  (rst_sata_n),
+    .tx_data  (fis_tx_data[32*port +: 32]),
+    .tx_last  (fis_tx_last[port]),
+    .tx_valid (fis_tx_valid[port]),
+    .tx_ready (fis_tx_ready[port]),
+    .rx_data  (fis_rx_data[32*port +: 32]),
+    .rx_last  (fis_rx_last[port]),
+    .rx_valid (fis_rx_valid[port]),
+    .rx_ready (fis_rx_ready[port])
+  );
+end
+
+// DISK SETTINGS, READ BY THE DISK MODELS
+int     disk_phase_delay;
+int     disk_response_delay;
+int     disk_ready_gap_pct;
+int     disk_auto_activate_pct;
+longint disk_signature_delay[8];
+int     disk_hold_count[8];
+longint disk_fail_lba[8];
+int     disk_fail_kind[8];                  // 0 none, 1 UNC, 2 IDNF
+bit     disk_fail_d2h[8];
+bit     check_first_fis;
+
+// RESULTS
+int     error_count;
+int     error_kinds[string];
+bit     verbose;                            // +verbose prints every transfer
+string  test_name;
+bit     measure_window;
+longint stall_count[8][2];
+longint busy_count[8][2];
+longint window_start_edge;
+longint window_end_edge;
+longint window_ncq_issued;
+longint window_flushes_done;
+
+// QUEUE MODEL (index 1 to NUM_QUEUES)
+bit     sq_created[NUM_QUEUES + 1];
+longint sq_base[NUM_QUEUES + 1];
+int     sq_size[NUM_QUEUES + 1];
+int     sq_cq[NUM_QUEUES + 1];
+int     sq_tail[NUM_QUEUES + 1];            // written by the bench
+int     sq_tail_accepted[NUM_QUEUES + 1];
+int     sq_head_seen[NUM_QUEUES + 1];       // from CQEs
+int     sq_next_cid[NUM_QUEUES + 1];
+bit     sq_may_drop[NUM_QUEUES + 1];
+bit     cq_created[NUM_QUEUES + 1];
+longint cq_base[NUM_QUEUES + 1];
+int     cq_size[NUM_QUEUES + 1];
+bit     cq_ien[NUM_QUEUES + 1];
+int     cq_vector[NUM_QUEUES + 1];
+int     cq_tail[NUM_QUEUES + 1];
+bit     cq_phase[NUM_QUEUES + 1];
+int     cq_aw_tail[NUM_QUEUES + 1];
+int     cq_head[NUM_QUEUES + 1];            // consumed by the bench
+int     cq_head_accepted[NUM_QUEUES + 1];
+bit     cq_hold_head[NUM_QUEUES + 1];
+longint cq_entries[NUM_QUEUES + 1];
+longint retired_low[$];                     // queue memory deleted by a core reset
+longint retired_high[$];
+longint retired_after_edge;
+int     cqe_aw_head[$];                     // CQ head when each CQE address was taken
+
+// NAMESPACES AND SETTINGS
+bit     ns_attached[9];
+int     ns_port[9];
+bit     ns_big[9];
+int     mdts;
+
+// COMMANDS
+int     command_count;
+int     open_commands;
+int     cmd_sq[MAX_COMMANDS];
+int     cmd_slot[MAX_COMMANDS];
+int     cmd_cid[MAX_COMMANDS];
+int     cmd_opcode[MAX_COMMANDS];
+int     cmd_nsid[MAX_COMMANDS];
+int     cmd_port[MAX_COMMANDS];
+longint cmd_slba[MAX_COMMANDS];
+int     cmd_nlb[MAX_COMMANDS];
+longint cmd_disk_lba[MAX_COMMANDS];
+longint cmd_sectors[MAX_COMMANDS];
+longint cmd_bytes[MAX_COMMANDS];
+longint cmd_prp1[MAX_COMMANDS];
+bit     cmd_fua[MAX_COMMANDS];
+int     cmd_fixed_status[MAX_COMMANDS];     // -1 when the command goes to a disk
+int     cmd_page_first[MAX_COMMANDS];
+int     cmd_page_count[MAX_COMMANDS];
+bit     cmd_posted[MAX_COMMANDS];
+bit     cmd_done[MAX_COMMANDS];
+int     cmd_fetches[MAX_COMMANDS];
+bit     cmd_at_disk[MAX_COMMANDS];
+int     cmd_outcome[MAX_COMMANDS];
+bit     cmd_axi_error[MAX_COMMANDS];
+bit     cmd_allow_abort[MAX_COMMANDS];
+bit     cmd_dropped[MAX_COMMANDS];          // no CQE will come
+bit     cmd_read_checked[MAX_COMMANDS];
+longint cmd_flush_mark[MAX_COMMANDS];
+int     cmd_status[MAX_COMMANDS];
+longint page_pool[$];
+int     page_owner[longint];
+int     page_index[longint];
+int     list_owner[longint];
+int     cmd_by_key[longint];
+int     slot_cmd[longint];
+int     disk_cmd[longint];
+longint next_page;
+longint next_queue_page;
+longint next_list_page;
+longint next_disk_lba[8];
+
+// PORT STATE SEEN BY THE BENCH
+bit     signature_seen[8];
+bit     port_halted[8];
+int     port_open[8];                       // fetched, no CQE yet
+int     port_pending[8];                    // submitted, no CQE yet
+longint port_drop_until[8];
+longint flush_issued[8];
+longint flush_done[8];
+bit [31:0] disk_words[longint];
+
+// DOORBELL STREAM
+bit [64:0] db_queue[$];
+int        db_gap_pct;
+bit        db_in_packet;
+bit [63:0] db_first_beat;
+longint    db_accept_edge;
+longint    db_beats_accepted;
+
+// MSI-X
+int     msix_expected[$];
+int     msix_optional[$];
+int     msix_gap_pct;
+bit     msix_lenient;
+longint msix_count;
+bit     msix_was_waiting;
+bit [10:0] msix_held_vector;
+
+// FATAL ERRORS
+int     err_expected;                       // 0 none
+bit     err_seen;
+
+// RESET TRACKING
+int     core_reset_edges;
+longint core_release_edge;
+bit     first_access_watch;
+
+// OUTPUT PHASE CHECK
+bit [1023:0] axi_outputs;
+bit [1023:0] axi_outputs_before;
+bit [527:0]  fis_outputs;
+bit [527:0]  fis_outputs_before;
+bit          phase_check;
+longint      latency_slot_address;
+longint      latency_arvalid_edge;
+longint      latency_accept_edge;
+
+assign axi_outputs = {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arvalid, axi_rready,
+                      axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awvalid, axi_wdata,
+                      axi_wstrb, axi_wlast, axi_wvalid, axi_bready};
+assign fis_outputs = {fis_tx_data, fis_tx_last, fis_tx_valid, fis_rx_ready};
+
+// FAILURE REPORTING
+function automatic void fail(string message);
+  string kind;
+  error_count++;
+  kind = message.substr(0, message.len() < 20 ? message.len() - 1 : 19);
+  if (!error_kinds.exists(kind))
+    error_kinds[kind] = 0;
+  error_kinds[kind]++;
+  if (error_count <= 30 || error_kinds[kind] <= 2)
+    $display("ERROR at %0.1f ns, clk_core edge %0d: %s", $realtime, edge_count, message);
+endfunction
+
+bit [255:0] lines [longint];
+
+// HOST MEMORY, 32-byte lines
+function automatic bit [255:0] background_line(longint line);
+  bit [255:0] value;
+  for (int k = 0; k < 8; k++)
+    value[32*k +: 32] = 32'(((line * 8 + k) * 64'h9E3779B1) ^ 64'h6D2B79F5);
+  return value;
+endfunction
+
+function automatic bit [255:0] read_line(longint line);
+  if (lines.exists(line))
+    return lines[line];
+  return background_line(line);
+endfunction
+
+function automatic bit [7:0] read_byte(longint address);
+  bit [255:0] value;
+  value = read_line(address >>> 5);
+  return value[8 * (address & 31) +: 8];
+endfunction
+
+function automatic bit [31:0] read_dword(longint address);
+  bit [255:0] value;
+  value = read_line(address >>> 5);
+  return value[8 * (address & 28) +: 32];
+endfunction
+
+function automatic bit [63:0] read_qword(longint address);
+  bit [255:0] value;
+  value = read_line(address >>> 5);
+  return value[8 * (address & 24) +: 64];
+endfunction
+
+function automatic void write_dword(longint address, bit [31:0] data);
+  bit [255:0] value;
+  value = read_line(address >>> 5);
+  value[8 * (address & 28) +: 32] = data;
+  lines[address >>> 5] = value;
+endfunction
+
+function automatic void write_qword(longint address, bit [63:0] data);
+  write_dword(address, data[31:0]);
+  write_dword(address + 4, data[63:32]);
+endfunction
+
+function automatic void write_masked(longint line, bit [255:0] data, bit [31:0] strobe);
+  bit [255:0] value;
+  value = read_line(line);
+  for (int k = 0; k < 32; k++)
+    if (strobe[k])
+      value[8*k +: 8] = data[8*k +: 8];
+  lines[line] = value;
+endfunction
+
+// DISK STORAGE, 128 dwords per 512-byte sector
+function automatic longint disk_key(int port, longint index);
+  return (longint'(port) << 60) | index;
+endfunction
+
+function automatic bit [31:0] disk_word(int port, longint index);
+  longint key;
+  key = disk_key(port, index);
+  if (disk_words.exists(key))
+    return disk_words[key];
+  return 32'((index * 64'hC2B2AE35 + port * 64'h27D4EB2F) ^ 64'h165667B1);
+endfunction
+
+function automatic void disk_write_word(int port, longint index, bit [31:0] value);
+  disk_words[disk_key(port, index)] = value;
+endfunction
+
+function automatic void count_stall(int port, int direction);
+  stall_count[port][direction]++;
+endfunction
+
+function automatic void count_busy(int port, int direction);
+  busy_count[port][direction]++;
+endfunction
+
+// HELPERS
+function automatic int distance(int from, int to, int size);
+  return (to - from + size) % size;
+endfunction
+
+function automatic longint buffer_address(int id, longint offset);
+  longint position;
+  int index;
+  position = (cmd_prp1[id] & 12'hFFF) + offset;
+  index = cmd_page_first[id] + int'(position >> 12);
+  return page_pool[index] + (position & 12'hFFF);
+endfunction
+
+function automatic int find_sq(longint address);
+  for (int q = 1; q <= NUM_QUEUES; q++)
+    if (sq_created[q] && address >= sq_base[q] && address < sq_base[q] + longint'(sq_size[q]) * 64)
+      return q;
+  return 0;
+endfunction
+
+function automatic int find_cq(longint address);
+  for (int q = 1; q <= NUM_QUEUES; q++)
+    if (cq_created[q] && address >= cq_base[q] && address < cq_base[q] + longint'(cq_size[q]) * 16)
+      return q;
+  return 0;
+endfunction
+
+function automatic bit in_retired(longint address);
+  foreach (retired_low[k])
+    if (address >= retired_low[k] && address < retired_high[k])
+      return 1;
+  return 0;
+endfunction
+
+function automatic bit port_may_drop(int port);
+  if (port < 0)
+    return 0;
+  return edge_count <= port_drop_until[port];
+endfunction
+
+function automatic string status_text(int status);
+  return $sformatf("sct %0d sc %02h dnr %0d", (status >> 8) & 7, status & 255, (status >> 11) & 1);
+endfunction
+
+// DOORBELL PACKETS
+function automatic void push_beat(bit [63:0] data, bit last);
+  db_queue.push_back({last, data});
+endfunction
+
+function automatic void db_sq_tail(int q, int tail);
+  push_beat({4'h1, 28'h0, 16'(q), 16'(tail)}, 1);
+endfunction
+
+function automatic void db_cq_head(int q, int head);
+  push_beat({4'h2, 28'h0, 16'(q), 16'(head)}, 1);
+endfunction
+
+function automatic void db_create_cq(int q, int size, longint base, bit ien, int vector);
+  bit [27:0] dword11;
+  dword11 = {1'b0, 11'(vector), 14'h0, ien, 1'b1};
+  push_beat({4'h3, dword11, 16'(size - 1), 16'(q)}, 0);
+  push_beat(base, 1);
+endfunction
+
+function automatic void db_create_sq(int q, int size, longint base, int cq, int priority_class);
+  bit [27:0] dword11;
+  dword11 = {12'(cq), 13'h0, 2'(priority_class), 1'b1};
+  push_beat({4'h4, dword11, 16'(size - 1), 16'(q)}, 0);
+  push_beat(base, 1);
+endfunction
+
+function automatic void db_delete_sq(int q);
+  push_beat({4'h5, 44'h0, 16'(q)}, 1);
+endfunction
+
+function automatic void db_delete_cq(int q);
+  push_beat({4'h6, 44'h0, 16'(q)}, 1);
+endfunction
+
+function automatic void db_namespace(int nsid, int port, bit big, bit attached);
+  push_beat({4'h7, 46'h0, attached, big, 1'b0, 3'(port), 4'h0, 4'(nsid)}, 1);
+endfunction
+
+function automatic void db_settings(int transfer_limit, int low_weight, int medium_weight, int high_weight);
+  push_beat({4'h8, 28'h0, 8'(high_weight), 8'(medium_weight), 8'(low_weight), 4'h0, 4'(transfer_limit)}, 1);
+endfunction
+
+// The bench's view of the configuration follows the packets as the block takes them.
+function automatic void take_packet(bit [63:0] first, bit [63:0] second);
+  int q;
+  case (first[63:60])
+    4'h1: begin
+      q = first[31:16];
+      if (q >= 1 && q <= NUM_QUEUES && sq_created[q] && first[15:0] < sq_size[q]) begin
+        int slot;
+        slot = sq_tail_accepted[q];
+        while (slot != first[15:0]) begin
+          longint key;
+          key = (longint'(q) << 16) | slot;
+          if (slot_cmd.exists(key))
+            cmd_posted[slot_cmd[key]] = 1;
+          slot = (slot + 1) % sq_size[q];
+        end
+        sq_tail_accepted[q] = first[15:0];
+      end
+    end
+    4'h2: begin
+      q = first[31:16];
+      if (q >= 1 && q <= NUM_QUEUES && cq_created[q] && first[15:0] < cq_size[q])
+        cq_head_accepted[q] = first[15:0];
+    end
+    4'h3: begin
+      q = first[15:0];
+      cq_created[q] = 1;
+      cq_base[q] = second;
+      cq_size[q] = first[31:16] + 1;
+      cq_ien[q] = first[33];
+      cq_vector[q] = first[58:48];
+      cq_tail[q] = 0;
+      cq_aw_tail[q] = 0;
+      cq_phase[q] = 1;
+      cq_head[q] = 0;
+      cq_head_accepted[q] = 0;
+      cq_entries[q] = 0;
+    end
+    4'h4: begin
+      q = first[15:0];
+      sq_created[q] = 1;
+      sq_base[q] = second;
+      sq_size[q] = first[31:16] + 1;
+      sq_cq[q] = first[59:48];
+      sq_tail_accepted[q] = 0;
+      sq_head_seen[q] = 0;
+      sq_may_drop[q] = 0;
+    end
+    4'h5:
+      sq_created[first[15:0]] = 0;
+    4'h6:
+      cq_created[first[15:0]] = 0;
+    4'h7: begin
+      ns_attached[first[3:0]] = first[13];
+      ns_port[first[3:0]] = first[10:8];
+      ns_big[first[3:0]] = first[12];
+    end
+    4'h8:
+      mdts = first[3:0];
+    default: ;
+  endcase
+endfunction
+
+// CLK_CORE EDGE
+always @(posedge clk_core) begin
+  bit sync_now;
+  bit db_taken;
+  edge_count++;
+  sync_now = div_sync;
+
+  // Outputs on divided clocks move only right after their own edges.
+  if (phase_check) begin
+    if (axi_outputs != axi_outputs_before && (upcoming_edge - 1) % 2 != 0)
+      fail("an AXI output changed after a clk_core edge that is not a clk_host edge");
+    if (fis_outputs != fis_outputs_before && (upcoming_edge - 1) % 4 != 0)
+      fail("a FIS output changed after a clk_core edge that is not a clk_sata edge");
+  end
+  axi_outputs_before = axi_outputs;
+  fis_outputs_before = fis_outputs;
+
+  // Doorbell stream
+  if (!rst_core_n) begin
+    core_reset_edges++;
+    if (core_reset_edges >= 3 && db_ready)
+      fail("db_ready high in core reset");
+  end else begin
+    if (core_reset_edges >= 3) begin
+      if (db_ready)
+        fail("db_ready high in core reset");
+      core_release_edge = edge_count;
+      first_access_watch = db_valid;
+    end
+    core_reset_edges = 0;
+  end
+  db_taken = db_valid && db_ready;
+  if (db_taken) begin
+    bit [64:0] beat;
+    beat = db_queue.pop_front();
+    db_beats_accepted++;
+    db_accept_edge = edge_count;
+    first_access_watch = 0;
+    if (!db_in_packet) begin
+      db_first_beat = beat[63:0];
+      if (beat[64])
+        take_packet(beat[63:0], 64'h0);
+      else
+        db_in_packet = 1;
+    end else begin
+      take_packet(db_first_beat, beat[63:0]);
+      db_in_packet = 0;
+    end
+  end
+  if (first_access_watch && edge_count >= core_release_edge + 2) begin
+    fail("doorbell beat offered in the first cycle after core reset was not taken");
+    first_access_watch = 0;
+  end
+
+  // MSI-X
+  if (msix_was_waiting && (!msix_valid || msix_vector != msix_held_vector))
+    fail("msix_valid withdrawn or vector changed before its transfer");
+  msix_was_waiting = msix_valid && !msix_ready;
+  msix_held_vector = msix_vector;
+  if (msix_valid && msix_ready && rst_core_n && core_reset_edges == 0) begin
+    msix_count++;
+    if (msix_optional.size() > 0 && msix_optional[0] == msix_vector &&
+        (msix_expected.size() == 0 || msix_expected[0] != msix_vector)) begin
+      void'(msix_optional.pop_front());
+    end else if (msix_expected.size() == 0) begin
+      if (!msix_lenient)
+        fail($sformatf("MSI-X vector %0d with no CQE write response before it", msix_vector));
+    end else begin
+      int vector;
+      vector = msix_expected.pop_front();
+      if (vector != msix_vector)
+        fail($sformatf("MSI-X vector %0d, expected %0d", msix_vector, vector));
+    end
+  end
+
+  // Fatal error output
+  if (rst_core_n && core_reset_edges == 0 && phase_check) begin
+    if (err_fatal && !err_seen) begin
+      err_seen = 1;
+      if (err_expected == 0)
+        fail($sformatf("err_fatal raised with code %0h", err_code));
+      else if (err_code != err_expected)
+        fail($sformatf("err_code %0h, expected %0h", err_code, err_expected));
+    end else if (err_seen && (!err_fatal || err_code != err_expected) && err_expected != 0) begin
+      fail($sformatf("err_fatal %b code %0h not held, expected code %0h", err_fatal, err_code, err_expected));
+      err_seen = 0;
+    end
+  end
+
+  // Latency probe
+  if (latency_slot_address != 0 && latency_arvalid_edge == 0 && axi_arvalid &&
+      axi_araddr == latency_slot_address) begin
+    latency_arvalid_edge = edge_count;
+    latency_accept_edge = db_accept_edge;
+  end
+
+  // Ports that may drop fetched entries, and for a while after
+  for (int port = 0; port < 8; port++)
+    if (port_halted[port] || !signature_seen[port] || port_open[port] >= 32 || !rst_sata_n || !rst_host_n)
+      port_drop_until[port] = edge_count + 400;
+
+  #(drive_delay);
+  if (sync_now) begin
+    upcoming_edge = phase_known ? 5 : 1;
+    phase_known = 1;
+  end else begin
+    upcoming_edge++;
+  end
+
+  if (!db_valid || db_taken) begin
+    if (db_queue.size() > 0 && ($urandom % 100) >= db_gap_pct) begin
+      db_valid = 1;
+      db_data = db_queue[0][63:0];
+      db_last = db_queue[0][64];
+    end else begin
+      db_valid = 0;
+    end
+  end
+  if (db_valid && db_queue.size() > 0) begin
+    db_data = db_queue[0][63:0];
+    db_last = db_queue[0][64];
+  end
+  msix_ready = ($urandom % 100) >= msix_gap_pct;
+end
+
+// AXI EVENTS FROM THE HOST MEMORY
+function automatic void on_read_request(int id, longint address, int length);
+  if (verbose)
+    $display("%0d AR id %0d addr %h len %0d", edge_count, id, address, length);
+  if (id == 0) begin
+    take_sqe_fetch(address);
+  end else if (id == 1) begin
+    if (!list_owner.exists(address >>> 12))
+      fail($sformatf("PRP list read at %h outside every PRP list", address));
+  end else if (id >= 8) begin
+    for (int beat = 0; beat <= length; beat++) begin
+      longint line;
+      line = ((address >>> 5) + beat) << 5;
+      check_data_access(id - 8, line, 32, 1, "read");
+    end
+  end
+endfunction
+
+function automatic void check_data_access(int port, longint address, int size, bit disk_write, string what);
+  int id;
+  longint offset;
+  if (!page_owner.exists(address >>> 12)) begin
+    fail($sformatf("data %s for port %0d at %h outside every buffer", what, port, address));
+    return;
+  end
+  id = page_owner[address >>> 12];
+  offset = longint'(page_index[address >>> 12]) * 4096 + (address & 12'hFFF) - (cmd_prp1[id] & 12'hFFF);
+  if (cmd_port[id] != port || (cmd_opcode[id] == 1) != disk_write)
+    fail($sformatf("data %s for port %0d at %h hits the buffer of command %0d (opcode %0d, port %0d)", what, port,
+                   address, id, cmd_opcode[id], cmd_port[id]));
+  else if (offset + size <= 0 || offset >= cmd_bytes[id])
+    fail($sformatf("data %s for port %0d at %h outside the %0d bytes of command %0d", what, port, address,
+                   cmd_bytes[id], id));
+  else if (cmd_done[id] && !cmd_dropped[id])
+    fail($sformatf("data %s at %h for command %0d after its CQE", what, address, id));
+endfunction
+
+function automatic void take_sqe_fetch(longint address);
+  int q;
+  int slot;
+  longint key;
+  int id;
+  q = find_sq(address);
+  if (q == 0) begin
+    if (!(in_retired(address) && edge_count <= retired_after_edge))
+      fail($sformatf("SQE fetch at %h outside every SQ", address));
+    return;
+  end
+  slot = int'((address - sq_base[q]) / 64);
+  key = (longint'(q) << 16) | slot;
+  if (!slot_cmd.exists(key)) begin
+    fail($sformatf("SQ %0d slot %0d fetched, but never written", q, slot));
+    return;
+  end
+  id = slot_cmd[key];
+  if (!cmd_posted[id])
+    fail($sformatf("SQ %0d slot %0d fetched past the tail %0d", q, slot, sq_tail_accepted[q]));
+  else if (cmd_done[id])
+    fail($sformatf("SQ %0d slot %0d fetched again after its CQE", q, slot));
+  else if (cmd_fetches[id] > 0 && !sq_may_drop[q])
+    fail($sformatf("SQ %0d slot %0d fetched twice with no reason to drop it", q, slot));
+  if (cmd_fetches[id] == 0 && cmd_port[id] >= 0)
+    port_open[cmd_port[id]]++;
+  cmd_fetches[id]++;
+  cmd_flush_mark[id] = cmd_port[id] >= 0 ? flush_issued[cmd_port[id]] : 0;
+  if (port_may_drop(cmd_port[id]))
+    sq_may_drop[q] = 1;
+endfunction
+
+function automatic void on_read_beat(int id, longint address, int beat, bit [1:0] resp, bit last);
+  if (verbose)
+    $display("%0d R id %0d addr %h beat %0d resp %0d%s", edge_count, id, address, beat, resp, last ? " last" : "");
+  if (resp == 2'b00)
+    return;
+  if (id == 1 && list_owner.exists(address >>> 12))
+    cmd_axi_error[list_owner[address >>> 12]] = 1;
+  if (id >= 8) begin
+    longint line;
+    line = ((address >>> 5) + beat) << 5;
+    if (page_owner.exists(line >>> 12))
+      cmd_axi_error[page_owner[line >>> 12]] = 1;
+  end
+endfunction
+
+function automatic void on_write_request(int id, longint address, int length);
+  if (verbose)
+    $display("%0d AW id %0d addr %h len %0d", edge_count, id, address, length);
+  if (id == 0)
+    cqe_aw_head.push_back(cq_head_accepted[find_cq(address & ~longint'(31))]);
+endfunction
+
+// The CQE slot is the 32-byte aligned address plus the half that the strobes mark.
+function automatic longint cqe_slot_address(longint address, bit [31:0] strobe);
+  return (address & ~longint'(31)) + (strobe[16] ? 16 : 0);
+endfunction
+
+function automatic void check_cqe_slot(longint address, bit [31:0] strobe, int head);
+  int q;
+  int slot;
+  longint slot_address;
+  slot_address = cqe_slot_address(address, strobe);
+  if (address[4:0] != 0 && address != slot_address)
+    fail($sformatf("CQE write at %h with strobes %h", address, strobe));
+  q = find_cq(slot_address);
+  if (q == 0) begin
+    if (!(in_retired(slot_address) && edge_count <= retired_after_edge))
+      fail($sformatf("CQE write at %h outside every CQ", slot_address));
+    return;
+  end
+  slot = int'((slot_address - cq_base[q]) / 16);
+  if (slot != cq_aw_tail[q])
+    fail($sformatf("CQE write to CQ %0d slot %0d, expected slot %0d", q, slot, cq_aw_tail[q]));
+  if ((slot + 1) % cq_size[q] == head)
+    fail($sformatf("CQE write to full CQ %0d at slot %0d, head %0d", q, slot, head));
+  cq_aw_tail[q] = (slot + 1) % cq_size[q];
+endfunction
+
+function automatic void on_write_beat(int id, longint address, int beat, bit [255:0] data, bit [31:0] strobe);
+  longint line;
+  line = ((address >>> 5) + beat) << 5;
+  if (id == 0) begin
+    if (strobe != 32'hFFFF_0000 && strobe != 32'h0000_FFFF)
+      fail($sformatf("CQE write at %h with strobes %h", address, strobe));
+    return;
+  end
+  if (id < 8)
+    return;
+  for (int k = 0; k < 32; k += 16)
+    if (strobe[k +: 16] != 0)
+      check_data_access(id - 8, line + k, 16, 0, "write");
+endfunction
+
+function automatic int cqe_command(bit [127:0] entry);
+  longint key;
+  key = (longint'(entry[95:80]) << 16) | entry[111:96];
+  if (!cmd_by_key.exists(key))
+    return -1;
+  return cmd_by_key[key];
+endfunction
+
+// A read's data must be in memory, with its write responses, before the CQE is written.
+function automatic void on_write_data(int id, longint address, int length, bit [255:0] data, bit [31:0] strobe);
+  bit [127:0] entry;
+  int command;
+  if (id != 0)
+    return;
+  check_cqe_slot(address, strobe, cqe_aw_head.size() > 0 ? cqe_aw_head.pop_front() : -1);
+  entry = strobe[16] ? data[255:128] : data[127:0];
+  command = cqe_command(entry);
+  if (command < 0 || cmd_done[command] || cmd_opcode[command] != 2 || cmd_fixed_status[command] >= 0)
+    return;
+  if (entry[127:113] == 0 && !cmd_dropped[command]) begin
+    cmd_read_checked[command] = 1;
+    check_read_data(command, "when its CQE was written");
+  end
+endfunction
+
+function automatic void on_write_response(int id, longint address, int length, bit [1:0] resp, bit [255:0] data,
+                                          bit [31:0] strobe);
+  if (id >= 8) begin
+    if (resp != 2'b00 && page_owner.exists(address >>> 12))
+      for (int beat = 0; beat <= length; beat++)
+        if (page_owner.exists((((address >>> 5) + beat) << 5) >>> 12))
+          cmd_axi_error[page_owner[(((address >>> 5) + beat) << 5) >>> 12]] = 1;
+    return;
+  end
+  if (id == 0)
+    take_cqe(cqe_slot_address(address, strobe), resp, strobe[16] ? data[255:128] : data[127:0]);
+endfunction
+
+function automatic void take_cqe(longint address, bit [1:0] resp, bit [127:0] entry);
+  int q;
+  int slot;
+  int id;
+  int status;
+  int sq;
+  int head;
+  bit phase;
+  q = find_cq(address);
+  if (q == 0)
+    return;
+  slot = int'((address - cq_base[q]) / 16);
+  if (slot != cq_tail[q])
+    fail($sformatf("CQ %0d: CQE written to slot %0d, expected %0d", q, slot, cq_tail[q]));
+  phase = cq_phase[q];
+  cq_tail[q] = (cq_tail[q] + 1) % cq_size[q];
+  if (cq_tail[q] == 0)
+    cq_phase[q] = !cq_phase[q];
+  id = cqe_command(entry);
+
+  // A CQE write that failed is not retried, and the firmware takes over.
+  // Its MSI-X request is allowed but not required.
+  if (resp != 2'b00) begin
+    if (cq_ien[q])
+      msix_optional.push_back(cq_vector[q]);
+    if (id >= 0 && !cmd_done[id]) begin
+      cmd_done[id] = 1;
+      cmd_dropped[id] = 1;
+      open_commands--;
+      if (cmd_port[id] >= 0 && cmd_fetches[id] > 0)
+        port_open[cmd_port[id]]--;
+      if (cmd_port[id] >= 0)
+        port_pending[cmd_port[id]]--;
+    end
+    return;
+  end
+
+  if (entry[63:0] != 0)
+    fail($sformatf("CQ %0d slot %0d: dwords 0 and 1 are %h", q, slot, entry[63:0]));
+  if (entry[112] != phase)
+    fail($sformatf("CQ %0d slot %0d: phase %b, expected %b", q, slot, entry[112], phase));
+  if (entry[126:124] != 0)
+    fail($sformatf("CQ %0d slot %0d: reserved bits of dword 3 set (%h)", q, slot, entry[127:96]));
+  cq_entries[q]++;
+  if (id < 0) begin
+    fail($sformatf("CQ %0d slot %0d: no command with SQ %0d CID %0d", q, slot, entry[95:80], entry[111:96]));
+    return;
+  end
+  if (cmd_done[id]) begin
+    fail($sformatf("CQ %0d slot %0d: second CQE for command %0d (SQ %0d CID %0d)", q, slot, id, cmd_sq[id],
+                   cmd_cid[id]));
+    return;
+  end
+  sq = cmd_sq[id];
+  if (sq_cq[sq] != q)
+    fail($sformatf("command %0d of SQ %0d completed on CQ %0d, bound to CQ %0d", id, sq, q, sq_cq[sq]));
+  if (cmd_dropped[id])
+    fail($sformatf("command %0d completed after a core reset discarded it", id));
+  if (cmd_fetches[id] == 0)
+    fail($sformatf("command %0d completed without an SQE fetch", id));
+
+  // SQ head reported: never behind the last one, never past the tail.
+  head = entry[79:64];
+  if (distance(sq_head_seen[sq], head, sq_size[sq]) > distance(sq_head_seen[sq], sq_tail_accepted[sq], sq_size[sq]))
+    fail($sformatf("SQ %0d head %0d in CQE outside %0d to tail %0d", sq, head, sq_head_seen[sq],
+                   sq_tail_accepted[sq]));
+  else if (distance((cmd_slot[id] + 1) % sq_size[sq], head, sq_size[sq]) >
+           distance((cmd_slot[id] + 1) % sq_size[sq], sq_tail_accepted[sq], sq_size[sq]))
+    fail($sformatf("SQ %0d head %0d in the CQE of slot %0d", sq, head, cmd_slot[id]));
+  else
+    sq_head_seen[sq] = head;
+
+  status = (int'(entry[127]) << 11) | (int'(entry[123:121]) << 8) | int'(entry[120:113]);
+  cmd_status[id] = status;
+  check_status(id, status);
+
+  if (status == ST_SUCCESS && cmd_fixed_status[id] < 0) begin
+    if (cmd_opcode[id] == 2 && !cmd_read_checked[id])
+      check_read_data(id, "after its CQE");
+    if (cmd_opcode[id] == 1)
+      check_write_data(id);
+  end
+
+  cmd_done[id] = 1;
+  open_commands--;
+  if (cmd_port[id] >= 0 && cmd_fetches[id] > 0)
+    port_open[cmd_port[id]]--;
+  if (cmd_port[id] >= 0)
+    port_pending[cmd_port[id]]--;
+  if (measure_window && cmd_opcode[id] == 0 && cmd_fixed_status[id] < 0)
+    window_flushes_done++;
+  if (cq_ien[q])
+    msix_expected.push_back(cq_vector[q]);
+  cq_head[q] = cq_tail[q];
+  if (!cq_hold_head[q])
+    db_cq_head(q, cq_head[q]);
+endfunction
+
+function automatic void check_status(int id, int status);
+  int expected;
+  bit abort_allowed;
+  abort_allowed = cmd_allow_abort[id] && status == ST_ABORT;
+  if (cmd_fixed_status[id] >= 0) begin
+    expected = cmd_fixed_status[id];
+  end else if (cmd_opcode[id] == 0) begin
+    expected = ST_SUCCESS;
+    if (status == ST_SUCCESS && flush_done[cmd_port[id]] <= cmd_flush_mark[id])
+      fail($sformatf("flush command %0d completed with no FLUSH CACHE EXT issued after its fetch on port %0d", id,
+                     cmd_port[id]));
+  end else if (cmd_axi_error[id]) begin
+    expected = ST_DATA_TRANSFER;
+  end else begin
+    case (cmd_outcome[id])
+      DONE_OK:
+        expected = ST_SUCCESS;
+      DONE_UNC:
+        expected = ST_UNRECOVERED;
+      DONE_IDNF:
+        expected = ST_LBA_RANGE;
+      DONE_ABORTED, DONE_LOST:
+        expected = ST_ABORT;
+      default: begin
+        expected = ST_ABORT;
+        if (!cmd_allow_abort[id])
+          fail($sformatf("command %0d completed (%s) before its disk finished it", id, status_text(status)));
+      end
+    endcase
+  end
+  if (status != expected && !abort_allowed)
+    fail($sformatf("command %0d (opcode %0d, SQ %0d CID %0d): status %s, expected %s", id, cmd_opcode[id],
+                   cmd_sq[id], cmd_cid[id], status_text(status), status_text(expected)));
+endfunction
+
+function automatic void check_read_data(int id, string when);
+  int mismatches;
+  mismatches = 0;
+  for (longint offset = 0; offset < cmd_bytes[id]; offset += 4) begin
+    bit [31:0] seen;
+    bit [31:0] expected;
+    seen = read_dword(buffer_address(id, offset));
+    expected = disk_word(cmd_port[id], cmd_disk_lba[id] * 128 + offset / 4);
+    if (seen != expected) begin
+      if (mismatches < 2)
+        fail($sformatf("read %0d (port %0d LBA %0d): host byte %0d is %h, disk has %h %s", id, cmd_port[id],
+                       cmd_disk_lba[id], offset, seen, expected, when));
+      mismatches++;
+    end
+  end
+  if (mismatches > 2)
+    fail($sformatf("read %0d: %0d dwords differ in all", id, mismatches));
+endfunction
+
+function automatic void check_write_data(int id);
+  int mismatches;
+  mismatches = 0;
+  for (longint offset = 0; offset < cmd_bytes[id]; offset += 4) begin
+    bit [31:0] sent;
+    bit [31:0] stored;
+    sent = read_dword(buffer_address(id, offset));
+    stored = disk_word(cmd_port[id], cmd_disk_lba[id] * 128 + offset / 4);
+    if (sent != stored) begin
+      if (mismatches < 2)
+        fail($sformatf("write %0d (port %0d LBA %0d): disk byte %0d is %h, host buffer has %h", id, cmd_port[id],
+                       cmd_disk_lba[id], offset, stored, sent));
+      mismatches++;
+    end
+  end
+  if (mismatches > 2)
+    fail($sformatf("write %0d: %0d dwords differ in all", id, mismatches));
+endfunction
+
+// DISK EVENTS
+function automatic void disk_command(int port, int tag, bit [7:0] command, longint lba, longint sectors, bit fua);
+  longint key;
+  int id;
+  key = disk_key(port, lba);
+  if (!disk_cmd.exists(key)) begin
+    fail($sformatf("disk %0d: command %h tag %0d for LBA %0d that no submitted command names", port, command, tag,
+                   lba));
+    return;
+  end
+  id = disk_cmd[key];
+  if (measure_window)
+    window_ncq_issued++;
+  if (cmd_fixed_status[id] >= 0)
+    fail($sformatf("command %0d reached disk %0d, expected %s at once", id, port, status_text(cmd_fixed_status[id])));
+  if (cmd_at_disk[id])
+    fail($sformatf("command %0d issued twice to disk %0d", id, port));
+  if ((command == 8'h60) != (cmd_opcode[id] == 2) || (command == 8'h61) != (cmd_opcode[id] == 1))
+    fail($sformatf("command %0d (opcode %0d) issued as %h", id, cmd_opcode[id], command));
+  if (sectors != cmd_sectors[id])
+    fail($sformatf("command %0d issued for %0d sectors, expected %0d", id, sectors, cmd_sectors[id]));
+  if (fua != cmd_fua[id])
+    fail($sformatf("command %0d issued with FUA %b", id, fua));
+  if (cmd_fetches[id] == 0)
+    fail($sformatf("command %0d reached disk %0d before its SQE was fetched", id, port));
+  cmd_at_disk[id] = 1;
+endfunction
+
+function automatic void disk_tag_done(int port, int tag, longint lba, int outcome);
+  longint key;
+  key = disk_key(port, lba);
+  if (disk_cmd.exists(key))
+    cmd_outcome[disk_cmd[key]] = outcome;
+endfunction
+
+function automatic void disk_flush_issued(int port);
+  flush_issued[port]++;
+endfunction
+
+function automatic void disk_flush_done(int port);
+  flush_done[port]++;
+endfunction
+
+function automatic void disk_signature(int port);
+  signature_seen[port] = 1;
+endfunction
+
+function automatic void disk_halted(int port, bit halted);
+  port_halted[port] = halted;
+endfunction
+
+// COMMAND SUBMISSION
+function automatic longint take_pages(int count);
+  longint first;
+  first = next_page;
+  next_page += longint'(count) * 4096 + (($urandom % 4) * 4096);
+  return first;
+endfunction
+
+function automatic longint fresh_lba(int nsid, longint blocks);
+  longint scale;
+  longint lba;
+  int port;
+  port = ns_port[nsid];
+  scale = ns_big[nsid] ? 8 : 1;
+  lba = (next_disk_lba[port] + scale - 1) / scale;
+  next_disk_lba[port] = (lba + blocks) * scale + 8;
+  return lba;
+endfunction
+
+function automatic int immediate_status(int opcode, int psdt, int nsid, longint slba, int nlb, longint prp1,
+                                        longint bytes, longint sectors);
+  if (opcode > 2)
+    return ST_INVALID_OPCODE;
+  if (psdt != 0)
+    return ST_INVALID_FIELD;
+  if (nsid < 1 || nsid > 8 || !ns_attached[nsid])
+    return ST_INVALID_NAMESPACE;
+  if (opcode == 0)
+    return -1;
+  if ((mdts != 0 && bytes > (longint'(4096) << mdts)) || sectors > 65536)
+    return ST_INVALID_FIELD;
+  if (prp1[3:0] != 0)
+    return ST_INVALID_FIELD;
+  if (slba * (ns_big[nsid] ? 8 : 1) + sectors - 1 >= (longint'(1) << 48))
+    return ST_LBA_RANGE;
+  return -1;
+endfunction
+
+// Submits one command at the SQ tail; the doorbell is rung separately.
+task automatic submit(output int id, input int q, input int opcode, input int nsid, input longint slba,
+                      input int nlb, input int offset = 0, input bit chain = 0, input int psdt = 0,
+                      input bit fua = 0);
+  wait_sq_space(q);
+  id = command_writer::write_entry(q, opcode, nsid, slba, nlb, offset, chain, psdt, fua);
+endtask
+
+task automatic wait_sq_space(int q);
+  int waited;
+  waited = 0;
+  while ((sq_tail[q] + 1) % sq_size[q] == sq_head_seen[q] && waited < 200000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (waited >= 200000)
+    fail($sformatf("SQ %0d stays full", q));
+endtask
+
+// Entries are written by class methods, which the simulator keeps out of line.
+class command_writer;
+
+  static function automatic int write_entry(int q, int opcode, int nsid, longint slba, int nlb, int offset, bit chain,
+                                     int psdt, bit fua);
+    longint bytes;
+    longint sectors;
+    longint prp1;
+    longint prp2;
+    int pages;
+    longint slot_address;
+    int cid;
+    int id;
+
+    id = command_count++;
+    cid = sq_next_cid[q];
+    while (cmd_by_key.exists((longint'(q) << 16) | cid) && !cmd_done[cmd_by_key[(longint'(q) << 16) | cid]])
+      cid = (cid + 1) & 16'hFFFF;
+    sq_next_cid[q] = (cid + 1) & 16'hFFFF;
+
+    cmd_sq[id] = q;
+    cmd_slot[id] = sq_tail[q];
+    cmd_cid[id] = cid;
+    cmd_opcode[id] = opcode;
+    cmd_nsid[id] = nsid;
+    cmd_port[id] = (nsid >= 1 && nsid <= 8 && ns_attached[nsid]) ? ns_port[nsid] : -1;
+    cmd_fua[id] = fua;
+    cmd_slba[id] = slba;
+    cmd_nlb[id] = nlb;
+    bytes = 0;
+    sectors = 0;
+    if (opcode == 1 || opcode == 2) begin
+      bytes = longint'(nlb + 1) * ((nsid >= 1 && nsid <= 8 && ns_big[nsid]) ? 4096 : 512);
+      sectors = bytes / 512;
+    end
+    cmd_bytes[id] = bytes;
+    cmd_sectors[id] = sectors;
+    cmd_disk_lba[id] = (nsid >= 1 && nsid <= 8 && ns_big[nsid]) ? slba * 8 : slba;
+    cmd_posted[id] = 0;
+    cmd_done[id] = 0;
+    cmd_fetches[id] = 0;
+    cmd_at_disk[id] = 0;
+    cmd_outcome[id] = DONE_NONE;
+    cmd_axi_error[id] = 0;
+    cmd_allow_abort[id] = 0;
+    cmd_dropped[id] = 0;
+    cmd_read_checked[id] = 0;
+    cmd_flush_mark[id] = 0;
+    cmd_status[id] = -1;
+
+    // Data pages, and a PRP list when the transfer needs more than two
+    pages = bytes == 0 ? 0 : int'((offset + bytes + 4095) / 4096);
+    cmd_page_first[id] = page_pool.size();
+    cmd_page_count[id] = pages;
+    prp1 = 0;
+    prp2 = 0;
+    for (int k = 0; k < pages; k++) begin
+      longint page;
+      page = take_pages(1);
+      page_pool.push_back(page);
+      page_owner[page >>> 12] = id;
+      page_index[page >>> 12] = k;
+    end
+    if (pages > 0)
+      prp1 = page_pool[cmd_page_first[id]] + offset;
+    else
+      prp1 = take_pages(1) + offset;
+    if (pages == 2)
+      prp2 = page_pool[cmd_page_first[id] + 1];
+    if (pages > 2)
+      prp2 = build_list(id, pages, chain);
+    cmd_prp1[id] = prp1;
+    cmd_fixed_status[id] = immediate_status(opcode, psdt, nsid, slba, nlb, prp1, bytes, sectors);
+
+    if (opcode == 1 && cmd_fixed_status[id] < 0)
+      for (longint position = 0; position < bytes; position += 4)
+        write_dword(buffer_address(id, position), $urandom);
+
+    // Entry
+    slot_address = sq_base[q] + longint'(sq_tail[q]) * 64;
+    for (int k = 0; k < 16; k++)
+      write_dword(slot_address + 4 * k, 32'h0);
+    write_dword(slot_address, {16'(cid), 2'(psdt), 6'h0, 8'(opcode)});
+    write_dword(slot_address + 4, nsid);
+    write_qword(slot_address + 24, prp1);
+    write_qword(slot_address + 32, prp2);
+    write_qword(slot_address + 40, slba);
+    write_dword(slot_address + 48, {1'b0, fua, 14'h0, 16'(nlb)});
+
+    slot_cmd[(longint'(q) << 16) | sq_tail[q]] = id;
+    cmd_by_key[(longint'(q) << 16) | cid] = id;
+    if (cmd_fixed_status[id] < 0 && opcode != 0)
+      disk_cmd[disk_key(cmd_port[id], cmd_disk_lba[id])] = id;
+    sq_tail[q] = (sq_tail[q] + 1) % sq_size[q];
+    open_commands++;
+    if (cmd_port[id] >= 0)
+      port_pending[cmd_port[id]]++;
+    return id;
+  endfunction
+
+  // List entries go four to a 32-byte line; with chain set the first list
+  // page holds two entries at its end, the second of which points on.
+  static function automatic longint build_list(int id, int pages, bit chain);
+    longint list_page;
+    longint position;
+    longint start;
+    list_page = next_list_page;
+    next_list_page += 4096 * 2;
+    list_owner[list_page >>> 12] = id;
+    position = chain ? list_page + 4096 - 16 : list_page;
+    start = position;
+    for (int k = 1; k < pages; k++) begin
+      if ((position & 12'hFFF) == 12'hFF8 && k < pages - 1) begin
+        longint next_list;
+        next_list = next_list_page;
+        next_list_page += 4096 * 2;
+        list_owner[next_list >>> 12] = id;
+        write_qword(position, next_list);
+        position = next_list;
+      end
+      write_qword(position, page_pool[cmd_page_first[id] + k]);
+      position += 8;
+    end
+    return start;
+  endfunction
+
+endclass
+
+function automatic void ring(int q);
+  db_sq_tail(q, sq_tail[q]);
+endfunction
+
+// WAITING
+task automatic wait_cycles(int count);
+  repeat (count) @(posedge clk_core);
+endtask
+
+task automatic wait_db_idle();
+  int waited;
+  waited = 0;
+  while (db_queue.size() > 0 || db_valid) begin
+    @(posedge clk_core);
+    waited++;
+    if (waited > 20000) begin
+      fail("doorbell stream not taken");
+      return;
+    end
+  end
+endtask
+
+task automatic wait_done(string what, int limit);
+  int waited;
+  waited = 0;
+  while (open_commands > 0 || db_queue.size() > 0 || msix_expected.size() > 0) begin
+    @(posedge clk_core);
+    waited++;
+    if (waited > limit) begin
+      fail($sformatf("%s: %0d commands still open, %0d MSI-X expected", what, open_commands, msix_expected.size()));
+      report_open(8);
+      finish_run();
+    end
+  end
+endtask
+
+task automatic wait_command(int id, int limit);
+  int waited;
+  waited = 0;
+  while (!cmd_done[id]) begin
+    @(posedge clk_core);
+    waited++;
+    if (waited > limit) begin
+      fail($sformatf("command %0d not completed", id));
+      return;
+    end
+  end
+endtask
+
+function automatic void report_open(int most);
+  int shown;
+  shown = 0;
+  for (int id = 0; id < command_count && shown < most; id++) begin
+    if (!cmd_done[id] && !cmd_dropped[id]) begin
+      $display("  open: command %0d SQ %0d slot %0d CID %0d opcode %0d port %0d LBA %0d fetches %0d at disk %b outcome %0d",
+               id, cmd_sq[id], cmd_slot[id], cmd_cid[id], cmd_opcode[id], cmd_port[id], cmd_disk_lba[id],
+               cmd_fetches[id], cmd_at_disk[id], cmd_outcome[id]);
+      shown++;
+    end
+  end
+endfunction
+
+// SETUP
+task automatic setup_queues(int queue_count, int sq_entries, int cq_entries, bit ien, int priority_class,
+                            bit shared_cq = 0);
+  for (int nsid = 1; nsid <= 8; nsid++)
+    db_namespace(nsid, nsid - 1, 0, 1);
+  db_settings(0, 3, 1, 0);
+  for (int q = 1; q <= queue_count; q++) begin
+    longint base;
+    if (!shared_cq || q == 1) begin
+      base = next_queue_page;
+      next_queue_page += (longint'(cq_entries) * 16 + 8191) / 4096 * 4096;
+      db_create_cq(q, cq_entries, base, ien, q + 16);
+    end
+    base = next_queue_page;
+    next_queue_page += (longint'(sq_entries) * 64 + 8191) / 4096 * 4096;
+    db_create_sq(q, sq_entries, base, shared_cq ? 1 : q, priority_class);
+    sq_tail[q] = 0;
+  end
+  wait_db_idle();
+endtask
+
+function automatic void prepare_sq(int q);
+  sq_tail[q] = 0;
+endfunction
+
+// RESETS
+task automatic power_on_reset();
+  rst_core_n = 0;
+  rst_host_n = 0;
+  rst_sata_n = 0;
+  wait_cycles(8);
+  #(drive_delay);
+  div_sync = 1;
+  @(posedge clk_core);
+  #(drive_delay);
+  div_sync = 0;
+
+  // The first packet waits on the stream through the reset.
+  for (int nsid = 1; nsid <= 8; nsid++)
+    db_namespace(nsid, nsid - 1, 0, 1);
+  wait_cycles(44);
+  release_at_sata_edge(1, 1, 1);
+  phase_check = 1;
+  wait_cycles(8);
+endtask
+
+// Releases are placed right after a clk_sata edge, which is also a clk_host edge.
+task automatic release_at_sata_edge(bit core, bit host, bit sata);
+  do @(posedge clk_core); while (!sata_tick);
+  #(drive_delay);
+  if (core)
+    rst_core_n = 1;
+  if (host)
+    rst_host_n = 1;
+  if (sata)
+    rst_sata_n = 1;
+endtask
+
+task automatic assert_at_sata_edge(bit core, bit host, bit sata);
+  do @(posedge clk_core); while (!sata_tick);
+  #(drive_delay);
+  if (core)
+    rst_core_n = 0;
+  if (host)
+    rst_host_n = 0;
+  if (sata)
+    rst_sata_n = 0;
+endtask
+
+task automatic core_reset(int cycles);
+  wait_db_idle();
+  assert_at_sata_edge(1, 0, 0);
+
+  // Every queue is gone; the commands in flight end without a CQE.
+  for (int id = 0; id < command_count; id++) begin
+    if (!cmd_done[id]) begin
+      cmd_done[id] = 1;
+      cmd_dropped[id] = 1;
+      open_commands--;
+    end
+  end
+  for (int q = 1; q <= NUM_QUEUES; q++) begin
+    if (sq_created[q]) begin
+      retired_low.push_back(sq_base[q]);
+      retired_high.push_back(sq_base[q] + longint'(sq_size[q]) * 64);
+    end
+    if (cq_created[q]) begin
+      retired_low.push_back(cq_base[q]);
+      retired_high.push_back(cq_base[q] + longint'(cq_size[q]) * 16);
+    end
+    sq_created[q] = 0;
+    cq_created[q] = 0;
+    cq_hold_head[q] = 0;
+  end
+  retired_after_edge = edge_count + 64;
+  for (int nsid = 1; nsid <= 8; nsid++)
+    ns_attached[nsid] = 0;
+  mdts = 0;
+  for (int port = 0; port < 8; port++) begin
+    port_open[port] = 0;
+    port_pending[port] = 0;
+  end
+  msix_expected.delete();
+  msix_optional.delete();
+  msix_lenient = 1;
+  err_expected = 0;
+  err_seen = 0;
+
+  // A div_sync pulse in the running phase must change nothing.
+  wait_cycles(8);
+  do @(posedge clk_core); while (upcoming_edge % 4 != 3);
+  #(drive_delay);
+  div_sync = 1;
+  @(posedge clk_core);
+  #(drive_delay);
+  div_sync = 0;
+  wait_cycles(cycles - 14);
+
+  // A packet is offered through the release, to be taken in the first cycle.
+  db_namespace(1, 0, 0, 1);
+  wait_cycles(4);
+  release_at_sata_edge(1, 0, 0);
+  wait_db_idle();
+  wait_cycles(16);
+  msix_lenient = 0;
+endtask
+
+task automatic host_reset(int cycles);
+  for (int id = 0; id < command_count; id++)
+    if (!cmd_done[id])
+      cmd_allow_abort[id] = 1;
+  for (int q = 1; q <= NUM_QUEUES; q++)
+    sq_may_drop[q] = 1;
+  do @(posedge clk_core); while (!host_tick);
+  #(drive_delay);
+  rst_host_n = 0;
+  for (int q = 1; q <= NUM_QUEUES; q++)
+    cq_aw_tail[q] = cq_tail[q];
+  cqe_aw_head.delete();
+  wait_cycles(cycles);
+  do @(posedge clk_core); while (!host_tick);
+  #(drive_delay);
+  rst_host_n = 1;
+endtask
+
+task automatic sata_reset(int cycles);
+  for (int id = 0; id < command_count; id++)
+    if (!cmd_done[id])
+      cmd_allow_abort[id] = 1;
+  for (int q = 1; q <= NUM_QUEUES; q++)
+    sq_may_drop[q] = 1;
+  assert_at_sata_edge(0, 0, 1);
+  for (int port = 0; port < 8; port++)
+    signature_seen[port] = 0;
+  wait_cycles(cycles);
+  release_at_sata_edge(0, 0, 1);
+endtask
+
+// TEST HELPERS
+function automatic longint queue_memory(longint bytes);
+  longint base;
+  base = next_queue_page;
+  next_queue_page += (bytes + 8191) / 4096 * 4096;
+  return base;
+endfunction
+
+task automatic resubmit_aborted(int first, int last);
+  bit rung[NUM_QUEUES + 1];
+  for (int q = 0; q <= NUM_QUEUES; q++)
+    rung[q] = 0;
+  for (int id = first; id < last; id++) begin
+    if (cmd_status[id] == ST_ABORT && sq_created[cmd_sq[id]]) begin
+      int again;
+      submit(again, cmd_sq[id], cmd_opcode[id], cmd_nsid[id], cmd_slba[id], cmd_nlb[id]);
+      rung[cmd_sq[id]] = 1;
+    end
+  end
+  for (int q = 1; q <= NUM_QUEUES; q++)
+    if (rung[q])
+      ring(q);
+endtask
+
+// Reads and writes of a few sectors on every port, with flushes.
+task automatic mixed_traffic(int rounds, int most_sectors);
+  int id;
+  for (int round = 0; round < rounds; round++) begin
+    for (int port = 0; port < 8; port++) begin
+      int nsid;
+      int sectors;
+      int kind;
+      nsid = port + 1;
+      sectors = 1 + $urandom % most_sectors;
+      kind = $urandom % 8;
+      if (kind == 0)
+        submit(id, port + 1, 0, nsid, 0, 0);
+      else
+        submit(id, port + 1, kind < 4 ? 2 : 1, nsid, fresh_lba(nsid, sectors), sectors - 1, 16 * ($urandom % 64));
+    end
+  end
+  for (int port = 0; port < 8; port++)
+    ring(port + 1);
+endtask
+
+task automatic expect_status(int id, int status);
+  if (cmd_fixed_status[id] != status && cmd_fixed_status[id] >= 0)
+    fail($sformatf("bench: command %0d set up for %s", id, status_text(cmd_fixed_status[id])));
+endtask
+
+// SMOKE
+task automatic test_smoke();
+  int id;
+  int written[8];
+  setup_queues(8, 16, 16, 1, 2);
+  for (int port = 0; port < 8; port++) begin
+    submit(id, port + 1, 1, port + 1, fresh_lba(port + 1, 8), 7);
+    written[port] = id;
+    ring(port + 1);
+  end
+  wait_done("writes", 40000);
+  for (int port = 0; port < 8; port++) begin
+    submit(id, port + 1, 2, port + 1, cmd_slba[written[port]], 7, 'h200);
+    submit(id, port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0, 'h30);
+    submit(id, port + 1, 0, port + 1, 0, 0);
+    ring(port + 1);
+  end
+  wait_done("reads and flushes", 40000);
+endtask
+
+// PRP LAYOUTS AND TRANSFER LIMITS
+task automatic test_prp();
+  int id;
+  int writes[$];
+  int layout_nsid[$];
+  int layout_nlb[$];
+  int layout_offset[$];
+  int layout_chain[$];
+  setup_queues(2, 32, 32, 1, 2);
+  db_namespace(2, 1, 1, 1);
+  db_settings(2, 3, 1, 0);
+  wait_db_idle();
+
+  // PRP1 only, PRP1 and PRP2, a list, chained lists, at both sector sizes;
+  // 16 KiB is the largest transfer at MDTS 2.
+  layout_nsid = '{1, 1, 1, 1, 1, 2, 2, 2, 2};
+  layout_nlb = '{0, 7, 31, 23, 31, 0, 0, 3, 2};
+  layout_offset = '{'h200, 'h800, 0, 'h10, 'h30, 0, 'h100, 0, 'h40};
+  layout_chain = '{0, 0, 0, 1, 1, 0, 0, 0, 1};
+  foreach (layout_nsid[k]) begin
+    submit(id, layout_nsid[k], 1, layout_nsid[k], fresh_lba(layout_nsid[k], layout_nlb[k] + 1), layout_nlb[k],
+           layout_offset[k], layout_chain[k]);
+    writes.push_back(id);
+  end
+  ring(1);
+  ring(2);
+  wait_done("PRP writes", 60000);
+  foreach (writes[k]) begin
+    int source;
+    source = writes[k];
+    submit(id, cmd_sq[source], 2, cmd_nsid[source], cmd_slba[source], cmd_nlb[source],
+           (layout_offset[k] + 'h100) & 'hFF0, layout_chain[k]);
+  end
+  ring(1);
+  ring(2);
+  wait_done("PRP reads", 60000);
+
+  // One over MDTS, and the checks made before a disk sees the command
+  submit(id, 1, 2, 1, fresh_lba(1, 33), 32);
+  expect_status(id, ST_INVALID_FIELD);
+  submit(id, 2, 1, 2, fresh_lba(2, 5), 4);
+  expect_status(id, ST_INVALID_FIELD);
+  submit(id, 1, 5, 1, 0, 0);
+  expect_status(id, ST_INVALID_OPCODE);
+  submit(id, 1, 2, 1, fresh_lba(1, 1), 0, 0, 0, 1);
+  expect_status(id, ST_INVALID_FIELD);
+  submit(id, 1, 2, 9, 0, 0);
+  expect_status(id, ST_INVALID_NAMESPACE);
+  submit(id, 1, 2, 1, fresh_lba(1, 1), 0, 8);
+  expect_status(id, ST_INVALID_FIELD);
+  submit(id, 1, 2, 1, (longint'(1) << 48) - 4, 7);
+  expect_status(id, ST_LBA_RANGE);
+  submit(id, 2, 2, 2, longint'(1) << 45, 0);
+  expect_status(id, ST_LBA_RANGE);
+  submit(id, 2, 0, 3, 0, 0);
+  ring(1);
+  ring(2);
+  wait_done("rejected commands", 20000);
+
+  // A namespace detached after its commands completed
+  db_namespace(3, 2, 0, 0);
+  wait_db_idle();
+  submit(id, 1, 0, 3, 0, 0);
+  expect_status(id, ST_INVALID_NAMESPACE);
+  ring(1);
+  wait_done("detached namespace", 20000);
+  db_namespace(3, 2, 0, 1);
+
+  // At the NCQ limit of 65,536 sectors the disk rejects the command with
+  // IDNF before any data moves, which checks the count field and scaling.
+  db_settings(0, 3, 1, 0);
+  wait_db_idle();
+  disk_fail_lba[0] = fresh_lba(1, 65536);
+  disk_fail_kind[0] = 2;
+  submit(id, 1, 2, 1, disk_fail_lba[0], 65535);
+  ring(1);
+  wait_done("65,536 sectors of 512 bytes", 40000);
+  disk_fail_lba[1] = fresh_lba(2, 8192) * 8;
+  disk_fail_kind[1] = 2;
+  submit(id, 2, 2, 2, disk_fail_lba[1] / 8, 8191);
+  ring(2);
+  wait_done("65,536 sectors of a 4 KiB namespace", 40000);
+  submit(id, 2, 2, 2, fresh_lba(2, 8193), 8192);
+  expect_status(id, ST_INVALID_FIELD);
+  ring(2);
+  wait_done("one block over 65,536 sectors", 20000);
+endtask
+
+// QUEUES
+task automatic test_queues();
+  int id;
+  longint base;
+  for (int nsid = 1; nsid <= 8; nsid++)
+    db_namespace(nsid, nsid - 1, 0, 1);
+  db_settings(0, 0, 0, 7);
+
+  // One-entry SQs 1 to 4 of high class on CQ 1, SQ 5 on the small CQ 2,
+  // SQs 6 and 7 sharing CQ 3, and 65,536 entries on SQ 8 and CQ 4.
+  db_create_cq(1, 16, queue_memory(16 * 16), 1, 3);
+  db_create_cq(2, 4, queue_memory(4 * 16), 1, 5);
+  db_create_cq(3, 8, queue_memory(8 * 16), 0, 0);
+  db_create_cq(4, 65536, queue_memory(65536 * 16), 1, 2047);
+  for (int q = 1; q <= 4; q++)
+    db_create_sq(q, 2, queue_memory(2 * 64), 1, 1);
+  db_create_sq(5, 16, queue_memory(16 * 64), 2, 2);
+  db_create_sq(6, 8, queue_memory(8 * 64), 3, 3);
+  db_create_sq(7, 8, queue_memory(8 * 64), 3, 2);
+  db_create_sq(8, 65536, queue_memory(65536 * 64), 4, 0);
+  wait_db_idle();
+
+  // Back-to-back doorbells on one-entry queues
+  for (int round = 0; round < 10; round++) begin
+    for (int q = 1; q <= 4; q++) begin
+      if (round % 2 == 0)
+        submit(id, q, 0, q, 0, 0);
+      else
+        submit(id, q, 2, q, fresh_lba(q, 1), 0);
+    end
+    db_gap_pct = 0;
+    for (int q = 1; q <= 4; q++)
+      ring(q);
+    wait_done("one-entry queues", 20000);
+  end
+  db_gap_pct = 10;
+
+  // Two doorbells for one queue in consecutive beats, wrapping SQ 5
+  for (int round = 0; round < 12; round++) begin
+    submit(id, 5, 2, 5, fresh_lba(5, 1), 0);
+    ring(5);
+    submit(id, 5, 0, 5, 0, 0);
+    ring(5);
+    wait_done("doorbell pairs", 20000);
+  end
+
+  // CQ 2 full: completions wait until the head moves, then go on in order.
+  for (int round = 0; round < 3; round++) begin
+    cq_hold_head[2] = 1;
+    for (int k = 0; k < 9; k++)
+      submit(id, 5, k % 3 == 0 ? 2 : 0, 3 + k % 2, k % 3 == 0 ? fresh_lba(3 + k % 2, 1) : 0, 0);
+    ring(5);
+    wait_cycles(3000);
+    if (cq_entries[2] % 3 != 0 || cq_tail[2] != (cq_head_accepted[2] + 3) % 4)
+      fail($sformatf("CQ 2 holds %0d new entries with the head held, expected 3", distance(cq_head_accepted[2],
+                     cq_tail[2], 4)));
+    for (int step = 0; step < 6; step++) begin
+      cq_hold_head[2] = step == 5 ? 0 : 1;
+      cq_head[2] = cq_tail[2];
+      db_cq_head(2, cq_head[2]);
+      wait_cycles(400);
+    end
+    wait_done("full CQ", 20000);
+  end
+
+  // Two SQs on one CQ, each reporting its own head
+  for (int round = 0; round < 4; round++) begin
+    for (int k = 0; k < 3; k++) begin
+      submit(id, 6, 2, 6 + k % 2, fresh_lba(6 + k % 2, 2), 1);
+      submit(id, 7, k == 1 ? 0 : 1, 7, k == 1 ? 0 : fresh_lba(7, 2), 1);
+    end
+    ring(6);
+    ring(7);
+    wait_done("shared CQ", 20000);
+  end
+
+  // The largest queue, and doorbells the block must ignore
+  for (int k = 0; k < 6; k++)
+    submit(id, 8, k % 2 ? 1 : 2, 1 + k, fresh_lba(1 + k, 1), 0);
+  ring(8);
+  db_sq_tail(1, 2);
+  db_sq_tail(40, 1);
+  db_cq_head(4, 65535);
+  db_cq_head(4, 0);
+  wait_done("65,536-entry queue", 20000);
+endtask
+
+// TAGS
+task automatic test_tags();
+  int id;
+  int held[$];
+  int waited;
+  setup_queues(8, 64, 64, 1, 2);
+
+  // Disk 2 holds its data phases until all 32 tags are out; 40 are offered.
+  disk_hold_count[2] = 32;
+  for (int k = 0; k < 40; k++) begin
+    submit(id, 3, 2, 3, fresh_lba(3, 1), 0);
+    held.push_back(id);
+  end
+  ring(3);
+  waited = 0;
+  while (g_port[2].u_disk.outstanding_count() < 32 && waited < 20000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (g_port[2].u_disk.outstanding_count() != 32)
+    fail($sformatf("disk 2 reached %0d outstanding tags, expected 32", g_port[2].u_disk.outstanding_count()));
+
+  // Other queues go on meanwhile.
+  for (int port = 0; port < 8; port++) begin
+    if (port != 2) begin
+      submit(id, port + 1, 1, port + 1, fresh_lba(port + 1, 4), 3);
+      ring(port + 1);
+    end
+  end
+  wait_cycles(4000);
+  for (int k = 40; k < command_count; k++)
+    if (cmd_port[k] != 2 && !cmd_done[k])
+      fail($sformatf("command %0d on port %0d waits behind the full port 2", k, cmd_port[k]));
+  disk_hold_count[2] = 0;
+  wait_done("32 tags", 40000);
+
+  // A port with no signature after a link reset: its queue waits, others go on.
+  disk_signature_delay[5] = 64'h7FFF_FFFF;
+  sata_reset(40);
+  wait_cycles(100);
+  held.delete();
+  for (int k = 0; k < 4; k++) begin
+    submit(id, 6, 2, 6, fresh_lba(6, 1), 0);
+    held.push_back(id);
+  end
+  ring(6);
+  for (int port = 0; port < 8; port++) begin
+    if (port != 5) begin
+      submit(id, port + 1, 2, port + 1, fresh_lba(port + 1, 2), 1);
+      ring(port + 1);
+    end
+  end
+  wait_cycles(5000);
+  for (int k = 0; k < command_count; k++)
+    if (!cmd_done[k] && cmd_port[k] != 5)
+      fail($sformatf("command %0d on port %0d waits behind port 5 without a signature", k, cmd_port[k]));
+  foreach (held[k])
+    if (cmd_done[held[k]] || cmd_at_disk[held[k]])
+      fail($sformatf("command %0d for port 5 ran before its signature", held[k]));
+  disk_signature_delay[5] = 0;
+  wait_done("signature late", 40000);
+endtask
+
+// ERRORS
+task automatic test_errors();
+  int id;
+  int first;
+  int failing;
+  longint address;
+  setup_queues(8, 32, 32, 1, 2);
+
+  // Uncorrectable read among six outstanding tags on disk 3
+  first = command_count;
+  disk_hold_count[3] = 6;
+  for (int k = 0; k < 6; k++) begin
+    submit(id, 4, k % 2 ? 1 : 2, 4, fresh_lba(4, 2), 1);
+    if (k == 2)
+      failing = id;
+  end
+  disk_fail_lba[3] = cmd_disk_lba[failing];
+  disk_fail_kind[3] = 1;
+  ring(4);
+  wait_done("UNC recovery", 40000);
+  disk_hold_count[3] = 0;
+  resubmit_aborted(first, command_count);
+  wait_done("retry after UNC", 40000);
+
+  // IDNF by a D2H FIS while a write data phase runs
+  first = command_count;
+  disk_hold_count[4] = 2;
+  disk_fail_d2h[4] = 1;
+  submit(id, 5, 1, 5, fresh_lba(5, 64), 63);
+  submit(id, 5, 2, 5, fresh_lba(5, 1), 0);
+  disk_fail_lba[4] = cmd_disk_lba[id];
+  disk_fail_kind[4] = 2;
+  ring(5);
+  wait_done("IDNF recovery", 40000);
+  disk_hold_count[4] = 0;
+  resubmit_aborted(first, command_count);
+  wait_done("retry after IDNF", 40000);
+
+  // AXI error responses on data and on a PRP list
+  submit(id, 6, 2, 6, fresh_lba(6, 8), 7);
+  u_host_memory.inject_write_error(buffer_address(id, 0), buffer_address(id, 0) + 31, 2'b10);
+  submit(id, 6, 1, 6, fresh_lba(6, 8), 7);
+  u_host_memory.inject_read_error(buffer_address(id, 1024), buffer_address(id, 1024) + 31, 2'b11);
+  submit(id, 7, 2, 7, fresh_lba(7, 32), 31);
+  address = build_list_address(id);
+  u_host_memory.inject_read_error(address, address + 31, 2'b10);
+  submit(id, 7, 1, 7, fresh_lba(7, 24), 23);
+  address = build_list_address(id);
+  u_host_memory.inject_read_error(address, address + 31, 2'b11);
+  ring(6);
+  ring(7);
+  wait_done("AXI data errors", 40000);
+  u_host_memory.clear_errors();
+
+  // A flush among queued commands on disk 6
+  for (int k = 0; k < 6; k++)
+    submit(id, 7, 1, 7, fresh_lba(7, 4), 3);
+  submit(id, 7, 0, 7, 0, 0);
+  for (int k = 0; k < 6; k++)
+    submit(id, 7, 2, 7, fresh_lba(7, 4), 3);
+  submit(id, 7, 0, 7, 0, 0);
+  submit(id, 7, 0, 7, 0, 0);
+  ring(7);
+  wait_done("flush among queued commands", 40000);
+
+  // Error response to an SQE fetch, then to a CQE write: the first code stays.
+  err_expected = 1;
+  submit(id, 1, 2, 1, fresh_lba(1, 1), 0);
+  address = sq_base[1] + longint'(cmd_slot[id]) * 64;
+  u_host_memory.inject_read_error(address, address + 63, 2'b10);
+  cmd_dropped[id] = 1;
+  ring(1);
+  wait_fatal(1);
+  cmd_done[id] = 1;
+  open_commands--;
+  port_pending[0]--;
+  if (cmd_fetches[id] > 0)
+    port_open[0]--;
+  submit(id, 2, 2, 2, fresh_lba(2, 1), 0);
+  address = cq_base[2] + longint'(cq_aw_tail[2]) * 16;
+  u_host_memory.inject_write_error(address, address + 15, 2'b10);
+  ring(2);
+  wait_done("CQE write error after the fetch error", 20000);
+  wait_cycles(20);
+  if (!err_fatal || err_code != 1)
+    fail($sformatf("err_fatal %b code %0h after a second error, expected code 1 kept", err_fatal, err_code));
+  core_reset(40);
+  wait_cycles(4);
+  if (err_fatal)
+    fail("err_fatal still high after core reset");
+
+  setup_queues(8, 32, 32, 1, 2);
+  err_expected = 2;
+  submit(id, 3, 2, 3, fresh_lba(3, 1), 0);
+  address = cq_base[3] + longint'(cq_aw_tail[3]) * 16;
+  u_host_memory.inject_write_error(address, address + 15, 2'b11);
+  ring(3);
+  wait_done("CQE write error", 20000);
+  wait_fatal(2);
+  core_reset(40);
+  setup_queues(8, 32, 32, 1, 2);
+  mixed_traffic(2, 4);
+  wait_done("after fatal errors", 40000);
+endtask
+
+function automatic longint build_list_address(int id);
+  longint address;
+  address = read_qword(sq_base[cmd_sq[id]] + longint'(cmd_slot[id]) * 64 + 32);
+  return address & ~longint'(31);
+endfunction
+
+task automatic wait_fatal(int code);
+  int waited;
+  waited = 0;
+  while (!err_fatal && waited < 5000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (!err_fatal || err_code != code)
+    fail($sformatf("err_fatal %b code %0h, expected code %0h", err_fatal, err_code, code));
+endtask
+
+// RESETS IN MID-TRAFFIC
+task automatic test_reset_core();
+  setup_queues(8, 32, 32, 1, 2);
+  mixed_traffic(4, 16);
+  wait_cycles(1500);
+  core_reset(40);
+  setup_queues(8, 32, 32, 1, 2);
+  mixed_traffic(3, 8);
+  wait_done("after core reset", 60000);
+endtask
+
+task automatic test_reset_host();
+  int first;
+  setup_queues(8, 32, 32, 1, 2);
+  first = command_count;
+  mixed_traffic(4, 16);
+  wait_cycles(1500);
+  host_reset(40);
+  wait_done("through host reset", 60000);
+  resubmit_aborted(first, command_count);
+  mixed_traffic(2, 8);
+  wait_done("after host reset", 60000);
+
+  // Again with clk_host idle, so that the reset must wake its domain.
+  wait_cycles(200);
+  host_reset(40);
+  mixed_traffic(1, 4);
+  wait_done("after host reset while idle", 40000);
+endtask
+
+task automatic test_reset_sata();
+  int first;
+  setup_queues(8, 32, 32, 1, 2);
+  first = command_count;
+  mixed_traffic(4, 16);
+  wait_cycles(1500);
+  sata_reset(40);
+  wait_done("through sata reset", 60000);
+  resubmit_aborted(first, command_count);
+  mixed_traffic(2, 8);
+  wait_done("after sata reset", 60000);
+
+  // Again with clk_sata idle, so that the reset must wake its domain.
+  wait_cycles(200);
+  sata_reset(40);
+  mixed_traffic(1, 4);
+  wait_done("after sata reset while idle", 40000);
+endtask
+
+// BACK-TO-BACK R BURSTS FOR ONE STAGING PAIR
+task automatic test_bursts();
+  int id;
+  longint stalls;
+  setup_queues(8, 32, 32, 0, 2);
+  u_host_memory.pair_bursts = 1;
+  u_host_memory.latency_min = 1;
+  u_host_memory.latency_max = 2;
+  u_host_memory.ready_gap_pct = 0;
+  u_host_memory.valid_gap_pct = 0;
+  disk_phase_delay = 0;
+  disk_response_delay = 0;
+  disk_auto_activate_pct = 100;
+  for (int k = 0; k < 6; k++) begin
+    submit(id, 1, 1, 1, fresh_lba(1, 16), 15);
+    submit(id, 2, 1, 2, fresh_lba(2, 16), 15);
+  end
+  measure_window = 1;
+  ring(1);
+  ring(2);
+  wait_done("bursts", 60000);
+  measure_window = 0;
+  stalls = 0;
+  for (int port = 0; port < 8; port++)
+    stalls += stall_count[port][0] + stall_count[port][1];
+  $display("bursts: %0d stall cycles on the FIS streams", stalls);
+  if (stalls != 0)
+    fail($sformatf("%0d FIS stall cycles with back-to-back bursts for one staging pair", stalls));
+  if (busy_count[0][1] == 0 || busy_count[1][1] == 0)
+    fail("no write data reached disks 0 and 1");
+endtask
+
+// DOORBELL LATENCY
+task automatic test_latency();
+  int id;
+  setup_queues(1, 16, 16, 0, 0);
+  wait_done("setup", 2000);
+  wait_cycles(200);
+  submit(id, 1, 2, 1, fresh_lba(1, 1), 0);
+  latency_slot_address = sq_base[1] + longint'(cmd_slot[id]) * 64;
+  ring(1);
+  wait_done("latency", 20000);
+  if (latency_arvalid_edge == 0)
+    fail("no axi_arvalid for the entry");
+  else
+    $display("FIGURE doorbell_latency_cycles %0d", latency_arvalid_edge - 1 - latency_accept_edge);
+endtask
+
+// IDLE WINDOW
+task automatic test_idle();
+  bit [1023:0] axi_start;
+  bit [527:0] fis_start;
+  setup_queues(8, 16, 16, 1, 2);
+  mixed_traffic(1, 4);
+  wait_done("traffic before idle", 40000);
+  wait_cycles(200);
+  axi_start = axi_outputs;
+  fis_start = fis_outputs;
+  $display("FIGURE window_start_ns %0d", longint'($realtime));
+  for (int cycle = 0; cycle < 4000; cycle++) begin
+    @(posedge clk_core);
+    if (axi_outputs != axi_start || fis_outputs != fis_start || axi_arvalid || axi_awvalid || axi_wvalid ||
+        fis_tx_valid != 0 || msix_valid || err_fatal) begin
+      fail("the block moved in the idle window");
+      break;
+    end
+  end
+  $display("FIGURE window_end_ns %0d", longint'($realtime));
+endtask
+
+// SUSTAINED WORKLOAD
+bit workload_running;
+
+task automatic offer_workload();
+  int port;
+  int id;
+  port = 0;
+  while (workload_running) begin
+    wait_cycles(10);
+    for (int tries = 0; tries < 8; tries++) begin
+      port = (port + 1) % 8;
+      if (port_pending[port] < 28)
+        break;
+    end
+    if (port_pending[port] < 28 && (sq_tail[port + 1] + 1) % sq_size[port + 1] != sq_head_seen[port + 1]) begin
+      int kind;
+      kind = $urandom % 100;
+      if (kind < 15)
+        submit(id, port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0, 512 * ($urandom % 8));
+      else if (kind < 30)
+        submit(id, port + 1, 1, port + 1, fresh_lba(port + 1, 1), 0, 512 * ($urandom % 8));
+      else
+        submit(id, port + 1, 0, port + 1, 0, 0);
+      ring(port + 1);
+    end
+  end
+endtask
+
+task automatic test_workload();
+  longint window;
+  longint stalls;
+  longint commands;
+  longint interval;
+  longint lowest;
+  setup_queues(8, 256, 256, 1, 2);
+  u_host_memory.latency_min = 2;
+  u_host_memory.latency_max = 8;
+  u_host_memory.b_latency_min = 2;
+  u_host_memory.b_latency_max = 8;
+  u_host_memory.ready_gap_pct = 5;
+  u_host_memory.valid_gap_pct = 5;
+  disk_phase_delay = 0;
+  disk_response_delay = 0;
+  disk_auto_activate_pct = 100;
+  msix_gap_pct = 5;
+  db_gap_pct = 0;
+  workload_running = 1;
+  fork
+    offer_workload();
+  join_none
+  wait_cycles(3000);
+  measure_window = 1;
+  window_start_edge = edge_count;
+  $display("FIGURE window_start_ns %0d", longint'($realtime));
+  wait_cycles(16000);
+  measure_window = 0;
+  window_end_edge = edge_count;
+  $display("FIGURE window_end_ns %0d", longint'($realtime));
+  workload_running = 0;
+
+  // Figures of the window, printed before the drain so that a hang still reports them
+  window = window_end_edge - window_start_edge;
+  stalls = 0;
+  lowest = 100;
+  for (int port = 0; port < 8; port++) begin
+    for (int direction = 0; direction < 2; direction++) begin
+      longint share;
+      stalls += stall_count[port][direction];
+      share = busy_count[port][direction] * 100 / (window / 4);
+      if (share < lowest)
+        lowest = share;
+    end
+  end
+  commands = window_ncq_issued + window_flushes_done;
+  interval = commands == 0 ? window : (window + commands - 1) / commands;
+  $display("workload: %0d NCQ commands issued and %0d flushes completed in %0d clk_core cycles", window_ncq_issued,
+           window_flushes_done, window);
+  $display("FIGURE fis_stall_cycles %0d", stalls);
+  $display("FIGURE fis_busy_pct %0d", lowest);
+  $display("FIGURE command_interval_cycles %0d", interval);
+  if (stalls > 0)
+    fail($sformatf("%0d FIS stall cycles in the workload window, bound 0", stalls));
+  if (interval > 16)
+    fail($sformatf("command interval %0d clk_core cycles, bound 16", interval));
+  wait_done("workload drain", 60000);
+endtask
+
+// RUN
+initial begin
+  bit known;
+  error_count = 0;
+  phase_known = 0;
+  upcoming_edge = 0;
+  edge_count = 0;
+  div_sync = 0;
+  rst_core_n = 0;
+  rst_host_n = 0;
+  rst_sata_n = 0;
+  scan_en = 0;
+  scan_mode = 0;
+  scan_in = 0;
+  db_data = 0;
+  db_last = 0;
+  db_valid = 0;
+  msix_ready = 0;
+  db_gap_pct = 10;
+  db_in_packet = 0;
+  db_first_beat = 0;
+  db_accept_edge = 0;
+  db_beats_accepted = 0;
+  msix_gap_pct = 30;
+  msix_lenient = 0;
+  msix_count = 0;
+  msix_was_waiting = 0;
+  msix_held_vector = 0;
+  err_expected = 0;
+  err_seen = 0;
+  core_reset_edges = 0;
+  core_release_edge = 0;
+  first_access_watch = 0;
+  phase_check = 0;
+  axi_outputs_before = 0;
+  fis_outputs_before = 0;
+  latency_slot_address = 0;
+  latency_arvalid_edge = 0;
+  latency_accept_edge = 0;
+  measure_window = 0;
+  window_start_edge = 0;
+  window_end_edge = 0;
+  window_ncq_issued = 0;
+  window_flushes_done = 0;
+  disk_phase_delay = 24;
+  disk_response_delay = 12;
+  disk_ready_gap_pct = 0;
+  disk_auto_activate_pct = 50;
+  check_first_fis = 1;
+  for (int port = 0; port < 8; port++) begin
+    disk_signature_delay[port] = 0;
+    disk_hold_count[port] = 0;
+    disk_fail_lba[port] = 0;
+    disk_fail_kind[port] = 0;
+    disk_fail_d2h[port] = 0;
+    stall_count[port][0] = 0;
+    stall_count[port][1] = 0;
+    busy_count[port][0] = 0;
+    busy_count[port][1] = 0;
+    signature_seen[port] = 0;
+    port_halted[port] = 0;
+    port_open[port] = 0;
+    port_pending[port] = 0;
+    port_drop_until[port] = 0;
+    flush_issued[port] = 0;
+    flush_done[port] = 0;
+    next_disk_lba[port] = 64'h1000 + 64'h100000 * port;
+  end
+  for (int q = 0; q <= NUM_QUEUES; q++) begin
+    sq_created[q] = 0;
+    sq_base[q] = 0;
+    sq_size[q] = 1;
+    sq_cq[q] = 0;
+    sq_tail[q] = 0;
+    sq_tail_accepted[q] = 0;
+    sq_head_seen[q] = 0;
+    sq_next_cid[q] = 16'h100 * q;
+    sq_may_drop[q] = 0;
+    cq_created[q] = 0;
+    cq_base[q] = 0;
+    cq_size[q] = 1;
+    cq_ien[q] = 0;
+    cq_vector[q] = 0;
+    cq_tail[q] = 0;
+    cq_phase[q] = 1;
+    cq_aw_tail[q] = 0;
+    cq_head[q] = 0;
+    cq_head_accepted[q] = 0;
+    cq_hold_head[q] = 0;
+    cq_entries[q] = 0;
+  end
+  for (int nsid = 0; nsid <= 8; nsid++) begin
+    ns_attached[nsid] = 0;
+    ns_port[nsid] = 0;
+    ns_big[nsid] = 0;
+  end
+  mdts = 0;
+  retired_after_edge = 0;
+  command_count = 0;
+  open_commands = 0;
+  next_page = 64'h8000_0012_3400_0000;
+  next_queue_page = 64'h0000_0040_0000_0000;
+  next_list_page = 64'h0000_7F00_0000_0000;
+
+  verbose = $test$plusargs("verbose");
+  test_name = "smoke";
+  void'($value$plusargs("test=%s", test_name));
+  $display("test %s, clk_core period %0.3f ns", test_name, period_ns);
+
+  power_on_reset();
+  known = 1;
+  case (test_name)
+    "smoke":      test_smoke();
+    "prp":        test_prp();
+    "queues":     test_queues();
+    "tags":       test_tags();
+    "errors":     test_errors();
+    "reset_core": test_reset_core();
+    "reset_host": test_reset_host();
+    "reset_sata": test_reset_sata();
+    "bursts":     test_bursts();
+    "latency":    test_latency();
+    "idle":       test_idle();
+    "workload":   test_workload();
+    default: begin
+      known = 0;
+      fail($sformatf("unknown test %s", test_name));
+    end
+  endcase
+  if (known)
+    final_checks();
+  finish_run();
+end
+
+task automatic final_checks();
+  wait_done("end of run", 100000);
+  wait_cycles(64);
+  if (msix_expected.size() != 0)
+    fail($sformatf("%0d MSI-X requests missing", msix_expected.size()));
+  if (err_fatal && err_expected == 0)
+    fail("err_fatal high at the end");
+  if (!u_host_memory.is_quiet())
+    fail("AXI transactions or W beats still open at the end");
+  for (int port = 0; port < 8; port++)
+    if (!g_disk_quiet(port))
+      fail($sformatf("disk %0d still has work at the end", port));
+endtask
+
+function automatic bit g_disk_quiet(int port);
+  case (port)
+    0: return g_port[0].u_disk.is_quiet();
+    1: return g_port[1].u_disk.is_quiet();
+    2: return g_port[2].u_disk.is_quiet();
+    3: return g_port[3].u_disk.is_quiet();
+    4: return g_port[4].u_disk.is_quiet();
+    5: return g_port[5].u_disk.is_quiet();
+    6: return g_port[6].u_disk.is_quiet();
+    default: return g_port[7].u_disk.is_quiet();
+  endcase
+endfunction
+
+task automatic finish_run();
+  $display("%0d commands, %0d MSI-X, %0d clk_core cycles, %0d errors", command_count, msix_count, edge_count,
+           error_count);
+  if (error_count == 0)
+    $display("BENCH PASS");
+  else
+    $display("BENCH FAIL");
+  $finish;
+endtask
+
+// WATCHDOG
+initial begin
+  longint limit;
+  #1;
+  case (test_name)
+    "prp", "queues", "errors", "workload": limit = 300000;
+    "latency", "idle": limit = 40000;
+    default: limit = 150000;
+  endcase
+  void'($value$plusargs("watchdog_cycles=%d", limit));
+  #(period_ns * limit);
+  fail($sformatf("watchdog: run not finished after %0d clk_core cycles", limit));
+  finish_run();
+end
+
+endmodule
