@@ -19,12 +19,13 @@ export RTL_FILES
 export CLOCK_PERIOD_PS := 1111
 export FUNC_SDC := constraints/func.sdc
 export SHIFT_SDC := constraints/shift.sdc
+export GPL_TIMING_DRIVEN ?= 1
 
 COMMON := flow/setup.tcl flow/report.tcl
 EARLY_DB ?= $(BUILD)/3_1_global.odb
 CHECK_DB ?= $(BUILD)/3_1_global.odb
 
-.PHONY: all synth floorplan global place cts route final eco gds views ci-flow early \
+.PHONY: all ci synth floorplan global place cts route final eco gds views ci-flow early \
 	check-floorplan check-constraints check-cases signoff model clean FORCE
 
 all: final gds
@@ -66,7 +67,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 
 # GLOBAL PLACEMENT AND SCAN STITCHING
 $(STAMPS)/global: $(BUILD)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(COMMON) FORCE
-	$(call hash_inputs)
+	$(call hash_inputs,$(GPL_TIMING_DRIVEN))
 
 $(BUILD)/3_1_global.odb: $(STAMPS)/global
 	$(call run_stage,flow/global_place.tcl,3_1_global)
@@ -150,7 +151,10 @@ VIEW_CORNERS := slow typical fast
 
 views: $(BUILD)/final.gds $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/nsb_$(corner).lib)
 
-$(BUILD)/views/nsb_%.lib: $(BUILD)/6_final.odb flow/views.tcl flow/setup.tcl
+$(STAMPS)/views: $(BUILD)/6_final.odb flow/views.tcl $(FUNC_SDC) $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/views/nsb_%.lib: $(STAMPS)/views
 	@mkdir -p $(BUILD)/views $(LOGS)
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
@@ -193,9 +197,17 @@ check-cases: $(BUILD)/3_1_global.odb
 early: $(EARLY_DB)
 	signoff run signoff/nsb.toml --early $(EARLY_DB)
 
-ci-flow: $(BUILD)/3_1_global.odb
-	$(MAKE) check-floorplan check-constraints CHECK_DB=$(BUILD)/3_1_global.odb
-	$(MAKE) early EARLY_DB=$(BUILD)/3_1_global.odb
+# CI places for routability alone to stay well inside its time. The SDC
+# checks of the early run (names, endpoints, budgets) cover what
+# check-constraints does, which takes minutes a mode at this size.
+ci-flow:
+	$(MAKE) check-floorplan early GPL_TIMING_DRIVEN=0 CHECK_DB=$(BUILD)/3_1_global.odb EARLY_DB=$(BUILD)/3_1_global.odb
+
+# CI on every landing: the lock, the design and the bench, then the flow
+# through global placement with its checks.
+ci:
+	signoff run signoff/nsb.toml --only lock,design,bench
+	$(MAKE) ci-flow
 
 signoff: final gds
 	signoff run signoff/nsb.toml

@@ -17,12 +17,12 @@ proc divided_clock_pins {domain} {
   return [get_pins -of_objects $gates -filter "direction == output"]
 }
 
-# Generated clocks on the clock unit's gate outputs. The pulse edges count
-# from the root clock's edges (rise 1, fall 2, next rise 5 or 9).
+# clk_host passes one root pulse in two: edges 1, 2 and 5 of clk_core.
 create_generated_clock -name clk_host -source [get_ports clk_core] -edges {1 2 5} [divided_clock_pins host]
 set_clock_uncertainty -setup 66.67 [get_clocks clk_host]
 set_clock_uncertainty -hold 8 [get_clocks clk_host]
 
+# clk_sata passes one root pulse in four: edges 1, 2 and 9 of clk_core.
 create_generated_clock -name clk_sata -source [get_ports clk_core] -edges {1 2 9} [divided_clock_pins sata]
 set_clock_uncertainty -setup 133.34 [get_clocks clk_sata]
 set_clock_uncertainty -hold 8 [get_clocks clk_sata]
@@ -48,12 +48,12 @@ set_load 10 [all_outputs]
 # PORT BUDGETS
 # Delays count from the mean clock arrival at the registers once the tree is built.
 proc port_budget {clock patterns input_max output_max} {
+  foreach pattern $patterns {
+    if {![llength [get_ports -quiet $pattern]]} { error "port budget: no port matches $pattern" }
+  }
   set outside [at_mean_arrival $clock]
   set inputs [get_ports -quiet -filter "direction == input" $patterns]
   set outputs [get_ports -quiet -filter "direction == output" $patterns]
-  if {[llength $inputs] + [llength $outputs] == 0} {
-    error "port budget: no port matches $patterns"
-  }
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $input_max $inputs
     set_input_delay {*}$outside -min 0 $inputs

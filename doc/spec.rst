@@ -6,7 +6,7 @@ Sigtuna-NSB is the NVMe-to-SATA command and data bridge of the eight-port drive 
 Clocking
 --------
 
-Every clock comes from the ``clk_core`` pin. The clock unit (``nsb_clocks``) holds a two-bit phase counter on clk_core. Only ``div_sync`` loads it, and it takes no reset, because a core reset alone must not move the divided edges. The counter value after the edge that samples ``div_sync`` high is 1, so it reads 0 after edges 4, 8 and so on (edge numbers as in ``interface.rst``).
+Every clock comes from the ``clk_core`` pin. The clock unit (``nsb_clocks``) holds a two-bit phase counter on clk_core. Only ``div_sync`` loads it, and it takes no reset, because a core reset alone must not move the divided edges. ``div_sync`` passes an input register, and the counter is loaded so that it reads the edge number modulo four (edge numbers as in ``interface.rst``). The gates open for the edges where it reads 0, and for clk_host also 2.
 
 The divided clocks are made by clock gate cells (``nsb_clock_gate``) on the root. Each divided domain has two gates:
 
@@ -60,7 +60,7 @@ Crossings
 
 No two functional clocks are asynchronous, and every crossing is timed as a synchronous path. A launch from clk_core into a divided domain gets one core period in the worst edge pair, as does a crossing back, and clk_host to clk_sata gets one host period. We plan no multicycle path, so every crossing is register to register with no logic between, and its two registers are placed together.
 
-All words cross through ``nsb_handoff``, a toggle handshake. The source loads a data register and flips a toggle. The destination captures both on its next edge, presents the word, and flips an acknowledge toggle when it is taken, which the source captures in turn. Each side also captures the other side's reset flag and clears its toggles while either side is in reset, so a reset of one domain alone leaves the handshake idle on both sides. A word in flight during a reset of either side is lost, and the units above handle that loss as described under resets. A handoff carries one word per round trip, which is about six clk_core cycles from clk_core to clk_host and back, and about six clk_host cycles between clk_host and clk_sata.
+All words cross through ``nsb_handoff``, a toggle handshake. The source loads a data register and flips a toggle. The destination captures both on its next edge, presents the word, and flips an acknowledge toggle when it is taken, which the source captures in turn. Each side also captures the other side's reset flag and clears its toggles while either side is in reset, so a reset of one domain alone leaves the handshake idle on both sides. A word in flight during a reset of either side is lost, and the units above handle that loss as described under resets. The handoffs whose clk_core side belongs to the fetch and CQE paths take only the divided domain's reset, so a word in flight across a core reset alone is still delivered. The arbiter and poster keep their fetch records and sent CQE writes through a core reset, marked stale, until the returns arrive, and drop the returns. A handoff carries one word per round trip, which is about six clk_core cycles from clk_core to clk_host and back, and about six clk_host cycles between clk_host and clk_sata.
 
 Status levels (a port's tag-busy bitmap and its ready flag, reset flags) cross as plain register pairs, since each bit is read on its own.
 
@@ -125,6 +125,20 @@ A doorbell must reach ``axi_arvalid`` within 10 clk_core cycles when nothing els
 The completion poster reads a CQ record, posts the CQE and writes the record back two cycles later. A second completion for the same CQ inside that window takes the tail and phase forwarded from the one in flight, and a CQ head doorbell is merged the same way. The SQ head reported in a CQE is kept in flops for each SQ and updated when that SQ's entry reaches the translator, so SQs that share a CQ report their own heads.
 
 A read's CQE is posted only after the walker has the write response of the read's last data beat, so the host never sees a completion ahead of its data. The poster waits for two events of each read or write: the port's completion and the walker's end of the data phase, which carries any AXI error. A flush has only the first.
+
+Unit rules
+----------
+
+The rules below complete the plan where it left a choice open.
+
+- The main gates stay open for 16 clk_core cycles after the last busy or wake bit falls, because a gate that closed two cycles after a crossing went idle could swallow the edge on which an AXI handshake completed.
+- The arbiter picks in two levels: a registered candidate per group of eight queues and class, then round robin over the groups. Weighted round robin gives each class weight + 1 credits, reloaded when no class that has credit has a candidate. A queue is granted at most every other cycle, and up to 16 fetches can be outstanding. When the arbiter is idle a doorbell takes a shorter grant path, which gives the doorbell latency of 9 cycles.
+- The translator takes the lowest tag that is free in its own bitmap and in the port's ``tag_busy``. A flush takes a tag and sends no tag context. A command not yet sent to its port when that port's domain (or, for reads and writes, clk_host) is reset completes with Command Abort Requested.
+- The poster keeps a three-bit outcome per tag. A port error wins over a data error, which wins over an abort. Completions for a full CQ wait, and are tried again when a CQ head doorbell arrives. Up to eight CQEs and eight MSI-X requests can wait.
+- The AXI master puts a fetch straight into the AR register, so ARs issue at most every second clk_host cycle. Fetches have priority on AR and CQE writes on AW. The eight-cycle ``axi_rready`` hold applies only to a pair that has reads outstanding.
+- The walker keeps a context-present bit per tag. A data phase whose tag has no context is ended with the error bit, its receive data dropped and its transmit data sent as zeros, so stale PRP entries are never used. The first four list entries are prefetched when the context arrives. After a list read error the rest of the phase is zero-filled or dropped.
+- A port takes the first complete D2H Register FIS after reset as the signature and drops other FISes before it. Reads and writes wait in a four-deep queue and flushes in a 32-bit mask, so a pending flush is issued ahead of queued reads and writes. A flush answered with ERR completes with the mapped status and starts no log read. When UNC and IDNF are both set, UNC wins. Tags set in a Set Device Bits FIS that also carries ERR still complete as successes.
+- A port queues up to four data phase words and lowers ``fis_rx_ready`` while three are waiting, so a DMA Setup is never lost. A Data FIS to the disk starts only when three rows, or the rest of the phase, are staged. At a FIS boundary a Data FIS goes ahead of a command FIS.
 
 Unit interfaces
 ---------------

@@ -103,7 +103,7 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - one queue pair per port, an eight-sector write per port, then reads of those sectors and of fresh ones, and a flush per port
      - the basic path in both directions
    * - ``prp``
-     - MDTS 2 (16 KiB) with 512 B (port 0) and 4 KiB (port 1) namespaces: PRP1 only, PRP1 and PRP2, a list, chained lists (the list starts 16 bytes before a page end), offsets from 16 bytes up, written and read back; one block over MDTS at each size; invalid opcode, PSDT, namespace, unaligned PRP1, an LBA past 2^48 and a namespace detached after use; with MDTS 0, reads of 65,536 disk sectors at both sizes and one 4 KiB block more
+     - MDTS 2 (16 KiB) with 512 B (ports 0 and 2) and 4 KiB (ports 1 and 3) namespaces: PRP1 only, PRP1 and PRP2, a list, chained lists (the list starts 16 bytes before a page end), offsets from 16 bytes up, written and read back; one block over MDTS at each size; invalid opcode, PSDT, namespace, unaligned PRP1, an LBA past 2^48 and a namespace detached after use; with MDTS 0, reads of 65,536 disk sectors at both sizes and one 4 KiB block more
      - R9, R13, the command checks
    * - ``queues``
      - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; two SQs on one CQ; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created)
@@ -112,7 +112,7 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
      - 32 tags and more, no deadlock, a port without signature
    * - ``errors``
-     - UNC among six outstanding tags, IDNF by D2H FIS while a 32 KiB write data phase runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a flush among queued writes and reads; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
+     - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a flush among queued writes and reads; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
      - R4, R14, flush ordering
    * - ``reset_core``
      - traffic on all ports, ``rst_core_n`` for 40 cycles in mid-traffic with an in-phase ``div_sync`` pulse inside it and a doorbell beat offered through the release, queues re-created at new addresses, more traffic
@@ -127,8 +127,8 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - six 8 KiB writes each on ports 0 and 1 (one staging pair) with a slave that answers at once and serves R bursts of one pair back to back; fails on any FIS stall and on an R burst for the same pair taken within eight clk_host cycles of the last
      - R8
    * - ``latency``
-     - one read on an urgent queue, nothing else running
-     - ``doorbell_latency_cycles``
+     - one read at a time on an urgent queue, nothing else running, with the doorbell taken once at each of the four clk_core phases of clk_sata
+     - ``doorbell_latency_cycles``, the worst of the four
    * - ``idle``
      - one round of traffic, then 4,000 cycles with queues empty and ports idle, in which no AXI or FIS output may change and no valid may rise
      - the idle window for power
@@ -160,7 +160,7 @@ Bench figures
      - window clk_core cycles divided by the NCQ commands that reached the disks in the window plus the flush CQEs written in it, rounded up
    * - ``FIGURE doorbell_latency_cycles N``
      - latency
-     - clk_core cycles from the edge that takes the doorbell beat to the edge after which ``axi_arvalid`` is high with that slot's address
+     - clk_core cycles from the edge that takes the doorbell beat to the edge after which ``axi_arvalid`` is high with that slot's address, the worst over the four phases
    * - ``FIGURE window_start_ns N``, ``FIGURE window_end_ns N``
      - idle, workload
      - the simulation time of the window, for the power analysis
@@ -176,3 +176,6 @@ Known misses
 - ``db_ready`` low for at most one cycle after a configuration packet is not checked. Neither is the limit of eight held MSI-X requests.
 - Data moved for a command that ends aborted (host or sata reset, NCQ recovery) is not checked, and neither are the zeros that the block must send to a disk after a host reset.
 - Stalls in the ``bursts`` run are counted with auto-activate on and single-FIS writes, so gaps while a DMA Activate is awaited are not exercised there.
+- The slave serves one read burst at a time and never interleaves beats of different IDs on R.
+- The disks never send a FIS that the port does not expect, so the rule that such a FIS is dropped is not exercised.
+- Weighted round robin weights and MDTS are sent, but a settings packet during traffic is not.

@@ -4,7 +4,11 @@ read_flow_constraints
 set_parasitics_estimates
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.62
+# Timing-driven placement takes most of this stage's time, so CI places for
+# routability alone (GPL_TIMING_DRIVEN=0) and leaves timing to the full flow.
+set placement_modes {-routability_driven}
+if {$::env(GPL_TIMING_DRIVEN)} { lappend placement_modes -timing_driven }
+global_placement {*}$placement_modes -density 0.62
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -20,6 +20,7 @@ proc report_stage {stage} {
   set block [ord::get_db_block]
 
   set cells 0
+  set slvt_cells 0
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -30,6 +31,7 @@ proc report_stage {stage} {
     } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}} {
       incr cells
       set cell_area [expr {$cell_area + $area}]
+      if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
     }
   }
   set core [$block getCoreArea]
@@ -40,6 +42,7 @@ proc report_stage {stage} {
   puts $metrics "cells $cells"
   puts $metrics [format "cell_area_um2 %.1f" $cell_area]
   puts $metrics [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  puts $metrics [format "slvt_pct %.1f" [expr {100.0 * $slvt_cells / max(1, $cells)}]]
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     lassign [clock_slack $clock max slow] wns tns
     lassign [clock_slack $clock min fast] hold hold_tns

@@ -27,7 +27,9 @@ yosys hierarchy -check -top $design_top
 
 # GENERIC SYNTHESIS
 yosys synth -top $design_top -flatten -run :fine
-yosys synth -top $design_top -flatten -run fine:check
+# Generic gates go straight to the Liberty mapping below, without the
+# technology-independent ABC pass, which was slower and gave longer paths.
+yosys synth -top $design_top -flatten -run fine:check -noabc
 yosys opt_clean -purge
 
 # Synchronous resets become logic ahead of a plain enable flop, so a reset

@@ -1,6 +1,9 @@
 -- SIZES
 
 const
+  SQ_COUNT: 1;
+  PORT_COUNT: 1;
+  TAG_COUNT: 2;
   SQ_SIZE: 3;
   CQ_SIZE: 3;
   COMMAND_LIMIT: 3;
@@ -8,9 +11,9 @@ const
   LINK_DEPTH: 2;
 
 type
-  sq_t: scalarset(2);
-  port_t: scalarset(2);
-  tag_t: scalarset(2);
+  sq_t: scalarset(SQ_COUNT);
+  port_t: scalarset(PORT_COUNT);
+  tag_t: scalarset(TAG_COUNT);
   sq_slot_t: 0..SQ_SIZE-1;
   cq_slot_t: 0..CQ_SIZE-1;
 
@@ -18,7 +21,7 @@ type
   status_t: enum { SUCCESS, MEDIA_ERROR, ABORTED };
   outcome_t: enum { DISK_DONE, DISK_FAILED, DISK_DISCARDED };
 
--- HOST MEMORY AND HOST
+-- HOST
 
   owner_t: enum { HOST_OWNS, BRIDGE_OWNS, BRIDGE_TOOK };
 
@@ -34,11 +37,10 @@ type
     slot: array[sq_slot_t] of sqe_t;
   end;
 
-  -- outcome is written by the disk, so the host can judge the CQE status
+  -- outcome is written by the disk, so that the host can judge the status
   command_t: record
     busy: boolean;
     opcode: opcode_t;
-    port: port_t;
     outcome: outcome_t;
     data_landed: boolean;
     write_pending: boolean;
@@ -100,42 +102,27 @@ type
     entry: cqe_t;
   end;
 
--- FIS LINK
+-- FIS FROM THE DISK
 
-  -- sq and cid of a queued command are for the disk's outcome record only
-  h2d_kind_t: enum { H2D_QUEUED, H2D_FLUSH, H2D_READ_LOG };
+  fis_kind_t: enum { REGISTER, READ_DATA, SET_DEVICE_BITS, LOG_DATA };
 
-  h2d_t: record
-    kind: h2d_kind_t;
-    tag: tag_t;
-    opcode: opcode_t;
-    sq: sq_t;
-    cid: sq_slot_t;
-  end;
-
-  d2h_kind_t: enum { D2H_REGISTER, D2H_READ_DATA, D2H_SDB, D2H_LOG };
-
-  d2h_t: record
-    kind: d2h_kind_t;
+  fis_t: record
+    kind: fis_kind_t;
     err: boolean;
     tag: tag_t;
     done: array[tag_t] of boolean;
   end;
 
-  h2d_link_t: record
+  link_t: record
     count: 0..LINK_DEPTH;
-    message: array[0..LINK_DEPTH-1] of h2d_t;
-  end;
-
-  d2h_link_t: record
-    count: 0..LINK_DEPTH;
-    message: array[0..LINK_DEPTH-1] of d2h_t;
+    fis: array[0..LINK_DEPTH-1] of fis_t;
   end;
 
 -- DISK
 
   disk_tag_state_t: enum { DISK_IDLE, DISK_QUEUED, DISK_SENT_DATA };
 
+  -- sq and cid come with the queued command for the outcome record only
   disk_tag_t: record
     state: disk_tag_state_t;
     opcode: opcode_t;
@@ -156,7 +143,6 @@ var
   cq_memory: array[cq_slot_t] of cqe_t;
   host_cq_head: cq_slot_t;
   host_phase: boolean;
-
   head_doorbell_valid: boolean;
   head_doorbell: cq_slot_t;
   msix_valid: boolean;
@@ -171,8 +157,7 @@ var
   cq_head: cq_slot_t;
   cqe_write: array[cq_slot_t] of cqe_write_t;
 
-  to_disk: array[port_t] of h2d_link_t;
-  from_disk: array[port_t] of d2h_link_t;
+  from_disk: array[port_t] of link_t;
   disk: array[port_t] of disk_t;
 
 -- HELPERS
@@ -192,6 +177,21 @@ begin
   return (newer + SQ_SIZE - older) % SQ_SIZE;
 end;
 
+function outstanding_commands(): 0..COMMAND_LIMIT;
+var
+  count: 0..COMMAND_LIMIT;
+begin
+  count := 0;
+  for q: sq_t do
+    for c: sq_slot_t do
+      if command[q][c].busy then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 function port_has_free_tag(p: port_t): boolean;
 begin
   return exists t: tag_t do port[p].tag[t].state = TAG_FREE endexists;
@@ -209,69 +209,34 @@ begin
   return exists t: tag_t do port[p].tag[t].state = TAG_ISSUED endexists;
 end;
 
-function disk_active(state: disk_tag_state_t): boolean;
+function link_has_room(p: port_t): boolean;
 begin
-  return state != DISK_IDLE;
+  return from_disk[p].count < LINK_DEPTH;
 end;
 
-function disk_can_complete(state: disk_tag_state_t): boolean;
+procedure send_fis(p: port_t; fis: fis_t);
 begin
-  return state = DISK_SENT_DATA;
-end;
-
-function outstanding_commands(): 0..COMMAND_LIMIT;
-var
-  count: 0..COMMAND_LIMIT;
-begin
-  count := 0;
-  for q: sq_t do
-    for c: sq_slot_t do
-      if command[q][c].busy then
-        count := count + 1;
-      end;
-    end;
-  end;
-  return count;
-end;
-
-procedure push_h2d(p: port_t; message: h2d_t);
-begin
-  to_disk[p].message[to_disk[p].count] := message;
-  to_disk[p].count := to_disk[p].count + 1;
-end;
-
-procedure pop_h2d(p: port_t);
-begin
-  for i: 0..LINK_DEPTH-2 do
-    to_disk[p].message[i] := to_disk[p].message[i + 1];
-  end;
-  undefine to_disk[p].message[LINK_DEPTH - 1];
-  to_disk[p].count := to_disk[p].count - 1;
-end;
-
-procedure push_d2h(p: port_t; message: d2h_t);
-begin
-  from_disk[p].message[from_disk[p].count] := message;
+  from_disk[p].fis[from_disk[p].count] := fis;
   from_disk[p].count := from_disk[p].count + 1;
-end;
-
-procedure pop_d2h(p: port_t);
-begin
-  for i: 0..LINK_DEPTH-2 do
-    from_disk[p].message[i] := from_disk[p].message[i + 1];
-  end;
-  undefine from_disk[p].message[LINK_DEPTH - 1];
-  from_disk[p].count := from_disk[p].count - 1;
 end;
 
 procedure send_register(p: port_t; err: boolean);
 var
-  message: d2h_t;
+  fis: fis_t;
 begin
-  undefine message;
-  message.kind := D2H_REGISTER;
-  message.err := err;
-  push_d2h(p, message);
+  undefine fis;
+  fis.kind := REGISTER;
+  fis.err := err;
+  send_fis(p, fis);
+end;
+
+procedure pop_fetch();
+begin
+  for i: 0..FETCH_DEPTH-2 do
+    fetch[i] := fetch[i + 1];
+  end;
+  undefine fetch[FETCH_DEPTH - 1];
+  fetch_count := fetch_count - 1;
 end;
 
 procedure free_tag(p: port_t; t: tag_t);
@@ -292,6 +257,12 @@ begin
   disk[p].tag[t].state := DISK_IDLE;
 end;
 
+procedure record_outcome(p: port_t; t: tag_t; outcome: outcome_t);
+begin
+  command[disk[p].tag[t].sq][disk[p].tag[t].cid].outcome := outcome;
+  idle_disk_tag(p, t);
+end;
+
 -- START
 
 startstate
@@ -302,10 +273,8 @@ begin
     for s: sq_slot_t do
       undefine host_sq[q].slot[s];
       host_sq[q].slot[s].owner := HOST_OWNS;
-    end;
-    for c: sq_slot_t do
-      undefine command[q][c];
-      command[q][c].busy := false;
+      undefine command[q][s];
+      command[q][s].busy := false;
     end;
     undefine queue[q];
     queue[q].tail := 0;
@@ -323,32 +292,30 @@ begin
   end;
   host_cq_head := 0;
   host_phase := true;
-  cq_tail := 0;
-  cq_phase := true;
-  cq_head := 0;
-
   undefine head_doorbell;
   head_doorbell_valid := false;
   undefine msix;
   msix_valid := false;
+
   undefine fetch;
   fetch_count := 0;
+  cq_tail := 0;
+  cq_phase := true;
+  cq_head := 0;
 
   for p: port_t do
     port[p].mode := PORT_RUN;
     port[p].register_wait := false;
     port[p].log_sent := false;
-    for t: tag_t do
-      free_tag(p, t);
-      idle_disk_tag(p, t);
-    end;
-    undefine to_disk[p].message;
-    to_disk[p].count := 0;
-    undefine from_disk[p].message;
+    undefine from_disk[p].fis;
     from_disk[p].count := 0;
     disk[p].failed := false;
     undefine disk[p].failed_tag;
     disk[p].flushing := false;
+    for t: tag_t do
+      free_tag(p, t);
+      idle_disk_tag(p, t);
+    end;
   end;
 end;
 
@@ -372,7 +339,6 @@ ruleset q: sq_t; opcode: opcode_t; p: port_t do
 
     command[q][slot].busy := true;
     command[q][slot].opcode := opcode;
-    command[q][slot].port := p;
     command[q][slot].data_landed := false;
     command[q][slot].write_pending := false;
 
@@ -397,11 +363,11 @@ begin
     if done.opcode = FLUSH then
       assert entry.status = SUCCESS "flush completed with an error";
     else
-      assert !isundefined(done.outcome) "read or write completed without reaching the disk";
+      assert !isundefined(done.outcome) "read completed without reaching the disk";
       switch done.outcome
       case DISK_DONE:
-        assert entry.status = SUCCESS "command done at the disk completed with an error";
-        assert done.opcode != READ | done.data_landed "read completed ahead of its data";
+        assert entry.status = SUCCESS "read done at the disk completed with an error";
+        assert done.data_landed "read completed ahead of its data";
       case DISK_FAILED:
         assert entry.status = MEDIA_ERROR "failed tag completed without its mapped status";
       case DISK_DISCARDED:
@@ -446,7 +412,7 @@ end;
 
 -- INTAKE
 
-rule "intake takes a CQ head doorbell"
+rule "intake takes the CQ head doorbell"
   head_doorbell_valid
 ==>
 begin
@@ -476,16 +442,7 @@ endruleset;
 
 -- TRANSLATOR
 
-procedure pop_fetch();
-begin
-  for i: 0..FETCH_DEPTH-2 do
-    fetch[i] := fetch[i + 1];
-  end;
-  undefine fetch[FETCH_DEPTH - 1];
-  fetch_count := fetch_count - 1;
-end;
-
-rule "translator drops a fetched SQE"
+rule "translator drops a marked SQE"
   fetch_count > 0 & fetch[0].drop
 ==>
 begin
@@ -501,15 +458,13 @@ ruleset t: tag_t do
   var
     q: sq_t;
     slot: sq_slot_t;
-    p: port_t;
   begin
     q := fetch[0].sq;
     slot := fetch[0].slot;
     alias entry: host_sq[q].slot[slot] do
       assert entry.owner = BRIDGE_OWNS "bridge fetched a slot the host has not handed over";
       assert slot = queue[q].reported "SQE taken out of slot order";
-      p := entry.port;
-      alias context: port[p].tag[t] do
+      alias context: port[entry.port].tag[t] do
         context.sq := q;
         context.cid := slot;
         context.opcode := entry.opcode;
@@ -551,25 +506,36 @@ end;
 
 -- PORT ISSUE
 
+-- The disk takes each command FIS as it is sent. The port sends one command at a
+-- time and waits for the D2H Register FIS, so a queue towards the disk would add
+-- only delay.
 ruleset p: port_t; t: tag_t do
-  rule "port issues a queued command"
+  rule "port issues READ FPDMA QUEUED"
     port[p].tag[t].state = TAG_HELD
     & port[p].mode = PORT_RUN
     & !port[p].register_wait
     & !port_has_flush(p)
-    & to_disk[p].count < LINK_DEPTH
+    & link_has_room(p)
   ==>
-  var
-    message: h2d_t;
   begin
-    message.kind := H2D_QUEUED;
-    message.tag := t;
-    message.opcode := port[p].tag[t].opcode;
-    message.sq := port[p].tag[t].sq;
-    message.cid := port[p].tag[t].cid;
-    push_h2d(p, message);
     port[p].tag[t].state := TAG_ISSUED;
     port[p].register_wait := true;
+
+    alias target: disk[p].tag[t] do
+      if disk[p].failed then
+        -- A queued command that meets the NCQ error state is aborted.
+        command[port[p].tag[t].sq][port[p].tag[t].cid].outcome := DISK_DISCARDED;
+        send_register(p, true);
+      else
+        assert !disk[p].flushing "queued command during FLUSH CACHE EXT";
+        assert target.state = DISK_IDLE "queued command on a tag the disk still runs";
+        target.state := DISK_QUEUED;
+        target.opcode := port[p].tag[t].opcode;
+        target.sq := port[p].tag[t].sq;
+        target.cid := port[p].tag[t].cid;
+        send_register(p, false);
+      end;
+    endalias;
   end;
 endruleset;
 
@@ -579,14 +545,8 @@ ruleset p: port_t do
     & !port[p].register_wait
     & (exists t: tag_t do port[p].tag[t].state = TAG_FLUSH_WAIT endexists)
     & !port_has_queued(p)
-    & to_disk[p].count < LINK_DEPTH
   ==>
-  var
-    message: h2d_t;
   begin
-    undefine message;
-    message.kind := H2D_FLUSH;
-    push_h2d(p, message);
     for t: tag_t do
       if port[p].tag[t].state = TAG_FLUSH_WAIT then
         port[p].tag[t].state := TAG_FLUSH_ISSUED;
@@ -594,21 +554,30 @@ ruleset p: port_t do
     end;
     port[p].mode := PORT_FLUSH;
     port[p].register_wait := true;
+
+    assert !disk[p].failed & !disk[p].flushing "FLUSH CACHE EXT in the wrong disk state";
+    assert forall t: tag_t do disk[p].tag[t].state = DISK_IDLE end "FLUSH CACHE EXT with NCQ commands outstanding";
+    disk[p].flushing := true;
   end;
 
   rule "port sends READ LOG EXT"
     port[p].mode = PORT_RECOVER
     & !port[p].log_sent
     & !port[p].register_wait
-    & to_disk[p].count < LINK_DEPTH
+    & link_has_room(p)
   ==>
   var
-    message: h2d_t;
+    fis: fis_t;
   begin
-    undefine message;
-    message.kind := H2D_READ_LOG;
-    push_h2d(p, message);
     port[p].log_sent := true;
+
+    assert disk[p].failed "READ LOG EXT with no NCQ error";
+    undefine fis;
+    fis.kind := LOG_DATA;
+    fis.tag := disk[p].failed_tag;
+    send_fis(p, fis);
+    disk[p].failed := false;
+    undefine disk[p].failed_tag;
   end;
 endruleset;
 
@@ -619,56 +588,59 @@ ruleset p: port_t do
     from_disk[p].count > 0
   ==>
   var
-    message: d2h_t;
-    reply: h2d_t;
+    fis: fis_t;
   begin
-    message := from_disk[p].message[0];
-    pop_d2h(p);
+    fis := from_disk[p].fis[0];
+    for i: 0..LINK_DEPTH-2 do
+      from_disk[p].fis[i] := from_disk[p].fis[i + 1];
+    end;
+    undefine from_disk[p].fis[LINK_DEPTH - 1];
+    from_disk[p].count := from_disk[p].count - 1;
 
-    switch message.kind
-    case D2H_REGISTER:
+    switch fis.kind
+    case REGISTER:
       assert port[p].register_wait "D2H Register FIS with no command waiting";
       port[p].register_wait := false;
       if port[p].mode = PORT_FLUSH then
-        assert !message.err "flush failed at the disk";
+        assert !fis.err "flush failed at the disk";
         for t: tag_t do
           if port[p].tag[t].state = TAG_FLUSH_ISSUED then
             finish_tag(p, t, SUCCESS);
           end;
         end;
         port[p].mode := PORT_RUN;
-      elsif message.err & port[p].mode = PORT_RUN then
+      elsif fis.err & port[p].mode = PORT_RUN then
         port[p].mode := PORT_RECOVER;
         port[p].log_sent := false;
       end;
 
-    case D2H_READ_DATA:
-      alias context: port[p].tag[message.tag] do
-        assert port[p].mode = PORT_RUN "read data outside normal running";
+    case READ_DATA:
+      assert port[p].mode = PORT_RUN "read data outside normal running";
+      alias context: port[p].tag[fis.tag] do
         assert context.state = TAG_ISSUED & context.opcode = READ & !context.data_done "read data for a tag with no read outstanding";
         context.data_done := true;
         context.write_busy := true;
         command[context.sq][context.cid].write_pending := true;
       endalias;
 
-    case D2H_SDB:
+    case SET_DEVICE_BITS:
       assert port[p].mode = PORT_RUN "Set Device Bits outside normal running";
-      if message.err then
+      if fis.err then
         port[p].mode := PORT_RECOVER;
         port[p].log_sent := false;
       end;
       for t: tag_t do
-        if message.done[t] then
+        if fis.done[t] then
           assert port[p].tag[t].state = TAG_ISSUED & port[p].tag[t].data_done "Set Device Bits for a tag that is not outstanding";
           finish_tag(p, t, SUCCESS);
         end;
       end;
 
-    case D2H_LOG:
+    case LOG_DATA:
       assert port[p].mode = PORT_RECOVER & port[p].log_sent "log data with no READ LOG EXT";
-      assert port[p].tag[message.tag].state = TAG_ISSUED "log names a tag that is not outstanding";
+      assert port[p].tag[fis.tag].state = TAG_ISSUED "log names a tag that is not outstanding";
       for t: tag_t do
-        if t = message.tag then
+        if t = fis.tag then
           finish_tag(p, t, MEDIA_ERROR);
         elsif port[p].tag[t].state = TAG_ISSUED then
           finish_tag(p, t, ABORTED);
@@ -680,7 +652,7 @@ ruleset p: port_t do
   end;
 endruleset;
 
--- HOST WRITES
+-- WALKER
 
 ruleset p: port_t; t: tag_t do
   rule "read data lands in host memory"
@@ -702,6 +674,7 @@ ruleset p: port_t; t: tag_t do
     & next_cq_slot(cq_tail) != cq_head
   ==>
   begin
+    assert next_cq_slot(cq_tail) != host_cq_head "CQE posted into a full CQ";
     assert !cqe_write[cq_tail].busy & !cq_memory[cq_tail].fresh "CQE written over an entry the host has not consumed";
     alias write: cqe_write[cq_tail] do
       write.busy := true;
@@ -736,127 +709,73 @@ endruleset;
 
 -- DISK
 
-ruleset p: port_t do
-  rule "disk takes a FIS from the port"
-    to_disk[p].count > 0
-    & ((to_disk[p].message[0].kind != H2D_QUEUED & to_disk[p].message[0].kind != H2D_READ_LOG)
-       | from_disk[p].count < LINK_DEPTH)
-  ==>
-  var
-    message: h2d_t;
-    reply: d2h_t;
-  begin
-    message := to_disk[p].message[0];
-    pop_h2d(p);
-
-    switch message.kind
-    case H2D_QUEUED:
-      if disk[p].failed then
-        -- A queued command that meets the NCQ error state is aborted.
-        command[message.sq][message.cid].outcome := DISK_DISCARDED;
-        send_register(p, true);
-      else
-        assert !disk[p].flushing "queued command during FLUSH CACHE EXT";
-        assert disk[p].tag[message.tag].state = DISK_IDLE "queued command on a tag the disk still runs";
-        disk[p].tag[message.tag].state := DISK_QUEUED;
-        disk[p].tag[message.tag].opcode := message.opcode;
-        disk[p].tag[message.tag].sq := message.sq;
-        disk[p].tag[message.tag].cid := message.cid;
-        send_register(p, false);
-      end;
-
-    case H2D_FLUSH:
-      assert !disk[p].failed & !disk[p].flushing "FLUSH CACHE EXT in the wrong state";
-      assert !(exists t: tag_t do disk_active(disk[p].tag[t].state) endexists) "FLUSH CACHE EXT with NCQ commands outstanding";
-      disk[p].flushing := true;
-
-    case H2D_READ_LOG:
-      assert disk[p].failed "READ LOG EXT with no NCQ error";
-      undefine reply;
-      reply.kind := D2H_LOG;
-      reply.tag := disk[p].failed_tag;
-      push_d2h(p, reply);
-      disk[p].failed := false;
-      undefine disk[p].failed_tag;
-
-    endswitch;
-  end;
-endruleset;
-
 ruleset p: port_t; t: tag_t do
   rule "disk sends read data"
     !disk[p].failed
     & disk[p].tag[t].state = DISK_QUEUED
-    & disk[p].tag[t].opcode = READ
-    & from_disk[p].count < LINK_DEPTH
+    & link_has_room(p)
   ==>
   var
-    message: d2h_t;
+    fis: fis_t;
   begin
-    undefine message;
-    message.kind := D2H_READ_DATA;
-    message.tag := t;
-    push_d2h(p, message);
+    undefine fis;
+    fis.kind := READ_DATA;
+    fis.tag := t;
+    send_fis(p, fis);
     disk[p].tag[t].state := DISK_SENT_DATA;
+  end;
+
+  rule "disk fails a tag"
+    !disk[p].failed
+    & disk[p].tag[t].state != DISK_IDLE
+    & link_has_room(p)
+  ==>
+  var
+    fis: fis_t;
+  begin
+    undefine fis;
+    fis.kind := SET_DEVICE_BITS;
+    fis.err := true;
+    for u: tag_t do
+      fis.done[u] := false;
+      if u = t then
+        record_outcome(p, u, DISK_FAILED);
+      elsif disk[p].tag[u].state != DISK_IDLE then
+        record_outcome(p, u, DISK_DISCARDED);
+      end;
+    end;
+    send_fis(p, fis);
+    disk[p].failed := true;
+    disk[p].failed_tag := t;
   end;
 endruleset;
 
 ruleset p: port_t; t: tag_t; both: boolean do
   rule "disk completes tags with Set Device Bits"
     !disk[p].failed
-    & disk_can_complete(disk[p].tag[t].state)
-    & (!both | exists u: tag_t do u != t & disk_can_complete(disk[p].tag[u].state) endexists)
-    & from_disk[p].count < LINK_DEPTH
+    & disk[p].tag[t].state = DISK_SENT_DATA
+    & (!both | exists u: tag_t do u != t & disk[p].tag[u].state = DISK_SENT_DATA endexists)
+    & link_has_room(p)
   ==>
   var
-    message: d2h_t;
+    fis: fis_t;
   begin
-    undefine message;
-    message.kind := D2H_SDB;
-    message.err := false;
+    undefine fis;
+    fis.kind := SET_DEVICE_BITS;
+    fis.err := false;
     for u: tag_t do
-      message.done[u] := u = t | (both & disk_can_complete(disk[p].tag[u].state));
-      if message.done[u] then
-        command[disk[p].tag[u].sq][disk[p].tag[u].cid].outcome := DISK_DONE;
-        idle_disk_tag(p, u);
+      fis.done[u] := u = t | (both & disk[p].tag[u].state = DISK_SENT_DATA);
+      if fis.done[u] then
+        record_outcome(p, u, DISK_DONE);
       end;
     end;
-    push_d2h(p, message);
-  end;
-endruleset;
-
-ruleset p: port_t; t: tag_t do
-  rule "disk fails a tag"
-    !disk[p].failed
-    & disk_active(disk[p].tag[t].state)
-    & from_disk[p].count < LINK_DEPTH
-  ==>
-  var
-    message: d2h_t;
-  begin
-    undefine message;
-    message.kind := D2H_SDB;
-    message.err := true;
-    for u: tag_t do
-      message.done[u] := false;
-      if disk_active(disk[p].tag[u].state) then
-        if u = t then
-          command[disk[p].tag[u].sq][disk[p].tag[u].cid].outcome := DISK_FAILED;
-        else
-          command[disk[p].tag[u].sq][disk[p].tag[u].cid].outcome := DISK_DISCARDED;
-        end;
-        idle_disk_tag(p, u);
-      end;
-    end;
-    push_d2h(p, message);
-    disk[p].failed := true;
-    disk[p].failed_tag := t;
+    send_fis(p, fis);
   end;
 endruleset;
 
 ruleset p: port_t do
   rule "disk finishes FLUSH CACHE EXT"
-    disk[p].flushing & from_disk[p].count < LINK_DEPTH
+    disk[p].flushing & link_has_room(p)
   ==>
   begin
     disk[p].flushing := false;

@@ -1,6 +1,6 @@
 // NVMe-to-SATA command and data bridge for eight disks.
 module nsb #(
-    parameter NUM_QUEUES = 64
+    parameter NUM_QUEUES = 32
 ) (
     input            clk_core,
     input            div_sync,
@@ -284,7 +284,7 @@ module nsb #(
     wire         context_pending;
     wire [7:0]   core_command_valid;
     wire [7:0]   core_command_ready;
-    wire [71:0]  core_command_data;
+    wire [575:0] core_command_data;
     wire [7:0]   port_ready;
     wire [255:0] port_tag_busy;
     wire         allocate_valid;
@@ -669,7 +669,7 @@ module nsb #(
                 .source_reset      (1'b0),
                 .source_valid      (core_command_valid[port]),
                 .source_ready      (core_command_ready[port]),
-                .source_data       (core_command_data),
+                .source_data       (core_command_data[72*port +: 72]),
                 .source_pending    (command_pending[port]),
                 .destination_clock (clk_sata),
                 .destination_reset (sata_reset),
@@ -742,9 +742,7 @@ module nsb #(
                 .destination_data  (sata_tx_row_data)
             );
 
-            nsb_port #(
-                .PORT_INDEX (port)
-            ) u_port (
+            nsb_port u_port (
                 .clock            (clk_sata),
                 .clock_always     (clk_sata_always),
                 .reset            (sata_reset),

@@ -1,6 +1,6 @@
 // Submission queue pointers, weighted round robin grant and SQE fetch requests.
 module nsb_arbiter #(
-    parameter NUM_QUEUES = 64                // multiple of 8, at most 64
+    parameter NUM_QUEUES = 32                // multiple of 8, at most 64
 ) (
     input             clock,
     input             reset,
@@ -50,6 +50,7 @@ module nsb_arbiter #(
 );
 
     localparam GROUPS = NUM_QUEUES / 8;
+    localparam QUEUE_BITS = $clog2(NUM_QUEUES);
     localparam DEPTH = 16;                  // fetch records, granted to popped
 
     // ROTATING PICK OF EIGHT
@@ -140,7 +141,7 @@ module nsb_arbiter #(
     // DOORBELL
     wire [15:0] doorbell_last = last[16*sq_doorbell_queue +: 16];
     wire [15:0] doorbell_head = head[16*sq_doorbell_queue +: 16];
-    wire        tail_write = sq_doorbell_valid & created[sq_doorbell_queue] & (sq_doorbell_value <= doorbell_last);
+    wire        tail_write = sq_doorbell_valid & created[sq_doorbell_queue[QUEUE_BITS-1:0]] & (sq_doorbell_value <= doorbell_last);
     wire        tail_side_not_empty = sq_doorbell_value != doorbell_head;
 
     // HEAD WRITE
@@ -352,7 +353,7 @@ module nsb_arbiter #(
     // fills its queue is granted in the cycle its tail is written, which
     // saves the candidate cycle on the doorbell latency of an idle block.
     wire fast_granting = ~grant_valid & ~(|class_ready) & tail_write & tail_side_not_empty
-                       & ~masked[sq_doorbell_queue] & ~rewind_valid & ~head_lost & (in_flight < DEPTH);
+                       & ~masked[sq_doorbell_queue[QUEUE_BITS-1:0]] & ~rewind_valid & ~head_lost & (in_flight < DEPTH);
     wire [5:0] granted_queue = granting ? chosen_queue : sq_doorbell_queue;
 
     always @(posedge clock) begin

@@ -90,14 +90,37 @@ module nsb_axi (
 
     wire ar_taken = axi_arvalid & axi_arready;
 
-    assign fetch_ready = ~ar_valid & ~reset;
-    assign walker_ar_ready = ~ar_valid & ~fetch_valid & ~reset;
+    // FETCH CREDITS
+    // A fetch is issued only if its entry will find room in the return register
+    // or the return crossing. An entry then never waits in the read buffer, so a
+    // translator that waits on a full port cannot stop walker data on R.
+    reg  [1:0] fetch_outstanding;            // issued, last beat not yet taken
+    wire       fetch_load = fetch_valid & fetch_ready;
+    wire       fetch_landed;
+    wire       return_valid_level;
+    wire [2:0] fetch_claims = {1'b0, fetch_outstanding} + {2'd0, return_valid_level} + {2'd0, ~fetch_return_ready};
+
+    wire       fetch_room = fetch_claims < 3'd2;
+    wire       fetch_go = fetch_valid & fetch_room;
+
+    assign fetch_ready = ~ar_valid & fetch_room & ~reset;
+    assign walker_ar_ready = ~ar_valid & ~fetch_go & ~reset;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            fetch_outstanding <= 2'd0;
+        end else if (fetch_load & ~fetch_landed) begin
+            fetch_outstanding <= fetch_outstanding + 2'd1;
+        end else if (~fetch_load & fetch_landed) begin
+            fetch_outstanding <= fetch_outstanding - 2'd1;
+        end
+    end
 
     always @(posedge clock) begin
         if (reset) begin
             ar_valid <= 1'b0;
         end else if (~ar_valid) begin
-            ar_valid <= fetch_valid | walker_ar_valid;
+            ar_valid <= fetch_go | walker_ar_valid;
         end else if (axi_arready) begin
             ar_valid <= 1'b0;
         end
@@ -107,7 +130,7 @@ module nsb_axi (
     // doorbell budget leaves exactly one host cycle for it.
     always @(posedge clock) begin
         if (~ar_valid) begin
-            if (fetch_valid) begin
+            if (fetch_go) begin
                 ar_id <= 4'd0;
                 ar_address <= {fetch_data, 1'b0};
                 ar_length <= 4'd1;
@@ -223,6 +246,9 @@ module nsb_axi (
     wire head_walker = ~r_empty & ((r_head_id == 4'd1) | r_head_id[3]);
     wire head_other = ~r_empty & ~head_sqe & ~head_walker;
     wire sqe_take = head_sqe & return_free;
+
+    assign fetch_landed = sqe_take & r_head_last;
+    assign return_valid_level = return_valid;
 
     assign r_pop = sqe_take | (head_walker & walker_r_ready) | head_other;
 

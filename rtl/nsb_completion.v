@@ -1,6 +1,6 @@
 // Per-tag completion state, CQE posting in slot order and MSI-X requests.
 module nsb_completion #(
-    parameter NUM_QUEUES = 64
+    parameter NUM_QUEUES = 32
 ) (
     input                      clock,
     input                      reset,
@@ -214,6 +214,10 @@ module nsb_completion #(
             // Completions for a tag without context are dropped
             wire port_taken = port_hit[tag] & context_valid[tag] & ~port_seen[tag];
             wire done_taken = done_hit[tag] & context_valid[tag] & ~is_flush[tag] & ~data_seen[tag];
+            // A disk error or a discard ends the wait for data, since the disk
+            // may never have started a data phase for the tag. The port sends
+            // these completions only after its data phases have ended.
+            wire port_failed = port_taken & (port_event_outcome != OUTCOME_SUCCESS) & ~is_flush[tag] & ~data_seen[tag];
             // A reset of a divided domain ends the wait for its events. A sata
             // reset also ends the wait for data, since the walker drops the
             // data phases of every port.
@@ -260,6 +264,8 @@ module nsb_completion #(
                 end else if (done_taken) begin
                     data_seen[tag] <= 1'b1;
                     data_error[tag] <= done_event_error;
+                end else if (port_failed) begin
+                    data_seen[tag] <= 1'b1;
                 end
             end
 

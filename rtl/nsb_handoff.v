@@ -22,6 +22,7 @@ module nsb_handoff #(
     reg             launch_reset;
     reg             seen_destination_reset;
     reg             seen_acknowledge;
+    reg             capture_acknowledge;
 
     wire source_idle = launch_toggle == seen_acknowledge;
     wire source_cleared = source_reset | seen_destination_reset;
@@ -60,7 +61,6 @@ module nsb_handoff #(
     reg             capture_toggle;
     reg [WIDTH-1:0] capture_data;
     reg             capture_source_reset;
-    reg             capture_acknowledge;
 
     // The source reset flag is captured on the same edge as the toggle it clears,
     // so a toggle that falls back to 0 in a source reset is never taken as a word.

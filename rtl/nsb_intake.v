@@ -1,6 +1,6 @@
 // Doorbell and configuration packet parser, owner of the queue configuration RAM.
 module nsb_intake #(
-    parameter NUM_QUEUES = 64
+    parameter NUM_QUEUES = 32
 ) (
     input             clock,
     input             reset,
@@ -55,6 +55,8 @@ module nsb_intake #(
     localparam CQ_PART_LOW = 58;            // CQ base [109:58], vector [120:110], IEN [121]
     localparam WORD_USED = 122;
 
+    localparam [15:0] QUEUE_LIMIT = NUM_QUEUES;
+
     // PACKET TYPES
     localparam TYPE_SQ_DOORBELL = 4'h1;
     localparam TYPE_CQ_DOORBELL = 4'h2;
@@ -80,13 +82,13 @@ module nsb_intake #(
     wire        closing = accept & held_valid & db_last;
     wire        closing_create = closing & ~held_overlong & ((held_type == TYPE_CREATE_CQ) | (held_type == TYPE_CREATE_SQ));
 
-    wire        identifier_in_range = (beat_identifier != 16'd0) & (beat_identifier <= NUM_QUEUES);
-    wire        low_in_range = (beat_low != 16'd0) & (beat_low <= NUM_QUEUES);
+    wire        identifier_in_range = (beat_identifier != 16'd0) & (beat_identifier <= QUEUE_LIMIT);
+    wire        low_in_range = (beat_low != 16'd0) & (beat_low <= QUEUE_LIMIT);
     wire [5:0]  identifier_index = beat_identifier[5:0] - 6'd1;
     wire [5:0]  low_index = beat_low[5:0] - 6'd1;
 
     wire [15:0] held_identifier = held_data[15:0];
-    wire        held_in_range = (held_identifier != 16'd0) & (held_identifier <= NUM_QUEUES);
+    wire        held_in_range = (held_identifier != 16'd0) & (held_identifier <= QUEUE_LIMIT);
     wire [5:0]  held_index = held_identifier[5:0] - 6'd1;
 
     always @(posedge clock) begin

@@ -1,7 +1,5 @@
 // SATA port: NCQ command issue, data phases, flush drain and error recovery for one disk.
-module nsb_port #(
-    parameter PORT_INDEX = 0
-) (
+module nsb_port (
     input          clock,              // clk_sata main gate
     input          clock_always,       // clk_sata always-on gate
     input          reset,              // sata_reset
@@ -239,7 +237,8 @@ module nsb_port #(
         .count()
     );
 
-    assign command_ready = queue_space;
+    // A flush needs no queue slot, so it is taken even while the queue is full.
+    assign command_ready = queue_space | command_flush;
 
     // COMPLETED TAGS
     // The answer to a command counts only once the command FIS has gone out.
@@ -384,13 +383,16 @@ module nsb_port #(
     end
 
     // ERROR RECOVERY
-    wire queued_failed = register_expected & (issue_kind == KIND_QUEUED) & event_failed;
+    // A D2H Register FIS with ERR stops the queue whenever it comes, also
+    // while no command waits for its answer, except when it answers a flush.
+    wire flush_failed = register_expected & (issue_kind == KIND_FLUSH) & event_failed;
+    wire register_failed = event_register & started & event_failed & ~flush_failed;
     wire device_bits_failed = event_device_bits & started & event_failed;
 
     always @(posedge clock) begin
         if (reset | log_finish) begin
             error_pending <= 1'b0;
-        end else if (queued_failed | device_bits_failed) begin
+        end else if (register_failed | device_bits_failed) begin
             error_pending <= 1'b1;
         end
     end

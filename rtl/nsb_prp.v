@@ -133,6 +133,9 @@ module nsb_prp (
     wire [15:0]  rows_written;
     wire         rows_written_two;
     wire [15:0]  error_hit;
+    wire [15:0]  prefetch_hit;
+    wire         prefetch_failed;
+    wire [7:0]   list_slot;
     wire [15:0]  done_request;
     wire [15:0]  done_error;
     wire [15:0]  done_taken;
@@ -303,6 +306,9 @@ module nsb_prp (
             if (context_write) begin
                 context_present[context_hold[7:0]] <= 1'b1;
             end
+            if (prefetch_failed) begin
+                context_present[list_slot] <= 1'b0;
+            end
             if (phase_picked) begin
                 context_present[pick_slot] <= 1'b0;
             end
@@ -364,7 +370,7 @@ module nsb_prp (
     wire       list_beat = walker_r_valid & (walker_r_id == 4'd1);
     wire [12:0] list_head;
     wire [3:0] list_channel = list_head[3:0];
-    wire [7:0] list_slot = list_head[11:4];
+    assign list_slot = list_head[11:4];
     wire       list_prefetch = list_head[12];
     wire       list_queue_full;
     wire       list_queue_empty;
@@ -390,6 +396,19 @@ module nsb_prp (
     );
 
     assign list_return = (list_beat & ~list_prefetch) ? (16'd1 << list_channel) : 16'd0;
+
+    // An error on a prefetch fails the command's list. Its context is dropped, so
+    // the phase runs as one without a context, and a phase already running with
+    // that tag takes the error bit.
+    assign prefetch_failed = list_beat & list_prefetch & walker_r_error;
+
+    generate
+        for (channel = 0; channel < 16; channel = channel + 1) begin : gen_prefetch_hit
+            assign prefetch_hit[channel] = prefetch_failed & active[channel]
+                                         & (tags[5*channel +: 5] == list_slot[4:0])
+                                         & (channel[2:0] == list_slot[7:5]);
+        end
+    endgenerate
 
     always @(posedge clock) begin
         if (reset) begin
@@ -838,8 +857,8 @@ module nsb_prp (
                                         + ((fill_load & (fill_port == port)) ? (fill_two ? 8'd2 : 8'd1) : 8'd0);
             assign burst_complete[2*port+1:2*port] = {1'b0, read_burst_end};
             assign burst_complete[2*(port+8)+1:2*(port+8)] = {1'b0, write_response} + {1'b0, discard_done};
-            assign error_hit[port] = data_load & walker_r_error & (data_port == port);
-            assign error_hit[port + 8] = write_response & walker_b_error;
+            assign error_hit[port] = (data_load & walker_r_error & (data_port == port)) | prefetch_hit[port];
+            assign error_hit[port + 8] = (write_response & walker_b_error) | prefetch_hit[port + 8];
         end
     endgenerate
 

@@ -1,6 +1,6 @@
 // Completion queue pointer records in the two-port register file, with forwarding.
 module nsb_qptr #(
-    parameter NUM_QUEUES = 64
+    parameter NUM_QUEUES = 32
 ) (
     input             clock,
     input             reset,
@@ -32,6 +32,8 @@ module nsb_qptr #(
     localparam KIND_DOORBELL = 2'd1;
     localparam KIND_CREATE = 2'd2;
 
+    localparam QUEUE_BITS = $clog2(NUM_QUEUES);
+
     reg [NUM_QUEUES-1:0] created;
 
     genvar queue;
@@ -51,14 +53,14 @@ module nsb_qptr #(
 
     // ISSUE
     // Queue events from the intake cannot wait, so slot requests yield to them.
-    wire        doorbell_issue = cq_doorbell_valid & created[cq_doorbell_queue];
+    wire        doorbell_issue = cq_doorbell_valid & created[cq_doorbell_queue[QUEUE_BITS-1:0]];
     wire        event_issue = cq_create_valid | doorbell_issue;
     wire        post_issue = post_valid & ~event_issue;
     wire        issue_valid = event_issue | post_issue;
     wire [1:0]  issue_kind = cq_create_valid ? KIND_CREATE : doorbell_issue ? KIND_DOORBELL : KIND_POST;
     wire [5:0]  issue_queue = cq_create_valid ? cq_create_queue : doorbell_issue ? cq_doorbell_queue : post_queue;
     wire [15:0] issue_value = cq_create_valid ? cq_create_last : cq_doorbell_value;
-    wire        issue_known = created[post_queue];
+    wire        issue_known = created[post_queue[QUEUE_BITS-1:0]];
 
     assign post_ready = ~event_issue;
 

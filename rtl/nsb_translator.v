@@ -1,6 +1,6 @@
 // SQE checks, LBA scaling, tag allocation and NCQ command issue to the ports.
 module nsb_translator #(
-    parameter NUM_QUEUES = 64
+    parameter NUM_QUEUES = 32
 ) (
     input                        clock,
     input                        reset,
@@ -46,7 +46,7 @@ module nsb_translator #(
     // COMMANDS TO THE PORTS
     output     [7:0]             command_valid,
     input      [7:0]             command_ready,
-    output     [71:0]            command_data,
+    output     [575:0]           command_data,
 
     // COMPLETION POSTER
     output reg                   allocate_valid,
@@ -409,7 +409,8 @@ module nsb_translator #(
     wire spoiled = send_spoiled | reset_hit;
     wire send_busy = ~send_idle;
     wire cancelling = send_busy & (send_state != SEND_RECORD) & spoiled;
-    wire command_taken = |(command_valid & command_ready);
+    wire [2:0] send_port = send_tag[7:5];
+    wire command_load;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -437,7 +438,7 @@ module nsb_translator #(
                     end
                 end
                 SEND_COMMAND: begin
-                    if (command_taken) begin
+                    if (command_load) begin
                         send_state <= SEND_IDLE;
                     end
                 end
@@ -480,8 +481,46 @@ module nsb_translator #(
 
     assign context_valid = (send_state == SEND_CONTEXT) & ~spoiled & ~reset;
     assign context_data = send_context;
-    assign command_valid = ((send_state == SEND_COMMAND) & ~spoiled & ~reset) ? (8'd1 << send_tag[7:5]) : 8'd0;
-    assign command_data = send_command;
+
+    // PORT COMMAND REGISTERS
+    // The send stage leaves each command in its port's own register, so a
+    // port whose queue is full holds back only the commands for that port.
+    // A reset of the far domain empties the registers it strands, and the
+    // completion poster aborts those tags on the same reset.
+    reg [7:0] held_valid;
+    reg [7:0] held_moves_data;
+
+    wire [7:0] held_cut = {8{sata_reset}} | (held_moves_data & {8{host_reset}});
+
+    assign command_load = (send_state == SEND_COMMAND) & ~spoiled & ~held_valid[send_port];
+    assign command_valid = held_valid & ~held_cut;
+
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : command_slot
+            reg [71:0] held_command;
+
+            wire loading = command_load & (send_port == port);
+
+            assign command_data[72*port +: 72] = held_command;
+
+            always @(posedge clock) begin
+                if (reset | held_cut[port]) begin
+                    held_valid[port] <= 1'b0;
+                end else if (loading) begin
+                    held_valid[port] <= 1'b1;
+                end else if (command_ready[port]) begin
+                    held_valid[port] <= 1'b0;
+                end
+            end
+
+            always @(posedge clock) begin
+                if (loading) begin
+                    held_command <= send_command;
+                    held_moves_data[port] <= send_moves_data;
+                end
+            end
+        end
+    endgenerate
 
     // TAG CONTEXT 0
     // The record is written as the send stage starts, ahead of any reads

@@ -287,7 +287,6 @@ longint cmd_prp1[MAX_COMMANDS];
 bit     cmd_fua[MAX_COMMANDS];
 int     cmd_fixed_status[MAX_COMMANDS];     // -1 when the command goes to a disk
 int     cmd_page_first[MAX_COMMANDS];
-int     cmd_page_count[MAX_COMMANDS];
 bit     cmd_posted[MAX_COMMANDS];
 bit     cmd_done[MAX_COMMANDS];
 int     cmd_fetches[MAX_COMMANDS];
@@ -327,7 +326,6 @@ int        db_gap_pct;
 bit        db_in_packet;
 bit [63:0] db_first_beat;
 longint    db_accept_edge;
-longint    db_beats_accepted;
 
 // MSI-X
 int     msix_expected[$];
@@ -454,7 +452,7 @@ function automatic void count_busy(int port, int direction);
   busy_count[port][direction]++;
 endfunction
 
-// HELPERS
+// LOOKUPS
 function automatic int distance(int from, int to, int size);
   return (to - from + size) % size;
 endfunction
@@ -639,7 +637,6 @@ always @(posedge clk_core) begin
   if (db_taken) begin
     bit [64:0] beat;
     beat = db_queue.pop_front();
-    db_beats_accepted++;
     db_accept_edge = edge_count;
     first_access_watch = 0;
     if (!db_in_packet) begin
@@ -1231,7 +1228,6 @@ class command_writer;
     // Data pages, and a PRP list when the transfer needs more than two
     pages = bytes == 0 ? 0 : int'((offset + bytes + 4095) / 4096);
     cmd_page_first[id] = page_pool.size();
-    cmd_page_count[id] = pages;
     prp1 = 0;
     prp2 = 0;
     for (int k = 0; k < pages; k++) begin
@@ -1342,19 +1338,6 @@ task automatic wait_done(string what, int limit);
   end
 endtask
 
-task automatic wait_command(int id, int limit);
-  int waited;
-  waited = 0;
-  while (!cmd_done[id]) begin
-    @(posedge clk_core);
-    waited++;
-    if (waited > limit) begin
-      fail($sformatf("command %0d not completed", id));
-      return;
-    end
-  end
-endtask
-
 function automatic void report_open(int most);
   int shown;
   shown = 0;
@@ -1388,10 +1371,6 @@ task automatic setup_queues(int queue_count, int sq_entries, int cq_entries, bit
   end
   wait_db_idle();
 endtask
-
-function automatic void prepare_sq(int q);
-  sq_tail[q] = 0;
-endfunction
 
 // RESETS
 task automatic power_on_reset();
@@ -1604,14 +1583,15 @@ task automatic test_prp();
   int layout_nlb[$];
   int layout_offset[$];
   int layout_chain[$];
-  setup_queues(2, 32, 32, 1, 2);
+  setup_queues(4, 32, 32, 1, 2);
   db_namespace(2, 1, 1, 1);
+  db_namespace(4, 3, 1, 1);
   db_settings(2, 3, 1, 0);
   wait_db_idle();
 
   // PRP1 only, PRP1 and PRP2, a list, chained lists, at both sector sizes;
-  // 16 KiB is the largest transfer at MDTS 2.
-  layout_nsid = '{1, 1, 1, 1, 1, 2, 2, 2, 2};
+  // 16 KiB is the largest transfer at MDTS 2. Namespaces 2 and 4 have 4 KiB blocks.
+  layout_nsid = '{1, 3, 1, 3, 1, 2, 4, 2, 4};
   layout_nlb = '{0, 7, 31, 23, 31, 0, 0, 3, 2};
   layout_offset = '{'h200, 'h800, 0, 'h10, 'h30, 0, 'h100, 0, 'h40};
   layout_chain = '{0, 0, 0, 1, 1, 0, 0, 0, 1};
@@ -1620,8 +1600,8 @@ task automatic test_prp();
            layout_offset[k], layout_chain[k]);
     writes.push_back(id);
   end
-  ring(1);
-  ring(2);
+  for (int q = 1; q <= 4; q++)
+    ring(q);
   wait_done("PRP writes", 60000);
   foreach (writes[k]) begin
     int source;
@@ -1629,8 +1609,8 @@ task automatic test_prp();
     submit(id, cmd_sq[source], 2, cmd_nsid[source], cmd_slba[source], cmd_nlb[source],
            (layout_offset[k] + 'h100) & 'hFF0, layout_chain[k]);
   end
-  ring(1);
-  ring(2);
+  for (int q = 1; q <= 4; q++)
+    ring(q);
   wait_done("PRP reads", 60000);
 
   // One over MDTS, and the checks made before a disk sees the command
@@ -1862,7 +1842,7 @@ task automatic test_errors();
   first = command_count;
   disk_hold_count[4] = 2;
   disk_fail_d2h[4] = 1;
-  submit(id, 5, 1, 5, fresh_lba(5, 64), 63);
+  submit(id, 5, 1, 5, fresh_lba(5, 24), 23);
   submit(id, 5, 2, 5, fresh_lba(5, 1), 0);
   disk_fail_lba[4] = cmd_disk_lba[id];
   disk_fail_kind[4] = 2;
@@ -2038,19 +2018,33 @@ task automatic test_bursts();
 endtask
 
 // DOORBELL LATENCY
+// One doorbell at each clk_core phase of clk_sata, so that the worst
+// alignment with the divided clocks is the figure.
 task automatic test_latency();
   int id;
+  longint worst;
   setup_queues(1, 16, 16, 0, 0);
   wait_done("setup", 2000);
-  wait_cycles(200);
-  submit(id, 1, 2, 1, fresh_lba(1, 1), 0);
-  latency_slot_address = sq_base[1] + longint'(cmd_slot[id]) * 64;
-  ring(1);
-  wait_done("latency", 20000);
-  if (latency_arvalid_edge == 0)
-    fail("no axi_arvalid for the entry");
-  else
-    $display("FIGURE doorbell_latency_cycles %0d", latency_arvalid_edge - 1 - latency_accept_edge);
+  worst = -1;
+  for (int phase = 0; phase < 4; phase++) begin
+    wait_cycles(200);
+    do @(posedge clk_core); while (upcoming_edge % 4 != phase);
+    submit(id, 1, 2, 1, fresh_lba(1, 1), 0);
+    latency_slot_address = sq_base[1] + longint'(cmd_slot[id]) * 64;
+    latency_arvalid_edge = 0;
+    db_gap_pct = 0;
+    ring(1);
+    wait_done("latency", 20000);
+    if (latency_arvalid_edge == 0) begin
+      fail("no axi_arvalid for the entry");
+    end else begin
+      $display("doorbell taken at phase %0d: axi_arvalid after %0d clk_core cycles", phase,
+               latency_arvalid_edge - 1 - latency_accept_edge);
+      if (latency_arvalid_edge - 1 - latency_accept_edge > worst)
+        worst = latency_arvalid_edge - 1 - latency_accept_edge;
+    end
+  end
+  $display("FIGURE doorbell_latency_cycles %0d", worst);
 endtask
 
 // IDLE WINDOW
@@ -2184,7 +2178,6 @@ initial begin
   db_in_packet = 0;
   db_first_beat = 0;
   db_accept_edge = 0;
-  db_beats_accepted = 0;
   msix_gap_pct = 30;
   msix_lenient = 0;
   msix_count = 0;

@@ -101,10 +101,6 @@ bit         held_wlast;
 bit     read_taken;
 bit     response_taken;
 
-// COUNTERS
-longint read_beats;
-longint write_beats;
-
 real drive_delay;
 
 initial begin
@@ -139,8 +135,6 @@ initial begin
   held_wdata = 0;
   held_wstrb = 0;
   held_wlast = 0;
-  read_beats = 0;
-  write_beats = 0;
   read_taken = 0;
   response_taken = 0;
   axi_arready = 0;
@@ -440,7 +434,6 @@ task automatic sample_channels();
     if (current_beat == 0 && pair >= 0 && pair_guard[pair] > 0)
       nsb_tb.fail($sformatf("R burst for pair %0d taken %0d clk_host cycles after the last one, expected 8 idle",
                             pair, 8 - pair_guard[pair]));
-    read_beats++;
     nsb_tb.on_read_beat(axi_rid, read_addr[current_read], current_beat, axi_rresp, axi_rlast);
     if (axi_rlast) begin
       for (int k = 0; k < 4; k++)
@@ -475,7 +468,6 @@ task automatic sample_channels();
     wbeat_data.push_back(axi_wdata);
     wbeat_strb.push_back(axi_wstrb);
     wbeat_last.push_back(axi_wlast);
-    write_beats++;
   end
   finish_write_bursts();
 
