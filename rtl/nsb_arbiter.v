@@ -50,37 +50,73 @@ module nsb_arbiter #(
 );
 
     localparam GROUPS = NUM_QUEUES / 8;
-    localparam QUEUE_BITS = $clog2(NUM_QUEUES);
     localparam DEPTH = 16;                  // fetch records, granted to popped
 
     // ROTATING PICK OF EIGHT
-    function [2:0] lowest8;
+    function [7:0] lowest8;
         input [7:0] vector;
+        integer bit_index;
+        reg     below;
         begin
-            casez (vector)
-                8'b???????1: lowest8 = 3'd0;
-                8'b??????10: lowest8 = 3'd1;
-                8'b?????100: lowest8 = 3'd2;
-                8'b????1000: lowest8 = 3'd3;
-                8'b???10000: lowest8 = 3'd4;
-                8'b??100000: lowest8 = 3'd5;
-                8'b?1000000: lowest8 = 3'd6;
-                default:     lowest8 = 3'd7;
-            endcase
+            below = 1'b0;
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
+                lowest8[bit_index] = vector[bit_index] & ~below;
+                below = below | vector[bit_index];
+            end
         end
     endfunction
 
-    // First set bit at or above the pointer, else the first set bit.
-    function [2:0] pick8;
+    // First set bit inside the mask, else the first set bit, one-hot.
+    function [7:0] pick8;
         input [7:0] vector;
-        input [2:0] pointer;
+        input [7:0] mask;
         reg   [7:0] upper;
         begin
-            upper = vector & (8'hff << pointer);
+            upper = vector & mask;
             if (|upper) begin
                 pick8 = lowest8(upper);
             end else begin
                 pick8 = lowest8(vector);
+            end
+        end
+    endfunction
+
+    // Bits above the set bit of a one-hot vector
+    function [7:0] above8;
+        input [7:0] select;
+        integer bit_index;
+        begin
+            above8[0] = 1'b0;
+            for (bit_index = 1; bit_index < 8; bit_index = bit_index + 1) begin
+                above8[bit_index] = above8[bit_index-1] | select[bit_index-1];
+            end
+        end
+    endfunction
+
+    function [5:0] queue_index;
+        input [NUM_QUEUES-1:0] select;
+        integer index;
+        reg     [5:0] number;
+        begin
+            queue_index = 6'd0;
+            for (index = 0; index < NUM_QUEUES; index = index + 1) begin
+                number = index[5:0];
+                if (select[index]) begin
+                    queue_index = queue_index | number;
+                end
+            end
+        end
+    endfunction
+
+    // Word of the queue marked in a one-hot select
+    function [15:0] selected_word;
+        input [16*NUM_QUEUES-1:0] words;
+        input [NUM_QUEUES-1:0]    select;
+        integer index;
+        begin
+            selected_word = 16'd0;
+            for (index = 0; index < NUM_QUEUES; index = index + 1) begin
+                selected_word = selected_word | ({16{select[index]}} & words[16*index +: 16]);
             end
         end
     endfunction
@@ -139,9 +175,12 @@ module nsb_arbiter #(
     wire walk_rewind = head_lost & ~head_stale;
 
     // DOORBELL
-    wire [15:0] doorbell_last = last[16*sq_doorbell_queue +: 16];
-    wire [15:0] doorbell_head = head[16*sq_doorbell_queue +: 16];
-    wire        tail_write = sq_doorbell_valid & created[sq_doorbell_queue[QUEUE_BITS-1:0]] & (sq_doorbell_value <= doorbell_last);
+    // The doorbell queue is decoded once and its words are taken by AND-OR,
+    // because binary mux selects on it would each drive hundreds of loads.
+    wire [NUM_QUEUES-1:0] doorbell_select = {{(NUM_QUEUES-1){1'b0}}, 1'b1} << sq_doorbell_queue;
+    wire [15:0] doorbell_last = selected_word(last, doorbell_select);
+    wire [15:0] doorbell_head = selected_word(head, doorbell_select);
+    wire        tail_write = sq_doorbell_valid & (|(created & doorbell_select)) & (sq_doorbell_value <= doorbell_last);
     wire        tail_side_not_empty = sq_doorbell_value != doorbell_head;
 
     // HEAD WRITE
@@ -150,7 +189,9 @@ module nsb_arbiter #(
     wire        grant_advance = config_read_valid & config_read_ready;
     wire [15:0] grant_slot = head[16*grant_queue +: 16];
     wire [15:0] grant_last = last[16*grant_queue +: 16];
-    wire [15:0] grant_next = (grant_slot == grant_last) ? 16'd0 : grant_slot + 16'd1;
+    wire [15:0] grant_step = grant_slot + 16'd1;
+    wire        grant_wraps = grant_slot == grant_last;
+    wire [15:0] grant_next = grant_wraps ? 16'd0 : grant_step;
 
     wire        rewind_take_walk = walk_rewind & ~grant_advance;
     wire        rewind_take_port = rewind_valid & ~walk_rewind & ~grant_advance;
@@ -158,12 +199,20 @@ module nsb_arbiter #(
     wire [5:0]  rewind_target = walk_rewind ? record_queue_store[read_index] : rewind_queue;
     wire [15:0] rewind_value = walk_rewind ? record_slot_store[read_index] : rewind_slot;
 
-    wire        head_write = grant_advance | rewind_take;
-    wire [5:0]  head_queue = grant_advance ? grant_queue : rewind_target;
     wire [15:0] head_value = grant_advance ? grant_next : rewind_value;
-    wire        same_queue = tail_write & (sq_doorbell_queue == head_queue);
-    wire [15:0] head_side_tail = same_queue ? sq_doorbell_value : tail[16*head_queue +: 16];
-    wire        head_side_not_empty = head_value != head_side_tail;
+
+    // Not-empty after the head write is found for both writers, and
+    // grant_advance only selects the result, because it settles late. The
+    // grant side compares the stepped and the wrapped head in parallel.
+    wire [15:0] grant_tail = tail[16*grant_queue +: 16];
+    wire        grant_same_queue = tail_write & (sq_doorbell_queue == grant_queue);
+    wire        grant_tail_not_empty = grant_wraps ? (grant_tail != 16'd0) : (grant_step != grant_tail);
+    wire        grant_doorbell_not_empty = grant_wraps ? (sq_doorbell_value != 16'd0) : (grant_step != sq_doorbell_value);
+    wire        grant_not_empty = grant_same_queue ? grant_doorbell_not_empty : grant_tail_not_empty;
+    wire [15:0] rewind_tail = tail[16*rewind_target +: 16];
+    wire        rewind_same_queue = tail_write & (sq_doorbell_queue == rewind_target);
+    wire        rewind_not_empty = rewind_same_queue ? (rewind_value != sq_doorbell_value) : (rewind_value != rewind_tail);
+    wire        head_side_not_empty = grant_advance ? grant_not_empty : rewind_not_empty;
 
     assign rewind_ready = ~walk_rewind & ~grant_advance;
 
@@ -174,7 +223,7 @@ module nsb_arbiter #(
             wire creating = sq_create_valid & (sq_create_queue == queue);
             wire deleting = sq_delete_valid & (sq_delete_queue == queue);
             wire tail_here = tail_write & (sq_doorbell_queue == queue);
-            wire head_here = head_write & (head_queue == queue);
+            wire head_here = grant_advance ? grant_select[queue] : rewind_take & (rewind_target == queue);
             wire mask_here = rewind_take_port & (rewind_queue == queue);
             wire port_free = port_available[mask_port[3*queue +: 3]];
 
@@ -241,128 +290,135 @@ module nsb_arbiter #(
 
     // CANDIDATES
     // First level of the pick: one candidate per class and group of eight,
-    // registered. A doorbell arriving now nominates its queue at once, and
-    // the second level drops any candidate that is no longer eligible.
-    wire [NUM_QUEUES-1:0] doorbell_hint = tail_write ? ({{(NUM_QUEUES-1){1'b0}}, 1'b1} << sq_doorbell_queue) : {NUM_QUEUES{1'b0}};
+    // registered one-hot. A doorbell nominates its queue before its value is
+    // checked, and the second level drops any candidate that is no longer
+    // eligible.
+    wire [NUM_QUEUES-1:0] doorbell_hint = sq_doorbell_valid ? doorbell_select : {NUM_QUEUES{1'b0}};
     wire [NUM_QUEUES-1:0] nominated = created & ~masked & (not_empty | doorbell_hint);
     wire [NUM_QUEUES-1:0] eligible = created & ~masked & not_empty & ~grant_select;
 
-    reg [4*GROUPS-1:0] candidate_valid;     // class c, group g at bit 4g+c
-    reg [12*GROUPS-1:0] candidate_member;   // three bits at 12g+3c
-    reg [3*GROUPS-1:0] member_pointer;
+    reg  [32*GROUPS-1:0] candidate_select;  // class c, group g at bits 32g+8c
+    reg  [8*GROUPS-1:0]  member_mask;       // members after the group's last grant
+    wire [31:0]          group_ready;       // class c, group g at bit 8c+g
+    wire [3:0]           class_ready;
+    wire [3:0]           class_win;
+    wire [31:0]          group_win;         // one-hot per class
+    wire [NUM_QUEUES-1:0] pick_select;
+    wire [GROUPS-1:0]    pick_group;
+    wire                 granting;
 
     genvar group;
     genvar class_index;
+    genvar member;
     generate
-        for (group = 0; group < GROUPS; group = group + 1) begin : group_slot
-            for (class_index = 0; class_index < 4; class_index = class_index + 1) begin : class_slot
-                wire [7:0] in_class;
+        for (group = 0; group < 8; group = group + 1) begin : group_slot
+            if (group < GROUPS) begin : present
+                for (class_index = 0; class_index < 4; class_index = class_index + 1) begin : class_slot
+                    wire [7:0] in_class;
 
-                genvar member;
-                for (member = 0; member < 8; member = member + 1) begin : member_slot
-                    assign in_class[member] = nominated[8*group+member] & (queue_class[2*(8*group+member) +: 2] == class_index);
+                    for (member = 0; member < 8; member = member + 1) begin : member_slot
+                        assign in_class[member] = nominated[8*group+member] & (queue_class[2*(8*group+member) +: 2] == class_index);
+                    end
+
+                    always @(posedge clock) begin
+                        candidate_select[32*group+8*class_index +: 8] <= pick8(in_class, member_mask[8*group +: 8]);
+                    end
+
+                    assign group_ready[8*class_index+group] = |(candidate_select[32*group+8*class_index +: 8] & eligible[8*group +: 8]);
                 end
 
+                // Grant within the group
+                wire [3:0] won;
+                assign won = class_win & {group_win[24+group], group_win[16+group], group_win[8+group], group_win[group]};
+                assign pick_group[group] = |won;
+                assign pick_select[8*group +: 8] = ({8{won[0]}} & candidate_select[32*group +: 8])
+                                                 | ({8{won[1]}} & candidate_select[32*group+8 +: 8])
+                                                 | ({8{won[2]}} & candidate_select[32*group+16 +: 8])
+                                                 | ({8{won[3]}} & candidate_select[32*group+24 +: 8]);
+
+                // The mask follows the candidate of the winning class, so it
+                // does not wait for the group pick.
+                wire [7:0] member_after = ({8{class_win[0]}} & above8(candidate_select[32*group +: 8]))
+                                        | ({8{class_win[1]}} & above8(candidate_select[32*group+8 +: 8]))
+                                        | ({8{class_win[2]}} & above8(candidate_select[32*group+16 +: 8]))
+                                        | ({8{class_win[3]}} & above8(candidate_select[32*group+24 +: 8]));
 
                 always @(posedge clock) begin
                     if (reset) begin
-                        candidate_valid[4*group+class_index] <= 1'b0;
-                    end else begin
-                        candidate_valid[4*group+class_index] <= |in_class;
+                        member_mask[8*group +: 8] <= 8'd0;
+                    end else if (granting & pick_group[group]) begin
+                        member_mask[8*group +: 8] <= member_after;
                     end
                 end
-
-                always @(posedge clock) begin
-                    candidate_member[12*group+3*class_index +: 3] <= pick8(in_class, member_pointer[3*group +: 3]);
-                end
+            end else begin : absent
+                assign group_ready[group] = 1'b0;
+                assign group_ready[8+group] = 1'b0;
+                assign group_ready[16+group] = 1'b0;
+                assign group_ready[24+group] = 1'b0;
             end
         end
     endgenerate
 
     // GRANT
-    wire [31:0] group_ready;                // class c, group g at bit 8c+g
-    wire [3:0]  class_ready;
-    reg  [11:0] group_pointer;              // three bits per class
+    reg  [31:0] group_mask;                 // groups after the class's last grant
     reg  [8:0]  credit_high;
     reg  [8:0]  credit_medium;
     reg  [8:0]  credit_low;
 
-    genvar ready_class;
-    genvar ready_group;
-    generate
-        for (ready_class = 0; ready_class < 4; ready_class = ready_class + 1) begin : ready_class_slot
-            for (ready_group = 0; ready_group < 8; ready_group = ready_group + 1) begin : ready_group_slot
-                if (ready_group < GROUPS) begin : present
-                    wire [2:0] member_index = candidate_member[12*ready_group+3*ready_class +: 3];
-                    assign group_ready[8*ready_class+ready_group] = candidate_valid[4*ready_group+ready_class]
-                        & eligible[8*ready_group+member_index];
-                end else begin : absent
-                    assign group_ready[8*ready_class+ready_group] = 1'b0;
-                end
-            end
-            assign class_ready[ready_class] = |group_ready[8*ready_class +: 8];
-        end
-    endgenerate
+    assign class_ready[0] = |group_ready[7:0];
+    assign class_ready[1] = |group_ready[15:8];
+    assign class_ready[2] = |group_ready[23:16];
+    assign class_ready[3] = |group_ready[31:24];
 
     wire usable_high = class_ready[1] & (credit_high != 9'd0);
     wire usable_medium = class_ready[2] & (credit_medium != 9'd0);
     wire usable_low = class_ready[3] & (credit_low != 9'd0);
     wire new_round = ~class_ready[0] & ~usable_high & ~usable_medium & ~usable_low;
 
-    reg [1:0] chosen_class;
-    always @(*) begin
-        if (class_ready[0]) begin
-            chosen_class = 2'd0;
-        end else if (usable_high) begin
-            chosen_class = 2'd1;
-        end else if (usable_medium) begin
-            chosen_class = 2'd2;
-        end else if (usable_low) begin
-            chosen_class = 2'd3;
-        end else if (class_ready[1]) begin
-            chosen_class = 2'd1;
-        end else if (class_ready[2]) begin
-            chosen_class = 2'd2;
-        end else begin
-            chosen_class = 2'd3;
+    // Urgent first, then classes with credit, then any ready class
+    assign class_win[0] = class_ready[0];
+    assign class_win[1] = ~class_ready[0] & (usable_high | (~usable_medium & ~usable_low & class_ready[1]));
+    assign class_win[2] = ~class_ready[0] & ~usable_high & (usable_medium | (~usable_low & ~class_ready[1] & class_ready[2]));
+    assign class_win[3] = ~class_ready[0] & ~usable_high & ~usable_medium & (usable_low | (~class_ready[1] & ~class_ready[2] & class_ready[3]));
+
+    genvar ready_class;
+    generate
+        for (ready_class = 0; ready_class < 4; ready_class = ready_class + 1) begin : ready_class_slot
+            assign group_win[8*ready_class +: 8] = pick8(group_ready[8*ready_class +: 8], group_mask[8*ready_class +: 8]);
+
+            always @(posedge clock) begin
+                if (reset) begin
+                    group_mask[8*ready_class +: 8] <= 8'd0;
+                end else if (granting & class_win[ready_class]) begin
+                    group_mask[8*ready_class +: 8] <= above8(group_win[8*ready_class +: 8]);
+                end
+            end
         end
-    end
+    endgenerate
 
-    wire [2:0] group_pick_0 = pick8(group_ready[7:0], group_pointer[2:0]);
-    wire [2:0] group_pick_1 = pick8(group_ready[15:8], group_pointer[5:3]);
-    wire [2:0] group_pick_2 = pick8(group_ready[23:16], group_pointer[8:6]);
-    wire [2:0] group_pick_3 = pick8(group_ready[31:24], group_pointer[11:9]);
-
-    reg [2:0] chosen_group;
-    always @(*) begin
-        case (chosen_class)
-            2'd0: chosen_group = group_pick_0;
-            2'd1: chosen_group = group_pick_1;
-            2'd2: chosen_group = group_pick_2;
-            default: chosen_group = group_pick_3;
-        endcase
-    end
-
-    wire [2:0]  chosen_member = candidate_member[12*chosen_group+3*chosen_class +: 3];
-    wire [5:0]  chosen_queue = {chosen_group, chosen_member};
-    wire        grant_room = ~grant_valid | grant_advance;
-    wire        granting = (|class_ready) & grant_room & ~rewind_valid & ~head_lost & (in_flight < DEPTH);
+    wire grant_room = ~grant_valid | grant_advance;
+    assign granting = (|class_ready) & grant_room & ~rewind_valid & ~head_lost & (in_flight < DEPTH);
 
     // Fast grant
     // With no candidate anywhere and the grant stage empty, a doorbell that
     // fills its queue is granted in the cycle its tail is written, which
     // saves the candidate cycle on the doorbell latency of an idle block.
     wire fast_granting = ~grant_valid & ~(|class_ready) & tail_write & tail_side_not_empty
-                       & ~masked[sq_doorbell_queue[QUEUE_BITS-1:0]] & ~rewind_valid & ~head_lost & (in_flight < DEPTH);
-    wire [5:0] granted_queue = granting ? chosen_queue : sq_doorbell_queue;
+                       & ~(|(masked & doorbell_select)) & ~rewind_valid & ~head_lost & (in_flight < DEPTH);
+    wire grant_load = granting | fast_granting;
+
+    // The two grants never meet, since the fast one needs an empty pick,
+    // so their selects are merged by OR.
+    wire [NUM_QUEUES-1:0] fast_select = fast_granting ? doorbell_select : {NUM_QUEUES{1'b0}};
+    wire [5:0]            fast_queue = fast_granting ? sq_doorbell_queue : 6'd0;
 
     always @(posedge clock) begin
         if (reset) begin
             grant_valid <= 1'b0;
             grant_select <= {NUM_QUEUES{1'b0}};
-        end else if (granting | fast_granting) begin
+        end else if (grant_load) begin
             grant_valid <= 1'b1;
-            grant_select <= {{(NUM_QUEUES-1){1'b0}}, 1'b1} << granted_queue;
+            grant_select <= pick_select | fast_select;
         end else if (grant_advance) begin
             grant_valid <= 1'b0;
             grant_select <= {NUM_QUEUES{1'b0}};
@@ -370,39 +426,29 @@ module nsb_arbiter #(
     end
 
     always @(posedge clock) begin
-        if (granting | fast_granting) begin
-            grant_queue <= granted_queue;
+        if (grant_load) begin
+            grant_queue <= queue_index(pick_select) | fast_queue;
         end
     end
 
-    // Pointers and credits
-    always @(posedge clock) begin
-        if (reset) begin
-            member_pointer <= {3*GROUPS{1'b0}};
-            group_pointer <= 12'd0;
-        end else if (granting) begin
-            member_pointer[3*chosen_group +: 3] <= chosen_member + 3'd1;
-            group_pointer[3*chosen_class +: 3] <= chosen_group + 3'd1;
-        end
-    end
-
+    // Credits
     always @(posedge clock) begin
         if (reset) begin
             credit_high <= 9'd0;
             credit_medium <= 9'd0;
             credit_low <= 9'd0;
         end else if (granting & new_round) begin
-            credit_high <= {1'b0, weight_high} + ((chosen_class == 2'd1) ? 9'd0 : 9'd1);
-            credit_medium <= {1'b0, weight_medium} + ((chosen_class == 2'd2) ? 9'd0 : 9'd1);
-            credit_low <= {1'b0, weight_low} + ((chosen_class == 2'd3) ? 9'd0 : 9'd1);
+            credit_high <= {1'b0, weight_high} + {8'd0, ~class_win[1]};
+            credit_medium <= {1'b0, weight_medium} + {8'd0, ~class_win[2]};
+            credit_low <= {1'b0, weight_low} + {8'd0, ~class_win[3]};
         end else if (granting) begin
-            if (chosen_class == 2'd1) begin
+            if (class_win[1]) begin
                 credit_high <= credit_high - 9'd1;
             end
-            if (chosen_class == 2'd2) begin
+            if (class_win[2]) begin
                 credit_medium <= credit_medium - 9'd1;
             end
-            if (chosen_class == 2'd3) begin
+            if (class_win[3]) begin
                 credit_low <= credit_low - 9'd1;
             end
         end
@@ -461,7 +507,11 @@ module nsb_arbiter #(
         end
     end
 
-    wire [51:0] slot_page = config_read_data[51:0] + {42'd0, address_slot[15:6]};
+    // The carry out of the low ten bits picks the upper part or its
+    // increment, which is formed from the configuration word alone.
+    wire [10:0] page_low = {1'b0, config_read_data[9:0]} + {1'b0, address_slot[15:6]};
+    wire [41:0] page_high_next = config_read_data[51:10] + 42'd1;
+    wire [51:0] slot_page = {page_low[10] ? page_high_next : config_read_data[51:10], page_low[9:0]};
 
     assign fetch_valid = address_valid & ~head_lost & ~reset;
     assign fetch_data = {slot_page, address_slot[5:0]};

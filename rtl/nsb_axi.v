@@ -91,16 +91,19 @@ module nsb_axi (
     wire ar_taken = axi_arvalid & axi_arready;
 
     // FETCH CREDITS
-    // A fetch is issued only if its entry will find room in the return register
-    // or the return crossing. An entry then never waits in the read buffer, so a
-    // translator that waits on a full port cannot stop walker data on R.
-    reg  [1:0] fetch_outstanding;            // issued, last beat not yet taken
+    // A fetch is issued only if its entry will find a place on the return path:
+    // the assembly register, the two-entry return queue or the return crossing.
+    // An entry then never waits in the read buffer, so a translator that waits
+    // on a full port cannot stop walker data on R.
+    reg  [2:0] fetch_outstanding;            // issued, last beat not yet taken
     wire       fetch_load = fetch_valid & fetch_ready;
     wire       fetch_landed;
     wire       return_valid_level;
-    wire [2:0] fetch_claims = {1'b0, fetch_outstanding} + {2'd0, return_valid_level} + {2'd0, ~fetch_return_ready};
+    wire [1:0] return_queue_count;
+    wire [3:0] fetch_claims = {1'b0, fetch_outstanding} + {3'd0, return_valid_level} + {2'd0, return_queue_count}
+                            + {3'd0, ~fetch_return_ready};
 
-    wire       fetch_room = fetch_claims < 3'd2;
+    wire       fetch_room = fetch_claims < 4'd4;
     wire       fetch_go = fetch_valid & fetch_room;
 
     assign fetch_ready = ~ar_valid & fetch_room & ~reset;
@@ -108,11 +111,11 @@ module nsb_axi (
 
     always @(posedge clock) begin
         if (reset) begin
-            fetch_outstanding <= 2'd0;
+            fetch_outstanding <= 3'd0;
         end else if (fetch_load & ~fetch_landed) begin
-            fetch_outstanding <= fetch_outstanding + 2'd1;
+            fetch_outstanding <= fetch_outstanding + 3'd1;
         end else if (~fetch_load & fetch_landed) begin
-            fetch_outstanding <= fetch_outstanding - 2'd1;
+            fetch_outstanding <= fetch_outstanding - 3'd1;
         end
     end
 
@@ -236,12 +239,15 @@ module nsb_axi (
     assign axi_rready = r_ready & ~reset;
 
     // SQE ASSEMBLY
-    // The entry is put together in its output register, so the first beat of the
-    // next entry waits until the previous one has been taken.
+    // The entry is put together in its assembly register, so the first beat of
+    // the next entry waits until the previous one has moved to the return queue.
     reg         return_valid;
     reg [512:0] return_data;
 
-    wire return_free = ~return_valid | fetch_return_ready;
+    wire return_queue_full;
+    wire return_queue_empty;
+    wire return_free = ~return_valid | ~return_queue_full;
+    wire return_push = return_valid & ~return_queue_full;
     wire head_sqe = ~r_empty & (r_head_id == 4'd0);
     wire head_walker = ~r_empty & ((r_head_id == 4'd1) | r_head_id[3]);
     wire head_other = ~r_empty & ~head_sqe & ~head_walker;
@@ -257,7 +263,7 @@ module nsb_axi (
             return_valid <= 1'b0;
         end else if (sqe_take) begin
             return_valid <= r_head_last;
-        end else if (fetch_return_ready) begin
+        end else if (return_push) begin
             return_valid <= 1'b0;
         end
     end
@@ -273,8 +279,25 @@ module nsb_axi (
         end
     end
 
-    assign fetch_return_valid = return_valid;
-    assign fetch_return_data = return_data;
+    nsb_host_fifo #(
+        .WIDTH(513),
+        .DEPTH(2),
+        .INDEX_WIDTH(1),
+        .COUNT_WIDTH(2)
+    ) u_return_queue (
+        .clock     (clock),
+        .reset     (reset),
+        .clear     (1'b0),
+        .push      (return_push),
+        .push_data (return_data),
+        .pop       (fetch_return_valid & fetch_return_ready),
+        .head      (fetch_return_data),
+        .empty     (return_queue_empty),
+        .full      (return_queue_full),
+        .count     (return_queue_count)
+    );
+
+    assign fetch_return_valid = ~return_queue_empty;
 
     assign walker_r_valid = head_walker;
     assign walker_r_id = r_head_id;
@@ -502,7 +525,7 @@ module nsb_axi (
     end
 
     assign busy = ar_valid | aw_valid | w_valid | ~r_empty | ~b_empty | ~order_empty
-                | return_valid | response_valid | cqe_pending
+                | return_valid | ~return_queue_empty | response_valid | cqe_pending
                 | (reads_outstanding != 8'd0) | (writes_outstanding != 8'd0);
 
 endmodule

@@ -220,8 +220,11 @@ module nsb_completion #(
             wire port_failed = port_taken & (port_event_outcome != OUTCOME_SUCCESS) & ~is_flush[tag] & ~data_seen[tag];
             // A reset of a divided domain ends the wait for its events. A sata
             // reset also ends the wait for data, since the walker drops the
-            // data phases of every port.
-            wire host_cut = (host_reset | sata_reset) & context_valid[tag] & ~is_flush[tag] & ~data_seen[tag];
+            // data phases of every port. A write whose walker is done is still
+            // cut until its disk completes, because a host reset clears the rows
+            // still waiting in staging and the port sends zeros in their place.
+            wire host_cut = (host_reset | sata_reset) & context_valid[tag] & ~is_flush[tag]
+                          & ~(data_seen[tag] & port_seen[tag]);
             wire sata_cut = sata_reset & context_valid[tag] & ~port_seen[tag];
 
             always @(posedge clock) begin

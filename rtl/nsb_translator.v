@@ -493,7 +493,7 @@ module nsb_translator #(
     wire [7:0] held_cut = {8{sata_reset}} | (held_moves_data & {8{host_reset}});
 
     assign command_load = (send_state == SEND_COMMAND) & ~spoiled & ~held_valid[send_port];
-    assign command_valid = held_valid & ~held_cut;
+    assign command_valid = held_valid & ~held_cut & {8{~reset}};
 
     generate
         for (port = 0; port < 8; port = port + 1) begin : command_slot

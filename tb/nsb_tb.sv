@@ -3,7 +3,7 @@
 
 module nsb_tb;
 
-localparam int NUM_QUEUES = 64;
+localparam int NUM_QUEUES = 32;
 localparam int MAX_COMMANDS = 16384;
 
 // STATUS CODES {DNR, SCT, SC}
