@@ -300,7 +300,7 @@ Read data of one ID returns in order and IDs may interleave. The block asserts `
 FIS streams
 -----------
 
-Each port carries whole FISes as 32-bit dwords, with ``fis_*_last`` on the last dword. The link layer outside the block adds and checks CRC, scrambling and primitives, and discards a FIS that fails, so the first dword after any reset starts a new FIS. Byte 0 of a FIS is bits 7:0 of its first dword. The block sends one FIS at a time on each port and keeps ``fis_tx_valid`` high from the first to the last dword of a FIS, unless its staging data runs out. It takes every FIS it receives, holding ``fis_rx_ready`` low only while its receive staging is full.
+Each port carries whole FISes as 32-bit dwords, with ``fis_*_last`` on the last dword. The link layer outside the block adds and checks CRC, scrambling and primitives, and discards a FIS that fails, so the first dword after any reset starts a new FIS. Byte 0 of a FIS is bits 7:0 of its first dword. The block sends one FIS at a time on each port and keeps ``fis_tx_valid`` high from the first to the last dword of a FIS, unless its staging data runs out. It takes every FIS it receives, holding ``fis_rx_ready`` low only while its receive staging is full or three data phase words wait for the walker.
 
 .. list-table::
    :header-rows: 1

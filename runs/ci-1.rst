@@ -24,6 +24,12 @@ The floorplan check on this placement::
   scan chains: 16, lengths 2686 2686 2686 2686 2686 3170 3170 3171 3170 3171 2715 2715 2716 2715 2715 2716
   check_floorplan: all targets met
 
+Routability-driven placement estimated no routing overflow (the overflow
+column of the table), with the top 0.5% of tiles at 80% of capacity::
+
+  [INFO GPL-0041] Total routing overflow: 0.0000
+  [INFO GPL-0043] Average top 0.5% routing congestion: 0.8017
+
 The early run on place-1's placement passed lock, placement (taps),
 exceptions, constrained and sdc in 6.0 minutes.
 
