@@ -195,7 +195,7 @@ module nsb_completion #(
     wire         pick_take;
     wire [7:0]   pick_tag;
     wire         reject_tag;
-    wire [7:0]   work_tag;
+    wire         block_tag;
     wire         unblock = head_moved;
 
     wire [255:0] allocate_hit = allocate_valid ? (256'd1 << allocate_tag) : 256'd0;
@@ -203,7 +203,21 @@ module nsb_completion #(
     wire [255:0] port_hit = port_event_valid ? (256'd1 << port_event_tag) : 256'd0;
     wire [255:0] done_hit = done_event_valid ? (256'd1 << done_event_tag) : 256'd0;
     wire [255:0] pick_hit = pick_take ? (256'd1 << pick_tag) : 256'd0;
-    wire [255:0] reject_hit = reject_tag ? (256'd1 << work_tag) : 256'd0;
+    // The work tag is decoded by port and number while a completion is in
+    // flight, so that a reject drives 40 registers and not the whole tag decode.
+    reg  [7:0]   work_port_select;
+    reg  [31:0]  work_number_select;
+    wire [255:0] work_select;
+
+    genvar select_port;
+    generate
+        for (select_port = 0; select_port < 8; select_port = select_port + 1) begin : select_slot
+            assign work_select[32*select_port +: 32] = work_number_select & {32{work_port_select[select_port]}};
+        end
+    endgenerate
+
+    wire [255:0] reject_hit = work_select & {256{reject_tag}};
+    wire [255:0] block_hit = work_select & {256{block_tag}};
     wire [255:0] free_hit = free_valid ? (256'd1 << free_tag) : 256'd0;
 
     wire [255:0] postable = context_valid & port_seen & (is_flush | data_seen) & ~picked & ~blocked;
@@ -285,7 +299,7 @@ module nsb_completion #(
             always @(posedge clock) begin
                 if (reset | allocate_hit[tag] | unblock) begin
                     blocked[tag] <= 1'b0;
-                end else if (reject_hit[tag]) begin
+                end else if (block_hit[tag]) begin
                     blocked[tag] <= 1'b1;
                 end
             end
@@ -294,7 +308,7 @@ module nsb_completion #(
 
     // PICK
     // First level: the lowest postable tag of each port, registered. Second
-    // level: round robin over the ports whose candidate is still postable.
+    // level: round robin over the ports with a candidate.
     reg [7:0]  candidate_valid;
     reg [39:0] candidate_tag;
     reg [2:0]  candidate_pointer;
@@ -316,13 +330,10 @@ module nsb_completion #(
         end
     endgenerate
 
-    wire [7:0] candidate_ready;
-
-    generate
-        for (port = 0; port < 8; port = port + 1) begin : ready_slot
-            assign candidate_ready[port] = candidate_valid[port] & postable[32*port + candidate_tag[5*port +: 5]];
-        end
-    endgenerate
+    // A registered candidate needs no second look at postable. A postable
+    // tag leaves that state only by being picked, and the posting sequence
+    // stays busy for more cycles than the candidate registers take to catch up.
+    wire [7:0] candidate_ready = candidate_valid;
 
     wire [2:0] candidate_port = pick8(candidate_ready, candidate_pointer);
 
@@ -364,7 +375,13 @@ module nsb_completion #(
 
     assign pick_take = start_tag;
     assign direct_ready = ~held_valid;
-    assign work_tag = work_tag_number;
+
+    always @(posedge clock) begin
+        if (work_state == WORK_RECORD) begin
+            work_port_select <= 8'd1 << work_tag_number[7:5];
+            work_number_select <= 32'd1 << work_tag_number[4:0];
+        end
+    end
 
     always @(posedge clock) begin
         if (reset) begin
@@ -374,8 +391,26 @@ module nsb_completion #(
         end
     end
 
-    // Final status of a tag: the port's status, else a data error, else an abort
-    wire [2:0]  tag_outcome = port_outcome_code[3*pick_tag +: 3];
+    // Final status of a tag: the port's status, else a data error, else an abort.
+    // It is read over the two cycles after the pick, first the eight tags with
+    // the picked tag's number on each port, then the picked port. A postable
+    // tag takes no further events, so the late read sees the same values.
+    reg  [39:0] status_slice;                // outcome, data error, abort per port
+
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : status_slot
+            always @(posedge clock) begin
+                if (work_state == WORK_RECORD) begin
+                    status_slice[5*port +: 3] <= port_outcome_code[3*(32*port + work_tag_number[4:0]) +: 3];
+                    status_slice[5*port + 3] <= data_error[32*port + work_tag_number[4:0]];
+                    status_slice[5*port + 4] <= aborted[32*port + work_tag_number[4:0]];
+                end
+            end
+        end
+    endgenerate
+
+    wire [4:0]  tag_slice = status_slice[5*work_tag_number[7:5] +: 5];
+    wire [2:0]  tag_outcome = tag_slice[2:0];
     reg  [11:0] tag_port_status;
 
     always @(*) begin
@@ -389,8 +424,8 @@ module nsb_completion #(
     end
 
     wire [11:0] tag_status = (tag_port_status != 12'd0) ? tag_port_status
-                           : data_error[pick_tag] ? STATUS_DATA_ERROR
-                           : aborted[pick_tag] ? STATUS_ABORTED
+                           : tag_slice[3] ? STATUS_DATA_ERROR
+                           : tag_slice[4] ? STATUS_ABORTED
                            : 12'd0;
 
     // Slot request and configuration read
@@ -399,6 +434,7 @@ module nsb_completion #(
     reg config_done;
     reg post_issued;
     reg result_done;
+    reg head_moved_since_post;
     reg slot_accepted;
     reg [15:0] slot;
     reg        phase;
@@ -419,7 +455,14 @@ module nsb_completion #(
     assign post_queue = work_completion_queue;
     assign reject_tag = result_complete & ~slot_accepted & work_is_tag;
 
+    // A head doorbell that reaches the pointer table after this request can
+    // pulse head_moved before the configuration read ends. Marking the entry
+    // blocked after that pulse would wait for a doorbell that may never come,
+    // so such an entry is rejected without the mark and asks for a slot again.
+    wire retry_at_once = head_moved_since_post | unblock;
     wire reject_held = result_complete & ~slot_accepted & ~work_is_tag;
+
+    assign block_tag = reject_tag & ~retry_at_once;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -481,8 +524,8 @@ module nsb_completion #(
         end else if (start_tag) begin
             work_is_tag <= 1'b1;
             work_tag_number <= pick_tag;
-            work_status <= tag_status;
         end else if ((work_state == WORK_RECORD_WAIT) & (record_wait == 2'd1)) begin
+            work_status <= tag_status;
             work_queue <= context_read_data[5:0];
             work_identifier <= context_read_data[21:6];
             work_completion_queue <= context_read_data[27:22];
@@ -496,6 +539,7 @@ module nsb_completion #(
             config_done <= 1'b0;
             post_issued <= 1'b0;
             result_done <= 1'b0;
+            head_moved_since_post <= 1'b0;
         end else begin
             if (config_granted) begin
                 config_issued <= 1'b1;
@@ -509,6 +553,9 @@ module nsb_completion #(
             end
             if (result_valid) begin
                 result_done <= 1'b1;
+            end
+            if (head_moved) begin
+                head_moved_since_post <= 1'b1;
             end
         end
     end
@@ -538,7 +585,7 @@ module nsb_completion #(
             end else if (building & ~work_is_tag) begin
                 held_valid <= 1'b0;
             end
-            if (reject_held) begin
+            if (reject_held & ~retry_at_once) begin
                 held_blocked <= 1'b1;
             end else if (unblock) begin
                 held_blocked <= 1'b0;

@@ -173,10 +173,20 @@ module nsb_translator #(
     reg [2:0]  target_port;
     reg [1:0]  kind;
     reg [19:0] sectors;
-    reg [66:0] disk_lba;
+    reg [47:0] disk_lba;
+    reg        range_ok;
     reg        prp1_aligned;
 
     wire [16:0] blocks = {1'b0, block_count} + 17'd1;
+
+    // LBA range without a wide adder. The last block, start_lba + NLB, must
+    // stay below 2^48 sectors, that is below 2^48 blocks on a 512-byte
+    // namespace or 2^45 on a 4 KiB one. Only the low 16 bits are added, and
+    // their carry can reach the limit only through a run of ones above them.
+    wire [16:0] low_sum = {1'b0, start_lba[15:0]} + {1'b0, block_count};
+    wire        low_carry = low_sum[16];
+    wire        range_ok_small = (start_lba[63:48] == 16'd0) & ~(low_carry & (&start_lba[47:16]));
+    wire        range_ok_large = (start_lba[63:45] == 19'd0) & ~(low_carry & (&start_lba[44:16]));
 
     always @(posedge clock) begin
         if (entry_state == ENTRY_SCALE) begin
@@ -186,14 +196,14 @@ module nsb_translator #(
             target_port <= namespace_entry[2:0];
             kind <= (opcode == 8'h02) ? KIND_READ : (opcode == 8'h01) ? KIND_WRITE : KIND_FLUSH;
             sectors <= namespace_entry[3] ? {blocks, 3'd0} : {3'd0, blocks};
-            disk_lba <= namespace_entry[3] ? {start_lba, 3'd0} : {3'd0, start_lba};
+            disk_lba <= namespace_entry[3] ? {start_lba[44:0], 3'd0} : start_lba[47:0];
+            range_ok <= namespace_entry[3] ? range_ok_large : range_ok_small;
             prp1_aligned <= prp1[3:0] == 4'd0;
         end
     end
 
-    // Limits: MDTS, NCQ count, LBA range, tag choice
+    // Limits: MDTS, NCQ count, tag choice
     reg        size_ok;
-    reg [67:0] lba_end;
     reg        list_needed;
     reg [31:0] port_free;
     reg        port_ready_seen;
@@ -204,7 +214,6 @@ module nsb_translator #(
     always @(posedge clock) begin
         if (entry_state == ENTRY_LIMITS) begin
             size_ok <= ((mdts == 4'd0) | ({1'b0, sectors} <= mdts_sectors)) & (sectors <= 20'd65536);
-            lba_end <= {1'b0, disk_lba} + {48'd0, sectors};
             list_needed <= ({14'd0, prp1[11:0]} + transfer_bytes) > 26'd8192;
             port_free <= tag_free[32*target_port +: 32];
             port_ready_seen <= ready_seen[target_port];
@@ -246,7 +255,6 @@ module nsb_translator #(
 
     // Decide
     wire        moves_data = kind != KIND_FLUSH;
-    wire        range_ok = (lba_end[67:48] == 20'd0) | (lba_end == 68'h1_0000_0000_0000);
     wire [4:0]  free_tag_number = lowest32(port_free);
     wire        tag_available = port_ready_seen & (|port_free);
 
