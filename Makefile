@@ -26,7 +26,8 @@ EARLY_DB ?= $(BUILD)/3_1_global.odb
 CHECK_DB ?= $(BUILD)/3_1_global.odb
 
 .PHONY: all ci synth floorplan global place cts route final eco gds views ci-flow early \
-	check-floorplan check-constraints check-cases signoff model clean FORCE
+	check-floorplan check-constraints check-cases signoff model clean FORCE \
+	ci-signoff ci-model
 
 all: final gds
 
@@ -203,11 +204,21 @@ early: $(EARLY_DB)
 ci-flow:
 	$(MAKE) check-floorplan early GPL_TIMING_DRIVEN=0 CHECK_DB=$(BUILD)/3_1_global.odb EARLY_DB=$(BUILD)/3_1_global.odb
 
-# CI on every landing: the lock, the design and the bench, then the flow
-# through global placement with its checks.
+# CI on every landing: the lock, the design and the bench, the reference
+# model's tests, then the flow through global placement with its checks.
 ci:
+	@passed=0; failed=0; \
+	for step in ci-signoff ci-model ci-flow; do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-signoff:
 	signoff run signoff/nsb.toml --only lock,design,bench
-	$(MAKE) ci-flow
+
+ci-model:
+	cd model && $(PYTHON) -m unittest -v
 
 signoff: final gds
 	signoff run signoff/nsb.toml

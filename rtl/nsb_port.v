@@ -40,6 +40,11 @@ module nsb_port (
     output         wake
 );
 
+    localparam QUEUE_DEPTH = 8;
+    localparam QUEUE_COUNT_BITS = 4;
+    localparam FLUSH_BATCH = 6'd8;
+    localparam WAIT_BITS = 9;
+
     localparam KIND_QUEUED = 2'd0;
     localparam KIND_FLUSH = 2'd1;
     localparam KIND_LOG = 2'd2;
@@ -214,27 +219,34 @@ module nsb_port (
     wire write_active;
     wire command_sent;
 
+    reg  [QUEUE_COUNT_BITS-1:0] ahead;            // queued before the oldest pending flush
+    wire [QUEUE_COUNT_BITS-1:0] queue_count;
+    wire                        queue_pop = command_sent & (issue_kind == KIND_QUEUED);
+
+    reg                         barrier;          // queue issue limited to ahead
+    wire flush_waiting = flush_pending != 32'd0;
+    wire queued_ready = queue_filled & (~barrier | (ahead != {QUEUE_COUNT_BITS{1'b0}}));
+    wire flush_ready = flush_waiting & ~queued_ready & (disk_tags == 32'd0);
+
     wire log_start = issue_idle & ~any_event & error_pending & ~read_active & ~write_active;
-    wire flush_start = issue_idle & ~any_event & ~error_pending & (flush_pending != 32'd0) &
-                       (disk_tags == 32'd0);
-    wire queued_start = issue_idle & ~any_event & ~error_pending & (flush_pending == 32'd0) &
-                        queue_filled;
+    wire flush_start = issue_idle & ~any_event & ~error_pending & flush_ready;
+    wire queued_start = issue_idle & ~any_event & ~error_pending & queued_ready;
 
     nsb_port_queue #(
         .WIDTH(71),
-        .DEPTH(4),
-        .COUNT_BITS(3)
+        .DEPTH(QUEUE_DEPTH),
+        .COUNT_BITS(QUEUE_COUNT_BITS)
     ) u_commands (
         .clock(clock),
         .reset(reset),
         .clear(1'b0),
         .push(command_take & ~command_flush),
         .push_data({command_data[71], command_data[69:0]}),
-        .pop(command_sent & (issue_kind == KIND_QUEUED)),
+        .pop(queue_pop),
         .head(queue_head),
         .filled(queue_filled),
         .space(queue_space),
-        .count()
+        .count(queue_count)
     );
 
     // A flush needs no queue slot, so it is taken even while the queue is full.
@@ -365,6 +377,54 @@ module nsb_port (
             flush_pending <= flush_arrived;
         end else begin
             flush_pending <= flush_pending | flush_arrived;
+        end
+    end
+
+    // ISSUE ORDER AROUND A FLUSH
+    // Reads and writes keep issuing while flushes collect. After eight flushes,
+    // or 511 cycles of waiting, only the reads and writes queued at that moment
+    // are issued before the drain, so one FLUSH CACHE EXT serves the batch.
+    reg [5:0]            flush_count;
+    reg [WAIT_BITS-1:0]  flush_wait;
+
+    wire flush_arrival = command_take & command_flush;
+    wire barrier_start = flush_waiting & ~barrier & ~flush_start &
+                         ((flush_count >= FLUSH_BATCH) | (flush_wait == {WAIT_BITS{1'b1}}));
+    wire [QUEUE_COUNT_BITS-1:0] queue_left = queue_count - {{(QUEUE_COUNT_BITS-1){1'b0}}, queue_pop};
+
+    always @(posedge clock) begin
+        if (reset) begin
+            flush_count <= 6'd0;
+        end else if (flush_start) begin
+            flush_count <= {5'd0, flush_arrival};
+        end else if (flush_arrival) begin
+            flush_count <= flush_count + 6'd1;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset | flush_start | ~flush_waiting | barrier) begin
+            flush_wait <= {WAIT_BITS{1'b0}};
+        end else begin
+            flush_wait <= flush_wait + {{(WAIT_BITS-1){1'b0}}, 1'b1};
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset | flush_start) begin
+            barrier <= 1'b0;
+        end else if (barrier_start) begin
+            barrier <= 1'b1;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset) begin
+            ahead <= {QUEUE_COUNT_BITS{1'b0}};
+        end else if (barrier_start) begin
+            ahead <= queue_left;
+        end else if (queue_pop & (ahead != {QUEUE_COUNT_BITS{1'b0}})) begin
+            ahead <= ahead - {{(QUEUE_COUNT_BITS-1){1'b0}}, 1'b1};
         end
     end
 
@@ -559,8 +619,7 @@ module nsb_port (
     // STATUS LEVELS
     // busy is registered, so every state that has work must follow a cycle
     // that had work too. Waiting for the disk is not work: its next FIS raises wake.
-    wire issue_work = (issue_idle & (error_pending | queue_filled |
-                                     ((flush_pending != 32'd0) & (disk_tags == 32'd0)))) |
+    wire issue_work = (issue_idle & (error_pending | queued_ready | flush_ready)) |
                       (issue_state == ISSUE_LOG_DONE) | (issue_state == ISSUE_FLUSH_ERROR) |
                       issue_request;
     wire data_work = (receive_stored != 4'd0) | rx_row_valid |
