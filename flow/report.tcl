@@ -1,5 +1,4 @@
-# Slack per clock at the slow corner (setup) and the fast corner (hold),
-# the worst paths, cell count, area and utilization of a stage.
+# SLACK PER CLOCK
 proc clock_slack {clock min_max corner} {
   set worst ""
   set total 0.0
@@ -14,6 +13,9 @@ proc clock_slack {clock min_max corner} {
   return [list [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
 }
 
+# STAGE SUMMARY
+# Setup at the slow corner and hold at the fast one, by clock, with the
+# worst paths, cell count, area, utilization and SLVT share.
 proc report_stage {stage} {
   global build_dir
   file mkdir $build_dir/reports

@@ -1,6 +1,3 @@
-# Stitch the scan flops into 16 chains of about equal length, each inside one
-# clock domain, in placement order. The chains shift through QN, so every
-# stage inverts. Each scan_out is the chain's last QN gated by scan_mode.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
@@ -111,7 +108,8 @@ foreach domain {core host sata} {
     set last [expr {($part + 1) * $count / $chains($domain) - 1}]
     set members [lrange $ordered $first $last]
 
-    # Head on scan_in, then each flop's SI from the QN before it.
+    # Head on scan_in, then each flop's SI from the QN before it. SDFH has
+    # only QN, so every stage of a chain inverts.
     set previous [port_net "scan_in\[$chain\]"]
     foreach inst $members {
       [$inst findITerm SI] connect $previous

@@ -1,5 +1,3 @@
-# Every plain flop becomes the scan flop of its size and threshold, with SE
-# on scan_en. SI stays open until the chains are stitched after placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_en_net [[$block findBTerm scan_en] getNet]
@@ -7,6 +5,9 @@ if {$scan_en_net eq "NULL"} {
   error "scan swap: port scan_en has no net"
 }
 
+# SWAP
+# Each plain flop becomes the scan flop of its size and threshold, with SE
+# on scan_en. SI stays open until the chains are stitched after placement.
 set swapped 0
 set negative 0
 foreach inst [$block getInsts] {

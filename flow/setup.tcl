@@ -105,8 +105,9 @@ proc open_design {input {corners {slow fast}}} {
 # Stop on a constraint that names nothing, since OpenSTA only warns.
 proc read_constraints {sdc} {
   utl::teeStringBegin
-  read_sdc $sdc
+  set failed [catch {read_sdc $sdc} message options]
   set log [utl::teeStringEnd]
+  if {$failed} { return -options $options $message }
   set unmatched [regexp -all -inline -line {^.*STA-\d+.*not found.*$} $log]
   if {[llength $unmatched]} {
     error "$sdc names objects that do not exist:\n[join $unmatched \n]"

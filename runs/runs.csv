@@ -4,3 +4,4 @@ synth-2,1_synth,,,,,,,,25129,170430,synth-1.rst
 place-1,3_1_global,-453,-315387,149,7,-16,,,30224,186310,place-1.rst
 place-1,3_place,-153,-14783,194,204,-12,,,30299,186717,place-1.rst
 ci-1,3_1_global,,,,,,0,,28551,171781,ci-1.rst
+cts-1,4_cts (tree only),-215,-65606,-37,499,-894,,,,,cts-1.rst
