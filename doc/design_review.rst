@@ -69,12 +69,12 @@ First review
      - Core registers at 350 ps of insertion and divided registers at 420 ps leave 10 ps of the 80 ps crossing skew, and every same-edge bit needs about 52 ps of hold buffering at the fast corner.
      - medium
      - The insertion figures are ceilings. Divided crossing registers are balanced to within about 20 ps of their clk_core partners.
-     - clock tree run with our skew and crossing reports per crossing pair at SS and FF
+     - clock tree run with our skew and crossing reports per crossing pair at SS and FF (not yet met: the first tree, ``runs/cts-1.rst``, puts the divided registers about 600 ps after clk_core)
    * - R12
      - Abutted PRP banks against the east edge face one pin edge into the core edge or the other bank, and a 2 um gap holds about 128 tracks for 267 nets with no rows for hold buffers.
      - medium
      - Tag context and PRP banks form mirrored pairs with a channel of at least 12 um between pin edges. The PRP pair backs onto the east edge with the walker and AXI master to its west.
-     - placement and global route congestion of the placed floorplan
+     - placement and global route congestion of the placed floorplan (placement estimate in ``runs/ci-1.rst``: no overflow; global route not yet run)
    * - R13
      - A 4 KiB-LBA namespace on a 512-byte disk with NLB 65,536 needs 524,288 sectors, beyond the 16-bit NCQ count.
      - medium

@@ -157,6 +157,7 @@ module nsb_arbiter #(
     reg [DEPTH-1:0] record_lost_store;
     reg [4:0]  record_write;
     reg [4:0]  record_read;
+    reg        return_room;                 // fewer than four fetches awaiting returns
 
     // A core reset alone keeps the records, so that the returns of fetches
     // already issued still find theirs, now stale. The records are cleared
@@ -513,13 +514,28 @@ module nsb_arbiter #(
     wire [41:0] page_high_next = config_read_data[51:10] + 42'd1;
     wire [51:0] slot_page = {page_low[10] ? page_high_next : config_read_data[51:10], page_low[9:0]};
 
-    assign fetch_valid = address_valid & ~head_lost & ~reset;
+    assign fetch_valid = address_valid & ~head_lost & ~reset & return_room;
     assign fetch_data = {slot_page, address_slot[5:0]};
 
     // RECORD QUEUE
     wire walk_pop = head_lost & (head_stale | rewind_take_walk);
     wire popping = record_pop | walk_pop;
     wire [3:0] write_index = record_write[3:0];
+
+    // Launch room
+    // The AXI master issues a fetch only while its return has one of four
+    // places, so a fetch is launched only while fewer than four records wait
+    // for their returns. A fetch held on the host side instead would not see a
+    // core reset and could be issued long after it, to a deleted SQ.
+    wire [4:0] records_next = record_write - record_read + {4'd0, address_launch} - {4'd0, popping};
+
+    always @(posedge clock) begin
+        if (clearing_records) begin
+            return_room <= 1'b1;
+        end else begin
+            return_room <= records_next < 5'd4;
+        end
+    end
 
     always @(posedge clock) begin
         if (clearing_records) begin
