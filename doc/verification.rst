@@ -70,7 +70,7 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
    * - read completion (R2)
      - when the W beat of a successful read's CQE is taken, the buffer in memory already holds the disk data, which means that every data beat had its write response
    * - CQE
-     - ID 0, one beat with 16 strobes on the CQ's tail slot (the address is the slot or its 32-byte line), slots in order, never into a full CQ (by the newest head the block has taken), phase tag, dwords 0 and 1 zero, SQ identifier and CID of an open command, one CQE per command, status (SCT, SC, DNR) as ``interface.rst`` maps it, reserved bits zero
+     - ID 0, one beat with 16 strobes on the CQ's tail slot (the address is the slot or its 32-byte line), slots in order, never into a full CQ (by the newest head the block has taken), phase tag, dwords 0 and 1 zero, SQ identifier and CID of an open command, one CQE per command, status (SCT, SC, DNR) as ``interface.rst`` maps it, reserved bits zero. After a core reset a CQE write into a deleted CQ is allowed only if its AW was taken within 64 clk_core edges of the reset being asserted, judged at the AW because its W beat can wait behind earlier data bursts
    * - SQ head in CQE
      - never behind the head reported before for that SQ, never past its tail, and past the completed entry's own slot
    * - MSI-X
@@ -86,7 +86,7 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
    * - first cycle after reset
      - a doorbell beat offered through the release of ``rst_core_n`` is taken by the second clk_core edge after the release is sampled; the signature offered from the release of ``rst_sata_n`` is taken by the second clk_sata edge
    * - end of run
-     - every command has its CQE (or was ended by a core reset or a fatal error), no MSI-X request is missing, every disk is idle
+     - every command has its CQE (or was ended by a core reset or a fatal error), no MSI-X request is missing, every disk is idle. Commands dropped by a core reset still run at their disks, so the bench first waits up to 100,000 clk_core cycles for every disk to have no outstanding tag and no data phase, then 64 more cycles, and only then checks. A disk that is still busy fails the run
 
 Runs
 ----

@@ -182,6 +182,13 @@ for {set port 0} {$port < 8} {incr port} {
 place_pins -hor_layers M4 -ver_layers M5 \
   -exclude bottom:[expr {$tag_x - 2.0}]-[expr {$tag_x + $pair_width + 2.0}]
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant value, which in place-2
+# drove 263 pins across the core with an 18 ns slew. Each load gets a tie
+# of its own, placed beside it.
+repair_tie_fanout -separation 0 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
+
 # POWER GRID
 source $::env(FLOW_DIR)/pdn.tcl
 

@@ -5,3 +5,5 @@ place-1,3_1_global,-453,-315387,149,7,-16,,,30224,186310,place-1.rst
 place-1,3_place,-153,-14783,194,204,-12,,,30299,186717,place-1.rst
 ci-1,3_1_global,,,,,,0,,28551,171781,ci-1.rst
 cts-1,4_cts (tree only),-215,-65606,-37,499,-894,,,,,cts-1.rst
+place-2,3_1_global,-279,-23989,10,-24,-15,,,30152,181835,place-2.rst
+place-2,3_place,0.1,0,105,176,-15,,,30165,181908,place-2.rst

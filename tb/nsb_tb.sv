@@ -262,6 +262,7 @@ longint retired_low[$];                     // queue memory deleted by a core re
 longint retired_high[$];
 longint retired_after_edge;
 int     cqe_aw_head[$];                     // CQ head when each CQE address was taken
+longint cqe_aw_edge[$];                     // clk_core edge of each CQE address
 
 // NAMESPACES AND SETTINGS
 bit     ns_attached[9];
@@ -813,8 +814,10 @@ endfunction
 function automatic void on_write_request(int id, longint address, int length);
   if (verbose)
     $display("%0d AW id %0d addr %h len %0d", edge_count, id, address, length);
-  if (id == 0)
+  if (id == 0) begin
     cqe_aw_head.push_back(cq_head_accepted[find_cq(address & ~longint'(31))]);
+    cqe_aw_edge.push_back(edge_count);
+  end
 endfunction
 
 // The CQE slot is the 32-byte aligned address plus the half that the strobes mark.
@@ -822,7 +825,7 @@ function automatic longint cqe_slot_address(longint address, bit [31:0] strobe);
   return (address & ~longint'(31)) + (strobe[16] ? 16 : 0);
 endfunction
 
-function automatic void check_cqe_slot(longint address, bit [31:0] strobe, int head);
+function automatic void check_cqe_slot(longint address, bit [31:0] strobe, int head, longint aw_edge);
   int q;
   int slot;
   longint slot_address;
@@ -831,8 +834,8 @@ function automatic void check_cqe_slot(longint address, bit [31:0] strobe, int h
     fail($sformatf("CQE write at %h with strobes %h", address, strobe));
   q = find_cq(slot_address);
   if (q == 0) begin
-    if (!(in_retired(slot_address) && edge_count <= retired_after_edge))
-      fail($sformatf("CQE write at %h outside every CQ", slot_address));
+    if (!(in_retired(slot_address) && aw_edge <= retired_after_edge))
+      fail($sformatf("CQE write at %h outside every CQ, address taken at edge %0d", slot_address, aw_edge));
     return;
   end
   slot = int'((slot_address - cq_base[q]) / 16);
@@ -872,7 +875,9 @@ function automatic void on_write_data(int id, longint address, int length, bit [
   int command;
   if (id != 0)
     return;
-  check_cqe_slot(address, strobe, cqe_aw_head.size() > 0 ? cqe_aw_head.pop_front() : -1);
+  // The W beat may wait behind an earlier data burst, so the reset window applies to its AW.
+  check_cqe_slot(address, strobe, cqe_aw_head.size() > 0 ? cqe_aw_head.pop_front() : -1,
+                 cqe_aw_edge.size() > 0 ? cqe_aw_edge.pop_front() : edge_count);
   entry = strobe[16] ? data[255:128] : data[127:0];
   command = cqe_command(entry);
   if (command < 0 || cmd_done[command] || cmd_opcode[command] != 2 || cmd_fixed_status[command] >= 0)
@@ -1486,6 +1491,7 @@ task automatic host_reset(int cycles);
   for (int q = 1; q <= NUM_QUEUES; q++)
     cq_aw_tail[q] = cq_tail[q];
   cqe_aw_head.delete();
+  cqe_aw_edge.delete();
   wait_cycles(cycles);
   do @(posedge clk_core); while (!host_tick);
   #(drive_delay);
@@ -2291,6 +2297,7 @@ end
 
 task automatic final_checks();
   wait_done("end of run", 100000);
+  wait_disks_quiet(100000);
   wait_cycles(64);
   if (msix_expected.size() != 0)
     fail($sformatf("%0d MSI-X requests missing", msix_expected.size()));
@@ -2302,6 +2309,23 @@ task automatic final_checks();
     if (!g_disk_quiet(port))
       fail($sformatf("disk %0d still has work at the end", port));
 endtask
+
+// Commands dropped by a core reset still run to their end at the disk, untracked.
+task automatic wait_disks_quiet(int limit);
+  int waited;
+  waited = 0;
+  while (!all_disks_quiet() && waited < limit) begin
+    @(posedge clk_core);
+    waited++;
+  end
+endtask
+
+function automatic bit all_disks_quiet();
+  for (int port = 0; port < 8; port++)
+    if (!g_disk_quiet(port))
+      return 0;
+  return 1;
+endfunction
 
 function automatic bit g_disk_quiet(int port);
   case (port)

@@ -2,28 +2,32 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Status: trial netlist. Not signed off.** The figures below come from commit `FIGURES_COMMIT` and the runs named in `runs/`.
+**Status: trial netlist, placed at 900 MHz. Not signed off.** The RTL and bench figures come from commit `ed81bd0` and later bench fixes (`runs/bench-1.rst`); the placement figures from run place-2 on commit `721d50b` (`runs/place-2.rst`). The clock tree, routing, GDS and the whole sign-off run are not done yet.
 
-![placed layout](runs/placed.png)
+![placed layout of place-2, cells coloured by unit](runs/placed.png)
 
 ## Targets
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, func, SS | WNS >= 0 | not yet run | |
-| hold, func, SS and FF | >= 0 | not yet run | |
+| setup, func, SS, placed with ideal clocks | WNS >= 0 | clk_core +0.1 ps, clk_host +105 ps, clk_sata +176 ps | place-2 |
+| setup, func, SS, routed with parasitics | WNS >= 0 | not yet run | |
+| hold, func, SS and FF | >= 0 | -15 ps at FF before the tree, not yet repaired | place-2 |
 | shift mode, SS and FF | >= 0 | not yet run | |
-| insertion delay | 350 ps clk_core, 420 ps divided | not yet run | |
-| skew | 80 ps per domain and at crossings | not yet run | |
-| idle power ratio | at most 15% | not yet run | |
-| SLVT share | at most 35% of cells | not yet run | |
+| insertion delay | 350 ps clk_core, 420 ps divided | 439, 1,088 and 1,009 ps with the stock tree (not met) | cts-1 |
+| skew | 80 ps per domain and at crossings | about 860 ps inside clk_host with the stock tree (not met) | cts-1 |
+| idle power ratio | at most 15% | not yet estimated | |
+| SLVT share | at most 35% of cells | 0.1% | place-2 |
 | static IR drop | 3% per rail | not yet run | |
-| standard cells | about 50,000 (estimate) | not yet run | |
-| utilization at floorplan | 53%, outline 1.6:1 | not yet run | |
-| `fis_stall_cycles` | 0 | not yet run | |
-| `command_interval_cycles` | at most 16 | not yet run | |
-| `doorbell_latency_cycles` | at most 10 | not yet run | |
+| standard cells | about 50,000 (estimate) | 170,078 synthesized, 181,908 placed | place-2 |
+| utilization at floorplan | 53%, outline 1.6:1 | 53% by construction; 54.3% placed, aspect 1.59 | place-2, ci-1 |
+| `fis_stall_cycles` | 0 | 0 | bench, workload |
+| `command_interval_cycles` | at most 16 | 16 at sign-off's seed, 17 to 20 at other seeds | bench, workload |
+| `doorbell_latency_cycles` | at most 10 | 10 | bench, latency |
+| `fis_busy_pct` | recorded | 47 | bench, workload |
 | DRC, LVS | clean | not yet run | |
+
+`signoff run signoff/nsb.toml --only lock,design,bench` passes lock, design and all twelve bench runs. `NUM_QUEUES` is 32 in this release, the value that comes nearest the cell estimate.
 
 ## Use
 
@@ -31,7 +35,7 @@ The test command, which `.ci/run` calls, is `make ci`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | sign-off checks lock, design and bench (with mutants), the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | sign-off checks lock, design and bench, the reference model's tests, and the flow through global placement with the floorplan check and `signoff run --early` on the placed database; it ends with a count of passed and failed steps |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow, stage by stage, into `build/nsb/` |
 | `make signoff` | the whole flow from a clean checkout and `signoff run signoff/nsb.toml` |
 | `make model` | the Murphi models (outside CI) |
@@ -54,4 +58,10 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 
 ## Open
 
-Everything in the table above marked "not yet run" is open, and `signoff/pending` lists each miss with its figure.
+- The design is about 3.4 times its cell estimate, and above the 150,000 cells that the specification's planned size allows at synthesis. Registers are half the area (`runs/synth-1.rst`).
+- The clock tree does not yet have the planned structure, so insertion, skew and hold at the crossings are far off (`runs/cts-1.rst`). Routing, GDS, the hand-off views, DRC, LVS, IR drop and the shift mode have not been run.
+- The workload's command interval meets 16 cycles only at sign-off's seed. Other seeds give 17 to 20, limited by read and write service at the ports.
+- `reset_core` fails at one Verilator seed (11): a CQE write queued before a core reset issues its address 95 cycles after the reset, beyond the bench's 64-cycle allowance. A read data mismatch after a reset was seen at a few seeds in earlier builds and is not yet explained.
+- Mutants, coverage, gate-level simulation, the scan shift simulation, the four-state reset check and the idle power estimate are not run yet.
+
+`signoff/pending` lists the misses that a sign-off run reports, and `runs/` records each run.
