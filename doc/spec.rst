@@ -1,7 +1,7 @@
 Sigtuna-NSB specification
 =========================
 
-Sigtuna-NSB is the NVMe-to-SATA command and data bridge of the eight-port drive adapter. It is one flat block on ASAP7 at 900 MHz, with about 50,000 standard cells and 14 SRAM macros. What is seen at its ports is in ``interface.rst``. This note gives the structure behind the ports: clocks, units, crossings, memories, the floorplan and how the block is verified.
+Sigtuna-NSB is the NVMe-to-SATA command and data bridge of the eight-port drive adapter. It is one flat block on ASAP7 at 900 MHz, with about 50,000 standard cells and 14 SRAM macros. What is seen at its ports is in ``interface.rst``. This note gives the structure behind the ports: clocks, units, crossings, memories and the floorplan. The testbench and its runs are in ``verification.rst``, and the protocol models in ``models.rst``.
 
 Clocking
 --------
@@ -239,6 +239,17 @@ Memories
 Tag contexts are addressed by port and tag (port x 32 + tag). Every SRAM output is registered before logic at clk_core. The macros ship with typical timing only, so they are timed with a 10% derate. The kit ships no usable simulation model for ``fakeram7_64x256`` and ``fakeregfile_64x64``, and its ``fakeram_256x128`` model ORs each write into the old word, so we use our own models with the macros' pin names (``tb/models``). A read of the register file at the address written in the same cycle returns the old word.
 
 The staging banks are used in mirrored pairs. A pair serves two ports, and each port's 4 KiB is striped across both banks of its pair in 16-byte rows. A 32-byte AXI beat is then one row in each bank and takes one clk_host cycle. Each bank does one access per clk_host cycle. At the sustained load a port moves 128 bits each way every eight clk_host cycles, so a bank is about half busy. The gearboxes have priority at the banks. The walker never gives one pair two bursts in a row: its data requests rotate over the pairs, and if two R bursts for one pair still meet, ``axi_rready`` is held low for eight clk_host cycles between them. Each gearbox direction holds four 128-bit rows, the crossing register included.
+
+Sizes and floorplan
+-------------------
+
+The first synthesis replaced the plan's estimate of 50,000 cells. At ``NUM_QUEUES`` 32 the netlist has 170,078 cells, of which about 45,600 are flops, and after the scan swap the cells take 28,729 um2. The 14 macros take 18,644 um2 (12 x ``fakeram_256x128`` at 16.72 x 84 um, ``fakeram7_64x256`` at 33.25 x 46.8 um, ``fakeregfile_64x64`` at 8.36 x 28 um). At 53% the core is then (28,729 + 18,644) / 0.53 = 89,383 um2, which at 1.6 to 1 gives 378.4 x 237.6 um once width and height are put on the 0.432 um and 2.16 um grids. A 2.16 um margin surrounds the core.
+
+- The eight staging banks stand flush with the north core edge in four mirrored pairs, pins facing a 35 um channel that holds the two ports' gearboxes and FIS logic under their FIS pins. Four pairs of 2 x 16.72 um plus four channels take 274 um of the 378 um width.
+- The tag context pair and the PRP pair stand on the south edge with channels of 14 um between their pin edges, the PRP pair backed against the east edge. The 84 um banks leave no room to stack logic beneath them, so they take the south edge itself.
+- The configuration RAM and the pointer register file sit against the west edge near the doorbell pins, and the clock and sync pins enter mid-west.
+- Every macro has a 2 um halo. Row pieces under 14 um beside a macro are removed, since they would get no tap.
+- The grid has M1 and M2 rails, M5 and M6 straps, M7 straps at the M8 and M9 mesh pitch (M6 and M8 both run horizontally and cannot be joined directly), and the M9 straps are the supply pins. Signals use M1 to M7.
 
 Configuration RAM and pointer record
 ------------------------------------

@@ -63,6 +63,8 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
      - READ or WRITE FPDMA QUEUED as the opcode asks, device 40h with FUA in bit 7, disk LBA scaled by eight on 4 KiB namespaces, sector count in features (0 is 65,536), tag in count bits 7:3 and not already outstanding; a command rejected by the checks of ``interface.rst`` never reaches a disk; no command before the signature or before the D2H FIS of the previous one, none after an error FIS, none while READ LOG EXT runs
    * - flush
      - FLUSH CACHE EXT only with no tag outstanding at the disk; a flush CQE only after a FLUSH CACHE EXT issued after that flush's fetch has completed
+   * - flush wait
+     - once a flush is pending at a port, no read or write whose SQE fetch came more than 2,556 clk_core cycles after that flush's fetch reaches the disk before a FLUSH CACHE EXT. This is the 511 clk_sata cycles of the flush wait (2,044 clk_core cycles) plus 512 clk_core cycles for the flush to travel from its fetch to the port. The wait restarts when the flush is fetched again, and every reset clears it
    * - error recovery
      - READ LOG EXT only after the error FIS, with log 10h and count 1, and never while a data phase runs
    * - data
@@ -71,6 +73,8 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
      - when the W beat of a successful read's CQE is taken, the buffer in memory already holds the disk data, which means that every data beat had its write response
    * - CQE
      - ID 0, one beat with 16 strobes on the CQ's tail slot (the address is the slot or its 32-byte line), slots in order, never into a full CQ (by the newest head the block has taken), phase tag, dwords 0 and 1 zero, SQ identifier and CID of an open command, one CQE per command, status (SCT, SC, DNR) as ``interface.rst`` maps it, reserved bits zero. After a core reset a CQE write into a deleted CQ is allowed only if its AW was taken within 64 clk_core edges of the reset being asserted, judged at the AW because its W beat can wait behind earlier data bursts
+   * - priority classes
+     - in the ``queues`` run, over 63 fetches after the first round, high, medium and low SQs with weights 3, 2 and 1 get 28, 21 and 14 fetches, each within 3. After an urgent doorbell is taken, the urgent SQ is fetched within the next four fetches and then at least every other fetch until it is empty, because a queue is granted at most every other cycle
    * - SQ head in CQE
      - never behind the head reported before for that SQ, never past its tail, and past the completed entry's own slot
    * - MSI-X
@@ -106,14 +110,14 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - MDTS 2 (16 KiB) with 512 B (ports 0 and 2) and 4 KiB (ports 1 and 3) namespaces: PRP1 only, PRP1 and PRP2, a list, chained lists (the list starts 16 bytes before a page end), offsets from 16 bytes up, written and read back; one block over MDTS at each size; invalid opcode, PSDT, namespace, unaligned PRP1, an LBA past 2^48 and a namespace detached after use; with MDTS 0, reads of 65,536 disk sectors at both sizes and one 4 KiB block more
      - R9, R13, the command checks
    * - ``queues``
-     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; two SQs on one CQ; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created)
-     - R1, R3, R9, the SQ head per SQ
+     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created)
+     - R1, R3, R9, the SQ head per SQ, the priority classes
    * - ``tags``
      - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
      - 32 tags and more, no deadlock, a port without signature
    * - ``errors``
-     - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a flush among queued writes and reads; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
-     - R4, R14, flush ordering
+     - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a 12 KiB read on port 0 whose buffer starts 48 bytes into its page, with an error on its second (chained) list page, so that the rows dropped after the error end inside a burst; a flush among queued writes and reads; one flush on disk 5 followed by 30 one-sector reads, one every 200 clk_core cycles, which keeps tags outstanding past the flush wait; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
+     - R4, R14, flush ordering, the flush wait
    * - ``reset_core``
      - traffic on all ports, ``rst_core_n`` for 40 cycles in mid-traffic with an in-phase ``div_sync`` pulse inside it and a doorbell beat offered through the release, queues re-created at new addresses, more traffic
      - R5, R6 (FIS and phase checks run through the reset)
@@ -170,7 +174,7 @@ Known misses
 
 - The 65,536-entry queue is created and used, but its pointers never wrap, because that would take 65,536 commands.
 - The largest transfers at the NCQ limit (65,536 sectors) are checked up to the command at the disk, which fails them with IDNF. Their data is never moved.
-- The order between SQs (urgent class, weighted round robin) is not checked, since ``interface.rst`` leaves it to the arbiter.
+- The order between SQs is checked only in the ``queues`` run, with one SQ per class, fixed weights and entries that never reach a port. Round robin within a class is not checked.
 - The SQ head in a CQE is checked against a range rather than an exact value, because the point at which an entry reaches the translator is not seen at the ports.
 - The SQE whose fetch failed may be counted in later SQ heads or not. The bench accepts both.
 - ``db_ready`` low for at most one cycle after a configuration packet is not checked. Neither is the limit of eight held MSI-X requests.
