@@ -24,7 +24,7 @@ Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive a
 | `fis_stall_cycles` | 0 | 0 | bench, workload |
 | `command_interval_cycles` | at most 16 | 16 at sign-off's seed, 17 to 20 at other seeds | bench, workload |
 | `doorbell_latency_cycles` | at most 10 | 10 | bench, latency |
-| `fis_busy_pct` | recorded | 47 | bench, workload |
+| `fis_busy_pct` | recorded | 42 | bench, workload |
 | DRC, LVS | clean | not yet run | |
 
 `signoff run signoff/nsb.toml --only lock,design,bench` passes lock, design and all twelve bench runs. `NUM_QUEUES` is 32 in this release, the value that comes nearest the cell estimate.
