@@ -153,7 +153,7 @@ Doorbells hold absolute values. Two doorbells for one queue take effect in strea
 Submission queue handling
 -------------------------
 
-The fetch arbiter serves the created SQs that hold entries, one grant per clk_core cycle at most. Urgent SQs come first, in round robin. The rest share the grants by weighted round robin between the high, medium and low classes, with weight plus one grants a round for each class, and round robin within a class. Each grant fetches the entry at the SQ's fetch head and advances the head by one, wrapping at the queue size. Entries of one SQ are fetched in slot order. The order between SQs is the arbiter's.
+The fetch arbiter serves the created SQs that hold entries, one grant per clk_core cycle at most. Urgent SQs come first, in round robin. A queue is granted at most every other clk_core cycle, so while only one urgent SQ holds entries, grants to other classes fall between its grants. The rest share the grants by weighted round robin between the high, medium and low classes, with weight plus one grants a round for each class, and round robin within a class. Each grant fetches the entry at the SQ's fetch head and advances the head by one, wrapping at the queue size. Entries of one SQ are fetched in slot order. The order between SQs is the arbiter's.
 
 The block handles the SQE fields below and ignores the rest. Read (02h) and write (01h) move (NLB + 1) logical blocks of the namespace from SLBA. A flush (00h) commits the disk's write cache.
 

@@ -116,7 +116,7 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
      - 32 tags and more, no deadlock, a port without signature
    * - ``errors``
-     - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a 12 KiB read on port 0 whose buffer starts 48 bytes into its page, with an error on its second (chained) list page, so that the rows dropped after the error end inside a burst; a flush among queued writes and reads; one flush on disk 5 followed by 30 one-sector reads, one every 200 clk_core cycles, which keeps tags outstanding past the flush wait; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
+     - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a 12 KiB read on port 0 whose buffer starts 48 bytes into its page, with an error on its second (chained) list page, so that the rows dropped after the error end inside a burst; a flush among queued writes and reads; one flush on disk 5 behind four one-sector reads and followed by 30 more, one every 200 clk_core cycles, which keeps tags outstanding past the flush wait; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
      - R4, R14, flush ordering, the flush wait
    * - ``reset_core``
      - traffic on all ports, ``rst_core_n`` for 40 cycles in mid-traffic with an in-phase ``div_sync`` pulse inside it and a doorbell beat offered through the release, queues re-created at new addresses, more traffic
@@ -183,3 +183,8 @@ Known misses
 - The slave serves one read burst at a time and never interleaves beats of different IDs on R.
 - The disks never send a FIS that the port does not expect, so the rule that such a FIS is dropped is not exercised.
 - Weighted round robin weights and MDTS are sent, but a settings packet during traffic is not.
+- The flush wait is checked from the flush's fetch, with a 512-cycle allowance for its way to the port, so a port that waits up to about 128 clk_sata cycles too long still passes.
+- No run fills the staging read-shape FIFO, since a walker read is taken only when every older row has gone to its bank. Its full test is not exercised.
+- No run writes a one-row walker beat into a transmit ring with a single free row, where a write into the other bank of the pair would overwrite unread data.
+- The translator's own tag bitmap is covered by the port's tag bitmap in every run, so a fault in it is not seen.
+- Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power.

@@ -25,3 +25,13 @@ mutant     change                                                              w
 =========  ==================================================================  =============================================
 
 Mutant 17 is partly masked by design: the translator allocates only tags free in its own bitmap and in the port's ``tag_busy``, and the second bitmap covers the first in most cases. Mutant 16 changes only when the clk_sata idle gate opens, which the bench sees only if that bit alone would wake the domain.
+
+Second run (mutants-2)
+----------------------
+
+The bench then gained four checks inside existing runs: a three-entry CQ filled with its head held (``queues``), grant shares of the high, medium and low classes with weights 3, 2 and 1 and an urgent queue rung part-way (``queues``), a 12 KiB read dropped after an error on its second list page (``errors``), and the 511-cycle flush wait, checked in every run and driven in ``errors``. The same command on the new bench::
+
+  FAIL  mutants      1 of 2 items passed, 578 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+Mutants 4, 14, 20 and 31 are now caught, and control mutant 100 with them. Mutants 0, 5, 16, 17 and 24 survive, for the reasons in the table, and stand in ``signoff/pending``. The twelve runs took 29 s together on a loaded machine.

@@ -5,6 +5,8 @@ module nsb_tb;
 
 localparam int NUM_QUEUES = 32;
 localparam int MAX_COMMANDS = 16384;
+localparam int FLUSH_SLACK_EDGES = 512;
+localparam int CLASS_SLACK_FETCHES = 3;
 
 // STATUS CODES {DNR, SCT, SC}
 localparam int ST_SUCCESS = 0;
@@ -243,6 +245,7 @@ int     sq_size[NUM_QUEUES + 1];
 int     sq_cq[NUM_QUEUES + 1];
 int     sq_tail[NUM_QUEUES + 1];            // written by the bench
 int     sq_tail_accepted[NUM_QUEUES + 1];
+longint sq_tail_edge[NUM_QUEUES + 1];        // edge of the last tail doorbell taken
 int     sq_head_seen[NUM_QUEUES + 1];       // from CQEs
 int     sq_next_cid[NUM_QUEUES + 1];
 bit     sq_may_drop[NUM_QUEUES + 1];
@@ -298,6 +301,7 @@ bit     cmd_allow_abort[MAX_COMMANDS];
 bit     cmd_dropped[MAX_COMMANDS];          // no CQE will come
 bit     cmd_read_checked[MAX_COMMANDS];
 longint cmd_flush_mark[MAX_COMMANDS];
+longint cmd_fetch_edge[MAX_COMMANDS];
 int     cmd_status[MAX_COMMANDS];
 longint page_pool[$];
 int     page_owner[longint];
@@ -319,7 +323,13 @@ int     port_pending[8];                    // submitted, no CQE yet
 longint port_drop_until[8];
 longint flush_issued[8];
 longint flush_done[8];
+longint flush_wait_edge[8];                 // fetch of the oldest flush not yet issued, 0 for none
 bit [31:0] disk_words[longint];
+
+// FETCH ORDER
+int     fetch_order[$];
+longint fetch_edges[$];
+bit     fetch_recording;
 
 // DOORBELL STREAM
 bit [64:0] db_queue[$];
@@ -557,6 +567,7 @@ function automatic void take_packet(bit [63:0] first, bit [63:0] second);
           slot = (slot + 1) % sq_size[q];
         end
         sq_tail_accepted[q] = first[15:0];
+        sq_tail_edge[q] = edge_count;
       end
     end
     4'h2: begin
@@ -791,7 +802,17 @@ function automatic void take_sqe_fetch(longint address);
   if (cmd_fetches[id] == 0 && cmd_port[id] >= 0)
     port_open[cmd_port[id]]++;
   cmd_fetches[id]++;
+  cmd_fetch_edge[id] = edge_count;
   cmd_flush_mark[id] = cmd_port[id] >= 0 ? flush_issued[cmd_port[id]] : 0;
+  if (fetch_recording) begin
+    fetch_order.push_back(q);
+    fetch_edges.push_back(edge_count);
+  end
+
+  // A refetched flush restarts its wait, since it reaches the port again.
+  if (cmd_opcode[id] == 0 && cmd_fixed_status[id] < 0)
+    if (flush_wait_edge[cmd_port[id]] == 0 || cmd_fetches[id] > 1)
+      flush_wait_edge[cmd_port[id]] = edge_count;
   if (port_may_drop(cmd_port[id]))
     sq_may_drop[q] = 1;
 endfunction
@@ -1097,6 +1118,13 @@ function automatic void disk_command(int port, int tag, bit [7:0] command, longi
     fail($sformatf("command %0d issued with FUA %b", id, fua));
   if (cmd_fetches[id] == 0)
     fail($sformatf("command %0d reached disk %0d before its SQE was fetched", id, port));
+
+  // Once a flush has waited 511 clk_sata cycles at the port, reads and writes
+  // that arrive later wait for its FLUSH CACHE EXT. FLUSH_SLACK_EDGES covers the
+  // fetch-to-port latency of the flush.
+  if (flush_wait_edge[port] != 0 && cmd_fetch_edge[id] > flush_wait_edge[port] + 4 * 511 + FLUSH_SLACK_EDGES)
+    fail($sformatf("command %0d fetched at edge %0d reached disk %0d ahead of a flush fetched at edge %0d", id,
+                   cmd_fetch_edge[id], port, flush_wait_edge[port]));
   cmd_at_disk[id] = 1;
 endfunction
 
@@ -1109,6 +1137,7 @@ endfunction
 
 function automatic void disk_flush_issued(int port);
   flush_issued[port]++;
+  flush_wait_edge[port] = 0;
 endfunction
 
 function automatic void disk_flush_done(int port);
@@ -1423,6 +1452,8 @@ endtask
 
 task automatic core_reset(int cycles);
   wait_db_idle();
+  for (int port = 0; port < 8; port++)
+    flush_wait_edge[port] = 0;
   assert_at_sata_edge(1, 0, 0);
 
   // Every queue is gone; the commands in flight end without a CQE.
@@ -1480,6 +1511,8 @@ task automatic core_reset(int cycles);
 endtask
 
 task automatic host_reset(int cycles);
+  for (int port = 0; port < 8; port++)
+    flush_wait_edge[port] = 0;
   for (int id = 0; id < command_count; id++)
     if (!cmd_done[id])
       cmd_allow_abort[id] = 1;
@@ -1499,6 +1532,8 @@ task automatic host_reset(int cycles);
 endtask
 
 task automatic sata_reset(int cycles);
+  for (int port = 0; port < 8; port++)
+    flush_wait_edge[port] = 0;
   for (int id = 0; id < command_count; id++)
     if (!cmd_done[id])
       cmd_allow_abort[id] = 1;
@@ -1735,6 +1770,23 @@ task automatic test_queues();
     wait_done("full CQ", 20000);
   end
 
+  // A three-entry CQ filled from its creation, with the head held
+  db_create_cq(5, 3, queue_memory(3 * 16), 1, 6);
+  db_create_sq(9, 8, queue_memory(8 * 64), 5, 2);
+  wait_db_idle();
+  cq_hold_head[5] = 1;
+  for (int k = 0; k < 5; k++)
+    submit(id, 9, k % 2 ? 0 : 8'h7F, 3, 0, 0);
+  ring(9);
+  wait_cycles(3000);
+  if (cq_tail[5] != (cq_head_accepted[5] + 2) % 3)
+    fail($sformatf("CQ 5 holds %0d new entries with the head held, expected 2", distance(cq_head_accepted[5],
+                   cq_tail[5], 3)));
+  cq_hold_head[5] = 0;
+  cq_head[5] = cq_tail[5];
+  db_cq_head(5, cq_head[5]);
+  wait_done("three-entry CQ", 20000);
+
   // Two SQs on one CQ, each reporting its own head
   for (int round = 0; round < 4; round++) begin
     for (int k = 0; k < 3; k++) begin
@@ -1746,6 +1798,8 @@ task automatic test_queues();
     wait_done("shared CQ", 20000);
   end
 
+  test_queue_classes();
+
   // The largest queue, and doorbells the block must ignore
   for (int k = 0; k < 6; k++)
     submit(id, 8, k % 2 ? 1 : 2, 1 + k, fresh_lba(1 + k, 1), 0);
@@ -1755,6 +1809,83 @@ task automatic test_queues();
   db_cq_head(4, 65535);
   db_cq_head(4, 0);
   wait_done("65,536-entry queue", 20000);
+endtask
+
+// Weights 3, 2 and 1 give rounds of four high, three medium and two low grants.
+// Entries fail the opcode check, so no port slows the fetches.
+task automatic test_queue_classes();
+  int id;
+  int seen[4];
+  int counted;
+  int urgent_from;
+  int urgent_last;
+  int urgent_count;
+  db_settings(0, 1, 2, 3);
+  db_create_cq(6, 256, queue_memory(256 * 16), 1, 7);
+  for (int q = 10; q <= 12; q++)
+    db_create_sq(q, 64, queue_memory(64 * 64), 6, q - 9);
+  db_create_sq(13, 16, queue_memory(16 * 64), 6, 0);
+  wait_db_idle();
+  for (int k = 0; k < 48; k++) begin
+    submit(id, 10, 8'h7F, 1, 0, 0);
+    if (k < 36)
+      submit(id, 11, 8'h7F, 1, 0, 0);
+    if (k < 24)
+      submit(id, 12, 8'h7F, 1, 0, 0);
+    if (k < 8)
+      submit(id, 13, 8'h7F, 1, 0, 0);
+  end
+  fetch_order.delete();
+  fetch_edges.delete();
+  fetch_recording = 1;
+  db_gap_pct = 0;
+  ring(12);
+  ring(11);
+  ring(10);
+
+  // Urgent entries arrive part-way through
+  while (fetch_order.size() < 30)
+    @(posedge clk_core);
+  ring(13);
+  wait_db_idle();
+  wait_done("priority classes", 20000);
+  fetch_recording = 0;
+  db_gap_pct = 10;
+
+  // A queue is granted at most every other cycle, so one other fetch may
+  // come between two urgent ones.
+  urgent_from = 0;
+  while (urgent_from < fetch_edges.size() && fetch_edges[urgent_from] <= sq_tail_edge[13])
+    urgent_from++;
+  urgent_last = urgent_from - 1;
+  urgent_count = 0;
+  for (int k = urgent_from; k < fetch_order.size(); k++) begin
+    if (fetch_order[k] == 13 && urgent_count < 8) begin
+      if (k - urgent_last - 1 > (urgent_count == 0 ? CLASS_SLACK_FETCHES : 1))
+        fail($sformatf("urgent fetch %0d comes after %0d other fetches", k, k - urgent_last - 1));
+      urgent_last = k;
+      urgent_count++;
+    end
+  end
+  if (urgent_count != 8)
+    fail($sformatf("%0d urgent fetches after the doorbell, expected 8", urgent_count));
+
+  // Shares over seven rounds, after the first round
+  counted = 0;
+  seen = '{0, 0, 0, 0};
+  foreach (fetch_order[k]) begin
+    if (fetch_order[k] != 13) begin
+      if (counted >= 9 && counted < 72)
+        seen[fetch_order[k] - 9]++;
+      counted++;
+    end
+  end
+  if (seen[1] < 28 - CLASS_SLACK_FETCHES || seen[1] > 28 + CLASS_SLACK_FETCHES ||
+      seen[2] < 21 - CLASS_SLACK_FETCHES || seen[2] > 21 + CLASS_SLACK_FETCHES ||
+      seen[3] < 14 - CLASS_SLACK_FETCHES || seen[3] > 14 + CLASS_SLACK_FETCHES)
+    fail($sformatf("grants high %0d, medium %0d, low %0d in 63 fetches, expected 28, 21 and 14", seen[1], seen[2],
+                   seen[3]));
+  db_settings(0, 0, 0, 7);
 endtask
 
 // TAGS
@@ -1869,6 +2000,13 @@ task automatic test_errors();
   submit(id, 7, 1, 7, fresh_lba(7, 24), 23);
   address = build_list_address(id);
   u_host_memory.inject_read_error(address, address + 31, 2'b11);
+
+  // Read data dropped after an error on the second list page. The buffer starts
+  // 48 bytes into its page, so the rows left to drop are not whole bursts.
+  submit(id, 1, 2, 1, fresh_lba(1, 24), 23, 48, 1);
+  address = read_qword(read_qword(sq_base[1] + longint'(cmd_slot[id]) * 64 + 32) + 8);
+  u_host_memory.inject_read_error(address, address + 31, 2'b10);
+  ring(1);
   ring(6);
   ring(7);
   wait_done("AXI data errors", 40000);
@@ -1884,6 +2022,21 @@ task automatic test_errors();
   submit(id, 7, 0, 7, 0, 0);
   ring(7);
   wait_done("flush among queued commands", 40000);
+
+  // One flush on disk 5 behind four reads, while more reads keep arriving
+  // faster than the disk ends them
+  for (int k = 0; k < 4; k++)
+    submit(id, 6, 2, 6, fresh_lba(6, 1), 0);
+  ring(6);
+  wait_cycles(300);
+  submit(id, 6, 0, 6, 0, 0);
+  ring(6);
+  for (int k = 0; k < 30; k++) begin
+    submit(id, 6, 2, 6, fresh_lba(6, 1), 0);
+    ring(6);
+    wait_cycles(200);
+  end
+  wait_done("flush wait", 40000);
 
   // Error response to an SQE fetch, then to a CQE write: the first code stays.
   err_expected = 1;
@@ -2227,6 +2380,7 @@ initial begin
     port_drop_until[port] = 0;
     flush_issued[port] = 0;
     flush_done[port] = 0;
+    flush_wait_edge[port] = 0;
     next_disk_lba[port] = 64'h1000 + 64'h100000 * port;
   end
   for (int q = 0; q <= NUM_QUEUES; q++) begin

@@ -35,7 +35,7 @@ The test command, which `.ci/run` calls, is `make ci`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | sign-off checks lock, design and bench, the reference model's tests, and the flow through global placement with the floorplan check and `signoff run --early` on the placed database; it ends with a count of passed and failed steps |
+| `make ci` | sign-off checks lock, design, bench and mutants, the reference model's tests, and the flow through global placement with the floorplan check and `signoff run --early` on the placed database; it ends with a count of passed and failed steps |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow, stage by stage, into `build/nsb/` |
 | `make signoff` | the whole flow from a clean checkout and `signoff run signoff/nsb.toml` |
 | `make model` | the Murphi models (outside CI) |
@@ -62,6 +62,6 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 - The clock tree does not yet have the planned structure, so insertion, skew and hold at the crossings are far off (`runs/cts-1.rst`). Routing, GDS, the hand-off views, DRC, LVS, IR drop and the shift mode have not been run.
 - The workload's command interval meets 16 cycles only at sign-off's seed. Other seeds give 17 to 20, limited by read and write service at the ports.
 - `reset_core` fails at one Verilator seed (11): a CQE write queued before a core reset issues its address 95 cycles after the reset, beyond the bench's 64-cycle allowance. A read data mismatch after a reset was seen at a few seeds in earlier builds and is not yet explained.
-- Mutants, coverage, gate-level simulation, the scan shift simulation, the four-state reset check and the idle power estimate are not run yet.
+- Mutants catch 25 of 30 in the draw over all modules, one short of the bar (`runs/mutants-1.rst`). Coverage, gate-level simulation, the scan shift simulation, the four-state reset check and the idle power estimate are not run yet.
 
 `signoff/pending` lists the misses that a sign-off run reports, and `runs/` records each run.
