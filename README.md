@@ -2,7 +2,7 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Status: trial netlist, placed at 900 MHz. Not signed off.** The RTL and bench figures come from commit `ed81bd0` and later bench fixes (`runs/bench-1.rst`); the placement figures from run place-2 on commit `721d50b` (`runs/place-2.rst`). The clock tree, routing, GDS and the whole sign-off run are not done yet.
+**Status: trial netlist, placed at 900 MHz. Not signed off.** The bench figures come from `signoff run signoff/nsb.toml --only lock,design,bench,mutants` on commit `f919d3b` (`runs/bench-1.rst`, `runs/mutants-1.rst`), and the placement figures from run place-2 on the RTL of commit `721d50b` (`runs/place-2.rst`); the RTL changes after it are the arbiter's fetch limit and bench checks. The clock tree, routing, GDS and the whole sign-off run are not done yet.
 
 ![placed layout of place-2, cells coloured by unit](runs/placed.png)
 
@@ -27,7 +27,7 @@ Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive a
 | `fis_busy_pct` | recorded | 42 | bench, workload |
 | DRC, LVS | clean | not yet run | |
 
-`signoff run signoff/nsb.toml --only lock,design,bench` passes lock, design and all twelve bench runs. `NUM_QUEUES` is 32 in this release, the value that comes nearest the cell estimate.
+`signoff run signoff/nsb.toml --only lock,design,bench,mutants` passes lock, design and all twelve bench runs, and leaves mutants open at 25 of 30 caught (bar 26). `NUM_QUEUES` is 32 in this release, the value that comes nearest the cell estimate.
 
 ## Use
 
