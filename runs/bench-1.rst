@@ -41,3 +41,13 @@ Open
 - ``reset_core`` fails for a few Verilator seeds ("disk N still has work at the end": a write's DMA Setup after the core reset never gets its Data FIS). It passes at sign-off's seed. Not yet diagnosed.
 - With random register start values (``+verilator+rand+reset+2``) ``msix_valid`` can be high at the second edge, before the reset flag is sampled. The runs apply reset before judging outputs, so this shows only in that mode, and the four-state reset check is the place to settle it.
 - Mutants and coverage are not run yet, since the bench does not pass whole.
+
+Later runs
+----------
+
+Flush batching at the ports (commit 721d50b) took the interval from 27 to 16 to 18 at sign-off's seed, depending on the build, and the arbiter's fetch limit and the two bench end-check fixes that followed (926f81d) made all twelve runs pass at sign-off's build::
+
+  PASS  bench        15 of 15 items passed, 119 s
+  figures: bench_doorbell_latency_cycles=10 ... bench_fis_stall_cycles=0 bench_fis_busy_pct=42 bench_command_interval_cycles=16
+
+The workload row left ``signoff/pending``. With Verilator's default seed the interval is 18, and at other seeds 17 to 20, so the bound is met with no margin. ``reset_core`` still fails at seed 11, where a CQE write queued before a core reset issues its address 95 cycles after the reset, beyond the bench's 64-cycle allowance.
