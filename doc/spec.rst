@@ -52,7 +52,9 @@ Resets
 Each reset port is sampled by one register in its own domain: ``rst_core_n`` on clk_core, ``rst_host_n`` and ``rst_sata_n`` on their always-on clocks. The sampled, active-high flags (``core_reset``, ``host_reset``, ``sata_reset``) are the synchronous resets of their domains. A unit that must react to another domain's reset registers that domain's flag in its own domain first. What each reset does at the ports is in ``interface.rst``. Inside the block:
 
 - ``core_reset`` clears the queue tables, the arbiter pointers, the tag bitmaps and the per-tag flags of the completion poster. The ports keep their own tag-busy bitmaps, and the translator allocates only tags that are free in both, so a tag still running at a disk is not reused. A completion that arrives for a tag with no valid context is dropped.
+- The AXI master registers ``core_reset`` on clk_host. While that copy is high, a CQE word still waiting on the clk_host side is taken without being issued, and the poster gets a response in its place, so a stale CQE never reaches a queue that the host re-creates at the same address. A CQE already shown on AW completes.
 - ``host_reset`` clears the AXI master, the walker and the staging rings. The completion poster marks every read and write outstanding at that moment as aborted and stops waiting for its data. The ports see the flag and end their running data phases on their own: receive data is dropped, and transmit data is sent as zeros.
+- A read or write held in a port's command register when ``host_reset`` is seen (without ``sata_reset``) is cancelled by the translator through its cancel channel, one tag per cycle after any cancel from the send stage, and completes with Command Abort Requested. The register takes no new command until its cancel has gone out.
 - ``sata_reset`` clears the ports. The completion poster completes every command that had reached a port with Command Abort Requested, and the walker drops its data phases for those ports.
 
 Crossings

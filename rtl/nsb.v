@@ -574,6 +574,7 @@ module nsb #(
     nsb_host u_host (
         .clock              (clk_host),
         .reset              (host_reset),
+        .core_reset         (core_reset),
         .sata_reset         (sata_reset),
         .axi_arid           (axi_arid),
         .axi_araddr         (axi_araddr),

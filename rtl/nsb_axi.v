@@ -2,6 +2,7 @@
 module nsb_axi (
     input          clock,
     input          reset,
+    input          core_reset,           // core reset flag sampled on clk_host
 
     // AXI4 MASTER
     output [3:0]   axi_arid,
@@ -315,7 +316,7 @@ module nsb_axi (
     reg        cqe_high;
 
     wire order_full;
-    wire cqe_pick = ~aw_valid & ~order_full & ~cqe_pending & cqe_valid & ~reset;
+    wire cqe_pick = ~aw_valid & ~order_full & ~cqe_pending & cqe_valid & ~core_reset & ~reset;
     wire walker_pick = ~aw_valid & ~order_full & ~cqe_pick & walker_aw_valid & ~reset;
     wire aw_taken = axi_awvalid & axi_awready;
 
@@ -344,8 +345,15 @@ module nsb_axi (
         .count     ()
     );
 
+    // STALE CQE DROP
+    // A CQE word still waiting here in a core reset belongs to a deleted queue,
+    // so it is taken without a write. Its entry in the poster waits for a
+    // response, which is given here in place of one from B.
+    reg  cqe_answer_owed;
+    wire cqe_drop = cqe_valid & core_reset & ~reset;
+
     assign order_push = cqe_pick | walker_pick;
-    assign cqe_ready = cqe_pick;
+    assign cqe_ready = cqe_pick | cqe_drop;
     assign walker_aw_ready = walker_pick;
 
     always @(posedge clock) begin
@@ -465,6 +473,8 @@ module nsb_axi (
     wire b_cqe = ~b_empty & (b_head[4:1] == 4'd0);
     wire b_walker = ~b_empty & b_head[4];
 
+    wire response_load = (b_cqe | cqe_answer_owed) & response_free;
+
     assign b_pop = (b_cqe & response_free) | (~b_empty & ~b_cqe);
 
     always @(posedge clock) begin
@@ -480,7 +490,7 @@ module nsb_axi (
     always @(posedge clock) begin
         if (reset) begin
             response_valid <= 1'b0;
-        end else if (b_cqe & response_free) begin
+        end else if (response_load) begin
             response_valid <= 1'b1;
         end else if (cqe_response_ready) begin
             response_valid <= 1'b0;
@@ -488,8 +498,18 @@ module nsb_axi (
     end
 
     always @(posedge clock) begin
-        if (b_cqe & response_free) begin
-            response_error <= b_head[0];
+        if (response_load) begin
+            response_error <= b_cqe & b_head[0];
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset) begin
+            cqe_answer_owed <= 1'b0;
+        end else if (cqe_drop) begin
+            cqe_answer_owed <= 1'b1;
+        end else if (response_load & ~b_cqe) begin
+            cqe_answer_owed <= 1'b0;
         end
     end
 
@@ -525,7 +545,7 @@ module nsb_axi (
     end
 
     assign busy = ar_valid | aw_valid | w_valid | ~r_empty | ~b_empty | ~order_empty
-                | return_valid | ~return_queue_empty | response_valid | cqe_pending
+                | return_valid | ~return_queue_empty | response_valid | cqe_pending | cqe_answer_owed
                 | (reads_outstanding != 8'd0) | (writes_outstanding != 8'd0);
 
 endmodule

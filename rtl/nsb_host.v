@@ -2,6 +2,7 @@
 module nsb_host (
     input           clock,
     input           reset,
+    input           core_reset,
     input           sata_reset,
 
     // AXI4 MASTER
@@ -80,6 +81,17 @@ module nsb_host (
         end
     end
 
+    // CORE RESET FLAG
+    reg core_reset_seen;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            core_reset_seen <= 1'b0;
+        end else begin
+            core_reset_seen <= core_reset;
+        end
+    end
+
     // WALKER TO AXI
     wire         walker_ar_valid;
     wire         walker_ar_ready;
@@ -130,6 +142,7 @@ module nsb_host (
     nsb_axi u_axi (
         .clock              (clock),
         .reset              (reset),
+        .core_reset         (core_reset_seen),
         .axi_arid           (axi_arid),
         .axi_araddr         (axi_araddr),
         .axi_arlen          (axi_arlen),

@@ -466,18 +466,6 @@ module nsb_translator #(
     end
 
     always @(posedge clock) begin
-        if (reset) begin
-            cancel_valid <= 1'b0;
-        end else begin
-            cancel_valid <= cancelling;
-        end
-    end
-
-    always @(posedge clock) begin
-        cancel_tag <= send_tag;
-    end
-
-    always @(posedge clock) begin
         if (issuing) begin
             send_tag <= new_tag;
             send_moves_data <= moves_data;
@@ -493,14 +481,15 @@ module nsb_translator #(
     // PORT COMMAND REGISTERS
     // The send stage leaves each command in its port's own register, so a
     // port whose queue is full holds back only the commands for that port.
-    // A reset of the far domain empties the registers it strands, and the
-    // completion poster aborts those tags on the same reset.
+    // A reset of the far domain empties the registers it strands, and those
+    // tags complete as aborted.
     reg [7:0] held_valid;
     reg [7:0] held_moves_data;
+    reg [7:0] cancel_waiting;               // held tags cut by a host reset
 
     wire [7:0] held_cut = {8{sata_reset}} | (held_moves_data & {8{host_reset}});
 
-    assign command_load = (send_state == SEND_COMMAND) & ~spoiled & ~held_valid[send_port];
+    assign command_load = (send_state == SEND_COMMAND) & ~spoiled & ~held_valid[send_port] & ~cancel_waiting[send_port];
     assign command_valid = held_valid & ~held_cut & {8{~reset}};
 
     generate
@@ -529,6 +518,41 @@ module nsb_translator #(
             end
         end
     endgenerate
+
+    // HELD COMMAND CANCELS
+    // The poster keeps waiting for the port of a read or write that a host
+    // reset took from its register, so each such tag is cancelled here, one a
+    // cycle behind any cancel of the send stage. A sata reset needs none,
+    // because the poster then stops waiting on every port. The register takes
+    // no new command until its cancel is out, which keeps the tag number.
+    wire [7:0] held_stranded = held_valid & held_moves_data & {8{host_reset & ~sata_reset}};
+    wire [2:0] waiting_port = lowest8(cancel_waiting);
+    wire       held_cancelling = (|cancel_waiting) & ~cancelling;
+    wire [7:0] waiting_done = {7'd0, held_cancelling} << waiting_port;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            cancel_waiting <= 8'd0;
+        end else begin
+            cancel_waiting <= (cancel_waiting & ~waiting_done) | held_stranded;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset) begin
+            cancel_valid <= 1'b0;
+        end else begin
+            cancel_valid <= cancelling | held_cancelling;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (cancelling) begin
+            cancel_tag <= send_tag;
+        end else begin
+            cancel_tag <= {waiting_port, command_data[72*waiting_port +: 5]};
+        end
+    end
 
     // TAG CONTEXT 0
     // The record is written as the send stage starts, ahead of any reads
