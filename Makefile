@@ -204,7 +204,7 @@ early: $(EARLY_DB)
 ci-flow:
 	$(MAKE) check-floorplan early GPL_TIMING_DRIVEN=0 CHECK_DB=$(BUILD)/3_1_global.odb EARLY_DB=$(BUILD)/3_1_global.odb
 
-# CI on every landing: the lock, the design, the bench and its mutants, the reference
+# CI on every landing: the lock, the design, the bench, its coverage and mutants, the reference
 # model's tests, then the flow through global placement with its checks.
 ci:
 	@passed=0; failed=0; \
@@ -215,7 +215,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-signoff:
-	signoff run signoff/nsb.toml --only lock,design,bench,mutants
+	signoff run signoff/nsb.toml --only lock,design,bench,coverage,mutants
 
 ci-model:
 	cd model && $(PYTHON) -m unittest -v

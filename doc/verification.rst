@@ -45,7 +45,9 @@ Disks
 
 Each disk sends its signature (a D2H Register FIS, status 50h) from the first clk_sata cycle after reset, unless the run holds it back. For every queued command it answers with a D2H Register FIS with BSY clear, then starts data phases for its outstanding tags in random order, at most one in each direction. A read is a DMA Setup (D set, offset 0, whole count) followed by Data FISes of up to 2048 dwords, and a write is a DMA Setup (D clear, auto-activate at random) with DMA Activate as needed. Completed tags go out in Set Device Bits FISes, and tags that finish close together share one. Data is kept per port in 512-byte sectors, and a sector never written reads as a pattern of port, LBA and offset.
 
-An injected UNC or IDNF error replaces the failing tag's data phase with a Set Device Bits FIS with ERR (or a D2H Register FIS with ERR) and stops the queue. Running data phases go on to their end. READ LOG EXT for page 10h is answered by a PIO Setup FIS and a 512-byte Data FIS whose byte 0 names the failed tag and whose bytes 2 and 3 hold status 41h and the error. Every other outstanding tag is then reported as aborted.
+An injected UNC, IDNF or ABRT error replaces the failing tag's data phase with a Set Device Bits FIS with ERR (or a D2H Register FIS with ERR) and stops the queue. Running data phases go on to their end. READ LOG EXT for page 10h is answered by a PIO Setup FIS and a 512-byte Data FIS whose byte 0 names the failed tag and whose bytes 2 and 3 hold status 41h and the error. Every other outstanding tag is then reported as aborted.
+
+A run can also have a disk answer its next FLUSH CACHE EXT with a D2H Register FIS carrying ERR (status 51h) and a chosen error register, and can park the data phases of an LBA range, so that their tags stay outstanding until the run releases them.
 
 Checks
 ------
@@ -62,7 +64,7 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
    * - command at the disk
      - READ or WRITE FPDMA QUEUED as the opcode asks, device 40h with FUA in bit 7, disk LBA scaled by eight on 4 KiB namespaces, sector count in features (0 is 65,536), tag in count bits 7:3 and not already outstanding; a command rejected by the checks of ``interface.rst`` never reaches a disk; no command before the signature or before the D2H FIS of the previous one, none after an error FIS, none while READ LOG EXT runs
    * - flush
-     - FLUSH CACHE EXT only with no tag outstanding at the disk; a flush CQE only after a FLUSH CACHE EXT issued after that flush's fetch has completed
+     - FLUSH CACHE EXT only with no tag outstanding at the disk; a successful flush CQE only if a FLUSH CACHE EXT issued after that flush's fetch was answered without error before the CQE's W beat; a flush whose only such answers carried ERR completes with the mapped status (UNC before IDNF, any other error Internal Error) and no READ LOG EXT follows
    * - flush wait
      - once a flush is pending at a port, no read or write whose SQE fetch came more than 2,556 clk_core cycles after that flush's fetch reaches the disk before a FLUSH CACHE EXT. This is the 511 clk_sata cycles of the flush wait (2,044 clk_core cycles) plus 512 clk_core cycles for the flush to travel from its fetch to the port. The wait restarts when the flush is fetched again, and every reset clears it
    * - error recovery
@@ -107,17 +109,17 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - one queue pair per port, an eight-sector write per port, then reads of those sectors and of fresh ones, and a flush per port
      - the basic path in both directions
    * - ``prp``
-     - MDTS 2 (16 KiB) with 512 B (ports 0 and 2) and 4 KiB (ports 1 and 3) namespaces: PRP1 only, PRP1 and PRP2, a list, chained lists (the list starts 16 bytes before a page end), offsets from 16 bytes up, written and read back; one block over MDTS at each size; invalid opcode, PSDT, namespace, unaligned PRP1, an LBA past 2^48 and a namespace detached after use; with MDTS 0, reads of 65,536 disk sectors at both sizes and one 4 KiB block more
+     - MDTS 2 (16 KiB) with 512 B (ports 0 and 2) and 4 KiB (ports 1 and 3) namespaces: PRP1 only, PRP1 and PRP2, a list, chained lists (the list starts 16 bytes before a page end), offsets from 16 bytes up, written and read back; four writes of 5 to 8 sectors on port 4 whose buffers start 16 bytes past a 32-byte line, with disk 4 taking a dword in only a quarter of its cycles and the host answering reads within two clk_host cycles, so that the last one-row beat meets a transmit ring with one free row; one block over MDTS at each size; invalid opcode, PSDT, namespace, unaligned PRP1, an LBA past 2^48 and a namespace detached after use; with MDTS 0, reads of 65,536 disk sectors at both sizes and one 4 KiB block more
      - R9, R13, the command checks
    * - ``queues``
-     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created)
+     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0
      - R1, R3, R9, the SQ head per SQ, the priority classes
    * - ``tags``
-     - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
-     - 32 tags and more, no deadlock, a port without signature
+     - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; twenty reads parked on disk 6 (tags 0 to 19), then four single reads that each take tag 20 with the CQ head held, each due within 6,000 clk_core cycles; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
+     - 32 tags and more, no deadlock, a port without signature, a reused tag that no head doorbell follows
    * - ``errors``
-     - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a 12 KiB read on port 0 whose buffer starts 48 bytes into its page, with an error on its second (chained) list page, so that the rows dropped after the error end inside a burst; a flush among queued writes and reads; one flush on disk 5 behind four one-sector reads and followed by 30 more, one every 200 clk_core cycles, which keeps tags outstanding past the flush wait; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
-     - R4, R14, flush ordering, the flush wait
+     - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a 12 KiB read on port 0 whose buffer starts 48 bytes into its page, with an error on its second (chained) list page, so that the rows dropped after the error end inside a burst; a flush among queued writes and reads; flushes that disk 2 answers with ERR, first with ABRT, then with UNC and IDNF together while a second flush follows; ABRT in the NCQ log for one of three tags on disk 1; one flush on disk 5 behind four one-sector reads and followed by 30 more, one every 200 clk_core cycles, which keeps tags outstanding past the flush wait; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
+     - R4, R14, flush ordering, failed flushes, the flush wait
    * - ``reset_core``
      - traffic on all ports, ``rst_core_n`` for 40 cycles in mid-traffic with an in-phase ``div_sync`` pulse inside it and a doorbell beat offered through the release, queues re-created at new addresses, more traffic
      - R5, R6 (FIS and phase checks run through the reset)
@@ -142,7 +144,7 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
 
 Where a run covers a reset, commands open at the reset may complete with success or with Command Abort Requested. Commands at a disk when its link reset comes must be aborted.
 
-A run that waits too long for its commands prints the open ones and ends at once. A watchdog ends every run after 150,000 clk_core cycles (300,000 for ``prp``, ``queues``, ``errors`` and ``workload``, 40,000 for ``latency`` and ``idle``), and ``+watchdog_cycles=N`` overrides it. ``+verbose`` prints every AXI and FIS transfer.
+A run that waits too long for its commands prints the open ones and ends at once. A watchdog ends every run after 150,000 clk_core cycles (300,000 for ``prp``, ``queues``, ``errors`` and ``workload``, 40,000 for ``latency`` and ``idle``), and ``+watchdog_cycles=N`` overrides it. ``+verbose`` prints every AXI and FIS transfer and every CQE with its command and status.
 
 Bench figures
 -------------
@@ -185,6 +187,7 @@ Known misses
 - Weighted round robin weights and MDTS are sent, but a settings packet during traffic is not.
 - The flush wait is checked from the flush's fetch, with a 512-cycle allowance for its way to the port, so a port that waits up to about 128 clk_sata cycles too long still passes.
 - No run fills the staging read-shape FIFO, since a walker read is taken only when every older row has gone to its bank. Its full test is not exercised.
-- No run writes a one-row walker beat into a transmit ring with a single free row, where a write into the other bank of the pair would overwrite unread data.
 - The translator's own tag bitmap is covered by the port's tag bitmap in every run, so a fault in it is not seen.
 - Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power.
+- The one-row beat into a full transmit ring depends on the disk not taking the ring's oldest row in the few cycles between the walker's reservation and its write. At sign-off's seed it happens in the ``prp`` run, as the caught mutant shows, but the run itself does not check that it happened.
+- The workload's random stream comes from one generator that every process of the bench shares, so a build that orders the processes differently, such as the coverage build, drives a different mix. ``command_interval_cycles`` is 16 only in the plain build at sign-off's seed. Other seeds give 17 to 20, and the coverage build gives 19, so the ``workload`` run fails there.

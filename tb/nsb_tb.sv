@@ -26,6 +26,7 @@ localparam int DONE_UNC = 1;
 localparam int DONE_IDNF = 2;
 localparam int DONE_ABORTED = 3;
 localparam int DONE_LOST = 4;
+localparam int DONE_OTHER = 5;
 
 // PORTS OF THE BLOCK
 reg          clk_core;
@@ -220,8 +221,11 @@ int     disk_ready_gap_pct;
 int     disk_auto_activate_pct;
 longint disk_signature_delay[8];
 int     disk_hold_count[8];
+longint disk_park_low[8];                   // data phases of LBAs in [low, high) wait
+longint disk_park_high[8];
 longint disk_fail_lba[8];
-int     disk_fail_kind[8];                  // 0 none, 1 UNC, 2 IDNF
+int     disk_fail_kind[8];                  // 0 none, 1 UNC, 2 IDNF, 3 ABRT
+int     disk_flush_error[8];                // error register of the next flush, 0 for success
 bit     disk_fail_d2h[8];
 bit     check_first_fis;
 
@@ -301,6 +305,8 @@ bit     cmd_allow_abort[MAX_COMMANDS];
 bit     cmd_dropped[MAX_COMMANDS];          // no CQE will come
 bit     cmd_read_checked[MAX_COMMANDS];
 longint cmd_flush_mark[MAX_COMMANDS];
+bit     cmd_flush_ok[MAX_COMMANDS];         // judged when the CQE's W beat is taken
+bit     cmd_flush_failed[MAX_COMMANDS];
 longint cmd_fetch_edge[MAX_COMMANDS];
 int     cmd_status[MAX_COMMANDS];
 longint page_pool[$];
@@ -322,7 +328,9 @@ int     port_open[8];                       // fetched, no CQE yet
 int     port_pending[8];                    // submitted, no CQE yet
 longint port_drop_until[8];
 longint flush_issued[8];
-longint flush_done[8];
+longint flush_ok_index[8];                  // issue count at the last FLUSH CACHE EXT that succeeded
+longint flush_failed_index[8];              // and at the last one that failed
+int     flush_failed_status[8];
 longint flush_wait_edge[8];                 // fetch of the oldest flush not yet issued, 0 for none
 bit [31:0] disk_words[longint];
 
@@ -901,6 +909,12 @@ function automatic void on_write_data(int id, longint address, int length, bit [
                  cqe_aw_edge.size() > 0 ? cqe_aw_edge.pop_front() : edge_count);
   entry = strobe[16] ? data[255:128] : data[127:0];
   command = cqe_command(entry);
+
+  // A flush is judged by the FLUSH CACHE EXT answers taken before its CQE.
+  if (command >= 0 && !cmd_done[command] && cmd_opcode[command] == 0 && cmd_port[command] >= 0) begin
+    cmd_flush_ok[command] = flush_ok_index[cmd_port[command]] > cmd_flush_mark[command];
+    cmd_flush_failed[command] = flush_failed_index[cmd_port[command]] > cmd_flush_mark[command];
+  end
   if (command < 0 || cmd_done[command] || cmd_opcode[command] != 2 || cmd_fixed_status[command] >= 0)
     return;
   if (entry[127:113] == 0 && !cmd_dropped[command]) begin
@@ -934,6 +948,10 @@ function automatic void take_cqe(longint address, bit [1:0] resp, bit [127:0] en
   if (q == 0)
     return;
   slot = int'((address - cq_base[q]) / 16);
+  if (verbose)
+    $display("%0d CQE CQ %0d slot %0d SQ %0d CID %0d command %0d %s", edge_count, q, slot, entry[95:80],
+             entry[111:96], cqe_command(entry), status_text((int'(entry[127]) << 11) | (int'(entry[123:121]) << 8) |
+             int'(entry[120:113])));
   if (slot != cq_tail[q])
     fail($sformatf("CQ %0d: CQE written to slot %0d, expected %0d", q, slot, cq_tail[q]));
   phase = cq_phase[q];
@@ -1028,8 +1046,10 @@ function automatic void check_status(int id, int status);
     expected = cmd_fixed_status[id];
   end else if (cmd_opcode[id] == 0) begin
     expected = ST_SUCCESS;
-    if (status == ST_SUCCESS && flush_done[cmd_port[id]] <= cmd_flush_mark[id])
-      fail($sformatf("flush command %0d completed with no FLUSH CACHE EXT issued after its fetch on port %0d", id,
+    if (cmd_flush_failed[id] && (!cmd_flush_ok[id] || status != ST_SUCCESS))
+      expected = flush_failed_status[cmd_port[id]];
+    if (status == ST_SUCCESS && !cmd_flush_ok[id])
+      fail($sformatf("flush command %0d on port %0d completed with no later FLUSH CACHE EXT answered without error", id,
                      cmd_port[id]));
   end else if (cmd_axi_error[id]) begin
     expected = ST_DATA_TRANSFER;
@@ -1043,6 +1063,8 @@ function automatic void check_status(int id, int status);
         expected = ST_LBA_RANGE;
       DONE_ABORTED, DONE_LOST:
         expected = ST_ABORT;
+      DONE_OTHER:
+        expected = ST_INTERNAL;
       default: begin
         expected = ST_ABORT;
         if (!cmd_allow_abort[id])
@@ -1141,7 +1163,18 @@ function automatic void disk_flush_issued(int port);
 endfunction
 
 function automatic void disk_flush_done(int port);
-  flush_done[port]++;
+  flush_ok_index[port] = flush_issued[port];
+endfunction
+
+// A failed FLUSH CACHE EXT maps its error register as a failed NCQ tag does, UNC first.
+function automatic void disk_flush_failed(int port, bit [7:0] error);
+  flush_failed_index[port] = flush_issued[port];
+  if (error[6])
+    flush_failed_status[port] = ST_UNRECOVERED;
+  else if (error[4])
+    flush_failed_status[port] = ST_LBA_RANGE;
+  else
+    flush_failed_status[port] = ST_INTERNAL;
 endfunction
 
 function automatic void disk_signature(int port);
@@ -1257,6 +1290,8 @@ class command_writer;
     cmd_dropped[id] = 0;
     cmd_read_checked[id] = 0;
     cmd_flush_mark[id] = 0;
+    cmd_flush_ok[id] = 0;
+    cmd_flush_failed[id] = 0;
     cmd_status[id] = -1;
 
     // Data pages, and a PRP list when the transfer needs more than two
@@ -1654,6 +1689,21 @@ task automatic test_prp();
     ring(q);
   wait_done("PRP reads", 60000);
 
+  // Writes that start 16 bytes past a 32-byte line end in a one-row beat. Disk 4
+  // takes few dwords and the host answers at once, so that beat arrives while
+  // the transmit ring has a single free row and its oldest row is still unread.
+  disk_ready_gap_pct = 75;
+  u_host_memory.latency_min = 1;
+  u_host_memory.latency_max = 2;
+  for (int k = 0; k < 4; k++) begin
+    submit(id, 1, 1, 5, fresh_lba(5, 5 + k), 4 + k, 16 + 'h240 * k);
+    ring(1);
+    wait_done("one-row beat into a full ring", 60000);
+  end
+  disk_ready_gap_pct = 0;
+  u_host_memory.latency_min = 2;
+  u_host_memory.latency_max = 24;
+
   // One over MDTS, and the checks made before a disk sees the command
   submit(id, 1, 2, 1, fresh_lba(1, 33), 32);
   expect_status(id, ST_INVALID_FIELD);
@@ -1786,6 +1836,22 @@ task automatic test_queues();
   cq_head[5] = cq_tail[5];
   db_cq_head(5, cq_head[5]);
   wait_done("three-entry CQ", 20000);
+
+  // Deleted queues ignore their doorbells, and come back with fresh pointers.
+  db_delete_sq(9);
+  db_delete_cq(5);
+  db_sq_tail(9, 3);
+  db_cq_head(5, 1);
+  wait_db_idle();
+  wait_cycles(200);
+  db_create_cq(5, 4, queue_memory(4 * 16), 1, 6);
+  db_create_sq(9, 4, queue_memory(4 * 64), 5, 2);
+  wait_db_idle();
+  sq_tail[9] = 0;
+  for (int k = 0; k < 3; k++)
+    submit(id, 9, k == 1 ? 2 : 0, 3, k == 1 ? fresh_lba(3, 1) : 0, 0);
+  ring(9);
+  wait_done("re-created queues", 20000);
 
   // Two SQs on one CQ, each reporting its own head
   for (int round = 0; round < 4; round++) begin
@@ -1924,6 +1990,38 @@ task automatic test_tags();
   disk_hold_count[2] = 0;
   wait_done("32 tags", 40000);
 
+  // Twenty reads on disk 6 wait with their data phases parked, so tags 0 to 19
+  // stay busy. Single reads then each take tag 20, the tag whose CQE was posted
+  // last, with the CQ head held so that no head doorbell clears a stale
+  // full-CQ mark on it.
+  disk_park_low[6] = next_disk_lba[6];
+  for (int k = 0; k < 20; k++)
+    submit(id, 7, 2, 7, fresh_lba(7, 1), 0);
+  disk_park_high[6] = next_disk_lba[6];
+  ring(7);
+  waited = 0;
+  while (g_port[6].u_disk.outstanding_count() < 20 && waited < 20000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  cq_hold_head[7] = 1;
+  for (int k = 0; k < 4; k++) begin
+    submit(id, 7, 2, 7, fresh_lba(7, 1), 0);
+    ring(7);
+    waited = 0;
+    while (!cmd_done[id] && waited < 6000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!cmd_done[id])
+      fail($sformatf("read %0d on port 6 not completed with tags 0 to 19 busy and the CQ head held", id));
+  end
+  cq_hold_head[7] = 0;
+  cq_head[7] = cq_tail[7];
+  db_cq_head(7, cq_head[7]);
+  disk_park_high[6] = 0;
+  wait_done("reused tag 20", 40000);
+
   // A port with no signature after a link reset: its queue waits, others go on.
   disk_signature_delay[5] = 64'h7FFF_FFFF;
   sata_reset(40);
@@ -2022,6 +2120,37 @@ task automatic test_errors();
   submit(id, 7, 0, 7, 0, 0);
   ring(7);
   wait_done("flush among queued commands", 40000);
+
+  // Flushes that disk 2 fails. ABRT maps to Internal Error, UNC wins over
+  // IDNF, and no log read follows.
+  disk_flush_error[2] = 8'h04;
+  submit(id, 3, 0, 3, 0, 0);
+  ring(3);
+  wait_done("failed flush", 20000);
+  disk_flush_error[2] = 8'h50;
+  submit(id, 3, 0, 3, 0, 0);
+  submit(id, 3, 0, 3, 0, 0);
+  ring(3);
+  wait_done("failed flush with UNC and IDNF", 20000);
+  submit(id, 3, 0, 3, 0, 0);
+  ring(3);
+  wait_done("flush after failed flushes", 20000);
+
+  // ABRT in the NCQ log maps to Internal Error for the failed tag.
+  first = command_count;
+  disk_hold_count[1] = 3;
+  for (int k = 0; k < 3; k++) begin
+    submit(id, 2, 2, 2, fresh_lba(2, 1), 0);
+    if (k == 1)
+      failing = id;
+  end
+  disk_fail_lba[1] = cmd_disk_lba[failing];
+  disk_fail_kind[1] = 3;
+  ring(2);
+  wait_done("ABRT recovery", 40000);
+  disk_hold_count[1] = 0;
+  resubmit_aborted(first, command_count);
+  wait_done("retry after ABRT", 40000);
 
   // One flush on disk 5 behind four reads, while more reads keep arriving
   // faster than the disk ends them
@@ -2366,9 +2495,15 @@ initial begin
   for (int port = 0; port < 8; port++) begin
     disk_signature_delay[port] = 0;
     disk_hold_count[port] = 0;
+    disk_park_low[port] = 0;
+    disk_park_high[port] = 0;
     disk_fail_lba[port] = 0;
     disk_fail_kind[port] = 0;
     disk_fail_d2h[port] = 0;
+    disk_flush_error[port] = 0;
+    flush_ok_index[port] = 0;
+    flush_failed_index[port] = 0;
+    flush_failed_status[port] = 0;
     stall_count[port][0] = 0;
     stall_count[port][1] = 0;
     busy_count[port][0] = 0;
@@ -2379,7 +2514,6 @@ initial begin
     port_pending[port] = 0;
     port_drop_until[port] = 0;
     flush_issued[port] = 0;
-    flush_done[port] = 0;
     flush_wait_edge[port] = 0;
     next_disk_lba[port] = 64'h1000 + 64'h100000 * port;
   end

@@ -35,6 +35,7 @@ localparam int SEND_ACTIVATE = 4;
 localparam int SEND_WRITE_SETUP = 5;
 localparam int SEND_ERROR = 6;
 localparam int SEND_LOG = 7;
+localparam int SEND_FLUSH_ERROR = 8;
 
 // TAG OUTCOMES REPORTED TO THE SCOREBOARD
 localparam int DONE_OK = 0;
@@ -42,6 +43,7 @@ localparam int DONE_UNC = 1;
 localparam int DONE_IDNF = 2;
 localparam int DONE_ABORTED = 3;
 localparam int DONE_LOST = 4;
+localparam int DONE_OTHER = 5;
 
 // TAG STATE
 bit [31:0] tag_busy;                       // from H2D until its SDB is sent
@@ -254,6 +256,8 @@ function automatic void start_next_fis();
         build_d2h(8'h40, 8'h00, 0);
       SEND_FLUSH_DONE:
         build_d2h(8'h50, 8'h00, 0);
+      SEND_FLUSH_ERROR:
+        build_d2h(8'h51, 8'(arg), 0);
       SEND_SDB: begin
         // Completions that finished since the request go out together.
         if (done_pending == 0 || halted) begin
@@ -302,7 +306,8 @@ function automatic void pick_data_phase();
   int reads[$];
   int writes[$];
   for (int k = 0; k < 32; k++) begin
-    if (tag_busy[k] && tag_acked[k] && !tag_data_done[k] && !tag_in_phase[k] && tag_ready_at[k] <= sata_cycle) begin
+    if (tag_busy[k] && tag_acked[k] && !tag_data_done[k] && !tag_in_phase[k] && tag_ready_at[k] <= sata_cycle &&
+        !(tag_lba[k] >= nsb_tb.disk_park_low[PORT] && tag_lba[k] < nsb_tb.disk_park_high[PORT])) begin
       if (tag_write[k])
         writes.push_back(k);
       else
@@ -379,6 +384,10 @@ function automatic void finish_sent_fis();
       awaiting_d2h = 0;
       nsb_tb.disk_flush_done(PORT);
     end
+    SEND_FLUSH_ERROR: begin
+      awaiting_d2h = 0;
+      nsb_tb.disk_flush_failed(PORT, 8'(out_arg));
+    end
     SEND_SDB: begin
       for (int k = 0; k < 32; k++) begin
         if (out_arg[k]) begin
@@ -410,7 +419,7 @@ function automatic void finish_sent_fis();
           int outcome;
           outcome = DONE_ABORTED;
           if (k == failed_tag)
-            outcome = failed_error == 8'h40 ? DONE_UNC : (failed_error == 8'h10 ? DONE_IDNF : DONE_ABORTED);
+            outcome = failed_error == 8'h40 ? DONE_UNC : (failed_error == 8'h10 ? DONE_IDNF : DONE_OTHER);
           nsb_tb.disk_tag_done(PORT, k, tag_lba[k], outcome);
         end
       end
@@ -489,7 +498,12 @@ function automatic void take_h2d();
       if (device != 8'h40 || lba != 0 || features != 0 || count != 0)
         nsb_tb.fail($sformatf("disk %0d: FLUSH CACHE EXT fields device %h lba %h count %h", PORT, device, lba, count));
       nsb_tb.disk_flush_issued(PORT);
-      queue_control(SEND_FLUSH_DONE, 0, random_delay(nsb_tb.disk_response_delay));
+      if (nsb_tb.disk_flush_error[PORT] != 0) begin
+        queue_control(SEND_FLUSH_ERROR, nsb_tb.disk_flush_error[PORT], random_delay(nsb_tb.disk_response_delay));
+        nsb_tb.disk_flush_error[PORT] = 0;
+      end else begin
+        queue_control(SEND_FLUSH_DONE, 0, random_delay(nsb_tb.disk_response_delay));
+      end
     end
     8'h2F: begin
       if (!halted)
