@@ -85,7 +85,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 place: $(BUILD)/3_place.odb
 
 # CLOCK TREE
-$(STAMPS)/cts: $(BUILD)/3_place.odb flow/cts.tcl $(FUNC_SDC) $(COMMON) FORCE
+$(STAMPS)/cts: $(BUILD)/3_place.odb flow/cts.tcl flow/cts_clocks.sdc flow/clock_balance.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
@@ -225,6 +225,9 @@ signoff: final gds
 
 model:
 	$(MAKE) -C model
+
+# OWN CHECKS
+include checks/clock.mk
 
 clean:
 	rm -rf $(BUILD)
