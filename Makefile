@@ -85,11 +85,18 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 place: $(BUILD)/3_place.odb
 
 # CLOCK TREE
-$(STAMPS)/cts: $(BUILD)/3_place.odb flow/cts.tcl flow/cts_clocks.sdc flow/clock_balance.tcl $(FUNC_SDC) $(COMMON) FORCE
+$(STAMPS)/tree: $(BUILD)/3_place.odb flow/cts.tcl flow/cts_clocks.sdc $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/4_1_tree.odb: $(STAMPS)/tree
+	$(call run_stage,flow/cts.tcl,4_1_tree)
+
+# DOMAIN BALANCE AND REPAIR ON THE TREE
+$(STAMPS)/cts: $(BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/clock_balance.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
-	$(call run_stage,flow/cts.tcl,4_cts)
+	$(call run_stage,flow/cts_repair.tcl,4_cts)
 
 cts: $(BUILD)/4_cts.odb
 

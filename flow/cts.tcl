@@ -1,38 +1,110 @@
 source $::env(FLOW_DIR)/setup.tcl
 open_design $build_dir/3_place.odb
-read_flow_constraints
+read_sdc $::env(FLOW_DIR)/cts_clocks.sdc
 set_parasitics_estimates
+set block [ord::get_db_block]
 
-# CLOCK TREE
-# One tree from clk_core through the clock unit's root gates and the leaf
-# gates from synthesis. Clock wires are estimated on M5, where they route.
+# CLOCK ENTRY
+# A strong buffer beside the port drives the root gates and the core tree,
+# so the port's driving cell sees one short net.
+set port_net [[$block findBTerm clk_core] getNet]
+set port_box [[$block findBTerm clk_core] getBBox]
+set entry_x [expr {[[$block getCoreArea] xMin] + 2000}]
+set entry_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set entry [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clock_entry]
+set entry_net [odb::dbNet_create $block clk_core_entry]
+$entry_net setSigType CLOCK
+foreach it [$port_net getITerms] {
+  $it disconnect
+  $it connect $entry_net
+}
+[$entry findITerm A] connect $port_net
+[$entry findITerm Y] connect $entry_net
+$entry setLocation $entry_x [expr {$entry_y - 3000}]
+$entry setPlacementStatus PLACED
+
+# ROOT GATES
+# The four root gates sit beside the entry buffer. Their clock pins leave
+# the net while the trees are built and return afterwards.
+set offset 3000
+set root_gate_pins {}
+foreach name {u_host_main_gate u_host_always_gate u_sata_main_gate u_sata_always_gate} {
+  set gate [$block findInst u_clocks.$name.u_cell]
+  $gate setLocation [expr {$entry_x + $offset}] [expr {$entry_y - 3000}]
+  $gate setPlacementStatus PLACED
+  incr offset 2000
+  set pin [$gate findITerm CLK]
+  lappend root_gate_pins $pin
+  $pin disconnect
+}
+
+# SRAM CLOCKS
+# The builder gives macros a tree of their own, which arrives far from the
+# registers'. Their clock pins join the register tree after it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getName] ni {clk wclk rclk}} continue
+    lappend sram_pins [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+detailed_placement
+
+# TREES
+# SLVT buffers on M5 estimates. Larger leaf clusters save a level of the
+# H-tree at this sink count.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 50 \
   -balance_levels \
   -repair_clock_nets
-set_propagated_clock [all_clocks]
+foreach pin $root_gate_pins { $pin connect $entry_net }
 
-# PORT BUDGETS ON THE BUILT TREE
-# The SDC is read again so that port delays count from the mean register
-# arrival (at_mean_arrival) now that the tree exists.
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
+# SRAM CLOCKS ON THE REGISTER TREE
+# Each macro takes the nearest leaf net that clocks registers of its domain.
+proc register_leaf_nets {root_net} {
+  set nets {}
+  set work [list $root_net]
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    set clocks_registers 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set master [[[$pin getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        set out [[[$pin getInst] findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend work $out }
+      } elseif {[string match SDFH* $master]} {
+        set clocks_registers 1
+      }
+    }
+    if {$clocks_registers} { lappend nets $net }
+  }
+  return $nets
+}
+foreach item $sram_pins {
+  lassign $item pin root_name
+  lassign [[$pin getInst] getLocation] macro_x macro_y
+  set best ""
+  set best_distance 1e18
+  foreach net [register_leaf_nets [$block findNet $root_name]] {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts "clock tree: [[$pin getInst] getName] [[$pin getMTerm] getName] on [$best getName], [ord::dbu_to_microns $best_distance] um"
+}
 detailed_placement
-estimate_parasitics -placement
 
-# TIMING REPAIR
-# Setup at the slow corner, then hold at both corners with a small margin.
-repair_timing -setup -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin 0.005 -max_buffer_percent 30
-detailed_placement
-check_placement -verbose
-
-global_connect
-write_db $build_dir/4_cts.odb
-source $::env(FLOW_DIR)/report.tcl
-report_stage 4_cts
-report_clock_skew > $build_dir/reports/4_cts.skew.rpt
+write_db $build_dir/4_1_tree.odb

@@ -12,15 +12,25 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$max_signal_layer 0.2
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
+write_db $build_dir/5_1_grt.odb
 
 # REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin 0.005 -max_buffer_percent 30
+repair_timing -hold -hold_margin 0.01 -max_buffer_percent 30
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
+
+# ANTENNAS
+repair_antennas -iterations 5
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/report.tcl
+report_stage 5_1_grt
 
 # DETAILED ROUTE
 detailed_route \
@@ -29,8 +39,7 @@ detailed_route \
   -output_drc $build_dir/reports/5_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+check_antennas -report_file $build_dir/reports/5_route_antenna.rpt
 
 global_connect
 write_db $build_dir/5_route.odb
-source $::env(FLOW_DIR)/report.tcl
-report_stage 5_route
