@@ -54,7 +54,7 @@ proc balance_domains {args} {
     while {$lack > 10.0 && $added < 20} {
       set net [get_nets -of_objects $probe]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $net -load_pins $pins \
-        -location [lmap value [[[sta::sta_to_db_inst [$probe instance]] getLocation]] {ord::dbu_to_microns $value}] \
+        -location [lmap value [[sta::sta_to_db_inst [$probe instance]] getLocation] {ord::dbu_to_microns $value}] \
         -buffer_name ${clock}_balance -net_name ${clock}_balance
       incr added
       report_wns > /dev/null
