@@ -14,7 +14,7 @@ estimate_parasitics -placement
 # The divided domains are brought to the core domain's mean arrival at the
 # slow corner by buffers ahead of their root gates.
 source $::env(FLOW_DIR)/clock_balance.tcl
-balance_domains {clk_host u_host_main_gate u_host_always_gate} {clk_sata u_sata_main_gate u_sata_always_gate}
+balance_root_gates
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -18,7 +18,7 @@ if {[llength $edits]} {
   global_route -start_incremental
   global_route -end_incremental
   detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer
-  filler_placement $fill_cells
+  filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
   global_connect
 }
 

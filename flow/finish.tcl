@@ -2,7 +2,8 @@ source $::env(FLOW_DIR)/setup.tcl
 open_design $build_dir/5_route.odb
 
 # FILL
-filler_placement $fill_cells
+# Filler only: decap cells placed after routing can break spacing to the wires.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 
