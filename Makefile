@@ -227,14 +227,22 @@ ci-signoff:
 ci-model:
 	cd model && $(PYTHON) -m unittest -v
 
+# SIGN-OFF
+# The sign-off command first, then the project's own checks of what it does
+# not measure. Every part runs even when an earlier one fails.
 signoff: final gds
-	signoff run signoff/nsb.toml
+	@status=0; \
+	signoff run signoff/nsb.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) check-clock CLOCK_SPEF=$(BUILD)/6_final.spef || status=1; \
+	exit $$status
 
 model:
 	$(MAKE) -C model
 
 # OWN CHECKS
 include checks/clock.mk
+include checks/checks.mk
 
 clean:
 	rm -rf $(BUILD)
