@@ -63,6 +63,9 @@ check-slvt:
 	CHECK_DB=$(SLVT_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) $(OPENROAD) checks/slvt.tcl
 
 # IDLE POWER
+# Before the final database, the placed estimate runs on the placement's
+# own parasitic estimate, for example
+# make check-idle-power POWER_DB=build/nsb/3_place.odb POWER_NETLIST=build/checks/3_place.v POWER_SPEF=
 check-idle-power:
 	POWER_SPEF=$(POWER_SPEF) IDLE_POWER_LIMIT_PCT=$(IDLE_POWER_LIMIT_PCT) POWER_MIN_ANNOTATED_PCT=$(POWER_MIN_ANNOTATED_PCT) \
 	  checks/idle_power.sh $(POWER_DB) $(POWER_NETLIST) $(CHECKS_BUILD)/power

@@ -33,29 +33,53 @@ fi
 if [ $fresh -eq 0 ]; then
   rm -f "$stamp"
   CHECKS_BUILD=$work yosys -q -c checks/cell_models.tcl
-  CHECKS_BUILD=$work NETLIST=$netlist yosys -q -c checks/flatten.tcl > "$work/flatten.log" 2>&1 \
+
+  # NET NAMES
+  # Verilator traces no signal whose name begins with an underscore, which
+  # is most of the netlist's nets (_012345_), so a run-time copy gives
+  # them an n prefix. Instance names stay as they are.
+  if grep -qE '^ wire n_[0-9]+_;|^ [A-Za-z0-9_]+ n_[0-9]+_ \(' "$netlist"; then
+    fail "$netlist already has names of the form n_NUMBER_"
+  fi
+  sed -e 's/(_\([0-9]*\)_)/(n_\1_)/g' -e 's/^ wire _\([0-9]*\)_;$/ wire n_\1_;/' "$netlist" > "$work/nsb_named.v"
+  if grep -qE '^ wire _|[(]_[0-9]+_[)]' "$work/nsb_named.v"; then
+    fail "nets with a leading underscore are left in $work/nsb_named.v"
+  fi
+  CHECKS_BUILD=$work NETLIST=$work/nsb_named.v yosys -q -c checks/flatten.tcl > "$work/flatten.log" 2>&1 \
     || { tail -5 "$work/flatten.log"; fail "the netlist does not flatten"; }
+
+  # BUILD
+  # Only the design's nets are traced, to keep the trace code small.
+  cat > "$work/trace.vlt" <<'EOF_VLT'
+`verilator_config
+tracing_off -file "*tb/*"
+tracing_off -file "*checks/power_tb.v"
+EOF_VLT
   rm -rf "$work/obj"
   # Verilator's DFG pass did not finish on this netlist within 15 minutes,
   # and its trace code compiles in minutes at -O0 but not in 15 at -O1.
   verilator --binary --timing --trace-saif -Wno-fatal -Wno-lint -Wno-style -fno-dfg --timescale 1ns/1ps \
     --top-module power_tb -Mdir "$work/obj" --build-jobs 4 -CFLAGS -O0 \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    checks/power_tb.v $bench_files tb/models/*.v "$work/nsb_flat.v" \
+    "$work/trace.vlt" checks/power_tb.v $bench_files tb/models/*.v "$work/nsb_flat.v" \
     > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; fail "the bench does not build on the netlist"; }
 
   # ACTIVITY OF EACH RUN
   # A first run finds the bench's measurement window, and a second one
-  # records the activity inside it.
+  # records the activity inside it. The workload run may fail the bench on
+  # its figures, which leaves its activity valid, so the bench's verdict is
+  # printed and not judged here.
   for run in idle workload; do
-    "$work/obj/Vpower_tb" +test=$run +period_ns=$period_ns > "$work/$run.window.log" 2>&1 || true
+    "$work/obj/Vpower_tb" +test=$run +period_ns=$period_ns +window_only > "$work/$run.window.log" 2>&1 || true
     from_ns=$(sed -n 's/^FIGURE window_start_ns //p' "$work/$run.window.log")
     to_ns=$(sed -n 's/^FIGURE window_end_ns //p' "$work/$run.window.log")
     [ -n "$from_ns" ] && [ -n "$to_ns" ] || fail "the $run run printed no window (see $work/$run.window.log)"
-    grep -q '^BENCH PASS' "$work/$run.window.log" || echo "note: the $run run on the netlist does not end with BENCH PASS"
+    grep -E '^(FIGURE|ERROR|BENCH)' "$work/$run.window.log" | grep -v window_ | sed "s/^/$run run: /" | head -20 || true
     "$work/obj/Vpower_tb" +test=$run +period_ns=$period_ns +from_ns=$from_ns +to_ns=$to_ns \
       +saif=$work/$run.full.saif > "$work/$run.activity.log" 2>&1 || true
     grep -q '^ACTIVITY' "$work/$run.activity.log" || fail "the $run run stopped before its window ended"
+    grep -q "^FIGURE window_start_ns $from_ns\$" "$work/$run.activity.log" \
+      || fail "the $run run's window moved between the two runs (see $work/$run.activity.log)"
     python3 checks/saif_window.py "$work/$run.full.saif" "$work/$run.net.saif" $((from_ns * 1000)) $((to_ns * 1000))
     rm -f "$work/$run.full.saif"
     echo "$run window: $from_ns to $to_ns ns"
@@ -65,7 +89,7 @@ fi
 
 # ACTIVITY BY PIN
 for run in idle workload; do
-  python3 checks/saif_pins.py "$netlist" "$work/$run.net.saif" "$work/$run.saif" || fail "no pin activity for the $run run"
+  python3 checks/saif_pins.py "$work/nsb_named.v" "$work/$run.net.saif" "$work/$run.saif" || fail "no pin activity for the $run run"
 done
 
 # POWER OF EACH RUN

@@ -23,4 +23,18 @@ initial begin
   end
 end
 
+// FIRST RUN
+// The workload run goes on for a long drain after its window, so the
+// first run stops once the bench has closed its window and printed its
+// figures. Runs without that window go to their own end.
+initial begin
+  if ($test$plusargs("window_only")) begin
+    wait (bench.measure_window);
+    wait (!bench.measure_window);
+    #1;
+    $display("WINDOW CLOSED at %0.1f ns", $realtime);
+    $finish;
+  end
+end
+
 endmodule

@@ -8,26 +8,20 @@ netlist_path, source, target = sys.argv[1], sys.argv[2], sys.argv[3]
 
 instance_pattern = re.compile(r"^ (\S+) (\\\S+ |\S+) \((.*?)\);", re.M | re.S)
 connection_pattern = re.compile(r"\.(\w+)\(([^()]*)\)")
-bus_bit_pattern = re.compile(r"^(\S+)\[(\d+)\]$")
 
 
+# A net is keyed by its plain name: the netlist escapes names with
+# brackets or dots (\u_host.bank[3] ), and the SAIF file escapes the
+# brackets of every name, port bits included (db_data\[3\]).
 def netlist_key(expression):
     expression = expression.strip()
     if expression.startswith("\\"):
-        return "escaped " + expression[1:].strip()
-    match = bus_bit_pattern.match(expression)
-    if match:
-        return f"bit {match.group(1)}[{match.group(2)}]"
-    return "plain " + expression
+        return expression[1:].strip()
+    return expression
 
 
 def saif_key(name):
-    if name.endswith("\\]") and "\\[" in name:
-        base, index = name[:-2].rsplit("\\[", 1)
-        return f"bit {base.replace(chr(92), '')}[{index}]"
-    if "[" in name or "." in name:
-        return "escaped " + name.replace("\\", "")
-    return "plain " + name
+    return name.replace("\\", "")
 
 
 # CONNECTIONS
@@ -50,9 +44,9 @@ port_keys = set()
 for direction, low_high, name in re.findall(r"^ (input|output) (\[\d+:\d+\] )?(\S+);", text, re.M):
     if low_high:
         high, low = (int(value) for value in low_high.strip()[1:-1].split(":"))
-        port_keys.update(f"bit {name}[{index}]" for index in range(min(low, high), max(low, high) + 1))
+        port_keys.update(f"{name}[{index}]" for index in range(min(low, high), max(low, high) + 1))
     else:
-        port_keys.add("plain " + name)
+        port_keys.add(name)
 
 # NET RECORDS OF THE DESIGN
 # The records sit in the NET group right under the design instance.
@@ -66,7 +60,7 @@ with open(source) as reader:
         stripped = line.strip()
         if stripped.startswith("(INSTANCE"):
             depth += 1
-            if design_depth is None and stripped == "(INSTANCE dut" and depth == 3:
+            if design_depth is None and stripped == "(INSTANCE dut":
                 design_depth = depth
             continue
         if depth == 0:
@@ -97,13 +91,11 @@ plain_instance = re.compile(r"^[A-Za-z0-9_.\[\]]+$")
 pins_by_instance = {}
 skipped_pins = 0
 matched_nets = 0
+missing = []
 for key, pins in pins_of_net.items():
-    # Flattening may keep a net only under a cell port's name (instance.pin).
     record = records.get(key)
-    for instance, pin in pins:
-        if record is None:
-            record = records.get(f"escaped {instance}.{pin}")
     if record is None:
+        missing.append(key)
         continue
     matched_nets += 1
     for instance, pin in pins:
@@ -127,3 +119,5 @@ with open(target, "w") as writer:
     writer.write("   )\n  )\n )\n)\n")
 print(f"activity: {matched_nets} of {len(pins_of_net)} connected nets found in the run, "
       f"{sum(len(pins) for pins in pins_by_instance.values())} pins written, {skipped_pins} left out")
+if missing:
+    print(f"activity: nets not in the run, for example {', '.join(sorted(missing)[:5])}")

@@ -60,6 +60,8 @@ proc mean_arrivals {} {
     }
   }
   set seen {}
+  set sum {}
+  set count {}
   foreach pin $sinks {
     set name [get_full_name $pin]
     if {[dict exists $seen $name]} continue

@@ -5,8 +5,10 @@ module nsb_tb;
 
 localparam int NUM_QUEUES = 32;
 localparam int MAX_COMMANDS = 16384;
-localparam int FLUSH_SLACK_EDGES = 512;
+localparam int FLUSH_SLACK_EDGES = 16;      // flush wait counter start and barrier register
 localparam int CLASS_SLACK_FETCHES = 3;
+localparam int WARMUP_CYCLES = 8000;        // port queues settle in about 7,000 clk_core cycles
+localparam int WINDOW_CYCLES = 40000;
 
 // STATUS CODES {DNR, SCT, SC}
 localparam int ST_SUCCESS = 0;
@@ -332,6 +334,8 @@ longint flush_ok_index[8];                  // issue count at the last FLUSH CAC
 longint flush_failed_index[8];              // and at the last one that failed
 int     flush_failed_status[8];
 longint flush_wait_edge[8];                 // fetch of the oldest flush not yet issued, 0 for none
+longint flush_seen_edge[8];                 // edge by which that flush was at its port, 0 while unknown
+bit     flush_seen_unsafe[8];               // the port could drop it, so a later command proves nothing
 bit [31:0] disk_words[longint];
 
 // FETCH ORDER
@@ -819,8 +823,11 @@ function automatic void take_sqe_fetch(longint address);
 
   // A refetched flush restarts its wait, since it reaches the port again.
   if (cmd_opcode[id] == 0 && cmd_fixed_status[id] < 0)
-    if (flush_wait_edge[cmd_port[id]] == 0 || cmd_fetches[id] > 1)
+    if (flush_wait_edge[cmd_port[id]] == 0 || cmd_fetches[id] > 1) begin
       flush_wait_edge[cmd_port[id]] = edge_count;
+      flush_seen_edge[cmd_port[id]] = 0;
+      flush_seen_unsafe[cmd_port[id]] = port_may_drop(cmd_port[id]);
+    end
   if (port_may_drop(cmd_port[id]))
     sq_may_drop[q] = 1;
 endfunction
@@ -1142,11 +1149,18 @@ function automatic void disk_command(int port, int tag, bit [7:0] command, longi
     fail($sformatf("command %0d reached disk %0d before its SQE was fetched", id, port));
 
   // Once a flush has waited 511 clk_sata cycles at the port, reads and writes
-  // that arrive later wait for its FLUSH CACHE EXT. FLUSH_SLACK_EDGES covers the
-  // fetch-to-port latency of the flush.
-  if (flush_wait_edge[port] != 0 && cmd_fetch_edge[id] > flush_wait_edge[port] + 4 * 511 + FLUSH_SLACK_EDGES)
-    fail($sformatf("command %0d fetched at edge %0d reached disk %0d ahead of a flush fetched at edge %0d", id,
-                   cmd_fetch_edge[id], port, flush_wait_edge[port]));
+  // that arrive later wait for its FLUSH CACHE EXT. The flush's arrival is not
+  // visible and its time from fetch to port is not bounded, so the bench takes
+  // the first command fetched after it that reaches the disk as an upper bound.
+  // That holds because SQEs return in order on AXI ID 0 and the translator keeps
+  // their order for each port. A command's fetch is a lower bound of its arrival.
+  if (flush_wait_edge[port] != 0 && !flush_seen_unsafe[port]) begin
+    if (flush_seen_edge[port] == 0 && cmd_fetch_edge[id] > flush_wait_edge[port])
+      flush_seen_edge[port] = edge_count;
+    if (flush_seen_edge[port] != 0 && cmd_fetch_edge[id] > flush_seen_edge[port] + 4 * 511 + FLUSH_SLACK_EDGES)
+      fail($sformatf("command %0d fetched at edge %0d reached disk %0d ahead of a flush at the port by edge %0d", id,
+                     cmd_fetch_edge[id], port, flush_seen_edge[port]));
+  end
   cmd_at_disk[id] = 1;
 endfunction
 
@@ -2386,6 +2400,8 @@ task automatic offer_workload();
 endtask
 
 task automatic test_workload();
+  int warmup_cycles;
+  int window_cycles;
   longint window;
   longint stalls;
   longint commands;
@@ -2407,11 +2423,15 @@ task automatic test_workload();
   fork
     offer_workload();
   join_none
-  wait_cycles(3000);
+  warmup_cycles = WARMUP_CYCLES;
+  window_cycles = WINDOW_CYCLES;
+  void'($value$plusargs("warmup_cycles=%d", warmup_cycles));
+  void'($value$plusargs("window_cycles=%d", window_cycles));
+  wait_cycles(warmup_cycles);
   measure_window = 1;
   window_start_edge = edge_count;
   $display("FIGURE window_start_ns %0d", longint'($realtime));
-  wait_cycles(16000);
+  wait_cycles(window_cycles);
   measure_window = 0;
   window_end_edge = edge_count;
   $display("FIGURE window_end_ns %0d", longint'($realtime));
