@@ -44,7 +44,7 @@ endef
 # Run one OpenROAD stage with its log.
 define run_stage
 	@mkdir -p $(LOGS)
-	$(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log
+	$(3) $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log
 endef
 
 # SYNTHESIS
@@ -104,8 +104,12 @@ cts: $(BUILD)/4_cts.odb
 $(STAMPS)/route: $(BUILD)/4_cts.odb flow/route.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
+# Detailed routing is most of the run time, so this stage takes more threads.
+# The count is fixed, so that the stage repeats exactly.
+ROUTE_THREADS := 12
+
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	$(call run_stage,flow/route.tcl,5_route)
+	$(call run_stage,flow/route.tcl,5_route,THREADS=$(ROUTE_THREADS))
 
 route: $(BUILD)/5_route.odb
 

@@ -66,7 +66,7 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
    * - flush
      - FLUSH CACHE EXT only with no tag outstanding at the disk; a successful flush CQE only if a FLUSH CACHE EXT issued after that flush's fetch was answered without error before the CQE's W beat; a flush whose only such answers carried ERR completes with the mapped status (UNC before IDNF, any other error Internal Error) and no READ LOG EXT follows
    * - flush wait
-     - once a flush is pending at a port, no read or write whose SQE fetch came more than 2,556 clk_core cycles after that flush's fetch reaches the disk before a FLUSH CACHE EXT. This is the 511 clk_sata cycles of the flush wait (2,044 clk_core cycles) plus 512 clk_core cycles for the flush to travel from its fetch to the port. The wait restarts when the flush is fetched again, and every reset clears it
+     - once a flush is pending at a port, no read or write whose SQE fetch came more than 2,060 clk_core cycles (511 clk_sata cycles and 16 clk_core cycles for the wait counter's start and the barrier register) after the flush reached the port may reach the disk before a FLUSH CACHE EXT. The flush's arrival at the port is not seen at the pins, and the documents give no bound on its time from fetch to port, so the bench bounds the arrival by the first read or write fetched after the flush that reaches that disk. SQEs return in order on ID 0 and the translator keeps their order for each port, so that command cannot pass the flush. The wait restarts when the flush is fetched again, it is not judged for a flush fetched while its port could drop entries, and every reset clears it
    * - error recovery
      - READ LOG EXT only after the error FIS, with log 10h and count 1, and never while a data phase runs
    * - data
@@ -139,7 +139,7 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - one round of traffic, then 4,000 cycles with queues empty and ports idle, in which no AXI or FIS output may change and no valid may rise
      - the idle window for power
    * - ``workload``
-     - one-sector reads, writes and flushes (15%, 15% and 70%) on 512 B namespaces, one offered every 10 clk_core cycles in turn over the ports while a port has fewer than 28 open, 3,000 cycles of warm-up and a 16,000-cycle window; fails when ``fis_stall_cycles`` is above 0 or ``command_interval_cycles`` above 16
+     - one-sector reads, writes and flushes (15%, 15% and 70%) on 512 B namespaces, one offered every 10 clk_core cycles in turn over the ports while a port has fewer than 28 open, 8,000 cycles of warm-up and a 32,000-cycle window (``+warmup_cycles=N`` and ``+window_cycles=N`` change them); fails when ``fis_stall_cycles`` is above 0 or ``command_interval_cycles`` above 16
      - R8, R10, throughput and activity for power
 
 Where a run covers a reset, commands open at the reset may complete with success or with Command Abort Requested. Commands at a disk when its link reset comes must be aborted.
@@ -171,6 +171,55 @@ Bench figures
      - idle, workload
      - the simulation time of the window, for the power analysis
 
+Workload window
+~~~~~~~~~~~~~~~
+
+The workload figures must describe the sustained state, so the window opens only once the queues have settled. We measured occupancy in 1,000-cycle bins from the start of the offer, averaged over seeds 1 to 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles from start
+     - commands per 1,000 cycles
+     - submitted, not complete
+     - not yet fetched
+     - queued at the ports
+     - flushes at the ports
+   * - 2,000
+     - 36
+     - 111
+     - 10
+     - 12.5
+     - 64
+   * - 4,000
+     - 66
+     - 208
+     - 38
+     - 32.0
+     - 90
+   * - 6,000
+     - 57
+     - 222
+     - 48
+     - 34.0
+     - 97
+   * - 8,000
+     - 57
+     - 222
+     - 25
+     - 38.2
+     - 115
+   * - steady (16,000 to 60,000)
+     - 53 (20)
+     - 223 (0.7)
+     - 46 (31)
+     - 36.6 (7.3)
+     - 100 (26)
+
+Figures in parentheses are the standard deviation of a single bin. The offer fills every port to its cap of 28 open commands by 5,000 cycles, and the port queues and the flushes held at the ports reach their long-run means by about 7,000. In between, the first flush batches of the eight ports complete close together, which lifts the command rate about 25% above its sustained value. A window that opens at 3,000 cycles takes that surge in, and at sign-off's seed it gave an interval of 16 where the sustained value is 19. The warm-up is therefore 8,000 cycles.
+
+The window must be long enough that the flush batches do not set the figure. With N commands in W cycles, one batch of b commands moves the interval W/N by about (W/N)² b / W. At an interval of 19 and a batch of 20 that is 0.23 cycles for a 32,000-cycle window. The batches of the eight ports are not independent, though, and the command count per bin swings widely over several thousand cycles. Over every window start from 8,000 cycles on at seeds 1 to 8, the standard deviation of W/N was 1.07 cycles for a 16,000-cycle window, 0.60 for 32,000, 0.47 for 40,000 and 0.33 for 48,000. We chose 32,000 cycles, which keeps the rounded figure within one cycle of the sustained value and leaves the twelve runs 3.5 s under their 40 s of simulation (36.5 s in sign-off's build). A 40,000-cycle window brought that sum to 38.2 s on a loaded machine, too close to the limit. The run now takes about 3.1 s, against 1.8 s with the old window.
+
 Known misses
 ------------
 
@@ -185,9 +234,9 @@ Known misses
 - The slave serves one read burst at a time and never interleaves beats of different IDs on R.
 - The disks never send a FIS that the port does not expect, so the rule that such a FIS is dropped is not exercised.
 - Weighted round robin weights and MDTS are sent, but a settings packet during traffic is not.
-- The flush wait is checked from the flush's fetch, with a 512-cycle allowance for its way to the port, so a port that waits up to about 128 clk_sata cycles too long still passes.
+- The flush wait takes a flush's arrival at the port to be no later than the disk command of the first read or write fetched after it. That command may sit in the port's queue or wait for the disk's D2H FIS first, so a port that waits too long by that time still passes. The trigger at eight pending flushes is not checked at all.
 - No run fills the staging read-shape FIFO, since a walker read is taken only when every older row has gone to its bank. Its full test is not exercised.
 - The translator's own tag bitmap is covered by the port's tag bitmap in every run, so a fault in it is not seen.
 - Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power.
 - The one-row beat into a full transmit ring depends on the disk not taking the ring's oldest row in the few cycles between the walker's reservation and its write. At sign-off's seed it happens in the ``prp`` run, as the caught mutant shows, but the run itself does not check that it happened.
-- The workload's random stream comes from one generator that every process of the bench shares, so a build that orders the processes differently, such as the coverage build, drives a different mix. ``command_interval_cycles`` is 16 only in the plain build at sign-off's seed. Other seeds give 17 to 20, and the coverage build gives 19, so the ``workload`` run fails there.
+- The workload's random stream comes from one generator that every process of the bench shares, so a build that orders the processes differently, such as the coverage build, drives a different mix. Over the 32,000-cycle window ``command_interval_cycles`` is 18 to 20 at seeds 1 to 5, and 19 at sign-off's seed, so the ``workload`` run fails its bound of 16 in every build. This is a throughput miss of the design, not of the bench.
