@@ -49,11 +49,12 @@ if [ $fresh -eq 0 ]; then
     || { tail -5 "$work/flatten.log"; fail "the netlist does not flatten"; }
 
   # BUILD
-  # Only the design's nets are traced, to keep the trace code small.
+  # Only the design's nets are traced, to keep the trace code small. A
+  # file-wide tracing_off on the bench would also drop the design below it.
   cat > "$work/trace.vlt" <<'EOF_VLT'
 `verilator_config
-tracing_off -file "*tb/*"
-tracing_off -file "*checks/power_tb.v"
+tracing_off -scope "power_tb*"
+tracing_on -scope "power_tb.bench.dut*"
 EOF_VLT
   rm -rf "$work/obj"
   # Verilator's DFG pass did not finish on this netlist within 15 minutes,

@@ -35,23 +35,24 @@ set annotated_pct [expr {100.0 * $annotated / $pins}]
 puts [format "annotated_pins_pct %.1f" $annotated_pct]
 
 # UNANNOTATED PINS
-# The full list goes to a file, and the commonest cell pins among them are
-# printed, split by whether a net reaches the pin.
+# The full list goes to a file, and the commonest cell pins among the first
+# 50,000 are printed.
 utl::redirectStringBegin
 report_activity_annotation -report_unannotated
 set listing [utl::redirectStringEnd]
 set out [open $::env(BUILD_DIR)/[file rootname [file tail $::env(SAIF)]].unannotated.txt w]
 array set kinds {}
+set listed 0
 foreach line [lrange [split [lindex [regexp -inline {Unannotated pins:\n(.*)} $listing] 1] \n] 0 end] {
   set name [string trim $line]
   if {$name eq ""} { continue }
   puts $out $name
+  if {[incr listed] > 50000} { continue }
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     set kind "port"
   } else {
     set kind "[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]"
-    if {[get_nets -quiet -of_objects $pin] eq ""} { append kind " open" }
   }
   if {![info exists kinds($kind)]} { set kinds($kind) 0 }
   incr kinds($kind)

@@ -35,9 +35,16 @@ for master, instance, body in instance_pattern.findall(text):
     instances += 1
     name = instance[1:].strip() if instance.startswith("\\") else instance
     for pin, expression in connection_pattern.findall(body):
-        if expression.strip().startswith("{") or "'" in expression:
+        if "'" in expression:
             continue
-        pins_of_net.setdefault(netlist_key(expression), []).append((name, pin))
+        expression = expression.strip()
+        if not expression.startswith("{"):
+            pins_of_net.setdefault(netlist_key(expression), []).append((name, pin))
+            continue
+        # A bus pin of an SRAM is joined to a list of nets, its top bit first.
+        bits = expression[1:-1].split(",")
+        for index, bit in enumerate(bits):
+            pins_of_net.setdefault(netlist_key(bit), []).append((name, f"{pin}[{len(bits) - 1 - index}]"))
 if instances == 0:
     sys.exit(f"ACTIVITY FAIL no cell instances read from {netlist_path}")
 port_keys = set()
@@ -114,6 +121,8 @@ with open(target, "w") as writer:
     for instance, pins in pins_by_instance.items():
         writer.write(f"    (INSTANCE {instance}\n     (NET\n")
         for pin, values in pins:
+            # Bus pins of the SRAMs match only with escaped brackets.
+            pin = pin.replace("[", "\\[").replace("]", "\\]")
             writer.write(f"      ({pin} {values})\n")
         writer.write("     )\n    )\n")
     writer.write("   )\n  )\n )\n)\n")
