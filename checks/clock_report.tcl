@@ -22,7 +22,14 @@ set pair_limit 20
 set divided_clocks {clk_host clk_sata}
 set functional_clocks {clk_core clk_host clk_sata}
 
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
 # PARASITICS
+# Read after the clocks exist, so that clock nets take the clock wire
+# resistance. Defining clocks again would drop the estimates of clock nets.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -39,19 +46,11 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set parasitics "extracted with the kit's rcx rules"
 } else {
-  # The clocks must exist before the estimate, so that clock nets take the
-  # M5 resistance. This first read leaves port delays on the ideal clocks.
-  set ::clock_tree_built 0
-  read_constraints $::env(FUNC_SDC)
   set_parasitics_estimates
   estimate_parasitics -placement
   set parasitics "placement estimates (the database is not routed)"
 }
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
 # SINKS
