@@ -138,9 +138,9 @@ $(BUILD)/final.gds: $(STAMPS)/gds
 	    $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
 	  --reference-dir $(BUILD)
-	klayout -zz -rd design_name=nsb -rd in_def=$(BUILD)/6_final.def \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=nsb -rd in_def=$(BUILD)/6_final.def \
 	  -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	  -rd allow_empty='fake.*' -rd seal_file= -rd layer_map= \
+	  -rd seal_file= -rd layer_map= \
 	  -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/klayout/nsb.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/final_gds.log
 
