@@ -7,3 +7,7 @@ ci-1,3_1_global,,,,,,0,,28551,171781,ci-1.rst
 cts-1,4_cts (tree only),-215,-65606,-37,499,-894,,,,,cts-1.rst
 place-2,3_1_global,-279,-23989,10,-24,-15,,,30152,181835,place-2.rst
 place-2,3_place,0.1,0,105,176,-15,,,30165,181908,place-2.rst
+pass-1,1_synth,,,,,,,,25300,170099,pass-1.rst
+pass-1,3_1_global,-278,-21261,-21,-29,-14,,,30153,182043,pass-1.rst
+pass-1,3_place,-6.4,-64,69,190,-14,,,30163,182094,pass-1.rst
+pass-1,4_cts,-31.6,-397,-11.7,6.9,-182,,,34337,222532,pass-1.rst
