@@ -67,7 +67,9 @@ clock_tree_synthesis \
 foreach pin $root_gate_pins { $pin connect $entry_net }
 
 # SRAM CLOCKS ON THE REGISTER TREE
-# Each macro takes the nearest leaf net that clocks registers of its domain.
+# Each macro pin takes the register leaf of its domain nearest the pin, through
+# a buffer of its own beside the pin, so that the pin's load and the wire to
+# the macro stay off the leaf's registers.
 proc register_leaf_nets {root_net} {
   set nets {}
   set work [list $root_net]
@@ -91,7 +93,9 @@ proc register_leaf_nets {root_net} {
 }
 foreach item $sram_pins {
   lassign $item pin root_name
-  lassign [[$pin getInst] getLocation] macro_x macro_y
+  set pin_box [$pin getBBox]
+  set macro_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set macro_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_distance 1e18
   foreach net [register_leaf_nets [$block findNet $root_name]] {
@@ -104,6 +108,10 @@ foreach item $sram_pins {
   }
   $pin connect $best
   puts "clock tree: [[$pin getInst] getName] [[$pin getMTerm] getName] on [$best getName], [ord::dbu_to_microns $best_distance] um"
+  set sta_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [get_nets -of_objects $sta_pin] -load_pins [list $sta_pin] \
+    -location [list [ord::dbu_to_microns [expr {$macro_x - 2000}]] [ord::dbu_to_microns $macro_y]] \
+    -buffer_name sram_clock -net_name sram_clock
 }
 detailed_placement
 
