@@ -2,7 +2,7 @@ Idle power on the placed netlist (power-1)
 ==========================================
 
 The first figure of the idle power ratio, from ``check-idle-power`` on the
-place-2 database (``3_place.odb``, the RTL of commit e60ba40) and a netlist
+placed database of the first full pass (pass-1, ``3_place.odb``, the RTL of commit 038af37) and a netlist
 written from it by ``write_verilog``, as ``make checks-netlist`` does. The
 specification's target is idle standard-cell power at most 15% of the
 sustained workload's. The SRAM macros are left out of both figures. The
