@@ -5,10 +5,10 @@ Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive a
 **Status: first full pass in progress. Not signed off.** The RTL is frozen at commit `038af37` (see below). Figures come from these runs, each recorded in `runs/`:
 
 - Bench, coverage and mutants: `signoff run signoff/nsb.toml --only lock,design,bench,coverage,mutants` on commit `e60ba40` (`runs/bench-2.rst`), and the last full mutant run on `038af37` (`runs/mutants-2.rst`).
-- Layout: the first full pass from a clean clone (pass-1, `runs/pass-1.rst`), on the RTL of `038af37`, through the clock tree at commit `1316c41`.
+- Layout: the first full pass from a clean clone (pass-1, `runs/pass-1.rst`), on the RTL of `038af37`: the tree and balance stages of commit `1316c41` and the global route of commit `36e4122`. The SRAM clock buffers in `flow/cts.tcl` came after it.
 - Idle power: the own check on pass-1's placed and tree databases (`runs/power-1.rst`).
 
-Global routing of pass-1 ends with no overflow once M4 to M7 are derated by 0.12. At this landing the route stage was still repairing hold after global routing, so detailed routing, the routed GDS, the hand-off views and the whole `signoff run` in both modes have not been reached. `make gds` was run only on a placed DEF, to prove the stream step.
+Global routing of pass-1 ends with no overflow once M4 to M7 are derated by 0.12. At this landing the route stage was still repairing hold after global routing, so detailed routing, the routed GDS, the hand-off views and the whole `signoff run` in both modes have not been reached. The GDS stream step has been run, with the Makefile's commands, only on a placed DEF.
 
 ![pass-1 after the clock tree and hold repair, cells coloured by unit (grey: tree, repair and hold buffers)](runs/pass1_cts.png)
 
