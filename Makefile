@@ -101,8 +101,13 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 cts: $(BUILD)/4_cts.odb
 
 # ROUTING
+# Hold repair on the global routes can be left to an ECO on the routed
+# database (ROUTE_HOLD_REPAIR=0), for a pass whose tree is known to be the
+# cause of its hold misses.
+export ROUTE_HOLD_REPAIR ?= 1
+
 $(STAMPS)/route: $(BUILD)/4_cts.odb flow/route.tcl $(FUNC_SDC) $(COMMON) FORCE
-	$(call hash_inputs)
+	$(call hash_inputs,$(ROUTE_HOLD_REPAIR))
 
 # Detailed routing is most of the run time, so this stage takes more threads.
 # The count is fixed, so that the stage repeats exactly.

@@ -20,7 +20,9 @@ write_db $build_dir/5_1_grt.odb
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin 0.01 -max_buffer_percent 30
+if {$::env(ROUTE_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin 0.01 -max_buffer_percent 30
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -33,6 +35,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/report.tcl
 report_stage 5_1_grt
+write_db $build_dir/5_2_repaired.odb
 
 # DETAILED ROUTE
 detailed_route \
