@@ -74,7 +74,7 @@ The AXI outputs change only just after a clk_host rising edge, and the AXI input
 Resets
 ------
 
-Each reset is synchronous to its own domain, active low, and must be held for at least 32 clk_core cycles (eight clk_sata cycles). A reset acts on its own domain alone. No port accepts a transfer while the logic behind it is in reset: ``db_ready`` is low while clk_core is in reset, every AXI valid and ready output is low while clk_host is in reset, and every ``fis_tx_valid`` and ``fis_rx_ready`` is low while clk_sata is in reset. The clock divider and its gates take no reset, so the divided edges keep their phase through every reset.
+Each reset is synchronous to its own domain, active low, and must be held for at least 32 clk_core cycles (eight clk_sata cycles). A reset acts on its own domain alone. No port accepts a transfer while the logic behind it is in reset: ``db_ready`` and ``msix_valid`` are low while clk_core is in reset, so a core reset withdraws a waiting MSI-X request, every AXI valid and ready output is low while clk_host is in reset, and every ``fis_tx_valid`` and ``fis_rx_ready`` is low while clk_sata is in reset. The clock divider and its gates take no reset, so the divided edges keep their phase through every reset.
 
 .. list-table::
    :header-rows: 1

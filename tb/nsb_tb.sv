@@ -680,9 +680,13 @@ always @(posedge clk_core) begin
   end
 
   // MSI-X
-  if (msix_was_waiting && (!msix_valid || msix_vector != msix_held_vector))
+  // A core reset withdraws a waiting request, so the hold rule applies
+  // only outside reset.
+  if (!rst_core_n && core_reset_edges >= 3 && msix_valid)
+    fail("msix_valid high in core reset");
+  if (msix_was_waiting && rst_core_n && (!msix_valid || msix_vector != msix_held_vector))
     fail("msix_valid withdrawn or vector changed before its transfer");
-  msix_was_waiting = msix_valid && !msix_ready;
+  msix_was_waiting = msix_valid && !msix_ready && rst_core_n;
   msix_held_vector = msix_vector;
   if (msix_valid && msix_ready && rst_core_n && core_reset_edges == 0) begin
     msix_count++;
