@@ -25,7 +25,7 @@ COMMON := flow/setup.tcl flow/report.tcl
 EARLY_DB ?= $(BUILD)/3_1_global.odb
 CHECK_DB ?= $(BUILD)/3_1_global.odb
 
-.PHONY: all ci synth floorplan global place cts route final eco gds views ci-flow early \
+.PHONY: all ci synth floorplan global place cts grt route final eco gds views ci-flow early \
 	check-floorplan check-constraints check-cases signoff model clean FORCE \
 	ci-signoff ci-model
 
@@ -100,21 +100,30 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 
 cts: $(BUILD)/4_cts.odb
 
-# ROUTING
+# GLOBAL ROUTING AND REPAIR
 # Hold repair on the global routes can be left to an ECO on the routed
 # database (ROUTE_HOLD_REPAIR=0), for a pass whose tree is known to be the
 # cause of its hold misses.
 export ROUTE_HOLD_REPAIR ?= 1
 
-$(STAMPS)/route: $(BUILD)/4_cts.odb flow/route.tcl $(FUNC_SDC) $(COMMON) FORCE
+$(STAMPS)/grt: $(BUILD)/4_cts.odb flow/route.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs,$(ROUTE_HOLD_REPAIR))
+
+$(BUILD)/5_2_repaired.odb: $(STAMPS)/grt
+	$(call run_stage,flow/route.tcl,5_1_grt)
+
+grt: $(BUILD)/5_2_repaired.odb
+
+# DETAILED ROUTING
+$(STAMPS)/route: $(BUILD)/5_2_repaired.odb flow/detail_route.tcl $(FUNC_SDC) $(COMMON) FORCE
+	$(call hash_inputs)
 
 # Detailed routing is most of the run time, so this stage takes more threads.
 # The count is fixed, so that the stage repeats exactly.
 ROUTE_THREADS := 12
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	$(call run_stage,flow/route.tcl,5_route,THREADS=$(ROUTE_THREADS))
+	$(call run_stage,flow/detail_route.tcl,5_route,THREADS=$(ROUTE_THREADS))
 
 route: $(BUILD)/5_route.odb
 

@@ -36,15 +36,3 @@ estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/report.tcl
 report_stage 5_1_grt
 write_db $build_dir/5_2_repaired.odb
-
-# DETAILED ROUTE
-detailed_route \
-  -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer $max_signal_layer \
-  -output_drc $build_dir/reports/5_route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-check_antennas -report_file $build_dir/reports/5_route_antenna.rpt
-
-global_connect
-write_db $build_dir/5_route.odb
