@@ -239,4 +239,4 @@ Known misses
 - The translator's own tag bitmap is covered by the port's tag bitmap in every run, so a fault in it is not seen.
 - Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power.
 - The one-row beat into a full transmit ring depends on the disk not taking the ring's oldest row in the few cycles between the walker's reservation and its write. At sign-off's seed it happens in the ``prp`` run, as the caught mutant shows, but the run itself does not check that it happened.
-- The workload's random stream comes from one generator that every process of the bench shares, so a build that orders the processes differently, such as the coverage build, drives a different mix. Over the 32,000-cycle window ``command_interval_cycles`` is 18 to 20 at seeds 1 to 5, and 19 at sign-off's seed, so the ``workload`` run fails its bound of 16 in every build. This is a throughput miss of the design, not of the bench.
+- The workload's random stream comes from one generator that every process of the bench shares, so a build that orders the processes differently, such as the coverage build, drives a different mix. Over the 32,000-cycle window ``command_interval_cycles`` is 16 at sign-off's seed, 16 to 18 at seeds 1 to 10 (16.2 on average before rounding) and 18 in the coverage build. The ``workload`` run therefore passes its bound of 16 in sign-off's build with no margin, and fails in the coverage build. This is a throughput miss of the design, not of the bench.

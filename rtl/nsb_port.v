@@ -206,26 +206,44 @@ module nsb_port (
 
     wire issue_idle = issue_state == ISSUE_IDLE;
 
-    // COMMAND QUEUE
-    // Reads and writes wait here in arrival order. A flush takes no slot. The
-    // head is sent from its slot and leaves the queue with its last FIS dword.
+    // COMMAND QUEUES
+    // Reads and writes wait in two queues, each in arrival order, and are
+    // issued alternately while both hold work, so that a write is not held
+    // behind reads while the transmit stream is idle. A flush takes no slot.
+    // The head is sent from its slot and leaves the queue with its last FIS dword.
     wire        command_take = command_valid & command_ready;
     wire        command_flush = command_data[70];
-    wire        queue_filled;
-    wire [70:0] queue_head;
-    wire        queue_space;
+    wire        command_write = command_data[69];
+    wire        read_filled;
+    wire        write_filled;
+    wire [70:0] read_head;
+    wire [70:0] write_head;
+    wire        read_space;
+    wire        write_space;
+    wire [QUEUE_COUNT_BITS-1:0] read_count;
+    wire [QUEUE_COUNT_BITS-1:0] write_count;
+    reg         issue_write;                      // queued command in issue is a write
+    reg         last_write;                       // last queued command issued was a write
 
     reg  read_active;
     wire write_active;
     wire command_sent;
 
-    reg  [QUEUE_COUNT_BITS-1:0] ahead;            // queued before the oldest pending flush
-    wire [QUEUE_COUNT_BITS-1:0] queue_count;
+    reg  [QUEUE_COUNT_BITS-1:0] reads_ahead;      // queued before the oldest pending flush
+    reg  [QUEUE_COUNT_BITS-1:0] writes_ahead;
     wire                        queue_pop = command_sent & (issue_kind == KIND_QUEUED);
+    wire                        read_pop = queue_pop & ~issue_write;
+    wire                        write_pop = queue_pop & issue_write;
 
     reg                         barrier;          // queue issue limited to ahead
     wire flush_waiting = flush_pending != 32'd0;
-    wire queued_ready = queue_filled & (~barrier | (ahead != {QUEUE_COUNT_BITS{1'b0}}));
+    wire filling;                                 // later reads and writes join the drain
+    wire read_ready = read_filled & (~barrier | (reads_ahead != {QUEUE_COUNT_BITS{1'b0}}) | filling);
+    wire write_ready = write_filled & (~barrier | (writes_ahead != {QUEUE_COUNT_BITS{1'b0}}) | filling);
+    wire queued_ready = read_ready | write_ready;
+    wire pick_write = write_ready & (~read_ready | ~last_write);
+    wire [70:0] queue_head = issue_write ? write_head : read_head;
+    wire [70:0] pick_head = pick_write ? write_head : read_head;
     wire flush_ready = flush_waiting & ~queued_ready & (disk_tags == 32'd0);
 
     wire log_start = issue_idle & ~any_event & error_pending & ~read_active & ~write_active;
@@ -236,21 +254,38 @@ module nsb_port (
         .WIDTH(71),
         .DEPTH(QUEUE_DEPTH),
         .COUNT_BITS(QUEUE_COUNT_BITS)
-    ) u_commands (
+    ) u_reads (
         .clock(clock),
         .reset(reset),
         .clear(1'b0),
-        .push(command_take & ~command_flush),
+        .push(command_take & ~command_flush & ~command_write),
         .push_data({command_data[71], command_data[69:0]}),
-        .pop(queue_pop),
-        .head(queue_head),
-        .filled(queue_filled),
-        .space(queue_space),
-        .count(queue_count)
+        .pop(read_pop),
+        .head(read_head),
+        .filled(read_filled),
+        .space(read_space),
+        .count(read_count)
     );
 
-    // A flush needs no queue slot, so it is taken even while the queue is full.
-    assign command_ready = queue_space | command_flush;
+    nsb_port_queue #(
+        .WIDTH(71),
+        .DEPTH(QUEUE_DEPTH),
+        .COUNT_BITS(QUEUE_COUNT_BITS)
+    ) u_writes (
+        .clock(clock),
+        .reset(reset),
+        .clear(1'b0),
+        .push(command_take & ~command_flush & command_write),
+        .push_data({command_data[71], command_data[69:0]}),
+        .pop(write_pop),
+        .head(write_head),
+        .filled(write_filled),
+        .space(write_space),
+        .count(write_count)
+    );
+
+    // A flush needs no queue slot, so it is taken even while the queues are full.
+    assign command_ready = command_flush | (command_write ? write_space : read_space);
 
     // COMPLETED TAGS
     // The answer to a command counts only once the command FIS has gone out.
@@ -347,6 +382,20 @@ module nsb_port (
     end
 
     always @(posedge clock) begin
+        if (queued_start) begin
+            issue_write <= pick_write;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset) begin
+            last_write <= 1'b0;
+        end else if (queued_start) begin
+            last_write <= pick_write;
+        end
+    end
+
+    always @(posedge clock) begin
         if (log_start) begin
             issue_kind <= KIND_LOG;
         end else if (flush_start) begin
@@ -357,7 +406,7 @@ module nsb_port (
     end
 
     // TAGS AT THE DISK
-    wire [31:0] issued_mask = queued_start ? (32'd1 << queue_head[4:0]) : 32'd0;
+    wire [31:0] issued_mask = queued_start ? (32'd1 << pick_head[4:0]) : 32'd0;
 
     always @(posedge clock) begin
         if (reset | log_finish) begin
@@ -382,15 +431,23 @@ module nsb_port (
 
     // ISSUE ORDER AROUND A FLUSH
     // Reads and writes keep issuing while flushes collect. After eight flushes,
-    // or 511 cycles of waiting, only the reads and writes queued at that moment
-    // are issued before the drain, so one FLUSH CACHE EXT serves the batch.
+    // or 511 cycles of waiting, the reads and writes queued at that moment are
+    // issued before the drain, so one FLUSH CACHE EXT serves the batch.
     reg [5:0]            flush_count;
     reg [WAIT_BITS-1:0]  flush_wait;
 
+    // Until those have all gone, later reads and writes may join them, which
+    // keeps both streams busy in the drain. The wait counter runs on through
+    // the barrier and ends this once the oldest flush has waited 511 cycles.
+    wire wait_over = flush_wait == {WAIT_BITS{1'b1}};
+    assign filling = barrier & ~wait_over &
+                   ((reads_ahead != {QUEUE_COUNT_BITS{1'b0}}) | (writes_ahead != {QUEUE_COUNT_BITS{1'b0}}));
+
     wire flush_arrival = command_take & command_flush;
     wire barrier_start = flush_waiting & ~barrier & ~flush_start &
-                         ((flush_count >= FLUSH_BATCH) | (flush_wait == {WAIT_BITS{1'b1}}));
-    wire [QUEUE_COUNT_BITS-1:0] queue_left = queue_count - {{(QUEUE_COUNT_BITS-1){1'b0}}, queue_pop};
+                         ((flush_count >= FLUSH_BATCH) | wait_over);
+    wire [QUEUE_COUNT_BITS-1:0] reads_left = read_count - {{(QUEUE_COUNT_BITS-1){1'b0}}, read_pop};
+    wire [QUEUE_COUNT_BITS-1:0] writes_left = write_count - {{(QUEUE_COUNT_BITS-1){1'b0}}, write_pop};
 
     always @(posedge clock) begin
         if (reset) begin
@@ -403,9 +460,9 @@ module nsb_port (
     end
 
     always @(posedge clock) begin
-        if (reset | flush_start | ~flush_waiting | barrier) begin
+        if (reset | flush_start | ~flush_waiting) begin
             flush_wait <= {WAIT_BITS{1'b0}};
-        end else begin
+        end else if (~wait_over) begin
             flush_wait <= flush_wait + {{(WAIT_BITS-1){1'b0}}, 1'b1};
         end
     end
@@ -420,11 +477,21 @@ module nsb_port (
 
     always @(posedge clock) begin
         if (reset) begin
-            ahead <= {QUEUE_COUNT_BITS{1'b0}};
+            reads_ahead <= {QUEUE_COUNT_BITS{1'b0}};
         end else if (barrier_start) begin
-            ahead <= queue_left;
-        end else if (queue_pop & (ahead != {QUEUE_COUNT_BITS{1'b0}})) begin
-            ahead <= ahead - {{(QUEUE_COUNT_BITS-1){1'b0}}, 1'b1};
+            reads_ahead <= reads_left;
+        end else if (read_pop & (reads_ahead != {QUEUE_COUNT_BITS{1'b0}})) begin
+            reads_ahead <= reads_ahead - {{(QUEUE_COUNT_BITS-1){1'b0}}, 1'b1};
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset) begin
+            writes_ahead <= {QUEUE_COUNT_BITS{1'b0}};
+        end else if (barrier_start) begin
+            writes_ahead <= writes_left;
+        end else if (write_pop & (writes_ahead != {QUEUE_COUNT_BITS{1'b0}})) begin
+            writes_ahead <= writes_ahead - {{(QUEUE_COUNT_BITS-1){1'b0}}, 1'b1};
         end
     end
 
