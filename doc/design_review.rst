@@ -131,4 +131,24 @@ A second reading of the plan and requirements found six more cases. All six held
      - The interface fixes the first divided edge at core edge 4 after the one that samples ``div_sync`` high. The testbench builds its own reference phase from ``div_sync``.
      - every run: the bench asserts that AXI and FIS outputs change only after its reference edges
 
+Root gate for clk_core
+----------------------
+
+Idle power on the placed netlist of the first full pass was far over the target, and the running clk_core tree alone took more than the idle budget. clk_core therefore gets root gates like the divided clocks. This changes the clocking plan, so the change is entered here with the case behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - With the queues empty and the ports idle, about 6,400 clk_core flops that synthesis left without a clock gate see every edge, and so does the whole clk_core tree. On the placed netlist of the first full pass, idle standard-cell power is 56% of the workload's, and 51.5% once the tree is built, against 15%. The tree's clock nets and buffers alone take about 5 mW while idle, more than the idle budget of about 3.7 mW.
+     - high
+     - A main root gate for clk_core, enabled while a core unit reports work, while a divided domain runs, while a reset is held, for 16 cycles after these, and in any cycle with ``db_valid`` high. An always-on gate, held open, clocks the intake, which takes the doorbell beat on its own edge, so the doorbell latency stays at 10 cycles. Registers with a reset and an enable keep the reset inside the enable, and the per-tag and per-queue flags load under shared enables, so synthesis gives them clock gates.
+     - ``check-idle-power`` on the placed netlist; ``latency`` for the doorbell figure after the core has stopped; ``idle``; still needed: a bench case with each reset, and a word from each divided domain, arriving while the core is stopped, and the skew at the crossings once the tree script builds the two new roots
+
 Two questions were left to the first runs: whether idle power stays under 15% of the workload's while the clk_core tree keeps running, and the strap pitch needed for 3% static IR drop. Both are measured on the placed and routed design, and ``runs/`` records each figure with the run that gave it.

@@ -15,6 +15,8 @@ The divided clocks are made by clock gate cells (``nsb_clock_gate``) on the root
 
 ``phase_hit`` for clk_host is high in the clk_core cycles that end on an even edge, and for clk_sata in those that end on a multiple of four. The enable registers take no reset. ``busy`` and ``wake`` are status bits of the domain and of the crossings into it, each registered on clk_core before the enable logic. ``any_reset`` is high while any of the three domains is in reset, so that every crossing sees both of its sides clocked while its handshake is cleared. In scan shift ``scan_mode`` drives the test enable of every gate, so the divider and the idle gates are bypassed and every register takes ``scan_clk``.
 
+clk_core has two root gates as well. The main gate clocks the arbiter, the pointer table, the translator, the completion poster and the clk_core ends of the crossings. It is enabled while one of those units reports work, while either divided domain's main gate is enabled by its status or a reset, for 16 cycles after the last of these, and in any cycle with ``db_valid`` high. The always-on gate has its enable tied high and clocks the intake, so a doorbell beat is taken on the edge it arrives and the main gate opens for the next edge, the first that reads the intake's events. The doorbell latency is therefore the same whether the core was stopped or not. The clock unit's own registers stay on the root.
+
 .. list-table::
    :header-rows: 1
 
@@ -27,7 +29,7 @@ The divided clocks are made by clock gate cells (``nsb_clock_gate``) on the root
      - 1.111 ns
      - 33.3 ps
      - 350 ps
-     - leaf gates from synthesis
+     - root gates, then leaf gates
    * - clk_host
      - 2.222 ns
      - 66.7 ps

@@ -81,14 +81,15 @@ proc mean_arrivals {} {
 
 # DOMAIN BALANCE
 # Each root gate's registers are brought to the mean arrival of the
-# registers under the entry buffer (clk_core's own), by buffers ahead of
-# that gate alone. The always-on gates' small trees need the most.
+# registers under the core main gate, which clocks most of clk_core, by
+# buffers ahead of that gate alone. The always-on gates' small trees need
+# the most. The clock unit's own registers stay on the entry net.
 proc balance_root_gates {} {
   lassign [mean_arrivals] means counts
   puts "clock balance: before, mean arrival by root [dict map {root time} $means {format %.1f $time}], sinks $counts"
-  set core [dict get $means entry]
+  set core [dict get $means u_core_main_gate]
   dict for {root mean} $means {
-    if {![string match u_*_gate $root]} continue
+    if {![string match u_*_gate $root] || $root eq "u_core_main_gate"} continue
     set lack [expr {$core - $mean}]
     set pin [get_pins u_clocks.$root.u_cell/CLK]
     set start [slow_arrival $pin]
@@ -107,4 +108,97 @@ proc balance_root_gates {} {
   estimate_parasitics -placement
   lassign [mean_arrivals] means counts
   puts "clock balance: after, mean arrival by root [dict map {root time} $means {format %.1f $time}]"
+}
+
+# DELAY CHAINS
+# The builder puts a chain of delay buffers ahead of the ungated registers of
+# a clock to match its gated branches, and overestimates the gates' delay.
+# With strong gates the registers behind a chain still arrived up to 45 ps
+# after the same root's other sinks at the slow corner. Each chain is
+# shortened by the number of its buffers that this excess amounts to.
+proc chain_tail {net} {
+  global chain_tail_of
+  set name [$net getName]
+  if {[info exists chain_tail_of($name)]} { return $chain_tail_of($name) }
+  set tail ""
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match delaybuf_* [$inst getName]]} {
+      set tail [$inst getName]
+    } elseif {[string match BUF* $master]} {
+      set tail [chain_tail [[$inst findITerm A] getNet]]
+    } elseif {[string match ICG* $master] && ![string match u_clocks.* [$inst getName]]} {
+      set tail [chain_tail [[$inst findITerm CLK] getNet]]
+    }
+  }
+  set chain_tail_of($name) $tail
+  return $tail
+}
+
+proc chain_of {tail} {
+  set block [ord::get_db_block]
+  set chain [list $tail]
+  set inst [$block findInst $tail]
+  while {1} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+    set inst [$driver getInst]
+    set chain [linsert $chain 0 [$inst getName]]
+  }
+  return $chain
+}
+
+proc trim_delay_chains {} {
+  global tree_root_of chain_tail_of
+  array unset tree_root_of
+  array unset chain_tail_of
+  report_wns > /dev/null
+  set block [ord::get_db_block]
+  set sum {}
+  set count {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} continue
+    set time [slow_arrival $pin]
+    if {$time eq ""} continue
+    set key [list [tree_root [$db_pin getNet]] [chain_tail [$db_pin getNet]]]
+    dict incr count $key
+    dict set sum $key [expr {[dict exists $sum $key] ? [dict get $sum $key] + $time : $time}]
+  }
+  set removed {}
+  dict for {key total} $sum {
+    lassign $key root tail
+    if {$tail eq ""} continue
+    set free [list $root ""]
+    if {![dict exists $sum $free]} continue
+    set excess [expr {$total / [dict get $count $key] - [dict get $sum $free] / [dict get $count $free]}]
+    set chain [chain_of $tail]
+    set head [$block findInst [lindex $chain 0]]
+    set span [expr {[slow_arrival [get_pins $tail/Y]] - [slow_arrival [get_pins [$head getName]/A]]}]
+    set step [expr {$span / [llength $chain]}]
+    set cut [expr {max(0, min([llength $chain], int(floor($excess / $step + 0.5))))}]
+    puts "clock balance: chain $tail of [llength $chain] buffers on $root, [dict get $count $key] sinks [format %.1f $excess] ps late, [format %.1f $step] ps a buffer, $cut removed"
+    if {$cut > 0} { lappend removed {*}[lrange $chain 0 [expr {$cut - 1}]] }
+  }
+  # remove_buffers stopped in findPin on these chains, so each buffer's
+  # loads are moved to its input net by odb instead.
+  # Chains that branch share their first buffers, which go once.
+  set block [ord::get_db_block]
+  set removed [lsort -unique $removed]
+  foreach name $removed {
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach pin [$output_net getITerms] {
+      if {[$pin getInst] eq $inst} continue
+      $pin disconnect
+      $pin connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+  puts "clock balance: [llength $removed] delay buffers removed"
+  estimate_parasitics -placement
 }

@@ -23,12 +23,24 @@ foreach it [$port_net getITerms] {
 $entry setLocation $entry_x [expr {$entry_y - 3000}]
 $entry setPlacementStatus PLACED
 
+# CLOCK GATES
+# The builder balances gated branches at the slow corner, where a weak LVT
+# gate with a slow output edge made it add a chain of twelve SLVT buffers
+# ahead of the ungated registers. At the fast corner that chain arrived
+# 150 ps after the gated branches. Strong SLVT gates scale with the buffers.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICGx*_ASAP7_75t_L [[$inst getMaster] getName]]} {
+    $inst swapMaster $strong_gate
+  }
+}
+
 # ROOT GATES
-# The four root gates sit beside the entry buffer. Their clock pins leave
+# The six root gates sit beside the entry buffer. Their clock pins leave
 # the net while the trees are built and return afterwards.
 set offset 3000
 set root_gate_pins {}
-foreach name {u_host_main_gate u_host_always_gate u_sata_main_gate u_sata_always_gate} {
+foreach name {u_core_main_gate u_core_always_gate u_host_main_gate u_host_always_gate u_sata_main_gate u_sata_always_gate} {
   set gate [$block findInst u_clocks.$name.u_cell]
   $gate setLocation [expr {$entry_x + $offset}] [expr {$entry_y - 3000}]
   $gate setPlacementStatus PLACED
@@ -53,15 +65,16 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # TREES
-# SLVT buffers on M5 estimates. Larger leaf clusters save a level of the
-# H-tree at this sink count.
+# SLVT buffers on M5 estimates. Clusters of 20 sinks within 30 um keep the
+# leaf delay even (pass-1's clusters of 30 within 50 um had leaves of 76 ps
+# at FF beside ones of 25).
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 50 \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
   -balance_levels \
   -repair_clock_nets
 foreach pin $root_gate_pins { $pin connect $entry_net }

@@ -11,9 +11,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # DOMAIN BALANCE
-# The divided domains are brought to the core domain's mean arrival at the
-# slow corner by buffers ahead of their root gates.
+# Delay chains are shortened first. Then the divided domains are brought to
+# the core domain's mean arrival at the slow corner by buffers ahead of their
+# root gates.
 source $::env(FLOW_DIR)/clock_balance.tcl
+trim_delay_chains
 balance_root_gates
 estimate_parasitics -placement
 

@@ -74,6 +74,8 @@ module nsb #(
     assign scan_out = 16'd0;
 
     // CLOCKS AND RESETS
+    wire clk_core_main;
+    wire clk_core_always;
     wire clk_host;
     wire clk_sata;
     wire clk_sata_always;
@@ -83,10 +85,12 @@ module nsb #(
     wire host_reset_core;
     wire sata_reset_core;
 
+    wire [3:0]  core_status;
     wire [30:0] host_status;
     wire [55:0] sata_status;
 
     nsb_clocks #(
+        .CORE_STATUS_WIDTH (4),
         .HOST_STATUS_WIDTH (31),
         .SATA_STATUS_WIDTH (56)
     ) u_clocks (
@@ -96,8 +100,12 @@ module nsb #(
         .rst_core_n      (rst_core_n),
         .rst_host_n      (rst_host_n),
         .rst_sata_n      (rst_sata_n),
+        .core_wake       (db_valid),
+        .core_status     (core_status),
         .host_status     (host_status),
         .sata_status     (sata_status),
+        .clk_core_main   (clk_core_main),
+        .clk_core_always (clk_core_always),
         .clk_host        (clk_host),
         .clk_sata        (clk_sata),
         .clk_sata_always (clk_sata_always),
@@ -143,7 +151,7 @@ module nsb #(
     nsb_intake #(
         .NUM_QUEUES (NUM_QUEUES)
     ) u_intake (
-        .clock             (clk_core),
+        .clock             (clk_core_always),
         .reset             (core_reset),
         .reset_port_n      (rst_core_n),
         .db_data           (db_data),
@@ -200,11 +208,12 @@ module nsb #(
     wire [15:0] rewind_slot;
     wire [2:0]  rewind_port;
     wire [7:0]  port_available;
+    wire        arbiter_busy;
 
     nsb_arbiter #(
         .NUM_QUEUES (NUM_QUEUES)
     ) u_arbiter (
-        .clock                   (clk_core),
+        .clock                   (clk_core_main),
         .reset                   (core_reset),
         .host_reset              (host_reset_core),
         .sq_doorbell_valid       (sq_doorbell_valid),
@@ -238,7 +247,8 @@ module nsb #(
         .rewind_queue            (rewind_queue),
         .rewind_slot             (rewind_slot),
         .rewind_port             (rewind_port),
-        .port_available          (port_available)
+        .port_available          (port_available),
+        .busy                    (arbiter_busy)
     );
 
     // POINTER TABLE
@@ -250,11 +260,12 @@ module nsb #(
     wire [15:0] result_slot;
     wire        result_phase;
     wire        head_moved;
+    wire        qptr_busy;
 
     nsb_qptr #(
         .NUM_QUEUES (NUM_QUEUES)
     ) u_qptr (
-        .clock             (clk_core),
+        .clock             (clk_core_main),
         .reset             (core_reset),
         .cq_create_valid   (cq_create_valid),
         .cq_create_queue   (cq_create_queue),
@@ -271,7 +282,8 @@ module nsb #(
         .result_accepted   (result_accepted),
         .result_slot       (result_slot),
         .result_phase      (result_phase),
-        .head_moved        (head_moved)
+        .head_moved        (head_moved),
+        .busy              (qptr_busy)
     );
 
     // TRANSLATOR
@@ -306,11 +318,12 @@ module nsb #(
     wire         context_read_ready;
     wire [7:0]   context_read_tag;
     wire [27:0]  context_read_data;
+    wire         translator_busy;
 
     nsb_translator #(
         .NUM_QUEUES (NUM_QUEUES)
     ) u_translator (
-        .clock                   (clk_core),
+        .clock                   (clk_core_main),
         .reset                   (core_reset),
         .host_reset              (host_reset_core),
         .sata_reset              (sata_reset_core),
@@ -361,7 +374,8 @@ module nsb #(
         .context_read_valid      (context_read_valid),
         .context_read_ready      (context_read_ready),
         .context_read_tag        (context_read_tag),
-        .context_read_data       (context_read_data)
+        .context_read_data       (context_read_data),
+        .busy                    (translator_busy)
     );
 
     // COMPLETION POSTER
@@ -377,11 +391,12 @@ module nsb #(
     wire         core_cqe_response_valid;
     wire         core_cqe_response_ready;
     wire [0:0]   core_cqe_response_data;
+    wire         completion_busy;
 
     nsb_completion #(
         .NUM_QUEUES (NUM_QUEUES)
     ) u_completion (
-        .clock                   (clk_core),
+        .clock                   (clk_core_main),
         .reset                   (core_reset),
         .host_reset              (host_reset_core),
         .sata_reset              (sata_reset_core),
@@ -432,7 +447,8 @@ module nsb #(
         .msix_valid              (msix_valid),
         .msix_ready              (msix_ready),
         .err_fatal               (err_fatal),
-        .err_code                (err_code)
+        .err_code                (err_code),
+        .busy                    (completion_busy)
     );
 
     // CORE AND HOST CROSSINGS
@@ -466,7 +482,7 @@ module nsb #(
     nsb_handoff #(
         .WIDTH (58)
     ) u_fetch_handoff (
-        .source_clock      (clk_core),
+        .source_clock      (clk_core_main),
         .source_reset      (1'b0),
         .source_valid      (fetch_valid),
         .source_ready      (fetch_ready),
@@ -488,7 +504,7 @@ module nsb #(
         .source_ready      (host_fetch_return_ready),
         .source_data       (host_fetch_return_data),
         .source_pending    (fetch_return_pending),
-        .destination_clock (clk_core),
+        .destination_clock (clk_core_main),
         .destination_reset (1'b0),
         .destination_valid (core_fetch_return_valid),
         .destination_ready (core_fetch_return_ready),
@@ -498,7 +514,7 @@ module nsb #(
     nsb_handoff #(
         .WIDTH (188)
     ) u_cqe_handoff (
-        .source_clock      (clk_core),
+        .source_clock      (clk_core_main),
         .source_reset      (1'b0),
         .source_valid      (core_cqe_valid),
         .source_ready      (core_cqe_ready),
@@ -520,7 +536,7 @@ module nsb #(
         .source_ready      (host_cqe_response_ready),
         .source_data       (host_cqe_response_data),
         .source_pending    (cqe_response_pending),
-        .destination_clock (clk_core),
+        .destination_clock (clk_core_main),
         .destination_reset (1'b0),
         .destination_valid (core_cqe_response_valid),
         .destination_ready (core_cqe_response_ready),
@@ -530,7 +546,7 @@ module nsb #(
     nsb_handoff #(
         .WIDTH (158)
     ) u_context_handoff (
-        .source_clock      (clk_core),
+        .source_clock      (clk_core_main),
         .source_reset      (1'b0),
         .source_valid      (core_context_valid),
         .source_ready      (core_context_ready),
@@ -552,7 +568,7 @@ module nsb #(
         .source_ready      (host_done_ready),
         .source_data       (host_done_data),
         .source_pending    (done_pending),
-        .destination_clock (clk_core),
+        .destination_clock (clk_core_main),
         .destination_reset (1'b0),
         .destination_valid (core_done_valid),
         .destination_ready (core_done_ready),
@@ -666,7 +682,7 @@ module nsb #(
             nsb_handoff #(
                 .WIDTH (72)
             ) u_command_handoff (
-                .source_clock      (clk_core),
+                .source_clock      (clk_core_main),
                 .source_reset      (1'b0),
                 .source_valid      (core_command_valid[port]),
                 .source_ready      (core_command_ready[port]),
@@ -688,7 +704,7 @@ module nsb #(
                 .source_ready      (sata_completion_ready),
                 .source_data       (sata_completion_data),
                 .source_pending    (completion_pending[port]),
-                .destination_clock (clk_core),
+                .destination_clock (clk_core_main),
                 .destination_reset (1'b0),
                 .destination_valid (core_completion_valid[port]),
                 .destination_ready (core_completion_ready[port]),
@@ -781,7 +797,11 @@ module nsb #(
 
     // IDLE GATE STATUS
     // A handoff keeps both of its domains clocked while a word is in flight,
-    // so that the far side takes it and the near side sees it taken.
+    // so that the far side takes it and the near side sees it taken. The
+    // core also runs whenever a divided domain runs, which the clock unit
+    // adds to the core's own status.
+    assign core_status = {arbiter_busy, qptr_busy, translator_busy, completion_busy};
+
     assign host_status = {
         host_busy,
         fetch_pending, cqe_pending, context_pending,

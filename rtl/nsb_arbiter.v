@@ -46,7 +46,9 @@ module nsb_arbiter #(
     input      [5:0]  rewind_queue,
     input      [15:0] rewind_slot,
     input      [2:0]  rewind_port,
-    input      [7:0]  port_available
+    input      [7:0]  port_available,
+
+    output            busy
 );
 
     localparam GROUPS = NUM_QUEUES / 8;
@@ -217,6 +219,15 @@ module nsb_arbiter #(
 
     assign rewind_ready = ~walk_rewind & ~grant_advance;
 
+    // QUEUE FLAG ENABLE
+    // The created, not-empty and masked flags of every queue load together,
+    // only in a cycle that can change one of them. Their next states are
+    // AND-OR terms, since a hold branch per queue would leave each flag a
+    // one-bit enable that no clock gate takes.
+    wire [NUM_QUEUES-1:0] port_free_vector;
+    wire                  flags_load = reset | sq_create_valid | sq_delete_valid | tail_write | grant_advance
+                                     | rewind_take | (|(masked & port_free_vector));
+
     // PER QUEUE
     genvar queue;
     generate
@@ -227,40 +238,25 @@ module nsb_arbiter #(
             wire head_here = grant_advance ? grant_select[queue] : rewind_take & (rewind_target == queue);
             wire mask_here = rewind_take_port & (rewind_queue == queue);
             wire port_free = port_available[mask_port[3*queue +: 3]];
+            wire clear = reset | creating;
+            wire head_taken = ~clear & head_here;
+            wire tail_taken = ~clear & ~head_here & tail_here;
+            wire flag_keep = ~clear & ~head_here & ~tail_here;
+
+            assign port_free_vector[queue] = port_free;
 
             always @(posedge clock) begin
-                if (reset) begin
-                    created[queue] <= 1'b0;
-                end else if (creating) begin
-                    created[queue] <= 1'b1;
-                end else if (deleting) begin
-                    created[queue] <= 1'b0;
+                if (flags_load) begin
+                    created[queue] <= ~reset & (creating | (created[queue] & ~deleting));
+                    not_empty[queue] <= (head_taken & head_side_not_empty) | (tail_taken & tail_side_not_empty)
+                                      | (flag_keep & not_empty[queue]);
+                    masked[queue] <= ~clear & (mask_here | (masked[queue] & ~port_free));
                 end
             end
 
             always @(posedge clock) begin
-                if (reset | creating) begin
-                    not_empty[queue] <= 1'b0;
-                end else if (head_here) begin
-                    not_empty[queue] <= head_side_not_empty;
-                end else if (tail_here) begin
-                    not_empty[queue] <= tail_side_not_empty;
-                end
-            end
-
-            always @(posedge clock) begin
-                if (reset | creating) begin
-                    masked[queue] <= 1'b0;
-                end else if (mask_here) begin
-                    masked[queue] <= 1'b1;
-                end else if (port_free) begin
-                    masked[queue] <= 1'b0;
-                end
-            end
-
-            always @(posedge clock) begin
-                if (mask_here) begin
-                    mask_port[3*queue +: 3] <= rewind_port;
+                if (rewind_take_port) begin
+                    mask_port[3*queue +: 3] <= ({3{mask_here}} & rewind_port) | ({3{~mask_here}} & mask_port[3*queue +: 3]);
                 end
             end
 
@@ -271,19 +267,17 @@ module nsb_arbiter #(
                 end
             end
 
+            // The reset sits inside the enable, because synthesis otherwise
+            // folds the enable into the data path and leaves no clock gate.
             always @(posedge clock) begin
-                if (reset | creating) begin
-                    tail[16*queue +: 16] <= 16'd0;
-                end else if (tail_here) begin
-                    tail[16*queue +: 16] <= sq_doorbell_value;
+                if (clear | tail_here) begin
+                    tail[16*queue +: 16] <= clear ? 16'd0 : sq_doorbell_value;
                 end
             end
 
             always @(posedge clock) begin
-                if (reset | creating) begin
-                    head[16*queue +: 16] <= 16'd0;
-                end else if (head_here) begin
-                    head[16*queue +: 16] <= head_value;
+                if (clear | head_here) begin
+                    head[16*queue +: 16] <= clear ? 16'd0 : head_value;
                 end
             end
         end
@@ -314,6 +308,10 @@ module nsb_arbiter #(
     generate
         for (group = 0; group < 8; group = group + 1) begin : group_slot
             if (group < GROUPS) begin : present
+                // With no queue nominated and no candidate left, the pick
+                // would load zeros over zeros, so the group's candidates hold.
+                wire candidates_load = (|nominated[8*group +: 8]) | (|candidate_select[32*group +: 32]);
+
                 for (class_index = 0; class_index < 4; class_index = class_index + 1) begin : class_slot
                     wire [7:0] in_class;
 
@@ -322,7 +320,9 @@ module nsb_arbiter #(
                     end
 
                     always @(posedge clock) begin
-                        candidate_select[32*group+8*class_index +: 8] <= pick8(in_class, member_mask[8*group +: 8]);
+                        if (candidates_load) begin
+                            candidate_select[32*group+8*class_index +: 8] <= pick8(in_class, member_mask[8*group +: 8]);
+                        end
                     end
 
                     assign group_ready[8*class_index+group] = |(candidate_select[32*group+8*class_index +: 8] & eligible[8*group +: 8]);
@@ -345,10 +345,8 @@ module nsb_arbiter #(
                                         | ({8{class_win[3]}} & above8(candidate_select[32*group+24 +: 8]));
 
                 always @(posedge clock) begin
-                    if (reset) begin
-                        member_mask[8*group +: 8] <= 8'd0;
-                    end else if (granting & pick_group[group]) begin
-                        member_mask[8*group +: 8] <= member_after;
+                    if (reset | (granting & pick_group[group])) begin
+                        member_mask[8*group +: 8] <= reset ? 8'd0 : member_after;
                     end
                 end
             end else begin : absent
@@ -388,10 +386,8 @@ module nsb_arbiter #(
             assign group_win[8*ready_class +: 8] = pick8(group_ready[8*ready_class +: 8], group_mask[8*ready_class +: 8]);
 
             always @(posedge clock) begin
-                if (reset) begin
-                    group_mask[8*ready_class +: 8] <= 8'd0;
-                end else if (granting & class_win[ready_class]) begin
-                    group_mask[8*ready_class +: 8] <= above8(group_win[8*ready_class +: 8]);
+                if (reset | (granting & class_win[ready_class])) begin
+                    group_mask[8*ready_class +: 8] <= reset ? 8'd0 : above8(group_win[8*ready_class +: 8]);
                 end
             end
         end
@@ -414,15 +410,14 @@ module nsb_arbiter #(
     wire [5:0]            fast_queue = fast_granting ? sq_doorbell_queue : 6'd0;
 
     always @(posedge clock) begin
-        if (reset) begin
-            grant_valid <= 1'b0;
-            grant_select <= {NUM_QUEUES{1'b0}};
-        end else if (grant_load) begin
-            grant_valid <= 1'b1;
-            grant_select <= pick_select | fast_select;
-        end else if (grant_advance) begin
-            grant_valid <= 1'b0;
-            grant_select <= {NUM_QUEUES{1'b0}};
+        if (reset | grant_load | grant_advance) begin
+            if (reset | ~grant_load) begin
+                grant_valid <= 1'b0;
+                grant_select <= {NUM_QUEUES{1'b0}};
+            end else begin
+                grant_valid <= 1'b1;
+                grant_select <= pick_select | fast_select;
+            end
         end
     end
 
@@ -434,23 +429,19 @@ module nsb_arbiter #(
 
     // Credits
     always @(posedge clock) begin
-        if (reset) begin
-            credit_high <= 9'd0;
-            credit_medium <= 9'd0;
-            credit_low <= 9'd0;
-        end else if (granting & new_round) begin
-            credit_high <= {1'b0, weight_high} + {8'd0, ~class_win[1]};
-            credit_medium <= {1'b0, weight_medium} + {8'd0, ~class_win[2]};
-            credit_low <= {1'b0, weight_low} + {8'd0, ~class_win[3]};
-        end else if (granting) begin
-            if (class_win[1]) begin
-                credit_high <= credit_high - 9'd1;
-            end
-            if (class_win[2]) begin
-                credit_medium <= credit_medium - 9'd1;
-            end
-            if (class_win[3]) begin
-                credit_low <= credit_low - 9'd1;
+        if (reset | granting) begin
+            if (reset) begin
+                credit_high <= 9'd0;
+                credit_medium <= 9'd0;
+                credit_low <= 9'd0;
+            end else if (new_round) begin
+                credit_high <= {1'b0, weight_high} + {8'd0, ~class_win[1]};
+                credit_medium <= {1'b0, weight_medium} + {8'd0, ~class_win[2]};
+                credit_low <= {1'b0, weight_low} + {8'd0, ~class_win[3]};
+            end else begin
+                credit_high <= credit_high - {8'd0, class_win[1]};
+                credit_medium <= credit_medium - {8'd0, class_win[2]};
+                credit_low <= credit_low - {8'd0, class_win[3]};
             end
         end
     end
@@ -575,12 +566,8 @@ module nsb_arbiter #(
             end
 
             always @(posedge clock) begin
-                if (clearing_records) begin
-                    record_lost_store[entry] <= 1'b0;
-                end else if (pushing) begin
-                    record_lost_store[entry] <= 1'b0;
-                end else if (host_reset) begin
-                    record_lost_store[entry] <= 1'b1;
+                if (clearing_records | address_launch | host_reset) begin
+                    record_lost_store[entry] <= ~clearing_records & ~pushing & (host_reset | record_lost_store[entry]);
                 end
             end
         end
@@ -592,5 +579,8 @@ module nsb_arbiter #(
     assign record_next = record_next_store[read_index];
     assign record_completion_queue = record_cq_store[read_index];
     assign record_stale = head_stale;
+
+    // BUSY
+    assign busy = (|not_empty) | grant_valid | slot_valid | address_valid | records_filled;
 
 endmodule

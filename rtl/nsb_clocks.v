@@ -1,5 +1,6 @@
 // Divided clocks, idle gates and reset samplers of the three functional domains.
 module nsb_clocks #(
+    parameter CORE_STATUS_WIDTH = 1,
     parameter HOST_STATUS_WIDTH = 1,
     parameter SATA_STATUS_WIDTH = 1
 ) (
@@ -9,9 +10,13 @@ module nsb_clocks #(
     input                          rst_core_n,
     input                          rst_host_n,
     input                          rst_sata_n,
+    input                          core_wake,          // db_valid
+    input  [CORE_STATUS_WIDTH-1:0] core_status,        // busy levels for clk_core
     input  [HOST_STATUS_WIDTH-1:0] host_status,        // busy and wake levels for clk_host
     input  [SATA_STATUS_WIDTH-1:0] sata_status,        // busy and wake levels for clk_sata
 
+    output                         clk_core_main,
+    output                         clk_core_always,
     output                         clk_host,
     output                         clk_sata,
     output                         clk_sata_always,
@@ -46,10 +51,12 @@ module nsb_clocks #(
     wire sata_hit_next = phase_next == 2'd3;
 
     // STATUS SAMPLES
+    reg [CORE_STATUS_WIDTH-1:0] core_status_core;
     reg [HOST_STATUS_WIDTH-1:0] host_status_core;
     reg [SATA_STATUS_WIDTH-1:0] sata_status_core;
 
     always @(posedge clock) begin
+        core_status_core <= core_status;
         host_status_core <= host_status;
         sata_status_core <= sata_status;
         host_reset_core <= host_reset;
@@ -99,16 +106,37 @@ module nsb_clocks #(
         end
     end
 
+    wire host_run = host_seen | (host_hold != 4'd0) | reset_running;
+    wire sata_run = sata_seen | (sata_hold != 4'd0) | reset_running;
+
+    // CORE IDLE HOLD
+    // The core runs whenever a divided domain runs, so every crossing word
+    // and every level from those domains is taken while it changes. A
+    // doorbell beat wakes the core in the cycle it arrives. The intake takes
+    // the beat on the always-on branch, and the gate passes the next edge,
+    // which is the first that reads the intake's events.
+    reg [3:0] core_hold;
+
+    wire core_seen = |core_status_core;
+    wire core_run = core_wake | core_seen | (core_hold != 4'd0) | host_run | sata_run;
+
+    always @(posedge clock) begin
+        if (core_wake | core_seen | host_run | sata_run) begin
+            core_hold <= 4'd15;
+        end else if (core_hold != 4'd0) begin
+            core_hold <= core_hold - 4'd1;
+        end
+    end
+
     // GATE ENABLES
+    reg core_main_enable;
     reg host_main_enable;
     reg host_always_enable;
     reg sata_main_enable;
     reg sata_always_enable;
 
-    wire host_run = host_seen | (host_hold != 4'd0) | reset_running;
-    wire sata_run = sata_seen | (sata_hold != 4'd0) | reset_running;
-
     always @(posedge clock) begin
+        core_main_enable <= core_run;
         host_always_enable <= host_hit_next;
         host_main_enable <= host_hit_next & host_run;
         sata_always_enable <= sata_hit_next;
@@ -116,6 +144,22 @@ module nsb_clocks #(
     end
 
     // ROOT GATES
+    nsb_clock_gate u_core_main_gate (
+        .clock       (clock),
+        .enable      (core_main_enable),
+        .test_enable (scan_mode),
+        .gated_clock (clk_core_main)
+    );
+
+    // Held open, so that the always-on branch starts with the same cell
+    // delay as the main branch and is a tree root of its own.
+    nsb_clock_gate u_core_always_gate (
+        .clock       (clock),
+        .enable      (1'b1),
+        .test_enable (scan_mode),
+        .gated_clock (clk_core_always)
+    );
+
     nsb_clock_gate u_host_main_gate (
         .clock       (clock),
         .enable      (host_main_enable),

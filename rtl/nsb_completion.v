@@ -65,7 +65,9 @@ module nsb_completion #(
     output                     msix_valid,
     input                      msix_ready,
     output reg                 err_fatal,
-    output reg [3:0]           err_code
+    output reg [3:0]           err_code,
+
+    output                     busy
 );
 
     // STATUS CODES
@@ -175,10 +177,17 @@ module nsb_completion #(
     end
 
     always @(posedge clock) begin
-        port_event_tag <= {port_choice, port_word[4:0]};
-        port_event_outcome <= port_outcome;
-        done_event_tag <= {done_data[7:5], done_data[4:0]};
-        done_event_error <= done_data[8];
+        if (port_taking) begin
+            port_event_tag <= {port_choice, port_word[4:0]};
+            port_event_outcome <= port_outcome;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (done_valid) begin
+            done_event_tag <= {done_data[7:5], done_data[4:0]};
+            done_event_error <= done_data[8];
+        end
     end
 
     // PER-TAG STATE
@@ -222,9 +231,33 @@ module nsb_completion #(
 
     wire [255:0] postable = context_valid & port_seen & (is_flush | data_seen) & ~picked & ~blocked;
 
+    // PORT ENABLES
+    // The state of a port's 32 tags is loaded only in a cycle with an event
+    // for that port, under one enable, so that synthesis gives the port's
+    // tags shared clock gates. The next state below is written as AND-OR
+    // terms, because a hold branch per tag would become a one-bit enable
+    // that no gate can take.
+    wire [7:0] tag_port_load;
+
+    genvar load_port;
+    generate
+        for (load_port = 0; load_port < 8; load_port = load_port + 1) begin : load_slot
+            assign tag_port_load[load_port] = reset | unblock | host_reset | sata_reset
+                                            | (allocate_valid & (allocate_tag[7:5] == load_port))
+                                            | (cancel_valid & (cancel_tag[7:5] == load_port))
+                                            | (port_event_valid & (port_event_tag[7:5] == load_port))
+                                            | (done_event_valid & (done_event_tag[7:5] == load_port))
+                                            | (pick_take & (pick_tag[7:5] == load_port))
+                                            | (free_valid & (free_tag[7:5] == load_port))
+                                            | ((reject_tag | block_tag) & work_port_select[load_port]);
+        end
+    endgenerate
+
     genvar tag;
     generate
         for (tag = 0; tag < 256; tag = tag + 1) begin : tag_slot
+            wire load = tag_port_load[tag / 32];
+
             // Completions for a tag without context are dropped
             wire port_taken = port_hit[tag] & context_valid[tag] & ~port_seen[tag];
             wire done_taken = done_hit[tag] & context_valid[tag] & ~is_flush[tag] & ~data_seen[tag];
@@ -241,66 +274,44 @@ module nsb_completion #(
                           & ~(data_seen[tag] & port_seen[tag]);
             wire sata_cut = sata_reset & context_valid[tag] & ~port_seen[tag];
 
-            always @(posedge clock) begin
-                if (reset) begin
-                    context_valid[tag] <= 1'b0;
-                end else if (allocate_hit[tag]) begin
-                    context_valid[tag] <= 1'b1;
-                end else if (free_hit[tag]) begin
-                    context_valid[tag] <= 1'b0;
-                end
-            end
+            // Next state
+            wire clear = reset | allocate_hit[tag];
+
+            wire port_abort = ~clear & (cancel_hit[tag] | sata_cut);
+            wire port_take = ~clear & ~(cancel_hit[tag] | sata_cut) & port_taken;
+            wire port_keep = ~clear & ~(cancel_hit[tag] | sata_cut) & ~port_taken;
+
+            wire data_cut = ~clear & (cancel_hit[tag] | host_cut);
+            wire data_done = ~clear & ~(cancel_hit[tag] | host_cut) & done_taken;
+            wire data_failed = ~clear & ~(cancel_hit[tag] | host_cut) & ~done_taken & port_failed;
+            wire data_keep = ~clear & ~(cancel_hit[tag] | host_cut) & ~done_taken & ~port_failed;
+
+            wire pick_keep = ~clear & ~pick_hit[tag] & ~reject_hit[tag];
+            wire block_keep = ~clear & ~unblock;
+
+            wire       context_valid_next = ~reset & (allocate_hit[tag] | (context_valid[tag] & ~free_hit[tag]));
+            wire       is_flush_next = (allocate_hit[tag] & allocate_flush) | (~allocate_hit[tag] & is_flush[tag]);
+            wire       port_seen_next = port_abort | port_take | (port_keep & port_seen[tag]);
+            wire [2:0] port_outcome_next = ({3{port_abort}} & OUTCOME_ABORTED)
+                                         | ({3{port_take}} & port_event_outcome)
+                                         | ({3{port_keep}} & port_outcome_code[3*tag +: 3]);
+            wire       data_seen_next = data_cut | data_done | data_failed | (data_keep & data_seen[tag]);
+            wire       data_error_next = (data_done & done_event_error) | ((data_cut | data_failed | data_keep) & data_error[tag]);
+            wire       aborted_next = data_cut | ((data_done | data_failed | data_keep) & aborted[tag]);
+            wire       picked_next = (~clear & pick_hit[tag]) | (pick_keep & picked[tag]);
+            wire       blocked_next = block_keep & (block_hit[tag] | blocked[tag]);
 
             always @(posedge clock) begin
-                if (allocate_hit[tag]) begin
-                    is_flush[tag] <= allocate_flush;
-                end
-            end
-
-            always @(posedge clock) begin
-                if (reset | allocate_hit[tag]) begin
-                    port_seen[tag] <= 1'b0;
-                    port_outcome_code[3*tag +: 3] <= OUTCOME_SUCCESS;
-                end else if (cancel_hit[tag] | sata_cut) begin
-                    port_seen[tag] <= 1'b1;
-                    port_outcome_code[3*tag +: 3] <= OUTCOME_ABORTED;
-                end else if (port_taken) begin
-                    port_seen[tag] <= 1'b1;
-                    port_outcome_code[3*tag +: 3] <= port_event_outcome;
-                end
-            end
-
-            always @(posedge clock) begin
-                if (reset | allocate_hit[tag]) begin
-                    data_seen[tag] <= 1'b0;
-                    data_error[tag] <= 1'b0;
-                    aborted[tag] <= 1'b0;
-                end else if (cancel_hit[tag] | host_cut) begin
-                    data_seen[tag] <= 1'b1;
-                    aborted[tag] <= 1'b1;
-                end else if (done_taken) begin
-                    data_seen[tag] <= 1'b1;
-                    data_error[tag] <= done_event_error;
-                end else if (port_failed) begin
-                    data_seen[tag] <= 1'b1;
-                end
-            end
-
-            always @(posedge clock) begin
-                if (reset | allocate_hit[tag]) begin
-                    picked[tag] <= 1'b0;
-                end else if (pick_hit[tag]) begin
-                    picked[tag] <= 1'b1;
-                end else if (reject_hit[tag]) begin
-                    picked[tag] <= 1'b0;
-                end
-            end
-
-            always @(posedge clock) begin
-                if (reset | allocate_hit[tag] | unblock) begin
-                    blocked[tag] <= 1'b0;
-                end else if (block_hit[tag]) begin
-                    blocked[tag] <= 1'b1;
+                if (load) begin
+                    context_valid[tag] <= context_valid_next;
+                    is_flush[tag] <= is_flush_next;
+                    port_seen[tag] <= port_seen_next;
+                    port_outcome_code[3*tag +: 3] <= port_outcome_next;
+                    data_seen[tag] <= data_seen_next;
+                    data_error[tag] <= data_error_next;
+                    aborted[tag] <= aborted_next;
+                    picked[tag] <= picked_next;
+                    blocked[tag] <= blocked_next;
                 end
             end
         end
@@ -324,8 +335,11 @@ module nsb_completion #(
                 end
             end
 
+            // A candidate tag is read only while its port has a candidate
             always @(posedge clock) begin
-                candidate_tag[5*port +: 5] <= lowest32(postable[32*port +: 32]);
+                if (|postable[32*port +: 32]) begin
+                    candidate_tag[5*port +: 5] <= lowest32(postable[32*port +: 32]);
+                end
             end
         end
     endgenerate
@@ -701,7 +715,9 @@ module nsb_completion #(
     end
 
     always @(posedge clock) begin
-        free_tag <= entry_tag[response_index];
+        if (responding) begin
+            free_tag <= entry_tag[response_index];
+        end
     end
 
     // MSI-X QUEUE
@@ -749,5 +765,11 @@ module nsb_completion #(
             err_code <= 4'h2;
         end
     end
+
+    // BUSY
+    // Every tag with a context counts as work, so the core stays clocked
+    // until the last command has completed.
+    assign busy = (|context_valid) | ~idle | held_valid | (write_pointer != response_pointer) | msix_valid
+                | port_event_valid | done_event_valid | free_valid | (|candidate_valid);
 
 endmodule

@@ -135,12 +135,14 @@ module nsb_intake #(
     end
 
     always @(posedge clock) begin
-        sq_doorbell_queue <= identifier_index;
-        sq_doorbell_value <= beat_low;
-        cq_doorbell_queue <= identifier_index;
-        cq_doorbell_value <= beat_low;
-        sq_delete_queue <= low_index;
-        cq_delete_queue <= low_index;
+        if (single) begin
+            sq_doorbell_queue <= identifier_index;
+            sq_doorbell_value <= beat_low;
+            cq_doorbell_queue <= identifier_index;
+            cq_doorbell_value <= beat_low;
+            sq_delete_queue <= low_index;
+            cq_delete_queue <= low_index;
+        end
     end
 
     // SETTINGS AND NAMESPACE MAP
@@ -149,28 +151,33 @@ module nsb_intake #(
     wire [2:0] namespace_index = namespace_identifier[2:0] - 3'd1;
     wire [4:0] namespace_entry = {db_data[13], db_data[12], db_data[10:8]};
 
+    // Registers with a reset and an enable put the reset inside the enable,
+    // because synthesis otherwise folds the enable into the data path and
+    // leaves the register without a clock gate.
     always @(posedge clock) begin
-        if (reset) begin
-            mdts <= 4'd0;
-            weight_high <= 8'd0;
-            weight_medium <= 8'd0;
-            weight_low <= 8'd0;
-        end else if (single & (beat_type == TYPE_SETTINGS)) begin
-            mdts <= db_data[3:0];
-            weight_low <= db_data[15:8];
-            weight_medium <= db_data[23:16];
-            weight_high <= db_data[31:24];
+        if (reset | (single & (beat_type == TYPE_SETTINGS))) begin
+            if (reset) begin
+                mdts <= 4'd0;
+                weight_high <= 8'd0;
+                weight_medium <= 8'd0;
+                weight_low <= 8'd0;
+            end else begin
+                mdts <= db_data[3:0];
+                weight_low <= db_data[15:8];
+                weight_medium <= db_data[23:16];
+                weight_high <= db_data[31:24];
+            end
         end
     end
 
     genvar entry;
     generate
         for (entry = 0; entry < 8; entry = entry + 1) begin : namespace_slot
+            wire mapping = single & (beat_type == TYPE_NAMESPACE) & namespace_in_range & (namespace_index == entry);
+
             always @(posedge clock) begin
-                if (reset) begin
-                    namespace_map[5*entry +: 5] <= 5'd0;
-                end else if (single & (beat_type == TYPE_NAMESPACE) & namespace_in_range & (namespace_index == entry)) begin
-                    namespace_map[5*entry +: 5] <= namespace_entry;
+                if (reset | mapping) begin
+                    namespace_map[5*entry +: 5] <= reset ? 5'd0 : namespace_entry;
                 end
             end
         end
@@ -245,11 +252,13 @@ module nsb_intake #(
     end
 
     always @(posedge clock) begin
-        sq_create_queue <= held_index;
-        sq_create_last <= held_data[31:16];
-        sq_create_class <= held_data[34:33];
-        cq_create_queue <= held_index;
-        cq_create_last <= held_data[31:16];
+        if (create_ok) begin
+            sq_create_queue <= held_index;
+            sq_create_last <= held_data[31:16];
+            sq_create_class <= held_data[34:33];
+            cq_create_queue <= held_index;
+            cq_create_last <= held_data[31:16];
+        end
     end
 
     // CONFIGURATION RAM

@@ -23,7 +23,9 @@ module nsb_qptr #(
     output reg        result_accepted,       // low when the CQ is full
     output reg [15:0] result_slot,
     output reg        result_phase,
-    output reg        head_moved             // a head doorbell took effect
+    output reg        head_moved,            // a head doorbell took effect
+
+    output            busy
 );
 
     // RECORD
@@ -36,16 +38,19 @@ module nsb_qptr #(
 
     reg [NUM_QUEUES-1:0] created;
 
+    // The flags share one enable and an AND-OR next state, so that they
+    // share clock gates.
+    wire created_load = reset | cq_create_valid | cq_delete_valid;
+
     genvar queue;
     generate
         for (queue = 0; queue < NUM_QUEUES; queue = queue + 1) begin : queue_slot
+            wire creating = cq_create_valid & (cq_create_queue == queue);
+            wire deleting = cq_delete_valid & (cq_delete_queue == queue);
+
             always @(posedge clock) begin
-                if (reset) begin
-                    created[queue] <= 1'b0;
-                end else if (cq_create_valid & (cq_create_queue == queue)) begin
-                    created[queue] <= 1'b1;
-                end else if (cq_delete_valid & (cq_delete_queue == queue)) begin
-                    created[queue] <= 1'b0;
+                if (created_load) begin
+                    created[queue] <= ~reset & (creating | (created[queue] & ~deleting));
                 end
             end
         end
@@ -80,10 +85,12 @@ module nsb_qptr #(
     end
 
     always @(posedge clock) begin
-        read_kind <= issue_kind;
-        read_queue <= issue_queue;
-        read_value <= issue_value;
-        read_known <= issue_known;
+        if (issue_valid) begin
+            read_kind <= issue_kind;
+            read_queue <= issue_queue;
+            read_value <= issue_value;
+            read_known <= issue_known;
+        end
     end
 
     // UPDATE STAGE
@@ -105,11 +112,13 @@ module nsb_qptr #(
     end
 
     always @(posedge clock) begin
-        update_kind <= read_kind;
-        update_queue <= read_queue;
-        update_value <= read_value;
-        update_known <= read_known;
-        stored_record <= file_read_data[48:0];
+        if (read_valid) begin
+            update_kind <= read_kind;
+            update_queue <= read_queue;
+            update_value <= read_value;
+            update_known <= read_known;
+            stored_record <= file_read_data[48:0];
+        end
     end
 
     // FORWARDING
@@ -169,11 +178,19 @@ module nsb_qptr #(
         end
     end
 
+    // Each forwarding register is read only while its valid flag is set
     always @(posedge clock) begin
-        recent_queue <= update_queue;
-        recent_record <= write_record;
-        older_queue <= recent_queue;
-        older_record <= recent_record;
+        if (write_enable) begin
+            recent_queue <= update_queue;
+            recent_record <= write_record;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (recent_valid) begin
+            older_queue <= recent_queue;
+            older_record <= recent_record;
+        end
     end
 
     nsb_rf_64x64 u_pointers (
@@ -198,9 +215,14 @@ module nsb_qptr #(
     end
 
     always @(posedge clock) begin
-        result_accepted <= post_accepted;
-        result_slot <= tail;
-        result_phase <= phase;
+        if (update_valid & (update_kind == KIND_POST)) begin
+            result_accepted <= post_accepted;
+            result_slot <= tail;
+            result_phase <= phase;
+        end
     end
+
+    // BUSY
+    assign busy = read_valid | update_valid | recent_valid | older_valid | result_valid | head_moved;
 
 endmodule

@@ -69,7 +69,9 @@ module nsb_translator #(
     input                        context_read_valid,
     output                       context_read_ready,
     input      [7:0]             context_read_tag,
-    output reg [27:0]            context_read_data    // CQ, CID, SQ
+    output reg [27:0]            context_read_data,   // CQ, CID, SQ
+
+    output                       busy
 );
 
     // STATUS CODES
@@ -353,11 +355,14 @@ module nsb_translator #(
     genvar head_queue;
     generate
         for (head_queue = 0; head_queue < NUM_QUEUES; head_queue = head_queue + 1) begin : head_slot
+            // The reset sits inside the enable, because synthesis otherwise
+            // folds the enable into the data path and leaves no clock gate.
+            wire head_clear = reset | (sq_create_valid & (sq_create_queue == head_queue));
+            wire head_load = head_clear | (consumed & (queue == head_queue));
+
             always @(posedge clock) begin
-                if (reset | (sq_create_valid & (sq_create_queue == head_queue))) begin
-                    sq_head[16*head_queue +: 16] <= 16'd0;
-                end else if (consumed & (queue == head_queue)) begin
-                    sq_head[16*head_queue +: 16] <= slot_next;
+                if (head_load) begin
+                    sq_head[16*head_queue +: 16] <= head_clear ? 16'd0 : slot_next;
                 end
             end
         end
@@ -366,16 +371,25 @@ module nsb_translator #(
     // TAG ALLOCATION
     wire [7:0] new_tag = {target_port, free_tag_number};
 
+    // A port's 32 allocation flags share one enable and an AND-OR next
+    // state, so that they share clock gates.
+    wire [7:0] allocated_load;
+
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : allocated_port_slot
+            assign allocated_load[port] = reset | (issuing & (target_port == port)) | (free_valid & (free_tag[7:5] == port));
+        end
+    endgenerate
+
     genvar tag;
     generate
         for (tag = 0; tag < 256; tag = tag + 1) begin : tag_slot
+            wire allocating = issuing & (new_tag == tag);
+            wire freeing = free_valid & (free_tag == tag);
+
             always @(posedge clock) begin
-                if (reset) begin
-                    allocated[tag] <= 1'b0;
-                end else if (issuing & (new_tag == tag)) begin
-                    allocated[tag] <= 1'b1;
-                end else if (free_valid & (free_tag == tag)) begin
-                    allocated[tag] <= 1'b0;
+                if (allocated_load[tag / 32]) begin
+                    allocated[tag] <= ~reset & (allocating | (allocated[tag] & ~freeing));
                 end
             end
         end
@@ -390,8 +404,10 @@ module nsb_translator #(
     end
 
     always @(posedge clock) begin
-        allocate_tag <= new_tag;
-        allocate_flush <= ~moves_data;
+        if (issuing) begin
+            allocate_tag <= new_tag;
+            allocate_flush <= ~moves_data;
+        end
     end
 
     // SEND STAGE
@@ -549,7 +565,7 @@ module nsb_translator #(
     always @(posedge clock) begin
         if (cancelling) begin
             cancel_tag <= send_tag;
-        end else begin
+        end else if (held_cancelling) begin
             cancel_tag <= {waiting_port, command_data[72*waiting_port +: 5]};
         end
     end
@@ -585,5 +601,11 @@ module nsb_translator #(
             context_read_data <= record_read_data[27:0];
         end
     end
+
+    // BUSY
+    // Tags out at the disks are not work here. Their completions come back
+    // through crossings, and a word pending in a crossing keeps the core clocked.
+    assign busy = (entry_state != ENTRY_IDLE) | ~send_idle | (|held_valid) | (|cancel_waiting)
+                | allocate_valid | cancel_valid | fetch_error | record_landing;
 
 endmodule

@@ -47,8 +47,11 @@ Cause of the miss
 -----------------
 
 Of the 46,769 flops, 6,700 see every clk_core edge in the idle window
-(7,733 clock toggles each in 4,004 cycles), and 133 of the 552 clock gates
-pass clock. In the workload window 45,125 flops are clocked, but most of
+(7,733 clock toggles each in 4,004 cycles). 133 of the 552 clock gates
+see a running clock, but only 10 of them pass it: the host and sata
+always-on root gates and the eight ``fis_tx_data`` gates. The other 123 are
+clk_core leaf gates whose enable stays low for the whole window (an earlier
+reading of this record counted all 133 as passing). In the workload window 45,125 flops are clocked, but most of
 them on the divided clocks. Summed over flops, the idle clock-pin toggle
 rate is 62% of the workload's, and the flops' internal power follows it.
 The flops clocked while idle are mostly clk_core registers that synthesis
