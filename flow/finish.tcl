@@ -3,7 +3,8 @@ open_design $build_dir/5_route.odb
 
 # FILL
 # Filler only: decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Each threshold flavour needs its own filler beside its cells (DPL-0050).
+filler_placement [concat {*}[lmap flavour {L R SL} {list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour}]]
 global_connect
 check_placement -verbose
 
