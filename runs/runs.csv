@@ -12,3 +12,4 @@ pass-1,3_1_global,-278,-21261,-21,-29,-14,,,30153,182043,pass-1.rst
 pass-1,3_place,-6.4,-64,69,190,-14,,,30163,182094,pass-1.rst
 pass-1,4_cts,-31.6,-397,-11.7,6.9,-182,,,34337,222532,pass-1.rst
 pass-1,5_1_grt,-63.5,-4569,,,-312,0,,,,pass-1.rst
+tree-2,4_cts (balance and setup repair; hold repair stopped),-6.4,,,,-122,,,,,tree-2.rst

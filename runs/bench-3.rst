@@ -1,0 +1,67 @@
+Port issue order and gate-level runs (bench-3)
+==============================================
+
+Two changes after the RTL freeze, each with its reason from a failing run. The port change moves the workload's command interval from 19 to 16 at sign-off's seed. The bench change makes the gate-level runs of the synthesized netlist pass.
+
+Command interval
+----------------
+
+The workload run failed its bound of 16 with 19 (``runs/bench-2.rst``). Occupancy counters bound into a measurement build of the bench (not kept in the repository) showed every port at the bench's cap of about 28 open commands, so the figure follows the command latency at the ports:
+
+- The receive stream carries about 80 clk_sata cycles for each read or write, so an interval of 16 needs it busy about 75% of the time.
+- With one arrival-order queue a write behind reads waited for the D2H Register FIS that the disk sends only between read Data FISes, and the transmit stream idled meanwhile.
+- A drain before FLUSH CACHE EXT that ended on writes left the receive stream idle.
+
+The port now keeps reads and writes in two eight-deep queues, issued alternately while both hold work, and later reads and writes may join a drain until the commands queued at the barrier have been issued, but not after the oldest flush has waited 511 clk_sata cycles. The flush rule in ``doc/interface.rst`` says so.
+
+Built as sign-off builds the bench, ``+test=workload``, with the 8,000-cycle warm-up and the 32,000-cycle window (the exact value is W/N before rounding):
+
+======  ============  ===========  =============  ============
+seed    one queue     exact        two queues     exact
+======  ============  ===========  =============  ============
+1       19            18.70        16             15.22
+2       19            18.10        17             16.07
+3       18            17.79        17             16.19
+4       19            18.76        18             17.15
+5       20            19.49        18             17.33
+6       19            18.85        17             16.52
+7       19            18.41        16             15.91
+8       19            18.08        17             16.06
+9       18            17.59        16             15.90
+10      18            17.51        16             15.62
+mean                  18.33                       16.20
+======  ============  ===========  =============  ============
+
+Seed 1 is sign-off's. Variants with six-deep queues, with the read and write counts balanced in the drain, with reads joining while a write is outstanding, and with a flush batch of 16 all averaged 16.2 to 16.7, within the seed-to-seed spread of about 0.9 cycles. The simplest was kept.
+
+``signoff run signoff/nsb.toml -j 2 --only design,bench,coverage,mutants`` on commit b30be83::
+
+  PASS  design       14 of 14 items passed, 15 s
+  PASS  bench        15 of 15 items passed, 718 s
+  OPEN  coverage     1 of 2 items passed, 712 s
+          error run: run test=workload of nsb_tb does not pass: BENCH FAIL, after: ERROR at 44617.3 ns, clk_core edge 40123: command interval 18 clk_core cycles, bound 16
+
+The mutants check of the same run was stopped before it ended, to free memory for pass-1's detailed routing, so it has no figure for this RTL.
+
+Synthesis of the new RTL gave 184,709 cells and 27,678 um2, against 170,099 cells and 25,300 um2 before (8.6% more cells). The floorplan's outline at 53% becomes 388.80 by 244.08 um (378.43 by 237.60 before).
+
+What stays open:
+
+- The bound is met at sign-off's seed with no margin. The mean over seeds 1 to 10 is 16.2, and six of those seeds give 17 or 18. The coverage build, whose processes draw the shared random stream in another order, gives 18, so coverage stays open.
+- The bench checks the 511-cycle bound on a flush's wait, but not the order within each kind, the alternation, or that no command joins a drain after the wait has run out.
+- Further gains would need changes ahead of the ports. About 7.5 of the 28 open commands of a port are in the submission queues, the translator or the completion poster, and about 22% of receive cycles are lost at the end of each drain, when only writes remain at the disk.
+
+MSI-X check at reset
+--------------------
+
+``signoff run --only gatesim`` on pass-1's synthesized netlist failed every test at clk_core edge 2::
+
+  ERROR at 1.7 ns, clk_core edge 2: msix_valid withdrawn or vector changed before its transfer
+
+The netlist's flops start from random values (and from all ones), so ``msix_valid`` was high before the first reset edge, and the reset then cleared it. The bench judged its hold rule from time zero. The interface now states that ``msix_valid`` is low in core reset, as ``db_ready`` is, and the bench checks that from the third reset edge and applies the hold rule outside reset only. With the corrected bench (commit 30036b9) the same netlist gave::
+
+  FAIL  gatesim      11 of 13 items passed, 534 s
+          error final/build: files.odb: there is no file build/nsb/6_final.odb
+          fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR at 44620.7 ns, clk_core edge 40126: command interval 19 clk_core cycles, bound 16
+
+The workload run fails on its interval as the RTL of that netlist does. The final netlist did not exist yet.
