@@ -149,6 +149,13 @@ Idle power on the placed netlist of the first full pass was far over the target,
      - With the queues empty and the ports idle, about 6,400 clk_core flops that synthesis left without a clock gate see every edge, and so does the whole clk_core tree. On the placed netlist of the first full pass, idle standard-cell power is 56% of the workload's, and 51.5% once the tree is built, against 15%. The tree's clock nets and buffers alone take about 5 mW while idle, more than the idle budget of about 3.7 mW.
      - high
      - A main root gate for clk_core, enabled while a core unit reports work, while a divided domain runs, while a reset is held, for 16 cycles after these, and in any cycle with ``db_valid`` high. An always-on gate, held open, clocks the intake, which takes the doorbell beat on its own edge, so the doorbell latency stays at 10 cycles. Registers with a reset and an enable keep the reset inside the enable, and the per-tag and per-queue flags load under shared enables, so synthesis gives them clock gates.
-     - ``check-idle-power`` on the placed netlist; ``latency`` for the doorbell figure after the core has stopped; ``idle``; still needed: a bench case with each reset, and a word from each divided domain, arriving while the core is stopped, and the skew at the crossings once the tree script builds the two new roots
+     - ``check-idle-power`` on the placed netlist; ``latency`` for the doorbell figure after the core has stopped; ``idle``. Not yet in the bench: each reset, and a word from each divided domain, arriving while the core is stopped (run once in a separate harness, see below). Not yet run: the skew at the crossings once the tree script builds the two new roots.
+   * - P2
+     - A delete of an SQ that still holds unfetched entries leaves its ``not_empty`` flag set, since only a create or a reset clears it. The arbiter's busy level then stays high, and the core main gate never closes again until the SQ is re-created (4,000 of 4,000 cycles open after the delete).
+     - medium
+     - The arbiter reports busy only for queues that are created, not masked and not empty. A masked queue is brought back by its port becoming ready or freeing a tag, which opens the core gate through the sata domain's status.
+     - a separate harness (not in the repository) that stops the core, then deletes a non-empty SQ: the gate stays closed afterwards (0 of 4,000 cycles open)
 
-Two questions were left to the first runs: whether idle power stays under 15% of the workload's while the clk_core tree keeps running, and the strap pitch needed for 3% static IR drop. Both are measured on the placed and routed design, and ``runs/`` records each figure with the run that gave it.
+P2 came from an independent review of the change. The review also worked through a doorbell beat at each edge around the gate closing, a create packet there, each reset while the core is stopped, a disk signature after a long stop, and MSI-X requests and CQE write responses pending at the stop, in a harness built on the bench, and found no other fault. It also found that a fetch granted just before a delete of its SQ still reaches AR, which the bench reports as a fetch outside every SQ. The interface does not yet say what a delete that meets a granted fetch does, so that case is open.
+
+Two questions were left to the first runs: whether idle power stays under 15% of the workload's, and the strap pitch needed for 3% static IR drop. The first run answered the first one (56%), and P1 follows from it. Both are measured on the placed and routed design, and ``runs/`` records each figure with the run that gave it.

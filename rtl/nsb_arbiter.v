@@ -581,6 +581,8 @@ module nsb_arbiter #(
     assign record_stale = head_stale;
 
     // BUSY
-    assign busy = (|not_empty) | grant_valid | slot_valid | address_valid | records_filled;
+    // A deleted or masked queue keeps its not_empty flag but needs no clock,
+    // since only a create or a port becoming ready brings it back.
+    assign busy = (|(created & ~masked & not_empty)) | grant_valid | slot_valid | address_valid | records_filled;
 
 endmodule
