@@ -119,10 +119,13 @@ proc read_constraints {sdc} {
 # placement and repair also see the shift paths (QN to SI), which run on
 # the functional clock trees. scan_en is constant in func and has the scan
 # period in shift, so its own setup at the functional clocks is cut here.
+# scan_mode is left free too, because repair skips a net held constant: in
+# pass-1 its net to the clock gates' SE pins went unbuffered, with slews of
+# 13.4 ns against 320 ps. It is constant in both modes, so its setup is cut.
 proc read_flow_constraints {} {
   read_constraints $::env(FUNC_SDC)
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set_false_path -setup -from [get_ports {scan_en scan_mode}]
 }
 
 # PARASITIC ESTIMATES
