@@ -621,9 +621,18 @@ module nsb_completion #(
     wire [31:0]  dword_2 = {queue_identifier, head_report};
     wire [31:0]  dword_3 = {work_status[11], 3'd0, work_status[10:8], work_status[7:0], phase, work_identifier};
     // The page sum is split at bit 8 and its upper part chosen by the carry,
-    // so that slot does not ripple through the 44 upper bits.
+    // so that slot does not ripple through the 44 upper bits. The upper part
+    // plus one is registered while the configuration word waits, because
+    // synthesis merged a combinational select back into one ripple sum.
+    reg  [43:0]  page_high_next;
+
+    always @(posedge clock) begin
+        if (config_done) begin
+            page_high_next <= config_read_data[51:8] + 44'd1;
+        end
+    end
+
     wire [8:0]   page_low = {1'b0, config_read_data[7:0]} + {1'b0, slot[15:8]};
-    wire [43:0]  page_high_next = config_read_data[51:8] + 44'd1;
     wire [43:0]  page_high = page_low[8] ? page_high_next : config_read_data[51:8];
     wire [51:0]  queue_page = {page_high, page_low[7:0]};
     wire [123:0] built = {queue_page, slot[7:0], dword_3, dword_2};
