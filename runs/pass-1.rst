@@ -109,7 +109,39 @@ clk_core setup WNS / TNS after repair  -63.5 / -4,569 ps
 hold endpoints failing before repair   13,984 (-312 ps)
 =====================================  =================
 
+Detailed route
+--------------
+
+The route stage was run again on pass-1's ``4_cts.odb`` with the flow of commit c50b29c and ``ROUTE_HOLD_REPAIR=0`` (``make route ROUTE_HOLD_REPAIR=0 -o build/nsb/4_cts.odb``, so that the newer tree script did not rebuild the tree). Hold repair on the global routes was left out on purpose: with the fast corner alone loaded, 11,149 endpoints failed to -281 ps, and the worst ones came from the tree (``runs/tree-2.rst``), so buffers there would only have crowded the routing. Global routing again ended with no overflow (19 minutes, 12 rounds), and repair gave the same figures as above. The repaired database was saved as ``5_2_repaired.odb``.
+
+==================================  =====================
+figure, 5_2_repaired.odb            value
+==================================  =====================
+cells / cell area                   222,999 / 34,430 um2
+utilization                         59.0%
+SLVT share                          3.3%
+setup WNS, SS (ps)                  clk_core -63.5, clk_host +2.5, clk_sata +74.7
+hold WNS, FF, both corners loaded   clk_core -109, clk_host -312, clk_sata -166
+==================================  =====================
+
+Its slew report shows the clock gates' SE pins and the ``scan_out`` gates at up to 13.4 ns against 320 ps. They are all on ``scan_mode``'s net, which repair had skipped because the functional SDC holds it constant. Commit dfb5293 leaves ``scan_mode`` free in the flow's constraints, as ``scan_en`` already was.
+
+``detailed_route`` then stopped at once::
+
+  [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+Commit 4ff05f9 split routing into a global-route stage that ends with ``5_2_repaired.odb`` and a detailed-route stage (``flow/detail_route.tcl``), which was started from the saved database at 12 threads. Pin access took 24.7 minutes (4 h 9 min of CPU), and the first routing iteration then ran at about 4% a minute. Its memory rose far beyond the design's own 8.6 GB::
+
+  Completing 10% with 0 violations.
+  elapsed time = 00:07:46, memory = 27861.23 (MB).
+  Completing 20% with 14306 violations.
+  elapsed time = 00:16:42, memory = 42630.52 (MB).
+  Completing 40% with 18483 violations.
+  elapsed time = 00:36:08, memory = 43418.18 (MB).
+
+Shortly after 40% the kernel stopped it for lack of memory, at 49.0 GB resident on the 47 GB machine (other jobs had been stopped to make room). About 35 GB above the design's own share over 12 threads is about 3 GB for each routing worker. A run at six threads on the same database measures how the memory follows the thread count (``runs/route-1.rst``).
+
 Not run
 -------
 
-Detailed routing, fill, extraction, the routed GDS, the hand-off views, the shift mode and the whole sign-off run. The idle power check was run on this pass's placed and tree databases (``runs/power-1.rst``). The scan shift and four-state checks ran on the place-2 netlist and the RTL (``runs/checks-1.rst``).
+Detailed routing to the end, fill, extraction, the routed GDS, the hand-off views, the shift mode and the whole sign-off run. The idle power check was run on this pass's placed and tree databases (``runs/power-1.rst``). The scan shift and four-state checks ran on the place-2 netlist and the RTL (``runs/checks-1.rst``).

@@ -13,3 +13,6 @@ pass-1,3_place,-6.4,-64,69,190,-14,,,30163,182094,pass-1.rst
 pass-1,4_cts,-31.6,-397,-11.7,6.9,-182,,,34337,222532,pass-1.rst
 pass-1,5_1_grt,-63.5,-4569,,,-312,0,,,,pass-1.rst
 tree-2,4_cts (balance and setup repair; hold repair stopped),-6.4,,,,-122,,,,,tree-2.rst
+pass-1,5_2_repaired (global route and repair),-63.5,-1340,2.5,74.7,-312,0,,34430,222999,pass-1.rst
+pass-1,5_route (stopped at 40% of the first iteration; 49.0 GB),,,,,,,,,,pass-1.rst
+route-1,5_route at 6 threads (stopped at 36 GB past 10%),,,,,,,,,,route-1.rst
