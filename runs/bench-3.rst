@@ -41,7 +41,28 @@ Seed 1 is sign-off's. Variants with six-deep queues, with the read and write cou
   OPEN  coverage     1 of 2 items passed, 712 s
           error run: run test=workload of nsb_tb does not pass: BENCH FAIL, after: ERROR at 44617.3 ns, clk_core edge 40123: command interval 18 clk_core cycles, bound 16
 
-The mutants check of the same run was stopped before it ended, to free memory for pass-1's detailed routing, so it has no figure for this RTL.
+The mutants check of the same run was stopped before it ended, to free memory for pass-1's detailed routing. It was run again on commit dfb5293, which also has the clk_core root gates (``signoff run signoff/nsb.toml -j 2 --only mutants``, 35 minutes)::
+
+  OPEN  mutants      1 of 2 items passed, 2129 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The control draw passes. The seven survivors of the draw over all modules:
+
+==  ======================================================================
+#   mutant
+==  ======================================================================
+2   ``nsb_port.v``: a bit of ``reads_ahead`` inverted in its zero test
+6   ``nsb_host_fifo.v``: a bit of ``fill`` inverted in the full test
+10  ``nsb_translator.v``: ``allocating`` of tag slot 115 stuck at 0
+16  ``nsb_qptr.v``: ``update_kind == KIND_DOORBELL`` stuck at 1 in ``head_moved``
+18  ``nsb_clocks.v``: bit 11 of ``sata_status_core`` inverted in ``sata_seen``
+25  ``nsb_completion.v``: ``cancel_hit[tag] | host_cut`` stuck at 0 in ``data_cut``
+29  ``nsb_completion.v``: ``clear`` stuck at 0 in ``data_cut`` of tag slot 2
+==  ======================================================================
+
+The coverage check on commit 43f9069 still stops at the coverage build's workload run (interval 18, ``signoff run -j 2 --only coverage``, 200 s), and design and bench pass 15 of 15 on that commit with the same figures.
+
+Survivors 2 and 18 are in logic added after the freeze (the ports' drain and the core gate's wake), which the bench does not yet check. The earlier draw on the frozen RTL caught 27 of 30 (``runs/mutants-2.rst``).
 
 Synthesis of the new RTL gave 184,709 cells and 27,678 um2, against 170,099 cells and 25,300 um2 before (8.6% more cells). The floorplan's outline at 53% becomes 388.80 by 244.08 um (378.43 by 237.60 before).
 
