@@ -2,44 +2,52 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Status: first full pass in progress. Not signed off.** The RTL is frozen at commit `038af37` (see below). Figures come from these runs, each recorded in `runs/`:
+**Status: not signed off.** Figures are from commits up to `d0f5eea`. The first full pass (pass-1, RTL of `038af37`) reached global routing and repair with no overflow. Its detailed routing ran out of memory at 40% of the first iteration (49 GB on a 47 GB machine), so there is no routed database, GDS or whole `signoff run` yet. The RTL has changed since pass-1 for four reasons from its reports and a review (below), and the flow now builds the new clock roots, but no full pass has run on the current RTL. Figures come from these runs, each recorded in `runs/`:
 
-- Bench, coverage and mutants: `signoff run signoff/nsb.toml --only lock,design,bench,coverage,mutants` on commit `e60ba40` (`runs/bench-2.rst`), and the last full mutant run on `038af37` (`runs/mutants-2.rst`).
-- Layout: the first full pass from a clean clone (pass-1, `runs/pass-1.rst`), on the RTL of `038af37`: the tree and balance stages of commit `1316c41` and the global route of commit `36e4122`. The SRAM clock buffers in `flow/cts.tcl` came after it.
-- Idle power: the own check on pass-1's placed and tree databases (`runs/power-1.rst`).
-
-Global routing of pass-1 ends with no overflow once M4 to M7 are derated by 0.12. At this landing the route stage was still repairing hold after global routing, so detailed routing, the routed GDS, the hand-off views and the whole `signoff run` in both modes have not been reached. The GDS stream step has been run, with the Makefile's commands, only on a placed DEF.
+- Bench: `signoff run signoff/nsb.toml --only design,bench` on commit `08d663c` (the current RTL), and `runs/bench-3.rst` for the command interval over seeds.
+- Layout: pass-1 (`runs/pass-1.rst`): placement and tree of the flow of `1316c41`, global route and repair of `c50b29c`, detailed route of `4ff05f9` (stopped). Tree trials on pass-1's placement: `runs/tree-2.rst`.
+- Idle power: `runs/power-1.rst` (pass-1's placed netlist) and `runs/power-2.rst` (floorplan estimate of the current RTL's core gating).
+- The current RTL through synthesis, placement and the tree: pass-3, a clean clone of commit dfb5293 built with `make` through the tree stage (`runs/pass-3.rst`).
 
 ![pass-1 after the clock tree and hold repair, cells coloured by unit (grey: tree, repair and hold buffers)](runs/pass1_cts.png)
 
-## RTL freeze
+## RTL freeze and later changes
 
-The RTL is frozen at commit `038af37`: 170,099 synthesized cells at `NUM_QUEUES` 32, the value within the specified 32 to 64 that comes nearest the cell estimate. The core outline that 53% utilization gives at 1.6:1 is 378.4 by 237.6 um (`doc/spec.rst`, "Sizes and floorplan"). From here on an RTL change needs a reason from a report, a review finding or a failing test. Known reasons for the next change are listed under Open.
+The RTL was frozen at commit `038af37`: 170,099 synthesized cells at `NUM_QUEUES` 32, the value within the specified 32 to 64 that comes nearest the cell estimate, and a core outline of 378.4 by 237.6 um at 53% utilization and 1.6:1. Each change since has its reason from a report, a failing run or a review:
+
+| commit | change | reason |
+| --- | --- | --- |
+| `d0c26db` | CQE page sum split at bit 8 with a carry select; proved equal to the old module | worst setup path after global route in pass-1 (-63.5 ps) |
+| `b30be83` | separate read and write queues at each port, and a drain that later commands may join | workload command interval 19 against 16 (`runs/bench-3.rst`) |
+| `c0264ba` | main and always-on root gates for clk_core, and register enables that synthesis can gate | idle power 56% against 15% (`runs/power-1.rst`, review row P1) |
+| `08d663c` | arbiter busy only for live, unmasked, non-empty queues | review row P2: a deleted non-empty SQ kept the core gate open |
+
+The current RTL synthesizes to 181,967 cells and 27,471 um2 (commit dfb5293; 43f9069 adds one 44-bit register). The floorplan script derives the outline from the cell area, which now gives 388.37 by 244.08 um at 53% and 1.6:1.
 
 ## Targets
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | setup, func, SS, placed with ideal clocks | WNS within 5% of the period | clk_core -6.4 ps, clk_host +69 ps, clk_sata +190 ps | pass-1, 3_place |
-| setup, func, SS, after the tree (estimates) | WNS >= 0 | clk_core -31.6 ps, clk_host -11.7 ps, clk_sata +6.9 ps (not met) | pass-1, 4_cts |
-| hold, func, FF, after the tree (estimates) | >= 0 | -133, -182 and -157 ps after 3,130 hold buffers (not met) | pass-1, 4_cts |
-| setup and hold, after global route (estimates) | >= 0 | setup clk_core -63.5 ps after repair; hold -312 ps at FF before its repair (not met) | pass-1, 5_1_grt |
-| setup and hold, routed with extracted parasitics, both modes | >= 0 | not yet run | |
-| insertion delay | 350 ps clk_core, 420 ps divided | 663, 732 and 591 ps at SS (not met) | pass-1, 4_cts |
-| skew | 80 ps per domain and at crossings | 121, 228 and 74 ps per domain; crossing pairs 40 to 124 ps against about 20 (not met) | pass-1, 4_cts |
-| idle power ratio | at most 15% | 56% on the placed netlist, 52% after the tree, estimates at TT (not met) | power-1 |
-| SLVT share | at most 35% of cells | 3.2% | pass-1, 4_cts |
+| setup, func, SS, after global route and repair (estimates) | WNS >= 0 | clk_core -63.5 ps (path removed by `d0c26db`, not yet rerun), clk_host +2.5, clk_sata +74.7 (not met) | pass-1, 5_2_repaired |
+| hold, func, FF, after the tree (estimates) | >= 0 | -133, -182 and -157 ps after 3,130 hold buffers (not met); a trial tree started hold repair at -122 ps against -213 | pass-1, 4_cts; tree-2 |
+| setup and hold, routed with extracted parasitics, both modes | >= 0 | not reached: detailed routing ran out of memory | pass-1 |
+| insertion delay | 350 ps clk_core, 420 ps divided | 663, 732 and 591 ps at SS; 541 ps on clk_core in the trial tree (not met) | pass-1, 4_cts; tree-2 |
+| skew | 80 ps per domain and at crossings | 121, 228 and 74 ps per domain at SS; clk_core 92 ps at FF in the trial; crossing pairs 36 to 62 ps against about 20 (not met) | pass-1; tree-2 |
+| idle power ratio | at most 15% | 56% on pass-1's placed netlist (52% after the tree); 8.8% on the current RTL's floorplan netlist, with no tree or wires (estimate) | power-1, power-2 |
+| SLVT share | at most 35% of cells | 3.3% | pass-1, 5_2_repaired |
 | static IR drop | 3% per rail | not yet run | |
-| standard cells | about 50,000 (estimate) | 170,099 synthesized, 182,094 placed, 222,532 after the tree | pass-1 |
-| utilization at floorplan | 53%, outline 1.6:1 | 52.7% at floorplan, 54.3% placed, 58.9% after the tree | checks-1, pass-1 |
-| `fis_stall_cycles` | 0 | 0 | bench-2, workload |
-| `command_interval_cycles` | at most 16 | 19 at sign-off's seed, 18 to 20 at seeds 1 to 5 (not met) | bench-2, workload |
-| `doorbell_latency_cycles` | at most 10 | 10 | bench-2, latency |
-| `fis_busy_pct` | recorded | 47 | bench-2, workload |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 16 of 20 (mutants-2); open while the workload run fails | mutants-2 |
-| coverage | 90% of lines and branches | no figure from the check while the workload run fails; 99.2% lines and 98.5% branches counted from the runs' data | coverage-1 |
+| standard cells | about 50,000 (estimate) | 170,099 synthesized at the freeze, 222,999 after global route (pass-1); 181,967 synthesized and 194,641 placed on the current RTL (pass-3) | pass-1 |
+| utilization at floorplan | 53%, outline 1.6:1 | 52.7% at floorplan, 59.0% after global route | checks-1, pass-1 |
+| `fis_stall_cycles` | 0 | 0 | bench-3 |
+| `command_interval_cycles` | at most 16 | 16 at sign-off's seed; 16 to 18 at seeds 1 to 10 (16.2 on average); 18 in the coverage build | bench-3 |
+| `doorbell_latency_cycles` | at most 10 | 10 | bench-3 |
+| `fis_busy_pct` | recorded | 60 | bench-3 |
+| mutants | 85% of 30, 70% of 20 in control logic | 23 of 30 over all modules (76.7%, not met); the control draw passes | bench-3 |
+| coverage | 90% of lines and branches | no figure from the check while the workload run fails in the coverage build; 99.2% lines and 98.5% branches counted from the runs' data before the port change | coverage-1 |
+| gate-level runs | bench on the netlists | pass-1's synthesized netlist: 11 of 12 tests from three random starts and all ones; workload fails on its interval as its RTL does | bench-3 |
 | scan shift, 16 chains | every bit | 0 of 19,562 bits wrong on the place-2 netlist | checks-1 |
-| four-state reset | no unknown control output | none | checks-1 |
+| four-state reset | no unknown control output | none (also on the current RTL) | checks-1, power-2 |
 | DRC, LVS | clean | not yet run | |
 
 ## Use
@@ -49,13 +57,13 @@ The test command, which `.ci/run` calls, is `make ci`.
 | command | what it does |
 | --- | --- |
 | `make ci` | sign-off checks lock, design, bench, coverage and mutants, the reference model's tests, and the flow through global placement with the floorplan check and `signoff run --early` on the placed database; it ends with a count of passed and failed steps |
-| `make synth`, `floorplan`, `global`, `place`, `cts`, `route`, `final`, `gds` | the flow, stage by stage, into `build/nsb/`; a stage is rebuilt when the content of its inputs changes |
+| `make synth`, `floorplan`, `global`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow, stage by stage, into `build/nsb/`; a stage is rebuilt when the content of its inputs changes |
 | `make signoff` | the whole flow to GDS, `signoff run signoff/nsb.toml`, the own checks and the clock report |
 | `make checks` | the own checks: scan shift through every chain, unknowns after each reset, utilization, SLVT share and the idle power ratio |
 | `make check-clock` | insertion, skew and crossing pairs at SS and FF, one corner a session |
 | `make model` | the Murphi models (outside CI) |
 
-Tools needed: `signoff` (the sign-off command, which judges every check), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3, GNU make, and rumur for `make model`. The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff` counts as signed off. The own checks cover only what it does not measure.
+Tools needed: `signoff` (the sign-off command, which judges every check), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3, GNU make, and rumur for `make model`. The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff` counts as signed off. The own checks cover only what it does not measure. Detailed routing of this design needs more than 47 GB at 12 threads (`runs/pass-1.rst`).
 
 ## Layout of the repository
 
@@ -74,11 +82,13 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 
 ## Open
 
-- The workload's command interval is 19 clk_core cycles against 16 once the window measures the sustained state (`runs/bench-2.rst`). The ports issue reads and writes in arrival order and drain the disk before each FLUSH CACHE EXT, so both FIS streams idle during drains. A trial with separate read and write queues at each port gave 16 to 18 over seeds 1 to 20, at about 5,400 more cells; it is not in the RTL. Coverage and mutants stay open while this run fails.
-- Idle standard-cell power is 56% of the workload's on the placed netlist, against 15% (`runs/power-1.rst`). About 6,700 clk_core flops in the completion poster, arbiter and translator have no clock gate and see every edge, and the clk_core tree keeps running when idle.
-- The clock tree misses insertion (663 ps against 350 on clk_core) and skew, and leaves hold misses to -182 ps at the fast corner after hold repair (`runs/pass-1.rst`). The SRAM clock pins hang on register leaves up to 66 um away.
-- The design is about 3.4 times its cell estimate, and above the 150,000 cells that the specification's planned size allows at synthesis. Registers are half the area (`runs/synth-1.rst`).
-- The mutants that survive are listed in `runs/mutants-2.rst`.
-- DRC, LVS, IR drop, the shift mode, gate-level simulation and the hand-off views have not been run.
+- Detailed routing ran out of memory at 12 threads (49 GB resident at 40% of the first iteration). At 6 threads it grew at the same rate, 26.5 GB at 10% against 27.9 (`runs/route-1.rst`), so the next attempt needs more memory, swap space or a split of the routing, and should first find what grows.
+- No full pass has run on the current RTL. The clock tree script builds the two new clk_core roots, but their skew against each other and at the crossings is unmeasured, and so is the timing of the new gate enables.
+- The clock tree misses insertion (541 ps against 350 on clk_core in the best trial) and skew, and hold repair after the tree starts from about 18,000 failing endpoints, many of them scan shift paths. About 120 ps of the insertion is the unbuffered wire from the entry buffer to the tree's root.
+- The command interval meets 16 only at sign-off's seed. Six of seeds 1 to 10 give 17 or 18, and the coverage build gives 18, so coverage stays open. The bench does not check the new issue order at the ports (alternation, order within each kind, no joining after the 511-cycle wait).
+- The interface does not say what a delete of an SQ does to a fetch already granted for it; a harness that deletes a non-empty SQ sees that fetch reach AR.
+- Idle power is an estimate with no tree or wires. The configuration RAM's clock runs while idle, and the host and sata domains likely lose clock gates in synthesis the same way the core units did.
+- The design is about 3.6 times its cell estimate, and above the 150,000 cells that the specification's planned size allows at synthesis (`limits_cells` in `signoff/pending`). Registers are half the area.
+- DRC, LVS, IR drop, the shift mode, gate-level runs of a final netlist and the hand-off views have not been run.
 
 `signoff/pending` lists the misses that a sign-off run reports, and `runs/` records each run.
