@@ -88,6 +88,31 @@ proc balance_root_gates {} {
   lassign [mean_arrivals] means counts
   puts "clock balance: before, mean arrival by root [dict map {root time} $means {format %.1f $time}], sinks $counts"
   set core [dict get $means u_core_main_gate]
+
+  # The clock unit's own registers hang on the entry net below the first
+  # buffer of their tree. Buffers ahead of that buffer bring them to the
+  # same mean, since they capture words and levels from every domain. This
+  # comes first, while the entry net drives only the root gates and that tree.
+  if {[dict exists $means entry]} {
+    set lack [expr {$core - [dict get $means entry]}]
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets clk_core_entry] -filter "direction == input"] {
+      set name [get_full_name $pin]
+      if {![string match u_clocks.u_*_gate.u_cell/* $name] && ![string match *_balance* $name]} { lappend loads $pin }
+    }
+    set first [lindex $loads 0]
+    set start [slow_arrival $first]
+    set location [lmap value [[sta::sta_to_db_inst [$first instance]] getLocation] {ord::dbu_to_microns $value}]
+    set added 0
+    while {$lack > 10.0 && $added < 24} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets -of_objects $first] -load_pins $loads \
+        -location $location -buffer_name entry_balance -net_name entry_balanced
+      incr added
+      report_wns > /dev/null
+      if {[slow_arrival $first] - $start >= $lack - 6.0} break
+    }
+    puts "clock balance: entry registers lacked [format %.1f $lack] ps, $added buffers added"
+  }
   dict for {root mean} $means {
     if {![string match u_*_gate $root] || $root eq "u_core_main_gate"} continue
     set lack [expr {$core - $mean}]
@@ -97,13 +122,14 @@ proc balance_root_gates {} {
     set added 0
     while {$lack > 10.0 && $added < 24} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets -of_objects $pin] -load_pins [list $pin] \
-        -location $location -buffer_name ${root}_balance -net_name ${root}_balance
+        -location $location -buffer_name ${root}_balance -net_name ${root}_balanced
       incr added
       report_wns > /dev/null
       if {[slow_arrival $pin] - $start >= $lack - 6.0} break
     }
     puts "clock balance: $root lacked [format %.1f $lack] ps, $added buffers added"
   }
+
   detailed_placement
   estimate_parasitics -placement
   lassign [mean_arrivals] means counts

@@ -124,7 +124,7 @@ foreach item $sram_pins {
   set sta_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [get_nets -of_objects $sta_pin] -load_pins [list $sta_pin] \
     -location [list [ord::dbu_to_microns [expr {$macro_x - 2000}]] [ord::dbu_to_microns $macro_y]] \
-    -buffer_name sram_clock -net_name sram_clock
+    -buffer_name sram_clock_buffer -net_name sram_clock
 }
 detailed_placement
 

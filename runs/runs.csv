@@ -16,3 +16,5 @@ tree-2,4_cts (balance and setup repair; hold repair stopped),-6.4,,,,-122,,,,,tr
 pass-1,5_2_repaired (global route and repair),-63.5,-1340,2.5,74.7,-312,0,,34430,222999,pass-1.rst
 pass-1,5_route (stopped at 40% of the first iteration; 49.0 GB),,,,,,,,,,pass-1.rst
 route-1,5_route at 6 threads (stopped at 36 GB past 10%),,,,,,,,,,route-1.rst
+pass-3,3_place,-28.2,-442,87.8,212.4,-13.9,,,32343,194641,pass-3.rst
+pass-3,4_cts (setup repair; hold repair stopped),-100.9,,,,-270,,,,,pass-3.rst
