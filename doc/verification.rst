@@ -47,7 +47,7 @@ Each disk sends its signature (a D2H Register FIS, status 50h) from the first cl
 
 An injected UNC, IDNF or ABRT error replaces the failing tag's data phase with a Set Device Bits FIS with ERR (or a D2H Register FIS with ERR) and stops the queue. Running data phases go on to their end. READ LOG EXT for page 10h is answered by a PIO Setup FIS and a 512-byte Data FIS whose byte 0 names the failed tag and whose bytes 2 and 3 hold status 41h and the error. Every other outstanding tag is then reported as aborted.
 
-A run can also have a disk answer its next FLUSH CACHE EXT with a D2H Register FIS carrying ERR (status 51h) and a chosen error register, and can park the data phases of an LBA range, so that their tags stay outstanding until the run releases them.
+A run can also have a disk answer its next FLUSH CACHE EXT with a D2H Register FIS carrying ERR (status 51h) and a chosen error register, and can park the data phases of an LBA range, so that their tags stay outstanding until the run releases them. It can delay the D2H FIS that answers each queued command by a fixed number of clk_sata cycles, so that commands pile up in the port's queues, and it can hold back every Set Device Bits FIS, so that tags whose data has moved stay outstanding until the run lets them go. Once, it can follow the DMA Setup of a read with a second read DMA Setup for another outstanding tag, which the port must drop.
 
 Checks
 ------
@@ -115,17 +115,17 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0
      - R1, R3, R9, the SQ head per SQ, the priority classes
    * - ``tags``
-     - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; twenty reads parked on disk 6 (tags 0 to 19), then four single reads that each take tag 20 with the CQ head held, each due within 6,000 clk_core cycles; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
-     - 32 tags and more, no deadlock, a port without signature, a reused tag that no head doorbell follows
+     - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; twenty reads parked on disk 6 (tags 0 to 19), then four single reads that each take tag 20 with the CQ head held, each due within 6,000 clk_core cycles; 33 rounds of one flush per port, each on its own SQ whose two-entry CQ takes one CQE and then stays full, so that every flush after the first completes at its disk and waits for its CQE with its tag free at the port, which walks every port through tags 0 to 31; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
+     - 32 tags and more, no deadlock, a port without signature, a reused tag that no head doorbell follows, no tag given out again before its CQE
    * - ``errors``
-     - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a 12 KiB read on port 0 whose buffer starts 48 bytes into its page, with an error on its second (chained) list page, so that the rows dropped after the error end inside a burst; a flush among queued writes and reads; flushes that disk 2 answers with ERR, first with ABRT, then with UNC and IDNF together while a second flush follows; ABRT in the NCQ log for one of three tags on disk 1; one flush on disk 5 behind four one-sector reads and followed by 30 more, one every 200 clk_core cycles, which keeps tags outstanding past the flush wait; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
-     - R4, R14, flush ordering, failed flushes, the flush wait
+     - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a 12 KiB read on port 0 whose buffer starts 48 bytes into its page, with an error on its second (chained) list page, so that the rows dropped after the error end inside a burst; a flush among queued writes and reads; flushes that disk 2 answers with ERR, first with ABRT, then with UNC and IDNF together while a second flush follows; ABRT in the NCQ log for one of three tags on disk 1; one flush on every disk behind four one-sector reads and followed by 24 more, one every 200 clk_core cycles, while the disks answer each queued command 100 clk_sata cycles late, so that tags stay outstanding past the flush wait and reads are still queued at each port when it ends; a stray read DMA Setup on every disk for a parked read, between the DMA Setup and the Data FIS of another read; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
+     - R4, R14, flush ordering, failed flushes, the flush wait, a FIS the port does not expect
    * - ``reset_core``
      - traffic on all ports, ``rst_core_n`` for 40 cycles in mid-traffic with an in-phase ``div_sync`` pulse inside it and a doorbell beat offered through the release, queues re-created at new addresses, more traffic
      - R5, R6 (FIS and phase checks run through the reset)
    * - ``reset_host``
-     - traffic on all ports, ``rst_host_n`` for 40 clk_core cycles in mid-traffic, all AXI transactions dropped by the slave, aborted commands resubmitted, more traffic; then a second host reset with clk_host idle, and traffic after it
-     - R5, R7
+     - traffic on all ports, ``rst_host_n`` for 40 clk_core cycles in mid-traffic, all AXI transactions dropped by the slave, aborted commands resubmitted, more traffic; then twenty one-sector writes on every port that have moved all their data while the disks hold their Set Device Bits, a second host reset, and the completions let go; then a third host reset with clk_host idle, and traffic after it
+     - R5, R7, tags 0 to 19 of every port cut by a host reset after their data phase
    * - ``reset_sata``
      - traffic on all ports, ``rst_sata_n`` for 40 clk_core cycles in mid-traffic, signatures from the first cycle after it, aborted commands resubmitted, more traffic; then a second sata reset with clk_sata idle, and traffic after it
      - R5, R7
@@ -232,11 +232,12 @@ Known misses
 - Data moved for a command that ends aborted (host or sata reset, NCQ recovery) is not checked, and neither are the zeros that the block must send to a disk after a host reset.
 - Stalls in the ``bursts`` run are counted with auto-activate on and single-FIS writes, so gaps while a DMA Activate is awaited are not exercised there.
 - The slave serves one read burst at a time and never interleaves beats of different IDs on R.
-- The disks never send a FIS that the port does not expect, so the rule that such a FIS is dropped is not exercised.
+- Apart from the stray read DMA Setup in the ``errors`` run, the disks never send a FIS that the port does not expect, so the rule that such a FIS is dropped is exercised for that case only.
 - Weighted round robin weights and MDTS are sent, but a settings packet during traffic is not.
 - The flush wait takes a flush's arrival at the port to be no later than the disk command of the first read or write fetched after it. That command may sit in the port's queue or wait for the disk's D2H FIS first, so a port that waits too long by that time still passes. The trigger at eight pending flushes is not checked at all.
 - No run fills the staging read-shape FIFO, since a walker read is taken only when every older row has gone to its bank. Its full test is not exercised.
-- The translator's own tag bitmap is covered by the port's tag bitmap in every run, so a fault in it is not seen.
+- The translator's own tag bitmap is seen only where the port has freed a tag whose CQE still waits, which the ``tags`` run sets up behind full CQs. The short time after a tag is given out and before the port reports it busy is covered only where one SQ feeds one port back to back.
 - Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power.
+- A completion that waits behind a full CQ and asks for a slot again with no head doorbell changes only timing and activity, so such extra retries are not seen.
 - The one-row beat into a full transmit ring depends on the disk not taking the ring's oldest row in the few cycles between the walker's reservation and its write. At sign-off's seed it happens in the ``prp`` run, as the caught mutant shows, but the run itself does not check that it happened.
 - The workload's random stream comes from one generator that every process of the bench shares, so a build that orders the processes differently, such as the coverage build, drives a different mix. Over the 32,000-cycle window ``command_interval_cycles`` is 16 at sign-off's seed, 16 to 18 at seeds 1 to 10 (16.2 on average before rounding) and 18 in the coverage build. The ``workload`` run therefore passes its bound of 16 in sign-off's build with no margin, and fails in the coverage build. This is a throughput miss of the design, not of the bench.

@@ -86,3 +86,20 @@ The netlist's flops start from random values (and from all ones), so ``msix_vali
           fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR at 44620.7 ns, clk_core edge 40126: command interval 19 clk_core cycles, bound 16
 
 The workload run fails on its interval as the RTL of that netlist does. The final netlist did not exist yet.
+
+New bench checks for the survivors
+----------------------------------
+
+For each survivor, the behaviour at the ports that the mutant breaks was worked out from the specification, and the bench got the smallest stimulus or check that shows it (``tb/nsb_tb.sv``, ``tb/nsb_tb_disk.sv``, described in ``doc/verification.rst``):
+
+- The disk model can delay its answer to each queued command, and the flush-wait case of ``errors`` now runs on all eight ports, so reads are still queued when a flush has waited 511 clk_sata cycles. The existing flush-wait check then fails on survivor 2.
+- ``tags`` runs 33 rounds of one flush per port on two-entry CQs with their heads held, which walks every port through tags 0 to 31 while CQEs wait (survivor 10).
+- The disk model can hold back Set Device Bits, and ``reset_host`` has a second host reset with 20 such writes on every port, all of which must end with Command Abort Requested (survivor 25).
+- The disk model can send a stray read DMA Setup for a parked read between another read's DMA Setup and its Data FIS, which must not restart the running phase (control survivor 105).
+
+With these, on commit 43f9069 (``signoff run -j 2 --only mutants``)::
+
+  all pass 86.667 % (at least 85), 26 of 30 caught
+  control pass 90 % (at least 70), 18 of 20 caught
+
+No check was added for the other survivors. The host FIFO's full state (6) cannot be reached, since a walker read is taken only when every older row has gone to its bank. A ``head_moved`` pulse on any post (16) only adds retries behind a full CQ, which the specification does not bound. An inverted status bit in the core gate's wake (18) keeps the clock running, which shows only in power. The cleared ``data_cut`` of tag 2 (29) differs only for a one-cycle core reset or a tag given out and cancelled in the same cycle, neither of which legal stimulus gives, though the prover timed out on it. The transmit credit's reset value (103, control) is reloaded at every phase start before use. The port's ``any_event`` (90, control) matters only when a disk FIS arrives in the same cycle as a command start on that port, which the bench does not place. The twelve runs took 22.6 s of simulation in all.

@@ -223,6 +223,9 @@ int     disk_ready_gap_pct;
 int     disk_auto_activate_pct;
 longint disk_signature_delay[8];
 int     disk_hold_count[8];
+int     disk_answer_delay[8];               // clk_sata cycles added before the D2H FIS of a queued command
+bit     disk_hold_done[8];                  // no Set Device Bits FIS while set
+bit     disk_stray_setup[8];                // a stray read DMA Setup follows the next one
 longint disk_park_low[8];                   // data phases of LBAs in [low, high) wait
 longint disk_park_high[8];
 longint disk_fail_lba[8];
@@ -2040,6 +2043,40 @@ task automatic test_tags();
   disk_park_high[6] = 0;
   wait_done("reused tag 20", 40000);
 
+  // Each of CQs 9 to 16 takes one CQE and then stays full, so the flushes
+  // that follow complete at their disks and wait for their CQEs. Their tags
+  // are then free at the ports and must not be given out again. One flush per
+  // port at a time walks every port through tags 0 to 31.
+  for (int q = 9; q <= 16; q++) begin
+    db_create_cq(q, 2, queue_memory(2 * 16), 1, q + 16);
+    db_create_sq(q, 64, queue_memory(64 * 64), q, 2);
+    cq_hold_head[q] = 1;
+  end
+  wait_db_idle();
+  for (int round = 0; round < 33; round++) begin
+    longint issued[8];
+    for (int port = 0; port < 8; port++) begin
+      issued[port] = flush_issued[port];
+      submit(id, port + 9, 0, port + 1, 0, 0);
+      ring(port + 9);
+    end
+    waited = 0;
+    for (int port = 0; port < 8; port++)
+      while ((flush_ok_index[port] <= issued[port] || !g_disk_quiet(port)) && waited < 5000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    if (waited >= 5000)
+      fail($sformatf("flush round %0d not answered by every disk", round));
+    wait_cycles(60);
+  end
+  for (int q = 9; q <= 16; q++) begin
+    cq_hold_head[q] = 0;
+    cq_head[q] = cq_tail[q];
+    db_cq_head(q, cq_head[q]);
+  end
+  wait_done("flushes behind full CQs", 40000);
+
   // A port with no signature after a link reset: its queue waits, others go on.
   disk_signature_delay[5] = 64'h7FFF_FFFF;
   sata_reset(40);
@@ -2070,6 +2107,7 @@ endtask
 // ERRORS
 task automatic test_errors();
   int id;
+  int waited;
   int first;
   int failing;
   longint address;
@@ -2170,20 +2208,59 @@ task automatic test_errors();
   resubmit_aborted(first, command_count);
   wait_done("retry after ABRT", 40000);
 
-  // One flush on disk 5 behind four reads, while more reads keep arriving
-  // faster than the disk ends them
-  for (int k = 0; k < 4; k++)
-    submit(id, 6, 2, 6, fresh_lba(6, 1), 0);
-  ring(6);
+  // One flush on every disk behind four reads, while more reads keep arriving
+  // faster than the disk answers them. The slow answers leave reads queued
+  // at each port when its flush has waited 511 clk_sata cycles.
+  for (int port = 0; port < 8; port++) begin
+    disk_answer_delay[port] = 100;
+    for (int k = 0; k < 4; k++)
+      submit(id, port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0);
+    ring(port + 1);
+  end
   wait_cycles(300);
-  submit(id, 6, 0, 6, 0, 0);
-  ring(6);
-  for (int k = 0; k < 30; k++) begin
-    submit(id, 6, 2, 6, fresh_lba(6, 1), 0);
-    ring(6);
+  for (int port = 0; port < 8; port++) begin
+    submit(id, port + 1, 0, port + 1, 0, 0);
+    ring(port + 1);
+  end
+  for (int k = 0; k < 24; k++) begin
+    for (int port = 0; port < 8; port++) begin
+      submit(id, port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0);
+      ring(port + 1);
+    end
     wait_cycles(200);
   end
   wait_done("flush wait", 40000);
+  for (int port = 0; port < 8; port++)
+    disk_answer_delay[port] = 0;
+
+  // A read DMA Setup for a parked tag comes between the DMA Setup and the Data
+  // FIS of another read, on every disk. The port drops it, and the parked read
+  // runs its own phase once released.
+  for (int port = 0; port < 8; port++) begin
+    disk_park_low[port] = next_disk_lba[port];
+    submit(id, port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0);
+    disk_park_high[port] = next_disk_lba[port];
+    ring(port + 1);
+  end
+  waited = 0;
+  for (int port = 0; port < 8; port++)
+    while (g_disk_outstanding(port) < 1 && waited < 10000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+  wait_cycles(400);
+  for (int port = 0; port < 8; port++) begin
+    disk_stray_setup[port] = 1;
+    submit(id, port + 1, 2, port + 1, fresh_lba(port + 1, 2), 1);
+    ring(port + 1);
+  end
+  wait_cycles(3000);
+  for (int port = 0; port < 8; port++) begin
+    if (disk_stray_setup[port])
+      fail($sformatf("disk %0d sent no stray DMA Setup", port));
+    disk_park_high[port] = 0;
+  end
+  wait_done("stray DMA Setup", 20000);
 
   // Error response to an SQE fetch, then to a CQE write: the first code stays.
   err_expected = 1;
@@ -2255,6 +2332,8 @@ endtask
 
 task automatic test_reset_host();
   int first;
+  int id;
+  int waited;
   setup_queues(8, 32, 32, 1, 2);
   first = command_count;
   mixed_traffic(4, 16);
@@ -2264,6 +2343,29 @@ task automatic test_reset_host();
   resubmit_aborted(first, command_count);
   mixed_traffic(2, 8);
   wait_done("after host reset", 60000);
+
+  // Twenty writes on every port have moved all their data, and the disks hold
+  // their Set Device Bits, so tags 0 to 19 wait only for the disk when the
+  // host reset comes. Each must still complete once the disk answers.
+  for (int port = 0; port < 8; port++) begin
+    disk_hold_done[port] = 1;
+    for (int k = 0; k < 20; k++)
+      submit(id, port + 1, 1, port + 1, fresh_lba(port + 1, 1), 0);
+    ring(port + 1);
+  end
+  waited = 0;
+  for (int port = 0; port < 8; port++)
+    while (g_disk_done_count(port) < 20 && waited < 40000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+  if (waited >= 40000)
+    fail("writes not done at the disks before the host reset");
+  wait_cycles(100);
+  host_reset(40);
+  for (int port = 0; port < 8; port++)
+    disk_hold_done[port] = 0;
+  wait_done("writes cut by a host reset", 40000);
 
   // Again with clk_host idle, so that the reset must wake its domain.
   wait_cycles(200);
@@ -2519,6 +2621,9 @@ initial begin
   for (int port = 0; port < 8; port++) begin
     disk_signature_delay[port] = 0;
     disk_hold_count[port] = 0;
+    disk_answer_delay[port] = 0;
+    disk_hold_done[port] = 0;
+    disk_stray_setup[port] = 0;
     disk_park_low[port] = 0;
     disk_park_high[port] = 0;
     disk_fail_lba[port] = 0;
@@ -2637,6 +2742,32 @@ function automatic bit all_disks_quiet();
     if (!g_disk_quiet(port))
       return 0;
   return 1;
+endfunction
+
+function automatic int g_disk_outstanding(int port);
+  case (port)
+    0: return g_port[0].u_disk.outstanding_count();
+    1: return g_port[1].u_disk.outstanding_count();
+    2: return g_port[2].u_disk.outstanding_count();
+    3: return g_port[3].u_disk.outstanding_count();
+    4: return g_port[4].u_disk.outstanding_count();
+    5: return g_port[5].u_disk.outstanding_count();
+    6: return g_port[6].u_disk.outstanding_count();
+    default: return g_port[7].u_disk.outstanding_count();
+  endcase
+endfunction
+
+function automatic int g_disk_done_count(int port);
+  case (port)
+    0: return g_port[0].u_disk.done_count();
+    1: return g_port[1].u_disk.done_count();
+    2: return g_port[2].u_disk.done_count();
+    3: return g_port[3].u_disk.done_count();
+    4: return g_port[4].u_disk.done_count();
+    5: return g_port[5].u_disk.done_count();
+    6: return g_port[6].u_disk.done_count();
+    default: return g_port[7].u_disk.done_count();
+  endcase
 endfunction
 
 function automatic bit g_disk_quiet(int port);

@@ -68,6 +68,7 @@ bit     halted;
 int     failed_tag;
 bit [7:0] failed_error;
 bit     log_queued;
+bit     done_held;                         // Set Device Bits held back by the run
 longint error_sent_at;
 bit     error_in_flight;
 
@@ -142,6 +143,7 @@ function automatic void clear_state();
   failed_tag = -1;
   failed_error = 0;
   log_queued = 0;
+  done_held = 0;
   error_sent_at = 0;
   error_in_flight = 0;
   control_kind.delete();
@@ -187,6 +189,10 @@ endfunction
 
 function automatic int outstanding_count();
   return $countones(tag_busy);
+endfunction
+
+function automatic int done_count();
+  return $countones(done_pending);
 endfunction
 
 // FIS BUILDERS
@@ -261,6 +267,11 @@ function automatic void start_next_fis();
       SEND_SDB: begin
         // Completions that finished since the request go out together.
         if (done_pending == 0 || halted) begin
+          out_kind = -1;
+          return;
+        end
+        if (nsb_tb.disk_hold_done[PORT]) begin
+          done_held = 1;
           out_kind = -1;
           return;
         end
@@ -341,6 +352,20 @@ function automatic void pick_data_phase();
     read_span = 0;
     out_kind = -1;
     build_dma_setup(tag, 1, 0, tag_sectors[tag] * 512);
+    if (nsb_tb.disk_stray_setup[PORT])
+      send_stray_setup(tag);
+  end
+endfunction
+
+// A second read DMA Setup, for another outstanding tag, right behind the one
+// that opened the phase. The port must drop it and run the first phase.
+function automatic void send_stray_setup(int running);
+  for (int k = 0; k < 32; k++) begin
+    if (k != running && tag_busy[k] && tag_acked[k] && !tag_write[k] && !tag_data_done[k] && !tag_in_phase[k]) begin
+      build_dma_setup(k, 1, 0, tag_sectors[k] * 512);
+      nsb_tb.disk_stray_setup[PORT] = 0;
+      return;
+    end
   end
 endfunction
 
@@ -490,7 +515,7 @@ function automatic void take_h2d();
       tag_write[tag] = command == 8'h61;
       tag_ready_at[tag] = sata_cycle + random_delay(nsb_tb.disk_phase_delay);
       nsb_tb.disk_command(PORT, tag, command, lba, sectors, device[7]);
-      queue_control(SEND_D2H_CLEAR, tag, random_delay(nsb_tb.disk_response_delay));
+      queue_control(SEND_D2H_CLEAR, tag, random_delay(nsb_tb.disk_response_delay) + nsb_tb.disk_answer_delay[PORT]);
     end
     8'hEA: begin
       if (tag_busy != 0)
@@ -670,6 +695,11 @@ task automatic drive_streams();
   if (!signature_sent && !signature_queued && sata_cycle >= reset_released_at + nsb_tb.disk_signature_delay[PORT]) begin
     signature_queued = 1;
     queue_control(SEND_SIGNATURE, 0, 0);
+  end
+
+  if (done_held && !nsb_tb.disk_hold_done[PORT]) begin
+    done_held = 0;
+    queue_control(SEND_SDB, 0, 0);
   end
 
   if (!rx_valid) begin
