@@ -2,12 +2,12 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Status: not signed off.** Figures are from commits up to `d0f5eea`. The first full pass (pass-1, RTL of `038af37`) reached global routing and repair with no overflow. Its detailed routing ran out of memory at 40% of the first iteration (49 GB on a 47 GB machine), so there is no routed database, GDS or whole `signoff run` yet. The RTL has changed since pass-1 for four reasons from its reports and a review (below), and the flow now builds the new clock roots, but no full pass has run on the current RTL. Figures come from these runs, each recorded in `runs/`:
+**Status: not signed off.** Figures are from commits up to `d002eea`. The first full pass (pass-1, RTL of `038af37`) reached global routing and repair with no overflow. Its detailed routing ran out of memory at 40% of the first iteration (49 GB on a 47 GB machine), so there is no routed database, GDS or whole `signoff run` yet. The RTL has changed since pass-1 for five reasons from its reports and a review (below), and the flow now builds the new clock roots, but no full pass has run on the current RTL. Figures come from these runs, each recorded in `runs/`:
 
-- Bench: `signoff run signoff/nsb.toml --only design,bench` on commit `08d663c` (the current RTL), and `runs/bench-3.rst` for the command interval over seeds.
+- Bench, coverage and mutants: `signoff run signoff/nsb.toml --only design,bench,coverage,mutants` on commit `d002eea` (design, bench and mutants pass; coverage open), and `runs/bench-3.rst` for the command interval over seeds and the mutants.
 - Layout: pass-1 (`runs/pass-1.rst`): placement and tree of the flow of `1316c41`, global route and repair of `c50b29c`, detailed route of `4ff05f9` (stopped). Tree trials on pass-1's placement: `runs/tree-2.rst`.
 - Idle power: `runs/power-1.rst` (pass-1's placed netlist) and `runs/power-2.rst` (floorplan estimate of the current RTL's core gating).
-- The current RTL through synthesis, placement and the tree: pass-3, a clean clone of commit dfb5293 built with `make` through the tree stage (`runs/pass-3.rst`).
+- The current RTL through synthesis, placement and the tree: pass-3, a clean clone of commit `dfb5293` built with `make` through the tree stage, with the own scan and idle power checks on its tree netlist (`runs/pass-3.rst`).
 
 ![pass-1 after the clock tree and hold repair, cells coloured by unit (grey: tree, repair and hold buffers)](runs/pass1_cts.png)
 
@@ -21,8 +21,9 @@ The RTL was frozen at commit `038af37`: 170,099 synthesized cells at `NUM_QUEUES
 | `b30be83` | separate read and write queues at each port, and a drain that later commands may join | workload command interval 19 against 16 (`runs/bench-3.rst`) |
 | `c0264ba` | main and always-on root gates for clk_core, and register enables that synthesis can gate | idle power 56% against 15% (`runs/power-1.rst`, review row P1) |
 | `08d663c` | arbiter busy only for live, unmasked, non-empty queues | review row P2: a deleted non-empty SQ kept the core gate open |
+| `43f9069` | the upper CQE page plus one registered while the configuration word waits | pass-3's worst placed path (-28.2 ps): synthesis had folded the carry select of `d0c26db` back into a ripple |
 
-The current RTL synthesizes to 181,967 cells and 27,471 um2 (commit dfb5293; 43f9069 adds one 44-bit register). The floorplan script derives the outline from the cell area, which now gives 388.37 by 244.08 um at 53% and 1.6:1.
+The current RTL synthesizes to 181,967 cells and 27,471 um2 (commit `dfb5293`; `43f9069` adds one 44-bit register). The floorplan script derives the outline from the cell area, which now gives 388.37 by 244.08 um at 53% and 1.6:1.
 
 ## Targets
 
@@ -32,9 +33,9 @@ The current RTL synthesizes to 181,967 cells and 27,471 um2 (commit dfb5293; 43f
 | setup, func, SS, after global route and repair (estimates) | WNS >= 0 | clk_core -63.5 ps (path removed by `d0c26db`, not yet rerun), clk_host +2.5, clk_sata +74.7 (not met) | pass-1, 5_2_repaired |
 | hold, func, FF, after the tree (estimates) | >= 0 | -133, -182 and -157 ps after 3,130 hold buffers (not met); a trial tree started hold repair at -122 ps against -213 | pass-1, 4_cts; tree-2 |
 | setup and hold, routed with extracted parasitics, both modes | >= 0 | not reached: detailed routing ran out of memory | pass-1 |
-| insertion delay | 350 ps clk_core, 420 ps divided | 663, 732 and 591 ps at SS; 541 ps on clk_core in the trial tree (not met) | pass-1, 4_cts; tree-2 |
+| insertion delay | 350 ps clk_core, 420 ps divided | 663, 732 and 591 ps at SS; 541 ps on clk_core in the trial tree; root means of 529 to 564 ps with the clk_core root gate (not met) | pass-1, 4_cts; tree-2; pass-3 |
 | skew | 80 ps per domain and at crossings | 121, 228 and 74 ps per domain at SS; clk_core 92 ps at FF in the trial; crossing pairs 36 to 62 ps against about 20 (not met) | pass-1; tree-2 |
-| idle power ratio | at most 15% | 56% on pass-1's placed netlist (52% after the tree); 8.8% on the current RTL's floorplan netlist, with no tree or wires (estimate) | power-1, power-2 |
+| idle power ratio | at most 15% | 9.6% on pass-3's tree database (placement parasitics, TT; estimate, not the final netlist); 51.5% on pass-1's | pass-3, power-1 |
 | SLVT share | at most 35% of cells | 3.3% | pass-1, 5_2_repaired |
 | static IR drop | 3% per rail | not yet run | |
 | standard cells | about 50,000 (estimate) | 170,099 synthesized at the freeze, 222,999 after global route (pass-1); 181,967 synthesized and 194,641 placed on the current RTL (pass-3) | pass-1 |
@@ -43,10 +44,10 @@ The current RTL synthesizes to 181,967 cells and 27,471 um2 (commit dfb5293; 43f
 | `command_interval_cycles` | at most 16 | 16 at sign-off's seed; 16 to 18 at seeds 1 to 10 (16.2 on average); 18 in the coverage build | bench-3 |
 | `doorbell_latency_cycles` | at most 10 | 10 | bench-3 |
 | `fis_busy_pct` | recorded | 60 | bench-3 |
-| mutants | 85% of 30, 70% of 20 in control logic | 23 of 30 over all modules (76.7%, not met); the control draw passes | bench-3 |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 over all modules and 18 of 20 in control logic | bench-3 |
 | coverage | 90% of lines and branches | no figure from the check while the workload run fails in the coverage build; 99.2% lines and 98.5% branches counted from the runs' data before the port change | coverage-1 |
 | gate-level runs | bench on the netlists | pass-1's synthesized netlist: 11 of 12 tests from three random starts and all ones; workload fails on its interval as its RTL does | bench-3 |
-| scan shift, 16 chains | every bit | 0 of 19,562 bits wrong on the place-2 netlist | checks-1 |
+| scan shift, 16 chains | every bit | 0 of 18,382 bits wrong on pass-3's tree netlist (current RTL with the clk_core root gates) | pass-3 |
 | four-state reset | no unknown control output | none (also on the current RTL) | checks-1, power-2 |
 | DRC, LVS | clean | not yet run | |
 
@@ -83,12 +84,13 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 ## Open
 
 - Detailed routing ran out of memory at 12 threads (49 GB resident at 40% of the first iteration). At 6 threads it grew at the same rate, 26.5 GB at 10% against 27.9 (`runs/route-1.rst`), so the next attempt needs more memory, swap space or a split of the routing, and should first find what grows.
-- No full pass has run on the current RTL. The clock tree script builds the two new clk_core roots, but their skew against each other and at the crossings is unmeasured, and so is the timing of the new gate enables.
+- No full pass has run on the current RTL. Pass-3 built its tree with the two new clk_core roots; the balance of the clock unit's own registers (`c68abee`) was run only on that tree, not as a whole stage, and hold repair, crossing figures after repair and the timing of the new gate enables are not measured. Setup after the tree was -100.9 ps on the `entry_word` path, which `43f9069` changes.
 - The clock tree misses insertion (541 ps against 350 on clk_core in the best trial) and skew, and hold repair after the tree starts from about 18,000 failing endpoints, many of them scan shift paths. About 120 ps of the insertion is the unbuffered wire from the entry buffer to the tree's root.
-- The command interval meets 16 only at sign-off's seed. Six of seeds 1 to 10 give 17 or 18, and the coverage build gives 18, so coverage stays open. The bench does not check the new issue order at the ports (alternation, order within each kind, no joining after the 511-cycle wait).
+- The command interval meets 16 only at sign-off's seed. Six of seeds 1 to 10 give 17 or 18, and the coverage build gives 18, so coverage stays open. The bench's flush-wait check now catches a command joining a drain after the 511-cycle wait, but nothing checks the alternation of reads and writes or the order within each kind.
 - The interface does not say what a delete of an SQ does to a fetch already granted for it; a harness that deletes a non-empty SQ sees that fetch reach AR.
-- Idle power is an estimate with no tree or wires. The configuration RAM's clock runs while idle, and the host and sata domains likely lose clock gates in synthesis the same way the core units did.
+- Idle power is an estimate on placement parasitics, with the gate-level workload at an interval of 17. The configuration RAM's clock runs while idle, and the host and sata domains likely lose clock gates in synthesis the same way the core units did.
 - The design is about 3.6 times its cell estimate, and above the 150,000 cells that the specification's planned size allows at synthesis (`limits_cells` in `signoff/pending`). Registers are half the area.
 - DRC, LVS, IR drop, the shift mode, gate-level runs of a final netlist and the hand-off views have not been run.
+- Gate-level runs of pass-1's synthesized netlist pass 11 of 12 tests; the workload run fails there on its interval, as the RTL of that netlist did (`nsb:gatesim` rows in `signoff/pending`).
 
 `signoff/pending` lists the misses that a sign-off run reports, and `runs/` records each run.
