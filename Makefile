@@ -92,25 +92,33 @@ $(BUILD)/4_1_tree.odb: $(STAMPS)/tree
 	$(call run_stage,flow/cts.tcl,4_1_tree)
 
 # DOMAIN BALANCE AND REPAIR ON THE TREE
-$(STAMPS)/cts: $(BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/clock_balance.tcl $(FUNC_SDC) $(COMMON) FORCE
+# Setup is repaired with both corners, hold at the fast corner alone, and
+# setup again at the slow corner alone (hold_repair.tcl gives the reason).
+$(STAMPS)/cts: $(BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/clock_balance.tcl flow/hold_repair.tcl \
+		flow/setup_recheck.tcl flow/corner_report.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
-	$(call run_stage,flow/cts_repair.tcl,4_cts)
+	$(call run_stage,flow/cts_repair.tcl,4_2_setup)
+	$(call run_stage,flow/hold_repair.tcl,4_3_hold,REPAIR_IN=4_2_setup REPAIR_OUT=4_3_hold)
+	$(call run_stage,flow/setup_recheck.tcl,4_cts,REPAIR_IN=4_3_hold REPAIR_OUT=4_cts)
+	$(call run_stage,flow/corner_report.tcl,4_cts.fast,REPORT_IN=4_cts REPORT_CORNER=fast)
 
 cts: $(BUILD)/4_cts.odb
 
 # GLOBAL ROUTING AND REPAIR
-# Hold repair on the global routes can be left to an ECO on the routed
-# database (ROUTE_HOLD_REPAIR=0), for a pass whose tree is known to be the
-# cause of its hold misses.
-export ROUTE_HOLD_REPAIR ?= 1
+# Hold is repaired at the fast corner alone after the tree. Repair on the
+# global routes (ROUTE_HOLD_REPAIR=1) loads both corners and so sees the
+# divided clocks' mixed latency; by default what hold misses remain after
+# routing are left to the ECO on the routed database, at the fast corner.
+export ROUTE_HOLD_REPAIR ?= 0
 
-$(STAMPS)/grt: $(BUILD)/4_cts.odb flow/route.tcl $(FUNC_SDC) $(COMMON) FORCE
+$(STAMPS)/grt: $(BUILD)/4_cts.odb flow/route.tcl flow/corner_report.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs,$(ROUTE_HOLD_REPAIR))
 
 $(BUILD)/5_2_repaired.odb: $(STAMPS)/grt
 	$(call run_stage,flow/route.tcl,5_1_grt)
+	$(call run_stage,flow/corner_report.tcl,5_2_repaired.fast,REPORT_IN=5_2_repaired REPORT_CORNER=fast)
 
 grt: $(BUILD)/5_2_repaired.odb
 

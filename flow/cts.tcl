@@ -37,13 +37,17 @@ foreach inst [$block getInsts] {
 
 # ROOT GATES
 # The six root gates sit beside the entry buffer. Their clock pins leave
-# the net while the trees are built and return afterwards.
+# the net while the trees are built and return afterwards. They are FIRM,
+# because the builder otherwise moves each gate towards the centre of its
+# tree: in pass-4 it moved them 70 to 200 um from the entry, and the entry
+# net then reached them over unbuffered wires of 100 to 165 ps at FF, which
+# the balance at SS did not follow (runs/pass-4.rst).
 set offset 3000
 set root_gate_pins {}
 foreach name {u_core_main_gate u_core_always_gate u_host_main_gate u_host_always_gate u_sata_main_gate u_sata_always_gate} {
   set gate [$block findInst u_clocks.$name.u_cell]
   $gate setLocation [expr {$entry_x + $offset}] [expr {$entry_y - 3000}]
-  $gate setPlacementStatus PLACED
+  $gate setPlacementStatus FIRM
   incr offset 2000
   set pin [$gate findITerm CLK]
   lappend root_gate_pins $pin

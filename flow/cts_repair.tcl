@@ -19,15 +19,18 @@ trim_delay_chains
 balance_root_gates
 estimate_parasitics -placement
 
-# TIMING REPAIR
-# Setup at the slow corner, then hold at both corners with a small margin.
+# SETUP REPAIR
+# Setup at the slow corner. Hold is repaired in a session of its own with
+# the fast corner alone (hold_repair.tcl), because with both corners loaded
+# the divided clocks take the slow corner's latency up to their divider at
+# the fast corner as well, and repair then chases hold misses that a
+# one-corner analysis does not have (pass-4: -160 ps with both corners
+# loaded against -79 ps with the fast corner alone, on the same database).
 repair_timing -setup -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin 0.01 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 
-global_connect
-write_db $build_dir/4_cts.odb
+write_db $build_dir/4_2_setup.odb
 source $::env(FLOW_DIR)/report.tcl
-report_stage 4_cts
+report_stage 4_2_setup slow
 report_clock_latency -clocks [all_clocks] -digits 1 > $build_dir/reports/4_cts.latency.rpt

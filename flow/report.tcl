@@ -16,7 +16,8 @@ proc clock_slack {clock min_max corner} {
 # STAGE SUMMARY
 # Setup at the slow corner and hold at the fast one, by clock, with the
 # worst paths, cell count, area, utilization and SLVT share.
-proc report_stage {stage} {
+# A stage reports the corners it has loaded: setup at slow, hold at fast.
+proc report_stage {stage {corners {slow fast}}} {
   global build_dir
   file mkdir $build_dir/reports
   set block [ord::get_db_block]
@@ -45,12 +46,18 @@ proc report_stage {stage} {
   puts $metrics [format "cell_area_um2 %.1f" $cell_area]
   puts $metrics [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
   puts $metrics [format "slvt_pct %.1f" [expr {100.0 * $slvt_cells / max(1, $cells)}]]
+  puts $metrics "corners $corners"
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    lassign [clock_slack $clock max slow] wns tns
-    lassign [clock_slack $clock min fast] hold hold_tns
-    puts $metrics "setup_wns_ps_$clock $wns"
-    puts $metrics "setup_tns_ps_$clock $tns"
-    puts $metrics "hold_wns_ps_$clock $hold"
+    if {"slow" in $corners} {
+      lassign [clock_slack $clock max slow] wns tns
+      puts $metrics "setup_wns_ps_$clock $wns"
+      puts $metrics "setup_tns_ps_$clock $tns"
+    }
+    if {"fast" in $corners} {
+      lassign [clock_slack $clock min fast] hold hold_tns
+      puts $metrics "hold_wns_ps_$clock $hold"
+      puts $metrics "hold_tns_ps_$clock $hold_tns"
+    }
   }
   close $metrics
 
@@ -58,9 +65,13 @@ proc report_stage {stage} {
   puts [read $text]
   close $text
 
-  report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $build_dir/reports/$stage.setup.rpt
-  report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
-    -digits 1 > $build_dir/reports/$stage.hold.rpt
+  if {"slow" in $corners} {
+    report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $build_dir/reports/$stage.setup.rpt
+  }
+  if {"fast" in $corners} {
+    report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+      -digits 1 > $build_dir/reports/$stage.hold.rpt
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/$stage.drv.rpt
 }

@@ -34,5 +34,5 @@ global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/report.tcl
-report_stage 5_1_grt
+report_stage 5_1_grt slow
 write_db $build_dir/5_2_repaired.odb

@@ -18,3 +18,4 @@ pass-1,5_route (stopped at 40% of the first iteration; 49.0 GB),,,,,,,,,,pass-1.
 route-1,5_route at 6 threads (stopped at 36 GB past 10%),,,,,,,,,,route-1.rst
 pass-3,3_place,-28.2,-442,87.8,212.4,-13.9,,,32343,194641,pass-3.rst
 pass-3,4_cts (setup repair; hold repair stopped),-100.9,,,,-270,,,,,pass-3.rst
+route-2,5_route at 6 threads with 48 GB swap (stopped at 60% of the first iteration; 55.1 GB),,,,,,,35584,,,route-2.rst
