@@ -47,7 +47,7 @@ set root_gate_pins {}
 foreach name {u_core_main_gate u_core_always_gate u_host_main_gate u_host_always_gate u_sata_main_gate u_sata_always_gate} {
   set gate [$block findInst u_clocks.$name.u_cell]
   $gate setLocation [expr {$entry_x + $offset}] [expr {$entry_y - 3000}]
-  $gate setPlacementStatus FIRM
+  $gate setPlacementStatus PLACED
   incr offset 2000
   set pin [$gate findITerm CLK]
   lappend root_gate_pins $pin
@@ -67,6 +67,10 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# Legalized first, then held, because a FIRM cell off the site grid fails
+# the placement check (DPL-0006 in pass-5).
+foreach pin $root_gate_pins { [$pin getInst] setPlacementStatus FIRM }
 
 # TREES
 # SLVT buffers on M5 estimates. Clusters of 20 sinks within 30 um keep the

@@ -19,3 +19,6 @@ route-1,5_route at 6 threads (stopped at 36 GB past 10%),,,,,,,,,,route-1.rst
 pass-3,3_place,-28.2,-442,87.8,212.4,-13.9,,,32343,194641,pass-3.rst
 pass-3,4_cts (setup repair; hold repair stopped),-100.9,,,,-270,,,,,pass-3.rst
 route-2,5_route at 6 threads with 48 GB swap (stopped at 60% of the first iteration; 55.1 GB),,,,,,,35584,,,route-2.rst
+pass-4,3_place,0.03,,120.0,206.9,-10.4,,,,195691,pass-4.rst
+pass-4,4_cts (hold repair with both corners loaded),-9.0,-74.3,40.1,121.6,-160.4,,,37472,237977,pass-4.rst
+pass-5,4_2_setup (stopped at the placement check: root gates off the site grid),,,,,,,,,,pass-5.rst

@@ -2,11 +2,12 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Status: not signed off.** Figures are from commits up to `d002eea`. The first full pass (pass-1, RTL of `038af37`) reached global routing and repair with no overflow. Its detailed routing ran out of memory at 40% of the first iteration (49 GB on a 47 GB machine), so there is no routed database, GDS or whole `signoff run` yet. The RTL has changed since pass-1 for five reasons from its reports and a review (below), and the flow now builds the new clock roots, but no full pass has run on the current RTL. Figures come from these runs, each recorded in `runs/`:
+**Status: not signed off.** Figures are from commits up to `c8bf8c2`. The first full pass (pass-1, RTL of `038af37`) reached global routing and repair with no overflow. Its detailed routing ran out of memory at 40% of the first iteration (49 GB on a 47 GB machine), and a second attempt with 48 GB of swap space reached 60% of the first iteration at 55 GB after 140 minutes (`runs/route-2.rst`), so there is no routed database, GDS or whole `signoff run` yet. On the current RTL, pass-4 (`290bb5b`) ran through the tree and its repair, and pass-5 (`c8bf8c2`) through the tree with the root gates held beside the clock entry. Figures come from these runs, each recorded in `runs/`:
 
 - Bench, coverage and mutants: `signoff run signoff/nsb.toml --only design,bench,coverage,mutants` on commit `d002eea` (design, bench and mutants pass; coverage open), and `runs/bench-3.rst` for the command interval over seeds and the mutants.
 - Layout: pass-1 (`runs/pass-1.rst`): placement and tree of the flow of `1316c41`, global route and repair of `c50b29c`, detailed route of `4ff05f9` (stopped). Tree trials on pass-1's placement: `runs/tree-2.rst`.
 - Idle power: `runs/power-1.rst` (pass-1's placed netlist) and `runs/power-2.rst` (floorplan estimate of the current RTL's core gating).
+- The current RTL through the tree and its repair: pass-4 (`runs/pass-4.rst`, with the hold misses by clock pair at the fast corner alone), and pass-5 (`runs/pass-5.rst`, tree only).
 - The current RTL through synthesis, placement and the tree: pass-3, a clean clone of commit `dfb5293` built with `make` through the tree stage, with the own scan and idle power checks on its tree netlist (`runs/pass-3.rst`).
 
 ![pass-1 after the clock tree and hold repair, cells coloured by unit (grey: tree, repair and hold buffers)](runs/pass1_cts.png)
@@ -64,7 +65,7 @@ The test command, which `.ci/run` calls, is `make ci`.
 | `make check-clock` | insertion, skew and crossing pairs at SS and FF, one corner a session |
 | `make model` | the Murphi models (outside CI) |
 
-Tools needed: `signoff` (the sign-off command, which judges every check), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3, GNU make, and rumur for `make model`. The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff` counts as signed off. The own checks cover only what it does not measure. Detailed routing of this design needs more than 47 GB at 12 threads (`runs/pass-1.rst`).
+Tools needed: `signoff` (the sign-off command, which judges every check), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3, GNU make, and rumur for `make model`. The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff` counts as signed off. The own checks cover only what it does not measure. Detailed routing of this design needs more than 55 GB (`runs/route-2.rst`).
 
 ## Layout of the repository
 
@@ -83,8 +84,10 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 
 ## Open
 
-- Detailed routing ran out of memory at 12 threads (49 GB resident at 40% of the first iteration). At 6 threads it grew at the same rate, 26.5 GB at 10% against 27.9 (`runs/route-1.rst`), so the next attempt needs more memory, swap space or a split of the routing, and should first find what grows.
-- No full pass has run on the current RTL. Pass-3 built its tree with the two new clk_core roots; the balance of the clock unit's own registers (`c68abee`) was run only on that tree, not as a whole stage, and hold repair, crossing figures after repair and the timing of the new gate enables are not measured. Setup after the tree was -100.9 ps on the `entry_word` path, which `43f9069` changes.
+- Detailed routing of this design needs more memory than this machine has: 55 GB at 60% of the first iteration with swap space, at about four hours for that iteration alone (`runs/route-2.rst`). Every session starts from an empty build folder, and the flow to global routing takes about three hours, so a route needs a machine of 96 GB or more. GDS, the whole sign-off run in both modes, the routed clock and crossing reports, DRC, LVS, IR drop and the hand-off views wait on it.
+- Hold repair now runs at the fast corner alone (`c8bf8c2`), because with both corners loaded the divided clocks read up to 80 ps worse at FF than a one-corner analysis (pass-4). The new stage split has not yet run to its end: pass-5 stopped at the placement check, since the held root gates were off the site grid, which the tree script now fixes by legalising them first. The new split and the fix are not yet proven by a whole stage run.
+- With the gates held, the root means at SS fell by about 90 ps to 449 to 455 ps (pass-5), still above the 350 ps insertion target on clk_core.
+- Pass-4 ran the current RTL through the tree and its repair (`runs/pass-4.rst`): after repair, 5,554 hold endpoints still failed at FF alone, worst -79 ps, most of them shift paths (SI) and the SRAMs' `wd_in` pins, and setup on clk_core was -9.0 ps at SS. Its global routing was not finished.
 - The clock tree misses insertion (541 ps against 350 on clk_core in the best trial) and skew, and hold repair after the tree starts from about 18,000 failing endpoints, many of them scan shift paths. About 120 ps of the insertion is the unbuffered wire from the entry buffer to the tree's root.
 - The command interval meets 16 only at sign-off's seed. Six of seeds 1 to 10 give 17 or 18, and the coverage build gives 18, so coverage stays open. The bench's flush-wait check now catches a command joining a drain after the 511-cycle wait, but nothing checks the alternation of reads and writes or the order within each kind.
 - The interface does not say what a delete of an SQ does to a fetch already granted for it; a harness that deletes a non-empty SQ sees that fetch reach AR.
