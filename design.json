@@ -38,7 +38,7 @@
   ],
   "bench": {
     "top": "nsb_tb",
-    "files": ["tb/nsb_tb_host_memory.sv", "tb/nsb_tb_disk.sv", "tb/nsb_tb.sv"],
+    "files": ["tb/nsb_tb_random.sv", "tb/nsb_tb_host_memory.sv", "tb/nsb_tb_disk.sv", "tb/nsb_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -6,7 +6,7 @@ The top-level testbench (``nsb_tb``) drives the block only through its ports and
 Bench structure
 ---------------
 
-The bench is split into three modules.
+The bench is split into three modules and a package.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +23,9 @@ The bench is split into three modules.
    * - ``nsb_tb_disk``
      - ``tb/nsb_tb_disk.sv``
      - one SATA disk with NCQ per FIS port (eight instances), FIS protocol checks, stall and busy counts
+   * - ``nsb_tb_random``
+     - ``tb/nsb_tb_random.sv``
+     - package with the random streams of the processes above
 
 The macro models in ``tb/models`` and the wrappers are compiled with the RTL. The kit's clock gate cell is taken from the kit by the sign-off tool, so a local build needs a model of ``ICGx2_ASAP7_75t_L`` outside the repository.
 
@@ -39,6 +42,37 @@ Host memory
 Host memory is sparse and stored in 32-byte lines. A line never written reads as a fixed pattern of its address. Written data lands in memory when its write response is given, so a CQE that is checked against memory at its W beat sees only data whose responses have been returned.
 
 The slave takes AR, AW and W with random ready gaps (25% by default, 5% in the workload run). Each read becomes due after 2 to 24 clk_host cycles, and each write response after 2 to 20. The oldest read of every ID is served, one burst at a time, picked at random among the IDs that are due. Responses follow the order of the write addresses. Error responses are injected by address range, once each.
+
+Random streams
+~~~~~~~~~~~~~~
+
+Every process of the bench that makes random choices draws from its own stream, and no process calls ``$urandom``. A shared generator hands out its values in the order in which the simulator runs the processes of a time step, and that order differs between builds. The plain and the coverage build then drove different traffic from the same seed, and the workload's ``command_interval_cycles`` was 16 in one and 18 in the other.
+
+A stream is a SplitMix64 generator (class ``random_stream``). Its state starts from the run's seed, which the bench reads from ``+verilator+seed+N`` as the sign-off tool passes it (0 when absent), and from the stream's own number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - number
+     - draws
+   * - run sequence (``initial`` block of ``nsb_tb``)
+     - 1
+     - command mix and sizes of ``mixed_traffic``, PRP offsets, page gaps, write buffer contents
+   * - workload offer (forked in ``workload``)
+     - 2
+     - command kind and PRP offset, page gaps and buffer contents of its own commands
+   * - clk_core process of ``nsb_tb``
+     - 3
+     - doorbell gaps and ``msix_ready``
+   * - host memory
+     - 4
+     - ready and valid gaps, read and response latency, the next read served
+   * - disk of port p
+     - 16 + p
+     - response and phase delays, auto-activate, the next data phase, ``fis_tx_ready``
+
+The numbers were fixed before any run with the streams and are not chosen by result. A command submitted by the workload's process uses that process's stream for its buffer, so the run sequence and the workload never draw from one stream. A run now gives the same output in the plain and in the coverage build, and a run repeated with the same seed gives the same output.
 
 Disks
 ~~~~~
@@ -85,6 +119,8 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
      - ``err_fatal`` only after an injected SQE fetch or CQE write error, with code 1h or 2h, the first code held until core reset
    * - AXI rules
      - size 5, INCR, no burst across 4 KiB, IDs 0, 1 and 8 to 15 only, at most 16 beats, ``wlast`` on the last beat only, valid and payload held until taken
+   * - ``axi_rready`` with no read in flight
+     - ``axi_rready`` is not low for more than seven consecutive clk_host cycles while the slave holds no read that it has accepted and not ended. The block may hold it low in the cycle after a last beat and while its four-beat read buffer waits for the staging banks. The pair hold, which must not apply with no data read outstanding, keeps it low for eight cycles
    * - FIS rules
      - only Register H2D and Data FISes from the block, H2D of five dwords with C set, Data FISes of at most 2048 dwords and only while a write data phase has been opened (DMA Setup, then auto-activate or DMA Activate), never more data than the DMA Setup count; valid and data held until taken
    * - resets
@@ -130,8 +166,8 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - traffic on all ports, ``rst_sata_n`` for 40 clk_core cycles in mid-traffic, signatures from the first cycle after it, aborted commands resubmitted, more traffic; then a second sata reset with clk_sata idle, and traffic after it
      - R5, R7
    * - ``bursts``
-     - six 8 KiB writes each on ports 0 and 1 (one staging pair) with a slave that answers at once and serves R bursts of one pair back to back; fails on any FIS stall and on an R burst for the same pair taken within eight clk_host cycles of the last
-     - R8
+     - six 8 KiB writes each on ports 0 and 1 (one staging pair), then on ports 4 and 5, with a slave that answers at once and serves R bursts of one pair back to back, so that many reads are in flight for one pair; then two rounds of one-sector writes, one port at a time, so that each write's data burst is the only read in flight; fails on any FIS stall and on an R burst for the same pair taken within eight clk_host cycles of the last
+     - R8, the pair hold applied only with reads outstanding
    * - ``latency``
      - one read at a time on an urgent queue, nothing else running, with the doorbell taken once at each of the four clk_core phases of clk_sata
      - ``doorbell_latency_cycles``, the worst of the four
@@ -240,4 +276,7 @@ Known misses
 - Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power.
 - A completion that waits behind a full CQ and asks for a slot again with no head doorbell changes only timing and activity, so such extra retries are not seen.
 - The one-row beat into a full transmit ring depends on the disk not taking the ring's oldest row in the few cycles between the walker's reservation and its write. At sign-off's seed it happens in the ``prp`` run, as the caught mutant shows, but the run itself does not check that it happened.
-- The workload's random stream comes from one generator that every process of the bench shares, so a build that orders the processes differently, such as the coverage build, drives a different mix. Over the 32,000-cycle window ``command_interval_cycles`` is 16 at sign-off's seed, 16 to 18 at seeds 1 to 10 (16.2 on average before rounding) and 18 in the coverage build. The ``workload`` run therefore passes its bound of 16 in sign-off's build with no margin, and fails in the coverage build. This is a throughput miss of the design, not of the bench.
+- Over the 32,000-cycle window ``command_interval_cycles`` is 16 at sign-off's seed (15.33 before rounding) and 15 or 16 at seeds 1 to 10 (15.50 on average before rounding), the same in the plain and the coverage build. The margin to the bound of 16 is therefore less than one cycle at several seeds.
+- The read buffer's wait for the staging banks has no bound in the specification, so the ``axi_rready`` check with no read in flight rests on a bound of seven cycles, one less than the pair hold. Over the twelve runs at seeds 1 to 10 the longest such stretch on the RTL was five cycles, once, in ``reset_core`` at seed 2 while both disks of pair 3 sent read data.
+- A disk that holds its data phases until a number of tags is outstanding starts one as soon as the count is reached, passing over tags whose random phase delay has not run out. In the ABRT case of ``errors`` at seed 4 the first read's data phase started while the failing read was still waiting, the count then fell below three, and the other two reads waited until the run's time-out. The run passes at sign-off's seed.
+- ``reset_core`` fails at seeds 6 and 8. After the core reset a read's CQE is written before the write response of its last data beat (at seed 6, read 35 on port 3, whose CQE address is taken at clk_core edge 3772 and whose last data response comes at edge 3838). The run passes at sign-off's seed, so this stays open as a finding on the RTL.

@@ -3,6 +3,8 @@
 
 module nsb_tb;
 
+import nsb_tb_random::*;
+
 localparam int NUM_QUEUES = 32;
 localparam int MAX_COMMANDS = 16384;
 localparam int FLUSH_SLACK_EDGES = 16;      // flush wait counter start and barrier register
@@ -386,6 +388,11 @@ assign axi_outputs = {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, 
                       axi_wstrb, axi_wlast, axi_wvalid, axi_bready};
 assign fis_outputs = {fis_tx_data, fis_tx_last, fis_tx_valid, fis_rx_ready};
 
+// RANDOM STREAMS
+random_stream stimulus_random = new(STREAM_STIMULUS);
+random_stream workload_random = new(STREAM_WORKLOAD);
+random_stream handshake_random = new(STREAM_HANDSHAKE);
+
 // FAILURE REPORTING
 function automatic void fail(string message);
   string kind;
@@ -742,7 +749,7 @@ always @(posedge clk_core) begin
   end
 
   if (!db_valid || db_taken) begin
-    if (db_queue.size() > 0 && ($urandom % 100) >= db_gap_pct) begin
+    if (db_queue.size() > 0 && !handshake_random.chance(db_gap_pct)) begin
       db_valid = 1;
       db_data = db_queue[0][63:0];
       db_last = db_queue[0][64];
@@ -754,7 +761,7 @@ always @(posedge clk_core) begin
     db_data = db_queue[0][63:0];
     db_last = db_queue[0][64];
   end
-  msix_ready = ($urandom % 100) >= msix_gap_pct;
+  msix_ready = !handshake_random.chance(msix_gap_pct);
 end
 
 // AXI EVENTS FROM THE HOST MEMORY
@@ -1207,10 +1214,10 @@ function automatic void disk_halted(int port, bit halted);
 endfunction
 
 // COMMAND SUBMISSION
-function automatic longint take_pages(int count);
+function automatic longint take_pages(int count, random_stream source);
   longint first;
   first = next_page;
-  next_page += longint'(count) * 4096 + (($urandom % 4) * 4096);
+  next_page += longint'(count) * 4096 + source.below(4) * 4096;
   return first;
 endfunction
 
@@ -1244,12 +1251,15 @@ function automatic int immediate_status(int opcode, int psdt, int nsid, longint 
   return -1;
 endfunction
 
-// Submits one command at the SQ tail; the doorbell is rung separately.
+// Submits one command at the SQ tail; the doorbell is rung separately. A process other
+// than the run's own sequence passes its own stream as source.
 task automatic submit(output int id, input int q, input int opcode, input int nsid, input longint slba,
                       input int nlb, input int offset = 0, input bit chain = 0, input int psdt = 0,
-                      input bit fua = 0);
+                      input bit fua = 0, input random_stream source = null);
   wait_sq_space(q);
-  id = command_writer::write_entry(q, opcode, nsid, slba, nlb, offset, chain, psdt, fua);
+  if (source == null)
+    source = stimulus_random;
+  id = command_writer::write_entry(q, opcode, nsid, slba, nlb, offset, chain, psdt, fua, source);
 endtask
 
 task automatic wait_sq_space(int q);
@@ -1267,7 +1277,7 @@ endtask
 class command_writer;
 
   static function automatic int write_entry(int q, int opcode, int nsid, longint slba, int nlb, int offset, bit chain,
-                                     int psdt, bit fua);
+                                            int psdt, bit fua, random_stream source);
     longint bytes;
     longint sectors;
     longint prp1;
@@ -1322,7 +1332,7 @@ class command_writer;
     prp2 = 0;
     for (int k = 0; k < pages; k++) begin
       longint page;
-      page = take_pages(1);
+      page = take_pages(1, source);
       page_pool.push_back(page);
       page_owner[page >>> 12] = id;
       page_index[page >>> 12] = k;
@@ -1330,7 +1340,7 @@ class command_writer;
     if (pages > 0)
       prp1 = page_pool[cmd_page_first[id]] + offset;
     else
-      prp1 = take_pages(1) + offset;
+      prp1 = take_pages(1, source) + offset;
     if (pages == 2)
       prp2 = page_pool[cmd_page_first[id] + 1];
     if (pages > 2)
@@ -1340,7 +1350,7 @@ class command_writer;
 
     if (opcode == 1 && cmd_fixed_status[id] < 0)
       for (longint position = 0; position < bytes; position += 4)
-        write_dword(buffer_address(id, position), $urandom);
+        write_dword(buffer_address(id, position), source.draw());
 
     // Entry
     slot_address = sq_base[q] + longint'(sq_tail[q]) * 64;
@@ -1635,12 +1645,13 @@ task automatic mixed_traffic(int rounds, int most_sectors);
       int sectors;
       int kind;
       nsid = port + 1;
-      sectors = 1 + $urandom % most_sectors;
-      kind = $urandom % 8;
+      sectors = 1 + stimulus_random.below(most_sectors);
+      kind = stimulus_random.below(8);
       if (kind == 0)
         submit(id, port + 1, 0, nsid, 0, 0);
       else
-        submit(id, port + 1, kind < 4 ? 2 : 1, nsid, fresh_lba(nsid, sectors), sectors - 1, 16 * ($urandom % 64));
+        submit(id, port + 1, kind < 4 ? 2 : 1, nsid, fresh_lba(nsid, sectors), sectors - 1,
+               16 * stimulus_random.below(64));
     end
   end
   for (int port = 0; port < 8; port++)
@@ -2406,14 +2417,16 @@ task automatic test_bursts();
   disk_phase_delay = 0;
   disk_response_delay = 0;
   disk_auto_activate_pct = 100;
-  for (int k = 0; k < 6; k++) begin
-    submit(id, 1, 1, 1, fresh_lba(1, 16), 15);
-    submit(id, 2, 1, 2, fresh_lba(2, 16), 15);
-  end
   measure_window = 1;
-  ring(1);
-  ring(2);
-  wait_done("bursts", 60000);
+  for (int port = 0; port < 8; port += 4) begin
+    for (int k = 0; k < 6; k++) begin
+      submit(id, port + 1, 1, port + 1, fresh_lba(port + 1, 16), 15);
+      submit(id, port + 2, 1, port + 2, fresh_lba(port + 2, 16), 15);
+    end
+    ring(port + 1);
+    ring(port + 2);
+    wait_done("bursts", 60000);
+  end
   measure_window = 0;
   stalls = 0;
   for (int port = 0; port < 8; port++)
@@ -2421,8 +2434,19 @@ task automatic test_bursts();
   $display("bursts: %0d stall cycles on the FIS streams", stalls);
   if (stalls != 0)
     fail($sformatf("%0d FIS stall cycles with back-to-back bursts for one staging pair", stalls));
-  if (busy_count[0][1] == 0 || busy_count[1][1] == 0)
-    fail("no write data reached disks 0 and 1");
+  for (int port = 0; port < 8; port++)
+    if (port % 4 < 2 && busy_count[port][1] == 0)
+      fail($sformatf("no write data reached disk %0d", port));
+
+  // Single writes
+  // Each write's data burst is the only read in flight, so its pair must not be held after it.
+  for (int round = 0; round < 2; round++) begin
+    for (int port = 0; port < 8; port++) begin
+      submit(id, port + 1, 1, port + 1, fresh_lba(port + 1, 1), 0);
+      ring(port + 1);
+      wait_done("single write", 20000);
+    end
+  end
 endtask
 
 // DOORBELL LATENCY
@@ -2493,13 +2517,15 @@ task automatic offer_workload();
     end
     if (port_pending[port] < 28 && (sq_tail[port + 1] + 1) % sq_size[port + 1] != sq_head_seen[port + 1]) begin
       int kind;
-      kind = $urandom % 100;
+      kind = workload_random.below(100);
       if (kind < 15)
-        submit(id, port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0, 512 * ($urandom % 8));
+        submit(id, port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0, 512 * workload_random.below(8), 0, 0, 0,
+               workload_random);
       else if (kind < 30)
-        submit(id, port + 1, 1, port + 1, fresh_lba(port + 1, 1), 0, 512 * ($urandom % 8));
+        submit(id, port + 1, 1, port + 1, fresh_lba(port + 1, 1), 0, 512 * workload_random.below(8), 0, 0, 0,
+               workload_random);
       else
-        submit(id, port + 1, 0, port + 1, 0, 0);
+        submit(id, port + 1, 0, port + 1, 0, 0, 0, 0, 0, 0, workload_random);
       ring(port + 1);
     end
   end

@@ -17,6 +17,8 @@ module nsb_tb_disk #(
   input             rx_ready
 );
 
+import nsb_tb_random::*;
+
 // FIS TYPES
 localparam bit [7:0] FIS_H2D = 8'h27;
 localparam bit [7:0] FIS_D2H = 8'h34;
@@ -105,6 +107,7 @@ longint sata_cycle;
 int     reset_ticks;
 bit     in_reset;
 real    drive_delay;
+random_stream random = new(STREAM_DISK + PORT);
 
 initial begin
   real period;
@@ -173,7 +176,7 @@ endfunction
 function automatic longint random_delay(int limit);
   if (limit <= 0)
     return 0;
-  return $urandom % (limit + 1);
+  return random.below(limit + 1);
 endfunction
 
 function automatic void queue_control(int kind, longint arg, longint delay);
@@ -282,7 +285,7 @@ function automatic void start_next_fis();
         push_word({24'h0, FIS_ACTIVATE}, 1);
       SEND_WRITE_SETUP: begin
         bit auto_activate;
-        auto_activate = ($urandom % 100) < nsb_tb.disk_auto_activate_pct;
+        auto_activate = random.chance(nsb_tb.disk_auto_activate_pct);
         build_dma_setup(int'(arg), 0, auto_activate, tag_sectors[arg] * 512);
         out_arg = {auto_activate, 32'(arg)};
       end
@@ -336,7 +339,7 @@ function automatic void pick_data_phase();
 
   if (write_state == 0 && writes.size() > 0) begin
     int tag;
-    tag = writes[$urandom % writes.size()];
+    tag = writes[random.below(writes.size())];
     tag_in_phase[tag] = 1;
     write_tag = tag;
     write_state = 1;
@@ -344,7 +347,7 @@ function automatic void pick_data_phase();
   end
   if (read_tag < 0 && reads.size() > 0) begin
     int tag;
-    tag = reads[$urandom % reads.size()];
+    tag = reads[random.below(reads.size())];
     tag_in_phase[tag] = 1;
     read_tag = tag;
     read_offset = 0;
@@ -712,7 +715,7 @@ task automatic drive_streams();
     end
   end
 
-  tx_ready = ($urandom % 100) >= nsb_tb.disk_ready_gap_pct;
+  tx_ready = !random.chance(nsb_tb.disk_ready_gap_pct);
 endtask
 
 endmodule

@@ -35,8 +35,11 @@ module nsb_tb_host_memory (
   input              axi_bready
 );
 
+import nsb_tb_random::*;
+
 // SETTINGS
 // Latency in clk_host cycles and back-pressure in percent, set by the tests.
+localparam int RREADY_IDLE_LOW_MOST = 7;   // one less than the pair hold
 int latency_min;
 int latency_max;
 int ready_gap_pct;
@@ -84,6 +87,7 @@ int     current_beat;
 int     serial_counter;
 int     last_data_pair;
 int     pair_guard[4];
+int     rready_idle_low;                   // cycles of axi_rready low so far with no read in flight
 bit     was_arvalid_waiting;
 bit     was_awvalid_waiting;
 bit     was_wvalid_waiting;
@@ -102,6 +106,7 @@ bit     read_taken;
 bit     response_taken;
 
 real drive_delay;
+random_stream random = new(STREAM_HOST_MEMORY);
 
 initial begin
   real period;
@@ -123,6 +128,7 @@ initial begin
   last_data_pair = -1;
   for (int k = 0; k < 4; k++)
     pair_guard[k] = 0;
+  rready_idle_low = 0;
   was_arvalid_waiting = 0;
   was_awvalid_waiting = 0;
   was_wvalid_waiting = 0;
@@ -202,13 +208,13 @@ function automatic bit [1:0] take_write_error(longint low, longint high);
 endfunction
 
 function automatic bit chance(int percent);
-  return ($urandom % 100) < percent;
+  return random.chance(percent);
 endfunction
 
 function automatic longint random_latency(int low, int high);
   if (high <= low)
     return low;
-  return low + ($urandom % (high - low + 1));
+  return low + random.below(high - low + 1);
 endfunction
 
 function automatic bit is_quiet();
@@ -273,7 +279,7 @@ function automatic int pick_read();
     foreach (candidates[k])
       if (pair_of_id(read_id[candidates[k]]) == last_data_pair)
         return candidates[k];
-  return candidates[$urandom % candidates.size()];
+  return candidates[random.below(candidates.size())];
 endfunction
 
 function automatic void present_read_beat();
@@ -355,6 +361,7 @@ function automatic void drop_everything();
   last_data_pair = -1;
   for (int k = 0; k < 4; k++)
     pair_guard[k] = 0;
+  rready_idle_low = 0;
   was_arvalid_waiting = 0;
   was_awvalid_waiting = 0;
   was_wvalid_waiting = 0;
@@ -412,6 +419,19 @@ task automatic sample_channels();
   held_wdata = axi_wdata;
   held_wstrb = axi_wstrb;
   held_wlast = axi_wlast;
+
+  // Release with no read in flight
+  // The pair hold applies only to a pair with reads in flight. With none, axi_rready may be low
+  // after a last beat and while the block's read buffer waits for the staging banks, but not
+  // for the eight cycles of a hold.
+  if (!axi_rready && read_addr.size() == 0) begin
+    rready_idle_low++;
+    if (rready_idle_low == RREADY_IDLE_LOW_MOST + 1)
+      nsb_tb.fail($sformatf("axi_rready low for more than %0d clk_host cycles with no read in flight",
+                            RREADY_IDLE_LOW_MOST));
+  end else begin
+    rready_idle_low = 0;
+  end
 
   // Read address
   if (axi_arvalid && axi_arready) begin
