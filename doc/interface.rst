@@ -204,7 +204,7 @@ Command issue at the disks
 
 Each disk has up to 32 NCQ tags. A read or write is issued as READ FPDMA QUEUED (60h) or WRITE FPDMA QUEUED (61h) with its own tag. If the port of a fetched SQE has no free tag, or has no signature since its last reset, the block drops that SQE and every later SQE of the same SQ that it has already fetched, moves the SQ's fetch head back to the dropped slot, and skips the SQ until that port frees a tag or becomes ready. Other queues go on.
 
-Flush has no queued form. FLUSH CACHE EXT may be issued only while the port has no NCQ command outstanding, since a disk that receives it with tags outstanding aborts them. A port therefore collects flushes while it goes on issuing queued reads and writes. Reads keep their arrival order among themselves, and so do writes, and the two kinds alternate while both wait. Once eight flushes are pending, or the oldest has waited 511 clk_sata cycles, the port issues the reads and writes queued at that moment. Until the last of these has been issued, later reads and writes may be issued too, but none after the oldest flush has waited 511 clk_sata cycles. The port then waits until its outstanding tags complete and issues one FLUSH CACHE EXT. It is also issued as soon as no read or write can be issued and no tag is outstanding. Every flush that reached the port before that issue completes on the disk's D2H Register FIS. A read or write that arrived after a flush may reach the disk before that flush's FLUSH CACHE EXT, which NVMe allows, because a flush covers only commands completed before it was submitted.
+Flush has no queued form. FLUSH CACHE EXT may be issued only while the port has no NCQ command outstanding, since a disk that receives it with tags outstanding aborts them. A port therefore collects flushes while it goes on issuing queued reads and writes. Reads keep their arrival order among themselves, and so do writes, and the two kinds alternate while both wait, starting with a write after each FLUSH CACHE EXT. Once eight flushes are pending, or the oldest has waited 511 clk_sata cycles, the port issues the reads and writes queued at that moment. Until the last of these has been issued, later reads and writes may be issued too, but none after the oldest flush has waited 511 clk_sata cycles. The port then waits until its outstanding tags complete and issues one FLUSH CACHE EXT. It is also issued as soon as no read or write can be issued and no tag is outstanding. Every flush that reached the port before that issue completes on the disk's D2H Register FIS. A read or write that arrived after a flush may reach the disk before that flush's FLUSH CACHE EXT, which NVMe allows, because a flush covers only commands completed before it was submitted.
 
 Completion queue handling
 -------------------------

@@ -142,7 +142,7 @@ The rules below complete the plan where it left a choice open.
 - The AXI master puts a fetch straight into the AR register, so ARs issue at most every second clk_host cycle. Fetches have priority on AR and CQE writes on AW. The eight-cycle ``axi_rready`` hold applies only to a pair that has reads outstanding.
 - The walker keeps a context-present bit per tag. A data phase whose tag has no context is ended with the error bit, its receive data dropped and its transmit data sent as zeros, so stale PRP entries are never used. The first four list entries are prefetched when the context arrives. After a list read error the rest of the phase is zero-filled or dropped.
 - A port takes the first complete D2H Register FIS after reset as the signature and drops other FISes before it. Reads and writes wait in two eight-deep queues, one for each kind, and flushes in a 32-bit mask. The port batches flushes as ``interface.rst`` describes (eight pending, or 511 clk_sata cycles), because a flush that drained the port at once left its queue full for most of the workload and held the in-order translator. A flush answered with ERR completes with the mapped status and starts no log read. When UNC and IDNF are both set, UNC wins. Tags set in a Set Device Bits FIS that also carries ERR still complete as successes.
-- The port issues reads and writes alternately while both queues hold work. In one arrival-order queue a write behind reads waited for the D2H Register FIS that the disk sends only between read Data FISes, so the transmit stream idled, and a drain that ended on writes left the receive stream idle. For the same reason later reads and writes may join a drain until the ones queued at the barrier have all been issued, or the oldest flush has waited 511 clk_sata cycles. With the single queue the workload gave a command interval of 18 to 20 clk_core cycles, and with the two queues 16 to 18.
+- The port issues reads and writes alternately while both queues hold work, and a write goes first after each FLUSH CACHE EXT. After the flush both streams are idle, and a read sent first holds the write's D2H Register FIS and DMA Setup behind its own Data FIS, so the transmit stream stayed idle for a whole read and the drain that followed ended on writes. In one arrival-order queue a write behind reads waited for the D2H Register FIS that the disk sends only between read Data FISes, so the transmit stream idled, and a drain that ended on writes left the receive stream idle. For the same reason later reads and writes may join a drain until the ones queued at the barrier have all been issued, or the oldest flush has waited 511 clk_sata cycles. With the single queue the workload gave a command interval of 18 to 20 clk_core cycles, and with the two queues 16 to 18.
 - The translator sends each command through a register of its own port, ahead of that port's handoff, so a port that is slow to take commands holds back only commands behind it in the translator's in-order stream. A reset of the far domain empties these registers, and the poster completes their tags with Command Abort Requested.
 - The AXI master issues an SQE fetch only when the SQE is sure of a place on its way back (the assembly register, a two-entry return queue or the return handoff), so SQE beats can never hold ``axi_rready`` low in front of walker data. Without this rule a port whose queue was full behind a flush held the translator, the SQE beats behind it filled the read buffer, and the write data that would have drained the port could not arrive.
 - A port takes a flush even when its read and write queues are full, since a flush takes no queue entry.

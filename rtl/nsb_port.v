@@ -387,8 +387,13 @@ module nsb_port (
         end
     end
 
+    // A write goes first after each FLUSH CACHE EXT. Its D2H Register FIS and
+    // DMA Setup then reach the port before a read's Data FIS can hold them back,
+    // so the transmit stream restarts with the receive stream.
     always @(posedge clock) begin
         if (reset) begin
+            last_write <= 1'b0;
+        end else if (flush_start) begin
             last_write <= 1'b0;
         end else if (queued_start) begin
             last_write <= pick_write;
