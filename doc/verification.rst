@@ -81,6 +81,8 @@ Each disk sends its signature (a D2H Register FIS, status 50h) from the first cl
 
 An injected UNC, IDNF or ABRT error replaces the failing tag's data phase with a Set Device Bits FIS with ERR (or a D2H Register FIS with ERR) and stops the queue. Running data phases go on to their end. READ LOG EXT for page 10h is answered by a PIO Setup FIS and a 512-byte Data FIS whose byte 0 names the failed tag and whose bytes 2 and 3 hold status 41h and the error. Every other outstanding tag is then reported as aborted.
 
+A run can hold the data phases of a disk until a number of tags is outstanding. Reaching that count releases every tag then outstanding, and each of them starts its data phase once its own random delay has run out, even after completions have brought the count down again. Tags issued later wait for the count to be reached once more, or for the run to lift the hold.
+
 A run can also have a disk answer its next FLUSH CACHE EXT with a D2H Register FIS carrying ERR (status 51h) and a chosen error register, and can park the data phases of an LBA range, so that their tags stay outstanding until the run releases them. It can delay the D2H FIS that answers each queued command by a fixed number of clk_sata cycles, so that commands pile up in the port's queues, and it can hold back every Set Device Bits FIS, so that tags whose data has moved stay outstanding until the run lets them go. Once, it can follow the DMA Setup of a read with a second read DMA Setup for another outstanding tag, which the port must drop.
 
 Checks
@@ -278,5 +280,5 @@ Known misses
 - The one-row beat into a full transmit ring depends on the disk not taking the ring's oldest row in the few cycles between the walker's reservation and its write. At sign-off's seed it happens in the ``prp`` run, as the caught mutant shows, but the run itself does not check that it happened.
 - Over the 32,000-cycle window ``command_interval_cycles`` is 16 at sign-off's seed (15.33 before rounding) and 15 or 16 at seeds 1 to 10 (15.50 on average before rounding), the same in the plain and the coverage build. The margin to the bound of 16 is therefore less than one cycle at several seeds.
 - The read buffer's wait for the staging banks has no bound in the specification, so the ``axi_rready`` check with no read in flight rests on a bound of seven cycles, one less than the pair hold. Over the twelve runs at seeds 1 to 10 the longest such stretch on the RTL was five cycles, once, in ``reset_core`` at seed 2 while both disks of pair 3 sent read data.
-- A disk that holds its data phases until a number of tags is outstanding starts one as soon as the count is reached, passing over tags whose random phase delay has not run out. In the ABRT case of ``errors`` at seed 4 the first read's data phase started while the failing read was still waiting, the count then fell below three, and the other two reads waited until the run's time-out. The run passes at sign-off's seed.
+- A held group is released when the count is reached, but a tag whose random phase delay has not run out starts later than the others, so an injected error is not sure to meet every tag of the group outstanding. Over seeds 1 to 10 the UNC case always failed its tag with six outstanding and the IDNF case always during the 12 KiB write phase. The ABRT case had three tags outstanding at nine seeds, but at seed 4 the first read completed before the failing read's delay ran out, so the error aborted one other tag and not two.
 - ``reset_core`` fails at seeds 6 and 8. After the core reset a read's CQE is written before the write response of its last data beat (at seed 6, read 35 on port 3, whose CQE address is taken at clk_core edge 3772 and whose last data response comes at edge 3838). The run passes at sign-off's seed, so this stays open as a finding on the RTL.

@@ -52,6 +52,7 @@ bit [31:0] tag_busy;                       // from H2D until its SDB is sent
 bit [31:0] tag_acked;                      // D2H sent for it
 bit [31:0] tag_data_done;
 bit [31:0] tag_in_phase;
+bit [31:0] tag_released;                   // past the hold count
 bit [31:0] done_pending;                   // data done, SDB not yet sent
 longint    tag_lba[32];
 longint    tag_sectors[32];
@@ -130,6 +131,7 @@ function automatic void clear_state();
   tag_acked = 0;
   tag_data_done = 0;
   tag_in_phase = 0;
+  tag_released = 0;
   done_pending = 0;
   for (int k = 0; k < 32; k++) begin
     tag_lba[k] = 0;
@@ -311,16 +313,22 @@ function automatic void start_next_fis();
     return;
   end
 
-  // New data phases wait while the queue is stopped or being held.
-  if (!halted && !log_queued && outstanding_count() >= nsb_tb.disk_hold_count[PORT])
+  // New data phases wait while the queue is stopped or being held. Reaching
+  // the hold count releases every outstanding tag at once, so that tags whose
+  // phase delay has not run out still start after the count falls again.
+  if (!halted && !log_queued) begin
+    if (outstanding_count() >= nsb_tb.disk_hold_count[PORT])
+      tag_released |= tag_busy;
     pick_data_phase();
+  end
 endfunction
 
 function automatic void pick_data_phase();
   int reads[$];
   int writes[$];
   for (int k = 0; k < 32; k++) begin
-    if (tag_busy[k] && tag_acked[k] && !tag_data_done[k] && !tag_in_phase[k] && tag_ready_at[k] <= sata_cycle &&
+    if (tag_busy[k] && tag_released[k] && tag_acked[k] && !tag_data_done[k] && !tag_in_phase[k] &&
+        tag_ready_at[k] <= sata_cycle &&
         !(tag_lba[k] >= nsb_tb.disk_park_low[PORT] && tag_lba[k] < nsb_tb.disk_park_high[PORT])) begin
       if (tag_write[k])
         writes.push_back(k);
@@ -513,6 +521,7 @@ function automatic void take_h2d();
       tag_acked[tag] = 0;
       tag_data_done[tag] = 0;
       tag_in_phase[tag] = 0;
+      tag_released[tag] = 0;
       tag_lba[tag] = lba;
       tag_sectors[tag] = sectors;
       tag_write[tag] = command == 8'h61;
