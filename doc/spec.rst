@@ -54,6 +54,7 @@ Resets
 Each reset port is sampled by one register in its own domain: ``rst_core_n`` on clk_core, ``rst_host_n`` and ``rst_sata_n`` on their always-on clocks. The sampled, active-high flags (``core_reset``, ``host_reset``, ``sata_reset``) are the synchronous resets of their domains. A unit that must react to another domain's reset registers that domain's flag in its own domain first. What each reset does at the ports is in ``interface.rst``. Inside the block:
 
 - ``core_reset`` clears the queue tables, the arbiter pointers, the tag bitmaps and the per-tag flags of the completion poster. The ports keep their own tag-busy bitmaps, and the translator allocates only tags that are free in both, so a tag still running at a disk is not reused. A completion that arrives for a tag with no valid context is dropped.
+- A port clears a tag's busy bit when it sends the completion, but the walker can still be waiting for the write responses of that read's data. A tag reused at that point would take the old data done as its own, and its CQE would overtake its data. The poster therefore keeps a reserved bit per tag, which a core reset sets and does not clear. It is set for every read or write launched to its port whose data done has not arrived, and for every launched flush whose port completion has not arrived. The bit clears on that event, on a port completion with an error or abort status (the disk may never have started the data phase), or on a host or sata reset. The translator allocates no reserved tag. Commands still in the translator's send stage or port registers are dropped by the reset and reserve nothing. The poster takes port completions and data dones during a core reset as well, so that none of these events is missed.
 - The AXI master registers ``core_reset`` on clk_host. While that copy is high, a CQE word still waiting on the clk_host side is taken without being issued, and the poster gets a response in its place, so a stale CQE never reaches a queue that the host re-creates at the same address. A CQE already shown on AW completes.
 - ``host_reset`` clears the AXI master, the walker and the staging rings. The completion poster marks every read and write outstanding at that moment as aborted and stops waiting for its data. The ports see the flag and end their running data phases on their own: receive data is dropped, and transmit data is sent as zeros.
 - A read or write held in a port's command register when ``host_reset`` is seen (without ``sata_reset``) is cancelled by the translator through its cancel channel, one tag per cycle after any cancel from the send stage, and completes with Command Abort Requested. The register takes no new command until its cancel has gone out.
@@ -137,7 +138,7 @@ The rules below complete the plan where it left a choice open.
 
 - The main gates stay open for 16 clk_core cycles after the last busy or wake bit falls, because a gate that closed two cycles after a crossing went idle could swallow the edge on which an AXI handshake completed.
 - The arbiter picks in two levels: a registered candidate per group of eight queues and class, then round robin over the groups. Weighted round robin gives each class weight + 1 credits, reloaded when no class that has credit has a candidate. A queue is granted at most every other cycle, and the arbiter launches a fetch only while fewer than four fetches wait for their returns, so no fetch waits on the clk_host side across a core reset. When the arbiter is idle a doorbell takes a shorter grant path, which gives the doorbell latency of 9 cycles.
-- The translator takes the lowest tag that is free in its own bitmap and in the port's ``tag_busy``. A flush takes a tag and sends no tag context. A command not yet sent to its port when that port's domain (or, for reads and writes, clk_host) is reset completes with Command Abort Requested.
+- The translator takes the lowest tag that is free in its own bitmap and in the port's ``tag_busy``, and that the poster has not reserved. A flush takes a tag and sends no tag context. A command not yet sent to its port when that port's domain (or, for reads and writes, clk_host) is reset completes with Command Abort Requested.
 - The poster keeps a three-bit outcome per tag. A port error wins over a data error, which wins over an abort. Completions for a full CQ wait, and are tried again when a CQ head doorbell arrives. Up to eight CQEs and eight MSI-X requests can wait.
 - The AXI master puts a fetch straight into the AR register, so ARs issue at most every second clk_host cycle. Fetches have priority on AR and CQE writes on AW. The eight-cycle ``axi_rready`` hold applies only to a pair that has reads outstanding.
 - The walker keeps a context-present bit per tag. A data phase whose tag has no context is ended with the error bit, its receive data dropped and its transmit data sent as zeros, so stale PRP entries are never used. The first four list entries are prefetched when the context arrives. After a list read error the rest of the phase is zero-filled or dropped.
@@ -195,7 +196,7 @@ Every interface below is valid and ready in the clock of the unit that drives it
      - ``nsb_host``, completion (clk_core)
      - [4:0] tag, [7:5] port, [8] AXI error in the data phase or its PRP list reads
 
-Each port also drives two levels into clk_core: ``tag_busy[31:0]``, a bit for each tag from the accepted command until its completion is taken, and ``ready``, high once the port has its disk's signature and is not in error recovery. The translator allocates a tag only if it is free in its own bitmap and in ``tag_busy``, and only for a port that is ready.
+Each port also drives two levels into clk_core: ``tag_busy[31:0]``, a bit for each tag from the accepted command until its completion is taken, and ``ready``, high once the port has its disk's signature and is not in error recovery. The translator allocates a tag only if it is free in its own bitmap and in ``tag_busy`` and is not reserved, and only for a port that is ready.
 
 The tag context is sent, and taken, before the command reaches the port, so the walker holds it before the disk can start the data phase. The transfer length rides along so that the walker can tell whether PRP entry 2 is a page or a list. The walker keeps the byte count and progress of the one data phase running on each port and direction in registers, loaded from the data phase word.
 

@@ -314,6 +314,8 @@ module nsb #(
     wire         free_valid;
     wire [7:0]   free_tag;
     wire [16*NUM_QUEUES-1:0] sq_head;
+    wire [255:0] unsent_tags;
+    wire [255:0] reserved_tags;
     wire         context_read_valid;
     wire         context_read_ready;
     wire [7:0]   context_read_tag;
@@ -371,6 +373,8 @@ module nsb #(
         .free_valid              (free_valid),
         .free_tag                (free_tag),
         .sq_head                 (sq_head),
+        .unsent                  (unsent_tags),
+        .reserved                (reserved_tags),
         .context_read_valid      (context_read_valid),
         .context_read_ready      (context_read_ready),
         .context_read_tag        (context_read_tag),
@@ -415,6 +419,8 @@ module nsb #(
         .free_valid              (free_valid),
         .free_tag                (free_tag),
         .sq_head                 (sq_head),
+        .unsent                  (unsent_tags),
+        .reserved                (reserved_tags),
         .port_completion_valid   (core_completion_valid),
         .port_completion_ready   (core_completion_ready),
         .port_completion_data    (core_completion_data),

@@ -23,6 +23,8 @@ module nsb_completion #(
     output reg                 free_valid,
     output reg [7:0]           free_tag,
     input  [16*NUM_QUEUES-1:0] sq_head,
+    input      [255:0]         unsent,              // tags not yet launched to a port
+    output reg [255:0]         reserved,            // tags kept from reuse after a core reset
 
     // PORT COMPLETIONS AND DATA DONE
     input      [7:0]           port_completion_valid,
@@ -165,15 +167,16 @@ module nsb_completion #(
     always @(posedge clock) begin
         if (reset) begin
             port_pointer <= 3'd0;
-            port_event_valid <= 1'b0;
-            done_event_valid <= 1'b0;
-        end else begin
-            if (port_taking) begin
-                port_pointer <= port_choice + 3'd1;
-            end
-            port_event_valid <= port_taking;
-            done_event_valid <= done_valid;
+        end else if (port_taking) begin
+            port_pointer <= port_choice + 3'd1;
         end
+    end
+
+    // Events are still taken in a core reset, because they can end a
+    // reserved tag. The per-tag state below ignores them while reset is high.
+    always @(posedge clock) begin
+        port_event_valid <= port_taking;
+        done_event_valid <= done_valid;
     end
 
     always @(posedge clock) begin
@@ -301,6 +304,13 @@ module nsb_completion #(
             wire       picked_next = (~clear & pick_hit[tag]) | (pick_keep & picked[tag]);
             wire       blocked_next = block_keep & (block_hit[tag] | blocked[tag]);
 
+            // A core reset keeps the tag of a launched command reserved until
+            // its last event, because a read's data done can follow its port
+            // completion and a reused tag would take it as its own.
+            wire held_over = context_valid[tag] & ~unsent[tag] & (is_flush[tag] ? ~port_seen[tag] : ~data_seen[tag]);
+            wire last_event = done_hit[tag] | (port_hit[tag] & (is_flush[tag] | (port_event_outcome != OUTCOME_SUCCESS)));
+            wire reserved_next = ~(host_reset | sata_reset | last_event) & (reserved[tag] | (reset & held_over));
+
             always @(posedge clock) begin
                 if (load) begin
                     context_valid[tag] <= context_valid_next;
@@ -312,6 +322,7 @@ module nsb_completion #(
                     aborted[tag] <= aborted_next;
                     picked[tag] <= picked_next;
                     blocked[tag] <= blocked_next;
+                    reserved[tag] <= reserved_next;
                 end
             end
         end

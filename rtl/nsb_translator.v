@@ -64,6 +64,8 @@ module nsb_translator #(
     input                        free_valid,
     input      [7:0]             free_tag,
     output reg [16*NUM_QUEUES-1:0] sq_head,
+    output     [255:0]           unsent,              // tags a core reset drops here
+    input      [255:0]           reserved,            // tags still out at a port or the walker
 
     // TAG CONTEXT READS
     input                        context_read_valid,
@@ -94,7 +96,7 @@ module nsb_translator #(
         busy_seen <= port_tag_busy;
     end
 
-    wire [255:0] tag_free = ~(allocated | busy_seen);
+    wire [255:0] tag_free = ~(allocated | busy_seen | reserved);
 
     genvar port;
     generate
@@ -534,6 +536,18 @@ module nsb_translator #(
             end
         end
     endgenerate
+
+    // TAGS NOT YET LAUNCHED
+    wire [255:0] send_unsent = send_busy ? (256'd1 << send_tag) : 256'd0;
+    wire [255:0] held_unsent;
+
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : unsent_slot
+            assign held_unsent[32*port +: 32] = held_valid[port] ? (32'd1 << command_data[72*port +: 5]) : 32'd0;
+        end
+    endgenerate
+
+    assign unsent = send_unsent | held_unsent;
 
     // HELD COMMAND CANCELS
     // The poster keeps waiting for the port of a read or write that a host
