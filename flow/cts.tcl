@@ -35,6 +35,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# GATE COPIES
+source $::env(FLOW_DIR)/clock_gate_split.tcl
+set root_gate_names {}
+foreach name {u_core_main_gate u_core_always_gate u_host_main_gate u_host_always_gate u_sata_main_gate u_sata_always_gate} {
+  lappend root_gate_names u_clocks.$name.u_cell
+}
+split_clock_gates $block $root_gate_names 20 30000
+
 # ROOT GATES
 # The six root gates sit beside the entry buffer. Their clock pins leave
 # the net while the trees are built and return afterwards. They are FIRM,
@@ -88,9 +96,11 @@ clock_tree_synthesis \
 foreach pin $root_gate_pins { $pin connect $entry_net }
 
 # SRAM CLOCKS ON THE REGISTER TREE
-# Each macro pin takes the register leaf of its domain nearest the pin, through
-# a buffer of its own beside the pin, so that the pin's load and the wire to
-# the macro stay off the leaf's registers.
+# Each macro pin gets a buffer of its own beside the pin, fed from the net
+# that drives the register leaf nearest the pin, so that the wire to the
+# buffer stands in for the leaf stage. Fed from the leaf itself (pass-6),
+# the pins arrived 80 ps after the registers at FF, and hold at the SRAM
+# inputs still failed by up to 70 ps after repair.
 proc register_leaf_nets {root_net} {
   set nets {}
   set work [list $root_net]
@@ -127,8 +137,13 @@ foreach item $sram_pins {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts "clock tree: [[$pin getInst] getName] [[$pin getMTerm] getName] on [$best getName], [ord::dbu_to_microns $best_distance] um"
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set source_net $best
+  if {[string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    set source_net [[$leaf_buffer findITerm A] getNet]
+  }
+  $pin connect $source_net
+  puts "clock tree: [[$pin getInst] getName] [[$pin getMTerm] getName] beside [$leaf_buffer getName] on [$source_net getName], [ord::dbu_to_microns $best_distance] um"
   set sta_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [get_nets -of_objects $sta_pin] -load_pins [list $sta_pin] \
     -location [list [ord::dbu_to_microns [expr {$macro_x - 2000}]] [ord::dbu_to_microns $macro_y]] \

@@ -22,3 +22,6 @@ route-2,5_route at 6 threads with 48 GB swap (stopped at 60% of the first iterat
 pass-4,3_place,0.03,,120.0,206.9,-10.4,,,,195691,pass-4.rst
 pass-4,4_cts (hold repair with both corners loaded),-9.0,-74.3,40.1,121.6,-160.4,,,37472,237977,pass-4.rst
 pass-5,4_2_setup (stopped at the placement check: root gates off the site grid),,,,,,,,,,pass-5.rst
+pass-6,3_place,0.03,,120.0,206.9,-10.4,,,32824,195691,pass-6.rst
+pass-6,4_cts (hold repair at FF alone),-10.8,-22.1,74.6,163.3,-70.0,,,36917,230356,pass-6.rst
+pass-6,5_1_grt (repaired),-24.6,-137.1,0.5,191.0,-70.0,0,,36990,230741,pass-6.rst
