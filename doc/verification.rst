@@ -278,7 +278,7 @@ Known misses
 - Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power.
 - A completion that waits behind a full CQ and asks for a slot again with no head doorbell changes only timing and activity, so such extra retries are not seen.
 - The one-row beat into a full transmit ring depends on the disk not taking the ring's oldest row in the few cycles between the walker's reservation and its write. At sign-off's seed it happens in the ``prp`` run, as the caught mutant shows, but the run itself does not check that it happened.
-- Over the 32,000-cycle window ``command_interval_cycles`` is 16 at sign-off's seed (15.33 before rounding) and 15 or 16 at seeds 1 to 10 (15.50 on average before rounding), the same in the plain and the coverage build. The margin to the bound of 16 is therefore less than one cycle at several seeds.
-- The read buffer's wait for the staging banks has no bound in the specification, so the ``axi_rready`` check with no read in flight rests on a bound of seven cycles, one less than the pair hold. Over the twelve runs at seeds 1 to 10 the longest such stretch on the RTL was five cycles, once, in ``reset_core`` at seed 2 while both disks of pair 3 sent read data.
+- Over the 32,000-cycle window ``command_interval_cycles`` is 15 at sign-off's seed (14.78 before rounding) and 15 or 16 at seeds 1 to 10 (15.19 on average before rounding, 15.86 at worst), and the coverage build gives the same figure at sign-off's seed. The margin to the bound of 16 is therefore under one cycle at several seeds.
+- The read buffer's wait for the staging banks has no bound in the specification, so the ``axi_rready`` check with no read in flight rests on a bound of seven cycles, one less than the pair hold. Over the twelve runs at seeds 1 to 10 the longest such stretch on the RTL of commit 265c58a was five cycles, once, in ``reset_core`` at seed 2 while both disks of pair 3 sent read data.
 - A held group is released when the count is reached, but a tag whose random phase delay has not run out starts later than the others, so an injected error is not sure to meet every tag of the group outstanding. Over seeds 1 to 10 the UNC case always failed its tag with six outstanding and the IDNF case always during the 12 KiB write phase. The ABRT case had three tags outstanding at nine seeds, but at seed 4 the first read completed before the failing read's delay ran out, so the error aborted one other tag and not two.
-- ``reset_core`` fails at seeds 6 and 8. After the core reset a read's CQE is written before the write response of its last data beat (at seed 6, read 35 on port 3, whose CQE address is taken at clk_core edge 3772 and whose last data response comes at edge 3838). The run passes at sign-off's seed, so this stays open as a finding on the RTL.
+- At every core reset of the ``reset_core`` runs over seeds 1 to 10, no command was in the translator's send stage or port registers, so the rule that such commands reserve no tag is not exercised. A tag wrongly reserved would stay so until the next host or sata reset, and no check would see it.
