@@ -77,7 +77,9 @@ number  place                         mutation
 103     ``rtl/nsb_port_transmit.v``   one bit of the credit reset value inverted, port 6
 ======  ============================  =====================================================
 
+``signoff run signoff/nsb.toml -j 3 --only gatesim`` on the synthesized netlist of pass-7 (commit 4dd3ffe, the RTL of bd0d488) passed all twelve runs from three random starts and from all ones, the workload included, so its ``nsb:gatesim:synth`` row is gone. The final netlist's item stops with ``files.odb: there is no file build/nsb/6_final.odb``, since there is no routed database.
+
 Not checked
 -----------
 
-Gate-level runs of the new RTL's netlists were not made, so the two ``nsb:gatesim`` rows still give the figures of 038af37. The core-reset case in which a command sits in the translator's send stage or port registers did not occur in any run (``doc/verification.rst``, known misses).
+The core-reset case in which a command sits in the translator's send stage or port registers did not occur in any run (``doc/verification.rst``, known misses).
