@@ -83,7 +83,7 @@ An injected UNC, IDNF or ABRT error replaces the failing tag's data phase with a
 
 A run can hold the data phases of a disk until a number of tags is outstanding. Reaching that count releases every tag then outstanding, and each of them starts its data phase once its own random delay has run out, even after completions have brought the count down again. Tags issued later wait for the count to be reached once more, or for the run to lift the hold.
 
-A run can also have a disk answer its next FLUSH CACHE EXT with a D2H Register FIS carrying ERR (status 51h) and a chosen error register, and can park the data phases of an LBA range, so that their tags stay outstanding until the run releases them. It can delay the D2H FIS that answers each queued command by a fixed number of clk_sata cycles, so that commands pile up in the port's queues, and it can hold back every Set Device Bits FIS, so that tags whose data has moved stay outstanding until the run lets them go. Once, it can follow the DMA Setup of a read with a second read DMA Setup for another outstanding tag, which the port must drop.
+A run can also have a disk answer its next FLUSH CACHE EXT with a D2H Register FIS carrying ERR (status 51h) and a chosen error register, and can park the data phases of an LBA range, so that their tags stay outstanding until the run releases them. It can delay the D2H FIS that answers each queued command by a fixed number of clk_sata cycles, so that commands pile up in the port's queues, and it can hold back every Set Device Bits FIS, so that tags whose data has moved stay outstanding until the run lets them go. Once, it can follow the DMA Setup of a read with a second read DMA Setup for another outstanding tag, which the port must drop. It can also send each DMA Activate a fixed number of clk_sata cycles after the DMA Setup or the Data FIS before it.
 
 Checks
 ------
@@ -111,6 +111,8 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
      - when the W beat of a successful read's CQE is taken, the buffer in memory already holds the disk data, which means that every data beat had its write response
    * - CQE
      - ID 0, one beat with 16 strobes on the CQ's tail slot (the address is the slot or its 32-byte line), slots in order, never into a full CQ (by the newest head the block has taken), phase tag, dwords 0 and 1 zero, SQ identifier and CID of an open command, one CQE per command, status (SCT, SC, DNR) as ``interface.rst`` maps it, reserved bits zero. After a core reset a CQE write into a deleted CQ is allowed only if its AW was taken within 64 clk_core edges of the reset being asserted, judged at the AW because its W beat can wait behind earlier data bursts
+   * - other CQs past a full one
+     - in the ``queues`` run, while CQ 5 is held full with the completion of an invalid command waiting for it, two reads on CQ 1, rung one after the other, each have their CQE within 6,000 clk_core cycles
    * - priority classes
      - in the ``queues`` run, over 63 fetches after the first round, high, medium and low SQs with weights 3, 2 and 1 get 28, 21 and 14 fetches, each within 3. After an urgent doorbell is taken, the urgent SQ is fetched within the next four fetches and then at least every other fetch until it is empty, because a queue is granted at most every other cycle
    * - SQ head in CQE
@@ -124,7 +126,7 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
    * - ``axi_rready`` with no read in flight
      - ``axi_rready`` is not low for more than seven consecutive clk_host cycles while the slave holds no read that it has accepted and not ended. The block may hold it low in the cycle after a last beat and while its four-beat read buffer waits for the staging banks. The pair hold, which must not apply with no data read outstanding, keeps it low for eight cycles
    * - FIS rules
-     - only Register H2D and Data FISes from the block, H2D of five dwords with C set, Data FISes of at most 2048 dwords and only while a write data phase has been opened (DMA Setup, then auto-activate or DMA Activate), never more data than the DMA Setup count; valid and data held until taken
+     - only Register H2D and Data FISes from the block, H2D of five dwords with C set, Data FISes of at most 2048 dwords and only while a write data phase has been opened (DMA Setup, then auto-activate or DMA Activate), each started only once the DMA Setup with auto-activate or the DMA Activate that allows it has been sent whole (judged at its first dword), never more data than the DMA Setup count; valid and data held until taken
    * - resets
      - from the second edge of a reset's own clock after it is asserted until the edge that samples its release: ``db_ready`` low in core reset, every AXI valid and ready output low in host reset, every ``fis_tx_valid`` and ``fis_rx_ready`` low in sata reset
    * - first cycle after reset
@@ -144,14 +146,14 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - what it drives
      - what it covers
    * - ``smoke``
-     - one queue pair per port, an eight-sector write per port, then reads of those sectors and of fresh ones, and a flush per port
-     - the basic path in both directions
+     - one queue pair per port, an eight-sector write per port, then reads of those sectors and of fresh ones, and a flush per port; then a 17-sector write per port (two Data FISes) with auto-activate off and every DMA Activate sent 200 clk_sata cycles late, long after the rows are staged
+     - the basic path in both directions, a Data FIS only on its DMA Activate
    * - ``prp``
      - MDTS 2 (16 KiB) with 512 B (ports 0 and 2) and 4 KiB (ports 1 and 3) namespaces: PRP1 only, PRP1 and PRP2, a list, chained lists (the list starts 16 bytes before a page end), offsets from 16 bytes up, written and read back; four writes of 5 to 8 sectors on port 4 whose buffers start 16 bytes past a 32-byte line, with disk 4 taking a dword in only a quarter of its cycles and the host answering reads within two clk_host cycles, so that the last one-row beat meets a transmit ring with one free row; one block over MDTS at each size; invalid opcode, PSDT, namespace, unaligned PRP1, an LBA past 2^48 and a namespace detached after use; with MDTS 0, reads of 65,536 disk sectors at both sizes and one 4 KiB block more
      - R9, R13, the command checks
    * - ``queues``
-     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0
-     - R1, R3, R9, the SQ head per SQ, the priority classes
+     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0
+     - R1, R3, R9, the SQ head per SQ, the priority classes, completions for other CQs past a full one
    * - ``tags``
      - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; twenty reads parked on disk 6 (tags 0 to 19), then four single reads that each take tag 20 with the CQ head held, each due within 6,000 clk_core cycles; 33 rounds of one flush per port, each on its own SQ whose two-entry CQ takes one CQE and then stays full, so that every flush after the first completes at its disk and waits for its CQE with its tag free at the port, which walks every port through tags 0 to 31; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
      - 32 tags and more, no deadlock, a port without signature, a reused tag that no head doorbell follows, no tag given out again before its CQE
@@ -273,10 +275,12 @@ Known misses
 - Apart from the stray read DMA Setup in the ``errors`` run, the disks never send a FIS that the port does not expect, so the rule that such a FIS is dropped is exercised for that case only.
 - Weighted round robin weights and MDTS are sent, but a settings packet during traffic is not.
 - The flush wait takes a flush's arrival at the port to be no later than the disk command of the first read or write fetched after it. That command may sit in the port's queue or wait for the disk's D2H FIS first, so a port that waits too long by that time still passes. The trigger at eight pending flushes is not checked at all.
-- No run fills the staging read-shape FIFO, since a walker read is taken only when every older row has gone to its bank. Its full test is not exercised.
+- The staging read-shape FIFO never fills, so its full test cannot be reached from the ports. A walker read is taken only once the bank slots of every older beat have issued, and a beat leaves the FIFO two clk_host cycles after its later row is read. The FIFO therefore holds at most three beats when a fourth is pushed, and the oldest of them leaves in that cycle.
 - The translator's own tag bitmap is seen only where the port has freed a tag whose CQE still waits, which the ``tags`` run sets up behind full CQs. The short time after a tag is given out and before the port reports it busy is covered only where one SQ feeds one port back to back.
-- Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power.
-- A completion that waits behind a full CQ and asks for a slot again with no head doorbell changes only timing and activity, so such extra retries are not seen.
+- Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power. A status bit that the gate's enable reads wrongly either keeps the gate open or closes it while a row from one port alone waits in its crossing. The second case only delays the acknowledge until the next FIS or command wakes the domain, because the port has no other work then, so it too shows only in power.
+- A tag completion that waits behind a full CQ and asks for a slot again with no head doorbell changes only timing and activity, because the poster picks the other tags of its port in between, so such extra retries are not seen. The completion of an invalid command goes ahead of every tag, so one that retried without a doorbell would hold back every other CQ, which the ``queues`` run checks.
+- In the poster, a core reset or the allocation of a tag never meets a cancel or a reset cut of the same tag, so what such a meeting would do is not seen at the ports. A reset cut needs the tag's context, and the translator allocates a tag only after the poster has freed it, which clears that context in the same cycle. A cancel always comes before the tag's CQE and so before its free. In a core reset the context is gone after the first cycle, so a cut taken in that cycle is cleared in the next.
+- After an error FIS the bench fails a queued command whose first dword is taken more than two clk_sata cycles after the error's last dword. The documents give no reaction time for the port, and this allowance is shorter than the port's own. A command that the port commits to in either of the two clk_sata cycles before its parser reports the error starts three or four cycles after the error's last dword, and that fails the run. An error FIS swept in clk_sata steps against the arrival of a new read at an idle port 2 met this at seed 1 on the RTL of commit daadeb0, with gaps of 4 and 3 cycles, so no run does such a sweep. No run meets the case at seeds 1 to 10. The same sweep shows a port that issues in the cycle its parser reports the error, five cycles after the error's end, and such a port can be told from a correct one only once the interface states the reaction time.
 - The one-row beat into a full transmit ring depends on the disk not taking the ring's oldest row in the few cycles between the walker's reservation and its write. At sign-off's seed it happens in the ``prp`` run, as the caught mutant shows, but the run itself does not check that it happened.
 - Over the 32,000-cycle window ``command_interval_cycles`` is 15 at sign-off's seed (14.78 before rounding) and 15 or 16 at seeds 1 to 10 (15.19 on average before rounding, 15.86 at worst), and the coverage build gives the same figure at sign-off's seed. The margin to the bound of 16 is therefore under one cycle at several seeds.
 - The read buffer's wait for the staging banks has no bound in the specification, so the ``axi_rready`` check with no read in flight rests on a bound of seven cycles, one less than the pair hold. Over the twelve runs at seeds 1 to 10 the longest such stretch on the RTL of commit 265c58a was five cycles, once, in ``reset_core`` at seed 2 while both disks of pair 3 sent read data.

@@ -226,6 +226,7 @@ int     disk_auto_activate_pct;
 longint disk_signature_delay[8];
 int     disk_hold_count[8];
 int     disk_answer_delay[8];               // clk_sata cycles added before the D2H FIS of a queued command
+int     disk_activate_delay[8];             // clk_sata cycles before each DMA Activate
 bit     disk_hold_done[8];                  // no Set Device Bits FIS while set
 bit     disk_stray_setup[8];                // a stray read DMA Setup follows the next one
 longint disk_park_low[8];                   // data phases of LBAs in [low, high) wait
@@ -1681,6 +1682,20 @@ task automatic test_smoke();
     ring(port + 1);
   end
   wait_done("reads and flushes", 40000);
+
+  // Each DMA Activate comes 200 clk_sata cycles after the DMA Setup or the
+  // Data FIS before it, long after the rows are staged, so a Data FIS sent
+  // without its activate would show. 17 sectors take two Data FISes.
+  disk_auto_activate_pct = 0;
+  for (int port = 0; port < 8; port++) begin
+    disk_activate_delay[port] = 200;
+    submit(id, port + 1, 1, port + 1, fresh_lba(port + 1, 17), 16);
+    ring(port + 1);
+  end
+  wait_done("writes with late activates", 40000);
+  for (int port = 0; port < 8; port++)
+    disk_activate_delay[port] = 0;
+  disk_auto_activate_pct = 50;
 endtask
 
 // PRP LAYOUTS AND TRANSFER LIMITS
@@ -1864,6 +1879,21 @@ task automatic test_queues();
   if (cq_tail[5] != (cq_head_accepted[5] + 2) % 3)
     fail($sformatf("CQ 5 holds %0d new entries with the head held, expected 2", distance(cq_head_accepted[5],
                    cq_tail[5], 3)));
+
+  // Completions for other CQs go ahead of those that wait for CQ 5. The reads
+  // run one after the other, so the second also follows a CQE posted meanwhile.
+  for (int k = 0; k < 2; k++) begin
+    int waited;
+    submit(id, 1, 2, 1, fresh_lba(1, 1), 0);
+    ring(1);
+    waited = 0;
+    while (!cmd_done[id] && waited < 6000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!cmd_done[id])
+      fail($sformatf("read %0d on CQ 1 not completed while CQ 5 is full", id));
+  end
   cq_hold_head[5] = 0;
   cq_head[5] = cq_tail[5];
   db_cq_head(5, cq_head[5]);
@@ -2648,6 +2678,7 @@ initial begin
     disk_signature_delay[port] = 0;
     disk_hold_count[port] = 0;
     disk_answer_delay[port] = 0;
+    disk_activate_delay[port] = 0;
     disk_hold_done[port] = 0;
     disk_stray_setup[port] = 0;
     disk_park_low[port] = 0;

@@ -441,7 +441,7 @@ function automatic void finish_sent_fis();
       write_total = tag_sectors[write_tag] * 128;
       write_permit = out_arg[32];
       if (!out_arg[32])
-        queue_control(SEND_ACTIVATE, 0, 0);
+        queue_control(SEND_ACTIVATE, 0, nsb_tb.disk_activate_delay[PORT]);
     end
     SEND_ACTIVATE:
       write_permit = 1;
@@ -576,7 +576,7 @@ function automatic void take_data();
   write_offset += count;
   write_permit = 0;
   if (write_offset < write_total) begin
-    queue_control(SEND_ACTIVATE, 0, 0);
+    queue_control(SEND_ACTIVATE, 0, nsb_tb.disk_activate_delay[PORT]);
   end else begin
     tag_data_done[write_tag] = 1;
     tag_in_phase[write_tag] = 0;
@@ -682,6 +682,8 @@ task automatic sample_streams();
       tx_fis_first_at = sata_cycle;
       if (tx_data[7:0] == FIS_DATA && write_state == 2)
         write_span = 1;
+      if (tx_data[7:0] == FIS_DATA && (write_state != 2 || !write_permit))
+        nsb_tb.fail($sformatf("disk %0d: Data FIS started before its DMA Setup or DMA Activate was sent", PORT));
     end
     in_words.push_back(tx_data);
     if (in_words.size() > 2049) begin
