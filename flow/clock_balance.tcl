@@ -80,21 +80,28 @@ proc mean_arrivals {} {
 }
 
 # DOMAIN BALANCE
-# Each root gate's registers are brought to the mean arrival of the
-# registers under the core main gate, which clocks most of clk_core, by
-# buffers ahead of that gate alone. The always-on gates' small trees need
-# the most. The clock unit's own registers stay on the entry net.
+# Each root gate's registers are brought to the mean arrival of the latest
+# main root's registers by buffers ahead of that gate alone. The always-on
+# gates' small trees need the most. The clock unit's own registers stay on
+# the entry net.
 proc balance_root_gates {} {
   lassign [mean_arrivals] means counts
   puts "clock balance: before, mean arrival by root [dict map {root time} $means {format %.1f $time}], sinks $counts"
-  set core [dict get $means u_core_main_gate]
+
+  # The latest of the three main roots sets the target, since a balance
+  # buffer can only delay a root. Held to the core root's mean, the divided
+  # main roots stayed 22 to 27 ps after it in pass-7.
+  set target 0.0
+  foreach root {u_core_main_gate u_host_main_gate u_sata_main_gate} {
+    set target [expr {max($target, [dict get $means $root])}]
+  }
 
   # The clock unit's own registers hang on the entry net below the first
   # buffer of their tree. Buffers ahead of that buffer bring them to the
   # same mean, since they capture words and levels from every domain. This
   # comes first, while the entry net drives only the root gates and that tree.
   if {[dict exists $means entry]} {
-    set lack [expr {$core - [dict get $means entry]}]
+    set lack [expr {$target - [dict get $means entry]}]
     set loads {}
     foreach pin [get_pins -of_objects [get_nets clk_core_entry] -filter "direction == input"] {
       set name [get_full_name $pin]
@@ -114,8 +121,8 @@ proc balance_root_gates {} {
     puts "clock balance: entry registers lacked [format %.1f $lack] ps, $added buffers added"
   }
   dict for {root mean} $means {
-    if {![string match u_*_gate $root] || $root eq "u_core_main_gate"} continue
-    set lack [expr {$core - $mean}]
+    if {![string match u_*_gate $root]} continue
+    set lack [expr {$target - $mean}]
     set pin [get_pins u_clocks.$root.u_cell/CLK]
     set start [slow_arrival $pin]
     set location [lmap value [[sta::sta_to_db_inst [$pin instance]] getLocation] {ord::dbu_to_microns $value}]
