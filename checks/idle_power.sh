@@ -36,13 +36,14 @@ if [ $fresh -eq 0 ]; then
 
   # NET NAMES
   # Verilator traces no signal whose name begins with an underscore, which
-  # is most of the netlist's nets (_012345_), so a run-time copy gives
-  # them an n prefix. Instance names stay as they are.
-  if grep -qE '^ wire n_[0-9]+_;|^ [A-Za-z0-9_]+ n_[0-9]+_ \(' "$netlist"; then
-    fail "$netlist already has names of the form n_NUMBER_"
+  # is most of the netlist's nets (_012345_, and the gate copies'
+  # _300608__copy_37_gclk), so a run-time copy gives them an n prefix.
+  # Instance names stay as they are.
+  if grep -qE '^ wire n_[A-Za-z0-9_]+;|[(]n_[A-Za-z0-9_]+[)]' "$netlist"; then
+    fail "$netlist already has net names that begin with n_"
   fi
-  sed -e 's/(_\([0-9]*\)_)/(n_\1_)/g' -e 's/^ wire _\([0-9]*\)_;$/ wire n_\1_;/' "$netlist" > "$work/nsb_named.v"
-  if grep -qE '^ wire _|[(]_[0-9]+_[)]' "$work/nsb_named.v"; then
+  sed -e 's/(_\([A-Za-z0-9_]*\))/(n_\1)/g' -e 's/^ wire _\([A-Za-z0-9_]*\);$/ wire n_\1;/' "$netlist" > "$work/nsb_named.v"
+  if grep -qE '^ wire _|[(]_[A-Za-z0-9_]+[)]' "$work/nsb_named.v"; then
     fail "nets with a leading underscore are left in $work/nsb_named.v"
   fi
   CHECKS_BUILD=$work NETLIST=$work/nsb_named.v yosys -q -c checks/flatten.tcl > "$work/flatten.log" 2>&1 \

@@ -25,3 +25,6 @@ pass-5,4_2_setup (stopped at the placement check: root gates off the site grid),
 pass-6,3_place,0.03,,120.0,206.9,-10.4,,,32824,195691,pass-6.rst
 pass-6,4_cts (hold repair at FF alone),-10.8,-22.1,74.6,163.3,-70.0,,,36917,230356,pass-6.rst
 pass-6,5_1_grt (repaired),-24.6,-137.1,0.5,191.0,-70.0,0,,36990,230741,pass-6.rst
+pass-7,3_place,1.4,,51.6,211.6,-13.9,,,32674,197496,pass-7.rst
+pass-7,4_cts (hold repaired at FF alone to +0.01 before the setup session),-57.1,-227.2,67.9,169.1,-13.2,,,39733,232637,pass-7.rst
+pass-7,5_1_grt (repaired),-68.6,-300.7,0.9,199.9,-25.9,0,,39872,233293,pass-7.rst

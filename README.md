@@ -2,15 +2,13 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Status: not signed off.** Figures are from commits up to `c8bf8c2`. The first full pass (pass-1, RTL of `038af37`) reached global routing and repair with no overflow. Its detailed routing ran out of memory at 40% of the first iteration (49 GB on a 47 GB machine), and a second attempt with 48 GB of swap space reached 60% of the first iteration at 55 GB after 140 minutes (`runs/route-2.rst`), so there is no routed database, GDS or whole `signoff run` yet. On the current RTL, pass-4 (`290bb5b`) ran through the tree and its repair, and pass-5 (`c8bf8c2`) through the tree with the root gates held beside the clock entry. Figures come from these runs, each recorded in `runs/`:
+**Status: not signed off.** Figures are from commits up to `a085273`, and each names its run in `runs/`. There is no routed database, GDS or whole `signoff run` yet: detailed routing of this design needs more memory than the 48 GB machine it is built on (`runs/route-2.rst`). The flow reaches global routing with no overflow in about an hour.
 
-- Bench, coverage and mutants: `signoff run signoff/nsb.toml --only design,bench,coverage,mutants` on commit `d002eea` (design, bench and mutants pass; coverage open), and `runs/bench-3.rst` for the command interval over seeds and the mutants.
-- Layout: pass-1 (`runs/pass-1.rst`): placement and tree of the flow of `1316c41`, global route and repair of `c50b29c`, detailed route of `4ff05f9` (stopped). Tree trials on pass-1's placement: `runs/tree-2.rst`.
-- Idle power: `runs/power-1.rst` (pass-1's placed netlist) and `runs/power-2.rst` (floorplan estimate of the current RTL's core gating).
-- The current RTL through the tree and its repair: pass-4 (`runs/pass-4.rst`, with the hold misses by clock pair at the fast corner alone), and pass-5 (`runs/pass-5.rst`, tree only).
-- The current RTL through synthesis, placement and the tree: pass-3, a clean clone of commit `dfb5293` built with `make` through the tree stage, with the own scan and idle power checks on its tree netlist (`runs/pass-3.rst`).
+- Bench, coverage, mutants and gate-level runs: `signoff run signoff/nsb.toml --only lock,design,bench,coverage` on `a085273` (all pass), `--only mutants` on the bench of `a085273` (pass), and `--only gatesim` on pass-7's synthesized netlist (the synthesized netlist passes; the final one does not exist). Seeds, changes and figures: `runs/bench-4.rst`.
+- Layout: pass-7 (`runs/pass-7.rst`), a clean clone of `4dd3ffe` built through global routing and repair, with the own checks on its repaired database. Pass-6 (`runs/pass-6.rst`, `79e9b9a`) and the tree trials on its placement (`runs/tree-3.rst`) led to pass-7's tree. Commits `0b4d145` and `fe5aa61` came after pass-7 and are not yet in a whole pass.
+- Idle power: `runs/power-1.rst` and `runs/power-2.rst`, and pass-3's tree database (`runs/pass-3.rst`).
 
-![pass-1 after the clock tree and hold repair, cells coloured by unit (grey: tree, repair and hold buffers)](runs/pass1_cts.png)
+![pass-7 after global routing and repair, cells coloured by unit (grey: tree, repair and hold buffers), drawn by flow/layout_picture.py](runs/pass7_grt.png)
 
 ## RTL freeze and later changes
 
@@ -23,33 +21,36 @@ The RTL was frozen at commit `038af37`: 170,099 synthesized cells at `NUM_QUEUES
 | `c0264ba` | main and always-on root gates for clk_core, and register enables that synthesis can gate | idle power 56% against 15% (`runs/power-1.rst`, review row P1) |
 | `08d663c` | arbiter busy only for live, unmasked, non-empty queues | review row P2: a deleted non-empty SQ kept the core gate open |
 | `43f9069` | the upper CQE page plus one registered while the configuration word waits | pass-3's worst placed path (-28.2 ps): synthesis had folded the carry select of `d0c26db` back into a ripple |
+| `eb2869e` | a port's alternation of reads and writes starts with a write after each FLUSH CACHE EXT | command interval 15.50 on average over seeds 1 to 10 and 16 at several, with no margin to the bound of 16 (`runs/bench-4.rst`) |
+| `bd0d488` | tags of commands launched before a core reset stay reserved until their last event | `reset_core` failed at seeds 6 and 8: a reused tag took an old read's data done, and its CQE overtook its data |
+| `0b4d145` | SQ fetch page formed by flip bits on the low carry; proved equal by SAT | pass-7's worst clk_core path (-57 ps after the tree, -69 ps after global route): synthesis had merged the increment into one ripple |
 
-The current RTL synthesizes to 181,967 cells and 27,471 um2 (commit `dfb5293`; `43f9069` adds one 44-bit register). The floorplan script derives the outline from the cell area, which now gives 388.37 by 244.08 um at 53% and 1.6:1.
+The RTL of `bd0d488` synthesizes to 184,808 cells and 27,783 um2 (pass-7). The floorplan script derives the outline from the cell area.
 
 ## Targets
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, func, SS, placed with ideal clocks | WNS within 5% of the period | clk_core -6.4 ps, clk_host +69 ps, clk_sata +190 ps | pass-1, 3_place |
-| setup, func, SS, after global route and repair (estimates) | WNS >= 0 | clk_core -63.5 ps (path removed by `d0c26db`, not yet rerun), clk_host +2.5, clk_sata +74.7 (not met) | pass-1, 5_2_repaired |
-| hold, func, FF, after the tree (estimates) | >= 0 | -133, -182 and -157 ps after 3,130 hold buffers (not met); a trial tree started hold repair at -122 ps against -213 | pass-1, 4_cts; tree-2 |
-| setup and hold, routed with extracted parasitics, both modes | >= 0 | not reached: detailed routing ran out of memory | pass-1 |
-| insertion delay | 350 ps clk_core, 420 ps divided | 663, 732 and 591 ps at SS; 541 ps on clk_core in the trial tree; root means of 529 to 564 ps with the clk_core root gate (not met) | pass-1, 4_cts; tree-2; pass-3 |
-| skew | 80 ps per domain and at crossings | 121, 228 and 74 ps per domain at SS; clk_core 92 ps at FF in the trial; crossing pairs 36 to 62 ps against about 20 (not met) | pass-1; tree-2 |
-| idle power ratio | at most 15% | 9.6% on pass-3's tree database (placement parasitics, TT; estimate, not the final netlist); 51.5% on pass-1's | pass-3, power-1 |
-| SLVT share | at most 35% of cells | 3.3% | pass-1, 5_2_repaired |
+| setup, func, SS, placed with ideal clocks | WNS within 5% of the period | clk_core +1.4 ps, clk_host +51.6 ps, clk_sata +211.6 ps | pass-7, 3_place |
+| setup, func, SS, after global route and repair (estimates) | WNS >= 0 | clk_core -68.6 ps (TNS -300.7 ps, one path, changed by `0b4d145`), clk_host +0.9, clk_sata +199.9 (not met) | pass-7, 5_2_repaired |
+| hold, func, FF, after global route (estimates) | >= 0 | clk_core -16.9, clk_host -25.9, clk_sata -0.5 ps after 15,956 hold buffers (not met); +0.01 ps right after the hold repair, before the setup session | pass-7 |
+| setup and hold, routed with extracted parasitics, both modes | >= 0 | not reached: no routed database | route-2 |
+| insertion delay | 350 ps clk_core, 420 ps divided | 482, 530 and 499 ps at SS; 338, 370 and 342 ps at FF, after the tree on placement estimates (not met at SS) | pass-7, 4_2_setup |
+| skew | 80 ps per domain and at crossings | 74, 94 and 74 ps at SS, 53, 74 and 50 ps at FF per domain; crossing pairs up to 81 ps at SS, 63 ps with `fe5aa61`'s balance, against about 20 (not met) | pass-7 |
+| idle power ratio | at most 15% | 9.96% of workload power with standard cells alone (TT, estimated parasitics and typical-only SRAM views; an estimate) | pass-7, 5_2_repaired |
+| SLVT share | at most 35% of cells | 8.5% (14.1% of cell area) | pass-7, 5_2_repaired |
 | static IR drop | 3% per rail | not yet run | |
-| standard cells | about 50,000 (estimate) | 170,099 synthesized at the freeze, 222,999 after global route (pass-1); 181,967 synthesized and 194,641 placed on the current RTL (pass-3) | pass-1 |
-| utilization at floorplan | 53%, outline 1.6:1 | 52.7% at floorplan, 59.0% after global route | checks-1, pass-1 |
-| `fis_stall_cycles` | 0 | 0 | bench-3 |
-| `command_interval_cycles` | at most 16 | 16 at sign-off's seed; 16 to 18 at seeds 1 to 10 (16.2 on average); 18 in the coverage build | bench-3 |
-| `doorbell_latency_cycles` | at most 10 | 10 | bench-3 |
-| `fis_busy_pct` | recorded | 60 | bench-3 |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 over all modules and 18 of 20 in control logic | bench-3 |
-| coverage | 90% of lines and branches | no figure from the check while the workload run fails in the coverage build; 99.2% lines and 98.5% branches counted from the runs' data before the port change | coverage-1 |
-| gate-level runs | bench on the netlists | pass-1's synthesized netlist: 11 of 12 tests from three random starts and all ones; workload fails on its interval as its RTL does | bench-3 |
-| scan shift, 16 chains | every bit | 0 of 18,382 bits wrong on pass-3's tree netlist (current RTL with the clk_core root gates) | pass-3 |
-| four-state reset | no unknown control output | none (also on the current RTL) | checks-1, power-2 |
+| standard cells | about 50,000 (estimate) | 184,808 synthesized and 233,293 after global route on the RTL of `bd0d488` | pass-7 |
+| utilization at floorplan | 53%, outline 1.6:1 | 52.8% at floorplan, 61.5% after global route | pass-7 |
+| `fis_stall_cycles` | 0 | 0 | bench-4 |
+| `command_interval_cycles` | at most 16 | 15 at sign-off's seed (14.78 before rounding); 15 or 16 at seeds 1 to 10 (15.19 on average, 15.86 at worst); the same in the coverage build | bench-4 |
+| `doorbell_latency_cycles` | at most 10 | 10 | bench-4 |
+| `fis_busy_pct` | recorded | 59 | bench-4 |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 over all modules and 19 of 20 in control logic | bench-4 |
+| coverage | 90% of lines and branches | 99.05% of lines and 98.34% of branches | bench-4 |
+| gate-level runs | bench on the netlists | synthesized netlist of the current RTL: 12 of 12 from three random starts and all ones; no final netlist | bench-4 |
+| scan shift, 16 chains | every bit | `SCAN PASS 16 chains shift` on the repaired netlist | pass-7 |
+| four-state reset | no unknown control output | `RESET X PASS` on the RTL of `4dd3ffe` | pass-7 |
 | DRC, LVS | clean | not yet run | |
 
 ## Use
@@ -84,16 +85,14 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 
 ## Open
 
-- Detailed routing of this design needs more memory than this machine has: 55 GB at 60% of the first iteration with swap space, at about four hours for that iteration alone (`runs/route-2.rst`). Every session starts from an empty build folder, and the flow to global routing takes about three hours, so a route needs a machine of 96 GB or more. GDS, the whole sign-off run in both modes, the routed clock and crossing reports, DRC, LVS, IR drop and the hand-off views wait on it.
-- Hold repair now runs at the fast corner alone (`c8bf8c2`), because with both corners loaded the divided clocks read up to 80 ps worse at FF than a one-corner analysis (pass-4). The new stage split has not yet run to its end: pass-5 stopped at the placement check, since the held root gates were off the site grid, which the tree script now fixes by legalising them first. The new split and the fix are not yet proven by a whole stage run.
-- With the gates held, the root means at SS fell by about 90 ps to 449 to 455 ps (pass-5), still above the 350 ps insertion target on clk_core.
-- Pass-4 ran the current RTL through the tree and its repair (`runs/pass-4.rst`): after repair, 5,554 hold endpoints still failed at FF alone, worst -79 ps, most of them shift paths (SI) and the SRAMs' `wd_in` pins, and setup on clk_core was -9.0 ps at SS. Its global routing was not finished.
-- The clock tree misses insertion (541 ps against 350 on clk_core in the best trial) and skew, and hold repair after the tree starts from about 18,000 failing endpoints, many of them scan shift paths. About 120 ps of the insertion is the unbuffered wire from the entry buffer to the tree's root.
-- The command interval meets 16 only at sign-off's seed. Six of seeds 1 to 10 give 17 or 18, and the coverage build gives 18, so coverage stays open. The bench's flush-wait check now catches a command joining a drain after the 511-cycle wait, but nothing checks the alternation of reads and writes or the order within each kind.
+- Detailed routing of this design needs more memory than this machine has: 55 GB at 60% of the first iteration with swap space, at about four hours for that iteration alone (`runs/route-2.rst`), so a route needs a machine of 96 GB or more. GDS, the whole sign-off run in both modes, the routed clock and crossing reports, DRC, LVS, IR drop, the shift mode's timing, gate-level runs of a final netlist and the hand-off views wait on it (`nsb:gatesim:final/build` in `signoff/pending`).
+- Setup on clk_core after global route is -68.6 ps at SS, all on the SQ fetch page path that `0b4d145` rewrites. The setup session after hold repair undoes part of the hold repair (-16.9 ps at FF on clk_core, -25.9 ps on clk_host after global route), because the hold session sees the fast corner alone and the setup session the slow one alone. Hold after routing is left to the ECO stage, which has not run.
+- Insertion misses 350 ps at SS on every domain (482 to 530 ps), and clk_host skew is 94 ps at SS. The tree builder treats each leaf clock gate as a macro and balances the registers against the gates' own trees, and the west-edge entry adds about 100 ps of trunk. Crossing pairs differ by up to 63 ps against about 20 (R11). A trunk and taps of our own placed by script, and useful skew at the crossing registers, are the next steps (`runs/tree-3.rst`).
+- `0b4d145` (SQ fetch page) and `fe5aa61` (balance to the latest main root) have run only in the bench and in a rerun of the balance stage, not yet in a whole pass.
+- The command interval is 15 or 16 at seeds 1 to 10, with under one cycle of margin at several seeds. Starting a write's Data FIS on one staged row would take about 0.3 cycles off, but no test covers a write whose second page needs a PRP list read, so it was not taken.
+- Mutants 6, 18, 29 and 90 survive (`doc/verification.rst`, known misses): 6 and 29 cannot be reached from the ports, 18 shows only in power, and 90 changes the port's reaction to an error FIS by one cycle, for which the interface gives no bound. The bench's own check after an error FIS allows two clk_sata cycles where the port may take four, so it could fail correct RTL in a corner that no run reaches.
 - The interface does not say what a delete of an SQ does to a fetch already granted for it; a harness that deletes a non-empty SQ sees that fetch reach AR.
-- Idle power is an estimate on placement parasitics, with the gate-level workload at an interval of 17. The configuration RAM's clock runs while idle, and the host and sata domains likely lose clock gates in synthesis the same way the core units did.
-- The design is about 3.6 times its cell estimate, and above the 150,000 cells that the specification's planned size allows at synthesis (`limits_cells` in `signoff/pending`). Registers are half the area.
-- DRC, LVS, IR drop, the shift mode, gate-level runs of a final netlist and the hand-off views have not been run.
-- Gate-level runs of pass-1's synthesized netlist pass 11 of 12 tests; the workload run fails there on its interval, as the RTL of that netlist did (`nsb:gatesim` rows in `signoff/pending`).
+- The idle power ratio is an estimate on placement or global-route parasitics. The configuration RAM's clock runs while idle.
+- The design is about 3.7 times its cell estimate, and above the 150,000 cells that the specification's planned size allows at synthesis (`limits_cells` in `signoff/pending`). Registers are half the area.
 
 `signoff/pending` lists the misses that a sign-off run reports, and `runs/` records each run.
