@@ -79,6 +79,11 @@ number  place                         mutation
 
 ``signoff run signoff/nsb.toml -j 3 --only gatesim`` on the synthesized netlist of pass-7 (commit 4dd3ffe, the RTL of bd0d488) passed all twelve runs from three random starts and from all ones, the workload included, so its ``nsb:gatesim:synth`` row is gone. The final netlist's item stops with ``files.odb: there is no file build/nsb/6_final.odb``, since there is no routed database.
 
+Runs on fe5aa61
+---------------
+
+Commit a085273 added two bench checks for survivors 16 and 103 (a Data FIS judged at its first dword against the DMA Setup or Activate that allows it, and reads on another CQ completing while a CQ is held full behind an invalid command's completion), and 0b4d145 rewrote the SQ fetch page. On fe5aa61 lock, design, bench and coverage pass with the same figures (lines 99.05%, branches 98.34%), and ``--only mutants`` (632 s) passed with 27 of 30 (90%) and 19 of 20 in control logic (95%). Survivors 6, 18, 29 and 90 remain, each explained under the known misses of ``doc/verification.rst``.
+
 Not checked
 -----------
 
