@@ -28,3 +28,6 @@ pass-6,5_1_grt (repaired),-24.6,-137.1,0.5,191.0,-70.0,0,,36990,230741,pass-6.rs
 pass-7,3_place,1.4,,51.6,211.6,-13.9,,,32674,197496,pass-7.rst
 pass-7,4_cts (hold repaired at FF alone to +0.01 before the setup session),-57.1,-227.2,67.9,169.1,-13.2,,,39733,232637,pass-7.rst
 pass-7,5_1_grt (repaired),-68.6,-300.7,0.9,199.9,-25.9,0,,39872,233293,pass-7.rst
+pass-8,3_place,0.4,,,,,,,32716,197682,pass-8.rst
+pass-8,4_cts (hold repaired at FF alone to +0.01 before the setup session),-55.7,-216.5,71.0,149.4,-55.9,,,39782,233333,pass-8.rst
+pass-8,5_1_grt (repaired),-60.1,-232.9,12.5,86.7,-55.9,0,,39913,233999,pass-8.rst

@@ -2,10 +2,10 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Status: not signed off.** Figures are from commits up to `a085273`, and each names its run in `runs/`. There is no routed database, GDS or whole `signoff run` yet: detailed routing of this design needs more memory than the 48 GB machine it is built on (`runs/route-2.rst`). The flow reaches global routing with no overflow in about an hour.
+**Status: not signed off.** Figures are from commits up to `fe5aa61`, and each names its run in `runs/`. There is no routed database, GDS or whole `signoff run` yet: detailed routing of this design needs more memory than the 48 GB machine it is built on (`runs/route-2.rst`). The flow reaches global routing with no overflow in about an hour.
 
-- Bench, coverage, mutants and gate-level runs: `signoff run signoff/nsb.toml --only lock,design,bench,coverage` on `a085273` (all pass), `--only mutants` on the bench of `a085273` (pass), and `--only gatesim` on pass-7's synthesized netlist (the synthesized netlist passes; the final one does not exist). Seeds, changes and figures: `runs/bench-4.rst`.
-- Layout: pass-7 (`runs/pass-7.rst`), a clean clone of `4dd3ffe` built through global routing and repair, with the own checks on its repaired database. Pass-6 (`runs/pass-6.rst`, `79e9b9a`) and the tree trials on its placement (`runs/tree-3.rst`) led to pass-7's tree. Commits `0b4d145` and `fe5aa61` came after pass-7 and are not yet in a whole pass.
+- Bench, coverage, mutants and gate-level runs: `signoff run signoff/nsb.toml --only lock,design,bench,coverage` and `--only mutants` on `fe5aa61` (all pass), and `--only gatesim` on pass-7's synthesized netlist (the synthesized netlist passes; the final one does not exist). Seeds, changes and figures: `runs/bench-4.rst`.
+- Layout: pass-7 (`runs/pass-7.rst`), a clean clone of `4dd3ffe` built through global routing and repair, with the own checks on its repaired database. Pass-6 (`runs/pass-6.rst`, `79e9b9a`) and the tree trials on its placement (`runs/tree-3.rst`) led to pass-7's tree. Pass-8 (`runs/pass-8.rst`, `fe5aa61`) adds the fetch page rewrite of `0b4d145` and the balance to the latest root, through global routing; its figures are in the targets where they differ.
 - Idle power: `runs/power-1.rst` and `runs/power-2.rst`, and pass-3's tree database (`runs/pass-3.rst`).
 
 ![pass-7 after global routing and repair, cells coloured by unit (grey: tree, repair and hold buffers), drawn by flow/layout_picture.py](runs/pass7_grt.png)
@@ -23,7 +23,7 @@ The RTL was frozen at commit `038af37`: 170,099 synthesized cells at `NUM_QUEUES
 | `43f9069` | the upper CQE page plus one registered while the configuration word waits | pass-3's worst placed path (-28.2 ps): synthesis had folded the carry select of `d0c26db` back into a ripple |
 | `eb2869e` | a port's alternation of reads and writes starts with a write after each FLUSH CACHE EXT | command interval 15.50 on average over seeds 1 to 10 and 16 at several, with no margin to the bound of 16 (`runs/bench-4.rst`) |
 | `bd0d488` | tags of commands launched before a core reset stay reserved until their last event | `reset_core` failed at seeds 6 and 8: a reused tag took an old read's data done, and its CQE overtook its data |
-| `0b4d145` | SQ fetch page formed by flip bits on the low carry; proved equal by SAT | pass-7's worst clk_core path (-57 ps after the tree, -69 ps after global route): synthesis had merged the increment into one ripple |
+| `0b4d145` | SQ fetch page formed by flip bits on the low carry; proved equal by SAT | pass-7's worst clk_core path (-57 ps after the tree, -69 ps after global route): synthesis had merged the increment into one ripple. Pass-8 shows that synthesis chains the flip bits again, so the path stays |
 
 The RTL of `bd0d488` synthesizes to 184,808 cells and 27,783 um2 (pass-7). The floorplan script derives the outline from the cell area.
 
@@ -32,11 +32,11 @@ The RTL of `bd0d488` synthesizes to 184,808 cells and 27,783 um2 (pass-7). The f
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | setup, func, SS, placed with ideal clocks | WNS within 5% of the period | clk_core +1.4 ps, clk_host +51.6 ps, clk_sata +211.6 ps | pass-7, 3_place |
-| setup, func, SS, after global route and repair (estimates) | WNS >= 0 | clk_core -68.6 ps (TNS -300.7 ps, one path, changed by `0b4d145`), clk_host +0.9, clk_sata +199.9 (not met) | pass-7, 5_2_repaired |
-| hold, func, FF, after global route (estimates) | >= 0 | clk_core -16.9, clk_host -25.9, clk_sata -0.5 ps after 15,956 hold buffers (not met); +0.01 ps right after the hold repair, before the setup session | pass-7 |
+| setup, func, SS, after global route and repair (estimates) | WNS >= 0 | clk_core -68.6 ps (TNS -300.7 ps, one path), clk_host +0.9, clk_sata +199.9 in pass-7; clk_core -60.1 ps on the same path, clk_host +12.5, clk_sata +86.7 in pass-8 (not met) | pass-7, pass-8 |
+| hold, func, FF, after global route (estimates) | >= 0 | clk_core -16.9, clk_host -25.9, clk_sata -0.5 ps after 15,956 hold buffers in pass-7, and -55.9, -45.1, -8.6 ps after 12,985 in pass-8 (not met); +0.01 ps right after the hold repair in both, before the setup session | pass-7, pass-8 |
 | setup and hold, routed with extracted parasitics, both modes | >= 0 | not reached: no routed database | route-2 |
 | insertion delay | 350 ps clk_core, 420 ps divided | 482, 530 and 499 ps at SS; 338, 370 and 342 ps at FF, after the tree on placement estimates (not met at SS) | pass-7, 4_2_setup |
-| skew | 80 ps per domain and at crossings | 74, 94 and 74 ps at SS, 53, 74 and 50 ps at FF per domain; crossing pairs up to 81 ps at SS, 63 ps with `fe5aa61`'s balance, against about 20 (not met) | pass-7 |
+| skew | 80 ps per domain and at crossings | 74, 94 and 74 ps at SS, 53, 74 and 50 ps at FF per domain in pass-7; 129, 140 and 73 ps at SS in pass-8, where SRAM clock pins came 75 to 90 ps late; crossing pairs up to 81 ps (pass-7) and 98 ps (pass-8) at SS, against about 20 (not met) | pass-7, pass-8 |
 | idle power ratio | at most 15% | 9.96% of workload power with standard cells alone (TT, estimated parasitics and typical-only SRAM views; an estimate) | pass-7, 5_2_repaired |
 | SLVT share | at most 35% of cells | 8.5% (14.1% of cell area) | pass-7, 5_2_repaired |
 | static IR drop | 3% per rail | not yet run | |
@@ -88,7 +88,7 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 - Detailed routing of this design needs more memory than this machine has: 55 GB at 60% of the first iteration with swap space, at about four hours for that iteration alone (`runs/route-2.rst`), so a route needs a machine of 96 GB or more. GDS, the whole sign-off run in both modes, the routed clock and crossing reports, DRC, LVS, IR drop, the shift mode's timing, gate-level runs of a final netlist and the hand-off views wait on it (`nsb:gatesim:final/build` in `signoff/pending`).
 - Setup on clk_core after global route is -68.6 ps at SS, all on the SQ fetch page path that `0b4d145` rewrites. The setup session after hold repair undoes part of the hold repair (-16.9 ps at FF on clk_core, -25.9 ps on clk_host after global route), because the hold session sees the fast corner alone and the setup session the slow one alone. Hold after routing is left to the ECO stage, which has not run.
 - Insertion misses 350 ps at SS on every domain (482 to 530 ps), and clk_host skew is 94 ps at SS. The tree builder treats each leaf clock gate as a macro and balances the registers against the gates' own trees, and the west-edge entry adds about 100 ps of trunk. Crossing pairs differ by up to 63 ps against about 20 (R11). A trunk and taps of our own placed by script, and useful skew at the crossing registers, are the next steps (`runs/tree-3.rst`).
-- `0b4d145` (SQ fetch page) and `fe5aa61` (balance to the latest main root) have run only in the bench and in a rerun of the balance stage, not yet in a whole pass.
+- The SQ fetch page path (`fetch_config_data` to `u_fetch_handoff.launch_data`) still ripples through about 20 OR gates after `0b4d145`, because synthesis chains the flip bits again (pass-8). Registering the flip mask beside `fetch_read_data` in the intake would take the chain out of the path. The SRAM clock pins' lateness depends on the placement (pass-8: 75 to 90 ps after their domain), and with it hold at the SRAM inputs.
 - The command interval is 15 or 16 at seeds 1 to 10, with under one cycle of margin at several seeds. Starting a write's Data FIS on one staged row would take about 0.3 cycles off, but no test covers a write whose second page needs a PRP list read, so it was not taken.
 - Mutants 6, 18, 29 and 90 survive (`doc/verification.rst`, known misses): 6 and 29 cannot be reached from the ports, 18 shows only in power, and 90 changes the port's reaction to an error FIS by one cycle, for which the interface gives no bound. The bench's own check after an error FIS allows two clk_sata cycles where the port may take four, so it could fail correct RTL in a corner that no run reaches.
 - The interface does not say what a delete of an SQ does to a fetch already granted for it; a harness that deletes a non-empty SQ sees that fetch reach AR.
