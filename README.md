@@ -35,7 +35,7 @@ The RTL of `bd0d488` synthesizes to 184,808 cells and 27,783 um2 (pass-7). The f
 | setup, func, SS, after global route and repair (estimates) | WNS >= 0 | clk_core -68.6 ps (TNS -300.7 ps, one path), clk_host +0.9, clk_sata +199.9 in pass-7; clk_core -60.1 ps on the same path, clk_host +12.5, clk_sata +86.7 in pass-8 (not met) | pass-7, pass-8 |
 | hold, func, FF, after global route (estimates) | >= 0 | clk_core -16.9, clk_host -25.9, clk_sata -0.5 ps after 15,956 hold buffers in pass-7, and -55.9, -45.1, -8.6 ps after 12,985 in pass-8 (not met); +0.01 ps right after the hold repair in both, before the setup session | pass-7, pass-8 |
 | setup and hold, routed with extracted parasitics, both modes | >= 0 | not reached: no routed database | route-2 |
-| insertion delay | 350 ps clk_core, 420 ps divided | 482, 530 and 499 ps at SS; 338, 370 and 342 ps at FF, after the tree on placement estimates (not met at SS) | pass-7, 4_2_setup |
+| insertion delay | 350 ps clk_core, 420 ps divided | 482, 530 and 499 ps at SS and 338, 370 and 342 ps at FF in pass-7; 564, 584 and 527 ps at SS in pass-8; placement estimates (not met) | pass-7, pass-8 |
 | skew | 80 ps per domain and at crossings | 74, 94 and 74 ps at SS, 53, 74 and 50 ps at FF per domain in pass-7; 129, 140 and 73 ps at SS in pass-8, where SRAM clock pins came 75 to 90 ps late; crossing pairs up to 81 ps (pass-7) and 98 ps (pass-8) at SS, against about 20 (not met) | pass-7, pass-8 |
 | idle power ratio | at most 15% | 9.96% of workload power with standard cells alone (TT, estimated parasitics and typical-only SRAM views; an estimate) | pass-7, 5_2_repaired |
 | SLVT share | at most 35% of cells | 8.5% (14.1% of cell area) | pass-7, 5_2_repaired |
