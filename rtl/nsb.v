@@ -143,6 +143,7 @@ module nsb #(
     wire        fetch_config_ready;
     wire [5:0]  fetch_config_queue;
     wire [57:0] fetch_config_data;
+    wire [41:0] fetch_config_flip;
     wire        post_config_valid;
     wire        post_config_ready;
     wire [5:0]  post_config_queue;
@@ -184,6 +185,7 @@ module nsb #(
         .fetch_read_ready  (fetch_config_ready),
         .fetch_read_queue  (fetch_config_queue),
         .fetch_read_data   (fetch_config_data),
+        .fetch_read_flip   (fetch_config_flip),
         .post_read_valid   (post_config_valid),
         .post_read_ready   (post_config_ready),
         .post_read_queue   (post_config_queue),
@@ -232,6 +234,7 @@ module nsb #(
         .config_read_ready       (fetch_config_ready),
         .config_read_queue       (fetch_config_queue),
         .config_read_data        (fetch_config_data),
+        .config_read_flip        (fetch_config_flip),
         .fetch_valid             (fetch_valid),
         .fetch_ready             (fetch_ready),
         .fetch_data              (fetch_data),

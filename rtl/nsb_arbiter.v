@@ -25,6 +25,7 @@ module nsb_arbiter #(
     input             config_read_ready,
     output     [5:0]  config_read_queue,
     input      [57:0] config_read_data,      // CQ index, SQ base bits 63:12
+    input      [41:0] config_read_flip,      // upper base bits that a page carry flips
 
     // FETCH REQUEST
     output            fetch_valid,
@@ -500,24 +501,9 @@ module nsb_arbiter #(
     end
 
     // The carry out of the low ten bits flips the upper bits up to the
-    // lowest zero. Written as a sum and a select, the increment was merged by
-    // synthesis into one ripple of about 30 gates after the low carry chain,
-    // the worst clk_core path of pass-7 (-57 ps at SS after the tree). Each
-    // flip bit is a reduction of the word alone, so the carry meets only an
-    // AND and an XOR.
+    // lowest zero, whose mask comes registered with the configuration word.
     wire [10:0] page_low = {1'b0, config_read_data[9:0]} + {1'b0, address_slot[15:6]};
-    wire [41:0] page_flip;
-
-    genvar bit_index;
-    generate
-        for (bit_index = 0; bit_index < 42; bit_index = bit_index + 1) begin : page_flip_bit
-            if (bit_index == 0) begin : lowest
-                assign page_flip[bit_index] = 1'b1;
-            end else begin : upper
-                assign page_flip[bit_index] = &config_read_data[10 +: bit_index];
-            end
-        end
-    endgenerate
+    wire [41:0] page_flip = config_read_flip;
 
     wire [51:0] slot_page = {config_read_data[51:10] ^ (page_flip & {42{page_low[10]}}), page_low[9:0]};
 

@@ -44,6 +44,7 @@ module nsb_intake #(
     output            fetch_read_ready,
     input      [5:0]  fetch_read_queue,
     output reg [57:0] fetch_read_data,       // CQ index, SQ base bits 63:12
+    output reg [41:0] fetch_read_flip,       // SQ base bits 63:22 that a carry into bit 22 flips
     input             post_read_valid,
     output            post_read_ready,
     input      [5:0]  post_read_queue,
@@ -298,9 +299,27 @@ module nsb_intake #(
         end
     end
 
+    // The fetch page's carry flips the upper base bits up to the lowest
+    // zero. The flip mask is registered with the word, because built after
+    // the register it became a ripple of 20 gates behind the page carry
+    // (pass-7, pass-8).
+    wire [41:0] read_flip;
+
+    genvar flip_bit;
+    generate
+        for (flip_bit = 0; flip_bit < 42; flip_bit = flip_bit + 1) begin : read_flip_bit
+            if (flip_bit == 0) begin : lowest
+                assign read_flip[flip_bit] = 1'b1;
+            end else begin : upper
+                assign read_flip[flip_bit] = &ram_read_data[SQ_PART_LOW + 10 +: flip_bit];
+            end
+        end
+    endgenerate
+
     always @(posedge clock) begin
         if (fetch_landing) begin
             fetch_read_data <= ram_read_data[SQ_PART_LOW +: 58];
+            fetch_read_flip <= read_flip;
         end
         if (post_landing) begin
             post_read_data <= ram_read_data[CQ_PART_LOW +: 64];
