@@ -31,3 +31,4 @@ pass-7,5_1_grt (repaired),-68.6,-300.7,0.9,199.9,-25.9,0,,39872,233293,pass-7.rs
 pass-8,3_place,0.4,,,,,,,32716,197682,pass-8.rst
 pass-8,4_cts (hold repaired at FF alone to +0.01 before the setup session),-55.7,-216.5,71.0,149.4,-55.9,,,39782,233333,pass-8.rst
 pass-8,5_1_grt (repaired),-60.1,-232.9,12.5,86.7,-55.9,0,,39913,233999,pass-8.rst
+pass-9,3_place (copy of the tree of dc76c94),0.5,,167.0,,-14.5,,,33215,198441,pass-9.rst

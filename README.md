@@ -2,10 +2,10 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Status: not signed off.** Figures are from commits up to `fe5aa61`, and each names its run in `runs/`. There is no routed database, GDS or whole `signoff run` yet: detailed routing of this design needs more memory than the 48 GB machine it is built on (`runs/route-2.rst`). The flow reaches global routing with no overflow in about an hour.
+**Status: not signed off.** Figures are from commits up to `dc76c94`, and each names its run in `runs/`. There is no routed database, GDS or whole `signoff run` yet: detailed routing of this design needs more memory than the 48 GB machine it is built on (`runs/route-2.rst`). The flow reaches global routing with no overflow in about an hour.
 
 - Bench, coverage, mutants and gate-level runs: `signoff run signoff/nsb.toml --only lock,design,bench,coverage` and `--only mutants` on `fe5aa61` (all pass), and `--only gatesim` on pass-7's synthesized netlist (the synthesized netlist passes; the final one does not exist). Seeds, changes and figures: `runs/bench-4.rst`.
-- Layout: pass-7 (`runs/pass-7.rst`), a clean clone of `4dd3ffe` built through global routing and repair, with the own checks on its repaired database. Pass-6 (`runs/pass-6.rst`, `79e9b9a`) and the tree trials on its placement (`runs/tree-3.rst`) led to pass-7's tree. Pass-8 (`runs/pass-8.rst`, `fe5aa61`) adds the fetch page rewrite of `0b4d145` and the balance to the latest root, through global routing; its figures are in the targets where they differ.
+- Layout: pass-7 (`runs/pass-7.rst`), a clean clone of `4dd3ffe` built through global routing and repair, with the own checks on its repaired database. Pass-6 (`runs/pass-6.rst`, `79e9b9a`) and the tree trials on its placement (`runs/tree-3.rst`) led to pass-7's tree. Pass-8 (`runs/pass-8.rst`, `fe5aa61`) adds the fetch page rewrite of `0b4d145` and the balance to the latest root, through global routing; its figures are in the targets where they differ. Pass-9 (`runs/pass-9.rst`) placed the RTL of `dc76c94` only.
 - Idle power: `runs/power-1.rst` and `runs/power-2.rst`, and pass-3's tree database (`runs/pass-3.rst`).
 
 ![pass-7 after global routing and repair, cells coloured by unit (grey: tree, repair and hold buffers), drawn by flow/layout_picture.py](runs/pass7_grt.png)
@@ -24,6 +24,7 @@ The RTL was frozen at commit `038af37`: 170,099 synthesized cells at `NUM_QUEUES
 | `eb2869e` | a port's alternation of reads and writes starts with a write after each FLUSH CACHE EXT | command interval 15.50 on average over seeds 1 to 10 and 16 at several, with no margin to the bound of 16 (`runs/bench-4.rst`) |
 | `bd0d488` | tags of commands launched before a core reset stay reserved until their last event | `reset_core` failed at seeds 6 and 8: a reused tag took an old read's data done, and its CQE overtook its data |
 | `0b4d145` | SQ fetch page formed by flip bits on the low carry; proved equal by SAT | pass-7's worst clk_core path (-57 ps after the tree, -69 ps after global route): synthesis had merged the increment into one ripple. Pass-8 shows that synthesis chains the flip bits again, so the path stays |
+| `dc76c94` | the fetch page's flip mask registered in the intake beside the configuration word | pass-8: synthesis chained the flip bits of `0b4d145` again (-60.1 ps after global route); placed, the path has +350 ps (pass-9) |
 
 The RTL of `bd0d488` synthesizes to 184,808 cells and 27,783 um2 (pass-7). The floorplan script derives the outline from the cell area.
 
@@ -88,7 +89,7 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 - Detailed routing of this design needs more memory than this machine has: 55 GB at 60% of the first iteration with swap space, at about four hours for that iteration alone (`runs/route-2.rst`), so a route needs a machine of 96 GB or more. GDS, the whole sign-off run in both modes, the routed clock and crossing reports, DRC, LVS, IR drop, the shift mode's timing, gate-level runs of a final netlist and the hand-off views wait on it (`nsb:gatesim:final/build` in `signoff/pending`).
 - Setup on clk_core after global route is -68.6 ps at SS, all on the SQ fetch page path that `0b4d145` rewrites. The setup session after hold repair undoes part of the hold repair (-16.9 ps at FF on clk_core, -25.9 ps on clk_host after global route), because the hold session sees the fast corner alone and the setup session the slow one alone. Hold after routing is left to the ECO stage, which has not run.
 - Insertion misses 350 ps at SS on every domain (482 to 530 ps), and clk_host skew is 94 ps at SS. The tree builder treats each leaf clock gate as a macro and balances the registers against the gates' own trees, and the west-edge entry adds about 100 ps of trunk. Crossing pairs differ by up to 63 ps against about 20 (R11). A trunk and taps of our own placed by script, and useful skew at the crossing registers, are the next steps (`runs/tree-3.rst`).
-- The SQ fetch page path (`fetch_config_data` to `u_fetch_handoff.launch_data`) still ripples through about 20 OR gates after `0b4d145`, because synthesis chains the flip bits again (pass-8). Registering the flip mask beside `fetch_read_data` in the intake would take the chain out of the path. The SRAM clock pins' lateness depends on the placement (pass-8: 75 to 90 ps after their domain), and with it hold at the SRAM inputs.
+- The SQ fetch page path rippled through about 20 OR gates in passes 7 and 8. `dc76c94` registers its flip mask in the intake, and placed the path has +350 ps (pass-9), but the tree, repair and global route have not run on that RTL. The SRAM clock pins' lateness depends on the placement (pass-8: 75 to 90 ps after their domain), and with it hold at the SRAM inputs.
 - The command interval is 15 or 16 at seeds 1 to 10, with under one cycle of margin at several seeds. Starting a write's Data FIS on one staged row would take about 0.3 cycles off, but no test covers a write whose second page needs a PRP list read, so it was not taken.
 - Mutants 6, 18, 29 and 90 survive (`doc/verification.rst`, known misses): 6 and 29 cannot be reached from the ports, 18 shows only in power, and 90 changes the port's reaction to an error FIS by one cycle, for which the interface gives no bound. The bench's own check after an error FIS allows two clk_sata cycles where the port may take four, so it could fail correct RTL in a corner that no run reaches.
 - The interface does not say what a delete of an SQ does to a fetch already granted for it; a harness that deletes a non-empty SQ sees that fetch reach AR.
