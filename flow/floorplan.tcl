@@ -7,9 +7,16 @@ set block [ord::get_db_block]
 source $::env(FLOW_DIR)/scan_swap.tcl
 
 # OUTLINE
-# Cells and macros take 53% of a 1.6:1 core, sized from this netlist.
-set target_utilization 0.53
-set aspect 1.6
+# The outline is the specification's frozen figure: a 1.6:1 core of
+# 388.8 x 244.08 um, which the frozen RTL fills to 53%, inside a 2.16 um
+# margin (die 393.12 x 248.40 um, 97,651 um2 against the 98,000 um2 limit).
+# The width is on the M5 and site grid (0.432 um) and the height a multiple
+# of 2.16 um, which holds whole row pairs and the M4 track pitch, so that a
+# macro placed on its pin tracks lies flush with the north core edge.
+# The utilization of this netlist is printed here and judged by
+# checks/utilization.tcl.
+set core_width 388.8
+set core_height 244.08
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,19 +28,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-
-# Width on the M5 and site grid. The margin and the height are multiples of
-# 2.16 um, which holds whole row pairs and the M4 track pitch, so that a
-# macro placed on its pin tracks lies flush with the north core edge.
-set core_width [expr {ceil(sqrt($core_area * $aspect) / 0.432) * 0.432}]
-set core_height [expr {ceil($core_area / $core_width / 2.16) * 2.16}]
 set margin 2.16
 set core_llx $margin
 set core_lly $margin
 set core_urx [expr {$margin + $core_width}]
 set core_ury [expr {$margin + $core_height}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
   -die_area [list 0 0 [expr {$core_urx + $margin}] [expr {$core_ury + $margin}]] \

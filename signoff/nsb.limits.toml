@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+# Planned size: about 185,000 synthesized cells at NUM_QUEUES 32, from the
+# first syntheses; the ceiling is twice that.
+cells = 370000
 
 [limits]
 ir_drop_pct = 3
@@ -92,3 +94,11 @@ max = 16
 [[goal]]
 figure = "bench_doorbell_latency_cycles"
 max = 10
+
+# OUTLINE
+# Core at 53% utilization and 1.6:1 for the RTL at freeze (about 388.8 x
+# 244.1 um), with its 2.16 um margin.
+
+[[goal]]
+figure = "die_area_um2"
+max = 98000
