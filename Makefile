@@ -85,20 +85,22 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 place: $(BUILD)/3_place.odb
 
 # CLOCK TREE
-$(STAMPS)/tree: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_gate_split.tcl flow/cts_clocks.sdc $(COMMON) FORCE
+$(STAMPS)/tree: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_gate_split.tcl flow/scan_reorder.tcl flow/cts_clocks.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/4_1_tree.odb: $(STAMPS)/tree
 	$(call run_stage,flow/cts.tcl,4_1_tree)
 
 # DOMAIN BALANCE AND REPAIR ON THE TREE
-# Setup is repaired with both corners, hold at the fast corner alone, and
-# setup again at the slow corner alone (hold_repair.tcl gives the reason).
-$(STAMPS)/cts: $(BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/clock_balance.tcl flow/hold_repair.tcl \
+# The balance is measured at the slow corner alone. Setup is repaired with
+# both corners, hold at the fast corner alone, and setup again at the slow
+# corner alone (hold_repair.tcl gives the reason).
+$(STAMPS)/cts: $(BUILD)/4_1_tree.odb flow/balance.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/hold_repair.tcl \
 		flow/setup_recheck.tcl flow/corner_report.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(call run_stage,flow/balance.tcl,4_1_balanced)
 	$(call run_stage,flow/cts_repair.tcl,4_2_setup)
 	$(call run_stage,flow/hold_repair.tcl,4_3_hold,REPAIR_IN=4_2_setup REPAIR_OUT=4_3_hold)
 	$(call run_stage,flow/setup_recheck.tcl,4_cts,REPAIR_IN=4_3_hold REPAIR_OUT=4_cts)
@@ -123,15 +125,23 @@ $(BUILD)/5_2_repaired.odb: $(STAMPS)/grt
 grt: $(BUILD)/5_2_repaired.odb
 
 # DETAILED ROUTING
-$(STAMPS)/route: $(BUILD)/5_2_repaired.odb flow/detail_route.tcl $(FUNC_SDC) $(COMMON) FORCE
+$(STAMPS)/route: $(BUILD)/5_2_repaired.odb flow/detail_route.tcl flow/memory_watch.sh $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
-# Detailed routing is most of the run time, so this stage takes more threads.
-# The count is fixed, so that the stage repeats exactly.
-ROUTE_THREADS := 12
+# The router's memory does not depend on its thread count (runs/route-3.rst),
+# so it takes the machine. The count is fixed, so that the stage repeats
+# exactly. jemalloc (Debian's libjemalloc2) returns each batch of workers'
+# memory when the batch ends, which glibc's allocator keeps, and the watch
+# stops the router before the machine's memory runs out.
+ROUTE_THREADS := 14
+ROUTE_MEMORY_GB ?= 45
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	$(call run_stage,flow/detail_route.tcl,5_route,THREADS=$(ROUTE_THREADS))
+	@test -f $(JEMALLOC) || { echo "detailed routing needs $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
+	@mkdir -p $(LOGS)
+	THREADS=$(ROUTE_THREADS) flow/memory_watch.sh $(LOGS)/5_route.memory $(ROUTE_MEMORY_GB) \
+	  env LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 route: $(BUILD)/5_route.odb
 

@@ -109,6 +109,15 @@ foreach pin $sinks {
   }
 }
 
+# Every sink's arrival, for reading the tree
+set arrival_file [open $out_dir/clock_arrivals_$corner.txt w]
+foreach clock $functional_clocks {
+  foreach item [lsort -real -index 0 $arrivals($clock)] {
+    puts $arrival_file [format "%s %.1f %s" $clock {*}$item]
+  }
+}
+close $arrival_file
+
 # TREE STRUCTURE
 # Walk the clock nets from the root port through buffers, inverters and clock
 # gates. Every sink must be reached. Before the tree is built each root gate

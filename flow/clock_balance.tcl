@@ -101,12 +101,34 @@ proc balance_root_gates {} {
   # same mean, since they capture words and levels from every domain. This
   # comes first, while the entry net drives only the root gates and that tree.
   if {[dict exists $means entry]} {
-    set lack [expr {$target - [dict get $means entry]}]
     set loads {}
     foreach pin [get_pins -of_objects [get_nets clk_core_entry] -filter "direction == input"] {
       set name [get_full_name $pin]
       if {![string match u_clocks.u_*_gate.u_cell/* $name] && ![string match *_balance* $name]} { lappend loads $pin }
     }
+    # The entry registers are measured themselves at each step, because the
+    # group mean of mean_arrivals read 100 ps late on the leaf buffers of
+    # tree-4 and the chain came out that much short.
+    set registers {}
+    set work [lmap load $loads {sta::sta_to_db_inst [$load instance]}]
+    while {[llength $work]} {
+      set inst [lindex $work 0]
+      set work [lrange $work 1 end]
+      set out [$inst findITerm Y]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+      foreach pin [[$out getNet] getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set load_inst [$pin getInst]
+        if {[[$pin getMTerm] getName] eq "CLK" && [string match SDF* [[$load_inst getMaster] getName]]} {
+          lappend registers [get_pins [$load_inst getName]/CLK]
+        } elseif {[string match BUF* [[$load_inst getMaster] getName]]} {
+          lappend work $load_inst
+        }
+      }
+    }
+    if {[llength $registers] == 0} { error "clock balance: no registers behind the entry net's leaf buffers" }
+    set entry_mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {slow_arrival $pin}]] / [llength $registers]}]
+    set lack [expr {$target - $entry_mean}]
     set first [lindex $loads 0]
     set start [slow_arrival $first]
     set location [lmap value [[sta::sta_to_db_inst [$first instance]] getLocation] {ord::dbu_to_microns $value}]
@@ -118,7 +140,7 @@ proc balance_root_gates {} {
       report_wns > /dev/null
       if {[slow_arrival $first] - $start >= $lack - 6.0} break
     }
-    puts "clock balance: entry registers lacked [format %.1f $lack] ps, $added buffers added"
+    puts "clock balance: [llength $registers] entry registers at [format %.1f $entry_mean] ps lacked [format %.1f $lack] ps, $added buffers added"
   }
   dict for {root mean} $means {
     if {![string match u_*_gate $root]} continue

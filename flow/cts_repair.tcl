@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-open_design $build_dir/4_1_tree.odb
+open_design $build_dir/4_1_balanced.odb
 set_parasitics_estimates
 
 # FUNCTIONAL CONSTRAINTS ON THE BUILT TREE
@@ -8,15 +8,6 @@ set_parasitics_estimates
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# DOMAIN BALANCE
-# Delay chains are shortened first. Then the divided domains are brought to
-# the core domain's mean arrival at the slow corner by buffers ahead of their
-# root gates.
-source $::env(FLOW_DIR)/clock_balance.tcl
-trim_delay_chains
-balance_root_gates
 estimate_parasitics -placement
 
 # SETUP REPAIR
