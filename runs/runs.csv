@@ -32,3 +32,6 @@ pass-8,3_place,0.4,,,,,,,32716,197682,pass-8.rst
 pass-8,4_cts (hold repaired at FF alone to +0.01 before the setup session),-55.7,-216.5,71.0,149.4,-55.9,,,39782,233333,pass-8.rst
 pass-8,5_1_grt (repaired),-60.1,-232.9,12.5,86.7,-55.9,0,,39913,233999,pass-8.rst
 pass-9,3_place (copy of the tree of dc76c94),0.5,,167.0,,-14.5,,,33215,198441,pass-9.rst
+pass-10,3_place,4.7,0,127.7,233.3,-9.1,,,33215,198585,pass-10.rst
+pass-10,4_cts (hold repaired at FF alone before the setup session),-29.0,-507.0,77.0,172.2,,,,40248,233356,pass-10.rst
+pass-10,5_1_grt (repaired),-45.4,-1174.7,7.5,139.8,-19.8,0,,40494,234473,pass-10.rst
