@@ -103,19 +103,24 @@ for run in $runs; do
     BUILD_DIR=$work FLOW_DIR=flow THREADS=4 RTL_FILES= FUNC_SDC=constraints/func.sdc \
     openroad -no_init -no_splash -exit checks/power.tcl > "$work/$run.power.log" 2>&1 \
     || { tail -5 "$work/$run.power.log"; fail "no power for the $run run"; }
-  grep -E '^(annotated_pins_pct|total_power_mw|macro_power_mw|standard_cell_power_mw) ' "$work/$run.power.log" \
+  grep -E '^(annotated_pins_pct|total_power_mw|macro_power_mw|standard_cell_power_mw|config_ram_power_mw) ' "$work/$run.power.log" \
     | sed "s/^/$run /"
 done
 
 # RATIO
 idle_mw=$(sed -n 's/^standard_cell_power_mw //p' "$work/idle.power.log")
 workload_mw=$(sed -n 's/^standard_cell_power_mw //p' "$work/workload.power.log")
-[ -n "$idle_mw" ] && [ -n "$workload_mw" ] || fail "a power figure is missing"
-python3 - "$idle_mw" "$workload_mw" "$IDLE_POWER_LIMIT_PCT" <<'EOF'
+config_mw=$(sed -n 's/^config_ram_power_mw //p' "$work/idle.power.log")
+[ -n "$idle_mw" ] && [ -n "$workload_mw" ] && [ -n "$config_mw" ] || fail "a power figure is missing"
+python3 - "$idle_mw" "$workload_mw" "$IDLE_POWER_LIMIT_PCT" "$config_mw" <<'EOF'
 import sys
-idle, workload, limit = (float(value) for value in sys.argv[1:])
+idle, workload, limit, config = (float(value) for value in sys.argv[1:])
 ratio = 100.0 * idle / workload
 print(f"idle_power_ratio_pct {ratio:.2f}")
+# The configuration RAM's clock runs while idle; its share is recorded, and
+# the target counts standard cells alone.
+print(f"idle_config_ram_mw {config:.4f}")
+print(f"idle_power_ratio_with_config_ram_pct {100.0 * (idle + config) / workload:.2f}")
 if ratio > limit:
     sys.exit(f"IDLE POWER FAIL idle standard-cell power is {ratio:.2f}% of the workload's, over {limit:g}%")
 print("IDLE POWER PASS")

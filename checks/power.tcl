@@ -76,6 +76,18 @@ if {![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $report -> macro_w] ||
 puts [format "total_power_mw %.4f" [expr {$total_w * 1e3}]]
 puts [format "macro_power_mw %.4f" [expr {$macro_w * 1e3}]]
 puts [format "standard_cell_power_mw %.4f" [expr {($total_w - $macro_w) * 1e3}]]
+
+# CONFIGURATION RAM
+# Its clock keeps running while the block is idle, so its power is recorded
+# beside the standard cells' (typical-only view, an estimate).
+utl::teeStringBegin
+report_power -instances [get_cells u_intake.u_config.u_macro] -digits 6
+set report [utl::teeStringEnd]
+if {![regexp -line {^\s*\S+\s+\S+\s+\S+\s+(\S+)\s+u_intake\.u_config\.u_macro\s*$} $report -> config_w]} {
+  puts "POWER FAIL the configuration RAM's power was not read"
+  exit 1
+}
+puts [format "config_ram_power_mw %.4f" [expr {$config_w * 1e3}]]
 if {$annotated_pct < $::env(POWER_MIN_ANNOTATED_PCT)} {
   puts [format "POWER FAIL only %.1f%% of pins have activity from the run, under %s%%" $annotated_pct $::env(POWER_MIN_ANNOTATED_PCT)]
   exit 1

@@ -34,3 +34,17 @@ register D and SE pins             226     226
 =================================  ======  =======
 
 The "register paths through logic" chains end on an inverter (4,296 of them on INVx1) or a simple gate ahead of a register, so they are short register-to-register paths such as the port queues' shift registers. They and the scan hops fail hold for the same reason: neighbouring registers on different leaves of the tree, up to 60 to 75 ps apart at FF. Reordering each chain by leaf after the tree (``flow/scan_reorder.tcl``) took the scan hops that change leaf from 41,603 to 9,347 on pass-10's tree, and the first hold round from 15,004 buffers to 9,999.
+
+Pass-11 (commit f509bdb, ``runs/pass-11.rst``) has the same netlist and placement, and the new tree and chain order:
+
+===================  ========  ========  ================================================
+stage                pass-10   pass-11   change
+===================  ========  ========  ================================================
+detailed placement   209,038   209,038
+tree                 228,397   213,766   gate copies 3,210, 1,555 tree and 808 leaf buffers
+balance and setup    228,280   213,844
+hold repair          243,797   219,440   5,596 hold buffers in place of 15,517
+global route         244,926   220,479   1,038 repair buffers
+===================  ========  ========  ================================================
+
+Hold buffers by class in pass-11: scan inputs 395 (6,509 in pass-10), register paths through logic 4,494 (6,376), several classes 60 (1,532), SRAM inputs 491 (874), register D and SE pins 156 (226). Without the taps and macros, pass-11 routes 210,026 cells against pass-10's 234,473.
