@@ -179,18 +179,73 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco
 eco: $(BUILD)/7_eco.odb
 
 # HAND-OFF VIEWS
-# Each Liberty view is written in a session with its one corner loaded, so
-# the fast view does not take the slow clock-to-output.
-VIEW_CORNERS := slow typical fast
+# One session a corner writes that corner's SPEF and timing model, since a
+# model written with several corners loaded takes the slow clock-to-output.
+# The slow session also writes the netlists and the abstract. One session a
+# mode then writes the mode's constraints as they stand on the routed tree.
+export MODEL_SDC := constraints/model.sdc
+VIEWS_DB ?= $(BUILD)/6_final.odb
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_THREADS := 4
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nsb_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/nsb_$(mode).sdc)
+VIEW_SESSION = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEW_THREADS)
 
-views: $(BUILD)/final.gds $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/nsb_$(corner).lib)
+.PHONY: view-files check-views check-views-cases
 
-$(STAMPS)/views: $(BUILD)/6_final.odb flow/views.tcl $(FUNC_SDC) $(COMMON) FORCE
-	$(call hash_inputs)
+views: $(VIEWS_DIR)/nsb.gds view-files
 
-$(BUILD)/views/nsb_%.lib: $(STAMPS)/views
-	@mkdir -p $(BUILD)/views $(LOGS)
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+view-files: $(VIEW_FILES)
+
+$(VIEWS_DIR)/nsb.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(STAMPS)/views: $(VIEWS_DB) flow/views.tcl flow/views_sdc.tcl $(MODEL_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(COMMON) FORCE
+	$(call hash_inputs,$(VIEWS_DB) $(VIEWS_DIR))
+
+$(VIEWS_DIR)/nsb_%.lib: $(STAMPS)/views
+	@mkdir -p $(VIEWS_DIR) $(LOGS)
+	VIEW_CORNER=$* $(VIEW_SESSION) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+$(VIEWS_DIR)/nsb_%.sdc: $(VIEWS_DIR)/nsb_slow.lib
+	VIEW_MODE=$* $(VIEW_SESSION) $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+# The abstract against the netlist and the pin map, then each corner's
+# model against the block's own timing from the netlist and SPEF.
+check-views: $(VIEW_FILES)
+	@failed=0; \
+	for part in abstract $(VIEW_CORNERS); do \
+	  VIEWS_CHECK=$$part $(VIEW_SESSION) $(OPENROAD) checks/views_check.tcl > $(VIEWS_DIR)/check_$$part.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL) |^views_check:' $(VIEWS_DIR)/check_$$part.log; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Each case damages a copy of the views in one way, and the check must fail
+# on it with the line that the case names.
+check-views-cases: $(VIEW_FILES)
+	@failed=0; \
+	for case in tests/cases/views_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  work=$(VIEWS_DIR)/cases/$$name; \
+	  part=$$(sed -n 's/^# part: //p' $$case); \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  rm -rf $$work; mkdir -p $$work; \
+	  if ! CASE_IN=$(VIEWS_DIR) CASE_OUT=$$work tclsh $$case > $$work.log 2>&1; then \
+	    echo "$$name: could not build the bad input"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if VIEWS_CHECK=$$part VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$$work THREADS=$(VIEW_THREADS) \
+	      $(OPENROAD) checks/views_check.tcl >> $$work.log 2>&1; then \
+	    echo "$$name: the check passed a bad input"; failed=$$((failed + 1)); \
+	  elif ! grep -q -- "$$expected" $$work.log; then \
+	    echo "$$name: failed without '$$expected' (see $$work.log)"; failed=$$((failed + 1)); \
+	  else \
+	    echo "$$name: rejected as expected"; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # CHECKS
 # The placed design against the floorplan and scan targets, and each mode's
