@@ -220,13 +220,21 @@ set results {}
 # setup and the worst hold path of each endpoint give its register pairs,
 # whose launch and capture arrivals are compared.
 set path_limit 1000000
+proc register_name {pin} {
+  if {[get_property $pin is_port]} { return [get_full_name $pin] }
+  return [get_full_name [$pin instance]]
+}
 set pair_lines {}
 set crossing_lines {}
+set worst_lines {}
+set skew_lines {}
 foreach {from to} {clk_core clk_host clk_host clk_core clk_core clk_sata clk_sata clk_core clk_host clk_sata clk_sata clk_host} {
   set label "$from->$to"
   set port_paths {}
   set worst(max) ""
   set worst(min) ""
+  set worst_at(max) "-"
+  set worst_at(min) "-"
   set count(max) 0
   set count(min) 0
   foreach side {max min} {
@@ -235,9 +243,12 @@ foreach {from to} {clk_core clk_host clk_host clk_core clk_core clk_sata clk_sat
     set count($side) [llength $ends]
     foreach end $ends {
       set slack [expr {[$end slack] * 1e12}]
-      if {$worst($side) eq "" || $slack < $worst($side)} { set worst($side) $slack }
       set start_pin [get_property $end startpoint]
       set end_pin [get_property $end endpoint]
+      if {$worst($side) eq "" || $slack < $worst($side)} {
+        set worst($side) $slack
+        set worst_at($side) "[register_name $start_pin] -> [register_name $end_pin]"
+      }
       if {[get_property $start_pin is_port] || [get_property $end_pin is_port]} {
         dict set port_paths "[get_full_name $start_pin] [get_full_name $end_pin]" 1
         continue
@@ -248,6 +259,7 @@ foreach {from to} {clk_core clk_host clk_host clk_core clk_core clk_sata clk_sat
   }
 
   set largest_difference ""
+  set smallest_difference ""
   set worst_pair ""
   set pairs 0
   set unmatched 0
@@ -266,6 +278,7 @@ foreach {from to} {clk_core clk_host clk_host clk_core clk_core clk_sata clk_sat
         set largest_difference $difference
         set worst_pair "$launch -> $capture"
       }
+      if {$smallest_difference eq "" || abs($difference) < abs($smallest_difference)} { set smallest_difference $difference }
       set setup [expr {[dict exists $values max] ? [ps [dict get $values max]] : "-"}]
       set hold [expr {[dict exists $values min] ? [ps [dict get $values min]] : "-"}]
       lappend pair_lines [list [expr {abs($difference)}] \
@@ -279,6 +292,13 @@ foreach {from to} {clk_core clk_host clk_host clk_core clk_core clk_sata clk_sat
   set difference_text [expr {$largest_difference eq "" ? "-" : [ps $largest_difference]}]
   lappend crossing_lines [format "%-18s %7d %7d %12s %12s %7d %7d %7d %15s" $label $count(max) $count(min) \
     $setup_text $hold_text [dict size $port_paths] $unmatched $pairs $difference_text]
+  lappend worst_lines [format "%-18s %-6s %9s  %s" $label setup $setup_text $worst_at(max)]
+  lappend worst_lines [format "%-18s %-6s %9s  %s" $label hold $hold_text $worst_at(min)]
+  if {"clk_core" in [list $from $to] && ($from in $divided_clocks || $to in $divided_clocks)} {
+    set smallest_text [expr {$smallest_difference eq "" ? "-" : [ps [expr {abs($smallest_difference)}]]}]
+    set largest_text [expr {$largest_difference eq "" ? "-" : [ps [expr {abs($largest_difference)}]]}]
+    lappend skew_lines [format "%-18s %7d %7d %11s %11s  %s" $label $pairs $unmatched $smallest_text $largest_text $worst_pair]
+  }
 
   judge [expr {$worst(max) ne "" && $worst(max) >= 0}] "setup $label worst slack $setup_text ps over $count(max) endpoints"
   judge [expr {$worst(min) ne "" && $worst(min) >= 0}] "hold $label worst slack $hold_text ps over $count(min) endpoints"
@@ -293,6 +313,14 @@ foreach {from to} {clk_core clk_host clk_host clk_core clk_core clk_sata clk_sat
   }
 }
 
+# CROSSING SKEW
+# The clk_core registers against the divided clock registers they pair with,
+# which belongs in the skew report as well.
+puts $report ""
+puts $report "skew at crossing registers, launch against capture arrival"
+puts $report [format "%-18s %7s %7s %11s %11s  %s" "launch->capture" pairs unknown least_ps largest_ps "largest pair"]
+foreach line $skew_lines { puts $report $line }
+
 # CROSSING REPORT
 set report_crossing [open $out_dir/clock_crossing_$corner.rpt w]
 puts $report_crossing "clock crossing report"
@@ -302,6 +330,10 @@ puts $report_crossing "parasitics  $parasitics"
 puts $report_crossing ""
 puts $report_crossing [format "%-18s %7s %7s %12s %12s %7s %7s %7s %15s" "launch->capture" setup hold setup_wns_ps hold_wns_ps ports unknown pairs max_imbalance_ps]
 foreach line $crossing_lines { puts $report_crossing $line }
+puts $report_crossing ""
+puts $report_crossing "worst path of each pair, launch and capture register (or port)"
+puts $report_crossing [format "%-18s %-6s %9s  %s" "launch->capture" check slack_ps "launch -> capture"]
+foreach line $worst_lines { puts $report_crossing $line }
 puts $report_crossing ""
 puts $report_crossing "register pairs, largest imbalance first"
 puts $report_crossing [format "%-18s %9s %9s %9s %9s %9s  %s" "launch->capture" launch_ps capture_ps diff_ps setup_ps hold_ps "launch -> capture register"]
