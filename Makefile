@@ -310,12 +310,14 @@ ci-model:
 
 # SIGN-OFF
 # The sign-off command first, then the project's own checks of what it does
-# not measure. Every part runs even when an earlier one fails.
+# not measure, then the hand-off views and their check. Every part runs even
+# when an earlier one fails.
 signoff: final gds
 	@status=0; \
 	signoff run signoff/nsb.toml || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-clock CLOCK_SPEF=$(BUILD)/6_final.spef || status=1; \
+	$(MAKE) views check-views || status=1; \
 	exit $$status
 
 model:
