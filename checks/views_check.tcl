@@ -219,11 +219,11 @@ if {$part eq "abstract"} {
   set intake [span [lsearch -all -inline -regexp [dict keys $ports] {^(db|msix|err)_}] 0]
   set axi [span [lsearch -all -inline -regexp [dict keys $ports] {^axi_}] 0]
   judge [expr {[llength $intake] && [llength $axi] && [lindex $intake 1] < [lindex $axi 0]}] \
-    "doorbell, MSI-X and error pins west of the AXI pins: x [join $intake { to }] and [join $axi { to }]"
+    "doorbell, MSI-X and error pins west of the AXI pins: x [join [lmap x $intake {format %.3f $x}] { to }] and [join [lmap x $axi {format %.3f $x}] { to }] um"
   set middle [expr {$die_height / 2.0}]
   set root [span {clk_core div_sync} 1]
   judge [expr {[llength $root] == 2 && abs([lindex $root 0] - $middle) <= 3.0 && abs([lindex $root 1] - $middle) <= 3.0}] \
-    "clk_core and div_sync within 3 um of the west edge's middle ($middle um): y [join $root { to }]"
+    "clk_core and div_sync within 3 um of the west edge's middle ($middle um): y [join [lmap y $root {format %.3f $y}] { to }] um"
 
   # Obstructions
   # M1 to M7 carry the block's signals and must be obstructed over the
