@@ -288,17 +288,32 @@ set_propagated_clock [all_clocks]
 read_spef $views_dir/nsb_$corner.spef
 
 # A driver that the SPEF leaves out counts only when its net has a load:
-# unused SRAM outputs, ports and spare ties have none.
+# unused SRAM outputs, ports and spare ties have none. A driver whose RC
+# network misses one of its loads counts always.
 utl::teeStringBegin
 report_parasitic_annotation -report_unannotated
 set annotation [utl::teeStringEnd]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "views_check: unreadable report_parasitic_annotation"
 }
 set loaded {}
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
+set partial_drivers {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[string match "Found * partially unannotated drivers*" $line]} {
+    set section partial
+    continue
+  }
+  if {[string match "Found * unannotated drivers*" $line]} {
+    set section unannotated
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  if {$section eq "partial"} {
+    lappend partial_drivers $name
+    continue
+  }
   set pin [get_pins -quiet $name]
   if {[llength $pin]} {
     set net [get_nets -quiet -of_objects $pin]
@@ -307,12 +322,13 @@ foreach line [lrange [split $annotation \n] 1 end] {
   } else {
     error "views_check: unannotated driver $name is neither a pin nor a port"
   }
-  if {![llength $net]} continue
+  if {![llength $net] || $net eq "NULL"} continue
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
   if {[llength $loads] || [llength $outputs]} { lappend loaded $name }
 }
-judge [expr {![llength $loaded]}] "SPEF annotates every loaded net of the netlist at $corner: [llength $loaded] of $listed unannotated drivers have loads[examples $loaded]"
+judge [expr {![llength $loaded] && $partial == 0}] \
+  "SPEF annotates every loaded net of the netlist at $corner: [llength $loaded] of $listed unannotated drivers have loads[examples $loaded], $partial drivers miss a load[examples $partial_drivers]"
 
 # Liberty groups
 # The body of the first group after start whose header matches the pattern

@@ -93,12 +93,12 @@ The block's constraints give each port group an input and an output delay from t
      - 2,200 ps
      - 2,000 ps
    * - ``scan_*``
-     - clk_core (func), scan_clk (shift)
-     - 1,111 ps, 10,000 ps
-     - 40% of the period
-     - 40% of the period
+     - clk_core
+     - 1,111 ps
+     - 444 ps
+     - 444 ps
 
-Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs see 10 fF in the block's analysis. The slack against these budgets at SS and FF is left for the release and comes from the sign-off run on the final database (items ``setup`` and ``hold`` of both modes).
+These are the func mode's budgets. In shift every port but the clock takes 4,000 ps, 40% of the scan period, against scan_clk. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs see 10 fF in the block's analysis. The slack against these budgets at SS and FF is left for the release and comes from the sign-off run on the final database (items ``setup`` and ``hold`` of both modes).
 
 Resets
 ------
