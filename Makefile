@@ -219,7 +219,7 @@ check-views: $(VIEW_FILES)
 	@failed=0; \
 	for part in abstract $(VIEW_CORNERS); do \
 	  VIEWS_CHECK=$$part $(VIEW_SESSION) $(OPENROAD) checks/views_check.tcl > $(VIEWS_DIR)/check_$$part.log 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL) |^views_check:' $(VIEWS_DIR)/check_$$part.log; \
+	  grep -E '^(PASS|FAIL) |^note:|^views_check:' $(VIEWS_DIR)/check_$$part.log; \
 	done; \
 	[ $$failed -eq 0 ]
 

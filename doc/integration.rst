@@ -188,7 +188,7 @@ The timing model is written from its own constraints. They leave out the driving
 
 ``write_timing_model`` takes no account of the SDC's derates or clock uncertainty. The model's arcs are therefore the block's nominal timing at each corner, and ``make check-views`` compares them with the block timed the same way, from the views' netlist and SPEF with the divided clocks declared. Each checked arc must agree within 2% or 2 ps. The block itself is signed off with 5% derates (10% on the SRAMs), which move the boundary arcs by 5% of the clock latency plus the data delay. The check writes that share for each checked port to ``check_slow.rpt`` and ``check_fast.rpt``, and the chip must allow for it on top of its own derates on the model. Its size at the release is left for the release and comes from ``make check-views`` on the final database.
 
-The model has one clock-to-output arc for each output, written from the latest arrival. At FF, hold at a neighbour's input must be judged from the block's earliest arrival, which the same reports give.
+The model has one clock-to-output arc for each output, written from the latest arrival. At FF, hold at a neighbour's input must be judged from the block's earliest arrival, which the same reports give for the checked ports, or by timing the chip flat with ``nsb.v`` and the SPEF.
 
 Estimates
 ---------
