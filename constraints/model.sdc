@@ -4,20 +4,13 @@
 # arcs of clocks defined on a port. clk_core then reaches the divided
 # domains' registers through the clock unit's gates with the same delays,
 # so their ports get arcs from the clk_core edges that the gates pass.
+# write_timing_model leaves derates and clock uncertainty out of every arc,
+# so none are set here. The views check reports what the sign-off derates add.
 create_clock -name clk_core -period 1111 [get_ports clk_core]
-set_clock_uncertainty -setup 33.34 [get_clocks clk_core]
-set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # MODE
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
-
-# DERATES
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-# The SRAM macros ship with a typical view only, so their delays get 10% each way.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeregfile_64x64}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeregfile_64x64}]
 
 # PORT ELECTRICAL
 # The clock port has no driving cell, because write_timing_model would add

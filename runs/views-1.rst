@@ -15,7 +15,7 @@ The first model, written on the floorplan from ``constraints/func.sdc`` with the
 
 ``write_timing_model`` keeps only the arcs of clocks defined on a port, and clk_host and clk_sata are generated on the clock unit's gate outputs. ``constraints/model.sdc`` now declares clk_core alone, which reaches the divided registers through the same gates, and every port has its arcs.
 
-The first check of the model against the block, with the sign-off derates in the block, missed on every arc at SS on pass-10's global placement (28 ps on ``db_valid``, 73 ps on ``fis_tx_valid[0]``). Timed without derates the block matched the model to 0.0 ps on inputs and 0.3 ps on outputs, so ``write_timing_model`` ignores the SDC's derates (and its uncertainty). A second model written after further ``set_timing_derate`` commands for cells, nets and checks gave the same values. The check therefore compares the model with the block timed without derates, and reports the derates' share for the integrator.
+The first check of the model against the block, with the sign-off derates in the block, missed on every arc at SS on pass-10's global placement (28 ps on ``db_valid``, 73 ps on ``fis_tx_valid[0]``). Timed without derates the block matched the model to 0.0 ps on inputs and 0.3 ps on outputs, so ``write_timing_model`` ignores the SDC's derates (and its uncertainty). A second model written after further ``set_timing_derate`` commands for cells, nets and checks gave the same values, and on the global-routed database the models written with and without the derates and uncertainty in ``constraints/model.sdc`` are the same file byte for byte. The model constraints now set neither, and the check therefore compares the model with the block timed without derates, and reports the derates' share for the integrator.
 
 ============================  ===========  ===========
 figure (global routing)       SS           FF
