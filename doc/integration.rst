@@ -1,7 +1,7 @@
 Sigtuna-NSB integration notes
 =============================
 
-Sigtuna-NSB is delivered as one flat hard block on ASAP7, 393.12 x 248.40 um, with its signal pins on three edges (M4 and M5), its supply pins as M9 straps, and one clock pin from which the block makes its own 450 MHz and 225 MHz domains. It faces the PCIe controller on the south edge and the eight SATA port gearboxes of the link layer on the north edge. What is seen at the ports is in ``interface.rst``, and the structure behind them in ``spec.rst``. These notes give what the chip needs to place, connect, time and test the block, and how each view was made.
+Sigtuna-NSB is delivered as one flat hard block on ASAP7, 393.12 x 248.40 um, with its signal pins on three edges (M4 and M5), its supply pins as M9 straps, and one clock pin from which the block makes its own 450 MHz and 225 MHz domains. It faces the PCIe controller on the south edge and the link layers of the eight SATA disks on the north edge. What is seen at the ports is in ``interface.rst``, and the structure behind them in ``spec.rst``. These notes give what the chip needs to place, connect, time and test the block, and how each view was made.
 
 Outline and pins
 ----------------
@@ -49,9 +49,9 @@ The abstract obstructs M1 to M8 over the whole core, so the chip can route over 
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the M9 straps of the block's grid: 18 straps each, 1.6 um wide at a 21.6 um pitch, running north to south over the full core height (y = 2.15 to 246.25 um). The first ``VSS`` strap is at x = 5.36 um and the first ``VDD`` strap at x = 8.56 um. The chip's grid lands on these straps from above. There is one supply domain and no power switch.
+``VDD`` and ``VSS`` are the M9 straps of the block's grid: 18 straps each, 1.6 um wide at a 21.6 um pitch, running north to south over the full core height (y = 2.15 to 246.25 um). The first ``VSS`` strap starts at x = 5.36 um and the first ``VDD`` strap at x = 8.56 um. The chip's grid connects to these straps. There is one supply domain and no power switch.
 
-The specification limits static IR drop to 3% per rail, and drops through the levels of the hierarchy add. The block is signed off with its M9 straps as the sources and 2 mW taken for each of the 14 SRAMs, so the figure that sign-off reports is the block's own share of the 3%. The chip's grid down to the straps must stay within what is left. The block's measured drop is left for the release and comes from the sign-off run on the final database (figure ``ir_drop_pct``). No sign-off run has measured it yet.
+The specification limits static IR drop to 3% per rail, and drops through the levels of the hierarchy add. The block is signed off with its M9 straps as ideal sources and 2 mW taken for each of the 14 SRAMs, so sign-off measures the block's own drop alone, against the whole 3%. The drop of the chip's grid down to the straps comes on top, and the two together must stay within the chip's limit. The block's measured drop, which is its share, is left for the release and comes from the sign-off run on the final database (figure ``ir_drop_pct``). No sign-off run has measured it yet.
 
 Clocks and divider phase
 ------------------------
@@ -197,14 +197,14 @@ The SRAMs are the kit's ``fakeram`` macros. They have a typical Liberty view onl
 
 - every timing figure through an SRAM is an estimate, timed with the typical view and a 10% derate at both corners;
 - ``nsb.gds`` has empty cells for the SRAMs, so DRC and LVS of the SRAMs themselves cannot be run and the chip's GDS needs the real macros;
-- idle and workload power, and with them the IR drop, take 2 mW for each SRAM.
+- the IR drop takes 2 mW for each SRAM, and the idle power ratio counts the standard cells alone.
 
-The block's own power figures rest on estimated activity and are estimates too. The abstract obstructs whole layers, so the chip sees no free track in M1 to M8 over the block even where the block leaves one.
+The idle power ratio so far rests on estimated parasitics and is an estimate too. The abstract obstructs whole layers, so the chip sees no free track in M1 to M8 over the block even where the block leaves one.
 
 Open items
 ----------
 
-- The final routed database does not exist yet, so every figure that the final run fills (insertion, skew, port slack, IR drop, the derate share of the model) is left for the release. The views and their check have run on the global-routed database of pass-10 only, with global-route parasitics in place of extracted ones.
+- The final routed database does not exist yet, so every figure that the final run fills (insertion, skew, port slack, IR drop, the derate share of the model) is left for the release. The views and their check have run on the global-routed database of pass-10 only, with global-route parasitics in place of extracted ones (``runs/views-1.rst``).
 - The block does not meet every target of the specification yet. ``README.md`` lists the misses.
 - The split of the 3% IR-drop limit between the chip's grid and the block has no agreed figure. The block takes the whole 3% from its straps in its own sign-off.
 - The model leaves out the block's derates and the earliest clock-to-output, as described above.
