@@ -72,7 +72,7 @@ crossing registers, core to sata    75.2 ps           58.5 ps
 crossing registers, sata to core    142.6 ps          116.3 ps
 ==================================  ================  ================
 
-Setup passes on every pair. Hold fails on five pairs at SS and all six at FF, worst at ``port_lane[4].u_rx_row_handoff.launch_data[13]_reg`` to ``host_rx_row_data[525]_reg`` (-81.7 ps at FF), which the ECO stage on the routed database is to repair. The report marks its parasitics as not extracted, which is one of its failed items.
+Setup passes on every pair. Hold fails on five pairs at SS and all six at FF, worst at ``port_lane[4].u_rx_row_handoff.launch_data[13]_reg`` to ``host_rx_row_data[525]_reg`` (-81.7 ps at FF), which the ECO stage on the routed database is to repair. The report marks its parasitics as not extracted, which is one of its failed items. With the worst-path table and the crossing-register section added to the reports, ``make check-clock-cases`` on pass-10's ``4_cts.odb`` still rejected both of its cases (``clock_absent_tree``, ``clock_delayed_capture``).
 
 Not run
 -------
