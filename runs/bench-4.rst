@@ -6,19 +6,19 @@ The bench drew every random choice from one shared ``$urandom``, so its traffic 
 Changes
 -------
 
-==========  ====================================================================================
-commit      change
-==========  ====================================================================================
-``265c58a`` one SplitMix64 stream per bench process, seeded from ``+verilator+seed+N`` and a
-            fixed stream number; a check that ``axi_rready`` is not low for more than seven
-            clk_host cycles with no read in flight, and ``bursts`` phases with many reads in
-            flight on one staging pair and with single writes
-``eb2869e`` a port's alternation of reads and writes starts with a write after each FLUSH CACHE
-            EXT
-``57cebfe`` a disk that holds its data phases for a tag count releases every tag then
-            outstanding
-``bd0d488`` tags of launched commands stay reserved in the poster across a core reset
-==========  ====================================================================================
+===========  ===================================================================================
+commit       change
+===========  ===================================================================================
+``265c58a``  one SplitMix64 stream per bench process, seeded from ``+verilator+seed+N`` and a
+             fixed stream number; a check that ``axi_rready`` is not low for more than seven
+             clk_host cycles with no read in flight, and ``bursts`` phases with many reads in
+             flight on one staging pair and with single writes
+``eb2869e``  a port's alternation of reads and writes starts with a write after each FLUSH CACHE
+             EXT
+``57cebfe``  a disk that holds its data phases for a tag count releases every tag then
+             outstanding
+``bd0d488``  tags of launched commands stay reserved in the poster across a core reset
+===========  ===================================================================================
 
 With the streams, every run gives the same output in the plain and the coverage build, and again when repeated. Three runs then failed at seeds other than sign-off's, each the same in both builds:
 
@@ -32,21 +32,21 @@ Command interval
 
 Unrounded figures (32,000 divided by the NCQ commands issued plus flushes completed in the window), from sign-off's bench build with ``+verilator+seed+N``:
 
-======  ============  ============  ============
-seed    265c58a       eb2869e       bd0d488
-======  ============  ============  ============
-1       15.33         14.78         14.78
-2       15.34         14.80         14.80
-3       15.49         14.51         14.51
-4       14.94         15.12         15.12
-5       15.70         15.86         15.86
-6       15.69         15.66         15.66
-7       15.85         15.73         15.72
-8       15.89         15.15         15.15
-9       15.09         14.72         14.72
-10      15.70         15.56         15.56
-mean    15.50         15.19         15.19
-======  ============  ============  ============
+====  =======  =======  =======
+seed  265c58a  eb2869e  bd0d488
+====  =======  =======  =======
+1     15.33    14.78    14.78
+2     15.34    14.80    14.80
+3     15.49    14.51    14.51
+4     14.94    15.12    15.12
+5     15.70    15.86    15.86
+6     15.69    15.66    15.66
+7     15.85    15.73    15.72
+8     15.89    15.15    15.15
+9     15.09    14.72    14.72
+10    15.70    15.56    15.56
+mean  15.50    15.19    15.19
+====  =======  =======  =======
 
 The figures of 265c58a and eb2869e were measured in separate work trees before ``57cebfe``, which leaves the workload's figures unchanged at every seed. Starting a write Data FIS on one row in the gearbox, in place of three, took the mean to 14.86 in a trial, but it was not kept: the stall case of design review R8 (bank bursts that starve a running FIS) counts on the rows buffered before a FIS starts, and no test covers a write whose second page needs a PRP list read.
 
@@ -66,16 +66,16 @@ Coverage counted 99.05% of lines (1,879 of 1,897) and 98.34% of branches (1,067 
 
 ``signoff run signoff/nsb.toml -j 4 --only mutants`` (784 s) passed with 26 of 30 caught (86.7%, one proved equivalent and one set aside) and 18 of 20 in control logic (90%). The survivors are:
 
-======  ============================  =====================================================
+======  ============================  ====================================================
 number  place                         mutation
-======  ============================  =====================================================
+======  ============================  ====================================================
 6       ``rtl/nsb_host_fifo.v:29``    a bit of the read-shape FIFO's full test inverted
 16      ``rtl/nsb_qptr.v:213``        ``head_moved`` taken on every pointer update
 18      ``rtl/nsb_clocks.v:91``       one bit of the sata status inverted in the wake test
 29      ``rtl/nsb_completion.v:287``  ``data_cut`` of tag slot 2 never cleared
 90      ``rtl/nsb_port.v:191``        ``any_event`` of port 2 stuck at 0
 103     ``rtl/nsb_port_transmit.v``   one bit of the credit reset value inverted, port 6
-======  ============================  =====================================================
+======  ============================  ====================================================
 
 ``signoff run signoff/nsb.toml -j 3 --only gatesim`` on the synthesized netlist of pass-7 (commit 4dd3ffe, the RTL of bd0d488) passed all twelve runs from three random starts and from all ones, the workload included, so its ``nsb:gatesim:synth`` row is gone. The final netlist's item stops with ``files.odb: there is no file build/nsb/6_final.odb``, since there is no routed database.
 

@@ -12,17 +12,17 @@ check ran, and the power check was started, on a netlist written from
 Results
 -------
 
-==========================  =====================  ========================  ==========
-check                       figure                 limit                     verdict
-==========================  =====================  ========================  ==========
-``check-utilization``       52.69% at floorplan    53% within 1 point        pass
-                            (54.28% placed)
-``check-slvt``              0.09% (170 of 181,908) at most 35%               pass
-``check-scan``              16 chains, 0 of        every bit                 pass
-                            19,562 bits wrong
-``check-reset-x``           0 unknown edges        none                      pass
-``check-idle-power``        not obtained           at most 15%               not run
-==========================  =====================  ========================  ==========
+=====================  ======================  ==================  =======
+check                  figure                  limit               verdict
+=====================  ======================  ==================  =======
+``check-utilization``  52.69% at floorplan     53% within 1 point  pass
+                       (54.28% placed)
+``check-slvt``         0.09% (170 of 181,908)  at most 35%         pass
+``check-scan``         16 chains, 0 of         every bit           pass
+                       19,562 bits wrong
+``check-reset-x``      0 unknown edges         none                pass
+``check-idle-power``   not obtained            at most 15%         not run
+=====================  ======================  ==================  =======
 
 Chain lengths run from 2,731 to 3,122 flops. Chain 3 has an even length and
 returns its input uninverted, the other fifteen return it inverted, and
@@ -96,15 +96,15 @@ Bad inputs
 Each case was run with the commands of ``check-own-cases``, one at a time,
 and each of the first four failed with its expected message.
 
-====================================  =========================================================================
-case                                  message
-====================================  =========================================================================
-``checks_scan_swapped_si``            ``SCAN FAIL 1 of 16 chains do not shift``, chain 5 with 725 of 1,414 bits wrong
-``checks_reset_x_arvalid``            ``RESET X host outputs unknown at 101.192 ns``, 374 edges
-``checks_utilization_short_core``     ``UTILIZATION FAIL starting utilization 58.54% is not 53.0% within 1.0 points``
-``checks_slvt_swapped``               ``SLVT FAIL 50.05% of standard cells are SLVT, over 35.0%``
+=======================================  ===============================================================================
+case                                     message
+=======================================  ===============================================================================
+``checks_scan_swapped_si``               ``SCAN FAIL 1 of 16 chains do not shift``, chain 5 with 725 of 1,414 bits wrong
+``checks_reset_x_arvalid``               ``RESET X host outputs unknown at 101.192 ns``, 374 edges
+``checks_utilization_short_core``        ``UTILIZATION FAIL starting utilization 58.54% is not 53.0% within 1.0 points``
+``checks_slvt_swapped``                  ``SLVT FAIL 50.05% of standard cells are SLVT, over 35.0%``
 ``checks_idle_power_workload_activity``  not run, since no activity exists yet
-====================================  =========================================================================
+=======================================  ===============================================================================
 
 The first utilization case removed the top rows of the floorplan and still
 passed, because the database keeps its core area apart from the rows. The
@@ -122,12 +122,12 @@ and compiled in 13.7 minutes, and the shift run itself took one second.
 Both simulation checks therefore flatten the netlist with Yosys
 (``checks/flatten.tcl``) and build with ``-fno-dfg``.
 
-==================================  ==================  =================
-Verilator build of the scan bench   hierarchical        flattened
-==================================  ==================  =================
-default optimization                stopped at 11 min   stopped at 7 min
-``-fno-dfg``                        not tried           13.7 min, runs
-==================================  ==================  =================
+=================================  =================  ================
+Verilator build of the scan bench  hierarchical       flattened
+=================================  =================  ================
+default optimization               stopped at 11 min  stopped at 7 min
+``-fno-dfg``                       not tried          13.7 min, runs
+=================================  =================  ================
 
 Icarus compiled the hierarchical netlist in 56 s but shifted only about five
 cycles a second, so the same check would take about a quarter of an hour.

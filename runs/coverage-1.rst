@@ -1,5 +1,5 @@
 First coverage run (coverage-1)
-==============================
+===============================
 
 ``signoff run signoff/nsb.toml --only coverage`` builds the bench with Verilator's line and branch coverage and runs all twelve runs. It did not reach a figure, before or after the bench changes below, because the ``workload`` run fails in that build::
 
@@ -14,14 +14,14 @@ The bench draws every random choice from the one ``$urandom`` stream that all it
 
 The interval is close to its bound for every stream we tried, on the RTL of commit 861f692:
 
-==========================================  ==========================
-build and seed                              ``command_interval_cycles``
-==========================================  ==========================
-plain build, seed 1 (the bench check)       16
-plain build, seeds 2 to 10                  17 to 20
-coverage build, seed 1 (the coverage check) 19
-coverage build, seeds 2 to 8                18 to 19
-==========================================  ==========================
+===========================================  ===========================
+build and seed                               ``command_interval_cycles``
+===========================================  ===========================
+plain build, seed 1 (the bench check)        16
+plain build, seeds 2 to 10                   17 to 20
+coverage build, seed 1 (the coverage check)  19
+coverage build, seeds 2 to 8                 18 to 19
+===========================================  ===========================
 
 The bench check passes only because its own stream gives 16. This is the throughput margin already noted in bench-1, and it now also stops the coverage check.
 
@@ -30,12 +30,12 @@ Coverage reached
 
 Each run still writes its coverage data before it ends, so the counts can be read from the twelve data files with ``verilator_coverage``. Counted over ``rtl/`` in the way the check counts them, with the instances of a module taken together, they give these figures. They are our own count and not the check's, since the check stops at the failed run.
 
-=========================  ==================  ==================
-bench                      lines               branches
-=========================  ==================  ==================
-before (commit 861f692)    1881 of 1907, 98.6%  1030 of 1057, 97.4%
-after this change          1911 of 1927, 99.2%  1051 of 1067, 98.5%
-=========================  ==================  ==================
+=======================  ===================  ===================
+bench                    lines                branches
+=======================  ===================  ===================
+before (commit 861f692)  1881 of 1907, 98.6%  1030 of 1057, 97.4%
+after this change        1911 of 1927, 99.2%  1051 of 1067, 98.5%
+=======================  ===================  ===================
 
 The RTL changed between the two counts (a reset fix in the AXI master), so the totals differ. No exclusion was needed for 90%, and none was declared.
 

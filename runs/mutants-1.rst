@@ -10,19 +10,19 @@ First mutant run (mutants-1)
 
 The control draw passed. The nine survivors of the draw over all modules, and what each needs from the bench:
 
-=========  ==================================================================  =============================================
-mutant     change                                                              what would show it
-=========  ==================================================================  =============================================
-0          CQ-full block of a completion always taken (``u_completion``)        a full CQ while other CQs complete
-4          drop limit of a data phase after an AXI error (``nsb_prp_channel``)  a long read whose data is dropped after an error
-5          fill test of the staging read-shape FIFO (``nsb_host_fifo``)         that FIFO full, with slow W acceptance
-14         low-class term of a new arbitration round (``u_arbiter``)            grant shares of the three classes
-16         one status bit of the clk_sata idle gate (``u_clocks``)              an idle sata domain woken by that bit alone
-17         allocation bitmap of the translator (``u_translator``)               a tag reused while the port's own bitmap hides it
-20         pointer record bit 30, CQ head bit 13 (``u_qptr``)                   a CQ head beyond 8,192
-24         bank write select of a staging pair (``u_staging``)                  both ports of a pair reading at once
-31         flush wait counter bit 3 (``nsb_port``)                              the 511-cycle flush wait
-=========  ==================================================================  =============================================
+======  ===================================================================  =================================================
+mutant  change                                                               what would show it
+======  ===================================================================  =================================================
+0       CQ-full block of a completion always taken (``u_completion``)        a full CQ while other CQs complete
+4       drop limit of a data phase after an AXI error (``nsb_prp_channel``)  a long read whose data is dropped after an error
+5       fill test of the staging read-shape FIFO (``nsb_host_fifo``)         that FIFO full, with slow W acceptance
+14      low-class term of a new arbitration round (``u_arbiter``)            grant shares of the three classes
+16      one status bit of the clk_sata idle gate (``u_clocks``)              an idle sata domain woken by that bit alone
+17      allocation bitmap of the translator (``u_translator``)               a tag reused while the port's own bitmap hides it
+20      pointer record bit 30, CQ head bit 13 (``u_qptr``)                   a CQ head beyond 8,192
+24      bank write select of a staging pair (``u_staging``)                  both ports of a pair reading at once
+31      flush wait counter bit 3 (``nsb_port``)                              the 511-cycle flush wait
+======  ===================================================================  =================================================
 
 Mutant 17 is partly masked by design: the translator allocates only tags free in its own bitmap and in the port's ``tag_busy``, and the second bitmap covers the first in most cases. Mutant 16 changes only when the clk_sata idle gate opens, which the bench sees only if that bit alone would wake the domain.
 

@@ -1,5 +1,5 @@
 Frozen outline and the registered flip mask through global routing (pass-10)
-==========================================================================
+============================================================================
 
 A clean clone of commit 98e614a (the RTL of dc76c94, with the outline fixed at the specification's 388.8 x 244.08 um core), built with ``make grt THREADS=8`` in 80 minutes. The floorplan reported::
 
@@ -13,16 +13,16 @@ Global routing ended without overflow after 20 extra rounds (22.5 minutes), at 3
 
 At 5_2_repaired, SS, global-route parasitics:
 
-=================================  ===========  ===========
-figure                             pass-8       pass-10
-=================================  ===========  ===========
-cells (without taps and macros)    233,999      234,473
-hold buffers                       12,985       15,488
-setup clk_core WNS / TNS (ps)      -60.1 / -233 -45.4 / -1,175
-setup clk_host, clk_sata WNS (ps)  +12.5, +86.7 +7.5, +139.8
+=================================  ====================  ====================
+figure                             pass-8                pass-10
+=================================  ====================  ====================
+cells (without taps and macros)    233,999               234,473
+hold buffers                       12,985                15,488
+setup clk_core WNS / TNS (ps)      -60.1 / -233          -45.4 / -1,175
+setup clk_host, clk_sata WNS (ps)  +12.5, +86.7          +7.5, +139.8
 hold at FF, core / host / sata     -55.9 / -45.1 / -8.6  -11.0 / -19.8 / -1.4
-SQ fetch page path slack (ps)      -60.1        +177.3
-=================================  ===========  ===========
+SQ fetch page path slack (ps)      -60.1                 +177.3
+=================================  ====================  ====================
 
 - The fetch page path (``u_fetch_handoff.launch_data[57]_reg/D``) has +177.3 ps after the tree and global routing, so the registered flip mask of dc76c94 holds.
 - The worst clk_core paths now run from ``cq_doorbell_queue[4]_reg`` to ``u_arbiter.not_empty[*]_reg`` (-41.9 ps), a doorbell decode of about 30 cells that starts behind the always-on gate's balance chain (ten BUFx4, 240 ps) and ends on a main-gate register.

@@ -1,5 +1,5 @@
 Gate copies, SRAM clocks ahead of the leaf and hold with delay cells (pass-7)
-============================================================================
+=============================================================================
 
 A clean clone of commit 4dd3ffe, built with ``make grt THREADS=8`` in 66 minutes. Its RTL is that of bd0d488 (write-first ports and reserved tags, ``runs/bench-4.rst``), and its tree stage is the first run of the combination chosen from ``runs/tree-3.rst``: leaf clock gates copied by location, SRAM clock buffers fed from the net ahead of their leaf, and hold repair with the delay cells free in up to three rounds.
 

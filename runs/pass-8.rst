@@ -1,5 +1,5 @@
 SQ fetch page as flip bits and balance to the latest root (pass-8)
-=================================================================
+==================================================================
 
 A clean clone of commit fe5aa61, built with ``make grt THREADS=8`` in 75 minutes while other runs shared the machine. It adds two changes to pass-7: the SQ fetch page written as flip bits on the low carry (0b4d145), and the balance stage's target set by the latest main root (fe5aa61).
 

@@ -5,15 +5,15 @@ A copy of the working tree that became commit dc76c94, built with ``make place T
 
 At 3_place, SS, placement estimates and ideal clocks:
 
-==============================================  ==========  ==========
-figure                                          pass-8      pass-9
-==============================================  ==========  ==========
-synthesized cells                               184,804     not read
-placed cells                                    197,682     198,441
-placed utilization                              54.0%       54.5%
-clk_core WNS (ps)                               +0.4        +0.5
-``u_fetch_handoff.launch_data[57]_reg/D`` slack  ripple      +350.7
-worst ``fetch_config_flip`` D slack (ps)         n/a         +67.0
-==============================================  ==========  ==========
+===============================================  =======  ========
+figure                                           pass-8   pass-9
+===============================================  =======  ========
+synthesized cells                                184,804  not read
+placed cells                                     197,682  198,441
+placed utilization                               54.0%    54.5%
+clk_core WNS (ps)                                +0.4     +0.5
+``u_fetch_handoff.launch_data[57]_reg/D`` slack  ripple   +350.7
+worst ``fetch_config_flip`` D slack (ps)         n/a      +67.0
+===============================================  =======  ========
 
 The worst placed clk_core path is again ``cq_doorbell_queue[0]_reg`` to ``u_arbiter.not_empty[9]_reg``. The tree, its repair and global routing were not run on this RTL, so whether the path stays clear after the tree is not yet known. ``signoff run --only lock,design,bench``, ``--only coverage`` (lines 99.05%, branches 98.34%) and ``--only mutants`` (27 of 30, 19 of 20 in control logic) passed on the same tree.

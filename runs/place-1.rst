@@ -43,19 +43,19 @@ stay timed. The committed SDCs are unchanged.
 Results
 -------
 
-==========================  ==============  ==========
-figure (slow corner)        3_1_global      3_place
-==========================  ==============  ==========
-clk_core WNS (ps)           -453            -153
-clk_core TNS (ps)           -315,387        -14,783
-clk_core failing endpoints  2,467           296
-clk_host WNS (ps)           149             194
-clk_sata WNS (ps)           7               204
-hold WNS, fast (ps)         -16             -12
-cells                       186,310         186,717
-cell area (um2)             30,224          30,299
-utilization                 54.9%           55.0%
-==========================  ==============  ==========
+==========================  ==========  =======
+figure (slow corner)        3_1_global  3_place
+==========================  ==========  =======
+clk_core WNS (ps)           -453        -153
+clk_core TNS (ps)           -315,387    -14,783
+clk_core failing endpoints  2,467       296
+clk_host WNS (ps)           149         194
+clk_sata WNS (ps)           7           204
+hold WNS, fast (ps)         -16         -12
+cells                       186,310     186,717
+cell area (um2)             30,224      30,299
+utilization                 54.9%       55.0%
+==========================  ==========  =======
 
 The 3_1_global figures are from a separate timing session with scan_en cut
 and placement parasitics. Repair resized 2,884 cells (2,099 of them by
@@ -63,17 +63,17 @@ threshold swap), added 311 buffers and cloned 45 gates in 28 minutes.
 
 The clk_core misses that remain are in the RTL's own paths:
 
-=========================================================  =========  =====
-worst path (start to end)                                  endpoints  slack
-=========================================================  =========  =====
-``u_translator.sectors[0]`` to ``u_translator.lba_end[65]``  14       -158
-``u_completion.is_flush[35]`` to ``u_completion.built[115]``  53       -134
-``u_arbiter.grant_select[15]`` to ``u_arbiter.member_pointer[23]``  88  -128
-``u_arbiter.grant_select`` to ``fetch_config_queue``       3          -59
-``fetch_config_queue`` to ``u_arbiter``                    118        -47
-``u_arbiter`` to ``u_fetch_handoff``                       3          -37
-``cq_doorbell_queue`` to ``u_arbiter``                     49         -34
-=========================================================  =========  =====
+==================================================================  =========  =====
+worst path (start to end)                                           endpoints  slack
+==================================================================  =========  =====
+``u_translator.sectors[0]`` to ``u_translator.lba_end[65]``         14         -158
+``u_completion.is_flush[35]`` to ``u_completion.built[115]``        53         -134
+``u_arbiter.grant_select[15]`` to ``u_arbiter.member_pointer[23]``  88         -128
+``u_arbiter.grant_select`` to ``fetch_config_queue``                3          -59
+``fetch_config_queue`` to ``u_arbiter``                             118        -47
+``u_arbiter`` to ``u_fetch_handoff``                                3          -37
+``cq_doorbell_queue`` to ``u_arbiter``                              49         -34
+==================================================================  =========  =====
 
 The translator path is a 64-bit LBA sum and compare of about 40 gates in a
 ripple; the arbiter and completion paths are selections over 64 queues

@@ -1,5 +1,5 @@
 Router worker size against memory (route-4)
-==========================================
+===========================================
 
 Route-3 left the whole design's first iteration at about 57 GB under jemalloc, with the workers of a batch held together. The router takes its schedule from a table of 65 rows (worker size in gcells, offset, maze iterations, the three costs, marker decay, rip-up mode, whether it follows the guides), and its single-step commands run one row at a time::
 

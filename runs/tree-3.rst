@@ -1,5 +1,5 @@
 Tree trials on pass-6's placement (tree-3)
-=========================================
+==========================================
 
 Pass-6 left the clk_core insertion at 514 ps at SS against 350, with the SRAM clock pins the latest sinks, and clk_host skew at 124 ps. These trials rebuilt the tree and its balance on pass-6's ``3_place.odb`` (``flow/cts.tcl`` and ``flow/cts_repair.tcl``, 4 threads) and judged each with ``checks/clock_report.tcl`` on ``4_2_setup.odb``, one corner a session, on placement estimates.
 

@@ -1,5 +1,5 @@
 Tree trials on pass-10's placement (tree-4)
-==========================================
+===========================================
 
 Pass-10's tree stage added 18,786 cells to 209,038: 3,210 gate copies, 9,006 BUFx16f in three-buffer H-trees behind the gate copies and the original leaf gates (one such tree behind 3,772 of the 3,983 gates), about 2,600 dummy loads (``clkload*``), 1,467 leaf buffers and the rest of the H-trees. The builder treats every clock net as a tree of its own, so it built one behind each gate copy although a copy clocks at most 20 registers within 30 um. These trials rebuilt the tree on pass-10's ``3_place.odb`` (4 threads) and judged each with ``checks/clock_report.tcl`` after the domain balance, one corner a session, on placement estimates.
 

@@ -1,0 +1,54 @@
+Leaf cells, root-net tree and chains by leaf (pass-11)
+======================================================
+
+A clone of commit f509bdb built with ``make grt THREADS=8``. Its synthesis, floorplan and placement stages had the same input hashes as pass-10's and were taken from it, so the run started at the tree (53 minutes to the repaired database). The tree stage reported::
+
+    clock gate split: 582 of 767 leaf gates split, 3210 copies added
+    clock tree: 808 leaf buffers for ungated registers
+    scan reorder: leaf changes along the chains 39018 before, 5907 after, 37 idle buffers removed
+
+and hold repair::
+
+    [INFO RSZ-0046] Found 6009 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5596 hold buffers.
+
+Global routing ended without overflow after 20 extra rounds (18 minutes), at 28.8% of the derated resources and 2.55 m of wire (2.72 m in pass-10).
+
+Figures at SS unless marked, placement estimates up to 4_cts and global-route parasitics after:
+
+========================================  ====================  ==================
+figure                                    pass-10               pass-11
+========================================  ====================  ==================
+cells after the tree                      228,397               213,766
+hold buffers                              15,517                5,596
+cells at 5_2_repaired (no taps, macros)   234,473               210,026
+area / utilization after global route     40,494 um2 / 62.3%    35,306 um2 / 56.9%
+SLVT share of cells                       8.6%                  2.9%
+setup clk_core at 4_cts (WNS / TNS, ps)   -29.0 / -507          -0.3 / -0.3
+hold at FF at 4_cts, core / host / sata   -11.0 / -4.4 / -1.1   -3.4 / -0.3 / -0.0
+setup after global route, core WNS / TNS  -45.4 / -1,175        -23.8 / -304
+setup after global route, host / sata     +7.5 / +139.8         +31.4 / +186.1
+hold at FF after global route             -11.0 / -19.8 / -1.4  -7.3 / -7.2 / -0.8
+========================================  ====================  ==================
+
+The clock report on 5_2_repaired, on placement estimates (the same tree as tree-4's main3):
+
+==============  =====  =====
+figure          SS     FF
+==============  =====  =====
+insertion core  483.1  337.0
+insertion host  474.4  323.2
+insertion sata  464.4  332.1
+skew core       72.5   61.2
+skew host       89.9   70.0
+skew sata       73.6   65.4
+worst pair      65.6   52.7
+==============  =====  =====
+
+Every crossing's registers are within 80 ps at both corners, and every pair of clocks meets setup and hold at SS (worst hold +7.1 ps, clk_sata to clk_host). Insertion still misses 350 and 420 ps at SS, clk_host skew misses 80 ps at SS, and the pairs differ by up to 65.6 ps against about 20.
+
+- The worst setup paths after global routing are again the doorbell decode from ``cq_doorbell_queue[4]_reg`` to ``u_arbiter.not_empty[*]_reg`` (-23.8 ps), which launches from the always-on root behind its balance chain.
+- The setup session at SS after hold repair no longer undoes the hold repair: hold at FF was -3.4 ps at 4_cts and -7.3 ps after global routing, against -55.9 ps in pass-8. The remaining misses are left to the ECO on the routed database.
+- 138 nets with one pin are reported during repair (RSZ-0104), as in pass-10 (269); they were not traced.
+
+The picture ``runs/pass11_grt.png`` shows the repaired database, cells coloured by unit (grey: tree, repair and hold buffers).
