@@ -357,6 +357,8 @@ A port follows this order with its disk:
 5. An ERR bit in a Set Device Bits or D2H Register FIS stops the port's queue. The port waits for its data phases to end, sends READ LOG EXT, and takes the PIO Setup FIS and the 512-byte Data FIS that follow. Byte 0 of that log holds the failed tag in bits 4:0, and bytes 2 and 3 its status and error. The failed tag completes with the status mapped from that error, and every other outstanding tag completes with Command Abort Requested. The port then issues again.
 6. A FIS that the port does not expect in its state is dropped and has no other effect.
 
+The queue stops within a fixed time of the error FIS. Number the clk_sata edge that takes the last dword of the error FIS as edge 0. The port can still send one command that it took on before it saw the error, and the first dword of that command is offered, with ``fis_tx_valid`` high, by edge 4, or by the second edge after the one that takes the last dword of a Data FIS sent ahead of it. No other command goes out before READ LOG EXT. The command that goes out is outstanding at the disk when the error is read, so it completes with Command Abort Requested unless the log names its tag.
+
 Requests that meet
 ------------------
 

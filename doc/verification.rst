@@ -83,7 +83,7 @@ An injected UNC, IDNF or ABRT error replaces the failing tag's data phase with a
 
 A run can hold the data phases of a disk until a number of tags is outstanding. Reaching that count releases every tag then outstanding, and each of them starts its data phase once its own random delay has run out, even after completions have brought the count down again. Tags issued later wait for the count to be reached once more, or for the run to lift the hold.
 
-A run can also have a disk answer its next FLUSH CACHE EXT with a D2H Register FIS carrying ERR (status 51h) and a chosen error register, and can park the data phases of an LBA range, so that their tags stay outstanding until the run releases them. It can delay the D2H FIS that answers each queued command by a fixed number of clk_sata cycles, so that commands pile up in the port's queues, and it can hold back every Set Device Bits FIS, so that tags whose data has moved stay outstanding until the run lets them go. Once, it can follow the DMA Setup of a read with a second read DMA Setup for another outstanding tag, which the port must drop. It can also send each DMA Activate a fixed number of clk_sata cycles after the DMA Setup or the Data FIS before it.
+A run can also have a disk answer its next FLUSH CACHE EXT with a D2H Register FIS carrying ERR (status 51h) and a chosen error register, and can park the data phases of an LBA range, so that their tags stay outstanding until the run releases them. It can delay the D2H FIS that answers each queued command by a fixed number of clk_sata cycles, so that commands pile up in the port's queues, and it can hold back every Set Device Bits FIS, so that tags whose data has moved stay outstanding until the run lets them go. Once, it can follow the DMA Setup of a read with a second read DMA Setup for another outstanding tag, which the port must drop. It can also send each DMA Activate a fixed number of clk_sata cycles after the DMA Setup or the Data FIS before it. Finally, it can send an error FIS (Set Device Bits, or D2H Register if the run asks for it) at a chosen clk_sata cycle, ahead of any control FIS that waits, failing the lowest tag that it has acknowledged.
 
 Checks
 ------
@@ -98,7 +98,7 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
    * - SQE fetch
      - ID 0, two beats at a 64-byte slot of a created SQ; the slot was written and covered by an accepted tail doorbell (never past the tail); a slot is fetched again only after its port could have dropped it (no free tag, no signature, error recovery, a host or sata reset) and never after its CQE (R1)
    * - command at the disk
-     - READ or WRITE FPDMA QUEUED as the opcode asks, device 40h with FUA in bit 7, disk LBA scaled by eight on 4 KiB namespaces, sector count in features (0 is 65,536), tag in count bits 7:3 and not already outstanding; a command rejected by the checks of ``interface.rst`` never reaches a disk; no command before the signature or before the D2H FIS of the previous one, none after an error FIS, none while READ LOG EXT runs
+     - READ or WRITE FPDMA QUEUED as the opcode asks, device 40h with FUA in bit 7, disk LBA scaled by eight on 4 KiB namespaces, sector count in features (0 is 65,536), tag in count bits 7:3 and not already outstanding; a command rejected by the checks of ``interface.rst`` never reaches a disk; no command before the signature or before the D2H FIS of the previous one, none while READ LOG EXT runs, and after an error FIS none whose first dword is offered later than the reaction time of ``interface.rst`` (the fourth clk_sata edge after the error's last dword, or the second after the last dword of a Data FIS sent ahead of it)
    * - flush
      - FLUSH CACHE EXT only with no tag outstanding at the disk; a successful flush CQE only if a FLUSH CACHE EXT issued after that flush's fetch was answered without error before the CQE's W beat; a flush whose only such answers carried ERR completes with the mapped status (UNC before IDNF, any other error Internal Error) and no READ LOG EXT follows
    * - flush wait
@@ -158,8 +158,8 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; twenty reads parked on disk 6 (tags 0 to 19), then four single reads that each take tag 20 with the CQ head held, each due within 6,000 clk_core cycles; 33 rounds of one flush per port, each on its own SQ whose two-entry CQ takes one CQE and then stays full, so that every flush after the first completes at its disk and waits for its CQE with its tag free at the port, which walks every port through tags 0 to 31; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
      - 32 tags and more, no deadlock, a port without signature, a reused tag that no head doorbell follows, no tag given out again before its CQE
    * - ``errors``
-     - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a 12 KiB read on port 0 whose buffer starts 48 bytes into its page, with an error on its second (chained) list page, so that the rows dropped after the error end inside a burst; a flush among queued writes and reads; flushes that disk 2 answers with ERR, first with ABRT, then with UNC and IDNF together while a second flush follows; ABRT in the NCQ log for one of three tags on disk 1; one flush on every disk behind four one-sector reads and followed by 24 more, one every 200 clk_core cycles, while the disks answer each queued command 100 clk_sata cycles late, so that tags stay outstanding past the flush wait and reads are still queued at each port when it ends; a stray read DMA Setup on every disk for a parked read, between the DMA Setup and the Data FIS of another read; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
-     - R4, R14, flush ordering, failed flushes, the flush wait, a FIS the port does not expect
+     - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a 12 KiB read on port 0 whose buffer starts 48 bytes into its page, with an error on its second (chained) list page, so that the rows dropped after the error end inside a burst; a flush among queued writes and reads; flushes that disk 2 answers with ERR, first with ABRT, then with UNC and IDNF together while a second flush follows; ABRT in the NCQ log for one of three tags on disk 1; one flush on every disk behind four one-sector reads and followed by 24 more, one every 200 clk_core cycles, while the disks answer each queued command 100 clk_sata cycles late, so that tags stay outstanding past the flush wait and reads are still queued at each port when it ends; a stray read DMA Setup on every disk for a parked read, between the DMA Setup and the Data FIS of another read; the error sweep below; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
+     - R4, R14, flush ordering, failed flushes, the flush wait, a FIS the port does not expect, the port's reaction time after an error FIS
    * - ``reset_core``
      - traffic on all ports, ``rst_core_n`` for 40 cycles in mid-traffic with an in-phase ``div_sync`` pulse inside it and a doorbell beat offered through the release, queues re-created at new addresses, more traffic
      - R5, R6 (FIS and phase checks run through the reset)
@@ -181,6 +181,35 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
    * - ``workload``
      - one-sector reads, writes and flushes (15%, 15% and 70%) on 512 B namespaces, one offered every 10 clk_core cycles in turn over the ports while a port has fewer than 28 open, 8,000 cycles of warm-up and a 32,000-cycle window (``+warmup_cycles=N`` and ``+window_cycles=N`` change them); fails when ``fis_stall_cycles`` is above 0 or ``command_interval_cycles`` above 16
      - R8, R10, throughput and activity for power
+
+Error sweep
+~~~~~~~~~~~
+
+The ``errors`` run meets an error FIS with the arrival of a new read at an idle port, in clk_sata steps. Every disk first holds a parked read, the tag that the error fails. One read is then rung on each port in turn, 32 clk_core cycles apart, and its disk sends an error FIS that ends a set number of clk_sata cycles after the doorbell was taken. For the sweep the host answers every read after two clk_host cycles without back-pressure and nothing else runs, so a read reaches its port a fixed time after its doorbell. The disks answer the new reads 16 clk_sata cycles late, so that the error keeps its time on the receive stream. The new reads are parked too. A read that the port sent after the recovery is the failing tag of the next round, and the last ones run when the sweep ends.
+
+Five rounds set the error's end at 10, 10, 11, 11 and 12 clk_sata cycles after the doorbell, as a Set Device Bits FIS in the first, third and fifth and as a D2H Register FIS in the second and fourth. The run prints, for each round and port, the clk_sata cycles from the error's last dword to the first dword of the read. At seeds 1 to 3 it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - error FIS
+     - ends after the doorbell
+     - port 0
+     - ports 1 to 7
+   * - Set Device Bits, D2H Register
+     - 10
+     - after recovery (151)
+     - after recovery (151)
+   * - Set Device Bits, D2H Register
+     - 11
+     - after recovery (151)
+     - 4
+   * - Set Device Bits
+     - 12
+     - 4
+     - 3
+
+The read on port 0 is the first of its round and wakes the idle clk_sata, which costs it one cycle, so port 0 crosses one cycle later than the others. Every port thus meets both kinds of error FIS one cycle past the last time at which it still sends the read, where a port that reacts a cycle late sends it 5 cycles after the error. Every port also meets a Set Device Bits FIS at that last time, where it sends the read 4 cycles after the error, exactly at the bound. The run fails if a port does not cross within the five rounds, since the sweep would then not test its reaction. The sweep adds about 4,600 clk_core cycles to the run.
 
 Where a run covers a reset, commands open at the reset may complete with success or with Command Abort Requested. Commands at a disk when its link reset comes must be aborted.
 
@@ -280,7 +309,7 @@ Known misses
 - Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power. A status bit that the gate's enable reads wrongly either keeps the gate open or closes it while a row from one port alone waits in its crossing. The second case only delays the acknowledge until the next FIS or command wakes the domain, because the port has no other work then, so it too shows only in power.
 - A tag completion that waits behind a full CQ and asks for a slot again with no head doorbell changes only timing and activity, because the poster picks the other tags of its port in between, so such extra retries are not seen. The completion of an invalid command goes ahead of every tag, so one that retried without a doorbell would hold back every other CQ, which the ``queues`` run checks.
 - In the poster, a core reset or the allocation of a tag never meets a cancel or a reset cut of the same tag, so what such a meeting would do is not seen at the ports. A reset cut needs the tag's context, and the translator allocates a tag only after the poster has freed it, which clears that context in the same cycle. A cancel always comes before the tag's CQE and so before its free. In a core reset the context is gone after the first cycle, so a cut taken in that cycle is cleared in the next.
-- After an error FIS the bench fails a queued command whose first dword is taken more than two clk_sata cycles after the error's last dword. The documents give no reaction time for the port, and this allowance is shorter than the port's own. A command that the port commits to in either of the two clk_sata cycles before its parser reports the error starts three or four cycles after the error's last dword, and that fails the run. An error FIS swept in clk_sata steps against the arrival of a new read at an idle port 2 met this at seed 1 on the RTL of commit daadeb0, with gaps of 4 and 3 cycles, so no run does such a sweep. No run meets the case at seeds 1 to 10. The same sweep shows a port that issues in the cycle its parser reports the error, five cycles after the error's end, and such a port can be told from a correct one only once the interface states the reaction time.
+- The error sweep runs with the transmit stream idle, so the allowance for a command held behind a Data FIS (the second clk_sata edge after that FIS's last dword) is checked wherever it occurs but is not set up on purpose. In the sweep the earliest read is offered 3 clk_sata cycles after the error ends, so an error D2H Register FIS never meets a command whose H2D FIS is already complete. The port would take such a FIS as the command's answer, and the disk model would still send its own.
 - The one-row beat into a full transmit ring depends on the disk not taking the ring's oldest row in the few cycles between the walker's reservation and its write. At sign-off's seed it happens in the ``prp`` run, as the caught mutant shows, but the run itself does not check that it happened.
 - Over the 32,000-cycle window ``command_interval_cycles`` is 15 at sign-off's seed (14.78 before rounding) and 15 or 16 at seeds 1 to 10 (15.19 on average before rounding, 15.86 at worst), and the coverage build gives the same figure at sign-off's seed. The margin to the bound of 16 is therefore under one cycle at several seeds.
 - The read buffer's wait for the staging banks has no bound in the specification, so the ``axi_rready`` check with no read in flight rests on a bound of seven cycles, one less than the pair hold. Over the twelve runs at seeds 1 to 10 the longest such stretch on the RTL of commit 265c58a was five cycles, once, in ``reset_core`` at seed 2 while both disks of pair 3 sent read data.

@@ -235,6 +235,7 @@ longint disk_fail_lba[8];
 int     disk_fail_kind[8];                  // 0 none, 1 UNC, 2 IDNF, 3 ABRT
 int     disk_flush_error[8];                // error register of the next flush, 0 for success
 bit     disk_fail_d2h[8];
+longint disk_error_at[8];                   // clk_sata cycle of an error FIS on its own, 0 for none
 bit     check_first_fis;
 
 // RESULTS
@@ -328,6 +329,11 @@ longint next_page;
 longint next_queue_page;
 longint next_list_page;
 longint next_disk_lba[8];
+
+// ERROR SWEEP
+int     sweep_read[8];                      // command raced against the error FIS, -1 for none
+longint sweep_offered[8];                   // clk_sata cycle its first dword was offered
+longint sweep_error_end[8];                 // and that of the error's last dword
 
 // PORT STATE SEEN BY THE BENCH
 bit     signature_seen[8];
@@ -673,6 +679,8 @@ always @(posedge clk_core) begin
     bit [64:0] beat;
     beat = db_queue.pop_front();
     db_accept_edge = edge_count;
+    if (verbose)
+      $display("%0d doorbell stream %h%s", edge_count, beat[63:0], beat[64] ? " last" : "");
     first_access_watch = 0;
     if (!db_in_packet) begin
       db_first_beat = beat[63:0];
@@ -1138,7 +1146,8 @@ function automatic void check_write_data(int id);
 endfunction
 
 // DISK EVENTS
-function automatic void disk_command(int port, int tag, bit [7:0] command, longint lba, longint sectors, bit fua);
+function automatic void disk_command(int port, int tag, bit [7:0] command, longint lba, longint sectors, bit fua,
+                                    longint offered_at);
   longint key;
   int id;
   key = disk_key(port, lba);
@@ -1148,6 +1157,8 @@ function automatic void disk_command(int port, int tag, bit [7:0] command, longi
     return;
   end
   id = disk_cmd[key];
+  if (id == sweep_read[port])
+    sweep_offered[port] = offered_at;
   if (measure_window)
     window_ncq_issued++;
   if (cmd_fixed_status[id] >= 0)
@@ -1204,6 +1215,10 @@ function automatic void disk_flush_failed(int port, bit [7:0] error);
     flush_failed_status[port] = ST_LBA_RANGE;
   else
     flush_failed_status[port] = ST_INTERNAL;
+endfunction
+
+function automatic void disk_error_sent(int port, longint cycle);
+  sweep_error_end[port] = cycle;
 endfunction
 
 function automatic void disk_signature(int port);
@@ -2303,6 +2318,8 @@ task automatic test_errors();
   end
   wait_done("stray DMA Setup", 20000);
 
+  error_sweep();
+
   // Error response to an SQE fetch, then to a CQE write: the first code stays.
   err_expected = 1;
   submit(id, 1, 2, 1, fresh_lba(1, 1), 0);
@@ -2341,6 +2358,148 @@ task automatic test_errors();
   setup_queues(8, 32, 32, 1, 2);
   mixed_traffic(2, 4);
   wait_done("after fatal errors", 40000);
+endtask
+
+// ERROR FIS AGAINST A NEW COMMAND
+// A new read is rung on each port in turn, and its disk sends an error FIS
+// that ends a set number of clk_sata cycles after the doorbell. With the host
+// answering at once and nothing else running, a read reaches its port a fixed
+// time after its doorbell, so the rounds step the error across that arrival
+// one clk_sata cycle at a time. The first read of a round also wakes the idle
+// clk_sata, which costs it a cycle. Every read is parked at its disk, and one
+// sent after the recovery is the tag that the next round's error fails.
+localparam int SWEEP_ROUNDS = 5;
+localparam int SWEEP_END[SWEEP_ROUNDS] = '{10, 10, 11, 11, 12};  // doorbell to the error's last dword, clk_sata cycles
+localparam bit SWEEP_D2H[SWEEP_ROUNDS] = '{0, 1, 0, 1, 0};       // D2H Register FIS, else Set Device Bits
+localparam int SWEEP_SPACING = 32;          // clk_core cycles between the doorbells
+localparam int SWEEP_REACTION = 4;          // as the disks check it
+
+function automatic longint sata_cycle_now();
+  return g_port[0].u_disk.sata_cycle;
+endfunction
+
+function automatic int parked_read(int port);
+  int id;
+  id = command_writer::write_entry(port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0, 0, 0, 0, 0, stimulus_random);
+  disk_park_high[port] = next_disk_lba[port];
+  return id;
+endfunction
+
+task automatic sweep_round(input int offset, input bit d2h, output longint gaps[8]);
+  int waited;
+
+  // A failing tag at every disk
+  for (int port = 0; port < 8; port++) begin
+    if (g_disk_outstanding(port) == 0) begin
+      wait_sq_space(port + 1);
+      void'(parked_read(port));
+      ring(port + 1);
+    end
+  end
+  waited = 0;
+  for (int port = 0; port < 8; port++)
+    while (g_disk_acknowledged(port) == 0 && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+  wait_db_idle();
+
+  // The D2H FIS of a read issued before the error comes after it, so that the
+  // error keeps its time on the receive stream.
+  for (int port = 0; port < 8; port++) begin
+    disk_answer_delay[port] = 16;
+    disk_fail_d2h[port] = d2h;
+    wait_sq_space(port + 1);
+    sweep_read[port] = parked_read(port);
+    sweep_offered[port] = 0;
+    sweep_error_end[port] = 0;
+    do @(posedge clk_core); while (upcoming_edge % 4 != 0);
+    ring(port + 1);
+    #(drive_delay / 2);
+    disk_error_at[port] = sata_cycle_now() + offset - (d2h ? 5 : 2);
+    wait_cycles(SWEEP_SPACING - 4);
+  end
+
+  // The round ends once every error is recovered and only parked reads are open.
+  waited = 0;
+  forever begin
+    bit settled;
+    int parked;
+    settled = 1;
+    parked = 0;
+    for (int port = 0; port < 8; port++) begin
+      if (sweep_offered[port] == 0 || port_halted[port])
+        settled = 0;
+      if (!cmd_done[sweep_read[port]])
+        parked++;
+    end
+    if (settled && open_commands == parked && db_queue.size() == 0 && !db_valid && msix_expected.size() == 0)
+      break;
+    if (waited > 20000) begin
+      fail("error sweep: a round did not settle");
+      break;
+    end
+    @(posedge clk_core);
+    waited++;
+  end
+  for (int port = 0; port < 8; port++) begin
+    gaps[port] = sweep_offered[port] - sweep_error_end[port];
+    if (sweep_offered[port] == 0 || sweep_error_end[port] == 0)
+      fail($sformatf("error sweep: port %0d saw no error FIS or no read", port));
+    disk_answer_delay[port] = 0;
+    disk_fail_d2h[port] = 0;
+    sweep_read[port] = -1;
+  end
+endtask
+
+task automatic error_sweep();
+  longint gaps[8];
+  bit ahead[8];
+  bit behind[8];
+  string line;
+  string kind;
+  u_host_memory.latency_min = 2;
+  u_host_memory.latency_max = 2;
+  u_host_memory.ready_gap_pct = 0;
+  u_host_memory.valid_gap_pct = 0;
+  db_gap_pct = 0;
+  disk_response_delay = 0;
+  for (int port = 0; port < 8; port++) begin
+    disk_park_low[port] = next_disk_lba[port];
+    ahead[port] = 0;
+    behind[port] = 0;
+  end
+
+  for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+    sweep_round(SWEEP_END[round], SWEEP_D2H[round], gaps);
+    line = "";
+    for (int port = 0; port < 8; port++) begin
+      line = {line, $sformatf(" %0d", gaps[port])};
+      if (gaps[port] <= SWEEP_REACTION)
+        ahead[port] = 1;
+      else
+        behind[port] = 1;
+    end
+    if (SWEEP_D2H[round])
+      kind = "D2H Register";
+    else
+      kind = "Set Device Bits";
+    $display("error sweep: %s FIS ending %0d clk_sata cycles after the doorbell, read offered after it on ports 0 to 7 by:%s",
+             kind, SWEEP_END[round], line);
+  end
+  for (int port = 0; port < 8; port++) begin
+    if (!ahead[port] || !behind[port])
+      fail($sformatf("error sweep: port %0d did not meet the error on both sides of its reaction", port));
+    disk_park_high[port] = 0;
+  end
+
+  disk_response_delay = 12;
+  db_gap_pct = 10;
+  u_host_memory.latency_min = 2;
+  u_host_memory.latency_max = 24;
+  u_host_memory.ready_gap_pct = 25;
+  u_host_memory.valid_gap_pct = 20;
+  wait_done("error sweep", 20000);
 endtask
 
 function automatic longint build_list_address(int id);
@@ -2686,6 +2845,8 @@ initial begin
     disk_fail_lba[port] = 0;
     disk_fail_kind[port] = 0;
     disk_fail_d2h[port] = 0;
+    disk_error_at[port] = 0;
+    sweep_read[port] = -1;
     disk_flush_error[port] = 0;
     flush_ok_index[port] = 0;
     flush_failed_index[port] = 0;
@@ -2811,6 +2972,19 @@ function automatic int g_disk_outstanding(int port);
     5: return g_port[5].u_disk.outstanding_count();
     6: return g_port[6].u_disk.outstanding_count();
     default: return g_port[7].u_disk.outstanding_count();
+  endcase
+endfunction
+
+function automatic int g_disk_acknowledged(int port);
+  case (port)
+    0: return g_port[0].u_disk.acknowledged_count();
+    1: return g_port[1].u_disk.acknowledged_count();
+    2: return g_port[2].u_disk.acknowledged_count();
+    3: return g_port[3].u_disk.acknowledged_count();
+    4: return g_port[4].u_disk.acknowledged_count();
+    5: return g_port[5].u_disk.acknowledged_count();
+    6: return g_port[6].u_disk.acknowledged_count();
+    default: return g_port[7].u_disk.acknowledged_count();
   endcase
 endfunction
 

@@ -39,6 +39,10 @@ localparam int SEND_ERROR = 6;
 localparam int SEND_LOG = 7;
 localparam int SEND_FLUSH_ERROR = 8;
 
+// REACTION TO AN ERROR FIS
+localparam int ERROR_REACTION_CYCLES = 4;  // from the error's last dword to a command's first
+localparam int DATA_FIS_FOLLOW_CYCLES = 2; // from the last dword of a Data FIS sent ahead
+
 // TAG OUTCOMES REPORTED TO THE SCOREBOARD
 localparam int DONE_OK = 0;
 localparam int DONE_UNC = 1;
@@ -98,7 +102,8 @@ bit        write_permit;                   // a Data FIS may come
 longint    write_offset;
 longint    write_total;
 bit        write_span;
-longint    tx_fis_first_at;
+longint    tx_offered_at;                  // first dword of the FIS arriving now first offered
+longint    data_fis_end_at;                // last dword of the latest Data FIS taken
 bit        tx_was_waiting;
 bit [31:0] tx_held_data;
 bit        tx_held_last;
@@ -169,7 +174,8 @@ function automatic void clear_state();
   write_offset = 0;
   write_total = 0;
   write_span = 0;
-  tx_fis_first_at = 0;
+  tx_offered_at = 0;
+  data_fis_end_at = 0;
   tx_was_waiting = 0;
   tx_held_data = 0;
   tx_held_last = 0;
@@ -194,6 +200,10 @@ endfunction
 
 function automatic int outstanding_count();
   return $countones(tag_busy);
+endfunction
+
+function automatic int acknowledged_count();
+  return $countones(tag_busy & tag_acked);
 endfunction
 
 function automatic int done_count();
@@ -250,6 +260,14 @@ function automatic void start_next_fis();
     out_data_fis = 1;
     read_span = 1;
     return;
+  end
+
+  // An error FIS set for a clk_sata cycle goes ahead of the control FISes
+  // that wait, so that the run sets its timing.
+  if (nsb_tb.disk_error_at[PORT] != 0 && nsb_tb.disk_error_at[PORT] <= sata_cycle && !halted) begin
+    nsb_tb.disk_error_at[PORT] = 0;
+    if (start_timed_error())
+      return;
   end
 
   if (control_kind.size() > 0 && control_due[0] <= sata_cycle) begin
@@ -394,6 +412,27 @@ function automatic bit check_failure(int tag);
   return 1;
 endfunction
 
+// The timed error fails the lowest tag that the disk has acknowledged.
+function automatic bit start_timed_error();
+  for (int k = 0; k < 32; k++) begin
+    if (tag_busy[k] && tag_acked[k]) begin
+      halted = 1;
+      failed_tag = k;
+      failed_error = 8'h40;
+      nsb_tb.disk_halted(PORT, 1);
+      out_kind = SEND_ERROR;
+      out_arg = k;
+      if (nsb_tb.disk_fail_d2h[PORT])
+        build_d2h(8'h41, failed_error, 0);
+      else
+        build_sdb(32'h0, 1);
+      return 1;
+    end
+  end
+  nsb_tb.fail($sformatf("disk %0d: no acknowledged tag for the timed error FIS", PORT));
+  return 0;
+endfunction
+
 // Actions once the last dword of a FIS has been taken.
 function automatic void finish_sent_fis();
   if (out_data_fis) begin
@@ -448,6 +487,7 @@ function automatic void finish_sent_fis();
     SEND_ERROR: begin
       error_sent_at = sata_cycle;
       error_in_flight = 1;
+      nsb_tb.disk_error_sent(PORT, sata_cycle);
     end
     SEND_LOG: begin
       for (int k = 0; k < 32; k++) begin
@@ -476,6 +516,22 @@ function automatic void finish_sent_fis();
 endfunction
 
 // COMMANDS FROM THE BRIDGE
+// A command after an error FIS is one that the port took on before its parser
+// reported the error. Its first dword is offered by the fourth clk_sata edge
+// after the error's last dword, or by the second after the last dword of a
+// Data FIS that went out ahead of it.
+function automatic void check_reaction(bit [7:0] command);
+  longint latest;
+  if (!error_in_flight)
+    return;
+  latest = error_sent_at + ERROR_REACTION_CYCLES;
+  if (data_fis_end_at + DATA_FIS_FOLLOW_CYCLES > latest)
+    latest = data_fis_end_at + DATA_FIS_FOLLOW_CYCLES;
+  if (tx_offered_at > latest)
+    nsb_tb.fail($sformatf("disk %0d: command %h offered %0d clk_sata cycles after the error FIS", PORT, command,
+                          tx_offered_at - error_sent_at));
+endfunction
+
 function automatic void take_h2d();
   bit [7:0] command;
   bit [7:0] device;
@@ -513,8 +569,7 @@ function automatic void take_h2d();
         nsb_tb.fail($sformatf("disk %0d: queued command count %h", PORT, count));
       if (tag_busy[tag])
         nsb_tb.fail($sformatf("disk %0d: tag %0d issued while outstanding", PORT, tag));
-      if (error_in_flight && tx_fis_first_at > error_sent_at + 2)
-        nsb_tb.fail($sformatf("disk %0d: queued command after the error FIS", PORT));
+      check_reaction(command);
       if (log_queued)
         nsb_tb.fail($sformatf("disk %0d: queued command during READ LOG EXT", PORT));
       tag_busy[tag] = 1;
@@ -526,10 +581,11 @@ function automatic void take_h2d();
       tag_sectors[tag] = sectors;
       tag_write[tag] = command == 8'h61;
       tag_ready_at[tag] = sata_cycle + random_delay(nsb_tb.disk_phase_delay);
-      nsb_tb.disk_command(PORT, tag, command, lba, sectors, device[7]);
+      nsb_tb.disk_command(PORT, tag, command, lba, sectors, device[7], tx_offered_at);
       queue_control(SEND_D2H_CLEAR, tag, random_delay(nsb_tb.disk_response_delay) + nsb_tb.disk_answer_delay[PORT]);
     end
     8'hEA: begin
+      check_reaction(command);
       if (tag_busy != 0)
         nsb_tb.fail($sformatf("disk %0d: FLUSH CACHE EXT with tags %h outstanding", PORT, tag_busy));
       if (device != 8'h40 || lba != 0 || features != 0 || count != 0)
@@ -589,6 +645,8 @@ function automatic void take_data();
 endfunction
 
 function automatic void take_fis();
+  if (in_words[0][7:0] == FIS_DATA)
+    data_fis_end_at = sata_cycle;
   case (in_words[0][7:0])
     FIS_H2D:
       take_h2d();
@@ -668,6 +726,8 @@ task automatic sample_streams();
   tx_moved = tx_valid && tx_ready;
   if (tx_was_waiting && (!tx_valid || tx_data != tx_held_data || tx_last != tx_held_last))
     nsb_tb.fail($sformatf("port %0d: fis_tx_valid withdrawn or data changed before its transfer", PORT));
+  if (tx_valid && !tx_was_waiting && in_words.size() == 0)
+    tx_offered_at = sata_cycle;
   tx_was_waiting = tx_valid && !tx_ready;
   tx_held_data = tx_data;
   tx_held_last = tx_last;
@@ -679,7 +739,6 @@ task automatic sample_streams();
   end
   if (tx_moved) begin
     if (in_words.size() == 0) begin
-      tx_fis_first_at = sata_cycle;
       if (tx_data[7:0] == FIS_DATA && write_state == 2)
         write_span = 1;
       if (tx_data[7:0] == FIS_DATA && (write_state != 2 || !write_permit))
