@@ -182,38 +182,31 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - one-sector reads, writes and flushes (15%, 15% and 70%) on 512 B namespaces, one offered every 10 clk_core cycles in turn over the ports while a port has fewer than 28 open, 8,000 cycles of warm-up and a 32,000-cycle window (``+warmup_cycles=N`` and ``+window_cycles=N`` change them); fails when ``fis_stall_cycles`` is above 0 or ``command_interval_cycles`` above 16
      - R8, R10, throughput and activity for power
 
+Where a run covers a reset, commands open at the reset may complete with success or with Command Abort Requested. Commands at a disk when its link reset comes must be aborted.
+
+A run that waits too long for its commands prints the open ones and ends at once. A watchdog ends every run after 150,000 clk_core cycles (300,000 for ``prp``, ``queues``, ``errors`` and ``workload``, 40,000 for ``latency`` and ``idle``), and ``+watchdog_cycles=N`` overrides it. ``+verbose`` prints every AXI and FIS transfer and every CQE with its command and status.
+
 Error sweep
 ~~~~~~~~~~~
 
 The ``errors`` run meets an error FIS with the arrival of a new read at an idle port, in clk_sata steps. Every disk first holds a parked read, the tag that the error fails. One read is then rung on each port in turn, 32 clk_core cycles apart, and its disk sends an error FIS that ends a set number of clk_sata cycles after the doorbell was taken. For the sweep the host answers every read after two clk_host cycles without back-pressure and nothing else runs, so a read reaches its port a fixed time after its doorbell. The disks answer the new reads 16 clk_sata cycles late, so that the error keeps its time on the receive stream. The new reads are parked too. A read that the port sent after the recovery is the failing tag of the next round, and the last ones run when the sweep ends.
 
-Five rounds set the error's end at 10, 10, 11, 11 and 12 clk_sata cycles after the doorbell, as a Set Device Bits FIS in the first, third and fifth and as a D2H Register FIS in the second and fourth. The run prints, for each round and port, the clk_sata cycles from the error's last dword to the first dword of the read. At seeds 1 to 3 it gives:
+Four rounds set the error's end at 10, 10, 11 and 11 clk_sata cycles after the doorbell, as a Set Device Bits FIS in the first and third and as a D2H Register FIS in the second and fourth. The read on port 0 is the first of its round and wakes the idle clk_sata, which costs it one cycle, so port 0 gets its error one cycle later than the others. The run prints, for each round and port, the clk_sata cycles from the error's last dword to the first dword of the read. At seeds 1 to 3 every port gives the same:
 
 .. list-table::
    :header-rows: 1
 
-   * - error FIS
-     - ends after the doorbell
-     - port 0
-     - ports 1 to 7
-   * - Set Device Bits, D2H Register
-     - 10
-     - after recovery (151)
-     - after recovery (151)
-   * - Set Device Bits, D2H Register
-     - 11
-     - after recovery (151)
+   * - error FIS ends after the doorbell
+     - Set Device Bits
+     - D2H Register
+   * - 10 (11 on port 0)
+     - read sent after the recovery, 151
+     - read sent after the recovery, 151
+   * - 11 (12 on port 0)
      - 4
-   * - Set Device Bits
-     - 12
      - 4
-     - 3
 
-The read on port 0 is the first of its round and wakes the idle clk_sata, which costs it one cycle, so port 0 crosses one cycle later than the others. Every port thus meets both kinds of error FIS one cycle past the last time at which it still sends the read, where a port that reacts a cycle late sends it 5 cycles after the error. Every port also meets a Set Device Bits FIS at that last time, where it sends the read 4 cycles after the error, exactly at the bound. The run fails if a port does not cross within the five rounds, since the sweep would then not test its reaction. The sweep adds about 4,600 clk_core cycles to the run.
-
-Where a run covers a reset, commands open at the reset may complete with success or with Command Abort Requested. Commands at a disk when its link reset comes must be aborted.
-
-A run that waits too long for its commands prints the open ones and ends at once. A watchdog ends every run after 150,000 clk_core cycles (300,000 for ``prp``, ``queues``, ``errors`` and ``workload``, 40,000 for ``latency`` and ``idle``), and ``+watchdog_cycles=N`` overrides it. ``+verbose`` prints every AXI and FIS transfer and every CQE with its command and status.
+Every port thus meets both kinds of error FIS at the last time at which it still sends the read, 4 cycles after the error and so exactly at the bound, and one cycle past it, where a port that reacts a cycle late sends the read after 5 cycles. The run fails if a port does not show both outcomes, since the sweep would then not test its reaction. The sweep adds about 3,800 clk_core cycles to the run.
 
 Bench figures
 -------------

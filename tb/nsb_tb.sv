@@ -2365,12 +2365,14 @@ endtask
 // that ends a set number of clk_sata cycles after the doorbell. With the host
 // answering at once and nothing else running, a read reaches its port a fixed
 // time after its doorbell, so the rounds step the error across that arrival
-// one clk_sata cycle at a time. The first read of a round also wakes the idle
-// clk_sata, which costs it a cycle. Every read is parked at its disk, and one
-// sent after the recovery is the tag that the next round's error fails.
-localparam int SWEEP_ROUNDS = 5;
-localparam int SWEEP_END[SWEEP_ROUNDS] = '{10, 10, 11, 11, 12};  // doorbell to the error's last dword, clk_sata cycles
-localparam bit SWEEP_D2H[SWEEP_ROUNDS] = '{0, 1, 0, 1, 0};       // D2H Register FIS, else Set Device Bits
+// one clk_sata cycle at a time. The first read of a round, on port 0, also
+// wakes the idle clk_sata, which costs it a cycle, so its error comes a cycle
+// later. Every read is parked at its disk, and one sent after the recovery is
+// the tag that the next round's error fails.
+localparam int SWEEP_ROUNDS = 4;
+localparam int SWEEP_END[SWEEP_ROUNDS] = '{10, 10, 11, 11};  // doorbell to the error's last dword, clk_sata cycles
+localparam bit SWEEP_D2H[SWEEP_ROUNDS] = '{0, 1, 0, 1};      // D2H Register FIS, else Set Device Bits
+localparam int SWEEP_WAKE = 1;              // added on port 0
 localparam int SWEEP_SPACING = 32;          // clk_core cycles between the doorbells
 localparam int SWEEP_REACTION = 4;          // as the disks check it
 
@@ -2416,7 +2418,7 @@ task automatic sweep_round(input int offset, input bit d2h, output longint gaps[
     do @(posedge clk_core); while (upcoming_edge % 4 != 0);
     ring(port + 1);
     #(drive_delay / 2);
-    disk_error_at[port] = sata_cycle_now() + offset - (d2h ? 5 : 2);
+    disk_error_at[port] = sata_cycle_now() + offset + (port == 0 ? SWEEP_WAKE : 0) - (d2h ? 5 : 2);
     wait_cycles(SWEEP_SPACING - 4);
   end
 
@@ -2484,8 +2486,8 @@ task automatic error_sweep();
       kind = "D2H Register";
     else
       kind = "Set Device Bits";
-    $display("error sweep: %s FIS ending %0d clk_sata cycles after the doorbell, read offered after it on ports 0 to 7 by:%s",
-             kind, SWEEP_END[round], line);
+    $display("error sweep: %s FIS ending %0d clk_sata cycles after the doorbell (%0d on port 0), read offered after it on ports 0 to 7 by:%s",
+             kind, SWEEP_END[round], SWEEP_END[round] + SWEEP_WAKE, line);
   end
   for (int port = 0; port < 8; port++) begin
     if (!ahead[port] || !behind[port])
