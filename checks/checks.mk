@@ -26,11 +26,12 @@ CHECK_CASES_CHAINS ?= $(SCAN_CHAINS)
 CHECK_CASES ?= $(wildcard tests/cases/checks_*)
 
 # ALL CHECKS
-.PHONY: checks checks-netlist check-scan check-reset-x check-utilization check-slvt check-idle-power check-own-cases
+.PHONY: checks checks-netlist check-scan check-reset-x check-utilization check-slvt check-idle-power check-unreached \
+	check-own-cases
 
 checks:
 	@passed=0; failed=0; \
-	for check in check-scan check-reset-x check-utilization check-slvt check-idle-power; do \
+	for check in check-scan check-reset-x check-utilization check-slvt check-idle-power check-unreached; do \
 	  if $(MAKE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
@@ -53,6 +54,12 @@ check-scan:
 # UNKNOWNS AFTER RESET
 check-reset-x:
 	checks/reset_x.sh $(CHECKS_BUILD)/reset_x
+
+# LOGIC THE PORTS CANNOT REACH
+# A proof that the staging read-shape FIFO never fills, and every bench run at
+# three seeds with a probe on the poster's tag allocations.
+check-unreached:
+	checks/unreached.sh $(CHECKS_BUILD)/unreached
 
 # UTILIZATION AND SLVT
 check-utilization:
@@ -89,6 +96,8 @@ check-own-cases:
 	        && checks/scan_shift.sh $$work/bad.v $(CHECK_CASES_CHAINS) $$work >> $$log 2>&1 ;; \
 	    checks_reset_x_*) \
 	      checks/reset_x.sh $$work $$case > $$log 2>&1 ;; \
+	    checks_unreached_*) \
+	      checks/unreached.sh $$work $$case > $$log 2>&1 ;; \
 	    checks_utilization_*) \
 	      CASE_IN=$(FLOORPLAN_DB) CASE_OUT=$$work/bad.odb $(OPENROAD) $$case > $$log 2>&1 \
 	        && CHECK_DB=$(CHECK_CASES_DB) FLOORPLAN_DB=$$work/bad.odb UTILIZATION_TARGET_PCT=$(UTILIZATION_TARGET_PCT) \

@@ -158,4 +158,29 @@ Idle power on the placed netlist of the first full pass was far over the target,
 
 P2 came from an independent review of the change. The review also worked through a doorbell beat at each edge around the gate closing, a create packet there, each reset while the core is stopped, a disk signature after a long stop, and MSI-X requests and CQE write responses pending at the stop, in a harness built on the bench, and found no other fault. It also found that a fetch granted just before a delete of its SQ still reaches AR, which the bench reports as a fetch outside every SQ. The interface does not yet say what a delete that meets a granted fetch does, so that case is open.
 
+Unreachable logic
+-----------------
+
+Two mutants survive the bench because the logic that they change cannot be reached from the ports (``verification.rst``, logic the ports cannot reach). Such logic costs area and leaves a check that no test can make fail, so each is entered here as a design question.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - U1
+     - The staging read-shape FIFO refuses a push when it holds four beats, but the staging accepts a walker read only when the bank slots of every older beat have issued, so at a push the FIFO holds at most three beats and the oldest leaves in the same cycle. A fault in the full test (mutant 6, bit 1 of ``fill`` inverted) is never seen.
+     - low
+     - None. The test is a few gates of the FIFO module, whose other instances need it, and it keeps this FIFO safe if the acceptance rule is ever relaxed, for example to let a read in while an older row waits for a busy bank.
+     - ``check-unreached``: ``checks/shape_fifo.sby`` proves with every staging input free that the FIFO never holds four beats, and fails on ``checks_unreached_shape_accept.patch``
+   * - U2
+     - The poster clears a tag's data state on allocation or core reset ahead of a cancel or reset cut, but an allocation never meets a cancel or cut of its tag, and in a core reset the cut lasts one cycle that nothing reads. A fault in that precedence (mutant 29, ``clear`` held at 0 in ``data_cut`` of tag 2) is never seen.
+     - low
+     - None. The clear costs one gate a tag, and without it the precedence would rest on the cycle counts between a far-domain reset, its cancels and the tag's next CQE.
+     - ``check-unreached``: a probe bound into the poster over the twelve runs at seeds 1 to 3 (no meeting in 12,633 allocations), and it fails on ``checks_unreached_cancel_on_allocate.patch``. No run cancels a tag, so the cancel half rests on the RTL argument
+
 Two questions were left to the first runs: whether idle power stays under 15% of the workload's, and the strap pitch needed for 3% static IR drop. The first run answered the first one (56%), and P1 follows from it. Both are measured on the placed and routed design, and ``runs/`` records each figure with the run that gave it.

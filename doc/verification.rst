@@ -282,6 +282,36 @@ Figures in parentheses are the standard deviation of a single bin. The offer fil
 
 The window must be long enough that the flush batches do not set the figure. With N commands in W cycles, one batch of b commands moves the interval W/N by about (W/N)² b / W. At an interval of 19 and a batch of 20 that is 0.23 cycles for a 32,000-cycle window. The batches of the eight ports are not independent, though, and the command count per bin swings widely over several thousand cycles. Over every window start from 8,000 cycles on at seeds 1 to 8, the standard deviation of W/N was 1.07 cycles for a 16,000-cycle window, 0.60 for 32,000, 0.47 for 40,000 and 0.33 for 48,000. We chose 32,000 cycles, which keeps the rounded figure within one cycle of the sustained value and leaves the twelve runs 3.5 s under their 40 s of simulation (36.5 s in sign-off's build). A 40,000-cycle window brought that sum to 38.2 s on a loaded machine, too close to the limit. The run now takes about 3.1 s, against 1.8 s with the old window.
 
+Logic the ports cannot reach
+----------------------------
+
+Two surviving mutants change logic that no input sequence at the ports reaches. The mutant tool cannot show this, since its equivalence proof gives up on a design of this size, so we show it here from the RTL, with a proof or a probe. ``make check-unreached`` runs both (``checks/unreached.sh``), and ``make check-own-cases`` runs them on two patched copies of the RTL in ``tests/cases``, on which each must fail.
+
+Read-shape FIFO (mutant 6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 6 inverts bit 1 of ``fill`` in the full test of ``u_read_shapes`` in the staging (``rtl/nsb_host_fifo.v:29``), so a push is refused at six beats in place of four. The two differ only if a push meets a FIFO that holds four beats. It never does:
+
+- A walker read is accepted (``read_accept``) only when every bank's read slot is empty or issues in that cycle, so when beat k+1 is accepted, every row of beat k has issued at the latest in that cycle.
+- A row issued in cycle t is in ``walker_stage_two`` in cycle t+2, and the head beat leaves the FIFO (``beat_done``) in the cycle that its last row is there. Rows come back in issue order and no row of a beat issues before the rows of the beat ahead of it, so the head is always the oldest beat with rows out.
+- Let beat k be accepted in cycle A(k) and its last row issue in cycle I(k). Its slots load at the edge after the accept, so I(k) is at least A(k) + 1, and A(k+1) is at least I(k). When beat m is pushed, I(m-3) is at most A(m-2), at most I(m-2) - 1, at most A(m-1) - 1, at most I(m-1) - 2 and so at most A(m) - 2. Beat m-3 therefore leaves at I(m-3) + 2, in the cycle of the push or earlier, and older beats have left before.
+- At a push the FIFO holds at most beats m-1, m-2 and m-3, and m-3 leaves in the same cycle, so the fill is at most three at a push and never reaches four.
+
+``checks/shape_fifo.sby`` proves this with ``abc pdr``: from one reset on, with every input of ``nsb_staging`` free and the banks' read data free, ``fill`` is never 4. It takes about 90 s. With the acceptance rule removed (``checks_unreached_shape_accept.patch``) the proof fails.
+
+Cancel or cut at a tag's allocation (mutant 29)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 29 holds ``clear`` at 0 in ``data_cut`` of tag slot 2 of the poster (``rtl/nsb_completion.v:287``). ``clear`` is a core reset or the allocation of tag 2, so the mutant changes the tag's state only in a cycle where the tag is cleared and is also cancelled (``cancel_hit``) or cut by a host or sata reset (``host_cut``):
+
+- An allocation never meets a reset cut. A cut needs the tag's context (``context_valid``). The translator allocates only a tag whose ``allocated`` bit is clear, and that bit is cleared only by a core reset or by the poster's free of the tag, which clears ``context_valid`` at the same edge. ``context_valid`` rises only with the allocation, one cycle after ``allocated`` is set. At an allocation the tag's context is therefore invalid.
+- An allocation never meets a cancel. A cancel names the tag of the send stage, sent within two cycles of the far-domain reset that spoils it, or the tag of a port command register cut by a host reset, one a cycle and at most nine cycles after the reset. That tag stays allocated until the poster frees it, which happens only at the write response of its CQE. The CQE needs the pick, the tag record read, the CQ configuration read, the pointer update and an AXI write, more cycles than the cancels take, and a tag cut by a host reset alone cannot be posted before its cancel marks it as seen by the port.
+- In a core reset, a cut can be taken in the first cycle, while the context is still valid and a host or sata reset overlaps. The mutant then sets the tag's ``data_seen`` and ``aborted``. In the second cycle the context is gone, so neither a cut nor a cancel (whose register is reset) can be taken, and both bits are cleared. Nothing reads them in that cycle: a posting needs the context, and ``reserved`` takes the state from before the edge. A core reset lasts at least 32 cycles.
+
+The second point rests on cycle counts, and a formal proof over the translator and the poster would have to model the ports, since free completion inputs can complete a tag still in the send stage. We did not write that model. A probe (``checks/poster_cut_probe.sv``) is bound into the poster in a separate build of the bench and fails on any allocation that meets a cancel or a cut of its tag. Over the twelve runs at seeds 1 to 3 it counted 12,633 allocations, 255 cycles with reset cuts, no cancel and no meeting. With the translator patched to cancel every tag as it allocates it (``checks_unreached_cancel_on_allocate.patch``) the probe fails in every run.
+
+Neither logic is needed for the function. Each is a design question, entered in ``design_review.rst``.
+
 Known misses
 ------------
 
@@ -297,11 +327,11 @@ Known misses
 - Apart from the stray read DMA Setup in the ``errors`` run, the disks never send a FIS that the port does not expect, so the rule that such a FIS is dropped is exercised for that case only.
 - Weighted round robin weights and MDTS are sent, but a settings packet during traffic is not.
 - The flush wait takes a flush's arrival at the port to be no later than the disk command of the first read or write fetched after it. That command may sit in the port's queue or wait for the disk's D2H FIS first, so a port that waits too long by that time still passes. The trigger at eight pending flushes is not checked at all.
-- The staging read-shape FIFO never fills, so its full test cannot be reached from the ports. A walker read is taken only once the bank slots of every older beat have issued, and a beat leaves the FIFO two clk_host cycles after its later row is read. The FIFO therefore holds at most three beats when a fourth is pushed, and the oldest of them leaves in that cycle.
+- Mutants 6 and 29 survive, because the logic that they change cannot be reached from the ports (see below).
 - The translator's own tag bitmap is seen only where the port has freed a tag whose CQE still waits, which the ``tags`` run sets up behind full CQs. The short time after a tag is given out and before the port reports it busy is covered only where one SQ feeds one port back to back.
 - Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power. A status bit that the gate's enable reads wrongly either keeps the gate open or closes it while a row from one port alone waits in its crossing. The second case only delays the acknowledge until the next FIS or command wakes the domain, because the port has no other work then, so it too shows only in power.
 - A tag completion that waits behind a full CQ and asks for a slot again with no head doorbell changes only timing and activity, because the poster picks the other tags of its port in between, so such extra retries are not seen. The completion of an invalid command goes ahead of every tag, so one that retried without a doorbell would hold back every other CQ, which the ``queues`` run checks.
-- In the poster, a core reset or the allocation of a tag never meets a cancel or a reset cut of the same tag, so what such a meeting would do is not seen at the ports. A reset cut needs the tag's context, and the translator allocates a tag only after the poster has freed it, which clears that context in the same cycle. A cancel always comes before the tag's CQE and so before its free. In a core reset the context is gone after the first cycle, so a cut taken in that cycle is cleared in the next.
+- No run cancels a tag: over the twelve runs at seeds 1 to 3 the poster probe counted 12,633 allocations, 255 cycles with reset cuts and no cancel. The cancel half of the poster's argument above therefore rests on the RTL alone, and no outcome of a cancel is seen at the ports. A host or sata reset never meets a command in the translator's send stage or port registers, as the last item says for core resets.
 - The error sweep runs with the transmit stream idle, so the allowance for a command held behind a Data FIS (the second clk_sata edge after that FIS's last dword) is checked wherever it occurs but is not set up on purpose. In the sweep the earliest read is offered 3 clk_sata cycles after the error ends, so an error D2H Register FIS never meets a command whose H2D FIS is already complete. The port would take such a FIS as the command's answer, and the disk model would still send its own.
 - The one-row beat into a full transmit ring depends on the disk not taking the ring's oldest row in the few cycles between the walker's reservation and its write. At sign-off's seed it happens in the ``prp`` run, as the caught mutant shows, but the run itself does not check that it happened.
 - Over the 32,000-cycle window ``command_interval_cycles`` is 15 at sign-off's seed (14.78 before rounding) and 15 or 16 at seeds 1 to 10 (15.19 on average before rounding, 15.86 at worst), and the coverage build gives the same figure at sign-off's seed. The margin to the bound of 16 is therefore under one cycle at several seeds.
