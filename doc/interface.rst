@@ -199,6 +199,10 @@ Disks use 512-byte sectors. A namespace with 4 KiB logical blocks is scaled by e
 
 Data pointers follow the NVM Express Base Specification, section 4.3, with a 4 KiB memory page. PRP entry 1 gives the first page and its offset. If the transfer ends within the second page, PRP entry 2 points at that page. If it needs more pages, PRP entry 2 points at a PRP list, whose last entry in a list page points at the next list page.
 
+A delete packet ends the SQ's fetches. Number the clk_core edge that takes the packet's beat as edge D. Reads of entries that were granted before edge D can still be issued on AR after it, each once and in slot order, for entries up to the last tail taken before edge D. An entry whose SQE data (the last R beat of its read) is taken at edge D or later is discarded: it reaches no port, gets no CQE, and an error response to its read raises no fatal error. An entry whose data was taken before edge D either runs as a command or is discarded in the same way. The same holds if the SQ is created again before those reads return, since their entries belong to the deleted queue. Commands of the SQ that reached the translator before the delete run to their end and complete on the SQ's CQ, and the block gives no sign when the last of them has.
+
+An entry read after the delete must not run, because the host frees the SQ's memory once the Delete I/O Submission Queue command completes (notes *NVM Express - Admin Command Set*, section *Delete I/O Submission Queue command (OPC 00h) & Delete I/O Completion Queue command (OPC 04h)*). The firmware can complete that command as soon as the packet is taken, so the read may return whatever the host has written there since.
+
 Command issue at the disks
 --------------------------
 
@@ -383,6 +387,8 @@ Requests that meet
      - as in command issue above
    * - a disk error with a data phase running
      - the data phase finishes before READ LOG EXT is sent
+   * - an SQ delete packet and entries of that SQ already granted or fetched
+     - reads already granted may still be issued; an entry whose SQE data is taken from the delete's edge on is discarded, with no port command and no CQE, and one whose data came earlier runs or is discarded
 
 Sustained workload
 ------------------
