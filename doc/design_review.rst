@@ -156,7 +156,25 @@ Idle power on the placed netlist of the first full pass was far over the target,
      - The arbiter reports busy only for queues that are created, not masked and not empty. A masked queue is brought back by its port becoming ready or freeing a tag, which opens the core gate through the sata domain's status.
      - a separate harness (not in the repository) that stops the core, then deletes a non-empty SQ: the gate stays closed afterwards (0 of 4,000 cycles open)
 
-P2 came from an independent review of the change. The review also worked through a doorbell beat at each edge around the gate closing, a create packet there, each reset while the core is stopped, a disk signature after a long stop, and MSI-X requests and CQE write responses pending at the stop, in a harness built on the bench, and found no other fault. It also found that a fetch granted just before a delete of its SQ still reaches AR, which the bench reports as a fetch outside every SQ. The interface does not yet say what a delete that meets a granted fetch does, so that case is open.
+P2 came from an independent review of the change. The review also worked through a doorbell beat at each edge around the gate closing, a create packet there, each reset while the core is stopped, a disk signature after a long stop, and MSI-X requests and CQE write responses pending at the stop, in a harness built on the bench, and found no other fault. It also found that a fetch granted just before a delete of its SQ still reaches AR, which the bench reported as a fetch outside every SQ. That case is D1 below.
+
+Queue deletion
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A tail doorbell for SQ 20 is followed by a delete of SQ 20 in the next beat. The doorbell's fetch is granted before the delete, its SQE comes back 16 clk_core cycles after the delete, and the entry runs as a read on port 0 with a CQE on CQ 1. The host may free the SQ's memory as soon as the delete command completes, so such an entry can hold any data the host has written since.
+     - high
+     - ``interface.rst`` now specifies that an entry whose SQE data comes back from the delete's edge on is discarded, with no port command and no CQE. Not yet in the RTL, where the arbiter marks its fetch records stale on a rewind or a core reset but not on a delete.
+     - ``queues``: SQ 20 deleted right behind its doorbell. It fails on the current RTL.
 
 Unreachable logic
 -----------------

@@ -96,7 +96,9 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
    * - area
      - check
    * - SQE fetch
-     - ID 0, two beats at a 64-byte slot of a created SQ; the slot was written and covered by an accepted tail doorbell (never past the tail); a slot is fetched again only after its port could have dropped it (no free tag, no signature, error recovery, a host or sata reset) and never after its CQE (R1)
+     - ID 0, two beats at a 64-byte slot of a created SQ; the slot was written and covered by an accepted tail doorbell (never past the tail); a slot is fetched again only after its port could have dropped it (no free tag, no signature, error recovery, a host or sata reset) and never after its CQE (R1); in a deleted SQ, only a slot posted and still open at the delete, once
+   * - deleted SQ
+     - an entry whose last R beat is taken at or after the clk_core edge that took its SQ's delete packet never reaches a disk and gets no CQE. An entry back earlier may run. Once every entry of the SQ that reached a disk has its CQE and 1,000 cycles have passed, the others are closed without a CQE
    * - command at the disk
      - READ or WRITE FPDMA QUEUED as the opcode asks, device 40h with FUA in bit 7, disk LBA scaled by eight on 4 KiB namespaces, sector count in features (0 is 65,536), tag in count bits 7:3 and not already outstanding; a command rejected by the checks of ``interface.rst`` never reaches a disk; no command before the signature or before the D2H FIS of the previous one, none while READ LOG EXT runs, and after an error FIS none whose first dword is offered later than the reaction time of ``interface.rst`` (the fourth clk_sata edge after the error's last dword, or the second after the last dword of a Data FIS sent ahead of it)
    * - flush
@@ -152,8 +154,8 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - MDTS 2 (16 KiB) with 512 B (ports 0 and 2) and 4 KiB (ports 1 and 3) namespaces: PRP1 only, PRP1 and PRP2, a list, chained lists (the list starts 16 bytes before a page end), offsets from 16 bytes up, written and read back; four writes of 5 to 8 sectors on port 4 whose buffers start 16 bytes past a 32-byte line, with disk 4 taking a dword in only a quarter of its cycles and the host answering reads within two clk_host cycles, so that the last one-row beat meets a transmit ring with one free row; one block over MDTS at each size; invalid opcode, PSDT, namespace, unaligned PRP1, an LBA past 2^48 and a namespace detached after use; with MDTS 0, reads of 65,536 disk sectors at both sizes and one 4 KiB block more
      - R9, R13, the command checks
    * - ``queues``
-     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0
-     - R1, R3, R9, the SQ head per SQ, the priority classes, completions for other CQs past a full one
+     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0; SQ 20 deleted in the beat after its tail doorbell, so that the doorbell's fetch is granted before the delete and its SQE comes back after it
+     - R1, R3, R9, the SQ head per SQ, the priority classes, completions for other CQs past a full one, a delete that meets a granted fetch
    * - ``tags``
      - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; twenty reads parked on disk 6 (tags 0 to 19), then four single reads that each take tag 20 with the CQ head held, each due within 6,000 clk_core cycles; 33 rounds of one flush per port, each on its own SQ whose two-entry CQ takes one CQE and then stays full, so that every flush after the first completes at its disk and waits for its CQE with its tag free at the port, which walks every port through tags 0 to 31; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
      - 32 tags and more, no deadlock, a port without signature, a reused tag that no head doorbell follows, no tag given out again before its CQE
@@ -314,6 +316,12 @@ Neither logic is needed for the function. Each is a design question, entered in 
 
 Known misses
 ------------
+
+- The ``queues`` run fails on the RTL, in its deleted-SQ case. The arbiter marks the fetch records of an SQ stale only when the SQ is rewound or the core is reset, not when it is deleted, so an entry that comes back after the delete runs as a command. At seeds 1 to 3 the entry comes back 16, 48 and 36 clk_core cycles after the delete and reaches disk 0, for example at seed 1::
+
+    ERROR at 43844.5 ns, clk_core edge 39428: command 101 of deleted SQ 20 reached disk 0, its entry taken at edge 39368 and the delete at 39352
+    ERROR at 44671.8 ns, clk_core edge 40172: CQ 1 slot 10: CQE for command 101 of deleted SQ 20, its entry taken at edge 39368 and the delete at 39352
+
 
 - The 65,536-entry queue is created and used, but its pointers never wrap, because that would take 65,536 commands.
 - The largest transfers at the NCQ limit (65,536 sectors) are checked up to the command at the disk, which fails them with IDNF. Their data is never moved.

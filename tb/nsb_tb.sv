@@ -262,6 +262,9 @@ longint sq_tail_edge[NUM_QUEUES + 1];        // edge of the last tail doorbell t
 int     sq_head_seen[NUM_QUEUES + 1];       // from CQEs
 int     sq_next_cid[NUM_QUEUES + 1];
 bit     sq_may_drop[NUM_QUEUES + 1];
+longint sq_deleted_edge[NUM_QUEUES + 1];    // edge that took the delete packet, 0 for none
+longint sq_deleted_base[NUM_QUEUES + 1];
+int     sq_deleted_size[NUM_QUEUES + 1];
 bit     cq_created[NUM_QUEUES + 1];
 longint cq_base[NUM_QUEUES + 1];
 int     cq_size[NUM_QUEUES + 1];
@@ -317,6 +320,9 @@ longint cmd_flush_mark[MAX_COMMANDS];
 bit     cmd_flush_ok[MAX_COMMANDS];         // judged when the CQE's W beat is taken
 bit     cmd_flush_failed[MAX_COMMANDS];
 longint cmd_fetch_edge[MAX_COMMANDS];
+longint cmd_return_edge[MAX_COMMANDS];     // last R beat of its SQE
+bit     cmd_orphan[MAX_COMMANDS];           // its SQ was deleted while it was open
+longint cmd_deleted_edge[MAX_COMMANDS];
 int     cmd_status[MAX_COMMANDS];
 longint page_pool[$];
 int     page_owner[longint];
@@ -492,6 +498,54 @@ function automatic void count_busy(int port, int direction);
   busy_count[port][direction]++;
 endfunction
 
+// DELETED SQ
+// Entries of a deleted SQ whose data came back from the delete on must be
+// dropped. Those that came back earlier may run. Once every one that reached
+// a disk has its CQE and the block has been left 1,000 cycles, the others
+// are closed without a CQE.
+task automatic settle_deleted_sq(int q, int first);
+  int waited;
+  int fetched;
+  int late;
+  int completed;
+  bit running;
+  waited = 0;
+  do begin
+    @(posedge clk_core);
+    waited++;
+    running = 0;
+    for (int id = first; id < command_count; id++)
+      if (cmd_sq[id] == q && cmd_orphan[id] && cmd_at_disk[id] && !cmd_done[id])
+        running = 1;
+  end while ((running || waited < 1000) && waited < 20000);
+  fetched = 0;
+  late = 0;
+  completed = 0;
+  for (int id = first; id < command_count; id++) begin
+    if (cmd_sq[id] != q || !cmd_orphan[id])
+      continue;
+    if (cmd_fetches[id] > 0)
+      fetched++;
+    if (cmd_fetches[id] > 0 && cmd_return_edge[id] >= cmd_deleted_edge[id])
+      late++;
+    if (cmd_done[id]) begin
+      completed++;
+    end else begin
+      cmd_done[id] = 1;
+      cmd_dropped[id] = 1;
+      open_commands--;
+      if (cmd_port[id] >= 0 && cmd_fetches[id] > 0)
+        port_open[cmd_port[id]]--;
+      if (cmd_port[id] >= 0)
+        port_pending[cmd_port[id]]--;
+    end
+  end
+  $display("deleted SQ %0d: %0d entries fetched, %0d of them back after the delete, %0d completed", q, fetched, late,
+           completed);
+  if (late == 0)
+    fail($sformatf("deleted SQ %0d: no entry came back after the delete, so no granted fetch met it", q));
+endtask
+
 // LOOKUPS
 function automatic int distance(int from, int to, int size);
   return (to - from + size) % size;
@@ -510,6 +564,29 @@ function automatic int find_sq(longint address);
     if (sq_created[q] && address >= sq_base[q] && address < sq_base[q] + longint'(sq_size[q]) * 64)
       return q;
   return 0;
+endfunction
+
+function automatic int find_deleted_sq(longint address);
+  for (int q = 1; q <= NUM_QUEUES; q++)
+    if (sq_deleted_edge[q] != 0 && address >= sq_deleted_base[q] &&
+        address < sq_deleted_base[q] + longint'(sq_deleted_size[q]) * 64)
+      return q;
+  return 0;
+endfunction
+
+// Command of the SQ entry at an address, of a created or a deleted SQ, -1 for none
+function automatic int entry_command(longint address);
+  int q;
+  longint base;
+  q = find_sq(address);
+  base = sq_base[q];
+  if (q == 0) begin
+    q = find_deleted_sq(address);
+    base = sq_deleted_base[q];
+  end
+  if (q == 0 || !slot_cmd.exists((longint'(q) << 16) | int'((address - base) / 64)))
+    return -1;
+  return slot_cmd[(longint'(q) << 16) | int'((address - base) / 64)];
 endfunction
 
 function automatic int find_cq(longint address);
@@ -628,8 +705,20 @@ function automatic void take_packet(bit [63:0] first, bit [63:0] second);
       sq_head_seen[q] = 0;
       sq_may_drop[q] = 0;
     end
-    4'h5:
-      sq_created[first[15:0]] = 0;
+    4'h5: begin
+      q = first[15:0];
+      if (q >= 1 && q <= NUM_QUEUES && sq_created[q]) begin
+        sq_deleted_edge[q] = edge_count;
+        sq_deleted_base[q] = sq_base[q];
+        sq_deleted_size[q] = sq_size[q];
+        for (int id = 0; id < command_count; id++)
+          if (cmd_sq[id] == q && !cmd_done[id]) begin
+            cmd_orphan[id] = 1;
+            cmd_deleted_edge[id] = edge_count;
+          end
+        sq_created[q] = 0;
+      end
+    end
     4'h6:
       cq_created[first[15:0]] = 0;
     4'h7: begin
@@ -816,6 +905,10 @@ function automatic void take_sqe_fetch(longint address);
   longint key;
   int id;
   q = find_sq(address);
+  if (q == 0 && find_deleted_sq(address) != 0) begin
+    take_deleted_fetch(address);
+    return;
+  end
   if (q == 0) begin
     if (!(in_retired(address) && edge_count <= retired_after_edge))
       fail($sformatf("SQE fetch at %h outside every SQ", address));
@@ -855,9 +948,27 @@ function automatic void take_sqe_fetch(longint address);
     sq_may_drop[q] = 1;
 endfunction
 
+// A fetch already granted when its SQ is deleted can still be read, once, for
+// an entry posted before the delete.
+function automatic void take_deleted_fetch(longint address);
+  int id;
+  id = entry_command(address);
+  if (id < 0 || !cmd_orphan[id] || !cmd_posted[id] || cmd_fetches[id] > 0) begin
+    fail($sformatf("SQE fetch at %h in deleted SQ %0d for no entry posted and open at the delete", address,
+                   find_deleted_sq(address)));
+    return;
+  end
+  if (cmd_port[id] >= 0)
+    port_open[cmd_port[id]]++;
+  cmd_fetches[id]++;
+  cmd_fetch_edge[id] = edge_count;
+endfunction
+
 function automatic void on_read_beat(int id, longint address, int beat, bit [1:0] resp, bit last);
   if (verbose)
     $display("%0d R id %0d addr %h beat %0d resp %0d%s", edge_count, id, address, beat, resp, last ? " last" : "");
+  if (id == 0 && last && entry_command(address) >= 0)
+    cmd_return_edge[entry_command(address)] = edge_count;
   if (resp == 2'b00)
     return;
   if (id == 1 && list_owner.exists(address >>> 12))
@@ -1024,6 +1135,9 @@ function automatic void take_cqe(longint address, bit [1:0] resp, bit [127:0] en
     return;
   end
   sq = cmd_sq[id];
+  if (cmd_orphan[id] && cmd_return_edge[id] >= cmd_deleted_edge[id])
+    fail($sformatf("CQ %0d slot %0d: CQE for command %0d of deleted SQ %0d, its entry taken at edge %0d and the delete at %0d",
+                   q, slot, id, sq, cmd_return_edge[id], cmd_deleted_edge[id]));
   if (sq_cq[sq] != q)
     fail($sformatf("command %0d of SQ %0d completed on CQ %0d, bound to CQ %0d", id, sq, q, sq_cq[sq]));
   if (cmd_dropped[id])
@@ -1163,6 +1277,9 @@ function automatic void disk_command(int port, int tag, bit [7:0] command, longi
     window_ncq_issued++;
   if (cmd_fixed_status[id] >= 0)
     fail($sformatf("command %0d reached disk %0d, expected %s at once", id, port, status_text(cmd_fixed_status[id])));
+  if (cmd_orphan[id] && cmd_return_edge[id] >= cmd_deleted_edge[id])
+    fail($sformatf("command %0d of deleted SQ %0d reached disk %0d, its entry taken at edge %0d and the delete at %0d",
+                   id, cmd_sq[id], port, cmd_return_edge[id], cmd_deleted_edge[id]));
   if (cmd_at_disk[id])
     fail($sformatf("command %0d issued twice to disk %0d", id, port));
   if ((command == 8'h60) != (cmd_opcode[id] == 2) || (command == 8'h61) != (cmd_opcode[id] == 1))
@@ -1340,6 +1457,9 @@ class command_writer;
     cmd_flush_ok[id] = 0;
     cmd_flush_failed[id] = 0;
     cmd_status[id] = -1;
+    cmd_return_edge[id] = 0;
+    cmd_orphan[id] = 0;
+    cmd_deleted_edge[id] = 0;
 
     // Data pages, and a PRP list when the transfer needs more than two
     pages = bytes == 0 ? 0 : int'((offset + bytes + 4095) / 4096);
@@ -1929,6 +2049,20 @@ task automatic test_queues();
     submit(id, 9, k == 1 ? 2 : 0, 3, k == 1 ? fresh_lba(3, 1) : 0, 0);
   ring(9);
   wait_done("re-created queues", 20000);
+
+  // An SQ deleted with a fetch granted. The delete packet follows the tail
+  // doorbell on the stream, and the doorbell's fast grant takes the first
+  // entry in the cycle before the delete.
+  db_create_sq(20, 8, queue_memory(8 * 64), 1, 2);
+  wait_db_idle();
+  sq_tail[20] = 0;
+  for (int k = 0; k < 3; k++)
+    submit(id, 20, 2, 1, fresh_lba(1, 1), 0);
+  db_gap_pct = 0;
+  ring(20);
+  db_delete_sq(20);
+  settle_deleted_sq(20, command_count - 3);
+  db_gap_pct = 10;
 
   // Two SQs on one CQ, each reporting its own head
   for (int round = 0; round < 4; round++) begin
@@ -2876,6 +3010,9 @@ initial begin
     sq_head_seen[q] = 0;
     sq_next_cid[q] = 16'h100 * q;
     sq_may_drop[q] = 0;
+    sq_deleted_edge[q] = 0;
+    sq_deleted_base[q] = 0;
+    sq_deleted_size[q] = 0;
     cq_created[q] = 0;
     cq_base[q] = 0;
     cq_size[q] = 1;
