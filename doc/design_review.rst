@@ -199,6 +199,6 @@ Two mutants survive the bench because the logic that they change cannot be reach
      - The poster clears a tag's data state on allocation or core reset ahead of a cancel or reset cut, but an allocation never meets a cancel or cut of its tag, and in a core reset the cut lasts one cycle that nothing reads. A fault in that precedence (mutant 29, ``clear`` held at 0 in ``data_cut`` of tag 2) is never seen.
      - low
      - None. The clear costs one gate a tag, and without it the precedence would rest on the cycle counts between a far-domain reset, its cancels and the tag's next CQE.
-     - ``check-unreached``: a probe bound into the poster over the twelve runs at seeds 1 to 3 (no meeting in 12,633 allocations), and it fails on ``checks_unreached_cancel_on_allocate.patch``. No run cancels a tag, so the cancel half rests on the RTL argument
+     - ``check-unreached``: a probe bound into the poster over the twelve runs at seeds 1 to 3 (no meeting in 12,594 allocations), and it fails on ``checks_unreached_cancel_on_allocate.patch``. No run cancels a tag, so the cancel half rests on the RTL argument
 
 Two questions were left to the first runs: whether idle power stays under 15% of the workload's, and the strap pitch needed for 3% static IR drop. The first run answered the first one (56%), and P1 follows from it. Both are measured on the placed and routed design, and ``runs/`` records each figure with the run that gave it.

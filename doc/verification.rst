@@ -299,7 +299,7 @@ Mutant 6 inverts bit 1 of ``fill`` in the full test of ``u_read_shapes`` in the 
 - Let beat k be accepted in cycle A(k) and its last row issue in cycle I(k). Its slots load at the edge after the accept, so I(k) is at least A(k) + 1, and A(k+1) is at least I(k). When beat m is pushed, I(m-3) is at most A(m-2), at most I(m-2) - 1, at most A(m-1) - 1, at most I(m-1) - 2 and so at most A(m) - 2. Beat m-3 therefore leaves at I(m-3) + 2, in the cycle of the push or earlier, and older beats have left before.
 - At a push the FIFO holds at most beats m-1, m-2 and m-3, and m-3 leaves in the same cycle, so the fill is at most three at a push and never reaches four.
 
-``checks/shape_fifo.sby`` proves this with ``abc pdr``: from one reset on, with every input of ``nsb_staging`` free and the banks' read data free, ``fill`` is never 4. It takes about 90 s. With the acceptance rule removed (``checks_unreached_shape_accept.patch``) the proof fails.
+``checks/shape_fifo.sby`` proves this with ``abc pdr``: from one reset on, with every input of ``nsb_staging`` free and the banks' read data free, ``fill`` is never 4. It takes about 80 s. With the acceptance rule removed (``checks_unreached_shape_accept.patch``) the proof fails.
 
 Cancel or cut at a tag's allocation (mutant 29)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -310,7 +310,7 @@ Mutant 29 holds ``clear`` at 0 in ``data_cut`` of tag slot 2 of the poster (``rt
 - An allocation never meets a cancel. A cancel names the tag of the send stage, sent within two cycles of the far-domain reset that spoils it, or the tag of a port command register cut by a host reset, one a cycle and at most nine cycles after the reset. That tag stays allocated until the poster frees it, which happens only at the write response of its CQE. The CQE needs the pick, the tag record read, the CQ configuration read, the pointer update and an AXI write, more cycles than the cancels take, and a tag cut by a host reset alone cannot be posted before its cancel marks it as seen by the port.
 - In a core reset, a cut can be taken in the first cycle, while the context is still valid and a host or sata reset overlaps. The mutant then sets the tag's ``data_seen`` and ``aborted``. In the second cycle the context is gone, so neither a cut nor a cancel (whose register is reset) can be taken, and both bits are cleared. Nothing reads them in that cycle: a posting needs the context, and ``reserved`` takes the state from before the edge. A core reset lasts at least 32 cycles.
 
-The second point rests on cycle counts, and a formal proof over the translator and the poster would have to model the ports, since free completion inputs can complete a tag still in the send stage. We did not write that model. A probe (``checks/poster_cut_probe.sv``) is bound into the poster in a separate build of the bench and fails on any allocation that meets a cancel or a cut of its tag. Over the twelve runs at seeds 1 to 3 it counted 12,633 allocations, 255 cycles with reset cuts, no cancel and no meeting. With the translator patched to cancel every tag as it allocates it (``checks_unreached_cancel_on_allocate.patch``) the probe fails in every run.
+The second point rests on cycle counts, and a formal proof over the translator and the poster would have to model the ports, since free completion inputs can complete a tag still in the send stage. We did not write that model. A probe (``checks/poster_cut_probe.sv``) is bound into the poster in a separate build of the bench and fails on any allocation that meets a cancel or a cut of its tag. Over the twelve runs at seeds 1 to 3 it counted 12,594 allocations, 255 cycles with reset cuts, no cancel and no meeting. With the translator patched to cancel every tag as it allocates it (``checks_unreached_cancel_on_allocate.patch``) the probe fails in every run.
 
 Neither logic is needed for the function. Each is a design question, entered in ``design_review.rst``.
 
@@ -339,7 +339,7 @@ Known misses
 - The translator's own tag bitmap is seen only where the port has freed a tag whose CQE still waits, which the ``tags`` run sets up behind full CQs. The short time after a tag is given out and before the port reports it busy is covered only where one SQ feeds one port back to back.
 - Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power. A status bit that the gate's enable reads wrongly either keeps the gate open or closes it while a row from one port alone waits in its crossing. The second case only delays the acknowledge until the next FIS or command wakes the domain, because the port has no other work then, so it too shows only in power.
 - A tag completion that waits behind a full CQ and asks for a slot again with no head doorbell changes only timing and activity, because the poster picks the other tags of its port in between, so such extra retries are not seen. The completion of an invalid command goes ahead of every tag, so one that retried without a doorbell would hold back every other CQ, which the ``queues`` run checks.
-- No run cancels a tag: over the twelve runs at seeds 1 to 3 the poster probe counted 12,633 allocations, 255 cycles with reset cuts and no cancel. The cancel half of the poster's argument above therefore rests on the RTL alone, and no outcome of a cancel is seen at the ports. A host or sata reset never meets a command in the translator's send stage or port registers, as the last item says for core resets.
+- No run cancels a tag: over the twelve runs at seeds 1 to 3 the poster probe counted 12,594 allocations, 255 cycles with reset cuts and no cancel. The cancel half of the poster's argument above therefore rests on the RTL alone, and no outcome of a cancel is seen at the ports. A host or sata reset never meets a command in the translator's send stage or port registers, as the last item says for core resets.
 - The error sweep runs with the transmit stream idle, so the allowance for a command held behind a Data FIS (the second clk_sata edge after that FIS's last dword) is checked wherever it occurs but is not set up on purpose. In the sweep the earliest read is offered 3 clk_sata cycles after the error ends, so an error D2H Register FIS never meets a command whose H2D FIS is already complete. The port would take such a FIS as the command's answer, and the disk model would still send its own.
 - The one-row beat into a full transmit ring depends on the disk not taking the ring's oldest row in the few cycles between the walker's reservation and its write. At sign-off's seed it happens in the ``prp`` run, as the caught mutant shows, but the run itself does not check that it happened.
 - Over the 32,000-cycle window ``command_interval_cycles`` is 15 at sign-off's seed (14.78 before rounding) and 15 or 16 at seeds 1 to 10 (15.19 on average before rounding, 15.86 at worst), and the coverage build gives the same figure at sign-off's seed. The margin to the bound of 16 is therefore under one cycle at several seeds.

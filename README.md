@@ -47,7 +47,7 @@ The RTL of `bd0d488` synthesizes to 184,808 cells and 27,783 um2 (pass-7). The f
 | `command_interval_cycles` | at most 16 | 15 at sign-off's seed (14.78 before rounding); 15 or 16 at seeds 1 to 10 (15.19 on average, 15.86 at worst); the same in the coverage build | bench-4 |
 | `doorbell_latency_cycles` | at most 10 | 10 | bench-4 |
 | `fis_busy_pct` | recorded | 59 | bench-4 |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 over all modules and 19 of 20 in control logic | bench-4 |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 over all modules and 20 of 20 in control logic on `cc815c3`; not run since, because the `queues` run fails on the RTL | bench-5 |
 | coverage | 90% of lines and branches | 99.05% of lines and 98.34% of branches | bench-4 |
 | gate-level runs | bench on the netlists | synthesized netlist of the current RTL: 12 of 12 from three random starts and all ones; no final netlist | bench-4 |
 | scan shift, 16 chains | every bit | `SCAN PASS 16 chains shift` on the repaired netlist | pass-7 |
@@ -91,8 +91,8 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 - Insertion misses 350 ps at SS on every domain (482 to 530 ps), and clk_host skew is 94 ps at SS. The tree builder treats each leaf clock gate as a macro and balances the registers against the gates' own trees, and the west-edge entry adds about 100 ps of trunk. Crossing pairs differ by up to 63 ps against about 20 (R11). A trunk and taps of our own placed by script, and useful skew at the crossing registers, are the next steps (`runs/tree-3.rst`).
 - The SQ fetch page path rippled through about 20 OR gates in passes 7 and 8. `dc76c94` registers its flip mask in the intake, and placed the path has +350 ps (pass-9), but the tree, repair and global route have not run on that RTL. The SRAM clock pins' lateness depends on the placement (pass-8: 75 to 90 ps after their domain), and with it hold at the SRAM inputs.
 - The command interval is 15 or 16 at seeds 1 to 10, with under one cycle of margin at several seeds. Starting a write's Data FIS on one staged row would take about 0.3 cycles off, but no test covers a write whose second page needs a PRP list read, so it was not taken.
-- Mutants 6, 18, 29 and 90 survive (`doc/verification.rst`, known misses): 6 and 29 cannot be reached from the ports, 18 shows only in power, and 90 changes the port's reaction to an error FIS by one cycle, for which the interface gives no bound. The bench's own check after an error FIS allows two clk_sata cycles where the port may take four, so it could fail correct RTL in a corner that no run reaches.
-- The interface does not say what a delete of an SQ does to a fetch already granted for it; a harness that deletes a non-empty SQ sees that fetch reach AR.
+- Mutants 6, 18 and 29 survive on `cc815c3` (`runs/bench-5.rst`). 6 and 29 change logic that the ports cannot reach (`doc/verification.rst`; `make check-unreached` proves the first and probes the second), and 18 shows only in power. The error sweep of the `errors` run catches 90.
+- The RTL does not meet the interface for an SQ delete that meets a fetch already granted: the entry runs when its SQE comes back after the delete (design review D1). The `queues` run fails on it, and the coverage and mutant checks, which need every run to pass, cannot run (three rows in `signoff/pending`).
 - The idle power ratio is an estimate on placement or global-route parasitics. The configuration RAM's clock runs while idle.
 - The design is about 3.7 times its cell estimate, and above the 150,000 cells that the specification's planned size allows at synthesis (`limits_cells` in `signoff/pending`). Registers are half the area.
 
