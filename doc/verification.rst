@@ -83,7 +83,7 @@ An injected UNC, IDNF or ABRT error replaces the failing tag's data phase with a
 
 A run can hold the data phases of a disk until a number of tags is outstanding. Reaching that count releases every tag then outstanding, and each of them starts its data phase once its own random delay has run out, even after completions have brought the count down again. Tags issued later wait for the count to be reached once more, or for the run to lift the hold.
 
-A run can also have a disk answer its next FLUSH CACHE EXT with a D2H Register FIS carrying ERR (status 51h) and a chosen error register, and can park the data phases of an LBA range, so that their tags stay outstanding until the run releases them. It can delay the D2H FIS that answers each queued command by a fixed number of clk_sata cycles, so that commands pile up in the port's queues, and it can hold back every Set Device Bits FIS, so that tags whose data has moved stay outstanding until the run lets them go. Once, it can follow the DMA Setup of a read with a second read DMA Setup for another outstanding tag, which the port must drop. It can also send each DMA Activate a fixed number of clk_sata cycles after the DMA Setup or the Data FIS before it.
+A run can also have a disk answer its next FLUSH CACHE EXT with a D2H Register FIS carrying ERR (status 51h) and a chosen error register, and can park the data phases of an LBA range, so that their tags stay outstanding until the run releases them. It can delay the D2H FIS that answers each queued command by a fixed number of clk_sata cycles, so that commands pile up in the port's queues, and it can hold back every Set Device Bits FIS, so that tags whose data has moved stay outstanding until the run lets them go. Once, it can follow the DMA Setup of a read with a second read DMA Setup for another outstanding tag, which the port must drop. It can also send each DMA Activate a fixed number of clk_sata cycles after the DMA Setup or the Data FIS before it. Finally, it can send an error FIS (Set Device Bits, or D2H Register if the run asks for it) at a chosen clk_sata cycle, ahead of any control FIS that waits, failing the lowest tag that it has acknowledged.
 
 Checks
 ------
@@ -96,9 +96,11 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
    * - area
      - check
    * - SQE fetch
-     - ID 0, two beats at a 64-byte slot of a created SQ; the slot was written and covered by an accepted tail doorbell (never past the tail); a slot is fetched again only after its port could have dropped it (no free tag, no signature, error recovery, a host or sata reset) and never after its CQE (R1)
+     - ID 0, two beats at a 64-byte slot of a created SQ; the slot was written and covered by an accepted tail doorbell (never past the tail); a slot is fetched again only after its port could have dropped it (no free tag, no signature, error recovery, a host or sata reset) and never after its CQE (R1); in a deleted SQ, only a slot posted and still open at the delete, once
+   * - deleted SQ
+     - an entry whose last R beat is taken at or after the clk_core edge that took its SQ's delete packet never reaches a disk and gets no CQE. An entry back earlier may run. Once every entry of the SQ that reached a disk has its CQE and 1,000 cycles have passed, the others are closed without a CQE
    * - command at the disk
-     - READ or WRITE FPDMA QUEUED as the opcode asks, device 40h with FUA in bit 7, disk LBA scaled by eight on 4 KiB namespaces, sector count in features (0 is 65,536), tag in count bits 7:3 and not already outstanding; a command rejected by the checks of ``interface.rst`` never reaches a disk; no command before the signature or before the D2H FIS of the previous one, none after an error FIS, none while READ LOG EXT runs
+     - READ or WRITE FPDMA QUEUED as the opcode asks, device 40h with FUA in bit 7, disk LBA scaled by eight on 4 KiB namespaces, sector count in features (0 is 65,536), tag in count bits 7:3 and not already outstanding; a command rejected by the checks of ``interface.rst`` never reaches a disk; no command before the signature or before the D2H FIS of the previous one, none while READ LOG EXT runs, and after an error FIS none whose first dword is offered later than the reaction time of ``interface.rst`` (the fourth clk_sata edge after the error's last dword, or the second after the last dword of a Data FIS sent ahead of it)
    * - flush
      - FLUSH CACHE EXT only with no tag outstanding at the disk; a successful flush CQE only if a FLUSH CACHE EXT issued after that flush's fetch was answered without error before the CQE's W beat; a flush whose only such answers carried ERR completes with the mapped status (UNC before IDNF, any other error Internal Error) and no READ LOG EXT follows
    * - flush wait
@@ -152,14 +154,14 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - MDTS 2 (16 KiB) with 512 B (ports 0 and 2) and 4 KiB (ports 1 and 3) namespaces: PRP1 only, PRP1 and PRP2, a list, chained lists (the list starts 16 bytes before a page end), offsets from 16 bytes up, written and read back; four writes of 5 to 8 sectors on port 4 whose buffers start 16 bytes past a 32-byte line, with disk 4 taking a dword in only a quarter of its cycles and the host answering reads within two clk_host cycles, so that the last one-row beat meets a transmit ring with one free row; one block over MDTS at each size; invalid opcode, PSDT, namespace, unaligned PRP1, an LBA past 2^48 and a namespace detached after use; with MDTS 0, reads of 65,536 disk sectors at both sizes and one 4 KiB block more
      - R9, R13, the command checks
    * - ``queues``
-     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0
-     - R1, R3, R9, the SQ head per SQ, the priority classes, completions for other CQs past a full one
+     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0; SQ 20 deleted in the beat after its tail doorbell, so that the doorbell's fetch is granted before the delete and its SQE comes back after it
+     - R1, R3, R9, the SQ head per SQ, the priority classes, completions for other CQs past a full one, a delete that meets a granted fetch
    * - ``tags``
      - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; twenty reads parked on disk 6 (tags 0 to 19), then four single reads that each take tag 20 with the CQ head held, each due within 6,000 clk_core cycles; 33 rounds of one flush per port, each on its own SQ whose two-entry CQ takes one CQE and then stays full, so that every flush after the first completes at its disk and waits for its CQE with its tag free at the port, which walks every port through tags 0 to 31; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
      - 32 tags and more, no deadlock, a port without signature, a reused tag that no head doorbell follows, no tag given out again before its CQE
    * - ``errors``
-     - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a 12 KiB read on port 0 whose buffer starts 48 bytes into its page, with an error on its second (chained) list page, so that the rows dropped after the error end inside a burst; a flush among queued writes and reads; flushes that disk 2 answers with ERR, first with ABRT, then with UNC and IDNF together while a second flush follows; ABRT in the NCQ log for one of three tags on disk 1; one flush on every disk behind four one-sector reads and followed by 24 more, one every 200 clk_core cycles, while the disks answer each queued command 100 clk_sata cycles late, so that tags stay outstanding past the flush wait and reads are still queued at each port when it ends; a stray read DMA Setup on every disk for a parked read, between the DMA Setup and the Data FIS of another read; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
-     - R4, R14, flush ordering, failed flushes, the flush wait, a FIS the port does not expect
+     - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a 12 KiB read on port 0 whose buffer starts 48 bytes into its page, with an error on its second (chained) list page, so that the rows dropped after the error end inside a burst; a flush among queued writes and reads; flushes that disk 2 answers with ERR, first with ABRT, then with UNC and IDNF together while a second flush follows; ABRT in the NCQ log for one of three tags on disk 1; one flush on every disk behind four one-sector reads and followed by 24 more, one every 200 clk_core cycles, while the disks answer each queued command 100 clk_sata cycles late, so that tags stay outstanding past the flush wait and reads are still queued at each port when it ends; a stray read DMA Setup on every disk for a parked read, between the DMA Setup and the Data FIS of another read; the error sweep below; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
+     - R4, R14, flush ordering, failed flushes, the flush wait, a FIS the port does not expect, the port's reaction time after an error FIS
    * - ``reset_core``
      - traffic on all ports, ``rst_core_n`` for 40 cycles in mid-traffic with an in-phase ``div_sync`` pulse inside it and a doorbell beat offered through the release, queues re-created at new addresses, more traffic
      - R5, R6 (FIS and phase checks run through the reset)
@@ -185,6 +187,28 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
 Where a run covers a reset, commands open at the reset may complete with success or with Command Abort Requested. Commands at a disk when its link reset comes must be aborted.
 
 A run that waits too long for its commands prints the open ones and ends at once. A watchdog ends every run after 150,000 clk_core cycles (300,000 for ``prp``, ``queues``, ``errors`` and ``workload``, 40,000 for ``latency`` and ``idle``), and ``+watchdog_cycles=N`` overrides it. ``+verbose`` prints every AXI and FIS transfer and every CQE with its command and status.
+
+Error sweep
+~~~~~~~~~~~
+
+The ``errors`` run meets an error FIS with the arrival of a new read at an idle port, in clk_sata steps. Every disk first holds a parked read, the tag that the error fails. One read is then rung on each port in turn, 32 clk_core cycles apart, and its disk sends an error FIS that ends a set number of clk_sata cycles after the doorbell was taken. For the sweep the host answers every read after two clk_host cycles without back-pressure and nothing else runs, so a read reaches its port a fixed time after its doorbell. The disks answer the new reads 16 clk_sata cycles late, so that the error keeps its time on the receive stream. The new reads are parked too. A read that the port sent after the recovery is the failing tag of the next round, and the last ones run when the sweep ends.
+
+Four rounds set the error's end at 10, 10, 11 and 11 clk_sata cycles after the doorbell, as a Set Device Bits FIS in the first and third and as a D2H Register FIS in the second and fourth. The read on port 0 is the first of its round and wakes the idle clk_sata, which costs it one cycle, so port 0 gets its error one cycle later than the others. The run prints, for each round and port, the clk_sata cycles from the error's last dword to the first dword of the read. At seeds 1 to 3 every port gives the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - error FIS ends after the doorbell
+     - Set Device Bits
+     - D2H Register
+   * - 10 (11 on port 0)
+     - read sent after the recovery, 151
+     - read sent after the recovery, 151
+   * - 11 (12 on port 0)
+     - 4
+     - 4
+
+Every port thus meets both kinds of error FIS at the last time at which it still sends the read, 4 cycles after the error and so exactly at the bound, and one cycle past it, where a port that reacts a cycle late sends the read after 5 cycles. The run fails if a port does not show both outcomes, since the sweep would then not test its reaction. The sweep adds about 3,800 clk_core cycles to the run.
 
 Bench figures
 -------------
@@ -260,8 +284,44 @@ Figures in parentheses are the standard deviation of a single bin. The offer fil
 
 The window must be long enough that the flush batches do not set the figure. With N commands in W cycles, one batch of b commands moves the interval W/N by about (W/N)² b / W. At an interval of 19 and a batch of 20 that is 0.23 cycles for a 32,000-cycle window. The batches of the eight ports are not independent, though, and the command count per bin swings widely over several thousand cycles. Over every window start from 8,000 cycles on at seeds 1 to 8, the standard deviation of W/N was 1.07 cycles for a 16,000-cycle window, 0.60 for 32,000, 0.47 for 40,000 and 0.33 for 48,000. We chose 32,000 cycles, which keeps the rounded figure within one cycle of the sustained value and leaves the twelve runs 3.5 s under their 40 s of simulation (36.5 s in sign-off's build). A 40,000-cycle window brought that sum to 38.2 s on a loaded machine, too close to the limit. The run now takes about 3.1 s, against 1.8 s with the old window.
 
+Logic the ports cannot reach
+----------------------------
+
+Two surviving mutants change logic that no input sequence at the ports reaches. The mutant tool cannot show this, since its equivalence proof gives up on a design of this size, so we show it here from the RTL, with a proof or a probe. ``make check-unreached`` runs both (``checks/unreached.sh``), and ``make check-own-cases`` runs them on two patched copies of the RTL in ``tests/cases``, on which each must fail.
+
+Read-shape FIFO (mutant 6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 6 inverts bit 1 of ``fill`` in the full test of ``u_read_shapes`` in the staging (``rtl/nsb_host_fifo.v:29``), so a push is refused at six beats in place of four. The two differ only if a push meets a FIFO that holds four beats. It never does:
+
+- A walker read is accepted (``read_accept``) only when every bank's read slot is empty or issues in that cycle, so when beat k+1 is accepted, every row of beat k has issued at the latest in that cycle.
+- A row issued in cycle t is in ``walker_stage_two`` in cycle t+2, and the head beat leaves the FIFO (``beat_done``) in the cycle that its last row is there. Rows come back in issue order and no row of a beat issues before the rows of the beat ahead of it, so the head is always the oldest beat with rows out.
+- Let beat k be accepted in cycle A(k) and its last row issue in cycle I(k). Its slots load at the edge after the accept, so I(k) is at least A(k) + 1, and A(k+1) is at least I(k). When beat m is pushed, I(m-3) is at most A(m-2), at most I(m-2) - 1, at most A(m-1) - 1, at most I(m-1) - 2 and so at most A(m) - 2. Beat m-3 therefore leaves at I(m-3) + 2, in the cycle of the push or earlier, and older beats have left before.
+- At a push the FIFO holds at most beats m-1, m-2 and m-3, and m-3 leaves in the same cycle, so the fill is at most three at a push and never reaches four.
+
+``checks/shape_fifo.sby`` proves this with ``abc pdr``: from one reset on, with every input of ``nsb_staging`` free and the banks' read data free, ``fill`` is never 4. It takes about 80 s. With the acceptance rule removed (``checks_unreached_shape_accept.patch``) the proof fails.
+
+Cancel or cut at a tag's allocation (mutant 29)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 29 holds ``clear`` at 0 in ``data_cut`` of tag slot 2 of the poster (``rtl/nsb_completion.v:287``). ``clear`` is a core reset or the allocation of tag 2, so the mutant changes the tag's state only in a cycle where the tag is cleared and is also cancelled (``cancel_hit``) or cut by a host or sata reset (``host_cut``):
+
+- An allocation never meets a reset cut. A cut needs the tag's context (``context_valid``). The translator allocates only a tag whose ``allocated`` bit is clear, and that bit is cleared only by a core reset or by the poster's free of the tag, which clears ``context_valid`` at the same edge. ``context_valid`` rises only with the allocation, one cycle after ``allocated`` is set. At an allocation the tag's context is therefore invalid.
+- An allocation never meets a cancel. A cancel names the tag of the send stage, sent within two cycles of the far-domain reset that spoils it, or the tag of a port command register cut by a host reset, one a cycle and at most nine cycles after the reset. That tag stays allocated until the poster frees it, which happens only at the write response of its CQE. The CQE needs the pick, the tag record read, the CQ configuration read, the pointer update and an AXI write, more cycles than the cancels take, and a tag cut by a host reset alone cannot be posted before its cancel marks it as seen by the port.
+- In a core reset, a cut can be taken in the first cycle, while the context is still valid and a host or sata reset overlaps. The mutant then sets the tag's ``data_seen`` and ``aborted``. In the second cycle the context is gone, so neither a cut nor a cancel (whose register is reset) can be taken, and both bits are cleared. Nothing reads them in that cycle: a posting needs the context, and ``reserved`` takes the state from before the edge. A core reset lasts at least 32 cycles.
+
+The second point rests on cycle counts, and a formal proof over the translator and the poster would have to model the ports, since free completion inputs can complete a tag still in the send stage. We did not write that model. A probe (``checks/poster_cut_probe.sv``) is bound into the poster in a separate build of the bench and fails on any allocation that meets a cancel or a cut of its tag. Over the twelve runs at seeds 1 to 3 it counted 12,594 allocations, 255 cycles with reset cuts, no cancel and no meeting. With the translator patched to cancel every tag as it allocates it (``checks_unreached_cancel_on_allocate.patch``) the probe fails in every run.
+
+Neither logic is needed for the function. Each is a design question, entered in ``design_review.rst``.
+
 Known misses
 ------------
+
+- The ``queues`` run fails on the RTL, in its deleted-SQ case. The arbiter marks the fetch records of an SQ stale only when the SQ is rewound or the core is reset, not when it is deleted, so an entry that comes back after the delete runs as a command. At seeds 1 to 3 the entry comes back 16, 48 and 36 clk_core cycles after the delete and reaches disk 0, for example at seed 1::
+
+    ERROR at 43844.5 ns, clk_core edge 39428: command 101 of deleted SQ 20 reached disk 0, its entry taken at edge 39368 and the delete at 39352
+    ERROR at 44671.8 ns, clk_core edge 40172: CQ 1 slot 10: CQE for command 101 of deleted SQ 20, its entry taken at edge 39368 and the delete at 39352
+
 
 - The 65,536-entry queue is created and used, but its pointers never wrap, because that would take 65,536 commands.
 - The largest transfers at the NCQ limit (65,536 sectors) are checked up to the command at the disk, which fails them with IDNF. Their data is never moved.
@@ -275,12 +335,12 @@ Known misses
 - Apart from the stray read DMA Setup in the ``errors`` run, the disks never send a FIS that the port does not expect, so the rule that such a FIS is dropped is exercised for that case only.
 - Weighted round robin weights and MDTS are sent, but a settings packet during traffic is not.
 - The flush wait takes a flush's arrival at the port to be no later than the disk command of the first read or write fetched after it. That command may sit in the port's queue or wait for the disk's D2H FIS first, so a port that waits too long by that time still passes. The trigger at eight pending flushes is not checked at all.
-- The staging read-shape FIFO never fills, so its full test cannot be reached from the ports. A walker read is taken only once the bank slots of every older beat have issued, and a beat leaves the FIFO two clk_host cycles after its later row is read. The FIFO therefore holds at most three beats when a fourth is pushed, and the oldest of them leaves in that cycle.
+- Mutants 6 and 29 survive, because the logic that they change cannot be reached from the ports (see below).
 - The translator's own tag bitmap is seen only where the port has freed a tag whose CQE still waits, which the ``tags`` run sets up behind full CQs. The short time after a tag is given out and before the port reports it busy is covered only where one SQ feeds one port back to back.
 - Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power. A status bit that the gate's enable reads wrongly either keeps the gate open or closes it while a row from one port alone waits in its crossing. The second case only delays the acknowledge until the next FIS or command wakes the domain, because the port has no other work then, so it too shows only in power.
 - A tag completion that waits behind a full CQ and asks for a slot again with no head doorbell changes only timing and activity, because the poster picks the other tags of its port in between, so such extra retries are not seen. The completion of an invalid command goes ahead of every tag, so one that retried without a doorbell would hold back every other CQ, which the ``queues`` run checks.
-- In the poster, a core reset or the allocation of a tag never meets a cancel or a reset cut of the same tag, so what such a meeting would do is not seen at the ports. A reset cut needs the tag's context, and the translator allocates a tag only after the poster has freed it, which clears that context in the same cycle. A cancel always comes before the tag's CQE and so before its free. In a core reset the context is gone after the first cycle, so a cut taken in that cycle is cleared in the next.
-- After an error FIS the bench fails a queued command whose first dword is taken more than two clk_sata cycles after the error's last dword. The documents give no reaction time for the port, and this allowance is shorter than the port's own. A command that the port commits to in either of the two clk_sata cycles before its parser reports the error starts three or four cycles after the error's last dword, and that fails the run. An error FIS swept in clk_sata steps against the arrival of a new read at an idle port 2 met this at seed 1 on the RTL of commit daadeb0, with gaps of 4 and 3 cycles, so no run does such a sweep. No run meets the case at seeds 1 to 10. The same sweep shows a port that issues in the cycle its parser reports the error, five cycles after the error's end, and such a port can be told from a correct one only once the interface states the reaction time.
+- No run cancels a tag: over the twelve runs at seeds 1 to 3 the poster probe counted 12,594 allocations, 255 cycles with reset cuts and no cancel. The cancel half of the poster's argument above therefore rests on the RTL alone, and no outcome of a cancel is seen at the ports. A host or sata reset never meets a command in the translator's send stage or port registers, as the last item says for core resets.
+- The error sweep runs with the transmit stream idle, so the allowance for a command held behind a Data FIS (the second clk_sata edge after that FIS's last dword) is checked wherever it occurs but is not set up on purpose. In the sweep the earliest read is offered 3 clk_sata cycles after the error ends, so an error D2H Register FIS never meets a command whose H2D FIS is already complete. The port would take such a FIS as the command's answer, and the disk model would still send its own.
 - The one-row beat into a full transmit ring depends on the disk not taking the ring's oldest row in the few cycles between the walker's reservation and its write. At sign-off's seed it happens in the ``prp`` run, as the caught mutant shows, but the run itself does not check that it happened.
 - Over the 32,000-cycle window ``command_interval_cycles`` is 15 at sign-off's seed (14.78 before rounding) and 15 or 16 at seeds 1 to 10 (15.19 on average before rounding, 15.86 at worst), and the coverage build gives the same figure at sign-off's seed. The margin to the bound of 16 is therefore under one cycle at several seeds.
 - The read buffer's wait for the staging banks has no bound in the specification, so the ``axi_rready`` check with no read in flight rests on a bound of seven cycles, one less than the pair hold. Over the twelve runs at seeds 1 to 10 the longest such stretch on the RTL of commit 265c58a was five cycles, once, in ``reset_core`` at seed 2 while both disks of pair 3 sent read data.

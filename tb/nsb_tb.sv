@@ -235,6 +235,7 @@ longint disk_fail_lba[8];
 int     disk_fail_kind[8];                  // 0 none, 1 UNC, 2 IDNF, 3 ABRT
 int     disk_flush_error[8];                // error register of the next flush, 0 for success
 bit     disk_fail_d2h[8];
+longint disk_error_at[8];                   // clk_sata cycle of an error FIS on its own, 0 for none
 bit     check_first_fis;
 
 // RESULTS
@@ -261,6 +262,9 @@ longint sq_tail_edge[NUM_QUEUES + 1];        // edge of the last tail doorbell t
 int     sq_head_seen[NUM_QUEUES + 1];       // from CQEs
 int     sq_next_cid[NUM_QUEUES + 1];
 bit     sq_may_drop[NUM_QUEUES + 1];
+longint sq_deleted_edge[NUM_QUEUES + 1];    // edge that took the delete packet, 0 for none
+longint sq_deleted_base[NUM_QUEUES + 1];
+int     sq_deleted_size[NUM_QUEUES + 1];
 bit     cq_created[NUM_QUEUES + 1];
 longint cq_base[NUM_QUEUES + 1];
 int     cq_size[NUM_QUEUES + 1];
@@ -316,6 +320,9 @@ longint cmd_flush_mark[MAX_COMMANDS];
 bit     cmd_flush_ok[MAX_COMMANDS];         // judged when the CQE's W beat is taken
 bit     cmd_flush_failed[MAX_COMMANDS];
 longint cmd_fetch_edge[MAX_COMMANDS];
+longint cmd_return_edge[MAX_COMMANDS];     // last R beat of its SQE
+bit     cmd_orphan[MAX_COMMANDS];           // its SQ was deleted while it was open
+longint cmd_deleted_edge[MAX_COMMANDS];
 int     cmd_status[MAX_COMMANDS];
 longint page_pool[$];
 int     page_owner[longint];
@@ -328,6 +335,11 @@ longint next_page;
 longint next_queue_page;
 longint next_list_page;
 longint next_disk_lba[8];
+
+// ERROR SWEEP
+int     sweep_read[8];                      // command raced against the error FIS, -1 for none
+longint sweep_offered[8];                   // clk_sata cycle its first dword was offered
+longint sweep_error_end[8];                 // and that of the error's last dword
 
 // PORT STATE SEEN BY THE BENCH
 bit     signature_seen[8];
@@ -486,6 +498,54 @@ function automatic void count_busy(int port, int direction);
   busy_count[port][direction]++;
 endfunction
 
+// DELETED SQ
+// Entries of a deleted SQ whose data came back from the delete on must be
+// dropped. Those that came back earlier may run. Once every one that reached
+// a disk has its CQE and the block has been left 1,000 cycles, the others
+// are closed without a CQE.
+task automatic settle_deleted_sq(int q, int first);
+  int waited;
+  int fetched;
+  int late;
+  int completed;
+  bit running;
+  waited = 0;
+  do begin
+    @(posedge clk_core);
+    waited++;
+    running = 0;
+    for (int id = first; id < command_count; id++)
+      if (cmd_sq[id] == q && cmd_orphan[id] && cmd_at_disk[id] && !cmd_done[id])
+        running = 1;
+  end while ((running || waited < 1000) && waited < 20000);
+  fetched = 0;
+  late = 0;
+  completed = 0;
+  for (int id = first; id < command_count; id++) begin
+    if (cmd_sq[id] != q || !cmd_orphan[id])
+      continue;
+    if (cmd_fetches[id] > 0)
+      fetched++;
+    if (cmd_fetches[id] > 0 && cmd_return_edge[id] >= cmd_deleted_edge[id])
+      late++;
+    if (cmd_done[id]) begin
+      completed++;
+    end else begin
+      cmd_done[id] = 1;
+      cmd_dropped[id] = 1;
+      open_commands--;
+      if (cmd_port[id] >= 0 && cmd_fetches[id] > 0)
+        port_open[cmd_port[id]]--;
+      if (cmd_port[id] >= 0)
+        port_pending[cmd_port[id]]--;
+    end
+  end
+  $display("deleted SQ %0d: %0d entries fetched, %0d of them back after the delete, %0d completed", q, fetched, late,
+           completed);
+  if (late == 0)
+    fail($sformatf("deleted SQ %0d: no entry came back after the delete, so no granted fetch met it", q));
+endtask
+
 // LOOKUPS
 function automatic int distance(int from, int to, int size);
   return (to - from + size) % size;
@@ -504,6 +564,29 @@ function automatic int find_sq(longint address);
     if (sq_created[q] && address >= sq_base[q] && address < sq_base[q] + longint'(sq_size[q]) * 64)
       return q;
   return 0;
+endfunction
+
+function automatic int find_deleted_sq(longint address);
+  for (int q = 1; q <= NUM_QUEUES; q++)
+    if (sq_deleted_edge[q] != 0 && address >= sq_deleted_base[q] &&
+        address < sq_deleted_base[q] + longint'(sq_deleted_size[q]) * 64)
+      return q;
+  return 0;
+endfunction
+
+// Command of the SQ entry at an address, of a created or a deleted SQ, -1 for none
+function automatic int entry_command(longint address);
+  int q;
+  longint base;
+  q = find_sq(address);
+  base = sq_base[q];
+  if (q == 0) begin
+    q = find_deleted_sq(address);
+    base = sq_deleted_base[q];
+  end
+  if (q == 0 || !slot_cmd.exists((longint'(q) << 16) | int'((address - base) / 64)))
+    return -1;
+  return slot_cmd[(longint'(q) << 16) | int'((address - base) / 64)];
 endfunction
 
 function automatic int find_cq(longint address);
@@ -622,8 +705,20 @@ function automatic void take_packet(bit [63:0] first, bit [63:0] second);
       sq_head_seen[q] = 0;
       sq_may_drop[q] = 0;
     end
-    4'h5:
-      sq_created[first[15:0]] = 0;
+    4'h5: begin
+      q = first[15:0];
+      if (q >= 1 && q <= NUM_QUEUES && sq_created[q]) begin
+        sq_deleted_edge[q] = edge_count;
+        sq_deleted_base[q] = sq_base[q];
+        sq_deleted_size[q] = sq_size[q];
+        for (int id = 0; id < command_count; id++)
+          if (cmd_sq[id] == q && !cmd_done[id]) begin
+            cmd_orphan[id] = 1;
+            cmd_deleted_edge[id] = edge_count;
+          end
+        sq_created[q] = 0;
+      end
+    end
     4'h6:
       cq_created[first[15:0]] = 0;
     4'h7: begin
@@ -673,6 +768,8 @@ always @(posedge clk_core) begin
     bit [64:0] beat;
     beat = db_queue.pop_front();
     db_accept_edge = edge_count;
+    if (verbose)
+      $display("%0d doorbell stream %h%s", edge_count, beat[63:0], beat[64] ? " last" : "");
     first_access_watch = 0;
     if (!db_in_packet) begin
       db_first_beat = beat[63:0];
@@ -808,6 +905,10 @@ function automatic void take_sqe_fetch(longint address);
   longint key;
   int id;
   q = find_sq(address);
+  if (q == 0 && find_deleted_sq(address) != 0) begin
+    take_deleted_fetch(address);
+    return;
+  end
   if (q == 0) begin
     if (!(in_retired(address) && edge_count <= retired_after_edge))
       fail($sformatf("SQE fetch at %h outside every SQ", address));
@@ -847,9 +948,27 @@ function automatic void take_sqe_fetch(longint address);
     sq_may_drop[q] = 1;
 endfunction
 
+// A fetch already granted when its SQ is deleted can still be read, once, for
+// an entry posted before the delete.
+function automatic void take_deleted_fetch(longint address);
+  int id;
+  id = entry_command(address);
+  if (id < 0 || !cmd_orphan[id] || !cmd_posted[id] || cmd_fetches[id] > 0) begin
+    fail($sformatf("SQE fetch at %h in deleted SQ %0d for no entry posted and open at the delete", address,
+                   find_deleted_sq(address)));
+    return;
+  end
+  if (cmd_port[id] >= 0)
+    port_open[cmd_port[id]]++;
+  cmd_fetches[id]++;
+  cmd_fetch_edge[id] = edge_count;
+endfunction
+
 function automatic void on_read_beat(int id, longint address, int beat, bit [1:0] resp, bit last);
   if (verbose)
     $display("%0d R id %0d addr %h beat %0d resp %0d%s", edge_count, id, address, beat, resp, last ? " last" : "");
+  if (id == 0 && last && entry_command(address) >= 0)
+    cmd_return_edge[entry_command(address)] = edge_count;
   if (resp == 2'b00)
     return;
   if (id == 1 && list_owner.exists(address >>> 12))
@@ -1016,6 +1135,9 @@ function automatic void take_cqe(longint address, bit [1:0] resp, bit [127:0] en
     return;
   end
   sq = cmd_sq[id];
+  if (cmd_orphan[id] && cmd_return_edge[id] >= cmd_deleted_edge[id])
+    fail($sformatf("CQ %0d slot %0d: CQE for command %0d of deleted SQ %0d, its entry taken at edge %0d and the delete at %0d",
+                   q, slot, id, sq, cmd_return_edge[id], cmd_deleted_edge[id]));
   if (sq_cq[sq] != q)
     fail($sformatf("command %0d of SQ %0d completed on CQ %0d, bound to CQ %0d", id, sq, q, sq_cq[sq]));
   if (cmd_dropped[id])
@@ -1138,7 +1260,8 @@ function automatic void check_write_data(int id);
 endfunction
 
 // DISK EVENTS
-function automatic void disk_command(int port, int tag, bit [7:0] command, longint lba, longint sectors, bit fua);
+function automatic void disk_command(int port, int tag, bit [7:0] command, longint lba, longint sectors, bit fua,
+                                    longint offered_at);
   longint key;
   int id;
   key = disk_key(port, lba);
@@ -1148,10 +1271,15 @@ function automatic void disk_command(int port, int tag, bit [7:0] command, longi
     return;
   end
   id = disk_cmd[key];
+  if (id == sweep_read[port])
+    sweep_offered[port] = offered_at;
   if (measure_window)
     window_ncq_issued++;
   if (cmd_fixed_status[id] >= 0)
     fail($sformatf("command %0d reached disk %0d, expected %s at once", id, port, status_text(cmd_fixed_status[id])));
+  if (cmd_orphan[id] && cmd_return_edge[id] >= cmd_deleted_edge[id])
+    fail($sformatf("command %0d of deleted SQ %0d reached disk %0d, its entry taken at edge %0d and the delete at %0d",
+                   id, cmd_sq[id], port, cmd_return_edge[id], cmd_deleted_edge[id]));
   if (cmd_at_disk[id])
     fail($sformatf("command %0d issued twice to disk %0d", id, port));
   if ((command == 8'h60) != (cmd_opcode[id] == 2) || (command == 8'h61) != (cmd_opcode[id] == 1))
@@ -1204,6 +1332,10 @@ function automatic void disk_flush_failed(int port, bit [7:0] error);
     flush_failed_status[port] = ST_LBA_RANGE;
   else
     flush_failed_status[port] = ST_INTERNAL;
+endfunction
+
+function automatic void disk_error_sent(int port, longint cycle);
+  sweep_error_end[port] = cycle;
 endfunction
 
 function automatic void disk_signature(int port);
@@ -1325,6 +1457,9 @@ class command_writer;
     cmd_flush_ok[id] = 0;
     cmd_flush_failed[id] = 0;
     cmd_status[id] = -1;
+    cmd_return_edge[id] = 0;
+    cmd_orphan[id] = 0;
+    cmd_deleted_edge[id] = 0;
 
     // Data pages, and a PRP list when the transfer needs more than two
     pages = bytes == 0 ? 0 : int'((offset + bytes + 4095) / 4096);
@@ -1915,6 +2050,20 @@ task automatic test_queues();
   ring(9);
   wait_done("re-created queues", 20000);
 
+  // An SQ deleted with a fetch granted. The delete packet follows the tail
+  // doorbell on the stream, and the doorbell's fast grant takes the first
+  // entry in the cycle before the delete.
+  db_create_sq(20, 8, queue_memory(8 * 64), 1, 2);
+  wait_db_idle();
+  sq_tail[20] = 0;
+  for (int k = 0; k < 3; k++)
+    submit(id, 20, 2, 1, fresh_lba(1, 1), 0);
+  db_gap_pct = 0;
+  ring(20);
+  db_delete_sq(20);
+  settle_deleted_sq(20, command_count - 3);
+  db_gap_pct = 10;
+
   // Two SQs on one CQ, each reporting its own head
   for (int round = 0; round < 4; round++) begin
     for (int k = 0; k < 3; k++) begin
@@ -2303,6 +2452,8 @@ task automatic test_errors();
   end
   wait_done("stray DMA Setup", 20000);
 
+  error_sweep();
+
   // Error response to an SQE fetch, then to a CQE write: the first code stays.
   err_expected = 1;
   submit(id, 1, 2, 1, fresh_lba(1, 1), 0);
@@ -2341,6 +2492,150 @@ task automatic test_errors();
   setup_queues(8, 32, 32, 1, 2);
   mixed_traffic(2, 4);
   wait_done("after fatal errors", 40000);
+endtask
+
+// ERROR FIS AGAINST A NEW COMMAND
+// A new read is rung on each port in turn, and its disk sends an error FIS
+// that ends a set number of clk_sata cycles after the doorbell. With the host
+// answering at once and nothing else running, a read reaches its port a fixed
+// time after its doorbell, so the rounds step the error across that arrival
+// one clk_sata cycle at a time. The first read of a round, on port 0, also
+// wakes the idle clk_sata, which costs it a cycle, so its error comes a cycle
+// later. Every read is parked at its disk, and one sent after the recovery is
+// the tag that the next round's error fails.
+localparam int SWEEP_ROUNDS = 4;
+localparam int SWEEP_END[SWEEP_ROUNDS] = '{10, 10, 11, 11};  // doorbell to the error's last dword, clk_sata cycles
+localparam bit SWEEP_D2H[SWEEP_ROUNDS] = '{0, 1, 0, 1};      // D2H Register FIS, else Set Device Bits
+localparam int SWEEP_WAKE = 1;              // added on port 0
+localparam int SWEEP_SPACING = 32;          // clk_core cycles between the doorbells
+localparam int SWEEP_REACTION = 4;          // as the disks check it
+
+function automatic longint sata_cycle_now();
+  return g_port[0].u_disk.sata_cycle;
+endfunction
+
+function automatic int parked_read(int port);
+  int id;
+  id = command_writer::write_entry(port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0, 0, 0, 0, 0, stimulus_random);
+  disk_park_high[port] = next_disk_lba[port];
+  return id;
+endfunction
+
+task automatic sweep_round(input int offset, input bit d2h, output longint gaps[8]);
+  int waited;
+
+  // A failing tag at every disk
+  for (int port = 0; port < 8; port++) begin
+    if (g_disk_outstanding(port) == 0) begin
+      wait_sq_space(port + 1);
+      void'(parked_read(port));
+      ring(port + 1);
+    end
+  end
+  waited = 0;
+  for (int port = 0; port < 8; port++)
+    while (g_disk_acknowledged(port) == 0 && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+  wait_db_idle();
+
+  // The D2H FIS of a read issued before the error comes after it, so that the
+  // error keeps its time on the receive stream.
+  for (int port = 0; port < 8; port++) begin
+    disk_answer_delay[port] = 16;
+    disk_fail_d2h[port] = d2h;
+    wait_sq_space(port + 1);
+    sweep_read[port] = parked_read(port);
+    sweep_offered[port] = 0;
+    sweep_error_end[port] = 0;
+    do @(posedge clk_core); while (upcoming_edge % 4 != 0);
+    ring(port + 1);
+    #(drive_delay / 2);
+    disk_error_at[port] = sata_cycle_now() + offset + (port == 0 ? SWEEP_WAKE : 0) - (d2h ? 5 : 2);
+    wait_cycles(SWEEP_SPACING - 4);
+  end
+
+  // The round ends once every error is recovered and only parked reads are open.
+  waited = 0;
+  forever begin
+    bit settled;
+    int parked;
+    settled = 1;
+    parked = 0;
+    for (int port = 0; port < 8; port++) begin
+      if (sweep_offered[port] == 0 || port_halted[port])
+        settled = 0;
+      if (!cmd_done[sweep_read[port]])
+        parked++;
+    end
+    if (settled && open_commands == parked && db_queue.size() == 0 && !db_valid && msix_expected.size() == 0)
+      break;
+    if (waited > 20000) begin
+      fail("error sweep: a round did not settle");
+      break;
+    end
+    @(posedge clk_core);
+    waited++;
+  end
+  for (int port = 0; port < 8; port++) begin
+    gaps[port] = sweep_offered[port] - sweep_error_end[port];
+    if (sweep_offered[port] == 0 || sweep_error_end[port] == 0)
+      fail($sformatf("error sweep: port %0d saw no error FIS or no read", port));
+    disk_answer_delay[port] = 0;
+    disk_fail_d2h[port] = 0;
+    sweep_read[port] = -1;
+  end
+endtask
+
+task automatic error_sweep();
+  longint gaps[8];
+  bit ahead[8];
+  bit behind[8];
+  string line;
+  string kind;
+  u_host_memory.latency_min = 2;
+  u_host_memory.latency_max = 2;
+  u_host_memory.ready_gap_pct = 0;
+  u_host_memory.valid_gap_pct = 0;
+  db_gap_pct = 0;
+  disk_response_delay = 0;
+  for (int port = 0; port < 8; port++) begin
+    disk_park_low[port] = next_disk_lba[port];
+    ahead[port] = 0;
+    behind[port] = 0;
+  end
+
+  for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+    sweep_round(SWEEP_END[round], SWEEP_D2H[round], gaps);
+    line = "";
+    for (int port = 0; port < 8; port++) begin
+      line = {line, $sformatf(" %0d", gaps[port])};
+      if (gaps[port] <= SWEEP_REACTION)
+        ahead[port] = 1;
+      else
+        behind[port] = 1;
+    end
+    if (SWEEP_D2H[round])
+      kind = "D2H Register";
+    else
+      kind = "Set Device Bits";
+    $display("error sweep: %s FIS ending %0d clk_sata cycles after the doorbell (%0d on port 0), read offered after it on ports 0 to 7 by:%s",
+             kind, SWEEP_END[round], SWEEP_END[round] + SWEEP_WAKE, line);
+  end
+  for (int port = 0; port < 8; port++) begin
+    if (!ahead[port] || !behind[port])
+      fail($sformatf("error sweep: port %0d did not meet the error on both sides of its reaction", port));
+    disk_park_high[port] = 0;
+  end
+
+  disk_response_delay = 12;
+  db_gap_pct = 10;
+  u_host_memory.latency_min = 2;
+  u_host_memory.latency_max = 24;
+  u_host_memory.ready_gap_pct = 25;
+  u_host_memory.valid_gap_pct = 20;
+  wait_done("error sweep", 20000);
 endtask
 
 function automatic longint build_list_address(int id);
@@ -2686,6 +2981,8 @@ initial begin
     disk_fail_lba[port] = 0;
     disk_fail_kind[port] = 0;
     disk_fail_d2h[port] = 0;
+    disk_error_at[port] = 0;
+    sweep_read[port] = -1;
     disk_flush_error[port] = 0;
     flush_ok_index[port] = 0;
     flush_failed_index[port] = 0;
@@ -2713,6 +3010,9 @@ initial begin
     sq_head_seen[q] = 0;
     sq_next_cid[q] = 16'h100 * q;
     sq_may_drop[q] = 0;
+    sq_deleted_edge[q] = 0;
+    sq_deleted_base[q] = 0;
+    sq_deleted_size[q] = 0;
     cq_created[q] = 0;
     cq_base[q] = 0;
     cq_size[q] = 1;
@@ -2811,6 +3111,19 @@ function automatic int g_disk_outstanding(int port);
     5: return g_port[5].u_disk.outstanding_count();
     6: return g_port[6].u_disk.outstanding_count();
     default: return g_port[7].u_disk.outstanding_count();
+  endcase
+endfunction
+
+function automatic int g_disk_acknowledged(int port);
+  case (port)
+    0: return g_port[0].u_disk.acknowledged_count();
+    1: return g_port[1].u_disk.acknowledged_count();
+    2: return g_port[2].u_disk.acknowledged_count();
+    3: return g_port[3].u_disk.acknowledged_count();
+    4: return g_port[4].u_disk.acknowledged_count();
+    5: return g_port[5].u_disk.acknowledged_count();
+    6: return g_port[6].u_disk.acknowledged_count();
+    default: return g_port[7].u_disk.acknowledged_count();
   endcase
 endfunction
 
