@@ -173,8 +173,8 @@ Queue deletion
    * - D1
      - A tail doorbell for SQ 20 is followed by a delete of SQ 20 in the next beat. The doorbell's fetch is granted before the delete, its SQE comes back 16 clk_core cycles after the delete, and the entry runs as a read on port 0 with a CQE on CQ 1. The host may free the SQ's memory as soon as the delete command completes, so such an entry can hold any data the host has written since.
      - high
-     - ``interface.rst`` now specifies that an entry whose SQE data comes back from the delete's edge on is discarded, with no port command and no CQE. Not yet in the RTL, where the arbiter marks its fetch records stale on a rewind or a core reset but not on a delete.
-     - ``queues``: SQ 20 deleted right behind its doorbell. It fails on the current RTL.
+     - ``interface.rst`` specifies that an entry whose SQE data comes back from the delete's edge on is discarded, with no port command and no CQE. The arbiter marked its fetch records stale on a rewind or a core reset but not on a delete; a delete now marks the grant, slot and address stages and every waiting record of its SQ stale, as a rewind does.
+     - ``queues``: SQ 20 deleted right behind its doorbell.
 
 Unreachable logic
 -----------------

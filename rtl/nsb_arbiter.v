@@ -137,6 +137,7 @@ module nsb_arbiter #(
     // GRANT STAGE
     reg                  grant_valid;
     reg [5:0]            grant_queue;
+    reg                  grant_stale;
     reg [NUM_QUEUES-1:0] grant_select;
 
     // SLOT AND ADDRESS STAGES
@@ -428,6 +429,15 @@ module nsb_arbiter #(
         end
     end
 
+    wire [5:0] load_queue = queue_index(pick_select) | fast_queue;
+    always @(posedge clock) begin
+        if (grant_load) begin
+            grant_stale <= sq_delete_valid & (sq_delete_queue == load_queue);
+        end else if (sq_delete_valid & (sq_delete_queue == grant_queue)) begin
+            grant_stale <= 1'b1;
+        end
+    end
+
     // Credits
     always @(posedge clock) begin
         if (reset | granting) begin
@@ -472,8 +482,8 @@ module nsb_arbiter #(
             slot_queue <= grant_queue;
             slot_value <= grant_slot;
             slot_next <= grant_next;
-            slot_stale <= 1'b0;
-        end else if (marking & (marking_queue == slot_queue)) begin
+            slot_stale <= grant_stale | (sq_delete_valid & (sq_delete_queue == grant_queue));
+        end else if ((marking & (marking_queue == slot_queue)) | (sq_delete_valid & (sq_delete_queue == slot_queue))) begin
             slot_stale <= 1'b1;
         end
     end
@@ -494,8 +504,8 @@ module nsb_arbiter #(
             address_queue <= slot_queue;
             address_slot <= slot_value;
             address_next <= slot_next;
-            address_stale <= slot_stale | (marking & (marking_queue == slot_queue));
-        end else if (marking & (marking_queue == address_queue)) begin
+            address_stale <= slot_stale | (marking & (marking_queue == slot_queue)) | (sq_delete_valid & (sq_delete_queue == slot_queue));
+        end else if ((marking & (marking_queue == address_queue)) | (sq_delete_valid & (sq_delete_queue == address_queue))) begin
             address_stale <= 1'b1;
         end
     end
@@ -548,7 +558,7 @@ module nsb_arbiter #(
     generate
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin : record_slot_entry
             wire pushing = address_launch & (write_index == entry);
-            wire marked = marking & (record_queue_store[entry] == marking_queue);
+            wire marked = (marking & (record_queue_store[entry] == marking_queue)) | (sq_delete_valid & (record_queue_store[entry] == sq_delete_queue));
 
             always @(posedge clock) begin
                 if (pushing) begin
@@ -561,7 +571,7 @@ module nsb_arbiter #(
 
             always @(posedge clock) begin
                 if (pushing) begin
-                    record_stale_store[entry] <= address_stale | (marking & (marking_queue == address_queue));
+                    record_stale_store[entry] <= address_stale | (marking & (marking_queue == address_queue)) | (sq_delete_valid & (sq_delete_queue == address_queue));
                 end else if (marked | reset) begin
                     record_stale_store[entry] <= 1'b1;
                 end
