@@ -82,3 +82,16 @@ Not checked
 - Gate-level runs were not repeated. The ``queues`` run will fail on the netlists as on the RTL.
 - No run cancels a tag, so the probe says nothing about cancels.
 - The sweep runs with the transmit stream idle, so the allowance after a Data FIS sent ahead is checked but not set up.
+
+The arbiter fix
+---------------
+
+Commit 18d2178 takes the copy's rule into the RTL: a delete marks the grant, slot and address stages and every waiting fetch record of its SQ stale, as a rewind already did, so the entry is dropped when its SQE comes back. On that tree::
+
+  PASS  design       14 of 14 items passed, 12 s
+  PASS  bench        15 of 15 items passed, 191 s
+  PASS  coverage     3 of 3 items passed, 201 s
+  figures: ... bench_fis_stall_cycles=0 bench_fis_busy_pct=59 bench_command_interval_cycles=15
+  PASS  mutants      2 of 2 items passed, 1051 s
+
+Coverage is 99.05% of lines and 98.35% of branches, and mutants 90% (27 of 30) and 100% in control logic (20 of 20), with survivors 6, 18 and 29. The three pending rows that the failing ``queues`` run held open are gone. The gate-level runs have not been repeated on this RTL.
