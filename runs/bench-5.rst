@@ -1,5 +1,5 @@
 Error reaction, unreached survivors and SQ delete (bench-5)
-==========================================================
+===========================================================
 
 Three open points of bench-4 were taken up: survivor 90 with the bench's too strict check after an error FIS, survivors 6 and 29, and an SQ delete that meets a fetch already granted. The runs below are at sign-off's seed unless a seed is named.
 
