@@ -304,10 +304,25 @@ ci-flow:
 
 # CI on every landing: the lock, the design, the bench, its coverage and mutants, the reference
 # model's tests, then the flow through global placement with its checks.
+# The three steps share nothing, so they run side by side: the flow's
+# synthesis and placement take about as long as the sign-off checks, and
+# in turn they took about half an hour. Each step's log is printed whole
+# when all have ended.
+CI_STEPS := ci-signoff ci-model ci-flow
+CI_LOGS := build/ci
+
 ci:
-	@passed=0; failed=0; \
-	for step in ci-signoff ci-model ci-flow; do \
-	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	@mkdir -p $(CI_LOGS)
+	@for step in $(CI_STEPS); do \
+	  rm -f $(CI_LOGS)/$$step.status; \
+	  { $(MAKE) $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status; } & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; cat $(CI_LOGS)/$$step.log; \
+	  status=$$(cat $(CI_LOGS)/$$step.status 2>/dev/null || echo missing); \
+	  if [ "$$status" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$step failed ($$status)"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
