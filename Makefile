@@ -306,7 +306,7 @@ ci-flow:
 # model's tests, then the flow through global placement with its checks.
 # The three steps share nothing, so they run side by side: the flow's
 # synthesis and placement take about as long as the sign-off checks, and
-# in turn they took about half an hour. Each step's log is printed whole
+# in turn they took 13 to 19 minutes. Each step's log is printed whole
 # when all have ended.
 CI_STEPS := ci-signoff ci-model ci-flow
 CI_LOGS := build/ci
