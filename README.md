@@ -42,7 +42,7 @@ The RTL of `dc76c94` synthesizes to 184,761 cells (pass-10). The outline is the 
 | idle power ratio | at most 15% | 9.96% of workload power with standard cells alone (TT, estimated parasitics and typical-only SRAM views; an estimate). The check now also records the configuration RAM's idle power, which has not been run on a database yet | pass-7, 5_2_repaired |
 | SLVT share | at most 35% of cells | 2.9% by the flow's stage report; the own check last ran on pass-7 (8.52%) | pass-11, 5_1_grt |
 | static IR drop | 3% per rail | not yet run | |
-| standard cells | about 50,000 (estimate); planned size 185,000 | 184,761 synthesized and 210,026 after global route (without taps) | pass-10, pass-11 |
+| standard cells | about 50,000 (estimate); planned size 185,000, ceiling 370,000 | `--only size` passes on `18d2178` (184,873 of 370,000); 184,761 synthesized and 210,026 after global route (without taps) on the RTL of `dc76c94` | `18d2178`, pass-10, pass-11 |
 | utilization at floorplan | 53%, outline 1.6:1 | 52.9% at floorplan, 56.9% after global route | pass-10, pass-11 |
 | `fis_stall_cycles` | 0 | 0 | `18d2178` |
 | `command_interval_cycles` | at most 16 | 15 at sign-off's seed; 15 or 16 at seeds 1 to 10 (15.19 on average, 15.86 at worst) on `fe5aa61` | `18d2178`, bench-4 |
@@ -94,7 +94,7 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 - No routed database yet. The stock router needed about 57 GB on this design (`runs/route-3.rst`). The flow now routes in single steps with workers of at least 14 gcells (`runs/route-4.rst`), and on pass-11 its first iteration held 31 and 33 GB at the peaks of its first two batches, under the watch's limit of 45 GB. Whether the later iterations converge, and in what time, is not yet known. GDS, the whole sign-off run in both modes, the extracted clock and crossing reports, DRC, LVS, IR drop, the shift mode's timing, gate-level runs of a final netlist (`nsb:gatesim:final/build` in `signoff/pending`) and the hand-off views built on a final database wait on it.
 - Setup on clk_core after global route is -23.8 ps at SS, on the doorbell decode from `cq_doorbell_queue` to `u_arbiter.not_empty`, which launches behind the always-on root's balance chain. Hold at FF is -7.3 ps after global route; the setup session no longer undoes the hold repair (-3.4 ps at 4_cts against -55.9 ps in pass-8), and the rest is left to the ECO on the routed database, which has not run.
 - Insertion misses 350 ps at SS on every domain (464 to 483 ps), clk_host skew is 89.9 ps at SS, and the crossing pairs differ by up to 65.6 ps against about 20 (R11). The builder's binary tree runs four levels and a cluster stage below an 87 ps run from the west edge to its top (`runs/tree-4.rst`); a trunk of our own from the mid-west entry is the next step.
-- The fix of `18d2178` (SQ delete) has not been through synthesis and the flow; the layout figures are on the RTL of `dc76c94`. The size check has not been run against the new planned size (`limits_cells` in `signoff/pending`).
+- The fix of `18d2178` (SQ delete) has been synthesized (184,989 cells) but not taken through the flow; the layout figures are on the RTL of `dc76c94`, and the gate-level runs have not been repeated on the new netlist.
 - The scan shift and four-state reset checks have not run since the chains were reordered by leaf (pass-11).
 - The command interval is 15 or 16 at seeds 1 to 10, with under one cycle of margin at several seeds. Starting a write's Data FIS on one staged row would take about 0.3 cycles off, but no test covers a write whose second page needs a PRP list read, so it was not taken.
 - Mutants 6, 18 and 29 survive (`runs/bench-5.rst`). 6 and 29 change logic that the ports cannot reach (`doc/verification.rst`; `make check-unreached` proves the first and probes the second; design review U1 and U2), and 18 shows only in power. The error sweep of the `errors` run catches 90.
