@@ -52,7 +52,7 @@ The RTL of `dc76c94` synthesizes to 184,761 cells (pass-10). The outline is the 
 | coverage | 90% of lines and branches | 99.05% of lines and 98.35% of branches | `18d2178` |
 | gate-level runs | bench on the netlists | synthesized netlist of the RTL of `bd0d488`: 12 of 12 from three random starts and all ones; no final netlist | bench-4 |
 | scan shift, 16 chains | every bit | `SCAN PASS 16 chains shift` on pass-7's repaired netlist; not run since the chains were reordered by leaf | pass-7 |
-| four-state reset | no unknown control output | `RESET X PASS` on the RTL of `4dd3ffe` | pass-7 |
+| four-state reset | no unknown control output | `RESET X PASS every control output known after each reset alone` | `18d2178` |
 | DRC, LVS | clean | not yet run | |
 
 ## Use
@@ -95,7 +95,7 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 - Setup on clk_core after global route is -23.8 ps at SS, on the doorbell decode from `cq_doorbell_queue` to `u_arbiter.not_empty`, which launches behind the always-on root's balance chain. Hold at FF is -7.3 ps after global route; the setup session no longer undoes the hold repair (-3.4 ps at 4_cts against -55.9 ps in pass-8), and the rest is left to the ECO on the routed database, which has not run.
 - Insertion misses 350 ps at SS on every domain (464 to 483 ps), clk_host skew is 89.9 ps at SS, and the crossing pairs differ by up to 65.6 ps against about 20 (R11). The builder's binary tree runs four levels and a cluster stage below an 87 ps run from the west edge to its top (`runs/tree-4.rst`); a trunk of our own from the mid-west entry is the next step.
 - The fix of `18d2178` (SQ delete) has been synthesized (184,989 cells) but not taken through the flow; the layout figures are on the RTL of `dc76c94`, and the gate-level runs have not been repeated on the new netlist.
-- The scan shift and four-state reset checks have not run since the chains were reordered by leaf (pass-11).
+- The scan shift check has not run since the chains were reordered by leaf (pass-11).
 - The command interval is 15 or 16 at seeds 1 to 10, with under one cycle of margin at several seeds. Starting a write's Data FIS on one staged row would take about 0.3 cycles off, but no test covers a write whose second page needs a PRP list read, so it was not taken.
 - Mutants 6, 18 and 29 survive (`runs/bench-5.rst`). 6 and 29 change logic that the ports cannot reach (`doc/verification.rst`; `make check-unreached` proves the first and probes the second; design review U1 and U2), and 18 shows only in power. The error sweep of the `errors` run catches 90.
 - The idle power ratio is an estimate on placement or global-route parasitics, and the configuration RAM's idle share has not been measured on a database.
