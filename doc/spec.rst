@@ -249,13 +249,26 @@ The staging banks are used in mirrored pairs. A pair serves two ports, and each 
 Sizes and floorplan
 -------------------
 
-The first synthesis replaced the plan's estimate of 50,000 cells. At ``NUM_QUEUES`` 32 the netlist has 170,078 cells, of which about 45,600 are flops, and after the scan swap the cells take 28,729 um2. The 14 macros take 18,644 um2 (12 x ``fakeram_256x128`` at 16.72 x 84 um, ``fakeram7_64x256`` at 33.25 x 46.8 um, ``fakeregfile_64x64`` at 8.36 x 28 um). At 53% the core is then (28,729 + 18,644) / 0.53 = 89,383 um2, which at 1.6 to 1 gives 378.4 x 237.6 um once width and height are put on the 0.432 um and 2.16 um grids. A 2.16 um margin surrounds the core.
+The first synthesis replaced the plan's estimate of 50,000 cells. At ``NUM_QUEUES`` 32 the netlist has about 185,000 cells, of which about 51,800 are flops, and after the scan swap the cells take about 31,600 um2. The 14 macros take 18,644 um2 (12 x ``fakeram_256x128`` at 16.72 x 84 um, ``fakeram7_64x256`` at 33.25 x 46.8 um, ``fakeregfile_64x64`` at 8.36 x 28 um). At 53% the core is then (31,600 + 18,644) / 0.53 = 94,800 um2, which at 1.6 to 1 gives 388.8 x 244.08 um once width and height are put on the 0.432 um and 2.16 um grids. A 2.16 um margin surrounds the core, so the die is 393.12 x 248.40 um (97,651 um2, against the goal of 98,000). This outline is frozen: the floorplan script fixes it, and the utilization of each netlist is judged against it.
 
-- The eight staging banks stand flush with the north core edge in four mirrored pairs, pins facing a 35 um channel that holds the two ports' gearboxes and FIS logic under their FIS pins. Four pairs of 2 x 16.72 um plus four channels take 274 um of the 378 um width.
+- The eight staging banks stand flush with the north core edge in four mirrored pairs, pins facing a 35 um channel that holds the two ports' gearboxes and FIS logic under their FIS pins. Four pairs of 2 x 16.72 um plus four channels take 274 um of the 389 um width.
 - The tag context pair and the PRP pair stand on the south edge with channels of 14 um between their pin edges, the PRP pair backed against the east edge. The 84 um banks leave no room to stack logic beneath them, so they take the south edge itself.
 - The configuration RAM and the pointer register file sit against the west edge near the doorbell pins, and the clock and sync pins enter mid-west.
 - Every macro has a 2 um halo. Row pieces under 14 um beside a macro are removed, since they would get no tap.
 - The grid has M1 and M2 rails, M5 and M6 straps, M7 straps at the M8 and M9 mesh pitch (M6 and M8 both run horizontally and cannot be joined directly), and the M9 straps are the supply pins. Signals use M1 to M7.
+
+Clock tree and scan order
+-------------------------
+
+The clock enters mid-west through one strong buffer beside the pin, which drives the six root gates of the clock unit and the few registers of the unit itself. Below the root gates every register sits exactly one leaf cell below the tree:
+
+- Each synthesized leaf gate is copied so that every copy clocks at most 20 registers within 30 um.
+- Registers on a root net directly get a BUFx4f leaf buffer for each such group, whose delay is close to a leaf gate's.
+- The tree builder builds the entry net and the six root nets only, with the leaf cells as sinks, in clusters of eight on BUFx12. Nothing is built below a leaf cell.
+- Each SRAM clock pin gets its own BUFx12 beside the pin, fed from the nearest cluster net, so that the macro stands where a leaf cell would.
+- The roots are then brought to the latest main root's mean arrival at the slow corner by buffers ahead of each root gate and of the entry registers.
+
+The scan chains are stitched by location at placement and reordered once the tree exists, so that each chain visits its flops leaf by leaf and only one shift hop per leaf crosses between clock nets. The chains keep their flops and lengths.
 
 Configuration RAM and pointer record
 ------------------------------------
