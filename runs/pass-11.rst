@@ -52,3 +52,20 @@ Every crossing's registers are within 80 ps at both corners, and every pair of c
 - 138 nets with one pin are reported during repair (RSZ-0104), as in pass-10 (269); they were not traced.
 
 The picture ``runs/pass11_grt.png`` shows the repaired database, cells coloured by unit (grey: tree, repair and hold buffers).
+
+Detailed route
+--------------
+
+The route stage of commit 80a9bba ran on this database with 14 threads, the router alone on the machine under jemalloc, in the router's own schedule with workers of 14 gcells (``runs/route-4.rst``). Pin access and track assignment took about 12 minutes and 14 GB. The monitor's samples (``build/nsb/logs/5_route.memory``) and the flow's own lines::
+
+    detail route: iteration 0 (14 0 3 8 0 8 0.95 1 1) left 50727 violations in 1952 s
+    detail route: iteration 1 (14 -2 3 8 8 8 0.95 1 1) left 10566 violations in 1646 s
+
+======================  ===========  ===========  ===========  ===========
+iteration               batch 1      batch 2      batch 3      batch 4
+======================  ===========  ===========  ===========  ===========
+0, peak resident (GB)   31.2         33.4         36.4         39.1
+1, peak resident (GB)   39.3         38.5         38.4         38.7
+======================  ===========  ===========  ===========  ===========
+
+Between batches the resident size fell to 13 to 18 GB. In the second iteration every batch starts with the whole design routed, so each holds about as much as the last batch of the first. No swap was used, and the peak of 39.3 GB stays under the watch's limit of 45 GB on the 48 GB machine, where the stock schedule was projected at about 57 GB (``runs/route-3.rst``). Each of the first two iterations took under 35 minutes, against about four hours for the first iteration of route-2 with swap.
