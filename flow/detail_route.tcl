@@ -12,7 +12,7 @@ if {![grt::have_routes]} {
 # peak follows the area and content of a quarter of the die (route-3). With
 # workers of 14 gcells in place of 7, the first iteration of a 32,800-cell
 # block took 39% less memory and left fewer violations (route-4), and the
-# whole design's would need about 36 GB instead of 57. The schedule is the
+# whole design routed in 39.3 GB where 57 were projected (pass-11). The schedule is the
 # router's own, with each worker of fewer than 14 gcells made 14, since a
 # later iteration at the old size peaks as high as the first.
 # Columns: size, offset, maze iterations, DRC cost, marker cost, fixed

@@ -69,3 +69,24 @@ iteration               batch 1      batch 2      batch 3      batch 4
 ======================  ===========  ===========  ===========  ===========
 
 Between batches the resident size fell to 13 to 18 GB. In the second iteration every batch starts with the whole design routed, so each holds about as much as the last batch of the first. No swap was used, and the peak of 39.3 GB stays under the watch's limit of 45 GB on the 48 GB machine, where the stock schedule was projected at about 57 GB (``runs/route-3.rst``). Each of the first two iterations took under 35 minutes, against about four hours for the first iteration of route-2 with swap.
+
+The later rows rip up only near the markers, and went fast::
+
+    detail route: iteration 2 (14 -5 3 8 8 8 0.95 1 1) left 9881 violations in 1339 s
+    detail route: iteration 3 (14 0 8 8 32 16 0.95 0 0) left 277 violations in 447 s
+    detail route: iteration 4 (14 -1 8 8 32 16 0.95 0 0) left 2 violations in 71 s
+    detail route: iteration 5 (14 -2 8 8 32 16 0.95 0 0) left 2 violations in 7 s
+    detail route: iteration 6 (14 -3 8 8 32 16 0.95 0 0) left 0 violations in 32 s
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 2070309 um.
+    Total number of vias = 2498319.
+
+So the design routed to no violation in seven iterations and 1 hour 38 minutes of routing (1 hour 50 minutes with pin access), with 39.3 GB at most. The rows past the third peaked at about 32 GB. Writing the routes back into the database then failed inside the router's own end step, and the session crashed on exit, so no ``5_route.odb`` was written::
+
+    [ERROR DRT-0297] inst p8uy<garbage> not found in db
+    Error: detail_route.tcl, 62 DRT-0297
+    Signal 11 received
+    ...
+    5# grt::FastRouteCore::~FastRouteCore() in /usr/local/bin/openroad.bin
+
+The instance name is corrupted, so the router's copy of the design was damaged by then. On route-3's block the same sequence (one step at size 14, ``drt::step_end``, ``write_db``) wrote its database without error, also under jemalloc. What differs here is the size, the flow's session (libraries and constraints loaded, ``-output_drc``), and a schedule that stopped at no violation. The next attempt runs the same schedule with one of those changed at a time, starting with glibc's allocator (about 5% more memory), and checks the end step on a smaller slice of the flow first.

@@ -25,4 +25,4 @@ Larger workers hold less in all, since fewer halos overlap, and they leave fewer
 - Jemalloc's decay settings (``background_thread:true,dirty_decay_ms:0,muzzy_decay_ms:0``) gave the same peak (8.93 GB).
 - The same cells on twice the die at almost the same wire length took 21% more memory, and 31% more wire another 13%.
 
-Not run: rows past the third, whose rip-up works near the markers only, at either size; the second row at size 14; and the final violation count of a whole schedule at size 14. The whole design's route is the first run that shows them (``runs/pass-11.rst``).
+Not run in the lab: rows past the third, whose rip-up works near the markers only, at either size; the second row at size 14; and a whole schedule at size 14. The whole design's route in pass-11 ran them: it reached no violation after seven rows with 39.3 GB at most, but the router's end step then failed to write the routes back (``runs/pass-11.rst``).

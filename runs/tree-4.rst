@@ -38,3 +38,5 @@ Tree cells are the builder's buffers, plus the leaf buffers where there are any.
 - Insertion is unchanged in kind. A clk_core path at SS in main3 runs 18 ps entry, 42 ps balance, 32 ps root gate, 87 ps from the west edge to the tree's top, four levels of 29 to 33 ps, 75 ps into the cluster buffer (a level-four net of 42 fF) and 32 ps through the leaf gate. The builder's binary H-tree is deeper than the die needs, and 350 ps at SS needs a trunk of our own.
 
 The flow takes main3 (commit f509bdb). Reordering the scan chains by leaf was tried on pass-10's own tree: the first hold round fell from 15,004 buffers at 16,060 endpoints to 9,999 at 9,459.
+
+A later trial (t1) on the same placement took main3 with ICGx8DC root gates and BUFx16f and BUFx24 added to the builder's buffers. Insertion at SS fell to 452.0, 460.9 and 451.6 ps (328.6, 327.8 and 335.3 at FF), skew stayed within 72.1, 89.0 and 69.8 ps at SS, and the worst pair fell to 54.3 ps. It has not been through repair and is not in the flow.

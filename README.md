@@ -2,10 +2,10 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Status: not signed off.** Figures are from commits up to `18d2178`, and each names its run in `runs/`. There is no routed database, GDS or whole `signoff run` yet. The flow reaches global routing with no overflow in under an hour, and detailed routing now fits the 48 GB machine's memory in its first iteration (see below); GDS, the sign-off run in both modes and every check on a routed database wait on the first complete route.
+**Status: not signed off.** Figures are from commits up to `18d2178` and the runs recorded since, and each names its run in `runs/`. There is no routed database, GDS or whole `signoff run` yet. The flow reaches global routing with no overflow in under an hour, and detailed routing now fits the 48 GB machine: on pass-11 it reached no violation in seven iterations and 1 hour 50 minutes with 39.3 GB at most, but the router then failed to write its routes back to the database (`runs/pass-11.rst`). GDS, the sign-off run in both modes and every check on a routed database wait on a route that is written.
 
 - Bench and coverage: `signoff run signoff/nsb.toml --only lock,design,bench,coverage` on `18d2178` passes (lines 99.05%, branches 98.35%, command interval 15). `--only mutants` on `18d2178` passes with 27 of 30 and 20 of 20 in control logic (`runs/bench-5.rst`). Gate-level runs pass on pass-7's synthesized netlist (`runs/bench-4.rst`).
-- Layout: pass-11 (`runs/pass-11.rst`), commit `f509bdb` on the RTL of `dc76c94`, built through global routing and repair; its detailed route with the stepped schedule of `80a9bba` is running at this commit and is not yet recorded. Pass-10 (`runs/pass-10.rst`, `98e614a`) is the same netlist with the old tree. Tree trials: `runs/tree-4.rst`. Cells by kind at each stage: `runs/cells-1.rst`. Router memory: `runs/route-3.rst` and `runs/route-4.rst`.
+- Layout: pass-11 (`runs/pass-11.rst`), commit `f509bdb` on the RTL of `dc76c94`, built through global routing and repair, and detailed-routed with the stepped schedule of `80a9bba` (routes not written). Pass-10 (`runs/pass-10.rst`, `98e614a`) is the same netlist with the old tree. Tree trials: `runs/tree-4.rst`. Cells by kind at each stage: `runs/cells-1.rst`. Router memory: `runs/route-3.rst` and `runs/route-4.rst`.
 - Own checks on a repaired database: pass-7 (`runs/pass-7.rst`); idle power: `runs/power-1.rst` and `runs/power-2.rst`.
 
 ![pass-11 after global routing and repair, cells coloured by unit (grey: tree, repair and hold buffers), drawn by flow/layout_picture.py](runs/pass11_grt.png)
@@ -72,7 +72,7 @@ The test command, which `.ci/run` calls, is `make ci`.
 | `make check-own-cases`, `check-cases`, `check-clock-cases`, `check-views-cases` | the bad inputs in `tests/cases/`, each of which its check must reject |
 | `make model` | the Murphi models (outside CI) |
 
-Tools needed: `signoff` (the sign-off command, which judges every check), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3, GNU make, sby for `make check-unreached`, rumur for `make model`, and Debian's `libjemalloc2` for detailed routing. The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff` counts as signed off. The own checks cover only what it does not measure. Detailed routing takes the machine's 15 cores and up to about 40 GB (`runs/route-4.rst`), so it runs alone.
+Tools needed: `signoff` (the sign-off command, which judges every check), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3, GNU make, sby for `make check-unreached`, rumur for `make model`, and Debian's `libjemalloc2` for detailed routing. The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff` counts as signed off. The own checks cover only what it does not measure. Detailed routing takes the machine's 15 cores and up to about 40 GB (`runs/pass-11.rst`), so it runs alone.
 
 ## Layout of the repository
 
@@ -91,7 +91,7 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 
 ## Open
 
-- No routed database yet. The stock router needed about 57 GB on this design (`runs/route-3.rst`). The flow now routes in single steps with workers of at least 14 gcells (`runs/route-4.rst`), and on pass-11 its first iteration held 31 and 33 GB at the peaks of its first two batches, under the watch's limit of 45 GB. Whether the later iterations converge, and in what time, is not yet known. GDS, the whole sign-off run in both modes, the extracted clock and crossing reports, DRC, LVS, IR drop, the shift mode's timing, gate-level runs of a final netlist (`nsb:gatesim:final/build` in `signoff/pending`) and the hand-off views built on a final database wait on it.
+- No routed database yet. The stock router needed about 57 GB on this design (`runs/route-3.rst`). The flow now routes in single steps with workers of at least 14 gcells (`runs/route-4.rst`), and on pass-11 the route reached no violation in seven iterations with 39.3 GB at most and no swap. The router's end step then stopped on a corrupted instance name (DRT-0297) and the session crashed, so no routed database was written; the same steps wrote a small block's database without error. GDS, the whole sign-off run in both modes, the extracted clock and crossing reports, DRC, LVS, IR drop, the shift mode's timing, gate-level runs of a final netlist (`nsb:gatesim:final/build` in `signoff/pending`) and the hand-off views built on a final database wait on a written route.
 - Setup on clk_core after global route is -23.8 ps at SS, on the doorbell decode from `cq_doorbell_queue` to `u_arbiter.not_empty`, which launches behind the always-on root's balance chain. Hold at FF is -7.3 ps after global route; the setup session no longer undoes the hold repair (-3.4 ps at 4_cts against -55.9 ps in pass-8), and the rest is left to the ECO on the routed database, which has not run.
 - Insertion misses 350 ps at SS on every domain (464 to 483 ps), clk_host skew is 89.9 ps at SS, and the crossing pairs differ by up to 65.6 ps against about 20 (R11). The builder's binary tree runs four levels and a cluster stage below an 87 ps run from the west edge to its top (`runs/tree-4.rst`); a trunk of our own from the mid-west entry is the next step.
 - The fix of `18d2178` (SQ delete) has been synthesized (184,989 cells) but not taken through the flow; the layout figures are on the RTL of `dc76c94`, and the gate-level runs have not been repeated on the new netlist.
