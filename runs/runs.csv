@@ -38,3 +38,4 @@ pass-10,5_1_grt (repaired),-45.4,-1174.7,7.5,139.8,-19.8,0,,40494,234473,pass-10
 pass-11,4_cts (tree on entry and root nets; chains by leaf),-0.3,-0.3,53.1,99.8,-3.4,,,35077,208993,pass-11.rst
 pass-11,5_1_grt (repaired),-23.8,-303.8,31.4,186.1,-7.3,0,,35306,210026,pass-11.rst
 pass-11,5_route (0 violations after 7 iterations; 39.3 GB; database write failed with DRT-0297),,,,,,,0,,,pass-11.rst
+ci-2,ci (three steps side by side; 10 min 27 s),,,,,,,,,,ci-2.rst
