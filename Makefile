@@ -125,23 +125,25 @@ $(BUILD)/5_2_repaired.odb: $(STAMPS)/grt
 grt: $(BUILD)/5_2_repaired.odb
 
 # DETAILED ROUTING
-$(STAMPS)/route: $(BUILD)/5_2_repaired.odb flow/detail_route.tcl flow/memory_watch.sh $(FUNC_SDC) $(COMMON) FORCE
-	$(call hash_inputs)
+$(STAMPS)/route: $(BUILD)/5_2_repaired.odb flow/detail_route.tcl flow/route_steps.tcl flow/memory_watch.sh $(FUNC_SDC) $(COMMON) FORCE
+	$(call hash_inputs,$(ROUTE_THREADS) $(ROUTE_MALLOC))
 
 # The router's memory does not depend on its thread count (runs/route-3.rst),
-# so it takes the machine. The count is fixed, so that the stage repeats
-# exactly. jemalloc (Debian's libjemalloc2) returns each batch of workers'
-# memory when the batch ends, which glibc's allocator keeps, and the watch
-# stops the router before the machine's memory runs out.
+# so it takes the machine, at a fixed count so that the stage repeats
+# exactly. Pass-11 routed under jemalloc and its end step then met a
+# corrupted instance name (DRT-0297). A probe found no fault in jemalloc on
+# a smaller block, but the router now runs under glibc's own allocator, as
+# it is normally built and tested, for about 7% more memory (runs/route-5.rst).
+# A low trim threshold hands freed memory back sooner. The watch stops the
+# router before the machine's memory runs out.
 ROUTE_THREADS := 14
 ROUTE_MEMORY_GB ?= 45
-JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_MALLOC := glibc.malloc.trim_threshold=1048576
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	@test -f $(JEMALLOC) || { echo "detailed routing needs $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
 	@mkdir -p $(LOGS)
 	THREADS=$(ROUTE_THREADS) flow/memory_watch.sh $(LOGS)/5_route.memory $(ROUTE_MEMORY_GB) \
-	  env LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
+	  env GLIBC_TUNABLES=$(ROUTE_MALLOC) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 route: $(BUILD)/5_route.odb
 
