@@ -1,6 +1,10 @@
 include = "signoff/nsb.limits.toml"
 design = "design.json"
 
+# About 210,000 cells and 14 macros on a flat block: each tool gets four
+# times its usual time-out.
+patience = 4
+
 [files]
 synth = "build/nsb/1_synth.v"
 odb = "build/nsb/6_final.odb"
