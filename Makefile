@@ -93,8 +93,10 @@ $(BUILD)/4_1_tree.odb: $(STAMPS)/tree
 
 # DOMAIN BALANCE AND REPAIR ON THE TREE
 # The balance is measured at the slow corner alone. Setup is repaired with
-# both corners, hold at the fast corner alone, and setup again at the slow
-# corner alone (hold_repair.tcl gives the reason).
+# both corners, hold at the fast corner alone, setup again at the slow
+# corner alone (hold_repair.tcl gives the reason), and hold once more at the
+# fast corner. In pass-12 the second setup session upsized an SRAM address
+# buffer to SLVT and left that input 20 ps short of hold at FF.
 $(STAMPS)/cts: $(BUILD)/4_1_tree.odb flow/balance.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/hold_repair.tcl \
 		flow/setup_recheck.tcl flow/corner_report.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
@@ -103,8 +105,9 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(call run_stage,flow/balance.tcl,4_1_balanced)
 	$(call run_stage,flow/cts_repair.tcl,4_2_setup)
 	$(call run_stage,flow/hold_repair.tcl,4_3_hold,REPAIR_IN=4_2_setup REPAIR_OUT=4_3_hold)
-	$(call run_stage,flow/setup_recheck.tcl,4_cts,REPAIR_IN=4_3_hold REPAIR_OUT=4_cts)
-	$(call run_stage,flow/corner_report.tcl,4_cts.fast,REPORT_IN=4_cts REPORT_CORNER=fast)
+	$(call run_stage,flow/setup_recheck.tcl,4_4_setup,REPAIR_IN=4_3_hold REPAIR_OUT=4_4_setup)
+	$(call run_stage,flow/hold_repair.tcl,4_cts,REPAIR_IN=4_4_setup REPAIR_OUT=4_cts)
+	$(call run_stage,flow/corner_report.tcl,4_cts.slow,REPORT_IN=4_cts REPORT_CORNER=slow)
 
 cts: $(BUILD)/4_cts.odb
 

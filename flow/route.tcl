@@ -17,9 +17,10 @@ global_route -congestion_iterations 30 -congestion_report_file $build_dir/report
 write_db $build_dir/5_1_grt.odb
 
 # REPAIR ON ROUTED ESTIMATES
+# No buffer removal, since the hold buffers are in place by now.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 if {$::env(ROUTE_HOLD_REPAIR)} {
   repair_timing -hold -hold_margin 0.01 -max_buffer_percent 30
 }
