@@ -128,25 +128,32 @@ $(BUILD)/5_2_repaired.odb: $(STAMPS)/grt
 grt: $(BUILD)/5_2_repaired.odb
 
 # DETAILED ROUTING
-$(STAMPS)/route: $(BUILD)/5_2_repaired.odb flow/detail_route.tcl flow/route_steps.tcl flow/memory_watch.sh $(FUNC_SDC) $(COMMON) FORCE
+$(STAMPS)/route: $(BUILD)/5_2_repaired.odb flow/detail_route.tcl flow/route_steps.tcl flow/sized_free.c flow/memory_watch.sh $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs,$(ROUTE_THREADS) $(ROUTE_MALLOC))
 
 # The router's memory does not depend on its thread count (runs/route-3.rst),
 # so it takes the machine, at a fixed count so that the stage repeats
-# exactly. Pass-11 routed under jemalloc and its end step then met a
-# corrupted instance name (DRT-0297). A probe found no fault in jemalloc on
-# a smaller block, but the router now runs under glibc's own allocator, as
-# it is normally built and tested, for about 7% more memory (runs/route-5.rst).
-# A low trim threshold hands freed memory back sooner. The watch stops the
-# router before the machine's memory runs out.
+# exactly. It runs under jemalloc (Debian's libjemalloc2), which hands each
+# batch of workers' memory back when the batch ends. Under glibc the second
+# iteration outgrew the first and passed 45 GB (pass-12). Pass-11's end step
+# met a corrupted instance name under jemalloc (DRT-0297), so sized deletes
+# go through flow/sized_free.c, which frees by jemalloc's own record of the
+# block and counts the deletes whose size disagrees with it. The watch stops
+# the router before the machine's memory runs out.
 ROUTE_THREADS := 14
 ROUTE_MEMORY_GB ?= 45
-ROUTE_MALLOC := glibc.malloc.trim_threshold=1048576
+ROUTE_MALLOC := jemalloc sized_free
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
-$(BUILD)/5_route.odb: $(STAMPS)/route
+$(BUILD)/sized_free.so: flow/sized_free.c
+	@mkdir -p $(BUILD)
+	gcc -O2 -Wall -shared -fPIC -o $@ $<
+
+$(BUILD)/5_route.odb: $(STAMPS)/route $(BUILD)/sized_free.so
+	@test -f $(JEMALLOC) || { echo "detailed routing needs $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
 	@mkdir -p $(LOGS)
 	THREADS=$(ROUTE_THREADS) flow/memory_watch.sh $(LOGS)/5_route.memory $(ROUTE_MEMORY_GB) \
-	  env GLIBC_TUNABLES=$(ROUTE_MALLOC) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
+	  env LD_PRELOAD="$(abspath $(BUILD)/sized_free.so) $(JEMALLOC)" $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 route: $(BUILD)/5_route.odb
 
