@@ -14,7 +14,25 @@ jemalloc with a size probe                 5.42       9,717               797 s 
 
 The probe was a small preloaded library in front of jemalloc that compared each sized delete's size class with jemalloc's own record of the block. It saw 17,627,305,685 sized deletes and no mismatch. So the lab gives no evidence that jemalloc caused the corruption, and it does not rule it out for the later rows (rip-up near markers) or for a design of seven times the size, which the lab did not run.
 
-- The route stage now runs under glibc's allocator, the router's usual one, with a trim threshold of 1 MB. This is the first of the changes that pass-11's record names, one at a time. Scaled from pass-11's 39.3 GB by the lab's ratio, the whole design needs about 41.5 GB, against a watch limit of 45 GB on the 47 GB machine, so nothing else of size may run beside it.
+- The route stage then ran under glibc's allocator with a trim threshold of 1 MB (commit ab9c06e). Scaled from pass-11's 39.3 GB by the lab's ratio, the whole design was expected to need about 41.5 GB.
 - The rows of the schedule moved to ``flow/route_steps.tcl`` so that a later routing session (the ECO) can run the same steps.
 
-Not settled: the cause of DRT-0297. If the end step fails again under glibc, the next changes are the DRC report (``-output_drc``) and a session without the timing libraries.
+Whole design under glibc
+------------------------
+
+Pass-12 (``runs/pass-12.rst``) routed under glibc from 09:51. The first iteration took 1,307 s (1,952 s under jemalloc in pass-11) and peaked at 41.5 GB by the router's own count::
+
+    [INFO DRT-0267] cpu time = 04:22:46, elapsed time = 00:21:47, memory = 36224.26 (MB), peak = 41540.51 (MB)
+    detail route: iteration 0 (14 0 3 8 0 8 0.95 1 1) left 48327 violations in 1307 s
+
+The second iteration did not fall back between its batches as it does under jemalloc, and passed the first's peak::
+
+    2957 s rss 44.96 GB swap 0.00 GB
+    2967 s rss 45.34 GB swap 0.00 GB
+    memory_watch: stopped at 45 GB, above the limit of 45 GB
+
+The watch stopped the router 80% through the second iteration (18,106 violations left at that point). In pass-11 the same iteration peaked at 37.9 GB under jemalloc.
+
+So the route stage runs under jemalloc again (commit b81eda4). C++ sized deletes now go through ``flow/sized_free.c``, preloaded ahead of jemalloc, which frees each block by jemalloc's own record and counts the deletes whose size disagrees with it. That removes one possible cause of pass-11's DRT-0297, and the count shows whether the router ever gave a wrong size.
+
+Not settled: the cause of DRT-0297. If the end step fails again, the next changes are the DRC report (``-output_drc``) and a session without the timing libraries.
