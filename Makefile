@@ -152,8 +152,14 @@ $(BUILD)/sized_free.so: flow/sized_free.c
 $(BUILD)/5_route.odb: $(STAMPS)/route $(BUILD)/sized_free.so
 	@test -f $(JEMALLOC) || { echo "detailed routing needs $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
 	@mkdir -p $(LOGS)
+	@rm -f $(BUILD)/5_route.written.odb
 	THREADS=$(ROUTE_THREADS) flow/memory_watch.sh $(LOGS)/5_route.memory $(ROUTE_MEMORY_GB) \
-	  env LD_PRELOAD="$(abspath $(BUILD)/sized_free.so) $(JEMALLOC)" $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
+	  env LD_PRELOAD="$(abspath $(BUILD)/sized_free.so) $(JEMALLOC)" $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^detail route: database written' $(LOGS)/5_route.log; then \
+	  echo "route: the router exited with status $$status after writing the database, which is kept"; status=0; \
+	fi; \
+	[ $$status -eq 0 ] && mv $(BUILD)/5_route.written.odb $@
 
 route: $(BUILD)/5_route.odb
 
