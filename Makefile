@@ -136,10 +136,10 @@ $(STAMPS)/route: $(BUILD)/5_2_repaired.odb flow/detail_route.tcl flow/route_step
 # exactly. It runs under jemalloc (Debian's libjemalloc2), which hands each
 # batch of workers' memory back when the batch ends. Under glibc the second
 # iteration outgrew the first and passed 45 GB (pass-12). Pass-11's end step
-# met a corrupted instance name under jemalloc (DRT-0297), so sized deletes
-# go through flow/sized_free.c, which frees by jemalloc's own record of the
-# block and counts the deletes whose size disagrees with it. The watch stops
-# the router before the machine's memory runs out.
+# met a corrupted instance name under jemalloc (DRT-0297). A probe found
+# sized deletes with a wrong size while the session read the libraries, so
+# flow/sized_free.c frees every block by jemalloc's own record of it. The
+# watch stops the router before the machine's memory runs out.
 ROUTE_THREADS := 14
 ROUTE_MEMORY_GB ?= 45
 ROUTE_MALLOC := jemalloc sized_free
