@@ -147,8 +147,30 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 
 route: $(BUILD)/5_route.odb
 
+# TIMING ECO ON THE ROUTED DATABASE
+# Hold is repaired at the fast corner alone, then setup at the slow corner
+# alone, each on parasitics extracted from the routed wires. A session with
+# nothing to repair passes its database on unchanged. One that changes cells
+# routes the whole block again, since the router does not start from the
+# kept wires (runs/eco-1.rst), so it runs as the route stage does.
+$(STAMPS)/eco: $(BUILD)/5_route.odb flow/eco.tcl flow/route_steps.tcl flow/memory_watch.sh $(FUNC_SDC) $(COMMON) FORCE
+	$(call hash_inputs,$(ROUTE_THREADS) $(ROUTE_MALLOC))
+
+define run_eco
+	ECO_CORNER=$(1) ECO_IN=$(2) ECO_OUT=$(3) THREADS=$(ROUTE_THREADS) \
+	  flow/memory_watch.sh $(LOGS)/$(3).memory $(ROUTE_MEMORY_GB) \
+	  env GLIBC_TUNABLES=$(ROUTE_MALLOC) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3).log
+endef
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+	@mkdir -p $(LOGS)
+	$(call run_eco,fast,5_route,5_3_1_hold)
+	$(call run_eco,slow,5_3_1_hold,5_3_eco)
+
+eco: $(BUILD)/5_3_eco.odb
+
 # FILL AND FINAL DATABASE
-$(STAMPS)/final: $(BUILD)/5_route.odb flow/finish.tcl $(FUNC_SDC) $(COMMON) FORCE
+$(STAMPS)/final: $(BUILD)/5_3_eco.odb flow/finish.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
@@ -179,16 +201,6 @@ $(BUILD)/final.gds: $(STAMPS)/gds
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/final_gds.log
 
 gds: $(BUILD)/final.gds
-
-# ECO
-# Edits on the final database, written as scripts under eco/.
-$(STAMPS)/eco: $(BUILD)/6_final.odb flow/eco.tcl $(wildcard eco/*.tcl) $(COMMON) FORCE
-	$(call hash_inputs)
-
-$(BUILD)/7_eco.odb: $(STAMPS)/eco
-	$(call run_stage,flow/eco.tcl,7_eco)
-
-eco: $(BUILD)/7_eco.odb
 
 # HAND-OFF VIEWS
 # One session a corner writes that corner's SPEF and timing model, since a

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-open_design $build_dir/5_route.odb
+open_design $build_dir/5_3_eco.odb
 
 # FILL
 # Filler only: decap cells placed after routing can break spacing to the wires.
