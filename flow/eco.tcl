@@ -13,6 +13,10 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Repair sizes its buffers from the layer resistance even when the
+# parasitics are extracted, and stops without it (RSZ-0089).
+set_parasitics_estimates
+
 # EXTRACTED PARASITICS
 proc extract_routes {spef} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules

@@ -50,6 +50,30 @@ Only (e) gave a routed and connected block. With every signal wire destroyed and
 - ``flow/eco.tcl`` destroys every signal wire when it has changed a cell and then runs ``route_in_steps`` from its first row. No shorter schedule is safe.
 - On the design, a session that changes anything therefore costs a whole route: about 1 hour 50 minutes and 40 to 42 GB with 14 threads (``runs/pass-11.rst``, ``runs/route-5.rst``), plus the session's load and two extractions. A hold session and a setup session that both repair take two routes. Each runs under the memory watch with the route stage's limit, and nothing else of size may run beside it.
 
+The stage on the block
+----------------------
+
+``flow/eco.tcl`` ran on the same block from its routed database, with one thread and the hold uncertainty at 50.07 ps. The session read the kit's RVT cells alone, because the block holds no LVT or SLVT masters, and was otherwise the stage as committed.
+
+=========================================  ==================  ==================
+figure                                     before              after
+=========================================  ==================  ==================
+hold at FF, WNS / TNS (ps)                 -0.29 / -0.29       +1.96 / 0.0
+cells                                      7,692               7,722
+=========================================  ==================  ==================
+
+The hold session found 31 endpoints inside the 2 ps margin, inserted 30 hold buffers, moved none of the other cells (0.5 um at most) and rerouted 60 changed nets with the rest. The schedule's rows left 1,527, 273, 247, 4 and 0 violations in 443, 453, 441, 148 and 1 s, and the antenna check found no violation. The session took 1,655 s and 1.80 GB.
+
+The setup session at SS did not complete. The block was synthesized by ORFS against the FF library, so setup at SS starts at -766 ps (TNS -196,337 ps). Repair first stopped for want of layer resistance::
+
+    [ERROR RSZ-0089] Could not find a resistance value for any corner. Cannot evaluate max wire length for buffer.
+
+so the stage now sets the flow's parasitic estimates ahead of repair. On the next run, repair stopped while rebuffering a net that the hold session had rerouted::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place530/Y' and net 'net529' at grid (58995, 35625): found route to 1 pins, expected 8
+
+With ``-skip_buffering`` repair stopped at the same net. That is not resolved. The global routes read back for a net that the hold session rerouted appear not to reach all its pins.
+
 Not checked
 -----------
 
@@ -57,4 +81,5 @@ Not checked
 - The connectivity check counts nets of two or more pins without wires. It does not follow each wire to every pin.
 - Rip-up mode 2 (near markers on the grid) was not run on its own. Like mode 0 it works from markers.
 - The design's route end step failed in pass-11 (DRT-0297), and the ECO's route ends the same way. The stage has not run on the design.
+- The setup session has not run to its end on any block (RSZ-0074 above), so neither its route nor its report after repair has been seen.
 - On 7,944 nets the router's memory grew with its thread count (1.99 GB with 2 threads, 3.58 GB with 4). That is unlike the design, where the batches set it (``runs/route-3.rst``).
