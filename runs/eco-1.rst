@@ -53,7 +53,7 @@ Only (e) gave a routed and connected block. With every signal wire destroyed and
 The stage on the block
 ----------------------
 
-``flow/eco.tcl`` ran on the same block from its routed database, with one thread and the hold uncertainty at 50.07 ps. The session read the kit's RVT cells alone, because the block holds no LVT or SLVT masters, and was otherwise the stage as committed.
+``flow/eco.tcl`` ran on the same block from its routed database, with one thread and the hold uncertainty at 50.07 ps. The session read the kit's RVT cells alone, because the block holds no LVT or SLVT masters, and was otherwise the stage of commit 5bc001f, which set no parasitic estimates.
 
 =========================================  ==================  ==================
 figure                                     before              after
@@ -63,6 +63,10 @@ cells                                      7,692               7,722
 =========================================  ==================  ==================
 
 The hold session found 31 endpoints inside the 2 ps margin, inserted 30 hold buffers, moved none of the other cells (0.5 um at most) and rerouted 60 changed nets with the rest. The schedule's rows left 1,527, 273, 247, 4 and 0 violations in 443, 453, 441, 148 and 1 s, and the antenna check found no violation. The session took 1,655 s and 1.80 GB.
+
+A second hold session on the result, with the stage of 72124f1, found nothing to repair and wrote the database unchanged without routing::
+
+    eco: no min violation at the fast corner, database unchanged
 
 The setup session at SS did not complete. The block was synthesized by ORFS against the FF library, so setup at SS starts at -766 ps (TNS -196,337 ps). Repair first stopped for want of layer resistance::
 
