@@ -169,16 +169,16 @@ route: $(BUILD)/5_route.odb
 # nothing to repair passes its database on unchanged. One that changes cells
 # routes the whole block again, since the router does not start from the
 # kept wires (runs/eco-1.rst), so it runs as the route stage does.
-$(STAMPS)/eco: $(BUILD)/5_route.odb flow/eco.tcl flow/route_steps.tcl flow/memory_watch.sh $(FUNC_SDC) $(COMMON) FORCE
+$(STAMPS)/eco: $(BUILD)/5_route.odb flow/eco.tcl flow/route_steps.tcl flow/sized_free.c flow/memory_watch.sh $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs,$(ROUTE_THREADS) $(ROUTE_MALLOC))
 
 define run_eco
 	ECO_CORNER=$(1) ECO_IN=$(2) ECO_OUT=$(3) THREADS=$(ROUTE_THREADS) \
 	  flow/memory_watch.sh $(LOGS)/$(3).memory $(ROUTE_MEMORY_GB) \
-	  env GLIBC_TUNABLES=$(ROUTE_MALLOC) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3).log
+	  env LD_PRELOAD="$(abspath $(BUILD)/sized_free.so) $(JEMALLOC)" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3).log
 endef
 
-$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco $(BUILD)/sized_free.so
 	@mkdir -p $(LOGS)
 	$(call run_eco,fast,5_route,5_3_1_hold)
 	$(call run_eco,slow,5_3_1_hold,5_3_eco)

@@ -20,11 +20,13 @@ report_stage $::env(REPAIR_IN)_before_hold fast
 # repair with plain buffers alone took 24,624 of them and still left -70 ps
 # (pass-6). With HB2 to HB4 free, it took 18,649 and left -36.6 ps. Each
 # round visits every failing endpoint once, so a second round follows.
+# The margin is in the libraries' ps: until pass-12 it read 0.01, which
+# left nothing for the change from estimates to routed wires.
 unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
   HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 for {set round 0} {$round < 3} {incr round} {
   if {[sta::worst_slack_cmd min] >= 0.0} break
-  repair_timing -hold -hold_margin 0.01 -max_buffer_percent 30
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 }
 detailed_placement
 check_placement -verbose

@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 if {$::env(ROUTE_HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin 0.01 -max_buffer_percent 30
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 }
 detailed_placement
 global_route -start_incremental
