@@ -85,7 +85,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 place: $(BUILD)/3_place.odb
 
 # CLOCK TREE
-$(STAMPS)/tree: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_gate_split.tcl flow/scan_reorder.tcl flow/cts_clocks.sdc $(COMMON) FORCE
+$(STAMPS)/tree: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_gate_split.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/cts_clocks.sdc $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/4_1_tree.odb: $(STAMPS)/tree

@@ -52,6 +52,8 @@ proc cell_origin {name} {
     tree {clkload*}
     tree {cts_*}
     tree {clock_entry*}
+    tree {clock_trunk*}
+    tree {clock_tap*}
     tree {*_balance*}
     tree {sram_clock_buffer*}
     tree {*_copy_*}

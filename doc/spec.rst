@@ -260,13 +260,14 @@ The first synthesis replaced the plan's estimate of 50,000 cells. At ``NUM_QUEUE
 Clock tree and scan order
 -------------------------
 
-The clock enters mid-west through one strong buffer beside the pin, which drives the six root gates of the clock unit and the few registers of the unit itself. Below the root gates every register sits exactly one leaf cell below the tree:
+The clock enters mid-west through one strong buffer beside the pin, which drives the six root gates of the clock unit and a trunk for the unit's own registers. Each root gate drives a trunk of its own, two BUFx24 to the centre of the core, and from there an H-tree of four levels over the whole core. Every tap of every domain is therefore the same wire length from the entry, and a closed root gate stops its trunk too. Below the taps every register sits exactly one leaf cell below the tree:
 
 - Each synthesized leaf gate is copied so that every copy clocks at most 20 registers within 30 um.
 - Registers on a root net directly get a BUFx4f leaf buffer for each such group, whose delay is close to a leaf gate's.
-- The tree builder builds the entry net and the six root nets only, with the leaf cells as sinks, in clusters of eight on BUFx12. Nothing is built below a leaf cell.
+- Each leaf cell hangs on the tap of the 97 x 61 um box it stands in.
+- The tree builder builds the tap nets only, in clusters of eight on BUFx12, and its root buffer takes the place of the tap. Nothing is built above a tap or below a leaf cell.
 - Each SRAM clock pin gets its own BUFx12 beside the pin, fed from the nearest cluster net, so that the macro stands where a leaf cell would.
-- The roots are then brought to the latest main root's mean arrival at the slow corner by buffers ahead of each root gate and of the entry registers.
+- At the slow corner the taps of each root are first brought to the latest tap's mean arrival by buffers ahead of them. The roots are then brought to the latest main root's mean arrival by buffers ahead of each root gate and of the unit's trunk.
 
 The scan chains are stitched by location at placement and reordered once the tree exists, so that each chain visits its flops leaf by leaf and only one shift hop per leaf crosses between clock nets. The chains keep their flops and lengths.
 

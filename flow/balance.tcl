@@ -11,11 +11,12 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay chains are shortened first. Then every root gate and the entry
-# registers are brought to the latest main root's mean arrival by buffers
-# ahead of them.
+# Delay chains are shortened first, and the taps of each root brought
+# together. Then every root gate and the entry registers are brought to the
+# latest main root's mean arrival by buffers ahead of them.
 source $::env(FLOW_DIR)/clock_balance.tcl
 trim_delay_chains
+balance_taps
 balance_root_gates
 detailed_placement
 check_placement -verbose

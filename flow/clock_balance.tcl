@@ -102,7 +102,8 @@ proc balance_root_gates {} {
   # comes first, while the entry net drives only the root gates and that tree.
   if {[dict exists $means entry]} {
     set loads {}
-    foreach pin [get_pins -of_objects [get_nets clk_core_entry] -filter "direction == input"] {
+    set entry_net [get_nets -of_objects [get_pins u_clocks.u_core_main_gate.u_cell/CLK]]
+    foreach pin [get_pins -of_objects $entry_net -filter "direction == input"] {
       set name [get_full_name $pin]
       if {![string match u_clocks.u_*_gate.u_cell/* $name] && ![string match *_balance* $name]} { lappend loads $pin }
     }
@@ -142,6 +143,8 @@ proc balance_root_gates {} {
     }
     puts "clock balance: [llength $registers] entry registers at [format %.1f $entry_mean] ps lacked [format %.1f $lack] ps, $added buffers added"
   }
+  # A root that lacks less than half of one buffer's delay (about 30 ps here)
+  # is left early, since one buffer for 13 ps put the core root 20 ps late.
   dict for {root mean} $means {
     if {![string match u_*_gate $root]} continue
     set lack [expr {$target - $mean}]
@@ -149,7 +152,7 @@ proc balance_root_gates {} {
     set start [slow_arrival $pin]
     set location [lmap value [[sta::sta_to_db_inst [$pin instance]] getLocation] {ord::dbu_to_microns $value}]
     set added 0
-    while {$lack > 10.0 && $added < 24} {
+    while {$lack > 16.0 && $added < 24} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets -of_objects $pin] -load_pins [list $pin] \
         -location $location -buffer_name ${root}_balance -net_name ${root}_balanced
       incr added
@@ -255,5 +258,88 @@ proc trim_delay_chains {} {
     odb::dbNet_destroy $output_net
   }
   puts "clock balance: [llength $removed] delay buffers removed"
+  estimate_parasitics -placement
+}
+
+# TAP BALANCE
+# The builder gives a tap with many leaf cells one level more than a small
+# one, and its registers arrived 40 to 60 ps later at the slow corner
+# (tree-5). Within each root, the taps are brought to the latest tap's mean
+# arrival by buffers ahead of them. A tap is the first cell below the trunk
+# cells and the root gates.
+proc tree_tap {net} {
+  global tree_tap_of
+  set name [$net getName]
+  if {[info exists tree_tap_of($name)]} { return $tree_tap_of($name) }
+  set tap ""
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set above [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$above ne "NULL" && [regexp {^(clock_trunk|u_clocks\.)} [[$above getInst] getName]]} {
+        set tap [$inst getName]
+      } else {
+        set tap [tree_tap [[$inst findITerm A] getNet]]
+      }
+    } elseif {[string match ICG* $master] && ![string match u_clocks.* [$inst getName]]} {
+      set tap [tree_tap [[$inst findITerm CLK] getNet]]
+    }
+  }
+  set tree_tap_of($name) $tap
+  return $tap
+}
+
+proc balance_taps {} {
+  global tree_root_of tree_tap_of
+  array unset tree_root_of
+  array unset tree_tap_of
+  report_wns > /dev/null
+  set block [ord::get_db_block]
+  set sum {}
+  set count {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} continue
+    set tap [tree_tap [$db_pin getNet]]
+    if {$tap eq ""} continue
+    set time [slow_arrival $pin]
+    if {$time eq ""} continue
+    dict incr count $tap
+    dict set sum $tap [expr {[dict exists $sum $tap] ? [dict get $sum $tap] + $time : $time}]
+  }
+  set taps_of {}
+  set target {}
+  dict for {tap total} $sum {
+    set mean [expr {$total / [dict get $count $tap]}]
+    set root [tree_root [[[$block findInst $tap] findITerm A] getNet]]
+    dict lappend taps_of $root [list $tap $mean]
+    if {![dict exists $target $root] || $mean > [dict get $target $root]} { dict set target $root $mean }
+  }
+  set added 0
+  dict for {root taps} $taps_of {
+    set means [lsort -real [lmap item $taps {lindex $item 1}]]
+    puts "clock balance: $root, [llength $taps] taps from [format %.1f [lindex $means 0]] to [format %.1f [lindex $means end]] ps"
+    foreach item $taps {
+      lassign $item tap mean
+      set lack [expr {[dict get $target $root] - $mean}]
+      set pin [get_pins $tap/A]
+      set output [get_pins $tap/Y]
+      set start [slow_arrival $output]
+      set location [lmap value [[$block findInst $tap] getLocation] {ord::dbu_to_microns $value}]
+      set steps 0
+      while {$lack > 10.0 && $steps < 8} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+          -location $location -buffer_name ${tap}_balance -net_name ${tap}_balanced
+        incr steps
+        report_wns > /dev/null
+        if {[slow_arrival $output] - $start >= $lack - 6.0} break
+      }
+      incr added $steps
+    }
+  }
+  puts "clock balance: $added buffers ahead of taps"
+  detailed_placement
   estimate_parasitics -placement
 }

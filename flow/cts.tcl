@@ -5,8 +5,8 @@ set_parasitics_estimates
 set block [ord::get_db_block]
 
 # CLOCK ENTRY
-# A strong buffer beside the port drives the root gates and the core tree,
-# so the port's driving cell sees one short net.
+# A strong buffer beside the port drives the root gates and the clock
+# unit's trunk, so the port's driving cell sees one short net.
 set port_net [[$block findBTerm clk_core] getNet]
 set port_box [[$block findBTerm clk_core] getBBox]
 set entry_x [expr {[[$block getCoreArea] xMin] + 2000}]
@@ -44,22 +44,23 @@ foreach name {u_core_main_gate u_core_always_gate u_host_main_gate u_host_always
 split_clock_gates $block $root_gate_names 20 30000
 
 # ROOT GATES
-# The six root gates sit beside the entry buffer. Their clock pins leave
-# the net while the trees are built and return afterwards. They are FIRM,
-# because the builder otherwise moves each gate towards the centre of its
-# tree: in pass-4 it moved them 70 to 200 um from the entry, and the entry
+# The six root gates sit beside the entry buffer, and each drives a trunk
+# of its own, so that a closed gate stops its trunk too. They are FIRM, so
+# that no later step moves them: in pass-4 the builder moved them 70 to
+# 200 um from the entry, and the entry
 # net then reached them over unbuffered wires of 100 to 165 ps at FF, which
-# the balance at SS did not follow (runs/pass-4.rst).
+# the balance at SS did not follow (runs/pass-4.rst). The trunk is a long
+# load, so the strongest gate is taken.
+set root_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set offset 3000
-set root_gate_pins {}
+set root_gates {}
 foreach name {u_core_main_gate u_core_always_gate u_host_main_gate u_host_always_gate u_sata_main_gate u_sata_always_gate} {
   set gate [$block findInst u_clocks.$name.u_cell]
+  $gate swapMaster $root_master
   $gate setLocation [expr {$entry_x + $offset}] [expr {$entry_y - 3000}]
   $gate setPlacementStatus PLACED
-  incr offset 2000
-  set pin [$gate findITerm CLK]
-  lappend root_gate_pins $pin
-  $pin disconnect
+  incr offset 3000
+  lappend root_gates $gate
 }
 
 # SRAM CLOCKS
@@ -80,7 +81,7 @@ detailed_placement
 # the placement check (DPL-0006 in pass-5). The entry buffer is held too,
 # since the builder otherwise moves it towards the registers of its own
 # net, and the port then drives that wire (60 ps at SS in tree-4).
-foreach pin $root_gate_pins { [$pin getInst] setPlacementStatus FIRM }
+foreach gate $root_gates { $gate setPlacementStatus FIRM }
 $entry setPlacementStatus FIRM
 
 # UNGATED LEAVES
@@ -128,19 +129,62 @@ foreach net [concat $root_nets [list $entry_net]] {
 puts "clock tree: $leaf_count leaf buffers for ungated registers"
 detailed_placement
 
+# TRUNKS
+# Each root gate drives a trunk of two BUFx24, about 90 um apart, to the
+# centre of the core, where its H-tree starts. The clock unit's own
+# registers get a trunk from the entry net and a tap at its end.
+source $::env(FLOW_DIR)/clock_trunk.tcl
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set unit_leaves {}
+foreach pin [$entry_net getITerms] {
+  if {![$pin isOutputSignal] && [$pin getInst] ni $root_gates} { lappend unit_leaves $pin }
+}
+set unit_x [expr {$centre_x - 12000}]
+set unit_trunk [clock_trunk $block BUFx24_ASAP7_75t_SL clock_trunk_unit $entry_net $entry_x $entry_y $unit_x $centre_y 2]
+set unit_tap [clock_buffer $block BUFx16f_ASAP7_75t_SL clock_tap_unit $unit_trunk $unit_x [expr {$centre_y - 1080}]]
+foreach pin $unit_leaves {
+  $pin disconnect
+  $pin connect $unit_tap
+}
+set clock_tap_nets [list [$unit_tap getName]]
+
+# H-TREES
+# Each trunk ends in an H-tree of its own over the whole core, four levels
+# deep, so that every tap of every domain is the same wire length from the
+# entry. Taps stand at the centres of boxes of 97 x 61 um.
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+foreach gate $root_gates {
+  set root_net [[$gate findITerm GCLK] getNet]
+  set leaves [clock_leaves $root_net]
+  if {![llength $leaves]} continue
+  set name clock_trunk_[string map {u_ "" _gate ""} [lindex [split [$gate getName] .] 1]]
+  lassign [$gate getLocation] gate_x gate_y
+  set trunk [clock_trunk $block BUFx24_ASAP7_75t_SL ${name}_trunk $root_net $gate_x $gate_y $centre_x $centre_y 2]
+  foreach {box box_leaves} [clock_halves $core_box $leaves] suffix {0 1} {
+    if {[llength $box_leaves]} {
+      clock_branch $block ${name}_$suffix $trunk $box $box_leaves 1 4 {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+    }
+  }
+}
+puts "clock tree: [llength $clock_tap_nets] taps"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk* [$inst getName]] || [string match clock_tap* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # TREES
-# Only the entry and root nets are built, with the leaf gates and leaf
-# buffers as sinks, so the builder adds nothing below them. Built on every clock net,
-# it hung an H-tree of three BUFx16f behind each gate copy (9,006 buffers in
-# pass-10) and 2,500 dummy loads for balance. Clusters of eight leaf cells
-# within 30 um, each on a BUFx12, on M5 estimates.
+# The builder clusters the leaf cells under each tap, eight within 30 um on
+# a BUFx12, on M5 estimates. Only the tap nets are listed, because the
+# builder otherwise buffers the trunk and the H-trees again.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set root_names [list [$entry_net getName]]
-foreach net $root_nets { lappend root_names [$net getName] }
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_SL \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -clk_nets $root_names \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -clk_nets $clock_tap_nets \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 30 \
@@ -148,7 +192,26 @@ clock_tree_synthesis \
   -balance_levels \
   -dont_use_dummy_load \
   -repair_clock_nets
-foreach pin $root_gate_pins { $pin connect $entry_net }
+
+# The builder puts a root buffer of its own beside each tap, so a tap that
+# drives only that buffer is taken out. Taps with one leaf are not built.
+set removed 0
+foreach name $clock_tap_nets {
+  set tap_net [$block findNet $name]
+  set tap [[$tap_net getFirstOutput] getInst]
+  set loads {}
+  foreach pin [$tap_net getITerms] {
+    if {![$pin isOutputSignal]} { lappend loads $pin }
+  }
+  if {[llength $loads] != 1 || ![string match clkbuf_0_* [[[lindex $loads 0] getInst] getName]]} continue
+  set input_net [[$tap findITerm A] getNet]
+  [lindex $loads 0] disconnect
+  [lindex $loads 0] connect $input_net
+  odb::dbInst_destroy $tap
+  odb::dbNet_destroy $tap_net
+  incr removed
+}
+puts "clock tree: $removed taps replaced by the builder's root buffers"
 
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each macro pin gets a buffer of its own beside the pin, fed from the
