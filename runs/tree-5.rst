@@ -90,7 +90,7 @@ In a7 the tree stage placed 73 cells of our own (24 BUFx24 and 49 BUFx16f, two o
 Repair
 ------
 
-The flow's repair after the tree (``flow/cts_repair.tcl``, ``hold_repair.tcl`` and ``setup_recheck.tcl``) has not been run on a7 yet, so its setup and hold slack and its hold buffer count against pass-11 (5,596 hold buffers, clk_core setup -0.3 ps and hold at FF -3.4 ps at ``4_cts``) are not known.
+The flow's repair after the tree (``flow/cts_repair.tcl``, ``hold_repair.tcl`` and ``setup_recheck.tcl``) has not been run on a7. A detailed route of the full design took the machine's memory for the rest of the session, so a7's setup and hold slack and its hold buffer count against pass-11 (5,596 hold buffers, clk_core setup -0.3 ps and hold at FF -3.4 ps at ``4_cts``) are not known. The pairs now differ by 38.8 ps at most at SS against 65.6, so fewer hold buffers are expected, but that is not a result.
 
 What failed or went unchecked
 -----------------------------
@@ -98,5 +98,6 @@ What failed or went unchecked
 - Insertion still misses 350 ps at SS on clk_core and 420 ps on the divided clocks, by about 100 and 40 ps. With stages of 25 to 35 ps and 430 um to cover, the trunk and H-tree take close to 300 ps before the builder's root buffer, and we see no tree from the mid-west entry that meets the targets on these estimates. The figures on extracted parasitics, with the clock nets on M4 to M7, are not known yet.
 - The crossing pairs still differ by more than 20 ps.
 - In a5 the first tap balance stopped with an error, because it measured the arrival at an inverting tap's input, which sees the falling edge. It now measures at the tap's output, and a5's figures come from that second balance on the same tree.
-- A detailed route of the full design took the machine's memory while these trials ran, so c2 was not balanced or judged, and its twin without the split (c3) was stopped after its tree.
+- Because of that route, c2 was not balanced or judged, and its twin without the split (c3) was stopped after its tree.
+- The flow as committed was not rerun from the commit. It differs from a7's copy only in comments and in the root threshold above, which changes nothing on this placement.
 - The new tree has not been globally or detail routed, its idle power was not estimated, and the clock report's own cases (``make check-clock-cases``) were not rerun on it.
