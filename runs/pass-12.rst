@@ -64,3 +64,16 @@ The counting run's lines, right after the LEF files were read::
     [INFO DRT-0149] Reading tech and libs.
 
 jemalloc files a block freed by sized delete under the size that the caller gives, so each of these would put a 160-byte block in the 40-byte bin, and two objects could later share memory. They come between the LEF files and the router's start, while the session reads the Liberty files, the database and the constraints. That fits pass-11's corrupted instance name and its crash in a destructor at exit. Route-3's lab session read the database alone, which would explain why its probe saw no mismatch. The preload now drops the size and lets jemalloc look the block up.
+
+The third start routed the design. Pin access took 4 minutes, and the rows ran::
+
+    detail route: iteration 0 (14 0 3 8 0 8 0.95 1 1) left 48327 violations in 1085 s
+    detail route: iteration 1 (14 -2 3 8 8 8 0.95 1 1) left 10288 violations in 1030 s
+    detail route: iteration 2 (14 -5 3 8 8 8 0.95 1 1) left 9426 violations in 1085 s
+    detail route: iteration 3 (14 0 8 8 32 16 0.95 0 0) left 199 violations in 447 s
+    detail route: iteration 4 (14 -1 8 8 32 16 0.95 0 0) left 0 violations in 74 s
+    [INFO DRT-0198] Complete detail routing.
+    detail route: database written
+    peak rss 38.75 GB, exit 0
+
+The end step passed, no swap was used, and the session exited normally, against the DRT-0297 and the crash at exit of pass-11 under plain jemalloc. The route took 1 hour 8 minutes with 2.02 m of wire and 2,471,822 vias, and ``check_antennas`` found no violation. The swap file that was switched on as a guard during this run stayed empty.

@@ -33,6 +33,6 @@ The second iteration did not fall back between its batches as it does under jema
 
 The watch stopped the router 80% through the second iteration (18,106 violations left at that point). In pass-11 the same iteration peaked at 37.9 GB under jemalloc.
 
-So the route stage runs under jemalloc again (commit b81eda4). C++ sized deletes now go through ``flow/sized_free.c``, preloaded ahead of jemalloc, which frees each block by jemalloc's own record and counts the deletes whose size disagrees with it. That removes one possible cause of pass-11's DRT-0297, and the count shows whether the router ever gave a wrong size.
+So the route stage runs under jemalloc again (commit b81eda4), with C++ sized deletes going through ``flow/sized_free.c``, preloaded ahead of jemalloc. Its first version counted each sized delete against jemalloc's own record of the block. In the flow's route session it found twelve deletes of 40 bytes on blocks of 160, after the LEF files and before the router started, where the session reads the Liberty files, the database and the constraints. Under jemalloc each would file a 160-byte block in the 40-byte bin. The lab's session read the database alone, and its probe saw none. The counters, shared by 14 threads, slowed pin access from 9 to more than 49 minutes, so the version in the flow (d74fe95) drops the size and frees by jemalloc's record without counting.
 
-Not settled: the cause of DRT-0297. If the end step fails again, the next changes are the DRC report (``-output_drc``) and a session without the timing libraries.
+With it, pass-12's route reached no violation after five rows in 1 hour 8 minutes, peaked at 38.75 GB, and its end step wrote the database (``runs/pass-12.rst``). The deletes' source inside the session was not traced.

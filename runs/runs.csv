@@ -39,3 +39,4 @@ pass-11,4_cts (tree on entry and root nets; chains by leaf),-0.3,-0.3,53.1,99.8,
 pass-11,5_1_grt (repaired),-23.8,-303.8,31.4,186.1,-7.3,0,,35306,210026,pass-11.rst
 pass-11,5_route (0 violations after 7 iterations; 39.3 GB; database write failed with DRT-0297),,,,,,,0,,,pass-11.rst
 ci-2,ci (three steps side by side; 10 min 27 s),,,,,,,,,,ci-2.rst
+pass-12,5_route (jemalloc with sized_free; 0 violations after 5 iterations; 38.75 GB; 1 h 8 min),,,,,,,0,,209880,pass-12.rst
