@@ -40,7 +40,11 @@ foreach net [$block getNets] {
 }
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
-  set parasitics "read from $::env(CHECK_SPEF)"
+  if {$routed} {
+    set parasitics "extracted from the routed wires, read from $::env(CHECK_SPEF)"
+  } else {
+    set parasitics "read from $::env(CHECK_SPEF) on a database without wires"
+  }
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
