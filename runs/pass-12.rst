@@ -77,3 +77,67 @@ The third start routed the design. Pin access took 4 minutes, and the rows ran::
     peak rss 38.75 GB, exit 0
 
 The end step passed, no swap was used, and the session exited normally, against the DRT-0297 and the crash at exit of pass-11 under plain jemalloc. The route took 1 hour 8 minutes with 2.02 m of wire and 2,471,822 vias, and ``check_antennas`` found no violation. The swap file that was switched on as a guard during this run stayed empty.
+
+Final database and sign-off
+---------------------------
+
+``make final gds`` filled the routed database and streamed the GDS in 7 minutes (209,880 cells without fill and taps, 56.76% utilization, SLVT 2.72% of cells). ``signoff run signoff/nsb.toml`` then ran on the clone, whose folder has no copy of the locked files beside it, so ``lock`` was not compared there (N/A). What had ended when this record was written, after 50 minutes:
+
+===========  ======================  ==================================================================
+check        result                  figures
+===========  ======================  ==================================================================
+size         PASS 2 of 2
+design       PASS 14 of 14
+bench        PASS 15 of 15
+coverage     PASS 3 of 3
+mutants      PASS 2 of 2
+equiv        PASS 6 of 6             final netlist against the synthesized one
+gatesim      24 of 25                every test passes on the synthesized and the final netlist from
+                                     three random starts and from all ones; the item that fails is the
+                                     pending row, which now has nothing under it
+crossings    PASS 2 of 2
+placement    PASS 4 of 4
+lvs          PASS 7 of 7
+drc          PASS 3 of 3             the fakeram cells are empty in the GDS, so the SRAMs themselves
+                                     are not checked
+parasitics   PASS 3 of 3
+corners      PASS 11 of 11
+grid         PASS 7 of 7
+structure    FAIL 4 of 6             30 constant outputs (the AXI address bits 4 to 0, the upper
+                                     length bits, size and burst) and 2 unread inputs (``axi_bresp[0]``,
+                                     ``axi_rresp[0]``) not yet listed under ``[[allow]]``
+electrical   FAIL 6 of 13            slew over 0.32 ns at 417 pins at SS (worst 0.387 ns) and at 68 and
+                                     88 pins at TT and FF, among them clock pins of leaf clock gates
+                                     (0.399 ns at FF); 7 ``scan_in`` ports with no input buffer
+slack        FAIL 30 of 36           setup met in both modes at every corner; hold misses 447 endpoints
+                                     at SS (-112.5 ps), 959 at TT and 2,259 at FF (-138.6 ps) in func
+===========  ======================  ==================================================================
+
+The worst hold paths run between registers on one leaf of a late branch (``u_host.u_staging.bank_data[4][108]_reg`` to ``bank_data[4][73]_reg/SI`` at SS) and from a clk_sata leaf into ``spare_data`` at FF. The extracted clock report (``make check-clock`` with the finish stage's SPEF) shows why:
+
+==============  =====  =====
+figure          SS     FF
+==============  =====  =====
+insertion core  462.7  318.5
+insertion host  609.9  457.3
+insertion sata  565.2  439.0
+skew core       98.6   68.4
+skew host       240.6  205.4
+skew sata       206.4  193.4
+worst pair      95.1   109.4
+==============  =====  =====
+
+Mean arrivals at SS are 414.8, 432.3 and 422.5 ps, so the skew comes from a few late branches. The latest clk_host sink's path at SS::
+
+     12   71.3   34.1   28.2 2511.6 ^ clkbuf_4_6_0_clk_host/Y (BUFx12_ASAP7_75t_SL)
+      6   37.3   47.3  146.5 2658.1 ^ clkbuf_leaf_52_clk_host/Y (BUFx12_ASAP7_75t_SL)
+      8   16.4   56.0   82.9 2741.0 ^ _301063__copy_5/GCLK (ICGx4_ASAP7_75t_SL)
+
+A BUFx12 that drives 37 fF takes 146.5 ps, and a leaf gate with 16 fF 82.9 ps: the routed wires of the builder's last levels are far slower than the placement estimate on M5, which put these domains at 464 to 474 ps. These wires were not yet traced by layer. The trunk of tree-5 changes only the levels above the taps, so the leaf and cluster nets need their own fix (layer and rule for the builder's lowest nets, or smaller clusters) before the next pass. The stage report of the finish session, with both corners loaded, read hold at FF as -198.3 ps on clk_sata, the divided clocks' mixed latency, and is not used here.
+
+Own checks on the final database (``make checks``, 6 of 6 passed):
+
+- ``SCAN PASS 16 chains shift``, on the chains as reordered by leaf, 3,001 to 3,339 flops a chain.
+- ``RESET X PASS every control output known after each reset alone``.
+- Utilization 56.76% (52.96% at the floorplan), SLVT 2.72% of cells and 4.17% of cell area.
+- Idle power 7.13% of the workload's with standard cells alone (1.738 against 24.376 mW), and 17.58% with the configuration RAM's idle 2.548 mW counted. TT, extracted parasitics, typical-only SRAM views, so an estimate.
