@@ -141,3 +141,5 @@ Own checks on the final database (``make checks``, 6 of 6 passed):
 - ``RESET X PASS every control output known after each reset alone``.
 - Utilization 56.76% (52.96% at the floorplan), SLVT 2.72% of cells and 4.17% of cell area.
 - Idle power 7.13% of the workload's with standard cells alone (1.738 against 24.376 mW), and 17.58% with the configuration RAM's idle 2.548 mW counted. TT, extracted parasitics, typical-only SRAM views, so an estimate.
+
+Later in the same run, ``rtl`` failed 3 of 6 items: the final netlist's next states differed from the RTL at 34,002 of 52,319 registers, at 11 outputs (``msix_vector`` among them) and at 1,397 macro inputs, with 357 registers of the RTL and 170 unnamed registers of the netlist (``_301354_`` and on) left without a partner. ``equiv`` (final against synthesized) and every gate-level run passed on the same netlist, so the difference lies between the RTL and the synthesized netlist's register names or structure as that check pairs them. The cause was not found in this session.
