@@ -97,6 +97,7 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 - Insertion misses 350 and 420 ps at SS on every domain. Tree-5 gives about 450 ps on clk_core on placement estimates and explains why the die's size leaves little room below that with this tree.
 - Slew over 0.32 ns at up to 417 pins, and 7 `scan_in` ports without an input buffer.
 - `structure`: 30 constant AXI outputs and two unread response bits wait for `[[allow]]` entries with the interface's reason.
+- `rtl` fails on pass-12: as that check pairs registers, 34,002 of 52,319 next states differ from the RTL, with 357 RTL registers and 170 unnamed netlist registers left without a partner, while `equiv` and every gate-level run pass. The cause was not found.
 - The rest of pass-12's sign-off run (IR drop, routing, clocks, constraints, exceptions, goals, faults, record) had not ended when this was written.
 - No whole `make signoff` from a clean checkout has run, so there is no release run and no `runs/signoff.csv`. The changes made since pass-12 (trunk, hold sessions and margin, ECO stage) need that run.
 - The router's end step failed in pass-11 (DRT-0297) after sized deletes with a wrong size under jemalloc. `flow/sized_free.c` drops the size, and pass-12 wrote its database, but the deletes' source in the session was not traced.
