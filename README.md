@@ -40,7 +40,7 @@ Pass-12's final database unless marked (`runs/pass-12.rst`). Timing from `signof
 | hold, both modes, SS/TT/FF, extracted | >= 0 | -112.5 ps at SS (447 endpoints), -138.6 ps at FF (2,259 endpoints) in func (not met) | pass-12 sign-off |
 | insertion delay | 350 ps clk_core, 420 ps divided | 462.7, 609.9 and 565.2 ps at SS, 318.5, 457.3 and 439.0 ps at FF (not met) | pass-12 |
 | skew | 80 ps per domain and at crossings | 98.6, 240.6 and 206.4 ps at SS; crossing registers up to 95.1 ps at SS and 109.4 at FF; pairs against about 20 (not met) | pass-12 |
-| slew, capacitance, fanout | Liberty and SDC limits | slew over 0.32 ns at 417 pins at SS, 88 at FF, including leaf clock gates (not met) | pass-12 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits; clock slew at register clock pins at most 60 ps at TT | slew over 0.32 ns at 417 pins at SS, 88 at FF, including leaf clock gates; clock slew 87.6 ps at TT at 137 pins (not met) | pass-12 sign-off |
 | DRC, LVS | clean | DRC and LVS pass (the fakeram cells are empty in the GDS) | pass-12 sign-off |
 | equivalence, gate-level runs | final netlist | equivalence passes; every test passes on the synthesized and the final netlist from three random starts and all ones | pass-12 sign-off |
 | idle power ratio | at most 15%, standard cells | 7.13% (1.738 against 24.376 mW); 17.58% with the configuration RAM's idle 2.548 mW (TT, typical-only SRAM views; an estimate) | pass-12 |
@@ -103,7 +103,7 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 - The router's end step failed in pass-11 (DRT-0297) after sized deletes with a wrong size under jemalloc. `flow/sized_free.c` drops the size, and pass-12 wrote its database, but the deletes' source in the session was not traced.
 - The command interval is 15 or 16 at seeds 1 to 10, with under one cycle of margin at several seeds.
 - Mutants 6, 18 and 29 survive (`runs/bench-5.rst`). 6 and 29 change logic that the ports cannot reach (`doc/verification.rst`, design review U1 and U2), and 18 shows only in power.
-- The Liberty models carry no derates or clock uncertainty, and an output's model arc is its latest arrival (`runs/views-1.rst`). The views have not been built on a routed database.
+- The Liberty models carry no derates or clock uncertainty, and an output's model arc is its latest arrival. The views built on pass-12's final database pass their check (`runs/views-2.rst`), but they are not the release's.
 - 280 nets with one pin are reported in repair after global routing (RSZ-0104 in pass-12); they were not traced.
 
 `signoff/pending` lists the misses that a sign-off run reports, and `runs/` records each run.
