@@ -145,3 +145,5 @@ Own checks on the final database (``make checks``, 6 of 6 passed):
 Later in the same run, ``rtl`` failed 3 of 6 items: the final netlist's next states differed from the RTL at 34,002 of 52,319 registers, at 11 outputs (``msix_vector`` among them) and at 1,397 macro inputs, with 357 registers of the RTL and 170 unnamed registers of the netlist (``_301354_`` and on) left without a partner. ``equiv`` (final against synthesized) and every gate-level run passed on the same netlist, so the difference lies between the RTL and the synthesized netlist's register names or structure as that check pairs them. The cause was not found in this session.
 
 Still later: ``constrained`` (19 of 19), ``sdc`` (20 of 20) and ``macros`` (15 of 15) passed, and ``clocks`` failed 2 of 16 items, the clock slew at TT in both modes (87.6 ps at ``port_lane[4].sata_completion_data[5]_reg/CLK`` against 60, at 137 of 51,767 pins). The views and their check on this database are in ``runs/views-2.rst``.
+
+``ir`` passed, static, with the M9 straps as ideal sources: 2.23% drop on VDD (15.6 mV worst) and 2.14% on VSS (15.0 mV), against 3%.

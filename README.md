@@ -45,7 +45,7 @@ Pass-12's final database unless marked (`runs/pass-12.rst`). Timing from `signof
 | equivalence, gate-level runs | final netlist | equivalence passes; every test passes on the synthesized and the final netlist from three random starts and all ones | pass-12 sign-off |
 | idle power ratio | at most 15%, standard cells | 7.13% (1.738 against 24.376 mW); 17.58% with the configuration RAM's idle 2.548 mW (TT, typical-only SRAM views; an estimate) | pass-12 |
 | SLVT share | at most 35% of cells | 2.72% of cells, 4.17% of area | pass-12 |
-| static IR drop | 3% per rail | not yet read | |
+| static IR drop | 3% per rail | 2.23% on VDD and 2.14% on VSS, with the M9 straps as ideal sources and 2 mW for each SRAM (the block's own share) | pass-12 sign-off |
 | standard cells | planned size 185,000, ceiling 370,000 | 184,989 synthesized, 209,880 routed without fill and taps; `size` passes | pass-12 |
 | utilization at floorplan | 53%, outline 1.6:1 | 52.96% at floorplan, 56.76% final, die 393.12 x 248.40 um | pass-12 |
 | `fis_stall_cycles` | 0 | 0 | `18d2178` |
@@ -98,7 +98,7 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 - Slew over 0.32 ns at up to 417 pins, and 7 `scan_in` ports without an input buffer.
 - `structure`: 30 constant AXI outputs and two unread response bits wait for `[[allow]]` entries with the interface's reason.
 - `rtl` fails on pass-12: as that check pairs registers, 34,002 of 52,319 next states differ from the RTL, with 357 RTL registers and 170 unnamed netlist registers left without a partner, while `equiv` and every gate-level run pass. The cause was not found.
-- The rest of pass-12's sign-off run (IR drop, routing, clocks, constraints, exceptions, goals, faults, record) had not ended when this was written.
+- The rest of pass-12's sign-off run (routing, exceptions, goals, faults, record) had not ended when this was written.
 - No whole `make signoff` from a clean checkout has run, so there is no release run and no `runs/signoff.csv`. The changes made since pass-12 (trunk, hold sessions and margin, ECO stage) need that run.
 - The router's end step failed in pass-11 (DRT-0297) after sized deletes with a wrong size under jemalloc. `flow/sized_free.c` drops the size, and pass-12 wrote its database, but the deletes' source in the session was not traced.
 - The command interval is 15 or 16 at seeds 1 to 10, with under one cycle of margin at several seeds.
