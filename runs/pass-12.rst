@@ -147,3 +147,9 @@ Later in the same run, ``rtl`` failed 3 of 6 items: the final netlist's next sta
 Still later: ``constrained`` (19 of 19), ``sdc`` (20 of 20) and ``macros`` (15 of 15) passed, and ``clocks`` failed 2 of 16 items, the clock slew at TT in both modes (87.6 ps at ``port_lane[4].sata_completion_data[5]_reg/CLK`` against 60, at 137 of 51,767 pins). The views and their check on this database are in ``runs/views-2.rst``.
 
 ``ir`` passed, static, with the M9 straps as ideal sources: 2.23% drop on VDD (15.6 mV worst) and 2.14% on VSS (15.0 mV), against 3%.
+
+The run ended after 2 hours 21 minutes (``routing`` alone took 8,424 s of the run's clock, and passed 5 of 5; ``exceptions`` 3 of 3, ``goals`` 4 of 4)::
+
+    SIGNOFF FAIL nsb (not signed off): 21 passed; failed: gatesim, rtl, structure, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``gatesim`` failed only on its stale pending row, which is gone. ``record`` has no ``runs/signoff.csv`` row yet, since that is written by the release run.

@@ -39,4 +39,7 @@ pass-11,4_cts (tree on entry and root nets; chains by leaf),-0.3,-0.3,53.1,99.8,
 pass-11,5_1_grt (repaired),-23.8,-303.8,31.4,186.1,-7.3,0,,35306,210026,pass-11.rst
 pass-11,5_route (0 violations after 7 iterations; 39.3 GB; database write failed with DRT-0297),,,,,,,0,,,pass-11.rst
 ci-2,ci (three steps side by side; 10 min 27 s),,,,,,,,,,ci-2.rst
+pass-12,4_cts (second setup session resized an SRAM address buffer; hold at FF from report),-0.3,-0.3,58.2,59.8,-20.3,,,35068,209151,pass-12.rst
+pass-12,5_1_grt (repaired; hold at FF on placement estimates),0.7,0,55.3,194.8,-20.3,0,,35220,209880,pass-12.rst
 pass-12,5_route (jemalloc with sized_free; 0 violations after 5 iterations; 38.75 GB; 1 h 8 min),,,,,,,0,,209880,pass-12.rst
+pass-12,6_final (signoff run: setup met; hold -138.6 ps at FF; SIGNOFF FAIL with 21 passed),,,,,-138.6,,,35220,209880,pass-12.rst
