@@ -140,7 +140,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # RESTITCH
-  set previous_net $head_net
+  # The new first flop takes the net that fed the old one, so the port's
+  # input buffer stays at the head of the chain.
+  set previous_net [[[lindex $members 0] findITerm SI] getNet]
   foreach inst $ordered {
     set pin [$inst findITerm SI]
     $pin disconnect
