@@ -112,18 +112,16 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 cts: $(BUILD)/4_cts.odb
 
 # GLOBAL ROUTING AND REPAIR
-# Hold is repaired at the fast corner alone after the tree. Repair on the
-# global routes (ROUTE_HOLD_REPAIR=1) loads both corners and so sees the
-# divided clocks' mixed latency; by default what hold misses remain after
-# routing are left to the ECO on the routed database, at the fast corner.
-export ROUTE_HOLD_REPAIR ?= 0
-
-$(STAMPS)/grt: $(BUILD)/4_cts.odb flow/route.tcl flow/corner_report.tcl $(FUNC_SDC) $(COMMON) FORCE
-	$(call hash_inputs,$(ROUTE_HOLD_REPAIR))
+# Setup is repaired on the global routes with both corners loaded. Hold is
+# then repaired on them at the fast corner alone, in a session of its own
+# (flow/grt_hold.tcl): on placement estimates pass-12's hold at FF read
+# -20 ps and on its routed wires -138.6 ps.
+$(STAMPS)/grt: $(BUILD)/4_cts.odb flow/route.tcl flow/grt_hold.tcl flow/corner_report.tcl $(FUNC_SDC) $(COMMON) FORCE
+	$(call hash_inputs)
 
 $(BUILD)/5_2_repaired.odb: $(STAMPS)/grt
 	$(call run_stage,flow/route.tcl,5_1_grt)
-	$(call run_stage,flow/corner_report.tcl,5_2_repaired.fast,REPORT_IN=5_2_repaired REPORT_CORNER=fast)
+	$(call run_stage,flow/grt_hold.tcl,5_2_repaired)
 
 grt: $(BUILD)/5_2_repaired.odb
 
@@ -186,11 +184,23 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco $(BUILD)/sized_free.so
 eco: $(BUILD)/5_3_eco.odb
 
 # FILL AND FINAL DATABASE
-$(STAMPS)/final: $(BUILD)/5_3_eco.odb flow/finish.tcl $(FUNC_SDC) $(COMMON) FORCE
-	$(call hash_inputs)
+# The final stage takes the routed database as it stands (ECO = 0, the
+# default) or after the ECO stage (ECO = 1). Each ECO session that changes
+# a cell routes the whole block again, about 70 minutes and 39 GB, so two
+# of them would take a whole make signoff past the time of one session
+# on this machine; hold is repaired on the global routes instead.
+ECO ?= 0
+ifeq ($(ECO),1)
+FINAL_IN := 5_3_eco
+else
+FINAL_IN := 5_route
+endif
+
+$(STAMPS)/final: $(BUILD)/$(FINAL_IN).odb flow/finish.tcl $(FUNC_SDC) $(COMMON) FORCE
+	$(call hash_inputs,$(FINAL_IN))
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
-	$(call run_stage,flow/finish.tcl,6_final)
+	$(call run_stage,flow/finish.tcl,6_final,FINAL_IN=$(FINAL_IN))
 
 final: $(BUILD)/6_final.odb
 
@@ -367,12 +377,17 @@ ci-model:
 # The sign-off command first, then the project's own checks of what it does
 # not measure, then the hand-off views and their check. Every part runs even
 # when an earlier one fails.
+# The sign-off run records its figures in runs/signoff.csv. The project's
+# own checks and the views run beside it, since the sign-off run's routing
+# and rtl checks take most of its 2 h 21 min (pass-12).
 signoff: final gds
 	@status=0; \
-	signoff run signoff/nsb.toml || status=1; \
+	signoff run signoff/nsb.toml --record > $(LOGS)/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-clock CLOCK_SPEF=$(BUILD)/6_final.spef || status=1; \
 	$(MAKE) views check-views || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(LOGS)/signoff.log; \
 	exit $$status
 
 model:

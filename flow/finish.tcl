@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
-open_design $build_dir/5_3_eco.odb
+set final_in 5_3_eco
+if {[info exists ::env(FINAL_IN)]} { set final_in $::env(FINAL_IN) }
+open_design $build_dir/$final_in.odb
 
 # FILL
 # Filler only: decap cells placed after routing can break spacing to the wires.

@@ -19,21 +19,23 @@ write_db $build_dir/5_1_grt.odb
 # REPAIR ON ROUTED ESTIMATES
 # No buffer removal, since the hold buffers are in place by now.
 estimate_parasitics -global_routing
-repair_design
+# Sign-off's slew limit is the library's 320 ps. Pass-12 met it here and
+# missed it at 417 pins on the routed wires (up to 387 ps at SS), so the
+# repair keeps a fifth in hand.
+repair_design -slew_margin 20
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
-if {$::env(ROUTE_HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-}
-detailed_placement
+# The global route follows the cells that legalisation moves only when it
+# is told of them before: until pass-12 the two steps stood the other way.
 global_route -start_incremental
+detailed_placement
 global_route -end_incremental
 
 # ANTENNAS
 repair_antennas -iterations 5
-detailed_placement
 global_route -start_incremental
+detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/report.tcl
 report_stage 5_1_grt slow
-write_db $build_dir/5_2_repaired.odb
+write_db $build_dir/5_1_repaired.odb
