@@ -113,14 +113,19 @@ cts: $(BUILD)/4_cts.odb
 
 # GLOBAL ROUTING AND REPAIR
 # Setup is repaired on the global routes with both corners loaded. Hold is
-# then repaired on them at the fast corner alone, in a session of its own
-# (flow/grt_hold.tcl): on placement estimates pass-12's hold at FF read
-# -20 ps and on its routed wires -138.6 ps.
-$(STAMPS)/grt: $(BUILD)/4_cts.odb flow/route.tcl flow/grt_hold.tcl flow/corner_report.tcl $(FUNC_SDC) $(COMMON) FORCE
+# then repaired at the fast corner alone, with the clock nets' global-route
+# parasitics (flow/grt_hold.tcl): on placement estimates pass-12's hold at
+# FF read -20 ps and on its routed wires -138.6 ps.
+$(STAMPS)/grt: $(BUILD)/4_cts.odb flow/route.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
-$(BUILD)/5_2_repaired.odb: $(STAMPS)/grt
+$(BUILD)/5_1_repaired.odb: $(STAMPS)/grt
 	$(call run_stage,flow/route.tcl,5_1_grt)
+
+$(STAMPS)/grt_hold: $(BUILD)/5_1_repaired.odb flow/grt_hold.tcl $(FUNC_SDC) $(COMMON) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/5_2_repaired.odb: $(STAMPS)/grt_hold
 	$(call run_stage,flow/grt_hold.tcl,5_2_repaired)
 
 grt: $(BUILD)/5_2_repaired.odb
