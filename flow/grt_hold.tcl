@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 
-# HOLD REPAIR WITH ROUTED CLOCK NETS, AT THE FAST CORNER ALONE
+# HOLD REPAIR ON THE GLOBAL ROUTES, AT THE FAST CORNER ALONE
 # Pass-12 repaired hold on placement estimates only, where FF read -9 to
 # -20 ps before the route, and sign-off then found -138.6 ps at 2,259
 # endpoints on the routed wires. The builder's lower clock nets ran up to
@@ -24,81 +24,37 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$max_signal_layer 0.12
 global_route -congestion_iterations 30 -verbose
-set routed_spef $build_dir/5_2_global.spef
-estimate_parasitics -global_routing -spef_file $routed_spef
+estimate_parasitics -global_routing
 report_stage 5_1_repaired_global fast
 
-# CLOCK NETS
-# From the clock port through buffers, inverters and clock gates.
-set clock_nets [dict create]
-set work [list [[$block findBTerm clk_core] getNet]]
-while {[llength $work]} {
-  set net [lindex $work end]
-  set work [lrange $work 0 end-1]
-  if {[dict exists $clock_nets [$net getName]]} continue
-  dict set clock_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|ICG|HB|CKINV)} [[$inst getMaster] getName]]} continue
-    foreach output [$inst getITerms] {
-      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend work [$output getNet] }
-    }
-  }
-}
-
-# Keep the clock nets' global-route parasitics alone.
-set clock_spef $build_dir/5_2_clock.spef
-set in [open $routed_spef]
-set out [open $clock_spef w]
-set names [dict create]
-set section header
-set keep 1
-set kept 0
-while {[gets $in line] >= 0} {
-  if {$section eq "header"} {
-    if {[regexp {^\*D_NET (\S+)} $line -> id]} {
-      set section nets
-    } else {
-      if {[regexp {^(\*\d+) (\S+)$} $line -> id name]} { dict set names $id $name }
-      puts $out $line
-      continue
-    }
-  }
-  if {[regexp {^\*D_NET (\S+)} $line -> id]} {
-    set name $id
-    if {[dict exists $names $id]} { set name [dict get $names $id] }
-    set keep [dict exists $clock_nets [string map {\\ {}} $name]]
-    if {$keep} { incr kept }
-  }
-  if {$keep} { puts $out $line }
-}
-close $in
-close $out
-file delete $routed_spef
-puts "grt hold: [dict size $clock_nets] clock nets, $kept written with their global-route parasitics"
-if {$kept < [dict size $clock_nets] - 10} {
-  error "grt hold: only $kept of [dict size $clock_nets] clock nets found in the global-route parasitics"
-}
-
 # REPAIR
-# Data nets take placement estimates, which the repair updates at each
-# buffer. Repair on global-route parasitics reroutes the block at every
-# buffer and had placed none after 45 minutes on pass-12's database.
-estimate_parasitics -placement
-read_spef $clock_spef
-report_stage 5_2_repaired_before_hold fast
+# Repair on global-route parasitics reroutes the block at every buffer, and
+# had placed none after 45 minutes on pass-12's database. Here the nets keep
+# their global-route parasitics, read back as SPEF, and only the nets that
+# the repair changes take placement estimates. With placement estimates on
+# every data net, hold at FF read 13,546 failing endpoints on pass-12's
+# database, against 5,641 on the global routes. Legalisation and the new
+# routes moved a few endpoints again (-54.6 ps at two), so a second round
+# starts from the new routes.
 unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
   HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-global_route -start_incremental
-set before [llength [get_cells -quiet hold*]]
-for {set round 0} {$round < 3} {incr round} {
+set routed_spef $build_dir/5_2_global.spef
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing -spef_file $routed_spef
   if {[sta::worst_slack_cmd min] >= 0.0} break
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+  estimate_parasitics -placement
+  read_spef $routed_spef
+  global_route -start_incremental
+  set before [llength [get_cells -quiet hold*]]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    if {[sta::worst_slack_cmd min] >= 0.0} break
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+  }
+  puts "grt hold: round $round added [expr {[llength [get_cells -quiet hold*]] - $before}] hold buffers"
+  detailed_placement
+  global_route -end_incremental
 }
-puts "grt hold: [expr {[llength [get_cells -quiet hold*]] - $before}] hold buffers added"
-detailed_placement
-global_route -end_incremental
+file delete $routed_spef
 check_placement -verbose
 global_connect
 write_db $build_dir/5_2_repaired.odb
