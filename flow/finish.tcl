@@ -3,6 +3,21 @@ set final_in 5_3_eco
 if {[info exists ::env(FINAL_IN)]} { set final_in $::env(FINAL_IN) }
 open_design $build_dir/$final_in.odb
 
+# NET NAMES
+# The trunk of flow/clock_trunk.tcl gives each buffer's output net the
+# buffer's own name (73 of them in pass-13), and a Verilog netlist cannot
+# hold a cell and a wire of one name. Sign-off's Yosys stopped on them.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  if {[$block findNet ${name}_net] ne "NULL"} { error "finish: ${name}_net exists already" }
+  $net rename ${name}_net
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from their cells"
+
 # FILL
 # Filler only: decap cells placed after routing can break spacing to the wires.
 # Each threshold flavour needs its own filler beside its cells (DPL-0050).
