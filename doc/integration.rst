@@ -126,7 +126,7 @@ The three resets are synchronous, active low, and each acts on its own domain al
 Scan
 ----
 
-Every register is a scan flop (``SDFHx1``) in one of 16 chains, from ``scan_in[n]`` to ``scan_out[n]``. The chains are built per clock domain and stitched by placement. In pass-10 four chains are on clk_core, five on clk_host and seven on clk_sata, with 3,000 to 3,339 flops each. ``SDFHx1`` has only an inverted output, so every stage of a chain inverts, and ``scan_out[n]`` shows chain n's last stage through an AND with ``scan_mode``. The chain order of each build is written to ``scan_chains.txt`` beside the database.
+Every register is a scan flop (``SDFHx1``) in one of 16 chains, from ``scan_in[n]`` to ``scan_out[n]``. The chains are built per clock domain and stitched by placement. In pass-13 four chains are on clk_core, five on clk_host and seven on clk_sata, with 3,001 to 3,339 flops each (51,767 in all). After the tree is built each chain is reordered to visit the clock tree leaves one by one, and the input buffer of each ``scan_in`` port stays at the head of its chain. ``SDFHx1`` has only an inverted output, so every stage of a chain inverts, and ``scan_out[n]`` shows chain n's last stage through an AND with ``scan_mode``. The chain order of each build is written to ``scan_chains.txt`` beside the database.
 
 .. list-table::
    :header-rows: 1

@@ -43,3 +43,8 @@ pass-12,4_cts (second setup session resized an SRAM address buffer; hold at FF f
 pass-12,5_1_grt (repaired; hold at FF on placement estimates),0.7,0,55.3,194.8,-20.3,0,,35220,209880,pass-12.rst
 pass-12,5_route (jemalloc with sized_free; 0 violations after 5 iterations; 38.75 GB; 1 h 8 min),,,,,,,0,,209880,pass-12.rst
 pass-12,6_final (signoff run: setup met; hold -138.6 ps at FF; SIGNOFF FAIL with 21 passed),,,,,-138.6,,,35220,209880,pass-12.rst
+rtl-1,3_1_global (rtl check alone; A flow as is: 34,223 registers differ; B -nofsm: 22,024; C -keepdc: not finished),,,,,,,,,184989,rtl-1.rst
+pass-13,4_cts (9,265 hold buffers; last hold session cost setup at SS),-92.5,,26.7,163.9,10.0,,,,212609,pass-13.rst
+pass-13,5_1_grt (repaired on global routes; hold at FF before grt hold -57.6),-3.9,,27.6,168.8,-57.6,0,,,214060,pass-13.rst
+pass-13,5_2_repaired (1,100 hold buffers on global-route parasitics read back as SPEF; FF),,,,,-23.3,,,,215160,pass-13.rst
+pass-13,5_route (0 violations after 6 iterations; 38.96 GB; 1 h 26 min),,,,,,,0,,215160,pass-13.rst
