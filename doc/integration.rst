@@ -51,7 +51,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are the M9 straps of the block's grid: 18 straps each, 1.6 um wide at a 21.6 um pitch, running north to south over the full core height (y = 2.15 to 246.25 um). The first ``VSS`` strap starts at x = 5.36 um and the first ``VDD`` strap at x = 8.56 um. The chip's grid connects to these straps. There is one supply domain and no power switch.
 
-The specification limits static IR drop to 3% per rail, and drops through the levels of the hierarchy add. The block is signed off with its M9 straps as ideal sources and 2 mW taken for each of the 14 SRAMs, so sign-off measures the block's own drop alone, against the whole 3%. The drop of the chip's grid down to the straps comes on top, and the two together must stay within the chip's limit. The block's measured drop is its share. On pass-12's final database it was 2.23% on VDD and 2.14% on VSS, which leaves the chip's grid about 0.8% down to the straps. The release's figure comes from the sign-off run on its final database (figure ``ir_drop_pct``).
+The specification limits static IR drop to 3% per rail, and drops through the levels of the hierarchy add. The block is signed off with its M9 straps as ideal sources and 2 mW taken for each of the 14 SRAMs, so sign-off measures the block's own drop alone, against the whole 3%. The drop of the chip's grid down to the straps comes on top, and the two together must stay within the chip's limit. The block's measured drop is its share. In release 1.0 (pass-13) it was 2.22% (15.6 mV) at worst, which leaves the chip's grid about 0.8% down to the straps.
 
 Clocks and divider phase
 ------------------------
@@ -60,7 +60,41 @@ Clocks and divider phase
 
 ``div_sync`` fixes the phase. The ``clk_core`` rising edge that samples ``div_sync`` high is edge 0. From then on clk_host rises on every even edge and clk_sata on every edge whose number is a multiple of four, so edge 4 is the first rising edge of both. The neighbours that share ``div_sync`` count edges the same way, so a word launched on a clk_sata edge by either side is captured four ``clk_core`` periods later, and an AXI word two periods later. A ``div_sync`` pulse that agrees with the running phase changes nothing. A pulse that moves the phase may come only while ``rst_host_n`` and ``rst_sata_n`` are both asserted, and the block must then stay in those resets for at least 16 more ``clk_core`` cycles. ``div_sync`` passes one input register in the clock unit and takes the doorbell group's budget.
 
-The insertion ceilings of the specification are 350 ps on clk_core and 420 ps on clk_host and clk_sata, counted from the ``clk_core`` pin. The timing model gives the earliest and the latest register clock arrival as the clock pin's clock tree paths. The port budgets count from the mean arrival of each domain, which the skew report gives. The insertion and skew of the release are left for the release and come from the skew report of ``make check-clock`` on the final database.
+The insertion ceilings of the specification are 350 ps on clk_core and 420 ps on clk_host and clk_sata, counted from the ``clk_core`` pin. The timing model gives the earliest and the latest register clock arrival as the clock pin's clock tree paths. The port budgets count from the mean arrival of each domain, which the skew report gives. In release 1.0 (pass-13, ``make check-clock`` on the final SPEF) the block misses these ceilings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion SS
+     - mean SS
+     - skew SS
+     - insertion FF
+     - mean FF
+     - skew FF
+   * - clk_core
+     - 495.4 ps
+     - 448.7 ps
+     - 80.1 ps
+     - 351.6 ps
+     - 320.1 ps
+     - 59.4 ps
+   * - clk_host
+     - 517.7 ps
+     - 447.9 ps
+     - 107.5 ps
+     - 385.4 ps
+     - 317.2 ps
+     - 93.0 ps
+   * - clk_sata
+     - 521.0 ps
+     - 453.4 ps
+     - 100.6 ps
+     - 395.7 ps
+     - 325.0 ps
+     - 96.8 ps
+
+A chip that balances its own registers against the block should take the mean arrivals, which the port budgets count from.
 
 The timing model relates every port to ``clk_core``. An AXI port's arcs count from the ``clk_core`` edge that clk_host passes, and a FIS port's from the edge that clk_sata passes. A chip that times the model against its own divided clocks sees one ``clk_core`` period between the block and a neighbour, where the divider phase gives two periods (AXI) or four (FIS). Those paths need a multicycle path at the chip level (setup 2 and hold 1 for AXI, setup 4 and hold 3 for FIS), whose reason is the shared ``div_sync``.
 
@@ -98,7 +132,7 @@ The block's constraints give each port group an input and an output delay from t
      - 444 ps
      - 444 ps
 
-These are the func mode's budgets. In shift every port but the clock takes 4,000 ps, 40% of the scan period, against scan_clk. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs see 10 fF in the block's analysis. The slack against these budgets at SS and FF is left for the release and comes from the sign-off run on the final database (items ``setup`` and ``hold`` of both modes).
+These are the func mode's budgets. In shift every port but the clock takes 4,000 ps, 40% of the scan period, against scan_clk. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs see 10 fF in the block's analysis. In release 1.0 the worst setup and hold paths that miss lie inside the block (``README.md``). At the boundary, hold misses at ``scan_in[1]`` at SS (-16.1 ps in both modes), whose chain's first flop sits on a late leaf of the tree. The sign-off reports list the worst paths only, so the slack of every port group was not read one by one.
 
 Resets
 ------
@@ -204,7 +238,7 @@ The idle power ratio so far rests on estimated parasitics and is an estimate too
 Open items
 ----------
 
-- The final routed database does not exist yet, so every figure that the final run fills (insertion, skew, port slack, IR drop, the derate share of the model) is left for the release. The views and their check have run on the global-routed database of pass-10 only, with global-route parasitics in place of extracted ones (``runs/views-1.rst``).
+- The views and their check ran on release 1.0's final database (pass-13): the abstract passes 20 of 20 items, and the SS and FF models 17 of 17 each.
 - The block does not meet every target of the specification yet. ``README.md`` lists the misses.
 - The split of the 3% IR-drop limit between the chip's grid and the block has no agreed figure. The block takes the whole 3% from its straps in its own sign-off.
 - The model leaves out the block's derates and the earliest clock-to-output, as described above.

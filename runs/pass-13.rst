@@ -85,3 +85,27 @@ Final netlist
 -------------
 
 Sign-off's Yosys stopped on the first final netlist: ``clock_tap_core_always_0_0_1_1`` was both a cell and a wire. ``flow/clock_trunk.tcl`` names each trunk buffer's output net after the buffer, which the database allows and a Verilog netlist does not. 73 names clashed, and rtl, structure, crossings and equiv could not run. The final stage now renames such nets (``_net`` appended) before it writes anything. The run was stopped, and the final stage and everything after it ran again.
+
+Sign-off
+--------
+
+``make signoff`` ran ``signoff run signoff/nsb.toml --record`` beside the own checks, the clock report and the views, from 20:23. The run read the pending list of ``eb2e53e``, whose rows still gave pass-12's figures. It ended ``SIGNOFF FAIL: 24 checks passed, slack failed, and rtl, clocks and electrical were open``.
+
+Passed: lock, size, design, structure, bench, coverage, equiv, grid, mutants, placement, gatesim, power, crossings, drc, lvs, parasitics, corners, exceptions, constrained, sdc, macros, ir (2.22% at worst), routing (5 of 5) and goals. ``runs/signoff.csv`` holds its figures (setup -70.3 ps, hold -22.6 ps, 2.03 m of wire).
+
+- Hold: the worst path at FF runs from ``port_lane[1].u_port.data_word[30]_reg`` to ``u_gearbox_receive.u_rows.shifted[254]_reg`` (-22.6 ps), and 482 endpoints miss at FF, 10 at TT and one at SS. At SS the one is the ``scan_in[1]`` input to ``u_arbiter.last[24]_reg/SI`` (-16.1 ps), since the chain's first flop now hangs behind its input buffer on a late leaf. The global routes read -23.3 ps before the detailed route, so most of what remains was already there when the router started.
+- Setup: 23 endpoints miss at SS in func, by 70.3 ps at worst, all on the way from ``u_qptr.u_pointers.write_address[0]_reg`` to leaf clock gate enables (``_301208__copy_2/ENA``). The register's output passes three hold buffers (an HB4 of 110.7 ps at SS among them) before the path splits. The tree stage's last hold session put them there for a short path beside it. Setup repair on the global routes brought that path from -92.5 to -3.9 ps, and the detailed route lost the rest. The hold repair after global routing runs at FF alone and sees no setup at SS.
+- Slew: 424 pins at SS exceed 0.32 ns, worst ``_236142_/C1`` at 0.561 ns. Among the worst are delay cells' outputs (``hold45526/Y`` at 0.469 ns), which the repair after global routing could not see, since the hold repair comes after it.
+- The clock report (``make check-clock``) on the final SPEF:
+
+  =========  ==============  ==============  ==============  ==============
+  clock      insertion SS    skew SS         insertion FF    skew FF
+  =========  ==============  ==============  ==============  ==============
+  clk_core   495.4 (462.7)   80.1 (98.6)     351.6 (318.5)   59.4
+  clk_host   517.7 (609.9)   107.5 (240.6)   385.4 (457.3)   93.0
+  clk_sata   521.0 (565.2)   100.6 (206.4)   395.7 (439.0)   96.8
+  =========  ==============  ==============  ==============  ==============
+
+  Pass-12's figures are in brackets. Crossing registers are up to 60.8 ps apart at SS (``clk_sata`` to ``clk_core``) and 72.5 ps at FF (``clk_sata`` to ``clk_host``). Excerpts: ``runs/pass13_clock_skew.txt`` and ``runs/pass13_clock_crossing.txt``.
+- Own checks: scan shift through all 16 chains (51,767 flops), four-state reset, utilization (52.96% at floorplan, 57.42% final), SLVT share (2.73% of cells, 4.33% of area) and idle power pass. Idle power is 1.949 mW of standard cells against 25.330 mW in the workload, 7.69%. With the configuration RAM's 2.548 mW it is 17.75% (typical-only SRAM views, so an estimate).
+- Views: the abstract passes 20 of 20 items, the SS model 17 of 17 and the FF model 17 of 17.

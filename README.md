@@ -2,14 +2,64 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Status: not signed off.** Pass-13 (`runs/pass-13.rst`), the first whole `make signoff` from a clean clone, has routed the block with hold repaired on the global routes (at FF -23.3 ps at worst before the detailed route, against -107.2 ps on pass-12's routes) and is in its sign-off run on the inputs of `eb2e53e`. Until that run is recorded, the figures below are pass-12's, from commits up to `6cb94d5` and the runs recorded since, and each names its run in `runs/`. Pass-12 (`runs/pass-12.rst`, commit `d2b6b9b` with the route stage of `e4c8b62` and `d74fe95`, the RTL of `18d2178`) ended `SIGNOFF FAIL` with 21 checks passed, among them DRC, LVS, routing, equivalence, gate-level runs of the final netlist, crossings, grid, IR drop, constraints and exceptions, and setup met in both modes at every corner. Hold (up to -138.6 ps at FF), slew, clock slew and `rtl` failed, and the clock trees missed insertion and skew on extracted wires.
+**Release 1.0. Not signed off:** the release run ended `SIGNOFF FAIL`, with 24 of `signoff`'s checks passed. The figures below come from that run, pass-13 (`runs/pass-13.rst`): one whole `make signoff` in a clean clone, on the inputs of `eb2e53e`, with the RTL of `18d2178`. It was started from a clean checkout of `3f5c27c`, and the clone was moved forward twice while `make` ran, by commits that changed only the stages from global routing on (hold repair on the global routes) and the final stage (net names), which `make` then redid. The release commit adds records and documents to `eb2e53e` and changes no input of the flow or of sign-off but `signoff/pending`.
 
-- Bench and coverage: `signoff run` on pass-12 passes design, bench (15 of 15), coverage and mutants on `18d2178` (lines 99.05%, branches 98.35%; 27 of 30 and 20 of 20 mutants, `runs/bench-5.rst`). Gate-level runs pass on the synthesized and the final netlist of pass-12.
-- Layout: pass-12 (`runs/pass-12.rst`), routed in 1 hour 8 minutes with 38.75 GB at most under jemalloc, with C++ sized deletes freed by jemalloc's own record (`runs/route-5.rst`); pass-11's end step had failed on a corrupted instance name. Tree trials: `runs/tree-4.rst` and `runs/tree-5.rst`; cells by kind: `runs/cells-1.rst`; router memory: `runs/route-3.rst` to `runs/route-5.rst`; the ECO stage on a lab block: `runs/eco-1.rst`.
-- Own checks on pass-12's final database: 6 of 6 pass (`runs/pass-12.rst`).
-- Since pass-12 the flow has taken the trunk and H-trees of tree-5, a second hold session after the tree, a hold margin of 10 ps in place of 0.01 ps, setup repair without buffer removal, and the ECO stage after routing. None of these has run on the whole design yet.
+![pass-13 final database (routed and filled), cells coloured by unit (grey: fill, tree, repair and hold buffers), drawn by flow/layout_picture.py](runs/pass13_final.png)
 
-![pass-12 final database (routed and filled), cells coloured by unit (grey: fill, tree, repair and hold buffers), drawn by flow/layout_picture.py](runs/pass12_final.png)
+## Release 1.0
+
+The release holds the RTL, the testbench and models, the constraints of both modes, the flow, the sign-off configuration with its pending list, the documents in `doc/` and the run records in `runs/`. `make signoff` builds from them the GDS, the final database and netlist, and the hand-off views in `build/nsb/views/`: GDS, netlists with and without fill and taps, SPEF and a Liberty model for SS and FF, the SDC of each mode as routed, and a LEF abstract. `runs/signoff.csv` holds the release run's figures. Chip integration is described in `doc/integration.rst`.
+
+Closed in this run:
+- DRC, LVS, equivalence, gate-level runs of the final netlist, crossings, the power grid, structure, placement, power, bench, coverage and mutants pass.
+- Hold misses 22.6 ps at FF at most (482 endpoints), against 138.6 ps (2,259) in pass-12. Hold is repaired on the global routes at the fast corner, with every net's global-route parasitics read back (`flow/grt_hold.tcl`).
+- The trunk and H-trees brought clk_host skew at SS from 240.6 to 107.5 ps and insertion from 609.9 to 517.7 ps.
+- The own checks pass: scan shift, four-state reset, utilization, SLVT share and the idle power ratio. The views pass their check.
+
+Open, each with its row in `signoff/pending`:
+- Setup at SS misses 70.3 ps at 23 clock-gate enables behind `u_qptr.u_pointers.write_address[0]_reg`. A hold buffer at the register's output serves a short path beside them.
+- Hold at FF misses by up to 22.6 ps at 482 endpoints, and 16.1 ps at SS at the `scan_in[1]` input.
+- Slew exceeds 0.32 ns at 424 pins at SS (worst 0.561 ns), many of them behind delay cells.
+- Insertion (495.4, 517.7 and 521.0 ps at SS) and skew (80.1, 107.5 and 100.6 ps at SS) miss the specification's 350, 420 and 80 ps. Crossing pairs are up to 60.8 ps apart, against about 20.
+- `rtl` fails because synthesis recodes state machines and merges registers with equal or constant inputs (`runs/rtl-1.rst`).
+- Clock slew at TT reaches 100.7 ps at 135 register clock pins, against 60.
+
+## Targets
+
+Pass-13's release run unless marked (`runs/pass-13.rst`). Timing from `signoff run` with extracted parasitics; clock figures from `make check-clock` on the final SPEF, one corner a session.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| setup, both modes, SS/TT/FF, extracted | WNS >= 0 | -70.3 ps at SS in func (23 endpoints behind `u_qptr.u_pointers.write_address[0]_reg`); met at TT and FF and in shift (not met) | pass-13 sign-off |
+| hold, both modes, SS/TT/FF, extracted | >= 0 | -22.6 ps at FF (482 endpoints), -11.9 ps at TT (10), -16.1 ps at SS (1, `scan_in[1]`) (not met) | pass-13 sign-off |
+| insertion delay | 350 ps clk_core, 420 ps divided | 495.4, 517.7 and 521.0 ps at SS, 351.6, 385.4 and 395.7 ps at FF (not met) | pass-13 |
+| skew | 80 ps per domain and at crossings | 80.1, 107.5 and 100.6 ps at SS, 59.4, 93.0 and 96.8 at FF; crossing registers up to 60.8 ps apart at SS and 72.5 at FF, against about 20 (not met) | pass-13 |
+| slew, capacitance, fanout | Liberty and SDC limits; clock slew at register clock pins at most 60 ps at TT | slew over 0.32 ns at 424 pins at SS (worst 0.561 ns); clock slew 100.7 ps at TT at 135 pins (not met) | pass-13 sign-off |
+| DRC, LVS | clean | DRC and LVS pass (the fakeram cells are empty in the GDS) | pass-13 sign-off |
+| equivalence, gate-level runs | final netlist | equivalence passes; every test passes on the synthesized and the final netlist from three random starts and all ones | pass-13 sign-off |
+| idle power ratio | at most 15%, standard cells | 7.69% (1.949 against 25.330 mW); 17.75% with the configuration RAM's idle 2.548 mW (TT, typical-only SRAM views; an estimate) | pass-13 |
+| SLVT share | at most 35% of cells | 2.73% of cells, 4.33% of area | pass-13 |
+| static IR drop | 3% per rail | 2.22% (15.6 mV) at worst, with the M9 straps as ideal sources and 2 mW for each SRAM (the block's own share) | pass-13 sign-off |
+| standard cells | planned size 185,000, ceiling 370,000 | 184,989 synthesized, 215,160 routed without fill and taps; `size` passes | pass-13 |
+| utilization at floorplan | 53%, outline 1.6:1 | 52.96% at floorplan, 57.42% final, die 393.12 x 248.40 um | pass-13 |
+| `fis_stall_cycles` | 0 | 0 | pass-13 sign-off |
+| `command_interval_cycles` | at most 16 | 15 at sign-off's seed; 15 or 16 at seeds 1 to 10 on `fe5aa61` | pass-13 sign-off, bench-4 |
+| `doorbell_latency_cycles` | at most 10 | 10 | pass-13 sign-off |
+| `fis_busy_pct` | recorded | 59 | pass-13 sign-off |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% and 100% (`mutants` passes) | pass-13 sign-off |
+| coverage | 90% of lines and branches | `coverage` passes (99.05% of lines and 98.35% of branches on the same RTL in bench-5) | pass-13 sign-off |
+| scan shift, 16 chains | every bit | `SCAN PASS 16 chains shift` on the final netlist (51,767 flops), chains reordered by leaf | pass-13 |
+| four-state reset | no unknown control output | `RESET X PASS every control output known after each reset alone` | pass-13 |
+
+## Worst paths
+
+From the release run's reports (`build/signoff/nsb/timing/MODE/CORNER/`), in ps:
+
+| check | corner | slack | from | to |
+| --- | --- | --- | --- | --- |
+| setup, func | SS | -70.3 | `u_qptr.u_pointers.write_address[0]_reg/QN` | `_301208__copy_2/ENA` (leaf clock gate), through three hold buffers (HB4 110.7 ps) |
+| hold, func | FF | -22.6 | `port_lane[1].u_port.data_word[30]_reg/QN` | `port_lane[1].u_port.u_gearbox_receive.u_rows.shifted[254]_reg/D` |
+| hold, func | SS | -16.1 | `scan_in[1]` | `u_arbiter.last[24]_reg/SI` |
 
 ## RTL freeze and later changes
 
@@ -30,33 +80,6 @@ The RTL was frozen at commit `038af37`: 170,099 synthesized cells at `NUM_QUEUES
 
 The RTL of `dc76c94` synthesizes to 184,761 cells (pass-10). The outline is the specification's frozen figure, a core of 388.8 by 244.08 um (die 97,651 um2 against the goal of 98,000), which that netlist fills to 52.9%; the floorplan no longer derives it from the cell area. The RTL of `18d2178` synthesizes to 184,989 cells and was routed in pass-12.
 
-## Targets
-
-Pass-12's final database unless marked (`runs/pass-12.rst`). Timing from `signoff run` with extracted parasitics; clock figures from `make check-clock` on the finish stage's SPEF, one corner a session.
-
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| setup, both modes, SS/TT/FF, extracted | WNS >= 0 | met at every corner in func and shift | pass-12 sign-off |
-| hold, both modes, SS/TT/FF, extracted | >= 0 | -112.5 ps at SS (447 endpoints), -138.6 ps at FF (2,259 endpoints) in func (not met) | pass-12 sign-off |
-| insertion delay | 350 ps clk_core, 420 ps divided | 462.7, 609.9 and 565.2 ps at SS, 318.5, 457.3 and 439.0 ps at FF (not met) | pass-12 |
-| skew | 80 ps per domain and at crossings | 98.6, 240.6 and 206.4 ps at SS; crossing registers up to 95.1 ps at SS and 109.4 at FF; pairs against about 20 (not met) | pass-12 |
-| slew, capacitance, fanout | Liberty and SDC limits; clock slew at register clock pins at most 60 ps at TT | slew over 0.32 ns at 417 pins at SS, 88 at FF, including leaf clock gates; clock slew 87.6 ps at TT at 137 pins (not met) | pass-12 sign-off |
-| DRC, LVS | clean | DRC and LVS pass (the fakeram cells are empty in the GDS) | pass-12 sign-off |
-| equivalence, gate-level runs | final netlist | equivalence passes; every test passes on the synthesized and the final netlist from three random starts and all ones | pass-12 sign-off |
-| idle power ratio | at most 15%, standard cells | 7.13% (1.738 against 24.376 mW); 17.58% with the configuration RAM's idle 2.548 mW (TT, typical-only SRAM views; an estimate) | pass-12 |
-| SLVT share | at most 35% of cells | 2.72% of cells, 4.17% of area | pass-12 |
-| static IR drop | 3% per rail | 2.23% on VDD and 2.14% on VSS, with the M9 straps as ideal sources and 2 mW for each SRAM (the block's own share) | pass-12 sign-off |
-| standard cells | planned size 185,000, ceiling 370,000 | 184,989 synthesized, 209,880 routed without fill and taps; `size` passes | pass-12 |
-| utilization at floorplan | 53%, outline 1.6:1 | 52.96% at floorplan, 56.76% final, die 393.12 x 248.40 um | pass-12 |
-| `fis_stall_cycles` | 0 | 0 | `18d2178` |
-| `command_interval_cycles` | at most 16 | 15 at sign-off's seed; 15 or 16 at seeds 1 to 10 on `fe5aa61` | `18d2178`, bench-4 |
-| `doorbell_latency_cycles` | at most 10 | 10 | `18d2178` |
-| `fis_busy_pct` | recorded | 59 | `18d2178` |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 20 of 20 (survivors 6, 18, 29) | `18d2178`, bench-5 |
-| coverage | 90% of lines and branches | 99.05% of lines and 98.35% of branches | `18d2178` |
-| scan shift, 16 chains | every bit | `SCAN PASS 16 chains shift` on the final netlist, chains reordered by leaf | pass-12 |
-| four-state reset | no unknown control output | `RESET X PASS every control output known after each reset alone` | pass-12 |
-
 ## Use
 
 The test command, which `.ci/run` calls, is `make ci`.
@@ -65,7 +88,7 @@ The test command, which `.ci/run` calls, is `make ci`.
 | --- | --- |
 | `make ci` | sign-off checks lock, design, bench, coverage and mutants, the reference model's tests, and the flow through global placement with the floorplan check and `signoff run --early` on the placed database, the three side by side (10 min 27 s in a fresh clone, `runs/ci-2.rst`); it ends with a count of passed and failed steps |
 | `make synth`, `floorplan`, `global`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow, stage by stage, into `build/nsb/`; a stage is rebuilt when the content of its inputs changes |
-| `make signoff` | the whole flow to GDS, `signoff run signoff/nsb.toml`, the own checks and the clock report |
+| `make signoff` | the whole flow to GDS (`ECO=1` adds the ECO stage), then `signoff run signoff/nsb.toml --record`, which writes `runs/signoff.csv`, beside the own checks, the clock report and the views with their check (about 5 h 45 min of stage time on this machine, `runs/pass-13.rst`) |
 | `make checks` | the own checks: scan shift through every chain, unknowns after each reset, utilization, SLVT share and the idle power ratio |
 | `make check-clock` | insertion, skew, crossing pairs and each clock pair's worst setup and hold path at SS and FF, one corner a session |
 | `make views` | the hand-off views from the final database into `build/nsb/views/`: GDS, netlists with and without fill and taps, SPEF and a Liberty model for SS and FF (one corner a session), the SDC of each mode as routed, and the LEF abstract |
@@ -93,16 +116,17 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 
 ## Open
 
-- Hold misses in both modes at every corner (pass-12). They sit behind late clock branches: on extracted wires the builder's lowest levels run far slower than their placement estimate (a BUFx12 with 37 fF took 146.5 ps), and clk_host's skew is 240.6 ps at SS. The trunk of tree-5 is in the flow but changes only the levels above the taps. The tree's lowest nets need their own fix, and the ECO stage (`runs/eco-1.rst`), which routes the whole block again when it changes a cell, has not run on the design.
-- Insertion misses 350 and 420 ps at SS on every domain. Tree-5 gives about 450 ps on clk_core on placement estimates and explains why the die's size leaves little room below that with this tree.
-- Slew over 0.32 ns at up to 417 pins, and 7 `scan_in` ports without an input buffer.
-- `structure`: 30 constant AXI outputs and two unread response bits wait for `[[allow]]` entries with the interface's reason.
-- `rtl` fails on pass-12: as that check pairs registers, 34,002 of 52,319 next states differ from the RTL, with 357 RTL registers and 170 unnamed netlist registers left without a partner, while `equiv` and every gate-level run pass. The cause was not found.
-- No whole `make signoff` from a clean checkout has run, so there is no release run and no `runs/signoff.csv`. The changes made since pass-12 (trunk, hold sessions and margin, ECO stage) need that run.
-- The router's end step failed in pass-11 (DRT-0297) after sized deletes with a wrong size under jemalloc. `flow/sized_free.c` drops the size, and pass-12 wrote its database, but the deletes' source in the session was not traced.
+`signoff/pending` lists each miss that the sign-off run reports, with its figure and cause, and `runs/` records each run.
+
+- Setup at SS (-70.3 ps) behind hold buffers that the tree stage put at a register's output. The hold repair after global routing runs at FF alone, and the next step is a setup session at SS on the same global-route parasitics after it.
+- Hold at FF (-22.6 ps, 482 endpoints) after the detailed route, where the global routes read -23.3 ps. The ECO stage (`make ECO=1`) would repair the rest on the routed wires, but each of its sessions routes the whole block again (about 70 minutes and 39 GB), so it is not in the release run.
+- Slew over 0.32 ns at 424 pins, many behind delay cells, and clock slew at TT (100.7 ps at 135 register clock pins).
+- Insertion and skew: the builder's lower clock nets run up to 1.7 times their estimated wire capacitance once routed (`runs/pass-13.rst`). Tree-5's trunk keeps skew near 100 ps, but insertion is still 495 to 521 ps at SS against 350 and 420.
+- `rtl`: synthesis recodes 11 state machines and merges registers with equal or constant inputs. A synthesis without both leaves 3,788 differing next states against 34,083, through 23 unpaired registers and the 11 `msix_vector` outputs (`runs/rtl-1.rst`). The flow has not taken it yet.
+- Hold repair on the global routes: its second round found nothing once the SPEF was read back, although the new routes read -23.3 ps; the cause was not found.
+- The trunk named its buffers' nets after the buffers, which the final stage now renames (73 nets); the trunk script itself still does it.
 - The command interval is 15 or 16 at seeds 1 to 10, with under one cycle of margin at several seeds.
 - Mutants 6, 18 and 29 survive (`runs/bench-5.rst`). 6 and 29 change logic that the ports cannot reach (`doc/verification.rst`, design review U1 and U2), and 18 shows only in power.
-- The Liberty models carry no derates or clock uncertainty, and an output's model arc is its latest arrival. The views built on pass-12's final database pass their check (`runs/views-2.rst`), but they are not the release's.
-- 280 nets with one pin are reported in repair after global routing (RSZ-0104 in pass-12); they were not traced.
-
-`signoff/pending` lists the misses that a sign-off run reports, and `runs/` records each run.
+- The Liberty models carry no derates or clock uncertainty, and an output's model arc is its latest arrival.
+- Every figure through an SRAM rests on the kit's typical-only fakeram views and is an estimate.
+- 280 nets with one pin are reported in repair after global routing (RSZ-0104); they were not traced.
