@@ -25,7 +25,7 @@ COMMON := flow/setup.tcl flow/report.tcl
 EARLY_DB ?= $(BUILD)/3_1_global.odb
 CHECK_DB ?= $(BUILD)/3_1_global.odb
 
-.PHONY: all ci synth floorplan global place cts grt route final eco gds views ci-flow early \
+.PHONY: all ci synth floorplan global place cts grt grt-report route final eco gds views ci-flow early \
 	check-floorplan check-constraints check-cases signoff model clean FORCE \
 	ci-signoff ci-model
 
@@ -113,22 +113,32 @@ cts: $(BUILD)/4_cts.odb
 
 # GLOBAL ROUTING AND REPAIR
 # Setup is repaired on the global routes with both corners loaded. Hold is
-# then repaired at the fast corner alone, with the clock nets' global-route
-# parasitics (flow/grt_hold.tcl): on placement estimates pass-12's hold at
-# FF read -20 ps and on its routed wires -138.6 ps.
+# then repaired on the global routes' parasitics (flow/grt_hold.tcl): on
+# placement estimates pass-12's hold at FF read -20 ps and on its routed
+# wires -138.6 ps. Hold within each clock is repaired with both corners
+# loaded, so that setup at SS guards each buffer, hold on the crossings at
+# the fast corner alone, then setup and slew at the slow corner alone.
 $(STAMPS)/grt: $(BUILD)/4_cts.odb flow/route.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/5_1_repaired.odb: $(STAMPS)/grt
 	$(call run_stage,flow/route.tcl,5_1_grt)
 
-$(STAMPS)/grt_hold: $(BUILD)/5_1_repaired.odb flow/grt_hold.tcl $(FUNC_SDC) $(COMMON) FORCE
+$(STAMPS)/grt_hold: $(BUILD)/5_1_repaired.odb flow/grt_hold.tcl flow/net_names.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/5_2_repaired.odb: $(STAMPS)/grt_hold
-	$(call run_stage,flow/grt_hold.tcl,5_2_repaired)
+	$(call run_stage,flow/grt_hold.tcl,5_2_1_hold,GRT_STEP=both GRT_IN=5_1_repaired GRT_OUT=5_2_1_hold)
+	$(call run_stage,flow/grt_hold.tcl,5_2_2_cross,GRT_STEP=fast GRT_IN=5_2_1_hold GRT_OUT=5_2_2_cross)
+	$(call run_stage,flow/grt_hold.tcl,5_2_repaired,GRT_STEP=slow GRT_IN=5_2_2_cross GRT_OUT=5_2_repaired)
 
 grt: $(BUILD)/5_2_repaired.odb
+
+# Hold at the fast corner on the global routes of the repaired database, a
+# report alone. It stays off the way to the detailed route, which it would
+# hold up by about ten minutes.
+grt-report: $(BUILD)/5_2_repaired.odb
+	$(call run_stage,flow/grt_hold.tcl,5_2_repaired.fast,GRT_STEP=report GRT_IN=5_2_repaired)
 
 # DETAILED ROUTING
 $(STAMPS)/route: $(BUILD)/5_2_repaired.odb flow/detail_route.tcl flow/route_steps.tcl flow/sized_free.c flow/memory_watch.sh $(FUNC_SDC) $(COMMON) FORCE
@@ -201,7 +211,7 @@ else
 FINAL_IN := 5_route
 endif
 
-$(STAMPS)/final: $(BUILD)/$(FINAL_IN).odb flow/finish.tcl $(FUNC_SDC) $(COMMON) FORCE
+$(STAMPS)/final: $(BUILD)/$(FINAL_IN).odb flow/finish.tcl flow/net_names.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs,$(FINAL_IN))
 
 $(BUILD)/6_final.odb: $(STAMPS)/final

@@ -1,22 +1,14 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/net_names.tcl
 set final_in 5_3_eco
 if {[info exists ::env(FINAL_IN)]} { set final_in $::env(FINAL_IN) }
 open_design $build_dir/$final_in.odb
 
 # NET NAMES
-# The trunk of flow/clock_trunk.tcl gives each buffer's output net the
-# buffer's own name (73 of them in pass-13), and a Verilog netlist cannot
-# hold a cell and a wire of one name. Sign-off's Yosys stopped on them.
+# The repair on the global routes renames them first (net_names.tcl); this
+# stage repeats it for a database that did not pass through that stage.
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  if {[$block findNet ${name}_net] ne "NULL"} { error "finish: ${name}_net exists already" }
-  $net rename ${name}_net
-  incr renamed
-}
-puts "finish: $renamed nets renamed apart from their cells"
+puts "finish: [rename_nets_apart_from_cells $block] nets renamed apart from their cells"
 
 # FILL
 # Filler only: decap cells placed after routing can break spacing to the wires.

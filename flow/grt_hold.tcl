@@ -1,20 +1,40 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/net_names.tcl
 
-# HOLD REPAIR ON THE GLOBAL ROUTES, AT THE FAST CORNER ALONE
+# REPAIR ON THE GLOBAL ROUTES, ONE STEP A SESSION
 # Pass-12 repaired hold on placement estimates only, where FF read -9 to
 # -20 ps before the route, and sign-off then found -138.6 ps at 2,259
 # endpoints on the routed wires. The builder's lower clock nets ran up to
 # 1.7 times their estimated wire capacitance once routed (runs/pass-13.rst),
-# and the global routes show the same late clock branches. One corner only,
-# since with two OpenSTA gives the divided clocks the slow latency up to
-# their divider at the fast corner too (hold_repair.tcl).
-open_design $build_dir/5_1_repaired.odb {fast}
+# and the global routes show the same late clock branches, so hold is
+# repaired here, on the global routes.
+#
+# OpenROAD's hold repair keeps a buffer off a path only if the setup slack
+# that the session sees would go negative, so a session with the fast corner
+# alone buffers paths that have no setup slack at SS. In pass-13 such a
+# session left setup at -70.3 ps at SS. With both corners loaded, though,
+# OpenSTA gives the divided clocks the slow latency up to their divider at
+# the fast corner too (hold_repair.tcl), which is wrong only where the
+# launch and the capture clock differ. The steps are therefore:
+#   both    slow and fast corners: hold within each clock, with setup at SS
+#           guarding every buffer, and slew at SS
+#   fast    fast corner alone: hold on the crossings between clocks and
+#           whatever the first step left
+#   slow    slow corner alone: setup and slew at SS, with the hold buffers
+#           kept as they are
+#   report  fast corner alone: hold after the three steps, no change
+set step $::env(GRT_STEP)
+array set step_corners {both {slow fast} fast {fast} slow {slow} report {fast}}
+if {![info exists step_corners($step)]} { error "GRT_STEP must be both, fast, slow or report, not '$step'" }
+set corners $step_corners($step)
+open_design $build_dir/$::env(GRT_IN).odb $corners
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 set_parasitics_estimates
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/report.tcl
+puts "grt $step: [rename_nets_apart_from_cells $block] nets renamed apart from their cells"
 
 # GLOBAL ROUTE
 # Routes restored from a database leave pins uncovered (GRT-0304), so the
@@ -24,41 +44,125 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$max_signal_layer 0.12
 global_route -congestion_iterations 30 -verbose
-estimate_parasitics -global_routing
-report_stage 5_1_repaired_global fast
 
-# REPAIR
+# GLOBAL-ROUTE PARASITICS THAT SURVIVE A REPAIR
 # Repair on global-route parasitics reroutes the block at every buffer, and
-# had placed none after 45 minutes on pass-12's database. Here the nets keep
-# their global-route parasitics, read back as SPEF, and only the nets that
-# the repair changes take placement estimates. With placement estimates on
-# every data net, hold at FF read 13,546 failing endpoints on pass-12's
-# database, against 5,641 on the global routes. Legalisation and the new
-# routes moved a few endpoints again (-54.6 ps at two), so a second round
-# starts from the new routes.
+# had placed none after 45 minutes on pass-12's database. Here every net
+# keeps its global-route parasitics, written and read back as SPEF for each
+# corner, and only the nets that a repair changes take placement estimates.
+# With placement estimates on every data net, hold at FF read 13,546
+# failing endpoints on pass-12's database, against 5,641 on the global routes.
+proc keep_global_route_parasitics {} {
+  global build_dir corners
+  # With several corners loaded, OpenROAD writes one file a corner and
+  # appends the corner's name.
+  set base $build_dir/5_2_global
+  estimate_parasitics -global_routing -spef_file $base.spef
+  estimate_parasitics -placement
+  foreach corner $corners {
+    set spef [expr {[llength $corners] > 1 ? "${base}_$corner.spef" : "$base.spef"}]
+    if {![file exists $spef]} { error "estimate_parasitics wrote no $spef" }
+    read_spef -corner $corner $spef
+    file delete $spef
+  }
+}
+
+proc hold_buffers {} { llength [get_cells -quiet hold*] }
+proc worst_hold {} { sta::time_sta_ui [sta::worst_slack_cmd min] }
+proc worst_setup {} { sta::time_sta_ui [sta::worst_slack_cmd max] }
+
 unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
   HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-set routed_spef $build_dir/5_2_global.spef
-for {set round 1} {$round <= 2} {incr round} {
-  estimate_parasitics -global_routing -spef_file $routed_spef
-  if {[sta::worst_slack_cmd min] >= 0.0} break
-  estimate_parasitics -placement
-  read_spef $routed_spef
-  global_route -start_incremental
-  set before [llength [get_cells -quiet hold*]]
-  for {set pass 0} {$pass < 3} {incr pass} {
-    if {[sta::worst_slack_cmd min] >= 0.0} break
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+
+# One repair round: parasitics from the global routes, the changes, then
+# legalisation and new global routes for the nets that moved. In a trial on
+# this pass's tree database, legalisation that was free to move every cell
+# shifted registers and their clock wires, and a second round that had
+# started from -11.3 ps at 33 endpoints ended at -24.9 ps. Cells that the
+# round neither added nor resized are therefore locked while it legalises,
+# so that only the new and resized cells move.
+proc repair_round {round body} {
+  set block [ord::get_db_block]
+  keep_global_route_parasitics
+  puts [format "grt %s: round %d before: setup %s ps, hold %s ps, %d hold buffers" \
+    $::step $round [worst_setup] [worst_hold] [hold_buffers]]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
   }
-  puts "grt hold: round $round added [expr {[llength [get_cells -quiet hold*]] - $before}] hold buffers"
+  global_route -start_incremental
+  uplevel 1 $body
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   global_route -end_incremental
 }
-file delete $routed_spef
-check_placement -verbose
-global_connect
-write_db $build_dir/5_2_repaired.odb
 
-# Hold on the new global routes
-estimate_parasitics -global_routing
-report_stage 5_2_repaired fast
+switch $step {
+  both {
+    # Crossings are left to the next step, which sees the fast corner's
+    # latency of the divided clocks as sign-off does. This false path is
+    # the session's alone, never sign-off's.
+    set clocks [lmap clock [all_clocks] {get_name $clock}]
+    foreach launch $clocks {
+      foreach capture $clocks {
+        if {$launch ne $capture} {
+          set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+        }
+      }
+    }
+    for {set round 1} {$round <= 2} {incr round} {
+      repair_round $round {
+        repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+        # Sign-off's slew limit is the library's 320 ps. The delay cells'
+        # weak outputs gave most of pass-13's 424 slew misses at SS.
+        repair_design -slew_margin 20
+      }
+    }
+  }
+  fast {
+    for {set round 1} {$round <= 3} {incr round} {
+      repair_round $round {
+        if {[sta::worst_slack_cmd min] < 0.0} {
+          repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+        }
+      }
+    }
+  }
+  slow {
+    # The hold buffers keep their cells: setup repair would otherwise size
+    # them up or remove them, and this session cannot see hold at FF.
+    set_dont_touch [get_cells -quiet hold*]
+    repair_round 1 {
+      repair_design -slew_margin 20
+      repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
+    }
+    unset_dont_touch [get_cells -quiet hold*]
+  }
+  report {}
+}
+
+if {$step ne "report"} {
+  check_placement -verbose
+  global_connect
+  write_db $build_dir/$::env(GRT_OUT).odb
+}
+
+keep_global_route_parasitics
+puts [format "grt %s: after: setup %s ps, hold %s ps, %d hold buffers" \
+  $step [worst_setup] [worst_hold] [hold_buffers]]
+# The first step's hold figures leave out the crossings.
+if {$step eq "report"} {
+  report_stage $::env(GRT_IN).fast $corners
+} else {
+  report_stage $::env(GRT_OUT) $corners
+}

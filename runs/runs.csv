@@ -49,3 +49,4 @@ pass-13,5_1_grt (repaired on global routes; hold at FF before grt hold -57.6),-3
 pass-13,5_2_repaired (1,100 hold buffers on global-route parasitics read back as SPEF; FF),,,,,-23.3,,,,215160,pass-13.rst
 pass-13,5_route (0 violations after 6 iterations; 38.96 GB; 1 h 26 min),,,,,,,0,,215160,pass-13.rst
 pass-13,6_final (release run: SIGNOFF FAIL with 24 passed; setup -70.3 ps at SS; hold -22.6 ps at FF),-70.3,,,,-22.6,,0,35851,215160,pass-13.rst
+ci-3,.ci/run on b5c8a22 (3 passed; 10 min 31 s),,,,,,,,,,ci-3.rst
