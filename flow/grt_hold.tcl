@@ -20,8 +20,8 @@ source $::env(FLOW_DIR)/net_names.tcl
 #           guarding every buffer, and slew at SS
 #   fast    fast corner alone: hold on the crossings between clocks and
 #           whatever the first step left
-#   slow    slow corner alone: setup and slew at SS, with the hold buffers
-#           kept as they are
+#   slow    slow corner alone: setup and slew at SS, with no buffer
+#           removed
 #   report  fast corner alone: hold after the three steps, no change
 set step $::env(GRT_STEP)
 array set step_corners {both {slow fast} fast {fast} slow {slow} report {fast}}
@@ -139,14 +139,20 @@ switch $step {
     }
   }
   slow {
-    # The hold buffers keep their cells: setup repair would otherwise size
-    # them up or remove them, and this session cannot see hold at FF.
-    set_dont_touch [get_cells -quiet hold*]
+    # Each chain reaches its scan_out port through an AND with scan_mode
+    # (flow/scan_stitch.tcl). Sign-off holds scan_mode at 0 in func, where
+    # the ports are constant, and times them at the 10 ns scan clock in
+    # shift. The flow leaves scan_mode free (setup.tcl), so this session
+    # would read them as clk_core outputs; their setup is cut here alone.
+    set_false_path -setup -to [get_ports scan_out*]
+    # The delay cells are not held with dont_touch: repair_design then stops
+    # on a net whose load is one (RSZ-3006, pass-14). Buffer removal is off,
+    # and a repair at SS alone touches only paths that miss setup there.
     repair_round 1 {
+      report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
       repair_design -slew_margin 20
       repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
     }
-    unset_dont_touch [get_cells -quiet hold*]
   }
   report {}
 }
