@@ -50,3 +50,8 @@ pass-13,5_2_repaired (1,100 hold buffers on global-route parasitics read back as
 pass-13,5_route (0 violations after 6 iterations; 38.96 GB; 1 h 26 min),,,,,,,0,,215160,pass-13.rst
 pass-13,6_final (release run: SIGNOFF FAIL with 24 passed; setup -70.3 ps at SS; hold -22.6 ps at FF),-70.3,,,,-22.6,,0,35851,215160,pass-13.rst
 ci-3,.ci/run on b5c8a22 (3 passed; 10 min 31 s),,,,,,,,,,ci-3.rst
+pass-14,5_2_1_hold (hold within each clock with SS and FF loaded; 2,277 hold and 147 slew buffers),1.8,,67.0,174.3,4.3,,,,216484,pass-14.rst
+pass-14,5_2_2_cross (hold at FF alone; 1,125 hold buffers),,,,,9.4,,,,217609,pass-14.rst
+pass-14,5_2_repaired (setup and slew at SS alone; 156 slew buffers),3.7,,73.8,229.7,,0,,,217765,pass-14.rst
+pass-14,5_route (0 violations after 6 iterations; 39.18 GB; 1 h 29 min),,,,,,,0,,217765,pass-14.rst
+tree-6,4_cts (leaf gates moved to their registers; TT on estimates: 0 clock pins over 60 ps against 161),-114.3,,,,10.0,,,,212497,tree-6.rst

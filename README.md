@@ -118,12 +118,12 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 
 `signoff/pending` lists each miss that the sign-off run reports, with its figure and cause, and `runs/` records each run.
 
-- Setup at SS (-70.3 ps) behind hold buffers that the tree stage put at a register's output. The hold repair after global routing runs at FF alone, and the next step is a setup session at SS on the same global-route parasitics after it.
+- Setup at SS (-70.3 ps) behind hold buffers that the tree stage put at a register's output. The hold repair after global routing ran at FF alone, where nothing guards setup at SS. Pass-14 (`92a8a2b`, `runs/pass-14.rst`) repairs hold within each clock with both corners loaded, crossings at FF alone and then setup and slew at SS alone, and reads +3.7 ps of setup at SS and at least +9.4 ps of hold at FF on the global routes. Its sign-off figures are not in this commit.
 - Hold at FF (-22.6 ps, 482 endpoints) after the detailed route, where the global routes read -23.3 ps. The ECO stage (`make ECO=1`) would repair the rest on the routed wires, but each of its sessions routes the whole block again (about 70 minutes and 39 GB), so it is not in the release run.
-- Slew over 0.32 ns at 424 pins, many behind delay cells, and clock slew at TT (100.7 ps at 135 register clock pins).
+- Slew over 0.32 ns at 424 pins, many behind delay cells, and clock slew at TT (100.7 ps at 135 register clock pins). Tree-6 (`runs/tree-6.rst`) found that leaf clock gates with no split stayed where global placement put them, up to 89.5 um from their registers; moved to their registers, no register clock pin is over 60 ps on the tree stage's estimates (161 before). The change is not yet in the flow.
 - Insertion and skew: the builder's lower clock nets run up to 1.7 times their estimated wire capacitance once routed (`runs/pass-13.rst`). Tree-5's trunk keeps skew near 100 ps, but insertion is still 495 to 521 ps at SS against 350 and 420.
 - `rtl`: synthesis recodes 11 state machines and merges registers with equal or constant inputs. A synthesis without both leaves 3,788 differing next states against 34,083, through 23 unpaired registers and the 11 `msix_vector` outputs (`runs/rtl-1.rst`). The flow has not taken it yet.
-- Hold repair on the global routes: its second round found nothing once the SPEF was read back, although the new routes read -23.3 ps; the cause was not found.
+- Hold repair on the global routes: its second round found nothing once the SPEF was read back, although the new routes read -23.3 ps. Pass-14 found the likely cause: the trunk's nets share their buffers' names, so OpenSTA dropped their SPEF parasitics (STA-1652), and hold read -95.3 ps where the global routes gave -116.1 ps. The nets are now renamed before the first SPEF is written (`flow/net_names.tcl`).
 - The trunk named its buffers' nets after the buffers, which the final stage now renames (73 nets); the trunk script itself still does it.
 - The command interval is 15 or 16 at seeds 1 to 10, with under one cycle of margin at several seeds.
 - Mutants 6, 18 and 29 survive (`runs/bench-5.rst`). 6 and 29 change logic that the ports cannot reach (`doc/verification.rst`, design review U1 and U2), and 18 shows only in power.
