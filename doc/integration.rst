@@ -51,7 +51,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are the M9 straps of the block's grid: 18 straps each, 1.6 um wide at a 21.6 um pitch, running north to south over the full core height (y = 2.15 to 246.25 um). The first ``VSS`` strap starts at x = 5.36 um and the first ``VDD`` strap at x = 8.56 um. The chip's grid connects to these straps. There is one supply domain and no power switch.
 
-The specification limits static IR drop to 3% per rail, and drops through the levels of the hierarchy add. The block is signed off with its M9 straps as ideal sources and 2 mW taken for each of the 14 SRAMs, so sign-off measures the block's own drop alone, against the whole 3%. The drop of the chip's grid down to the straps comes on top, and the two together must stay within the chip's limit. The block's measured drop is its share. In release 1.0 (pass-13) it was 2.22% (15.6 mV) at worst, which leaves the chip's grid about 0.8% down to the straps.
+The specification limits static IR drop to 3% per rail, and drops through the levels of the hierarchy add. The block is signed off with its M9 straps as ideal sources and 2 mW taken for each of the 14 SRAMs, so sign-off measures the block's own drop alone, against the whole 3%. The drop of the chip's grid down to the straps comes on top, and the two together must stay within the chip's limit. The block's measured drop is its share. In release 1.1 (pass-14) it was 2.22% (15.6 mV) on VDD and 2.14% on VSS at worst, which leaves the chip's grid the rest of the 3% down to the straps.
 
 Clocks and divider phase
 ------------------------
@@ -60,7 +60,7 @@ Clocks and divider phase
 
 ``div_sync`` fixes the phase. The ``clk_core`` rising edge that samples ``div_sync`` high is edge 0. From then on clk_host rises on every even edge and clk_sata on every edge whose number is a multiple of four, so edge 4 is the first rising edge of both. The neighbours that share ``div_sync`` count edges the same way, so a word launched on a clk_sata edge by either side is captured four ``clk_core`` periods later, and an AXI word two periods later. A ``div_sync`` pulse that agrees with the running phase changes nothing. A pulse that moves the phase may come only while ``rst_host_n`` and ``rst_sata_n`` are both asserted, and the block must then stay in those resets for at least 16 more ``clk_core`` cycles. ``div_sync`` passes one input register in the clock unit and takes the doorbell group's budget.
 
-The insertion ceilings of the specification are 350 ps on clk_core and 420 ps on clk_host and clk_sata, counted from the ``clk_core`` pin. The timing model gives the earliest and the latest register clock arrival as the clock pin's clock tree paths. The port budgets count from the mean arrival of each domain, which the skew report gives. In release 1.0 (pass-13, ``make check-clock`` on the final SPEF) the block misses these ceilings:
+The insertion ceilings of the specification are 350 ps on clk_core and 420 ps on clk_host and clk_sata, counted from the ``clk_core`` pin. The timing model gives the earliest and the latest register clock arrival as the clock pin's clock tree paths. The port budgets count from the mean arrival of each domain, which the skew report gives. In release 1.1 (pass-14, ``make check-clock`` on the final SPEF) the block misses these ceilings:
 
 .. list-table::
    :header-rows: 1
@@ -73,26 +73,26 @@ The insertion ceilings of the specification are 350 ps on clk_core and 420 ps on
      - mean FF
      - skew FF
    * - clk_core
-     - 495.4 ps
-     - 448.7 ps
-     - 80.1 ps
-     - 351.6 ps
-     - 320.1 ps
-     - 59.4 ps
+     - 510.6 ps
+     - 435.7 ps
+     - 102.1 ps
+     - 367.3 ps
+     - 308.3 ps
+     - 78.0 ps
    * - clk_host
-     - 517.7 ps
-     - 447.9 ps
-     - 107.5 ps
-     - 385.4 ps
-     - 317.2 ps
-     - 93.0 ps
+     - 541.2 ps
+     - 450.2 ps
+     - 129.9 ps
+     - 408.4 ps
+     - 320.0 ps
+     - 114.4 ps
    * - clk_sata
-     - 521.0 ps
-     - 453.4 ps
-     - 100.6 ps
-     - 395.7 ps
-     - 325.0 ps
-     - 96.8 ps
+     - 552.7 ps
+     - 460.9 ps
+     - 130.7 ps
+     - 418.4 ps
+     - 331.0 ps
+     - 117.6 ps
 
 A chip that balances its own registers against the block should take the mean arrivals, which the port budgets count from.
 
@@ -160,7 +160,7 @@ The three resets are synchronous, active low, and each acts on its own domain al
 Scan
 ----
 
-Every register is a scan flop (``SDFHx1``) in one of 16 chains, from ``scan_in[n]`` to ``scan_out[n]``. The chains are built per clock domain and stitched by placement. In pass-13 four chains are on clk_core, five on clk_host and seven on clk_sata, with 3,001 to 3,339 flops each (51,767 in all). After the tree is built each chain is reordered to visit the clock tree leaves one by one, and the input buffer of each ``scan_in`` port stays at the head of its chain. ``SDFHx1`` has only an inverted output, so every stage of a chain inverts, and ``scan_out[n]`` shows chain n's last stage through an AND with ``scan_mode``. The chain order of each build is written to ``scan_chains.txt`` beside the database.
+Every register is a scan flop (``SDFHx1``) in one of 16 chains, from ``scan_in[n]`` to ``scan_out[n]``. The chains are built per clock domain and stitched by placement. In pass-14 four chains are on clk_core, five on clk_host and seven on clk_sata, with 3,001 to 3,339 flops each (51,767 in all). After the tree is built each chain is reordered to visit the clock tree leaves one by one, and the input buffer of each ``scan_in`` port stays at the head of its chain. ``SDFHx1`` has only an inverted output, so every stage of a chain inverts, and ``scan_out[n]`` shows chain n's last stage through an AND with ``scan_mode``. The chain order of each build is written to ``scan_chains.txt`` beside the database.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ The idle power ratio so far rests on estimated parasitics and is an estimate too
 Open items
 ----------
 
-- The views and their check ran on release 1.0's final database (pass-13): the abstract passes 20 of 20 items, and the SS and FF models 17 of 17 each.
+- The views and their check ran on release 1.1's final database (pass-14): the abstract passes 20 of 20 items, and the SS and FF models 17 of 17 each.
 - The block does not meet every target of the specification yet. ``README.md`` lists the misses.
 - The split of the 3% IR-drop limit between the chip's grid and the block has no agreed figure. The block takes the whole 3% from its straps in its own sign-off.
 - The model leaves out the block's derates and the earliest clock-to-output, as described above.

@@ -55,3 +55,4 @@ pass-14,5_2_2_cross (hold at FF alone; 1,125 hold buffers),,,,,9.4,,,,217609,pas
 pass-14,5_2_repaired (setup and slew at SS alone; 156 slew buffers),3.7,,73.8,229.7,,0,,,217765,pass-14.rst
 pass-14,5_route (0 violations after 6 iterations; 39.18 GB; 1 h 29 min),,,,,,,0,,217765,pass-14.rst
 tree-6,4_cts (leaf gates moved to their registers; TT on estimates: 0 clock pins over 60 ps against 161),-114.3,,,,10.0,,,,212497,tree-6.rst
+pass-14,6_final (release 1.1 run: SIGNOFF OPEN with 24 passed; setup -54.4 ps at SS; hold -27.4 ps at FF),-54.4,,,,-27.4,,0,36132,217765,pass-14.rst

@@ -2,54 +2,56 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Release 1.0. Not signed off:** the release run ended `SIGNOFF FAIL`, with 24 of `signoff`'s checks passed. The figures below come from that run, pass-13 (`runs/pass-13.rst`): one whole `make signoff` in a clean clone, on the inputs of `eb2e53e`, with the RTL of `18d2178`. It was started from a clean checkout of `3f5c27c`, and the clone was moved forward twice while `make` ran, by commits that changed only the stages from global routing on (hold repair on the global routes) and the final stage (net names), which `make` then redid. The release commit adds records and documents to `eb2e53e` and changes no input of the flow or of sign-off but `signoff/pending`.
+**Release 1.1. Not signed off:** the release run ended `SIGNOFF OPEN` (not signed off), with 24 of `signoff`'s checks passed and rtl, slack, clocks and electrical open, each miss with its row in `signoff/pending`. The figures below come from that run, pass-14 (`runs/pass-14.rst`): one whole `make signoff` on the inputs of `92a8a2b`, with the RTL of `18d2178`, started with an empty `build/` on a new machine. Its stages through the route stage's repair ran on the files of `b5c8a22`, whose inputs to them are the same (their figures equal pass-13's to the last digit); the repair on the global routes ran from `b22a9c4` and its last step from `92a8a2b`, as the record describes. The release commit adds records and documents to `92a8a2b` and changes no input of the flow or of sign-off but `signoff/pending`. Release 1.0 (`b5c8a22`, pass-13) is the release before it.
 
-![pass-13 final database (routed and filled), cells coloured by unit (grey: fill, tree, repair and hold buffers), drawn by flow/layout_picture.py](runs/pass13_final.png)
+![pass-14 final database (routed and filled), cells coloured by unit (grey: fill, tree, repair and hold buffers), drawn by flow/layout_picture.py](runs/pass14_final.png)
 
-## Release 1.0
+## Release 1.1
 
 The release holds the RTL, the testbench and models, the constraints of both modes, the flow, the sign-off configuration with its pending list, the documents in `doc/` and the run records in `runs/`. `make signoff` builds from them the GDS, the final database and netlist, and the hand-off views in `build/nsb/views/`: GDS, netlists with and without fill and taps, SPEF and a Liberty model for SS and FF, the SDC of each mode as routed, and a LEF abstract. `runs/signoff.csv` holds the release run's figures. Chip integration is described in `doc/integration.rst`.
 
-Closed in this run:
-- DRC, LVS, equivalence, gate-level runs of the final netlist, crossings, the power grid, structure, placement, power, bench, coverage and mutants pass.
-- Hold misses 22.6 ps at FF at most (482 endpoints), against 138.6 ps (2,259) in pass-12. Hold is repaired on the global routes at the fast corner, with every net's global-route parasitics read back (`flow/grt_hold.tcl`).
-- The trunk and H-trees brought clk_host skew at SS from 240.6 to 107.5 ps and insertion from 609.9 to 517.7 ps.
+What changed since release 1.0: hold on the global routes is repaired with setup at SS guarding each delay cell (both corners loaded, crossings left to a session at FF alone), then setup and slew at SS alone; the trunk's nets no longer share their buffers' names, which had cost them their parasitics when the SPEF was read back; legalisation in each repair round moves only new and resized cells.
+
+Passed or improved in this run:
+- DRC, LVS, routing, equivalence, gate-level runs of the final netlist, crossings, the power grid and IR drop (2.22%), structure, placement, power, bench, coverage and mutants pass, as in release 1.0.
+- Setup at SS improved from -70.3 ps (23 endpoints) to -54.4 ps (32), and hold misses at FF fell from 482 endpoints to 291 (but by up to 27.4 ps against 22.6).
+- Slew misses at SS fell from 424 pins to 248.
 - The own checks pass: scan shift, four-state reset, utilization, SLVT share and the idle power ratio. The views pass their check.
 
 Open, each with its row in `signoff/pending`:
-- Setup at SS misses 70.3 ps at 23 clock-gate enables behind `u_qptr.u_pointers.write_address[0]_reg`. A hold buffer at the register's output serves a short path beside them.
-- Hold at FF misses by up to 22.6 ps at 482 endpoints, and 16.1 ps at SS at the `scan_in[1]` input.
-- Slew exceeds 0.32 ns at 424 pins at SS (worst 0.561 ns), many of them behind delay cells.
-- Insertion (495.4, 517.7 and 521.0 ps at SS) and skew (80.1, 107.5 and 100.6 ps at SS) miss the specification's 350, 420 and 80 ps. Crossing pairs are up to 60.8 ps apart, against about 20.
+- Setup at SS misses 54.4 ps at 32 endpoints, from `fetch_config_queue[2]_reg` to the arbiter's `not_empty` registers. A BUFx5 of the placement repair drives 62 loads (47.7 fF) in 184.5 ps on the way; the global routes read +3.7 ps on the same endpoints.
+- Hold at FF misses by up to 27.4 ps at 291 endpoints (the crossing `port_lane[4].u_rx_row_handoff.launch_data[3]_reg` to `host_rx_row_data[515]_reg`), by 9.9 ps at TT at 25, and by 12.0 ps at SS at the one `scan_in[1]` input path to `u_arbiter.last[24]_reg/SI` (16.1 ps in pass-13). The global routes read at least +9.4 ps at FF; the routed clock arrivals moved.
+- Slew exceeds 0.32 ns at 248 pins at SS (worst `_234923_/C2`, 0.590 ns), among them the `scan_en` loads of port 6.
+- Insertion (510.6, 541.2 and 552.7 ps at SS) and skew (102.1, 129.9 and 130.7 ps at SS) miss the specification's 350, 420 and 80 ps. Crossing pairs are up to 78.5 ps apart at SS, against about 20.
+- Clock slew at TT reaches 206.0 ps at 139 register clock pins, against 60.
 - `rtl` fails because synthesis recodes state machines and merges registers with equal or constant inputs (`runs/rtl-1.rst`).
-- Clock slew at TT reaches 100.7 ps at 135 register clock pins, against 60.
 
 ## Targets
 
-Pass-13's release run unless marked (`runs/pass-13.rst`). Timing from `signoff run` with extracted parasitics; clock figures from `make check-clock` on the final SPEF, one corner a session.
+Pass-14's release run unless marked (`runs/pass-14.rst`). Timing from `signoff run` with extracted parasitics; clock figures from `make check-clock` on the final SPEF, one corner a session.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, both modes, SS/TT/FF, extracted | WNS >= 0 | -70.3 ps at SS in func (23 endpoints behind `u_qptr.u_pointers.write_address[0]_reg`); met at TT and FF and in shift (not met) | pass-13 sign-off |
-| hold, both modes, SS/TT/FF, extracted | >= 0 | -22.6 ps at FF (482 endpoints), -11.9 ps at TT (10), -16.1 ps at SS (1, `scan_in[1]`) (not met) | pass-13 sign-off |
-| insertion delay | 350 ps clk_core, 420 ps divided | 495.4, 517.7 and 521.0 ps at SS, 351.6, 385.4 and 395.7 ps at FF (not met) | pass-13 |
-| skew | 80 ps per domain and at crossings | 80.1, 107.5 and 100.6 ps at SS, 59.4, 93.0 and 96.8 at FF; crossing registers up to 60.8 ps apart at SS and 72.5 at FF, against about 20 (not met) | pass-13 |
-| slew, capacitance, fanout | Liberty and SDC limits; clock slew at register clock pins at most 60 ps at TT | slew over 0.32 ns at 424 pins at SS (worst 0.561 ns); clock slew 100.7 ps at TT at 135 pins (not met) | pass-13 sign-off |
-| DRC, LVS | clean | DRC and LVS pass (the fakeram cells are empty in the GDS) | pass-13 sign-off |
-| equivalence, gate-level runs | final netlist | equivalence passes; every test passes on the synthesized and the final netlist from three random starts and all ones | pass-13 sign-off |
-| idle power ratio | at most 15%, standard cells | 7.69% (1.949 against 25.330 mW); 17.75% with the configuration RAM's idle 2.548 mW (TT, typical-only SRAM views; an estimate) | pass-13 |
-| SLVT share | at most 35% of cells | 2.73% of cells, 4.33% of area | pass-13 |
-| static IR drop | 3% per rail | 2.22% (15.6 mV) at worst, with the M9 straps as ideal sources and 2 mW for each SRAM (the block's own share) | pass-13 sign-off |
-| standard cells | planned size 185,000, ceiling 370,000 | 184,989 synthesized, 215,160 routed without fill and taps; `size` passes | pass-13 |
-| utilization at floorplan | 53%, outline 1.6:1 | 52.96% at floorplan, 57.42% final, die 393.12 x 248.40 um | pass-13 |
-| `fis_stall_cycles` | 0 | 0 | pass-13 sign-off |
-| `command_interval_cycles` | at most 16 | 15 at sign-off's seed; 15 or 16 at seeds 1 to 10 on `fe5aa61` | pass-13 sign-off, bench-4 |
-| `doorbell_latency_cycles` | at most 10 | 10 | pass-13 sign-off |
-| `fis_busy_pct` | recorded | 59 | pass-13 sign-off |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% and 100% (`mutants` passes) | pass-13 sign-off |
-| coverage | 90% of lines and branches | `coverage` passes (99.05% of lines and 98.35% of branches on the same RTL in bench-5) | pass-13 sign-off |
-| scan shift, 16 chains | every bit | `SCAN PASS 16 chains shift` on the final netlist (51,767 flops), chains reordered by leaf | pass-13 |
-| four-state reset | no unknown control output | `RESET X PASS every control output known after each reset alone` | pass-13 |
+| setup, both modes, SS/TT/FF, extracted | WNS >= 0 | -54.4 ps at SS in func (32 endpoints, `fetch_config_queue[2]_reg` to `u_arbiter.not_empty[4]_reg`); met at TT and FF and in shift (not met) | pass-14 sign-off |
+| hold, both modes, SS/TT/FF, extracted | >= 0 | -27.4 ps at FF (291 endpoints in func, 292 in shift), -9.9 ps at TT (25 in func, 24 in shift), -12.0 ps at SS in func (1, `scan_in[1]`) (not met) | pass-14 sign-off |
+| insertion delay | 350 ps clk_core, 420 ps divided | 510.6, 541.2 and 552.7 ps at SS, 367.3, 408.4 and 418.4 ps at FF (not met) | pass-14 |
+| skew | 80 ps per domain and at crossings | 102.1, 129.9 and 130.7 ps at SS, 78.0, 114.4 and 117.6 at FF; crossing registers up to 78.5 ps apart at SS and 79.0 at FF, against about 20 (not met) | pass-14 |
+| slew, capacitance, fanout | Liberty and SDC limits; clock slew at register clock pins at most 60 ps at TT | slew over 0.32 ns at 248 pins at SS (worst 0.590 ns), 145 at TT, 144 at FF; clock slew at TT 206.0 ps at worst (`u_host.u_staging.bank_data[4][85]_reg/CLK`), 139 register clock pins over 60 ps (not met) | pass-14 sign-off |
+| DRC, LVS | clean | DRC and LVS pass (the fakeram cells are empty in the GDS) | pass-14 sign-off |
+| equivalence, gate-level runs | final netlist | equivalence passes; every test passes on the synthesized and the final netlist from three random starts and all ones | pass-14 sign-off |
+| idle power ratio | at most 15%, standard cells | 7.65%; 17.67% with the configuration RAM's idle 2.548 mW (TT, typical-only SRAM views; an estimate) | pass-14 |
+| SLVT share | at most 35% of cells | 2.70% of cells, 4.29% of area | pass-14 |
+| static IR drop | 3% per rail | 2.22% (15.6 mV) on VDD and 2.14% on VSS at worst, with the M9 straps as ideal sources and 2 mW for each SRAM (the block's own share) | pass-14 sign-off |
+| standard cells | planned size 185,000, ceiling 370,000 | 184,873 by sign-off's count, 217,765 routed without fill and taps; `size` passes | pass-14 |
+| utilization at floorplan | 53%, outline 1.6:1 | 52.96% at floorplan, 57.72% final, die 393.12 x 248.40 um | pass-14 |
+| `fis_stall_cycles` | 0 | 0 | pass-14 sign-off |
+| `command_interval_cycles` | at most 16 | 15 at sign-off's seed; 15 or 16 at seeds 1 to 10 on `fe5aa61` | pass-14 sign-off, bench-4 |
+| `doorbell_latency_cycles` | at most 10 | 10 | pass-14 sign-off |
+| `fis_busy_pct` | recorded | 59 | pass-14 sign-off |
+| mutants | 85% of 30, 70% of 20 in control logic | `mutants` passes (survivors 6, 18 and 29) | pass-14 sign-off |
+| coverage | 90% of lines and branches | `coverage` passes (99.05% of lines and 98.35% of branches on the same RTL in bench-5) | pass-14 sign-off |
+| scan shift, 16 chains | every bit | `SCAN PASS 16 chains shift` on the final netlist (51,767 flops), chains reordered by leaf | pass-14 |
+| four-state reset | no unknown control output | `RESET X PASS every control output known after each reset alone` | pass-14 |
 
 ## Worst paths
 
@@ -57,9 +59,10 @@ From the release run's reports (`build/signoff/nsb/timing/MODE/CORNER/`), in ps:
 
 | check | corner | slack | from | to |
 | --- | --- | --- | --- | --- |
-| setup, func | SS | -70.3 | `u_qptr.u_pointers.write_address[0]_reg/QN` | `_301208__copy_2/ENA` (leaf clock gate), through three hold buffers (HB4 110.7 ps) |
-| hold, func | FF | -22.6 | `port_lane[1].u_port.data_word[30]_reg/QN` | `port_lane[1].u_port.u_gearbox_receive.u_rows.shifted[254]_reg/D` |
-| hold, func | SS | -16.1 | `scan_in[1]` | `u_arbiter.last[24]_reg/SI` |
+| setup, func | SS | -54.4 | `fetch_config_queue[2]_reg/QN` | `u_arbiter.not_empty[4]_reg/D`, through `place31666` (BUFx5, 62 loads, 184.5 ps) |
+| hold, func | FF | -27.4 | `port_lane[4].u_rx_row_handoff.launch_data[3]_reg/QN` | `host_rx_row_data[515]_reg/D` (clk_sata to clk_host) |
+| hold, func | TT | -9.9 | `host_tx_row_data[119]_reg/QN` | `host_tx_row_data[247]_reg/SI` |
+| hold, func | SS | -12.0 | `scan_in[1]` | `u_arbiter.last[24]_reg/SI` |
 
 ## RTL freeze and later changes
 
@@ -86,9 +89,9 @@ The test command, which `.ci/run` calls, is `make ci`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | sign-off checks lock, design, bench, coverage and mutants, the reference model's tests, and the flow through global placement with the floorplan check and `signoff run --early` on the placed database, the three side by side (10 min 27 s in a fresh clone, `runs/ci-2.rst`); it ends with a count of passed and failed steps |
+| `make ci` | sign-off checks lock, design, bench, coverage and mutants, the reference model's tests, and the flow through global placement with the floorplan check and `signoff run --early` on the placed database, the three side by side (10 min 27 s in a fresh clone, `runs/ci-2.rst`; 10 min 31 s on the release 1.0 commit, `runs/ci-3.rst`); it ends with a count of passed and failed steps |
 | `make synth`, `floorplan`, `global`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow, stage by stage, into `build/nsb/`; a stage is rebuilt when the content of its inputs changes |
-| `make signoff` | the whole flow to GDS (`ECO=1` adds the ECO stage), then `signoff run signoff/nsb.toml --record`, which writes `runs/signoff.csv`, beside the own checks, the clock report and the views with their check (about 5 h 45 min of stage time on this machine, `runs/pass-13.rst`) |
+| `make signoff` | the whole flow to GDS (`ECO=1` adds the ECO stage), then `signoff run signoff/nsb.toml --record`, which writes `runs/signoff.csv`, beside the own checks, the clock report and the views with their check (about 5 h 45 min of stage time on this machine, `runs/pass-13.rst`; pass-14 ran from 02:55 to 09:19 with a pause in its repair on the global routes, `runs/pass-14.rst`) |
 | `make checks` | the own checks: scan shift through every chain, unknowns after each reset, utilization, SLVT share and the idle power ratio |
 | `make check-clock` | insertion, skew, crossing pairs and each clock pair's worst setup and hold path at SS and FF, one corner a session |
 | `make views` | the hand-off views from the final database into `build/nsb/views/`: GDS, netlists with and without fill and taps, SPEF and a Liberty model for SS and FF (one corner a session), the SDC of each mode as routed, and the LEF abstract |
@@ -118,13 +121,14 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 
 `signoff/pending` lists each miss that the sign-off run reports, with its figure and cause, and `runs/` records each run.
 
-- Setup at SS (-70.3 ps) behind hold buffers that the tree stage put at a register's output. The hold repair after global routing ran at FF alone, where nothing guards setup at SS. Pass-14 (`92a8a2b`, `runs/pass-14.rst`) repairs hold within each clock with both corners loaded, crossings at FF alone and then setup and slew at SS alone, and reads +3.7 ps of setup at SS and at least +9.4 ps of hold at FF on the global routes. Its sign-off figures are not in this commit.
-- Hold at FF (-22.6 ps, 482 endpoints) after the detailed route, where the global routes read -23.3 ps. The ECO stage (`make ECO=1`) would repair the rest on the routed wires, but each of its sessions routes the whole block again (about 70 minutes and 39 GB), so it is not in the release run.
-- Slew over 0.32 ns at 424 pins, many behind delay cells, and clock slew at TT (100.7 ps at 135 register clock pins). Tree-6 (`runs/tree-6.rst`) found that leaf clock gates with no split stayed where global placement put them, up to 89.5 um from their registers; moved to their registers, no register clock pin is over 60 ps on the tree stage's estimates (161 before). The change is not yet in the flow.
-- Insertion and skew: the builder's lower clock nets run up to 1.7 times their estimated wire capacitance once routed (`runs/pass-13.rst`). Tree-5's trunk keeps skew near 100 ps, but insertion is still 495 to 521 ps at SS against 350 and 420.
+- Setup at SS (-54.4 ps at 32 endpoints) on one high-fanout select net from `fetch_config_queue[2]_reg` (a BUFx5 with 62 loads, 184.5 ps). The global routes read +3.7 ps there. Next: size or split that net in an ECO on the routed database, or give the repair on the global routes a margin for such nets.
+- Hold at FF (-27.4 ps, 291 endpoints), mostly at crossings, at TT (-9.9 ps, 25) and at SS (-12.0 ps at `scan_in[1]`), after the detailed route; the global routes read at least +9.4 ps at FF. The ECO stage (`make ECO=1`) would repair the rest on the routed wires, but each of its sessions routes the whole block again (about 70 to 90 minutes and 39 GB), so it is not in the release run.
+- Slew over 0.32 ns at 248 pins at SS, among them the `scan_en` loads of port 6.
+- Clock slew at TT (206.0 ps at worst, 139 register clock pins over 60 ps). Tree-6 (`runs/tree-6.rst`) found that leaf clock gates with no split stayed where global placement put them, up to 89.5 um from their registers; moved to their registers, 7 register clock pins are over 60 ps on the global routes, against 153. The change is in the flow after release 1.1 and has not run through a routed pass.
+- Insertion and skew: the builder's lower clock nets run up to 1.7 times their estimated wire capacitance once routed (`runs/pass-13.rst`). Insertion is 510.6 to 552.7 ps at SS against 350 and 420, and skew 102.1 to 130.7 ps; pass-14's latest sinks moved out from pass-13's for a cause not yet traced.
 - `rtl`: synthesis recodes 11 state machines and merges registers with equal or constant inputs. A synthesis without both leaves 3,788 differing next states against 34,083, through 23 unpaired registers and the 11 `msix_vector` outputs (`runs/rtl-1.rst`). The flow has not taken it yet.
-- Hold repair on the global routes: its second round found nothing once the SPEF was read back, although the new routes read -23.3 ps. Pass-14 found the likely cause: the trunk's nets share their buffers' names, so OpenSTA dropped their SPEF parasitics (STA-1652), and hold read -95.3 ps where the global routes gave -116.1 ps. The nets are now renamed before the first SPEF is written (`flow/net_names.tcl`).
-- The trunk named its buffers' nets after the buffers, which the final stage now renames (73 nets); the trunk script itself still does it.
+- The trunk names its buffers' nets after the buffers; `flow/net_names.tcl` renames them (73 nets) in the first session that writes SPEF, since OpenSTA dropped such nets' SPEF parasitics (STA-1652) and sign-off's Yosys cannot read such a netlist. The trunk script itself still does it.
+- The flow times `scan_out` as clk_core outputs, since it leaves `scan_mode` free; only the setup step on the global routes cuts them. The fast step put delay cells on those paths that sign-off does not need.
 - The command interval is 15 or 16 at seeds 1 to 10, with under one cycle of margin at several seeds.
 - Mutants 6, 18 and 29 survive (`runs/bench-5.rst`). 6 and 29 change logic that the ports cannot reach (`doc/verification.rst`, design review U1 and U2), and 18 shows only in power.
 - The Liberty models carry no derates or clock uncertainty, and an output's model arc is its latest arrival.
