@@ -3,7 +3,12 @@
 # levels behind each such gate, and those branches set the skew (tree-3:
 # clk_host 124 ps at SS, 79 ps with the copies). Each leaf gate is copied so
 # that every copy clocks one compact group, found by halving the group at
-# its median across the longer side.
+# its median across the longer side. A gate whose group needs no split is
+# moved to the centre of its registers as well. Until pass-14, 182 of 767
+# gates kept the place that global placement gave them: 73 gates stood more
+# than 10 um from their registers' centre and 11 more than 30 um, up to
+# 89.5 um, and those wires gave 161 register clock pins more than 60 ps of
+# slew at TT (runs/tree-6.rst).
 
 proc split_sink_group {sinks max_sinks max_extent} {
   set xs {}
@@ -49,8 +54,7 @@ proc split_clock_gates {block keep_names max_sinks max_extent} {
     }
     if {[llength $sinks] < 2} continue
     set groups [split_sink_group $sinks $max_sinks $max_extent]
-    if {[llength $groups] < 2} continue
-    incr split
+    if {[llength $groups] > 1} { incr split }
 
     set master [$gate getMaster]
     set index 0

@@ -124,7 +124,7 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 - Setup at SS (-54.4 ps at 32 endpoints) on one high-fanout select net from `fetch_config_queue[2]_reg` (a BUFx5 with 62 loads, 184.5 ps). The global routes read +3.7 ps there. Next: size or split that net in an ECO on the routed database, or give the repair on the global routes a margin for such nets.
 - Hold at FF (-27.4 ps, 291 endpoints), mostly at crossings, at TT (-9.9 ps, 25) and at SS (-12.0 ps at `scan_in[1]`), after the detailed route; the global routes read at least +9.4 ps at FF. The ECO stage (`make ECO=1`) would repair the rest on the routed wires, but each of its sessions routes the whole block again (about 70 to 90 minutes and 39 GB), so it is not in the release run.
 - Slew over 0.32 ns at 248 pins at SS, among them the `scan_en` loads of port 6.
-- Clock slew at TT (206.0 ps at worst, 139 register clock pins over 60 ps). Tree-6 (`runs/tree-6.rst`) found that leaf clock gates with no split stayed where global placement put them, up to 89.5 um from their registers; moved to their registers, 7 register clock pins are over 60 ps on the global routes, against 153. The change is in the flow after release 1.1 and has not run through a routed pass.
+- Clock slew at TT (206.0 ps at worst, 139 register clock pins over 60 ps). Tree-6 (`runs/tree-6.rst`) found that leaf clock gates with no split stayed where global placement put them, up to 89.5 um from their registers; moved to their registers, 7 register clock pins are over 60 ps on the global routes, against 153. The change is in the flow since the commit after release 1.1 and has not run through a routed pass.
 - Insertion and skew: the builder's lower clock nets run up to 1.7 times their estimated wire capacitance once routed (`runs/pass-13.rst`). Insertion is 510.6 to 552.7 ps at SS against 350 and 420, and skew 102.1 to 130.7 ps; pass-14's latest sinks moved out from pass-13's for a cause not yet traced.
 - `rtl`: synthesis recodes 11 state machines and merges registers with equal or constant inputs. A synthesis without both leaves 3,788 differing next states against 34,083, through 23 unpaired registers and the 11 `msix_vector` outputs (`runs/rtl-1.rst`). The flow has not taken it yet.
 - The trunk names its buffers' nets after the buffers; `flow/net_names.tcl` renames them (73 nets) in the first session that writes SPEF, since OpenSTA dropped such nets' SPEF parasitics (STA-1652) and sign-off's Yosys cannot read such a netlist. The trunk script itself still does it.
