@@ -56,3 +56,9 @@ pass-14,5_2_repaired (setup and slew at SS alone; 156 slew buffers),3.7,,73.8,22
 pass-14,5_route (0 violations after 6 iterations; 39.18 GB; 1 h 29 min),,,,,,,0,,217765,pass-14.rst
 tree-6,4_cts (leaf gates moved to their registers; TT on estimates: 0 clock pins over 60 ps against 161),-114.3,,,,10.0,,,,212497,tree-6.rst
 pass-14,6_final (release 1.1 run: SIGNOFF OPEN with 24 passed; setup -54.4 ps at SS; hold -27.4 ps at FF),-54.4,,,,-27.4,,0,36132,217765,pass-14.rst
+pass-15,4_cts,-114.3,,32.7,160.2,10.0,,,35477,212497,pass-15.rst
+pass-15,5_1_grt,-0.1,,52.1,191.4,,,,35756,214089,pass-15.rst
+pass-15,5_2_repaired (repair on the global routes),6.1,,79.7,192.8,,,,36166,218017,pass-15.rst
+pass-15,5_route (0 violations after 5 iterations; 39.01 GB; 1 h 27 min),,,,,,,0,,218017,pass-15.rst
+eco-2,5_route of pass-14 (Vt swaps; own STA on extracted wires),3.5,,,,-19.2,,,,217765,eco-2.rst
+eco-2,6_final of pass-15 (Vt swaps; own STA on extracted wires),12.8,,,,-22.6,,,,218017,eco-2.rst

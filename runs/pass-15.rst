@@ -1,0 +1,36 @@
+Leaf clock gates at their registers through a routed pass (pass-15)
+===================================================================
+
+Pass-14 ended with clock slew at TT over 60 ps at 139 register clock pins, up to 206.0 ps, and tree-6 (``runs/tree-6.rst``) traced the larger part of that to leaf clock gates left where global placement had put them. This pass is the whole ``make signoff`` on commit ``852fc43``, whose only change to the flow against pass-14 (inputs of ``92a8a2b``) is that move of the leaf gates in ``flow/clock_gate_split.tcl``.
+
+The run
+-------
+
+``make signoff THREADS=8`` started at 14:20 in the project's own checkout, with ``build/`` linked to an empty folder, and ran every stage from synthesis. The detailed route ran alone under jemalloc with ``flow/sized_free.c`` and 14 threads from 16:37 to 18:04, five iterations (48,747, 9,966, 8,884, 175 and 0 violations), with a peak of 39.01 GB and no swap. Wire on M5 to M7 was 237,751, 304,929 and 41,307 um, with 2,508,292 vias. The final stage and the GDS followed by 18:12, when ``signoff run`` started beside the own checks, the clock report and the views.
+
+Figures are at SS for setup and FF for hold, in ps, on placement estimates up to ``4_cts`` and on global routes after it. The first step's hold figures leave out the crossings.
+
+===========================  =======  ======================  ========================  ============================
+stage                        cells    setup core, host, sata  hold core, host, sata     added
+===========================  =======  ======================  ========================  ============================
+``4_cts``                    212,497  -114.3, 32.7, 160.2     10.0, 10.0, 10.0
+``5_1_grt`` (repaired)       214,089  -0.1, 52.1, 191.4
+``both``, before             214,089  +9.6 worst              -108.2 worst, 2,829 ends
+``5_2_1_hold`` (``both``)    216,976  9.6, 77.0, 117.0        10.0, 3.5, -1.5           2,761 hold, 126 slew buffers
+``fast``, before             216,976                          -53.5 worst, 917 ends
+``5_2_2_cross`` (``fast``)   217,916                          10.1, 10.0, 10.0          940 hold
+``slow``, before             217,916  +6.1 worst
+``5_2_repaired`` (``slow``)  218,017  6.1, 79.7, 192.8                                  101 slew buffers, 18 resized
+===========================  =======  ======================  ========================  ============================
+
+Against pass-14: the tree stage reads setup 21.8 ps worse at SS (-114.3 against -92.5), from the repair sessions' different choices as in tree-6's trial; the route stage's repair brings it to -0.1 ps (-3.9 in pass-14), and the slow step to +6.1 ps (+3.7). The repair on the global routes added 12,840 hold buffers in all (12,667 in pass-14), and the routed database has 218,017 cells (217,765). These are the trial's figures to the last digit (``runs/tree-6.rst``: 218,017 cells, 12,840 hold buffers, +6.1 ps).
+
+Sign-off
+--------
+
+``make signoff`` started ``signoff run signoff/nsb.toml --record`` at 18:12, beside the own checks, the clock report and the views. At 18:24 the project's memory guard on this machine (a watch script outside the repository, written to protect the detailed router) killed the run's main process, since free memory had fallen under 3 GB with the run, the own checks and a trial session of the threshold-voltage ECO (``runs/eco-2.rst``) side by side; the guard acted although no router was running. The guard now acts only while a router runs. The run was lost after lock, size, design, structure, bench, crossings, coverage, equiv and mutants had passed. The same command ran again by hand from 18:55 on the same build, without ``--record`` and with its own output folder, so ``make signoff`` itself ends with the failed wait on its first run; this pass is therefore not a release run, and ``runs/signoff.csv`` still holds release 1.1's.
+
+Timing on the routed wires
+--------------------------
+
+The first session of the threshold-voltage ECO trial (``runs/eco-2.rst``) read the routed database with parasitics extracted from the wires, the flow's constraints and one corner a session, before any swap: setup at SS -8.7 ps at 5 endpoints (pass-14: -54.4 ps at 35 in the same session), hold at SS -13.9 ps at 2, and hold at FF -29.6 ps at 695 endpoints (pass-14: -27.4 ps at 294). The select net behind pass-14's setup miss is no longer the worst path; hold at FF is worse, with more crossings and paths inside clk_sata of port 6 among the misses.
