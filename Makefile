@@ -25,7 +25,7 @@ COMMON := flow/setup.tcl flow/report.tcl
 EARLY_DB ?= $(BUILD)/3_1_global.odb
 CHECK_DB ?= $(BUILD)/3_1_global.odb
 
-.PHONY: all ci synth floorplan global place cts grt grt-report route final eco gds views ci-flow early \
+.PHONY: all ci synth floorplan global place cts grt grt-report route final eco vt gds views ci-flow early \
 	check-floorplan check-constraints check-cases signoff model clean FORCE \
 	ci-signoff ci-model
 
@@ -206,10 +206,38 @@ eco: $(BUILD)/5_3_eco.odb
 # on this machine; hold is repaired on the global routes instead.
 ECO ?= 0
 ifeq ($(ECO),1)
-FINAL_IN := 5_3_eco
+VT_IN := 5_3_eco
 else
-FINAL_IN := 5_route
+VT_IN := 5_route
 endif
+
+# THRESHOLD-VOLTAGE ECO
+# The kit's flavours of a cell share outline, pins and obstructions, so a
+# routed cell is swapped for its twin without placement or routing: faster
+# twins on the paths that miss setup at SS, then slower ones on the paths
+# that miss hold at FF, then at TT and SS, where setup at SS allows. Each
+# session has its corner alone; the last reports hold at FF
+# (flow/vt_eco.tcl, runs/eco-2.rst).
+$(STAMPS)/vt: $(BUILD)/$(VT_IN).odb flow/vt_eco.tcl $(FUNC_SDC) $(COMMON) FORCE
+	$(call hash_inputs,$(VT_IN))
+
+define run_vt
+	VT_STEP=$(1) VT_CORNER=$(2) VT_IN=$(3) VT_OUT=$(4) VT_SPEF=5_4_vt $(OPENROAD) flow/vt_eco.tcl 2>&1 | tee $(LOGS)/$(4).log
+
+endef
+
+$(BUILD)/5_4_vt.odb: $(STAMPS)/vt
+	@mkdir -p $(LOGS)
+	$(call run_vt,setup,slow,$(VT_IN),5_4_1_setup)
+	$(call run_vt,hold,fast,5_4_1_setup,5_4_1_setup.fast)
+	$(call run_vt,guard,slow,5_4_1_setup,5_4_2_hold)
+	$(call run_vt,hold,typical,5_4_2_hold,5_4_2_hold.typical)
+	$(call run_vt,guard,slow,5_4_2_hold,5_4_vt)
+	$(call run_vt,report,fast,5_4_vt,5_4_vt.fast)
+
+vt: $(BUILD)/5_4_vt.odb
+
+FINAL_IN := 5_4_vt
 
 $(STAMPS)/final: $(BUILD)/$(FINAL_IN).odb flow/finish.tcl flow/net_names.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs,$(FINAL_IN))

@@ -11,7 +11,7 @@ The kit's three cell LEFs (L, R and SL, 212 cells each) were compared cell by ce
 The stage
 ---------
 
-``flow/vt_eco.tcl`` runs between the route and the final stage (``make vt``, ``5_4_vt.odb``, in the Makefile from the commit after pass-15's run, which was still using the Makefile when the script landed), in sessions with one corner each, on parasitics extracted from the routed wires once by the first session and read back by the others:
+``flow/vt_eco.tcl`` runs between the route and the final stage (``make vt``, ``5_4_vt.odb``; the script landed in ``f42aa6c`` while pass-15's ``make`` still ran, and the Makefile has run it since the commit after), in sessions with one corner each, on parasitics extracted from the routed wires once by the first session and read back by the others:
 
 ======  ======  ================================================================================================================================================================
 step    corner  what it does
@@ -99,3 +99,13 @@ guard after TT       +12.8 (0)   -22.6 (178)  -5.4 (1)   +2.2 (0)   none
 ===================  ==========  ===========  =========  =========  ===========================
 
 The FF list held 1,254 cells and the SS guard two more; the guard put 11 of them back for setup, in its first round. The one endpoint left at TT has no cell left to swap on its path. By clock, hold at FF after the stage is -14.1 ps on clk_core (``u_clocks.sata_status_core[36]_reg`` to ``port_lane[3].u_command_handoff.launch_data[65]_reg``), -1.1 ps on clk_host and -22.6 ps on clk_sata (``port_lane[6].u_port.receive_valid_reg`` to ``port_lane[6].u_port.receive_stored[1]_reg``, inside the clock), with the clk_host to clk_sata crossings of ports 6 and 1 next at -21.2 and -20.7 ps. Pass-15's routed database starts with more hold misses at FF than pass-14's (695 endpoints against 294 in the same session), and the stage leaves 178 against 61.
+
+Sign-off's reading of the trial
+-------------------------------
+
+The trial's database (pass-15 after the stage) was judged by ``signoff run signoff/nsb.toml --only slack,electrical -j 4`` from 18:52, in a checkout of ``852fc43`` whose ``build/`` held that database with pass-15's netlist and GDS. It ended ``SIGNOFF FAIL`` (a partial run, so no sign-off) with 31 of 37 slack items and 7 of 13 electrical items passed:
+
+- Setup passes in both modes at every corner: +19.1 ps at SS, +180.0 ps at TT, +262.6 ps at FF in func. The run failed only because the pending row for setup at SS now covers nothing (``remove the row``).
+- Hold at FF misses at 178 endpoints in func (177 in shift) by up to 22.6 ps (``port_lane[6].u_port.receive_valid_reg`` to ``port_lane[6].u_port.receive_stored[1]_reg/SI``), the stage's own figure to the last digit.
+- Hold at TT misses at 2 endpoints in func by up to 9.7 ps and at SS at one by 3.7 ps, both on ``scan_in[12]`` to ``port_lane[3].sata_tx_row_data[66]_reg/SI``: the input's buffer (``input36129``, BUFx2, already RVT) drives 23.3 fF to a far register. The stage's own sessions read hold at SS +2.2 ps and named this endpoint at TT without a cell left to swap.
+- Slew over 0.32 ns at 105 pins at SS, 57 at TT and 67 at FF, worst ``u_host.u_staging.bank_data[3][103]_reg/SE`` (0.424 ns at SS); the stage changes no driver's strength, so these are pass-15's own.

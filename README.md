@@ -26,6 +26,14 @@ Open, each with its row in `signoff/pending`:
 - Clock slew at TT reaches 206.0 ps at 139 register clock pins, against 60.
 - `rtl` fails because synthesis recodes state machines and merges registers with equal or constant inputs (`runs/rtl-1.rst`).
 
+## Since release 1.1
+
+Two runs followed the release; neither is a release run, and the targets table below still gives release 1.1's figures.
+
+- Pass-15 (`runs/pass-15.rst`) is the whole flow to GDS on `852fc43`, which moves every leaf clock gate to the centre of its registers (`runs/tree-6.rst`). Its `make signoff` lost its sign-off run to a memory watch on this machine, outside the repository, which killed it beside the own checks; the run was started again by hand on the same build.
+- The threshold-voltage ECO (`runs/eco-2.rst`, `flow/vt_eco.tcl`, `make vt`) swaps routed cells for twins of the same outline and pins. On pass-15's routed database, `signoff run --only slack,electrical` then read setup met in both modes at every corner (+19.1 ps at SS, from -8.7 ps on the stage's own reading before it), hold at FF -22.6 ps at 178 endpoints (695 before), at TT -9.7 ps at 2 and at SS -3.7 ps at 1 (`scan_in[12]`), and slew over 0.32 ns at 105 pins at SS. The stage has not yet run inside a whole `make signoff`.
+- The hold left at FF is on crossings and paths whose data cells are all RVT already. Eco-2 traces it to clock nets that the detailed router lengthened by 80 to 90 um beyond their global routes, which makes the branches behind them 30 to 60 ps late at FF.
+
 ## Targets
 
 Pass-14's release run unless marked (`runs/pass-14.rst`). Timing from `signoff run` with extracted parasitics; clock figures from `make check-clock` on the final SPEF, one corner a session.
@@ -90,7 +98,7 @@ The test command, which `.ci/run` calls, is `make ci`.
 | command | what it does |
 | --- | --- |
 | `make ci` | sign-off checks lock, design, bench, coverage and mutants, the reference model's tests, and the flow through global placement with the floorplan check and `signoff run --early` on the placed database, the three side by side (10 min 27 s in a fresh clone, `runs/ci-2.rst`; 10 min 31 s on the release 1.0 commit, `runs/ci-3.rst`); it ends with a count of passed and failed steps |
-| `make synth`, `floorplan`, `global`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow, stage by stage, into `build/nsb/`; a stage is rebuilt when the content of its inputs changes |
+| `make synth`, `floorplan`, `global`, `place`, `cts`, `grt`, `route`, `eco`, `vt`, `final`, `gds` | the flow, stage by stage, into `build/nsb/`; a stage is rebuilt when the content of its inputs changes. `vt` swaps routed cells for their twins of another threshold voltage to mend setup at SS and hold at FF, TT and SS without new routing (`runs/eco-2.rst`); it entered the flow after release 1.1 and pass-15 |
 | `make signoff` | the whole flow to GDS (`ECO=1` adds the ECO stage), then `signoff run signoff/nsb.toml --record`, which writes `runs/signoff.csv`, beside the own checks, the clock report and the views with their check (about 5 h 45 min of stage time on this machine, `runs/pass-13.rst`; pass-14 ran from 02:55 to 09:19 with a pause in its repair on the global routes, `runs/pass-14.rst`) |
 | `make checks` | the own checks: scan shift through every chain, unknowns after each reset, utilization, SLVT share and the idle power ratio |
 | `make check-clock` | insertion, skew, crossing pairs and each clock pair's worst setup and hold path at SS and FF, one corner a session |
@@ -121,8 +129,8 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 
 `signoff/pending` lists each miss that the sign-off run reports, with its figure and cause, and `runs/` records each run.
 
-- Setup at SS (-54.4 ps at 32 endpoints) on one high-fanout select net from `fetch_config_queue[2]_reg` (a BUFx5 with 62 loads, 184.5 ps). The global routes read +3.7 ps there. Next: size or split that net in an ECO on the routed database, or give the repair on the global routes a margin for such nets.
-- Hold at FF (-27.4 ps, 291 endpoints), mostly at crossings, at TT (-9.9 ps, 25) and at SS (-12.0 ps at `scan_in[1]`), after the detailed route; the global routes read at least +9.4 ps at FF. The ECO stage (`make ECO=1`) would repair the rest on the routed wires, but each of its sessions routes the whole block again (about 70 to 90 minutes and 39 GB), so it is not in the release run.
+- Setup at SS (-54.4 ps at 32 endpoints in release 1.1) on one high-fanout select net from `fetch_config_queue[2]_reg` (a BUFx5 with 62 loads, 184.5 ps). The threshold-voltage ECO met setup at every corner on pass-14's and pass-15's routed databases (`runs/eco-2.rst`); it has not yet run in a whole `make signoff`.
+- Hold at FF (-27.4 ps, 291 endpoints in release 1.1), mostly at crossings, at TT (-9.9 ps, 25) and at SS (-12.0 ps at `scan_in[1]`), after the detailed route; the global routes read at least +9.4 ps at FF. The threshold-voltage ECO leaves -22.6 ps at 178 endpoints at FF on pass-15, on paths whose cells are all RVT already; the cause is clock nets that the detailed router lengthens by 80 to 90 um (`runs/eco-2.rst`). The ECO stage that adds delay cells (`make ECO=1`) routes the whole block again in each session (about 70 to 90 minutes and 39 GB), so it is not in the release run. Next: keep clock nets on their global routes in the detailed route.
 - Slew over 0.32 ns at 248 pins at SS, among them the `scan_en` loads of port 6.
 - Clock slew at TT (206.0 ps at worst, 139 register clock pins over 60 ps). Tree-6 (`runs/tree-6.rst`) found that leaf clock gates with no split stayed where global placement put them, up to 89.5 um from their registers; moved to their registers, 7 register clock pins are over 60 ps on the global routes, against 153. The change is in the flow since the commit after release 1.1 and has not run through a routed pass.
 - Insertion and skew: the builder's lower clock nets run up to 1.7 times their estimated wire capacitance once routed (`runs/pass-13.rst`). Insertion is 510.6 to 552.7 ps at SS against 350 and 420, and skew 102.1 to 130.7 ps; pass-14's latest sinks moved out from pass-13's for a cause not yet traced.
