@@ -34,3 +34,20 @@ Timing on the routed wires
 --------------------------
 
 The first session of the threshold-voltage ECO trial (``runs/eco-2.rst``) read the routed database with parasitics extracted from the wires, the flow's constraints and one corner a session, before any swap: setup at SS -8.7 ps at 5 endpoints (pass-14: -54.4 ps at 35 in the same session), hold at SS -13.9 ps at 2, and hold at FF -29.6 ps at 695 endpoints (pass-14: -27.4 ps at 294). The select net behind pass-14's setup miss is no longer the worst path; hold at FF is worse, with more crossings and paths inside clk_sata of port 6 among the misses.
+
+Own checks, clock report and views
+----------------------------------
+
+``make signoff`` ran these to the end beside the lost sign-off run. The own checks passed (6 of 6): scan shift through 16 chains, four-state reset, utilization (52.96% at floorplan, 57.76% final), SLVT share (2.74% of cells, 4.32% of area) and idle power (7.63% of the workload's, 17.67% with the configuration RAM's 2.548 mW; typical-only SRAM views, so an estimate). The views passed their check: the abstract 20 of 20 items, the SS model 17 of 17 and the FF model 17 of 17.
+
+The clock report on the final SPEF, one corner a session (pass-14 in brackets):
+
+=========  ==============  ==============  ==============  ==============
+clock      insertion SS    skew SS         insertion FF    skew FF
+=========  ==============  ==============  ==============  ==============
+clk_core   498.1 (510.6)   90.6 (102.1)    359.4 (367.3)   77.8 (78.0)
+clk_host   502.3 (541.2)   94.6 (129.9)    368.1 (408.4)   82.1 (114.4)
+clk_sata   569.2 (552.7)   149.6 (130.7)   438.1 (418.4)   140.3 (117.6)
+=========  ==============  ==============  ==============  ==============
+
+Moving the leaf gates took 12 to 39 ps off the latest sinks of clk_core and clk_host, but clk_sata's latest sink, ``port_lane[6].u_port.u_gearbox_receive.assembly[28]_reg/CLK``, is later than pass-14's. Crossing registers are up to 90.5 ps apart at SS (clk_sata to clk_core). Hold at the crossings at FF, by the report: clk_host to clk_sata -29.3 ps and clk_core to clk_sata -22.3 ps; clk_sata to clk_host, pass-14's worst (-27.4 ps), now has +8.4 ps. The misses moved into clk_sata with its skew; ``runs/eco-2.rst`` shows clock nets lengthened by the detailed router as the cause in pass-14, and port 6 again holds the worst sinks.
