@@ -50,4 +50,4 @@ clk_host   502.3 (541.2)   94.6 (129.9)    368.1 (408.4)   82.1 (114.4)
 clk_sata   569.2 (552.7)   149.6 (130.7)   438.1 (418.4)   140.3 (117.6)
 =========  ==============  ==============  ==============  ==============
 
-Moving the leaf gates took 12 to 39 ps off the latest sinks of clk_core and clk_host, but clk_sata's latest sink, ``port_lane[6].u_port.u_gearbox_receive.assembly[28]_reg/CLK``, is later than pass-14's. Crossing registers are up to 90.5 ps apart at SS (clk_sata to clk_core). Hold at the crossings at FF, by the report: clk_host to clk_sata -29.3 ps and clk_core to clk_sata -22.3 ps; clk_sata to clk_host, pass-14's worst (-27.4 ps), now has +8.4 ps. The misses moved into clk_sata with its skew; ``runs/eco-2.rst`` shows clock nets lengthened by the detailed router as the cause in pass-14, and port 6 again holds the worst sinks.
+Moving the leaf gates took 12 to 39 ps off the latest sinks of clk_core and clk_host, but clk_sata's latest sink, ``port_lane[6].u_port.u_gearbox_receive.assembly[28]_reg/CLK``, is later than pass-14's. The report's table gives crossing registers up to 101.1 ps apart at SS (clk_sata to clk_host) and 90.5 ps (clk_sata to clk_core); excerpts are in ``runs/pass15_clock_skew.txt`` and ``runs/pass15_clock_crossing.txt``. Hold at the crossings at FF, by the report: clk_host to clk_sata -29.3 ps and clk_core to clk_sata -22.3 ps; clk_sata to clk_host, pass-14's worst (-27.4 ps), now has +8.4 ps. The misses moved into clk_sata with its skew; ``runs/eco-2.rst`` shows clock nets lengthened by the detailed router as the cause in pass-14, and port 6 again holds the worst sinks.
