@@ -137,6 +137,7 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 - `rtl`: synthesis recodes 11 state machines and merges registers with equal or constant inputs. A synthesis without both leaves 3,788 differing next states against 34,083, through 23 unpaired registers and the 11 `msix_vector` outputs (`runs/rtl-1.rst`). The flow has not taken it yet.
 - The trunk names its buffers' nets after the buffers; `flow/net_names.tcl` renames them (73 nets) in the first session that writes SPEF, since OpenSTA dropped such nets' SPEF parasitics (STA-1652) and sign-off's Yosys cannot read such a netlist. The trunk script itself still does it.
 - The flow times `scan_out` as clk_core outputs, since it leaves `scan_mode` free; only the setup step on the global routes cuts them. The fast step put delay cells on those paths that sign-off does not need.
+- The clock report (`make check-clock`) judges crossing skew and pair balance only at the crossings with clk_core, as the skew target is written; the clk_host and clk_sata crossings are tabled but not judged, and their registers are up to 101.1 ps apart at SS in pass-15 (`runs/pass15_clock_crossing.txt`).
 - The command interval is 15 or 16 at seeds 1 to 10, with under one cycle of margin at several seeds.
 - Mutants 6, 18 and 29 survive (`runs/bench-5.rst`). 6 and 29 change logic that the ports cannot reach (`doc/verification.rst`, design review U1 and U2), and 18 shows only in power.
 - The Liberty models carry no derates or clock uncertainty, and an output's model arc is its latest arrival.
