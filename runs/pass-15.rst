@@ -60,4 +60,6 @@ The sign-off run
 - ``slack``: setup at SS in func misses at one endpoint by 2.0 ps, the ``db_data[2]`` input to ``sq_delete_valid_reg/D`` (pass-14: 54.4 ps at 32). Hold misses at FF at 694 endpoints by up to 29.6 ps (``port_lane[6].u_port.receive_valid_reg`` to ``port_lane[6].u_port.receive_stored[1]_reg/SI``), at TT at 39 by 17.7 ps and at SS at 2 by 19.3 ps (``scan_in[12]`` to ``port_lane[3].sata_tx_row_data[66]_reg/SI``); shift mode alike.
 - ``electrical``: slew over 0.32 ns at 106 pins at SS (248 in pass-14), 59 at TT and 67 at FF, worst ``u_host.u_staging.bank_data[3][103]_reg/SE`` at 0.424 ns.
 
-Tree-6's move of the leaf gates thus took the setup miss and half the slew misses away and made hold worse, through clk_sata's skew. The rows in ``signoff/pending`` give these figures. The threshold-voltage stage on this database (``runs/eco-2.rst``) met setup and left 178 hold misses at FF.
+By 21:41 exceptions, constrained, sdc and macros had passed as well, ``rtl`` was open as in pass-14, and ``clocks`` was open on clock slew at TT alone: 4 of 51,767 register clock pins over 60 ps, worst ``host_tx_row_data[452]_reg/CLK`` at 88.6 ps (pass-14: 139 pins, 206.0 ps). ``routing`` had not ended when this record landed.
+
+Tree-6's move of the leaf gates thus took the clock slew class nearly away, took the setup miss and half the slew misses away and made hold worse, through clk_sata's skew. The rows in ``signoff/pending`` give these figures. The threshold-voltage stage on this database (``runs/eco-2.rst``) met setup and left 178 hold misses at FF.

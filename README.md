@@ -30,7 +30,7 @@ Open, each with its row in `signoff/pending`:
 
 Two runs followed the release; neither is a release run, and the targets table below still gives release 1.1's figures.
 
-- Pass-15 (`runs/pass-15.rst`) is the whole flow to GDS on `852fc43`, which moves every leaf clock gate to the centre of its registers (`runs/tree-6.rst`). Its `make signoff` lost its sign-off run to a memory watch on this machine, outside the repository, which killed it beside the own checks; the run was started again by hand on the same build. That run passed 18 checks by 21:03 and left slack open (setup -2.0 ps at SS at one input endpoint; hold -29.6 ps at FF at 694 endpoints, -17.7 ps at TT at 39, -19.3 ps at SS at 2) and electrical open (slew over 0.32 ns at 106 pins at SS); clock insertion at SS was 498.1, 502.3 and 569.2 ps with skew 90.6, 94.6 and 149.6 ps (`runs/pass-15.rst`).
+- Pass-15 (`runs/pass-15.rst`) is the whole flow to GDS on `852fc43`, which moves every leaf clock gate to the centre of its registers (`runs/tree-6.rst`). Its `make signoff` lost its sign-off run to a memory watch on this machine, outside the repository, which killed it beside the own checks; the run was started again by hand on the same build. That run passed 22 checks by 21:41 (routing still running) and left rtl open as before, clocks open on clock slew at TT only (88.6 ps at 4 register clock pins, against 206.0 ps at 139), slack open (setup -2.0 ps at SS at one input endpoint; hold -29.6 ps at FF at 694 endpoints, -17.7 ps at TT at 39, -19.3 ps at SS at 2) and electrical open (slew over 0.32 ns at 106 pins at SS); clock insertion at SS was 498.1, 502.3 and 569.2 ps with skew 90.6, 94.6 and 149.6 ps (`runs/pass-15.rst`).
 - The threshold-voltage ECO (`runs/eco-2.rst`, `flow/vt_eco.tcl`, `make vt`) swaps routed cells for twins of the same outline and pins. On pass-15's routed database, `signoff run --only slack,electrical` then read setup met in both modes at every corner (+19.1 ps at SS, from -8.7 ps on the stage's own reading before it), hold at FF -22.6 ps at 178 endpoints (695 before), at TT -9.7 ps at 2 and at SS -3.7 ps at 1 (`scan_in[12]`), and slew over 0.32 ns at 105 pins at SS. The stage has not yet run inside a whole `make signoff`.
 - The hold left at FF is on crossings and paths whose data cells are all RVT already. Eco-2 traces it to clock nets that the detailed router lengthened by 80 to 90 um beyond their global routes, which makes the branches behind them 30 to 60 ps late at FF.
 
