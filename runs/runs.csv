@@ -62,3 +62,5 @@ pass-15,5_2_repaired (repair on the global routes),6.1,,79.7,192.8,,,,36166,2180
 pass-15,5_route (0 violations after 5 iterations; 39.01 GB; 1 h 27 min),,,,,,,0,,218017,pass-15.rst
 eco-2,5_route of pass-14 (Vt swaps; own STA on extracted wires),3.5,,,,-19.2,,,,217765,eco-2.rst
 eco-2,6_final of pass-15 (Vt swaps; own STA on extracted wires),12.8,,,,-22.6,,,,218017,eco-2.rst
+route-6,5_route of pass-14 (clock nets against their guides; read-only),,,,,,,,,217765,route-6.rst
+route-6,5_route of the arbiter alone at 80% (four detailed-route variants; 0 violations each),,,,,,,0,,7932,route-6.rst
