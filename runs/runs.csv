@@ -66,3 +66,5 @@ route-6,5_route of pass-14 (clock nets against their guides; read-only),,,,,,,,,
 route-6,5_route of the arbiter alone at 80% (four detailed-route variants; 0 violations each),,,,,,,0,,7932,route-6.rst
 rtl-2,3_1_global (rtl check alone; C: 3781 next states differ; D memory -nordff: rtl passes),-220.5,-1134,-51.8,-4.5,-9.3,,,,187123,rtl-2.rst
 slew-1,5_2_repaired of pass-14 (slow step with the load-group split; global routes; 151 to 2 pins over 320 ps at SS),3.7,,73.8,229.7,,,,,217922,slew-1.rst
+route-7,global route of pass-14 4_cts.odb as the flow runs it (FF alone; no repair),,,,,-43.9,0,,,,route-7.rst
+route-7,global route of pass-14 4_cts.odb with the clock nets first (FF alone; no repair),,,,,1.5,0,,,,route-7.rst
