@@ -228,6 +228,7 @@ endef
 
 $(BUILD)/5_4_vt.odb: $(STAMPS)/vt
 	@mkdir -p $(LOGS)
+	$(call run_vt,extract,slow,$(VT_IN),5_4_0_extract)
 	$(call run_vt,setup,slow,$(VT_IN),5_4_1_setup)
 	$(call run_vt,hold,fast,5_4_1_setup,5_4_1_setup.fast)
 	$(call run_vt,guard,slow,5_4_1_setup,5_4_2_hold)

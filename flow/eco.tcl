@@ -33,8 +33,10 @@ if {$corner eq "fast"} {
   set min_max max
 }
 if {[sta::worst_slack_cmd $min_max] >= 0.0} {
+  # The extractor has rewritten the wires in memory and dropped the
+  # router's patches, so the input database is copied, not written.
   puts "eco: no $min_max violation at the $corner corner, database unchanged"
-  write_db $build_dir/$stage.odb
+  file copy -force $build_dir/$::env(ECO_IN).odb $build_dir/$stage.odb
   exit
 }
 

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/report.tcl
 # routing. Setup misses at SS are mended by faster twins (R to L, L to
 # SL) and hold misses at FF by slower ones (SL to L, L to R) on the data
 # paths, each step in a session with its corner alone:
+#   extract (slow)    extract the routed wires' parasitics into SPEF
 #   setup   (slow)    swap paths under the setup margin to faster twins
 #   hold    (fast or  list the cells on paths under the hold margin at
 #           typical)  that corner (VT_CORNER)
@@ -17,13 +18,13 @@ source $::env(FLOW_DIR)/report.tcl
 #   report  (fast or typical) hold figures of the result
 # Clock cells, clock gates, macros, taps, fill and ties are never swapped.
 set step $::env(VT_STEP)
-if {$step in {setup guard}} {
+if {$step in {extract setup guard}} {
   set corner slow
 } elseif {$step in {hold report}} {
   set corner $::env(VT_CORNER)
   if {$corner ni {fast typical}} { error "VT_CORNER must be fast or typical, not '$corner'" }
 } else {
-  error "VT_STEP must be setup, hold, guard or report, not '$step'"
+  error "VT_STEP must be extract, setup, hold, guard or report, not '$step'"
 }
 set spef $build_dir/$::env(VT_SPEF).spef
 set candidates $build_dir/$::env(VT_SPEF).hold.txt
@@ -42,12 +43,16 @@ set block [ord::get_db_block]
 set_false_path -setup -to [get_ports scan_out*]
 
 # PARASITICS
-# Extracted once, by the first session, from the routed wires. A swap
-# changes no wire, so the later sessions read the same SPEF.
-if {$step eq "setup"} {
+# Extracted once, in a session of its own that writes no database: the
+# extractor rewrites the block's wires in memory and drops the router's
+# patches, and pass-16's database written after it failed DRC (V1.M2.EN.2
+# and others). A swap changes no wire, so every later session reads the
+# same SPEF.
+if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
+  exit
 }
 read_spef $spef
 
