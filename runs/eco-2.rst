@@ -109,3 +109,8 @@ The trial's database (pass-15 after the stage) was judged by ``signoff run signo
 - Hold at FF misses at 178 endpoints in func (177 in shift) by up to 22.6 ps (``port_lane[6].u_port.receive_valid_reg`` to ``port_lane[6].u_port.receive_stored[1]_reg/SI``), the stage's own figure to the last digit.
 - Hold at TT misses at 2 endpoints in func by up to 9.7 ps and at SS at one by 3.7 ps, both on ``scan_in[12]`` to ``port_lane[3].sata_tx_row_data[66]_reg/SI``: the input's buffer (``input36129``, BUFx2, already RVT) drives 23.3 fF to a far register. The stage's own sessions read hold at SS +2.2 ps and named this endpoint at TT without a cell left to swap.
 - Slew over 0.32 ns at 105 pins at SS, 57 at TT and 67 at FF, worst ``u_host.u_staging.bank_data[3][103]_reg/SE`` (0.424 ns at SS); the stage changes no driver's strength, so these are pass-15's own.
+
+Defect found in pass-16
+-----------------------
+
+The stage's first session wrote its database after ``extract_parasitics``, which rewrites the wires in memory and drops the router's patches, so every database of the stage, including those of the trials above, lacks them. Pass-16's sign-off failed ``drc`` on it (``runs/pass-16.rst``). The trials' timing was read on parasitics extracted before the write, but their ``signoff run --only slack,electrical`` ran on a database without the patches. The stage now extracts in a session of its own (``66e9464``).
