@@ -68,3 +68,5 @@ rtl-2,3_1_global (rtl check alone; C: 3781 next states differ; D memory -nordff:
 slew-1,5_2_repaired of pass-14 (slow step with the load-group split; global routes; 151 to 2 pins over 320 ps at SS),3.7,,73.8,229.7,,,,,217922,slew-1.rst
 route-7,global route of pass-14 4_cts.odb as the flow runs it (FF alone; no repair),,,,,-43.9,0,,,,route-7.rst
 route-7,global route of pass-14 4_cts.odb with the clock nets first (FF alone; no repair),,,,,1.5,0,,,,route-7.rst
+pass-16,5_route (0 violations after 5 iterations; 39.11 GB; equal to pass-15),,,,,,,0,,218017,pass-16.rst
+pass-16,6_final after the vt stage (drc failed: patches dropped by extraction before write_db),12.8,,,,-22.6,,,,218017,pass-16.rst
