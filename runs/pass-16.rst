@@ -70,3 +70,13 @@ the same after ``extract_parasitics``   124.9     -                    -
 Every net still had a wire, but ``extract_parasitics`` rewrites the block's wires in memory and drops the router's patches, which hold the M2 enclosures of V1 and fill corner gaps. The stage's first session extracted and then wrote its database, so every later database carried the rewritten wires; the swaps themselves changed nothing. The ECO stage (``flow/eco.tcl``) wrote its input back after extraction in the same way when it found nothing to repair. Both now write no database after extraction: the threshold-voltage stage extracts in a session of its own (``5_4_0_extract``), and the ECO stage copies its input (``66e9464``). The final stage writes its database and DEF before it extracts, as before.
 
 Since a fresh sign-off run could not end inside the session, ``make signoff`` was stopped at 03:25, and pass-16 is not a release. ``runs/eco-2.rst``'s figures for the stage on pass-15 came from such a database as well: its timing was read on parasitics extracted before the write, and its ``signoff run --only slack,electrical`` on a database without the patches.
+
+The fix on pass-16's routes
+---------------------------
+
+With ``66e9464``, ``make gds`` in the same build rebuilt only the threshold-voltage stage, the final stage and the GDS from pass-16's ``5_route.odb`` (03:28 to 03:58). The stage read the same figures as before (setup +12.8 ps at SS, hold -22.6 ps at 178 endpoints at FF) and the final DEF holds 389,197 patches again. ``signoff run signoff/nsb.toml --only drc,lvs,slack,electrical,clocks,power,ir,parasitics,corners,macros,sdc,exceptions,constrained,placement -j 8`` with its own output folder then read::
+
+    PASS  drc          3 of 3 items passed, 1746 s
+    PASS  lvs          7 of 7 items passed, 2244 s
+
+The other checks of that run had not ended when this record landed. Since ``--only`` makes no sign-off, the release still needs one whole ``make signoff`` from a clean checkout of ``66e9464`` or later.

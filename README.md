@@ -35,7 +35,7 @@ The runs below followed the release, and the targets table below still gives rel
 - The hold left at FF is on crossings and paths whose data cells are all RVT already. Eco-2 traced it to clock nets routed 80 to 90 um beyond their half-perimeter, which makes the branches behind them 30 to 60 ps late at FF. Route-6 (`runs/route-6.rst`) found that the global route plans those detours, around the staging SRAM banks where M6 is the only free horizontal layer, and that the detailed router follows its guides; routed alone, the same 29 clock nets take 2,666 um of guide in place of 4,521 um.
 - Rtl-2 (`runs/rtl-2.rst`) found the rest of the `rtl` failure: Yosys's `memory_dff` copies the read index of nine flop arrays into unnamed flops, which the check starts from states of their own. A synthesis without `fsm` and `memory_dff` and with `-keepdc` passes `rtl` on its global placement (every output, next state and macro input proved), for 2,134 more cells and 734 more flops. The flow has not taken it yet.
 - Slew-1 (`runs/slew-1.rst`) found that the repair on the global routes sees the slew misses but buffers by its own placement estimate, on which none remains, and that the `scan_en` leaves that miss span 52 to 74 um. Splitting each slow net by the positions of its loads took the slow step's misses from 151 pins to 2 on pass-14's global routes. The flow has not taken it yet.
-- Pass-16 (`runs/pass-16.rst`) is the whole `make signoff` of `3fa593f`, the first with the threshold-voltage stage, from an empty `build/` at 21:59. Its stages repeat pass-15's figures to the last digit through the detailed route, and the stage read setup +12.8 ps at SS and hold -22.6 ps at 178 endpoints at FF on its own timing. Sign-off then failed `drc` (55,349 V1.M2.EN.2 markers among others): the stage's first session had written its database after `extract_parasitics`, which rewrites the wires and drops the router's patches (389,197 in the routed DEF, 3 in the final one). The stage now extracts in a session of its own, and the ECO stage no longer writes its input back after extraction (`66e9464`). Pass-16's sign-off run was stopped after `drc` and is not a release run; its first attempt had been killed by the kernel's out-of-memory killer at 02:38 with studies running beside it.
+- Pass-16 (`runs/pass-16.rst`) is the whole `make signoff` of `3fa593f`, the first with the threshold-voltage stage, from an empty `build/` at 21:59. Its stages repeat pass-15's figures to the last digit through the detailed route, and the stage read setup +12.8 ps at SS and hold -22.6 ps at 178 endpoints at FF on its own timing. Sign-off then failed `drc` (55,349 V1.M2.EN.2 markers among others): the stage's first session had written its database after `extract_parasitics`, which rewrites the wires and drops the router's patches (389,197 in the routed DEF, 3 in the final one). The stage now extracts in a session of its own, and the ECO stage no longer writes its input back after extraction (`66e9464`). On pass-16's routes rebuilt from the stage on, `signoff run --only` passed `drc` and `lvs`. Pass-16's sign-off run was stopped after `drc` and is not a release run; its first attempt had been killed by the kernel's out-of-memory killer at 02:38 with studies running beside it.
 
 ## Targets
 
