@@ -79,4 +79,9 @@ With ``66e9464``, ``make gds`` in the same build rebuilt only the threshold-volt
     PASS  drc          3 of 3 items passed, 1746 s
     PASS  lvs          7 of 7 items passed, 2244 s
 
-The other checks of that run had not ended when this record landed. Since ``--only`` makes no sign-off, the release still needs one whole ``make signoff`` from a clean checkout of ``66e9464`` or later.
+By 04:55 placement, parasitics and corners had passed too, and:
+
+- ``slack``: setup met in both modes at every corner, so its pending row was removed. Hold misses at FF at 178 endpoints (177 in shift) by up to 22.6 ps (``port_lane[6].u_port.receive_valid_reg/QN`` to ``port_lane[6].u_port.receive_stored[1]_reg/SI``), at TT at 2 by 9.7 ps and at SS at one by 3.7 ps (``scan_in[12]`` to ``port_lane[3].sata_tx_row_data[66]_reg/SI``). These are the figures of the trial on pass-15 (``runs/eco-2.rst``), with the patches restored.
+- ``electrical``: slew over 0.32 ns at 105 pins at SS, 57 at TT and 67 at FF, worst ``u_host.u_staging.bank_data[3][103]_reg/SE`` at 0.424 ns.
+
+The pending rows for hold and slew now give these figures. Since ``--only`` makes no sign-off, the release still needs one whole ``make signoff`` from a clean checkout of ``66e9464`` or later.
