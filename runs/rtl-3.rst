@@ -134,7 +134,7 @@ Assessment
 Run time
 --------
 
-Run times are wall-clock times. D's come from ``/usr/bin/time`` on each ``make`` target and from the run's own log, A's from the end times of pass-16's stage logs, so each of A's stages includes the few seconds between sessions. D ran with 4 threads at nice 15 beside the release's sign-off, A with 8 threads. D's clock tree time is the sum of the sessions that completed, and leaves out the ones that were stopped.
+Run times are wall-clock times. D's come from ``/usr/bin/time`` on each ``make`` target and from the run's own log, A's from the end times of pass-16's stage logs, so each of A's stages includes the few seconds between sessions. D ran with 4 threads at nice 15 beside pass-16's sign-off, A with 8 threads. D's clock tree time is the sum of the sessions that completed, and leaves out the ones that were stopped.
 
 =====================  ===========  ===========
 stage                  A            D
