@@ -152,3 +152,25 @@ Not checked
 - How a region adjustment lowers capacity was measured on single lines and strips, not read from the tool's documentation, which does not describe it.
 - The repairs of ``flow/route.tcl`` and ``flow/grt_hold.tcl`` were not run with the change, nor any incremental route after it. The session that was to try one (a buffer added before ``-start_incremental`` and one inside it, a register moved, then ``detailed_placement`` and ``-end_incremental``) and to write the database with the restored clock guides was stopped when a detailed route started on the machine. Of three later tries, two stopped on errors of the check script itself after the clock-first route (the buffers' names and the register's master were looked up wrongly), and the third was ended by a SIGTERM from outside the session 4.5 minutes in, during the whole route. The guide restore has therefore run only on ten clock nets of ``4_cts.odb`` (``odb::dbGuide_create`` with the kept layer, box and flags), and no database written with the change has been read back. Whether hold buffers added by the repairs get global routes after the change is open, and it must be confirmed before a whole pass relies on it.
 - Only pass-14's databases were used. Pass-16's ``4_cts.odb`` and ``5_1_grt.odb`` were not measured.
+
+Trial through the route stage's repair
+--------------------------------------
+
+After this record first landed, the change, together with the load-group slew split of ``runs/slew-1.rst`` and the synthesis of ``runs/rtl-2.rst`` (the latter unused here), ran in a clone from pass-16's ``4_cts.odb`` (synthesis A, the flow's tree) through ``flow/route.tcl`` and the three steps of ``flow/grt_hold.tcl``, each session by hand with the stages' settings, 6 threads at a low priority beside pass-16's sign-off checks (03:25 to 04:56). Every incremental global route of the repairs ran without error. Against pass-16's own stages:
+
+==================================  ====================  ====================
+figure                              pass-16               clocks first, split
+==================================  ====================  ====================
+``5_1_repaired`` cells              214,089               214,449
+``5_1_repaired`` setup core (SS)    -0.1 ps               +0.1 ps
+hold endpoints found, first step    2,829                 2,158
+hold buffers, first step            2,761                 1,652
+hold endpoints found, fast step     917                   87
+hold buffers, fast step             940                   88
+``5_2_repaired`` cells              218,017               216,518
+``5_2_repaired`` setup core (SS)    +6.1 ps               +8.7 ps
+``5_2_repaired`` slew over 0.32 ns  40 pins               0 pins
+overflow                            0                     0
+==================================  ====================  ====================
+
+Hold was met at the repairs' 10 ps margin in every domain after each step in both runs, as the repairs read it. The crossings at FF, which the fast step repairs alone, needed a tenth of the buffers. The detailed route, the extracted timing and sign-off have not run on this database, so the hold misses after routing remain to be seen.

@@ -71,3 +71,4 @@ route-7,global route of pass-14 4_cts.odb with the clock nets first (FF alone; n
 pass-16,5_route (0 violations after 5 iterations; 39.11 GB; equal to pass-15),,,,,,,0,,218017,pass-16.rst
 pass-16,6_final after the vt stage (drc failed: patches dropped by extraction before write_db),12.8,,,,-22.6,,,,218017,pass-16.rst
 rtl-3,5_2_1_hold of synthesis D (pass-16 flow from D; +1,599 cells against A),-3.8,,,,,,,,218575,rtl-3.rst
+route-7,5_2_repaired from pass-16 4_cts with clock nets first and the load-group split (global routes; 0 slew pins over 0.32 ns),8.7,,83.1,178.5,,0,,,216518,route-7.rst
