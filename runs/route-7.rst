@@ -156,7 +156,7 @@ Not checked
 Trial through the route stage's repair
 --------------------------------------
 
-After this record first landed, the change, together with the load-group slew split of ``runs/slew-1.rst`` and the synthesis of ``runs/rtl-2.rst`` (the latter unused here), ran in a clone from pass-16's ``4_cts.odb`` (synthesis A, the flow's tree) through ``flow/route.tcl`` and the three steps of ``flow/grt_hold.tcl``, each session by hand with the stages' settings, 6 threads at a low priority beside pass-16's sign-off checks (03:25 to 04:56). Every incremental global route of the repairs ran without error. Against pass-16's own stages:
+After this record first landed, the change, together with the load-group slew split of ``runs/slew-1.rst`` and the synthesis of ``runs/rtl-2.rst`` (neither the synthesis nor the split's placement step ran, since the run started after the tree), ran in a clone from pass-16's ``4_cts.odb`` (synthesis A, the flow's tree) through ``flow/route.tcl`` and the three steps of ``flow/grt_hold.tcl``, each session by hand with the stages' settings, 6 threads at a low priority beside pass-16's sign-off checks (03:25 to 04:56). Every incremental global route of the repairs ran without error. Against pass-16's own stages:
 
 ==================================  ====================  ====================
 figure                              pass-16               clocks first, split
