@@ -36,6 +36,8 @@ The runs below followed the release, and the targets table below still gives rel
 - Rtl-2 (`runs/rtl-2.rst`) found the rest of the `rtl` failure: Yosys's `memory_dff` copies the read index of nine flop arrays into unnamed flops, which the check starts from states of their own. A synthesis without `fsm` and `memory_dff` and with `-keepdc` passes `rtl` on its global placement (every output, next state and macro input proved), for 2,134 more cells and 734 more flops. The flow has not taken it yet.
 - Slew-1 (`runs/slew-1.rst`) found that the repair on the global routes sees the slew misses but buffers by its own placement estimate, on which none remains, and that the `scan_en` leaves that miss span 52 to 74 um. Splitting each slow net by the positions of its loads took the slow step's misses from 151 pins to 2 on pass-14's global routes. The flow has not taken it yet.
 - Pass-16 (`runs/pass-16.rst`) is the whole `make signoff` of `3fa593f`, the first with the threshold-voltage stage, from an empty `build/` at 21:59. Its stages repeat pass-15's figures to the last digit through the detailed route, and the stage read setup +12.8 ps at SS and hold -22.6 ps at 178 endpoints at FF on its own timing. Sign-off then failed `drc` (55,349 V1.M2.EN.2 markers among others): the stage's first session had written its database after `extract_parasitics`, which rewrites the wires and drops the router's patches (389,197 in the routed DEF, 3 in the final one). The stage now extracts in a session of its own, and the ECO stage no longer writes its input back after extraction (`66e9464`). On pass-16's routes rebuilt from the stage on, `signoff run --only` passed `drc` and `lvs`. Pass-16's sign-off run was stopped after `drc` and is not a release run; its first attempt had been killed by the kernel's out-of-memory killer at 02:38 with studies running beside it.
+- On pass-16's routes rebuilt with the fixed stage, `signoff run --only` read setup met in both modes at every corner (its pending row is removed), hold -22.6 ps at 178 endpoints at FF, -9.7 ps at 2 at TT and -3.7 ps at 1 at SS (`scan_in[12]`), and slew over 0.32 ns at 105 pins at SS; drc, lvs, placement, parasitics, corners and power passed.
+- Route-7 (`runs/route-7.rst`) routes the clock nets first in every global route, holds their tracks and routes the signals around them. On pass-16's tree, with the slew split of slew-1, the repair on the global routes needed 1,740 hold buffers against 3,701, left no pin over 0.32 ns (40 in pass-16) and ended at +8.7 ps of setup with 1,499 fewer cells. Rtl-3 (`runs/rtl-3.rst`) took rtl-2's synthesis through the tree: 1,600 to 2,060 more cells and no setup cost of its own. None of the three is in the flow yet; they need one routed pass together.
 
 ## Targets
 
