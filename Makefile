@@ -76,7 +76,7 @@ $(BUILD)/3_1_global.odb: $(STAMPS)/global
 global: $(BUILD)/3_1_global.odb
 
 # REPAIR AND DETAILED PLACEMENT
-$(STAMPS)/place: $(BUILD)/3_1_global.odb flow/place.tcl $(FUNC_SDC) $(COMMON) FORCE
+$(STAMPS)/place: $(BUILD)/3_1_global.odb flow/place.tcl flow/load_groups.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
@@ -117,14 +117,16 @@ cts: $(BUILD)/4_cts.odb
 # placement estimates pass-12's hold at FF read -20 ps and on its routed
 # wires -138.6 ps. Hold within each clock is repaired with both corners
 # loaded, so that setup at SS guards each buffer, hold on the crossings at
-# the fast corner alone, then setup and slew at the slow corner alone.
-$(STAMPS)/grt: $(BUILD)/4_cts.odb flow/route.tcl $(FUNC_SDC) $(COMMON) FORCE
+# the fast corner alone, then setup and slew at the slow corner alone, where
+# each data net still over the slew margin is split by the positions of its
+# loads (flow/load_groups.tcl).
+$(STAMPS)/grt: $(BUILD)/4_cts.odb flow/route.tcl flow/clock_routes.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/5_1_repaired.odb: $(STAMPS)/grt
 	$(call run_stage,flow/route.tcl,5_1_grt)
 
-$(STAMPS)/grt_hold: $(BUILD)/5_1_repaired.odb flow/grt_hold.tcl flow/net_names.tcl $(FUNC_SDC) $(COMMON) FORCE
+$(STAMPS)/grt_hold: $(BUILD)/5_1_repaired.odb flow/grt_hold.tcl flow/net_names.tcl flow/load_groups.tcl flow/clock_routes.tcl $(FUNC_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/5_2_repaired.odb: $(STAMPS)/grt_hold

@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/net_names.tcl
+source $::env(FLOW_DIR)/load_groups.tcl
+source $::env(FLOW_DIR)/clock_routes.tcl
 
 # REPAIR ON THE GLOBAL ROUTES, ONE STEP A SESSION
 # Pass-12 repaired hold on placement estimates only, where FF read -9 to
@@ -21,7 +23,8 @@ source $::env(FLOW_DIR)/net_names.tcl
 #   fast    fast corner alone: hold on the crossings between clocks and
 #           whatever the first step left
 #   slow    slow corner alone: setup and slew at SS, with no buffer
-#           removed
+#           removed, then a buffer for each group of loads on the nets
+#           still over the slew margin
 #   report  fast corner alone: hold after the three steps, no change
 set step $::env(GRT_STEP)
 array set step_corners {both {slow fast} fast {fast} slow {slow} report {fast}}
@@ -38,12 +41,13 @@ puts "grt $step: [rename_nets_apart_from_cells $block] nets renamed apart from t
 
 # GLOBAL ROUTE
 # Routes restored from a database leave pins uncovered (GRT-0304), so the
-# global route runs again with the route stage's settings.
+# global route runs again with the route stage's settings, clock nets first
+# as in the route stage.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$max_signal_layer 0.12
-global_route -congestion_iterations 30 -verbose
+global_route_clocks_first $build_dir $build_dir/reports/5_2_${step}_congestion.rpt
 
 # GLOBAL-ROUTE PARASITICS THAT SURVIVE A REPAIR
 # Repair on global-route parasitics reroutes the block at every buffer, and
@@ -148,10 +152,20 @@ switch $step {
     # The delay cells are not held with dont_touch: repair_design then stops
     # on a net whose load is one (RSZ-3006, pass-14). Buffer removal is off,
     # and a repair at SS alone touches only paths that miss setup there.
+    # repair_design counts the slew misses on these routes but buffers by
+    # its own Steiner estimate, and left 151 pins over 320 ps in pass-14's
+    # 5_2_repaired. Every data net still over the route stage's margin is
+    # then cut by the positions of its loads (load_groups.tcl).
     repair_round 1 {
+      prepare_legaliser $block
       report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
       repair_design -slew_margin 20
       repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
+      split_slow_nets 256 40.0 BUFx6f_ASAP7_75t_R
+    }
+    # The nets that the first round changed had placement estimates there.
+    repair_round 2 {
+      split_slow_nets 256 40.0 BUFx6f_ASAP7_75t_R
     }
   }
   report {}

@@ -11,6 +11,11 @@ repair_timing -setup -skip_pin_swap -repair_tns 100
 
 # DETAILED PLACEMENT
 detailed_placement
+
+# SCAN ENABLE LEAVES
+source $::env(FLOW_DIR)/load_groups.tcl
+split_scan_enable_leaves [ord::get_db_block] 40.0 BUFx6f_ASAP7_75t_R
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -9,11 +9,12 @@ set_parasitics_estimates
 # Signals on M2 to M7, clocks from M4. Lower layers keep room for pin access.
 # At 0.2 above M3 the first pass ended with 4 overflows on M4 and M6 after
 # 30 rounds (GRT-0116), at 32% usage overall.
+source $::env(FLOW_DIR)/clock_routes.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$max_signal_layer 0.12
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
+global_route_clocks_first $build_dir $build_dir/reports/5_congestion.rpt
 write_db $build_dir/5_1_grt.odb
 
 # REPAIR ON ROUTED ESTIMATES

@@ -26,10 +26,37 @@ foreach file $::env(RTL_FILES) { yosys read_verilog -defer $file }
 yosys hierarchy -check -top $design_top
 
 # GENERIC SYNTHESIS
-yosys synth -top $design_top -flatten -run :fine
+# Yosys's synth -flatten step by step, without fsm, with -keepdc on every opt
+# and with -nordff on memory. The rtl check pairs registers from arbitrary
+# start states, so state machines keep their coding, registers with an
+# undefined start are neither merged nor tied off, and no read index is
+# folded into the read port of its array (runs/rtl-2.rst).
+yosys proc
+yosys check
+yosys flatten
+yosys opt_expr -keepdc
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff -keepdc
+yosys opt -keepdc
+yosys wreduce
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt -keepdc
+yosys memory -nomap -nordff
+yosys opt_clean
+yosys opt -fast -full -keepdc
+yosys memory_map
+yosys opt -full -keepdc
+
 # Generic gates go straight to the Liberty mapping below, without the
 # technology-independent ABC pass, which was slower and gave longer paths.
-yosys synth -top $design_top -flatten -run fine:check -noabc
+yosys techmap
+yosys opt -fast -keepdc
+yosys hierarchy -check
+yosys check
 yosys opt_clean -purge
 
 # Synchronous resets become logic ahead of a plain enable flop, so a reset
@@ -62,7 +89,7 @@ yosys rename -wire -suffix _reg t:*DFF*
 set dont_use_args {}
 foreach cell $dont_use_cells { lappend dont_use_args -dont_use $cell }
 yosys dfflibmap -liberty $lvt_seq_lib {*}$dont_use_args
-yosys opt
+yosys opt -keepdc
 set abc_libs {}
 foreach lib $mapping_libs { lappend abc_libs -liberty $lib }
 yosys abc {*}$abc_libs {*}$dont_use_args -D $period_ps
