@@ -72,7 +72,7 @@ Fix
 - E also keeps the 35 flops that ``wreduce`` ties to constants in C and D: ``launch_reset``, ``capture_source_reset`` and ``seen_destination_reset`` of the handoffs whose source or destination reset is tied to 0, and ``err_code[3:2]``. The check pairs those in D as they are, and E buys nothing for 35 flops.
 - ``-keepdc`` on every ``opt`` stays, because rtl-1 found that plain ``opt`` merges or ties off ``host_reset_seen``, ``sata_status_core`` and ``sq_doorbell_value``.
 
-A ``flow/synth.tcl`` that writes out D rebuilt, by ``make synth``, a netlist equal byte for byte to the one that was checked. The flow takes it after release 1.2, whose run (pass-16) was synthesized as A, and the pending row ``nsb:rtl:*`` goes with it, since the check fails a row under which nothing fails.
+A ``flow/synth.tcl`` that writes out D rebuilt, by ``make synth``, a netlist equal byte for byte to the one that was checked. The flow takes it from ``873e016`` (pass-16 was synthesized as A), and the pending row ``nsb:rtl:*`` goes with it, since the check fails a row under which nothing fails.
 
 Cost
 ----

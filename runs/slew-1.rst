@@ -70,7 +70,7 @@ A fresh global route of the same database reads 233 pins over 320 ps, but only 6
 Fix
 ---
 
-Every group is visible on the global routes, and the fix cuts each net by the positions of its loads instead of the repair's Steiner estimate (``flow/load_groups.tcl``). It enters the flow after release 1.2, whose run (pass-16) was made without it:
+Every group is visible on the global routes, and the fix cuts each net by the positions of its loads instead of the repair's Steiner estimate (``flow/load_groups.tcl``). It enters the flow in ``873e016``; pass-16 was made without it:
 
 - Slow nets (every kind): in the slow step on the global routes (``flow/grt_hold.tcl``), after ``repair_design`` and ``repair_timing``, each data net with a pin over 256 ps is split into groups of loads within 40 um (half perimeter), and each group gets a BUFx6f at its centre. A group more than 40 um from the driver gets its buffers along the way instead, one for every 80 um and at least one halfway. A long wire is thus cut, and a weak driver (QN of an SDFHx1, BUFx2, x1 gates) drives only the wire to the new buffer. A second round repeats the split for the nets that the first round changed, which had placement estimates in that round. Clock nets are left out.
 - ``scan_en`` leaves: in the placement stage (``flow/place.tcl``), after detailed placement and before the tree, each leaf whose SE pins span more than 40 um is split the same way, with each BUFx6f at its group's centre. The bound is 40 um rather than 50 um because pass-16 has a leaf of 44.8 um at 303.5 ps (below). This bounds the tree's leaves where it is built. The slow step above would catch them as well, but on the global routes of the next pass only.

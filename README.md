@@ -33,11 +33,11 @@ The runs below followed the release, and the targets table below still gives rel
 - Pass-15 (`runs/pass-15.rst`) is the whole flow to GDS on `852fc43`, which moves every leaf clock gate to the centre of its registers (`runs/tree-6.rst`). Its `make signoff` lost its sign-off run to a memory watch on this machine, outside the repository, which killed it beside the own checks; the run was started again by hand on the same build. That run passed 22 checks by 21:41 (routing still running) and left rtl open as before, clocks open on clock slew at TT only (88.6 ps at 4 register clock pins, against 206.0 ps at 139), slack open (setup -2.0 ps at SS at one input endpoint; hold -29.6 ps at FF at 694 endpoints, -17.7 ps at TT at 39, -19.3 ps at SS at 2) and electrical open (slew over 0.32 ns at 106 pins at SS); clock insertion at SS was 498.1, 502.3 and 569.2 ps with skew 90.6, 94.6 and 149.6 ps (`runs/pass-15.rst`).
 - The threshold-voltage ECO (`runs/eco-2.rst`, `flow/vt_eco.tcl`, `make vt`) swaps routed cells for twins of the same outline and pins. On pass-15's routed database, `signoff run --only slack,electrical` then read setup met in both modes at every corner (+19.1 ps at SS, from -8.7 ps on the stage's own reading before it), hold at FF -22.6 ps at 178 endpoints (695 before), at TT -9.7 ps at 2 and at SS -3.7 ps at 1 (`scan_in[12]`), and slew over 0.32 ns at 105 pins at SS. That database had lost the router's patches to the stage's own extraction (see pass-16 below).
 - The hold left at FF is on crossings and paths whose data cells are all RVT already. Eco-2 traced it to clock nets routed 80 to 90 um beyond their half-perimeter, which makes the branches behind them 30 to 60 ps late at FF. Route-6 (`runs/route-6.rst`) found that the global route plans those detours, around the staging SRAM banks where M6 is the only free horizontal layer, and that the detailed router follows its guides; routed alone, the same 29 clock nets take 2,666 um of guide in place of 4,521 um.
-- Rtl-2 (`runs/rtl-2.rst`) found the rest of the `rtl` failure: Yosys's `memory_dff` copies the read index of nine flop arrays into unnamed flops, which the check starts from states of their own. A synthesis without `fsm` and `memory_dff` and with `-keepdc` passes `rtl` on its global placement (every output, next state and macro input proved), for 2,134 more cells and 734 more flops. The flow has not taken it yet.
-- Slew-1 (`runs/slew-1.rst`) found that the repair on the global routes sees the slew misses but buffers by its own placement estimate, on which none remains, and that the `scan_en` leaves that miss span 52 to 74 um. Splitting each slow net by the positions of its loads took the slow step's misses from 151 pins to 2 on pass-14's global routes. The flow has not taken it yet.
+- Rtl-2 (`runs/rtl-2.rst`) found the rest of the `rtl` failure: Yosys's `memory_dff` copies the read index of nine flop arrays into unnamed flops, which the check starts from states of their own. A synthesis without `fsm` and `memory_dff` and with `-keepdc` passes `rtl` on its global placement (every output, next state and macro input proved), for 2,134 more cells and 734 more flops. The flow takes it from `873e016`.
+- Slew-1 (`runs/slew-1.rst`) found that the repair on the global routes sees the slew misses but buffers by its own placement estimate, on which none remains, and that the `scan_en` leaves that miss span 52 to 74 um. Splitting each slow net by the positions of its loads took the slow step's misses from 151 pins to 2 on pass-14's global routes. The flow takes it from `873e016`.
 - Pass-16 (`runs/pass-16.rst`) is the whole `make signoff` of `3fa593f`, the first with the threshold-voltage stage, from an empty `build/` at 21:59. Its stages repeat pass-15's figures to the last digit through the detailed route, and the stage read setup +12.8 ps at SS and hold -22.6 ps at 178 endpoints at FF on its own timing. Sign-off then failed `drc` (55,349 V1.M2.EN.2 markers among others): the stage's first session had written its database after `extract_parasitics`, which rewrites the wires and drops the router's patches (389,197 in the routed DEF, 3 in the final one). The stage now extracts in a session of its own, and the ECO stage no longer writes its input back after extraction (`66e9464`). On pass-16's routes rebuilt from the stage on, `signoff run --only` passed `drc` and `lvs`. Pass-16's sign-off run was stopped after `drc` and is not a release run; its first attempt had been killed by the kernel's out-of-memory killer at 02:38 with studies running beside it.
 - On pass-16's routes rebuilt with the fixed stage, `signoff run --only` read setup met in both modes at every corner (its pending row is removed), hold -22.6 ps at 178 endpoints at FF, -9.7 ps at 2 at TT and -3.7 ps at 1 at SS (`scan_in[12]`), and slew over 0.32 ns at 105 pins at SS; drc, lvs, placement, parasitics, corners and power passed.
-- Route-7 (`runs/route-7.rst`) routes the clock nets first in every global route, holds their tracks and routes the signals around them. On pass-16's tree, with the slew split of slew-1, the repair on the global routes needed 1,740 hold buffers against 3,701, left no pin over 0.32 ns (40 in pass-16) and ended at +8.7 ps of setup with 1,499 fewer cells. Rtl-3 (`runs/rtl-3.rst`) took rtl-2's synthesis through the tree: 1,600 to 2,060 more cells and no setup cost of its own. None of the three is in the flow yet; they need one routed pass together.
+- Route-7 (`runs/route-7.rst`) routes the clock nets first in every global route, holds their tracks and routes the signals around them. On pass-16's tree, with the slew split of slew-1, the repair on the global routes needed 1,740 hold buffers against 3,701, left no pin over 0.32 ns (40 in pass-16) and ended at +8.7 ps of setup with 1,499 fewer cells. Rtl-3 (`runs/rtl-3.rst`) took rtl-2's synthesis through the tree: 1,600 to 2,060 more cells and no setup cost of its own. The flow takes all three from `873e016`; they have not yet run through a routed pass together, and `66e9464` is the last flow without them.
 
 ## Targets
 
@@ -139,7 +139,7 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 - Slew over 0.32 ns at 248 pins at SS, among them the `scan_en` loads of port 6. The repair on the global routes buffers by its own estimate; a split of each slow net by its loads' positions is measured on the global routes only (`runs/slew-1.rst`).
 - Clock slew at TT (206.0 ps at worst, 139 register clock pins over 60 ps). Tree-6 (`runs/tree-6.rst`) found that leaf clock gates with no split stayed where global placement put them, up to 89.5 um from their registers; moved to their registers, 7 register clock pins are over 60 ps on the global routes, against 153. The change is in the flow since the commit after release 1.1 and has not run through a routed pass.
 - Insertion and skew: the builder's lower clock nets run up to 1.7 times their estimated wire capacitance once routed (`runs/pass-13.rst`). Insertion is 510.6 to 552.7 ps at SS against 350 and 420, and skew 102.1 to 130.7 ps; pass-14's latest sinks moved out from pass-13's for a cause not yet traced.
-- `rtl`: synthesis recodes 11 state machines and merges registers with equal or constant inputs. A synthesis without both leaves 3,788 differing next states against 34,083, through 23 unpaired registers and the 11 `msix_vector` outputs (`runs/rtl-1.rst`). Those come from `memory_dff`; without it the check passes on the global placement (`runs/rtl-2.rst`). The flow has not taken that synthesis yet.
+- `rtl`: synthesis recodes 11 state machines and merges registers with equal or constant inputs. A synthesis without both leaves 3,788 differing next states against 34,083, through 23 unpaired registers and the 11 `msix_vector` outputs (`runs/rtl-1.rst`). Those come from `memory_dff`; without it the check passes on the global placement (`runs/rtl-2.rst`). The flow takes that synthesis from `873e016`, not yet through a routed pass.
 - The trunk names its buffers' nets after the buffers; `flow/net_names.tcl` renames them (73 nets) in the first session that writes SPEF, since OpenSTA dropped such nets' SPEF parasitics (STA-1652) and sign-off's Yosys cannot read such a netlist. The trunk script itself still does it.
 - The flow times `scan_out` as clk_core outputs, since it leaves `scan_mode` free; only the setup step on the global routes cuts them. The fast step put delay cells on those paths that sign-off does not need.
 - The clock report (`make check-clock`) judges crossing skew and pair balance only at the crossings with clk_core, as the skew target is written; the clk_host and clk_sata crossings are tabled but not judged, and their registers are up to 101.1 ps apart at SS in pass-15 (`runs/pass15_clock_crossing.txt`).
