@@ -106,7 +106,7 @@ M7     0                   0                         1,982,634
 The change
 ----------
 
-The change is written but not yet in the flow, since the incremental routes after it are unchecked (below). ``flow/clock_routes.tcl`` holds one procedure, ``global_route_clocks_first``, which ``flow/route.tcl`` and ``flow/grt_hold.tcl`` call in place of their ``global_route``:
+The change enters the flow in ``873e016``, after the trial at the end of this record. ``flow/clock_routes.tcl`` holds one procedure, ``global_route_clocks_first``, which ``flow/route.tcl`` and ``flow/grt_hold.tcl`` call in place of their ``global_route``:
 
 - The clock nets are routed alone, their routes are written with ``write_global_route_segments``, and the guides that the router saved for them are kept in memory.
 - Each run of clock gcell edges takes one adjustment of one track's share (pitch over gcell size).
