@@ -72,3 +72,9 @@ pass-16,5_route (0 violations after 5 iterations; 39.11 GB; equal to pass-15),,,
 pass-16,6_final after the vt stage (drc failed: patches dropped by extraction before write_db),12.8,,,,-22.6,,,,218017,pass-16.rst
 rtl-3,5_2_1_hold of synthesis D (pass-16 flow from D; +1,599 cells against A),-3.8,,,,,,,,218575,rtl-3.rst
 route-7,5_2_repaired from pass-16 4_cts with clock nets first and the load-group split (global routes; 0 slew pins over 0.32 ns),8.7,,83.1,178.5,,0,,,216518,route-7.rst
+pass-17,1_synth (synthesis without fsm and memory_dff),,,,,,,,,187123,pass-17.rst
+pass-17,4_cts,-53.0,,78.8,143.5,10.0,,,35471,214576,pass-17.rst
+pass-17,5_1_grt (clock nets first),-40.5,-987,38.7,144.6,,,,35718,216021,pass-17.rst
+pass-17,5_2_repaired (repair on the global routes),-5.0,,88.0,163.0,,0,,35957,218242,pass-17.rst
+pass-17,5_route (0 violations after 6 iterations; 39.63 GB; 68 min),,,,,,,0,,218242,pass-17.rst
+pass-17,5_4_vt (vt stage's own timing: setup at SS; hold at FF alone),0.9,,,,-0.03,,,35957,218242,pass-17.rst
