@@ -51,7 +51,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are the M9 straps of the block's grid: 18 straps each, 1.6 um wide at a 21.6 um pitch, running north to south over the full core height (y = 2.15 to 246.25 um). The first ``VSS`` strap starts at x = 5.36 um and the first ``VDD`` strap at x = 8.56 um. The chip's grid connects to these straps. There is one supply domain and no power switch.
 
-The specification limits static IR drop to 3% per rail, and drops through the levels of the hierarchy add. The block is signed off with its M9 straps as ideal sources and 2 mW taken for each of the 14 SRAMs, so sign-off measures the block's own drop alone, against the whole 3%. The drop of the chip's grid down to the straps comes on top, and the two together must stay within the chip's limit. The block's measured drop is its share. In release 1.1 (pass-14) it was 2.22% (15.6 mV) on VDD and 2.14% on VSS at worst, which leaves the chip's grid the rest of the 3% down to the straps.
+The specification limits static IR drop to 3% per rail, and drops through the levels of the hierarchy add. The block is signed off with its M9 straps as ideal sources and 2 mW taken for each of the 14 SRAMs, so sign-off measures the block's own drop alone, against the whole 3%. The drop of the chip's grid down to the straps comes on top, and the two together must stay within the chip's limit. The block's measured drop is its share. In release 1.2 (pass-17) it was 2.23% (15.6 mV) on VDD and 2.14% on VSS at worst, as sign-off's drop analysis reported it, which leaves the chip's grid the rest of the 3% down to the straps.
 
 Clocks and divider phase
 ------------------------
@@ -60,7 +60,7 @@ Clocks and divider phase
 
 ``div_sync`` fixes the phase. The ``clk_core`` rising edge that samples ``div_sync`` high is edge 0. From then on clk_host rises on every even edge and clk_sata on every edge whose number is a multiple of four, so edge 4 is the first rising edge of both. The neighbours that share ``div_sync`` count edges the same way, so a word launched on a clk_sata edge by either side is captured four ``clk_core`` periods later, and an AXI word two periods later. A ``div_sync`` pulse that agrees with the running phase changes nothing. A pulse that moves the phase may come only while ``rst_host_n`` and ``rst_sata_n`` are both asserted, and the block must then stay in those resets for at least 16 more ``clk_core`` cycles. ``div_sync`` passes one input register in the clock unit and takes the doorbell group's budget.
 
-The insertion ceilings of the specification are 350 ps on clk_core and 420 ps on clk_host and clk_sata, counted from the ``clk_core`` pin. The timing model gives the earliest and the latest register clock arrival as the clock pin's clock tree paths. The port budgets count from the mean arrival of each domain, which the skew report gives. In release 1.1 (pass-14, ``make check-clock`` on the final SPEF) the block misses these ceilings:
+The insertion ceilings of the specification are 350 ps on clk_core and 420 ps on clk_host and clk_sata, counted from the ``clk_core`` pin. The timing model gives the earliest and the latest register clock arrival as the clock pin's clock tree paths. The port budgets count from the mean arrival of each domain, which the skew report gives. In release 1.2 (pass-17, ``make check-clock`` on the final SPEF) the block misses these ceilings at SS, and on clk_core at FF, while skew within each domain meets the specification's 80 ps:
 
 .. list-table::
    :header-rows: 1
@@ -73,26 +73,26 @@ The insertion ceilings of the specification are 350 ps on clk_core and 420 ps on
      - mean FF
      - skew FF
    * - clk_core
-     - 510.6 ps
-     - 435.7 ps
-     - 102.1 ps
-     - 367.3 ps
-     - 308.3 ps
-     - 78.0 ps
+     - 499.9 ps
+     - 465.7 ps
+     - 57.8 ps
+     - 359.2 ps
+     - 337.8 ps
+     - 44.6 ps
    * - clk_host
-     - 541.2 ps
-     - 450.2 ps
-     - 129.9 ps
-     - 408.4 ps
-     - 320.0 ps
-     - 114.4 ps
+     - 499.1 ps
+     - 470.1 ps
+     - 72.0 ps
+     - 365.3 ps
+     - 340.9 ps
+     - 53.7 ps
    * - clk_sata
-     - 552.7 ps
-     - 460.9 ps
-     - 130.7 ps
-     - 418.4 ps
-     - 331.0 ps
-     - 117.6 ps
+     - 500.6 ps
+     - 467.7 ps
+     - 62.9 ps
+     - 367.8 ps
+     - 339.0 ps
+     - 46.8 ps
 
 A chip that balances its own registers against the block should take the mean arrivals, which the port budgets count from.
 
@@ -101,7 +101,7 @@ The timing model relates every port to ``clk_core``. An AXI port's arcs count fr
 Port budgets
 ------------
 
-The block's constraints give each port group an input and an output delay from the mean clock arrival at the block's registers. The block assumes that the outside takes no more than these delays, and is signed off with them. Minimum delays are 0 for every group, so hold at the boundary is met inside the block with nothing assumed of the outside.
+The block's constraints give each port group an input and an output delay from the mean clock arrival at the block's registers. The block assumes that the outside takes no more than these delays, and is signed off with them. Minimum delays are 0 for every group, so that hold at the boundary is to be met inside the block with nothing assumed of the outside. In release 1.2 the FIS inputs miss that at FF (see below).
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,7 @@ The block's constraints give each port group an input and an output delay from t
      - 444 ps
      - 444 ps
 
-These are the func mode's budgets. In shift every port but the clock takes 4,000 ps, 40% of the scan period, against scan_clk. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs see 10 fF in the block's analysis. In release 1.0 the worst setup and hold paths that miss lie inside the block (``README.md``). At the boundary, hold misses at ``scan_in[1]`` at SS (-16.1 ps in both modes), whose chain's first flop sits on a late leaf of the tree. The sign-off reports list the worst paths only, so the slack of every port group was not read one by one.
+These are the func mode's budgets. In shift every port but the clock takes 4,000 ps, 40% of the scan period, against scan_clk. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs see 10 fF in the block's analysis. In release 1.2 (pass-17) setup is met in both modes at every corner, and nearly every hold miss starts at a FIS input: at FF 38 of 39 endpoints in func (by up to 6.8 ps) and 131 of 133 in shift (by up to 20.0 ps; the others start at ``rst_sata_n`` and at one register), at TT 38 in shift (12.4 ps) and at SS 2 in shift (6.1 ps) (``fis_tx_ready[1]`` to ``port_lane[1].u_port.spare_valid_reg`` at worst). A chip that gives these inputs at least 20 ps of hold after the clock edge that the budget counts from covers them; the block's flow did not see them, since it read its constraints before its parasitics (``runs/hold-1.rst``).
 
 Resets
 ------
@@ -160,7 +160,7 @@ The three resets are synchronous, active low, and each acts on its own domain al
 Scan
 ----
 
-Every register is a scan flop (``SDFHx1``) in one of 16 chains, from ``scan_in[n]`` to ``scan_out[n]``. The chains are built per clock domain and stitched by placement. In pass-14 four chains are on clk_core, five on clk_host and seven on clk_sata, with 3,001 to 3,339 flops each (51,767 in all). After the tree is built each chain is reordered to visit the clock tree leaves one by one, and the input buffer of each ``scan_in`` port stays at the head of its chain. ``SDFHx1`` has only an inverted output, so every stage of a chain inverts, and ``scan_out[n]`` shows chain n's last stage through an AND with ``scan_mode``. The chain order of each build is written to ``scan_chains.txt`` beside the database.
+Every register is a scan flop (``SDFHx1``) in one of 16 chains, from ``scan_in[n]`` to ``scan_out[n]``. The chains are built per clock domain and stitched by placement. In pass-17 four chains are on clk_core, five on clk_host and seven on clk_sata, with 3,102 to 3,363 flops each (52,501 in all). After the tree is built each chain is reordered to visit the clock tree leaves one by one, and the input buffer of each ``scan_in`` port stays at the head of its chain. ``SDFHx1`` has only an inverted output, so every stage of a chain inverts, and ``scan_out[n]`` shows chain n's last stage through an AND with ``scan_mode``. The chain order of each build is written to ``scan_chains.txt`` beside the database.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ The idle power ratio so far rests on estimated parasitics and is an estimate too
 Open items
 ----------
 
-- The views and their check ran on release 1.1's final database (pass-14): the abstract passes 20 of 20 items, and the SS and FF models 17 of 17 each.
+- The views and their check ran on release 1.2's final database (pass-17): the abstract passes 20 of 20 items, and the SS and FF models 17 of 17 each.
 - The block does not meet every target of the specification yet. ``README.md`` lists the misses.
 - The split of the 3% IR-drop limit between the chip's grid and the block has no agreed figure. The block takes the whole 3% from its straps in its own sign-off.
 - The model leaves out the block's derates and the earliest clock-to-output, as described above.

@@ -78,3 +78,4 @@ pass-17,5_1_grt (clock nets first),-40.5,-987,38.7,144.6,,,,35718,216021,pass-17
 pass-17,5_2_repaired (repair on the global routes),-5.0,,88.0,163.0,,0,,35957,218242,pass-17.rst
 pass-17,5_route (0 violations after 6 iterations; 39.63 GB; 68 min),,,,,,,0,,218242,pass-17.rst
 pass-17,5_4_vt (vt stage's own timing: setup at SS; hold at FF alone),0.9,,,,-0.03,,,35957,218242,pass-17.rst
+pass-17,6_final sign-off run (SIGNOFF FAIL: electrical and clocks on pending rows with nothing under them; hold open; 3 h 16 min),0.9,,,,-20.0,,0,35957,218242,pass-17.rst
