@@ -217,26 +217,30 @@ endif
 # The kit's flavours of a cell share outline, pins and obstructions, so a
 # routed cell is swapped for its twin without placement or routing: faster
 # twins on the paths that miss setup at SS, then slower ones on the paths
-# that miss hold at FF, then at TT and SS, where setup at SS allows. Each
-# session has its corner alone; the last reports hold at FF
-# (flow/vt_eco.tcl, runs/eco-2.rst).
-$(STAMPS)/vt: $(BUILD)/$(VT_IN).odb flow/vt_eco.tcl $(FUNC_SDC) $(COMMON) FORCE
+# that miss hold at FF, then at TT and SS, where setup at SS allows. Hold
+# is listed in func and in shift, each mode with its own constraints. Each
+# session has its corner alone; the last two report hold at FF in each
+# mode (flow/vt_eco.tcl, runs/eco-2.rst, runs/hold-1.rst).
+$(STAMPS)/vt: $(BUILD)/$(VT_IN).odb flow/vt_eco.tcl $(FUNC_SDC) $(SHIFT_SDC) $(COMMON) FORCE
 	$(call hash_inputs,$(VT_IN))
 
 define run_vt
-	VT_STEP=$(1) VT_CORNER=$(2) VT_IN=$(3) VT_OUT=$(4) VT_SPEF=5_4_vt $(OPENROAD) flow/vt_eco.tcl 2>&1 | tee $(LOGS)/$(4).log
+	VT_STEP=$(1) VT_CORNER=$(2) VT_IN=$(3) VT_OUT=$(4) VT_MODE=$(5) VT_SPEF=5_4_vt $(OPENROAD) flow/vt_eco.tcl 2>&1 | tee $(LOGS)/$(4).log
 
 endef
 
 $(BUILD)/5_4_vt.odb: $(STAMPS)/vt
 	@mkdir -p $(LOGS)
-	$(call run_vt,extract,slow,$(VT_IN),5_4_0_extract)
-	$(call run_vt,setup,slow,$(VT_IN),5_4_1_setup)
-	$(call run_vt,hold,fast,5_4_1_setup,5_4_1_setup.fast)
-	$(call run_vt,guard,slow,5_4_1_setup,5_4_2_hold)
-	$(call run_vt,hold,typical,5_4_2_hold,5_4_2_hold.typical)
-	$(call run_vt,guard,slow,5_4_2_hold,5_4_vt)
-	$(call run_vt,report,fast,5_4_vt,5_4_vt.fast)
+	$(call run_vt,extract,slow,$(VT_IN),5_4_0_extract,func)
+	$(call run_vt,setup,slow,$(VT_IN),5_4_1_setup,func)
+	$(call run_vt,hold,fast,5_4_1_setup,5_4_1_setup.fast,func)
+	$(call run_vt,hold,fast,5_4_1_setup,5_4_1_setup.fast.shift,shift)
+	$(call run_vt,guard,slow,5_4_1_setup,5_4_2_hold,func)
+	$(call run_vt,hold,typical,5_4_2_hold,5_4_2_hold.typical,func)
+	$(call run_vt,hold,typical,5_4_2_hold,5_4_2_hold.typical.shift,shift)
+	$(call run_vt,guard,slow,5_4_2_hold,5_4_vt,func)
+	$(call run_vt,report,fast,5_4_vt,5_4_vt.fast,func)
+	$(call run_vt,report,fast,5_4_vt,5_4_vt.fast.shift,shift)
 
 vt: $(BUILD)/5_4_vt.odb
 

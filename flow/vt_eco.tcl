@@ -26,21 +26,26 @@ if {$step in {extract setup guard}} {
 } else {
   error "VT_STEP must be extract, setup, hold, guard or report, not '$step'"
 }
+# The hold and report steps time one mode (VT_MODE, func by default): the
+# flow's constraints in func, as everywhere in the flow, or the shift
+# mode's own. Sign-off times both, and in pass-17 most of the hold misses
+# were boundary inputs in shift, where the launch clock's reference
+# register shares less of the tree with the capture register (no
+# reconvergence credit) than in func (runs/hold-1.rst).
+set mode [expr {[info exists ::env(VT_MODE)] && $::env(VT_MODE) ne "" ? $::env(VT_MODE) : "func"}]
+if {$mode ni {func shift}} { error "VT_MODE must be func or shift, not '$mode'" }
+if {$mode eq "shift" && $step ni {hold report}} { error "vt: only the hold and report steps time the shift mode" }
 set spef $build_dir/$::env(VT_SPEF).spef
-set candidates $build_dir/$::env(VT_SPEF).hold.txt
+# Each hold step lists its cells in a file of its mode; the next guard
+# step swaps the cells of every list and deletes the lists.
+set candidates $build_dir/$::env(VT_SPEF).hold_$mode.txt
 set setup_margin 10.0
 set hold_margin 5.0
 set setup_guard 5.0
 
 open_design $build_dir/$::env(VT_IN).odb [list $corner]
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-# Each chain reaches its scan_out port through an AND with scan_mode
-# (flow/scan_stitch.tcl), constant 0 in func at sign-off; the flow leaves
-# scan_mode free, so the ports' setup is cut here, as on the global routes.
-set_false_path -setup -to [get_ports scan_out*]
 
 # PARASITICS
 # Extracted once, in a session of its own that writes no database: the
@@ -49,12 +54,32 @@ set_false_path -setup -to [get_ports scan_out*]
 # and others). A swap changes no wire, so every later session reads the
 # same SPEF.
 if {$step eq "extract"} {
+  foreach old [glob -nocomplain $build_dir/$::env(VT_SPEF).hold_*.txt] { file delete $old }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   exit
 }
+
+# CONSTRAINTS AFTER THE PARASITICS
+# The port budgets count from the register whose clock arrival is nearest
+# the mean when the SDC is read (at_mean_arrival). Read before the SPEF,
+# that register was chosen on unloaded clock wires: in pass-17 its arrival
+# at FF was 13.4 ps later than that of the register which sign-off chose
+# with the SPEF read, and the boundary input hold misses that sign-off
+# found (-6.8 ps at 39 endpoints in func at FF) read as -0.03 ps at one
+# here (runs/hold-1.rst).
 read_spef $spef
+if {$mode eq "shift"} {
+  read_constraints $::env(SHIFT_SDC)
+} else {
+  read_flow_constraints
+  # Each chain reaches its scan_out port through an AND with scan_mode
+  # (flow/scan_stitch.tcl), constant 0 in func at sign-off; the flow leaves
+  # scan_mode free, so the ports' setup is cut here, as on the global routes.
+  set_false_path -setup -to [get_ports scan_out*]
+}
+set_propagated_clock [all_clocks]
 
 # TWINS
 set vt_order {R L SL}
@@ -126,7 +151,7 @@ proc vt_counts {} {
 }
 
 proc summary {label} {
-  puts [format "vt %s %s at %s: setup %s ps at %d endpoints under 0, hold %s ps at %d, cells by flavour %s" \
+  puts [format "vt %s %s at %s in $::mode: setup %s ps at %d endpoints under 0, hold %s ps at %d, cells by flavour %s" \
     $::step $label $::corner \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [llength [ends_under max 0.0 100000]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength [ends_under min 0.0 100000]] [vt_counts]]
@@ -146,7 +171,7 @@ proc hold_cells {} {
       }
     }
   }
-  puts "vt $::step: [llength $ends] endpoints under $::hold_margin ps at $::corner, [dict size $listed] cells listed"
+  puts "vt $::step: [llength $ends] endpoints under $::hold_margin ps at $::corner in $::mode, [dict size $listed] cells listed"
   return $listed
 }
 
@@ -178,9 +203,14 @@ switch $step {
     close $file
   }
   guard {
-    set file [open $candidates]
-    set lines [split [string trim [read $file]] \n]
-    close $file
+    set lists [lsort [glob -nocomplain $build_dir/$::env(VT_SPEF).hold_*.txt]]
+    if {[llength $lists] == 0} { error "vt guard: no hold list from a hold step" }
+    set lines {}
+    foreach list $lists {
+      set file [open $list]
+      lappend lines {*}[split [string trim [read $file]] \n]
+      close $file
+    }
     dict for {name entry} [hold_cells] { lappend lines [list $name {*}$entry] }
     set applied [dict create]
     foreach line $lines {
@@ -212,6 +242,7 @@ switch $step {
       if {$reverted == 0} break
     }
     set swaps [dict size $applied]
+    foreach list $lists { file delete $list }
   }
   report {}
 }
