@@ -71,6 +71,19 @@ proc keep_global_route_parasitics {} {
   }
 }
 
+# CONSTRAINTS AGAIN AFTER THE PARASITICS
+# The port budgets count from the register whose clock arrival is nearest
+# the mean when the SDC is read (at_mean_arrival). Read before the routes'
+# parasitics, for the global route above, it chose that register on
+# unloaded clock wires; sign-off reads its SDC after its SPEF. On pass-17's
+# final database at FF, the reference read so arrived 13.4 ps later than
+# sign-off's, and boundary inputs that miss hold at sign-off (-6.8 ps at 39
+# endpoints) read as met. Read again here, the SDC gave sign-off's figures
+# to the picosecond (runs/hold-1.rst).
+keep_global_route_parasitics
+read_flow_constraints
+set_propagated_clock [all_clocks]
+
 proc hold_buffers {} { llength [get_cells -quiet hold*] }
 proc worst_hold {} { sta::time_sta_ui [sta::worst_slack_cmd min] }
 proc worst_setup {} { sta::time_sta_ui [sta::worst_slack_cmd max] }
