@@ -164,7 +164,9 @@ $(BUILD)/sized_free.so: flow/sized_free.c
 	@mkdir -p $(BUILD)
 	gcc -O2 -Wall -shared -fPIC -o $@ $<
 
-$(BUILD)/5_route.odb: $(STAMPS)/route $(BUILD)/sized_free.so
+# The library is an order-only prerequisite: its source is among the
+# stamp's inputs, so a fresh checkout's new file dates redo no route.
+$(BUILD)/5_route.odb: $(STAMPS)/route | $(BUILD)/sized_free.so
 	@test -f $(JEMALLOC) || { echo "detailed routing needs $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
 	@mkdir -p $(LOGS)
 	@rm -f $(BUILD)/5_route.written.odb
@@ -193,7 +195,7 @@ define run_eco
 	  env LD_PRELOAD="$(abspath $(BUILD)/sized_free.so) $(JEMALLOC)" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(3).log
 endef
 
-$(BUILD)/5_3_eco.odb: $(STAMPS)/eco $(BUILD)/sized_free.so
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco | $(BUILD)/sized_free.so
 	@mkdir -p $(LOGS)
 	$(call run_eco,fast,5_route,5_3_1_hold)
 	$(call run_eco,slow,5_3_1_hold,5_3_eco)
