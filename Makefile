@@ -117,7 +117,8 @@ cts: $(BUILD)/4_cts.odb
 # placement estimates pass-12's hold at FF read -20 ps and on its routed
 # wires -138.6 ps. Hold within each clock is repaired with both corners
 # loaded, so that setup at SS guards each buffer, hold on the crossings at
-# the fast corner alone, then setup and slew at the slow corner alone, where
+# the fast corner alone, hold on the inputs in the shift mode at the fast
+# corner alone, then setup and slew at the slow corner alone, where
 # each data net still over the slew margin is split by the positions of its
 # loads (flow/load_groups.tcl).
 $(STAMPS)/grt: $(BUILD)/4_cts.odb flow/route.tcl flow/clock_routes.tcl $(FUNC_SDC) $(COMMON) FORCE
@@ -126,13 +127,14 @@ $(STAMPS)/grt: $(BUILD)/4_cts.odb flow/route.tcl flow/clock_routes.tcl $(FUNC_SD
 $(BUILD)/5_1_repaired.odb: $(STAMPS)/grt
 	$(call run_stage,flow/route.tcl,5_1_grt)
 
-$(STAMPS)/grt_hold: $(BUILD)/5_1_repaired.odb flow/grt_hold.tcl flow/net_names.tcl flow/load_groups.tcl flow/clock_routes.tcl $(FUNC_SDC) $(COMMON) FORCE
+$(STAMPS)/grt_hold: $(BUILD)/5_1_repaired.odb flow/grt_hold.tcl flow/net_names.tcl flow/load_groups.tcl flow/clock_routes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/5_2_repaired.odb: $(STAMPS)/grt_hold
 	$(call run_stage,flow/grt_hold.tcl,5_2_1_hold,GRT_STEP=both GRT_IN=5_1_repaired GRT_OUT=5_2_1_hold)
 	$(call run_stage,flow/grt_hold.tcl,5_2_2_cross,GRT_STEP=fast GRT_IN=5_2_1_hold GRT_OUT=5_2_2_cross)
-	$(call run_stage,flow/grt_hold.tcl,5_2_repaired,GRT_STEP=slow GRT_IN=5_2_2_cross GRT_OUT=5_2_repaired)
+	$(call run_stage,flow/grt_hold.tcl,5_2_3_shift,GRT_STEP=shift GRT_IN=5_2_2_cross GRT_OUT=5_2_3_shift)
+	$(call run_stage,flow/grt_hold.tcl,5_2_repaired,GRT_STEP=slow GRT_IN=5_2_3_shift GRT_OUT=5_2_repaired)
 
 grt: $(BUILD)/5_2_repaired.odb
 

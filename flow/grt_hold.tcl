@@ -22,18 +22,29 @@ source $::env(FLOW_DIR)/clock_routes.tcl
 #           guarding every buffer, and slew at SS
 #   fast    fast corner alone: hold on the crossings between clocks and
 #           whatever the first step left
+#   shift   fast corner alone, in the shift mode's constraints: hold on the
+#           paths from input ports, which in pass-17 missed at FF in shift
+#           by up to 20.0 ps at 131 endpoints while func was met by up to
+#           13.5 ps more (runs/hold-1.rst)
 #   slow    slow corner alone: setup and slew at SS, with no buffer
 #           removed, then a buffer for each group of loads on the nets
 #           still over the slew margin
 #   report  fast corner alone: hold after the three steps, no change
 set step $::env(GRT_STEP)
-array set step_corners {both {slow fast} fast {fast} slow {slow} report {fast}}
-if {![info exists step_corners($step)]} { error "GRT_STEP must be both, fast, slow or report, not '$step'" }
+array set step_corners {both {slow fast} fast {fast} shift {fast} slow {slow} report {fast}}
+if {![info exists step_corners($step)]} { error "GRT_STEP must be both, fast, shift, slow or report, not '$step'" }
 set corners $step_corners($step)
+proc read_step_constraints {} {
+  if {$::step eq "shift"} {
+    read_constraints $::env(SHIFT_SDC)
+  } else {
+    read_flow_constraints
+  }
+  set_propagated_clock [all_clocks]
+}
 open_design $build_dir/$::env(GRT_IN).odb $corners
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
+read_step_constraints
 set_parasitics_estimates
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/report.tcl
@@ -81,8 +92,7 @@ proc keep_global_route_parasitics {} {
 # endpoints) read as met. Read again here, the SDC gave sign-off's figures
 # to the picosecond (runs/hold-1.rst).
 keep_global_route_parasitics
-read_flow_constraints
-set_propagated_clock [all_clocks]
+read_step_constraints
 
 proc hold_buffers {} { llength [get_cells -quiet hold*] }
 proc worst_hold {} { sta::time_sta_ui [sta::worst_slack_cmd min] }
@@ -148,6 +158,19 @@ switch $step {
   }
   fast {
     for {set round 1} {$round <= 3} {incr round} {
+      repair_round $round {
+        if {[sta::worst_slack_cmd min] < 0.0} {
+          repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+        }
+      }
+    }
+  }
+  shift {
+    # Register to register paths are left to the func steps, whose setup at
+    # SS guards each buffer; this session sees only the shift mode's setup
+    # at 100 MHz. This false path is the session's alone, never sign-off's.
+    set_false_path -hold -from [all_registers]
+    for {set round 1} {$round <= 2} {incr round} {
       repair_round $round {
         if {[sta::worst_slack_cmd min] < 0.0} {
           repair_timing -hold -hold_margin 10 -max_buffer_percent 30
