@@ -66,11 +66,31 @@ The flow times func alone, with ``scan_en`` and ``scan_mode`` left free, and nev
 The change
 ----------
 
-The flow changes below follow release 1.2, whose run this record reads; release 1.2 itself keeps the flow of ``14c5b8d``.
+The flow changes below follow release 1.2, whose run this record reads; release 1.2 itself keeps the flow of ``14c5b8d``. None of them has yet run through a whole pass.
 
-- ``flow/vt_eco.tcl`` reads the SPEF and then the SDC. Its hold and report steps take a mode (``VT_MODE``): func with the flow's constraints as before, or shift with ``constraints/shift.sdc``. The Makefile runs the hold step in both modes at FF and at TT, and reports hold at FF in both; each guard step swaps the cells of every mode's list, then puts back any that leave setup at SS under its guard, as before.
-- ``flow/grt_hold.tcl`` reads the SDC again once the global routes' parasitics are in, before any repair, so that the repairs on the global routes count the port budgets from sign-off's reference. The SDC is still read first as well, since the global route is timing-driven.
-- ``flow/grt_hold.tcl`` has a fourth step, ``shift``, between the fast and the slow step: the FF corner alone with ``constraints/shift.sdc``, hold repaired on the paths from input ports only. Paths between registers are left to the func steps, whose setup at SS guards each buffer, since this session sees only the shift mode's setup at 100 MHz; a false path from every register, set in this session alone, keeps them out.
-- The Makefile builds the router's allocator library as an order-only prerequisite: a fresh clone's new file dates made ``make`` start the detailed route again on a copied build, although the stamp, which hashes the library's source, was unchanged.
+- ``flow/vt_eco.tcl`` reads the SPEF and then the SDC (``413b404``). Its hold and report steps take a mode (``VT_MODE``): func with the flow's constraints as before, or shift with ``constraints/shift.sdc``. The Makefile runs the hold step in both modes at FF and at TT, and reports hold at FF in both; each guard step swaps the cells of every mode's list, then puts back any that leave setup at SS under its guard, as before.
+- ``flow/grt_hold.tcl`` reads the SDC again (``c5257c9``) once the global routes' parasitics are in, before any repair, so that the repairs on the global routes count the port budgets from sign-off's reference. The SDC is still read first as well, since the global route is timing-driven.
+- ``flow/grt_hold.tcl`` has a fourth step, ``shift`` (``00fbe8b``), between the fast and the slow step: the FF corner alone with ``constraints/shift.sdc``, hold repaired on the paths from input ports only. Paths between registers are left to the func steps, whose setup at SS guards each buffer, since this session sees only the shift mode's setup at 100 MHz; a false path from every register, set in this session alone, keeps them out.
+- The Makefile builds the router's allocator library as an order-only prerequisite (``5642e52``): a fresh clone's new file dates made ``make`` start the detailed route again on a copied build, although the stamp, which hashes the library's source, was unchanged.
 
-Trials of these changes on pass-17's databases had not ended when this record first landed.
+Trials
+------
+
+Each trial ran in a clone of its own with a copy of pass-17's build, at THREADS=8, after pass-17's sign-off run had ended (two earlier starts beside it were stopped by the memory watch outside the repository while sign-off's drop analysis and routing check ran).
+
+The threshold-voltage stage alone (``make gds`` on pass-17's ``5_route.odb`` with the changed stage, then ``signoff run --only slack -j 6`` with its own output folder). The stage's own readings: hold at FF in func -6.80 ps at 51 endpoints before any swap (the flow's constraints leave ``scan_en`` and ``scan_mode`` free, so it counts more endpoints than sign-off's 39), in shift -20.02 ps at 145; 55 and 159 cells listed, 159 swapped to slower twins, none put back for setup; setup at SS unchanged at +0.9 ps. Sign-off's slack check then read, against pass-17 (setup unchanged: +0.9 ps at SS in func; the run ended ``SIGNOFF PARTIAL`` with slack open, as ``--only`` makes no sign-off):
+
+=====  ======  =====================  ================
+mode   corner  pass-17                vt stage changed
+=====  ======  =====================  ================
+func   FF      -6.8 ps, 39 endpoints  -1.0 ps, 6
+shift  FF      -20.0 ps, 133          -14.2 ps, 93
+shift  TT      -12.4 ps, 38           -0.5 ps, 1
+shift  SS      -6.1 ps, 2             +16.8 ps, 0
+func   TT      +3.1 ps, 0             +12.8 ps, 0
+func   SS      +14.1 ps, 0            +22.5 ps, 0
+=====  ======  =====================  ================
+
+The swaps take the slowest twin (RVT) on the input paths; the paths left at FF in shift already have only RVT cells, so they need delay cells, which the threshold-voltage stage cannot add.
+
+The repair on the global routes (``make grt`` from pass-17's ``5_1_repaired.odb`` with the SDC read again; the new shift step then by hand on the fast step's output). The first step found 1,928 endpoints under its margin against 1,912 in pass-17 and left 11,275 delay cells against 11,228, the fast step 137 against 140 and 11,412 cells against 11,368. The shift step found 83 input endpoints under its 10 ps margin, at -3.3 ps at worst on the global routes, and inserted 81 delay cells (218,114 to 218,195 cells), after which the worst was +12.6 ps. The slow step, the detailed route and sign-off have not run on this database, so how much of the routed -20.0 ps these cells take away is not yet known. The -3.3 ps on the global routes and the -20.0 ps that sign-off read on pass-17's routes come from different databases and different parasitics, and were not compared path by path.

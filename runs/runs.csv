@@ -79,3 +79,5 @@ pass-17,5_2_repaired (repair on the global routes),-5.0,,88.0,163.0,,0,,35957,21
 pass-17,5_route (0 violations after 6 iterations; 39.63 GB; 68 min),,,,,,,0,,218242,pass-17.rst
 pass-17,5_4_vt (vt stage's own timing: setup at SS; hold at FF alone),0.9,,,,-0.03,,,35957,218242,pass-17.rst
 pass-17,6_final sign-off run (SIGNOFF FAIL: electrical and clocks on pending rows with nothing under them; hold open; 3 h 16 min),0.9,,,,-20.0,,0,35957,218242,pass-17.rst
+hold-1,6_final of pass-17 rebuilt with the vt stage reading the SPEF first and listing hold in shift too (signoff --only slack; hold at FF in shift),,,,,-14.2,,,,218242,hold-1.rst
+hold-1,5_2_3_shift from pass-17 5_1_repaired with the SDC read again after the parasitics and the shift step (global routes; shift hold at FF),,,,,12.6,0,,,218195,hold-1.rst
