@@ -91,6 +91,6 @@ func   TT      +3.1 ps, 0             +12.8 ps, 0
 func   SS      +14.1 ps, 0            +22.5 ps, 0
 =====  ======  =====================  ================
 
-The swaps take the slowest twin (RVT) on the input paths; the paths left at FF in shift already have only RVT cells, so they need delay cells, which the threshold-voltage stage cannot add.
+The swaps take the slowest twin (RVT) on the input paths. The worst path left at FF in shift, ``fis_rx_data[91]`` to ``port_lane[2].u_port.data_word[27]_reg/D``, already has only RVT cells (an ``HB4xp67`` delay cell of 41.5 ps and the input buffer), so it needs more delay, which the threshold-voltage stage cannot add; the other 92 paths were not read one by one.
 
 The repair on the global routes (``make grt`` from pass-17's ``5_1_repaired.odb`` with the SDC read again; the new shift step then by hand on the fast step's output). The first step found 1,928 endpoints under its margin against 1,912 in pass-17 and left 11,275 delay cells against 11,228, the fast step 137 against 140 and 11,412 cells against 11,368. The shift step found 83 input endpoints under its 10 ps margin, at -3.3 ps at worst on the global routes, and inserted 81 delay cells (218,114 to 218,195 cells), after which the worst was +12.6 ps. The slow step, the detailed route and sign-off have not run on this database, so how much of the routed -20.0 ps these cells take away is not yet known. The -3.3 ps on the global routes and the -20.0 ps that sign-off read on pass-17's routes come from different databases and different parasitics, and were not compared path by path.

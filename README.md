@@ -32,7 +32,7 @@ Open (hold has its row in `signoff/pending`; the clock report's misses are not s
 
 The flow changes below follow the release; none has yet run through a whole pass, and the figures above are release 1.2's.
 
-- Hold-1 (`runs/hold-1.rst`) found why the flow missed the hold misses at the FIS inputs: every session read its SDC before its parasitics, so the port budgets counted from a register 13.4 ps later than sign-off's at FF, and no session timed the shift mode. The threshold-voltage stage now reads the SPEF first and lists hold in both modes; the repair on the global routes reads the SDC again once its parasitics are in and has a shift step that repairs hold on the input paths at FF. On pass-17's routes the changed threshold-voltage stage alone took sign-off's hold at FF in func from -6.8 ps at 39 endpoints to -1.0 ps at 6, in shift at FF from -20.0 ps at 133 to -14.2 ps at 93 and at TT from -12.4 ps at 38 to -0.5 ps at 1, and met it in shift at SS, with setup unchanged (`signoff run --only slack`, not a sign-off). The paths left at FF in shift have only RVT cells and need delay cells, which the new shift step on the global routes adds (81 on pass-17's global routes).
+- Hold-1 (`runs/hold-1.rst`) found why the flow missed the hold misses at the FIS inputs: every session read its SDC before its parasitics, so the port budgets counted from a register 13.4 ps later than sign-off's at FF, and no session timed the shift mode. The threshold-voltage stage now reads the SPEF first and lists hold in both modes; the repair on the global routes reads the SDC again once its parasitics are in and has a shift step that repairs hold on the input paths at FF. On pass-17's routes the changed threshold-voltage stage alone took sign-off's hold at FF in func from -6.8 ps at 39 endpoints to -1.0 ps at 6, in shift at FF from -20.0 ps at 133 to -14.2 ps at 93 and at TT from -12.4 ps at 38 to -0.5 ps at 1, and met it in shift at SS, with setup unchanged (`signoff run --only slack`, not a sign-off). The worst path left at FF in shift has only RVT cells and needs more delay, which the new shift step on the global routes adds as delay cells (81 on pass-17's global routes).
 - The router's allocator library is an order-only prerequisite of the route, so a fresh checkout's file dates no longer start the detailed route again on a build whose stamps match.
 
 ## Targets
