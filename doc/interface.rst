@@ -84,7 +84,7 @@ Each reset is synchronous to its own domain, active low, and must be held for at
    * - ``rst_core_n``
      - Deletes every queue and clears the namespace map and the controller settings. Doorbells for a queue that is not created are ignored, so the firmware re-creates the queues, with their pointers and phase at the start values. Commands already at a port run to their end at the disk. Their completions are discarded without a CQE, and their tags are freed before reuse. AXI transactions already issued complete and their results are dropped.
    * - ``rst_host_n``
-     - Asserted together with the reset of the PCIe controller's AXI port, so every outstanding AXI transaction is dropped on both sides. SQEs whose fetch was outstanding are fetched again once clk_host runs. A command whose data phase was cut completes with the status Command Abort Requested and DNR clear, so the host can retry it. The disk still receives or sends its whole data phase: data from the disk is dropped, and data to the disk is sent as zeros, which the retried write overwrites. A CQE write that was outstanding is issued again.
+     - Asserted together with the reset of the PCIe controller's AXI port, so every outstanding AXI transaction is dropped on both sides. SQEs whose fetch was outstanding are fetched again once clk_host runs. A command whose data phase was cut completes with the status Command Abort Requested and DNR clear, so the host can retry it. The disk still receives or sends its whole data phase: data from the disk is dropped, and data to the disk is sent as zeros, which the retried write overwrites. A CQE write whose write response had not been taken on the clk_core side before the reset is issued again, to the same slot with the same content, so the host can see one entry written twice.
    * - ``rst_sata_n``
      - Asserted together with a link reset of the disks, so every command at a disk is lost and any FIS in progress is ended. Every command that had reached a port completes with the status Command Abort Requested and DNR clear. After the reset a port accepts the first complete FIS from its disk, which is the disk's signature (a D2H Register FIS), and issues no command until it has seen it. Commands for a port without a signature wait in their queues without blocking other queues.
 
@@ -148,12 +148,12 @@ The dwords of a create packet are those of the admin command (NVM Express Base S
 
 Queue identifiers 1 to ``NUM_QUEUES`` are held; SQ q and CQ q share index q-1 in the tables. ``NUM_QUEUES`` is 64 unless the README states another value for this release. Queue sizes run up to 65,536 entries. Priority classes (QPRIO) are 0 urgent, 1 high, 2 medium, 3 low. Weights are zero-based, as in the Arbitration feature, and MDTS is a power of two in units of 4 KiB, 0 meaning no limit beyond one NCQ command. After ``rst_core_n`` the weights are 0 and MDTS is 0.
 
-Doorbells hold absolute values. Two doorbells for one queue take effect in stream order, so the later value wins, and a doorbell that is not ahead of the queue's own pointer is still taken as written. A doorbell whose value is not below the queue size, or for a queue that is not created, is ignored.
+Doorbells hold absolute values. Two doorbells for one queue take effect in stream order, so the later value wins, and a doorbell that is not ahead of the queue's own pointer is still taken as written. A doorbell whose value is not below the queue size, or for a queue that is not created, is ignored. With nothing else running, the read of the first entry that an SQ tail doorbell adds is on AR within 10 clk_core cycles, counted from the edge that takes the doorbell beat to the edge after which ``axi_arvalid`` is high with that entry's address.
 
 Submission queue handling
 -------------------------
 
-The fetch arbiter serves the created SQs that hold entries, one grant per clk_core cycle at most. Urgent SQs come first, in round robin. A queue is granted at most every other clk_core cycle, so while only one urgent SQ holds entries, grants to other classes fall between its grants. The rest share the grants by weighted round robin between the high, medium and low classes, with weight plus one grants a round for each class, and round robin within a class. Each grant fetches the entry at the SQ's fetch head and advances the head by one, wrapping at the queue size. Entries of one SQ are fetched in slot order. The order between SQs is the arbiter's.
+The fetch arbiter serves the created SQs that hold entries, one grant per clk_core cycle at most. Urgent SQs come first, in round robin. A queue is granted at most every other clk_core cycle, so while only one urgent SQ holds entries, grants to other classes fall between its grants. The rest share the grants by weighted round robin between the high, medium and low classes, with weight plus one grants a round for each class, and round robin within a class. New weights take effect when the class credits are next loaded, at the start of a round, and the round under way keeps the old ones. Each grant fetches the entry at the SQ's fetch head and advances the head by one, wrapping at the queue size. Entries of one SQ run in slot order, each once. Their reads are issued in slot order. When the fetch head is moved back, for a port without a free tag or after a host reset, the reads start again from the earlier slot, and a read granted before the move can still be issued ahead of them (for example slot 14, then 12, 13 and 14). The order between SQs is the arbiter's.
 
 The block handles the SQE fields below and ignores the rest. Read (02h) and write (01h) move (NLB + 1) logical blocks of the namespace from SLBA. A flush (00h) commits the disk's write cache.
 
@@ -175,7 +175,7 @@ The block handles the SQE fields below and ignores the rest. Read (02h) and writ
    * - 12
      - [15:0] NLB (zero-based), [30] FUA
 
-A command is checked in this order and, if a check fails, completes at once with the status given, without reaching a disk:
+A command that fails a check completes at once with the status given. It reaches no disk, reads no PRP list and moves no data. The checks are made in this order:
 
 .. list-table::
    :header-rows: 1
@@ -249,12 +249,18 @@ A read's CQE is written only after the write response of the last data beat of t
    * - command discarded by the disk in NCQ error recovery, or lost in a reset
      - 0, 07h Command Abort Requested, 0
 
+When outcomes meet, the CQE reports the first of:
+
+- the port's status, which is a disk error, or Command Abort Requested for a command discarded in NCQ recovery or lost in a sata reset
+- Data Transfer Error
+- Command Abort Requested for a command cut by a host reset, or by a sata reset after its disk had completed it
+
 MSI-X and fatal errors
 ----------------------
 
-For each CQE on a CQ created with IEN set, the block requests that CQ's interrupt vector on ``msix_vector`` once the CQE's write response has arrived. Requests keep the order of their write responses. There is no coalescing, so every CQE gives one request. The block holds up to eight requests while ``msix_ready`` is low, and then stalls its completions.
+For each CQE on a CQ created with IEN set, the block requests that CQ's interrupt vector on ``msix_vector`` once the CQE's write response has arrived. Requests keep the order of their write responses. There is no coalescing, so every CQE gives one request. Up to eight requests wait inside the block while ``msix_ready`` is low. Further CQE write responses then wait in the block and on B, where the write responses of other IDs wait behind them, and completions stall. None is lost or reordered.
 
-An error response (SLVERR or DECERR) to an SQE fetch or a CQE write cannot be tied to a command. The block then raises ``err_fatal`` and holds ``err_code`` until ``rst_core_n``. The first error is kept. The SQE is not used and the CQE is not retried.
+An error response (SLVERR or DECERR) to an SQE fetch or a CQE write cannot be tied to a command. The block then raises ``err_fatal`` and holds ``err_code`` until ``rst_core_n``. The first error is kept. The SQE is not used, and the CQE is not retried and raises no MSI-X request. The block goes on after ``err_fatal``, and other commands complete as usual.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +299,7 @@ The block uses INCR bursts of 32-byte beats (``axi_arsize`` and ``axi_awsize`` 5
    * - CQE write
      - write
      - 0
-     - 1 beat, 16 strobes at the slot address
+     - 1 beat at the 32-byte aligned address that holds the slot, with strobes on the slot's 16 bytes
    * - data from a disk, port p
      - write
      - 8 + p
@@ -394,3 +400,5 @@ Sustained workload
 ------------------
 
 The block must stream one dword per clk_sata cycle on every port in both directions, and translate a command at least every 16 clk_core cycles. A transmit stall is a clk_sata cycle in which ``fis_tx_valid`` is low and ``fis_tx_ready`` high anywhere between the first and last data dword of a transfer, gaps between FISes included. A receive stall is a cycle with ``fis_rx_valid`` high and ``fis_rx_ready`` low in the same span. The sustained workload has no stalls.
+
+At most four SQE reads are outstanding, each from its launch in clk_core until the translator takes its entry, so a command every 16 clk_core cycles needs that round trip, the AXI read latency included, to stay within 64 clk_core cycles.
