@@ -2086,6 +2086,12 @@ task automatic test_queues();
   db_cq_head(4, 65535);
   db_cq_head(4, 0);
   wait_done("65,536-entry queue", 20000);
+
+  test_class_round_robin();
+  test_full_cq_refused();
+  test_recreated_sq_grant();
+  test_delete_running_commands();
+  test_delete_waiting_cqe();
 endtask
 
 // Weights 3, 2 and 1 give rounds of four high, three medium and two low grants.
@@ -2163,6 +2169,419 @@ task automatic test_queue_classes();
     fail($sformatf("grants high %0d, medium %0d, low %0d in 63 fetches, expected 28, 21 and 14", seen[1], seen[2],
                    seen[3]));
   db_settings(0, 0, 0, 7);
+endtask
+
+// QUEUE HAZARDS
+function automatic void close_without_cqe(int id);
+  if (cmd_done[id])
+    return;
+  cmd_done[id] = 1;
+  cmd_dropped[id] = 1;
+  open_commands--;
+  if (cmd_port[id] >= 0 && cmd_fetches[id] > 0)
+    port_open[cmd_port[id]]--;
+  if (cmd_port[id] >= 0)
+    port_pending[cmd_port[id]]--;
+endfunction
+
+task automatic wait_command(int id, int limit);
+  int waited;
+  waited = 0;
+  while (!cmd_done[id] && waited < limit) begin
+    @(posedge clk_core);
+    waited++;
+  end
+endtask
+
+// SQ head in the CQE of a command, read from the CQ in host memory, -1 for none
+function automatic int cqe_head_in_memory(int q, int id);
+  for (int slot = 0; slot < cq_size[q]; slot++) begin
+    bit [31:0] dword_2;
+    bit [31:0] dword_3;
+    dword_2 = read_dword(cq_base[q] + longint'(slot) * 16 + 8);
+    dword_3 = read_dword(cq_base[q] + longint'(slot) * 16 + 12);
+    if (dword_2[31:16] == cmd_sq[id] && dword_3[15:0] == cmd_cid[id])
+      return dword_2[15:0];
+  end
+  return -1;
+endfunction
+
+// A command has ended at the ports once its disk has reported it and, for a
+// read, all its data is in host memory with its write responses. The last
+// dword lands last, so the scan runs backwards.
+function automatic bit command_ended(int id);
+  if (cmd_outcome[id] == DONE_NONE)
+    return 0;
+  if (cmd_opcode[id] != 2)
+    return 1;
+  for (longint offset = cmd_bytes[id] - 4; offset >= 0; offset -= 4)
+    if (read_dword(buffer_address(id, offset)) != disk_word(cmd_port[id], cmd_disk_lba[id] * 128 + offset / 4))
+      return 0;
+  return 1;
+endfunction
+
+// Low SQs 26 and 27 share group 3 with high SQ 30, and high SQ 17 lies in
+// group 2. With weights 7, 0 and 0 each round holds one low grant, and those
+// must alternate between 26 and 27 while the high SQs hold entries. A high SQ
+// is rung first, so that the doorbell's fast grant goes to the high class.
+task automatic test_class_round_robin();
+  int id;
+  int last_high;
+  int low_grants[2];
+  db_settings(0, 0, 0, 7);
+  db_create_cq(32, 256, queue_memory(256 * 16), 0, 0);
+  db_create_sq(26, 32, queue_memory(32 * 64), 32, 3);
+  db_create_sq(27, 32, queue_memory(32 * 64), 32, 3);
+  db_create_sq(30, 64, queue_memory(64 * 64), 32, 1);
+  db_create_sq(17, 64, queue_memory(64 * 64), 32, 1);
+  wait_db_idle();
+  for (int k = 0; k < 48; k++) begin
+    submit(id, 30, 8'h55, 1, 0, 0);
+    submit(id, 17, 8'h55, 1, 0, 0);
+    if (k < 16) begin
+      submit(id, 26, 8'h55, 1, 0, 0);
+      submit(id, 27, 8'h55, 1, 0, 0);
+    end
+  end
+  fetch_order.delete();
+  fetch_edges.delete();
+  fetch_recording = 1;
+  db_gap_pct = 0;
+  ring(30);
+  ring(17);
+  ring(26);
+  ring(27);
+  wait_done("round robin within the low class", 20000);
+  fetch_recording = 0;
+  db_gap_pct = 10;
+
+  last_high = -1;
+  foreach (fetch_order[k])
+    if (fetch_order[k] == 30 || fetch_order[k] == 17)
+      last_high = k;
+  low_grants = '{0, 0};
+  for (int k = 0; k < last_high; k++)
+    if (fetch_order[k] == 26 || fetch_order[k] == 27)
+      low_grants[fetch_order[k] - 26]++;
+  if (low_grants[0] + low_grants[1] < 8)
+    fail($sformatf("low class: %0d grants while high SQs 30 and 17 held entries, too few to judge its round robin",
+                   low_grants[0] + low_grants[1]));
+  else if (low_grants[0] > low_grants[1] + 1 || low_grants[1] > low_grants[0] + 1)
+    fail($sformatf("low SQs 26 and 27 got %0d and %0d grants while high SQs 30 and 17 held entries, expected to alternate",
+                   low_grants[0], low_grants[1]));
+endtask
+
+// CQ 15 has one usable slot and its head is held, so the second refused
+// command of SQ 15 waits for it. A refused command and a read on SQ 16 go on.
+task automatic test_full_cq_refused();
+  int id;
+  int refused;
+  int read;
+  int waited;
+  db_create_cq(15, 2, queue_memory(2 * 16), 1, 9);
+  db_create_cq(16, 64, queue_memory(64 * 16), 1, 10);
+  db_create_sq(15, 16, queue_memory(16 * 64), 15, 2);
+  db_create_sq(16, 16, queue_memory(16 * 64), 16, 2);
+  wait_db_idle();
+  cq_hold_head[15] = 1;
+  submit(id, 15, 8'h91, 1, 0, 0);
+  submit(id, 15, 8'h92, 1, 0, 0);
+  ring(15);
+  waited = 0;
+  while (cq_entries[15] == 0 && waited < 3000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  wait_cycles(300);
+  if (cq_entries[15] != 1)
+    fail($sformatf("CQ 15 took %0d CQEs with its head held, expected 1 in its one usable slot", cq_entries[15]));
+
+  submit(refused, 16, 8'h93, 1, 0, 0);
+  submit(read, 16, 2, 2, fresh_lba(2, 1), 0);
+  ring(16);
+  wait_command(refused, 600);
+  if (!cmd_done[refused])
+    fail($sformatf("refused command %0d on SQ 16 has no CQE within 600 cycles while CQ 15 is full and a refused command waits for it",
+                   refused));
+  wait_command(read, 3000);
+  if (!cmd_done[read])
+    fail($sformatf("read %0d on SQ 16 for port 1 not completed within 3,600 cycles while CQ 15 is full (at disk %b)", read,
+                   cmd_at_disk[read]));
+  cq_hold_head[15] = 0;
+  cq_head[15] = cq_tail[15];
+  db_cq_head(15, cq_head[15]);
+  wait_done("full CQ with a refused command waiting", 20000);
+endtask
+
+// SQE reads answered 1,200 cycles late fill the return places with slots of
+// SQ 14, so its next grants wait in the address and grant stages. SQ 14 is
+// deleted and created again meanwhile, and the read in slot 0 of the new
+// queue must run with the SQ heads of the new queue.
+task automatic test_recreated_sq_grant();
+  int id;
+  int first;
+  int read;
+  int fetched;
+  int outstanding;
+  int waited;
+  db_create_cq(14, 64, queue_memory(64 * 16), 1, 8);
+  db_create_sq(14, 16, queue_memory(16 * 64), 14, 2);
+  wait_db_idle();
+  u_host_memory.latency_min = 600;
+  u_host_memory.latency_max = 600;
+  u_host_memory.ready_gap_pct = 0;
+  u_host_memory.valid_gap_pct = 0;
+  first = command_count;
+  for (int k = 0; k < 8; k++)
+    submit(id, 14, 8'h55, 1, 0, 0);
+  ring(14);
+  waited = 0;
+  do begin
+    @(posedge clk_core);
+    waited++;
+    fetched = 0;
+    for (int k = first; k < first + 8; k++)
+      if (cmd_fetches[k] > 0)
+        fetched++;
+  end while (fetched < 4 && waited < 1000);
+  wait_cycles(100);
+
+  db_delete_sq(14);
+  db_create_sq(14, 16, queue_memory(16 * 64), 14, 2);
+  wait_db_idle();
+  sq_tail[14] = 0;
+  outstanding = 0;
+  for (int k = first; k < first + 8; k++)
+    if (cmd_fetches[k] > 0 && cmd_return_edge[k] == 0)
+      outstanding++;
+  if (outstanding == 0 || fetched == 8)
+    fail($sformatf("SQ 14 created again with %0d of its old SQE reads outstanding and %0d of 8 fetched, so no grant of the deleted queue waited",
+                   outstanding, fetched));
+
+  u_host_memory.latency_min = 4;
+  u_host_memory.latency_max = 4;
+  submit(read, 14, 2, 1, fresh_lba(1, 1), 0);
+  ring(14);
+  wait_command(read, 4000);
+  if (!cmd_done[read]) begin
+    fail($sformatf("read %0d in slot 0 of SQ 14, created again while a grant of the deleted SQ 14 waited, not completed within 4,000 cycles (fetched %0d times, at disk %b)",
+                   read, cmd_fetches[read], cmd_at_disk[read]));
+    close_without_cqe(read);
+  end else if (sq_head_seen[14] != 1) begin
+    fail($sformatf("SQ 14 created again: CQE of slot 0 reports SQ head %0d, expected 1", sq_head_seen[14]));
+  end
+  submit(id, 14, 8'h55, 1, 0, 0);
+  ring(14);
+  wait_command(id, 2000);
+  if (!cmd_done[id] || sq_head_seen[14] != 2)
+    fail($sformatf("SQ 14 created again: slot 1 %s, SQ head %0d, expected a CQE with head 2",
+                   cmd_done[id] ? "completed" : "not completed", sq_head_seen[14]));
+  settle_deleted_sq(14, first);
+  u_host_memory.latency_min = 2;
+  u_host_memory.latency_max = 24;
+  u_host_memory.ready_gap_pct = 25;
+  u_host_memory.valid_gap_pct = 20;
+  wait_done("SQ created again over a waiting grant", 20000);
+endtask
+
+// Six reads and writes of SQ 18 are at disk 3 with their data phases parked
+// when SQ 18 and CQ 18 are deleted and created again. The commands still run
+// at the disk, once released, but get no CQE, and the packet after the
+// delete is taken only once they have ended.
+task automatic test_delete_running_commands();
+  int id;
+  int first;
+  int waited;
+  int open_old;
+  int fresh[$];
+  bit ended[6];
+  bit reported[6];
+  bit fresh_done;
+  longint delete_edge;
+  longint next_edge;
+  longint ended_edge;
+  db_create_cq(18, 64, queue_memory(64 * 16), 1, 11);
+  db_create_sq(18, 32, queue_memory(32 * 64), 18, 2);
+  wait_db_idle();
+  first = command_count;
+  disk_park_low[3] = next_disk_lba[3];
+  for (int k = 0; k < 6; k++)
+    submit(id, 18, k % 2 ? 1 : 2, 4, fresh_lba(4, k % 3 + 1), k % 3);
+  disk_park_high[3] = next_disk_lba[3];
+  ring(18);
+  waited = 0;
+  while (g_disk_outstanding(3) < 6 && waited < 5000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (g_disk_outstanding(3) != 6)
+    fail($sformatf("%0d of the six commands of SQ 18 reached disk 3 before its delete", g_disk_outstanding(3)));
+
+  db_delete_sq(18);
+  db_delete_cq(18);
+  db_create_cq(18, 64, queue_memory(64 * 16), 1, 6);
+  db_create_sq(18, 32, queue_memory(32 * 64), 18, 2);
+  waited = 0;
+  while (sq_created[18] && waited < 2000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  delete_edge = sq_deleted_edge[18];
+  next_edge = 0;
+  ended_edge = 0;
+  fresh_done = 0;
+  for (int k = 0; k < 6; k++) begin
+    ended[k] = 0;
+    reported[k] = 0;
+  end
+
+  // The disk is released 300 cycles after the delete.
+  for (waited = 0; waited < 20000; waited++) begin
+    @(posedge clk_core);
+    #(drive_delay / 2);
+    if (waited == 300)
+      disk_park_high[3] = 0;
+    open_old = 0;
+    for (int k = 0; k < 6; k++) begin
+      if (!ended[k])
+        ended[k] = command_ended(first + k);
+      if (!ended[k])
+        open_old++;
+      if (cmd_done[first + k] && !cmd_dropped[first + k] && !reported[k]) begin
+        reported[k] = 1;
+        fail($sformatf("command %0d of SQ 18, at disk 3 when SQ 18 was deleted at edge %0d, got a CQE with SQ head %0d",
+                       first + k, delete_edge, cqe_head_in_memory(18, first + k)));
+      end
+    end
+    if (open_old == 0 && ended_edge == 0)
+      ended_edge = edge_count;
+    if (next_edge == 0 && db_accept_edge > delete_edge) begin
+      next_edge = db_accept_edge;
+      if (open_old > 0)
+        fail($sformatf("the packet after the delete of SQ 18 was taken at edge %0d, %0d cycles after it, while %0d of its six commands at disk 3 had not ended",
+                       next_edge, next_edge - delete_edge, open_old));
+    end
+    if (fresh.size() == 0 && sq_created[18] && cq_created[18]) begin
+      sq_tail[18] = 0;
+      for (int k = 0; k < 4; k++) begin
+        submit(id, 18, 8'h55, 4, 0, 0);
+        fresh.push_back(id);
+      end
+      ring(18);
+    end
+    fresh_done = fresh.size() > 0;
+    foreach (fresh[k])
+      if (!cmd_done[fresh[k]])
+        fresh_done = 0;
+    if (fresh_done && ended_edge != 0 && edge_count > ended_edge + 500)
+      break;
+  end
+  if (ended_edge == 0)
+    fail($sformatf("%0d of the six commands of deleted SQ 18 did not end at disk 3", open_old));
+  if (!fresh_done)
+    fail("the four commands of SQ 18 created again did not complete");
+  for (int k = 0; k < 6; k++)
+    close_without_cqe(first + k);
+  wait_done("SQ deleted with commands at a disk", 20000);
+endtask
+
+// The CQE of a write of SQ 19 waits on AW, with AWREADY held low, when SQ 19
+// is deleted and created again. It was offered before the delete, so it is
+// written, but the create must wait for it, and no CQE may report the
+// deleted queue's head for the new SQ 19.
+task automatic test_delete_waiting_cqe();
+  int id;
+  int first;
+  int write;
+  int waited;
+  int fresh[$];
+  bit offered;
+  bit judged;
+  bit fresh_done;
+  longint delete_edge;
+  longint next_edge;
+  longint create_edge;
+  db_create_cq(19, 64, queue_memory(64 * 16), 1, 12);
+  db_create_sq(19, 8, queue_memory(8 * 64), 19, 2);
+  wait_db_idle();
+  first = command_count;
+  disk_park_low[0] = next_disk_lba[0];
+  for (int k = 0; k < 3; k++)
+    submit(id, 19, 8'h55, 1, 0, 0);
+  submit(write, 19, 1, 1, fresh_lba(1, 1), 0);
+  disk_park_high[0] = next_disk_lba[0];
+  ring(19);
+  waited = 0;
+  while (!(cmd_done[first] && cmd_done[first + 1] && cmd_done[first + 2] && cmd_at_disk[write]) && waited < 5000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  u_host_memory.aw_held = 1;
+  disk_park_high[0] = 0;
+  offered = 0;
+  waited = 0;
+  while (!offered && waited < 5000) begin
+    @(posedge clk_core);
+    waited++;
+    offered = axi_awvalid && axi_awid == 0;
+  end
+  if (!offered)
+    fail($sformatf("the CQE of write %0d of SQ 19 was never offered on AW", write));
+  wait_cycles(20);
+
+  db_delete_sq(19);
+  db_create_sq(19, 8, queue_memory(8 * 64), 19, 2);
+  waited = 0;
+  while (sq_created[19] && waited < 2000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  delete_edge = sq_deleted_edge[19];
+  next_edge = 0;
+  create_edge = 0;
+  judged = 0;
+  fresh_done = 0;
+
+  // AWREADY rises 400 cycles after the delete.
+  for (waited = 0; waited < 20000; waited++) begin
+    @(posedge clk_core);
+    #(drive_delay / 2);
+    if (waited == 400)
+      u_host_memory.aw_held = 0;
+    if (next_edge == 0 && db_accept_edge > delete_edge) begin
+      next_edge = db_accept_edge;
+      if (!cmd_done[write])
+        fail($sformatf("the packet after the delete of SQ 19 was taken at edge %0d, %0d cycles after it, while the CQE of its write %0d still waited on AW",
+                       next_edge, next_edge - delete_edge, write));
+    end
+    if (!judged && cmd_done[write]) begin
+      judged = 1;
+      if (create_edge != 0)
+        fail($sformatf("the CQE of write %0d of deleted SQ 19 was written after SQ 19 was created again at edge %0d, with SQ head %0d of the deleted queue",
+                       write, create_edge, cqe_head_in_memory(19, write)));
+    end
+    if (create_edge == 0 && sq_created[19]) begin
+      create_edge = db_accept_edge;
+      sq_tail[19] = 0;
+      for (int k = 0; k < 2; k++) begin
+        submit(id, 19, 8'h55, 1, 0, 0);
+        fresh.push_back(id);
+      end
+      ring(19);
+    end
+    fresh_done = fresh.size() > 0 && judged;
+    foreach (fresh[k])
+      if (!cmd_done[fresh[k]])
+        fresh_done = 0;
+    if (fresh_done)
+      break;
+  end
+  u_host_memory.aw_held = 0;
+  if (!fresh_done)
+    fail($sformatf("SQ 19 deleted with a CQE waiting on AW: write %0d %s, %0d new commands", write,
+                   cmd_done[write] ? "completed" : "not completed", fresh.size()));
+  close_without_cqe(write);
+  wait_done("SQ deleted with a CQE waiting on AW", 20000);
 endtask
 
 // TAGS

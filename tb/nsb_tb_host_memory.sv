@@ -47,6 +47,7 @@ int valid_gap_pct;
 int b_latency_min;
 int b_latency_max;
 bit pair_bursts;                           // serve data bursts of one staging pair back to back
+bit aw_held;                               // axi_awready low while set
 
 // OUTSTANDING READS
 longint read_addr[$];
@@ -120,6 +121,7 @@ initial begin
   b_latency_min = 2;
   b_latency_max = 20;
   pair_bursts = 0;
+  aw_held = 0;
   host_cycle = 0;
   reset_ticks = 0;
   current_read = -1;
@@ -530,7 +532,7 @@ task automatic drive_channels();
   end
 
   axi_arready = !chance(ready_gap_pct);
-  axi_awready = !chance(ready_gap_pct);
+  axi_awready = !chance(ready_gap_pct) && !aw_held;
   axi_wready = !chance(ready_gap_pct);
 
   // A beat once offered stays until taken.
