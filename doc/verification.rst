@@ -114,9 +114,13 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
    * - CQE
      - ID 0, one beat with 16 strobes on the CQ's tail slot (the address is the slot or its 32-byte line), slots in order, never into a full CQ (by the newest head the block has taken), phase tag, dwords 0 and 1 zero, SQ identifier and CID of an open command, one CQE per command, status (SCT, SC, DNR) as ``interface.rst`` maps it, reserved bits zero. After a core reset a CQE write into a deleted CQ is allowed only if its AW was taken within 64 clk_core edges of the reset being asserted, judged at the AW because its W beat can wait behind earlier data bursts
    * - other CQs past a full one
-     - in the ``queues`` run, while CQ 5 is held full with the completion of an invalid command waiting for it, two reads on CQ 1, rung one after the other, each have their CQE within 6,000 clk_core cycles
+     - in the ``queues`` run, while CQ 5 is held full with the completion of an invalid command waiting for it, two reads on CQ 1, rung one after the other, each have their CQE within 6,000 clk_core cycles. While CQ 15 (one usable slot) is held full with a second invalid command waiting for it, an invalid command on SQ 16 has its CQE within 600 cycles of its doorbell and a read behind it for port 1 within 3,600
+   * - SQ created again over a waiting grant
+     - in the ``queues`` run, SQ 14 is deleted and created again while its SQE reads are answered 1,200 clk_core cycles late, so that its next grant waits. The read in slot 0 of the new queue completes within 4,000 cycles with SQ head 1, and the entry after it reports head 2. The create must be taken while reads of the deleted queue are still outstanding, or the case is not reached and the run fails
+   * - deleted SQ with commands in flight
+     - in the ``queues`` run, six reads and writes of SQ 18 wait at disk 3 when SQ 18 and CQ 18 are deleted and created again, and a write's CQE of SQ 19 waits on AW (``axi_awready`` held low for 400 cycles) when SQ 19 is deleted and created again. The packet after a delete is taken only once every command of the SQ has ended at the ports (disk done, read data in memory with its write responses, CQE written). The six commands of SQ 18 get no CQE. The CQE of SQ 19's write, offered before the delete, is written before the create is taken, so no CQE reports the deleted queue's head for the new SQ 19
    * - priority classes
-     - in the ``queues`` run, over 63 fetches after the first round, high, medium and low SQs with weights 3, 2 and 1 get 28, 21 and 14 fetches, each within 3. After an urgent doorbell is taken, the urgent SQ is fetched within the next four fetches and then at least every other fetch until it is empty, because a queue is granted at most every other cycle
+     - in the ``queues`` run, over 63 fetches after the first round, high, medium and low SQs with weights 3, 2 and 1 get 28, 21 and 14 fetches, each within 3. After an urgent doorbell is taken, the urgent SQ is fetched within the next four fetches and then at least every other fetch until it is empty, because a queue is granted at most every other cycle. With weights 7, 0 and 0, low SQs 26 and 27 in the group of eight of high SQ 30 get fetch counts within one of each other while high SQs 30 and 17 hold entries
    * - SQ head in CQE
      - never behind the head reported before for that SQ, never past its tail, and past the completed entry's own slot
    * - MSI-X
@@ -154,8 +158,8 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - MDTS 2 (16 KiB) with 512 B (ports 0 and 2) and 4 KiB (ports 1 and 3) namespaces: PRP1 only, PRP1 and PRP2, a list, chained lists (the list starts 16 bytes before a page end), offsets from 16 bytes up, written and read back; four writes of 5 to 8 sectors on port 4 whose buffers start 16 bytes past a 32-byte line, with disk 4 taking a dword in only a quarter of its cycles and the host answering reads within two clk_host cycles, so that the last one-row beat meets a transmit ring with one free row; one block over MDTS at each size; invalid opcode, PSDT, namespace, unaligned PRP1, an LBA past 2^48 and a namespace detached after use; with MDTS 0, reads of 65,536 disk sectors at both sizes and one 4 KiB block more
      - R9, R13, the command checks
    * - ``queues``
-     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0; SQ 20 deleted in the beat after its tail doorbell, so that the doorbell's fetch is granted before the delete and its SQE comes back after it
-     - R1, R3, R9, the SQ head per SQ, the priority classes, completions for other CQs past a full one, a delete that meets a granted fetch
+     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0; SQ 20 deleted in the beat after its tail doorbell, so that the doorbell's fetch is granted before the delete and its SQE comes back after it; low SQs 26 and 27 beside high SQ 30; an invalid command held behind the full CQ 15; SQ 14 deleted and created again while its next grant waits for slow SQE reads; SQ 18 deleted with six commands at disk 3, and SQ 19 with a CQE waiting on AW
+     - R1, R3, R9, the SQ head per SQ, the priority classes, round robin within a class, completions for other CQs past a full one, a delete that meets a granted fetch, an SQ created again over a waiting grant, a delete with commands in flight
    * - ``tags``
      - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; twenty reads parked on disk 6 (tags 0 to 19), then four single reads that each take tag 20 with the CQ head held, each due within 6,000 clk_core cycles; 33 rounds of one flush per port, each on its own SQ whose two-entry CQ takes one CQE and then stays full, so that every flush after the first completes at its disk and waits for its CQE with its tag free at the port, which walks every port through tags 0 to 31; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
      - 32 tags and more, no deadlock, a port without signature, a reused tag that no head doorbell follows, no tag given out again before its CQE
@@ -317,15 +321,18 @@ Neither logic is needed for the function. Each is a design question, entered in 
 Known misses
 ------------
 
-- The ``queues`` run fails on the RTL, in its deleted-SQ case. The arbiter marks the fetch records of an SQ stale only when the SQ is rewound or the core is reset, not when it is deleted, so an entry that comes back after the delete runs as a command. At seeds 1 to 3 the entry comes back 16, 48 and 36 clk_core cycles after the delete and reaches disk 0, for example at seed 1::
+- The ``queues`` run fails on the RTL in its last five cases, the same at seeds 1 to 3. Low SQ 26 takes every low grant, because the arbiter keeps one round robin pointer per group of eight for all classes. A refused command waiting for a full CQ stops the translator. The held grant of the deleted SQ 14 takes slot 0 of the new queue and discards it. The block takes the packets after a delete at once, and the deleted SQs' commands complete on their CQs, created again. At seed 1::
 
-    ERROR at 43844.5 ns, clk_core edge 39428: command 101 of deleted SQ 20 reached disk 0, its entry taken at edge 39368 and the delete at 39352
-    ERROR at 44671.8 ns, clk_core edge 40172: CQ 1 slot 10: CQE for command 101 of deleted SQ 20, its entry taken at edge 39368 and the delete at 39352
+    ERROR at 66969.6 ns, clk_core edge 60224: low SQs 26 and 27 got 11 and 0 grants while high SQs 30 and 17 held entries, expected to alternate
+    ERROR at 68091.7 ns, clk_core edge 61233: refused command 380 on SQ 16 has no CQE within 600 cycles while CQ 15 is full and a refused command waits for it
+    ERROR at 76981.0 ns, clk_core edge 69227: read 390 in slot 0 of SQ 14, created again while a grant of the deleted SQ 14 waited, not completed within 4,000 cycles (fetched 1 times, at disk 0)
+    ERROR at 78739.1 ns, clk_core edge 70809: the packet after the delete of SQ 18 was taken at edge 70808, 1 cycles after it, while 6 of its six commands at disk 3 had not ended
+    ERROR at 87533.9 ns, clk_core edge 78718: the packet after the delete of SQ 19 was taken at edge 78718, 3 cycles after it, while the CQE of its write 405 still waited on AW
 
 
 - The 65,536-entry queue is created and used, but its pointers never wrap, because that would take 65,536 commands.
 - The largest transfers at the NCQ limit (65,536 sectors) are checked up to the command at the disk, which fails them with IDNF. Their data is never moved.
-- The order between SQs is checked only in the ``queues`` run, with one SQ per class, fixed weights and entries that never reach a port. Round robin within a class is not checked.
+- The order between SQs is checked only in the ``queues`` run, with fixed weights and entries that never reach a port. Round robin within a class is checked only for two low SQs behind a high SQ of their group, and the doorbell's fast grant goes to a high SQ there, so whether a fast grant moves the round robin pointer is not seen.
 - The SQ head in a CQE is checked against a range rather than an exact value, because the point at which an entry reaches the translator is not seen at the ports.
 - The SQE whose fetch failed may be counted in later SQ heads or not. The bench accepts both.
 - ``db_ready`` low for at most one cycle after a configuration packet is not checked. Neither is the limit of eight held MSI-X requests.
