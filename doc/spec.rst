@@ -54,11 +54,11 @@ Resets
 Each reset port is sampled by one register in its own domain: ``rst_core_n`` on clk_core, ``rst_host_n`` and ``rst_sata_n`` on their always-on clocks. The sampled, active-high flags (``core_reset``, ``host_reset``, ``sata_reset``) are the synchronous resets of their domains. A unit that must react to another domain's reset registers that domain's flag in its own domain first. What each reset does at the ports is in ``interface.rst``. Inside the block:
 
 - ``core_reset`` clears the queue tables, the arbiter pointers, the tag bitmaps and the per-tag flags of the completion poster. The ports keep their own tag-busy bitmaps, and the translator allocates only tags that are free in both, so a tag still running at a disk is not reused. A completion that arrives for a tag with no valid context is dropped.
-- A port clears a tag's busy bit when it sends the completion, but the walker can still be waiting for the write responses of that read's data. A tag reused at that point would take the old data done as its own, and its CQE would overtake its data. The poster therefore keeps a reserved bit per tag, which a core reset sets and does not clear. It is set for every read or write launched to its port whose data done has not arrived, and for every launched flush whose port completion has not arrived. The bit clears on that event, on a port completion with an error or abort status (the disk may never have started the data phase), or on a host or sata reset. The translator allocates no reserved tag. Commands still in the translator's send stage or port registers are dropped by the reset and reserve nothing. The poster takes port completions and data dones during a core reset as well, so that none of these events is missed.
+- A port clears a tag's busy bit when it sends the completion, but the walker can still be waiting for the write responses of that read's data. A tag reused at that point would take the old data done as its own, and its CQE would overtake its data. The poster therefore keeps a reserved bit per tag, which a core reset sets and does not clear. It is set for every read or write launched to its port whose data done has not arrived, and for every launched flush whose port completion has not arrived. The bit clears on that event, on a port completion that says no data phase word was queued for the tag, on a host reset, or on the walker's mark after a sata reset. The translator allocates no reserved tag. Commands still in the translator's send stage or port registers are dropped by the reset and reserve nothing. The poster takes port completions and data dones during a core reset as well, so that none of these events is missed.
 - The AXI master registers ``core_reset`` on clk_host. While that copy is high, a CQE word still waiting on the clk_host side is taken without being issued, and the poster gets a response in its place, so a stale CQE never reaches a queue that the host re-creates at the same address. A CQE already shown on AW completes.
-- ``host_reset`` clears the AXI master, the walker and the staging rings. The completion poster marks every read and write outstanding at that moment as aborted and stops waiting for its data. The ports see the flag and end their running data phases on their own: receive data is dropped, and transmit data is sent as zeros.
+- ``host_reset`` clears the AXI master, the walker and the staging rings. The completion poster marks every read and write outstanding at that moment as aborted. It stops waiting for the data of those whose port completion is in, and the others wait for it, because the disk can still start a data phase after the reset. The ports see the flag, clear their queued data phase words and end their running data phases on their own: receive data is dropped, and transmit data is sent as zeros.
 - A read or write held in a port's command register when ``host_reset`` is seen (without ``sata_reset``) is cancelled by the translator through its cancel channel, one tag per cycle after any cancel from the send stage, and completes with Command Abort Requested. The register takes no new command until its cancel has gone out.
-- ``sata_reset`` clears the ports. The completion poster completes every command that had reached a port with Command Abort Requested, and the walker drops its data phases for those ports.
+- ``sata_reset`` clears the ports. The completion poster completes every command that had reached a port with Command Abort Requested, and the walker drops its data phases for those ports. A dropped phase still reports its data done once its bursts on AXI have ended, and after the last of these dones the walker sends a mark. The poster posts a cut read or write after its done, or after the mark if the walker had no phase for it. A mark that the poster takes while it still sees ``sata_reset`` belongs to an earlier reset and is ignored, because a reset lasts longer than the mark's trip.
 
 Crossings
 ---------
@@ -129,7 +129,7 @@ A doorbell must reach ``axi_arvalid`` within 10 clk_core cycles when nothing els
 
 The completion poster reads a CQ record, posts the CQE and writes the record back two cycles later. A second completion for the same CQ inside that window takes the tail and phase forwarded from the one in flight, and a CQ head doorbell is merged the same way. The SQ head reported in a CQE is kept in flops for each SQ and updated when that SQ's entry reaches the translator, so SQs that share a CQ report their own heads.
 
-A read's CQE is posted only after the walker has the write response of the read's last data beat, so the host never sees a completion ahead of its data. The poster waits for two events of each read or write: the port's completion and the walker's end of the data phase, which carries any AXI error. A flush has only the first.
+A read's CQE is posted only after the walker has the write responses of all the read's data, so the host never sees a completion ahead of its data. The poster waits for two events of each read or write: the port's completion and the walker's end of the data phase, which carries any AXI error. A flush has only the first. A failed or discarded command may have had no data phase. The port keeps a bit per tag, set when it queues a data phase word for the walker, and sends it with the completion, so the poster stops waiting for data only when that bit is clear. Every phase word that reaches the walker ends in a data done.
 
 Unit rules
 ----------
@@ -182,7 +182,7 @@ Every interface below is valid and ready in the clock of the unit that drives it
      - [4:0] tag, [52:5] disk LBA, [68:53] sector count (0 is 65,536), [70:69] kind (0 read, 1 write, 2 flush), [71] FUA
    * - port completion
      - port p (clk_sata), completion (clk_core)
-     - [4:0] tag, [12:5] status code, [15:13] status code type, [16] DNR
+     - [4:0] tag, [12:5] status code, [15:13] status code type, [16] DNR, [17] a data phase word was queued for the tag
    * - data phase
      - port p (clk_sata), ``nsb_host``
      - [4:0] tag, [30:5] transfer count in bytes, [31] direction (1 is disk to host)
@@ -194,7 +194,7 @@ Every interface below is valid and ready in the clock of the unit that drives it
      - [127:0] sixteen bytes of a write, in transfer order
    * - data done
      - ``nsb_host``, completion (clk_core)
-     - [4:0] tag, [7:5] port, [8] AXI error in the data phase or its PRP list reads
+     - [4:0] tag, [7:5] port, [8] AXI error in the data phase or its PRP list reads, [9] mark after a sata reset (other bits 0)
 
 Each port also drives two levels into clk_core: ``tag_busy[31:0]``, a bit for each tag from the accepted command until its completion is taken, and ``ready``, high once the port has its disk's signature and is not in error recovery. The translator allocates a tag only if it is free in its own bitmap and in ``tag_busy`` and is not reserved, and only for a port that is ready.
 

@@ -388,10 +388,10 @@ module nsb #(
     // COMPLETION POSTER
     wire [7:0]   core_completion_valid;
     wire [7:0]   core_completion_ready;
-    wire [135:0] core_completion_data;
+    wire [143:0] core_completion_data;
     wire         core_done_valid;
     wire         core_done_ready;
-    wire [8:0]   core_done_data;
+    wire [9:0]   core_done_data;
     wire         core_cqe_valid;
     wire         core_cqe_ready;
     wire [187:0] core_cqe_data;
@@ -485,7 +485,7 @@ module nsb #(
     wire [157:0] host_context_data;
     wire         host_done_valid;
     wire         host_done_ready;
-    wire [8:0]   host_done_data;
+    wire [9:0]   host_done_data;
     wire         done_pending;
 
     nsb_handoff #(
@@ -569,7 +569,7 @@ module nsb #(
     );
 
     nsb_handoff #(
-        .WIDTH (9)
+        .WIDTH (10)
     ) u_done_handoff (
         .source_clock      (clk_host),
         .source_reset      (host_reset),
@@ -677,7 +677,7 @@ module nsb #(
             wire [71:0]  sata_command_data;
             wire         sata_completion_valid;
             wire         sata_completion_ready;
-            wire [16:0]  sata_completion_data;
+            wire [17:0]  sata_completion_data;
             wire         sata_phase_valid;
             wire         sata_phase_ready;
             wire [31:0]  sata_phase_data;
@@ -705,7 +705,7 @@ module nsb #(
             );
 
             nsb_handoff #(
-                .WIDTH (17)
+                .WIDTH (18)
             ) u_completion_handoff (
                 .source_clock      (clk_sata),
                 .source_reset      (sata_reset),
@@ -717,7 +717,7 @@ module nsb #(
                 .destination_reset (1'b0),
                 .destination_valid (core_completion_valid[port]),
                 .destination_ready (core_completion_ready[port]),
-                .destination_data  (core_completion_data[17*port +: 17])
+                .destination_data  (core_completion_data[18*port +: 18])
             );
 
             nsb_handoff #(

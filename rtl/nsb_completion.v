@@ -29,10 +29,10 @@ module nsb_completion #(
     // PORT COMPLETIONS AND DATA DONE
     input      [7:0]           port_completion_valid,
     output     [7:0]           port_completion_ready,
-    input      [135:0]         port_completion_data,
+    input      [143:0]         port_completion_data,
     input                      done_valid,
     output                     done_ready,
-    input      [8:0]           done_data,
+    input      [9:0]           done_data,
 
     // TAG CONTEXT AND CONFIGURATION READS
     output                     context_read_valid,
@@ -141,12 +141,14 @@ module nsb_completion #(
     reg        port_event_valid;
     reg [7:0]  port_event_tag;
     reg [2:0]  port_event_outcome;
+    reg        port_event_phase;
     reg        done_event_valid;
     reg [7:0]  done_event_tag;
     reg        done_event_error;
+    reg        done_event_mark;
 
     wire [2:0]   port_choice = pick8(port_completion_valid, port_pointer);
-    wire [16:0]  port_word = port_completion_data[17*port_choice +: 17];
+    wire [17:0]  port_word = port_completion_data[18*port_choice +: 18];
     wire         port_taking = |port_completion_valid;
     wire [11:0]  port_status_word = {port_word[16], port_word[15:13], port_word[12:5]};
 
@@ -183,6 +185,7 @@ module nsb_completion #(
         if (port_taking) begin
             port_event_tag <= {port_choice, port_word[4:0]};
             port_event_outcome <= port_outcome;
+            port_event_phase <= port_word[17];
         end
     end
 
@@ -190,6 +193,7 @@ module nsb_completion #(
         if (done_valid) begin
             done_event_tag <= {done_data[7:5], done_data[4:0]};
             done_event_error <= done_data[8];
+            done_event_mark <= done_data[9];
         end
     end
 
@@ -213,7 +217,11 @@ module nsb_completion #(
     wire [255:0] allocate_hit = allocate_valid ? (256'd1 << allocate_tag) : 256'd0;
     wire [255:0] cancel_hit = cancel_valid ? (256'd1 << cancel_tag) : 256'd0;
     wire [255:0] port_hit = port_event_valid ? (256'd1 << port_event_tag) : 256'd0;
-    wire [255:0] done_hit = done_event_valid ? (256'd1 << done_event_tag) : 256'd0;
+    wire [255:0] done_hit = (done_event_valid & ~done_event_mark) ? (256'd1 << done_event_tag) : 256'd0;
+    // The walker's mark after a sata reset follows the dones of every phase
+    // that the reset cut. One that arrives while the reset is still seen here
+    // belongs to an earlier reset, since a reset lasts longer than its trip.
+    wire         drop_ended = done_event_valid & done_event_mark & ~sata_reset;
     wire [255:0] pick_hit = pick_take ? (256'd1 << pick_tag) : 256'd0;
     // The work tag is decoded by port and number while a completion is in
     // flight, so that a reject drives 40 registers and not the whole tag decode.
@@ -245,7 +253,7 @@ module nsb_completion #(
     genvar load_port;
     generate
         for (load_port = 0; load_port < 8; load_port = load_port + 1) begin : load_slot
-            assign tag_port_load[load_port] = reset | unblock | host_reset | sata_reset
+            assign tag_port_load[load_port] = reset | unblock | host_reset | sata_reset | drop_ended
                                             | (allocate_valid & (allocate_tag[7:5] == load_port))
                                             | (cancel_valid & (cancel_tag[7:5] == load_port))
                                             | (port_event_valid & (port_event_tag[7:5] == load_port))
@@ -264,17 +272,22 @@ module nsb_completion #(
             // Completions for a tag without context are dropped
             wire port_taken = port_hit[tag] & context_valid[tag] & ~port_seen[tag];
             wire done_taken = done_hit[tag] & context_valid[tag] & ~is_flush[tag] & ~data_seen[tag];
-            // A disk error or a discard ends the wait for data, since the disk
-            // may never have started a data phase for the tag. The port sends
-            // these completions only after its data phases have ended.
-            wire port_failed = port_taken & (port_event_outcome != OUTCOME_SUCCESS) & ~is_flush[tag] & ~data_seen[tag];
-            // A reset of a divided domain ends the wait for its events. A sata
-            // reset also ends the wait for data, since the walker drops the
-            // data phases of every port. A write whose walker is done is still
-            // cut until its disk completes, because a host reset clears the rows
-            // still waiting in staging and the port sends zeros in their place.
-            wire host_cut = (host_reset | sata_reset) & context_valid[tag] & ~is_flush[tag]
-                          & ~(data_seen[tag] & port_seen[tag]);
+            // The walker reports a done for every phase word that the port
+            // queued, so only a completion without one ends the wait for data.
+            wire port_no_data = port_taken & ~port_event_phase & ~is_flush[tag] & ~data_seen[tag];
+            // A reset of a divided domain marks the tag aborted. A write whose
+            // walker is done is still cut until its disk completes, because a
+            // host reset clears the rows still waiting in staging and the port
+            // sends zeros in their place.
+            wire reset_cut = (host_reset | sata_reset) & context_valid[tag] & ~is_flush[tag]
+                           & ~(data_seen[tag] & port_seen[tag]);
+            // A host reset drops every AXI transaction. A tag still at its
+            // port waits for the port completion, since the disk can start
+            // the data phase after the reset and the walker then runs it.
+            wire host_lost = host_reset & context_valid[tag] & ~is_flush[tag] & (port_seen[tag] | port_taken);
+            // A tag cut by a sata reset waits for the done of its dropped
+            // phase, or for the mark when the walker had none.
+            wire drop_lost = drop_ended & context_valid[tag] & aborted[tag] & port_seen[tag];
             wire sata_cut = sata_reset & context_valid[tag] & ~port_seen[tag];
 
             // Next state
@@ -284,10 +297,7 @@ module nsb_completion #(
             wire port_take = ~clear & ~(cancel_hit[tag] | sata_cut) & port_taken;
             wire port_keep = ~clear & ~(cancel_hit[tag] | sata_cut) & ~port_taken;
 
-            wire data_cut = ~clear & (cancel_hit[tag] | host_cut);
-            wire data_done = ~clear & ~(cancel_hit[tag] | host_cut) & done_taken;
-            wire data_failed = ~clear & ~(cancel_hit[tag] | host_cut) & ~done_taken & port_failed;
-            wire data_keep = ~clear & ~(cancel_hit[tag] | host_cut) & ~done_taken & ~port_failed;
+            wire data_end = cancel_hit[tag] | host_lost | drop_lost | done_taken | port_no_data;
 
             wire pick_keep = ~clear & ~pick_hit[tag] & ~reject_hit[tag];
             wire block_keep = ~clear & ~unblock;
@@ -298,9 +308,11 @@ module nsb_completion #(
             wire [2:0] port_outcome_next = ({3{port_abort}} & OUTCOME_ABORTED)
                                          | ({3{port_take}} & port_event_outcome)
                                          | ({3{port_keep}} & port_outcome_code[3*tag +: 3]);
-            wire       data_seen_next = data_cut | data_done | data_failed | (data_keep & data_seen[tag]);
-            wire       data_error_next = (data_done & done_event_error) | ((data_cut | data_failed | data_keep) & data_error[tag]);
-            wire       aborted_next = data_cut | ((data_done | data_failed | data_keep) & aborted[tag]);
+            wire       data_seen_next = ~clear & (data_end | data_seen[tag]);
+            // A phase that the disk starts after a host reset runs without
+            // its context, and its error bit does not replace the abort.
+            wire       data_error_next = ~clear & ((done_taken & done_event_error & ~aborted[tag]) | data_error[tag]);
+            wire       aborted_next = ~clear & (cancel_hit[tag] | reset_cut | aborted[tag]);
             wire       picked_next = (~clear & pick_hit[tag]) | (pick_keep & picked[tag]);
             wire       blocked_next = block_keep & (block_hit[tag] | blocked[tag]);
 
@@ -308,8 +320,8 @@ module nsb_completion #(
             // its last event, because a read's data done can follow its port
             // completion and a reused tag would take it as its own.
             wire held_over = context_valid[tag] & ~unsent[tag] & (is_flush[tag] ? ~port_seen[tag] : ~data_seen[tag]);
-            wire last_event = done_hit[tag] | (port_hit[tag] & (is_flush[tag] | (port_event_outcome != OUTCOME_SUCCESS)));
-            wire reserved_next = ~(host_reset | sata_reset | last_event) & (reserved[tag] | (reset & held_over));
+            wire last_event = done_hit[tag] | (port_hit[tag] & (is_flush[tag] | ~port_event_phase));
+            wire reserved_next = ~(host_reset | drop_ended | last_event) & (reserved[tag] | (reset & held_over));
 
             always @(posedge clock) begin
                 if (load) begin

@@ -65,7 +65,7 @@ module nsb_host (
     output [1023:0] tx_row_data,
     output          done_valid,
     input           done_ready,
-    output [8:0]    done_data,
+    output [9:0]    done_data,
 
     output          busy
 );

@@ -20,7 +20,7 @@ module nsb_port (
 
     output         completion_valid,
     input          completion_ready,
-    output [16:0]  completion_data,
+    output [17:0]  completion_data,
 
     output         phase_valid,
     input          phase_ready,
@@ -297,6 +297,8 @@ module nsb_port (
     wire [31:0] device_bits_done = (event_device_bits & started) ? (event_second & disk_tags) : 32'd0;
     wire        error_waiting;
     wire        completion_pending;
+    wire [4:0]  setup_tag;
+    wire        phase_push;
 
     wire flush_success = register_expected & (issue_kind == KIND_FLUSH) & ~event_failed;
     wire log_finish = (issue_state == ISSUE_LOG_DONE) & ~error_waiting;
@@ -317,6 +319,9 @@ module nsb_port (
         .error_out_of_range(log_finish ? log_error[0] : flush_error[0]),
         .accept_valid(command_take),
         .accept_tag(command_data[4:0]),
+        .phase_push(phase_push),
+        .phase_tag(setup_tag),
+        .phase_clear(host_reset_seen),
         .completion_valid(completion_valid),
         .completion_ready(completion_ready),
         .completion_data(completion_data),
@@ -549,7 +554,7 @@ module nsb_port (
     end
 
     // DATA PHASE START
-    wire [4:0]  setup_tag = event_second[4:0];
+    assign setup_tag = event_second[4:0];
     wire [23:0] setup_dwords = event_count[25:2];
     wire        setup_valid = event_setup & started & disk_tags[setup_tag] & (setup_dwords != 24'd0);
     wire        read_start = setup_valid & event_direction & ~read_active;
@@ -593,7 +598,7 @@ module nsb_port (
     // The walker can hold a word back while it finishes the previous phase of
     // that direction, so words queue here. The FIS input stops before the queue
     // is full, because a DMA Setup that finds it full would lose its phase.
-    wire       phase_push = (read_start | write_start) & ~host_reset_seen;
+    assign phase_push = (read_start | write_start) & ~host_reset_seen;
     wire [2:0] phase_count;
 
     nsb_port_queue #(

@@ -11,10 +11,13 @@ module nsb_port_completion (
 
     input             accept_valid,      // command taken from the translator
     input      [4:0]  accept_tag,
+    input             phase_push,        // data phase word queued for the walker
+    input      [4:0]  phase_tag,
+    input             phase_clear,       // host reset, which loses every queued word
 
     output reg        completion_valid,
     input             completion_ready,
-    output reg [16:0] completion_data,
+    output reg [17:0] completion_data,   // [17] a data phase word was queued
 
     output reg [31:0] tag_busy,
     output            error_waiting,     // error_set must stay 0 while this is high
@@ -32,6 +35,7 @@ module nsb_port_completion (
     reg [31:0] error_mask;
     reg        unrecovered_saved;
     reg        out_of_range_saved;
+    reg [31:0] phase_issued;
 
     // LOWEST WAITING TAG
     wire [31:0] waiting = success_mask | abort_mask | error_mask;
@@ -90,7 +94,15 @@ module nsb_port_completion (
 
     always @(posedge clock) begin
         if (load) begin
-            completion_data <= {lowest_status, lowest_tag};
+            completion_data[16:0] <= {lowest_status, lowest_tag};
+        end
+    end
+
+    always @(posedge clock) begin
+        if (phase_clear) begin
+            completion_data[17] <= 1'b0;
+        end else if (load) begin
+            completion_data[17] <= |(lowest & phase_issued);
         end
     end
 
@@ -104,6 +116,20 @@ module nsb_port_completion (
             tag_busy <= 32'd0;
         end else begin
             tag_busy <= (tag_busy & ~taken_mask) | accept_mask;
+        end
+    end
+
+    // DATA PHASES QUEUED
+    // A tag whose phase word went to the walker gets a data done from it,
+    // so the poster must wait for that done even if the tag failed. A host
+    // reset clears the walker and every word queued for it.
+    wire [31:0] phase_mask = phase_push ? (32'd1 << phase_tag) : 32'd0;
+
+    always @(posedge clock) begin
+        if (reset | phase_clear) begin
+            phase_issued <= 32'd0;
+        end else begin
+            phase_issued <= (phase_issued & ~accept_mask) | phase_mask;
         end
     end
 

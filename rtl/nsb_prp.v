@@ -58,7 +58,7 @@ module nsb_prp (
     // DATA DONE
     output         done_valid,
     input          done_ready,
-    output [8:0]   done_data,
+    output [9:0]   done_data,
 
     output         busy
 );
@@ -139,6 +139,7 @@ module nsb_prp (
     wire [15:0]  done_request;
     wire [15:0]  done_error;
     wire [15:0]  done_taken;
+    wire [15:0]  dropped_phases;
 
     genvar channel;
     generate
@@ -189,6 +190,7 @@ module nsb_prp (
                 .error_hit          (error_hit[channel]),
                 .done_request       (done_request[channel]),
                 .done_error         (done_error[channel]),
+                .done_owed          (dropped_phases[channel]),
                 .done_taken         (done_taken[channel])
             );
         end
@@ -863,12 +865,17 @@ module nsb_prp (
     endgenerate
 
     // DATA DONE
+    // After a drop, the dones of the phases it cut are followed by one word
+    // with bit 9 set, which tells the poster that no other data of a cut
+    // tag can still reach AXI.
     reg       done_held;
-    reg [8:0] done_word;
+    reg [9:0] done_word;
+    reg       drop_mark_wanted;
 
     wire       done_load = ~done_held | done_ready;
     wire [4:0] done_pick = lowest_pick(done_request);
-    wire       done_go = done_load & done_pick[4];
+    wire       drop_mark_go = done_load & drop_mark_wanted & ~drop & ~(|dropped_phases);
+    wire       done_go = done_load & ~drop_mark_go & done_pick[4];
 
     assign done_taken = done_go ? (16'd1 << done_pick[3:0]) : 16'd0;
 
@@ -876,13 +883,25 @@ module nsb_prp (
         if (reset) begin
             done_held <= 1'b0;
         end else if (done_load) begin
-            done_held <= done_go;
+            done_held <= done_go | drop_mark_go;
         end
     end
 
     always @(posedge clock) begin
-        if (done_go) begin
-            done_word <= {done_error[done_pick[3:0]], done_pick[2:0], tags[5*done_pick[3:0] +: 5]};
+        if (reset) begin
+            drop_mark_wanted <= 1'b0;
+        end else if (drop) begin
+            drop_mark_wanted <= 1'b1;
+        end else if (drop_mark_go) begin
+            drop_mark_wanted <= 1'b0;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (drop_mark_go) begin
+            done_word <= 10'h200;
+        end else if (done_go) begin
+            done_word <= {1'b0, done_error[done_pick[3:0]], done_pick[2:0], tags[5*done_pick[3:0] +: 5]};
         end
     end
 
@@ -891,6 +910,6 @@ module nsb_prp (
 
     assign busy = (engaged != 16'd0) | context_held | prefetch_valid | ~list_queue_empty | (phase_held != 8'd0) | (start_stage != 2'd0)
                 | (walk_stage != 2'd0) | ar_valid | aw_valid | ~burst_queue_empty | current_valid
-                | ~beat_queue_empty | ~w_empty | ring_valid | done_held;
+                | ~beat_queue_empty | ~w_empty | ring_valid | done_held | drop_mark_wanted;
 
 endmodule

@@ -58,6 +58,7 @@ module nsb_prp_channel #(
     // DONE
     output        done_request,
     output        done_error,
+    output        done_owed,                // done of a dropped phase not yet taken
     input         done_taken
 );
 
@@ -78,6 +79,7 @@ module nsb_prp_channel #(
     reg [21:0] rows_left;                   // rows not yet in the transmit ring
     reg        first_beat;
     reg        start_odd;
+    reg        dropped;                     // phase cut by a drop, its done still owed
 
     // START VALUES
     wire [8:0]  first_page_room = 9'd256 - {1'b0, start_first_page[7:0]};
@@ -114,18 +116,20 @@ module nsb_prp_channel #(
         if (TO_HOST != 0) begin : gen_to_host
             assign burst_request = phase_active & (pending != 3'd7)
                                  & (failed ? (unmapped != 22'd0) : (page_rows != 9'd0));
-            assign done_request = phase_active & (page_rows == 9'd0) & (unmapped == 22'd0)
+            assign done_request = ((phase_active & (page_rows == 9'd0) & (unmapped == 22'd0)) | dropped)
                                 & (pending == 3'd0) & ~list_pending;
         end else begin : gen_to_disk
             assign burst_request = phase_active & (pending != 3'd7) & ~failed & (page_rows != 9'd0);
-            assign done_request = phase_active & (rows_left == 22'd0) & (pending == 3'd0) & ~list_pending;
+            assign done_request = ((phase_active & (rows_left == 22'd0)) | dropped)
+                                & (pending == 3'd0) & ~list_pending;
         end
     endgenerate
 
-    assign can_start = ~phase_active & (pending == 3'd0) & ~list_pending & ~drop;
+    assign can_start = ~phase_active & ~dropped & (pending == 3'd0) & ~list_pending & ~drop;
     assign active = phase_active;
     assign tag = phase_tag;
     assign done_error = phase_error;
+    assign done_owed = dropped;
 
     assign walk_request = phase_active & ~failed & (page_rows == 9'd0) & (unmapped != 22'd0)
                         & (~is_list | chunk_valid);
@@ -134,7 +138,7 @@ module nsb_prp_channel #(
 
     assign list_request = phase_active & ~failed & list_wanted & ~list_pending;
     assign list_address = pointer[60:2];
-    assign engaged = phase_active | (pending != 3'd0) | list_pending;
+    assign engaged = phase_active | dropped | (pending != 3'd0) | list_pending;
 
     assign rows_pending = rows_left != 22'd0;
     assign rows_last = rows_left == 22'd1;
@@ -161,6 +165,18 @@ module nsb_prp_channel #(
             if (list_return & list_error) begin
                 failed <= 1'b1;
             end
+        end
+    end
+
+    // A dropped phase still reports its done once its bursts and list read
+    // in flight have ended, because its CQE must wait for their writes.
+    always @(posedge clock) begin
+        if (reset) begin
+            dropped <= 1'b0;
+        end else if (done_taken) begin
+            dropped <= 1'b0;
+        end else if (drop & phase_active) begin
+            dropped <= 1'b1;
         end
     end
 
