@@ -195,6 +195,8 @@ A command is checked in this order and, if a check fails, completes at once with
    * - for read and write, the last disk sector is below 2^48
      - 0, 80h LBA Out of Range, 1
 
+Until its CQE is written, such a command holds one of the disk tags described below, taken from the ports in turn among those with a tag free, whether or not a port has a signature. Its completion therefore waits for a full CQ as any other does, and the block goes on taking entries. While no port has a free tag, the command waits in the translator.
+
 Disks use 512-byte sectors. A namespace with 4 KiB logical blocks is scaled by eight: the disk LBA is SLBA x 8 and the sector count (NLB + 1) x 8. The 16-byte PRP alignment is a limit of this block, narrower than the dword alignment that NVMe allows, and the firmware reports it to the host.
 
 Data pointers follow the NVM Express Base Specification, section 4.3, with a 4 KiB memory page. PRP entry 1 gives the first page and its offset. If the transfer ends within the second page, PRP entry 2 points at that page. If it needs more pages, PRP entry 2 points at a PRP list, whose last entry in a list page points at the next list page.

@@ -338,7 +338,7 @@ Known misses
 - Mutants 6 and 29 survive, because the logic that they change cannot be reached from the ports (see below).
 - The translator's own tag bitmap is seen only where the port has freed a tag whose CQE still waits, which the ``tags`` run sets up behind full CQs. The short time after a tag is given out and before the port reports it busy is covered only where one SQ feeds one port back to back.
 - Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power. A status bit that the gate's enable reads wrongly either keeps the gate open or closes it while a row from one port alone waits in its crossing. The second case only delays the acknowledge until the next FIS or command wakes the domain, because the port has no other work then, so it too shows only in power.
-- A tag completion that waits behind a full CQ and asks for a slot again with no head doorbell changes only timing and activity, because the poster picks the other tags of its port in between, so such extra retries are not seen. The completion of an invalid command goes ahead of every tag, so one that retried without a doorbell would hold back every other CQ, which the ``queues`` run checks.
+- A tag completion that waits behind a full CQ and asks for a slot again with no head doorbell changes only timing and activity, because the poster picks the other tags of its port in between, so such extra retries are not seen. The completion of a command that failed a check holds a tag too and is picked in the same way.
 - No run cancels a tag: over the twelve runs at seeds 1 to 3 the poster probe counted 12,594 allocations, 255 cycles with reset cuts and no cancel. The cancel half of the poster's argument above therefore rests on the RTL alone, and no outcome of a cancel is seen at the ports. A host or sata reset never meets a command in the translator's send stage or port registers, as the last item says for core resets.
 - The error sweep runs with the transmit stream idle, so the allowance for a command held behind a Data FIS (the second clk_sata edge after that FIS's last dword) is checked wherever it occurs but is not set up on purpose. In the sweep the earliest read is offered 3 clk_sata cycles after the error ends, so an error D2H Register FIS never meets a command whose H2D FIS is already complete. The port would take such a FIS as the command's answer, and the disk model would still send its own.
 - The one-row beat into a full transmit ring depends on the disk not taking the ring's oldest row in the few cycles between the walker's reservation and its write. At sign-off's seed it happens in the ``prp`` run, as the caught mutant shows, but the run itself does not check that it happened.

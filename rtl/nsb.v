@@ -305,14 +305,9 @@ module nsb #(
     wire         allocate_valid;
     wire [7:0]   allocate_tag;
     wire         allocate_flush;
+    wire [2:0]   allocate_refusal;
     wire         cancel_valid;
     wire [7:0]   cancel_tag;
-    wire         direct_valid;
-    wire         direct_ready;
-    wire [5:0]   direct_queue;
-    wire [15:0]  direct_identifier;
-    wire [5:0]   direct_completion_queue;
-    wire [11:0]  direct_status;
     wire         fetch_error;
     wire         free_valid;
     wire [7:0]   free_tag;
@@ -364,14 +359,9 @@ module nsb #(
         .allocate_valid          (allocate_valid),
         .allocate_tag            (allocate_tag),
         .allocate_flush          (allocate_flush),
+        .allocate_refusal        (allocate_refusal),
         .cancel_valid            (cancel_valid),
         .cancel_tag              (cancel_tag),
-        .direct_valid            (direct_valid),
-        .direct_ready            (direct_ready),
-        .direct_queue            (direct_queue),
-        .direct_identifier       (direct_identifier),
-        .direct_completion_queue (direct_completion_queue),
-        .direct_status           (direct_status),
         .fetch_error             (fetch_error),
         .free_valid              (free_valid),
         .free_tag                (free_tag),
@@ -410,14 +400,9 @@ module nsb #(
         .allocate_valid          (allocate_valid),
         .allocate_tag            (allocate_tag),
         .allocate_flush          (allocate_flush),
+        .allocate_refusal        (allocate_refusal),
         .cancel_valid            (cancel_valid),
         .cancel_tag              (cancel_tag),
-        .direct_valid            (direct_valid),
-        .direct_ready            (direct_ready),
-        .direct_queue            (direct_queue),
-        .direct_identifier       (direct_identifier),
-        .direct_completion_queue (direct_completion_queue),
-        .direct_status           (direct_status),
         .fetch_error             (fetch_error),
         .free_valid              (free_valid),
         .free_tag                (free_tag),

@@ -10,15 +10,10 @@ module nsb_completion #(
     // TRANSLATOR
     input                      allocate_valid,
     input      [7:0]           allocate_tag,
-    input                      allocate_flush,
+    input                      allocate_flush,      // no data phase
+    input      [2:0]           allocate_refusal,    // outcome of a failed check, else 0
     input                      cancel_valid,
     input      [7:0]           cancel_tag,
-    input                      direct_valid,
-    output                     direct_ready,
-    input      [5:0]           direct_queue,
-    input      [15:0]          direct_identifier,
-    input      [5:0]           direct_completion_queue,
-    input      [11:0]          direct_status,
     input                      fetch_error,
     output reg                 free_valid,
     output reg [7:0]           free_tag,
@@ -82,12 +77,18 @@ module nsb_completion #(
     localparam STATUS_UNRECOVERED = 12'h281;
     localparam STATUS_LBA_RANGE = 12'h880;
     localparam STATUS_INTERNAL = 12'h006;
+    localparam STATUS_INVALID_OPCODE = 12'h801;
+    localparam STATUS_INVALID_FIELD = 12'h802;
+    localparam STATUS_INVALID_NAMESPACE = 12'h80b;
 
     localparam OUTCOME_SUCCESS = 3'd0;
     localparam OUTCOME_UNRECOVERED = 3'd1;
     localparam OUTCOME_LBA_RANGE = 3'd2;
     localparam OUTCOME_INTERNAL = 3'd3;
     localparam OUTCOME_ABORTED = 3'd4;
+    localparam OUTCOME_INVALID_OPCODE = 3'd5;
+    localparam OUTCOME_INVALID_FIELD = 3'd6;
+    localparam OUTCOME_INVALID_NAMESPACE = 3'd7;
 
     function [2:0] lowest8;
         input [7:0] vector;
@@ -215,6 +216,9 @@ module nsb_completion #(
     wire         unblock = head_moved;
 
     wire [255:0] allocate_hit = allocate_valid ? (256'd1 << allocate_tag) : 256'd0;
+    // A command that failed a check holds a tag like any other, so that its
+    // completion waits for a full CQ without holding back the translator.
+    wire         refused = ~reset & (allocate_refusal != 3'd0);
     wire [255:0] cancel_hit = cancel_valid ? (256'd1 << cancel_tag) : 256'd0;
     wire [255:0] port_hit = port_event_valid ? (256'd1 << port_event_tag) : 256'd0;
     wire [255:0] done_hit = (done_event_valid & ~done_event_mark) ? (256'd1 << done_event_tag) : 256'd0;
@@ -304,8 +308,10 @@ module nsb_completion #(
 
             wire       context_valid_next = ~reset & (allocate_hit[tag] | (context_valid[tag] & ~free_hit[tag]));
             wire       is_flush_next = (allocate_hit[tag] & allocate_flush) | (~allocate_hit[tag] & is_flush[tag]);
-            wire       port_seen_next = port_abort | port_take | (port_keep & port_seen[tag]);
-            wire [2:0] port_outcome_next = ({3{port_abort}} & OUTCOME_ABORTED)
+            wire       port_refused = allocate_hit[tag] & refused;
+            wire       port_seen_next = port_refused | port_abort | port_take | (port_keep & port_seen[tag]);
+            wire [2:0] port_outcome_next = ({3{port_refused}} & allocate_refusal)
+                                         | ({3{port_abort}} & OUTCOME_ABORTED)
                                          | ({3{port_take}} & port_event_outcome)
                                          | ({3{port_keep}} & port_outcome_code[3*tag +: 3]);
             wire       data_seen_next = ~clear & (data_end | data_seen[tag]);
@@ -385,7 +391,6 @@ module nsb_completion #(
     localparam WORK_BUILD = 3'd5;
 
     reg [2:0]  work_state;
-    reg        work_is_tag;
     reg [7:0]  work_tag_number;
     reg [5:0]  work_queue;
     reg [15:0] work_identifier;
@@ -393,25 +398,15 @@ module nsb_completion #(
     reg [11:0] work_status;
     reg [1:0]  record_wait;
 
-    // Held invalid command
-    reg        held_valid;
-    reg        held_blocked;
-    reg [5:0]  held_queue;
-    reg [15:0] held_identifier;
-    reg [5:0]  held_completion_queue;
-    reg [11:0] held_status;
-
     reg [3:0]  write_pointer;
     reg [3:0]  send_pointer;
     reg [3:0]  response_pointer;
 
     wire cqe_space = (write_pointer - response_pointer) != 4'd8;
     wire idle = work_state == WORK_IDLE;
-    wire start_held = idle & cqe_space & held_valid & ~held_blocked;
-    wire start_tag = idle & cqe_space & ~start_held & (|candidate_ready);
+    wire start_tag = idle & cqe_space & (|candidate_ready);
 
     assign pick_take = start_tag;
-    assign direct_ready = ~held_valid;
 
     always @(posedge clock) begin
         if (work_state == WORK_RECORD) begin
@@ -456,6 +451,9 @@ module nsb_completion #(
             OUTCOME_LBA_RANGE: tag_port_status = STATUS_LBA_RANGE;
             OUTCOME_INTERNAL: tag_port_status = STATUS_INTERNAL;
             OUTCOME_ABORTED: tag_port_status = STATUS_ABORTED;
+            OUTCOME_INVALID_OPCODE: tag_port_status = STATUS_INVALID_OPCODE;
+            OUTCOME_INVALID_FIELD: tag_port_status = STATUS_INVALID_FIELD;
+            OUTCOME_INVALID_NAMESPACE: tag_port_status = STATUS_INVALID_NAMESPACE;
             default: tag_port_status = 12'd0;
         endcase
     end
@@ -490,14 +488,13 @@ module nsb_completion #(
     assign config_read_queue = work_completion_queue;
     assign post_valid = posting & ~post_issued;
     assign post_queue = work_completion_queue;
-    assign reject_tag = result_complete & ~slot_accepted & work_is_tag;
+    assign reject_tag = result_complete & ~slot_accepted;
 
     // A head doorbell that reaches the pointer table after this request can
     // pulse head_moved before the configuration read ends. Marking the entry
     // blocked after that pulse would wait for a doorbell that may never come,
     // so such an entry is rejected without the mark and asks for a slot again.
     wire retry_at_once = head_moved_since_post | unblock;
-    wire reject_held = result_complete & ~slot_accepted & ~work_is_tag;
 
     assign block_tag = reject_tag & ~retry_at_once;
 
@@ -507,9 +504,7 @@ module nsb_completion #(
         end else begin
             case (work_state)
                 WORK_IDLE: begin
-                    if (start_held) begin
-                        work_state <= WORK_POST;
-                    end else if (start_tag) begin
+                    if (start_tag) begin
                         work_state <= WORK_RECORD;
                     end
                 end
@@ -552,14 +547,7 @@ module nsb_completion #(
     end
 
     always @(posedge clock) begin
-        if (start_held) begin
-            work_is_tag <= 1'b0;
-            work_queue <= held_queue;
-            work_identifier <= held_identifier;
-            work_completion_queue <= held_completion_queue;
-            work_status <= held_status;
-        end else if (start_tag) begin
-            work_is_tag <= 1'b1;
+        if (start_tag) begin
             work_tag_number <= pick_tag;
         end else if ((work_state == WORK_RECORD_WAIT) & (record_wait == 2'd1)) begin
             work_status <= tag_status;
@@ -611,34 +599,6 @@ module nsb_completion #(
         end
     end
 
-    always @(posedge clock) begin
-        if (reset) begin
-            held_valid <= 1'b0;
-            held_blocked <= 1'b0;
-        end else begin
-            if (direct_valid & direct_ready) begin
-                held_valid <= 1'b1;
-                held_blocked <= 1'b0;
-            end else if (building & ~work_is_tag) begin
-                held_valid <= 1'b0;
-            end
-            if (reject_held & ~retry_at_once) begin
-                held_blocked <= 1'b1;
-            end else if (unblock) begin
-                held_blocked <= 1'b0;
-            end
-        end
-    end
-
-    always @(posedge clock) begin
-        if (direct_valid & direct_ready) begin
-            held_queue <= direct_queue;
-            held_identifier <= direct_identifier;
-            held_completion_queue <= direct_completion_queue;
-            held_status <= direct_status;
-        end
-    end
-
     // CQE WORD
     wire [15:0]  queue_identifier = {10'd0, work_queue} + 16'd1;
     wire [31:0]  dword_2 = {queue_identifier, head_report};
@@ -667,7 +627,6 @@ module nsb_completion #(
     // of a CQE are zero and are not stored.
     reg [123:0] entry_word [0:7];
     reg [7:0]   entry_tag [0:7];
-    reg [7:0]   entry_is_tag;
     reg [10:0]  entry_vector [0:7];
     reg [7:0]   entry_interrupt;
     reg [7:0]   entry_dead;                 // sent before a core reset
@@ -680,7 +639,6 @@ module nsb_completion #(
         if (building) begin
             entry_word[write_index] <= built;
             entry_tag[write_index] <= work_tag_number;
-            entry_is_tag[write_index] <= work_is_tag;
             entry_vector[write_index] <= config_read_data[62:52];
             entry_interrupt[write_index] <= config_read_data[63];
         end
@@ -742,7 +700,7 @@ module nsb_completion #(
         if (reset) begin
             free_valid <= 1'b0;
         end else begin
-            free_valid <= responding & entry_is_tag[response_index] & ~dead_response;
+            free_valid <= responding & ~dead_response;
         end
     end
 
@@ -801,7 +759,7 @@ module nsb_completion #(
     // BUSY
     // Every tag with a context counts as work, so the core stays clocked
     // until the last command has completed.
-    assign busy = (|context_valid) | ~idle | held_valid | (write_pointer != response_pointer) | msix_valid
+    assign busy = (|context_valid) | ~idle | (write_pointer != response_pointer) | msix_valid
                 | port_event_valid | done_event_valid | free_valid | (|candidate_valid);
 
 endmodule

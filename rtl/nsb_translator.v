@@ -51,15 +51,10 @@ module nsb_translator #(
     // COMPLETION POSTER
     output reg                   allocate_valid,
     output reg [7:0]             allocate_tag,
-    output reg                   allocate_flush,
+    output reg                   allocate_flush,      // no data phase
+    output reg [2:0]             allocate_refusal,    // outcome of a failed check, else 0
     output reg                   cancel_valid,
     output reg [7:0]             cancel_tag,
-    output                       direct_valid,
-    input                        direct_ready,
-    output reg [5:0]             direct_queue,
-    output reg [15:0]            direct_identifier,
-    output reg [5:0]             direct_completion_queue,
-    output reg [11:0]            direct_status,       // DNR, SCT, SC
     output reg                   fetch_error,
     input                        free_valid,
     input      [7:0]             free_tag,
@@ -76,11 +71,13 @@ module nsb_translator #(
     output                       busy
 );
 
-    // STATUS CODES
-    localparam STATUS_INVALID_OPCODE = 12'h801;
-    localparam STATUS_INVALID_FIELD = 12'h802;
-    localparam STATUS_INVALID_NAMESPACE = 12'h80b;
-    localparam STATUS_LBA_RANGE = 12'h880;
+    // REFUSAL OUTCOMES
+    // Codes of the poster's per-tag outcome for a command that failed a check
+    localparam REFUSAL_NONE = 3'd0;
+    localparam REFUSAL_LBA_RANGE = 3'd2;
+    localparam REFUSAL_INVALID_OPCODE = 3'd5;
+    localparam REFUSAL_INVALID_FIELD = 3'd6;
+    localparam REFUSAL_INVALID_NAMESPACE = 3'd7;
 
     localparam KIND_READ = 2'd0;
     localparam KIND_WRITE = 2'd1;
@@ -90,6 +87,7 @@ module nsb_translator #(
     reg [7:0]   ready_seen;
     reg [255:0] busy_seen;
     reg [255:0] allocated;
+    reg [7:0]   port_has_tag;               // a free tag, signature or not
 
     always @(posedge clock) begin
         ready_seen <= port_ready;
@@ -104,8 +102,10 @@ module nsb_translator #(
             always @(posedge clock) begin
                 if (reset) begin
                     port_available[port] <= 1'b0;
+                    port_has_tag[port] <= 1'b0;
                 end else begin
                     port_available[port] <= ready_seen[port] & (|tag_free[32*port +: 32]);
+                    port_has_tag[port] <= |tag_free[32*port +: 32];
                 end
             end
         end
@@ -116,8 +116,7 @@ module nsb_translator #(
     localparam ENTRY_SCALE = 3'd1;
     localparam ENTRY_LIMITS = 3'd2;
     localparam ENTRY_DECIDE = 3'd3;
-    localparam ENTRY_DIRECT = 3'd4;
-    localparam ENTRY_REWIND = 3'd5;
+    localparam ENTRY_REWIND = 3'd4;
 
     reg [2:0]  entry_state;
     reg [7:0]  opcode;
@@ -257,36 +256,66 @@ module nsb_translator #(
         end
     endfunction
 
+    // A command that fails a check takes a tag of the ports in turn, so that
+    // many of them waiting for a full CQ do not use up one port's tags. It
+    // needs no signature.
+    reg [2:0]  refuse_turn;
+    reg [2:0]  refuse_port;
+    reg [31:0] refuse_free;
+
+    wire [15:0] refuse_doubled = {port_has_tag, port_has_tag} >> refuse_turn;
+    wire [2:0]  refuse_choice = refuse_turn + lowest8(refuse_doubled[7:0]);
+
+    always @(posedge clock) begin
+        if (entry_state == ENTRY_LIMITS) begin
+            refuse_port <= refuse_choice;
+            refuse_free <= tag_free[32*refuse_choice +: 32];
+        end
+    end
+
     // Decide
     wire        moves_data = kind != KIND_FLUSH;
     wire [4:0]  free_tag_number = lowest32(port_free);
     wire        tag_available = port_ready_seen & (|port_free);
+    wire        refuse_available = |refuse_free;
 
-    reg [11:0] status;
+    reg [2:0] refusal;
     always @(*) begin
         if (~opcode_ok) begin
-            status = STATUS_INVALID_OPCODE;
+            refusal = REFUSAL_INVALID_OPCODE;
         end else if (~psdt_ok) begin
-            status = STATUS_INVALID_FIELD;
+            refusal = REFUSAL_INVALID_FIELD;
         end else if (~namespace_ok) begin
-            status = STATUS_INVALID_NAMESPACE;
+            refusal = REFUSAL_INVALID_NAMESPACE;
         end else if (moves_data & ~size_ok) begin
-            status = STATUS_INVALID_FIELD;
+            refusal = REFUSAL_INVALID_FIELD;
         end else if (moves_data & ~prp1_aligned) begin
-            status = STATUS_INVALID_FIELD;
+            refusal = REFUSAL_INVALID_FIELD;
         end else if (moves_data & ~range_ok) begin
-            status = STATUS_LBA_RANGE;
+            refusal = REFUSAL_LBA_RANGE;
         end else begin
-            status = 12'd0;
+            refusal = REFUSAL_NONE;
         end
     end
 
+    // A refused command finds no tag only while all 256 are in use, and it
+    // then looks again rather than going back to its SQ, because its SQ's
+    // wake-up waits for a port signature that it does not need.
     wire deciding = entry_state == ENTRY_DECIDE;
+    wire refusing = deciding & (refusal != REFUSAL_NONE);
     wire send_idle;
-    wire issuing = deciding & (status == 12'd0) & tag_available & send_idle;
-    wire refusing = deciding & (status != 12'd0);
-    wire dropping = deciding & (status == 12'd0) & ~tag_available;
-    wire consumed = issuing | refusing;
+    wire issuing = deciding & send_idle & (refusing ? refuse_available : tag_available);
+    wire dropping = deciding & ~refusing & ~tag_available;
+    wire retrying = refusing & ~refuse_available;
+    wire consumed = issuing;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            refuse_turn <= 3'd0;
+        end else if (issuing & refusing) begin
+            refuse_turn <= refuse_port + 3'd1;
+        end
+    end
 
     always @(posedge clock) begin
         if (reset) begin
@@ -305,16 +334,11 @@ module nsb_translator #(
                     entry_state <= ENTRY_DECIDE;
                 end
                 ENTRY_DECIDE: begin
-                    if (refusing) begin
-                        entry_state <= ENTRY_DIRECT;
+                    if (retrying) begin
+                        entry_state <= ENTRY_LIMITS;
                     end else if (dropping) begin
                         entry_state <= ENTRY_REWIND;
                     end else if (issuing) begin
-                        entry_state <= ENTRY_IDLE;
-                    end
-                end
-                ENTRY_DIRECT: begin
-                    if (direct_ready) begin
                         entry_state <= ENTRY_IDLE;
                     end
                 end
@@ -327,18 +351,6 @@ module nsb_translator #(
                     entry_state <= ENTRY_IDLE;
                 end
             endcase
-        end
-    end
-
-    // Invalid commands complete at once
-    assign direct_valid = entry_state == ENTRY_DIRECT;
-
-    always @(posedge clock) begin
-        if (refusing) begin
-            direct_queue <= queue;
-            direct_identifier <= identifier;
-            direct_completion_queue <= completion_queue;
-            direct_status <= status;
         end
     end
 
@@ -371,7 +383,7 @@ module nsb_translator #(
     endgenerate
 
     // TAG ALLOCATION
-    wire [7:0] new_tag = {target_port, free_tag_number};
+    wire [7:0] new_tag = refusing ? {refuse_port, lowest32(refuse_free)} : {target_port, free_tag_number};
 
     // A port's 32 allocation flags share one enable and an AND-OR next
     // state, so that they share clock gates.
@@ -379,7 +391,7 @@ module nsb_translator #(
 
     generate
         for (port = 0; port < 8; port = port + 1) begin : allocated_port_slot
-            assign allocated_load[port] = reset | (issuing & (target_port == port)) | (free_valid & (free_tag[7:5] == port));
+            assign allocated_load[port] = reset | (issuing & (new_tag[7:5] == port)) | (free_valid & (free_tag[7:5] == port));
         end
     endgenerate
 
@@ -408,7 +420,8 @@ module nsb_translator #(
     always @(posedge clock) begin
         if (issuing) begin
             allocate_tag <= new_tag;
-            allocate_flush <= ~moves_data;
+            allocate_flush <= ~moves_data | refusing;
+            allocate_refusal <= refusal;
         end
     end
 
@@ -422,6 +435,7 @@ module nsb_translator #(
     reg [2:0]   send_state;
     reg [7:0]   send_tag;
     reg         send_moves_data;
+    reg         send_refused;                // record only, no port command
     reg         send_spoiled;
     reg [51:0]  send_record;
     reg [157:0] send_context;
@@ -451,7 +465,7 @@ module nsb_translator #(
                     end
                 end
                 SEND_RECORD: begin
-                    send_state <= send_moves_data ? SEND_CONTEXT : SEND_COMMAND;
+                    send_state <= send_refused ? SEND_IDLE : send_moves_data ? SEND_CONTEXT : SEND_COMMAND;
                 end
                 SEND_CONTEXT: begin
                     if (context_ready) begin
@@ -486,7 +500,8 @@ module nsb_translator #(
     always @(posedge clock) begin
         if (issuing) begin
             send_tag <= new_tag;
-            send_moves_data <= moves_data;
+            send_moves_data <= moves_data & ~refusing;
+            send_refused <= refusing;
             send_record <= {block_count, opcode, completion_queue, identifier, queue};
             send_context <= {transfer_bytes, list_needed, prp2[63:3], prp1[63:2], new_tag};
             send_command <= {force_unit_access & moves_data, kind, moves_data ? sectors[15:0] : 16'd0, moves_data ? disk_lba[47:0] : 48'd0, free_tag_number};
