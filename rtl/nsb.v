@@ -305,14 +305,9 @@ module nsb #(
     wire         allocate_valid;
     wire [7:0]   allocate_tag;
     wire         allocate_flush;
+    wire [2:0]   allocate_refusal;
     wire         cancel_valid;
     wire [7:0]   cancel_tag;
-    wire         direct_valid;
-    wire         direct_ready;
-    wire [5:0]   direct_queue;
-    wire [15:0]  direct_identifier;
-    wire [5:0]   direct_completion_queue;
-    wire [11:0]  direct_status;
     wire         fetch_error;
     wire         free_valid;
     wire [7:0]   free_tag;
@@ -364,14 +359,9 @@ module nsb #(
         .allocate_valid          (allocate_valid),
         .allocate_tag            (allocate_tag),
         .allocate_flush          (allocate_flush),
+        .allocate_refusal        (allocate_refusal),
         .cancel_valid            (cancel_valid),
         .cancel_tag              (cancel_tag),
-        .direct_valid            (direct_valid),
-        .direct_ready            (direct_ready),
-        .direct_queue            (direct_queue),
-        .direct_identifier       (direct_identifier),
-        .direct_completion_queue (direct_completion_queue),
-        .direct_status           (direct_status),
         .fetch_error             (fetch_error),
         .free_valid              (free_valid),
         .free_tag                (free_tag),
@@ -388,10 +378,10 @@ module nsb #(
     // COMPLETION POSTER
     wire [7:0]   core_completion_valid;
     wire [7:0]   core_completion_ready;
-    wire [135:0] core_completion_data;
+    wire [143:0] core_completion_data;
     wire         core_done_valid;
     wire         core_done_ready;
-    wire [8:0]   core_done_data;
+    wire [9:0]   core_done_data;
     wire         core_cqe_valid;
     wire         core_cqe_ready;
     wire [187:0] core_cqe_data;
@@ -410,14 +400,9 @@ module nsb #(
         .allocate_valid          (allocate_valid),
         .allocate_tag            (allocate_tag),
         .allocate_flush          (allocate_flush),
+        .allocate_refusal        (allocate_refusal),
         .cancel_valid            (cancel_valid),
         .cancel_tag              (cancel_tag),
-        .direct_valid            (direct_valid),
-        .direct_ready            (direct_ready),
-        .direct_queue            (direct_queue),
-        .direct_identifier       (direct_identifier),
-        .direct_completion_queue (direct_completion_queue),
-        .direct_status           (direct_status),
         .fetch_error             (fetch_error),
         .free_valid              (free_valid),
         .free_tag                (free_tag),
@@ -485,7 +470,7 @@ module nsb #(
     wire [157:0] host_context_data;
     wire         host_done_valid;
     wire         host_done_ready;
-    wire [8:0]   host_done_data;
+    wire [9:0]   host_done_data;
     wire         done_pending;
 
     nsb_handoff #(
@@ -569,7 +554,7 @@ module nsb #(
     );
 
     nsb_handoff #(
-        .WIDTH (9)
+        .WIDTH (10)
     ) u_done_handoff (
         .source_clock      (clk_host),
         .source_reset      (host_reset),
@@ -677,7 +662,7 @@ module nsb #(
             wire [71:0]  sata_command_data;
             wire         sata_completion_valid;
             wire         sata_completion_ready;
-            wire [16:0]  sata_completion_data;
+            wire [17:0]  sata_completion_data;
             wire         sata_phase_valid;
             wire         sata_phase_ready;
             wire [31:0]  sata_phase_data;
@@ -705,7 +690,7 @@ module nsb #(
             );
 
             nsb_handoff #(
-                .WIDTH (17)
+                .WIDTH (18)
             ) u_completion_handoff (
                 .source_clock      (clk_sata),
                 .source_reset      (sata_reset),
@@ -717,7 +702,7 @@ module nsb #(
                 .destination_reset (1'b0),
                 .destination_valid (core_completion_valid[port]),
                 .destination_ready (core_completion_ready[port]),
-                .destination_data  (core_completion_data[17*port +: 17])
+                .destination_data  (core_completion_data[18*port +: 18])
             );
 
             nsb_handoff #(
