@@ -984,6 +984,7 @@ endfunction
 function automatic void on_write_request(int id, longint address, int length);
   if (verbose)
     $display("%0d AW id %0d addr %h len %0d", edge_count, id, address, length);
+  track_write_request(id, address);
   if (id == 0) begin
     cqe_aw_head.push_back(cq_head_accepted[find_cq(address & ~longint'(31))]);
     cqe_aw_edge.push_back(edge_count);
@@ -1050,6 +1051,7 @@ function automatic void on_write_data(int id, longint address, int length, bit [
                  cqe_aw_edge.size() > 0 ? cqe_aw_edge.pop_front() : edge_count);
   entry = strobe[16] ? data[255:128] : data[127:0];
   command = cqe_command(entry);
+  check_read_writes_done(command, entry);
 
   // A flush is judged by the FLUSH CACHE EXT answers taken before its CQE.
   if (command >= 0 && !cmd_done[command] && cmd_opcode[command] == 0 && cmd_port[command] >= 0) begin
@@ -1066,6 +1068,7 @@ endfunction
 
 function automatic void on_write_response(int id, longint address, int length, bit [1:0] resp, bit [255:0] data,
                                           bit [31:0] strobe);
+  track_write_response(id, address);
   if (id >= 8) begin
     if (resp != 2'b00 && page_owner.exists(address >>> 12))
       for (int beat = 0; beat <= length; beat++)
@@ -1257,6 +1260,85 @@ function automatic void check_write_data(int id);
   end
   if (mismatches > 2)
     fail($sformatf("write %0d: %0d dwords differ in all", id, mismatches));
+endfunction
+
+// DATA WRITES BEHIND A READ'S CQE
+// Every data write of a read must have had its write response before the AW of
+// the read's CQE, whatever the status. Responses come in AW order, and a host
+// reset drops every outstanding write.
+int     data_write_command[$];
+longint data_write_address[$];
+longint data_write_edge[$];
+int     data_writes_open[int];
+longint data_response_edge[int];
+longint data_response_address[int];
+longint cqe_order_edge[$];
+bit     read_cqe_written[int];
+
+always @(posedge clk_core)
+  if (!rst_host_n) begin
+    data_write_command.delete();
+    data_write_address.delete();
+    data_write_edge.delete();
+    data_writes_open.delete();
+    cqe_order_edge.delete();
+  end
+
+function automatic void track_write_request(int id, longint address);
+  int command;
+  if (id == 0)
+    cqe_order_edge.push_back(edge_count);
+  if (id < 8)
+    return;
+  command = page_owner.exists(address >>> 12) ? page_owner[address >>> 12] : -1;
+  data_write_command.push_back(command);
+  data_write_address.push_back(address);
+  data_write_edge.push_back(edge_count);
+  if (command < 0)
+    return;
+  if (!data_writes_open.exists(command))
+    data_writes_open[command] = 0;
+  data_writes_open[command]++;
+  if (read_cqe_written.exists(command))
+    fail($sformatf("data write at %h for read %0d issued after the W beat of its CQE", address, command));
+endfunction
+
+function automatic void track_write_response(int id, longint address);
+  int command;
+  if (id < 8 || data_write_command.size() == 0)
+    return;
+  command = data_write_command.pop_front();
+  if (data_write_address.pop_front() != address)
+    fail($sformatf("bench: write response at %h out of step with the data write record", address));
+  void'(data_write_edge.pop_front());
+  if (command < 0)
+    return;
+  data_writes_open[command]--;
+  data_response_edge[command] = edge_count;
+  data_response_address[command] = address;
+endfunction
+
+function automatic void check_read_writes_done(int command, bit [127:0] entry);
+  longint cqe_edge;
+  string what;
+  cqe_edge = cqe_order_edge.size() > 0 ? cqe_order_edge.pop_front() : edge_count;
+  if (command < 0 || cmd_done[command] || cmd_opcode[command] != 2 || cmd_fixed_status[command] >= 0)
+    return;
+  read_cqe_written[command] = 1;
+  what = $sformatf("CQE of read %0d (SQ %0d CID %0d, port %0d, %s), AW at edge %0d", command, cmd_sq[command],
+                   cmd_cid[command], cmd_port[command], status_text((int'(entry[127]) << 11) |
+                   (int'(entry[123:121]) << 8) | int'(entry[120:113])), cqe_edge);
+  if (data_writes_open.exists(command) && data_writes_open[command] > 0) begin
+    foreach (data_write_command[k])
+      if (data_write_command[k] == command) begin
+        fail($sformatf("%s, written while %0d of its data writes wait for their responses, the first at %h (AW at edge %0d)",
+                       what, data_writes_open[command], data_write_address[k], data_write_edge[k]));
+        break;
+      end
+  end else if (data_response_edge.exists(command) && data_response_edge[command] >= cqe_edge) begin
+    fail($sformatf("%s, ahead of the write response of its data write at %h (edge %0d)", what,
+                   data_response_address[command], data_response_edge[command]));
+  end
 endfunction
 
 // DISK EVENTS
@@ -2398,6 +2480,8 @@ task automatic test_errors();
   resubmit_aborted(first, command_count);
   wait_done("retry after ABRT", 40000);
 
+  recovery_behind_read_data();
+
   // One flush on every disk behind four reads, while more reads keep arriving
   // faster than the disk answers them. The slow answers leave reads queued
   // at each port when its flush has waited 511 clk_sata cycles.
@@ -2492,6 +2576,32 @@ task automatic test_errors();
   setup_queues(8, 32, 32, 1, 2);
   mixed_traffic(2, 4);
   wait_done("after fatal errors", 40000);
+endtask
+
+// An 8 KiB read on port 0 has sent all its data and its Set Device Bits is held
+// back. A one-sector read then fails by Set Device Bits with ERR, and the log
+// names it, so the first read ends aborted while its data writes wait 1,200
+// clk_core cycles for their responses. Its CQE must wait for all of them.
+task automatic recovery_behind_read_data();
+  int id;
+  int waited;
+  wait_cycles(200);
+  slow_responses(1200);
+  submit(id, 1, 2, 1, fresh_lba(1, 16), 15);
+  ring(1);
+  waited = 0;
+  while (g_port[0].u_disk.done_count() == 0 && waited < 40000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (waited >= 40000)
+    fail($sformatf("read %0d: disk 0 did not send its data", id));
+  submit(id, 1, 2, 1, fresh_lba(1, 1), 0);
+  disk_fail_lba[0] = cmd_disk_lba[id];
+  disk_fail_kind[0] = 1;
+  ring(1);
+  wait_done("read aborted by recovery behind its data", 20000);
+  restore_responses();
 endtask
 
 // ERROR FIS AGAINST A NEW COMMAND
@@ -2727,6 +2837,65 @@ task automatic test_reset_sata();
   sata_reset(40);
   mixed_traffic(1, 4);
   wait_done("after sata reset while idle", 40000);
+
+  sata_reset_behind_read_data();
+endtask
+
+// Slow write responses and prompt answers from disk 0 and the host
+task automatic slow_responses(int response_cycles);
+  u_host_memory.latency_min = 4;
+  u_host_memory.latency_max = 4;
+  u_host_memory.b_latency_min = response_cycles / 2;
+  u_host_memory.b_latency_max = response_cycles / 2;
+  u_host_memory.ready_gap_pct = 0;
+  u_host_memory.valid_gap_pct = 0;
+  disk_phase_delay = 0;
+  disk_response_delay = 0;
+  disk_hold_done[0] = 1;
+endtask
+
+task automatic restore_responses();
+  u_host_memory.latency_min = 2;
+  u_host_memory.latency_max = 24;
+  u_host_memory.b_latency_min = 2;
+  u_host_memory.b_latency_max = 20;
+  u_host_memory.ready_gap_pct = 25;
+  u_host_memory.valid_gap_pct = 20;
+  disk_phase_delay = 24;
+  disk_response_delay = 12;
+  disk_hold_done[0] = 0;
+endtask
+
+// True while a data write burst holding the address has its W beats in and no response.
+function automatic bit write_awaits_response(longint address);
+  foreach (u_host_memory.resp_addr[k])
+    if (address >= u_host_memory.resp_addr[k] && address < u_host_memory.resp_addr[k] +
+        32 * (longint'(u_host_memory.resp_len[k]) + 1))
+      return 1;
+  return 0;
+endfunction
+
+// An 8 KiB read on port 0 has sent all its data, its disk holds the Set Device
+// Bits, and the last data write waits 300 clk_core cycles for its response when
+// the sata reset comes. The read ends aborted, and its CQE must still wait for
+// every write response.
+task automatic sata_reset_behind_read_data();
+  int id;
+  int waited;
+  wait_cycles(200);
+  slow_responses(300);
+  submit(id, 1, 2, 1, fresh_lba(1, 16), 15);
+  ring(1);
+  waited = 0;
+  while (!write_awaits_response(buffer_address(id, 8192 - 32)) && waited < 40000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (waited >= 40000)
+    fail($sformatf("read %0d: its last data write never waited for a response", id));
+  sata_reset(40);
+  wait_done("read cut by a sata reset behind its data", 20000);
+  restore_responses();
 endtask
 
 // BACK-TO-BACK R BURSTS FOR ONE STAGING PAIR
