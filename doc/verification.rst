@@ -331,7 +331,7 @@ Known misses
 - ``db_ready`` low for at most one cycle after a configuration packet is not checked. Neither is the limit of eight held MSI-X requests.
 - Data moved for a command that ends aborted (host or sata reset, NCQ recovery) is not checked, and neither are the zeros that the block must send to a disk after a host reset.
 - Stalls in the ``bursts`` run are counted with auto-activate on and single-FIS writes, so gaps while a DMA Activate is awaited are not exercised there.
-- The slave serves one read burst at a time and never interleaves beats of different IDs on R.
+- The slave interleaves beats of different IDs on R only in the last case of the ``bursts`` run, where four ports stream 512-byte writes, or in any run given ``+interleave_reads``. Elsewhere it serves one read burst at a time.
 - Apart from the stray read DMA Setup in the ``errors`` run, the disks never send a FIS that the port does not expect, so the rule that such a FIS is dropped is exercised for that case only.
 - Weighted round robin weights and MDTS are sent, but a settings packet during traffic is not.
 - The flush wait takes a flush's arrival at the port to be no later than the disk command of the first read or write fetched after it. That command may sit in the port's queue or wait for the disk's D2H FIS first, so a port that waits too long by that time still passes. The trigger at eight pending flushes is not checked at all.

@@ -2941,6 +2941,41 @@ task automatic test_bursts();
       wait_done("single write", 20000);
     end
   end
+
+  interleaved_pair_reads();
+endtask
+
+// Read data of pairs 1 and 2 interleaved beat by beat while ports 2 to 5
+// stream 512-byte writes, with the host answering 6 to 16 clk_host cycles
+// after AR as in the sustained workload. No transmit stall is allowed.
+task automatic interleaved_pair_reads();
+  int id;
+  longint stalls;
+  for (int port = 0; port < 8; port++)
+    stall_count[port][1] = 0;
+  u_host_memory.pair_bursts = 0;
+  u_host_memory.interleave_reads = 1;
+  u_host_memory.interleaved_beats = 0;
+  u_host_memory.latency_min = 6;
+  u_host_memory.latency_max = 16;
+  measure_window = 1;
+  for (int k = 0; k < 8; k++)
+    for (int port = 2; port < 6; port++)
+      submit(id, port + 1, 1, port + 1, fresh_lba(port + 1, 1), 0);
+  for (int port = 2; port < 6; port++)
+    ring(port + 1);
+  wait_done("interleaved read data", 40000);
+  measure_window = 0;
+  u_host_memory.interleave_reads = 0;
+  stalls = 0;
+  for (int port = 0; port < 8; port++)
+    stalls += stall_count[port][1];
+  $display("interleaved read data: %0d beats taken inside another ID's burst, %0d transmit stall cycles",
+           u_host_memory.interleaved_beats, stalls);
+  if (u_host_memory.interleaved_beats == 0)
+    fail("no read data beat was interleaved with another burst");
+  if (stalls != 0)
+    fail($sformatf("%0d transmit stall cycles with read data interleaved by ID", stalls));
 endtask
 
 // DOORBELL LATENCY

@@ -47,6 +47,7 @@ int valid_gap_pct;
 int b_latency_min;
 int b_latency_max;
 bit pair_bursts;                           // serve data bursts of one staging pair back to back
+bit interleave_reads;                      // beats of different IDs take turns, one beat each
 
 // OUTSTANDING READS
 longint read_addr[$];
@@ -54,6 +55,7 @@ int     read_id[$];
 int     read_len[$];
 longint read_due[$];
 int     read_serial[$];
+int     read_beat[$];                      // beats of each read already taken
 
 // OUTSTANDING WRITES
 longint     write_addr[$];
@@ -85,6 +87,9 @@ int     reset_ticks;
 int     current_read;                      // index into read queues, -1 when none
 int     current_beat;
 int     serial_counter;
+int     last_read_id;
+longint interleaved_beats;                 // beats taken while another ID's burst was unfinished
+bit     burst_open[16];
 int     last_data_pair;
 int     pair_guard[4];
 int     rready_idle_low;                   // cycles of axi_rready low so far with no read in flight
@@ -120,6 +125,11 @@ initial begin
   b_latency_min = 2;
   b_latency_max = 20;
   pair_bursts = 0;
+  interleave_reads = $test$plusargs("interleave_reads");
+  last_read_id = 0;
+  interleaved_beats = 0;
+  for (int k = 0; k < 16; k++)
+    burst_open[k] = 0;
   host_cycle = 0;
   reset_ticks = 0;
   current_read = -1;
@@ -260,7 +270,8 @@ endfunction
 
 // READ SCHEDULING
 // The oldest read of each ID is eligible once due; one is picked at random,
-// or a data burst for the pair served last when pair_bursts is set.
+// or a data burst for the pair served last when pair_bursts is set. With
+// interleave_reads the pick is made again for every beat.
 function automatic int pick_read();
   int candidates[$];
   bit id_seen[16];
@@ -275,6 +286,16 @@ function automatic int pick_read();
   end
   if (candidates.size() == 0)
     return -1;
+
+  // Interleaving: the next ID after the one served last, in ID order
+  if (interleave_reads) begin
+    int best;
+    best = candidates[0];
+    foreach (candidates[k])
+      if ((read_id[candidates[k]] - last_read_id + 15) % 16 < (read_id[best] - last_read_id + 15) % 16)
+        best = candidates[k];
+    return best;
+  end
   if (pair_bursts && last_data_pair >= 0)
     foreach (candidates[k])
       if (pair_of_id(read_id[candidates[k]]) == last_data_pair)
@@ -288,6 +309,7 @@ function automatic void present_read_beat();
   bit [1:0] resp;
   address = read_addr[current_read];
   line = (address >>> 5) + current_beat;
+  last_read_id = read_id[current_read];
   axi_rid = 4'(read_id[current_read]);
   axi_rdata = nsb_tb.read_line(line);
   resp = take_read_error(line << 5, (line << 5) + 31);
@@ -344,6 +366,9 @@ function automatic void drop_everything();
   read_len.delete();
   read_due.delete();
   read_serial.delete();
+  read_beat.delete();
+  for (int k = 0; k < 16; k++)
+    burst_open[k] = 0;
   write_addr.delete();
   write_id.delete();
   write_len.delete();
@@ -441,6 +466,7 @@ task automatic sample_channels();
     read_len.push_back(axi_arlen);
     read_due.push_back(host_cycle + random_latency(latency_min, latency_max));
     read_serial.push_back(serial_counter++);
+    read_beat.push_back(0);
     nsb_tb.on_read_request(axi_arid, axi_araddr, axi_arlen);
   end
 
@@ -455,6 +481,12 @@ task automatic sample_channels();
       nsb_tb.fail($sformatf("R burst for pair %0d taken %0d clk_host cycles after the last one, expected 8 idle",
                             pair, 8 - pair_guard[pair]));
     nsb_tb.on_read_beat(axi_rid, read_addr[current_read], current_beat, axi_rresp, axi_rlast);
+    for (int k = 0; k < 16; k++)
+      if (k != axi_rid && burst_open[k]) begin
+        interleaved_beats++;
+        break;
+      end
+    burst_open[axi_rid] = !axi_rlast;
     if (axi_rlast) begin
       for (int k = 0; k < 4; k++)
         pair_guard[k] = 0;
@@ -466,10 +498,14 @@ task automatic sample_channels();
       read_len.delete(current_read);
       read_due.delete(current_read);
       read_serial.delete(current_read);
+      read_beat.delete(current_read);
       current_read = -1;
       current_beat = 0;
     end else begin
       current_beat++;
+      read_beat[current_read]++;
+      if (interleave_reads)
+        current_read = -1;
     end
     read_taken = 1;
   end
@@ -537,7 +573,7 @@ task automatic drive_channels();
   if (!axi_rvalid) begin
     if (current_read < 0) begin
       current_read = pick_read();
-      current_beat = 0;
+      current_beat = current_read < 0 ? 0 : read_beat[current_read];
     end
     if (current_read >= 0 && !chance(valid_gap_pct))
       present_read_beat();
