@@ -84,8 +84,11 @@ load_ff = 10.0
 figure = "bench_fis_stall_cycles"
 max = 0
 
+# One dword per clk_sata cycle on every port in both directions, while
+# commands are translated at least every 16 clk_core cycles.
 [[goal]]
 figure = "bench_fis_busy_pct"
+min = 100
 
 [[goal]]
 figure = "bench_command_interval_cycles"
