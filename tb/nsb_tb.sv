@@ -346,6 +346,7 @@ bit     signature_seen[8];
 bit     port_halted[8];
 int     port_open[8];                       // fetched, no CQE yet
 int     port_pending[8];                    // submitted, no CQE yet
+int     sq_pending[NUM_QUEUES + 1];         // submitted, no CQE yet
 longint port_drop_until[8];
 longint flush_issued[8];
 longint flush_ok_index[8];                  // issue count at the last FLUSH CACHE EXT that succeeded
@@ -538,6 +539,7 @@ task automatic settle_deleted_sq(int q, int first);
         port_open[cmd_port[id]]--;
       if (cmd_port[id] >= 0)
         port_pending[cmd_port[id]]--;
+      sq_pending[cmd_sq[id]]--;
     end
   end
   $display("deleted SQ %0d: %0d entries fetched, %0d of them back after the delete, %0d completed", q, fetched, late,
@@ -1114,6 +1116,7 @@ function automatic void take_cqe(longint address, bit [1:0] resp, bit [127:0] en
         port_open[cmd_port[id]]--;
       if (cmd_port[id] >= 0)
         port_pending[cmd_port[id]]--;
+      sq_pending[cmd_sq[id]]--;
     end
     return;
   end
@@ -1173,6 +1176,7 @@ function automatic void take_cqe(longint address, bit [1:0] resp, bit [127:0] en
     port_open[cmd_port[id]]--;
   if (cmd_port[id] >= 0)
     port_pending[cmd_port[id]]--;
+  sq_pending[cmd_sq[id]]--;
   if (measure_window && cmd_opcode[id] == 0 && cmd_fixed_status[id] < 0)
     window_flushes_done++;
   if (cq_ien[q])
@@ -1507,6 +1511,7 @@ class command_writer;
     open_commands++;
     if (cmd_port[id] >= 0)
       port_pending[cmd_port[id]]++;
+    sq_pending[q]++;
     return id;
   endfunction
 
@@ -1676,6 +1681,7 @@ task automatic core_reset(int cycles);
       retired_high.push_back(cq_base[q] + longint'(cq_size[q]) * 16);
     end
     sq_created[q] = 0;
+    sq_pending[q] = 0;
     cq_created[q] = 0;
     cq_hold_head[q] = 0;
   end
@@ -2465,6 +2471,7 @@ task automatic test_errors();
   cmd_done[id] = 1;
   open_commands--;
   port_pending[0]--;
+  sq_pending[cmd_sq[id]]--;
   if (cmd_fetches[id] > 0)
     port_open[0]--;
   submit(id, 2, 2, 2, fresh_lba(2, 1), 0);
@@ -2827,32 +2834,40 @@ task automatic test_idle();
 endtask
 
 // SUSTAINED WORKLOAD
+// Two SQs per port, each topped up to WORKLOAD_OPEN commands every
+// WORKLOAD_PERIOD cycles. Reads, writes and flushes come 1:1:6, reads and
+// writes of one 512-byte sector.
+localparam int WORKLOAD_QUEUES = 16;
+localparam int WORKLOAD_OPEN = 15;
+localparam int WORKLOAD_PERIOD = 10;
+
 bit workload_running;
 
 task automatic offer_workload();
-  int port;
   int id;
-  port = 0;
   while (workload_running) begin
-    wait_cycles(10);
-    for (int tries = 0; tries < 8; tries++) begin
-      port = (port + 1) % 8;
-      if (port_pending[port] < 28)
-        break;
+    for (int q = 1; q <= WORKLOAD_QUEUES; q++) begin
+      int port;
+      int added;
+      port = (q - 1) % 8;
+      added = 0;
+      while (sq_pending[q] < WORKLOAD_OPEN && (sq_tail[q] + 1) % sq_size[q] != sq_head_seen[q]) begin
+        int kind;
+        kind = workload_random.below(8);
+        if (kind == 0)
+          submit(id, q, 2, port + 1, fresh_lba(port + 1, 1), 0, 512 * workload_random.below(8), 0, 0, 0,
+                 workload_random);
+        else if (kind == 1)
+          submit(id, q, 1, port + 1, fresh_lba(port + 1, 1), 0, 512 * workload_random.below(8), 0, 0, 0,
+                 workload_random);
+        else
+          submit(id, q, 0, port + 1, 0, 0, 0, 0, 0, 0, workload_random);
+        added++;
+      end
+      if (added > 0)
+        ring(q);
     end
-    if (port_pending[port] < 28 && (sq_tail[port + 1] + 1) % sq_size[port + 1] != sq_head_seen[port + 1]) begin
-      int kind;
-      kind = workload_random.below(100);
-      if (kind < 15)
-        submit(id, port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0, 512 * workload_random.below(8), 0, 0, 0,
-               workload_random);
-      else if (kind < 30)
-        submit(id, port + 1, 1, port + 1, fresh_lba(port + 1, 1), 0, 512 * workload_random.below(8), 0, 0, 0,
-               workload_random);
-      else
-        submit(id, port + 1, 0, port + 1, 0, 0, 0, 0, 0, 0, workload_random);
-      ring(port + 1);
-    end
+    wait_cycles(WORKLOAD_PERIOD);
   end
 endtask
 
@@ -2864,13 +2879,9 @@ task automatic test_workload();
   longint commands;
   longint interval;
   longint lowest;
-  setup_queues(8, 256, 256, 1, 2);
-  u_host_memory.latency_min = 2;
-  u_host_memory.latency_max = 8;
-  u_host_memory.b_latency_min = 2;
-  u_host_memory.b_latency_max = 8;
-  u_host_memory.ready_gap_pct = 5;
-  u_host_memory.valid_gap_pct = 5;
+  setup_queues(WORKLOAD_QUEUES, 256, 256, 1, 2);
+  u_host_memory.latency_min = 6;
+  u_host_memory.latency_max = 16;
   disk_phase_delay = 0;
   disk_response_delay = 0;
   disk_auto_activate_pct = 100;
@@ -2903,14 +2914,16 @@ task automatic test_workload();
       longint share;
       stalls += stall_count[port][direction];
       share = busy_count[port][direction] * 100 / (window / 4);
+      $display("port %0d %s: %0d of %0d clk_sata cycles busy, %0d stalls", port, direction ? "tx" : "rx",
+               busy_count[port][direction], window / 4, stall_count[port][direction]);
       if (share < lowest)
         lowest = share;
     end
   end
   commands = window_ncq_issued + window_flushes_done;
   interval = commands == 0 ? window : (window + commands - 1) / commands;
-  $display("workload: %0d NCQ commands issued and %0d flushes completed in %0d clk_core cycles", window_ncq_issued,
-           window_flushes_done, window);
+  $display("workload: %0d NCQ commands issued and %0d flushes completed in %0d clk_core cycles, one every %0.2f",
+           window_ncq_issued, window_flushes_done, window, real'(window) / (commands == 0 ? 1 : commands));
   $display("FIGURE fis_stall_cycles %0d", stalls);
   $display("FIGURE fis_busy_pct %0d", lowest);
   $display("FIGURE command_interval_cycles %0d", interval);
@@ -3008,6 +3021,7 @@ initial begin
     sq_tail[q] = 0;
     sq_tail_accepted[q] = 0;
     sq_head_seen[q] = 0;
+    sq_pending[q] = 0;
     sq_next_cid[q] = 16'h100 * q;
     sq_may_drop[q] = 0;
     sq_deleted_edge[q] = 0;
