@@ -161,7 +161,7 @@ module nsb_arbiter #(
     reg [DEPTH-1:0] record_lost_store;
     reg [4:0]  record_write;
     reg [4:0]  record_read;
-    reg        return_room;                 // fewer than four fetches awaiting returns
+    reg        return_room;                 // fewer than six fetches awaiting returns
 
     // A core reset alone keeps the records, so that the returns of fetches
     // already issued still find theirs, now stale. The records are cleared
@@ -526,8 +526,8 @@ module nsb_arbiter #(
     wire [3:0] write_index = record_write[3:0];
 
     // Launch room
-    // The AXI master issues a fetch only while its return has one of four
-    // places, so a fetch is launched only while fewer than four records wait
+    // The AXI master issues a fetch only while its return has one of six
+    // places, so a fetch is launched only while fewer than six records wait
     // for their returns. A fetch held on the host side instead would not see a
     // core reset and could be issued long after it, to a deleted SQ.
     wire [4:0] records_next = record_write - record_read + {4'd0, address_launch} - {4'd0, popping};
@@ -536,7 +536,7 @@ module nsb_arbiter #(
         if (clearing_records) begin
             return_room <= 1'b1;
         end else begin
-            return_room <= records_next < 5'd4;
+            return_room <= records_next < 5'd6;
         end
     end
 

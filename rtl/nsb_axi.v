@@ -93,18 +93,18 @@ module nsb_axi (
 
     // FETCH CREDITS
     // A fetch is issued only if its entry will find a place on the return path:
-    // the assembly register, the two-entry return queue or the return crossing.
+    // the assembly register, the four-entry return queue or the return crossing.
     // An entry then never waits in the read buffer, so a translator that waits
     // on a full port cannot stop walker data on R.
     reg  [2:0] fetch_outstanding;            // issued, last beat not yet taken
     wire       fetch_load = fetch_valid & fetch_ready;
     wire       fetch_landed;
     wire       return_valid_level;
-    wire [1:0] return_queue_count;
-    wire [3:0] fetch_claims = {1'b0, fetch_outstanding} + {3'd0, return_valid_level} + {2'd0, return_queue_count}
+    wire [2:0] return_queue_count;
+    wire [3:0] fetch_claims = {1'b0, fetch_outstanding} + {3'd0, return_valid_level} + {1'd0, return_queue_count}
                             + {3'd0, ~fetch_return_ready};
 
-    wire       fetch_room = fetch_claims < 4'd4;
+    wire       fetch_room = fetch_claims < 4'd6;
     wire       fetch_go = fetch_valid & fetch_room;
 
     assign fetch_ready = ~ar_valid & fetch_room & ~reset;
@@ -282,9 +282,9 @@ module nsb_axi (
 
     nsb_host_fifo #(
         .WIDTH(513),
-        .DEPTH(2),
-        .INDEX_WIDTH(1),
-        .COUNT_WIDTH(2)
+        .DEPTH(4),
+        .INDEX_WIDTH(2),
+        .COUNT_WIDTH(3)
     ) u_return_queue (
         .clock     (clock),
         .reset     (reset),
