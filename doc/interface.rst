@@ -393,4 +393,4 @@ Requests that meet
 Sustained workload
 ------------------
 
-The block must stream one dword per clk_sata cycle on every port in both directions, and translate a command at least every 16 clk_core cycles. A transmit stall is a clk_sata cycle in which ``fis_tx_valid`` is low and ``fis_tx_ready`` high anywhere between the first and last data dword of a transfer, gaps between FISes included. A receive stall is a cycle with ``fis_rx_valid`` high and ``fis_rx_ready`` low in the same span. The sustained workload has no stalls.
+The block must stream one dword per clk_sata cycle on every port in both directions, and translate a command at least every 16 clk_core cycles. Both figures apply to the sustained workload: two SQs on each port kept at 15 open commands each, reads, writes and flushes in the ratio 1:1:6, reads and writes of one 512-byte sector, and host reads answered 6 to 16 clk_host cycles after AR. At most six SQE reads are outstanding, so a command every 16 clk_core cycles needs an SQE read round trip of at most 96 clk_core cycles, from the fetch request to the entry reaching the translator. About 17 of those cycles are spent inside the block. A transmit stall is a clk_sata cycle in which ``fis_tx_valid`` is low and ``fis_tx_ready`` high anywhere between the first and last data dword of a transfer, gaps between FISes included. A receive stall is a cycle with ``fis_rx_valid`` high and ``fis_rx_ready`` low in the same span. The sustained workload has no stalls.

@@ -41,7 +41,7 @@ Host memory
 
 Host memory is sparse and stored in 32-byte lines. A line never written reads as a fixed pattern of its address. Written data lands in memory when its write response is given, so a CQE that is checked against memory at its W beat sees only data whose responses have been returned.
 
-The slave takes AR, AW and W with random ready gaps (25% by default, 5% in the workload run). Each read becomes due after 2 to 24 clk_host cycles, and each write response after 2 to 20. The oldest read of every ID is served, one burst at a time, picked at random among the IDs that are due. Responses follow the order of the write addresses. Error responses are injected by address range, once each.
+The slave takes AR, AW and W with random ready gaps of 25%. Each read becomes due after 2 to 24 clk_host cycles (6 to 16 in the workload run), and each write response after 2 to 20. The oldest read of every ID is served, one burst at a time, picked at random among the IDs that are due. Responses follow the order of the write addresses. Error responses are injected by address range, once each.
 
 Random streams
 ~~~~~~~~~~~~~~
@@ -181,7 +181,7 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - one round of traffic, then 4,000 cycles with queues empty and ports idle, in which no AXI or FIS output may change and no valid may rise
      - the idle window for power
    * - ``workload``
-     - one-sector reads, writes and flushes (15%, 15% and 70%) on 512 B namespaces, one offered every 10 clk_core cycles in turn over the ports while a port has fewer than 28 open, 8,000 cycles of warm-up and a 32,000-cycle window (``+warmup_cycles=N`` and ``+window_cycles=N`` change them); fails when ``fis_stall_cycles`` is above 0 or ``command_interval_cycles`` above 16
+     - two SQs of 256 entries on each port, each topped up to 15 open commands every 10 clk_core cycles, with reads, writes and flushes 1:1:6 and reads and writes of one sector on 512 B namespaces; host reads due 6 to 16 clk_host cycles after AR; 8,000 cycles of warm-up and a 32,000-cycle window (``+warmup_cycles=N`` and ``+window_cycles=N`` change them); prints each stream's busy cycles and stalls, and fails when ``fis_stall_cycles`` is above 0 or ``command_interval_cycles`` above 16
      - R8, R10, throughput and activity for power
 
 Where a run covers a reset, commands open at the reset may complete with success or with Command Abort Requested. Commands at a disk when its link reset comes must be aborted.
@@ -238,51 +238,21 @@ Bench figures
 Workload window
 ~~~~~~~~~~~~~~~
 
-The workload figures must describe the sustained state, so the window opens only once the queues have settled. We measured occupancy in 1,000-cycle bins from the start of the offer, averaged over seeds 1 to 8:
+The workload figures must describe the sustained state, so the window opens only once the command rate has settled. The offer fills all sixteen SQs to 15 open commands in its first round, and the count stays at 239 or 240 from then on. We counted commands (NCQ commands at the disks and flush CQEs) in 1,000-cycle bins from the start of the offer, averaged over seeds 1 to 8:
 
 .. list-table::
    :header-rows: 1
 
    * - cycles from start
      - commands per 1,000 cycles
-     - submitted, not complete
-     - not yet fetched
-     - queued at the ports
-     - flushes at the ports
-   * - 2,000
-     - 36
-     - 111
-     - 10
-     - 12.5
-     - 64
-   * - 4,000
-     - 66
-     - 208
-     - 38
-     - 32.0
-     - 90
-   * - 6,000
-     - 57
-     - 222
-     - 48
-     - 34.0
-     - 97
-   * - 8,000
-     - 57
-     - 222
-     - 25
-     - 38.2
-     - 115
-   * - steady (16,000 to 60,000)
-     - 53 (20)
-     - 223 (0.7)
-     - 46 (31)
-     - 36.6 (7.3)
-     - 100 (26)
+   * - 1,000 and 2,000
+     - 44 and 43
+   * - 3,000 to 8,000
+     - 61 to 69
+   * - 8,000 to 60,000
+     - 63 to 76, mean 69
 
-Figures in parentheses are the standard deviation of a single bin. The offer fills every port to its cap of 28 open commands by 5,000 cycles, and the port queues and the flushes held at the ports reach their long-run means by about 7,000. In between, the first flush batches of the eight ports complete close together, which lifts the command rate about 25% above its sustained value. A window that opens at 3,000 cycles takes that surge in, and at sign-off's seed it gave an interval of 16 where the sustained value is 19. The warm-up is therefore 8,000 cycles.
-
-The window must be long enough that the flush batches do not set the figure. With N commands in W cycles, one batch of b commands moves the interval W/N by about (W/N)² b / W. At an interval of 19 and a batch of 20 that is 0.23 cycles for a 32,000-cycle window. The batches of the eight ports are not independent, though, and the command count per bin swings widely over several thousand cycles. Over every window start from 8,000 cycles on at seeds 1 to 8, the standard deviation of W/N was 1.07 cycles for a 16,000-cycle window, 0.60 for 32,000, 0.47 for 40,000 and 0.33 for 48,000. We chose 32,000 cycles, which keeps the rounded figure within one cycle of the sustained value and leaves the twelve runs 3.5 s under their 40 s of simulation (36.5 s in sign-off's build). A 40,000-cycle window brought that sum to 38.2 s on a loaded machine, too close to the limit. The run now takes about 3.1 s, against 1.8 s with the old window.
+The rate reaches its long-run value (a command every 14.5 cycles) by about 4,000 cycles, and the warm-up is 8,000 cycles. With the 32,000-cycle window, seeds 1 to 20 give 13.89 to 15.50 cycles per command. At seeds 1 to 4 a 60,000-cycle window after 20,000 cycles gives 14.21 to 14.83, against 13.89 to 15.50 for the run's window, so the run's figure stays within one cycle of the sustained value. The run takes about 1.4 s of simulation.
 
 Logic the ports cannot reach
 ----------------------------

@@ -9,7 +9,7 @@ localparam int NUM_QUEUES = 32;
 localparam int MAX_COMMANDS = 16384;
 localparam int FLUSH_SLACK_EDGES = 16;      // flush wait counter start and barrier register
 localparam int CLASS_SLACK_FETCHES = 3;
-localparam int WARMUP_CYCLES = 8000;        // port queues settle in about 7,000 clk_core cycles
+localparam int WARMUP_CYCLES = 8000;        // the command rate settles in about 4,000 clk_core cycles
 localparam int WINDOW_CYCLES = 32000;
 
 // STATUS CODES {DNR, SCT, SC}
