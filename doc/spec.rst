@@ -137,7 +137,7 @@ Unit rules
 The rules below complete the plan where it left a choice open.
 
 - The main gates stay open for 16 clk_core cycles after the last busy or wake bit falls, because a gate that closed two cycles after a crossing went idle could swallow the edge on which an AXI handshake completed.
-- The arbiter picks in two levels: a registered candidate per group of eight queues and class, then round robin over the groups. Weighted round robin gives each class weight + 1 credits, reloaded when no class that has credit has a candidate. A queue is granted at most every other cycle, and the arbiter launches a fetch only while fewer than four fetches wait for their returns, so no fetch waits on the clk_host side across a core reset. When the arbiter is idle a doorbell takes a shorter grant path, which gives the doorbell latency of 9 cycles.
+- The arbiter picks in two levels: a registered candidate per group of eight queues and class, then round robin over the groups. Weighted round robin gives each class weight + 1 credits, reloaded when no class that has credit has a candidate. A queue is granted at most every other cycle, and the arbiter launches a fetch only while fewer than six fetches wait for their returns, so no fetch waits on the clk_host side across a core reset. When the arbiter is idle a doorbell takes a shorter grant path, which gives the doorbell latency of 9 cycles.
 - The translator takes the lowest tag that is free in its own bitmap and in the port's ``tag_busy``, and that the poster has not reserved. A flush takes a tag and sends no tag context. A command not yet sent to its port when that port's domain (or, for reads and writes, clk_host) is reset completes with Command Abort Requested.
 - The poster keeps a three-bit outcome per tag. A port error wins over a data error, which wins over an abort. Completions for a full CQ wait, and are tried again when a CQ head doorbell arrives. Up to eight CQEs and eight MSI-X requests can wait.
 - The AXI master puts a fetch straight into the AR register, so ARs issue at most every second clk_host cycle. Fetches have priority on AR and CQE writes on AW. The eight-cycle ``axi_rready`` hold applies only to a pair that has reads outstanding.
@@ -145,7 +145,7 @@ The rules below complete the plan where it left a choice open.
 - A port takes the first complete D2H Register FIS after reset as the signature and drops other FISes before it. Reads and writes wait in two eight-deep queues, one for each kind, and flushes in a 32-bit mask. The port batches flushes as ``interface.rst`` describes (eight pending, or 511 clk_sata cycles), because a flush that drained the port at once left its queue full for most of the workload and held the in-order translator. A flush answered with ERR completes with the mapped status and starts no log read. When UNC and IDNF are both set, UNC wins. Tags set in a Set Device Bits FIS that also carries ERR still complete as successes.
 - The port issues reads and writes alternately while both queues hold work, and a write goes first after each FLUSH CACHE EXT. After the flush both streams are idle, and a read sent first holds the write's D2H Register FIS and DMA Setup behind its own Data FIS, so the transmit stream stayed idle for a whole read and the drain that followed ended on writes. In one arrival-order queue a write behind reads waited for the D2H Register FIS that the disk sends only between read Data FISes, so the transmit stream idled, and a drain that ended on writes left the receive stream idle. For the same reason later reads and writes may join a drain until the ones queued at the barrier have all been issued, or the oldest flush has waited 511 clk_sata cycles. With the single queue the workload gave a command interval of 18 to 20 clk_core cycles, and with the two queues 16 to 18.
 - The translator sends each command through a register of its own port, ahead of that port's handoff, so a port that is slow to take commands holds back only commands behind it in the translator's in-order stream. A reset of the far domain empties these registers, and the poster completes their tags with Command Abort Requested.
-- The AXI master issues an SQE fetch only when the SQE is sure of a place on its way back (the assembly register, a two-entry return queue or the return handoff), so SQE beats can never hold ``axi_rready`` low in front of walker data. Without this rule a port whose queue was full behind a flush held the translator, the SQE beats behind it filled the read buffer, and the write data that would have drained the port could not arrive.
+- The AXI master issues an SQE fetch only when the SQE is sure of a place on its way back (the assembly register, a four-entry return queue or the return handoff), so SQE beats can never hold ``axi_rready`` low in front of walker data. Without this rule a port whose queue was full behind a flush held the translator, the SQE beats behind it filled the read buffer, and the write data that would have drained the port could not arrive.
 - A port takes a flush even when its read and write queues are full, since a flush takes no queue entry.
 - An error response to a PRP list prefetch clears the tag's context-present bit, so the phase ends with the error bit. A phase already running for that tag gets the error bit too.
 - At a host or sata reset, a read or write is aborted unless both its walker and its port have reported, because a write whose rows were staged but not sent reaches the disk as zeros.
