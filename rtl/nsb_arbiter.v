@@ -137,7 +137,6 @@ module nsb_arbiter #(
     // GRANT STAGE
     reg                  grant_valid;
     reg [5:0]            grant_queue;
-    reg                  grant_stale;
     reg [NUM_QUEUES-1:0] grant_select;
 
     // SLOT AND ADDRESS STAGES
@@ -187,6 +186,12 @@ module nsb_arbiter #(
     wire [15:0] doorbell_head = selected_word(head, doorbell_select);
     wire        tail_write = sq_doorbell_valid & (|(created & doorbell_select)) & (sq_doorbell_value <= doorbell_last);
     wire        tail_side_not_empty = sq_doorbell_value != doorbell_head;
+
+    // QUEUE ENDS
+    // A create replaces a queue that exists, so it ends the old queue's
+    // fetches exactly as a delete does. The two packets never share a cycle.
+    wire        ending_valid = sq_delete_valid | sq_create_valid;
+    wire [5:0]  ending_queue = sq_delete_valid ? sq_delete_queue : sq_create_queue;
 
     // HEAD WRITE
     // One head write a cycle: the grant stage advancing, or a rewind taken
@@ -395,8 +400,10 @@ module nsb_arbiter #(
         end
     endgenerate
 
+    // No grant is made in the cycle of a delete or create, because its pick
+    // was made on the queue state from before the end.
     wire grant_room = ~grant_valid | grant_advance;
-    assign granting = (|class_ready) & grant_room & ~rewind_valid & ~head_lost & (in_flight < DEPTH);
+    assign granting = (|class_ready) & grant_room & ~rewind_valid & ~head_lost & (in_flight < DEPTH) & ~ending_valid;
 
     // Fast grant
     // With no candidate anywhere and the grant stage empty, a doorbell that
@@ -411,8 +418,13 @@ module nsb_arbiter #(
     wire [NUM_QUEUES-1:0] fast_select = fast_granting ? doorbell_select : {NUM_QUEUES{1'b0}};
     wire [5:0]            fast_queue = fast_granting ? sq_doorbell_queue : 6'd0;
 
+    // A waiting grant takes its slot from the head only when it advances, so
+    // a delete or create of its queue drops it. Left in the stage, it would
+    // advance on the head of the queue created next and consume its entry.
+    wire grant_ended = ending_valid & (ending_queue == grant_queue);
+
     always @(posedge clock) begin
-        if (reset | grant_load | grant_advance) begin
+        if (reset | grant_load | grant_advance | grant_ended) begin
             if (reset | ~grant_load) begin
                 grant_valid <= 1'b0;
                 grant_select <= {NUM_QUEUES{1'b0}};
@@ -426,15 +438,6 @@ module nsb_arbiter #(
     always @(posedge clock) begin
         if (grant_load) begin
             grant_queue <= queue_index(pick_select) | fast_queue;
-        end
-    end
-
-    wire [5:0] load_queue = queue_index(pick_select) | fast_queue;
-    always @(posedge clock) begin
-        if (grant_load) begin
-            grant_stale <= sq_delete_valid & (sq_delete_queue == load_queue);
-        end else if (sq_delete_valid & (sq_delete_queue == grant_queue)) begin
-            grant_stale <= 1'b1;
         end
     end
 
@@ -482,8 +485,8 @@ module nsb_arbiter #(
             slot_queue <= grant_queue;
             slot_value <= grant_slot;
             slot_next <= grant_next;
-            slot_stale <= grant_stale | (sq_delete_valid & (sq_delete_queue == grant_queue));
-        end else if ((marking & (marking_queue == slot_queue)) | (sq_delete_valid & (sq_delete_queue == slot_queue))) begin
+            slot_stale <= grant_ended;
+        end else if ((marking & (marking_queue == slot_queue)) | (ending_valid & (ending_queue == slot_queue))) begin
             slot_stale <= 1'b1;
         end
     end
@@ -504,8 +507,8 @@ module nsb_arbiter #(
             address_queue <= slot_queue;
             address_slot <= slot_value;
             address_next <= slot_next;
-            address_stale <= slot_stale | (marking & (marking_queue == slot_queue)) | (sq_delete_valid & (sq_delete_queue == slot_queue));
-        end else if ((marking & (marking_queue == address_queue)) | (sq_delete_valid & (sq_delete_queue == address_queue))) begin
+            address_stale <= slot_stale | (marking & (marking_queue == slot_queue)) | (ending_valid & (ending_queue == slot_queue));
+        end else if ((marking & (marking_queue == address_queue)) | (ending_valid & (ending_queue == address_queue))) begin
             address_stale <= 1'b1;
         end
     end
@@ -558,7 +561,7 @@ module nsb_arbiter #(
     generate
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin : record_slot_entry
             wire pushing = address_launch & (write_index == entry);
-            wire marked = (marking & (record_queue_store[entry] == marking_queue)) | (sq_delete_valid & (record_queue_store[entry] == sq_delete_queue));
+            wire marked = (marking & (record_queue_store[entry] == marking_queue)) | (ending_valid & (record_queue_store[entry] == ending_queue));
 
             always @(posedge clock) begin
                 if (pushing) begin
@@ -571,7 +574,7 @@ module nsb_arbiter #(
 
             always @(posedge clock) begin
                 if (pushing) begin
-                    record_stale_store[entry] <= address_stale | (marking & (marking_queue == address_queue)) | (sq_delete_valid & (sq_delete_queue == address_queue));
+                    record_stale_store[entry] <= address_stale | (marking & (marking_queue == address_queue)) | (ending_valid & (ending_queue == address_queue));
                 end else if (marked | reset) begin
                     record_stale_store[entry] <= 1'b1;
                 end
