@@ -193,6 +193,28 @@ module nsb_arbiter #(
     wire        ending_valid = sq_delete_valid | sq_create_valid;
     wire [5:0]  ending_queue = sq_delete_valid ? sq_delete_queue : sq_create_queue;
 
+    // TAKEN ENTRY
+    // The translator holds one entry at a time, so a port rewind always
+    // returns the record that it popped last. A delete or create of that
+    // record's SQ since the pop voids the rewind, because the head and mask
+    // that it would write now belong to the queue created next.
+    reg [5:0] taken_queue;
+    reg       taken_ended;
+
+    always @(posedge clock) begin
+        if (record_pop) begin
+            taken_queue <= record_queue;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (record_pop) begin
+            taken_ended <= ending_valid & (ending_queue == record_queue);
+        end else if (ending_valid & (ending_queue == taken_queue)) begin
+            taken_ended <= 1'b1;
+        end
+    end
+
     // HEAD WRITE
     // One head write a cycle: the grant stage advancing, or a rewind taken
     // while the grant stage is not advancing.
@@ -204,7 +226,7 @@ module nsb_arbiter #(
     wire [15:0] grant_next = grant_wraps ? 16'd0 : grant_step;
 
     wire        rewind_take_walk = walk_rewind & ~grant_advance;
-    wire        rewind_take_port = rewind_valid & ~walk_rewind & ~grant_advance;
+    wire        rewind_take_port = rewind_valid & ~walk_rewind & ~grant_advance & ~taken_ended;
     wire        rewind_take = rewind_take_walk | rewind_take_port;
     wire [5:0]  rewind_target = walk_rewind ? record_queue_store[read_index] : rewind_queue;
     wire [15:0] rewind_value = walk_rewind ? record_slot_store[read_index] : rewind_slot;
