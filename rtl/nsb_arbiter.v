@@ -96,6 +96,18 @@ module nsb_arbiter #(
         end
     endfunction
 
+    // Bits 7:1 of above8, whose bit 0 is always clear
+    function [7:1] above8_upper;
+        input [7:0] select;
+        integer bit_index;
+        begin
+            above8_upper[1] = select[0];
+            for (bit_index = 2; bit_index < 8; bit_index = bit_index + 1) begin
+                above8_upper[bit_index] = above8_upper[bit_index-1] | select[bit_index-1];
+            end
+        end
+    endfunction
+
     function [5:0] queue_index;
         input [NUM_QUEUES-1:0] select;
         integer index;
@@ -322,13 +334,12 @@ module nsb_arbiter #(
     wire [NUM_QUEUES-1:0] eligible = created & ~masked & not_empty & ~grant_select;
 
     reg  [32*GROUPS-1:0] candidate_select;  // class c, group g at bits 32g+8c
-    reg  [8*GROUPS-1:0]  member_mask;       // members after the group's last grant
+    reg  [28*GROUPS-1:0] member_mask;       // members after each class's last grant, bits 7:1, class c of group g at bits 28g+7c
     wire [31:0]          group_ready;       // class c, group g at bit 8c+g
     wire [3:0]           class_ready;
     wire [3:0]           class_win;
     wire [31:0]          group_win;         // one-hot per class
     wire [NUM_QUEUES-1:0] pick_select;
-    wire [GROUPS-1:0]    pick_group;
     wire                 granting;
 
     genvar group;
@@ -350,34 +361,30 @@ module nsb_arbiter #(
 
                     always @(posedge clock) begin
                         if (candidates_load) begin
-                            candidate_select[32*group+8*class_index +: 8] <= pick8(in_class, member_mask[8*group +: 8]);
+                            candidate_select[32*group+8*class_index +: 8] <= pick8(in_class, {member_mask[28*group+7*class_index +: 7], 1'b0});
                         end
                     end
 
                     assign group_ready[8*class_index+group] = |(candidate_select[32*group+8*class_index +: 8] & eligible[8*group +: 8]);
+
+                    // Each class keeps its own place in the group, so that
+                    // grants of another class leave its round robin alone.
+                    wire class_granted = class_win[class_index] & group_win[8*class_index+group];
+
+                    always @(posedge clock) begin
+                        if (reset | (granting & class_granted)) begin
+                            member_mask[28*group+7*class_index +: 7] <= reset ? 7'd0 : above8_upper(candidate_select[32*group+8*class_index +: 8]);
+                        end
+                    end
                 end
 
                 // Grant within the group
                 wire [3:0] won;
                 assign won = class_win & {group_win[24+group], group_win[16+group], group_win[8+group], group_win[group]};
-                assign pick_group[group] = |won;
                 assign pick_select[8*group +: 8] = ({8{won[0]}} & candidate_select[32*group +: 8])
                                                  | ({8{won[1]}} & candidate_select[32*group+8 +: 8])
                                                  | ({8{won[2]}} & candidate_select[32*group+16 +: 8])
                                                  | ({8{won[3]}} & candidate_select[32*group+24 +: 8]);
-
-                // The mask follows the candidate of the winning class, so it
-                // does not wait for the group pick.
-                wire [7:0] member_after = ({8{class_win[0]}} & above8(candidate_select[32*group +: 8]))
-                                        | ({8{class_win[1]}} & above8(candidate_select[32*group+8 +: 8]))
-                                        | ({8{class_win[2]}} & above8(candidate_select[32*group+16 +: 8]))
-                                        | ({8{class_win[3]}} & above8(candidate_select[32*group+24 +: 8]));
-
-                always @(posedge clock) begin
-                    if (reset | (granting & pick_group[group])) begin
-                        member_mask[8*group +: 8] <= reset ? 8'd0 : member_after;
-                    end
-                end
             end else begin : absent
                 assign group_ready[group] = 1'b0;
                 assign group_ready[8+group] = 1'b0;
