@@ -96,6 +96,18 @@ module nsb_arbiter #(
         end
     endfunction
 
+    // Bits 7:1 of above8, whose bit 0 is always clear
+    function [7:1] above8_upper;
+        input [7:0] select;
+        integer bit_index;
+        begin
+            above8_upper[1] = select[0];
+            for (bit_index = 2; bit_index < 8; bit_index = bit_index + 1) begin
+                above8_upper[bit_index] = above8_upper[bit_index-1] | select[bit_index-1];
+            end
+        end
+    endfunction
+
     function [5:0] queue_index;
         input [NUM_QUEUES-1:0] select;
         integer index;
@@ -137,7 +149,6 @@ module nsb_arbiter #(
     // GRANT STAGE
     reg                  grant_valid;
     reg [5:0]            grant_queue;
-    reg                  grant_stale;
     reg [NUM_QUEUES-1:0] grant_select;
 
     // SLOT AND ADDRESS STAGES
@@ -188,6 +199,34 @@ module nsb_arbiter #(
     wire        tail_write = sq_doorbell_valid & (|(created & doorbell_select)) & (sq_doorbell_value <= doorbell_last);
     wire        tail_side_not_empty = sq_doorbell_value != doorbell_head;
 
+    // QUEUE ENDS
+    // A create replaces a queue that exists, so it ends the old queue's
+    // fetches exactly as a delete does. The two packets never share a cycle.
+    wire        ending_valid = sq_delete_valid | sq_create_valid;
+    wire [5:0]  ending_queue = sq_delete_valid ? sq_delete_queue : sq_create_queue;
+
+    // TAKEN ENTRY
+    // The translator holds one entry at a time, so a port rewind always
+    // returns the record that it popped last. A delete or create of that
+    // record's SQ since the pop voids the rewind, because the head and mask
+    // that it would write now belong to the queue created next.
+    reg [5:0] taken_queue;
+    reg       taken_ended;
+
+    always @(posedge clock) begin
+        if (record_pop) begin
+            taken_queue <= record_queue;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (record_pop) begin
+            taken_ended <= ending_valid & (ending_queue == record_queue);
+        end else if (ending_valid & (ending_queue == taken_queue)) begin
+            taken_ended <= 1'b1;
+        end
+    end
+
     // HEAD WRITE
     // One head write a cycle: the grant stage advancing, or a rewind taken
     // while the grant stage is not advancing.
@@ -199,7 +238,7 @@ module nsb_arbiter #(
     wire [15:0] grant_next = grant_wraps ? 16'd0 : grant_step;
 
     wire        rewind_take_walk = walk_rewind & ~grant_advance;
-    wire        rewind_take_port = rewind_valid & ~walk_rewind & ~grant_advance;
+    wire        rewind_take_port = rewind_valid & ~walk_rewind & ~grant_advance & ~taken_ended;
     wire        rewind_take = rewind_take_walk | rewind_take_port;
     wire [5:0]  rewind_target = walk_rewind ? record_queue_store[read_index] : rewind_queue;
     wire [15:0] rewind_value = walk_rewind ? record_slot_store[read_index] : rewind_slot;
@@ -295,13 +334,12 @@ module nsb_arbiter #(
     wire [NUM_QUEUES-1:0] eligible = created & ~masked & not_empty & ~grant_select;
 
     reg  [32*GROUPS-1:0] candidate_select;  // class c, group g at bits 32g+8c
-    reg  [8*GROUPS-1:0]  member_mask;       // members after the group's last grant
+    reg  [28*GROUPS-1:0] member_mask;       // members after each class's last grant, bits 7:1, class c of group g at bits 28g+7c
     wire [31:0]          group_ready;       // class c, group g at bit 8c+g
     wire [3:0]           class_ready;
     wire [3:0]           class_win;
     wire [31:0]          group_win;         // one-hot per class
     wire [NUM_QUEUES-1:0] pick_select;
-    wire [GROUPS-1:0]    pick_group;
     wire                 granting;
 
     genvar group;
@@ -323,34 +361,30 @@ module nsb_arbiter #(
 
                     always @(posedge clock) begin
                         if (candidates_load) begin
-                            candidate_select[32*group+8*class_index +: 8] <= pick8(in_class, member_mask[8*group +: 8]);
+                            candidate_select[32*group+8*class_index +: 8] <= pick8(in_class, {member_mask[28*group+7*class_index +: 7], 1'b0});
                         end
                     end
 
                     assign group_ready[8*class_index+group] = |(candidate_select[32*group+8*class_index +: 8] & eligible[8*group +: 8]);
+
+                    // Each class keeps its own place in the group, so that
+                    // grants of another class leave its round robin alone.
+                    wire class_granted = class_win[class_index] & group_win[8*class_index+group];
+
+                    always @(posedge clock) begin
+                        if (reset | (granting & class_granted)) begin
+                            member_mask[28*group+7*class_index +: 7] <= reset ? 7'd0 : above8_upper(candidate_select[32*group+8*class_index +: 8]);
+                        end
+                    end
                 end
 
                 // Grant within the group
                 wire [3:0] won;
                 assign won = class_win & {group_win[24+group], group_win[16+group], group_win[8+group], group_win[group]};
-                assign pick_group[group] = |won;
                 assign pick_select[8*group +: 8] = ({8{won[0]}} & candidate_select[32*group +: 8])
                                                  | ({8{won[1]}} & candidate_select[32*group+8 +: 8])
                                                  | ({8{won[2]}} & candidate_select[32*group+16 +: 8])
                                                  | ({8{won[3]}} & candidate_select[32*group+24 +: 8]);
-
-                // The mask follows the candidate of the winning class, so it
-                // does not wait for the group pick.
-                wire [7:0] member_after = ({8{class_win[0]}} & above8(candidate_select[32*group +: 8]))
-                                        | ({8{class_win[1]}} & above8(candidate_select[32*group+8 +: 8]))
-                                        | ({8{class_win[2]}} & above8(candidate_select[32*group+16 +: 8]))
-                                        | ({8{class_win[3]}} & above8(candidate_select[32*group+24 +: 8]));
-
-                always @(posedge clock) begin
-                    if (reset | (granting & pick_group[group])) begin
-                        member_mask[8*group +: 8] <= reset ? 8'd0 : member_after;
-                    end
-                end
             end else begin : absent
                 assign group_ready[group] = 1'b0;
                 assign group_ready[8+group] = 1'b0;
@@ -395,8 +429,10 @@ module nsb_arbiter #(
         end
     endgenerate
 
+    // No grant is made in the cycle of a delete or create, because its pick
+    // was made on the queue state from before the end.
     wire grant_room = ~grant_valid | grant_advance;
-    assign granting = (|class_ready) & grant_room & ~rewind_valid & ~head_lost & (in_flight < DEPTH);
+    assign granting = (|class_ready) & grant_room & ~rewind_valid & ~head_lost & (in_flight < DEPTH) & ~ending_valid;
 
     // Fast grant
     // With no candidate anywhere and the grant stage empty, a doorbell that
@@ -411,8 +447,13 @@ module nsb_arbiter #(
     wire [NUM_QUEUES-1:0] fast_select = fast_granting ? doorbell_select : {NUM_QUEUES{1'b0}};
     wire [5:0]            fast_queue = fast_granting ? sq_doorbell_queue : 6'd0;
 
+    // A waiting grant takes its slot from the head only when it advances, so
+    // a delete or create of its queue drops it. Left in the stage, it would
+    // advance on the head of the queue created next and consume its entry.
+    wire grant_ended = ending_valid & (ending_queue == grant_queue);
+
     always @(posedge clock) begin
-        if (reset | grant_load | grant_advance) begin
+        if (reset | grant_load | grant_advance | grant_ended) begin
             if (reset | ~grant_load) begin
                 grant_valid <= 1'b0;
                 grant_select <= {NUM_QUEUES{1'b0}};
@@ -426,15 +467,6 @@ module nsb_arbiter #(
     always @(posedge clock) begin
         if (grant_load) begin
             grant_queue <= queue_index(pick_select) | fast_queue;
-        end
-    end
-
-    wire [5:0] load_queue = queue_index(pick_select) | fast_queue;
-    always @(posedge clock) begin
-        if (grant_load) begin
-            grant_stale <= sq_delete_valid & (sq_delete_queue == load_queue);
-        end else if (sq_delete_valid & (sq_delete_queue == grant_queue)) begin
-            grant_stale <= 1'b1;
         end
     end
 
@@ -482,8 +514,8 @@ module nsb_arbiter #(
             slot_queue <= grant_queue;
             slot_value <= grant_slot;
             slot_next <= grant_next;
-            slot_stale <= grant_stale | (sq_delete_valid & (sq_delete_queue == grant_queue));
-        end else if ((marking & (marking_queue == slot_queue)) | (sq_delete_valid & (sq_delete_queue == slot_queue))) begin
+            slot_stale <= grant_ended;
+        end else if ((marking & (marking_queue == slot_queue)) | (ending_valid & (ending_queue == slot_queue))) begin
             slot_stale <= 1'b1;
         end
     end
@@ -504,8 +536,8 @@ module nsb_arbiter #(
             address_queue <= slot_queue;
             address_slot <= slot_value;
             address_next <= slot_next;
-            address_stale <= slot_stale | (marking & (marking_queue == slot_queue)) | (sq_delete_valid & (sq_delete_queue == slot_queue));
-        end else if ((marking & (marking_queue == address_queue)) | (sq_delete_valid & (sq_delete_queue == address_queue))) begin
+            address_stale <= slot_stale | (marking & (marking_queue == slot_queue)) | (ending_valid & (ending_queue == slot_queue));
+        end else if ((marking & (marking_queue == address_queue)) | (ending_valid & (ending_queue == address_queue))) begin
             address_stale <= 1'b1;
         end
     end
@@ -558,7 +590,7 @@ module nsb_arbiter #(
     generate
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin : record_slot_entry
             wire pushing = address_launch & (write_index == entry);
-            wire marked = (marking & (record_queue_store[entry] == marking_queue)) | (sq_delete_valid & (record_queue_store[entry] == sq_delete_queue));
+            wire marked = (marking & (record_queue_store[entry] == marking_queue)) | (ending_valid & (record_queue_store[entry] == ending_queue));
 
             always @(posedge clock) begin
                 if (pushing) begin
@@ -571,7 +603,7 @@ module nsb_arbiter #(
 
             always @(posedge clock) begin
                 if (pushing) begin
-                    record_stale_store[entry] <= address_stale | (marking & (marking_queue == address_queue)) | (sq_delete_valid & (sq_delete_queue == address_queue));
+                    record_stale_store[entry] <= address_stale | (marking & (marking_queue == address_queue)) | (ending_valid & (ending_queue == address_queue));
                 end else if (marked | reset) begin
                     record_stale_store[entry] <= 1'b1;
                 end
