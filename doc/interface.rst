@@ -93,7 +93,7 @@ A packet on the doorbell stream that was accepted before ``rst_core_n`` is asser
 Doorbell and configuration stream
 ---------------------------------
 
-The stream carries packets of one to three 64-bit beats, with ``db_last`` high on the last beat. The packet type is ``db_data[63:60]`` of the first beat. A packet with an unknown type, with the wrong number of beats, or naming a queue number outside 1 to ``NUM_QUEUES`` is dropped whole, with no other effect. ``db_ready`` is low only in reset and for at most one cycle after a configuration packet, while the configuration RAM is written.
+The stream carries packets of one to three 64-bit beats, with ``db_last`` high on the last beat. The packet type is ``db_data[63:60]`` of the first beat. A packet with an unknown type, with the wrong number of beats, or naming a queue number outside 1 to ``NUM_QUEUES`` is dropped whole, with no other effect. ``db_ready`` is low in reset, for one cycle after a create packet while the configuration RAM is written, and after a delete I/O SQ or create I/O SQ packet until the SQ's earlier commands have ended (see Submission queue handling).
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +199,11 @@ Disks use 512-byte sectors. A namespace with 4 KiB logical blocks is scaled by e
 
 Data pointers follow the NVM Express Base Specification, section 4.3, with a 4 KiB memory page. PRP entry 1 gives the first page and its offset. If the transfer ends within the second page, PRP entry 2 points at that page. If it needs more pages, PRP entry 2 points at a PRP list, whose last entry in a list page points at the next list page.
 
-A delete packet ends the SQ's fetches. Number the clk_core edge that takes the packet's beat as edge D. Reads of entries that were granted before edge D can still be issued on AR after it, each once and in slot order, for entries up to the last tail taken before edge D. An entry whose SQE data (the last R beat of its read) is taken at edge D or later is discarded: it reaches no port, gets no CQE, and an error response to its read raises no fatal error. An entry whose data was taken before edge D either runs as a command or is discarded in the same way. The same holds if the SQ is created again before those reads return, since their entries belong to the deleted queue. Commands of the SQ that reached the translator before the delete run to their end and complete on the SQ's CQ, and the block gives no sign when the last of them has.
+A delete packet ends the SQ's fetches. Number the clk_core edge that takes the packet's beat as edge D. Reads of entries that were granted before edge D can still be issued on AR after it, each once and in slot order, for entries up to the last tail taken before edge D. An entry whose SQE data (the last R beat of its read) is taken at edge D or later is discarded: it reaches no port, gets no CQE, and an error response to its read raises no fatal error. An entry whose data was taken before edge D either runs as a command or is discarded in the same way. The same holds if the SQ is created again before those reads return, since their entries belong to the deleted queue.
 
-An entry read after the delete must not run, because the host frees the SQ's memory once the Delete I/O Submission Queue command completes (notes *NVM Express - Admin Command Set*, section *Delete I/O Submission Queue command (OPC 00h) & Delete I/O Completion Queue command (OPC 04h)*). The firmware can complete that command as soon as the packet is taken, so the read may return whatever the host has written there since.
+From edge D on, commands of the SQ still run at their disks and move their data, but get no CQE and no MSI-X request, unless their CQE asked for a CQ slot at edge D or earlier and got one. ``db_ready`` is low from edge D until each of these commands has ended, with its data and CQE writes answered or its completion dropped, so the next packet is taken only then. The firmware completes the Delete I/O Submission Queue command once a packet that it sent after the delete has been taken (one of unknown type will do). The wait needs no CQ space and no head doorbell. It ends once the disks have completed the commands, the host has answered their writes and ``msix_ready`` has taken the MSI-X requests ahead of them. A create I/O SQ packet first ends the SQ as a delete does, with edge D the edge that takes its last beat, and the new SQ takes effect once the old commands have ended. A command whose CQ is deleted while its SQ remains waits as for a full CQ. A delete of the SQ drops it. If a CQ with that identifier is created first, the CQE is written there, at the latest after the next CQ head doorbell that takes effect.
+
+An entry read after the delete must not run, because the host frees the SQ's memory once the Delete I/O Submission Queue command completes (notes *NVM Express - Admin Command Set*, section *Delete I/O Submission Queue command (OPC 00h) & Delete I/O Completion Queue command (OPC 04h)*). A read granted before the delete can still return after the firmware has completed that command, so it may return whatever the host has written there since.
 
 Command issue at the disks
 --------------------------

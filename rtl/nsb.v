@@ -126,6 +126,7 @@ module nsb #(
     wire [1:0]  sq_create_class;
     wire        sq_delete_valid;
     wire [5:0]  sq_delete_queue;
+    wire        sq_draining;
     wire        cq_doorbell_valid;
     wire [5:0]  cq_doorbell_queue;
     wire [15:0] cq_doorbell_value;
@@ -168,6 +169,7 @@ module nsb #(
         .sq_create_class   (sq_create_class),
         .sq_delete_valid   (sq_delete_valid),
         .sq_delete_queue   (sq_delete_queue),
+        .sq_draining       (sq_draining),
         .cq_doorbell_valid (cq_doorbell_valid),
         .cq_doorbell_queue (cq_doorbell_queue),
         .cq_doorbell_value (cq_doorbell_value),
@@ -314,6 +316,9 @@ module nsb #(
     wire [5:0]   direct_completion_queue;
     wire [11:0]  direct_status;
     wire         fetch_error;
+    wire         direct_drop;
+    wire         entry_busy;
+    wire [5:0]   entry_queue;
     wire         free_valid;
     wire [7:0]   free_tag;
     wire [16*NUM_QUEUES-1:0] sq_head;
@@ -372,6 +377,9 @@ module nsb #(
         .direct_identifier       (direct_identifier),
         .direct_completion_queue (direct_completion_queue),
         .direct_status           (direct_status),
+        .direct_drop             (direct_drop),
+        .entry_busy              (entry_busy),
+        .entry_queue             (entry_queue),
         .fetch_error             (fetch_error),
         .free_valid              (free_valid),
         .free_tag                (free_tag),
@@ -419,11 +427,17 @@ module nsb #(
         .direct_completion_queue (direct_completion_queue),
         .direct_status           (direct_status),
         .fetch_error             (fetch_error),
+        .entry_busy              (entry_busy),
+        .entry_queue             (entry_queue),
+        .direct_drop             (direct_drop),
         .free_valid              (free_valid),
         .free_tag                (free_tag),
         .sq_head                 (sq_head),
         .unsent                  (unsent_tags),
         .reserved                (reserved_tags),
+        .sq_delete_valid         (sq_delete_valid),
+        .sq_delete_queue         (sq_delete_queue),
+        .sq_draining             (sq_draining),
         .port_completion_valid   (core_completion_valid),
         .port_completion_ready   (core_completion_ready),
         .port_completion_data    (core_completion_data),

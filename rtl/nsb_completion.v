@@ -20,11 +20,19 @@ module nsb_completion #(
     input      [5:0]           direct_completion_queue,
     input      [11:0]          direct_status,
     input                      fetch_error,
+    input                      entry_busy,
+    input      [5:0]           entry_queue,
+    output                     direct_drop,
     output reg                 free_valid,
     output reg [7:0]           free_tag,
     input  [16*NUM_QUEUES-1:0] sq_head,
     input      [255:0]         unsent,              // tags not yet launched to a port
     output reg [255:0]         reserved,            // tags kept from reuse after a core reset
+
+    // SQ DELETES
+    input                      sq_delete_valid,
+    input      [5:0]           sq_delete_queue,
+    output reg                 sq_draining,
 
     // PORT COMPLETIONS AND DATA DONE
     input      [7:0]           port_completion_valid,
@@ -208,7 +216,7 @@ module nsb_completion #(
     wire [7:0]   pick_tag;
     wire         reject_tag;
     wire         block_tag;
-    wire         unblock = head_moved;
+    wire         unblock = head_moved | sq_delete_valid;
 
     wire [255:0] allocate_hit = allocate_valid ? (256'd1 << allocate_tag) : 256'd0;
     wire [255:0] cancel_hit = cancel_valid ? (256'd1 << cancel_tag) : 256'd0;
@@ -472,13 +480,20 @@ module nsb_completion #(
     wire result_complete = (work_state == WORK_RESULT) & config_done & result_done;
     wire building = work_state == WORK_BUILD;
 
+    // The completion of a command whose SQ is being deleted is dropped
+    // before it asks for a CQ slot, or when it is refused one.
+    reg  [5:0] drain_queue;
+
+    wire work_draining = (sq_draining & (work_queue == drain_queue)) | (sq_delete_valid & (work_queue == sq_delete_queue));
+    wire work_drop = work_draining & ((posting & ~post_issued) | (result_complete & ~slot_accepted));
+
     assign context_read_valid = record_request;
     assign context_read_tag = work_tag_number;
     assign config_read_valid = posting & ~config_issued;
     assign config_read_queue = work_completion_queue;
-    assign post_valid = posting & ~post_issued;
+    assign post_valid = posting & ~post_issued & ~work_draining;
     assign post_queue = work_completion_queue;
-    assign reject_tag = result_complete & ~slot_accepted & work_is_tag;
+    assign reject_tag = result_complete & ~slot_accepted & work_is_tag & ~work_draining;
 
     // A head doorbell that reaches the pointer table after this request can
     // pulse head_moved before the configuration read ends. Marking the entry
@@ -512,7 +527,9 @@ module nsb_completion #(
                     end
                 end
                 WORK_POST: begin
-                    if ((config_issued | config_granted) & (post_issued | post_granted)) begin
+                    if (work_drop) begin
+                        work_state <= WORK_IDLE;
+                    end else if ((config_issued | config_granted) & (post_issued | post_granted)) begin
                         work_state <= WORK_RESULT;
                     end
                 end
@@ -607,7 +624,7 @@ module nsb_completion #(
             if (direct_valid & direct_ready) begin
                 held_valid <= 1'b1;
                 held_blocked <= 1'b0;
-            end else if (building & ~work_is_tag) begin
+            end else if ((building | work_drop) & ~work_is_tag) begin
                 held_valid <= 1'b0;
             end
             if (reject_held & ~retry_at_once) begin
@@ -701,7 +718,7 @@ module nsb_completion #(
 
     assign cqe_valid = (send_pointer != write_pointer) & ~host_reset & ~reset;
     assign cqe_data = {entry_word[send_index], 64'd0};
-    assign cqe_response_ready = msix_space & ~host_reset;
+    assign cqe_response_ready = msix_space & ~host_reset & ~work_drop;
 
     always @(posedge clock) begin
         if (clearing_entries) begin
@@ -730,15 +747,79 @@ module nsb_completion #(
         if (reset) begin
             free_valid <= 1'b0;
         end else begin
-            free_valid <= responding & entry_is_tag[response_index] & ~dead_response;
+            free_valid <= (responding & entry_is_tag[response_index] & ~dead_response) | (work_drop & work_is_tag);
         end
     end
 
     always @(posedge clock) begin
-        if (responding) begin
-            free_tag <= entry_tag[response_index];
+        if (responding | work_drop) begin
+            free_tag <= work_drop ? work_tag_number : entry_tag[response_index];
         end
     end
+
+    // COMMANDS OF EACH SQ
+    // A command counts from its tag allocation or refusal to its CQE write
+    // response or its drop. An SQ delete drains until its count is zero and
+    // no command of the SQ waits in the translator.
+    reg        ending_valid;
+    reg  [5:0] ending_queue;
+    wire       starting = allocate_valid | (direct_valid & direct_ready);
+    wire       response_ending = responding & ~dead_response;
+    wire [5:0] response_queue = entry_word[response_index][21:16] - 6'd1;
+    wire [NUM_QUEUES-1:0] drain_count;     // the draining SQ has commands counted
+
+    always @(posedge clock) begin
+        if (reset) begin
+            ending_valid <= 1'b0;
+        end else begin
+            ending_valid <= response_ending | work_drop;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (response_ending | work_drop) begin
+            ending_queue <= work_drop ? work_queue : response_queue;
+        end
+    end
+
+    genvar count_queue;
+    generate
+        for (count_queue = 0; count_queue < NUM_QUEUES; count_queue = count_queue + 1) begin : count_slot
+            reg [8:0] count;
+
+            wire up = starting & (entry_queue == count_queue);
+            wire down = ending_valid & (ending_queue == count_queue);
+
+            always @(posedge clock) begin
+                if (reset | (up ^ down)) begin
+                    count <= reset ? 9'd0 : up ? count + 9'd1 : count - 9'd1;
+                end
+            end
+
+            assign drain_count[count_queue] = (drain_queue == count_queue) & (count != 9'd0);
+        end
+    endgenerate
+
+    wire drain_entry = (entry_busy | allocate_valid) & (entry_queue == drain_queue);
+    wire drain_done = ~(|drain_count) & ~drain_entry;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            sq_draining <= 1'b0;
+        end else if (sq_delete_valid) begin
+            sq_draining <= 1'b1;
+        end else if (drain_done) begin
+            sq_draining <= 1'b0;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (sq_delete_valid) begin
+            drain_queue <= sq_delete_queue;
+        end
+    end
+
+    assign direct_drop = (sq_draining & (entry_queue == drain_queue)) | (sq_delete_valid & (entry_queue == sq_delete_queue));
 
     // MSI-X QUEUE
     reg [10:0] interrupt_vector [0:7];
@@ -790,6 +871,6 @@ module nsb_completion #(
     // Every tag with a context counts as work, so the core stays clocked
     // until the last command has completed.
     assign busy = (|context_valid) | ~idle | held_valid | (write_pointer != response_pointer) | msix_valid
-                | port_event_valid | done_event_valid | free_valid | (|candidate_valid);
+                | port_event_valid | done_event_valid | free_valid | (|candidate_valid) | ending_valid | sq_draining;
 
 endmodule

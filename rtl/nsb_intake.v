@@ -21,6 +21,7 @@ module nsb_intake #(
     output reg [1:0]  sq_create_class,
     output reg        sq_delete_valid,
     output reg [5:0]  sq_delete_queue,
+    input             sq_draining,           // commands of a deleted SQ still out
 
     // CQ EVENTS
     output reg        cq_doorbell_valid,
@@ -115,9 +116,14 @@ module nsb_intake #(
 
     // READY
     // The cycle after a create packet is refused, so that its configuration
-    // write never meets the read of a following create.
+    // write never meets the read of a following create. After an SQ delete
+    // or create the stream waits until the old SQ's commands have ended, so
+    // the firmware learns it from the next packet taken.
+    wire sq_ending;
+    reg  sq_create_waiting;
+
     always @(posedge clock) begin
-        db_ready <= reset_port_n & ~closing_create;
+        db_ready <= reset_port_n & ~closing_create & ~sq_ending & ~sq_delete_valid & ~sq_draining & ~sq_create_waiting;
     end
 
     // ONE-BEAT PACKETS
@@ -130,7 +136,7 @@ module nsb_intake #(
         end else begin
             sq_doorbell_valid <= single & (beat_type == TYPE_SQ_DOORBELL) & identifier_in_range;
             cq_doorbell_valid <= single & (beat_type == TYPE_CQ_DOORBELL) & identifier_in_range;
-            sq_delete_valid <= single & (beat_type == TYPE_DELETE_SQ) & low_in_range;
+            sq_delete_valid <= sq_ending;
             cq_delete_valid <= single & (beat_type == TYPE_DELETE_CQ) & low_in_range;
         end
     end
@@ -141,7 +147,6 @@ module nsb_intake #(
             sq_doorbell_value <= beat_low;
             cq_doorbell_queue <= identifier_index;
             cq_doorbell_value <= beat_low;
-            sq_delete_queue <= low_index;
             cq_delete_queue <= low_index;
         end
     end
@@ -241,13 +246,36 @@ module nsb_intake #(
         end
     end
 
+    // SQ DELETE AND REPLACE
+    // A create of an SQ first deletes it, since the queue may exist, and
+    // takes effect only once that SQ's commands have ended.
+    assign sq_ending = (single & (beat_type == TYPE_DELETE_SQ) & low_in_range) | (create_ok & (held_type == TYPE_CREATE_SQ));
+
+    always @(posedge clock) begin
+        if (single | create_ok) begin
+            sq_delete_queue <= single ? low_index : held_index;
+        end
+    end
+
+    wire sq_create_going = sq_create_waiting & ~sq_delete_valid & ~sq_draining;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            sq_create_waiting <= 1'b0;
+        end else if (create_ok & (held_type == TYPE_CREATE_SQ)) begin
+            sq_create_waiting <= 1'b1;
+        end else if (sq_create_going) begin
+            sq_create_waiting <= 1'b0;
+        end
+    end
+
     // Events for the arbiter and the pointer table
     always @(posedge clock) begin
         if (reset) begin
             sq_create_valid <= 1'b0;
             cq_create_valid <= 1'b0;
         end else begin
-            sq_create_valid <= create_ok & (held_type == TYPE_CREATE_SQ);
+            sq_create_valid <= sq_create_going;
             cq_create_valid <= create_ok & (held_type == TYPE_CREATE_CQ);
         end
     end

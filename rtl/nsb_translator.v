@@ -60,6 +60,9 @@ module nsb_translator #(
     output reg [15:0]            direct_identifier,
     output reg [5:0]             direct_completion_queue,
     output reg [11:0]            direct_status,       // DNR, SCT, SC
+    input                        direct_drop,         // its SQ is being deleted
+    output                       entry_busy,
+    output     [5:0]             entry_queue,
     output reg                   fetch_error,
     input                        free_valid,
     input      [7:0]             free_tag,
@@ -139,6 +142,8 @@ module nsb_translator #(
 
     assign fetch_return_ready = (entry_state == ENTRY_IDLE) & record_valid;
     assign record_pop = taking;
+    assign entry_busy = entry_state != ENTRY_IDLE;
+    assign entry_queue = queue;
 
     always @(posedge clock) begin
         if (taking) begin
@@ -314,7 +319,7 @@ module nsb_translator #(
                     end
                 end
                 ENTRY_DIRECT: begin
-                    if (direct_ready) begin
+                    if (direct_ready | direct_drop) begin
                         entry_state <= ENTRY_IDLE;
                     end
                 end
@@ -331,7 +336,7 @@ module nsb_translator #(
     end
 
     // Invalid commands complete at once
-    assign direct_valid = entry_state == ENTRY_DIRECT;
+    assign direct_valid = (entry_state == ENTRY_DIRECT) & ~direct_drop;
 
     always @(posedge clock) begin
         if (refusing) begin
