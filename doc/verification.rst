@@ -98,7 +98,7 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
    * - SQE fetch
      - ID 0, two beats at a 64-byte slot of a created SQ; the slot was written and covered by an accepted tail doorbell (never past the tail); a slot is fetched again only after its port could have dropped it (no free tag, no signature, error recovery, a host or sata reset) and never after its CQE (R1); in a deleted SQ, only a slot posted and still open at the delete, once
    * - deleted SQ
-     - an entry whose last R beat is taken at or after the clk_core edge that took its SQ's delete packet never reaches a disk and gets no CQE. An entry back earlier may run. Once every entry of the SQ that reached a disk has its CQE and 1,000 cycles have passed, the others are closed without a CQE
+     - an entry whose last R beat is taken at or after the clk_core edge that took its SQ's delete packet never reaches a disk and gets no CQE. An entry back earlier may run. After the delete a packet of unknown type is sent. A command of the SQ still open when it is taken gets no CQE, and 1,000 cycles later the open commands are closed. A create of an SQ that exists ends its commands as a delete does, and their CQEs are not held to the new queue's head range
    * - command at the disk
      - READ or WRITE FPDMA QUEUED as the opcode asks, device 40h with FUA in bit 7, disk LBA scaled by eight on 4 KiB namespaces, sector count in features (0 is 65,536), tag in count bits 7:3 and not already outstanding; a command rejected by the checks of ``interface.rst`` never reaches a disk; no command before the signature or before the D2H FIS of the previous one, none while READ LOG EXT runs, and after an error FIS none whose first dword is offered later than the reaction time of ``interface.rst`` (the fourth clk_sata edge after the error's last dword, or the second after the last dword of a Data FIS sent ahead of it)
    * - flush
@@ -328,7 +328,7 @@ Known misses
 - The order between SQs is checked only in the ``queues`` run, with one SQ per class, fixed weights and entries that never reach a port. Round robin within a class is not checked.
 - The SQ head in a CQE is checked against a range rather than an exact value, because the point at which an entry reaches the translator is not seen at the ports.
 - The SQE whose fetch failed may be counted in later SQ heads or not. The bench accepts both.
-- ``db_ready`` low for at most one cycle after a configuration packet is not checked. Neither is the limit of eight held MSI-X requests.
+- When ``db_ready`` is low outside reset is not checked. Neither is the limit of eight held MSI-X requests.
 - Data moved for a command that ends aborted (host or sata reset, NCQ recovery) is not checked, and neither are the zeros that the block must send to a disk after a host reset.
 - Stalls in the ``bursts`` run are counted with auto-activate on and single-FIS writes, so gaps while a DMA Activate is awaited are not exercised there.
 - The slave serves one read burst at a time and never interleaves beats of different IDs on R.

@@ -499,25 +499,24 @@ function automatic void count_busy(int port, int direction);
 endfunction
 
 // DELETED SQ
-// Entries of a deleted SQ whose data came back from the delete on must be
-// dropped. Those that came back earlier may run. Once every one that reached
-// a disk has its CQE and the block has been left 1,000 cycles, the others
-// are closed without a CQE.
+// The packet after a delete is taken only once the SQ's commands have ended,
+// and a command still open then gets no CQE. Entries of the deleted SQ whose
+// data came back from the delete on must be dropped. The block is left 1,000
+// cycles for those fetches before the open commands are closed.
 task automatic settle_deleted_sq(int q, int first);
-  int waited;
   int fetched;
   int late;
   int completed;
-  bit running;
-  waited = 0;
-  do begin
-    @(posedge clk_core);
-    waited++;
-    running = 0;
-    for (int id = first; id < command_count; id++)
-      if (cmd_sq[id] == q && cmd_orphan[id] && cmd_at_disk[id] && !cmd_done[id])
-        running = 1;
-  end while ((running || waited < 1000) && waited < 20000);
+  bit open_at_next[int];
+  push_beat({4'h0, 60'h0}, 1);
+  wait_db_idle();
+  for (int id = first; id < command_count; id++)
+    if (cmd_sq[id] == q && cmd_orphan[id] && !cmd_done[id])
+      open_at_next[id] = 1;
+  wait_cycles(1000);
+  foreach (open_at_next[id])
+    if (cmd_done[id])
+      fail($sformatf("deleted SQ %0d: CQE for command %0d after the packet following the delete was taken", q, id));
   fetched = 0;
   late = 0;
   completed = 0;
@@ -656,6 +655,21 @@ function automatic void db_settings(int transfer_limit, int low_weight, int medi
   push_beat({4'h8, 28'h0, 8'(high_weight), 8'(medium_weight), 8'(low_weight), 4'h0, 4'(transfer_limit)}, 1);
 endfunction
 
+// A delete, or a create of an SQ that exists, ends the SQ's open commands.
+function automatic void retire_sq(int q);
+  if (q < 1 || q > NUM_QUEUES || !sq_created[q])
+    return;
+  sq_deleted_edge[q] = edge_count;
+  sq_deleted_base[q] = sq_base[q];
+  sq_deleted_size[q] = sq_size[q];
+  for (int id = 0; id < command_count; id++)
+    if (cmd_sq[id] == q && !cmd_done[id]) begin
+      cmd_orphan[id] = 1;
+      cmd_deleted_edge[id] = edge_count;
+    end
+  sq_created[q] = 0;
+endfunction
+
 // The bench's view of the configuration follows the packets as the block takes them.
 function automatic void take_packet(bit [63:0] first, bit [63:0] second);
   int q;
@@ -697,6 +711,7 @@ function automatic void take_packet(bit [63:0] first, bit [63:0] second);
     end
     4'h4: begin
       q = first[15:0];
+      retire_sq(q);
       sq_created[q] = 1;
       sq_base[q] = second;
       sq_size[q] = first[31:16] + 1;
@@ -705,20 +720,8 @@ function automatic void take_packet(bit [63:0] first, bit [63:0] second);
       sq_head_seen[q] = 0;
       sq_may_drop[q] = 0;
     end
-    4'h5: begin
-      q = first[15:0];
-      if (q >= 1 && q <= NUM_QUEUES && sq_created[q]) begin
-        sq_deleted_edge[q] = edge_count;
-        sq_deleted_base[q] = sq_base[q];
-        sq_deleted_size[q] = sq_size[q];
-        for (int id = 0; id < command_count; id++)
-          if (cmd_sq[id] == q && !cmd_done[id]) begin
-            cmd_orphan[id] = 1;
-            cmd_deleted_edge[id] = edge_count;
-          end
-        sq_created[q] = 0;
-      end
-    end
+    4'h5:
+      retire_sq(first[15:0]);
     4'h6:
       cq_created[first[15:0]] = 0;
     4'h7: begin
@@ -1145,16 +1148,19 @@ function automatic void take_cqe(longint address, bit [1:0] resp, bit [127:0] en
   if (cmd_fetches[id] == 0)
     fail($sformatf("command %0d completed without an SQE fetch", id));
 
-  // SQ head reported: never behind the last one, never past the tail.
+  // SQ head reported: never behind the last one, never past the tail. A
+  // command of an SQ replaced by a create reports the old queue's head.
   head = entry[79:64];
-  if (distance(sq_head_seen[sq], head, sq_size[sq]) > distance(sq_head_seen[sq], sq_tail_accepted[sq], sq_size[sq]))
-    fail($sformatf("SQ %0d head %0d in CQE outside %0d to tail %0d", sq, head, sq_head_seen[sq],
-                   sq_tail_accepted[sq]));
-  else if (distance((cmd_slot[id] + 1) % sq_size[sq], head, sq_size[sq]) >
-           distance((cmd_slot[id] + 1) % sq_size[sq], sq_tail_accepted[sq], sq_size[sq]))
-    fail($sformatf("SQ %0d head %0d in the CQE of slot %0d", sq, head, cmd_slot[id]));
-  else
-    sq_head_seen[sq] = head;
+  if (!cmd_orphan[id] || !sq_created[sq]) begin
+    if (distance(sq_head_seen[sq], head, sq_size[sq]) > distance(sq_head_seen[sq], sq_tail_accepted[sq], sq_size[sq]))
+      fail($sformatf("SQ %0d head %0d in CQE outside %0d to tail %0d", sq, head, sq_head_seen[sq],
+                     sq_tail_accepted[sq]));
+    else if (distance((cmd_slot[id] + 1) % sq_size[sq], head, sq_size[sq]) >
+             distance((cmd_slot[id] + 1) % sq_size[sq], sq_tail_accepted[sq], sq_size[sq]))
+      fail($sformatf("SQ %0d head %0d in the CQE of slot %0d", sq, head, cmd_slot[id]));
+    else
+      sq_head_seen[sq] = head;
+  end
 
   status = (int'(entry[127]) << 11) | (int'(entry[123:121]) << 8) | int'(entry[120:113]);
   cmd_status[id] = status;
