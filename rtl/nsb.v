@@ -126,6 +126,7 @@ module nsb #(
     wire [1:0]  sq_create_class;
     wire        sq_delete_valid;
     wire [5:0]  sq_delete_queue;
+    wire        sq_draining;
     wire        cq_doorbell_valid;
     wire [5:0]  cq_doorbell_queue;
     wire [15:0] cq_doorbell_value;
@@ -168,6 +169,7 @@ module nsb #(
         .sq_create_class   (sq_create_class),
         .sq_delete_valid   (sq_delete_valid),
         .sq_delete_queue   (sq_delete_queue),
+        .sq_draining       (sq_draining),
         .cq_doorbell_valid (cq_doorbell_valid),
         .cq_doorbell_queue (cq_doorbell_queue),
         .cq_doorbell_value (cq_doorbell_value),
@@ -309,6 +311,8 @@ module nsb #(
     wire         cancel_valid;
     wire [7:0]   cancel_tag;
     wire         fetch_error;
+    wire         entry_busy;
+    wire [5:0]   entry_queue;
     wire         free_valid;
     wire [7:0]   free_tag;
     wire [16*NUM_QUEUES-1:0] sq_head;
@@ -362,6 +366,8 @@ module nsb #(
         .allocate_refusal        (allocate_refusal),
         .cancel_valid            (cancel_valid),
         .cancel_tag              (cancel_tag),
+        .entry_busy              (entry_busy),
+        .entry_queue             (entry_queue),
         .fetch_error             (fetch_error),
         .free_valid              (free_valid),
         .free_tag                (free_tag),
@@ -404,11 +410,16 @@ module nsb #(
         .cancel_valid            (cancel_valid),
         .cancel_tag              (cancel_tag),
         .fetch_error             (fetch_error),
+        .entry_busy              (entry_busy),
+        .entry_queue             (entry_queue),
         .free_valid              (free_valid),
         .free_tag                (free_tag),
         .sq_head                 (sq_head),
         .unsent                  (unsent_tags),
         .reserved                (reserved_tags),
+        .sq_delete_valid         (sq_delete_valid),
+        .sq_delete_queue         (sq_delete_queue),
+        .sq_draining             (sq_draining),
         .port_completion_valid   (core_completion_valid),
         .port_completion_ready   (core_completion_ready),
         .port_completion_data    (core_completion_data),

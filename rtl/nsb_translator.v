@@ -55,6 +55,8 @@ module nsb_translator #(
     output reg [2:0]             allocate_refusal,    // outcome of a failed check, else 0
     output reg                   cancel_valid,
     output reg [7:0]             cancel_tag,
+    output                       entry_busy,
+    output     [5:0]             entry_queue,
     output reg                   fetch_error,
     input                        free_valid,
     input      [7:0]             free_tag,
@@ -138,6 +140,8 @@ module nsb_translator #(
 
     assign fetch_return_ready = (entry_state == ENTRY_IDLE) & record_valid;
     assign record_pop = taking;
+    assign entry_busy = entry_state != ENTRY_IDLE;
+    assign entry_queue = queue;
 
     always @(posedge clock) begin
         if (taking) begin
