@@ -188,8 +188,12 @@ module nsb_axi (
     // A pair with reads outstanding is held for eight cycles after one of its bursts
     // ends. While any pair is held, a beat is taken only after it has waited one cycle
     // on the bus with rready low, so that its ID is known when rready rises.
+    // The hold is dropped while a burst of any ID has begun and not ended, because an
+    // interleaving host can put a held pair's beat in front of the rest of that burst,
+    // and a beat on the bus stops every ID until it is taken.
     reg [3:0] pair_outstanding [0:3];
     reg [3:0] pair_hold [0:3];
+    reg [8:0] burst_open;                    // [0] ID 0, [1 + p] ID 8 + p
 
     wire data_end = r_push & axi_rlast & axi_rid[3];
     wire data_issue = ar_taken & ar_id[3];
@@ -226,6 +230,19 @@ module nsb_axi (
         end
     endgenerate
 
+    // Bursts under way
+    wire [8:0] burst_beat = {axi_rid[3] ? (8'd1 << axi_rid[2:0]) : 8'd0, axi_rid == 4'd0} & {9{r_push}};
+    wire [8:0] burst_open_next = (burst_open & ~(burst_beat & {9{axi_rlast}})) | (burst_beat & {9{~axi_rlast}});
+    wire       burst_under_way = burst_open_next != 9'd0;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            burst_open <= 9'd0;
+        end else begin
+            burst_open <= burst_open_next;
+        end
+    end
+
     wire waiting_allowed = axi_rvalid & ~r_ready & (~axi_rid[3] | ~held_pairs[axi_rid[2:1]]);
     wire r_count_next_low = (r_count + {2'b0, r_push} - {2'b0, r_pop}) < 3'd4;
 
@@ -233,7 +250,7 @@ module nsb_axi (
         if (reset) begin
             r_ready <= 1'b0;
         end else begin
-            r_ready <= r_count_next_low & ~data_end & ((blocking_pairs == 4'd0) | waiting_allowed);
+            r_ready <= r_count_next_low & (burst_under_way | (~data_end & ((blocking_pairs == 4'd0) | waiting_allowed)));
         end
     end
 
