@@ -299,7 +299,7 @@ The block uses INCR bursts of 32-byte beats (``axi_arsize`` and ``axi_awsize`` 5
      - 8 + p
      - up to 16 beats
 
-Read data of one ID returns in order and IDs may interleave. The block asserts ``axi_rready`` and ``axi_bready`` whenever it can take a beat, except that it holds ``axi_rready`` low for eight clk_host cycles between two data bursts for ports of one staging pair (ports 0 and 1, 2 and 3, 4 and 5, 6 and 7), so that the transmit gearboxes keep their turn at the banks. The hold applies only to a pair that has a data read outstanding, so after the last beat of a pair's only read ``axi_rready`` is low for one clk_host cycle and then rises once the four-beat read buffer has room. While a pair with a read outstanding is held, a beat of another ID is taken after it has waited one cycle with ``axi_rready`` low. Write data follows the order of the write addresses.
+Read data of one ID returns in order and IDs may interleave. The block asserts ``axi_rready`` and ``axi_bready`` whenever it can take a beat, except that it holds ``axi_rready`` low for eight clk_host cycles between two data bursts for ports of one staging pair (ports 0 and 1, 2 and 3, 4 and 5, 6 and 7), so that the transmit gearboxes keep their turn at the banks. The hold applies only to a pair that has a data read outstanding, so after the last beat of a pair's only read ``axi_rready`` is low for one clk_host cycle and then rises once the four-beat read buffer has room. While a pair with a read outstanding is held, a beat of another ID is taken after it has waited one cycle with ``axi_rready`` low. Neither the hold nor the low cycle after a last beat applies while a read burst of any ID has had its first beat taken and not its last, so interleaved read data is never held. Write data follows the order of the write addresses.
 
 FIS streams
 -----------

@@ -140,7 +140,7 @@ The rules below complete the plan where it left a choice open.
 - The arbiter picks in two levels: a registered candidate per group of eight queues and class, then round robin over the groups. Weighted round robin gives each class weight + 1 credits, reloaded when no class that has credit has a candidate. A queue is granted at most every other cycle, and the arbiter launches a fetch only while fewer than four fetches wait for their returns, so no fetch waits on the clk_host side across a core reset. When the arbiter is idle a doorbell takes a shorter grant path, which gives the doorbell latency of 9 cycles.
 - The translator takes the lowest tag that is free in its own bitmap and in the port's ``tag_busy``, and that the poster has not reserved. A flush takes a tag and sends no tag context. A command not yet sent to its port when that port's domain (or, for reads and writes, clk_host) is reset completes with Command Abort Requested.
 - The poster keeps a three-bit outcome per tag. A port error wins over a data error, which wins over an abort. Completions for a full CQ wait, and are tried again when a CQ head doorbell arrives. Up to eight CQEs and eight MSI-X requests can wait.
-- The AXI master puts a fetch straight into the AR register, so ARs issue at most every second clk_host cycle. Fetches have priority on AR and CQE writes on AW. The eight-cycle ``axi_rready`` hold applies only to a pair that has reads outstanding.
+- The AXI master puts a fetch straight into the AR register, so ARs issue at most every second clk_host cycle. Fetches have priority on AR and CQE writes on AW. The eight-cycle ``axi_rready`` hold applies only to a pair that has reads outstanding, and only while no read burst is under way.
 - The walker keeps a context-present bit per tag. A data phase whose tag has no context is ended with the error bit, its receive data dropped and its transmit data sent as zeros, so stale PRP entries are never used. The first four list entries are prefetched when the context arrives. After a list read error the rest of the phase is zero-filled or dropped.
 - A port takes the first complete D2H Register FIS after reset as the signature and drops other FISes before it. Reads and writes wait in two eight-deep queues, one for each kind, and flushes in a 32-bit mask. The port batches flushes as ``interface.rst`` describes (eight pending, or 511 clk_sata cycles), because a flush that drained the port at once left its queue full for most of the workload and held the in-order translator. A flush answered with ERR completes with the mapped status and starts no log read. When UNC and IDNF are both set, UNC wins. Tags set in a Set Device Bits FIS that also carries ERR still complete as successes.
 - The port issues reads and writes alternately while both queues hold work, and a write goes first after each FLUSH CACHE EXT. After the flush both streams are idle, and a read sent first holds the write's D2H Register FIS and DMA Setup behind its own Data FIS, so the transmit stream stayed idle for a whole read and the drain that followed ended on writes. In one arrival-order queue a write behind reads waited for the D2H Register FIS that the disk sends only between read Data FISes, so the transmit stream idled, and a drain that ended on writes left the receive stream idle. For the same reason later reads and writes may join a drain until the ones queued at the barrier have all been issued, or the oldest flush has waited 511 clk_sata cycles. With the single queue the workload gave a command interval of 18 to 20 clk_core cycles, and with the two queues 16 to 18.
