@@ -291,15 +291,6 @@ Neither logic is needed for the function. Each is a design question, entered in 
 Known misses
 ------------
 
-- The ``queues`` run fails on the RTL in its last five cases, the same at seeds 1 to 3. Low SQ 26 takes every low grant, because the arbiter keeps one round robin pointer per group of eight for all classes. A refused command waiting for a full CQ stops the translator. The held grant of the deleted SQ 14 takes slot 0 of the new queue and discards it. The block takes the packets after a delete at once, and the deleted SQs' commands complete on their CQs, created again. At seed 1::
-
-    ERROR at 66969.6 ns, clk_core edge 60224: low SQs 26 and 27 got 11 and 0 grants while high SQs 30 and 17 held entries, expected to alternate
-    ERROR at 68091.7 ns, clk_core edge 61233: refused command 380 on SQ 16 has no CQE within 600 cycles while CQ 15 is full and a refused command waits for it
-    ERROR at 76981.0 ns, clk_core edge 69227: read 390 in slot 0 of SQ 14, created again while a grant of the deleted SQ 14 waited, not completed within 4,000 cycles (fetched 1 times, at disk 0)
-    ERROR at 78739.1 ns, clk_core edge 70809: the packet after the delete of SQ 18 was taken at edge 70808, 1 cycles after it, while 6 of its six commands at disk 3 had not ended
-    ERROR at 87533.9 ns, clk_core edge 78718: the packet after the delete of SQ 19 was taken at edge 78718, 3 cycles after it, while the CQE of its write 405 still waited on AW
-
-
 - The 65,536-entry queue is created and used, but its pointers never wrap, because that would take 65,536 commands.
 - The largest transfers at the NCQ limit (65,536 sectors) are checked up to the command at the disk, which fails them with IDNF. Their data is never moved.
 - The order between SQs is checked only in the ``queues`` run, with fixed weights and entries that never reach a port. Round robin within a class is checked only for two low SQs behind a high SQ of their group, and the doorbell's fast grant goes to a high SQ there, so whether a fast grant moves the round robin pointer is not seen.
