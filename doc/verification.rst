@@ -124,7 +124,7 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
    * - SQ head in CQE
      - never behind the head reported before for that SQ, never past its tail, and past the completed entry's own slot
    * - MSI-X
-     - one request per CQE of a CQ with IEN set, only after that CQE's write response, in the order of those responses, with the CQ's vector; valid and vector held until taken. A CQE write that gets an error response raises no request, but the bench does not check this and accepts one.
+     - one request per CQE of a CQ with IEN set, only after that CQE's write response, in the order of those responses, with the CQ's vector; valid and vector held until taken. A CQE write that gets an error response raises no request
    * - fatal error
      - ``err_fatal`` only after an injected SQE fetch or CQE write error, with code 1h or 2h, the first code held until core reset
    * - AXI rules

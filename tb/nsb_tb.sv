@@ -371,7 +371,6 @@ longint    db_accept_edge;
 
 // MSI-X
 int     msix_expected[$];
-int     msix_optional[$];
 int     msix_gap_pct;
 bit     msix_lenient;
 longint msix_count;
@@ -803,12 +802,9 @@ always @(posedge clk_core) begin
   msix_held_vector = msix_vector;
   if (msix_valid && msix_ready && rst_core_n && core_reset_edges == 0) begin
     msix_count++;
-    if (msix_optional.size() > 0 && msix_optional[0] == msix_vector &&
-        (msix_expected.size() == 0 || msix_expected[0] != msix_vector)) begin
-      void'(msix_optional.pop_front());
-    end else if (msix_expected.size() == 0) begin
+    if (msix_expected.size() == 0) begin
       if (!msix_lenient)
-        fail($sformatf("MSI-X vector %0d with no CQE write response before it", msix_vector));
+        fail($sformatf("MSI-X vector %0d with no successful CQE write response before it", msix_vector));
     end else begin
       int vector;
       vector = msix_expected.pop_front();
@@ -1109,11 +1105,9 @@ function automatic void take_cqe(longint address, bit [1:0] resp, bit [127:0] en
     cq_phase[q] = !cq_phase[q];
   id = cqe_command(entry);
 
-  // A CQE write that failed is not retried, and the firmware takes over.
-  // Its MSI-X request is allowed but not required.
+  // A CQE write that failed is not retried and raises no MSI-X request, and
+  // the firmware takes over.
   if (resp != 2'b00) begin
-    if (cq_ien[q])
-      msix_optional.push_back(cq_vector[q]);
     if (id >= 0 && !cmd_done[id]) begin
       cmd_done[id] = 1;
       cmd_dropped[id] = 1;
@@ -1782,7 +1776,6 @@ task automatic core_reset(int cycles);
     port_pending[port] = 0;
   end
   msix_expected.delete();
-  msix_optional.delete();
   msix_lenient = 1;
   err_expected = 0;
   err_seen = 0;
@@ -2988,7 +2981,7 @@ task automatic test_errors();
   u_host_memory.inject_write_error(address, address + 15, 2'b10);
   ring(2);
   wait_done("CQE write error after the fetch error", 20000);
-  wait_cycles(20);
+  wait_cycles(100);
   if (!err_fatal || err_code != 1)
     fail($sformatf("err_fatal %b code %0h after a second error, expected code 1 kept", err_fatal, err_code));
   core_reset(40);
@@ -3004,6 +2997,7 @@ task automatic test_errors();
   ring(3);
   wait_done("CQE write error", 20000);
   wait_fatal(2);
+  wait_cycles(100);
   core_reset(40);
   setup_queues(8, 32, 32, 1, 2);
   mixed_traffic(2, 4);
