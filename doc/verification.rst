@@ -131,6 +131,8 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
      - size 5, INCR, no burst across 4 KiB, IDs 0, 1 and 8 to 15 only, at most 16 beats, ``wlast`` on the last beat only, valid and payload held until taken
    * - ``axi_rready`` with no read in flight
      - ``axi_rready`` is not low for more than seven consecutive clk_host cycles while the slave holds no read that it has accepted and not ended. The block may hold it low in the cycle after a last beat and while its four-beat read buffer waits for the staging banks. The pair hold, which must not apply with no data read outstanding, keeps it low for eight cycles
+   * - ``axi_rready`` inside a burst
+     - in the last case of the ``bursts`` run, a beat never waits with ``axi_rready`` low while a read burst of any ID has had its first beat taken and not its last. A full read buffer also holds ``axi_rready`` low and is not seen at the ports, so the case offers only one beat every third clk_host cycle, which the block drains faster
    * - FIS rules
      - only Register H2D and Data FISes from the block, H2D of five dwords with C set, Data FISes of at most 2048 dwords and only while a write data phase has been opened (DMA Setup, then auto-activate or DMA Activate), each started only once the DMA Setup with auto-activate or the DMA Activate that allows it has been sent whole (judged at its first dword), never more data than the DMA Setup count; valid and data held until taken
    * - resets
@@ -176,8 +178,8 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - traffic on all ports, ``rst_sata_n`` for 40 clk_core cycles in mid-traffic, signatures from the first cycle after it, aborted commands resubmitted, more traffic; then a second sata reset with clk_sata idle, and traffic after it
      - R5, R7
    * - ``bursts``
-     - six 8 KiB writes each on ports 0 and 1 (one staging pair), then on ports 4 and 5, with a slave that answers at once and serves R bursts of one pair back to back, so that many reads are in flight for one pair; then two rounds of one-sector writes, one port at a time, so that each write's data burst is the only read in flight; fails on any FIS stall and on an R burst for the same pair taken within eight clk_host cycles of the last
-     - R8, the pair hold applied only with reads outstanding
+     - six 8 KiB writes each on ports 0 and 1 (one staging pair), then on ports 4 and 5, with a slave that answers at once and serves R bursts of one pair back to back, so that many reads are in flight for one pair; then two rounds of one-sector writes, one port at a time, so that each write's data burst is the only read in flight; then eight one-sector writes on each of ports 2 to 5 with the beats of different IDs interleaved one by one and reads due 6 to 16 clk_host cycles after AR; then a 4 KiB write on each of ports 0 to 3 with the beats interleaved and the pair whose burst just ended served first, so that its beats meet another burst under way. Fails on any FIS stall and on an R burst for the same pair taken within eight clk_host cycles of the last while no burst is under way
+     - R8, the pair hold applied only with reads outstanding and never inside a burst
    * - ``latency``
      - one read at a time on an urgent queue, nothing else running, with the doorbell taken once at each of the four clk_core phases of clk_sata
      - ``doorbell_latency_cycles``, the worst of the four
@@ -299,7 +301,8 @@ Known misses
 - When ``db_ready`` is low outside reset is not checked. Neither is the limit of eight held MSI-X requests.
 - Data moved for a command that ends aborted (host or sata reset, NCQ recovery) is not checked, and neither are the zeros that the block must send to a disk after a host reset.
 - Stalls in the ``bursts`` run are counted with auto-activate on and single-FIS writes, so gaps while a DMA Activate is awaited are not exercised there.
-- The slave interleaves beats of different IDs on R only in the last case of the ``bursts`` run, where four ports stream 512-byte writes, or in any run given ``+interleave_reads``. Elsewhere it serves one read burst at a time.
+- The slave interleaves beats of different IDs on R only in the last two cases of the ``bursts`` run, or in any run given ``+interleave_reads``. Elsewhere it serves one read burst at a time.
+- ``axi_rready`` inside a burst is checked only in the last case of the ``bursts`` run, where beats come slowly enough that the read buffer cannot fill. A probe of the buffer in a separate build saw at most one beat in it there at seeds 1 to 10, and four when the same case offered a beat in every clk_host cycle, so the check cannot be used under full load.
 - Apart from the stray read DMA Setup in the ``errors`` run, the disks never send a FIS that the port does not expect, so the rule that such a FIS is dropped is exercised for that case only.
 - Weighted round robin weights and MDTS are sent, but a settings packet during traffic is not.
 - The flush wait takes a flush's arrival at the port to be no later than the disk command of the first read or write fetched after it. That command may sit in the port's queue or wait for the disk's D2H FIS first, so a port that waits too long by that time still passes. The trigger at eight pending flushes is not checked at all.

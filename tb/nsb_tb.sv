@@ -3369,6 +3369,7 @@ task automatic test_bursts();
   end
 
   interleaved_pair_reads();
+  held_pair_reads();
 endtask
 
 // Read data of pairs 1 and 2 interleaved beat by beat while ports 2 to 5
@@ -3402,6 +3403,37 @@ task automatic interleaved_pair_reads();
     fail("no read data beat was interleaved with another burst");
   if (stalls != 0)
     fail($sformatf("%0d transmit stall cycles with read data interleaved by ID", stalls));
+endtask
+
+// Interleaved read data with the pair whose burst just ended served first, so
+// that its beats meet another ID's burst under way. One beat is offered every
+// third clk_host cycle. The walker takes beats faster than that, so the block's
+// read buffer cannot fill and axi_rready may be low for a waiting beat only
+// outside a burst.
+task automatic held_pair_reads();
+  int id;
+  u_host_memory.pair_bursts = 0;
+  u_host_memory.interleave_reads = 1;
+  u_host_memory.held_pair_first = 1;
+  u_host_memory.beat_spacing = 2;
+  u_host_memory.burst_ready_check = 1;
+  u_host_memory.burst_ready_misses = 0;
+  u_host_memory.held_pair_offers = 0;
+  u_host_memory.latency_min = 1;
+  u_host_memory.latency_max = 2;
+  for (int port = 0; port < 4; port++)
+    submit(id, port + 1, 1, port + 1, fresh_lba(port + 1, 8), 7);
+  for (int port = 0; port < 4; port++)
+    ring(port + 1);
+  wait_done("held pair read data", 20000);
+  u_host_memory.interleave_reads = 0;
+  u_host_memory.held_pair_first = 0;
+  u_host_memory.beat_spacing = 0;
+  u_host_memory.burst_ready_check = 0;
+  $display("held pair read data: %0d beats offered inside their pair's hold with another burst under way, %0d cycles of axi_rready low for a beat inside a burst",
+           u_host_memory.held_pair_offers, u_host_memory.burst_ready_misses);
+  if (u_host_memory.held_pair_offers == 0)
+    fail("no beat was offered inside its pair's hold with another burst under way");
 endtask
 
 // DOORBELL LATENCY

@@ -49,6 +49,9 @@ int b_latency_max;
 bit pair_bursts;                           // serve data bursts of one staging pair back to back
 bit aw_held;                               // axi_awready low while set
 bit interleave_reads;                      // beats of different IDs take turns, one beat each
+bit held_pair_first;                       // with interleave_reads, the pair whose burst just ended goes first
+int beat_spacing;                          // clk_host cycles with axi_rvalid low after each beat taken
+bit burst_ready_check;                     // fail on axi_rready low for a beat while a burst is under way
 
 // OUTSTANDING READS
 longint read_addr[$];
@@ -90,6 +93,9 @@ int     current_beat;
 int     serial_counter;
 int     last_read_id;
 longint interleaved_beats;                 // beats taken while another ID's burst was unfinished
+longint burst_ready_misses;                // cycles failed by burst_ready_check
+longint held_pair_offers;                  // beats offered inside their pair's hold with another burst under way
+longint next_beat_cycle;
 bit     burst_open[16];
 int     last_data_pair;
 int     pair_guard[4];
@@ -128,8 +134,14 @@ initial begin
   pair_bursts = 0;
   aw_held = 0;
   interleave_reads = $test$plusargs("interleave_reads");
+  held_pair_first = 0;
+  beat_spacing = 0;
+  burst_ready_check = 0;
   last_read_id = 0;
   interleaved_beats = 0;
+  burst_ready_misses = 0;
+  held_pair_offers = 0;
+  next_beat_cycle = 0;
   for (int k = 0; k < 16; k++)
     burst_open[k] = 0;
   host_cycle = 0;
@@ -292,6 +304,10 @@ function automatic int pick_read();
   // Interleaving: the next ID after the one served last, in ID order
   if (interleave_reads) begin
     int best;
+    if (held_pair_first && last_data_pair >= 0 && pair_guard[last_data_pair] > 1)
+      foreach (candidates[k])
+        if (pair_of_id(read_id[candidates[k]]) == last_data_pair && read_id[candidates[k]] != last_read_id)
+          return candidates[k];
     best = candidates[0];
     foreach (candidates[k])
       if ((read_id[candidates[k]] - last_read_id + 15) % 16 < (read_id[best] - last_read_id + 15) % 16)
@@ -311,6 +327,12 @@ function automatic void present_read_beat();
   bit [1:0] resp;
   address = read_addr[current_read];
   line = (address >>> 5) + current_beat;
+  if (pair_of_id(read_id[current_read]) >= 0 && pair_guard[pair_of_id(read_id[current_read])] > 1)
+    foreach (burst_open[k])
+      if (burst_open[k] && k != read_id[current_read]) begin
+        held_pair_offers++;
+        break;
+      end
   last_read_id = read_id[current_read];
   axi_rid = 4'(read_id[current_read]);
   axi_rdata = nsb_tb.read_line(line);
@@ -385,6 +407,7 @@ function automatic void drop_everything();
   held_strb.delete();
   current_read = -1;
   current_beat = 0;
+  next_beat_cycle = 0;
   last_data_pair = -1;
   for (int k = 0; k < 4; k++)
     pair_guard[k] = 0;
@@ -472,14 +495,42 @@ task automatic sample_channels();
     nsb_tb.on_read_request(axi_arid, axi_araddr, axi_arlen);
   end
 
+  // Read data waiting inside a burst
+  // While a burst has had its first beat taken and not its last, neither the pair hold nor the
+  // low cycle after a last beat applies. A full read buffer in the block also keeps axi_rready
+  // low and cannot be seen here, so a run sets this check only where the beats come too slowly
+  // to fill that buffer.
+  if (burst_ready_check && axi_rvalid && !axi_rready) begin
+    for (int k = 0; k < 16; k++) begin
+      if (burst_open[k]) begin
+        int open_read;
+        open_read = 0;
+        while (open_read + 1 < read_id.size() && read_id[open_read] != k)
+          open_read++;
+        burst_ready_misses++;
+        nsb_tb.fail($sformatf("axi_rready low for a beat of ID %0d at clk_host cycle %0d while the burst of ID %0d at %h is under way (%0d of %0d beats taken)",
+                              axi_rid, host_cycle, k, read_addr[open_read], read_beat[open_read],
+                              read_len[open_read] + 1));
+        break;
+      end
+    end
+  end
+
   // Read data
+  // A burst of a pair may follow that pair's last one within eight cycles only while
+  // a burst of any ID is under way.
   for (int k = 0; k < 4; k++)
     if (pair_guard[k] > 0)
       pair_guard[k]--;
   if (axi_rvalid && axi_rready) begin
     int pair;
+    bit under_way;
     pair = pair_of_id(axi_rid);
-    if (current_beat == 0 && pair >= 0 && pair_guard[pair] > 0)
+    under_way = 0;
+    for (int k = 0; k < 16; k++)
+      if (burst_open[k])
+        under_way = 1;
+    if (current_beat == 0 && pair >= 0 && pair_guard[pair] > 0 && !under_way)
       nsb_tb.fail($sformatf("R burst for pair %0d taken %0d clk_host cycles after the last one, expected 8 idle",
                             pair, 8 - pair_guard[pair]));
     nsb_tb.on_read_beat(axi_rid, read_addr[current_read], current_beat, axi_rresp, axi_rlast);
@@ -510,6 +561,7 @@ task automatic sample_channels();
         current_read = -1;
     end
     read_taken = 1;
+    next_beat_cycle = host_cycle + beat_spacing;
   end
 
   // Write address and data
@@ -572,7 +624,7 @@ task automatic drive_channels();
   axi_wready = !chance(ready_gap_pct);
 
   // A beat once offered stays until taken.
-  if (!axi_rvalid) begin
+  if (!axi_rvalid && host_cycle >= next_beat_cycle) begin
     if (current_read < 0) begin
       current_read = pick_read();
       current_beat = current_read < 0 ? 0 : read_beat[current_read];
