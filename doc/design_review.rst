@@ -53,8 +53,8 @@ First review
    * - R8
      - Two 16-beat R bursts into one staging pair hold both banks for 32 host cycles, and three rows of gearbox buffering then drop ``fis_tx_valid`` inside a FIS for five to six sata cycles.
      - high
-     - Gearboxes have priority at the banks. Walker requests rotate over the pairs, and ``axi_rready`` is held low for eight host cycles between two bursts for one pair. Each gearbox direction holds four rows, the crossing register included.
-     - ``bursts``: back-to-back bursts for one pair from the host model, ``FIGURE fis_stall_cycles`` 0
+     - Gearboxes have priority at the banks. Walker requests rotate over the pairs, and ``axi_rready`` is held low for eight host cycles between two bursts for one pair unless a read burst of any ID is under way. Each gearbox direction holds four rows, the crossing register included.
+     - ``bursts``: back-to-back and interleaved bursts for one pair from the host model, ``FIGURE fis_stall_cycles`` 0
    * - R9
      - Tag context 1 needed at least 147 bits in a 128-bit word, and the pointer record 65 bits in 64.
      - high
