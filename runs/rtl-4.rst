@@ -34,8 +34,8 @@ The faults and their cases
      - ``the packet after the delete of SQ 18 was taken at edge 70808, 1 cycles after it, while 6 of its six commands at disk 3 had not ended``, then ``command 392 of SQ 18 ... got a CQE with SQ head 4``, and ``the CQE of write 405 of deleted SQ 19 was written after SQ 19 was created again``
      - a delete, or a create of an SQ, holds ``db_ready`` low until every command of the SQ that reached the translator has ended, and drops the completions of those that had no CQ slot yet. The poster counts each SQ's commands (``c0f6e78``)
    * - read data interleaved by the host stalls the transmit streams
-     - see below
-     - see below
+     - ``held_pair_reads`` (``bursts``): beats of different IDs interleaved, the pair whose burst has just ended served first, light load so that the read buffer cannot fill, and ``axi_rready`` checked inside every burst
+     - at seeds 1 to 10, 180 cycles of ``axi_rready`` low inside a burst, first ``axi_rready low for a beat of ID 9 at clk_host cycle 59901 while the burst of ID 9 at 80000012340fa000 is under way (13 of 16 beats taken)``. Probes of the sustained workload with that host order stalled a transmit stream for 4 cycles at 2 of 40 seeds; no directed case gave a stall
      - no pair hold while a read burst is under way (``52ad3e9``)
    * - the command interval passes 16 in the sustained workload at some seeds
      - ``workload``, which now fails above 16 (``0b028e5``)
