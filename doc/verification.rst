@@ -114,13 +114,13 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
    * - CQE
      - ID 0, one beat with 16 strobes on the CQ's tail slot (the address is the slot or its 32-byte line), slots in order, never into a full CQ (by the newest head the block has taken), phase tag, dwords 0 and 1 zero, SQ identifier and CID of an open command, one CQE per command, status (SCT, SC, DNR) as ``interface.rst`` maps it, reserved bits zero. After a core reset a CQE write into a deleted CQ is allowed only if its AW was taken within 64 clk_core edges of the reset being asserted, judged at the AW because its W beat can wait behind earlier data bursts
    * - other CQs past a full one
-     - in the ``queues`` run, while CQ 5 is held full with the completion of an invalid command waiting for it, two reads on CQ 1, rung one after the other, each have their CQE within 6,000 clk_core cycles. While CQ 15 (one usable slot) is held full with a second invalid command waiting for it, an invalid command on SQ 16 has its CQE within 600 cycles of its doorbell and a read behind it for port 1 within 3,600
+     - in the ``queues`` run, while CQ 5 is held full with the completion of an invalid command waiting for it, two reads on CQ 1, rung one after the other, each have their CQE within 6,000 clk_core cycles. While CQ 15 (one usable slot) is held full with a second invalid command waiting for it, an invalid command on SQ 16 has its CQE within 600 cycles of its doorbell and a read behind it for port 1 within 3,600. While reads on ports 0 and 1 have completed at their disks and wait for CQs 28 and 29 (three of four slots used, heads held), a read on port 0 for CQ 25 completes within 3,000 cycles. Every doorbell value in this case is below 4, the size of those CQs
    * - SQ created again over a waiting grant
      - in the ``queues`` run, SQ 14 is deleted and created again while its SQE reads are answered 1,200 clk_core cycles late, so that its next grant waits. The read in slot 0 of the new queue completes within 4,000 cycles with SQ head 1, and the entry after it reports head 2. The create must be taken while reads of the deleted queue are still outstanding, or the case is not reached and the run fails
    * - deleted SQ with commands in flight
      - in the ``queues`` run, six reads and writes of SQ 18 wait at disk 3 when SQ 18 and CQ 18 are deleted and created again, and a write's CQE of SQ 19 waits on AW (``axi_awready`` held low for 400 cycles) when SQ 19 is deleted and created again. The packet after a delete is taken only once every command of the SQ has ended at the ports (disk done, read data in memory with its write responses, CQE written). The six commands of SQ 18 get no CQE. The CQE of SQ 19's write, offered before the delete, is written before the create is taken, so no CQE reports the deleted queue's head for the new SQ 19
    * - priority classes
-     - in the ``queues`` run, over 63 fetches after the first round, high, medium and low SQs with weights 3, 2 and 1 get 28, 21 and 14 fetches, each within 3. After an urgent doorbell is taken, the urgent SQ is fetched within the next four fetches and then at least every other fetch until it is empty, because a queue is granted at most every other cycle. With weights 7, 0 and 0, low SQs 26 and 27 in the group of eight of high SQ 30 get fetch counts within one of each other while high SQs 30 and 17 hold entries
+     - in the ``queues`` run, over 63 fetches after the first round, high, medium and low SQs with weights 3, 2 and 1 get 28, 21 and 14 fetches, each within 3. After an urgent doorbell is taken, the urgent SQ is fetched within the next four fetches and then at least every other fetch until it is empty, because a queue is granted at most every other cycle. With weights 7, 0 and 0, low SQs 26 and 27 in the group of eight of high SQ 30 get fetch counts within one of each other while high SQs 30 and 17 hold entries. Medium SQs 21 to 24, alone in group 2 with twelve refused entries each, are fetched in strict turn: from the ninth of their fetches on, while all four hold entries, each fetch is from the SQ of the fetch four before it. The grant stalls often while their SQE reads are outstanding, so a round robin place that moves in a cycle without a grant breaks the turn
    * - SQ head in CQE
      - never behind the head reported before for that SQ, never past its tail, and past the completed entry's own slot
    * - MSI-X
@@ -138,7 +138,7 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
    * - first cycle after reset
      - a doorbell beat offered through the release of ``rst_core_n`` is taken by the second clk_core edge after the release is sampled; the signature offered from the release of ``rst_sata_n`` is taken by the second clk_sata edge
    * - end of run
-     - every command has its CQE (or was ended by a core reset or a fatal error), no MSI-X request is missing, every disk is idle. Commands dropped by a core reset still run at their disks, so the bench first waits up to 100,000 clk_core cycles for every disk to have no outstanding tag and no data phase, then 64 more cycles, and only then checks. A disk that is still busy fails the run
+     - every command has its CQE (or was ended by a core reset or a fatal error), no MSI-X request is missing, every disk is idle. Commands dropped by a core reset still run at their disks, so the bench first waits up to 100,000 clk_core cycles for every disk to have no outstanding tag and no data phase, then 64 more cycles, and only then checks. A disk that is still busy fails the run. Before those checks every SQ still created is deleted, each delete followed by a packet of unknown type that must be taken within 200 cycles. No command is left by then, so only a command count of the SQ that never fell back can hold ``db_ready`` low. The ``queues`` run gives one command to every SQ index that its cases leave unused, so that this covers all 32
 
 Runs
 ----
@@ -158,7 +158,7 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - MDTS 2 (16 KiB) with 512 B (ports 0 and 2) and 4 KiB (ports 1 and 3) namespaces: PRP1 only, PRP1 and PRP2, a list, chained lists (the list starts 16 bytes before a page end), offsets from 16 bytes up, written and read back; four writes of 5 to 8 sectors on port 4 whose buffers start 16 bytes past a 32-byte line, with disk 4 taking a dword in only a quarter of its cycles and the host answering reads within two clk_host cycles, so that the last one-row beat meets a transmit ring with one free row; one block over MDTS at each size; invalid opcode, PSDT, namespace, unaligned PRP1, an LBA past 2^48 and a namespace detached after use; with MDTS 0, reads of 65,536 disk sectors at both sizes and one 4 KiB block more
      - R9, R13, the command checks
    * - ``queues``
-     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0; SQ 20 deleted in the beat after its tail doorbell, so that the doorbell's fetch is granted before the delete and its SQE comes back after it; low SQs 26 and 27 beside high SQ 30; an invalid command held behind the full CQ 15; SQ 14 deleted and created again while its next grant waits for slow SQE reads; SQ 18 deleted with six commands at disk 3, and SQ 19 with a CQE waiting on AW
+     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0; SQ 20 deleted in the beat after its tail doorbell, so that the doorbell's fetch is granted before the delete and its SQE comes back after it; low SQs 26 and 27 beside high SQ 30; an invalid command held behind the full CQ 15; SQ 14 deleted and created again while its next grant waits for slow SQE reads; SQ 18 deleted with six commands at disk 3, and SQ 19 with a CQE waiting on AW; medium SQs 21 to 24 with twelve refused entries each; reads waiting for the full CQs 28 and 29 on ports 0 and 1 and a read on port 0 behind them; one refused command on every SQ index not used before
      - R1, R3, R9, the SQ head per SQ, the priority classes, round robin within a class, completions for other CQs past a full one, a delete that meets a granted fetch, an SQ created again over a waiting grant, a delete with commands in flight
    * - ``tags``
      - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; twenty reads parked on disk 6 (tags 0 to 19), then four single reads that each take tag 20 with the CQ head held, each due within 6,000 clk_core cycles; 33 rounds of one flush per port, each on its own SQ whose two-entry CQ takes one CQE and then stays full, so that every flush after the first completes at its disk and waits for its CQE with its tag free at the port, which walks every port through tags 0 to 31; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
@@ -293,10 +293,10 @@ Known misses
 
 - The 65,536-entry queue is created and used, but its pointers never wrap, because that would take 65,536 commands.
 - The largest transfers at the NCQ limit (65,536 sectors) are checked up to the command at the disk, which fails them with IDNF. Their data is never moved.
-- The order between SQs is checked only in the ``queues`` run, with fixed weights and entries that never reach a port. Round robin within a class is checked only for two low SQs behind a high SQ of their group, and the doorbell's fast grant goes to a high SQ there, so whether a fast grant moves the round robin pointer is not seen.
+- The order between SQs is checked only in the ``queues`` run, with fixed weights and entries that never reach a port. Round robin within a class is checked for two low SQs behind a high SQ of their group and for four medium SQs alone in one group, whose first two rounds are not judged. The doorbell's fast grant goes to a high SQ in the first case, so whether a fast grant moves the round robin pointer is not seen.
 - The SQ head in a CQE is checked against a range rather than an exact value, because the point at which an entry reaches the translator is not seen at the ports.
 - The SQE whose fetch failed may be counted in later SQ heads or not. The bench accepts both.
-- When ``db_ready`` is low outside reset is not checked. Neither is the limit of eight held MSI-X requests.
+- When ``db_ready`` is low outside reset is checked only after a delete: at the end of each run, where it must rise soon, and for SQs deleted with commands open, where the next packet must wait. The limit of eight held MSI-X requests is not checked.
 - Data moved for a command that ends aborted (host or sata reset, NCQ recovery) is not checked, and neither are the zeros that the block must send to a disk after a host reset.
 - Stalls in the ``bursts`` run are counted with auto-activate on and single-FIS writes, so gaps while a DMA Activate is awaited are not exercised there.
 - The slave interleaves beats of different IDs on R only in the last case of the ``bursts`` run, where four ports stream 512-byte writes, or in any run given ``+interleave_reads``. Elsewhere it serves one read burst at a time.
@@ -306,7 +306,7 @@ Known misses
 - Mutants 6 and 29 survive, because the logic that they change cannot be reached from the ports (see below).
 - The translator's own tag bitmap is seen only where the port has freed a tag whose CQE still waits, which the ``tags`` run sets up behind full CQs. The short time after a tag is given out and before the port reports it busy is covered only where one SQ feeds one port back to back.
 - Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power. A status bit that the gate's enable reads wrongly either keeps the gate open or closes it while a row from one port alone waits in its crossing. The second case only delays the acknowledge until the next FIS or command wakes the domain, because the port has no other work then, so it too shows only in power.
-- A tag completion that waits behind a full CQ and asks for a slot again with no head doorbell changes only timing and activity, because the poster picks the other tags of its port in between, so such extra retries are not seen. The completion of a command that failed a check holds a tag too and is picked in the same way.
+- A tag completion that waits behind a full CQ and asks for a slot again with no head doorbell changes only timing and activity while it is the only one, because the poster picks the other tags of its port in between, so such extra retries are not seen then. Two such completions on two ports take turns and starve a higher tag of either port, which the ``queues`` run sees. The completion of a command that failed a check holds a tag too and is picked in the same way.
 - No run cancels a tag: over the twelve runs at seeds 1 to 3 the poster probe counted 12,594 allocations, 255 cycles with reset cuts and no cancel. The cancel half of the poster's argument above therefore rests on the RTL alone, and no outcome of a cancel is seen at the ports. A host or sata reset never meets a command in the translator's send stage or port registers, as the last item says for core resets.
 - The error sweep runs with the transmit stream idle, so the allowance for a command held behind a Data FIS (the second clk_sata edge after that FIS's last dword) is checked wherever it occurs but is not set up on purpose. In the sweep the earliest read is offered 3 clk_sata cycles after the error ends, so an error D2H Register FIS never meets a command whose H2D FIS is already complete. The port would take such a FIS as the command's answer, and the disk model would still send its own.
 - The one-row beat into a full transmit ring depends on the disk not taking the ring's oldest row in the few cycles between the walker's reservation and its write. At sign-off's seed it happens in the ``prp`` run, as the caught mutant shows, but the run itself does not check that it happened.

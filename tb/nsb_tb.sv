@@ -9,6 +9,7 @@ localparam int NUM_QUEUES = 32;
 localparam int MAX_COMMANDS = 16384;
 localparam int FLUSH_SLACK_EDGES = 16;      // flush wait counter start and barrier register
 localparam int CLASS_SLACK_FETCHES = 3;
+localparam int END_DELETE_CYCLES = 200;
 localparam int WARMUP_CYCLES = 8000;        // the command rate settles in about 4,000 clk_core cycles
 localparam int WINDOW_CYCLES = 32000;
 
@@ -2186,6 +2187,9 @@ task automatic test_queues();
   test_recreated_sq_grant();
   test_delete_running_commands();
   test_delete_waiting_cqe();
+  test_class_rotation();
+  test_full_cqs_on_two_ports();
+  test_every_sq_index();
 endtask
 
 // Weights 3, 2 and 1 give rounds of four high, three medium and two low grants.
@@ -2363,6 +2367,138 @@ task automatic test_class_round_robin();
   else if (low_grants[0] > low_grants[1] + 1 || low_grants[1] > low_grants[0] + 1)
     fail($sformatf("low SQs 26 and 27 got %0d and %0d grants while high SQs 30 and 17 held entries, expected to alternate",
                    low_grants[0], low_grants[1]));
+endtask
+
+// Medium SQs 21 to 24 share group 2, and only they hold entries. The grant
+// stalls often while their SQE reads are outstanding, with the class's
+// candidate waiting. Round robin must still take the four in turn: from
+// the ninth fetch on, while all four hold entries, each fetch names the SQ of
+// the fetch four before it. The first two rounds are left out, because the
+// doorbell's fast grant does not move the round robin.
+task automatic test_class_rotation();
+  int id;
+  int order[$];
+  int remaining[4];
+  int checked;
+  db_create_cq(21, 64, queue_memory(64 * 16), 1, 13);
+  for (int q = 21; q <= 24; q++)
+    db_create_sq(q, 16, queue_memory(16 * 64), 21, 2);
+  wait_db_idle();
+  for (int k = 0; k < 12; k++)
+    for (int q = 21; q <= 24; q++)
+      submit(id, q, 8'h7E, 1, 0, 0);
+  fetch_order.delete();
+  fetch_edges.delete();
+  fetch_recording = 1;
+  db_gap_pct = 0;
+  for (int q = 21; q <= 24; q++)
+    ring(q);
+  wait_done("rotation within the medium class", 20000);
+  fetch_recording = 0;
+  db_gap_pct = 10;
+
+  foreach (fetch_order[k])
+    if (fetch_order[k] >= 21 && fetch_order[k] <= 24)
+      order.push_back(fetch_order[k]);
+  remaining = '{12, 12, 12, 12};
+  checked = 0;
+  foreach (order[k]) begin
+    if (k >= 8 && remaining[0] > 0 && remaining[1] > 0 && remaining[2] > 0 && remaining[3] > 0) begin
+      if (order[k] != order[k - 4]) begin
+        fail($sformatf("medium SQs 21 to 24: fetch %0d from SQ %0d, but fetch %0d four before it from SQ %0d", k,
+                       order[k], k - 4, order[k - 4]));
+        return;
+      end
+      checked++;
+    end
+    remaining[order[k] - 21]--;
+  end
+  if (checked < 30)
+    fail($sformatf("medium SQs 21 to 24: only %0d fetches judged for their rotation", checked));
+endtask
+
+// Reads on ports 0 and 1 have completed at their disks and wait for CQs 28 and
+// 29, whose heads are held with three of their four slots used. A read on port
+// 0 for CQ 25 must then complete, because the two waiting completions must not
+// keep coming back to the pick without a head doorbell. Every doorbell value in
+// this case is below 4, so a post that took the doorbell field for a new head
+// would find it valid for these CQs.
+task automatic test_full_cqs_on_two_ports();
+  int id;
+  int waiting[2];
+  int read;
+  int waited;
+  db_create_cq(28, 4, queue_memory(4 * 16), 1, 14);
+  db_create_cq(29, 4, queue_memory(4 * 16), 1, 15);
+  db_create_cq(25, 4, queue_memory(4 * 16), 1, 16);
+  db_create_sq(28, 4, queue_memory(4 * 64), 28, 2);
+  db_create_sq(29, 4, queue_memory(4 * 64), 29, 2);
+  db_create_sq(25, 4, queue_memory(4 * 64), 25, 2);
+  wait_db_idle();
+  cq_hold_head[28] = 1;
+  cq_hold_head[29] = 1;
+  for (int k = 0; k < 3; k++) begin
+    submit(id, 28, 8'h7D, 1, 0, 0);
+    submit(id, 29, 8'h7D, 1, 0, 0);
+  end
+  ring(28);
+  ring(29);
+  waited = 0;
+  while ((cq_entries[28] < 3 || cq_entries[29] < 3) && waited < 3000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (cq_entries[28] != 3 || cq_entries[29] != 3)
+    fail($sformatf("CQs 28 and 29 took %0d and %0d CQEs, expected 3 each", cq_entries[28], cq_entries[29]));
+
+  submit(waiting[0], 28, 2, 1, fresh_lba(1, 1), 0);
+  submit(waiting[1], 29, 2, 2, fresh_lba(2, 1), 0);
+  ring(28);
+  ring(29);
+  waited = 0;
+  while ((cmd_outcome[waiting[0]] == DONE_NONE || cmd_outcome[waiting[1]] == DONE_NONE) && waited < 6000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  wait_cycles(300);
+  if (cmd_outcome[waiting[0]] == DONE_NONE || cmd_outcome[waiting[1]] == DONE_NONE)
+    fail($sformatf("reads %0d and %0d for full CQs 28 and 29 not done at their disks", waiting[0], waiting[1]));
+
+  submit(read, 25, 2, 1, fresh_lba(1, 1), 0);
+  ring(25);
+  wait_command(read, 3000);
+  if (!cmd_done[read])
+    fail($sformatf("read %0d on port 0 not completed within 3,000 cycles while reads on ports 0 and 1 wait for full CQs (at disk %b)",
+                   read, cmd_at_disk[read]));
+  for (int q = 28; q <= 29; q++) begin
+    cq_hold_head[q] = 0;
+    cq_head[q] = cq_tail[q];
+    db_cq_head(q, cq_head[q]);
+  end
+  wait_done("completions waiting for full CQs on two ports", 20000);
+endtask
+
+// SQs that no case of this run has used get one command each, so that the
+// deletes at the end of the run meet the command count of every SQ index.
+task automatic test_every_sq_index();
+  int id;
+  bit used[NUM_QUEUES + 1];
+  for (int q = 0; q <= NUM_QUEUES; q++)
+    used[q] = 0;
+  for (int command = 0; command < command_count; command++)
+    used[cmd_sq[command]] = 1;
+  for (int q = 1; q <= NUM_QUEUES; q++) begin
+    if (used[q])
+      continue;
+    if (!sq_created[q]) begin
+      db_create_sq(q, 2, queue_memory(2 * 64), 32, 2);
+      wait_db_idle();
+      sq_tail[q] = 0;
+    end
+    submit(id, q, 8'h7C, 1, 0, 0);
+    ring(q);
+  end
+  wait_done("one command on every other SQ", 20000);
 endtask
 
 // CQ 15 has one usable slot and its head is held, so the second refused
@@ -3715,6 +3851,7 @@ end
 task automatic final_checks();
   wait_done("end of run", 100000);
   wait_disks_quiet(100000);
+  delete_every_sq();
   wait_cycles(64);
   if (msix_expected.size() != 0)
     fail($sformatf("%0d MSI-X requests missing", msix_expected.size()));
@@ -3725,6 +3862,29 @@ task automatic final_checks();
   for (int port = 0; port < 8; port++)
     if (!g_disk_quiet(port))
       fail($sformatf("disk %0d still has work at the end", port));
+endtask
+
+// Every SQ still created is deleted, and the packet of unknown type behind each
+// delete must be taken within END_DELETE_CYCLES. No command is left, so only a
+// count of the SQ's commands that never fell back to zero can hold db_ready low.
+task automatic delete_every_sq();
+  for (int q = 1; q <= NUM_QUEUES; q++) begin
+    int waited;
+    if (!sq_created[q])
+      continue;
+    db_delete_sq(q);
+    push_beat({4'h0, 60'h0}, 1);
+    waited = 0;
+    while ((db_queue.size() > 0 || db_valid) && waited < END_DELETE_CYCLES) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= END_DELETE_CYCLES) begin
+      fail($sformatf("end of run: packet after the delete of SQ %0d not taken within %0d cycles", q,
+                     END_DELETE_CYCLES));
+      return;
+    end
+  end
 endtask
 
 // Commands dropped by a core reset still run to their end at the disk, untracked.
