@@ -139,6 +139,8 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
      - a doorbell beat offered through the release of ``rst_core_n`` is taken by the second clk_core edge after the release is sampled; the signature offered from the release of ``rst_sata_n`` is taken by the second clk_sata edge
    * - end of run
      - every command has its CQE (or was ended by a core reset or a fatal error), no MSI-X request is missing, every disk is idle. Commands dropped by a core reset still run at their disks, so the bench first waits up to 100,000 clk_core cycles for every disk to have no outstanding tag and no data phase, then 64 more cycles, and only then checks. A disk that is still busy fails the run. Before those checks every SQ still created is deleted, each delete followed by a packet of unknown type that must be taken within 200 cycles. No command is left by then, so only a command count of the SQ that never fell back can hold ``db_ready`` low. The ``queues`` run gives one command to every SQ index that its cases leave unused, so that this covers all 32
+   * - core reset behind read data
+     - in the ``reset_core`` run, a read on every port has sent its data and Set Device Bits, and its data writes wait 3,000 clk_core cycles for responses, when the core reset comes. Reads parked at each disk hold the lower tags, so that the read is on tag (6 + p) % 8 of port p and each of tags 0 to 7 is met once. A read issued on each port after the reset must not take that tag, which stays reserved until the walker reports the old data done. On it the new read would take that done as its own, and the R2 check fails its CQE, since its own data writes are answered 400 cycles late. The run fails if an old read's data write has had its response before the new reads reach their disks, since the case is then not reached
 
 Runs
 ----
@@ -167,8 +169,8 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a 12 KiB read on port 0 whose buffer starts 48 bytes into its page, with an error on its second (chained) list page, so that the rows dropped after the error end inside a burst; a flush among queued writes and reads; flushes that disk 2 answers with ERR, first with ABRT, then with UNC and IDNF together while a second flush follows; ABRT in the NCQ log for one of three tags on disk 1; one flush on every disk behind four one-sector reads and followed by 24 more, one every 200 clk_core cycles, while the disks answer each queued command 100 clk_sata cycles late, so that tags stay outstanding past the flush wait and reads are still queued at each port when it ends; a stray read DMA Setup on every disk for a parked read, between the DMA Setup and the Data FIS of another read; the error sweep below; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
      - R4, R14, flush ordering, failed flushes, the flush wait, a FIS the port does not expect, the port's reaction time after an error FIS
    * - ``reset_core``
-     - traffic on all ports, ``rst_core_n`` for 40 cycles in mid-traffic with an in-phase ``div_sync`` pulse inside it and a doorbell beat offered through the release, queues re-created at new addresses, more traffic
-     - R5, R6 (FIS and phase checks run through the reset)
+     - traffic on all ports, ``rst_core_n`` for 40 cycles in mid-traffic with an in-phase ``div_sync`` pulse inside it and a doorbell beat offered through the release, queues re-created at new addresses, more traffic; then on every port reads parked at the disk and one read whose write responses are held, a second core reset once that read is done at its disk, and one read per port after it
+     - R5, R6 (FIS and phase checks run through the reset), tags reserved across a core reset
    * - ``reset_host``
      - traffic on all ports, ``rst_host_n`` for 40 clk_core cycles in mid-traffic, all AXI transactions dropped by the slave, aborted commands resubmitted, more traffic; then twenty one-sector writes on every port that have moved all their data while the disks hold their Set Device Bits, a second host reset, and the completions let go; then a third host reset with clk_host idle, and traffic after it
      - R5, R7, tags 0 to 19 of every port cut by a host reset after their data phase
@@ -313,4 +315,5 @@ Known misses
 - Over the 32,000-cycle window ``command_interval_cycles`` is 15 at sign-off's seed (14.78 before rounding) and 15 or 16 at seeds 1 to 10 (15.19 on average before rounding, 15.86 at worst), and the coverage build gives the same figure at sign-off's seed. The margin to the bound of 16 is therefore under one cycle at several seeds.
 - The read buffer's wait for the staging banks has no bound in the specification, so the ``axi_rready`` check with no read in flight rests on a bound of seven cycles, one less than the pair hold. Over the twelve runs at seeds 1 to 10 the longest such stretch on the RTL of commit 265c58a was five cycles, once, in ``reset_core`` at seed 2 while both disks of pair 3 sent read data.
 - A held group is released when the count is reached, but a tag whose random phase delay has not run out starts later than the others, so an injected error is not sure to meet every tag of the group outstanding. Over seeds 1 to 10 the UNC case always failed its tag with six outstanding and the IDNF case always during the 12 KiB write phase. The ABRT case had three tags outstanding at nine seeds, but at seed 4 the first read completed before the failing read's delay ran out, so the error aborted one other tag and not two.
+- The reservation of tags across a core reset is judged for one tag on each port (tags 0 to 7 over the eight ports), and only for a read whose Set Device Bits was taken before the reset and whose data done comes after it. Flushes, and tags whose disk completes them after the reset, are not judged.
 - At every core reset of the ``reset_core`` runs over seeds 1 to 10, no command was in the translator's send stage or port registers, so the rule that such commands reserve no tag is not exercised. A tag wrongly reserved would stay so until the next host or sata reset, and no check would see it.

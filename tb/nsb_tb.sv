@@ -3342,6 +3342,97 @@ task automatic test_reset_core();
   setup_queues(8, 32, 32, 1, 2);
   mixed_traffic(3, 8);
   wait_done("after core reset", 60000);
+  core_reset_behind_read_data();
+endtask
+
+// On every port a read has sent its data and its Set Device Bits, and its data
+// writes wait 3,000 clk_core cycles for their responses, when the core reset
+// comes. Reads parked at the disk hold the port's lower tags, so that the read
+// runs on tag (6 + port) % 8 and tags 0 to 7 are each met on one port. The
+// walker still owes that read's data done, so its tag stays reserved and a
+// read issued after the reset must take another. On the reserved tag it would
+// take the old data done as its own, and its CQE would go out ahead of the
+// write responses of its own data, which are slowed to 400 cycles for it.
+task automatic core_reset_behind_read_data();
+  int id;
+  int running[8];
+  int fresh[8];
+  int first;
+  int waited;
+  bit pending;
+  bit ended[int];
+
+  // Commands dropped by the first core reset may still run at the disks.
+  wait_disks_quiet(40000);
+  first = command_count;
+  u_host_memory.b_latency_min = 1500;
+  u_host_memory.b_latency_max = 1500;
+  for (int port = 0; port < 8; port++) begin
+    disk_park_low[port] = next_disk_lba[port];
+    for (int k = 0; k < (6 + port) % 8; k++)
+      submit(id, port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0);
+    disk_park_high[port] = next_disk_lba[port];
+    submit(running[port], port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0);
+    ring(port + 1);
+  end
+  waited = 0;
+  do begin
+    @(posedge clk_core);
+    waited++;
+    pending = 0;
+    for (int port = 0; port < 8; port++)
+      if (cmd_outcome[running[port]] == DONE_NONE)
+        pending = 1;
+  end while (pending && waited < 10000);
+  if (pending)
+    fail("reads ahead of the core reset not done at their disks");
+  wait_cycles(50);
+  core_reset(40);
+  u_host_memory.b_latency_min = 200;
+  u_host_memory.b_latency_max = 200;
+
+  setup_queues(8, 32, 32, 1, 2);
+  for (int port = 0; port < 8; port++) begin
+    submit(fresh[port], port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0);
+    ring(port + 1);
+  end
+  waited = 0;
+  do begin
+    @(posedge clk_core);
+    waited++;
+    pending = 0;
+    for (int port = 0; port < 8; port++)
+      if (!cmd_at_disk[fresh[port]])
+        pending = 1;
+  end while (pending && waited < 5000);
+  for (int port = 0; port < 8; port++)
+    if (!write_awaits_response(buffer_address(running[port], 0)))
+      fail($sformatf("port %0d: the data write of the read ahead of the core reset had its response before the new read reached the disk, so the case is not reached",
+                     port));
+  for (int port = 0; port < 8; port++)
+    disk_park_high[port] = 0;
+  for (int port = 0; port < 8; port++)
+    wait_command(fresh[port], 20000);
+  u_host_memory.b_latency_min = 2;
+  u_host_memory.b_latency_max = 20;
+  wait_done("reads after a core reset behind read data", 40000);
+
+  // The reads dropped by the reset still move their data, behind slow responses.
+  waited = 0;
+  do begin
+    wait_cycles(16);
+    waited += 16;
+    pending = 0;
+    for (int command = first; command < fresh[0]; command++)
+      if (!ended.exists(command)) begin
+        if (command_ended(command))
+          ended[command] = 1;
+        else
+          pending = 1;
+      end
+  end while (pending && waited < 40000);
+  if (pending)
+    fail("reads dropped by the core reset did not move all their data");
 endtask
 
 task automatic test_reset_host();
