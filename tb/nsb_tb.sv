@@ -2369,52 +2369,68 @@ task automatic test_class_round_robin();
                    low_grants[0], low_grants[1]));
 endtask
 
-// Medium SQs 21 to 24 share group 2, and only they hold entries. The grant
-// stalls often while their SQE reads are outstanding, with the class's
-// candidate waiting. Round robin must still take the four in turn: from
-// the ninth fetch on, while all four hold entries, each fetch names the SQ of
-// the fetch four before it. The first two rounds are left out, because the
-// doorbell's fast grant does not move the round robin.
+// Round robin within each class. SQs 1 to 4, 9 to 12, 17 to 20 and 25 to 28,
+// four in each group of eight, are created in one class at a time with eight
+// refused entries each, and only they hold entries. Groups take turns and so
+// do the members of a group, so from the 33rd fetch on, while all sixteen hold
+// entries, each fetch is from the SQ of the fetch sixteen before it. The grant
+// stalls often while the SQE reads are outstanding, so a round robin place that
+// moves in a cycle without a grant breaks the turn. The first two rounds are
+// not judged, because the SQs are rung one at a time and the doorbell's fast
+// grant does not move the round robin.
 task automatic test_class_rotation();
   int id;
-  int order[$];
-  int remaining[4];
-  int checked;
-  db_create_cq(21, 64, queue_memory(64 * 16), 1, 13);
-  for (int q = 21; q <= 24; q++)
-    db_create_sq(q, 16, queue_memory(16 * 64), 21, 2);
-  wait_db_idle();
-  for (int k = 0; k < 12; k++)
-    for (int q = 21; q <= 24; q++)
-      submit(id, q, 8'h7E, 1, 0, 0);
-  fetch_order.delete();
-  fetch_edges.delete();
-  fetch_recording = 1;
-  db_gap_pct = 0;
-  for (int q = 21; q <= 24; q++)
-    ring(q);
-  wait_done("rotation within the medium class", 20000);
-  fetch_recording = 0;
-  db_gap_pct = 10;
-
-  foreach (fetch_order[k])
-    if (fetch_order[k] >= 21 && fetch_order[k] <= 24)
-      order.push_back(fetch_order[k]);
-  remaining = '{12, 12, 12, 12};
-  checked = 0;
-  foreach (order[k]) begin
-    if (k >= 8 && remaining[0] > 0 && remaining[1] > 0 && remaining[2] > 0 && remaining[3] > 0) begin
-      if (order[k] != order[k - 4]) begin
-        fail($sformatf("medium SQs 21 to 24: fetch %0d from SQ %0d, but fetch %0d four before it from SQ %0d", k,
-                       order[k], k - 4, order[k - 4]));
-        return;
-      end
-      checked++;
+  int members[16];
+  for (int k = 0; k < 16; k++)
+    members[k] = 8 * (k / 4) + k % 4 + 1;
+  db_create_cq(21, 256, queue_memory(256 * 16), 1, 13);
+  for (int class_index = 0; class_index < 4; class_index++) begin
+    int order[$];
+    int remaining[int];
+    int checked;
+    foreach (members[k]) begin
+      db_create_sq(members[k], 16, queue_memory(16 * 64), 21, class_index);
+      sq_tail[members[k]] = 0;
     end
-    remaining[order[k] - 21]--;
+    wait_db_idle();
+    for (int round = 0; round < 8; round++)
+      foreach (members[k])
+        submit(id, members[k], 8'h7E, 1, 0, 0);
+    fetch_order.delete();
+    fetch_edges.delete();
+    fetch_recording = 1;
+    db_gap_pct = 0;
+    foreach (members[k])
+      ring(members[k]);
+    wait_done("round robin within a class", 20000);
+    fetch_recording = 0;
+    db_gap_pct = 10;
+
+    foreach (members[k])
+      remaining[members[k]] = 8;
+    foreach (fetch_order[k])
+      if (remaining.exists(fetch_order[k]))
+        order.push_back(fetch_order[k]);
+    checked = 0;
+    foreach (order[k]) begin
+      bit all_hold;
+      all_hold = 1;
+      foreach (members[m])
+        if (remaining[members[m]] == 0)
+          all_hold = 0;
+      if (k >= 32 && all_hold) begin
+        if (order[k] != order[k - 16]) begin
+          fail($sformatf("class %0d: fetch %0d from SQ %0d, but fetch %0d sixteen before it from SQ %0d", class_index,
+                         k, order[k], k - 16, order[k - 16]));
+          return;
+        end
+        checked++;
+      end
+      remaining[order[k]]--;
+    end
+    if (checked < 40)
+      fail($sformatf("class %0d: only %0d fetches judged for the round robin", class_index, checked));
   end
-  if (checked < 30)
-    fail($sformatf("medium SQs 21 to 24: only %0d fetches judged for their rotation", checked));
 endtask
 
 // Reads on ports 0 and 1 have completed at their disks and wait for CQs 28 and
@@ -2435,6 +2451,9 @@ task automatic test_full_cqs_on_two_ports();
   db_create_sq(29, 4, queue_memory(4 * 64), 29, 2);
   db_create_sq(25, 4, queue_memory(4 * 64), 25, 2);
   wait_db_idle();
+  sq_tail[25] = 0;
+  sq_tail[28] = 0;
+  sq_tail[29] = 0;
   cq_hold_head[28] = 1;
   cq_hold_head[29] = 1;
   for (int k = 0; k < 3; k++) begin
