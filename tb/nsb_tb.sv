@@ -9,6 +9,7 @@ localparam int NUM_QUEUES = 32;
 localparam int MAX_COMMANDS = 16384;
 localparam int FLUSH_SLACK_EDGES = 16;      // flush wait counter start and barrier register
 localparam int CLASS_SLACK_FETCHES = 3;
+localparam int END_DELETE_CYCLES = 200;
 localparam int WARMUP_CYCLES = 8000;        // the command rate settles in about 4,000 clk_core cycles
 localparam int WINDOW_CYCLES = 32000;
 
@@ -2179,6 +2180,9 @@ task automatic test_queues();
   test_recreated_sq_grant();
   test_delete_running_commands();
   test_delete_waiting_cqe();
+  test_class_rotation();
+  test_full_cqs_on_two_ports();
+  test_every_sq_index();
 endtask
 
 // Weights 3, 2 and 1 give rounds of four high, three medium and two low grants.
@@ -2356,6 +2360,157 @@ task automatic test_class_round_robin();
   else if (low_grants[0] > low_grants[1] + 1 || low_grants[1] > low_grants[0] + 1)
     fail($sformatf("low SQs 26 and 27 got %0d and %0d grants while high SQs 30 and 17 held entries, expected to alternate",
                    low_grants[0], low_grants[1]));
+endtask
+
+// Round robin within each class. SQs 1 to 4, 9 to 12, 17 to 20 and 25 to 28,
+// four in each group of eight, are created in one class at a time with eight
+// refused entries each, and only they hold entries. Groups take turns and so
+// do the members of a group, so from the 33rd fetch on, while all sixteen hold
+// entries, each fetch is from the SQ of the fetch sixteen before it. The grant
+// stalls often while the SQE reads are outstanding, so a round robin place that
+// moves in a cycle without a grant breaks the turn. The first two rounds are
+// not judged, because the SQs are rung one at a time and the doorbell's fast
+// grant does not move the round robin.
+task automatic test_class_rotation();
+  int id;
+  int members[16];
+  for (int k = 0; k < 16; k++)
+    members[k] = 8 * (k / 4) + k % 4 + 1;
+  db_create_cq(21, 256, queue_memory(256 * 16), 1, 13);
+  for (int class_index = 0; class_index < 4; class_index++) begin
+    int order[$];
+    int remaining[int];
+    int checked;
+    foreach (members[k]) begin
+      db_create_sq(members[k], 16, queue_memory(16 * 64), 21, class_index);
+      sq_tail[members[k]] = 0;
+    end
+    wait_db_idle();
+    for (int round = 0; round < 8; round++)
+      foreach (members[k])
+        submit(id, members[k], 8'h7E, 1, 0, 0);
+    fetch_order.delete();
+    fetch_edges.delete();
+    fetch_recording = 1;
+    db_gap_pct = 0;
+    foreach (members[k])
+      ring(members[k]);
+    wait_done("round robin within a class", 20000);
+    fetch_recording = 0;
+    db_gap_pct = 10;
+
+    foreach (members[k])
+      remaining[members[k]] = 8;
+    foreach (fetch_order[k])
+      if (remaining.exists(fetch_order[k]))
+        order.push_back(fetch_order[k]);
+    checked = 0;
+    foreach (order[k]) begin
+      bit all_hold;
+      all_hold = 1;
+      foreach (members[m])
+        if (remaining[members[m]] == 0)
+          all_hold = 0;
+      if (k >= 32 && all_hold) begin
+        if (order[k] != order[k - 16]) begin
+          fail($sformatf("class %0d: fetch %0d from SQ %0d, but fetch %0d sixteen before it from SQ %0d", class_index,
+                         k, order[k], k - 16, order[k - 16]));
+          return;
+        end
+        checked++;
+      end
+      remaining[order[k]]--;
+    end
+    if (checked < 40)
+      fail($sformatf("class %0d: only %0d fetches judged for the round robin", class_index, checked));
+  end
+endtask
+
+// Reads on ports 0 and 1 have completed at their disks and wait for CQs 28 and
+// 29, whose heads are held with three of their four slots used. A read on port
+// 0 for CQ 25 must then complete, because the two waiting completions must not
+// keep coming back to the pick without a head doorbell. Every doorbell value in
+// this case is below 4, so a post that took the doorbell field for a new head
+// would find it valid for these CQs.
+task automatic test_full_cqs_on_two_ports();
+  int id;
+  int waiting[2];
+  int read;
+  int waited;
+  db_create_cq(28, 4, queue_memory(4 * 16), 1, 14);
+  db_create_cq(29, 4, queue_memory(4 * 16), 1, 15);
+  db_create_cq(25, 4, queue_memory(4 * 16), 1, 16);
+  db_create_sq(28, 4, queue_memory(4 * 64), 28, 2);
+  db_create_sq(29, 4, queue_memory(4 * 64), 29, 2);
+  db_create_sq(25, 4, queue_memory(4 * 64), 25, 2);
+  wait_db_idle();
+  sq_tail[25] = 0;
+  sq_tail[28] = 0;
+  sq_tail[29] = 0;
+  cq_hold_head[28] = 1;
+  cq_hold_head[29] = 1;
+  for (int k = 0; k < 3; k++) begin
+    submit(id, 28, 8'h7D, 1, 0, 0);
+    submit(id, 29, 8'h7D, 1, 0, 0);
+  end
+  ring(28);
+  ring(29);
+  waited = 0;
+  while ((cq_entries[28] < 3 || cq_entries[29] < 3) && waited < 3000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (cq_entries[28] != 3 || cq_entries[29] != 3)
+    fail($sformatf("CQs 28 and 29 took %0d and %0d CQEs, expected 3 each", cq_entries[28], cq_entries[29]));
+
+  submit(waiting[0], 28, 2, 1, fresh_lba(1, 1), 0);
+  submit(waiting[1], 29, 2, 2, fresh_lba(2, 1), 0);
+  ring(28);
+  ring(29);
+  waited = 0;
+  while ((cmd_outcome[waiting[0]] == DONE_NONE || cmd_outcome[waiting[1]] == DONE_NONE) && waited < 6000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  wait_cycles(300);
+  if (cmd_outcome[waiting[0]] == DONE_NONE || cmd_outcome[waiting[1]] == DONE_NONE)
+    fail($sformatf("reads %0d and %0d for full CQs 28 and 29 not done at their disks", waiting[0], waiting[1]));
+
+  submit(read, 25, 2, 1, fresh_lba(1, 1), 0);
+  ring(25);
+  wait_command(read, 3000);
+  if (!cmd_done[read])
+    fail($sformatf("read %0d on port 0 not completed within 3,000 cycles while reads on ports 0 and 1 wait for full CQs (at disk %b)",
+                   read, cmd_at_disk[read]));
+  for (int q = 28; q <= 29; q++) begin
+    cq_hold_head[q] = 0;
+    cq_head[q] = cq_tail[q];
+    db_cq_head(q, cq_head[q]);
+  end
+  wait_done("completions waiting for full CQs on two ports", 20000);
+endtask
+
+// SQs that no case of this run has used get one command each, so that the
+// deletes at the end of the run meet the command count of every SQ index.
+task automatic test_every_sq_index();
+  int id;
+  bit used[NUM_QUEUES + 1];
+  for (int q = 0; q <= NUM_QUEUES; q++)
+    used[q] = 0;
+  for (int command = 0; command < command_count; command++)
+    used[cmd_sq[command]] = 1;
+  for (int q = 1; q <= NUM_QUEUES; q++) begin
+    if (used[q])
+      continue;
+    if (!sq_created[q]) begin
+      db_create_sq(q, 2, queue_memory(2 * 64), 32, 2);
+      wait_db_idle();
+      sq_tail[q] = 0;
+    end
+    submit(id, q, 8'h7C, 1, 0, 0);
+    ring(q);
+  end
+  wait_done("one command on every other SQ", 20000);
 endtask
 
 // CQ 15 has one usable slot and its head is held, so the second refused
@@ -3200,6 +3355,97 @@ task automatic test_reset_core();
   setup_queues(8, 32, 32, 1, 2);
   mixed_traffic(3, 8);
   wait_done("after core reset", 60000);
+  core_reset_behind_read_data();
+endtask
+
+// On every port a read has sent its data and its Set Device Bits, and its data
+// writes wait 3,000 clk_core cycles for their responses, when the core reset
+// comes. Reads parked at the disk hold the port's lower tags, so that the read
+// runs on tag (6 + port) % 8 and tags 0 to 7 are each met on one port. The
+// walker still owes that read's data done, so its tag stays reserved and a
+// read issued after the reset must take another. On the reserved tag it would
+// take the old data done as its own, and its CQE would go out ahead of the
+// write responses of its own data, which are slowed to 400 cycles for it.
+task automatic core_reset_behind_read_data();
+  int id;
+  int running[8];
+  int fresh[8];
+  int first;
+  int waited;
+  bit pending;
+  bit ended[int];
+
+  // Commands dropped by the first core reset may still run at the disks.
+  wait_disks_quiet(40000);
+  first = command_count;
+  u_host_memory.b_latency_min = 1500;
+  u_host_memory.b_latency_max = 1500;
+  for (int port = 0; port < 8; port++) begin
+    disk_park_low[port] = next_disk_lba[port];
+    for (int k = 0; k < (6 + port) % 8; k++)
+      submit(id, port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0);
+    disk_park_high[port] = next_disk_lba[port];
+    submit(running[port], port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0);
+    ring(port + 1);
+  end
+  waited = 0;
+  do begin
+    @(posedge clk_core);
+    waited++;
+    pending = 0;
+    for (int port = 0; port < 8; port++)
+      if (cmd_outcome[running[port]] == DONE_NONE)
+        pending = 1;
+  end while (pending && waited < 10000);
+  if (pending)
+    fail("reads ahead of the core reset not done at their disks");
+  wait_cycles(50);
+  core_reset(40);
+  u_host_memory.b_latency_min = 200;
+  u_host_memory.b_latency_max = 200;
+
+  setup_queues(8, 32, 32, 1, 2);
+  for (int port = 0; port < 8; port++) begin
+    submit(fresh[port], port + 1, 2, port + 1, fresh_lba(port + 1, 1), 0);
+    ring(port + 1);
+  end
+  waited = 0;
+  do begin
+    @(posedge clk_core);
+    waited++;
+    pending = 0;
+    for (int port = 0; port < 8; port++)
+      if (!cmd_at_disk[fresh[port]])
+        pending = 1;
+  end while (pending && waited < 5000);
+  for (int port = 0; port < 8; port++)
+    if (!write_awaits_response(buffer_address(running[port], 0)))
+      fail($sformatf("port %0d: the data write of the read ahead of the core reset had its response before the new read reached the disk, so the case is not reached",
+                     port));
+  for (int port = 0; port < 8; port++)
+    disk_park_high[port] = 0;
+  for (int port = 0; port < 8; port++)
+    wait_command(fresh[port], 20000);
+  u_host_memory.b_latency_min = 2;
+  u_host_memory.b_latency_max = 20;
+  wait_done("reads after a core reset behind read data", 40000);
+
+  // The reads dropped by the reset still move their data, behind slow responses.
+  waited = 0;
+  do begin
+    wait_cycles(16);
+    waited += 16;
+    pending = 0;
+    for (int command = first; command < fresh[0]; command++)
+      if (!ended.exists(command)) begin
+        if (command_ended(command))
+          ended[command] = 1;
+        else
+          pending = 1;
+      end
+  end while (pending && waited < 40000);
+  if (pending)
+    fail("reads dropped by the core reset did not move all their data");
 endtask
 
 task automatic test_reset_host();
@@ -3741,6 +3987,7 @@ end
 task automatic final_checks();
   wait_done("end of run", 100000);
   wait_disks_quiet(100000);
+  delete_every_sq();
   wait_cycles(64);
   if (msix_expected.size() != 0)
     fail($sformatf("%0d MSI-X requests missing", msix_expected.size()));
@@ -3751,6 +3998,29 @@ task automatic final_checks();
   for (int port = 0; port < 8; port++)
     if (!g_disk_quiet(port))
       fail($sformatf("disk %0d still has work at the end", port));
+endtask
+
+// Every SQ still created is deleted, and the packet of unknown type behind each
+// delete must be taken within END_DELETE_CYCLES. No command is left, so only a
+// count of the SQ's commands that never fell back to zero can hold db_ready low.
+task automatic delete_every_sq();
+  for (int q = 1; q <= NUM_QUEUES; q++) begin
+    int waited;
+    if (!sq_created[q])
+      continue;
+    db_delete_sq(q);
+    push_beat({4'h0, 60'h0}, 1);
+    waited = 0;
+    while ((db_queue.size() > 0 || db_valid) && waited < END_DELETE_CYCLES) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= END_DELETE_CYCLES) begin
+      fail($sformatf("end of run: packet after the delete of SQ %0d not taken within %0d cycles", q,
+                     END_DELETE_CYCLES));
+      return;
+    end
+  end
 endtask
 
 // Commands dropped by a core reset still run to their end at the disk, untracked.
