@@ -195,7 +195,7 @@ A command that fails a check completes at once with the status given. It reaches
    * - for read and write, the last disk sector is below 2^48
      - 0, 80h LBA Out of Range, 1
 
-Until its CQE is written, such a command holds one of the disk tags described below, taken from the ports in turn among those with a tag free, whether or not a port has a signature. Its completion therefore waits for a full CQ as any other does, and the block goes on taking entries. While no port has a free tag, the command waits in the translator.
+Until its CQE is written, such a command holds one of the disk tags described below, taken from the ports in turn among those with a tag free, whether or not a port has a signature. Its completion therefore waits for a full CQ as any other does, and the block goes on taking entries. While no port has a free tag, the command waits in the translator, unless its SQ is deleted, which discards it.
 
 Disks use 512-byte sectors. A namespace with 4 KiB logical blocks is scaled by eight: the disk LBA is SLBA x 8 and the sector count (NLB + 1) x 8. The 16-byte PRP alignment is a limit of this block, narrower than the dword alignment that NVMe allows, and the firmware reports it to the host.
 
@@ -203,7 +203,7 @@ Data pointers follow the NVM Express Base Specification, section 4.3, with a 4 K
 
 A delete packet ends the SQ's fetches. Number the clk_core edge that takes the packet's beat as edge D. Reads of entries that were granted before edge D can still be issued on AR after it, each once and in slot order, for entries up to the last tail taken before edge D. An entry whose SQE data (the last R beat of its read) is taken at edge D or later is discarded: it reaches no port, gets no CQE, and an error response to its read raises no fatal error. An entry whose data was taken before edge D either runs as a command or is discarded in the same way. The same holds if the SQ is created again before those reads return, since their entries belong to the deleted queue.
 
-From edge D on, commands of the SQ still run at their disks and move their data, but get no CQE and no MSI-X request, unless their CQE asked for a CQ slot at edge D or earlier and got one. ``db_ready`` is low from edge D until each of these commands has ended, with its data and CQE writes answered or its completion dropped, so the next packet is taken only then. The firmware completes the Delete I/O Submission Queue command once a packet that it sent after the delete has been taken (one of unknown type will do). The wait needs no CQ space and no head doorbell. It ends once the disks have completed the commands, the host has answered their writes and ``msix_ready`` has taken the MSI-X requests ahead of them. A create I/O SQ packet first ends the SQ as a delete does, with edge D the edge that takes its last beat, and the new SQ takes effect once the old commands have ended. A command whose CQ is deleted while its SQ remains waits as for a full CQ. A delete of the SQ drops it. If a CQ with that identifier is created first, the CQE is written there, at the latest after the next CQ head doorbell that takes effect.
+From edge D on, commands of the SQ still run at their disks and move their data, but get no CQE and no MSI-X request, unless their CQE asked for a CQ slot at edge D or earlier and got one. ``db_ready`` is low from edge D until each of these commands has ended, with its data and CQE writes answered or its completion dropped, so the next packet is taken only then. The firmware completes the Delete I/O Submission Queue command once a packet that it sent after the delete has been taken (one of unknown type will do). The wait needs no CQ space and no head doorbell, even while every tag is held by completions that wait for a full CQ. It ends once the disks have completed the commands, the host has answered their writes and ``msix_ready`` has taken the MSI-X requests ahead of them. A create I/O SQ packet first ends the SQ as a delete does, with edge D the edge that takes its last beat, and the new SQ takes effect once the old commands have ended. A command whose CQ is deleted while its SQ remains waits as for a full CQ. A delete of the SQ drops it. If a CQ with that identifier is created first, the CQE is written there, at the latest after the next CQ head doorbell that takes effect.
 
 An entry read after the delete must not run, because the host frees the SQ's memory once the Delete I/O Submission Queue command completes (notes *NVM Express - Admin Command Set*, section *Delete I/O Submission Queue command (OPC 00h) & Delete I/O Completion Queue command (OPC 04h)*). A read granted before the delete can still return after the firmware has completed that command, so it may return whatever the host has written there since.
 

@@ -206,6 +206,7 @@ module nsb #(
     wire [5:0]  record_completion_queue;
     wire        record_stale;
     wire        record_pop;
+    wire        taken_ended;
     wire        rewind_valid;
     wire        rewind_ready;
     wire [5:0]  rewind_queue;
@@ -247,6 +248,7 @@ module nsb #(
         .record_completion_queue (record_completion_queue),
         .record_stale            (record_stale),
         .record_pop              (record_pop),
+        .taken_ended             (taken_ended),
         .rewind_valid            (rewind_valid),
         .rewind_ready            (rewind_ready),
         .rewind_queue            (rewind_queue),
@@ -341,6 +343,7 @@ module nsb #(
         .record_completion_queue (record_completion_queue),
         .record_stale            (record_stale),
         .record_pop              (record_pop),
+        .taken_ended             (taken_ended),
         .rewind_valid            (rewind_valid),
         .rewind_ready            (rewind_ready),
         .rewind_queue            (rewind_queue),

@@ -40,6 +40,7 @@ module nsb_arbiter #(
     output     [5:0]  record_completion_queue,
     output            record_stale,
     input             record_pop,
+    output reg        taken_ended,           // the SQ of the last popped record has ended
 
     // REWIND
     input             rewind_valid,
@@ -211,7 +212,6 @@ module nsb_arbiter #(
     // record's SQ since the pop voids the rewind, because the head and mask
     // that it would write now belong to the queue created next.
     reg [5:0] taken_queue;
-    reg       taken_ended;
 
     always @(posedge clock) begin
         if (record_pop) begin

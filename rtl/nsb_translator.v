@@ -18,6 +18,7 @@ module nsb_translator #(
     input      [5:0]             record_completion_queue,
     input                        record_stale,
     output                       record_pop,
+    input                        taken_ended,         // the entry's SQ has ended since its pop
 
     // REWIND
     output                       rewind_valid,
@@ -305,12 +306,17 @@ module nsb_translator #(
     // A refused command finds no tag only while all 256 are in use, and it
     // then looks again rather than going back to its SQ, because its SQ's
     // wake-up waits for a port signature that it does not need.
+    // An entry of an ended SQ that finds no tag is discarded at once. It
+    // would get no CQE, and the tags can all wait for a CQ head doorbell
+    // that the stream holds back until the SQ's delete has drained.
     wire deciding = entry_state == ENTRY_DECIDE;
     wire refusing = deciding & (refusal != REFUSAL_NONE);
     wire send_idle;
     wire issuing = deciding & send_idle & (refusing ? refuse_available : tag_available);
-    wire dropping = deciding & ~refusing & ~tag_available;
-    wire retrying = refusing & ~refuse_available;
+    wire tagless = deciding & ~(refusing ? refuse_available : tag_available);
+    wire discarding = tagless & taken_ended;
+    wire dropping = tagless & ~refusing & ~taken_ended;
+    wire retrying = tagless & refusing & ~taken_ended;
     wire consumed = issuing;
 
     always @(posedge clock) begin
@@ -342,7 +348,7 @@ module nsb_translator #(
                         entry_state <= ENTRY_LIMITS;
                     end else if (dropping) begin
                         entry_state <= ENTRY_REWIND;
-                    end else if (issuing) begin
+                    end else if (issuing | discarding) begin
                         entry_state <= ENTRY_IDLE;
                     end
                 end
