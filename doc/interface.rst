@@ -82,7 +82,7 @@ Each reset is synchronous to its own domain, active low, and must be held for at
    * - reset alone
      - effect
    * - ``rst_core_n``
-     - Deletes every queue and clears the namespace map and the controller settings. Doorbells for a queue that is not created are ignored, so the firmware re-creates the queues, with their pointers and phase at the start values. Commands already at a port run to their end at the disk. Their completions are discarded without a CQE, and their tags are freed before reuse. AXI transactions already issued complete and their results are dropped.
+     - Deletes every queue and clears the namespace map and the controller settings. Doorbells for a queue that is not created are ignored, so the firmware re-creates the queues, with their pointers and phase at the start values. Commands already at a port run to their end at the disk. Their completions are discarded without a CQE. Such a command's tag is given to a new command only once the disk has completed the old one and any data phase that the disk started for it has ended, even if a host reset comes in between. AXI transactions already issued complete and their results are dropped.
    * - ``rst_host_n``
      - Asserted together with the reset of the PCIe controller's AXI port, so every outstanding AXI transaction is dropped on both sides. SQEs whose fetch was outstanding are fetched again once clk_host runs. A command whose data phase was cut completes with the status Command Abort Requested and DNR clear, so the host can retry it. The disk still receives or sends its whole data phase: data from the disk is dropped, and data to the disk is sent as zeros, which the retried write overwrites. A CQE write whose write response had not been taken on the clk_core side before the reset is issued again, to the same slot with the same content, so the host can see one entry written twice.
    * - ``rst_sata_n``

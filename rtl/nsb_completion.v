@@ -301,6 +301,19 @@ module nsb_completion #(
             wire drop_lost = drop_ended & context_valid[tag] & aborted[tag] & port_seen[tag];
             wire sata_cut = sata_reset & context_valid[tag] & ~port_seen[tag];
 
+            // A core reset keeps the tag of a launched command reserved until
+            // its port completion and, if that says a phase word was queued,
+            // its data done, because a reused tag would take either as its own.
+            // The reserved tag keeps port_seen and data_seen for this. A host
+            // reset ends the wait for the done only, since a phase that the
+            // disk starts after it still runs in the walker and reports one.
+            wire held_over = context_valid[tag] & ~unsent[tag] & ~(port_seen[tag] & (is_flush[tag] | data_seen[tag]));
+            wire port_now = port_seen[tag] | port_hit[tag];
+            wire data_now = data_seen[tag] | done_hit[tag];
+            wire last_event = port_now & (host_reset | is_flush[tag] | data_now | (port_hit[tag] & ~port_event_phase));
+            wire reserving = reserved[tag] | (reset & held_over);
+            wire reserved_next = reserving & ~(drop_ended | cancel_hit[tag] | last_event);
+
             // Next state
             wire clear = reset | allocate_hit[tag];
 
@@ -316,25 +329,18 @@ module nsb_completion #(
             wire       context_valid_next = ~reset & (allocate_hit[tag] | (context_valid[tag] & ~free_hit[tag]));
             wire       is_flush_next = (allocate_hit[tag] & allocate_flush) | (~allocate_hit[tag] & is_flush[tag]);
             wire       port_refused = allocate_hit[tag] & refused;
-            wire       port_seen_next = port_refused | port_abort | port_take | (port_keep & port_seen[tag]);
+            wire       port_seen_next = port_refused | port_abort | port_take | (port_keep & port_seen[tag]) | (reserving & port_now);
             wire [2:0] port_outcome_next = ({3{port_refused}} & allocate_refusal)
                                          | ({3{port_abort}} & OUTCOME_ABORTED)
                                          | ({3{port_take}} & port_event_outcome)
                                          | ({3{port_keep}} & port_outcome_code[3*tag +: 3]);
-            wire       data_seen_next = ~clear & (data_end | data_seen[tag]);
+            wire       data_seen_next = (~clear & (data_end | data_seen[tag])) | (reserving & data_now);
             // A phase that the disk starts after a host reset runs without
             // its context, and its error bit does not replace the abort.
             wire       data_error_next = ~clear & ((done_taken & done_event_error & ~aborted[tag]) | data_error[tag]);
             wire       aborted_next = ~clear & (cancel_hit[tag] | reset_cut | aborted[tag]);
             wire       picked_next = (~clear & pick_hit[tag]) | (pick_keep & picked[tag]);
             wire       blocked_next = block_keep & (block_hit[tag] | blocked[tag]);
-
-            // A core reset keeps the tag of a launched command reserved until
-            // its last event, because a read's data done can follow its port
-            // completion and a reused tag would take it as its own.
-            wire held_over = context_valid[tag] & ~unsent[tag] & (is_flush[tag] ? ~port_seen[tag] : ~data_seen[tag]);
-            wire last_event = done_hit[tag] | (port_hit[tag] & (is_flush[tag] | ~port_event_phase));
-            wire reserved_next = ~(host_reset | drop_ended | last_event) & (reserved[tag] | (reset & held_over));
 
             always @(posedge clock) begin
                 if (load) begin

@@ -568,7 +568,7 @@ module nsb_translator #(
 
     generate
         for (port = 0; port < 8; port = port + 1) begin : unsent_slot
-            assign held_unsent[32*port +: 32] = held_valid[port] ? (32'd1 << command_data[72*port +: 5]) : 32'd0;
+            assign held_unsent[32*port +: 32] = (held_valid[port] | cancel_waiting[port]) ? (32'd1 << command_data[72*port +: 5]) : 32'd0;
         end
     endgenerate
 
