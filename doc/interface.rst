@@ -256,8 +256,10 @@ A read's CQE is written only after the write response of the last data beat of t
 When outcomes meet, the CQE reports the first of:
 
 - the port's status, which is a disk error, or Command Abort Requested for a command discarded in NCQ recovery or lost in a sata reset
-- Data Transfer Error
+- Data Transfer Error, if the data transfer with the error had ended before a host or sata reset cut the command
 - Command Abort Requested for a command cut by a host reset, or by a sata reset after its disk had completed it
+
+A data transfer ends with its last AXI response: the write response of a read's last data write, or the last read beat of a write's data or PRP list. An error in a transfer that a reset cuts before its end is not reported, because the abort already lets the host retry the command. The block sees the last response a few cycles after it is given, so a reset that comes just after it can give either status.
 
 MSI-X and fatal errors
 ----------------------

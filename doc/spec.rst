@@ -139,7 +139,7 @@ The rules below complete the plan where it left a choice open.
 - The main gates stay open for 16 clk_core cycles after the last busy or wake bit falls, because a gate that closed two cycles after a crossing went idle could swallow the edge on which an AXI handshake completed.
 - The arbiter picks in two levels: a registered candidate per group of eight queues and class, then round robin over the groups. Weighted round robin gives each class weight + 1 credits, reloaded when no class that has credit has a candidate. A queue is granted at most every other cycle, and the arbiter launches a fetch only while fewer than six fetches wait for their returns, so no fetch waits on the clk_host side across a core reset. When no queue has a candidate and the grant stage is empty, a doorbell is granted in the cycle its tail is written, so tail update and grant share one cycle of the budget above. With clk_host stopped, the doorbell latency is then 9 clk_core cycles for a beat taken between clk_host edges and 10 for one taken on a clk_host edge, because AR changes only after a clk_host edge. While clk_host still runs from earlier work, the fetch does not wait for its main gate to open and the latency is two cycles shorter.
 - The translator takes the lowest tag that is free in its own bitmap and in the port's ``tag_busy``, and that the poster has not reserved. A flush takes a tag and sends no tag context. A command that fails a check takes a tag as well, and the poster sets its port completion from the allocation, so its CQE waits for a full CQ like the others and the in-order translator goes on. It writes only its record and needs no port signature. Such tags are taken from the ports in turn, so that many refused commands waiting for one full CQ do not use up the tags of a single port, and while all 256 are in use the translator looks again. An entry whose SQ has been deleted or created again since the arbiter handed it over, and that finds no tag, is discarded instead of looking again or going back to its SQ. Otherwise every tag could be held by completions for a full CQ whose head doorbell waits behind the delete. A command not yet sent to its port when that port's domain (or, for reads and writes, clk_host) is reset completes with Command Abort Requested.
-- The poster keeps a three-bit outcome per tag. A port error wins over a data error, which wins over an abort. Completions for a full CQ wait, and are tried again when a CQ head doorbell arrives. Up to eight CQEs and eight MSI-X requests can wait.
+- The poster keeps a three-bit outcome per tag. A port error wins over a data error, which wins over an abort. A data done's error bit is dropped once the tag is aborted, so a transfer that a reset cut before its done reports the abort. Completions for a full CQ wait, and are tried again when a CQ head doorbell arrives. Up to eight CQEs and eight MSI-X requests can wait.
 - The AXI master puts a fetch straight into the AR register, so ARs issue at most every second clk_host cycle. Fetches have priority on AR and CQE writes on AW. The eight-cycle ``axi_rready`` hold applies only to a pair that has reads outstanding, and only while no read burst is under way.
 - The walker keeps a context-present bit per tag. A data phase whose tag has no context is ended with the error bit, its receive data dropped and its transmit data sent as zeros, so stale PRP entries are never used. The first four list entries are prefetched when the context arrives. After a list read error the rest of the phase is zero-filled or dropped.
 - A port takes the first complete D2H Register FIS after reset as the signature and drops other FISes before it. Reads and writes wait in two eight-deep queues, one for each kind, and flushes in a 32-bit mask. The port batches flushes as ``interface.rst`` describes (eight pending, or 511 clk_sata cycles), because a flush that drained the port at once left its queue full for most of the workload and held the in-order translator. A flush answered with ERR completes with the mapped status and starts no log read. When UNC and IDNF are both set, UNC wins. Tags set in a Set Device Bits FIS that also carries ERR still complete as successes.
