@@ -119,6 +119,12 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
      - in the ``queues`` run, SQ 14 is deleted and created again while its SQE reads are answered 1,200 clk_core cycles late, so that its next grant waits. The read in slot 0 of the new queue completes within 4,000 cycles with SQ head 1, and the entry after it reports head 2. The create must be taken while reads of the deleted queue are still outstanding, or the case is not reached and the run fails
    * - deleted SQ with commands in flight
      - in the ``queues`` run, six reads and writes of SQ 18 wait at disk 3 when SQ 18 and CQ 18 are deleted and created again, and a write's CQE of SQ 19 waits on AW (``axi_awready`` held low for 400 cycles) when SQ 19 is deleted and created again. The packet after a delete is taken only once every command of the SQ has ended at the ports (disk done, read data in memory with its write responses, CQE written). The six commands of SQ 18 get no CQE. The CQE of SQ 19's write, offered before the delete, is written before the create is taken, so no CQE reports the deleted queue's head for the new SQ 19
+   * - delete with every tag held
+     - in the ``queues`` run, the packet after the delete of SQ 29 is taken within 2,000 clk_core cycles while its refused entry has found no tag and the head of the full CQ 28 is held, and the packet after the delete of SQ 28 within 8,000 cycles with the head still held
+   * - reserved tag across a host reset
+     - in the ``reset_core`` and ``reset_host`` runs, the read on port 0 after the old read's data phase has run completes with success, and its CQE follows the write responses of its data
+   * - AXI error cut by a sata reset
+     - in the ``reset_sata`` run, the 1 KiB read with an error response, cut before the response of its last data write, completes with Command Abort Requested, as the outcome order of ``interface.rst`` gives
    * - priority classes
      - in the ``queues`` run, over 63 fetches after the first round, high, medium and low SQs with weights 3, 2 and 1 get 28, 21 and 14 fetches, each within 3. After an urgent doorbell is taken, the urgent SQ is fetched within the next four fetches and then at least every other fetch until it is empty, because a queue is granted at most every other cycle. With weights 7, 0 and 0, low SQs 26 and 27 in the group of eight of high SQ 30 get fetch counts within one of each other while high SQs 30 and 17 hold entries
    * - SQ head in CQE
@@ -160,8 +166,8 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - MDTS 2 (16 KiB) with 512 B (ports 0 and 2) and 4 KiB (ports 1 and 3) namespaces: PRP1 only, PRP1 and PRP2, a list, chained lists (the list starts 16 bytes before a page end), offsets from 16 bytes up, written and read back; four writes of 5 to 8 sectors on port 4 whose buffers start 16 bytes past a 32-byte line, with disk 4 taking a dword in only a quarter of its cycles and the host answering reads within two clk_host cycles, so that the last one-row beat meets a transmit ring with one free row; one block over MDTS at each size; invalid opcode, PSDT, namespace, unaligned PRP1, an LBA past 2^48 and a namespace detached after use; with MDTS 0, reads of 65,536 disk sectors at both sizes and one 4 KiB block more
      - R9, R13, the command checks
    * - ``queues``
-     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0; SQ 20 deleted in the beat after its tail doorbell, so that the doorbell's fetch is granted before the delete and its SQE comes back after it; low SQs 26 and 27 beside high SQ 30; an invalid command held behind the full CQ 15; SQ 14 deleted and created again while its next grant waits for slow SQE reads; SQ 18 deleted with six commands at disk 3, and SQ 19 with a CQE waiting on AW
-     - R1, R3, R9, the SQ head per SQ, the priority classes, round robin within a class, completions for other CQs past a full one, a delete that meets a granted fetch, an SQ created again over a waiting grant, a delete with commands in flight
+     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0; SQ 20 deleted in the beat after its tail doorbell, so that the doorbell's fetch is granted before the delete and its SQE comes back after it; low SQs 26 and 27 beside high SQ 30; an invalid command held behind the full CQ 15; SQ 14 deleted and created again while its next grant waits for slow SQE reads; SQ 18 deleted with six commands at disk 3, and SQ 19 with a CQE waiting on AW; SQ 29 deleted while its refused entry waits for a tag and every tag is held by a command of SQ 28 waiting for the full CQ 28, first with 256 refused commands and then with 256 flushes, and SQ 28 deleted after it
+     - R1, R3, R9, D2, the SQ head per SQ, the priority classes, round robin within a class, completions for other CQs past a full one, a delete that meets a granted fetch, an SQ created again over a waiting grant, a delete with commands in flight, a delete while every tag waits for a full CQ
    * - ``tags``
      - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; twenty reads parked on disk 6 (tags 0 to 19), then four single reads that each take tag 20 with the CQ head held, each due within 6,000 clk_core cycles; 33 rounds of one flush per port, each on its own SQ whose two-entry CQ takes one CQE and then stays full, so that every flush after the first completes at its disk and waits for its CQE with its tag free at the port, which walks every port through tags 0 to 31; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
      - 32 tags and more, no deadlock, a port without signature, a reused tag that no head doorbell follows, no tag given out again before its CQE
@@ -169,14 +175,14 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a 12 KiB read on port 0 whose buffer starts 48 bytes into its page, with an error on its second (chained) list page, so that the rows dropped after the error end inside a burst; a flush among queued writes and reads; flushes that disk 2 answers with ERR, first with ABRT, then with UNC and IDNF together while a second flush follows; ABRT in the NCQ log for one of three tags on disk 1; one flush on every disk behind four one-sector reads and followed by 24 more, one every 200 clk_core cycles, while the disks answer each queued command 100 clk_sata cycles late, so that tags stay outstanding past the flush wait and reads are still queued at each port when it ends; a stray read DMA Setup on every disk for a parked read, between the DMA Setup and the Data FIS of another read; the error sweep below; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
      - R4, R14, flush ordering, failed flushes, the flush wait, a FIS the port does not expect, the port's reaction time after an error FIS
    * - ``reset_core``
-     - traffic on all ports, ``rst_core_n`` for 40 cycles in mid-traffic with an in-phase ``div_sync`` pulse inside it and a doorbell beat offered through the release, queues re-created at new addresses, more traffic
-     - R5, R6 (FIS and phase checks run through the reset)
+     - traffic on all ports, ``rst_core_n`` for 40 cycles in mid-traffic with an in-phase ``div_sync`` pulse inside it and a doorbell beat offered through the release, queues re-created at new addresses, more traffic; then a read parked at disk 0 across a core and host reset asserted together, whose data phase runs after the reset while AW is held, and a new read on port 0
+     - R5, R6 (FIS and phase checks run through the reset), T1
    * - ``reset_host``
-     - traffic on all ports, ``rst_host_n`` for 40 clk_core cycles in mid-traffic, all AXI transactions dropped by the slave, aborted commands resubmitted, more traffic; then twenty one-sector writes on every port that have moved all their data while the disks hold their Set Device Bits, a second host reset, and the completions let go; then a third host reset with clk_host idle, and traffic after it
-     - R5, R7, tags 0 to 19 of every port cut by a host reset after their data phase
+     - traffic on all ports, ``rst_host_n`` for 40 clk_core cycles in mid-traffic, all AXI transactions dropped by the slave, aborted commands resubmitted, more traffic; then twenty one-sector writes on every port that have moved all their data while the disks hold their Set Device Bits, a second host reset, and the completions let go; then a third host reset with clk_host idle, and traffic after it; then the read parked at disk 0 of ``reset_core`` with a core reset and, 50 cycles later, a host reset
+     - R5, R7, T1, tags 0 to 19 of every port cut by a host reset after their data phase
    * - ``reset_sata``
-     - traffic on all ports, ``rst_sata_n`` for 40 clk_core cycles in mid-traffic, signatures from the first cycle after it, aborted commands resubmitted, more traffic; then a second sata reset with clk_sata idle, and traffic after it
-     - R5, R7
+     - traffic on all ports, ``rst_sata_n`` for 40 clk_core cycles in mid-traffic, signatures from the first cycle after it, aborted commands resubmitted, more traffic; then a second sata reset with clk_sata idle, and traffic after it; then a read whose last data write waits 300 cycles for its response when a sata reset comes, and a 1 KiB read with an error response to its first data write, completed by its disk, cut the same way
+     - R5, R7, T2
    * - ``bursts``
      - six 8 KiB writes each on ports 0 and 1 (one staging pair), then on ports 4 and 5, with a slave that answers at once and serves R bursts of one pair back to back, so that many reads are in flight for one pair; then two rounds of one-sector writes, one port at a time, so that each write's data burst is the only read in flight; then eight one-sector writes on each of ports 2 to 5 with the beats of different IDs interleaved one by one and reads due 6 to 16 clk_host cycles after AR; then a 4 KiB write on each of ports 0 to 3 with the beats interleaved and the pair whose burst just ended served first, so that its beats meet another burst under way. Fails on any FIS stall and on an R burst for the same pair taken within eight clk_host cycles of the last while no burst is under way
      - R8, the pair hold applied only with reads outstanding and never inside a burst
@@ -316,4 +322,6 @@ Known misses
 - Over the 32,000-cycle window ``command_interval_cycles`` is 15 at sign-off's seed (14.78 before rounding) and 15 or 16 at seeds 1 to 10 (15.19 on average before rounding, 15.86 at worst), and the coverage build gives the same figure at sign-off's seed. The margin to the bound of 16 is therefore under one cycle at several seeds.
 - The read buffer's wait for the staging banks has no bound in the specification, so the ``axi_rready`` check with no read in flight rests on a bound of seven cycles, one less than the pair hold. Over the twelve runs at seeds 1 to 10 the longest such stretch on the RTL of commit 265c58a was five cycles, once, in ``reset_core`` at seed 2 while both disks of pair 3 sent read data.
 - A held group is released when the count is reached, but a tag whose random phase delay has not run out starts later than the others, so an injected error is not sure to meet every tag of the group outstanding. Over seeds 1 to 10 the UNC case always failed its tag with six outstanding and the IDNF case always during the 12 KiB write phase. The ABRT case had three tags outstanding at nine seeds, but at seed 4 the first read completed before the failing read's delay ran out, so the error aborted one other tag and not two.
-- At every core reset of the ``reset_core`` runs over seeds 1 to 10, no command was in the translator's send stage or port registers, so the rule that such commands reserve no tag is not exercised. A tag wrongly reserved would stay so until the next host or sata reset, and no check would see it.
+- At every core reset of the ``reset_core`` runs over seeds 1 to 10, no command was in the translator's send stage or port registers, so the rule that such commands reserve no tag is not exercised. A tag wrongly reserved would stay so until the next sata reset, and no check would see it.
+- Reserved tags are exercised only for a read whose data phase starts after the resets. A write whose data done came before the core reset, so that the tag waits for its port completion alone, and a command whose host reset cancel is pending at a core reset are not set up. A tag that stayed reserved for good would cost the port one tag and would not be seen.
+- For an AXI error cut by a sata reset only the order with the reset before the last data response is checked. Which status a reset just after that response gives is left free, and is not checked.

@@ -2179,6 +2179,8 @@ task automatic test_queues();
   test_recreated_sq_grant();
   test_delete_running_commands();
   test_delete_waiting_cqe();
+  delete_with_tags_held(0);
+  delete_with_tags_held(1);
 endtask
 
 // Weights 3, 2 and 1 give rounds of four high, three medium and two low grants.
@@ -2669,6 +2671,86 @@ task automatic test_delete_waiting_cqe();
                    cmd_done[write] ? "completed" : "not completed", fresh.size()));
   close_without_cqe(write);
   wait_done("SQ deleted with a CQE waiting on AW", 20000);
+endtask
+
+// SQ 29 is deleted while its refused entry waits in the translator for a tag.
+// Every tag is held by a command of SQ 28, refused or a flush, whose CQE waits
+// for CQ 28 (one usable slot, head held). The packet after the delete must be
+// taken with the head still held. SQ 28 is then deleted, which drops its
+// waiting completions with the head still held.
+task automatic delete_with_tags_held(bit flushes);
+  int id;
+  int first;
+  int entry;
+  int waited;
+  string holder;
+  holder = flushes ? "flushes" : "refused commands";
+  db_settings(0, 0, 0, 7);
+  db_create_cq(28, 2, queue_memory(2 * 16), 0, 0);
+  db_create_cq(29, 16, queue_memory(16 * 16), 0, 0);
+  db_create_sq(28, 512, queue_memory(512 * 64), 28, 2);
+  db_create_sq(29, 16, queue_memory(16 * 64), 29, 2);
+  wait_db_idle();
+  sq_tail[28] = 0;
+  sq_tail[29] = 0;
+  cq_hold_head[28] = 1;
+  submit(id, 28, 8'h55, 1, 0, 0);
+  ring(28);
+  wait_command(id, 2000);
+
+  // 256 holders, 32 for each port when they are flushes
+  first = command_count;
+  for (int k = 0; k < 256; k++)
+    submit(id, 28, flushes ? 0 : 8'h55, 1 + k % 8, 0, 0);
+  ring(28);
+  waited = 0;
+  while (cmd_fetches[id] == 0 && waited < 8000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  wait_cycles(50);
+  submit(entry, 29, 8'h56, 1, 0, 0);
+  ring(29);
+  waited = 0;
+  while (cmd_fetches[entry] == 0 && waited < 2000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  wait_cycles(300);
+  if (cmd_done[entry])
+    fail($sformatf("refused command %0d of SQ 29 completed, so the %s of SQ 28 did not hold every tag", entry, holder));
+
+  // The delete's hold may not wait for the CQ 28 head doorbell
+  db_delete_sq(29);
+  push_beat({4'h0, 60'h0}, 1);
+  waited = 0;
+  while ((db_queue.size() > 0 || db_valid) && waited < 2000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (db_queue.size() > 0 || db_valid) begin
+    fail($sformatf("the packet after the delete of SQ 29 was not taken within 2,000 cycles, with its refused entry waiting for a tag and every tag held by %s waiting for full CQ 28",
+                   holder));
+    finish_run();
+  end
+  close_without_cqe(entry);
+  db_delete_sq(28);
+  push_beat({4'h0, 60'h0}, 1);
+  waited = 0;
+  while ((db_queue.size() > 0 || db_valid) && waited < 8000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (db_queue.size() > 0 || db_valid)
+    fail("the packet after the delete of SQ 28 was not taken within 8,000 cycles with the head of CQ 28 held");
+  for (int k = first; k < first + 256; k++)
+    close_without_cqe(k);
+  cq_hold_head[28] = 0;
+  cq_head[28] = cq_tail[28];
+  db_cq_head(28, cq_head[28]);
+  wait_done("SQ deleted with every tag held", 20000);
+  db_delete_cq(28);
+  db_delete_cq(29);
 endtask
 
 // TAGS
@@ -3200,6 +3282,7 @@ task automatic test_reset_core();
   setup_queues(8, 32, 32, 1, 2);
   mixed_traffic(3, 8);
   wait_done("after core reset", 60000);
+  reserved_tag_through_host_reset(1);
 endtask
 
 task automatic test_reset_host();
@@ -3244,6 +3327,94 @@ task automatic test_reset_host();
   host_reset(40);
   mixed_traffic(1, 4);
   wait_done("after host reset while idle", 40000);
+  reserved_tag_through_host_reset(0);
+endtask
+
+// Core and host reset asserted at the same edge
+task automatic core_and_host_reset(int cycles);
+  fork
+    core_reset(cycles);
+    begin
+      @(negedge rst_core_n);
+      rst_host_n = 0;
+      for (int q = 1; q <= NUM_QUEUES; q++)
+        cq_aw_tail[q] = cq_tail[q];
+      cqe_aw_head.delete();
+      cqe_aw_edge.delete();
+      wait_cycles(cycles);
+      do @(posedge clk_core); while (!host_tick);
+      #(drive_delay);
+      rst_host_n = 1;
+    end
+  join
+endtask
+
+// Read R1 waits at disk 0 before its data phase when the core is reset, so its
+// tag stays reserved. A host reset follows, or comes with the core reset. Then
+// AW is held with a data write of port 1 waiting, and disk 0 runs R1's data phase,
+// which the walker ends without a context. Its done waits behind the held
+// bursts while R1's completion frees the tag at the port. A new read R2 on
+// port 0 must not take that done as its own.
+task automatic reserved_tag_through_host_reset(bit together);
+  int id;
+  int read;
+  int waited;
+  string resets;
+  resets = together ? "core and host reset" : "core reset and host reset";
+  disk_park_low[0] = next_disk_lba[0];
+  submit(id, 1, 2, 1, fresh_lba(1, 1), 0);
+  disk_park_high[0] = next_disk_lba[0];
+  ring(1);
+  waited = 0;
+  while (g_disk_outstanding(0) < 1 && waited < 5000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (together) begin
+    core_and_host_reset(40);
+  end else begin
+    core_reset(40);
+    wait_cycles(50);
+    host_reset(40);
+  end
+  setup_queues(8, 32, 32, 1, 2);
+  submit(id, 2, 2, 2, fresh_lba(2, 2), 1);
+  ring(2);
+  waited = 0;
+  while (!cmd_at_disk[id] && waited < 3000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  u_host_memory.aw_held = 1;
+  waited = 0;
+  while (!(axi_awvalid && axi_awid >= 8) && waited < 3000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (waited >= 3000)
+    fail($sformatf("read %0d on port 1 offered no data write while AW was held", id));
+  wait_cycles(20);
+  disk_park_high[0] = 0;
+  waited = 0;
+  while (g_disk_outstanding(0) > 0 && waited < 6000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  wait_cycles(50);
+  submit(read, 1, 2, 1, fresh_lba(1, 1), 0);
+  ring(1);
+  waited = 0;
+  while (!cmd_at_disk[read] && waited < 3000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  wait_cycles(50);
+  u_host_memory.aw_held = 0;
+  wait_command(read, 10000);
+  if (cmd_status[read] != ST_SUCCESS)
+    fail($sformatf("read %0d on port 0 after a reserved tag's %s: %s, expected success", read, resets,
+                   status_text(cmd_status[read])));
+  wait_done("read after a reserved tag's host reset", 20000);
 endtask
 
 task automatic test_reset_sata();
@@ -3265,6 +3436,7 @@ task automatic test_reset_sata();
   wait_done("after sata reset while idle", 40000);
 
   sata_reset_behind_read_data();
+  sata_reset_behind_failed_write();
 endtask
 
 // Slow write responses and prompt answers from disk 0 and the host
@@ -3321,6 +3493,38 @@ task automatic sata_reset_behind_read_data();
     fail($sformatf("read %0d: its last data write never waited for a response", id));
   sata_reset(40);
   wait_done("read cut by a sata reset behind its data", 20000);
+  restore_responses();
+endtask
+
+// A 1 KiB read on port 0 gets an error response to its first data write. Its
+// disk has completed it, and its last data write still waits for a response,
+// when a sata reset comes. The data transfer had not ended, so the read ends
+// with Command Abort Requested.
+task automatic sata_reset_behind_failed_write();
+  int id;
+  int waited;
+  longint first_line;
+  wait_cycles(200);
+  slow_responses(300);
+  disk_hold_done[0] = 0;
+  submit(id, 1, 2, 1, fresh_lba(1, 2), 1);
+  first_line = buffer_address(id, 0);
+  u_host_memory.inject_write_error(first_line, first_line + 31, 2'b10);
+  ring(1);
+  waited = 0;
+  while (!(cmd_outcome[id] != DONE_NONE && cmd_axi_error[id] && write_awaits_response(buffer_address(id, 1024 - 32)))
+         && waited < 20000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (!write_awaits_response(buffer_address(id, 1024 - 32)) || cmd_outcome[id] == DONE_NONE || !cmd_axi_error[id])
+    fail($sformatf("read %0d: not completed by its disk with an AXI error and its last write waiting, so no outcomes meet", id));
+  sata_reset(40);
+  wait_command(id, 20000);
+  if (cmd_status[id] != ST_ABORT)
+    fail($sformatf("read %0d with an AXI error, completed by its disk and cut by a sata reset before its last write response: %s, expected %s",
+                   id, status_text(cmd_status[id]), status_text(ST_ABORT)));
+  wait_done("read with an AXI error cut by a sata reset", 20000);
   restore_responses();
 endtask
 
