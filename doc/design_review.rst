@@ -175,6 +175,34 @@ Queue deletion
      - high
      - ``interface.rst`` specifies that an entry whose SQE data comes back from the delete's edge on is discarded, with no port command and no CQE. The arbiter marked its fetch records stale on a rewind or a core reset but not on a delete; a delete now marks the grant, slot and address stages and every waiting record of its SQ stale, as a rewind does.
      - ``queues``: SQ 20 deleted right behind its doorbell.
+   * - D2
+     - CQ 28 has one usable slot and its head held, and 256 commands of SQ 28 (refused, or reads or flushes done at their disks) hold every tag while their CQEs wait for it. A refused entry of SQ 29 finds no tag and loops in the translator. SQ 29 is deleted, and its drain waits for that entry, so ``db_ready`` stays low and the CQ 28 head doorbell behind the delete is never taken, against the interface's rule that the delete needs no CQ space and no head doorbell.
+     - high
+     - An entry whose SQ has been deleted or created again since the arbiter handed it over (the arbiter's ``taken_ended``), and that finds no tag, leaves the translator without a tag or a CQE. This also covers a read or write whose port has no free tag, whose rewind the arbiter would void anyway.
+     - ``queues``: SQ 29 deleted with every tag held by refused commands, then by flushes, of SQ 28. Both fail on the earlier RTL (packet after the delete not taken within 2,000 cycles)
+
+Tags and status across resets
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - A read waits at disk 0 before its data phase when the core is reset, so its tag is reserved. A host reset, later or at the same edge, cleared every reserved bit. The disk then runs the data phase, which the walker ends without a context, and its done waits behind bursts held on AW while the read's completion frees the tag at the port. A new read takes the tag, takes the old done with its error bit as its own, and completes with Data Transfer Error before its data writes are answered.
+     - high
+     - A host reset clears a reserved bit only where the tag's port completion has arrived. A reserved tag keeps its ``port_seen`` and ``data_seen`` flags and is freed once its port completion has arrived and, if that says a data phase word was queued, its done too. A tag whose command waits in a port register for its host reset cancel counts as not launched, and a cancel clears the bit.
+     - ``reset_core`` (both resets together) and ``reset_host`` (host reset 50 cycles after the core reset): the new read must complete with success. Both fail on the earlier RTL
+   * - T2
+     - A read gets an error response to a data write and is completed by its disk, and a sata reset comes while its last data write waits for its response. ``interface.rst`` ranked Data Transfer Error above the abort, but the poster drops a done's error bit once the tag is aborted, and the walker clears a phase's error at a drop, so the CQE says Command Abort Requested.
+     - low
+     - The outcome order in ``interface.rst`` now reports Data Transfer Error only for a data transfer that ended before the reset, which is what the RTL does. Either status asks the host to retry, and the RTL alternative needs a per-tag bit that tells a host reset's abort from a sata reset's and an error kept in the walker through a drop.
+     - ``reset_sata``: the read completes with Command Abort Requested. It passes on the earlier RTL too, since the fix is in the document
 
 Unreachable logic
 -----------------
