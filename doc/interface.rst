@@ -82,7 +82,7 @@ Each reset is synchronous to its own domain, active low, and must be held for at
    * - reset alone
      - effect
    * - ``rst_core_n``
-     - Deletes every queue and clears the namespace map and the controller settings. Doorbells for a queue that is not created are ignored, so the firmware re-creates the queues, with their pointers and phase at the start values. Commands already at a port run to their end at the disk. Their completions are discarded without a CQE, and their tags are freed before reuse. AXI transactions already issued complete and their results are dropped.
+     - Deletes every queue and clears the namespace map and the controller settings. Doorbells for a queue that is not created are ignored, so the firmware re-creates the queues, with their pointers and phase at the start values. Commands already at a port run to their end at the disk. Their completions are discarded without a CQE. Such a command's tag is given to a new command only once the disk has completed the old one and any data phase that the disk started for it has ended, even if a host reset comes in between. AXI transactions already issued complete and their results are dropped.
    * - ``rst_host_n``
      - Asserted together with the reset of the PCIe controller's AXI port, so every outstanding AXI transaction is dropped on both sides. SQEs whose fetch was outstanding are fetched again once clk_host runs. A command whose data phase was cut completes with the status Command Abort Requested and DNR clear, so the host can retry it. The disk still receives or sends its whole data phase: data from the disk is dropped, and data to the disk is sent as zeros, which the retried write overwrites. A CQE write whose write response had not been taken on the clk_core side before the reset is issued again, to the same slot with the same content, so the host can see one entry written twice.
    * - ``rst_sata_n``
@@ -195,7 +195,7 @@ A command that fails a check completes at once with the status given. It reaches
    * - for read and write, the last disk sector is below 2^48
      - 0, 80h LBA Out of Range, 1
 
-Until its CQE is written, such a command holds one of the disk tags described below, taken from the ports in turn among those with a tag free, whether or not a port has a signature. Its completion therefore waits for a full CQ as any other does, and the block goes on taking entries. While no port has a free tag, the command waits in the translator.
+Until its CQE is written, such a command holds one of the disk tags described below, taken from the ports in turn among those with a tag free, whether or not a port has a signature. Its completion therefore waits for a full CQ as any other does, and the block goes on taking entries. While no port has a free tag, the command waits in the translator, unless its SQ is deleted, which discards it.
 
 Disks use 512-byte sectors. A namespace with 4 KiB logical blocks is scaled by eight: the disk LBA is SLBA x 8 and the sector count (NLB + 1) x 8. The 16-byte PRP alignment is a limit of this block, narrower than the dword alignment that NVMe allows, and the firmware reports it to the host.
 
@@ -203,7 +203,7 @@ Data pointers follow the NVM Express Base Specification, section 4.3, with a 4 K
 
 A delete packet ends the SQ's fetches. Number the clk_core edge that takes the packet's beat as edge D. Reads of entries that were granted before edge D can still be issued on AR after it, each once and in slot order, for entries up to the last tail taken before edge D. An entry whose SQE data (the last R beat of its read) is taken at edge D or later is discarded: it reaches no port, gets no CQE, and an error response to its read raises no fatal error. An entry whose data was taken before edge D either runs as a command or is discarded in the same way. The same holds if the SQ is created again before those reads return, since their entries belong to the deleted queue.
 
-From edge D on, commands of the SQ still run at their disks and move their data, but get no CQE and no MSI-X request, unless their CQE asked for a CQ slot at edge D or earlier and got one. ``db_ready`` is low from edge D until each of these commands has ended, with its data and CQE writes answered or its completion dropped, so the next packet is taken only then. The firmware completes the Delete I/O Submission Queue command once a packet that it sent after the delete has been taken (one of unknown type will do). The wait needs no CQ space and no head doorbell. It ends once the disks have completed the commands, the host has answered their writes and ``msix_ready`` has taken the MSI-X requests ahead of them. A create I/O SQ packet first ends the SQ as a delete does, with edge D the edge that takes its last beat, and the new SQ takes effect once the old commands have ended. A command whose CQ is deleted while its SQ remains waits as for a full CQ. A delete of the SQ drops it. If a CQ with that identifier is created first, the CQE is written there, at the latest after the next CQ head doorbell that takes effect.
+From edge D on, commands of the SQ still run at their disks and move their data, but get no CQE and no MSI-X request, unless their CQE asked for a CQ slot at edge D or earlier and got one. ``db_ready`` is low from edge D until each of these commands has ended, with its data and CQE writes answered or its completion dropped, so the next packet is taken only then. The firmware completes the Delete I/O Submission Queue command once a packet that it sent after the delete has been taken (one of unknown type will do). The wait needs no CQ space and no head doorbell, even while every tag is held by completions that wait for a full CQ. It ends once the disks have completed the commands, the host has answered their writes and ``msix_ready`` has taken the MSI-X requests ahead of them. A create I/O SQ packet first ends the SQ as a delete does, with edge D the edge that takes its last beat, and the new SQ takes effect once the old commands have ended. A command whose CQ is deleted while its SQ remains waits as for a full CQ. A delete of the SQ drops it. If a CQ with that identifier is created first, the CQE is written there, at the latest after the next CQ head doorbell that takes effect.
 
 An entry read after the delete must not run, because the host frees the SQ's memory once the Delete I/O Submission Queue command completes (notes *NVM Express - Admin Command Set*, section *Delete I/O Submission Queue command (OPC 00h) & Delete I/O Completion Queue command (OPC 04h)*). A read granted before the delete can still return after the firmware has completed that command, so it may return whatever the host has written there since.
 
@@ -256,8 +256,10 @@ A read's CQE is written only after the write response of the last data beat of t
 When outcomes meet, the CQE reports the first of:
 
 - the port's status, which is a disk error, or Command Abort Requested for a command discarded in NCQ recovery or lost in a sata reset
-- Data Transfer Error
+- Data Transfer Error, if the data transfer with the error had ended before a host or sata reset cut the command
 - Command Abort Requested for a command cut by a host reset, or by a sata reset after its disk had completed it
+
+A data transfer ends with its last AXI response: the write response of a read's last data write, or the last read beat of a write's data or PRP list. An error in a transfer that a reset cuts before its end is not reported, because the abort already lets the host retry the command. The block sees the last response a few cycles after it is given, so a reset that comes just after it can give either status.
 
 MSI-X and fatal errors
 ----------------------

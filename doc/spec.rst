@@ -54,7 +54,7 @@ Resets
 Each reset port is sampled by one register in its own domain: ``rst_core_n`` on clk_core, ``rst_host_n`` and ``rst_sata_n`` on their always-on clocks. The sampled, active-high flags (``core_reset``, ``host_reset``, ``sata_reset``) are the synchronous resets of their domains. A unit that must react to another domain's reset registers that domain's flag in its own domain first. What each reset does at the ports is in ``interface.rst``. Inside the block:
 
 - ``core_reset`` clears the queue tables, the arbiter pointers, the tag bitmaps and the per-tag flags of the completion poster. The ports keep their own tag-busy bitmaps, and the translator allocates only tags that are free in both, so a tag still running at a disk is not reused. A completion that arrives for a tag with no valid context is dropped.
-- A port clears a tag's busy bit when it sends the completion, but the walker can still be waiting for the write responses of that read's data. A tag reused at that point would take the old data done as its own, and its CQE would overtake its data. The poster therefore keeps a reserved bit per tag, which a core reset sets and does not clear. It is set for every read or write launched to its port whose data done has not arrived, and for every launched flush whose port completion has not arrived. The bit clears on that event, on a port completion that says no data phase word was queued for the tag, on a host reset, or on the walker's mark after a sata reset. The translator allocates no reserved tag. Commands still in the translator's send stage or port registers are dropped by the reset and reserve nothing. The poster takes port completions and data dones during a core reset as well, so that none of these events is missed.
+- A port clears a tag's busy bit when it sends the completion, but the walker can still be waiting for the write responses of that read's data. A tag reused at that point would take the old data done as its own, and its CQE would overtake its data. The poster therefore keeps a reserved bit per tag, which a core reset sets and does not clear. It is set for every launched command whose port completion has not arrived, and for every launched read or write whose data done has not arrived. The tag's ``port_seen`` and ``data_seen`` flags survive the reset while it is reserved and keep recording these events. The bit clears once the port completion has arrived and, if that completion says a data phase word was queued for the tag, the data done too. A host reset clears the bit only where the port completion has arrived, because its done can then never come. A tag still at its port keeps waiting, since its disk can start the data phase after the host reset and the walker then runs it without a context and reports a done. The walker's mark after a sata reset and a cancel of the tag also clear the bit. The translator allocates no reserved tag. Commands still in the translator's send stage or port registers, or waiting there for their cancel, are dropped by the reset and reserve nothing. The poster takes port completions and data dones during a core reset as well, so that none of these events is missed.
 - The AXI master registers ``core_reset`` on clk_host. While that copy is high, a CQE word still waiting on the clk_host side is taken without being issued, and the poster gets a response in its place, so a stale CQE never reaches a queue that the host re-creates at the same address. A CQE already shown on AW completes.
 - ``host_reset`` clears the AXI master, the walker and the staging rings. The completion poster marks every read and write outstanding at that moment as aborted. It stops waiting for the data of those whose port completion is in, and the others wait for it, because the disk can still start a data phase after the reset. The ports see the flag, clear their queued data phase words and end their running data phases on their own: receive data is dropped, and transmit data is sent as zeros.
 - A read or write held in a port's command register when ``host_reset`` is seen (without ``sata_reset``) is cancelled by the translator through its cancel channel, one tag per cycle after any cancel from the send stage, and completes with Command Abort Requested. The register takes no new command until its cancel has gone out.
@@ -138,8 +138,8 @@ The rules below complete the plan where it left a choice open.
 
 - The main gates stay open for 16 clk_core cycles after the last busy or wake bit falls, because a gate that closed two cycles after a crossing went idle could swallow the edge on which an AXI handshake completed.
 - The arbiter picks in two levels: a registered candidate per group of eight queues and class, then round robin over the groups. Weighted round robin gives each class weight + 1 credits, reloaded when no class that has credit has a candidate. A queue is granted at most every other cycle, and the arbiter launches a fetch only while fewer than six fetches wait for their returns, so no fetch waits on the clk_host side across a core reset. When no queue has a candidate and the grant stage is empty, a doorbell is granted in the cycle its tail is written, so tail update and grant share one cycle of the budget above. With clk_host stopped, the doorbell latency is then 9 clk_core cycles for a beat taken between clk_host edges and 10 for one taken on a clk_host edge, because AR changes only after a clk_host edge. While clk_host still runs from earlier work, the fetch does not wait for its main gate to open and the latency is two cycles shorter.
-- The translator takes the lowest tag that is free in its own bitmap and in the port's ``tag_busy``, and that the poster has not reserved. A flush takes a tag and sends no tag context. A command that fails a check takes a tag as well, and the poster sets its port completion from the allocation, so its CQE waits for a full CQ like the others and the in-order translator goes on. It writes only its record and needs no port signature. Such tags are taken from the ports in turn, so that many refused commands waiting for one full CQ do not use up the tags of a single port, and while all 256 are in use the translator looks again. A command not yet sent to its port when that port's domain (or, for reads and writes, clk_host) is reset completes with Command Abort Requested.
-- The poster keeps a three-bit outcome per tag. A port error wins over a data error, which wins over an abort. Completions for a full CQ wait, and are tried again when a CQ head doorbell arrives. Up to eight CQEs and eight MSI-X requests can wait.
+- The translator takes the lowest tag that is free in its own bitmap and in the port's ``tag_busy``, and that the poster has not reserved. A flush takes a tag and sends no tag context. A command that fails a check takes a tag as well, and the poster sets its port completion from the allocation, so its CQE waits for a full CQ like the others and the in-order translator goes on. It writes only its record and needs no port signature. Such tags are taken from the ports in turn, so that many refused commands waiting for one full CQ do not use up the tags of a single port, and while all 256 are in use the translator looks again. An entry whose SQ has been deleted or created again since the arbiter handed it over, and that finds no tag, is discarded instead of looking again or going back to its SQ. Otherwise every tag could be held by completions for a full CQ whose head doorbell waits behind the delete. A command not yet sent to its port when that port's domain (or, for reads and writes, clk_host) is reset completes with Command Abort Requested.
+- The poster keeps a three-bit outcome per tag. A port error wins over a data error, which wins over an abort. A data done's error bit is dropped once the tag is aborted, so a transfer that a reset cut before its done reports the abort. Completions for a full CQ wait, and are tried again when a CQ head doorbell arrives. Up to eight CQEs and eight MSI-X requests can wait.
 - The AXI master puts a fetch straight into the AR register, so ARs issue at most every second clk_host cycle. Fetches have priority on AR and CQE writes on AW. The eight-cycle ``axi_rready`` hold applies only to a pair that has reads outstanding, and only while no read burst is under way.
 - The walker keeps a context-present bit per tag. A data phase whose tag has no context is ended with the error bit, its receive data dropped and its transmit data sent as zeros, so stale PRP entries are never used. The first four list entries are prefetched when the context arrives. After a list read error the rest of the phase is zero-filled or dropped.
 - A port takes the first complete D2H Register FIS after reset as the signature and drops other FISes before it. Reads and writes wait in two eight-deep queues, one for each kind, and flushes in a 32-bit mask. The port batches flushes as ``interface.rst`` describes (eight pending, or 511 clk_sata cycles), because a flush that drained the port at once left its queue full for most of the workload and held the in-order translator. A flush answered with ERR completes with the mapped status and starts no log read. When UNC and IDNF are both set, UNC wins. Tags set in a Set Device Bits FIS that also carries ERR still complete as successes.
