@@ -271,7 +271,7 @@ The rate reaches its long-run value (a command every 14.5 cycles) by about 4,000
 Logic the ports cannot reach
 ----------------------------
 
-Two surviving mutants change logic that no input sequence at the ports reaches. The mutant tool cannot show this, since its equivalence proof gives up on a design of this size, so we show it here from the RTL, with a proof or a probe. ``make check-unreached`` runs both (``checks/unreached.sh``), and ``make check-own-cases`` runs them on two patched copies of the RTL in ``tests/cases``, on which each must fail.
+Mutant 6 of the draw on the current RTL, and mutant 29 of the draw on the RTL of release 1.2, change logic that no input sequence at the ports reaches. The mutant tool cannot show this, since its equivalence proof gives up on a design of this size, so we show it here from the RTL, with a proof or a probe. ``make check-unreached`` runs both (``checks/unreached.sh``), and ``make check-own-cases`` runs them on two patched copies of the RTL in ``tests/cases``, on which each must fail.
 
 Read-shape FIFO (mutant 6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,10 +285,10 @@ Mutant 6 inverts bit 1 of ``fill`` in the full test of ``u_read_shapes`` in the 
 
 ``checks/shape_fifo.sby`` proves this with ``abc pdr``: from one reset on, with every input of ``nsb_staging`` free and the banks' read data free, ``fill`` is never 4. It takes about 80 s. With the acceptance rule removed (``checks_unreached_shape_accept.patch``) the proof fails.
 
-Cancel or cut at a tag's allocation (mutant 29)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Cancel or cut at a tag's allocation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Mutant 29 holds ``clear`` at 0 in ``data_cut`` of tag slot 2 of the poster (``rtl/nsb_completion.v:287``). ``clear`` is a core reset or the allocation of tag 2, so the mutant changes the tag's state only in a cycle where the tag is cleared and is also cancelled (``cancel_hit``) or cut by a host or sata reset (``host_cut``):
+On the RTL of release 1.2, mutant 29 held ``clear`` at 0 in the cut state of tag slot 2 of the poster. ``clear`` is a core reset or the allocation of tag 2, so the mutant changed the tag's state only in a cycle where the tag is cleared and is also cancelled (``cancel_hit``) or cut by a host or sata reset (``host_cut``). The mended poster has no such register, but the probe below still checks that these never meet:
 
 - An allocation never meets a reset cut. A cut needs the tag's context (``context_valid``). The translator allocates only a tag whose ``allocated`` bit is clear, and that bit is cleared only by a core reset or by the poster's free of the tag, which clears ``context_valid`` at the same edge. ``context_valid`` rises only with the allocation, one cycle after ``allocated`` is set. At an allocation the tag's context is therefore invalid.
 - An allocation never meets a cancel. A cancel names the tag of the send stage, sent within two cycles of the far-domain reset that spoils it, or the tag of a port command register cut by a host reset, one a cycle and at most nine cycles after the reset. That tag stays allocated until the poster frees it, which happens only at the write response of its CQE. The CQE needs the pick, the tag record read, the CQ configuration read, the pointer update and an AXI write, more cycles than the cancels take, and a tag cut by a host reset alone cannot be posted before its cancel marks it as seen by the port.
@@ -314,7 +314,7 @@ Known misses
 - Apart from the stray read DMA Setup in the ``errors`` run, the disks never send a FIS that the port does not expect, so the rule that such a FIS is dropped is exercised for that case only.
 - Weighted round robin weights and MDTS are sent, but a settings packet during traffic is not.
 - The flush wait takes a flush's arrival at the port to be no later than the disk command of the first read or write fetched after it. That command may sit in the port's queue or wait for the disk's D2H FIS first, so a port that waits too long by that time still passes. The trigger at eight pending flushes is not checked at all.
-- Mutants 6 and 29 survive, because the logic that they change cannot be reached from the ports (see below).
+- Mutant 6 survives, because the logic that it changes cannot be reached from the ports (see above).
 - The translator's own tag bitmap is seen only where the port has freed a tag whose CQE still waits, which the ``tags`` run sets up behind full CQs. The short time after a tag is given out and before the port reports it busy is covered only where one SQ feeds one port back to back.
 - Whether the clk_sata idle gate opens is seen at the ports only when a needed edge is missing. A gate that stays open shows only in power. A status bit that the gate's enable reads wrongly either keeps the gate open or closes it while a row from one port alone waits in its crossing. The second case only delays the acknowledge until the next FIS or command wakes the domain, because the port has no other work then, so it too shows only in power.
 - A tag completion that waits behind a full CQ and asks for a slot again with no head doorbell changes only timing and activity while it is the only one, because the poster picks the other tags of its port in between, so such extra retries are not seen then. Two such completions on two ports take turns and starve a higher tag of either port, which the ``queues`` run sees. The completion of a command that failed a check holds a tag too and is picked in the same way.

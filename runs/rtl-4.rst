@@ -1,7 +1,7 @@
 RTL repairs after release 1.2 (rtl-4)
 =====================================
 
-Probes of the release 1.2 RTL found seven faults, five of them serious. Each was first written as a case in the project's bench, run on the RTL as it stood, and seen to fail, and the RTL was then mended. All twelve runs pass on the mended RTL (``0a90328``). None of the changes has been through a layout pass yet. Release 1.2's layout figures come from the RTL before them.
+Probes of the release 1.2 RTL found seven faults, five of them serious. Each was first written as a case in the project's bench, run on the RTL as it stood, and seen to fail, and the RTL was then mended. All twelve runs pass on the mended RTL. None of the changes has been through a layout pass yet. Release 1.2's layout figures come from the RTL before them.
 
 The faults and their cases
 --------------------------
@@ -51,6 +51,20 @@ NVMe lets the host free an SQ's memory and data buffers once Delete I/O Submissi
 
 A completion that has not been given a CQ slot by the delete is dropped, so the hold never waits for a CQ head doorbell, which could not pass the held stream. A CQE that already has its slot is written, since dropping it would leave a hole in the CQ. The hold waits on the disks, the AXI slave and, for a CQE write whose response waits for MSI-X room, on ``msix_ready``. In mixed traffic a drain took about 17,000 clk_core cycles. A create of an SQ acts as a delete and then a create.
 
+Review of the repairs
+---------------------
+
+A review of the repaired RTL worked cases through it and found three more faults, each shown by a case that failed (``doc/design_review.rst`` D2, T1 and T2):
+
+- The delete hold could deadlock the doorbell stream. A command of the SQ being deleted waited in the translator for a tag while every tag was held by completions waiting for a full CQ, whose head doorbell waited behind the delete. An entry of a deleted or recreated SQ that finds no tag now leaves the translator without one (``be71bb2``). Cases ``delete_with_tags_held`` (``queues``), which failed with ``the packet after the delete of SQ 29 was not taken within 2,000 cycles, with its refused entry waiting for a tag and every tag held by refused commands waiting for full CQ 28``.
+- A tag reserved across a core reset was freed by a later host reset while its data phase could still run, so a new read on the tag took the old phase's done. This was also so in release 1.2. A host reset now frees a reserved tag only once its port completion has come, and its done too if a phase was queued (``81586df``). Case ``reserved_tag_through_host_reset`` (``reset_core``, ``reset_host``), which failed with ``read 58 on port 0 after a reserved tag's core and host reset: sct 0 sc 04 dnr 0, expected success``.
+- The outcome order in ``interface.rst`` ranked Data Transfer Error above the abort of a SATA reset after the disk had completed, which the RTL does not do when the transfer was cut. The sentence now says what the RTL does (``902b5a5``), since mending the RTL would need 256 flops for a status that the host retries either way. Case ``sata_reset_behind_failed_write`` (``reset_sata``).
+
+Mutants
+-------
+
+``signoff run --only lock,design,bench,coverage,mutants`` on ``0a90328`` passed, with survivors 6, 16, 30, 91 and 102. Each of 16, 30, 91 and 102 got a better case (``653dd4e``, ``3b13fde``, ``fca2e9a``): every run now ends by deleting each SQ that is still created and must take the packet after each delete within 200 cycles, the ``queues`` run gives every SQ index a command and checks round robin in every group and class, two completions wait for full CQs on two ports, and a second core reset comes while a read's data done is still owed. The mutant run on ``fca2e9a`` then left mutant 6 alone, whose logic the ports cannot reach (``doc/verification.rst``).
+
 Costs
 -----
 
@@ -72,5 +86,5 @@ Open
 
 - A refused command now holds a disk tag while it waits for its CQ. Many refused commands waiting for one full CQ therefore lower every port's free tags, and only with all 256 held does the translator wait.
 - The doorbell stream waits during a drain, for every queue. A disk that never completes one of the SQ's commands holds the stream until a SATA reset.
-- A host reset still frees tags reserved by an earlier core reset. A phase that the disk starts after that host reset could reach a reused tag. No case covers it.
+- Reserved tags are exercised only for a read whose data phase starts after the resets. A write whose data done came before the core reset, and a command whose host reset cancel is pending at a core reset, are not set up.
 - A fast grant (the idle path) moves no class pointer, so after an idle period the fast-granted SQ can also take its class's next grant. It is one extra grant, not starvation.
