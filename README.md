@@ -2,7 +2,7 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Release 1.2. Not signed off:** the release run ended `SIGNOFF FAIL`, with 25 of `signoff`'s checks passed. `slack` is open on hold, and `electrical` and `clocks` read FAIL only because their pending rows, which release 1.1 needed, had nothing left under them: no pin exceeds the slew limit at any corner, and clock slew at TT is within 60 ps at every register clock pin. The release commit removes those two rows. The figures below come from that run, pass-17 (`runs/pass-17.rst`): one whole `make signoff THREADS=8` of `14c5b8d` from an empty `build/`, started at 05:40 with nothing else on the machine and ended at 12:18. The release commit adds records and documents to `14c5b8d` and changes no input of the flow or of sign-off but `signoff/pending`. Release 1.1 (`a1d7aed`, pass-14) is the release before it.
+**Release 1.2. Not signed off:** the release run ended `SIGNOFF FAIL`, with 25 of `signoff`'s checks passed. `slack` is open on hold, and `electrical` and `clocks` read FAIL only because their pending rows, which release 1.1 needed, had nothing left under them: no pin exceeds the slew limit at any corner, and clock slew at TT is within 60 ps at every register clock pin. The release commit removes those two rows. The figures below come from that run, pass-17 (`runs/pass-17.rst`): one whole `make signoff THREADS=8` of `14c5b8d` from an empty `build/`, started at 05:40 with nothing else on the machine and ended at 12:18. The release commit adds records and documents to `14c5b8d` and changes no input of the flow or of sign-off but `signoff/pending`. Release 1.1 (`a1d7aed`, pass-14) is the release before it. The RTL has been repaired since (below). No layout of the repaired RTL has been signed off, so the layout and sign-off figures in this README are release 1.2's, on the RTL before the repairs, unless marked.
 
 ![pass-17 final database (routed and filled), cells coloured by unit (grey: fill, tree, repair and hold buffers), drawn by flow/layout_picture.py](runs/pass17_final.png)
 
@@ -30,14 +30,19 @@ Open (hold has its row in `signoff/pending`; the clock report's misses are not s
 
 ## Since release 1.2
 
-The flow changes below follow the release; none has yet run through a whole pass, and the figures above are release 1.2's.
+The RTL, the workload run, the flow and the documents have changed since release 1.2. None of the changes has been through a layout pass, so every layout and sign-off figure in this README is release 1.2's, on the RTL before them, unless marked. The next pass is one whole `make signoff` of the commit that holds them all.
 
-- Hold-1 (`runs/hold-1.rst`) found why the flow missed the hold misses at the FIS inputs: every session read its SDC before its parasitics, so the port budgets counted from a register 13.4 ps later than sign-off's at FF, and no session timed the shift mode. The threshold-voltage stage now reads the SPEF first and lists hold in both modes; the repair on the global routes reads the SDC again once its parasitics are in and has a shift step that repairs hold on the input paths at FF. On pass-17's routes the changed threshold-voltage stage alone took sign-off's hold at FF in func from -6.8 ps at 39 endpoints to -1.0 ps at 6, in shift at FF from -20.0 ps at 133 to -14.2 ps at 93 and at TT from -12.4 ps at 38 to -0.5 ps at 1, and met it in shift at SS, with setup unchanged (`signoff run --only slack`, not a sign-off). The worst path left at FF in shift has only RVT cells and needs more delay, which the new shift step on the global routes adds as delay cells (81 on pass-17's global routes).
+- RTL repairs (`runs/rtl-4.rst`). Probes of the release RTL found seven faults, each written first as a case in the bench that failed on it: the first entry of an SQ deleted and created again while a grant of it waited was lost; a read's CQE could be written before the write responses of its data after a SATA reset or an NCQ recovery; a refused command's completion for a full CQ stopped every queue; round robin within a class restarted after each grant to another class of its group of eight; completions of a deleted SQ's commands reached queues created again with the same ids; interleaved read data could stall a transmit stream behind the pair hold; and the command interval passed 16 at some seeds. A review of the repairs found three more (a deadlock of the delete hold, a reserved tag freed by a host reset, and a status order), mended in the same way (`doc/design_review.rst`).
+- Deleting an SQ now holds `db_ready` low until the SQ's commands have ended, and drops the completions that had no CQ slot, so the firmware can complete Delete I/O Submission Queue once a later packet is taken (`doc/interface.rst`).
+- The workload run is the sustained workload that the interface now names (two SQs per port at 15 open commands each, reads, writes and flushes 1:1:6 of one sector, host reads after 6 to 16 clk_host cycles) and fails on a stall or an interval above 16 (`runs/bench-6.rst`).
+- The specification's limits now bound `bench_fis_busy_pct` at 100. The least busy stream carries a dword in 52% of the cycles, a miss listed in `signoff/pending`: a command every 16 cycles needs more than half the commands to be flushes, and each FLUSH CACHE EXT empties its port.
+- The pending hold row is split into the four items that fail in pass-17, each with its own figure and cause; func at SS and TT, which pass, are no longer covered.
+- Hold-1 (`runs/hold-1.rst`) found why the flow missed the hold misses at the FIS inputs: every session read its SDC before its parasitics, so the port budgets counted from a register 13.4 ps later than sign-off's at FF, and no session timed the shift mode. The threshold-voltage stage now reads the SPEF first and lists hold in both modes; the repair on the global routes reads the SDC again once its parasitics are in and has a shift step that repairs hold on the input paths at FF. On pass-17's routes the changed threshold-voltage stage alone took sign-off's hold at FF in func from -6.8 ps at 39 endpoints to -1.0 ps at 6, in shift at FF from -20.0 ps at 133 to -14.2 ps at 93 and at TT from -12.4 ps at 38 to -0.5 ps at 1, and met it in shift at SS, with setup unchanged (`signoff run --only slack`, not a sign-off).
 - The router's allocator library is an order-only prerequisite of the route, so a fresh checkout's file dates no longer start the detailed route again on a build whose stamps match.
 
 ## Targets
 
-Pass-17's release run unless marked (`runs/pass-17.rst`). Timing from `signoff run` with extracted parasitics; clock figures from `make check-clock` on the final SPEF, one corner a session.
+Pass-17's release run, on the RTL of release 1.2, unless marked (`runs/pass-17.rst`). Rows marked with a commit are `signoff run --only lock,design,bench,coverage,mutants` on the repaired RTL of that commit. Timing from `signoff run` with extracted parasitics; clock figures from `make check-clock` on the final SPEF, one corner a session.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -53,12 +58,12 @@ Pass-17's release run unless marked (`runs/pass-17.rst`). Timing from `signoff r
 | static IR drop | 3% per rail | 2.23% (15.6 mV) on VDD and 2.14% on VSS at worst, with the M9 straps as ideal sources and 2 mW for each SRAM (the block's own share) | pass-17 sign-off |
 | standard cells | planned size 185,000, ceiling 370,000 | 187,109 by sign-off's count, 218,242 routed without fill and taps; `size` passes | pass-17 |
 | utilization at floorplan | 53%, outline 1.6:1 | 53.40% at floorplan, 57.54% final, die 393.12 x 248.40 um | pass-17 |
-| `fis_stall_cycles` | 0 | 0 | pass-17 sign-off |
-| `command_interval_cycles` | at most 16 | 15 at sign-off's seed; 15 or 16 at seeds 1 to 10 on `fe5aa61` | pass-17 sign-off, bench-4 |
+| `fis_stall_cycles` | 0 | 0 in the sustained workload (repaired RTL) | `1ea12c8` bench |
+| `command_interval_cycles` | at most 16 | 16 (15.50) at sign-off's seed in the sustained workload, 13.89 to 15.50 at seeds 1 to 20 (repaired RTL; pass-17 had 15 in the workload run of release 1.2) | `1ea12c8` bench, bench-6 |
 | `doorbell_latency_cycles` | at most 10 | 10 | pass-17 sign-off |
-| `fis_busy_pct` | recorded | 59 | pass-17 sign-off |
-| mutants | 85% of 30, 70% of 20 in control logic | `mutants` passes (survivors 6, 18 and 29) | pass-17 sign-off |
-| coverage | 90% of lines and branches | `coverage` passes (99.05% of lines and 98.35% of branches on the same RTL in bench-5) | pass-17 sign-off |
+| `fis_busy_pct` | at least 100 on each of the sixteen streams | 52 on the least busy stream at sign-off's seed (repaired RTL; not met, `signoff/pending`) | `1ea12c8` bench, bench-6 |
+| mutants | 85% of 30, 70% of 20 in control logic | `mutants` passes: 28 of 30 and 20 of 20 (survivors 6 and 18, repaired RTL) | `1ea12c8` |
+| coverage | 90% of lines and branches | 99.18% of lines and 98.50% of branches (repaired RTL) | `1ea12c8` |
 | scan shift, 16 chains | every bit | `SCAN PASS 16 chains shift` on the final netlist (52,501 flops), chains reordered by leaf | pass-17 |
 | four-state reset | no unknown control output | `RESET X PASS every control output known after each reset alone` | pass-17 |
 
@@ -89,8 +94,17 @@ The RTL was frozen at commit `038af37`: 170,099 synthesized cells at `NUM_QUEUES
 | `0b4d145` | SQ fetch page formed by flip bits on the low carry; proved equal by SAT | pass-7's worst clk_core path (-57 ps after the tree, -69 ps after global route): synthesis had merged the increment into one ripple. Pass-8 shows that synthesis chains the flip bits again, so the path stays |
 | `dc76c94` | the fetch page's flip mask registered in the intake beside the configuration word | pass-8: synthesis chained the flip bits of `0b4d145` again (-60.1 ps after global route); the path has +177.3 ps after global route in pass-10 |
 | `18d2178` | an SQ delete marks the grant, slot and address stages and the waiting fetch records of its SQ stale | design review D1: the `queues` run's delete right behind a doorbell ran the entry on port 0 with a CQE (`runs/bench-5.rst`) |
+| `79cc1a5`, `bd7c40e` | a delete or create of an SQ drops a grant of it that waits, and a port's rewind of an entry whose SQ has ended since is ignored | the first entry of an SQ deleted and created again while a grant of it waited was lost (`runs/rtl-4.rst`) |
+| `39834cd` | the poster waits for the end of every data phase that ran, whatever the outcome; ports mark each tag whose phase they queued | a read's CQE was written before the write responses of its data after a SATA reset or an NCQ recovery |
+| `6b0cb28` | a refused command takes a tag and completes through the per-tag path | a refused command's completion for a full CQ stopped every queue |
+| `77388cd` | one round robin mask per class in each group of eight | round robin within a class restarted after each grant to another class of the group, and an SQ starved |
+| `c0f6e78` | an SQ delete, or a create, holds `db_ready` low until the SQ's commands have ended and drops their completions that have no CQ slot | completions of a deleted SQ's commands reached queues created again with the same ids, and the firmware could not tell when the SQ's commands had ended |
+| `52ad3e9` | no `axi_rready` pair hold while a read burst is under way | read data interleaved by the host waited behind the pair hold and could stall a transmit stream |
+| `9ad43a0` | six SQE fetches may wait for their returns instead of four | the workload's command interval passed 16 at 6 of seeds 1 to 20 (`runs/bench-6.rst`) |
+| `be71bb2` | an entry of a deleted or recreated SQ that finds no tag leaves the translator | design review D2: the delete hold could deadlock the doorbell stream |
+| `81586df` | a host reset frees a tag reserved across a core reset only once its port completion has come | design review T1: a new read on such a tag took the old phase's done |
 
-The RTL of `dc76c94` synthesizes to 184,761 cells (pass-10). The outline is the specification's frozen figure, a core of 388.8 by 244.08 um (die 97,651 um2 against the goal of 98,000), which that netlist fills to 52.9%; the floorplan no longer derives it from the cell area. The RTL of `18d2178` synthesizes to 184,989 cells and was routed in pass-12.
+The RTL of `dc76c94` synthesizes to 184,761 cells (pass-10). The outline is the specification's frozen figure, a core of 388.8 by 244.08 um (die 97,651 um2 against the goal of 98,000), which that netlist fills to 52.9%; the floorplan no longer derives it from the cell area. The RTL of `18d2178` synthesizes to 184,989 cells and was routed in pass-12. The repaired RTL synthesizes to 194,841 cells in the flow's count, against 187,123 for the RTL of release 1.2, and fills the outline to 54.5% at floorplan (trial of `0a90328`, not a pass). The utilization check allows 53% within one point, so it will fail on the next pass. The outline cannot grow for it, since the die is held under 98,000 um2.
 
 ## Use
 
@@ -130,14 +144,21 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 
 `signoff/pending` lists each miss that the sign-off run reports, with its figure and cause, and `runs/` records each run.
 
-- Hold at the FIS inputs at FF in func (-6.8 ps at 39 endpoints) and in shift at every corner (-20.0 ps at 133 at FF). The flow read its constraints before its parasitics, so the port budgets counted from a register 13.4 ps later than sign-off's at FF, and it never timed the shift mode, where the same paths get no clock reconvergence credit (`runs/hold-1.rst`).
+- The repaired RTL has not been laid out or signed off. Its first pass is one whole `make signoff`, which the README will report when it has run.
+- The stream rate of the sustained workload: 52% on the least busy stream against 100 (`signoff/pending`, `runs/bench-6.rst`).
+- The utilization check will fail on the repaired RTL (54.5% at floorplan in a trial, against 53% within one point), since the outline is fixed.
+- With 4 KiB reads and writes 1:1 and no flushes, the transmit streams stalled for 151 to 1,150 cycles per window at seed 2; outside the sustained workload, and not traced (`runs/bench-6.rst`).
+- Deleting an SQ holds the whole doorbell stream until the SQ's commands end; a disk that never completes one holds it until a SATA reset. A refused command holds a disk tag while it waits for its CQ.
+- A fast grant moves no round robin pointer, so after an idle period the fast-granted SQ can take its class's next grant too.
+- The delete drain is checked at the ports only loosely for a CQE whose slot was taken before the delete, because the bench cannot see when the slot was requested.
+- Hold at the FIS inputs at FF in func (-6.8 ps at 39 endpoints) and in shift at every corner (-20.0 ps at 133 at FF). The flow read its constraints before its parasitics, so the port budgets counted from a register 13.4 ps later than sign-off's at FF, and it never timed the shift mode, where the same paths get no clock reconvergence credit (`runs/hold-1.rst`). Two misses are between registers, one at FF in func ending at `post_config_data` and one at FF in shift; their cause is not yet traced.
 - Insertion (499.9 to 500.6 ps at SS against 350 and 420) and crossing pair balance (up to 45.9 ps at SS against about 20). The clock report fails on these; sign-off's own clock checks pass.
 - The whole `make signoff` took 6 h 38 min here (3 h 22 min to GDS, 3 h 16 min for the sign-off run beside the own checks, the clock report and the views), against the aim of about five hours.
 - The trunk names its buffers' nets after the buffers; `flow/net_names.tcl` renames them (73 nets) in the first session that writes SPEF, since OpenSTA dropped such nets' SPEF parasitics (STA-1652) and sign-off's Yosys cannot read such a netlist. The trunk script itself still does it.
 - The flow times `scan_out` as clk_core outputs, since it leaves `scan_mode` free; only the setup step on the global routes and the threshold-voltage stage cut them.
 - The clock report (`make check-clock`) judges crossing skew and pair balance only at the crossings with clk_core, as the skew target is written; the clk_host and clk_sata crossings are tabled but not judged (up to 50.2 ps apart at SS in pass-17, `runs/pass17_clock_crossing.txt`).
-- The command interval is 15 or 16 at seeds 1 to 10, with under one cycle of margin at several seeds.
-- Mutants 6, 18 and 29 survive (`runs/bench-5.rst`). 6 and 29 change logic that the ports cannot reach (`doc/verification.rst`, design review U1 and U2), and 18 shows only in power.
+- The command interval of the sustained workload is 13.89 to 15.50 at seeds 1 to 20 on the repaired RTL, with half a cycle of margin at sign-off's seed.
+- Mutants 6 and 18 survive on the repaired RTL. 6 changes logic that the ports cannot reach (`doc/verification.rst`, design review U1), and 18 shows only in power.
 - The Liberty models carry no derates or clock uncertainty, and an output's model arc is its latest arrival.
 - Every figure through an SRAM rests on the kit's typical-only fakeram views and is an estimate.
 - The tree stage's own hold repair adds about 9,500 delay cells before the global routes (`runs/pass-17.rst`); which of them the routed design still needs was not traced.
