@@ -251,10 +251,10 @@ module nsb_intake #(
     // takes effect only once that SQ's commands have ended.
     assign sq_ending = (single & (beat_type == TYPE_DELETE_SQ) & low_in_range) | (create_ok & (held_type == TYPE_CREATE_SQ));
 
+    // Loaded in every cycle, since it is read only with sq_delete_valid. An
+    // enable from db_valid put the input delay in front of its mux.
     always @(posedge clock) begin
-        if (single | create_ok) begin
-            sq_delete_queue <= single ? low_index : held_index;
-        end
+        sq_delete_queue <= held_valid ? held_index : low_index;
     end
 
     wire sq_create_going = sq_create_waiting & ~sq_delete_valid & ~sq_draining;
