@@ -30,3 +30,8 @@ What it shows
 - The utilization check allows 53% within one point, so it will fail on the repaired RTL, whose outline is fixed by the die area goal.
 - The new shift step works as intended on a fresh database: 47 delay cells on input paths took hold in the shift mode at FF from -2.5 ps to +10.5 ps on the global routes.
 - Setup on the global routes is 34 ps worse than pass-17's, on clk_core alone: after the slow step clk_core has -39.3 ps, clk_host +71.5 ps and clk_sata +168.6 ps. The worst clk_core endpoints are the arbiter's ``not_empty`` registers (-43.8 ps in the slow step's list), pass-17's critical path, and ``sq_delete_queue[2]_reg`` (-43.3 ps), a register of the delete drain. That register was loaded with an enable formed from ``db_valid``, whose 500 ps input delay then preceded its mux. It is read only with ``sq_delete_valid``, so ``bf7e4e6`` loads it in every cycle. The ``not_empty`` path (the grant's queue selecting its head and tail, the step and the compare) is the same logic as in release 1.2 and was not changed. Before the slow step's repair the worst clk_host endpoints were the ``unmapped`` registers of the walker's channels, at -100.3 ps. Whether the threshold-voltage stage recovers clk_core after the detailed route was not known when this record was written (in pass-17 it took -5.0 ps on the global routes to +0.9 ps).
+
+Detailed route
+--------------
+
+The detailed route of the trial (``make gds`` after the global routes, 14 threads, nothing else on the machine) started at 04:06. Its first iteration ended with 53,117 violations after about 42 minutes, against 49,752 in pass-17, at a peak of 33 GB so far. The second iteration had reached 60% with 30,414 violations after 26 minutes when this record was written, slower than pass-17's. The route, the threshold-voltage stage and any reading of setup and hold on the routed design had not ended, so this record holds no routed figure.
