@@ -34,4 +34,4 @@ What it shows
 Detailed route
 --------------
 
-The detailed route of the trial (``make gds`` after the global routes, 14 threads, nothing else on the machine) started at 04:06. Its first iteration ended with 53,117 violations after about 42 minutes, against 49,752 in pass-17, at a peak of 33 GB so far. The second iteration had reached 60% with 30,414 violations after 26 minutes when this record was written, slower than pass-17's. The route, the threshold-voltage stage and any reading of setup and hold on the routed design had not ended, so this record holds no routed figure.
+The detailed route of the trial (``make gds`` after the global routes, 14 threads, nothing else on the machine) started at 04:06. Its first iteration ended with 53,117 violations after about 42 minutes, against 49,752 in pass-17, at a peak of 33 GB so far. The second iteration ended with 10,242 violations (pass-17: 9,629) at about 05:50, and the third was running at 06:15. The route, the threshold-voltage stage and any reading of setup and hold on the routed design had not ended, so this record holds no routed figure.

@@ -103,7 +103,7 @@ The RTL was frozen at commit `038af37`: 170,099 synthesized cells at `NUM_QUEUES
 | `9ad43a0` | six SQE fetches may wait for their returns instead of four | the workload's command interval passed 16 at 6 of seeds 1 to 20 (`runs/bench-6.rst`) |
 | `be71bb2` | an entry of a deleted or recreated SQ that finds no tag leaves the translator | design review D2: the delete hold could deadlock the doorbell stream |
 | `81586df` | a host reset frees a tag reserved across a core reset only once its port completion has come | design review T1: a new read on such a tag took the old phase's done |
-| `bf7e4e6` | the deleted SQ's index in the intake loads in every cycle, since it is read only with its valid | trial-1: -43.3 ps at SS on the global routes at `sq_delete_queue[2]_reg`, behind `db_valid`'s input delay (`runs/trial-1.rst`); the twelve runs pass, and coverage and mutants were not run again on it |
+| `bf7e4e6` | the deleted SQ's index in the intake loads in every cycle, since it is read only with its valid | trial-1: -43.3 ps at SS on the global routes at `sq_delete_queue[2]_reg`, behind `db_valid`'s input delay (`runs/trial-1.rst`); `signoff run --only lock,design,bench,coverage` passes on `c3931b6`; its mutant run had not ended when this was written |
 
 The RTL of `dc76c94` synthesizes to 184,761 cells (pass-10). The outline is the specification's frozen figure, a core of 388.8 by 244.08 um (die 97,651 um2 against the goal of 98,000), which that netlist fills to 52.9%; the floorplan no longer derives it from the cell area. The RTL of `18d2178` synthesizes to 184,989 cells and was routed in pass-12. The repaired RTL synthesizes to 194,841 cells in the flow's count, against 187,123 for the RTL of release 1.2, and fills the outline to 54.5% at floorplan (`runs/trial-1.rst`, a trial of `0a90328` to the global routes, not a pass). On the global routes its setup at SS is -39.3 ps on clk_core, against pass-17's -5.0 ps, at the arbiter's `not_empty` registers and a register of the delete drain. The utilization check allows 53% within one point, so it will fail on the next pass. The outline cannot grow for it, since the die is held under 98,000 um2.
 
