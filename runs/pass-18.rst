@@ -1,0 +1,52 @@
+The repaired RTL in a whole make signoff (pass-18)
+==================================================
+
+Pass-18 is the whole ``make signoff THREADS=8`` of ``4d4cc97`` from an empty ``build/``: the first layout pass of the RTL repairs of ``runs/rtl-4.rst`` (with ``bf7e4e6``), and the first routed pass of the flow changes of ``runs/hold-1.rst`` (the threshold-voltage stage reads the SPEF before the SDC and lists hold in both modes; the repair on the global routes reads the SDC again after its parasitics and has a shift step). Pass-17 (``runs/pass-17.rst``) is the last pass of the RTL of release 1.2.
+
+The run
+-------
+
+``make signoff THREADS=8`` started at 06:32 in the project's own checkout, with ``build/`` linked to an empty folder and nothing else running on the machine but the short study of the scan enable below. The stages ended at these times (pass-17 in brackets):
+
+==================================  ========  ==========================================================================================
+stage                               ended     figures
+==================================  ========  ==========================================================================================
+synthesis                           06:37     196,230 cells (187,123)
+floorplan                           06:37     54.6% utilization in the fixed outline (53.40%)
+global placement                    06:54     210,540 cells, setup -222.3 ps at SS on clk_core (-220.5)
+placement                           07:00     212,294 cells, setup +0.2 ps; ``scan_en``: 562 leaves wider than 40 um split with 1,667 buffers (5 and 17)
+tree (``4_cts``)                    07:38     227,244 cells (214,576), 9,705 hold buffers (9,471), setup -7.8 ps at SS on clk_core (-53.0)
+route stage's repair (``5_1_grt``)  08:46     229,992 cells (216,021), setup -29.2 ps at SS on clk_core (-40.5); 6,026 clock nets routed first
+repair on the global routes         11:43     232,417 cells (218,242), setup +5.0 ps at SS on clk_core (-5.0), no overflow
+detailed route                      -         started at 11:43
+threshold-voltage stage             -
+final database and GDS              -
+sign-off run, own checks and views  -
+==================================  ========  ==========================================================================================
+
+The route stage took 68 minutes against 17 in pass-17, 35 of them in one global route, which needed 23 extra congestion iterations and ended without overflow (pass-17's and trial-1's needed 13 or fewer and took 13 minutes or less). Each step of the repair on the global routes routes the block again and met the same: 38, 32, 17 and 21 minutes with 24, 25 and fewer extra iterations, against 7 to 13 minutes in trial-1. The stages before the detailed route took 5 h 11 min, against 1 h 48 min in pass-17.
+
+Why the global routes are slow
+------------------------------
+
+The timing-driven global placement met a divergence at its end (``GPL-0324``: overflow up 0.062 and HPWL up 25% between reports) and went back to a snapshot (``GPL-0999``: iteration 392, density overflow 0.172), so it stopped less spread than a converged run. Its wire estimate was 1.454e9 against 1.359e9 in trial-1 (``runs/trial-1.rst``, the RTL of ``0a90328``, which converged), and its timing repair added 4.24% of area against 2.86%. The scan enable's buffer tree, which the timing-driven placement builds, then had 1,951 leaf nets of 10 to 39 loads, 565 of them wider than 40 um, against 1,188 of 40 to 59 loads, 5 wider, in trial-1 (both counted on ``3_1_global.odb`` by a short OpenROAD script outside the flow), so the placement stage split 562 leaves with 1,667 buffers. Every global route after it needed about twice the congestion iterations of trial-1's. The RTL of ``4d4cc97`` synthesizes to 1,389 more cells than that of ``0a90328`` (``be71bb2``, ``81586df``, ``bf7e4e6`` lie between them). Whether a placement diverges is not chosen by anything in the flow, and no change to the placement was tried in this pass.
+
+Repair on the global routes
+---------------------------
+
+``flow/grt_hold.tcl`` ran its four steps, each with its own clock-first global route (6,026 clock nets). Setup in the first step's line is the session's worst with both corners loaded, where the flow times ``scan_out`` as clk_core outputs (the slow step cuts them); the slow step's lines are setup at SS alone:
+
+============  ==============================================  ======================================================  =======
+step          before                                          what it did                                             cells
+============  ==============================================  ======================================================  =======
+both (SS+FF)  hold -42.0 ps, 9,705 delay cells from the tree  748 hold buffers in two rounds (hold +10.0 ps), 276     231,991
+                                                              buffers for slew
+fast (FF)     hold -15.1 ps on the crossings                  144 hold buffers (hold +10.0 ps)                        232,135
+shift (FF)    hold +2.0 ps on the input paths                 nothing: the step repairs only below 0, so its 10 ps    232,135
+                                                              margin applied to no path
+slow (SS)     setup -60.0 ps at ``page_high_next[38]_reg``    142 buffers for slew, 86 slow nets split with 139       232,417
+                                                              buffers; setup +5.0 ps on clk_core, +91.8 on clk_host,
+                                                              +140.1 on clk_sata
+============  ==============================================  ======================================================  =======
+
+The delay cells number 11,572 after the steps (pass-17: 11,368). No global route overflowed. The slow step's worst endpoints before its repair were five ``u_completion.page_high_next`` registers (-60.0 to -22.0 ps, from ``post_config_data``), the CQE page sum of ``43f9069``; the arbiter's ``not_empty`` registers, trial-1's worst, had +13.5 ps. The shift step's +2.0 ps on the global routes leaves little for the routed wires: on pass-17, the same step read -3.3 ps on the global routes where sign-off read -20.0 ps on the routed wires (``runs/hold-1.rst``; different databases, not compared path by path). The threshold-voltage stage's hold lists in shift are what remains to mend such misses, and it adds no delay.

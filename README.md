@@ -2,7 +2,7 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Release 1.2. Not signed off:** the release run ended `SIGNOFF FAIL`, with 25 of `signoff`'s checks passed. `slack` is open on hold, and `electrical` and `clocks` read FAIL only because their pending rows, which release 1.1 needed, had nothing left under them: no pin exceeds the slew limit at any corner, and clock slew at TT is within 60 ps at every register clock pin. The release commit removes those two rows. The figures below come from that run, pass-17 (`runs/pass-17.rst`): one whole `make signoff THREADS=8` of `14c5b8d` from an empty `build/`, started at 05:40 with nothing else on the machine and ended at 12:18. The release commit adds records and documents to `14c5b8d` and changes no input of the flow or of sign-off but `signoff/pending`. Release 1.1 (`a1d7aed`, pass-14) is the release before it. The RTL has been repaired since (below). No layout of the repaired RTL has been signed off, so the layout and sign-off figures in this README are release 1.2's, on the RTL before the repairs, unless marked.
+**Release 1.2. Not signed off:** the release run ended `SIGNOFF FAIL`, with 25 of `signoff`'s checks passed. `slack` is open on hold, and `electrical` and `clocks` read FAIL only because their pending rows, which release 1.1 needed, had nothing left under them: no pin exceeds the slew limit at any corner, and clock slew at TT is within 60 ps at every register clock pin. The release commit removes those two rows. The figures below come from that run, pass-17 (`runs/pass-17.rst`): one whole `make signoff THREADS=8` of `14c5b8d` from an empty `build/`, started at 05:40 with nothing else on the machine and ended at 12:18. The release commit adds records and documents to `14c5b8d` and changes no input of the flow or of sign-off but `signoff/pending`. Release 1.1 (`a1d7aed`, pass-14) is the release before it. The RTL has been repaired since (below). No layout of the repaired RTL has been signed off, so the layout and sign-off figures in this README are release 1.2's, on the RTL before the repairs, unless marked. Pass-18, the first whole `make signoff` of the repaired RTL (`4d4cc97`), is under way: it started at 06:32 on 2026-12-26 from an empty `build/`, and its repair on the global routes ended at 11:43 with 232,417 cells, no overflow and setup +5.0 ps at SS on clk_core (the flow's own timing on the global routes, not a sign-off figure); the detailed route was running when this was written (`runs/pass-18.rst`).
 
 ![pass-17 final database (routed and filled), cells coloured by unit (grey: fill, tree, repair and hold buffers), drawn by flow/layout_picture.py](runs/pass17_final.png)
 
@@ -30,7 +30,7 @@ Open (hold has its row in `signoff/pending`; the clock report's misses are not s
 
 ## Since release 1.2
 
-The RTL, the workload run, the flow and the documents have changed since release 1.2. None of the changes has been through a layout pass, so every layout and sign-off figure in this README is release 1.2's, on the RTL before them, unless marked. The next pass is one whole `make signoff` of the commit that holds them all.
+The RTL, the workload run, the flow and the documents have changed since release 1.2. Every layout and sign-off figure in this README is release 1.2's, on the RTL before them, unless marked. Pass-18 is the one whole `make signoff` of `4d4cc97`, the commit that holds them all; it has not ended (`runs/pass-18.rst`).
 
 - RTL repairs (`runs/rtl-4.rst`). Probes of the release RTL found seven faults, each written first as a case in the bench that failed on it: the first entry of an SQ deleted and created again while a grant of it waited was lost; a read's CQE could be written before the write responses of its data after a SATA reset or an NCQ recovery; a refused command's completion for a full CQ stopped every queue; round robin within a class restarted after each grant to another class of its group of eight; completions of a deleted SQ's commands reached queues created again with the same ids; interleaved read data could stall a transmit stream behind the pair hold; and the command interval passed 16 at some seeds. A review of the repairs found three more (a deadlock of the delete hold, a reserved tag freed by a host reset, and a status order), mended in the same way (`doc/design_review.rst`).
 - Deleting an SQ now holds `db_ready` low until the SQ's commands have ended, and drops the completions that had no CQ slot, so the firmware can complete Delete I/O Submission Queue once a later packet is taken (`doc/interface.rst`).
@@ -145,9 +145,9 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 
 `signoff/pending` lists each miss that the sign-off run reports, with its figure and cause, and `runs/` records each run.
 
-- The repaired RTL has not been laid out or signed off. Its first pass is one whole `make signoff`, which the README will report when it has run.
+- The repaired RTL has not been signed off. Pass-18, its whole `make signoff`, had reached the detailed route when this was written, 5 h 11 min after its start (against 1 h 48 min in pass-17): its global placement stopped on a divergence, and every global route after it took 17 to 38 minutes (`runs/pass-18.rst`). `make signoff` in the same `build/` goes on from the last stage whose stamp matches.
 - The stream rate of the sustained workload: 52% on the least busy stream against 100 (`signoff/pending`, `runs/bench-6.rst`).
-- The utilization check will fail on the repaired RTL (54.5% at floorplan in a trial, against 53% within one point), since the outline is fixed.
+- The utilization check will fail on the repaired RTL (54.6% at floorplan in pass-18, against 53% within one point), since the outline is fixed.
 - With 4 KiB reads and writes 1:1 and no flushes, the transmit streams stalled for 151 to 1,150 cycles per window at seed 2; outside the sustained workload, and not traced (`runs/bench-6.rst`).
 - Deleting an SQ holds the whole doorbell stream until the SQ's commands end; a disk that never completes one holds it until a SATA reset. A refused command holds a disk tag while it waits for its CQ.
 - A fast grant moves no round robin pointer, so after an idle period the fast-granted SQ can take its class's next grant too.
