@@ -18,7 +18,7 @@ placement                           07:00     212,294 cells, setup +0.2 ps; ``sc
 tree (``4_cts``)                    07:38     227,244 cells (214,576), 9,705 hold buffers (9,471), setup -7.8 ps at SS on clk_core (-53.0)
 route stage's repair (``5_1_grt``)  08:46     229,992 cells (216,021), setup -29.2 ps at SS on clk_core (-40.5); 6,026 clock nets routed first
 repair on the global routes         11:43     232,417 cells (218,242), setup +5.0 ps at SS on clk_core (-5.0), no overflow
-detailed route                      -         started at 11:43
+detailed route                      -         started at 11:46; 52,966 violations after iteration 0 (49,752), peak 42.2 GB (39.63)
 threshold-voltage stage             -
 final database and GDS              -
 sign-off run, own checks and views  -
@@ -50,3 +50,8 @@ slow (SS)     setup -60.0 ps at ``page_high_next[38]_reg``    142 buffers for sl
 ============  ==============================================  ======================================================  =======
 
 The delay cells number 11,572 after the steps (pass-17: 11,368). No global route overflowed. The slow step's worst endpoints before its repair were five ``u_completion.page_high_next`` registers (-60.0 to -22.0 ps, from ``post_config_data``), the CQE page sum of ``43f9069``; the arbiter's ``not_empty`` registers, trial-1's worst, had +13.5 ps. The shift step's +2.0 ps on the global routes leaves little for the routed wires: on pass-17, the same step read -3.3 ps on the global routes where sign-off read -20.0 ps on the routed wires (``runs/hold-1.rst``; different databases, not compared path by path). The threshold-voltage stage's hold lists in shift are what remains to mend such misses, and it adds no delay.
+
+Detailed route
+--------------
+
+The detailed route (14 threads, nothing else on the machine) started at 11:46. Pin access took 14 minutes. Its first iteration ended at about 12:53 with 52,966 violations (pass-17: 49,752; trial-1: 53,117) and 2,226,907 um of wire, at a peak of 42.2 GB, against the memory watch's 45 GB and pass-17's 39.63 GB for the whole route. The second iteration was running at 13:10. The session that ran this pass stopped before the route ended, and the stop ends the run; ``make signoff THREADS=8`` in the same ``build/`` goes on from the detailed route, whose stamp matches. No routed, threshold-voltage or sign-off figure of the repaired RTL exists yet.
