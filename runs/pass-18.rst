@@ -54,4 +54,4 @@ The delay cells number 11,572 after the steps (pass-17: 11,368). No global route
 Detailed route
 --------------
 
-The detailed route (14 threads, nothing else on the machine) started at 11:46. Pin access took 14 minutes. Its first iteration ended at about 12:53 with 52,966 violations (pass-17: 49,752; trial-1: 53,117) and 2,226,907 um of wire, at a peak of 42.2 GB, against the memory watch's 45 GB and pass-17's 39.63 GB for the whole route. The second iteration was running at 13:10. The session that ran this pass stopped before the route ended, and the stop ends the run; ``make signoff THREADS=8`` in the same ``build/`` goes on from the detailed route, whose stamp matches. No routed, threshold-voltage or sign-off figure of the repaired RTL exists yet.
+The detailed route (14 threads, nothing else on the machine) started at 11:46. Pin access took 14 minutes. Its first iteration ended at about 12:53 with 52,966 violations (pass-17: 49,752; trial-1: 53,117) and 2,226,907 um of wire, at a peak of 42.2 GB, against the memory watch's 45 GB and pass-17's 39.63 GB for the whole route. The second iteration ended at about 13:45 with 10,358 violations (pass-17: 9,629; trial-1: 10,242), and the third was running at 13:54. The session that ran this pass stopped before the route ended, and the stop ends the run; ``make signoff THREADS=8`` in the same ``build/`` goes on from the detailed route, whose stamp matches. No routed, threshold-voltage or sign-off figure of the repaired RTL exists yet.
