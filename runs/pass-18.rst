@@ -29,7 +29,7 @@ The route stage took 68 minutes against 17 in pass-17, 35 of them in one global 
 Why the global routes are slow
 ------------------------------
 
-The timing-driven global placement met a divergence at its end (``GPL-0324``: overflow up 0.062 and HPWL up 25% between reports) and went back to a snapshot (``GPL-0999``: iteration 392, density overflow 0.172), so it stopped less spread than a converged run. Its wire estimate was 1.454e9 against 1.359e9 in trial-1 (``runs/trial-1.rst``, the RTL of ``0a90328``, which converged), and its timing repair added 4.24% of area against 2.86%. The scan enable's buffer tree, which the timing-driven placement builds, then had 1,951 leaf nets of 10 to 39 loads, 565 of them wider than 40 um, against 1,188 of 40 to 59 loads, 5 wider, in trial-1 (both counted on ``3_1_global.odb`` by a short OpenROAD script outside the flow), so the placement stage split 562 leaves with 1,667 buffers. Every global route after it needed about twice the congestion iterations of trial-1's. The RTL of ``4d4cc97`` synthesizes to 1,389 more cells than that of ``0a90328`` (``be71bb2``, ``81586df``, ``bf7e4e6`` lie between them). Whether a placement diverges is not chosen by anything in the flow, and no change to the placement was tried in this pass.
+The timing-driven global placement met a divergence at its end (``GPL-0324``: overflow up 0.062 and HPWL up 25% between reports) and went back to a snapshot (``GPL-0999``: iteration 392, density overflow 0.172). Trial-1 (``runs/trial-1.rst``, the RTL of ``0a90328``) met the same: a divergence between consecutive iterations (``GPL-0323``) and a return to iteration 392 at overflow 0.171. So the divergence is not what sets the two apart. The snapshot's wire estimate was 1.454e9 against 1.385e9 in trial-1, and the timing-driven repair added 4.24% of area against 2.86%, most of it in the first timing-driven iteration (1,493 um2, +4.12%, against 1,006 um2, +2.78%). The scan enable's buffer tree, which the timing-driven placement builds, then had 1,951 leaf nets of 10 to 39 loads, 565 of them wider than 40 um, against 1,188 of 40 to 59 loads, 5 wider, in trial-1 (both counted on ``3_1_global.odb`` by a short OpenROAD script outside the flow), so the placement stage split 562 leaves with 1,667 buffers. Every global route after it needed about twice the congestion iterations of trial-1's. The RTL of ``4d4cc97`` synthesizes to 1,389 more cells than that of ``0a90328`` (``be71bb2``, ``81586df``, ``bf7e4e6`` lie between them). Why the first timing-driven repair added half as much again was not traced, and no change to the placement was tried in this pass.
 
 Repair on the global routes
 ---------------------------

@@ -145,7 +145,7 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 
 `signoff/pending` lists each miss that the sign-off run reports, with its figure and cause, and `runs/` records each run.
 
-- The repaired RTL has not been signed off. Pass-18, its whole `make signoff`, had reached the detailed route when this was written, 5 h 11 min after its start (against 1 h 48 min in pass-17): its global placement stopped on a divergence, and every global route after it took 17 to 38 minutes (`runs/pass-18.rst`). `make signoff` in the same `build/` goes on from the last stage whose stamp matches.
+- The repaired RTL has not been signed off. Pass-18, its whole `make signoff`, had reached the detailed route when this was written, 5 h 11 min after its start (against 1 h 48 min in pass-17): its timing-driven global placement added half as much area again as trial-1's, 565 leaves of its scan enable tree were wider than 40 um, and every global route after it took 17 to 38 minutes (`runs/pass-18.rst`). `make signoff` in the same `build/` goes on from the last stage whose stamp matches.
 - The stream rate of the sustained workload: 52% on the least busy stream against 100 (`signoff/pending`, `runs/bench-6.rst`).
 - The utilization check will fail on the repaired RTL (54.6% at floorplan in pass-18, against 53% within one point), since the outline is fixed.
 - With 4 KiB reads and writes 1:1 and no flushes, the transmit streams stalled for 151 to 1,150 cycles per window at seed 2; outside the sustained workload, and not traced (`runs/bench-6.rst`).
