@@ -18,7 +18,7 @@ placement                           07:00     212,294 cells, setup +0.2 ps; ``sc
 tree (``4_cts``)                    07:38     227,244 cells (214,576), 9,705 hold buffers (9,471), setup -7.8 ps at SS on clk_core (-53.0)
 route stage's repair (``5_1_grt``)  08:46     229,992 cells (216,021), setup -29.2 ps at SS on clk_core (-40.5); 6,026 clock nets routed first
 repair on the global routes         11:43     232,417 cells (218,242), setup +5.0 ps at SS on clk_core (-5.0), no overflow
-detailed route                      -         started at 11:46; 52,966 violations after iteration 0 (49,752), peak 42.2 GB (39.63)
+detailed route                      18:22     five iterations, 0 violations, peak 40.97 GB (39.63); 3 h 16 min from its restart at 15:03
 threshold-voltage stage             -
 final database and GDS              -
 sign-off run, own checks and views  -
@@ -54,4 +54,16 @@ The delay cells number 11,572 after the steps (pass-17: 11,368). No global route
 Detailed route
 --------------
 
-The detailed route (14 threads, nothing else on the machine) started at 11:46. Pin access took 14 minutes. Its first iteration ended at about 12:53 with 52,966 violations (pass-17: 49,752; trial-1: 53,117) and 2,226,907 um of wire, at a peak of 42.2 GB, against the memory watch's 45 GB and pass-17's 39.63 GB for the whole route. The second iteration ended at about 13:45 with 10,358 violations (pass-17: 9,629; trial-1: 10,242), and the third was running at 13:54. The session that ran this pass stopped before the route ended, and the stop ends the run; ``make signoff THREADS=8`` in the same ``build/`` goes on from the detailed route, whose stamp matches. No routed, threshold-voltage or sign-off figure of the repaired RTL exists yet.
+The detailed route (14 threads) started at 11:46 and was stopped by the end of that session during its third iteration. ``make signoff THREADS=8`` in the same ``build/`` took it up again from its start at 15:03, since its stamp matched, and nothing else but the bench builds and runs of the RTL work below ran beside it. It repeated the first two iterations exactly and ended at 18:22 after five iterations, in 3 h 16 min (pass-17: 68 min), at a peak of 40.97 GB against the memory watch's 45 GB:
+
+=========  ==========  ===========  ========
+iteration  violations  pass-17      minutes
+=========  ==========  ===========  ========
+0          52,966      49,752       60
+1          10,358      9,629        52
+2          9,308       8,673        43
+3          227         275          18
+4          0           20           2
+=========  ==========  ===========  ========
+
+Its wire is 2,219,932 um in all (pass-17: 1,979,223), of which 290,980 um on M5, 346,043 on M6 and 57,148 on M7 (239,411, 316,123 and 36,007), with 2,704,809 vias.
