@@ -19,8 +19,8 @@ tree (``4_cts``)                    07:38     227,244 cells (214,576), 9,705 hol
 route stage's repair (``5_1_grt``)  08:46     229,992 cells (216,021), setup -29.2 ps at SS on clk_core (-40.5); 6,026 clock nets routed first
 repair on the global routes         11:43     232,417 cells (218,242), setup +5.0 ps at SS on clk_core (-5.0), no overflow
 detailed route                      18:22     five iterations, 0 violations, peak 40.97 GB (39.63); 3 h 16 min from its restart at 15:03
-threshold-voltage stage             -
-final database and GDS              -
+threshold-voltage stage             19:09     setup +1.9 ps at SS in func; hold -4.8 ps at FF at 6 endpoints in each mode (the flow's reading)
+final database and GDS              19:23     232,417 cells, 60.05% utilization
 sign-off run, own checks and views  -
 ==================================  ========  ==========================================================================================
 
@@ -67,3 +67,34 @@ iteration  violations  pass-17      minutes
 =========  ==========  ===========  ========
 
 Its wire is 2,219,932 um in all (pass-17: 1,979,223), of which 290,980 um on M5, 346,043 on M6 and 57,148 on M7 (239,411, 316,123 and 36,007), with 2,704,809 vias.
+
+Threshold-voltage stage
+-----------------------
+
+The stage ran its ten sessions from 18:22 to 19:09, an extraction and the nine below, each with its corner alone and the SPEF read before the SDC. The hold steps time the flow's constraints, with ``scan_en`` free, so in func they also time the scan paths:
+
+===========================  ===================================================  ===========================================
+session                      reading before                                       action
+===========================  ===================================================  ===========================================
+setup, SS, func              setup -6.8 ps at 3 endpoints                         29 cells to faster twins, setup +1.9 ps
+hold list, FF, func          hold -14.7 ps at 151 endpoints                       268 cells listed
+hold list, FF, shift         hold -14.7 ps at 152 endpoints                       270 cells listed
+guard, SS                    no hold miss at SS                                   270 cells to slower twins, 14 put back for setup
+hold list, TT, func          hold +13.0 ps                                        nothing listed
+hold list, TT, shift         hold +11.5 ps                                        nothing listed
+guard, SS                    nothing listed                                       no change
+report, FF, func and shift   hold -4.8 ps at 6 endpoints in each mode             (report only)
+===========================  ===================================================  ===========================================
+
+The cells by flavour are L 219,035, R 17,358 and SL 6,463 after the stage. The six endpoints left at FF are the same in both modes, and none of them starts at an input port:
+
+.. code-block:: text
+
+    u_translator.busy_seen[81]_reg/SI                                 -4.79   from u_clocks.sata_status_core[32]_reg
+    core_command_data[228]_reg/SI                                     -3.01   from u_clocks.sata_status_core[42]_reg
+    u_completion.entry_word[7][83]_reg/D                              -1.08   from post_config_data[11]_reg
+    core_completion_data[60]_reg/SI                                   -0.66   from u_clocks.sata_status_core[25]_reg
+    port_lane[7].u_completion_handoff.capture_source_reset_reg/SI     -0.15   from u_clocks.sata_status_core[37]_reg
+    u_arbiter.credit_high[4]_reg/SI                                   -0.06   from u_arbiter.weight_high[1]_reg
+
+(a study outside the flow on ``5_4_2_hold.odb`` with the routed SPEF and ``constraints/func.sdc`` as written, as sign-off reads them, gave the same six). The final stage wrote ``6_final.odb`` at 19:10, its SPEF at 19:16 and ended at 19:22, and the GDS was streamed by 19:23.
