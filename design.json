@@ -47,7 +47,7 @@
       "+test=smoke",
       "+test=prp",
       "+test=queues",
-      "+test=tags",
+      "+test=tags +verilator+rand+reset+2",
       "+test=errors",
       "+test=reset_core",
       "+test=reset_host",

@@ -30,15 +30,17 @@ fi
 CHECKS_BUILD=$work yosys -q -c checks/cell_models.tcl
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-runs=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module nsb_tb -o bench --Mdir "$work/obj" -j 3 \
   "$work/cell_models.v" tb/models/*.v $(for file in $files; do echo "$work/source/$file"; done) $bench \
   checks/poster_cut_probe.sv > "$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log"; echo "UNREACHED FAIL poster_cut: the bench does not build"; exit 1; }
 for seed in $seeds; do
-  for run in $runs; do
-    name=${run#+test=}
+  # An entry can carry more plusargs after its test name.
+  for run in "${runs[@]}"; do
+    name=${run%% *}
+    name=${name#+test=}
     log=$work/poster_cut_${name}_$seed.log
     timeout 600 "$work/obj/bench" +verilator+seed+$seed $run +period_ns=1.111 > "$log" 2>&1
     # The probe judges every allocation of a run that reached its end, whatever

@@ -127,6 +127,8 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
      - in the ``reset_sata`` run, the 1 KiB read with an error response, cut before the response of its last data write, completes with Command Abort Requested, as the outcome order of ``interface.rst`` gives
    * - priority classes
      - in the ``queues`` run, over 63 fetches after the first round, high, medium and low SQs with weights 3, 2 and 1 get 28, 21 and 14 fetches, each within 3. After an urgent doorbell is taken, the urgent SQ is fetched within the next four fetches and then at least every other fetch until it is empty, because a queue is granted at most every other cycle. With weights 7, 0 and 0, low SQs 26 and 27 in the group of eight of high SQ 30 get fetch counts within one of each other while high SQs 30 and 17 hold entries. For each class in turn, SQs 1 to 4, 9 to 12, 17 to 20 and 25 to 28 (four in every group of eight) hold eight refused entries each and nothing else does. Groups take turns and so do the members of a group, so from the 33rd fetch on, while all sixteen hold entries, each fetch is from the SQ of the fetch sixteen before it. The grant stalls often while their SQE reads are outstanding, so a round robin place of any group and class that moves in a cycle without a grant breaks the turn
+   * - round robin after a fast grant
+     - in the ``queues`` run, SQ b of a pair a < b in one class and group of eight first takes two entries alone. After 300 to 703 idle cycles, with AR always ready and SQE reads answered after two clk_host cycles, a takes two entries and b one, and b's tail doorbell is taken in the cycle after a's. The SQE reads must go out for a's first entry, b's first, then a's second. Seven pairs cover every group and class, each in four rounds over the four clk_core phases of clk_sata. A pair of doorbells not taken in consecutive cycles fails the run, since the case is then not reached
    * - SQ head in CQE
      - never behind the head reported before for that SQ, never past its tail, and past the completed entry's own slot
    * - MSI-X
@@ -149,11 +151,15 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
      - every command has its CQE (or was ended by a core reset or a fatal error), no MSI-X request is missing, every disk is idle. Commands dropped by a core reset still run at their disks, so the bench first waits up to 100,000 clk_core cycles for every disk to have no outstanding tag and no data phase, then 64 more cycles, and only then checks. A disk that is still busy fails the run. Before those checks every SQ still created is deleted, each delete followed by a packet of unknown type that must be taken within 200 cycles. No command is left by then, so only a command count of the SQ that never fell back can hold ``db_ready`` low. The ``queues`` run gives one command to every SQ index that its cases leave unused, so that this covers all 32
    * - core reset behind read data
      - in the ``reset_core`` run, a read on every port has sent its data and Set Device Bits, and its data writes wait 3,000 clk_core cycles for responses, when the core reset comes. Reads parked at each disk hold the lower tags, so that the read is on tag (6 + p) % 8 of port p and each of tags 0 to 7 is met once. A read issued on each port after the reset must not take that tag, which stays reserved until the walker reports the old data done. On it the new read would take that done as its own, and the R2 check fails its CQE, since its own data writes are answered 400 cycles late. The run fails if an old read's data write has had its response before the new reads reach their disks, since the case is then not reached
+   * - 32 tags after power-up
+     - in the ``tags`` run, which starts from random flop values, CQ 1 and SQs 2 to 9 (SQ 2 + p for port p) take 33 one-block reads and writes each. The disks answer every command's D2H FIS and park its data phase, and once no disk has taken a command for 2,000 cycles every disk must hold 32 tags
+   * - tags held across a core reset
+     - in the ``reset_core`` run, 32 parked one-block reads and writes hold every tag of every port at its disk when the core is reset. The old commands then end in one of three ways: their disks run and complete them, a sata reset follows, or host and sata resets are asserted with the core reset and the sata reset is released first. In each case 33 parked commands per port must then put 32 tags on every disk, as after power-up. A port that held fewer than 32 tags before the reset fails the run, since the case is then not reached
 
 Runs
 ----
 
-Every run starts with the same power-on reset, in which ``div_sync`` is pulsed and a namespace packet waits on the doorbell stream until the release. Runs then create their own queues with IEN set unless noted.
+Every run starts with the same power-on reset, in which ``div_sync`` is pulsed and a namespace packet waits on the doorbell stream until the release. The three resets are released at one clk_sata edge, except in the ``tags`` run, where ``rst_sata_n`` is released 16 cycles ahead of the other two. The ``tags`` run is also the only one given ``+verilator+rand+reset+2``, so that every flop of the block starts from a value drawn from the run's seed. Runs then create their own queues with IEN set unless noted.
 
 .. list-table::
    :header-rows: 1
@@ -168,17 +174,17 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - MDTS 2 (16 KiB) with 512 B (ports 0 and 2) and 4 KiB (ports 1 and 3) namespaces: PRP1 only, PRP1 and PRP2, a list, chained lists (the list starts 16 bytes before a page end), offsets from 16 bytes up, written and read back; four writes of 5 to 8 sectors on port 4 whose buffers start 16 bytes past a 32-byte line, with disk 4 taking a dword in only a quarter of its cycles and the host answering reads within two clk_host cycles, so that the last one-row beat meets a transmit ring with one free row; one block over MDTS at each size; invalid opcode, PSDT, namespace, unaligned PRP1, an LBA past 2^48 and a namespace detached after use; with MDTS 0, reads of 65,536 disk sectors at both sizes and one 4 KiB block more
      - R9, R13, the command checks
    * - ``queues``
-     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0; SQ 20 deleted in the beat after its tail doorbell, so that the doorbell's fetch is granted before the delete and its SQE comes back after it; low SQs 26 and 27 beside high SQ 30; an invalid command held behind the full CQ 15; SQ 14 deleted and created again while its next grant waits for slow SQE reads; SQ 18 deleted with six commands at disk 3, and SQ 19 with a CQE waiting on AW; SQ 29 deleted while its refused entry waits for a tag and every tag is held by a command of SQ 28 waiting for the full CQ 28, first with 256 refused commands and then with 256 flushes, and SQ 28 deleted after it
-     - R1, R3, R9, D2, the SQ head per SQ, the priority classes, round robin within a class, completions for other CQs past a full one, a delete that meets a granted fetch, an SQ created again over a waiting grant, a delete with commands in flight, a delete while every tag waits for a full CQ
+     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0; SQ 20 deleted in the beat after its tail doorbell, so that the doorbell's fetch is granted before the delete and its SQE comes back after it; low SQs 26 and 27 beside high SQ 30; pairs of SQs rung one cycle apart after an idle period; an invalid command held behind the full CQ 15; SQ 14 deleted and created again while its next grant waits for slow SQE reads; SQ 18 deleted with six commands at disk 3, and SQ 19 with a CQE waiting on AW; SQ 29 deleted while its refused entry waits for a tag and every tag is held by a command of SQ 28 waiting for the full CQ 28, first with 256 refused commands and then with 256 flushes, and SQ 28 deleted after it
+     - R1, R3, R9, D2, the SQ head per SQ, the priority classes, round robin within a class and after a fast grant, completions for other CQs past a full one, a delete that meets a granted fetch, an SQ created again over a waiting grant, a delete with commands in flight, a delete while every tag waits for a full CQ
    * - ``tags``
-     - disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; twenty reads parked on disk 6 (tags 0 to 19), then four single reads that each take tag 20 with the CQ head held, each due within 6,000 clk_core cycles; 33 rounds of one flush per port, each on its own SQ whose two-entry CQ takes one CQE and then stays full, so that every flush after the first completes at its disk and waits for its CQE with its tag free at the port, which walks every port through tags 0 to 31; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
-     - 32 tags and more, no deadlock, a port without signature, a reused tag that no head doorbell follows, no tag given out again before its CQE
+     - from random flop values, 33 parked one-block reads and writes on each port, ended by a sata reset; then disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; twenty reads parked on disk 6 (tags 0 to 19), then four single reads that each take tag 20 with the CQ head held, each due within 6,000 clk_core cycles; 33 rounds of one flush per port, each on its own SQ whose two-entry CQ takes one CQE and then stays full, so that every flush after the first completes at its disk and waits for its CQE with its tag free at the port, which walks every port through tags 0 to 31; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
+     - 32 tags after power-up and more, no deadlock, a port without signature, a reused tag that no head doorbell follows, no tag given out again before its CQE
    * - ``errors``
      - UNC among six outstanding tags, IDNF by D2H FIS while a 12 KiB write data phase (two Data FISes) runs, aborted commands resubmitted; SLVERR and DECERR on read data, write data and PRP list reads; a 12 KiB read on port 0 whose buffer starts 48 bytes into its page, with an error on its second (chained) list page, so that the rows dropped after the error end inside a burst; a flush among queued writes and reads; flushes that disk 2 answers with ERR, first with ABRT, then with UNC and IDNF together while a second flush follows; ABRT in the NCQ log for one of three tags on disk 1; one flush on every disk behind four one-sector reads and followed by 24 more, one every 200 clk_core cycles, while the disks answer each queued command 100 clk_sata cycles late, so that tags stay outstanding past the flush wait and reads are still queued at each port when it ends; a stray read DMA Setup on every disk for a parked read, between the DMA Setup and the Data FIS of another read; the error sweep below; an error response to an SQE fetch and then to a CQE write, core reset, a CQE write error alone, core reset
      - R4, R14, flush ordering, failed flushes, the flush wait, a FIS the port does not expect, the port's reaction time after an error FIS
    * - ``reset_core``
-     - traffic on all ports, ``rst_core_n`` for 40 cycles in mid-traffic with an in-phase ``div_sync`` pulse inside it and a doorbell beat offered through the release, queues re-created at new addresses, more traffic; then on every port reads parked at the disk and one read whose write responses are held, a second core reset once that read is done at its disk, and one read per port after it; then a read parked at disk 0 across a core and host reset asserted together, whose data phase runs after the reset while AW is held, and a new read on port 0
-     - R5, R6 (FIS and phase checks run through the reset), tags reserved across a core reset, T1
+     - first, every tag of every port held at its disk across a core reset, three times over as the checks describe; then traffic on all ports, ``rst_core_n`` for 40 cycles in mid-traffic with an in-phase ``div_sync`` pulse inside it and a doorbell beat offered through the release, queues re-created at new addresses, more traffic; then on every port reads parked at the disk and one read whose write responses are held, a second core reset once that read is done at its disk, and one read per port after it; then a read parked at disk 0 across a core and host reset asserted together, whose data phase runs after the reset while AW is held, and a new read on port 0
+     - R5, R6 (FIS and phase checks run through the reset), tags reserved across a core reset and given back, T1
    * - ``reset_host``
      - traffic on all ports, ``rst_host_n`` for 40 clk_core cycles in mid-traffic, all AXI transactions dropped by the slave, aborted commands resubmitted, more traffic; then twenty one-sector writes on every port that have moved all their data while the disks hold their Set Device Bits, a second host reset, and the completions let go; then a third host reset with clk_host idle, and traffic after it; then the read parked at disk 0 of ``reset_core`` with a core reset and, 50 cycles later, a host reset
      - R5, R7, T1, tags 0 to 19 of every port cut by a host reset after their data phase
@@ -303,7 +309,7 @@ Known misses
 
 - The 65,536-entry queue is created and used, but its pointers never wrap, because that would take 65,536 commands.
 - The largest transfers at the NCQ limit (65,536 sectors) are checked up to the command at the disk, which fails them with IDNF. Their data is never moved.
-- The order between SQs is checked only in the ``queues`` run, with fixed weights and entries that never reach a port. Round robin within a class is checked for two low SQs behind a high SQ of their group, and for four SQs in every group with one class at a time holding entries, whose first two rounds are not judged. The doorbell's fast grant goes to a high SQ in the first case, so whether a fast grant moves the round robin pointer is not seen.
+- The order between SQs is checked only in the ``queues`` run, with fixed weights and entries that never reach a port. Round robin within a class is checked for two low SQs behind a high SQ of their group, and for four SQs in every group with one class at a time holding entries, whose first two rounds are not judged. A fast grant is judged only for the SQ rung one cycle after it, in the same class and group.
 - The SQ head in a CQE is checked against a range rather than an exact value, because the point at which an entry reaches the translator is not seen at the ports.
 - The SQE whose fetch failed may be counted in later SQ heads or not. The bench accepts both.
 - When ``db_ready`` is low outside reset is checked only after a delete: at the end of each run, where it must rise soon, and for SQs deleted with commands open, where the next packet must wait. The limit of eight held MSI-X requests is not checked.
@@ -324,7 +330,8 @@ Known misses
 - Over the 32,000-cycle window ``command_interval_cycles`` is 15 at sign-off's seed (14.78 before rounding) and 15 or 16 at seeds 1 to 10 (15.19 on average before rounding, 15.86 at worst), and the coverage build gives the same figure at sign-off's seed. The margin to the bound of 16 is therefore under one cycle at several seeds.
 - The read buffer's wait for the staging banks has no bound in the specification, so the ``axi_rready`` check with no read in flight rests on a bound of seven cycles, one less than the pair hold. Over the twelve runs at seeds 1 to 10 the longest such stretch on the RTL of commit 265c58a was five cycles, once, in ``reset_core`` at seed 2 while both disks of pair 3 sent read data.
 - A held group is released when the count is reached, but a tag whose random phase delay has not run out starts later than the others, so an injected error is not sure to meet every tag of the group outstanding. Over seeds 1 to 10 the UNC case always failed its tag with six outstanding and the IDNF case always during the 12 KiB write phase. The ABRT case had three tags outstanding at nine seeds, but at seed 4 the first read completed before the failing read's delay ran out, so the error aborted one other tag and not two.
-- The reservation of tags across a core reset is judged for one tag on each port (tags 0 to 7 over the eight ports), and only for a read whose Set Device Bits was taken before the reset and whose data done comes after it. Flushes, and tags whose disk completes them after the reset, are not judged.
-- At every core reset of the ``reset_core`` runs over seeds 1 to 10, no command was in the translator's send stage or port registers, so the rule that such commands reserve no tag is not exercised. A tag wrongly reserved would stay so until the next sata reset, and no check would see it.
-- Reserved tags are exercised only for a read whose data phase starts after the resets. A write whose data done came before the core reset, so that the tag waits for its port completion alone, and a command whose host reset cancel is pending at a core reset are not set up. A tag that stayed reserved for good would cost the port one tag and would not be seen.
+- The reservation of tags across a core reset is judged for one tag on each port (tags 0 to 7 over the eight ports), and only for a read whose Set Device Bits was taken before the reset and whose data done comes after it. Flushes are not judged. Tags whose disk completes them after the reset are judged only for their return to use, by the count of 32 tags at each disk.
+- The random start of the ``tags`` run is one draw for each seed, and the power-up is judged only by the count of tags at each disk. The ``reset_core`` cases with every tag held use one release order each, and a host reset alone after the core reset is not among them.
+- At every core reset of the ``reset_core`` runs over seeds 1 to 10, no command was in the translator's send stage or port registers, so the rule that such commands reserve no tag is not exercised. A tag wrongly reserved would stay so until the next sata reset, and only the count of 32 tags at each disk, made in the ``tags`` and ``reset_core`` runs alone, would see it.
+- Reserved tags are exercised only for a read whose data phase starts after the resets. A write whose data done came before the core reset, so that the tag waits for its port completion alone, and a command whose host reset cancel is pending at a core reset are not set up. A tag that stayed reserved for good would cost the port one tag, which is seen only where a run counts 32 tags at each disk.
 - For an AXI error cut by a sata reset only the order with the reset before the last data response is checked. Which status a reset just after that response gives is left free, and is not checked.

@@ -1697,7 +1697,7 @@ task automatic setup_queues(int queue_count, int sq_entries, int cq_entries, bit
 endtask
 
 // RESETS
-task automatic power_on_reset();
+task automatic power_on_reset(bit sata_first);
   rst_core_n = 0;
   rst_host_n = 0;
   rst_sata_n = 0;
@@ -1712,6 +1712,10 @@ task automatic power_on_reset();
   for (int nsid = 1; nsid <= 8; nsid++)
     db_namespace(nsid, nsid - 1, 0, 1);
   wait_cycles(44);
+  if (sata_first) begin
+    release_at_sata_edge(0, 0, 1);
+    wait_cycles(12);
+  end
   release_at_sata_edge(1, 1, 1);
   phase_check = 1;
   wait_cycles(8);
@@ -2181,6 +2185,7 @@ task automatic test_queues();
   test_delete_running_commands();
   test_delete_waiting_cqe();
   test_class_rotation();
+  test_fast_grant_round_robin();
   test_full_cqs_on_two_ports();
   test_every_sq_index();
   delete_with_tags_held(0);
@@ -2371,8 +2376,7 @@ endtask
 // entries, each fetch is from the SQ of the fetch sixteen before it. The grant
 // stalls often while the SQE reads are outstanding, so a round robin place that
 // moves in a cycle without a grant breaks the turn. The first two rounds are
-// not judged, because the SQs are rung one at a time and the doorbell's fast
-// grant does not move the round robin.
+// not judged, because the SQs are rung one at a time.
 task automatic test_class_rotation();
   int id;
   int members[16];
@@ -2426,6 +2430,80 @@ task automatic test_class_rotation();
     if (checked < 40)
       fail($sformatf("class %0d: only %0d fetches judged for the round robin", class_index, checked));
   end
+endtask
+
+// After an idle period the tail doorbell of SQ a is granted on the fast path,
+// and SQ b of the same class and group of eight is rung in the next cycle. The
+// class's next grant must then go to b by round robin, so the SQE reads go out
+// for a's first entry, b's first and a's second. Before each round b alone
+// takes two entries, so that b is the last SQ of the class served and only a
+// round robin place that moves with a's grant puts b next. Pairs come from
+// every group and class, and each pair runs four rounds, so that the doorbell
+// meets every clk_core phase of clk_sata.
+task automatic test_fast_grant_round_robin();
+  int first_sq[7] = '{1, 3, 10, 18, 20, 25, 27};
+  int second_sq[7] = '{2, 8, 15, 24, 21, 31, 30};
+  int sq_class[7] = '{1, 3, 2, 3, 1, 0, 2};
+  int id;
+  int trials;
+  int misordered;
+  db_create_cq(23, 256, queue_memory(256 * 16), 1, 19);
+  wait_db_idle();
+  u_host_memory.latency_min = 2;
+  u_host_memory.latency_max = 2;
+  u_host_memory.ready_gap_pct = 0;
+  u_host_memory.valid_gap_pct = 0;
+  trials = 0;
+  misordered = 0;
+  foreach (first_sq[pair]) begin
+    int a;
+    int b;
+    a = first_sq[pair];
+    b = second_sq[pair];
+    db_create_sq(a, 16, queue_memory(16 * 64), 23, sq_class[pair]);
+    db_create_sq(b, 16, queue_memory(16 * 64), 23, sq_class[pair]);
+    wait_db_idle();
+    sq_tail[a] = 0;
+    sq_tail[b] = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      int idle;
+      int a_first;
+      int a_second;
+      int b_first;
+      idle = 300 + trial + 400 * (pair % 2);
+      submit(id, b, 8'h55, 1, 0, 0);
+      submit(id, b, 8'h55, 1, 0, 0);
+      ring(b);
+      wait_done("fast grant round robin", 20000);
+      wait_cycles(idle);
+      submit(a_first, a, 8'h55, 1, 0, 0);
+      submit(a_second, a, 8'h55, 1, 0, 0);
+      submit(b_first, b, 8'h55, 1, 0, 0);
+      db_gap_pct = 0;
+      ring(a);
+      ring(b);
+      wait_done("fast grant round robin", 20000);
+      db_gap_pct = 10;
+      trials++;
+      if (sq_tail_edge[b] != sq_tail_edge[a] + 1) begin
+        fail($sformatf("fast grant: tail doorbells of SQs %0d and %0d taken at edges %0d and %0d, not in consecutive cycles, so the case is not reached",
+                       a, b, sq_tail_edge[a], sq_tail_edge[b]));
+        continue;
+      end
+      if (!(cmd_fetch_edge[a_first] < cmd_fetch_edge[b_first] && cmd_fetch_edge[b_first] < cmd_fetch_edge[a_second])) begin
+        misordered++;
+        fail($sformatf("fast grant: class %0d, SQ %0d rung after %0d idle cycles and SQ %0d in the next cycle, SQE reads on AR for SQ %0d slot %0d at edge %0d, SQ %0d slot %0d at edge %0d and SQ %0d slot %0d at edge %0d, expected SQ %0d slot %0d, SQ %0d slot %0d, SQ %0d slot %0d",
+                       sq_class[pair], a, idle, b, a, cmd_slot[a_first], cmd_fetch_edge[a_first], a, cmd_slot[a_second],
+                       cmd_fetch_edge[a_second], b, cmd_slot[b_first], cmd_fetch_edge[b_first], a, cmd_slot[a_first], b,
+                       cmd_slot[b_first], a, cmd_slot[a_second]));
+      end
+    end
+  end
+  $display("fast grant round robin: %0d of %0d rounds out of order", misordered, trials);
+  u_host_memory.latency_min = 2;
+  u_host_memory.latency_max = 24;
+  u_host_memory.ready_gap_pct = 25;
+  u_host_memory.valid_gap_pct = 20;
 endtask
 
 // Reads on ports 0 and 1 have completed at their disks and wait for CQs 28 and
@@ -2909,10 +2987,84 @@ task automatic delete_with_tags_held(bit flushes);
 endtask
 
 // TAGS
+// One-block reads and writes for every port on SQs first_sq to first_sq + 7,
+// with their data phases parked, so that each disk takes the commands and
+// answers their D2H FISes but completes none.
+task automatic queue_parked_commands(int first_sq, int count);
+  int id;
+  for (int port = 0; port < 8; port++) begin
+    disk_park_low[port] = next_disk_lba[port];
+    for (int k = 0; k < count; k++)
+      submit(id, first_sq + port, k % 2 ? 1 : 2, port + 1, fresh_lba(port + 1, 1), 0);
+    disk_park_high[port] = next_disk_lba[port];
+    ring(first_sq + port);
+  end
+endtask
+
+// Waits until every disk holds the given number of tags, or until no disk has
+// taken a command for 2,000 cycles.
+task automatic wait_disk_tags(int count);
+  int total;
+  int steady;
+  int waited;
+  bit reached;
+  total = -1;
+  steady = 0;
+  waited = 0;
+  do begin
+    int now;
+    wait_cycles(10);
+    waited += 10;
+    now = 0;
+    reached = 1;
+    for (int port = 0; port < 8; port++) begin
+      now += g_disk_outstanding(port);
+      if (g_disk_outstanding(port) < count)
+        reached = 0;
+    end
+    steady = now == total ? steady + 10 : 0;
+    total = now;
+  end while (!reached && steady < 2000 && waited < 40000);
+endtask
+
+// A sata reset ends the parked commands, which saves their data phases, and
+// the commands still queued then run.
+task automatic end_parked_commands(string what);
+  wait_cycles(50);
+  sata_reset(40);
+  for (int port = 0; port < 8; port++)
+    disk_park_high[port] = 0;
+  wait_done(what, 40000);
+endtask
+
+function automatic void check_disk_tags(string when);
+  for (int port = 0; port < 8; port++)
+    if (g_disk_outstanding(port) != 32)
+      fail($sformatf("port %0d: %0d commands at disk %0d %s, with 33 queued and none completed, expected 32", port,
+                     g_disk_outstanding(port), port, when));
+endfunction
+
+// From the power-up, whatever the flops held, every port must give out all 32
+// tags. CQ 1 and SQs 2 to 9 follow the namespace map of the power-up, SQ 2 + p
+// for port p.
+task automatic every_tag_after_power_up();
+  db_create_cq(1, 1024, queue_memory(1024 * 16), 1, 17);
+  for (int port = 0; port < 8; port++)
+    db_create_sq(port + 2, 64, queue_memory(64 * 64), 1, 2);
+  wait_db_idle();
+  for (int port = 0; port < 8; port++)
+    sq_tail[port + 2] = 0;
+  queue_parked_commands(2, 33);
+  wait_disk_tags(32);
+  check_disk_tags("after power-up");
+  end_parked_commands("33 commands a port after power-up");
+endtask
+
 task automatic test_tags();
   int id;
   int held[$];
   int waited;
+  every_tag_after_power_up();
   setup_queues(8, 64, 64, 1, 2);
 
   // Disk 2 holds its data phases until all 32 tags are out; 40 are offered.
@@ -2983,6 +3135,7 @@ task automatic test_tags();
   for (int q = 9; q <= 16; q++) begin
     db_create_cq(q, 2, queue_memory(2 * 16), 1, q + 16);
     db_create_sq(q, 64, queue_memory(64 * 64), q, 2);
+    sq_tail[q] = 0;
     cq_hold_head[q] = 1;
   end
   wait_db_idle();
@@ -3430,6 +3583,9 @@ endtask
 
 // RESETS IN MID-TRAFFIC
 task automatic test_reset_core();
+  tags_held_through_core_reset(0);
+  tags_held_through_core_reset(1);
+  tags_held_through_core_reset(2);
   setup_queues(8, 32, 32, 1, 2);
   mixed_traffic(4, 16);
   wait_cycles(1500);
@@ -3439,6 +3595,48 @@ task automatic test_reset_core();
   wait_done("after core reset", 60000);
   core_reset_behind_read_data();
   reserved_tag_through_host_reset(1);
+endtask
+
+// Every tag of every port is held at its disk, its data phase parked, when the
+// core is reset. The old commands then end as their disks complete them, or
+// are lost in a sata reset that follows (ending 1), or in host and sata resets
+// asserted with the core reset as at power-up, the sata reset released first
+// (ending 2). Every port must then give out all 32 tags again. The sata reset
+// that ends the new commands also keeps a tag lost in one case from holding
+// back the next.
+task automatic tags_held_through_core_reset(int ending);
+  string how;
+  how = ending == 0 ? "its disk completed the old commands" :
+        ending == 1 ? "a sata reset followed" : "host and sata resets came with it";
+  wait_disks_quiet(40000);
+  setup_queues(8, 64, 64, 1, 2);
+  queue_parked_commands(1, 32);
+  wait_disk_tags(32);
+  for (int port = 0; port < 8; port++)
+    if (g_disk_outstanding(port) != 32)
+      fail($sformatf("port %0d: %0d tags at disk %0d before the core reset, expected 32, so the case is not reached",
+                     port, g_disk_outstanding(port), port));
+  wait_cycles(50);
+  if (ending == 2)
+    all_resets_together(40);
+  else
+    core_reset(40);
+  if (ending == 1) begin
+    wait_cycles(50);
+    sata_reset(40);
+  end
+  for (int port = 0; port < 8; port++)
+    disk_park_high[port] = 0;
+  wait_disks_quiet(40000);
+  if (!all_disks_quiet())
+    fail("commands held across the core reset did not end at their disks");
+  wait_cycles(200);
+
+  setup_queues(8, 64, 64, 1, 2);
+  queue_parked_commands(1, 33);
+  wait_disk_tags(32);
+  check_disk_tags($sformatf("after every tag was held at the disk across a core reset and %s", how));
+  end_parked_commands("33 commands a port after tags held across a core reset");
 endtask
 
 // On every port a read has sent its data and its Set Device Bits, and its data
@@ -3591,6 +3789,31 @@ task automatic core_and_host_reset(int cycles);
       do @(posedge clk_core); while (!host_tick);
       #(drive_delay);
       rst_host_n = 1;
+    end
+  join
+endtask
+
+// Core, host and sata resets asserted at the same edge, as at power-up. The
+// sata reset is released first, and the host reset 16 cycles later.
+task automatic all_resets_together(int cycles);
+  for (int port = 0; port < 8; port++)
+    flush_wait_edge[port] = 0;
+  fork
+    core_reset(cycles + 16);
+    begin
+      @(negedge rst_core_n);
+      rst_host_n = 0;
+      rst_sata_n = 0;
+      for (int port = 0; port < 8; port++)
+        signature_seen[port] = 0;
+      for (int q = 1; q <= NUM_QUEUES; q++)
+        cq_aw_tail[q] = cq_tail[q];
+      cqe_aw_head.delete();
+      cqe_aw_edge.delete();
+      wait_cycles(cycles);
+      release_at_sata_edge(0, 0, 1);
+      wait_cycles(12);
+      release_at_sata_edge(0, 1, 0);
     end
   join
 endtask
@@ -4163,7 +4386,8 @@ initial begin
   void'($value$plusargs("test=%s", test_name));
   $display("test %s, clk_core period %0.3f ns", test_name, period_ns);
 
-  power_on_reset();
+  // The tags run starts the sata domain ahead of the other two.
+  power_on_reset(test_name == "tags");
   known = 1;
   case (test_name)
     "smoke":      test_smoke();
