@@ -304,11 +304,16 @@ module nsb_completion #(
             // A core reset keeps the tag of a launched command reserved until
             // its port completion and, if that says a phase word was queued,
             // its data done, because a reused tag would take either as its own.
-            // The reserved tag keeps port_seen and data_seen for this. A host
-            // reset ends the wait for the done only, since a phase that the
-            // disk starts after it still runs in the walker and reports one.
+            // The reserved tag keeps port_seen and data_seen for this. A sata
+            // reset counts as the port completion, because the ports lose every
+            // command, and a host reset after the port completion counts as
+            // the done, because the walker loses every phase. Before the port
+            // completion a host reset ends nothing, since a phase that the disk
+            // starts after it still runs in the walker and reports a done.
+            // Both resets together therefore end every reservation, which also
+            // clears the bits that come up set at power-up.
             wire held_over = context_valid[tag] & ~unsent[tag] & ~(port_seen[tag] & (is_flush[tag] | data_seen[tag]));
-            wire port_now = port_seen[tag] | port_hit[tag];
+            wire port_now = port_seen[tag] | port_hit[tag] | sata_reset;
             wire data_now = data_seen[tag] | done_hit[tag];
             wire last_event = port_now & (host_reset | is_flush[tag] | data_now | (port_hit[tag] & ~port_event_phase));
             wire reserving = reserved[tag] | (reset & held_over);
