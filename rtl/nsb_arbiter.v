@@ -341,6 +341,8 @@ module nsb_arbiter #(
     wire [31:0]          group_win;         // one-hot per class
     wire [NUM_QUEUES-1:0] pick_select;
     wire                 granting;
+    wire                 fast_granting;
+    wire [31:0]          fast_hit;          // the fast grant's class c and group g at bit 8c+g
 
     genvar group;
     genvar class_index;
@@ -354,9 +356,13 @@ module nsb_arbiter #(
 
                 for (class_index = 0; class_index < 4; class_index = class_index + 1) begin : class_slot
                     wire [7:0] in_class;
+                    wire [7:0] fast_in_class;
 
                     for (member = 0; member < 8; member = member + 1) begin : member_slot
-                        assign in_class[member] = nominated[8*group+member] & (queue_class[2*(8*group+member) +: 2] == class_index);
+                        wire of_class = queue_class[2*(8*group+member) +: 2] == class_index;
+
+                        assign in_class[member] = nominated[8*group+member] & of_class;
+                        assign fast_in_class[member] = doorbell_select[8*group+member] & of_class;
                     end
 
                     always @(posedge clock) begin
@@ -369,11 +375,17 @@ module nsb_arbiter #(
 
                     // Each class keeps its own place in the group, so that
                     // grants of another class leave its round robin alone.
+                    // A fast grant moves it as a normal grant does. The two
+                    // never meet, since the fast one needs no class ready.
                     wire class_granted = class_win[class_index] & group_win[8*class_index+group];
+                    wire class_fast = fast_granting & (|fast_in_class);
+                    wire [7:0] granted_member = (|class_ready) ? candidate_select[32*group+8*class_index +: 8] : fast_in_class;
+
+                    assign fast_hit[8*class_index+group] = class_fast;
 
                     always @(posedge clock) begin
-                        if (reset | (granting & class_granted)) begin
-                            member_mask[28*group+7*class_index +: 7] <= reset ? 7'd0 : above8_upper(candidate_select[32*group+8*class_index +: 8]);
+                        if (reset | (granting & class_granted) | class_fast) begin
+                            member_mask[28*group+7*class_index +: 7] <= reset ? 7'd0 : above8_upper(granted_member);
                         end
                     end
                 end
@@ -390,6 +402,10 @@ module nsb_arbiter #(
                 assign group_ready[8+group] = 1'b0;
                 assign group_ready[16+group] = 1'b0;
                 assign group_ready[24+group] = 1'b0;
+                assign fast_hit[group] = 1'b0;
+                assign fast_hit[8+group] = 1'b0;
+                assign fast_hit[16+group] = 1'b0;
+                assign fast_hit[24+group] = 1'b0;
             end
         end
     endgenerate
@@ -419,11 +435,14 @@ module nsb_arbiter #(
     genvar ready_class;
     generate
         for (ready_class = 0; ready_class < 4; ready_class = ready_class + 1) begin : ready_class_slot
+            wire [7:0] class_fast_groups = fast_hit[8*ready_class +: 8];
+            wire [7:0] granted_group = (|class_ready) ? group_win[8*ready_class +: 8] : class_fast_groups;
+
             assign group_win[8*ready_class +: 8] = pick8(group_ready[8*ready_class +: 8], group_mask[8*ready_class +: 8]);
 
             always @(posedge clock) begin
-                if (reset | (granting & class_win[ready_class])) begin
-                    group_mask[8*ready_class +: 8] <= reset ? 8'd0 : above8(group_win[8*ready_class +: 8]);
+                if (reset | (granting & class_win[ready_class]) | (|class_fast_groups)) begin
+                    group_mask[8*ready_class +: 8] <= reset ? 8'd0 : above8(granted_group);
                 end
             end
         end
@@ -438,8 +457,8 @@ module nsb_arbiter #(
     // With no candidate anywhere and the grant stage empty, a doorbell that
     // fills its queue is granted in the cycle its tail is written, which
     // saves the candidate cycle on the doorbell latency of an idle block.
-    wire fast_granting = ~grant_valid & ~(|class_ready) & tail_write & tail_side_not_empty
-                       & ~(|(masked & doorbell_select)) & ~rewind_valid & ~head_lost & (in_flight < DEPTH);
+    assign fast_granting = ~grant_valid & ~(|class_ready) & tail_write & tail_side_not_empty
+                         & ~(|(masked & doorbell_select)) & ~rewind_valid & ~head_lost & (in_flight < DEPTH);
     wire grant_load = granting | fast_granting;
 
     // The two grants never meet, since the fast one needs an empty pick,

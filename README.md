@@ -150,7 +150,6 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 - The utilization check will fail on the repaired RTL (54.6% at floorplan in pass-18, against 53% within one point), since the outline is fixed.
 - With 4 KiB reads and writes 1:1 and no flushes, the transmit streams stalled for 151 to 1,150 cycles per window at seed 2; outside the sustained workload, and not traced (`runs/bench-6.rst`).
 - Deleting an SQ holds the whole doorbell stream until the SQ's commands end; a disk that never completes one holds it until a SATA reset. A refused command holds a disk tag while it waits for its CQ.
-- A fast grant moves no round robin pointer, so after an idle period the fast-granted SQ can take its class's next grant too.
 - The delete drain is checked at the ports only loosely for a CQE whose slot was taken before the delete, because the bench cannot see when the slot was requested.
 - Hold at the FIS inputs at FF in func (-6.8 ps at 39 endpoints) and in shift at every corner (-20.0 ps at 133 at FF). The flow read its constraints before its parasitics, so the port budgets counted from a register 13.4 ps later than sign-off's at FF, and it never timed the shift mode, where the same paths get no clock reconvergence credit (`runs/hold-1.rst`). Two misses are between registers, one at FF in func ending at `post_config_data` and one at FF in shift; their cause is not yet traced.
 - Insertion (499.9 to 500.6 ps at SS against 350 and 420) and crossing pair balance (up to 45.9 ps at SS against about 20). The clock report fails on these; sign-off's own clock checks pass.
