@@ -53,8 +53,8 @@ Resets
 
 Each reset port is sampled by one register in its own domain: ``rst_core_n`` on clk_core, ``rst_host_n`` and ``rst_sata_n`` on their always-on clocks. The sampled, active-high flags (``core_reset``, ``host_reset``, ``sata_reset``) are the synchronous resets of their domains. A unit that must react to another domain's reset registers that domain's flag in its own domain first. What each reset does at the ports is in ``interface.rst``. Inside the block:
 
-- ``core_reset`` clears the queue tables, the arbiter pointers, the tag bitmaps and the per-tag flags of the completion poster. The ports keep their own tag-busy bitmaps, and the translator allocates only tags that are free in both, so a tag still running at a disk is not reused. A completion that arrives for a tag with no valid context is dropped.
-- A port clears a tag's busy bit when it sends the completion, but the walker can still be waiting for the write responses of that read's data. A tag reused at that point would take the old data done as its own, and its CQE would overtake its data. The poster therefore keeps a reserved bit per tag, which a core reset sets and does not clear. It is set for every launched command whose port completion has not arrived, and for every launched read or write whose data done has not arrived. The tag's ``port_seen`` and ``data_seen`` flags survive the reset while it is reserved and keep recording these events. The bit clears once the port completion has arrived and, if that completion says a data phase word was queued for the tag, the data done too. A sata reset counts as the port completion, because the ports lose every command. A host reset clears the bit only where the port completion has arrived or a sata reset has been seen, because its done can then never come. A tag still at its port keeps waiting, since its disk can start the data phase after the host reset and the walker then runs it without a context and reports a done. The walker's mark after a sata reset and a cancel of the tag also clear the bit. At power-up the bits hold arbitrary values, and the host and sata resets held together clear them all. The translator allocates no reserved tag. Commands still in the translator's send stage or port registers, or waiting there for their cancel, are dropped by the reset and reserve nothing. The poster takes port completions and data dones during a core reset as well, so that none of these events is missed.
+- ``core_reset`` clears the queue tables, the arbiter pointers, the tag bitmaps and the tag contexts of the completion poster. The ports keep their own tag-busy bitmaps, and the translator allocates only tags that are free in both, so a tag still running at a disk is not reused. A completion that arrives for a tag with no valid context is dropped.
+- A port clears a tag's busy bit when it sends the completion, but the walker can still be waiting for the write responses of that read's data. A tag reused at that point would take the old data done as its own, and its CQE would overtake its data. The poster therefore keeps each tag's ``port_seen`` and ``data_seen`` flags through a core reset, and a tag without a context is reserved while the two are not both set. A command without a data phase (a flush or a refused command) has ``data_seen`` set from its allocation, and a posted command has both, so a free tag is never reserved. The reset marks the commands still in the translator's send stage or port registers, or waiting there for their cancel, as ended, since it drops them before their launch. A launched command's tag therefore stays reserved until its port completion has arrived and, if that completion says a data phase word was queued for the tag, the data done too. A sata reset counts as the port completion, because the ports lose every command. A host reset counts as the data done where the port completion has arrived or a sata reset has been seen, because the done can then never come. A tag still at its port keeps waiting, since its disk can start the data phase after the host reset and the walker then runs it without a context and reports a done. The walker's mark after a sata reset ends the wait of the tags that the sata reset cut. At power-up the flags hold arbitrary values, and the host and sata resets held together set them all. The translator allocates no reserved tag. The poster takes port completions and data dones during a core reset as well, so that none of these events is missed.
 - The AXI master registers ``core_reset`` on clk_host. While that copy is high, a CQE word still waiting on the clk_host side is taken without being issued, and the poster gets a response in its place, so a stale CQE never reaches a queue that the host re-creates at the same address. A CQE already shown on AW completes.
 - ``host_reset`` clears the AXI master, the walker and the staging rings. The completion poster marks every read and write outstanding at that moment as aborted. It stops waiting for the data of those whose port completion is in, and the others wait for it, because the disk can still start a data phase after the reset. The ports see the flag, clear their queued data phase words and end their running data phases on their own: receive data is dropped, and transmit data is sent as zeros.
 - A read or write held in a port's command register when ``host_reset`` is seen (without ``sata_reset``) is cancelled by the translator through its cancel channel, one tag per cycle after any cancel from the send stage, and completes with Command Abort Requested. The register takes no new command until its cancel has gone out.
@@ -330,7 +330,7 @@ The pointer table (``u_qptr/u_pointers``) holds one record per CQ in the two-por
      - zero
      - 0
 
-Tag context 0 (``u_translator/u_tag_context_0``) holds the command record that the poster needs to build a CQE. The per-tag completion state (context valid, port completion seen and its status, data done seen and its error, aborted) stays in flops in the poster.
+Tag context 0 (``u_translator/u_tag_context_0``) holds the command record that the poster needs to build a CQE, and the outcome of a command that failed a check. The per-tag completion state (context valid, port completion seen and its status, data done seen and its error, aborted) stays in flops in the poster.
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +347,5 @@ Tag context 0 (``u_translator/u_tag_context_0``) holds the command record that t
      - opcode
    * - [51:36]
      - NLB
+   * - [54:52]
+     - outcome of a failed check, 0 for a command that passed them

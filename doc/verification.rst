@@ -296,9 +296,9 @@ Cancel or cut at a tag's allocation
 
 On the RTL of release 1.2, mutant 29 held ``clear`` at 0 in the cut state of tag slot 2 of the poster. ``clear`` is a core reset or the allocation of tag 2, so the mutant changed the tag's state only in a cycle where the tag is cleared and is also cancelled (``cancel_hit``) or cut by a host or sata reset (``host_cut``). The mended poster has no such register, but the probe below still checks that these never meet:
 
-- An allocation never meets a reset cut. A cut needs the tag's context (``context_valid``). The translator allocates only a tag whose ``allocated`` bit is clear, and that bit is cleared only by a core reset or by the poster's free of the tag, which clears ``context_valid`` at the same edge. ``context_valid`` rises only with the allocation, one cycle after ``allocated`` is set. At an allocation the tag's context is therefore invalid.
+- An allocation never meets a reset cut. The probe counts a cut only for a tag with a context (``context_valid``), since a cut of a tag without one marks only flags that its allocation clears. The translator allocates only a tag whose ``allocated`` bit is clear, and that bit is cleared only by a core reset or by the poster's free of the tag, which clears ``context_valid`` at the same edge. ``context_valid`` rises only with the allocation, one cycle after ``allocated`` is set. At an allocation the tag's context is therefore invalid.
 - An allocation never meets a cancel. A cancel names the tag of the send stage, sent within two cycles of the far-domain reset that spoils it, or the tag of a port command register cut by a host reset, one a cycle and at most nine cycles after the reset. That tag stays allocated until the poster frees it, which happens only at the write response of its CQE. The CQE needs the pick, the tag record read, the CQ configuration read, the pointer update and an AXI write, more cycles than the cancels take, and a tag cut by a host reset alone cannot be posted before its cancel marks it as seen by the port.
-- In a core reset, a cut can be taken in the first cycle, while the context is still valid and a host or sata reset overlaps. The mutant then sets the tag's ``data_seen`` and ``aborted``. In the second cycle the context is gone, so neither a cut nor a cancel (whose register is reset) can be taken, and both bits are cleared. Nothing reads them in that cycle: a posting needs the context, and ``reserved`` takes the state from before the edge. A core reset lasts at least 32 cycles.
+- In a core reset the poster keeps every tag's flags, so that a reserved tag goes on recording its events, and a cut can be taken in any cycle that a host or sata reset overlaps. No allocation meets it, because ``clear`` is an allocation outside a core reset, and an allocation still registered in the reset's first cycle clears nothing.
 
 The second point rests on cycle counts, and a formal proof over the translator and the poster would have to model the ports, since free completion inputs can complete a tag still in the send stage. We did not write that model. A probe (``checks/poster_cut_probe.sv``) is bound into the poster in a separate build of the bench and fails on any allocation that meets a cancel or a cut of its tag. Over the twelve runs at seeds 1 to 3 on the mended RTL it counted 16,884 allocations, 648 cycles with reset cuts, no cancel and no meeting. With the translator patched to cancel every tag as it allocates it (``checks_unreached_cancel_on_allocate.patch``) the probe fails in every run.
 

@@ -296,7 +296,7 @@ module nsb #(
     // TRANSLATOR
     wire         core_fetch_return_valid;
     wire         core_fetch_return_ready;
-    wire [512:0] core_fetch_return_data;
+    wire [219:0] core_fetch_return_data;
     wire         core_context_valid;
     wire         core_context_ready;
     wire [157:0] core_context_data;
@@ -323,7 +323,7 @@ module nsb #(
     wire         context_read_valid;
     wire         context_read_ready;
     wire [7:0]   context_read_tag;
-    wire [27:0]  context_read_data;
+    wire [30:0]  context_read_data;
     wire         translator_busy;
 
     nsb_translator #(
@@ -469,7 +469,7 @@ module nsb #(
     wire [57:0]  host_fetch_data;
     wire         host_fetch_return_valid;
     wire         host_fetch_return_ready;
-    wire [512:0] host_fetch_return_data;
+    wire [219:0] host_fetch_return_data;
     wire         fetch_return_pending;
     wire         host_cqe_valid;
     wire         host_cqe_ready;
@@ -504,7 +504,7 @@ module nsb #(
     );
 
     nsb_handoff #(
-        .WIDTH (513)
+        .WIDTH (220)
     ) u_fetch_return_handoff (
         .source_clock      (clk_host),
         .source_reset      (host_reset),

@@ -41,7 +41,7 @@ module nsb_axi (
     input  [57:0]  fetch_data,
     output         fetch_return_valid,
     input          fetch_return_ready,
-    output [512:0] fetch_return_data,
+    output [219:0] fetch_return_data,    // SQE fields, packed as below
 
     // CQE WRITE
     input          cqe_valid,
@@ -259,8 +259,21 @@ module nsb_axi (
     // SQE ASSEMBLY
     // The entry is put together in its assembly register, so the first beat of
     // the next entry waits until the previous one has moved to the return queue.
+    // Only what the translator reads is kept. Fields that it only checks are
+    // cut down to what the checks need: the NSID to bits 3:0 and a flag for
+    // any higher bit, PRP1 bits 3:0 to a flag, and the SLBA to bits 47:0 and
+    // a flag for bits 63:48.
+    //   [7:0] opcode, [9:8] PSDT, [25:10] CID, [29:26] NSID bits 3:0,
+    //   [30] NSID above 15, [31] PRP1 not 16-byte aligned, [91:32] PRP1 bits
+    //   63:4, [152:92] PRP2 bits 63:3, [200:153] SLBA bits 47:0, [201] SLBA
+    //   above 2^48 - 1, [217:202] NLB, [218] FUA, [219] error response
     reg         return_valid;
-    reg [512:0] return_data;
+    reg [219:0] return_data;
+
+    wire [91:0]  first_fields = {r_head_data[255:196], |r_head_data[195:192], |r_head_data[63:36], r_head_data[35:16],
+                                 r_head_data[15:14], r_head_data[7:0]};
+    wire [126:0] second_fields = {r_head_data[158], r_head_data[143:128], |r_head_data[127:112], r_head_data[111:64],
+                                  r_head_data[63:3]};
 
     wire return_queue_full;
     wire return_queue_empty;
@@ -288,17 +301,17 @@ module nsb_axi (
 
     always @(posedge clock) begin
         if (sqe_take & ~r_head_last) begin
-            return_data[255:0] <= r_head_data;
-            return_data[512] <= r_head_error;
+            return_data[91:0] <= first_fields;
+            return_data[219] <= r_head_error;
         end
         if (sqe_take & r_head_last) begin
-            return_data[511:256] <= r_head_data;
-            return_data[512] <= return_data[512] | r_head_error;
+            return_data[218:92] <= second_fields;
+            return_data[219] <= return_data[219] | r_head_error;
         end
     end
 
     nsb_host_fifo #(
-        .WIDTH(513),
+        .WIDTH(220),
         .DEPTH(4),
         .INDEX_WIDTH(2),
         .COUNT_WIDTH(3)

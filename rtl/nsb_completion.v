@@ -21,7 +21,7 @@ module nsb_completion #(
     output reg [7:0]           free_tag,
     input  [16*NUM_QUEUES-1:0] sq_head,
     input      [255:0]         unsent,              // tags not yet launched to a port
-    output reg [255:0]         reserved,            // tags kept from reuse after a core reset
+    output     [255:0]         reserved,            // tags kept from reuse after a core reset
 
     // SQ DELETES
     input                      sq_delete_valid,
@@ -40,7 +40,7 @@ module nsb_completion #(
     output                     context_read_valid,
     input                      context_read_ready,
     output     [7:0]           context_read_tag,
-    input      [27:0]          context_read_data,   // CQ, CID, SQ
+    input      [30:0]          context_read_data,   // refusal, CQ, CID, SQ
     output                     config_read_valid,
     input                      config_read_ready,
     output     [5:0]           config_read_queue,
@@ -144,6 +144,22 @@ module nsb_completion #(
         end
     endfunction
 
+    // Plus one or minus one. A bit flips when every bit below it equals the
+    // direction, so the two carry chains share their flips.
+    function [8:0] step9;
+        input [8:0] value;
+        input       up;
+        reg   [8:0] flip;
+        integer     bit_index;
+        begin
+            flip[0] = 1'b1;
+            for (bit_index = 1; bit_index < 9; bit_index = bit_index + 1) begin
+                flip[bit_index] = flip[bit_index-1] & (value[bit_index-1] == up);
+            end
+            step9 = value ^ flip;
+        end
+    endfunction
+
     // PORT COMPLETION INPUT
     reg [2:0]  port_pointer;
     reg        port_event_valid;
@@ -183,7 +199,7 @@ module nsb_completion #(
     end
 
     // Events are still taken in a core reset, because they can end a
-    // reserved tag. The per-tag state below ignores them while reset is high.
+    // reserved tag.
     always @(posedge clock) begin
         port_event_valid <= port_taking;
         done_event_valid <= done_valid;
@@ -251,7 +267,7 @@ module nsb_completion #(
     wire [255:0] block_hit = work_select & {256{block_tag}};
     wire [255:0] free_hit = free_valid ? (256'd1 << free_tag) : 256'd0;
 
-    wire [255:0] postable = context_valid & port_seen & (is_flush | data_seen) & ~picked & ~blocked;
+    wire [255:0] postable = context_valid & port_seen & data_seen & ~picked & ~blocked;
 
     // PORT ENABLES
     // The state of a port's 32 tags is loaded only in a cycle with an event
@@ -280,47 +296,43 @@ module nsb_completion #(
         for (tag = 0; tag < 256; tag = tag + 1) begin : tag_slot
             wire load = tag_port_load[tag / 32];
 
-            // Completions for a tag without context are dropped
-            wire port_taken = port_hit[tag] & context_valid[tag] & ~port_seen[tag];
-            wire done_taken = done_hit[tag] & context_valid[tag] & ~is_flush[tag] & ~data_seen[tag];
+            // A command without a data phase (a flush, a refused command) has
+            // data_seen set from its allocation, so a posted tag has both
+            // flags set and so has every free tag. A core reset clears the
+            // contexts but not the flags, and marks the commands that it drops
+            // before their launch as ended. A launched command's tag is then
+            // kept from reuse until its flags show its port completion and,
+            // if that said a phase word was queued, its data done, because a
+            // reused tag would take either as its own.
+            wire ended = port_seen[tag] & data_seen[tag];
+
+            assign reserved[tag] = ~context_valid[tag] & ~ended;
+
+            wire port_taken = port_hit[tag] & ~port_seen[tag];
+            wire done_taken = done_hit[tag] & ~data_seen[tag];
             // The walker reports a done for every phase word that the port
             // queued, so only a completion without one ends the wait for data.
-            wire port_no_data = port_taken & ~port_event_phase & ~is_flush[tag] & ~data_seen[tag];
+            wire port_no_data = port_taken & ~port_event_phase & ~data_seen[tag];
             // A reset of a divided domain marks the tag aborted. A write whose
             // walker is done is still cut until its disk completes, because a
             // host reset clears the rows still waiting in staging and the port
             // sends zeros in their place.
-            wire reset_cut = (host_reset | sata_reset) & context_valid[tag] & ~is_flush[tag]
-                           & ~(data_seen[tag] & port_seen[tag]);
+            wire reset_cut = (host_reset | sata_reset) & ~is_flush[tag] & ~(data_seen[tag] & port_seen[tag]);
             // A host reset drops every AXI transaction. A tag still at its
             // port waits for the port completion, since the disk can start
             // the data phase after the reset and the walker then runs it.
-            wire host_lost = host_reset & context_valid[tag] & ~is_flush[tag] & (port_seen[tag] | port_taken);
+            wire host_lost = host_reset & (port_seen[tag] | port_taken);
             // A tag cut by a sata reset waits for the done of its dropped
-            // phase, or for the mark when the walker had none.
-            wire drop_lost = drop_ended & context_valid[tag] & aborted[tag] & port_seen[tag];
-            wire sata_cut = sata_reset & context_valid[tag] & ~port_seen[tag];
-
-            // A core reset keeps the tag of a launched command reserved until
-            // its port completion and, if that says a phase word was queued,
-            // its data done, because a reused tag would take either as its own.
-            // The reserved tag keeps port_seen and data_seen for this. A sata
-            // reset counts as the port completion, because the ports lose every
-            // command, and a host reset after the port completion counts as
-            // the done, because the walker loses every phase. Before the port
-            // completion a host reset ends nothing, since a phase that the disk
-            // starts after it still runs in the walker and reports a done.
-            // Both resets together therefore end every reservation, which also
-            // clears the bits that come up set at power-up.
-            wire held_over = context_valid[tag] & ~unsent[tag] & ~(port_seen[tag] & (is_flush[tag] | data_seen[tag]));
-            wire port_now = port_seen[tag] | port_hit[tag] | sata_reset;
-            wire data_now = data_seen[tag] | done_hit[tag];
-            wire last_event = port_now & (host_reset | is_flush[tag] | data_now | (port_hit[tag] & ~port_event_phase));
-            wire reserving = reserved[tag] | (reset & held_over);
-            wire reserved_next = reserving & ~(drop_ended | cancel_hit[tag] | last_event);
+            // phase, or for the mark when the walker had none. The ports lose
+            // every command, so the reset stands for the port completion, with
+            // or without a context. With a host reset as well, as at power-up,
+            // every tag therefore ends.
+            wire drop_lost = drop_ended & aborted[tag] & port_seen[tag];
+            wire sata_cut = sata_reset & ~port_seen[tag];
+            wire dropped = reset & unsent[tag];
 
             // Next state
-            wire clear = reset | allocate_hit[tag];
+            wire clear = allocate_hit[tag] & ~reset;
 
             wire port_abort = ~clear & (cancel_hit[tag] | sata_cut);
             wire port_take = ~clear & ~(cancel_hit[tag] | sata_cut) & port_taken;
@@ -333,13 +345,12 @@ module nsb_completion #(
 
             wire       context_valid_next = ~reset & (allocate_hit[tag] | (context_valid[tag] & ~free_hit[tag]));
             wire       is_flush_next = (allocate_hit[tag] & allocate_flush) | (~allocate_hit[tag] & is_flush[tag]);
-            wire       port_refused = allocate_hit[tag] & refused;
-            wire       port_seen_next = port_refused | port_abort | port_take | (port_keep & port_seen[tag]) | (reserving & port_now);
-            wire [2:0] port_outcome_next = ({3{port_refused}} & allocate_refusal)
-                                         | ({3{port_abort}} & OUTCOME_ABORTED)
+            wire       port_seen_next = (allocate_hit[tag] & refused) | port_abort | port_take | (port_keep & port_seen[tag]) | dropped;
+            // A refused command's outcome is read from its record
+            wire [2:0] port_outcome_next = ({3{port_abort}} & OUTCOME_ABORTED)
                                          | ({3{port_take}} & port_event_outcome)
                                          | ({3{port_keep}} & port_outcome_code[3*tag +: 3]);
-            wire       data_seen_next = (~clear & (data_end | data_seen[tag])) | (reserving & data_now);
+            wire       data_seen_next = (~clear & (data_end | data_seen[tag])) | (allocate_hit[tag] & allocate_flush) | dropped;
             // A phase that the disk starts after a host reset runs without
             // its context, and its error bit does not replace the abort.
             wire       data_error_next = ~clear & ((done_taken & done_event_error & ~aborted[tag]) | data_error[tag]);
@@ -358,7 +369,6 @@ module nsb_completion #(
                     aborted[tag] <= aborted_next;
                     picked[tag] <= picked_next;
                     blocked[tag] <= blocked_next;
-                    reserved[tag] <= reserved_next;
                 end
             end
         end
@@ -460,7 +470,8 @@ module nsb_completion #(
     endgenerate
 
     wire [4:0]  tag_slice = status_slice[5*work_tag_number[7:5] +: 5];
-    wire [2:0]  tag_outcome = tag_slice[2:0];
+    wire [2:0]  record_refusal = context_read_data[30:28];
+    wire [2:0]  tag_outcome = (record_refusal != 3'd0) ? record_refusal : tag_slice[2:0];
     reg  [11:0] tag_port_status;
 
     always @(*) begin
@@ -772,7 +783,7 @@ module nsb_completion #(
 
             always @(posedge clock) begin
                 if (reset | (up ^ down)) begin
-                    count <= reset ? 9'd0 : up ? count + 9'd1 : count - 9'd1;
+                    count <= reset ? 9'd0 : step9(count, up);
                 end
             end
 

@@ -42,7 +42,7 @@ module nsb_host (
     input  [57:0]   fetch_data,
     output          fetch_return_valid,
     input           fetch_return_ready,
-    output [512:0]  fetch_return_data,
+    output [219:0]  fetch_return_data,
     input           cqe_valid,
     output          cqe_ready,
     input  [187:0]  cqe_data,

@@ -10,7 +10,7 @@ module nsb_translator #(
     // FETCHED ENTRIES
     input                        fetch_return_valid,
     output                       fetch_return_ready,
-    input      [512:0]           fetch_return_data,
+    input      [219:0]           fetch_return_data,   // SQE fields as packed by the AXI master
     input                        record_valid,
     input      [5:0]             record_queue,
     input      [15:0]            record_slot,
@@ -69,7 +69,7 @@ module nsb_translator #(
     input                        context_read_valid,
     output                       context_read_ready,
     input      [7:0]             context_read_tag,
-    output reg [27:0]            context_read_data,   // CQ, CID, SQ
+    output reg [30:0]            context_read_data,   // refusal, CQ, CID, SQ
 
     output                       busy
 );
@@ -125,10 +125,13 @@ module nsb_translator #(
     reg [7:0]  opcode;
     reg [1:0]  psdt;
     reg [15:0] identifier;
-    reg [31:0] namespace_identifier;
-    reg [63:0] prp1;
+    reg [3:0]  namespace_low;                // NSID bits 3:0
+    reg        namespace_high;               // NSID above 15
+    reg [63:4] prp1;
+    reg        prp1_misaligned;
     reg [63:3] prp2;
-    reg [63:0] start_lba;
+    reg [47:0] start_lba;
+    reg        start_lba_high;               // SLBA above 2^48 - 1
     reg [15:0] block_count;                 // NLB, zero-based
     reg        force_unit_access;
     reg [5:0]  queue;
@@ -137,7 +140,7 @@ module nsb_translator #(
     reg [5:0]  completion_queue;
 
     wire taking = (entry_state == ENTRY_IDLE) & record_valid & fetch_return_valid;
-    wire usable = ~record_stale & ~fetch_return_data[512];
+    wire usable = ~record_stale & ~fetch_return_data[219];
 
     assign fetch_return_ready = (entry_state == ENTRY_IDLE) & record_valid;
     assign record_pop = taking;
@@ -147,14 +150,17 @@ module nsb_translator #(
     always @(posedge clock) begin
         if (taking) begin
             opcode <= fetch_return_data[7:0];
-            psdt <= fetch_return_data[15:14];
-            identifier <= fetch_return_data[31:16];
-            namespace_identifier <= fetch_return_data[63:32];
-            prp1 <= fetch_return_data[255:192];
-            prp2 <= fetch_return_data[319:259];
-            start_lba <= fetch_return_data[383:320];
-            block_count <= fetch_return_data[399:384];
-            force_unit_access <= fetch_return_data[414];
+            psdt <= fetch_return_data[9:8];
+            identifier <= fetch_return_data[25:10];
+            namespace_low <= fetch_return_data[29:26];
+            namespace_high <= fetch_return_data[30];
+            prp1_misaligned <= fetch_return_data[31];
+            prp1 <= fetch_return_data[91:32];
+            prp2 <= fetch_return_data[152:92];
+            start_lba <= fetch_return_data[200:153];
+            start_lba_high <= fetch_return_data[201];
+            block_count <= fetch_return_data[217:202];
+            force_unit_access <= fetch_return_data[218];
             queue <= record_queue;
             slot <= record_slot;
             slot_next <= record_next;
@@ -166,13 +172,13 @@ module nsb_translator #(
         if (reset) begin
             fetch_error <= 1'b0;
         end else begin
-            fetch_error <= taking & ~record_stale & fetch_return_data[512];
+            fetch_error <= taking & ~record_stale & fetch_return_data[219];
         end
     end
 
     // Scale: namespace lookup and 4 KiB blocks onto 512-byte sectors
-    wire       namespace_number = (namespace_identifier != 32'd0) & (namespace_identifier <= 32'd8);
-    wire [2:0] namespace_index = namespace_identifier[2:0] - 3'd1;
+    wire       namespace_number = ~namespace_high & (namespace_low != 4'd0) & (namespace_low <= 4'd8);
+    wire [2:0] namespace_index = namespace_low[2:0] - 3'd1;
     wire [4:0] namespace_entry = namespace_map[5*namespace_index +: 5];
 
     reg        opcode_ok;
@@ -193,8 +199,8 @@ module nsb_translator #(
     // their carry can reach the limit only through a run of ones above them.
     wire [16:0] low_sum = {1'b0, start_lba[15:0]} + {1'b0, block_count};
     wire        low_carry = low_sum[16];
-    wire        range_ok_small = (start_lba[63:48] == 16'd0) & ~(low_carry & (&start_lba[47:16]));
-    wire        range_ok_large = (start_lba[63:45] == 19'd0) & ~(low_carry & (&start_lba[44:16]));
+    wire        range_ok_small = ~start_lba_high & ~(low_carry & (&start_lba[47:16]));
+    wire        range_ok_large = ~start_lba_high & (start_lba[47:45] == 3'd0) & ~(low_carry & (&start_lba[44:16]));
 
     always @(posedge clock) begin
         if (entry_state == ENTRY_SCALE) begin
@@ -206,7 +212,7 @@ module nsb_translator #(
             sectors <= namespace_entry[3] ? {blocks, 3'd0} : {3'd0, blocks};
             disk_lba <= namespace_entry[3] ? {start_lba[44:0], 3'd0} : start_lba[47:0];
             range_ok <= namespace_entry[3] ? range_ok_large : range_ok_small;
-            prp1_aligned <= prp1[3:0] == 4'd0;
+            prp1_aligned <= ~prp1_misaligned;
         end
     end
 
@@ -222,8 +228,7 @@ module nsb_translator #(
     always @(posedge clock) begin
         if (entry_state == ENTRY_LIMITS) begin
             size_ok <= ((mdts == 4'd0) | ({1'b0, sectors} <= mdts_sectors)) & (sectors <= 20'd65536);
-            list_needed <= ({14'd0, prp1[11:0]} + transfer_bytes) > 26'd8192;
-            port_free <= tag_free[32*target_port +: 32];
+            list_needed <= ({14'd0, prp1[11:4], 4'd0} + transfer_bytes) > 26'd8192;
             port_ready_seen <= ready_seen[target_port];
         end
     end
@@ -263,26 +268,34 @@ module nsb_translator #(
 
     // A command that fails a check takes a tag of the ports in turn, so that
     // many of them waiting for a full CQ do not use up one port's tags. It
-    // needs no signature.
+    // needs no signature. LIMITS loads the free tags of one port, first the
+    // target port's. A command that fails a check goes through LIMITS once
+    // more for the tags of the next port in turn. The port to load is kept
+    // in a register of its own, since it selects among many wide words.
     reg [2:0]  refuse_turn;
     reg [2:0]  refuse_port;
-    reg [31:0] refuse_free;
+    reg [2:0]  free_port;                    // port whose tags LIMITS loads
+    reg        free_refusing;                // port_free holds the port in turn
+    reg        refusal_known;
 
+    wire        moves_data = kind != KIND_FLUSH;
     wire [15:0] refuse_doubled = {port_has_tag, port_has_tag} >> refuse_turn;
-    wire [2:0]  refuse_choice = refuse_turn + lowest8(refuse_doubled[7:0]);
+
+    always @(posedge clock) begin
+        refuse_port <= refuse_turn + lowest8(refuse_doubled[7:0]);
+    end
 
     always @(posedge clock) begin
         if (entry_state == ENTRY_LIMITS) begin
-            refuse_port <= refuse_choice;
-            refuse_free <= tag_free[32*refuse_choice +: 32];
+            free_refusing <= refusal_known;
+            port_free <= tag_free[32*free_port +: 32];
         end
     end
 
     // Decide
-    wire        moves_data = kind != KIND_FLUSH;
     wire [4:0]  free_tag_number = lowest32(port_free);
-    wire        tag_available = port_ready_seen & (|port_free);
-    wire        refuse_available = |refuse_free;
+    wire        free_available = |port_free;
+    wire        tag_available = port_ready_seen & free_available;
 
     reg [2:0] refusal;
     always @(*) begin
@@ -312,18 +325,36 @@ module nsb_translator #(
     wire deciding = entry_state == ENTRY_DECIDE;
     wire refusing = deciding & (refusal != REFUSAL_NONE);
     wire send_idle;
-    wire issuing = deciding & send_idle & (refusing ? refuse_available : tag_available);
-    wire tagless = deciding & ~(refusing ? refuse_available : tag_available);
+    wire looking_again = refusing & ~free_refusing;
+    wire found = refusing ? (free_refusing & free_available) : tag_available;
+    wire issuing = deciding & send_idle & found;
+    wire tagless = deciding & ~found & ~looking_again;
     wire discarding = tagless & taken_ended;
     wire dropping = tagless & ~refusing & ~taken_ended;
-    wire retrying = tagless & refusing & ~taken_ended;
+    wire retrying = (tagless & refusing & ~taken_ended) | looking_again;
     wire consumed = issuing;
+
+    always @(posedge clock) begin
+        if (entry_state == ENTRY_SCALE) begin
+            free_port <= namespace_entry[2:0];
+        end else if (retrying) begin
+            free_port <= refuse_port;
+        end
+    end
 
     always @(posedge clock) begin
         if (reset) begin
             refuse_turn <= 3'd0;
         end else if (issuing & refusing) begin
-            refuse_turn <= refuse_port + 3'd1;
+            refuse_turn <= free_port + 3'd1;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (taking) begin
+            refusal_known <= 1'b0;
+        end else if (looking_again) begin
+            refusal_known <= 1'b1;
         end
     end
 
@@ -393,7 +424,7 @@ module nsb_translator #(
     endgenerate
 
     // TAG ALLOCATION
-    wire [7:0] new_tag = refusing ? {refuse_port, lowest32(refuse_free)} : {target_port, free_tag_number};
+    wire [7:0] new_tag = {free_port, free_tag_number};
 
     // A port's 32 allocation flags share one enable and an AND-OR next
     // state, so that they share clock gates.
@@ -447,7 +478,7 @@ module nsb_translator #(
     reg         send_moves_data;
     reg         send_refused;                // record only, no port command
     reg         send_spoiled;
-    reg [51:0]  send_record;
+    reg [54:0]  send_record;
     reg [157:0] send_context;
     reg [71:0]  send_command;
 
@@ -512,8 +543,8 @@ module nsb_translator #(
             send_tag <= new_tag;
             send_moves_data <= moves_data & ~refusing;
             send_refused <= refusing;
-            send_record <= {block_count, opcode, completion_queue, identifier, queue};
-            send_context <= {transfer_bytes, list_needed, prp2[63:3], prp1[63:2], new_tag};
+            send_record <= {refusal, block_count, opcode, completion_queue, identifier, queue};
+            send_context <= {transfer_bytes, list_needed, prp2[63:3], prp1[63:4], 2'd0, new_tag};
             send_command <= {force_unit_access & moves_data, kind, moves_data ? sectors[15:0] : 16'd0, moves_data ? disk_lba[47:0] : 48'd0, free_tag_number};
         end
     end
@@ -623,7 +654,7 @@ module nsb_translator #(
         .enable     (record_write | context_read_valid),
         .write      (record_write),
         .address    (record_write ? send_tag : context_read_tag),
-        .write_data ({76'd0, send_record}),
+        .write_data ({73'd0, send_record}),
         .read_data  (record_read_data)
     );
 
@@ -637,7 +668,7 @@ module nsb_translator #(
 
     always @(posedge clock) begin
         if (record_landing) begin
-            context_read_data <= record_read_data[27:0];
+            context_read_data <= {record_read_data[54:52], record_read_data[27:0]};
         end
     end
 
