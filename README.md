@@ -104,11 +104,11 @@ The RTL was frozen at commit `038af37`: 170,099 synthesized cells at `NUM_QUEUES
 | `be71bb2` | an entry of a deleted or recreated SQ that finds no tag leaves the translator | design review D2: the delete hold could deadlock the doorbell stream |
 | `81586df` | a host reset frees a tag reserved across a core reset only once its port completion has come | design review T1: a new read on such a tag took the old phase's done |
 | `bf7e4e6` | the deleted SQ's index in the intake loads in every cycle, since it is read only with its valid | trial-1: -43.3 ps at SS on the global routes at `sq_delete_queue[2]_reg`, behind `db_valid`'s input delay (`runs/trial-1.rst`); `signoff run --only lock,design,bench,coverage` passes on `c3931b6`; its mutant run had not ended when this was written |
-| `6856ef1` | a sata reset counts as the port completion of a tag reserved across a core reset | tags stayed reserved with no event to come after power-up, and after a sata reset that a host reset overlapped: in probes a port got 17 to 24 of its 32 tags |
-| `c344848` | a fast grant moves its class's member and group masks as a normal grant does | after an idle period the fast-granted SQ also took its class's next grant (SQE reads a, a, b for entries a, a, b) |
-| `ba5768d` | the SQE return words carry only what the translator checks, the poster derives a reserved tag from its flags, a refused command's outcome sits in its record, the translator loads one word of free tags | the repaired RTL filled the outline to 54.6% at floorplan, against 53% within one point |
+| `68e6453` | a sata reset counts as the port completion of a tag reserved across a core reset | tags stayed reserved with no event to come after power-up, and after a sata reset that a host reset overlapped: in probes a port got 17 to 24 of its 32 tags |
+| `3c1d3a0` | a fast grant moves its class's member and group masks as a normal grant does | after an idle period the fast-granted SQ also took its class's next grant (SQE reads a, a, b for entries a, a, b) |
+| `3a11dc6` | the SQE return words carry only what the translator checks, the poster derives a reserved tag from its flags, a refused command's outcome sits in its record, the translator loads one word of free tags | the repaired RTL filled the outline to 54.6% at floorplan, against 53% within one point |
 
-The RTL of `dc76c94` synthesizes to 184,761 cells (pass-10). The outline is the specification's frozen figure, a core of 388.8 by 244.08 um (die 97,651 um2 against the goal of 98,000), which that netlist fills to 52.9%; the floorplan no longer derives it from the cell area. The RTL of `18d2178` synthesizes to 184,989 cells and was routed in pass-12. The repaired RTL synthesizes to 194,841 cells in the flow's count, against 187,123 for the RTL of release 1.2, and fills the outline to 54.5% at floorplan (`runs/trial-1.rst`, a trial of `0a90328` to the global routes, not a pass). On the global routes its setup at SS is -39.3 ps on clk_core, against pass-17's -5.0 ps, at the arbiter's `not_empty` registers and a register of the delete drain. The RTL of `4d4cc97` (pass-18) synthesizes to 196,230 cells and fills the outline to 54.6%, beyond the 53% within one point that the utilization check allows, and the outline cannot grow, since the die is held under 98,000 um2. The RTL of `ba5768d` synthesizes to 190,516 cells and fills it to 53.9% at floorplan (`make floorplan` in a developer's build, not a pass), which the check passes.
+The RTL of `dc76c94` synthesizes to 184,761 cells (pass-10). The outline is the specification's frozen figure, a core of 388.8 by 244.08 um (die 97,651 um2 against the goal of 98,000), which that netlist fills to 52.9%; the floorplan no longer derives it from the cell area. The RTL of `18d2178` synthesizes to 184,989 cells and was routed in pass-12. The repaired RTL synthesizes to 194,841 cells in the flow's count, against 187,123 for the RTL of release 1.2, and fills the outline to 54.5% at floorplan (`runs/trial-1.rst`, a trial of `0a90328` to the global routes, not a pass). On the global routes its setup at SS is -39.3 ps on clk_core, against pass-17's -5.0 ps, at the arbiter's `not_empty` registers and a register of the delete drain. The RTL of `4d4cc97` (pass-18) synthesizes to 196,230 cells and fills the outline to 54.6%, beyond the 53% within one point that the utilization check allows, and the outline cannot grow, since the die is held under 98,000 um2. The RTL of `3a11dc6` synthesizes to 190,516 cells and fills it to 53.9% at floorplan (`make floorplan` in a developer's build, not a pass), which the check passes.
 
 ## Use
 
@@ -150,7 +150,7 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 
 - The repaired RTL has not been signed off. Pass-18, its whole `make signoff`, had reached the detailed route when this was written, 5 h 11 min after its start (against 1 h 48 min in pass-17): its timing-driven global placement added half as much area again as trial-1's, 565 leaves of its scan enable tree were wider than 40 um, and every global route after it took 17 to 38 minutes (`runs/pass-18.rst`). `make signoff` in the same `build/` goes on from the last stage whose stamp matches.
 - The stream rate of the sustained workload: 52% on the least busy stream against 100 (`signoff/pending`, `runs/bench-6.rst`).
-- Pass-18 lays out the RTL of `4d4cc97`, whose netlist fills the outline to 54.6%, so its utilization check will fail. The RTL of `ba5768d` fills it to 53.9% and has not been laid out.
+- Pass-18 lays out the RTL of `4d4cc97`, whose netlist fills the outline to 54.6%, so its utilization check will fail. The RTL of `3a11dc6` fills it to 53.9% and has not been laid out.
 - With 4 KiB reads and writes 1:1 and no flushes, the transmit streams stalled for 151 to 1,150 cycles per window at seed 2; outside the sustained workload, and not traced (`runs/bench-6.rst`).
 - Deleting an SQ holds the whole doorbell stream until the SQ's commands end; a disk that never completes one holds it until a SATA reset. A refused command holds a disk tag while it waits for its CQ.
 - The delete drain is checked at the ports only loosely for a CQE whose slot was taken before the delete, because the bench cannot see when the slot was requested.
