@@ -98,3 +98,20 @@ The cells by flavour are L 219,035, R 17,358 and SL 6,463 after the stage. The s
     u_arbiter.credit_high[4]_reg/SI                                   -0.06   from u_arbiter.weight_high[1]_reg
 
 (a study outside the flow on ``5_4_2_hold.odb`` with the routed SPEF and ``constraints/func.sdc`` as written, as sign-off reads them, gave the same six). The final stage wrote ``6_final.odb`` at 19:10, its SPEF at 19:16 and ended at 19:22, and the GDS was streamed by 19:23.
+
+Hold between registers
+----------------------
+
+The input paths that missed hold in pass-17 all meet it in this pass, in both modes and at every corner that sign-off has read so far. What is left at FF are register paths whose launch and capture clocks part at the clock entry buffer. The clock unit's own registers (``u_clocks.*_status_core`` and the other registers on the entry net, 117 in all) hang below the entry balance chain of ``flow/clock_balance.tcl``, seven BUFx4 that the tree stage added to bring their mean arrival at SS to within 7 ps of the main root's, on placement estimates (``clock balance: 117 entry registers at 274.9 ps lacked 167.4 ps, 7 buffers added``). ``post_config_data`` hangs on the always-on core gate, which the same stage balanced with two buffers. On the routed wires the worst path reads, at FF in func (a study outside the flow with ``6_final.odb``, its SPEF and ``constraints/func.sdc``):
+
+.. code-block:: text
+
+    u_clocks.sata_status_core[32]_reg/CLK   277.80   entry chain, unit trunk, leaf 811 (early, 0.95 derate)
+    u_translator.busy_seen[81]_reg/CLK      369.39   main gate, main trunk, leaf 23 (late, 1.05 derate)
+    data: QN, one HB4xp67 hold buffer, SI   +97.91
+    uncertainty +8.00, reconvergence credit -2.85, library hold +5.96
+    slack                                    -4.79
+
+The two clock paths share only the entry buffer, so the constraints' on-chip derates of 0.95 and 1.05 act on nearly the whole insertion on each side, and the latest registers of the main tree sit about 90 ps after the entry registers at FF. Five of the six endpoints are scan path hops from an entry register into the SI pin of a main tree register, which is a real path in shift and is timed in func too, since the scan flop's hold check on SI does not depend on ``SE``. The repair on the global routes had left these paths at its 10 ps margin, and the routed wires took about 15 ps of it. Swapping the entry chain to the slower R flavour on the routed database (a study, not written) moved the miss to the paths into the entry registers from the divided domains (``u_clocks.sata_status_core[12]_reg/D``, -20.1 ps), so these registers have little hold slack on both sides and a later entry clock alone is no mend.
+
+No flow change for these paths is in this pass. The candidates for the next pass are a balance of the entry and always-on roots on the global routes, where the routed skew is closer, and a wider hold margin on the global routes for the paths between the entry and always-on roots and the main roots; either has to be judged on the global routes of the next RTL before the detailed route.

@@ -83,3 +83,5 @@ hold-1,6_final of pass-17 rebuilt with the vt stage reading the SPEF first and l
 hold-1,5_2_3_shift from pass-17 5_1_repaired with the SDC read again after the parasitics and the shift step (global routes; shift hold at FF),,,,,12.6,0,,,218195,hold-1.rst
 trial-1,5_2_repaired of 0a90328 (repaired RTL; make grt; global routes; setup at SS),-39.3,,71.5,168.6,15.4,0,,,,trial-1.rst
 pass-18,5_2_repaired of 4d4cc97 (repaired RTL; global routes; setup at SS; whole make signoff under way),5.0,,91.8,140.1,,0,,,232417,pass-18.rst
+pass-18,5_route (detailed route; 0 violations after five iterations; 2.22 m of wire; 3 h 16 min; peak 40.97 GB),,,,,,0,0,,232417,pass-18.rst
+pass-18,5_4_vt (threshold-voltage stage; setup at SS in func; hold at FF; flow's reading),1.9,0.0,,,-4.8,,,38342.4,232417,pass-18.rst
