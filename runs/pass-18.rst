@@ -112,6 +112,48 @@ The input paths that missed hold in pass-17 all meet it in this pass, in both mo
     uncertainty +8.00, reconvergence credit -2.85, library hold +5.96
     slack                                    -4.79
 
-The two clock paths share only the entry buffer, so the constraints' on-chip derates of 0.95 and 1.05 act on nearly the whole insertion on each side, and the latest registers of the main tree sit about 90 ps after the entry registers at FF. Five of the six endpoints are scan path hops from an entry register into the SI pin of a main tree register, which is a real path in shift and is timed in func too, since the scan flop's hold check on SI does not depend on ``SE``. The repair on the global routes had left these paths at its 10 ps margin, and the routed wires took about 15 ps of it. Swapping the entry chain to the slower R flavour on the routed database (a study, not written) moved the miss to the paths into the entry registers from the divided domains (``u_clocks.sata_status_core[12]_reg/D``, -20.1 ps), so these registers have little hold slack on both sides and a later entry clock alone is no mend.
+The two clock paths share only the entry buffer, so the constraints' on-chip derates of 0.95 and 1.05 act on nearly the whole insertion on each side, and the latest registers of the main tree sit about 90 ps after the entry registers at FF. Four of the six endpoints are scan path hops from an entry register into the SI pin of a main tree register, which is a real path in shift and is timed in func too, since the scan flop's hold check on SI does not depend on ``SE``. The fifth is a scan path hop between two arbiter registers (-0.06 ps), which was not traced, and the sixth starts at ``post_config_data`` on the always-on root. The repair on the global routes had left these paths at its 10 ps margin, and the routed wires took about 15 ps of it. Swapping the entry chain to the slower R flavour on the routed database (a study, not written) moved the miss to the paths into the entry registers from the divided domains (``u_clocks.sata_status_core[12]_reg/D``, -20.1 ps), so these registers have little hold slack on both sides and a later entry clock alone is no mend.
 
 No flow change for these paths is in this pass. The candidates for the next pass are a balance of the entry and always-on roots on the global routes, where the routed skew is closer, and a wider hold margin on the global routes for the paths between the entry and always-on roots and the main roots; either has to be judged on the global routes of the next RTL before the detailed route.
+
+Sign-off run, own checks and views
+----------------------------------
+
+``make signoff`` started the sign-off run at 19:25 and ran the own checks, the clock report and the views beside it. The sign-off run had not ended at 22:32, when this was written. Its items up to then:
+
+.. code-block:: text
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 91 s
+    PASS  design       14 of 14 items passed, 100 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 208 s
+    PASS  bench        15 of 15 items passed, 337 s
+    PASS  coverage     3 of 3 items passed, 634 s
+    PASS  equiv        6 of 6 items passed, 651 s
+    PASS  grid         7 of 7 items passed, 772 s
+    PASS  mutants      2 of 2 items passed, 1017 s
+    PASS  rtl          6 of 6 items passed, 1027 s
+    PASS  gatesim      24 of 24 items passed, 2194 s
+    PASS  placement    4 of 4 items passed, 2796 s
+    PASS  drc          3 of 3 items passed, 3687 s
+    PASS  power        3 of 3 items passed, 4789 s
+    PASS  lvs          7 of 7 items passed, 5776 s
+    PASS  crossings    2 of 2 items passed, 6176 s
+    FAIL  electrical   11 of 13 items passed, 7801 s
+    PASS  parasitics   3 of 3 items passed, 7820 s
+    FAIL  slack        34 of 38 items passed, 7839 s
+    PASS  corners      11 of 11 items passed, 7839 s
+
+The two failing items of ``slack`` are rows that pass-17 needed and pass-18 does not: hold in shift at TT and SS is met (+11.5 and +20.8 ps), and the rows are removed after the run. Hold at FF in func and in shift is open under its rows with pass-17's reasons, which no longer fit: the six endpoints are all between registers (above), and the rows now give that cause. ``electrical`` fails on one pin at FF in both modes, new in this pass: ``_320410_/SE`` at 0.320037 ns against 0.32, on ``wire53505`` (BUFx16f, R flavour), a leaf of the clock gates' test enable net that drives 59 clock gates. Rows for it are added after the run.
+
+The own checks: scan shift passes through 16 chains (53,693 flops), the four-state reset check passes, the SLVT share is 2.78% of cells and 4.50% of area, and the idle power ratio is 7.64% (17.14% with the configuration RAM; typical-only SRAM views, so an estimate). The utilization check fails, as expected for this RTL:
+
+.. code-block:: text
+
+    starting_utilization_pct 54.61
+    UTILIZATION FAIL starting utilization 54.61% is not 53.0% within 1.0 points
+
+The clock report (``runs/pass18_clock_skew.txt``, ``runs/pass18_clock_crossing.txt``) meets skew in every domain (68.6, 74.1 and 76.9 ps at SS; 67.5, 57.6 and 67.1 ps at FF) and misses insertion (510.5, 527.9 and 521.7 ps at SS, 377.3 ps on clk_core at FF) and the pair balance of about 20 ps (up to 59.0 ps at SS) at the crossings, as in pass-17. The views pass their check: the abstract 20 of 20 items, the SS model 17 of 17 and the FF model 17 of 17.
