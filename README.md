@@ -2,9 +2,9 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Release 1.2. Not signed off:** the release run ended `SIGNOFF FAIL`, with 25 of `signoff`'s checks passed. `slack` is open on hold, and `electrical` and `clocks` read FAIL only because their pending rows, which release 1.1 needed, had nothing left under them: no pin exceeds the slew limit at any corner, and clock slew at TT is within 60 ps at every register clock pin. The release commit removes those two rows. The figures below come from that run, pass-17 (`runs/pass-17.rst`): one whole `make signoff THREADS=8` of `14c5b8d` from an empty `build/`, started at 05:40 with nothing else on the machine and ended at 12:18. The release commit adds records and documents to `14c5b8d` and changes no input of the flow or of sign-off but `signoff/pending`. Release 1.1 (`a1d7aed`, pass-14) is the release before it. The RTL has been repaired since (below). No layout of the repaired RTL has been signed off, so the layout and sign-off figures in this README are release 1.2's, on the RTL before the repairs, unless marked. Pass-18, the first whole `make signoff` of the repaired RTL (`4d4cc97`), is under way: it started at 06:32 on 2026-12-26 from an empty `build/`, and its repair on the global routes ended at 11:43 with 232,417 cells, no overflow and setup +5.0 ps at SS on clk_core (the flow's own timing on the global routes, not a sign-off figure); the detailed route was running when this was written (`runs/pass-18.rst`).
+**Not signed off.** Pass-18 (`runs/pass-18.rst`), the whole `make signoff THREADS=8` of `4d4cc97` from an empty `build/`, is the latest layout: the RTL repairs of `runs/rtl-4.rst` and the hold changes of `runs/hold-1.rst`. Its sign-off run had not ended when this was written: 18 checks had passed, and `slack` fails on hold at FF in func and in shift (-4.8 ps at 6 register endpoints, open under their pending rows) and on the rows of shift at TT and SS, which have nothing under them, and `electrical` fails on one pin at FF, new in this pass. These rows are now narrowed to what fails, with its cause. The figures below are pass-18's unless marked. The RTL has changed since (`68e6453`, `3c1d3a0`, `3a11dc6`: tags left reserved after power-up, round robin after a fast grant, and 5,714 fewer cells, which bring the floorplan from 54.6% to 53.9%). That RTL passes `signoff run --only lock,design,bench,coverage,mutants`, but it has not been laid out, so no layout or sign-off figure here is of it. Release 1.2 (pass-17 of `14c5b8d`, `SIGNOFF FAIL` with 25 checks passed and hold open) is the last release.
 
-![pass-17 final database (routed and filled), cells coloured by unit (grey: fill, tree, repair and hold buffers), drawn by flow/layout_picture.py](runs/pass17_final.png)
+![pass-18 final database (routed and filled), cells coloured by unit (grey: fill, tree, repair and hold buffers), drawn by flow/layout_picture.py](runs/pass18_final.png)
 
 ## Release 1.2
 
@@ -30,53 +30,55 @@ Open (hold has its row in `signoff/pending`; the clock report's misses are not s
 
 ## Since release 1.2
 
-The RTL, the workload run, the flow and the documents have changed since release 1.2. Every layout and sign-off figure in this README is release 1.2's, on the RTL before them, unless marked. Pass-18 is the one whole `make signoff` of `4d4cc97`, the commit that holds them all; it has not ended (`runs/pass-18.rst`).
+The RTL, the workload run, the flow and the documents have changed since release 1.2. Pass-18 lays out `4d4cc97`, which holds every change below but the last two bullets, whose RTL has not been laid out.
 
 - RTL repairs (`runs/rtl-4.rst`). Probes of the release RTL found seven faults, each written first as a case in the bench that failed on it: the first entry of an SQ deleted and created again while a grant of it waited was lost; a read's CQE could be written before the write responses of its data after a SATA reset or an NCQ recovery; a refused command's completion for a full CQ stopped every queue; round robin within a class restarted after each grant to another class of its group of eight; completions of a deleted SQ's commands reached queues created again with the same ids; interleaved read data could stall a transmit stream behind the pair hold; and the command interval passed 16 at some seeds. A review of the repairs found three more (a deadlock of the delete hold, a reserved tag freed by a host reset, and a status order), mended in the same way (`doc/design_review.rst`).
 - Deleting an SQ now holds `db_ready` low until the SQ's commands have ended, and drops the completions that had no CQ slot, so the firmware can complete Delete I/O Submission Queue once a later packet is taken (`doc/interface.rst`).
 - The workload run is the sustained workload that the interface now names (two SQs per port at 15 open commands each, reads, writes and flushes 1:1:6 of one sector, host reads after 6 to 16 clk_host cycles) and fails on a stall or an interval above 16 (`runs/bench-6.rst`).
-- The specification's limits now bound `bench_fis_busy_pct` at 100. The least busy stream carries a dword in 52% of the cycles, a miss listed in `signoff/pending`: a command every 16 cycles needs more than half the commands to be flushes, and each FLUSH CACHE EXT empties its port.
-- The pending hold row is split into the four items that fail in pass-17, each with its own figure and cause; func at SS and TT, which pass, are no longer covered.
+- The specification's limits now bound `bench_fis_busy_pct` at 100. The least busy stream carries a dword in 46% of the cycles at sign-off's seed on the RTL of `3a11dc6` (42% to 57% over seeds 1 to 20; 52% on `4d4cc97`), a miss listed in `signoff/pending`: a command every 16 cycles needs more than half the commands to be flushes, and each FLUSH CACHE EXT empties its port.
+- The pending hold rows are the two items that fail in pass-18, hold at FF in func and in shift, each with its figure and cause. The rows of shift at TT and SS, which pass in pass-18, are removed.
 - Hold-1 (`runs/hold-1.rst`) found why the flow missed the hold misses at the FIS inputs: every session read its SDC before its parasitics, so the port budgets counted from a register 13.4 ps later than sign-off's at FF, and no session timed the shift mode. The threshold-voltage stage now reads the SPEF first and lists hold in both modes; the repair on the global routes reads the SDC again once its parasitics are in and has a shift step that repairs hold on the input paths at FF. On pass-17's routes the changed threshold-voltage stage alone took sign-off's hold at FF in func from -6.8 ps at 39 endpoints to -1.0 ps at 6, in shift at FF from -20.0 ps at 133 to -14.2 ps at 93 and at TT from -12.4 ps at 38 to -0.5 ps at 1, and met it in shift at SS, with setup unchanged (`signoff run --only slack`, not a sign-off).
 - The router's allocator library is an order-only prerequisite of the route, so a fresh checkout's file dates no longer start the detailed route again on a build whose stamps match.
+- Tags and round robin (`68e6453`, `3c1d3a0`). A sata reset counts as the port completion of a tag reserved across a core reset, so a tag whose last event a host reset cleared, or whose state came up reserved at power-up, is given back; a fast grant moves its class's round robin as a normal grant does. Each has bench cases that failed on the RTL before it (`0880fab`): `every_tag_after_power_up` in the `tags` run, which now starts from random flop values, `tags_held_through_core_reset` in `reset_core`, and `test_fast_grant_round_robin` in `queues`.
+- Area (`3a11dc6`). The SQE return words carry only the fields that the translator checks, the poster derives a tag's reservation from its flags, a refused command's outcome sits in its tag context, and the translator loads one word of free tags: 190,516 cells and 53.9% at floorplan, against 196,230 and 54.6% for `4d4cc97` (`make floorplan` in a developer's build, not a pass).
 
 ## Targets
 
-Pass-17's release run, on the RTL of release 1.2, unless marked (`runs/pass-17.rst`). Rows marked with a commit are `signoff run --only lock,design,bench,coverage,mutants` on the repaired RTL of that commit. Timing from `signoff run` with extracted parasitics; clock figures from `make check-clock` on the final SPEF, one corner a session.
+Pass-18's sign-off run and the own checks beside it, on the RTL of `4d4cc97`, unless marked (`runs/pass-18.rst`). Rows marked with `3a11dc6` are `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench of that commit, which has not been laid out. Timing from `signoff run` with extracted parasitics; clock figures from `make check-clock` on the final SPEF, one corner a session.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, both modes, SS/TT/FF, extracted | WNS >= 0 | +0.9 ps at SS in func (`fetch_config_queue[2]_reg` to `u_arbiter.not_empty[2]_reg`), +162.3 ps at TT, +246.3 ps at FF; shift +4,675.1 ps at SS (met) | pass-17 sign-off |
-| hold, both modes, SS/TT/FF, extracted | >= 0 | func: -6.8 ps at FF (39 endpoints), +3.1 ps at TT, +14.1 ps at SS; shift: -20.0 ps at FF (133), -12.4 ps at TT (38), -6.1 ps at SS (2); nearly all at FIS inputs (not met) | pass-17 sign-off |
-| insertion delay | 350 ps clk_core, 420 ps divided | 499.9, 499.1 and 500.6 ps at SS, 359.2, 365.3 and 367.8 ps at FF (not met) | pass-17 |
-| skew | 80 ps per domain and at crossings | 57.8, 72.0 and 62.9 ps at SS, 44.6, 53.7 and 46.8 at FF; crossing registers up to 45.9 ps apart at SS and 37.1 at FF (met); against the pair balance of about 20 ps (not met) | pass-17 |
-| slew, capacitance, fanout | Liberty and SDC limits; clock slew at register clock pins at most 60 ps at TT | no pin over a limit at any corner (worst slew 0.305 ns at SS, against 0.32); clock slew within 60 ps at TT at every register clock pin (met) | pass-17 sign-off |
-| DRC, LVS | clean | DRC and LVS pass (the fakeram cells are empty in the GDS) | pass-17 sign-off |
-| equivalence, gate-level runs | final netlist | equivalence, rtl and gatesim pass | pass-17 sign-off |
-| idle power ratio | at most 15%, standard cells | 7.91%; 17.93% with the configuration RAM's idle power (TT, typical-only SRAM views; an estimate) | pass-17 |
-| SLVT share | at most 35% of cells | 2.74% of cells, 4.41% of area | pass-17 |
-| static IR drop | 3% per rail | 2.23% (15.6 mV) on VDD and 2.14% on VSS at worst, with the M9 straps as ideal sources and 2 mW for each SRAM (the block's own share) | pass-17 sign-off |
-| standard cells | planned size 185,000, ceiling 370,000 | 187,109 by sign-off's count, 218,242 routed without fill and taps; `size` passes | pass-17 |
-| utilization at floorplan | 53%, outline 1.6:1 | 53.40% at floorplan, 57.54% final, die 393.12 x 248.40 um | pass-17 |
-| `fis_stall_cycles` | 0 | 0 in the sustained workload (repaired RTL) | `1ea12c8` bench |
-| `command_interval_cycles` | at most 16 | 16 (15.50) at sign-off's seed in the sustained workload, 13.89 to 15.50 at seeds 1 to 20 (repaired RTL; pass-17 had 15 in the workload run of release 1.2) | `1ea12c8` bench, bench-6 |
-| `doorbell_latency_cycles` | at most 10 | 10 | pass-17 sign-off |
-| `fis_busy_pct` | at least 100 on each of the sixteen streams | 52 on the least busy stream at sign-off's seed (repaired RTL; not met, `signoff/pending`) | `1ea12c8` bench, bench-6 |
-| mutants | 85% of 30, 70% of 20 in control logic | `mutants` passes: 28 of 30 and 20 of 20 (survivors 6 and 18, repaired RTL) | `1ea12c8` |
-| coverage | 90% of lines and branches | 99.18% of lines and 98.50% of branches (repaired RTL) | `1ea12c8` |
-| scan shift, 16 chains | every bit | `SCAN PASS 16 chains shift` on the final netlist (52,501 flops), chains reordered by leaf | pass-17 |
-| four-state reset | no unknown control output | `RESET X PASS every control output known after each reset alone` | pass-17 |
+| setup, both modes, SS/TT/FF, extracted | WNS >= 0 | +1.9 ps at SS in func (`fetch_config_queue[2]_reg` to `u_arbiter.not_empty[17]_reg`), +178.6 ps at TT, +255.7 ps at FF; shift +4,805.4 ps at SS (met) | pass-18 sign-off |
+| hold, both modes, SS/TT/FF, extracted | >= 0 | func: -4.8 ps at FF (6 endpoints, 9.8 ps in all), +13.7 ps at TT, +26.2 ps at SS; shift: -4.8 ps at FF (the same 6), +11.5 ps at TT, +20.8 ps at SS; all between registers, none at a port (not met) | pass-18 sign-off |
+| insertion delay | 350 ps clk_core, 420 ps divided | 510.5, 527.9 and 521.7 ps at SS, 377.3, 386.7 and 390.3 ps at FF (not met) | pass-18 |
+| skew | 80 ps per domain and at crossings | 68.6, 74.1 and 76.9 ps at SS, 67.5, 57.6 and 67.1 at FF; crossing registers up to 59.0 ps apart at SS and 52.5 at FF (met); against the pair balance of about 20 ps (not met) | pass-18 |
+| slew, capacitance, fanout | Liberty and SDC limits; clock slew at register clock pins at most 60 ps at TT | one pin over at FF in both modes, `_320410_/SE` at 0.320037 ns against 0.32 (not met, `signoff/pending`); no other pin over a limit at any corner | pass-18 sign-off |
+| DRC, LVS | clean | DRC and LVS pass (the fakeram cells are empty in the GDS) | pass-18 sign-off |
+| equivalence, gate-level runs | final netlist | equivalence, rtl and gatesim pass | pass-18 sign-off |
+| idle power ratio | at most 15%, standard cells | 7.64%; 17.14% with the configuration RAM's idle power (TT, typical-only SRAM views; an estimate) | pass-18 |
+| SLVT share | at most 35% of cells | 2.78% of cells, 4.50% of area | pass-18 |
+| static IR drop | 3% per rail | not yet read in pass-18 (pass-17: 2.23% on VDD, 2.14% on VSS) | pass-18 sign-off |
+| standard cells | planned size 185,000, ceiling 370,000 | 196,230 synthesized in the flow's count, 232,417 routed without fill and taps; `size` passes. 190,516 synthesized for `3a11dc6` | pass-18 |
+| utilization at floorplan | 53%, outline 1.6:1 | 54.61% at floorplan (the own check fails), 60.05% final, die 393.12 x 248.40 um; 53.93% at floorplan for `3a11dc6` (a developer's build) | pass-18 |
+| `fis_stall_cycles` | 0 | 0 in the sustained workload | `3a11dc6` bench |
+| `command_interval_cycles` | at most 16 | 16 at sign-off's seed in the sustained workload, 15 or 16 at seeds 1 to 20 | `3a11dc6` bench |
+| `doorbell_latency_cycles` | at most 10 | 10 | `3a11dc6` bench |
+| `fis_busy_pct` | at least 100 on each of the sixteen streams | 46 on the least busy stream at sign-off's seed, 42 to 57 at seeds 1 to 20 (not met, `signoff/pending`); 52 on `4d4cc97` | `3a11dc6` bench |
+| mutants | 85% of 30, 70% of 20 in control logic | `mutants` passes: 28 of 30 and 20 of 20 (survivors 6 and 18) | `3a11dc6` |
+| coverage | 90% of lines and branches | 99.29% of lines and 98.69% of branches | `3a11dc6` |
+| scan shift, 16 chains | every bit | `SCAN PASS 16 chains shift` on the final netlist (53,693 flops), chains reordered by leaf | pass-18 |
+| four-state reset | no unknown control output | `RESET X PASS every control output known after each reset alone` | pass-18 |
 
 ## Worst paths
 
-From the release run's reports (`build/signoff/nsb/timing/MODE/CORNER/`), in ps:
+From pass-18's sign-off reports (`build/signoff/nsb/timing/MODE/CORNER/`), in ps:
 
 | check | corner | slack | from | to |
 | --- | --- | --- | --- | --- |
-| setup, func | SS | +0.9 | `fetch_config_queue[2]_reg/QN` | `u_arbiter.not_empty[2]_reg/D` |
-| hold, func | FF | -6.8 | `fis_tx_ready[1]` | `port_lane[1].u_port.spare_valid_reg/D`, through `input39225` (BUFx2), a NOR2 and an AND3 (42.3 ps of data delay against 50.7 ps of later capture clock) |
-| hold, shift | FF | -20.0 | `fis_tx_ready[1]` | `port_lane[1].u_port.spare_valid_reg/D`, the same path without the 13.5 ps of clock reconvergence credit |
-| hold, shift | TT | -12.4 | `fis_tx_ready[1]` | `port_lane[1].u_port.spare_valid_reg/D` |
+| setup, func | SS | +1.9 | `fetch_config_queue[2]_reg` | `u_arbiter.not_empty[17]_reg/D` |
+| hold, func | FF | -4.8 | `u_clocks.sata_status_core[32]_reg/QN` | `u_translator.busy_seen[81]_reg/SI`, through one HB4xp67 hold buffer (97.9 ps of data delay); the launch clock arrives at 277.8 ps on the entry root and the capture clock at 369.4 ps on the main root |
+| hold, shift | FF | -4.8 | `u_clocks.sata_status_core[32]_reg/QN` | `u_translator.busy_seen[81]_reg/SI`, the same path |
+| hold, func | FF | -1.1 | `post_config_data[11]_reg` | `u_completion.entry_word[7][83]_reg/D` |
 
 ## RTL freeze and later changes
 
@@ -148,21 +150,24 @@ Tools needed: `signoff` (the sign-off command, which judges every check), Yosys 
 
 `signoff/pending` lists each miss that the sign-off run reports, with its figure and cause, and `runs/` records each run.
 
-- The repaired RTL has not been signed off. Pass-18, its whole `make signoff`, had reached the detailed route when this was written, 5 h 11 min after its start (against 1 h 48 min in pass-17): its timing-driven global placement added half as much area again as trial-1's, 565 leaves of its scan enable tree were wider than 40 um, and every global route after it took 17 to 38 minutes (`runs/pass-18.rst`). `make signoff` in the same `build/` goes on from the last stage whose stamp matches.
-- The stream rate of the sustained workload: 52% on the least busy stream against 100 (`signoff/pending`, `runs/bench-6.rst`).
-- Pass-18 lays out the RTL of `4d4cc97`, whose netlist fills the outline to 54.6%, so its utilization check will fail. The RTL of `3a11dc6` fills it to 53.9% and has not been laid out.
+- The RTL of `3a11dc6` has not been laid out or signed off; pass-18 lays out `4d4cc97`, without the tag, round robin and area changes. A whole `make signoff` of the repaired RTL took longer than one working session here: 5 h 11 min to the detailed route, 3 h 16 min of detailed route, 50 minutes of threshold-voltage stage and over two hours of sign-off run in pass-18 (`runs/pass-18.rst`). `make signoff` in the same `build/` goes on from the last stage whose stamp matches. Pass-19, the whole `make signoff THREADS=8` of `3e957ae` (the RTL of `3a11dc6`, the flow of pass-18), started at 21:39 on 2026-12-26 in a clone of its own and had reached the repair on its clock tree when this was written (`runs/pass-19.rst`).
+- Hold between registers at FF: 6 endpoints in func and the same 6 in shift, by up to 4.8 ps (9.8 ps in all), five of them scan path hops into SI pins, four from the clock unit's entry registers into main tree registers (`u_clocks.sata_status_core[32]_reg` to `u_translator.busy_seen[81]_reg` at worst) and one between arbiter registers (-0.06 ps, not traced), and one from `post_config_data[11]_reg` to `u_completion.entry_word[7][83]_reg`. The launch and capture clocks part at the clock entry buffer, so the derates act on nearly the whole insertion, and the repair on the global routes left these paths 10 ps that the routed wires took. No flow change for them has been made or tried (`runs/pass-18.rst`).
+- Slew at FF in both modes: one clock gate's test enable pin (`_320410_/SE`) at 0.320037 ns against 0.32, on a leaf buffer of the test enable net that drives 59 gates (`signoff/pending`); not traced.
+- The stream rate of the sustained workload: 46% on the least busy stream against 100 (`signoff/pending`, `runs/bench-6.rst`).
+- Pass-18's floorplan is 54.61% full, so its utilization check fails; the RTL of `3a11dc6` fills 53.9% and has not been laid out.
+- In pass-18 the timing-driven global placement added 4.24% of area against trial-1's 2.86%, 565 leaves of the scan enable tree came out wider than 40 um, and every global route after it took 17 to 38 minutes. The cause was not traced.
 - With 4 KiB reads and writes 1:1 and no flushes, the transmit streams stalled for 151 to 1,150 cycles per window at seed 2; outside the sustained workload, and not traced (`runs/bench-6.rst`).
 - Deleting an SQ holds the whole doorbell stream until the SQ's commands end; a disk that never completes one holds it until a SATA reset. A refused command holds a disk tag while it waits for its CQ.
+- A fast grant moves its class's round robin but spends no class credit, so after an idle period the weighted rounds can be one grant off.
 - The delete drain is checked at the ports only loosely for a CQE whose slot was taken before the delete, because the bench cannot see when the slot was requested.
-- Hold at the FIS inputs at FF in func (-6.8 ps at 39 endpoints) and in shift at every corner (-20.0 ps at 133 at FF). The flow read its constraints before its parasitics, so the port budgets counted from a register 13.4 ps later than sign-off's at FF, and it never timed the shift mode, where the same paths get no clock reconvergence credit (`runs/hold-1.rst`). Two misses are between registers, one at FF in func ending at `post_config_data` and one at FF in shift; their cause is not yet traced.
-- Insertion (499.9 to 500.6 ps at SS against 350 and 420) and crossing pair balance (up to 45.9 ps at SS against about 20). The clock report fails on these; sign-off's own clock checks pass.
-- The whole `make signoff` took 6 h 38 min here (3 h 22 min to GDS, 3 h 16 min for the sign-off run beside the own checks, the clock report and the views), against the aim of about five hours.
-- The trunk names its buffers' nets after the buffers; `flow/net_names.tcl` renames them (73 nets) in the first session that writes SPEF, since OpenSTA dropped such nets' SPEF parasitics (STA-1652) and sign-off's Yosys cannot read such a netlist. The trunk script itself still does it.
+- The fast grant case judges the order of the SQE reads on AR and needs the second SQ to be the last one of its class served; the power-up case is one random draw of flop values a seed.
+- Insertion (510.5 to 527.9 ps at SS, and 377.3 ps on clk_core at FF, against 350 and 420) and crossing pair balance (up to 59.0 ps at SS against about 20). The clock report fails on these; sign-off's own clock checks pass.
+- The trunk names its buffers' nets after the buffers; `flow/net_names.tcl` renames them in the first session that writes SPEF, since OpenSTA dropped such nets' SPEF parasitics (STA-1652) and sign-off's Yosys cannot read such a netlist. The trunk script itself still does it.
 - The flow times `scan_out` as clk_core outputs, since it leaves `scan_mode` free; only the setup step on the global routes and the threshold-voltage stage cut them.
-- The clock report (`make check-clock`) judges crossing skew and pair balance only at the crossings with clk_core, as the skew target is written; the clk_host and clk_sata crossings are tabled but not judged (up to 50.2 ps apart at SS in pass-17, `runs/pass17_clock_crossing.txt`).
-- The command interval of the sustained workload is 13.89 to 15.50 at seeds 1 to 20 on the repaired RTL, with half a cycle of margin at sign-off's seed.
-- Mutants 6 and 18 survive on the repaired RTL. 6 changes logic that the ports cannot reach (`doc/verification.rst`, design review U1), and 18 shows only in power.
+- The clock report (`make check-clock`) judges crossing skew and pair balance only at the crossings with clk_core, as the skew target is written; the clk_host and clk_sata crossings are tabled but not judged (up to 56.3 ps apart at SS in pass-18, `runs/pass18_clock_crossing.txt`).
+- The command interval of the sustained workload is 15 or 16 at seeds 1 to 20 on the RTL of `3a11dc6`, with no whole cycle of margin at sign-off's seed.
+- Mutants 6 and 18 survive. 6 changes logic that the ports cannot reach (`doc/verification.rst`, design review U1), and 18 shows only in power.
 - The Liberty models carry no derates or clock uncertainty, and an output's model arc is its latest arrival.
 - Every figure through an SRAM rests on the kit's typical-only fakeram views and is an estimate.
-- The tree stage's own hold repair adds about 9,500 delay cells before the global routes (`runs/pass-17.rst`); which of them the routed design still needs was not traced.
-- 272 nets with one pin are reported in the route stage's repair (RSZ-0104) in pass-17; they were not traced.
+- The tree stage's own hold repair adds about 9,700 delay cells before the global routes (9,705 in pass-18); which of them the routed design still needs was not traced.
+- 272 nets with one pin are reported in the route stage's repair (RSZ-0104) in pass-17 and pass-18; they were not traced.
