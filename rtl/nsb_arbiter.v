@@ -490,20 +490,31 @@ module nsb_arbiter #(
     end
 
     // Credits
+    // A fast grant is one of its class's grants of a round like any other:
+    // it spends a credit of its class, or starts a round when the class has
+    // none left. An urgent fast grant changes no credit.
+    wire [3:0] fast_class = {|fast_hit[31:24], |fast_hit[23:16], |fast_hit[15:8], |fast_hit[7:0]};
+    wire       fast_credit_left = (fast_class[1] & (credit_high != 9'd0))
+                                | (fast_class[2] & (credit_medium != 9'd0))
+                                | (fast_class[3] & (credit_low != 9'd0));
+    wire [3:0] credit_class = granting ? class_win : fast_class;
+    wire       credit_round = granting ? new_round : ~fast_credit_left;
+    wire       credit_spend = granting | (fast_granting & ~fast_class[0]);
+
     always @(posedge clock) begin
-        if (reset | granting) begin
+        if (reset | credit_spend) begin
             if (reset) begin
                 credit_high <= 9'd0;
                 credit_medium <= 9'd0;
                 credit_low <= 9'd0;
-            end else if (new_round) begin
-                credit_high <= {1'b0, weight_high} + {8'd0, ~class_win[1]};
-                credit_medium <= {1'b0, weight_medium} + {8'd0, ~class_win[2]};
-                credit_low <= {1'b0, weight_low} + {8'd0, ~class_win[3]};
+            end else if (credit_round) begin
+                credit_high <= {1'b0, weight_high} + {8'd0, ~credit_class[1]};
+                credit_medium <= {1'b0, weight_medium} + {8'd0, ~credit_class[2]};
+                credit_low <= {1'b0, weight_low} + {8'd0, ~credit_class[3]};
             end else begin
-                credit_high <= credit_high - {8'd0, class_win[1]};
-                credit_medium <= credit_medium - {8'd0, class_win[2]};
-                credit_low <= credit_low - {8'd0, class_win[3]};
+                credit_high <= credit_high - {8'd0, credit_class[1]};
+                credit_medium <= credit_medium - {8'd0, credit_class[2]};
+                credit_low <= credit_low - {8'd0, credit_class[3]};
             end
         end
     end
