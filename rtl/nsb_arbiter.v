@@ -151,6 +151,7 @@ module nsb_arbiter #(
     reg                  grant_valid;
     reg [5:0]            grant_queue;
     reg [NUM_QUEUES-1:0] grant_select;
+    reg [3:0]            grant_class;   // one-hot, of the grant in the stage
 
     // SLOT AND ADDRESS STAGES
     reg        slot_valid;
@@ -426,6 +427,16 @@ module nsb_arbiter #(
     wire usable_low = class_ready[3] & (credit_low != 9'd0);
     wire new_round = ~class_ready[0] & ~usable_high & ~usable_medium & ~usable_low;
 
+    // A queue whose grant waits in the stage is not eligible in the cycle the
+    // grant advances, which is when the next grant is made while fetches are
+    // paced by the return slots. Its class, if it still has credit, would
+    // then lose the rest of its round to a new one, so the round waits a
+    // cycle for it.
+    wire waiting_credit = grant_valid & ((grant_class[1] & (credit_high != 9'd0))
+                                       | (grant_class[2] & (credit_medium != 9'd0))
+                                       | (grant_class[3] & (credit_low != 9'd0)));
+    wire round_wait = new_round & waiting_credit;
+
     // Urgent first, then classes with credit, then any ready class
     assign class_win[0] = class_ready[0];
     assign class_win[1] = ~class_ready[0] & (usable_high | (~usable_medium & ~usable_low & class_ready[1]));
@@ -451,7 +462,8 @@ module nsb_arbiter #(
     // No grant is made in the cycle of a delete or create, because its pick
     // was made on the queue state from before the end.
     wire grant_room = ~grant_valid | grant_advance;
-    assign granting = (|class_ready) & grant_room & ~rewind_valid & ~head_lost & (in_flight < DEPTH) & ~ending_valid;
+    assign granting = (|class_ready) & grant_room & ~round_wait & ~rewind_valid & ~head_lost & (in_flight < DEPTH)
+                    & ~ending_valid;
 
     // Fast grant
     // With no candidate anywhere and the grant stage empty, a doorbell that
@@ -460,6 +472,7 @@ module nsb_arbiter #(
     assign fast_granting = ~grant_valid & ~(|class_ready) & tail_write & tail_side_not_empty
                          & ~(|(masked & doorbell_select)) & ~rewind_valid & ~head_lost & (in_flight < DEPTH);
     wire grant_load = granting | fast_granting;
+    wire [3:0] fast_class = {|fast_hit[31:24], |fast_hit[23:16], |fast_hit[15:8], |fast_hit[7:0]};
 
     // The two grants never meet, since the fast one needs an empty pick,
     // so their selects are merged by OR.
@@ -486,6 +499,7 @@ module nsb_arbiter #(
     always @(posedge clock) begin
         if (grant_load) begin
             grant_queue <= queue_index(pick_select) | fast_queue;
+            grant_class <= granting ? class_win : fast_class;
         end
     end
 
@@ -493,7 +507,6 @@ module nsb_arbiter #(
     // A fast grant is one of its class's grants of a round like any other:
     // it spends a credit of its class, or starts a round when the class has
     // none left. An urgent fast grant changes no credit.
-    wire [3:0] fast_class = {|fast_hit[31:24], |fast_hit[23:16], |fast_hit[15:8], |fast_hit[7:0]};
     wire       fast_credit_left = (fast_class[1] & (credit_high != 9'd0))
                                 | (fast_class[2] & (credit_medium != 9'd0))
                                 | (fast_class[3] & (credit_low != 9'd0));
