@@ -127,7 +127,7 @@ $(STAMPS)/grt: $(BUILD)/4_cts.odb flow/route.tcl flow/clock_routes.tcl $(FUNC_SD
 $(BUILD)/5_1_repaired.odb: $(STAMPS)/grt
 	$(call run_stage,flow/route.tcl,5_1_grt)
 
-$(STAMPS)/grt_hold: $(BUILD)/5_1_repaired.odb flow/grt_hold.tcl flow/net_names.tcl flow/load_groups.tcl flow/clock_routes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(COMMON) FORCE
+$(STAMPS)/grt_hold: $(BUILD)/5_1_repaired.odb flow/grt_hold.tcl flow/net_names.tcl flow/load_groups.tcl flow/clock_balance.tcl flow/clock_routes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(COMMON) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/5_2_repaired.odb: $(STAMPS)/grt_hold

@@ -94,6 +94,65 @@ proc keep_global_route_parasitics {} {
 keep_global_route_parasitics
 read_step_constraints
 
+# SIDE ROOTS
+# The clock unit's entry registers and the always-on gates' registers part
+# from the main trees at the clock entry buffer, so the 0.95 early derate
+# acts on nearly their whole launch insertion. On pass-18's routed wires
+# their paths into main tree registers lost about 15 ps of the 10 ps margin
+# left here (runs/pass-18.rst). Their own clock cells and nets take an early
+# derate of 0.91 in the hold steps, which adds about 11 ps of margin at FF
+# to the paths they launch and none to other paths. The derate is these
+# sessions' alone, never sign-off's.
+source $::env(FLOW_DIR)/clock_balance.tcl
+proc side_root_clock_network {} {
+  global tree_root_of
+  array unset tree_root_of
+  set insts [dict create]
+  set nets [dict create]
+  set registers {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} continue
+    set root [tree_root [$db_pin getNet]]
+    if {$root ne "entry" && ![string match u_*_always_gate $root]} continue
+    lappend registers $pin
+    set net [get_nets -of_objects $pin]
+    while {$net ne "" && ![dict exists $nets [get_full_name $net]]} {
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+      if {$driver eq ""} break
+      set inst [get_cells -of_objects $driver]
+      if {[get_full_name $inst] eq "clock_entry"} break
+      dict set nets [get_full_name $net] $net
+      dict set insts [get_full_name $inst] $inst
+      set input ""
+      foreach candidate [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_property $candidate lib_pin_name] in {A CLK}} { set input $candidate }
+      }
+      if {$input eq ""} break
+      set net [get_nets -of_objects $input]
+    }
+  }
+  if {[llength $registers] == 0} { error "grt: no register below the entry or always-on roots" }
+  return [list $registers [dict values $insts] [dict values $nets]]
+}
+
+proc worst_hold_from {pins} {
+  set path [lindex [find_timing_paths -path_delay min -from $pins] 0]
+  if {$path eq ""} { error "grt: no hold path from the side roots' registers" }
+  return [get_property $path slack]
+}
+
+proc derate_side_roots {factor} {
+  lassign [side_root_clock_network] registers insts nets
+  set before [worst_hold_from $registers]
+  set_timing_derate -early -clock -cell_delay $factor $insts
+  set_timing_derate -early -clock -net_delay $factor $nets
+  set after [worst_hold_from $registers]
+  puts [format "grt %s: side roots, %d registers, %d clock cells and %d nets at early derate %.2f: worst hold from them %s ps, was %s" \
+    $::step [llength $registers] [llength $insts] [llength $nets] $factor $after $before]
+  if {$after >= $before} { error "grt: the side roots' derate left their worst hold at $after ps, was $before" }
+}
+
 proc hold_buffers {} { llength [get_cells -quiet hold*] }
 proc worst_hold {} { sta::time_sta_ui [sta::worst_slack_cmd min] }
 proc worst_setup {} { sta::time_sta_ui [sta::worst_slack_cmd max] }
@@ -147,6 +206,7 @@ switch $step {
         }
       }
     }
+    derate_side_roots 0.91
     for {set round 1} {$round <= 2} {incr round} {
       repair_round $round {
         repair_timing -hold -hold_margin 10 -max_buffer_percent 30
@@ -157,6 +217,7 @@ switch $step {
     }
   }
   fast {
+    derate_side_roots 0.91
     for {set round 1} {$round <= 3} {incr round} {
       repair_round $round {
         if {[sta::worst_slack_cmd min] < 0.0} {
@@ -202,6 +263,8 @@ switch $step {
     # The nets that the first round changed had placement estimates there.
     repair_round 2 {
       split_slow_nets 256 40.0 BUFx6f_ASAP7_75t_R
+      split_scan_enable_leaves $block 40.0 BUFx6f_ASAP7_75t_R scan_en
+      split_scan_enable_leaves $block 40.0 BUFx6f_ASAP7_75t_R scan_mode
     }
   }
   report {}

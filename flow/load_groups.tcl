@@ -120,7 +120,9 @@ proc buffer_groups {net groups buffer span name repeat} {
 # estimated slew allows. On the routed wires of pass-14 and pass-16, leaves
 # whose pins spanned less than 40 um stayed under 231 ps, leaves of 40 to
 # 50 um reached 303 ps and wider ones 437 ps. Each leaf wider than the span
-# is cut into groups.
+# is cut into groups. scan_mode's leaves feed the clock gates' SE pins and
+# are cut by the same span: one that the repairs left at 59 gates read
+# 320.04 ps on pass-18's routed wires, over the 320 ps limit.
 proc scan_enable_leaves {block port} {
   set leaves {}
   set queue [list [[$block findBTerm $port] getNet]]
@@ -143,16 +145,16 @@ proc scan_enable_leaves {block port} {
   return $leaves
 }
 
-proc split_scan_enable_leaves {block span buffer} {
+proc split_scan_enable_leaves {block span buffer {port scan_en}} {
   set split 0
   set added 0
-  foreach net [scan_enable_leaves $block scan_en] {
+  foreach net [scan_enable_leaves $block $port] {
     set groups [split_points [load_points $net] $span]
     if {[llength $groups] < 2} continue
-    incr added [buffer_groups $net $groups $buffer $span scan_leaf 0]
+    incr added [buffer_groups $net $groups $buffer $span ${port}_leaf 0]
     incr split
   }
-  puts "scan enable: $split leaves wider than $span um split with $added $buffer"
+  puts "scan enable: $split leaves of $port wider than $span um split with $added $buffer"
   return $added
 }
 

@@ -15,6 +15,7 @@ detailed_placement
 # SCAN ENABLE LEAVES
 source $::env(FLOW_DIR)/load_groups.tcl
 split_scan_enable_leaves [ord::get_db_block] 40.0 BUFx6f_ASAP7_75t_R
+split_scan_enable_leaves [ord::get_db_block] 40.0 BUFx6f_ASAP7_75t_R scan_mode
 detailed_placement
 optimize_mirroring
 check_placement -verbose
