@@ -361,6 +361,7 @@ bit [31:0] disk_words[longint];
 // FETCH ORDER
 int     fetch_order[$];
 longint fetch_edges[$];
+longint fetch_addresses[$];                 // every ID 0 address on AR
 bit     fetch_recording;
 
 // DOORBELL STREAM
@@ -869,6 +870,8 @@ function automatic void on_read_request(int id, longint address, int length);
   if (verbose)
     $display("%0d AR id %0d addr %h len %0d", edge_count, id, address, length);
   if (id == 0) begin
+    if (fetch_recording)
+      fetch_addresses.push_back(address);
     take_sqe_fetch(address);
   end else if (id == 1) begin
     if (!list_owner.exists(address >>> 12))
@@ -2186,6 +2189,7 @@ task automatic test_queues();
   test_delete_waiting_cqe();
   test_class_rotation();
   test_fast_grant_round_robin();
+  test_fast_grant_class_credit();
   test_full_cqs_on_two_ports();
   test_every_sq_index();
   delete_with_tags_held(0);
@@ -2504,6 +2508,120 @@ task automatic test_fast_grant_round_robin();
   u_host_memory.latency_max = 24;
   u_host_memory.ready_gap_pct = 25;
   u_host_memory.valid_gap_pct = 20;
+endtask
+
+// With every weight 0 a round holds one grant per class. After an idle period
+// high or medium SQ a takes two entries and SQ b of a lower class one, and b's
+// tail doorbell is taken in the cycle after a's. The fast grant of a's first
+// entry begins a round and is its class's one grant in it, so b's entry goes
+// next and a's second entry begins the next round. A repeat thus ends with
+// a's class out of credit, and the next fast grant again begins a round. The
+// SQE reads must go out for a's first entry, b's first and a's second. Only
+// one SQ of each class holds entries at any time, so the order does not rest
+// on which SQ of a class was served last.
+task automatic test_fast_grant_class_credit();
+  int first_sq[3] = '{4, 21, 13};
+  int second_sq[3] = '{7, 11, 31};
+  int first_class[3] = '{1, 1, 2};
+  int second_class[3] = '{2, 3, 3};
+  string class_name[4] = '{"urgent", "high", "medium", "low"};
+  int id;
+  int repeats;
+  int misordered;
+  db_settings(0, 0, 0, 0);
+  db_create_cq(24, 64, queue_memory(64 * 16), 1, 20);
+  wait_db_idle();
+  u_host_memory.latency_min = 2;
+  u_host_memory.latency_max = 2;
+  u_host_memory.ready_gap_pct = 0;
+  u_host_memory.valid_gap_pct = 0;
+  repeats = 0;
+  misordered = 0;
+  foreach (first_sq[pair]) begin
+    int a;
+    int b;
+    a = first_sq[pair];
+    b = second_sq[pair];
+    db_create_sq(a, 16, queue_memory(16 * 64), 24, first_class[pair]);
+    db_create_sq(b, 16, queue_memory(16 * 64), 24, second_class[pair]);
+    wait_db_idle();
+    sq_tail[a] = 0;
+    sq_tail[b] = 0;
+
+    // Nine entries on a alone are one more than the largest class credit
+    // under the weights before (7 + 1), so a round with weights 0 has begun
+    // by the last of them and a's class ends with no grant left.
+    for (int k = 0; k < 9; k++)
+      submit(id, a, 8'h55, 1, 0, 0);
+    ring(a);
+    wait_done("fast grant class credit", 20000);
+
+    // One entry each on a and b, rung as in the repeats, so that b's class
+    // has also used its grant. A fast grant that spends no credit then puts
+    // a's second entry first from the first repeat on.
+    wait_cycles(300);
+    submit(id, a, 8'h55, 1, 0, 0);
+    submit(id, b, 8'h55, 1, 0, 0);
+    db_gap_pct = 0;
+    ring(a);
+    ring(b);
+    wait_done("fast grant class credit", 20000);
+    db_gap_pct = 10;
+
+    for (int trial = 0; trial < 12; trial++) begin
+      int idle;
+      int a_first;
+      int a_second;
+      int b_first;
+      longint expected[3];
+      string seen;
+      idle = 300 + trial % 4;
+      wait_cycles(idle);
+      submit(a_first, a, 8'h55, 1, 0, 0);
+      submit(a_second, a, 8'h55, 1, 0, 0);
+      submit(b_first, b, 8'h55, 1, 0, 0);
+      fetch_addresses.delete();
+      fetch_recording = 1;
+      db_gap_pct = 0;
+      ring(a);
+      ring(b);
+      wait_done("fast grant class credit", 20000);
+      fetch_recording = 0;
+      db_gap_pct = 10;
+      repeats++;
+      if (sq_tail_edge[b] != sq_tail_edge[a] + 1) begin
+        fail($sformatf("fast grant class credit: tail doorbells of SQs %0d and %0d taken at edges %0d and %0d, not in consecutive cycles, so the case is not reached",
+                       a, b, sq_tail_edge[a], sq_tail_edge[b]));
+        continue;
+      end
+
+      // SQE reads by slot address
+      expected[0] = sq_base[a] + 64 * cmd_slot[a_first];
+      expected[1] = sq_base[b] + 64 * cmd_slot[b_first];
+      expected[2] = sq_base[a] + 64 * cmd_slot[a_second];
+      seen = "";
+      foreach (fetch_addresses[k]) begin
+        int q;
+        q = find_sq(fetch_addresses[k]);
+        if (k > 0)
+          seen = {seen, ", "};
+        seen = {seen, $sformatf("SQ %0d slot %0d", q, q == 0 ? -1 : int'((fetch_addresses[k] - sq_base[q]) / 64))};
+      end
+      if (fetch_addresses.size() != 3 || fetch_addresses[0] != expected[0] || fetch_addresses[1] != expected[1] ||
+          fetch_addresses[2] != expected[2]) begin
+        misordered++;
+        fail($sformatf("fast grant class credit: %s SQ %0d rung after %0d idle cycles and %s SQ %0d in the next cycle, SQE reads on AR for %s, expected SQ %0d slot %0d, SQ %0d slot %0d, SQ %0d slot %0d",
+                       class_name[first_class[pair]], a, idle, class_name[second_class[pair]], b, seen, a,
+                       cmd_slot[a_first], b, cmd_slot[b_first], a, cmd_slot[a_second]));
+      end
+    end
+  end
+  $display("fast grant class credit: %0d of %0d repeats out of order", misordered, repeats);
+  u_host_memory.latency_min = 2;
+  u_host_memory.latency_max = 24;
+  u_host_memory.ready_gap_pct = 25;
+  u_host_memory.valid_gap_pct = 20;
+  db_settings(0, 0, 0, 7);
 endtask
 
 // Reads on ports 0 and 1 have completed at their disks and wait for CQs 28 and
