@@ -127,6 +127,8 @@ The scoreboard follows every command from its SQE to its CQE. The table lists wh
      - in the ``reset_sata`` run, the 1 KiB read with an error response, cut before the response of its last data write, completes with Command Abort Requested, as the outcome order of ``interface.rst`` gives
    * - priority classes
      - in the ``queues`` run, over 63 fetches after the first round, high, medium and low SQs with weights 3, 2 and 1 get 28, 21 and 14 fetches, each within 3. After an urgent doorbell is taken, the urgent SQ is fetched within the next four fetches and then at least every other fetch until it is empty, because a queue is granted at most every other cycle. With weights 7, 0 and 0, low SQs 26 and 27 in the group of eight of high SQ 30 get fetch counts within one of each other while high SQs 30 and 17 hold entries. For each class in turn, SQs 1 to 4, 9 to 12, 17 to 20 and 25 to 28 (four in every group of eight) hold eight refused entries each and nothing else does. Groups take turns and so do the members of a group, so from the 33rd fetch on, while all sixteen hold entries, each fetch is from the SQ of the fetch sixteen before it. The grant stalls often while their SQE reads are outstanding, so a round robin place of any group and class that moves in a cycle without a grant breaks the turn
+   * - weighted rounds under paced fetches
+     - in the ``queues`` run, the high, medium and low SQs of the priority classes case take 48 refused entries each, twice, with weights 0, 0 and 1 and then 0, 2 and 0, while SQE reads are answered 40 to 48 clk_host cycles after AR. A grant then waits in its stage for a return slot, and the next grant is made in the cycle that it advances. A round holds one high, one medium and two low grants in the first setting and one, three and one in the second. The first sixteen fetches of each setting are not judged, because the round under way keeps the old credits (at most nine grants) and the next can begin before all three doorbells are taken. After them, eight rounds must each hold exactly these shares, split at some phase of the round length, and every SQ must still be fetched after the eighth. At least one judged fetch in eight must go out with five other SQE reads outstanding, or the return slots did not pace the fetches and the case is not reached
    * - round robin after a fast grant
      - in the ``queues`` run, SQ b of a pair a < b in one class and group of eight first takes two entries alone. After 300 to 703 idle cycles, with AR always ready and SQE reads answered after two clk_host cycles, a takes two entries and b one, and b's tail doorbell is taken in the cycle after a's. The SQE reads must go out for a's first entry, b's first, then a's second. Seven pairs cover every group and class, each in four rounds over the four clk_core phases of clk_sata. A pair of doorbells not taken in consecutive cycles fails the run, since the case is then not reached
    * - class credit of a fast grant
@@ -176,8 +178,8 @@ Every run starts with the same power-on reset, in which ``div_sync`` is pulsed a
      - MDTS 2 (16 KiB) with 512 B (ports 0 and 2) and 4 KiB (ports 1 and 3) namespaces: PRP1 only, PRP1 and PRP2, a list, chained lists (the list starts 16 bytes before a page end), offsets from 16 bytes up, written and read back; four writes of 5 to 8 sectors on port 4 whose buffers start 16 bytes past a 32-byte line, with disk 4 taking a dword in only a quarter of its cycles and the host answering reads within two clk_host cycles, so that the last one-row beat meets a transmit ring with one free row; one block over MDTS at each size; invalid opcode, PSDT, namespace, unaligned PRP1, an LBA past 2^48 and a namespace detached after use; with MDTS 0, reads of 65,536 disk sectors at both sizes and one 4 KiB block more
      - R9, R13, the command checks
    * - ``queues``
-     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0; SQ 20 deleted in the beat after its tail doorbell, so that the doorbell's fetch is granted before the delete and its SQE comes back after it; low SQs 26 and 27 beside high SQ 30; pairs of SQs rung one cycle apart after an idle period, in one class with weights 7, 0 and 0 and in two classes with every weight 0; an invalid command held behind the full CQ 15; SQ 14 deleted and created again while its next grant waits for slow SQE reads; SQ 18 deleted with six commands at disk 3, and SQ 19 with a CQE waiting on AW; SQ 29 deleted while its refused entry waits for a tag and every tag is held by a command of SQ 28 waiting for the full CQ 28, first with 256 refused commands and then with 256 flushes, and SQ 28 deleted after it
-     - R1, R3, R9, D2, the SQ head per SQ, the priority classes, round robin within a class and after a fast grant, the class credit of a fast grant, completions for other CQs past a full one, a delete that meets a granted fetch, an SQ created again over a waiting grant, a delete with commands in flight, a delete while every tag waits for a full CQ
+     - four one-entry SQs of high class with their doorbells back to back; two doorbells for one queue in consecutive beats, wrapping a 16-entry SQ; a 4-entry CQ with its head held, so that it fills, then freed one step at a time; a 3-entry CQ filled from its creation with the head held, so that the full test falls on an odd number of posts, and two reads on CQ 1 while it stays full; two SQs on one CQ; 48, 36 and 24 entries on high, medium and low SQs and 8 on an urgent SQ rung part-way, all failing the opcode check so that no port slows the fetches; 48 entries on each of those high, medium and low SQs, twice, with weights 0, 0 and 1 and then 0, 2 and 0 and SQE reads answered 40 to 48 clk_host cycles late; a 65,536-entry SQ and CQ; doorbells the block must ignore (value not below the size, a queue not created, an SQ and a CQ just deleted), then those two queues created again at new addresses and used from slot 0; SQ 20 deleted in the beat after its tail doorbell, so that the doorbell's fetch is granted before the delete and its SQE comes back after it; low SQs 26 and 27 beside high SQ 30; pairs of SQs rung one cycle apart after an idle period, in one class with weights 7, 0 and 0 and in two classes with every weight 0; an invalid command held behind the full CQ 15; SQ 14 deleted and created again while its next grant waits for slow SQE reads; SQ 18 deleted with six commands at disk 3, and SQ 19 with a CQE waiting on AW; SQ 29 deleted while its refused entry waits for a tag and every tag is held by a command of SQ 28 waiting for the full CQ 28, first with 256 refused commands and then with 256 flushes, and SQ 28 deleted after it
+     - R1, R3, R9, D2, the SQ head per SQ, the priority classes, weighted rounds under paced fetches, round robin within a class and after a fast grant, the class credit of a fast grant, completions for other CQs past a full one, a delete that meets a granted fetch, an SQ created again over a waiting grant, a delete with commands in flight, a delete while every tag waits for a full CQ
    * - ``tags``
      - from random flop values, 33 parked one-block reads and writes on each port, ended by a sata reset; then disk 2 holds its data phases until 32 tags are out, with 40 reads queued, while the other ports run; twenty reads parked on disk 6 (tags 0 to 19), then four single reads that each take tag 20 with the CQ head held, each due within 6,000 clk_core cycles; 33 rounds of one flush per port, each on its own SQ whose two-entry CQ takes one CQE and then stays full, so that every flush after the first completes at its disk and waits for its CQE with its tag free at the port, which walks every port through tags 0 to 31; then a sata reset after which disk 5 withholds its signature for 5,000 cycles, with commands queued for it and for other ports
      - 32 tags after power-up and more, no deadlock, a port without signature, a reused tag that no head doorbell follows, no tag given out again before its CQE
@@ -311,7 +313,7 @@ Known misses
 
 - The 65,536-entry queue is created and used, but its pointers never wrap, because that would take 65,536 commands.
 - The largest transfers at the NCQ limit (65,536 sectors) are checked up to the command at the disk, which fails them with IDNF. Their data is never moved.
-- The order between SQs is checked only in the ``queues`` run, with fixed weights and entries that never reach a port. Round robin within a class is checked for two low SQs behind a high SQ of their group, and for four SQs in every group with one class at a time holding entries, whose first two rounds are not judged. A fast grant is judged only for the SQ rung one cycle after it, in the same class and group, or in a lower class with every weight 0. Its credit is therefore seen only where a round holds one grant for each class, and an urgent fast grant, which spends no credit, is not judged for the classes. Whether a grant took the fast path is not seen at the ports, so these cases rest on the idle period before each pair of doorbells.
+- The order between SQs is checked only in the ``queues`` run, with fixed weights and entries that never reach a port. Class shares are judged exactly only with one SQ per class and slow SQE reads, and within three fetches in the priority classes case. The fetches just after a change of weights are not judged, so the rule that the round under way keeps the old weights is not checked. Whether a grant waits in its stage for a return slot is not seen at the ports. The paced case takes a fetch that goes out with five other SQE reads outstanding as the sign of it. At seeds 1 to 3 that holds for 24 to 39 of the 72 judged fetches, the others going out with two to four, and the case asks for one in eight. Round robin within a class is checked for two low SQs behind a high SQ of their group, and for four SQs in every group with one class at a time holding entries, whose first two rounds are not judged. A fast grant is judged only for the SQ rung one cycle after it, in the same class and group, or in a lower class with every weight 0. Its credit is therefore seen only where a round holds one grant for each class, and an urgent fast grant, which spends no credit, is not judged for the classes. Whether a grant took the fast path is not seen at the ports, so these cases rest on the idle period before each pair of doorbells.
 - The SQ head in a CQE is checked against a range rather than an exact value, because the point at which an entry reaches the translator is not seen at the ports.
 - The SQE whose fetch failed may be counted in later SQ heads or not. The bench accepts both.
 - When ``db_ready`` is low outside reset is checked only after a delete: at the end of each run, where it must rise soon, and for SQs deleted with commands open, where the next packet must wait. The limit of eight held MSI-X requests is not checked.

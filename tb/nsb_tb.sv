@@ -2171,6 +2171,7 @@ task automatic test_queues();
   end
 
   test_queue_classes();
+  test_class_shares_paced();
 
   // The largest queue, and doorbells the block must ignore
   for (int k = 0; k < 6; k++)
@@ -2270,6 +2271,132 @@ task automatic test_queue_classes();
       seen[3] < 14 - CLASS_SLACK_FETCHES || seen[3] > 14 + CLASS_SLACK_FETCHES)
     fail($sformatf("grants high %0d, medium %0d, low %0d in 63 fetches, expected 28, 21 and 14", seen[1], seen[2],
                    seen[3]));
+  db_settings(0, 0, 0, 7);
+endtask
+
+// Weights 0, 0 and 1 (high, medium, low) give rounds of one, one and two
+// grants, and weights 0, 2 and 0 rounds of one, three and one. SQE reads come
+// back after 40 to 48 clk_host cycles, so the return slots pace the fetches
+// and a grant waits in its stage for a free slot. The next grant is then made
+// in the cycle that the waiting one advances, while a class of one SQ may
+// still hold credit for the queue in the stage. SQs 10 to 12 of the priority
+// classes case are used again.
+task automatic test_class_shares_paced();
+  int weights[2][3] = '{'{0, 0, 1}, '{0, 2, 0}};
+  int rounds = 8;
+  int skipped = 16;
+  int paced;
+  int judged;
+  string summary;
+  u_host_memory.latency_min = 40;
+  u_host_memory.latency_max = 48;
+  paced = 0;
+  judged = 0;
+  summary = "";
+  foreach (weights[setting]) begin
+    int id;
+    int entries[$];
+    int shares[3];
+    int length;
+    int seen[3];
+    int fetched_after[3];
+    int best_phase;
+    int best_off;
+    int first;
+    int last;
+    db_settings(0, weights[setting][2], weights[setting][1], weights[setting][0]);
+    length = 0;
+    foreach (shares[c]) begin
+      shares[c] = weights[setting][c] + 1;
+      length += shares[c];
+    end
+    for (int k = 0; k < 48; k++)
+      for (int q = 10; q <= 12; q++) begin
+        submit(id, q, 8'h55, 1, 0, 0);
+        entries.push_back(id);
+      end
+    wait_db_idle();
+    fetch_order.delete();
+    fetch_edges.delete();
+    fetch_recording = 1;
+    db_gap_pct = 0;
+    ring(12);
+    ring(11);
+    ring(10);
+    wait_done("paced class shares", 20000);
+    fetch_recording = 0;
+    db_gap_pct = 10;
+
+    // Rounds after the first
+    // The round under way at the doorbells keeps the credits of the case
+    // before (at most nine grants), and the next can begin before all three
+    // doorbells are taken, so the first sixteen fetches are not judged. A round
+    // can start at any fetch after them, so every phase of the round length is
+    // tried, and one must split the fetches into rounds of exactly the shares.
+    best_phase = 0;
+    best_off = rounds + 1;
+    for (int phase = 0; phase < length; phase++) begin
+      int off;
+      off = 0;
+      for (int round = 0; round < rounds; round++) begin
+        seen = '{0, 0, 0};
+        for (int k = 0; k < length; k++)
+          seen[fetch_order[skipped + phase + round * length + k] - 10]++;
+        if (seen != shares)
+          off++;
+      end
+      if (off < best_off) begin
+        best_off = off;
+        best_phase = phase;
+      end
+    end
+    first = skipped + best_phase;
+    last = first + rounds * length - 1;
+    seen = '{0, 0, 0};
+    for (int k = first; k <= last; k++)
+      seen[fetch_order[k] - 10]++;
+    if (best_off != 0)
+      fail($sformatf("paced class shares, weights %0d, %0d and %0d: %0d of %0d rounds off, grants high %0d, medium %0d, low %0d in %0d fetches, expected %0d, %0d and %0d",
+                     weights[setting][0], weights[setting][1], weights[setting][2], best_off, rounds, seen[0],
+                     seen[1], seen[2], rounds * length, rounds * shares[0], rounds * shares[1],
+                     rounds * shares[2]));
+
+    // Entries left in every class
+    fetched_after = '{0, 0, 0};
+    for (int k = last + 1; k < fetch_order.size(); k++)
+      fetched_after[fetch_order[k] - 10]++;
+    if (fetched_after[0] == 0 || fetched_after[1] == 0 || fetched_after[2] == 0)
+      fail($sformatf("paced class shares, weights %0d, %0d and %0d: SQs 10, 11 and 12 fetched %0d, %0d and %0d times after the judged rounds, so a class ran out of entries",
+                     weights[setting][0], weights[setting][1], weights[setting][2], fetched_after[0],
+                     fetched_after[1], fetched_after[2]));
+
+    // Pacing by the return slots
+    for (int k = first; k <= last; k++) begin
+      int outstanding;
+      outstanding = 0;
+      foreach (entries[n])
+        if (cmd_fetch_edge[entries[n]] < fetch_edges[k] && cmd_return_edge[entries[n]] > fetch_edges[k])
+          outstanding++;
+      if (outstanding == 5)
+        paced++;
+      judged++;
+    end
+
+    if (setting > 0)
+      summary = {summary, "; "};
+    summary = {summary, $sformatf("weights %0d, %0d, %0d: high %0d, medium %0d, low %0d", weights[setting][0],
+                                  weights[setting][1], weights[setting][2], seen[0], seen[1], seen[2])};
+  end
+
+  // With short reads the block seldom has six SQE reads outstanding, and a
+  // grant then rarely waits for a slot, so the case would not be reached.
+  if (paced * 8 < judged)
+    fail($sformatf("paced class shares: %0d of %0d judged fetches went out with five other SQE reads outstanding, fewer than one in eight, so the return slots did not pace the fetches",
+                   paced, judged));
+  $display("paced class shares over %0d rounds: %s; %0d of %0d fetches with five others outstanding", rounds,
+           summary, paced, judged);
+  u_host_memory.latency_min = 2;
+  u_host_memory.latency_max = 24;
   db_settings(0, 0, 0, 7);
 endtask
 
