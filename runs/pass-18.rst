@@ -119,7 +119,7 @@ No flow change for these paths is in this pass. The candidates for the next pass
 Sign-off run, own checks and views
 ----------------------------------
 
-``make signoff`` started the sign-off run at 19:25 and ran the own checks, the clock report and the views beside it. The sign-off run had not ended at 22:32, when this was written. Its items up to then:
+``make signoff`` started the sign-off run at 19:25 and ran the own checks, the clock report and the views beside it. The sign-off run did not end: the end of that session stopped it after its ``corners`` check, at 7,839 s, while ``routing`` still ran, so ``routing``, ``ir``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``macros`` and ``goals`` gave no result and ``runs/signoff.csv`` was not written. Its items:
 
 .. code-block:: text
 

@@ -19,3 +19,5 @@ tree                22:21     clock tree built; the domain balance ended at 22:3
 ==================  ========  ===================================================================================================
 
 The repair on the tree was running at 22:32, when this was written. The end of the session stops the run, and ``make signoff THREADS=8`` in the same ``build/`` goes on from the last stage whose stamp matches. No change to the flow for the hold misses between registers that pass-18 left (``runs/pass-18.rst``) is in this pass yet; a change to a stage after the last one done leaves the done stages in place.
+
+The end of that session stopped the run during the repair on the tree, and the pass was not taken up again: the RTL changed once more (``0f2f5e0`` and ``47ac454``, ``runs/rtl-5.rst``) and the flow took the hold and slew changes for pass-18's misses (``ba48225``), so every stage would have been redone. Pass-20 (``runs/pass-20.rst``) lays out that RTL and flow instead. Pass-19's figures above stand only as a comparison of its first stages.

@@ -85,3 +85,6 @@ trial-1,5_2_repaired of 0a90328 (repaired RTL; make grt; global routes; setup at
 pass-18,5_2_repaired of 4d4cc97 (repaired RTL; global routes; setup at SS; whole make signoff under way),5.0,,91.8,140.1,,0,,,232417,pass-18.rst
 pass-18,5_route (detailed route; 0 violations after five iterations; 2.22 m of wire; 3 h 16 min; peak 40.97 GB),,,,,,0,0,,232417,pass-18.rst
 pass-18,5_4_vt (threshold-voltage stage; setup at SS in func; hold at FF; flow's reading),1.9,0.0,,,-4.8,,,38342.4,232417,pass-18.rst
+pass-20,3_1_global of ba48225 (RTL of 47ac454; whole make signoff under way),-266.0,,,,,,,,204734,pass-20.rst
+pass-20,3_place,0.3,,,,,,,,206522,pass-20.rst
+pass-20,5_1_grt (route stage's repair; global routes; setup at SS),-6.8,,,,,,,,223194,pass-20.rst
