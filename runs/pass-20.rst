@@ -18,3 +18,28 @@ placement           02:05     206,522 cells, setup +0.3 ps; ``scan_en``: 495 lea
 tree (``4_cts``)    02:56     221,077 cells (227,244), 9,495 hold buffers (9,705), setup -24.9 ps at SS on clk_core before the tree stage's last step (-7.8 after it); entry chain of 7 buffers for 153.6 ps (167.4)
 route stage         03:38     223,194 cells (229,992), setup -6.8 ps at SS on clk_core (-29.2); 42 minutes (68), one round of extra congestion iterations
 ==================  ========  ===================================================================================================
+
+Repair on the global routes
+---------------------------
+
+``flow/grt_hold.tcl`` ran its steps, each with its own clock-first global route. The side roots' line is new in this pass: it gives the worst hold of the paths that the 1,536 registers below the entry and always-on roots launch, before and after their 268 clock cells and nets take the 0.91 derate (in the first step with both corners loaded, in the second at FF alone):
+
+.. code-block:: text
+
+    grt both: side roots, 1536 registers, 268 clock cells and 268 nets at early derate 0.91: worst hold from them -10.967422 ps, was -0.086736
+    grt fast: side roots, 1536 registers, 268 clock cells and 268 nets at early derate 0.91: worst hold from them 10.312584 ps, was 12.185086
+
+============  ========  ==================================================  ======================================  =======
+step          ended     before                                              what it did                             cells
+============  ========  ==================================================  ======================================  =======
+both (SS+FF)  04:18     hold -41.4 ps, 9,513 delay cells from the tree      671 hold buffers in two rounds (hold    225,226
+                                                                            +10.0 ps under the derate), 232
+                                                                            buffers for slew
+fast (FF)     04:47     hold -22.1 ps on the crossings                      197 hold buffers (hold +10.0 ps)        225,423
+shift (FF)    05:09     hold -1.2 ps on the input paths                     95 hold buffers (hold +10.2 ps)         225,518
+slow (SS)     -         running at 05:45                                    -                                       -
+============  ========  ==================================================  ======================================  =======
+
+After the first step, the worst path from the side roots has 12.2 ps of hold at FF without the derate on these routes, and 10.3 ps with it. The derate moves that path by only 1.9 ps, so its launch and capture clocks share most of their side-root path, which the reconvergence credit takes out, and the routed wires have little unshared clock on it to change. Pass-18's misses, the entry registers' paths into main tree registers, moved by about 10 ps under the derate in the study on pass-18's routed database, so by that shift they leave this step with about 20 ps at FF; they were not listed one by one here, and whether the margin is enough is read only on the routed wires. The shift step's input paths needed 95 buffers, against none in pass-18. The both step added about as many hold buffers as in pass-18 (671 against 748), so the derate did not cost many buffers.
+
+The slow step was running when this was written. If the end of the session stops the run, ``make signoff THREADS=8`` in the same ``build/`` goes on from the first stage whose stamp does not match.
