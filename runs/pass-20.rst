@@ -6,7 +6,7 @@ Pass-20 is the whole ``make signoff THREADS=8`` of ``ba48225`` from an empty ``b
 The run
 -------
 
-The stages ended at these times (pass-18 in brackets):
+The stages ended at these times (pass-18 in brackets); the stages before the detailed route took 4 h 17 min (5 h 11 min):
 
 ==================  ========  ===================================================================================================
 stage               ended     figures
@@ -37,9 +37,15 @@ both (SS+FF)  04:18     hold -41.4 ps, 9,513 delay cells from the tree      671 
                                                                             buffers for slew
 fast (FF)     04:47     hold -22.1 ps on the crossings                      197 hold buffers (hold +10.0 ps)        225,423
 shift (FF)    05:09     hold -1.2 ps on the input paths                     95 hold buffers (hold +10.2 ps)         225,518
-slow (SS)     -         running at 05:45                                    -                                       -
+slow (SS)     05:41     setup at SS before the repair, see below            135 buffers for slew, 51 slow nets      226,363
+                                                                            split with 66 buffers, 176 leaves of
+                                                                            ``scan_mode`` split with 644 buffers;
+                                                                            setup +2.3 ps on clk_core, +160.1 on
+                                                                            clk_host, +124.9 on clk_sata
 ============  ========  ==================================================  ======================================  =======
 
 After the first step, the worst path from the side roots has 12.2 ps of hold at FF without the derate on these routes, and 10.3 ps with it. The derate moves that path by only 1.9 ps, so its launch and capture clocks share most of their side-root path, which the reconvergence credit takes out, and the routed wires have little unshared clock on it to change. Pass-18's misses, the entry registers' paths into main tree registers, moved by about 10 ps under the derate in the study on pass-18's routed database, so by that shift they leave this step with about 20 ps at FF; they were not listed one by one here, and whether the margin is enough is read only on the routed wires. The shift step's input paths needed 95 buffers, against none in pass-18. The both step added about as many hold buffers as in pass-18 (671 against 748), so the derate did not cost many buffers.
 
-The slow step was running when this was written. If the end of the session stops the run, ``make signoff THREADS=8`` in the same ``build/`` goes on from the first stage whose stamp does not match.
+No global route overflowed. The slow step's second round split 176 leaves of ``scan_mode`` wider than 40 um, against 31 at placement: the repairs between them rebuilt that net's buffer tree. Those buffers sit on a net that sign-off holds constant in both modes, so they change no timed path there.
+
+The detailed route started at 05:41 and was running when this was written. If the end of the session stops it, ``make signoff THREADS=8`` in the same ``build/`` starts it again from its beginning, and goes on from there.

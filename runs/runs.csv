@@ -89,3 +89,4 @@ pass-20,3_1_global of ba48225 (RTL of 47ac454; whole make signoff under way),-26
 pass-20,3_place,0.3,,,,,,,,206522,pass-20.rst
 pass-20,5_1_grt (route stage's repair; global routes; setup at SS),-6.8,,,,,,,,223194,pass-20.rst
 pass-20,5_2_3_shift (global routes; hold at FF in shift after the both and fast steps; flow's reading),,,,,10.2,0,,,225518,pass-20.rst
+pass-20,5_2_repaired (repair on the global routes; setup at SS; no overflow),2.3,,160.1,124.9,,0,,,226363,pass-20.rst

@@ -2,7 +2,7 @@
 
 Sigtuna-NSB is the NVMe-to-SATA command and data bridge of an eight-port drive adapter chip. It fetches NVMe I/O submission queue entries from host memory over a 256-bit AXI4 master, turns reads, writes and flushes into NCQ commands for eight SATA disks on 32-bit FIS streams, moves the data through eight staging banks, and posts completion queue entries with MSI-X requests. It is one flat block on ASAP7 at 900 MHz (clk_core, with clk_host and clk_sata divided by two and four on the block), with 14 SRAM macros, signed off in two modes (func and shift) at the slow and fast corners.
 
-**Not signed off.** Pass-18 (`runs/pass-18.rst`), the whole `make signoff THREADS=8` of `4d4cc97`, is the latest layout with sign-off figures: 18 checks passed by the time its sign-off run was stopped, `slack` failed on hold at FF in func and in shift (-4.8 ps at 6 register endpoints, open under their pending rows) and `electrical` on one pin at FF, and its routing, IR drop and later checks did not run. The figures below are pass-18's unless marked. The RTL has changed since: tags left reserved after power-up, round robin after a fast grant and 5,714 fewer cells (`68e6453`, `3c1d3a0`, `3a11dc6`), and the class credits of the fast grant and of a class whose queue waits in the grant stage (`0f2f5e0`, `47ac454`, `runs/rtl-5.rst`). The flow has a change for each of pass-18's hold and slew misses (`ba48225`). That RTL and its bench (`c723a94`) pass `signoff run --only lock,design,bench,coverage,mutants`. Pass-20 (`runs/pass-20.rst`), the whole `make signoff THREADS=8` of `ba48225`, lays out that RTL with that flow; it started at 01:24 on 2026-12-27 and had reached the repair on the global routes when this was written, so no layout or sign-off figure here is of it. Release 1.2 (pass-17 of `14c5b8d`, `SIGNOFF FAIL` with 25 checks passed and hold open) is the last release.
+**Not signed off.** Pass-18 (`runs/pass-18.rst`), the whole `make signoff THREADS=8` of `4d4cc97`, is the latest layout with sign-off figures: 18 checks passed by the time its sign-off run was stopped, `slack` failed on hold at FF in func and in shift (-4.8 ps at 6 register endpoints, open under their pending rows) and `electrical` on one pin at FF, and its routing, IR drop and later checks did not run. The figures below are pass-18's unless marked. The RTL has changed since: tags left reserved after power-up, round robin after a fast grant and 5,714 fewer cells (`68e6453`, `3c1d3a0`, `3a11dc6`), and the class credits of the fast grant and of a class whose queue waits in the grant stage (`0f2f5e0`, `47ac454`, `runs/rtl-5.rst`). The flow has a change for each of pass-18's hold and slew misses (`ba48225`). That RTL and its bench (`c723a94`) pass `signoff run --only lock,design,bench,coverage,mutants`. Pass-20 (`runs/pass-20.rst`), the whole `make signoff THREADS=8` of `ba48225`, lays out that RTL with that flow; it started at 01:24 on 2026-12-27 and had reached its detailed route (from 05:41, setup +2.3 ps at SS on the global routes, no overflow) when this was written, so no routed or sign-off figure here is of it. Release 1.2 (pass-17 of `14c5b8d`, `SIGNOFF FAIL` with 25 checks passed and hold open) is the last release.
 
 ![pass-18 final database (routed and filled), cells coloured by unit (grey: fill, tree, repair and hold buffers), drawn by flow/layout_picture.py](runs/pass18_final.png)
 
